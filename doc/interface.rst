@@ -46,7 +46,7 @@ rgmii_txc[p]        out    2      LVCMOS25    RGMII transmit clock, 125 MHz
 rgmii_txd[p]        out    2x4    LVCMOS25    RGMII transmit data, DDR
 rgmii_tx_ctl[p]     out    2      LVCMOS25    RGMII transmit control, DDR
 phy_mdc[p]          out    2      LVCMOS25    PHY management clock, 2.5 MHz
-phy_mdio[p]         in     2      LVCMOS25    PHY management data, not driven
+phy_mdio[p]         inout  2      LVCMOS25    PHY management data (IEEE 802.3 clause 22)
 phy_reset_n[p]      out    2      LVCMOS25    PHY reset, active low
 =================== ====== ====== =========== ====================================
 
@@ -265,8 +265,29 @@ Word   Contents
 4      Total reply words after the header, over all datagrams
 ====== ==============================================================
 
-The status codes are 0 (done), 1 (busy), 2 (bad message) and 3 (not ready,
-sent while the core is in reset or sweeping its directories). A reply longer
+The status codes are listed in the following table.
+
+====== ===================================================================
+Status Meaning
+====== ===================================================================
+0      Done
+1      Busy, the port already holds 16 outstanding requests
+2      Bad message
+3      Not ready, sent while the core is in reset or sweeping its
+       directories
+4      Lost in a reset, send again. The request was accepted, but a core or
+       SRAM-domain reset ended its job before the whole reply was sent.
+5      Done, with an SRAM parity error on a word of the reply that was found
+       after the datagram holding its ROB status word had left
+====== ===================================================================
+
+Every accepted request of the get-fragment or clear service gets exactly one
+reply whose last datagram carries status 0, 5 or 4, or one busy or bad-message
+reply. A status-4 reply is a single datagram of the five header words with
+datagram index 0, count 1 and total 0. It is sent within 100 us after the
+reset that ended the job is released, after any datagrams of the cut reply
+that had already left. Status 5 is carried in the header of the last
+datagram of the reply. A reply longer
 than 363 words is split into datagrams of 363 words, the last one shorter, so
 no frame exceeds 1500 bytes of IP packet. The datagrams of one reply are sent
 in order and never interleaved with another reply of the same port.
@@ -330,6 +351,13 @@ Word   Contents
 A clear is answered once all its IDs have been applied. The reply payload is
 the number M of IDs not found on at least one link, followed by M pairs of
 words: the ID and its mask of links (bits 5:0) where it was not found.
+
+The reply to a clear of N IDs leaves the port within 20 us + 6 us x N after
+the clear message has been received, at the rated input and request rates
+and with the collision store of every link full. Each ID searches the
+collision store of each link once, which takes at most 5.7 us, and the six
+links search in parallel (specification, directory section). With an empty
+collision store the bound is 20 us + 0.2 us x N.
 
 5.7 Register replies
 --------------------
@@ -408,7 +436,8 @@ Bit   Meaning
 27    Held slot (collision)
 26    Header error
 25    Length mismatch
-24    SRAM parity error on a word of the reply
+24    SRAM parity error on a word of this ROB fragment
+      found before its ROB status word left (else reply status 5)
 23    Write lost
 ===== ==============================================
 
@@ -426,14 +455,16 @@ Domain reset  Seen at the ports
 Link *n*      Open fragment closed with the link-error flag, link retrains,
               other links unaffected
 Core          Every stored fragment is discarded, replies in progress are
-              stopped at a datagram boundary, a request accepted before the
-              reset may get no reply (the sender's time-out applies),
+              stopped at a datagram boundary, every request accepted before
+              the reset and not yet answered gets a status-4 reply,
               requests get not-ready replies
               until the directory sweep, the page refill and any aborted reply
               have ended (about 23 us), every link is held
               in XOFF until then
-SRAM          Replies in progress are stopped, fragments whose data was not
-              yet written are stored with the write-lost flag
+SRAM          Replies in progress are stopped, every request accepted and
+              not yet answered gets a status-4 reply, fragments whose data
+              was not yet written are stored with the write-lost flag. The
+              PHY resets are not touched.
 RX *p*        Frames in progress on port *p* are dropped
 Register bus  Counters return to zero, configuration returns to defaults
 ============= ===============================================================
@@ -459,15 +490,30 @@ Address Name              Type Contents
 0x0005  AGE_OUT_LIMIT     RW   Age limit in microseconds, 0 disables
 0x0006  ERROR_LOG_LEVEL   RO   Entries waiting in the error log
 0x0007  ERROR_LOG_POP     RO   Oldest entry, read removes it: bits 31:28
-                               code, 27:24 link, 23:0 low ID bits or
-                               head page (codes in the specification)
+                               code, 27:24 link, 23:16 repeats, 9:0 head
+                               page of an age report (section 8.1)
 0x0008  ORPHAN_RELEASE    WO   Bits 5:0 frees the orphans of each link
+0x0009  ERROR_LOG_ID      RO   Level-1 ID of the entry last popped
+0x000A  ERROR_LOG_AGE     RO   Bits 14:0 age in microseconds of the age
+                               report last popped, else 0
+0x000B  ERROR_LOG_LOST    RO   Entries lost, counter
+0x000C  PHY_CONTROL       RW   Bit p holds PHY p in reset, default 0
+0x000D  MDIO_COMMAND      WO   Starts an MDIO frame: bit 29 port, bit 28
+                               read, 25:21 PHY address, 20:16 PHY register,
+                               15:0 write data
+0x000E  MDIO_STATUS       RO   Bit 31 busy, bit 30 no response to the last
+                               read, 15:0 data of the last read
 0x0010  PORT0_MAC_HIGH    RW   MAC address bits 47:32, default 0x0200
 0x0011  PORT0_MAC_LOW     RW   MAC address bits 31:0, default 0x00000010
 0x0012  PORT0_IP          RW   IPv4 address, default 10.0.0.10
 0x0014  PORT1_MAC_HIGH    RW   Default 0x0200
 0x0015  PORT1_MAC_LOW     RW   Default 0x00000011
 0x0016  PORT1_IP          RW   Default 10.0.0.11
+0x0018  SRAM_WINDOW_ADDR  RW   Bits 21:20 SRAM (0 to 2), 19:0 word address.
+                               A write starts a read of the word
+0x0019  SRAM_WINDOW_DATA  RO   Bits 31:0 of the word read
+0x001A  SRAM_WINDOW_STATE RO   Bit 31 done since the last address write,
+                               bit 4 parity error, bits 3:0 parity bits
 ======= ================= ==== ==============================================
 
 Each link *n* has 32 registers from 0x0100 + 0x20 *n*.
@@ -489,7 +535,8 @@ Offset Name              Contents
 0x0A   MISSING_TRAILERS  Fragments with the missing-trailer flag
 0x0B   HEADER_ERRORS     Fragments with the header-error flag
 0x0C   LENGTH_MISMATCHES Fragments with the length-mismatch flag
-0x0D   HELD_SLOTS        Fragments stored in the collision store
+0x0D   HELD_SLOTS        Fragments stored in the collision store under a
+                         key that was already in use (held-slot flag)
 0x0E   ORPHANS           Fragments stored without an ID
 0x0F   INSERT_STALLS     Core cycles with an insert waiting on the store
 0x10   HELD_PAGES        Pages held by entries, orphans and deferred frees
@@ -520,4 +567,54 @@ Offset Name              Contents
 0x0D   DATAGRAMS         Reply datagrams sent
 0x0E   IP_DROPS          Frames dropped at the IPv4 checks
 0x0F   UDP_DROPS         Datagrams dropped at the UDP checks
+0x10   LOST_REPLIES      Status-4 replies sent
+0x11   PARITY_REPLIES    Status-5 replies sent
 ====== ================= ====================================================
+
+8.1 Error log
+-------------
+
+Every entry carries a code, the link, a level-1 ID and, for an age report,
+the head page and the age. One read message that reads ERROR_LOG_POP, then
+ERROR_LOG_ID and ERROR_LOG_AGE, gets one whole entry, because the management
+server handles one message at a time. The codes are listed below.
+
+==== ============================ ==========================================
+Code Cause                        Level-1 ID
+==== ============================ ==========================================
+1    Overrun                      Full ID of the fragment
+2    Missing trailer              Full ID of the fragment
+3    Link error                   Full ID of the fragment
+5    Header error                 Full ID of the fragment
+6    Length mismatch              Full ID of the fragment
+7    Write lost                   Full ID of the fragment
+8    Orphan (no ID)               0
+9    Lock loss                    0
+10   Clock loss                   0
+11   Held past the age limit      Full ID of the fragment, with its head
+                                  page and age
+==== ============================ ==========================================
+
+An entry of codes 1 to 10 that finds the waiting entry of its link with the
+same code is merged into it, and the repeats field of the waiting entry is
+raised by one (up to 255). The merged entry keeps the first ID. An entry that
+cannot be stored or merged is counted in ERROR_LOG_LOST, so no entry is lost
+without a count. Age reports are never merged and never lost while the log
+has room.
+
+8.2 PHY management
+------------------
+
+The PHY reset pins are low during the board reset and for 10 ms after it,
+and while the bit of their port in PHY_CONTROL is set. No domain reset of
+RESET_CONTROL touches them. MDIO frames follow IEEE 802.3 clause 22 at an MDC
+of 2.5 MHz. A command written while MDIO_STATUS shows busy is ignored. The
+link state of a port is read from bit 2 of PHY register 1.
+
+8.3 SRAM window
+---------------
+
+The SRAM window reads any word of the three SRAMs for diagnostics. A write of
+SRAM_WINDOW_ADDR starts the read, which takes its turn with the replies and
+the writes of that SRAM and is done within 10 us at the rated load. The
+window never writes the SRAM.

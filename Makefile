@@ -14,6 +14,7 @@ include model/model.mk
 include tools/pins.mk
 include tools/docs.mk
 include tools/tools.mk
+include flow/checks.mk
 
 # ============================================================================
 # Continuous integration

@@ -3,7 +3,7 @@
 # ============================================================================
 .PHONY: tools-test
 
-tools-test:
+tools-test: hold-report-test crossing-check-test
 	python3 tools/train_pattern.py --check 0x567ACE
 	! python3 tools/train_pattern.py --check 0xAAAAAA
 	! python3 tools/crossing_report.py tests/cases/crossing/too_slow.log

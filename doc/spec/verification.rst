@@ -390,3 +390,178 @@ and lock, but neither Ethernet port answers ARP or ICMP, so every later
 message goes unanswered. The cause was not found. The netlist simulation runs
 at about 4 us of card time per second, so a passing smoke run needs about two
 minutes, and a failing one exceeds the time limit of the target.
+
+12.8 Hold check
+---------------
+
+nextpnr-ecp5 0.11.1 times hold after routing, in the same pass as setup, and
+prints a violating path as ``N Hold/min time violations`` followed by one
+``Hold/min time violation for ...`` report per path. A clean run prints
+nothing about hold. ``tools/hold_report.py`` therefore passes a log only when
+it holds the post-route timing section (the frequency summary and the path
+reports after ``Routing complete``) and no hold violation in it. A log that
+cannot be read, ends before routing, lacks that section or shows a violation
+count that does not match its path reports fails.
+
+The ECP5 timing data does give hold figures. The values used by nextpnr for
+speed grade 8 are listed in the following table, taken from the nextpnr
+source, the Trellis database and the SDF that nextpnr writes.
+
+============================================ =============================
+Item                                         Value used by nextpnr
+============================================ =============================
+Flip-flop hold, DI and M                     0.231 to 0.232 ns (database)
+Flip-flop hold, CE                           0.116 ns (database)
+Flip-flop hold, LSR                          0 (database)
+Flip-flop setup, DI and M                    0 (database)
+Flip-flop clock to Q                         0.329 ns min, 0.395 ns max
+Distributed RAM write hold                   0 to 0.278 ns (database)
+Block RAM input hold                         0 to 0.323 ns (database)
+Routing delay                                1.1 times the database
+                                             minimum and maximum per pip
+I/O register setup, hold, clock to Q         0.1, 0, 0.5 ns, fixed in
+                                             nextpnr
+Primary clock, DCCA output to every sink     0 (no skew)
+PLL output to DCCA input                     0.150 ns
+============================================ =============================
+
+Note that the I/O register figures are constants in nextpnr, although the
+Trellis database gives IDDRX1F a hold of 0.197 ns and a setup of 0.305 ns,
+so hold into the pad registers is not modelled. Because the primary clock
+network has no skew in the model, the hold slack of a path inside one
+primary clock is its minimum clock-to-Q and data delay less the hold time.
+
+nextpnr checks hold only between registers on the same edge of one clock net,
+or on two clocks that it finds related through combinational cells. The card has no
+related clocks. Its PLL outputs are separate nets and every domain crossing
+is left to the crossing check (section 12.9). For related clocks nextpnr
+0.11.1 applies the clock-to-clock delay with the wrong sign, which upstream
+nextpnr corrected after that release ("timing: Fix sign of related
+clock-to-clock delay"). A late capture clock hides a real violation and a late
+launch clock reports a false one. The crossing check rejects any clock
+that is not a pad, a PLL output or a DCCA, so this does not arise on the card.
+
+The hold slack is also computed by ``hold_report.py`` from an SDF of the
+routed design, which gives a figure even for a clean run. Data and the launch
+clock take their minimum delays, the capture clock its maximum plus the hold
+time, and the common part of the two clock paths is counted once. The planted
+design ``tests/cases/hold/hold_plant.sv`` delays one clock of a register pair
+through eight LUT buffers on fabric routing (``--no-promote-globals``). Its
+results are given in the following table.
+
+=================== ========================== ================ ===========
+Variant             nextpnr log                SDF worst slack  Result
+=================== ========================== ================ ===========
+Both on ``clk``     no violation               +0.240 ns        pass
+Capture clock late  no violation               -3.451 ns        fails (SDF)
+Launch clock late   1 violation, -2.10 ns      +3.223 ns        fails (log)
+=================== ========================== ================ ===========
+
+The late capture clock is a real hold violation that nextpnr does not report,
+and the late launch clock has more hold margin than usual. Both runs are
+rejected, each by one of the two checks.
+
+``make hold-report`` reads every routed netlist back into nextpnr without
+placing or routing it, writes its SDF and times it. It was run on the four
+seeds of place and route run 3, and the results are given in the following
+table.
+
+===== ================ =========== ============== ============================
+Seed  Log violations   Checks      Worst slack    Worst path
+===== ================ =========== ============== ============================
+1     0                116,243     +0.317 ns      register to block RAM address
+2     0                116,243     +0.317 ns      register to block RAM address
+3     0                116,243     +0.317 ns      register to block RAM address
+4     0                116,243     +0.359 ns      register to register
+===== ================ =========== ============== ============================
+
+Of the 119,169 hold checks in each SDF, 1544 see data from other clocks only
+and 1382 from pads or constants only, and these are not timed. The target
+took 4 min 49 s with two jobs, of which timing the four SDFs took 84 s with a
+peak memory of 0.8 GB. A path between opposite edges of one clock is
+timed as a same-edge path, which is pessimistic by half a period. The
+place-and-route recipe passes only the logs to ``hold_report.py``, so the SDF
+figures come from ``make hold-report`` after ``make pnr``. Hold into the pad
+registers and hold at the pads are not checked.
+
+12.9 Crossing check
+-------------------
+
+``tools/crossing_check.py`` reads the netlist written by ``synth_ecp5`` and
+the crossing table ``flow/crossings.tsv``. Every clock pin is traced to a pad,
+a PLL output or a DCCA, which names its domain, and any other clock source
+fails the check. Every register input (flip-flops, block RAM ports, distributed
+RAM write ports and I/O registers) is traced back through LUTs, carry cells,
+the unregistered multiplier, tristate buffers, input delays and distributed
+RAM read ports to the registers, block RAM outputs, pads and PLL lock that
+launch it. An input launched in another domain must have one of the
+structures in the following table.
+
+========== ===================================================================
+Method     Accepted structure
+========== ===================================================================
+sync       ``stages[0]`` of ``sync_bit`` or ``stage`` of ``cdc_capture``, fed
+           straight from one register of the other domain
+gray       ``gray_meta`` of ``gray_count_sync``, fed straight from its
+           ``src_gray``
+fifo       inside ``async_fifo``, a ``cdc_capture`` fed straight from the
+           Gray pointer or a stop or done flag of the other side, its
+           distributed RAM read into ``rd_data``, or its block RAM written in
+           the other clock
+handshake  inside ``handshake_bridge`` or ``config_bridge``, its synchronizers
+           and the registers fed straight from its held word
+held       a register fed straight from the held register named in the row
+reset      asynchronous reset of ``reset_sync`` or of a ``reset_tree`` copy,
+           where logic in front is allowed
+pad        an input pad captured in the clock that launches it
+========== ===================================================================
+
+Any other crossing fails as unsafe. Every crossing must match a row of the
+table by method, domains and instance, and every row must match at least
+one crossing. The control inputs of each input delay must come from the clock
+that samples its output. A synchronizer is recognized by the net names inside
+its instance. Yosys merges equal synchronizers, and a register that carries
+the names of two of them counts for both.
+
+The small design ``tests/cases/crossing/two_clocks.sv`` has one crossing of
+each kind and is synthesized with planted faults (``make crossing-check-test``).
+The results are given in the following table.
+
+=================================== =============================================
+Input                               Result
+=================================== =============================================
+Good design, good table             pass, 6 crossings and 9 pad captures
+Logic in front of a ``sync_bit``    rejected, unsafe first stage
+Register read across directly       rejected, unsynchronized crossing
+Clock gated in a LUT                rejected, clock not from a pad, PLL or DCCA
+Table without the Gray counter row  rejected, crossing without a row
+Table with a row for no crossing    rejected, unused row
+Missing netlist                     rejected
+=================================== =============================================
+
+The full card was checked on the netlist of the RTL of commit 5a2cbd5, written
+by ``make synth``. Its 177 crossings (one per synchronizer and direction) and
+142 pad captures matched the 51 rows of the table, no crossing lacked a row
+and no row was unused. The check took 3.2 s to load the netlist and 1.5 s to
+check it, with a peak memory of 436 MB. The netlist of place and route run 3
+gives the same result except for the error-log row of ``log_full_sync``, which
+came with a later change and is reported unused there.
+
+The check fails on the full card, because 6 crossings are unsafe. The
+in-reset status of each link (``in_reset`` of ``link_control``) is an OR of the
+link state and of the receive FIFO's reset flags, and it enters
+``registers.g_in_reset[n].in_reset_sync_bit`` without a register in front. A
+glitch of that OR can be sampled, so one read of the status register can show
+a link in reset. The link receiver section requires every crossing level to
+come straight from a flip-flop. The check stays failing until the level is
+registered in the core domain. A copy of the run-3 netlist in which one
+link-state register of link 0 was rewired to a link-clock register was
+rejected with a seventh unsafe crossing.
+
+The check is structural. It shows that each crossing passes a synchronizer
+of the listed form, not that a handshake holds its word stable while it is
+sampled or that a Gray count moves by one step at a time. Pads are taken as
+asynchronous unless a pad row names them, output pads are not checked, and
+any cell type outside those above, a registered multiplier included, fails the
+check. The rows for orphan release, the error log and the pads have no
+counterpart in the crossing table of section 2.2.

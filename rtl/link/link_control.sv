@@ -191,7 +191,11 @@ module link_control #(
     end
 
   assign close_request = state == DRAIN && !fifo_valid;
-  assign in_reset      = state == HOLD || state == RELEASE || fifo_in_reset;
+
+  // The status crosses into the register domain, so it leaves from a flip-flop
+  always_ff @(posedge clk or posedge rst)
+    if (rst) in_reset <= 1'b1;
+    else     in_reset <= state == HOLD || state == RELEASE || fifo_in_reset;
   assign training      = state == TRAIN_WAIT || state == TRAINING;
 
   // ==========================================================================

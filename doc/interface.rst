@@ -466,7 +466,8 @@ SRAM          Replies in progress are stopped, every request accepted and
               was not yet written are stored with the write-lost flag. The
               PHY resets are not touched.
 RX *p*        Frames in progress on port *p* are dropped
-Register bus  Counters return to zero, configuration returns to defaults
+Register bus  Counters return to zero, configuration returns to defaults,
+              the error log is emptied, the PHYs are held in reset for 10 ms
 ============= ===============================================================
 
 8 Registers
@@ -600,14 +601,16 @@ same code is merged into it, and the repeats field of the waiting entry is
 raised by one (up to 255). The merged entry keeps the first ID. An entry that
 cannot be stored or merged is counted in ERROR_LOG_LOST, so no entry is lost
 without a count. Age reports are never merged and never lost while the log
-has room.
+has room. A single entry has 0 repeats. A read of ERROR_LOG_POP on an empty
+log returns 0 and sets ERROR_LOG_ID and ERROR_LOG_AGE to 0.
 
 8.2 PHY management
 ------------------
 
 The PHY reset pins are low during the board reset and for 10 ms after it,
-and while the bit of their port in PHY_CONTROL is set. No domain reset of
-RESET_CONTROL touches them. MDIO frames follow IEEE 802.3 clause 22 at an MDC
+and while the bit of their port in PHY_CONTROL is set. A loss of lock of the
+PLL of the register bus clock resets them as the board reset does. No domain
+reset of RESET_CONTROL touches them. MDC is low between frames. MDIO frames follow IEEE 802.3 clause 22 at an MDC
 of 2.5 MHz. A command written while MDIO_STATUS shows busy is ignored. The
 link state of a port is read from bit 2 of PHY register 1.
 
@@ -617,4 +620,7 @@ link state of a port is read from bit 2 of PHY register 1.
 The SRAM window reads any word of the three SRAMs for diagnostics. A write of
 SRAM_WINDOW_ADDR starts the read, which takes its turn with the replies and
 the writes of that SRAM and is done within 10 us at the rated load. The
-window never writes the SRAM.
+window never writes the SRAM. A read of SRAM 3, or one cut by an SRAM-domain
+reset, never sets the done bit, and the next address write starts a new read.
+An address written while a read is in flight is read after it, and only the
+read of the last address written sets the done bit.

@@ -6,14 +6,15 @@
 ----------
 
 The register block (``reg_block``) runs on the 50 MHz register bus clock. It
-contains the management server, the global registers, the error log and four
-counter banks. The server takes register read and write messages from the
-management streams of both MACs and answers each through the management reply
-stream of the port it came from. Counters and status words live in the domain
-that produces them, in one bank per domain: core, SRAM, RX 0 and RX 1. The
-server reaches a bank through a toggle handshake with the request index and
-the answer held stable, and an answer that has not arrived after 256 register
-cycles is read as 0xDEADDEAD.
+contains the management server, the global registers, the error log, the
+counter bank, the PHY reset and MDIO master and the SRAM window. The server
+takes register read and write messages from the management streams of both
+MACs and answers each through the management reply stream of the port it came
+from. Counters and status words are kept in one bank in the core domain. The
+MAC counters step 8-bit Gray counts in their own SRAM and RX domains, which
+the bank reads as step counts of its own. The server reaches the bank through
+a handshake with the request index and the answer held stable, and an answer
+that has not arrived after 256 register cycles is read as 0xDEADDEAD.
 
 The register map is the one of the interface document (section 8), with two
 counters added for each Ethernet port (section 9.4).
@@ -22,7 +23,8 @@ counters added for each Ethernet port (section 9.4).
 ---------
 
 The ports of ``reg_block`` are listed below. Index 0 to 5 of a link bus is the
-link number and index 0 or 1 of a port bus is the Ethernet port.
+link number, index 0 or 1 of a port bus is the Ethernet port and index 0 to 2
+of a window bus is the SRAM.
 
 ===================== ========== ========= ==================================================
 Port                  Width      Domain    Function
@@ -37,6 +39,11 @@ domain_in_reset       10         any       Domains in reset, synchronized inside
 pll_locked            2          any       PLL lock, synchronized inside
 mac_address           2 x 48     register  Port MAC addresses
 ip_address            2 x 32     register  Port IP addresses
+phy_reset_n           2          register  PHY reset pins, active low
+phy_mdc               2          register  MDC pins, low between frames
+phy_mdio_out          2          register  MDIO level driven by the master
+phy_mdio_enable       2          register  MDIO driver enable, the card top builds the tristate
+phy_mdio_in           2          any       MDIO pin level, synchronized inside
 core_clk, core_rst    1, 1       core      Core clock and reset
 test_enable           6          core      TEST_GENERATOR bits 5:0
 test_length           12         core      TEST_GENERATOR bits 27:16
@@ -54,6 +61,8 @@ collisions_used       6 x 10     core      COLLISIONS
 lane_delays           6 x 32     core      LANE_DELAYS
 aged_valid            6          core      Age-out report, error log code 11
 aged_page             6 x 10     core      Head page of the report
+aged_id               6 x 32     core      Level-1 ID of the report
+aged_age              6 x 15     core      Age of the report in microseconds
 aged_held             6 x 11     core      AGED_HELD
 aged_ready            6          core      An age report of the link can be taken
 insert                6 x 62     core      Directory inserts, dir_insert_t, for the error log
@@ -62,13 +71,21 @@ port_events           2 x 7      core      port_events_t of each request engine
 outstanding           2 x 5      core      PORT_STATUS
 sram_clk              1          SRAM      SRAM clock
 tx_events             2 x 2      SRAM      Transmit events of each MAC
+window_read           3          SRAM      One-cycle window read request to each controller
+window_address        20         SRAM      Word address of the window read
+window_done           3          SRAM      Window word returned by each controller
+window_word           3 x 36     SRAM      Data and stored parity of the window word
+window_parity_error   3          SRAM      Parity error on the window word
 rx_clk                2          RX        RGMII receive clock of each port
 rx_events             2 x 6      RX        Receive events of each MAC
 ===================== ========== ========= ==================================================
 
 The card top merges the link receiver's and the input handler's link events
 by OR. Each field of ``link_events_t`` must be driven by one of the two units
-only, or two pulses in one cycle count once.
+only, or two pulses in one cycle count once. The age reports pass one
+register stage in the card top, and ``aged_id`` and ``aged_age`` are staged
+with them. The age unit has no level-1 ID output yet, so the card top ties
+``aged_id`` to zero and age reports are logged with ID 0.
 
 9.3 Management server
 ---------------------
@@ -104,13 +121,30 @@ reset. The behaviour that the interface document leaves open is given below.
 ================= =============================================================
 Register          Behaviour
 ================= =============================================================
-RESET_CONTROL     Each bit written as 1 holds its reset request for 64 register
-                  cycles (1.28 us). Reads return 0.
+RESET_CONTROL     A write with any of bits 9:0 set requests those domains and
+                  restarts one shared 64-cycle timer (1.28 us). Every domain
+                  requested since the timer last ran out is held until it
+                  runs out again. Reads return 0.
 STATUS            Lock and in-reset bits pass two synchronizer stages.
 TEST_GENERATOR    Stored as written. The core domain sees it within about ten
                   core cycles.
 ERROR_LOG_LEVEL   Entries in the log, at most 513
-ERROR_LOG_POP     0 when the log is empty
+ERROR_LOG_POP     0 when the log is empty. Bit 27 is 0, the link is in 26:24.
+ERROR_LOG_ID      Loaded by every read of ERROR_LOG_POP, 0 when the log was
+                  empty
+ERROR_LOG_AGE     As ERROR_LOG_ID, 0 for entries other than age reports
+ERROR_LOG_LOST    Lags a loss by at most about ten register cycles
+PHY_CONTROL       Bits 1:0 stored, other bits read 0
+MDIO_COMMAND      Reads return 0. A command is taken only while MDIO_STATUS
+                  bit 31 is clear.
+MDIO_STATUS       Bits 15:0 hold the last read and are undefined before the
+                  first. Bit 30 is set or cleared at the end of every read.
+SRAM_WINDOW_ADDR  Bits 21:0 stored. A write while a read is in flight is
+                  served after it, and only the read of the last address
+                  written sets the done bit.
+SRAM_WINDOW_DATA  Loaded with the state bits when the read completes
+SRAM_WINDOW_STATE A read of SRAM 3, or one cut by an SRAM-domain reset, never
+                  sets bit 31. A new address write starts again.
 ORPHAN_RELEASE    Reads return 0
 Read-only         Writes are ignored
 Unused address    Reads return 0xDEADBEEF, writes are ignored
@@ -130,25 +164,14 @@ Offset Name              Contents
                          FIFO
 ====== ================= ====================================================
 
-9.5 Counter banks
------------------
+9.5 Counter bank
+----------------
 
-A counter bank counts event pulses in its own domain and holds the domain's
-status words. Counters are 32 bits and wrap. They are cleared only by a reset
-of the register bus, which reaches each bank through its own ``reset_sync``,
-so a reset of the bank's domain leaves them untouched. The banks are listed
-below.
-
-====== ========== ======== ============ =========================================
-Bank   Domain     Counters Status words Storage
-====== ========== ======== ============ =========================================
-Core   core       104      26           EBR with 8-bit step counts in flip-flops
-SRAM   SRAM       4        0            Flip-flops
-RX 0   RX 0       6        0            Flip-flops
-RX 1   RX 1       6        0            Flip-flops
-====== ========== ======== ============ =========================================
-
-The core bank indexes are laid out as follows.
+The counter bank (``counter_bank``) counts event pulses in the core domain
+and holds the core status words. Counters are 32 bits and wrap. They are
+cleared only by a reset of the register bus, which reaches the bank through
+its own ``reset_sync``, so a reset of a counting domain leaves them
+untouched. The bank indexes are laid out as follows.
 
 ============ ==================================================================
 Index        Contents
@@ -157,40 +180,43 @@ Index        Contents
              0x0F, in the field order of ``link_events_t``
 90 to 103    Port p counter k at 90 + 7p + k - 1, k = port register offset
              0x01 to 0x07, in the field order of ``port_events_t``
-104 to 133   Link n status at 104 + 5n: LINK_STATUS, HELD_PAGES, COLLISIONS,
+104 to 107   TX_FRAMES and DATAGRAMS of port p at 104 + 2p and 105 + 2p
+108 to 119   RX_FRAMES, FCS_ERRORS, ARP_REPLIES, ICMP_REPLIES, IP_DROPS and
+             UDP_DROPS of port p at 108 + 6p to 113 + 6p
+120 to 149   Link n status at 120 + 5n: LINK_STATUS, HELD_PAGES, COLLISIONS,
              LANE_DELAYS, AGED_HELD
-134, 135     PORT_STATUS of port 0 and port 1
+150, 151     PORT_STATUS of port 0 and port 1
 ============ ==================================================================
 
-The SRAM bank holds TX_FRAMES and DATAGRAMS of port p at 2p and 2p + 1. An RX
-bank holds RX_FRAMES, FCS_ERRORS, ARP_REPLIES, ICMP_REPLIES, IP_DROPS and
-UDP_DROPS of its port at 0 to 5.
+The 120 counters are kept in one block RAM, 40 bits wide. Each core event
+steps a free-running 8-bit count in flip-flops. Each MAC event steps an 8-bit
+count in its own domain that crosses to the core domain in Gray code
+(``gray_count_sync``), three core cycles late. A sweep visits one counter per
+core cycle, adds the steps since its last visit to the 32-bit total and
+stores the step value beside it, so every counter is visited at least once in
+120 cycles plus the pauses for reads. Fewer than 256 events fall between two
+visits, because an event pulses at most once per cycle of its domain, the
+fastest domain runs at 1.4 times the core clock, and a read pauses the sweep
+for only three cycles. A read returns the stored total plus the steps not yet
+added, so it is exact up to the events still in the Gray crossing. It waits
+until the last sweep write has landed, because a read and a write of one
+address on the two ports of the block RAM in one cycle return undefined data.
+After a register bus reset the sweep first writes zero to every counter,
+which takes 120 core cycles.
 
-The core bank keeps its 104 counters in one block RAM, because they would take
-about 6,600 LUTs as flip-flop counters. Each event steps a free-running 8-bit
-count. A sweep visits one counter per core cycle, adds the steps since its
-last visit to the 32-bit total and stores the step value beside it, so every
-counter is visited at least once in 104 cycles plus the pauses for reads.
-Fewer than 256 events fall between two visits, because an event pulses at
-most once per cycle and a read pauses the sweep for only three cycles. A read
-returns the stored total plus the steps not yet added, so it is exact. It
-waits until the last sweep write has landed, because a read and a write of one
-address on the two ports of the block RAM in one cycle return undefined data. After a register bus reset the
-sweep first writes zero to every counter, which takes 104 core cycles.
-
-A read of a bank took at most 13 register cycles in simulation, well inside
-the 256-cycle time-out. A bank whose clock is stopped, such as an RX bank
-without a PHY clock, answers 0xDEADDEAD and works again as soon as its clock
-returns.
+A read of the bank took at most 13 register cycles in simulation, well inside
+the 256-cycle time-out. A MAC counter keeps its value while its clock is
+stopped, for example an RX counter without a PHY clock, and it can still be
+read. Only a stopped core clock makes a read answer 0xDEADDEAD.
 
 9.6 Reset requests and configuration
 ------------------------------------
 
 ``reset_request`` are flip-flop levels in the register domain, in the bit
 order of RESET_CONTROL. The card top takes each one as an asynchronous reset
-request of its domain. A request is held for 64 register cycles (1.28 us),
-more than three cycles of every domain clock, and a unit that needs the
-request for longer must hold it itself.
+request of its domain. A request is held for at least 64 register cycles
+(1.28 us), more than three cycles of every domain clock, and a unit that
+needs the request for longer must hold it itself.
 
 The core-domain configuration (test generator and age limit) and the port
 addresses in the MACs are copied by ``config_bridge``, a toggle handshake that
@@ -202,93 +228,212 @@ synchronizer stages in the core domain.
 9.7 Error log
 -------------
 
-The error log holds up to 513 entries in the register domain (512 in an EBR
-block and one in its output register). Entries are
-made in the core domain and cross through a 16-word asynchronous FIFO. An
-entry is made for every directory insert whose fragment has a flag set or has
-no ID, and for every loss of lock or of the clock. An insert with several
-flags gives one entry with the code of the first flag in the table below. The
-held-slot flag is set inside the directory after the insert, so it makes no
-entry.
+The error log holds up to 513 entries of 72 bits in the register domain (512
+in two EBR blocks and one in the output register of the FIFO). Entries are
+made in the core domain and cross through a 16-word asynchronous FIFO in
+distributed RAM. An entry is made for every directory insert whose fragment
+has a flag set or has no ID, for every loss of lock or of the clock, and for
+every age report. An insert with several flags gives one entry with the code
+of the first flag in the table below. The held-slot flag is set inside the
+directory after the insert, so it makes no entry. A loss of the clock that
+comes with a loss of lock gives code 10.
 
-==== ==================== =======================
-Code Cause                ID bits
-==== ==================== =======================
-8    Orphan (no ID)       0
-3    Link error           Low 24 bits of the ID
-7    Write lost           Low 24 bits of the ID
-1    Overrun              Low 24 bits of the ID
-2    Missing trailer      Low 24 bits of the ID
-5    Header error         Low 24 bits of the ID
-6    Length mismatch      Low 24 bits of the ID
-9    Lock loss            0
-10   Clock loss           0
-11   Held past age limit  Head page in bits 9:0
-==== ==================== =======================
+The entry fields are listed below, from the most significant bit.
+
+========= ===== ==============================================================
+Field     Bits  Contents
+========= ===== ==============================================================
+Code      4     Code of the interface document, section 8.1
+Link      3     Link number
+Repeats   8     Entries merged into this one, 0 for a single one
+ID        32    Full level-1 ID, 0 for codes 8 to 10
+Page      10    Head page of an age report, else 0
+Age       15    Age of an age report in microseconds, else 0
+========= ===== ==============================================================
+
+The codes of inserts are taken in the order below.
+
+==== ==================== ===================
+Code Cause                Priority of flags
+==== ==================== ===================
+8    Orphan (no ID)       First
+3    Link error           Second
+7    Write lost           Third
+1    Overrun              Fourth
+2    Missing trailer      Fifth
+5    Header error         Sixth
+6    Length mismatch      Seventh
+==== ==================== ===================
 
 Each link has one slot for inserts, one for lock and clock events and one for
-age-out reports, and the eighteen slots are emptied in turn, one per core
-cycle while the crossing can take an entry. An insert or link event that
-finds its slot still full is lost. Inserts and link events refill a slot far
-less often than every eighteen cycles, but the write-lost inserts after an
-SRAM reset can come on successive cycles, and then most of such a burst is
-lost from the log.
+age reports, and the eighteen slots are visited in turn, one per core cycle
+while the crossing can take an entry. Inserts are registered once on entry to
+the block, because the directories are spread over the die. An insert or link
+event stores in its slot when the slot is empty or is emptied in the same
+cycle. When the slot waits with the same code it is merged, and the repeats
+field rises by one. Otherwise it is lost and counted in ERROR_LOG_LOST. A
+merge that finds 255 repeats is also counted as lost.
 
-Age reports are never lost while the log has room. The age slot of a link
-takes a report through a ready signal to the age unit, which is high while
-neither the slot nor the register stage in front of it holds a report of
-that link. A fragment that is not taken stays unreported in the age unit and
-is offered again on its next scan pass, so a link's reports enter the log at
-most once in eighteen core cycles. Once the log is full, which is seen in
-the core domain three cycles late, and the crossing holds an entry it cannot
-pass on, the ready signal is held high and reports that find their slot full
-are dropped. AGED_HELD counts every report taken, so it stays right in both
-cases.
+An insert or event slot that has taken an entry or a merge since its last
+visit is passed over, so a burst leaves as one entry once it has paused for a
+whole turn of 18 cycles, or at once when its repeats field is full. A burst of
+up to 256 inserts of one code on a link, such as the write-lost inserts after
+an SRAM reset, therefore gives one entry with the count of the burst. A
+single entry waits 18 to 36 cycles before it leaves its slot.
 
-A core reset loses the entries still in the core domain, but not those
-already in the log.
+Age reports are never merged and never lost while the log has room. The age
+slot of a link takes a report through a ready signal to the age unit, which
+is high while neither the slot nor the register stage in front of it holds a
+report of that link. A fragment that is not taken stays unreported in the age
+unit and is offered again on its next scan pass, so a link's reports enter
+the log at most once in eighteen core cycles. Once the log is full, which is
+seen in the core domain three cycles late, and the crossing holds an entry it
+cannot pass on, the ready signal is held high and reports that find their
+slot full are counted as lost. AGED_HELD counts every report taken, so it
+stays right in both cases.
 
-9.8 Results
------------
+Every loss happens in the core domain, also those caused by a full log,
+because a full log only stops the crossing. The losses of each cycle are
+added to a 32-bit count one cycle later, and the count is mirrored into
+ERROR_LOG_LOST by a ``config_bridge``. The slots, the crossing and the loss
+count are reset only by a register bus reset, so a core reset loses no entry
+that has reached a slot.
+
+9.8 PHY reset and MDIO
+----------------------
+
+The PHY reset pins are driven from the register domain. They are low while
+the register bus reset is asserted, which follows the board reset and the
+lock of PLL 0, and for 500,000 register cycles (10 ms) after it. After that
+each pin is low while its bit of PHY_CONTROL is set. No reset of
+RESET_CONTROL reaches them. A loss of lock of PLL 0 resets the register bus,
+and the PHYs with it, because their pins have no clock without it.
+
+The MDIO master (``mdio_master``) serves both ports with one sequencer and
+sends each frame on the port of the command only. A frame is 64 bit periods
+of 20 register cycles, which gives MDC at 2.5 MHz with a 50 % duty cycle. MDC
+is low between frames. The frame contents are listed below.
+
+========= ===== ==============================================================
+Bits      Width Contents
+========= ===== ==============================================================
+0 to 31   32    Preamble of ones
+32 to 33  2     Start, 01
+34 to 35  2     Operation, 10 for a read and 01 for a write
+36 to 40  5     PHY address
+41 to 45  5     PHY register
+46 to 47  2     Turnaround, 10 driven by the master in a write, released in a
+                read
+48 to 63  16    Data, most significant bit first, released in a read
+========= ===== ==============================================================
+
+The master changes MDIO at the start of each bit period, so the PHY sees
+200 ns of setup and hold around the rising MDC edge. In a read, each bit is
+taken from the synchronized input in the last cycle before the rising edge,
+which sees the pin 340 ns after the previous rising edge, past the 300 ns
+output delay of the PHY. The no-response bit is the level of the second
+turnaround bit, which the pull-up holds high when no PHY answers. A frame
+takes 25.6 us. The card top builds the tristate buffer from
+``phy_mdio_out`` and ``phy_mdio_enable``, and synthesis maps it to the
+bidirectional ECP5 I/O buffer. The pull-up is set in the constraints.
+
+9.9 SRAM window
+---------------
+
+A write of SRAM_WINDOW_ADDR starts a read through a ``handshake_bridge`` to
+the SRAM domain. There the request pulses ``window_read`` of the chosen
+controller, which reads the word between its bursts (SRAM section 7.3) and
+returns data, stored parity and the parity check on ``window_done``. The SRAM
+side answers the handshake when the word returns, at once for SRAM 3, and
+after 1024 SRAM cycles (8.2 us) without a word, so a read that an SRAM-domain
+reset drops never blocks the next one. A failed read leaves the done bit
+clear. The controller returns the word within 400 SRAM cycles (3.2 us) at the
+rated load, and the two crossings add about 14 register cycles, so a read is
+done within 3.5 us. The window never writes the SRAM.
+
+9.10 Results
+------------
 
 The block was synthesized alone with ``synth_ecp5 -nowidelut`` and placed and
 routed out of context with the static placer at a third above each clock.
-The results are given below.
+LUT4 counts each CCU2C as two. The figures before and after the changes of
+this section are given below.
 
-=================== ========================
-Figure              reg_block
-=================== ========================
-LUT4 (with carry)   5372 (budget 4000)
-Flip-flops          3424
-EBR                 3 (budget 4)
-reg_clk             72.6 MHz (67 target)
-core_clk            155.6 MHz (120 target)
-sram_clk            241.8 MHz (167 target)
-rx_clk[0]           226.1 MHz (167 target)
-rx_clk[1]           228.1 MHz (167 target)
-=================== ========================
+=================== ==================== ====================
+Figure              Before               After
+=================== ==================== ====================
+LUT4 (with carry)   5372 (budget 4000)   5582 (budget 4000)
+LUT4, CCU2C         3588, 892            4140, 721
+Flip-flops          3424                 4426
+EBR                 3 (budget 4)         4 (budget 4)
+Distributed RAM     8 DPR16X4            18 DPR16X4
+reg_clk             72.6 MHz             70.4 MHz (67 target)
+core_clk            155.6 MHz            136.3 MHz (120 target)
+sram_clk            241.8 MHz            289.6 MHz (167 target)
+rx_clk[0]           226.1 MHz            344.0 MHz (167 target)
+rx_clk[1]           228.1 MHz            332.0 MHz (167 target)
+=================== ==================== ====================
 
-The LUT figure is over its budget. Synthesized alone, the core bank takes
-about 2,600 LUTs (of which 830 are the 104 step counts), the two RX banks
-about 970, the SRAM bank about 360 and the management server about 540.
+The utilization before was taken from a run of the same flow on the
+unchanged block. Its timing report was overwritten by the later run, so the
+clock figures before are the ones recorded for the block in the previous
+version of this section. The figures after are from one seed.
+
+The LUT figure is over its budget and grew by 210. Moving the sixteen MAC
+counters into the block RAM of the core bank removed the two RX banks and the
+SRAM bank, about 1,330 LUTs, and the shared reset timer removed ten 7-bit
+timers. The error log with its 72-bit entries, full IDs, merging and loss
+count, the MDIO master, the PHY reset timer and the SRAM window added more
+than that. The largest remaining parts are the 104 step counts of 8 bits in
+flip-flops with their 120-input read multiplexer (about 1,500 LUTs) and the
+eighteen error log slots with their entry multiplexer. The flip-flops grew by
+the log slots and the registered inserts. The core clock lost margin to the
+log, and its worst path now runs through the entry multiplexer of the slots
+into the entry register (7.3 ns). The worst register clock path is the
+address decode into the registered bank request (14.2 ns).
 
 The unit testbench (``reg_block_tb``) sends messages on both ports and checks
 every reply word. It covers the identity and default registers, writes that
 reach the core domain and the MAC addresses, unused and read-only addresses,
-counters in all four domains including 100 events in consecutive cycles,
-status words, a time-out on a stopped receive clock and the read after the
-clock returns, reset request lengths, STATUS, ORPHAN_RELEASE pulses, the error
-log with a fragment of two flags, age reports on all six links paced by the
-ready signal until the log is full, six kinds of bad message, both ports at
-once with stalled replies, a 64-address read, a register bus reset, and core
-and register bus resets that must release no orphan. The age reports are
-driven as the age unit drives them, one register stage ahead of the block.
-None may reach a full slot before the log is full, the ready signals must
-all be high once it is, and the 537 entries read back must hold every link's
-reports in order from the first. It passes 31 of 31 checks,
-also with ``CDC_JITTER``, and it catches each of the eight bugs planted in the
-server, the register block and the counter banks. It also fails when the
-ready signal ignores the register stage, and when it is not raised once the
-log is full. The wait of a read for the
-last sweep write is not tested, because the simulated block RAM returns the
-old value where the device returns undefined data.
+counters in all three domains including 100 events in consecutive cycles,
+status words, MAC counters read with their receive clock stopped, a time-out
+on a stopped core clock and the read after the clock returns, reset request
+lengths, STATUS and ORPHAN_RELEASE pulses. The error log is checked with
+entries of four codes read as POP, ID and AGE, a write-lost burst of 40
+inserts in successive cycles on all six links that must give one entry per
+link with 39 repeats and the first ID, a burst of 300 inserts on one link
+that must give a saturated entry and account for every insert in repeats or
+ERROR_LOG_LOST, and age reports on all six links paced by the ready signal
+until the log is full. The 537 or more age entries read back must hold every
+link's reports in order with their ID and age, and ERROR_LOG_LOST must rise
+by exactly the reports taken after the log filled. The PHY resets must rise
+10 ms after the register bus reset, ignore domain resets and follow
+PHY_CONTROL. MDIO frames run against two clause-22 PHY models that check the
+preamble, start, operation and turnaround bits, a master that releases the
+turnaround of a read, 10 ns of setup and hold at the PHY and driver
+contention, and drive their read data 280 ns after each rising
+MDC edge. The cases are a write, reads on both ports, a command ignored while
+busy, and a read of an absent PHY. The SRAM window is checked against
+controller models that answer after 20 to 400 SRAM cycles, with a stored
+parity error, two address writes in one message, SRAM 3, and a read dropped
+as in an SRAM reset followed by a good one. The remaining cases are six kinds
+of bad message, both ports at once with stalled replies, a 64-address read, a
+register bus reset, and core and register bus resets that must release no
+orphan. The age reports are driven as the age unit drives them, one register
+stage ahead of the block. None may reach a full slot before the log is full,
+and the ready signals must all be high once it is.
+
+It passes 57 of 57 checks, also with ``CDC_JITTER``. The planted-bug table of
+the register and MAC testbenches holds eight bugs in the new parts: a slot
+that leaves while a burst still merges, a merge that never happens, age
+losses left out of ERROR_LOG_LOST, ERROR_LOG_AGE taken from the wrong bits, a
+PHY reset of 8 ms, a failed window read reported as done, the no-response bit
+taken from the first turnaround bit, and a read that drives the first
+turnaround bit. Each of the eight is caught, and so is the step-count bug of the counter
+bank, moved from the removed flip-flop counters to the step counts. The
+last of the eight was first missed, and the PHY model now also fails when
+the master drives the turnaround of a read. The wait
+of a read for the last sweep write is not tested, because the simulated block
+RAM returns the old value where the device returns undefined data. The MDIO
+pads and the PHY reset timing were checked only in this testbench, against
+the PHY model, and not on a board.

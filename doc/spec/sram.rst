@@ -7,8 +7,9 @@
 
 Each of the three SRAM controllers (``sram_ctrl``) drives one 36 Mbit
 pipelined no-turnaround synchronous SRAM of 1M x 36 with 2.5 V I/O. It runs in
-the 125 MHz SRAM domain and serves the write streams of links 2s and 2s+1 and
-one read port for each Ethernet port. The SRAM word address is the link select
+the 125 MHz SRAM domain and serves the write streams of links 2s and 2s+1, one
+read port for each Ethernet port and a one-word read window for the register
+block. The SRAM word address is the link select
 bit, the 10-bit page and the 9-bit word offset. Bits 35:32 of every word carry
 the even parity of data bytes 3 to 0.
 
@@ -43,6 +44,11 @@ rd_cmd_valid/ready  2, 2   Command handshake, index is the Ethernet port
 rd_data             32     Read word, shared by both ports
 rd_parity_error     1      Parity error on the word in ``rd_data``
 rd_data_valid       2      One bit per port, high for each word of that port
+window_read         1      Pulse that requests a one-word window read
+window_address      20     Word address of the window read, held until done
+window_done         1      Pulse when the window word is in ``window_word``
+window_word         36     Data and stored parity of the window word, held
+window_parity_error 1      Parity error on ``window_word``, held
 sram_clk_pad        1      Forwarded SRAM clock
 sram_addr_pad       20     Word address
 sram_dq_pad         36     Data with parity in bits 35:32
@@ -60,8 +66,17 @@ words left. A cycle without a burst owner grants the next requester in
 round-robin order and issues no access, so the SRAM sees a deselect cycle
 before every burst. A write burst ends after 128 words or when its stream runs
 empty. A read burst ends after 64 words or at the end of its command, and a
-longer command continues in a later burst. The register-bus read window at the
-lowest priority is not implemented.
+longer command continues in a later burst.
+
+A window read is granted like a burst of one word, with its own deselect
+cycle before it and after it. It is granted when no other requester is
+waiting, or when the round-robin order passes from requester 3 back to 0, so
+it takes the place of a fifth requester after the second read port. It waits
+for at most one burst of each of the four others, 128 + 128 + 64 + 64 words
+and four deselect cycles, and its word returns on ``window_done`` seven
+cycles after the grant, 397 cycles or 3.2 us in all. The window word goes to
+``window_word`` only, never to ``rd_data_valid``, and the window never
+writes.
 
 A write word is taken from its stream in the cycle it is issued. The address
 leaves on the next rising edge and the data two edges later. The SRAM takes
@@ -230,19 +245,24 @@ about 130 flip-flops to the count below. A second run with the pad cells on
 the SRAM 0 pins of the pin plan packs every ODDRX1F and IDDRX1F into the I/O
 logic of its pin (59 cells, each data pin holding both), and meets 125 MHz.
 nextpnr does not time the pads themselves, so the figures of 7.5 stand until
-they are checked against the device timing. The results of the
-out-of-context run are given below.
+they are checked against the device timing. The second run was not
+repeated after the window read was added. The results of the out-of-context
+run before and after the window read are given below.
 
-=========================== ==============
-Figure                      Value
-=========================== ==============
-LUT4                        222
-CCU2C                       24
-Logic cells (LUT positions) 292
-Flip-flops                  396
-EBR                         0
-Fmax out of context         230.3 MHz
-=========================== ==============
+=========================== ============== ==============
+Figure                      Before         With window
+=========================== ============== ==============
+LUT4                        223            260
+CCU2C                       24             24
+Logic cells (LUT positions) 293            330
+Flip-flops                  396            442
+EBR                         0              0
+Fmax out of context         239.0 MHz      215.3 MHz
+=========================== ============== ==============
+
+The window adds a fifth grant case to the arbiter and a 36-bit held word. The
+worst path runs from the burst owner through the round-robin choice to the
+window grant, 4.6 ns against 6.0 ns at 167 MHz.
 
 7.7 Unit testbench
 ------------------
@@ -254,8 +274,11 @@ The IDDRX1F model turns a sample taken inside its setup or hold window into X.
 The cases are a lone read (latency), pages written at full rate and read back
 while other pages are written, two injected parity errors, writes at full rate
 against reads so that write bursts end at their limit, writes at link line
-rate against two read ports that always request, and a reset in mid-traffic
-followed by a read command in the first cycle after it. The run checks every read
+rate against two read ports that always request with a window read every 500
+cycles, and a reset in mid-traffic followed by a read command in the first
+cycle after it. Each window word, with its stored parity and parity flag, is
+compared with the SRAM model, one of them on a word with a parity error, and
+no window read may take more than 400 cycles. The run checks every read
 word and its parity flag, one ``last_written`` pulse per last word after the
 word is in the SRAM, exactly one deselect cycle at the tightest switches in
 both directions, no handshake during the reset, no timing violation and no

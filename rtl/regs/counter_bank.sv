@@ -2,14 +2,16 @@
 // counter_bank.sv : event counters and status read across domains
 // ============================================================================
 module counter_bank #(
-  parameter int COUNTERS     = 4,
-  parameter int STATUS_WORDS = 1,
-  parameter int TIMEOUT      = 256
+  parameter int COUNTERS        = 104,
+  parameter int REMOTE_COUNTERS = 16,
+  parameter int STATUS_WORDS    = 32,
+  parameter int TIMEOUT         = 256
 ) (
   // counting domain
-  input  logic                          clk,
-  input  logic [COUNTERS-1:0]           events,
-  input  logic [STATUS_WORDS-1:0][31:0] status,
+  input  logic                             clk,
+  input  logic [COUNTERS-1:0]              events,
+  input  logic [REMOTE_COUNTERS-1:0][7:0]  remote_steps,   // free-running counts
+  input  logic [STATUS_WORDS-1:0][31:0]    status,
 
   // register domain
   input  logic                          reg_clk,
@@ -19,10 +21,8 @@ module counter_bank #(
   output logic                          read_done,
   output logic [31:0]                   read_data
 );
-  // Banks of more than this many counters keep them in block RAM
-  localparam int FLOP_LIMIT = 16;
-
-  localparam int STATUS_BITS  = $clog2(STATUS_WORDS + 1);
+  localparam int TOTAL        = COUNTERS + REMOTE_COUNTERS;
+  localparam int STATUS_BITS  = $clog2(STATUS_WORDS);
   localparam int STATUS_SLOTS = 1 << STATUS_BITS;
 
   logic        rst;
@@ -50,161 +50,129 @@ module counter_bank #(
     for (int k = 0; k < STATUS_SLOTS; k++)
       status_slot[k] = k < STATUS_WORDS ? status[k] : 32'hDEAD_BEEF;
 
-  assign status_offset = request_index - 8'(COUNTERS);
+  assign status_offset = request_index - 8'(TOTAL);
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       status_range  <= 1'b0;
       status_select <= '0;
     end else if (request_valid) begin
-      status_range  <= int'(request_index) >= COUNTERS && int'(status_offset) < STATUS_WORDS;
+      status_range  <= int'(request_index) >= TOTAL && int'(status_offset) < STATUS_WORDS;
       status_select <= status_offset[STATUS_BITS-1:0];
     end
 
-  if (COUNTERS <= FLOP_LIMIT) begin : g_flops
-    // ========================================================================
-    // Counters in flip-flops
-    // ========================================================================
-    localparam int COUNT_BITS  = $clog2(COUNTERS);
-    localparam int COUNT_SLOTS = 1 << COUNT_BITS;
+  // ==========================================================================
+  // Counters in block RAM with free-running step counts
+  // ==========================================================================
+  // Each event steps a free-running 8-bit count, kept in flip-flops here or
+  // in the event's own domain for the remote counters. A sweep visits one
+  // counter per cycle and adds the steps since its last visit, kept beside
+  // the total in block RAM, so every counter is visited once per TOTAL
+  // cycles and fewer than 256 events can fall between two visits. A read
+  // returns the stored total plus the steps not yet added. The step count
+  // is taken one cycle after the block RAM address, from a registered
+  // select, which is exact because the stored step value is the one added.
+  localparam int INDEX_BITS = $clog2(TOTAL);
 
-    logic [31:0] count [COUNT_SLOTS];
-    logic [7:0]  index;
-    logic        pending;
+  logic [39:0]           memory [TOTAL];
+  logic [7:0]            local_steps [COUNTERS];
+  logic [7:0]            steps [TOTAL];
+  logic [INDEX_BITS-1:0] sweep;
+  logic                  clearing;
+  logic                  host_wait;
+  logic [1:0]            drain;
+  logic [7:0]            index;
 
-    always_ff @(posedge clk or posedge rst)
-      if (rst)
-        for (int i = 0; i < COUNT_SLOTS; i++) count[i] <= '0;
-      else
-        for (int i = 0; i < COUNTERS; i++)
-          if (events[i]) count[i] <= count[i] + 1'b1;
+  logic                  issue_sweep;
+  logic                  issue_host;
+  logic [INDEX_BITS-1:0] read_address;
+  logic [39:0]           read_word;
+  logic [39:0]           read_word_q;
+  logic [2:1]            stage_sweep;
+  logic [2:1]            stage_host;
+  logic [INDEX_BITS-1:0] stage_address [2:1];
+  logic [7:0]            stage_steps [2:2];
+  logic [7:0]            new_steps;
+  logic [31:0]           new_total;
+  logic                  host_status;
+  logic [31:0]           status_word;
 
-    always_ff @(posedge clk or posedge rst)
-      if (rst) begin
-        index        <= '0;
-        pending      <= 1'b0;
-        answer_valid <= 1'b0;
-        answer       <= '0;
-      end else begin
-        pending      <= request_valid;
-        answer_valid <= pending;
-        if (request_valid) index <= request_index;
-        if (pending) begin
-          if (int'(index) < COUNTERS) answer <= count[index[COUNT_BITS-1:0]];
-          else if (status_range)      answer <= status_slot[status_select];
-          else                        answer <= 32'hDEAD_BEEF;
-        end
+  assign issue_host   = host_wait && drain == 0 && !clearing;
+  assign issue_sweep  = !host_wait && !clearing;
+  assign read_address = issue_host ? INDEX_BITS'(index) : sweep;
+  assign new_steps    = stage_steps[2] - read_word_q[39:32];
+  assign new_total    = read_word_q[31:0] + 32'(new_steps);
+
+  // free-running event counts
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      for (int i = 0; i < COUNTERS; i++) local_steps[i] <= '0;
+    else
+      for (int i = 0; i < COUNTERS; i++)
+        if (events[i]) local_steps[i] <= local_steps[i] + 1'b1;
+
+  always_comb begin
+    for (int i = 0; i < COUNTERS; i++)        steps[i]            = local_steps[i];
+    for (int i = 0; i < REMOTE_COUNTERS; i++) steps[COUNTERS + i] = remote_steps[i];
+  end
+
+  // sweep and read sequence
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      sweep         <= '0;
+      clearing      <= 1'b1;
+      host_wait     <= 1'b0;
+      drain         <= '0;
+      stage_sweep   <= '0;
+      stage_host    <= '0;
+      answer_valid  <= 1'b0;
+    end else begin
+      answer_valid <= 1'b0;
+
+      if (clearing || issue_sweep)
+        sweep <= int'(sweep) == TOTAL - 1 ? '0 : sweep + 1'b1;
+      if (clearing && int'(sweep) == TOTAL - 1) clearing <= 1'b0;
+
+      // A read waits until the last sweep write has landed, because a
+      // read and a write of one address on the two ports of the block RAM
+      // in one cycle return undefined data.
+      if (request_valid) begin
+        host_wait <= 1'b1;
+        drain     <= 2'd2;
+      end else if (drain != 0) begin
+        drain <= drain - 1'b1;
       end
-  end else begin : g_ram
-    // ========================================================================
-    // Counters in block RAM with free-running event counts in flip-flops
-    // ========================================================================
-    // Each event steps a free-running 8-bit count. A sweep visits one
-    // counter per cycle and adds the steps since its last visit, kept beside
-    // the total in block RAM, so every counter is visited once per COUNTERS
-    // cycles and fewer than 256 events can fall between two visits. A read
-    // returns the stored total plus the steps not yet added. The step count
-    // is taken one cycle after the block RAM address, from a registered
-    // select, which is exact because the stored step value is the one added.
-    localparam int INDEX_BITS = $clog2(COUNTERS);
+      if (issue_host) host_wait <= 1'b0;
 
-    logic [39:0]           memory [COUNTERS];
-    logic [7:0]            steps [COUNTERS];
-    logic [INDEX_BITS-1:0] sweep;
-    logic                  clearing;
-    logic                  host_wait;
-    logic [1:0]            drain;
-    logic [7:0]            index;
-
-    logic                  issue_sweep;
-    logic                  issue_host;
-    logic [INDEX_BITS-1:0] read_address;
-    logic [39:0]           read_word;
-    logic [39:0]           read_word_q;
-    logic [2:1]            stage_sweep;
-    logic [2:1]            stage_host;
-    logic [INDEX_BITS-1:0] stage_address [2:1];
-    logic [7:0]            stage_steps [2:2];
-    logic [7:0]            new_steps;
-    logic [31:0]           new_total;
-    logic                  host_status;
-    logic [31:0]           status_word;
-
-    assign issue_host   = host_wait && drain == 0 && !clearing;
-    assign issue_sweep  = !host_wait && !clearing;
-    assign read_address = issue_host ? INDEX_BITS'(index) : sweep;
-    assign new_steps    = stage_steps[2] - read_word_q[39:32];
-    assign new_total    = read_word_q[31:0] + 32'(new_steps);
-
-    // free-running event counts
-    always_ff @(posedge clk or posedge rst)
-      if (rst)
-        for (int i = 0; i < COUNTERS; i++) steps[i] <= '0;
-      else
-        for (int i = 0; i < COUNTERS; i++)
-          if (events[i]) steps[i] <= steps[i] + 1'b1;
-
-    // sweep and read sequence
-    always_ff @(posedge clk or posedge rst)
-      if (rst) begin
-        sweep         <= '0;
-        clearing      <= 1'b1;
-        host_wait     <= 1'b0;
-        drain         <= '0;
-        index         <= '0;
-        stage_sweep   <= '0;
-        stage_host    <= '0;
-        stage_address <= '{default: '0};
-        stage_steps   <= '{default: '0};
-        host_status   <= 1'b0;
-        status_word   <= '0;
-        answer_valid  <= 1'b0;
-        answer        <= '0;
-      end else begin
-        answer_valid <= 1'b0;
-
-        if (clearing || issue_sweep)
-          sweep <= int'(sweep) == COUNTERS - 1 ? '0 : sweep + 1'b1;
-        if (clearing && int'(sweep) == COUNTERS - 1) clearing <= 1'b0;
-
-        // A read waits until the last sweep write has landed, because a
-        // read and a write of one address on the two ports of the block RAM
-        // in one cycle return undefined data.
-        if (request_valid) begin
-          host_wait <= 1'b1;
-          drain     <= 2'd2;
-          index     <= request_index;
-        end else if (drain != 0) begin
-          drain <= drain - 1'b1;
-        end
-        if (issue_host) host_wait <= 1'b0;
-
-        stage_sweep      <= {stage_sweep[1], issue_sweep};
-        stage_host       <= {stage_host[1], issue_host};
-        stage_address[1] <= read_address;
-        stage_address[2] <= stage_address[1];
-        stage_steps[2]   <= steps[stage_address[1]];
-
-        if (issue_host) begin
-          host_status <= int'(index) >= COUNTERS;
-          status_word <= status_range ? status_slot[status_select] : 32'hDEAD_BEEF;
-        end
-
-        if (stage_host[2]) begin
-          answer_valid <= 1'b1;
-          answer       <= host_status ? status_word : new_total;
-        end
-      end
-
-    // block RAM with its output register
-    always_ff @(posedge clk) begin
-      read_word   <= memory[read_address];
-      read_word_q <= read_word;
-      if (clearing)
-        memory[sweep] <= '0;
-      else if (stage_sweep[2])
-        memory[stage_address[2]] <= {stage_steps[2], new_total};
+      stage_sweep  <= {stage_sweep[1], issue_sweep};
+      stage_host   <= {stage_host[1], issue_host};
+      if (stage_host[2]) answer_valid <= 1'b1;
     end
+
+  // read index, pipeline and answer
+  always_ff @(posedge clk) begin
+    if (request_valid) index <= request_index;
+
+    stage_address[1] <= read_address;
+    stage_address[2] <= stage_address[1];
+    stage_steps[2]   <= steps[stage_address[1]];
+
+    if (issue_host) begin
+      host_status <= int'(index) >= TOTAL;
+      status_word <= status_range ? status_slot[status_select] : 32'hDEAD_BEEF;
+    end
+
+    if (stage_host[2]) answer <= host_status ? status_word : new_total;
+  end
+
+  // block RAM with its output register
+  always_ff @(posedge clk) begin
+    read_word   <= memory[read_address];
+    read_word_q <= read_word;
+    if (clearing)
+      memory[sweep] <= '0;
+    else if (stage_sweep[2])
+      memory[stage_address[2]] <= {stage_steps[2], new_total};
   end
 
   // ==========================================================================

@@ -46,6 +46,8 @@ module reg_block #(
   input  logic [5:0][31:0]                 lane_delays,
   input  logic [5:0]                       aged_valid,       // age-out reports, per link
   input  logic [5:0][9:0]                  aged_page,
+  input  logic [5:0][31:0]                 aged_id,
+  input  logic [5:0][14:0]                 aged_age,         // microseconds
   input  logic [5:0][10:0]                 aged_held,
   output logic [5:0]                       aged_ready,       // a report can be taken
 
@@ -57,13 +59,25 @@ module reg_block #(
   input  rob_pkg::port_events_t [1:0]      port_events,
   input  logic [1:0][4:0]                  outstanding,
 
-  // SRAM domain MAC transmit events
+  // SRAM domain MAC transmit events and window reads, index = SRAM
   input  logic                             sram_clk,
   input  logic [1:0][1:0]                  tx_events,
+  output logic [2:0]                       window_read,
+  output logic [19:0]                      window_address,
+  input  logic [2:0]                       window_done,
+  input  logic [2:0][35:0]                 window_word,
+  input  logic [2:0]                       window_parity_error,
 
   // RX domain MAC receive events
   input  logic [1:0]                       rx_clk,
-  input  logic [1:0][5:0]                  rx_events
+  input  logic [1:0][5:0]                  rx_events,
+
+  // PHY reset and management, register domain, index = Ethernet port
+  output logic [1:0]                       phy_reset_n,
+  output logic [1:0]                       phy_mdc,
+  output logic [1:0]                       phy_mdio_out,
+  output logic [1:0]                       phy_mdio_enable,
+  input  logic [1:0]                       phy_mdio_in       // asynchronous
 );
   import rob_pkg::*;
 
@@ -72,9 +86,13 @@ module reg_block #(
   localparam int          LINK_COUNTERS    = 15;
   localparam int          PORT_COUNTERS    = 7;
   localparam int          CORE_COUNTERS    = LINKS*LINK_COUNTERS + PORTS*PORT_COUNTERS;
+  localparam int          TX_BASE          = CORE_COUNTERS;
+  localparam int          RX_BASE          = TX_BASE + PORTS*2;
+  localparam int          MAC_COUNTERS     = PORTS*2 + PORTS*6;
   localparam int          CORE_STATUS      = LINKS*5 + PORTS;
-  localparam int          LINK_STATUS_BASE = CORE_COUNTERS;
-  localparam int          PORT_STATUS_BASE = CORE_COUNTERS + LINKS*5;
+  localparam int          LINK_STATUS_BASE = CORE_COUNTERS + MAC_COUNTERS;
+  localparam int          PORT_STATUS_BASE = LINK_STATUS_BASE + LINKS*5;
+  localparam int          PHY_RESET_CYCLES = 500_000;
 
   // ==========================================================================
   // Management server
@@ -106,9 +124,7 @@ module reg_block #(
   // ==========================================================================
   // Address decode
   // ==========================================================================
-  typedef enum logic [2:0] {
-    TARGET_LOCAL, TARGET_CORE, TARGET_SRAM, TARGET_RX0, TARGET_RX1, TARGET_NONE
-  } target_e;
+  typedef enum logic [1:0] {TARGET_LOCAL, TARGET_CORE, TARGET_NONE} target_e;
 
   target_e    target;
   logic [7:0] bank_index;
@@ -149,16 +165,16 @@ module reg_block #(
                               + int'(offset) - 1);
             end
             5'h08, 5'h09, 5'h0A, 5'h0B: begin
-              target     = unit[0] ? TARGET_RX1 : TARGET_RX0;
-              bank_index = 8'(offset - 5'h08);
+              target     = TARGET_CORE;
+              bank_index = 8'(RX_BASE + int'(unit) * 6 + int'(offset) - 8);
             end
             5'h0C, 5'h0D: begin
-              target     = TARGET_SRAM;
-              bank_index = 8'(int'(unit) * 2 + int'(offset) - 12);
+              target     = TARGET_CORE;
+              bank_index = 8'(TX_BASE + int'(unit) * 2 + int'(offset) - 12);
             end
             5'h0E, 5'h0F: begin
-              target     = unit[0] ? TARGET_RX1 : TARGET_RX0;
-              bank_index = 8'(offset - 5'h0A);
+              target     = TARGET_CORE;
+              bank_index = 8'(RX_BASE + int'(unit) * 6 + int'(offset) - 10);
             end
             default: ;
           endcase
@@ -175,15 +191,31 @@ module reg_block #(
   logic [31:0]       age_limit_reg;
   logic [5:0]        orphan_toggle;
   logic [9:0]        reset_pending;
-  logic [6:0]        reset_timer [10];
+  logic [9:0]        reset_mask;
+  logic [6:0]        reset_timer;
   logic [9:0]        in_reset_sync;
   logic [1:0]        locked_sync;
+  logic [1:0]        phy_control;
   logic [31:0]       local_read;
   logic              local_valid;
+
   logic              log_pop;
-  logic [31:0]       log_entry;
+  logic [71:0]       log_entry;
   logic              log_entry_valid;
   logic [9:0]        log_level;
+  logic [31:0]       log_id_reg;
+  logic [14:0]       log_age_reg;
+  logic [31:0]       log_lost;
+
+  logic              mdio_busy;
+  logic              mdio_no_response;
+  logic [15:0]       mdio_read_data;
+
+  logic [21:0]       window_address_reg;
+  logic [31:0]       window_data_reg;
+  logic [3:0]        window_parity_reg;
+  logic              window_parity_error_reg;
+  logic              window_complete;
 
   logic [1:0][15:0]  mac_high;
   logic [1:0][31:0]  mac_low;
@@ -210,20 +242,32 @@ module reg_block #(
       8'h04: local_read = {4'h0, test_length_reg, 10'h0, test_enable_reg};
       8'h05: local_read = age_limit_reg;
       8'h06: local_read = {22'h0, log_level};
-      8'h07: local_read = log_entry_valid ? log_entry : 32'h0;
+      8'h07: local_read = log_entry_valid ? {log_entry[71:68], 1'b0, log_entry[67:57], 6'h0,
+                                             log_entry[24:15]} : 32'h0;
       8'h08: local_read = 32'h0;
+      8'h09: local_read = log_id_reg;
+      8'h0A: local_read = {17'h0, log_age_reg};
+      8'h0B: local_read = log_lost;
+      8'h0C: local_read = {30'h0, phy_control};
+      8'h0D: local_read = 32'h0;
+      8'h0E: local_read = {mdio_busy, mdio_no_response, 14'h0, mdio_read_data};
       8'h10: local_read = {16'h0, mac_high[0]};
       8'h11: local_read = mac_low[0];
       8'h12: local_read = ip_reg[0];
       8'h14: local_read = {16'h0, mac_high[1]};
       8'h15: local_read = mac_low[1];
       8'h16: local_read = ip_reg[1];
+      8'h18: local_read = {10'h0, window_address_reg};
+      8'h19: local_read = window_data_reg;
+      8'h1A: local_read = {window_complete, 26'h0, window_parity_error_reg, window_parity_reg};
       default: local_valid = 1'b0;
     endcase
   end
 
   logic local_access;
+  logic local_write;
   assign local_access = access_start && target == TARGET_LOCAL;
+  assign local_write  = local_access && access_write && local_valid;
   assign log_pop      = local_access && !access_write && access_address[7:0] == 8'h07
                         && log_entry_valid;
 
@@ -233,36 +277,45 @@ module reg_block #(
       test_length_reg <= 12'd256;
       age_limit_reg   <= '0;
       orphan_toggle   <= '0;
-      reset_pending   <= '0;
+      phy_control     <= '0;
       mac_high        <= {16'h0200, 16'h0200};
       mac_low         <= {32'h0000_0011, 32'h0000_0010};
       ip_reg          <= {32'h0A00_000B, 32'h0A00_000A};
-      for (int d = 0; d < 10; d++) reset_timer[d] <= '0;
-    end else begin
-      // reset requests held for RESET_HOLD register cycles
-      for (int d = 0; d < 10; d++)
-        if (reset_timer[d] != 0) reset_timer[d] <= reset_timer[d] - 1'b1;
-      for (int d = 0; d < 10; d++) reset_pending[d] <= reset_timer[d] != 0;
+    end else if (local_write)
+      case (access_address[7:0])
+        8'h04: begin
+          test_enable_reg <= access_data[5:0];
+          test_length_reg <= access_data[27:16];
+        end
+        8'h05: age_limit_reg <= access_data;
+        8'h08: orphan_toggle <= orphan_toggle ^ access_data[5:0];
+        8'h0C: phy_control   <= access_data[1:0];
+        8'h10: mac_high[0]   <= access_data[15:0];
+        8'h11: mac_low[0]    <= access_data;
+        8'h12: ip_reg[0]     <= access_data;
+        8'h14: mac_high[1]   <= access_data[15:0];
+        8'h15: mac_low[1]    <= access_data;
+        8'h16: ip_reg[1]     <= access_data;
+        default: ;
+      endcase
 
-      if (local_access && access_write)
-        case (access_address[7:0])
-          8'h02:
-            for (int d = 0; d < 10; d++)
-              if (access_data[d]) reset_timer[d] <= 7'(RESET_HOLD);
-          8'h04: begin
-            test_enable_reg <= access_data[5:0];
-            test_length_reg <= access_data[27:16];
-          end
-          8'h05: age_limit_reg <= access_data;
-          8'h08: orphan_toggle <= orphan_toggle ^ access_data[5:0];
-          8'h10: mac_high[0] <= access_data[15:0];
-          8'h11: mac_low[0]  <= access_data;
-          8'h12: ip_reg[0]   <= access_data;
-          8'h14: mac_high[1] <= access_data[15:0];
-          8'h15: mac_low[1]  <= access_data;
-          8'h16: ip_reg[1]   <= access_data;
-          default: ;
-        endcase
+  // Reset requests share one hold timer. A write restarts it, so a domain
+  // written twice in a row stays requested until the last write has aged.
+  always_ff @(posedge reg_clk or posedge reg_rst)
+    if (reg_rst) begin
+      reset_timer   <= '0;
+      reset_mask    <= '0;
+      reset_pending <= '0;
+    end else begin
+      if (local_write && access_address[7:0] == 8'h02 && access_data[9:0] != 0) begin
+        reset_timer <= 7'(RESET_HOLD);
+        reset_mask  <= reset_mask | access_data[9:0];
+      end else if (reset_timer != 0) begin
+        reset_timer <= reset_timer - 1'b1;
+      end else begin
+        reset_mask <= '0;
+      end
+      reset_pending <= reset_timer != 0 ? reset_mask : '0;
     end
 
   assign reset_request = reset_pending;
@@ -272,6 +325,151 @@ module reg_block #(
       mac_address[p] = {mac_high[p], mac_low[p]};
       ip_address[p]  = ip_reg[p];
     end
+
+  // ==========================================================================
+  // PHY reset and MDIO
+  // ==========================================================================
+  logic [18:0] phy_hold;
+  logic        phy_released;
+
+  always_ff @(posedge reg_clk or posedge reg_rst)
+    if (reg_rst) begin
+      phy_hold     <= '0;
+      phy_released <= 1'b0;
+      phy_reset_n  <= '0;
+    end else begin
+      if (!phy_released) begin
+        phy_hold <= phy_hold + 1'b1;
+        if (phy_hold == 19'(PHY_RESET_CYCLES - 1)) phy_released <= 1'b1;
+      end
+      phy_reset_n <= {2{phy_released}} & ~phy_control;
+    end
+
+  mdio_master mdio (
+    .clk              (reg_clk),
+    .rst              (reg_rst),
+    .start            (local_write && access_address[7:0] == 8'h0D),
+    .port             (access_data[29]),
+    .read             (access_data[28]),
+    .phy_address      (access_data[25:21]),
+    .register_address (access_data[20:16]),
+    .write_data       (access_data[15:0]),
+    .busy             (mdio_busy),
+    .no_response      (mdio_no_response),
+    .read_data        (mdio_read_data),
+    .mdc              (phy_mdc),
+    .mdio_out         (phy_mdio_out),
+    .mdio_enable      (phy_mdio_enable),
+    .mdio_in          (phy_mdio_in));
+
+  // ==========================================================================
+  // SRAM window
+  // ==========================================================================
+  // An address write that arrives while a read is in flight waits for it, and
+  // only the read of the last address written sets the done bit.
+  logic        window_pending;
+  logic        window_busy;
+  logic        window_request;
+  logic        window_answer;
+  logic        window_timeout;
+  logic [37:0] window_response;
+
+  assign window_request = window_pending && !window_busy;
+
+  always_ff @(posedge reg_clk or posedge reg_rst)
+    if (reg_rst) begin
+      window_address_reg <= '0;
+      window_pending     <= 1'b0;
+      window_busy        <= 1'b0;
+      window_complete    <= 1'b0;
+    end else begin
+      if (window_request) begin
+        window_pending <= 1'b0;
+        window_busy    <= 1'b1;
+      end
+      if (window_answer || window_timeout) window_busy <= 1'b0;
+      if (window_answer && window_response[37] && !window_pending) window_complete <= 1'b1;
+
+      if (local_write && access_address[7:0] == 8'h18) begin
+        window_address_reg <= access_data[21:0];
+        window_pending     <= 1'b1;
+        window_complete    <= 1'b0;
+      end
+    end
+
+  always_ff @(posedge reg_clk)
+    if (window_answer && window_response[37] && !window_pending) begin
+      window_parity_error_reg <= window_response[36];
+      window_parity_reg       <= window_response[35:32];
+      window_data_reg         <= window_response[31:0];
+    end
+
+  // SRAM domain side, which answers every request, also one that the
+  // controller drops in an SRAM-domain reset, so the handshake never stalls
+  localparam int WINDOW_LIMIT = 1024;
+
+  logic        window_rst;
+  logic        window_start;
+  logic [21:0] window_target;
+  logic        window_serving;
+  logic [1:0]  window_sram;
+  logic [9:0]  window_timer;
+  logic        window_finished;
+  logic [37:0] window_result;
+  logic        window_done_any;
+  logic [36:0] window_word_any;
+
+  reset_sync window_reset (.clk(sram_clk), .arst(reg_rst), .rst(window_rst));
+
+  handshake_bridge #(.REQUEST_WIDTH(22), .RESPONSE_WIDTH(38), .TIMEOUT_CYCLES(2048)) window_bridge (
+    .src_clk            (reg_clk),
+    .src_rst            (reg_rst),
+    .src_request        (window_request),
+    .src_request_data   (window_address_reg),
+    .src_busy           (),
+    .src_response_valid (window_answer),
+    .src_response_data  (window_response),
+    .src_timeout        (window_timeout),
+    .dst_clk            (sram_clk),
+    .dst_rst            (window_rst),
+    .dst_request_valid  (window_start),
+    .dst_request_data   (window_target),
+    .dst_response_valid (window_finished),
+    .dst_response_data  (window_result)
+  );
+
+  always_ff @(posedge sram_clk or posedge window_rst)
+    if (window_rst) begin
+      window_read     <= '0;
+      window_serving  <= 1'b0;
+      window_timer    <= '0;
+      window_finished <= 1'b0;
+      window_done_any <= 1'b0;
+    end else begin
+      window_read     <= '0;
+      window_finished <= 1'b0;
+      window_done_any <= window_serving && window_done[window_sram];
+      if (window_start) begin
+        window_serving <= 1'b1;
+        window_timer   <= '0;
+        if (window_target[21:20] != 2'd3) window_read[window_target[21:20]] <= 1'b1;
+      end else if (window_serving) begin
+        window_timer <= window_timer + 1'b1;
+        if (window_done_any || window_sram == 2'd3 || window_timer == 10'(WINDOW_LIMIT - 1)) begin
+          window_serving  <= 1'b0;
+          window_finished <= 1'b1;
+        end
+      end
+    end
+
+  always_ff @(posedge sram_clk) begin
+    if (window_start) begin
+      window_sram    <= window_target[21:20];
+      window_address <= window_target[19:0];
+    end
+    window_word_any <= {window_parity_error[window_sram], window_word[window_sram]};
+    window_result   <= {window_done_any, window_word_any};
+  end
 
   // ==========================================================================
   // Core domain configuration
@@ -318,13 +516,38 @@ module reg_block #(
     end
 
   // ==========================================================================
-  // Counter banks
+  // Counter bank
   // ==========================================================================
+  // The MAC counters step 8-bit Gray counts in their own domains, which the
+  // core bank reads as step counts of its own.
   logic [CORE_COUNTERS-1:0]       core_events;
   logic [CORE_STATUS-1:0][31:0]   core_status;
-  logic [3:0]                     bank_start;
-  logic [3:0]                     bank_done;
-  logic [3:0][31:0]               bank_data;
+  logic [MAC_COUNTERS-1:0][7:0]   mac_steps;
+  logic                           log_rst;
+  logic                           sram_count_rst;
+  logic [1:0]                     rx_count_rst;
+  logic                           bank_start;
+  logic [7:0]                     bank_request;
+  logic                           bank_done;
+  logic [31:0]                    bank_data;
+
+  reset_sync sram_count_reset (.clk(sram_clk), .arst(reg_rst), .rst(sram_count_rst));
+
+  for (genvar k = 0; k < PORTS*2; k++) begin : g_tx_steps
+    gray_count_sync #(.WIDTH(8)) tx_step (
+      .src_clk(sram_clk), .src_rst(sram_count_rst), .src_increment(tx_events[k/2][k%2]),
+      .dst_clk(core_clk), .dst_rst(log_rst), .dst_count(mac_steps[k]));
+  end
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_rx
+    reset_sync rx_count_reset (.clk(rx_clk[p]), .arst(reg_rst), .rst(rx_count_rst[p]));
+
+    for (genvar k = 0; k < 6; k++) begin : g_rx_steps
+      gray_count_sync #(.WIDTH(8)) rx_step (
+        .src_clk(rx_clk[p]), .src_rst(rx_count_rst[p]), .src_increment(rx_events[p][k]),
+        .dst_clk(core_clk), .dst_rst(log_rst), .dst_count(mac_steps[PORTS*2 + 6*p + k]));
+    end
+  end
 
   always_comb begin
     for (int n = 0; n < LINKS; n++) begin
@@ -344,91 +567,120 @@ module reg_block #(
     end
   end
 
-  always_comb
-    for (int b = 0; b < 4; b++)
-      bank_start[b] = access_start && !access_write && int'(target) == b + 1;
+  // bank request registered after the address decode
+  always_ff @(posedge reg_clk or posedge reg_rst)
+    if (reg_rst) bank_start <= 1'b0;
+    else         bank_start <= access_start && !access_write && target == TARGET_CORE;
 
-  counter_bank #(.COUNTERS(CORE_COUNTERS), .STATUS_WORDS(CORE_STATUS)) core_bank (
-    .clk(core_clk), .events(core_events), .status(core_status),
-    .reg_clk(reg_clk), .reg_rst(reg_rst), .read_start(bank_start[0]), .read_index(bank_index),
-    .read_done(bank_done[0]), .read_data(bank_data[0]));
+  always_ff @(posedge reg_clk) bank_request <= bank_index;
 
-  counter_bank #(.COUNTERS(4), .STATUS_WORDS(1)) sram_bank (
-    .clk(sram_clk), .events({tx_events[1], tx_events[0]}), .status(32'h0),
-    .reg_clk(reg_clk), .reg_rst(reg_rst), .read_start(bank_start[1]), .read_index(bank_index),
-    .read_done(bank_done[1]), .read_data(bank_data[1]));
-
-  for (genvar p = 0; p < PORTS; p++) begin : g_rx_bank
-    counter_bank #(.COUNTERS(6), .STATUS_WORDS(1)) rx_bank (
-      .clk(rx_clk[p]), .events(rx_events[p]), .status(32'h0),
-      .reg_clk(reg_clk), .reg_rst(reg_rst), .read_start(bank_start[2+p]), .read_index(bank_index),
-      .read_done(bank_done[2+p]), .read_data(bank_data[2+p]));
-  end
+  counter_bank #(.COUNTERS(CORE_COUNTERS), .REMOTE_COUNTERS(MAC_COUNTERS),
+                 .STATUS_WORDS(CORE_STATUS)) core_bank (
+    .clk(core_clk), .events(core_events), .remote_steps(mac_steps), .status(core_status),
+    .reg_clk(reg_clk), .reg_rst(reg_rst), .read_start(bank_start), .read_index(bank_request),
+    .read_done(bank_done), .read_data(bank_data));
 
   // ==========================================================================
   // Access completion
   // ==========================================================================
-  logic        bank_wait;
-  logic [1:0]  bank_select;
+  logic bank_wait;
 
   always_ff @(posedge reg_clk or posedge reg_rst)
     if (reg_rst) begin
-      access_done      <= 1'b0;
-      access_read_data <= '0;
-      bank_wait        <= 1'b0;
-      bank_select      <= '0;
+      access_done <= 1'b0;
+      bank_wait   <= 1'b0;
     end else begin
       access_done <= 1'b0;
       if (access_start) begin
-        if (target == TARGET_LOCAL) begin
-          access_done      <= 1'b1;
-          access_read_data <= local_valid ? local_read : 32'hDEAD_BEEF;
-        end else if (target == TARGET_NONE) begin
-          access_done      <= 1'b1;
-          access_read_data <= 32'hDEAD_BEEF;
-        end else if (access_write) begin
-          access_done      <= 1'b1;
-          access_read_data <= 32'h0;
-        end else begin
-          bank_wait   <= 1'b1;
-          bank_select <= 2'(int'(target) - 1);
-        end
-      end else if (bank_wait && bank_done[bank_select]) begin
-        bank_wait        <= 1'b0;
-        access_done      <= 1'b1;
-        access_read_data <= bank_data[bank_select];
+        if (target != TARGET_CORE || access_write) access_done <= 1'b1;
+        else                                       bank_wait   <= 1'b1;
+      end else if (bank_wait && bank_done) begin
+        bank_wait   <= 1'b0;
+        access_done <= 1'b1;
       end
     end
 
+  always_ff @(posedge reg_clk)
+    if (access_start) begin
+      if (target == TARGET_LOCAL)     access_read_data <= local_valid ? local_read : 32'hDEAD_BEEF;
+      else if (target == TARGET_NONE) access_read_data <= 32'hDEAD_BEEF;
+      else if (access_write)          access_read_data <= 32'h0;
+    end else if (bank_wait && bank_done) begin
+      access_read_data <= bank_data;
+    end
+
   // ==========================================================================
-  // Error log
+  // Error log, core domain
   // ==========================================================================
   // Each link has an insert slot, an event slot and an age slot, visited in
-  // turn. Inserts and link events refill a slot far less often than the
-  // 18-cycle turn, and an entry that finds its slot full is lost.
+  // turn. An insert or link event whose slot waits with the same code is
+  // merged into it, and one that can be neither stored nor merged is counted
+  // as lost. An insert or event slot is passed over while it has taken an
+  // entry since the last visit, so a burst leaves as one entry once it has
+  // paused for a whole turn or its repeat count is full. The slots and the
+  // loss count are cleared only by a register bus reset, so a core reset
+  // loses nothing that has reached them.
+  typedef struct packed {
+    logic [3:0]  code;
+    logic [2:0]  link;
+    logic [7:0]  repeats;
+    logic [31:0] id;
+    logic [9:0]  page;
+    logic [14:0] age;
+  } log_entry_t;
+
+  logic [5:0]        insert_hit;
+  logic [5:0][3:0]   insert_code;
+  logic [5:0][31:0]  insert_id;
+
+  logic [5:0]        insert_slot_valid;
+  logic [5:0][3:0]   insert_slot_code;
+  logic [5:0][31:0]  insert_slot_id;
+  logic [5:0][7:0]   insert_slot_repeats;
+  logic [5:0]        event_slot_valid;
+  logic [5:0]        event_slot_clock;
+  logic [5:0][7:0]   event_slot_repeats;
+  logic [5:0]        age_slot_valid;
+  logic [5:0][31:0]  age_slot_id;
+  logic [5:0][9:0]   age_slot_page;
+  logic [5:0][14:0]  age_slot_age;
+
   logic [17:0]       slot_valid;
-  logic [17:0][31:0] slot_entry;
+  logic [17:0]       slot_held;
+  logic [17:0]       slot_recent;
+  logic [17:0]       slot_arrival;
+  logic              slot_advance;
+  logic [17:0]       slot_taken;
   logic [4:0]        slot_turn;
+  logic [17:0]       turn_select;
+  logic [2:0]        turn_link;
+  logic              slot_take;
+  log_entry_t        turn_entry;
   logic              core_log_valid;
-  logic [31:0]       core_log_entry;
+  log_entry_t        core_log_entry;
   logic              core_log_ready;
   logic              log_full;
   logic              log_full_at_core;
   logic              log_stalled;
+  logic [17:0]       lost;
+  logic [17:0]       lost_stage;
+  logic [31:0]       lost_total;
+
+  reset_sync log_reset (.clk(core_clk), .arst(reg_rst), .rst(log_rst));
 
   // Age reports are offered only while the age slot is empty and no report
   // is in the stage ahead of this block, so none is lost while the log has
   // room. Once the log is full and the crossing backs up, every report is
-  // taken and dropped, to avoid holding back the held-page count. The
-  // stall is registered to keep the crossing's full flag off the path to
+  // taken and counted as lost, to avoid holding back the held-page count.
+  // The stall is registered to keep the crossing's full flag off the path to
   // the age units, which run across the die.
-  always_ff @(posedge core_clk or posedge core_rst)
-    if (core_rst) log_stalled <= 1'b0;
-    else          log_stalled <= log_full_at_core && core_log_valid && !core_log_ready;
+  always_ff @(posedge core_clk or posedge log_rst)
+    if (log_rst) log_stalled <= 1'b0;
+    else         log_stalled <= log_full_at_core && core_log_valid && !core_log_ready;
 
   always_comb
     for (int n = 0; n < LINKS; n++)
-      aged_ready[n] = (!slot_valid[12+n] && !aged_valid[n]) || log_stalled;
+      aged_ready[n] = (!age_slot_valid[n] && !aged_valid[n]) || log_stalled;
 
   function automatic logic [3:0] error_code(dir_insert_t entry);
     if (!entry.id_valid)                  return 4'd8;
@@ -441,56 +693,196 @@ module reg_block #(
     else                                  return 4'd0;
   endfunction
 
-  always_ff @(posedge core_clk or posedge core_rst)
-    if (core_rst) begin
-      slot_valid     <= '0;
-      slot_entry     <= '0;
+  // inserts registered on entry, the directory being far away
+  always_ff @(posedge core_clk or posedge log_rst)
+    if (log_rst) insert_hit <= '0;
+    else
+      for (int n = 0; n < LINKS; n++)
+        insert_hit[n] <= insert_accepted[n] && error_code(insert[n]) != 4'd0;
+
+  always_ff @(posedge core_clk)
+    for (int n = 0; n < LINKS; n++) begin
+      insert_code[n] <= error_code(insert[n]);
+      insert_id[n]   <= insert[n].l1id;
+    end
+
+  // turn, 2n insert slot, 2n+1 event slot, 12+n age slot, with a one-hot
+  // copy of the turn that keeps the slot controls off the entry multiplexer.
+  // The turn moves only while the entry register is empty, which keeps the
+  // crossing's ready signal off the slot controls at the cost of one entry
+  // in two cycles.
+  always_comb begin
+    for (int n = 0; n < LINKS; n++) begin
+      slot_valid[2*n]   = insert_slot_valid[n];
+      slot_valid[2*n+1] = event_slot_valid[n];
+      slot_valid[12+n]  = age_slot_valid[n];
+      slot_held[2*n]    = slot_recent[2*n] && insert_slot_repeats[n] != 8'hFF;
+      slot_held[2*n+1]  = slot_recent[2*n+1] && event_slot_repeats[n] != 8'hFF;
+      slot_held[12+n]   = 1'b0;
+    end
+
+    turn_link  = slot_turn >= 5'd12 ? 3'(slot_turn - 5'd12) : slot_turn[3:1];
+    turn_entry = '0;
+    turn_entry.link = turn_link;
+    if (slot_turn >= 5'd12) begin
+      turn_entry.code = 4'd11;
+      turn_entry.id   = age_slot_id[turn_link];
+      turn_entry.page = age_slot_page[turn_link];
+      turn_entry.age  = age_slot_age[turn_link];
+    end else if (slot_turn[0]) begin
+      turn_entry.code    = event_slot_clock[turn_link] ? 4'd10 : 4'd9;
+      turn_entry.repeats = event_slot_repeats[turn_link];
+    end else begin
+      turn_entry.code    = insert_slot_code[turn_link];
+      turn_entry.repeats = insert_slot_repeats[turn_link];
+      turn_entry.id      = turn_entry.code == 4'd8 ? 32'h0 : insert_slot_id[turn_link];
+    end
+
+    slot_advance = !core_log_valid;
+    slot_taken   = {18{slot_advance}} & turn_select & slot_valid & ~slot_held;
+    slot_take    = |slot_taken;
+  end
+
+  always_ff @(posedge core_clk or posedge log_rst)
+    if (log_rst) begin
       slot_turn      <= '0;
+      turn_select    <= 18'd1;
+      slot_recent    <= '0;
       core_log_valid <= 1'b0;
-      core_log_entry <= '0;
     end else begin
       if (core_log_valid && core_log_ready) core_log_valid <= 1'b0;
+      if (slot_take) core_log_valid <= 1'b1;
+      if (slot_advance) begin
+        slot_turn   <= slot_turn == 5'd17 ? 5'd0 : slot_turn + 1'b1;
+        turn_select <= {turn_select[16:0], turn_select[17]};
+        slot_recent <= slot_recent & ~turn_select;
+      end
+      for (int k = 0; k < 12; k++)
+        if (slot_arrival[k]) slot_recent[k] <= 1'b1;
+    end
 
-      if (!core_log_valid || core_log_ready) begin
-        if (slot_valid[slot_turn]) begin
-          core_log_valid        <= 1'b1;
-          core_log_entry        <= slot_entry[slot_turn];
-          slot_valid[slot_turn] <= 1'b0;
+  always_ff @(posedge core_clk)
+    if (slot_take) core_log_entry <= turn_entry;
+
+  // store in an empty or emptied slot, merge into a waiting one, else lose
+  logic [5:0] link_event;
+  logic [5:0] insert_store;
+  logic [5:0] insert_merge;
+  logic [5:0] event_store;
+  logic [5:0] event_merge;
+  logic [5:0] age_store;
+
+  always_comb begin
+    slot_arrival = '0;
+    for (int n = 0; n < LINKS; n++) begin
+      link_event[n]   = link_events[n].lock_loss || link_events[n].clock_loss;
+      insert_store[n] = insert_hit[n] && (!insert_slot_valid[n] || slot_taken[2*n]);
+      insert_merge[n] = insert_hit[n] && !insert_store[n]
+                        && insert_slot_code[n] == insert_code[n] && insert_slot_repeats[n] != 8'hFF;
+      event_store[n]  = link_event[n] && (!event_slot_valid[n] || slot_taken[2*n+1]);
+      event_merge[n]  = link_event[n] && !event_store[n]
+                        && event_slot_clock[n] == link_events[n].clock_loss
+                        && event_slot_repeats[n] != 8'hFF;
+      age_store[n]    = aged_valid[n] && (!age_slot_valid[n] || slot_taken[12+n]);
+      slot_arrival[2*n]   = insert_store[n] || insert_merge[n];
+      slot_arrival[2*n+1] = event_store[n] || event_merge[n];
+    end
+  end
+
+  always_ff @(posedge core_clk or posedge log_rst)
+    if (log_rst) begin
+      insert_slot_valid   <= '0;
+      insert_slot_repeats <= '0;
+      event_slot_valid    <= '0;
+      event_slot_repeats  <= '0;
+      age_slot_valid      <= '0;
+      lost                <= '0;
+    end else
+      for (int n = 0; n < LINKS; n++) begin
+        if (slot_taken[2*n])   insert_slot_valid[n] <= 1'b0;
+        if (slot_taken[2*n+1]) event_slot_valid[n]  <= 1'b0;
+        if (slot_taken[12+n])  age_slot_valid[n]    <= 1'b0;
+
+        if (insert_store[n]) begin
+          insert_slot_valid[n]   <= 1'b1;
+          insert_slot_repeats[n] <= '0;
         end
-        slot_turn <= slot_turn == 5'd17 ? 5'd0 : slot_turn + 1'b1;
+        if (insert_merge[n]) insert_slot_repeats[n] <= insert_slot_repeats[n] + 1'b1;
+
+        if (event_store[n]) begin
+          event_slot_valid[n]   <= 1'b1;
+          event_slot_repeats[n] <= '0;
+        end
+        if (event_merge[n]) event_slot_repeats[n] <= event_slot_repeats[n] + 1'b1;
+
+        if (age_store[n]) age_slot_valid[n] <= 1'b1;
+
+        lost[2*n]   <= insert_hit[n] && !insert_store[n] && !insert_merge[n];
+        lost[2*n+1] <= link_event[n] && !event_store[n] && !event_merge[n];
+        lost[12+n]  <= aged_valid[n] && !age_store[n];
       end
 
-      for (int n = 0; n < LINKS; n++) begin
-        if (insert_accepted[n] && error_code(insert[n]) != 4'd0 && !slot_valid[2*n]) begin
-          slot_valid[2*n] <= 1'b1;
-          slot_entry[2*n] <= {error_code(insert[n]), 4'(n), insert[n].l1id[23:0]};
-        end
-        if ((link_events[n].lock_loss || link_events[n].clock_loss) && !slot_valid[2*n+1]) begin
-          slot_valid[2*n+1] <= 1'b1;
-          slot_entry[2*n+1] <= {link_events[n].clock_loss ? 4'd10 : 4'd9, 4'(n), 24'h0};
-        end
-        if (aged_valid[n] && !slot_valid[12+n]) begin
-          slot_valid[12+n] <= 1'b1;
-          slot_entry[12+n] <= {4'd11, 4'(n), 14'h0, aged_page[n]};
-        end
+  always_ff @(posedge core_clk)
+    for (int n = 0; n < LINKS; n++) begin
+      if (insert_store[n]) begin
+        insert_slot_code[n] <= insert_code[n];
+        insert_slot_id[n]   <= insert_id[n];
+      end
+      if (event_store[n]) event_slot_clock[n] <= link_events[n].clock_loss;
+      if (age_store[n]) begin
+        age_slot_id[n]   <= aged_id[n];
+        age_slot_page[n] <= aged_page[n];
+        age_slot_age[n]  <= aged_age[n];
       end
     end
 
+  // losses, counted one stage after the slots
+  always_ff @(posedge core_clk or posedge log_rst)
+    if (log_rst) begin
+      lost_stage <= '0;
+      lost_total <= '0;
+    end else begin
+      lost_stage <= lost;
+      lost_total <= lost_total + 32'($countones(lost_stage));
+    end
+
+  config_bridge #(.WIDTH(32)) lost_bridge (
+    .src_clk   (core_clk),
+    .src_rst   (log_rst),
+    .src_value (lost_total),
+    .dst_clk   (reg_clk),
+    .dst_rst   (reg_rst),
+    .dst_value (log_lost)
+  );
+
+  // ==========================================================================
+  // Error log, register domain
+  // ==========================================================================
   logic        log_cross_valid;
-  logic [31:0] log_cross_data;
+  logic [71:0] log_cross_data;
   logic        log_cross_ready;
 
-  async_fifo #(.WIDTH(32), .DEPTH_LOG2(4)) log_crossing (
-    .wr_clk(core_clk), .wr_rst(core_rst), .wr_valid(core_log_valid), .wr_data(core_log_entry),
+  async_fifo #(.WIDTH(72), .DEPTH_LOG2(4)) log_crossing (
+    .wr_clk(core_clk), .wr_rst(log_rst), .wr_valid(core_log_valid), .wr_data(core_log_entry),
     .wr_ready(core_log_ready), .wr_level(), .wr_in_reset(),
     .rd_clk(reg_clk), .rd_rst(reg_rst), .rd_valid(log_cross_valid), .rd_data(log_cross_data),
     .rd_ready(log_cross_ready), .rd_level(), .rd_in_reset());
 
-  sync_fifo #(.WIDTH(32), .DEPTH_LOG2(9)) log_store (
+  sync_fifo #(.WIDTH(72), .DEPTH_LOG2(9)) log_store (
     .clk(reg_clk), .rst(reg_rst),
     .wr_valid(log_cross_valid), .wr_data(log_cross_data), .wr_ready(log_cross_ready),
     .rd_valid(log_entry_valid), .rd_data(log_entry), .rd_ready(log_pop),
     .level(log_level));
+
+  // ID and age of the entry popped last, cleared by a pop of the empty log
+  always_ff @(posedge reg_clk or posedge reg_rst)
+    if (reg_rst) begin
+      log_id_reg  <= '0;
+      log_age_reg <= '0;
+    end else if (local_access && !access_write && access_address[7:0] == 8'h07) begin
+      log_id_reg  <= log_entry_valid ? log_entry[56:25] : 32'h0;
+      log_age_reg <= log_entry_valid ? log_entry[14:0]  : 15'h0;
+    end
 
   // log full, registered before its synchronizer
   always_ff @(posedge reg_clk or posedge reg_rst)
@@ -498,5 +890,5 @@ module reg_block #(
     else         log_full <= !log_cross_ready;
 
   sync_bit #(.STAGES(2)) log_full_sync (
-    .clk(core_clk), .rst(core_rst), .d(log_full), .q(log_full_at_core));
+    .clk(core_clk), .rst(log_rst), .d(log_full), .q(log_full_at_core));
 endmodule

@@ -16,6 +16,11 @@ module sram_ctrl
   output logic [31:0]            rd_data,
   output logic                   rd_parity_error,
   output logic [1:0]             rd_data_valid,
+  input  logic                   window_read,
+  input  logic [19:0]            window_address,
+  output logic                   window_done,
+  output logic [35:0]            window_word,
+  output logic                   window_parity_error,
   output logic                   sram_clk_pad,
   output logic [19:0]            sram_addr_pad,
   inout  wire  [35:0]            sram_dq_pad,
@@ -62,7 +67,9 @@ module sram_ctrl
   // ==========================================================================
   // Requesters 0 and 1 are the write streams, 2 and 3 the read ports. A cycle
   // without a burst owner grants the next requester in round-robin order and
-  // issues nothing, so every burst starts after one deselect cycle.
+  // issues nothing, so every burst starts after one deselect cycle. The window
+  // read is a one-word burst placed where the rotation passes requester 3, so
+  // it waits for at most one burst of each of the others.
   logic [3:0]            request;
   logic                  owning;
   logic [1:0]            owner;
@@ -70,6 +77,9 @@ module sram_ctrl
   logic [BURST_BITS-1:0] burst_left;
   logic                  choice_valid;
   logic [1:0]            choice;
+  logic                  choice_wraps;
+  logic                  window_pending;
+  logic                  window_turn;
   logic                  issue_write;
   logic                  issue_read;
   logic                  burst_end;
@@ -81,12 +91,14 @@ module sram_ctrl
   always_comb begin
     choice_valid = 1'b0;
     choice       = '0;
+    choice_wraps = 1'b0;
     for (int step = 1; step <= 4; step++) begin
       logic [1:0] candidate;
       candidate = last_owner + 2'(step);
       if (!choice_valid && request[candidate]) begin
         choice_valid = 1'b1;
         choice       = candidate;
+        choice_wraps = step > 3 - int'(last_owner);
       end
     end
   end
@@ -109,19 +121,29 @@ module sram_ctrl
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      owning     <= 1'b0;
-      owner      <= '0;
-      last_owner <= 2'd3;
-      burst_left <= '0;
+      owning      <= 1'b0;
+      owner       <= '0;
+      last_owner  <= 2'd3;
+      burst_left  <= '0;
+      window_turn <= 1'b0;
     end else if (owning) begin
       burst_left <= burst_left - 1'b1;
       if (burst_end) owning <= 1'b0;
+    end else if (window_turn) begin
+      window_turn <= 1'b0;
+    end else if (running && window_pending && (!choice_valid || choice_wraps)) begin
+      window_turn <= 1'b1;
     end else if (choice_valid && running) begin
       owning     <= 1'b1;
       owner      <= choice;
       last_owner <= choice;
       burst_left <= choice[1] ? BURST_BITS'(READ_BURST) : BURST_BITS'(WRITE_BURST);
     end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)              window_pending <= 1'b0;
+    else if (window_read) window_pending <= 1'b1;
+    else if (window_turn) window_pending <= 1'b0;
 
   // ==========================================================================
   // Read port state
@@ -166,6 +188,7 @@ module sram_ctrl
   logic [2:0]                 write_stream;
   logic [READ_STAGES-1:0]     read_valid;
   logic [READ_STAGES-1:0]     read_port;
+  logic [READ_STAGES-1:0]     read_window;
 
   assign write_word = wr_word[owner[0]];
 
@@ -175,9 +198,9 @@ module sram_ctrl
       command_write <= 1'b0;
       read_valid    <= '0;
     end else begin
-      command_valid <= issue_write || issue_read;
+      command_valid <= issue_write || issue_read || window_turn;
       command_write <= issue_write;
-      read_valid    <= {read_valid[READ_STAGES-2:0], issue_read};
+      read_valid    <= {read_valid[READ_STAGES-2:0], issue_read || window_turn};
     end
 
   // A reset clears the command stage at once, so no new access leaves, but
@@ -198,6 +221,8 @@ module sram_ctrl
       command_address <= {owner[0], write_word.page, write_word.offset};
     else if (issue_read)
       command_address <= {read_link[owner_port], read_page[owner_port], read_offset[owner_port]};
+    else if (window_turn)
+      command_address <= window_address;
 
     write_data[0] <= {^write_word.data[31:24], ^write_word.data[23:16],
                       ^write_word.data[15:8],  ^write_word.data[7:0], write_word.data};
@@ -207,6 +232,7 @@ module sram_ctrl
     write_last   <= {write_last[1:0], write_word.last};
     write_stream <= {write_stream[1:0], owner[0]};
     read_port    <= {read_port[READ_STAGES-2:0], owner_port};
+    read_window  <= {read_window[READ_STAGES-2:0], window_turn};
   end
 
   // ==========================================================================
@@ -298,15 +324,26 @@ module sram_ctrl
   end
 
   always_ff @(posedge clk or posedge rst)
-    if (rst) rd_data_valid <= '0;
-    else begin
+    if (rst) begin
       rd_data_valid <= '0;
-      if (read_valid[READ_STAGES-1]) rd_data_valid[read_port[READ_STAGES-1]] <= 1'b1;
+      window_done   <= 1'b0;
+    end else begin
+      rd_data_valid <= '0;
+      if (read_valid[READ_STAGES-1] && !read_window[READ_STAGES-1])
+        rd_data_valid[read_port[READ_STAGES-1]] <= 1'b1;
+      window_done <= read_valid[READ_STAGES-1] && read_window[READ_STAGES-1];
     end
 
   always_ff @(posedge clk) begin
     rd_data         <= dq_in[31:0];
     rd_parity_error <= parity_bad && read_valid[READ_STAGES-1];
   end
+
+  // window word, held until the next window read
+  always_ff @(posedge clk)
+    if (read_valid[READ_STAGES-1] && read_window[READ_STAGES-1]) begin
+      window_word         <= dq_in;
+      window_parity_error <= parity_bad;
+    end
 
 endmodule

@@ -265,6 +265,7 @@ module card_top
   logic [LINKS-1:0]         aged_valid;
   logic [LINKS-1:0][9:0]    aged_page;
   logic [LINKS-1:0][10:0]   aged_held;
+  logic [LINKS-1:0][15:0]   aged_age_us;
   logic [LINKS-1:0]         aged_ready;
 
   always_ff @(posedge core_clock or posedge core_rst)
@@ -392,7 +393,7 @@ module card_top
       .aged_ready   (aged_ready[n]),
       .aged_valid   (aged_valid[n]),
       .aged_page    (aged_page[n]),
-      .aged_age_us  (),
+      .aged_age_us  (aged_age_us[n]),
       .aged_held    (aged_held[n]));
   end
 
@@ -405,6 +406,11 @@ module card_top
   logic       [SRAMS-1:0][31:0]      read_data;
   logic       [SRAMS-1:0]            read_parity_error;
   logic       [PORTS-1:0][SRAMS-1:0] read_data_valid;
+  logic       [SRAMS-1:0]            window_read;
+  logic       [19:0]                 window_address;
+  logic       [SRAMS-1:0]            window_done;
+  logic       [SRAMS-1:0][35:0]      window_word;
+  logic       [SRAMS-1:0]            window_parity_error;
 
   for (genvar s = 0; s < SRAMS; s++) begin : sram
     logic controller_rst;
@@ -434,6 +440,11 @@ module card_top
       .rd_data         (read_data[s]),
       .rd_parity_error (read_parity_error[s]),
       .rd_data_valid   (rd_data_valid),
+      .window_read     (window_read[s]),
+      .window_address  (window_address),
+      .window_done     (window_done[s]),
+      .window_word     (window_word[s]),
+      .window_parity_error (window_parity_error[s]),
       .sram_clk_pad    (sram_clk[s]),
       .sram_addr_pad   (sram_addr[s]),
       .sram_dq_pad     (sram_dq[s]),
@@ -504,9 +515,9 @@ module card_top
       .rgmii_txc        (rgmii_txc[p]),
       .rgmii_txd        (rgmii_txd[p]),
       .rgmii_tx_ctl     (rgmii_tx_ctl[p]),
-      .phy_mdc          (phy_mdc[p]),
-      .phy_mdio         (phy_mdio[p]),
-      .phy_reset_n      (phy_reset_n[p]),
+      .phy_mdc          (),
+      .phy_mdio         (),
+      .phy_reset_n      (),
       .rx_arst          (rx_reset_request[p]),
       .tx_clk           (sram_clock),
       .tx_clk90         (tx_clock_90),
@@ -681,6 +692,8 @@ module card_top
   port_events_t [PORTS-1:0] port_events_stage;
   logic [LINKS-1:0]         aged_valid_stage;
   logic [LINKS-1:0][9:0]    aged_page_stage;
+  logic [LINKS-1:0][31:0]   aged_id_stage;
+  logic [LINKS-1:0][14:0]   aged_age_stage;
 
   always_ff @(posedge core_clock or posedge core_rst)
     if (core_rst) begin
@@ -693,8 +706,21 @@ module card_top
       aged_valid_stage  <= aged_valid;
     end
 
-  always_ff @(posedge core_clock)
+  // The age unit has no level-1 ID output, so age reports are logged with
+  // ID 0.
+  always_ff @(posedge core_clock) begin
     aged_page_stage <= aged_page;
+    aged_id_stage   <= '0;
+    for (int n = 0; n < LINKS; n++) aged_age_stage[n] <= aged_age_us[n][14:0];
+  end
+
+  // MDIO pads, driven only while the master sends
+  logic [PORTS-1:0] mdio_out;
+  logic [PORTS-1:0] mdio_enable;
+
+  for (genvar p = 0; p < PORTS; p++) begin : mdio_pad
+    assign phy_mdio[p] = mdio_enable[p] ? mdio_out[p] : 1'bz;
+  end
 
   reg_block registers (
     .reg_clk            (reg_clock),
@@ -728,6 +754,8 @@ module card_top
     .lane_delays        (lane_delays),
     .aged_valid         (aged_valid_stage),
     .aged_page          (aged_page_stage),
+    .aged_id            (aged_id_stage),
+    .aged_age           (aged_age_stage),
     .aged_held          (aged_held),
     .aged_ready         (aged_ready),
     .insert             (insert),
@@ -736,7 +764,17 @@ module card_top
     .outstanding        (outstanding),
     .sram_clk           (sram_clock),
     .tx_events          (tx_events),
+    .window_read        (window_read),
+    .window_address     (window_address),
+    .window_done        (window_done),
+    .window_word        (window_word),
+    .window_parity_error (window_parity_error),
     .rx_clk             (rgmii_rxc),
-    .rx_events          (rx_events));
+    .rx_events          (rx_events),
+    .phy_reset_n        (phy_reset_n),
+    .phy_mdc            (phy_mdc),
+    .phy_mdio_out       (mdio_out),
+    .phy_mdio_enable    (mdio_enable),
+    .phy_mdio_in        (phy_mdio));
 
 endmodule

@@ -20,8 +20,10 @@ SOURCES = {
                 "rtl/mac/word_slice.sv", "rtl/mac/mac_tx.sv", "rtl/mac/gmac.sv",
                 "tb/unit/gmac_tb.sv"],
     "reg_block_tb": ["rtl/common/rob_pkg.sv"] + COMMON +
-                    ["rtl/regs/config_bridge.sv", "rtl/regs/counter_bank.sv",
-                     "rtl/regs/mgmt_server.sv", "rtl/regs/reg_block.sv",
+                    ["rtl/common/gray_count_sync.sv",
+                     "rtl/regs/config_bridge.sv", "rtl/regs/counter_bank.sv",
+                     "rtl/regs/mgmt_server.sv", "rtl/regs/mdio_master.sv",
+                     "rtl/regs/reg_block.sv",
                      "tb/unit/reg_block_tb.sv"],
 }
 

@@ -20,8 +20,10 @@ module reg_block_tb;
   logic [1:0] rx_clk = '0;
   bit   rx1_running = 1;
 
+  bit   core_running = 1;
+
   always #10000 reg_clk  = ~reg_clk;
-  always #5556  core_clk = ~core_clk;
+  always #5556  if (core_running) core_clk = ~core_clk;
   always #4000  sram_clk = ~sram_clk;
   always #4001  rx_clk[0] = ~rx_clk[0];
   always #3999  if (rx1_running) rx_clk[1] = ~rx_clk[1];
@@ -58,6 +60,8 @@ module reg_block_tb;
   logic [5:0][31:0]        lane_delays = '0;
   logic [5:0]              aged_valid = '0;
   logic [5:0][9:0]         aged_page = '0;
+  logic [5:0][31:0]        aged_id = '0;
+  logic [5:0][14:0]        aged_age = '0;
   logic [5:0][10:0]        aged_held = '0;
   logic [5:0]              aged_ready;
   dir_insert_t [5:0]       insert = '0;
@@ -66,8 +70,72 @@ module reg_block_tb;
   logic [1:0][4:0]         outstanding = '0;
   logic [1:0][1:0]         tx_events = '0;
   logic [1:0][5:0]         rx_events = '0;
+  logic [2:0]              window_read;
+  logic [19:0]             window_address;
+  logic [2:0]              window_done = '0;
+  logic [2:0][35:0]        window_word = '0;
+  logic [2:0]              window_parity_error = '0;
+  logic [1:0]              phy_reset_n;
+  logic [1:0]              phy_mdc;
+  logic [1:0]              phy_mdio_out;
+  logic [1:0]              phy_mdio_enable;
+  logic [1:0]              phy_mdio_in;
 
   reg_block #(.VERSION(32'h0001_0000)) dut (.*);
+
+  // ==========================================================================
+  // PHYs on the management lines
+  // ==========================================================================
+  // Port 0 has a PHY at address 1 and port 1 one at address 3. A line that
+  // nobody drives reads 1, as the pull-up makes it.
+  logic [1:0] phy_drive;
+  logic [1:0] phy_value;
+
+  for (genvar p = 0; p < 2; p++) begin : g_phy
+    assign phy_mdio_in[p] = phy_mdio_enable[p] ? phy_mdio_out[p] : phy_drive[p] ? phy_value[p] : 1'b1;
+
+    mdio_phy_model #(.ADDRESS(p == 0 ? 5'd1 : 5'd3)) phy (
+      .mdc(phy_mdc[p]), .line(phy_mdio_in[p]), .master_enable(phy_mdio_enable[p]),
+      .drive(phy_drive[p]), .value(phy_value[p]));
+  end
+
+  // ==========================================================================
+  // SRAM controllers answering window reads
+  // ==========================================================================
+  // Each answers after 20 to 400 SRAM cycles with a word made from its own
+  // number and the address. Address 0x0BAD carries a wrong parity bit, and
+  // window_drop makes the controllers ignore reads, as in an SRAM reset.
+  bit          window_drop = 0;
+  int          window_reads [3];
+
+  function automatic logic [35:0] sram_word(int sram, logic [19:0] address);
+    logic [31:0] data;
+    logic [3:0]  parity;
+    data = {4'(sram), 8'h5C, address};
+    for (int lane = 0; lane < 4; lane++) parity[lane] = ^data[8*lane +: 8];
+    if (address == 20'h00BAD) parity[2] = !parity[2];
+    return {parity, data};
+  endfunction
+
+  for (genvar s = 0; s < 3; s++) begin : g_sram
+    always @(posedge sram_clk)
+      if (window_read[s]) begin
+        automatic logic [19:0] address = window_address;
+        window_reads[s]++;
+        if (!window_drop)
+          fork
+            begin
+              repeat ($urandom_range(20, 400)) @(posedge sram_clk);
+              window_word[s]         <= sram_word(s, address);
+              window_parity_error[s] <= address == 20'h00BAD;
+              window_done[s]         <= 1'b1;
+              @(posedge sram_clk);
+              window_done[s]         <= 1'b0;
+              window_word[s]         <= 'x;
+            end
+          join_none
+      end
+  end
 
   // ==========================================================================
   // Age reports paced by aged_ready
@@ -85,6 +153,8 @@ module reg_block_tb;
     for (int n = 0; n < LINKS; n++) begin
       aged_valid[n] = age_output[n];
       aged_page[n]  = age_output_page[n];
+      aged_id[n]    = {4'(n), 18'h2_A5A5, age_output_page[n]};
+      aged_age[n]   = 15'(1000 * n + int'(age_output_page[n]));
       age_output[n] = age_taken[n];
       age_output_page[n] = 10'(age_sent[n] - 1);
       if (aged_valid[n] && dut.slot_valid[12+n] && !dut.log_stalled) age_dropped++;
@@ -268,6 +338,54 @@ module reg_block_tb;
       end
     end
 
+  // ==========================================================================
+  // PHY reset monitor and polling helpers
+  // ==========================================================================
+  realtime reg_released = 0;
+  int      phy_reset_checked = 0;
+  int      phy_reset_falls = 0;
+  int      phy_reset_errors = 0;
+
+  always @(negedge reg_rst) reg_released = $realtime;
+
+  always @(posedge phy_reset_n[0]) begin
+    phy_reset_checked++;
+    if ($realtime - reg_released < 10e9 || $realtime - reg_released > 10e9 + 200e3) begin
+      phy_reset_errors++;
+      $display("FAIL %0t: PHY reset released %0.3f us after the register bus reset", $time,
+               ($realtime - reg_released) / 1e6);
+    end
+  end
+
+  always @(negedge phy_reset_n[0] or negedge phy_reset_n[1]) phy_reset_falls++;
+
+  always @(posedge reg_clk)
+    if (reg_rst && phy_reset_n != 2'b00) phy_reset_errors++;
+
+  task automatic wait_mdio(output logic [31:0] status);
+    values_t values;
+    bit      ok;
+    for (int t = 0; t < 40; t++) begin
+      #2000000;
+      read_registers(0, '{32'hE}, values, ok);
+      status = values.size() == 1 ? values[0] : 32'hFFFF_FFFF;
+      if (ok && !status[31]) return;
+    end
+    check(0, "MDIO frame did not end");
+  endtask
+
+  task automatic wait_window(output logic [31:0] state);
+    values_t values;
+    bit      ok;
+    for (int t = 0; t < 40; t++) begin
+      #500000;
+      read_registers(1, '{32'h1A}, values, ok);
+      state = values.size() == 1 ? values[0] : 32'h0;
+      if (ok && state[31]) return;
+    end
+    check(0, "window read not done");
+  endtask
+
   initial begin : cases
     values_t values;
     bit      ok;
@@ -302,7 +420,7 @@ module reg_block_tb;
 
     // unused and read-only addresses
     write_registers(0, '{32'h0, 32'h1234_5678, 32'h0300, 32'h1}, ok);
-    read_registers(0, '{32'h0, 32'h9, 32'h0013, 32'h0114, 32'h01C0, 32'h0240, 32'hFFFF, 32'h0210},
+    read_registers(0, '{32'h0, 32'hF, 32'h0013, 32'h0114, 32'h01C0, 32'h0240, 32'hFFFF, 32'h0210},
                    values, ok);
     check(ok && same(values, '{32'h524F_4236, 32'hDEAD_BEEF, 32'hDEAD_BEEF, 32'hDEAD_BEEF,
                              32'hDEAD_BEEF, 32'hDEAD_BEEF, 32'hDEAD_BEEF, 32'hDEAD_BEEF}),
@@ -366,14 +484,18 @@ module reg_block_tb;
                              32'd16, 32'd0}),
           $sformatf("status words: %s", show(values)));
 
-    // a stopped receive clock times out
+    // a stopped receive clock holds its counts, a stopped core clock times out
     rx1_running = 0;
-    read_registers(1, '{32'h0228, 32'h0000}, values, ok);
-    check(ok && same(values, '{32'hDEAD_DEAD, 32'h524F_4236}), $sformatf("time-out: %s", show(values)));
+    read_registers(1, '{32'h0228, 32'h0208}, values, ok);
+    check(ok && same(values, '{32'd0, 32'd6}), $sformatf("stopped receive clock: %s", show(values)));
     rx1_running = 1;
+    core_running = 0;
+    read_registers(1, '{32'h0101, 32'h0000}, values, ok);
+    check(ok && same(values, '{32'hDEAD_DEAD, 32'h524F_4236}), $sformatf("time-out: %s", show(values)));
+    core_running = 1;
     #500000;
-    read_registers(1, '{32'h0228}, values, ok);
-    check(ok && same(values, '{32'h0}), $sformatf("read after clock returns: %s", show(values)));
+    read_registers(1, '{32'h0101}, values, ok);
+    check(ok && same(values, '{32'd2}), $sformatf("read after clock returns: %s", show(values)));
 
     // reset requests, lock and in-reset status
     write_registers(0, '{32'h2, 32'h0000_0241}, ok);
@@ -400,6 +522,7 @@ module reg_block_tb;
     insert[1].flags.length_mismatch   = 1'b1;
     insert_accepted[1]                = 1'b1;
     insert[4].id_valid                = 1'b0;
+    insert[4].l1id                    = 32'h4444_4444;
     insert_accepted[4]                = 1'b1;
     insert[3].id_valid                = 1'b1;
     insert[3].l1id                    = 32'h77AB_CDEF;
@@ -416,52 +539,243 @@ module reg_block_tb;
     @(negedge core_clk);
     insert_accepted = '0;
     #1000000;
-    read_registers(0, '{32'h6, 32'h7, 32'h7, 32'h7, 32'h7, 32'h6, 32'h7}, values, ok);
+    read_registers(0, '{32'h6, 32'h7, 32'h9, 32'hA, 32'h7, 32'h9, 32'h7, 32'h9, 32'h7, 32'h9,
+                        32'h6, 32'h7, 32'h9, 32'hA, 32'hB}, values, ok);
     begin
-      values_t entries;
-      for (int i = 1; i < 5 && i < values.size(); i++) entries.push_back(values[i]);
+      logic [63:0] entries [$];
+      if (values.size() == 15) begin
+        entries.push_back({values[1], values[2]});
+        entries.push_back({values[4], values[5]});
+        entries.push_back({values[6], values[7]});
+        entries.push_back({values[8], values[9]});
+      end
       entries.sort();
-      check(ok && values.size() == 7 && values[0] == 32'd4 && values[5] == 32'd0
-            && values[6] == 32'd0
-            && same(entries, '{{4'd3, 4'd3, 24'hAB_CDEF}, {4'd6, 4'd1, 24'h12_3456},
-                               {4'd8, 4'd4, 24'h0}, {4'd10, 4'd2, 24'h0}}),
+      check(ok && values.size() == 15 && values[0] == 32'd4 && values[3] == 32'd0
+            && values[10] == 32'd0 && values[11] == 32'd0 && values[12] == 32'd0
+            && values[13] == 32'd0 && values[14] == 32'd0 && entries.size() == 4
+            && entries[0] == {4'd3, 4'd3, 24'h0, 32'h77AB_CDEF}
+            && entries[1] == {4'd6, 4'd1, 24'h0, 32'h0012_3456}
+            && entries[2] == {4'd8, 4'd4, 24'h0, 32'h0}
+            && entries[3] == {4'd10, 4'd2, 24'h0, 32'h0},
             $sformatf("error log: %s", show(values)));
     end
 
-    // age reports fill the log without a loss, then are dropped
+    // a write-lost burst on every link gives one entry per link
+    begin
+      values_t addresses;
+      values_t entries;
+      for (int k = 0; k < 40; k++) begin
+        @(negedge core_clk);
+        for (int n = 0; n < LINKS; n++) begin
+          insert[n]                  = '0;
+          insert[n].id_valid         = 1'b1;
+          insert[n].l1id             = 32'h7000_0000 + 32'(1000 * n + k);
+          insert[n].flags.write_lost = 1'b1;
+        end
+        insert_accepted = '1;
+      end
+      @(negedge core_clk);
+      insert_accepted = '0;
+      #1000000;
+      for (int i = 0; i < 8; i++) begin
+        addresses.push_back(32'h7);
+        addresses.push_back(32'h9);
+      end
+      addresses.push_back(32'hB);
+      read_registers(0, addresses, values, ok);
+      for (int i = 0; i + 1 < values.size() - 1; i += 2)
+        if (values[i] != 0) begin
+          entries.push_back(values[i]);
+          entries.push_back(values[i + 1]);
+        end
+      begin
+        bit right;
+        right = ok && entries.size() == 12 && values[16] == 32'd0;
+        for (int i = 0; right && i < 12; i += 2) begin
+          automatic int n = int'(entries[i][26:24]);
+          right = entries[i] == {4'd7, 4'(n), 8'd39, 16'h0} && entries[i + 1] == 32'h7000_0000 + 32'(1000 * n);
+        end
+        check(right, $sformatf("write-lost burst: %s", show(values)));
+      end
+    end
+
+    // a burst past 256 on one link, and a second code, are counted as lost
+    begin
+      values_t addresses;
+      int      logged = 0;
+      @(negedge core_clk);
+      insert[5].l1id = 32'h0000_0500;
+      insert[5].flags.write_lost = 1'b0;
+      insert[5].flags.overrun = 1'b1;
+      insert_accepted[5] = 1'b1;
+      repeat (299) @(negedge core_clk);
+      insert[5].flags.overrun = 1'b0;
+      insert[5].flags.header_error = 1'b1;
+      @(negedge core_clk);
+      insert_accepted = '0;
+      insert[5].flags.header_error = 1'b0;
+      #1000000;
+      for (int i = 0; i < 10; i++) addresses.push_back(32'h7);
+      addresses.push_back(32'hB);
+      read_registers(0, addresses, values, ok);
+      for (int i = 0; i < 10; i++)
+        if (values[i][31:28] == 4'd1 || values[i][31:28] == 4'd5) logged += int'(values[i][23:16]) + 1;
+      check(ok && values[0] == {4'd1, 4'd5, 8'd255, 16'h0} && logged + int'(values[10]) == 300
+            && values[10] > 0, $sformatf("saturated burst: %s", show(values)));
+    end
+
+    // age reports fill the log without a loss, then are counted as lost
     begin
       values_t addresses;
       values_t entries;
       int      next_page [6];
       bit      in_order = 1;
       bit      all_ready;
+      int      sent_before;
+      int      sent_total;
+      logic [31:0] lost_before;
+      read_registers(0, '{32'hB}, values, ok);
+      lost_before = values[0];
+      sent_before = age_sent.sum();
       age_drive = 1;
       #(3000 * 11112);
       all_ready = &aged_ready;
       age_drive = 0;
       #(10 * 11112);
+      sent_total = age_sent.sum() - sent_before;
       check(all_ready, "age reports taken once the log is full");
       check(age_dropped == 0, $sformatf("%0d age reports lost with the log not full", age_dropped));
       read_registers(0, '{32'h6}, values, ok);
       check(ok && values[0] == 32'd513, $sformatf("log level %0d after the age burst", values[0]));
-      for (int i = 0; i < 64; i++) addresses.push_back(32'h7);
-      repeat (10) begin
-        read_registers(0, addresses, values, ok);
-        foreach (values[i]) if (values[i] != 32'h0) entries.push_back(values[i]);
+      for (int i = 0; i < 21; i++) begin
+        addresses.push_back(32'h7);
+        addresses.push_back(32'h9);
+        addresses.push_back(32'hA);
       end
-      foreach (entries[i]) begin
+      repeat (30) begin
+        read_registers(0, addresses, values, ok);
+        for (int i = 0; i + 2 < values.size(); i += 3)
+          if (values[i] != 32'h0) begin
+            entries.push_back(values[i]);
+            entries.push_back(values[i + 1]);
+            entries.push_back(values[i + 2]);
+          end
+      end
+      for (int i = 0; i + 2 < entries.size(); i += 3) begin
         automatic int n = int'(entries[i][27:24]);
-        if (entries[i][31:28] != 4'd11 || n >= LINKS || int'(entries[i][9:0]) != next_page[n]) begin
-          if (in_order) $display("age entry %0d is %08x", i, entries[i]);
+        if (entries[i][31:28] != 4'd11 || n >= LINKS || entries[i][23:10] != 0
+            || int'(entries[i][9:0]) != next_page[n]
+            || entries[i + 1] != {4'(n), 18'h2_A5A5, 10'(next_page[n])}
+            || entries[i + 2] != 32'(1000 * n + next_page[n])) begin
+          if (in_order) $display("age entry %0d is %08x %08x %08x", i / 3, entries[i], entries[i + 1],
+                                 entries[i + 2]);
           in_order = 0;
         end else begin
           next_page[n]++;
         end
       end
-      check(in_order && entries.size() >= 513 + 15,
-            $sformatf("%0d age entries, every link in order from page 0", entries.size()));
-      read_registers(0, '{32'h6}, values, ok);
+      check(in_order && entries.size() / 3 >= 513 + 15,
+            $sformatf("%0d age entries, every link in order from page 0", entries.size() / 3));
+      read_registers(0, '{32'h6, 32'hB}, values, ok);
       check(ok && values[0] == 32'd0, "log empty after the age entries");
+      check(ok && values[1] - lost_before == 32'(sent_total - entries.size() / 3),
+            $sformatf("%0d age reports lost, %0d sent, %0d logged", values[1] - lost_before, sent_total,
+                      entries.size() / 3));
+    end
+
+    // PHY resets follow PHY_CONTROL and no domain reset
+    begin
+      int falls_before;
+      wait (phy_reset_checked != 0 || $realtime > 11e9);
+      falls_before = phy_reset_falls;
+      check(phy_reset_n == 2'b11 && phy_reset_checked == 1,
+            $sformatf("PHY resets released 10 ms after the register bus reset (%0d seen)",
+                      phy_reset_checked));
+      write_registers(0, '{32'h2, 32'h0000_03FF}, ok);
+      #3000000;
+      check(phy_reset_falls == falls_before && phy_reset_n == 2'b11, "domain resets leave the PHYs alone");
+      write_registers(0, '{32'hC, 32'h2}, ok);
+      #100000;
+      check(phy_reset_n == 2'b01, "PHY_CONTROL holds PHY 1 in reset");
+      read_registers(0, '{32'hC}, values, ok);
+      check(ok && same(values, '{32'h2}), "PHY_CONTROL reads back");
+      write_registers(0, '{32'hC, 32'h0}, ok);
+      #100000;
+      check(phy_reset_n == 2'b11, "PHY_CONTROL released");
+    end
+
+    // MDIO frames against the PHY models
+    begin
+      logic [31:0] status;
+      write_registers(0, '{32'hD, 32'h0024_1234, 32'hD, 32'h0024_5678}, ok);
+      read_registers(0, '{32'hE}, values, ok);
+      check(ok && values[0][31], "MDIO busy after a command");
+      wait_mdio(status);
+      check(g_phy[0].phy.registers[4] == 16'h1234 && g_phy[0].phy.writes == 1,
+            $sformatf("MDIO write, PHY register 4 is %04x after %0d writes", g_phy[0].phy.registers[4],
+                      g_phy[0].phy.writes));
+      write_registers(1, '{32'hD, 32'h1024_0000}, ok);
+      wait_mdio(status);
+      check(status == 32'h0000_1234, $sformatf("MDIO read back: %08x", status));
+      write_registers(1, '{32'hD, 32'h3061_0000}, ok);
+      wait_mdio(status);
+      check(status == 32'h0000_796D && status[2], $sformatf("MDIO read of port 1: %08x", status));
+      write_registers(0, '{32'hD, 32'h30E1_0000}, ok);
+      wait_mdio(status);
+      check(status[31:30] == 2'b01, $sformatf("MDIO read of an absent PHY: %08x", status));
+      write_registers(0, '{32'hD, 32'h1024_0000}, ok);
+      wait_mdio(status);
+      check(status == 32'h0000_1234, $sformatf("no-response bit cleared by the next read: %08x", status));
+      check(g_phy[0].phy.reads == 2 && g_phy[1].phy.reads == 1 && g_phy[1].phy.writes == 0,
+            "frames reach the PHY of the chosen port only");
+      check(g_phy[0].phy.errors + g_phy[1].phy.errors == 0,
+            $sformatf("%0d frame or timing errors at the PHYs", g_phy[0].phy.errors + g_phy[1].phy.errors));
+      check(g_phy[0].phy.shortest_period == 400000 && g_phy[1].phy.shortest_period == 400000,
+            $sformatf("MDC period %0d ps", g_phy[0].phy.shortest_period));
+    end
+
+    // SRAM window reads
+    begin
+      logic [31:0] state;
+      int          reads_before;
+      realtime     started;
+      started = $realtime;
+      write_registers(0, '{32'h18, 32'h0011_2345}, ok);
+      wait_window(state);
+      $display("window read done after %0.1f us", ($realtime - started) / 1e6);
+      read_registers(0, '{32'h18, 32'h19, 32'h1A}, values, ok);
+      check(ok && ($realtime - started) < 10e6
+            && same(values, '{32'h0011_2345, sram_word(1, 20'h12345)[31:0],
+                              {1'b1, 27'h0, sram_word(1, 20'h12345)[35:32]}}),
+            $sformatf("window read: %s", show(values)));
+      write_registers(0, '{32'h18, 32'h0020_0BAD}, ok);
+      wait_window(state);
+      check(state == {1'b1, 26'h0, 1'b1, sram_word(2, 20'h00BAD)[35:32]},
+            $sformatf("window parity error: %08x", state));
+      reads_before = window_reads[0] + window_reads[2];
+      write_registers(0, '{32'h18, 32'h0000_0001, 32'h18, 32'h0020_0002}, ok);
+      read_registers(0, '{32'h1A}, values, ok);
+      check(ok && !values[0][31], "done bit cleared by an address write");
+      wait_window(state);
+      #20000000;
+      read_registers(0, '{32'h19, 32'h1A}, values, ok);
+      check(ok && window_reads[0] + window_reads[2] == reads_before + 2
+            && same(values, '{sram_word(2, 20'h2)[31:0], {1'b1, 27'h0, sram_word(2, 20'h2)[35:32]}}),
+            $sformatf("two address writes, the last one reported: %s", show(values)));
+      write_registers(0, '{32'h18, 32'h0030_0000}, ok);
+      #20000000;
+      read_registers(0, '{32'h1A}, values, ok);
+      check(ok && !values[0][31], "no SRAM 3");
+      window_drop = 1;
+      write_registers(0, '{32'h18, 32'h0000_0777}, ok);
+      #20000000;
+      read_registers(0, '{32'h1A}, values, ok);
+      check(ok && !values[0][31], "a dropped read is not done");
+      window_drop = 0;
+      write_registers(0, '{32'h18, 32'h0000_0778}, ok);
+      wait_window(state);
+      read_registers(0, '{32'h19}, values, ok);
+      check(ok && state[31] && values[0] == sram_word(0, 20'h778)[31:0], "window works after a dropped read");
     end
 
     // bad messages
@@ -521,6 +835,7 @@ module reg_block_tb;
     // register bus reset clears counters and configuration
     reg_rst = 1'b1;
     #100000;
+    check(phy_reset_n == 2'b00 && phy_reset_errors == 0, "PHY resets low in the register bus reset");
     reg_rst = 1'b0;
     #1000000;
     read_registers(0, '{32'h0163, 32'h5, 32'h16, 32'h022C}, values, ok);
@@ -551,8 +866,165 @@ module reg_block_tb;
   end
 
   initial begin
-    #500_000_000;
+    #20_000_000_000;
     $display("%0d passed, %0d failed", passed, failed + 1);
     $fatal(1, "reg_block_tb timed out");
+  end
+endmodule
+
+// ============================================================================
+// Clause 22 PHY with 32 registers
+// ============================================================================
+module mdio_phy_model #(
+  parameter logic [4:0] ADDRESS = 5'd1
+) (
+  input  logic mdc,
+  input  logic line,
+  input  logic master_enable,
+  output logic drive,
+  output logic value
+);
+  // The PHY drives a read 280 ns after each rising MDC edge, close to the
+  // 300 ns limit, and checks 10 ns of setup and hold on what the master drives.
+  localparam realtime OUTPUT_DELAY = 280000;
+  localparam realtime SETUP_HOLD   = 10000;
+
+  logic [15:0] registers [32];
+  int          reads = 0;
+  int          writes = 0;
+  int          errors = 0;
+  int          shortest_period = 1_000_000_000;
+
+  initial begin
+    foreach (registers[i]) registers[i] = 16'(i * 16'h0101);
+    registers[1] = 16'h796D;
+    drive = 1'b0;
+    value = 1'b1;
+  end
+
+  // master timing
+  realtime last_rise = -1e12;
+  realtime last_change = -1e12;
+
+  always @(line or master_enable) begin
+    if (master_enable && $realtime - last_rise < SETUP_HOLD) begin
+      errors++;
+      $display("FAIL %0t: MDIO changed %0.1f ns after MDC rose", $time, ($realtime - last_rise) / 1e3);
+    end
+    last_change = $realtime;
+  end
+
+  always @(drive or master_enable)
+    if (drive && master_enable) begin
+      errors++;
+      $display("FAIL %0t: master and PHY drive MDIO together", $time);
+    end
+
+  // frame decoding on the rising edges
+  typedef enum {HUNT, START, COMMAND, TURNAROUND, DATA} state_e;
+  state_e      state = HUNT;
+  int          ones = 0;
+  int          count = 0;
+  logic [13:0] command;
+  logic [1:0]  turnaround;
+  logic [15:0] data;
+  bit          answering;
+
+  task automatic drive_later(logic enable, logic bit_value);
+    fork
+      begin
+        #(OUTPUT_DELAY);
+        drive = enable;
+        value = bit_value;
+      end
+    join_none
+  endtask
+
+  always @(posedge mdc) begin
+    if ($realtime - last_rise < shortest_period) shortest_period = int'($realtime - last_rise);
+    last_rise = $realtime;
+    if (master_enable && $realtime - last_change < SETUP_HOLD) begin
+      errors++;
+      $display("FAIL %0t: MDIO set up %0.1f ns before MDC rose", $time, ($realtime - last_change) / 1e3);
+    end
+
+    case (state)
+      HUNT:
+        if (line) ones++;
+        else begin
+          if (ones != 32) begin
+            errors++;
+            $display("FAIL %0t: preamble of %0d ones", $time, ones);
+          end
+          state = START;
+        end
+
+      START: begin
+        if (!line) begin
+          errors++;
+          $display("FAIL %0t: start bits 00", $time);
+        end
+        state   = COMMAND;
+        count   = 0;
+        command = '0;
+      end
+
+      COMMAND: begin
+        command = {command[12:0], line};
+        count++;
+        if (count == 12) begin
+          state     = TURNAROUND;
+          count     = 0;
+          answering = command[11:10] == 2'b10 && command[9:5] == ADDRESS;
+          if (command[11:10] != 2'b10 && command[11:10] != 2'b01) begin
+            errors++;
+            $display("FAIL %0t: operation %b", $time, command[11:10]);
+          end
+        end
+      end
+
+      TURNAROUND: begin
+        if (command[11:10] == 2'b10 && master_enable) begin
+          errors++;
+          $display("FAIL %0t: master drives the turnaround of a read", $time);
+        end
+        turnaround[1 - count] = line;
+        count++;
+        if (answering) drive_later(1'b1, count == 1 ? 1'b0 : registers[command[4:0]][15]);
+        if (count == 2) begin
+          state = DATA;
+          count = 0;
+          if (command[11:10] == 2'b01 && turnaround != 2'b10) begin
+            errors++;
+            $display("FAIL %0t: write turnaround %b", $time, turnaround);
+          end
+        end
+      end
+
+      DATA: begin
+        data = {data[14:0], line};
+        count++;
+        if (answering) begin
+          if (count < 16) drive_later(1'b1, registers[command[4:0]][15 - count]);
+          else            drive_later(1'b0, 1'b1);
+        end
+        if (count == 16) begin
+          if (command[11:10] == 2'b01 && command[9:5] == ADDRESS) begin
+            registers[command[4:0]] = data;
+            writes++;
+          end
+          if (answering) begin
+            reads++;
+            if (data != registers[command[4:0]]) begin
+              errors++;
+              $display("FAIL %0t: read of %04x seen as %04x on the line", $time,
+                       registers[command[4:0]], data);
+            end
+          end
+          state = HUNT;
+          ones  = 0;
+        end
+      end
+    endcase
   end
 endmodule

@@ -49,6 +49,11 @@ module sram_ctrl_tb;
   wire  [35:0]       sram_dq_pad;
   logic              sram_ce_n_pad;
   logic              sram_we_n_pad;
+  logic              window_read = 1'b0;
+  logic [19:0]       window_address = '0;
+  logic              window_done;
+  logic [35:0]       window_word;
+  logic              window_parity_error;
 
   sram_ctrl dut (.*);
 
@@ -400,6 +405,52 @@ module sram_ctrl_tb;
     end
   end
 
+  // ==========================================================================
+  // Window reads
+  // ==========================================================================
+  // While window_enable is set, one word of the filled pages is read through
+  // the window every 500 cycles and compared with the SRAM model.
+  bit          window_enable = 0;
+  int          window_reads = 0;
+  int          window_errors = 0;
+  int          window_parity_flags = 0;
+  int          window_latency_max = 0;
+  longint      window_start;
+  bit          window_busy = 0;
+  logic [19:0] window_expected_address;
+
+  always @(posedge clk) begin
+    if (window_done) begin
+      logic [35:0] want;
+      bit          want_error;
+      if (!window_busy) check(0, "window_done without a window read");
+      want       = memory.exists(window_expected_address) ? memory[window_expected_address] : 'x;
+      want_error = with_parity(want[31:0]) != want;
+      if (window_word !== want || window_parity_error !== want_error) begin
+        window_errors++;
+        if (window_errors < 5)
+          $display("FAIL %0t: window %h read %h parity error %b, expected %h %b", $time,
+                   window_expected_address, window_word, window_parity_error, want, want_error);
+      end
+      if (window_parity_error) window_parity_flags++;
+      if (int'(cycle - window_start) > window_latency_max)
+        window_latency_max = int'(cycle - window_start);
+      window_reads++;
+      window_busy = 0;
+    end
+    #0.1;
+    window_read <= 1'b0;
+    if (window_enable && !window_busy && cycle - window_start > 500) begin
+      window_expected_address = {1'($urandom_range(0, 1)), 10'($urandom_range(0, 7)),
+                                 9'($urandom_range(0, 511))};
+      if (window_reads % 7 == 3) window_expected_address = {1'b0, 10'd3, 9'd17};
+      window_address <= window_expected_address;
+      window_read    <= 1'b1;
+      window_start    = cycle + 1;
+      window_busy     = 1;
+    end
+  end
+
   task automatic queue_read(input int port, input bit link, input int page, input int offset, input int words);
     sram_read_t c;
     c.link_select = link;
@@ -475,9 +526,10 @@ module sram_ctrl_tb;
     write_permille = '{0, 0};
     wait_idle(40000);
 
-    // line-rate writes against two saturated read ports
+    // line-rate writes against two saturated read ports, window reads between
     write_permille = '{283, 283};
     stream_peak = '{0, 0};
+    window_enable = 1;
     reads_before = words_read[0] + words_read[1];
     for (int i = 0; i < traffic_cycles / 300; i++) begin
       queue_read(0, $urandom_range(0, 1), $urandom_range(0, 7), 0, 512);
@@ -487,6 +539,14 @@ module sram_ctrl_tb;
     $display("line-rate writes: peak write queue %0d and %0d words, reads %0d words in %0d cycles",
              stream_peak[0], stream_peak[1], words_read[0] + words_read[1] - reads_before, traffic_cycles);
     check(stream_peak[0] < 512 && stream_peak[1] < 512, "write FIFO never fills at line rate");
+    window_enable = 0;
+    repeat (600) @(posedge clk);
+    $display("window reads %0d, longest %0d cycles, %0d with a parity error",
+             window_reads, window_latency_max, window_parity_flags);
+    check(window_reads >= traffic_cycles / 1000 && window_errors == 0 && !window_busy,
+          $sformatf("window reads %0d, %0d wrong", window_reads, window_errors));
+    check(window_latency_max <= 400, $sformatf("window read took %0d cycles", window_latency_max));
+    check(window_parity_flags > 0, "window reports a stored parity error");
     write_permille = '{0, 0};
     command_queue[0].delete();
     command_queue[1].delete();

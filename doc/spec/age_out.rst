@@ -36,6 +36,13 @@ The reported bit takes the place of the sixteenth time bit, so the arrival
 time wraps after 32.768 ms. Section 5.5.5 shows why no fragment is reported
 twice or missed across the wrap.
 
+A second table of 1024 x 32 bits in two EBR blocks holds the level-1 ID of
+every head page, so that a report names the fragment and the farm can clear
+it. The ID is written in the cycle in which the head entry is written, and an
+orphan is stored with ID 0. The ID table is never cleared. A freed page keeps
+its old ID until the next insert that takes the page as its head overwrites
+it, and the scan reads the ID only for a valid head entry (section 5.5.4).
+
 5.5.2 Ports
 ~~~~~~~~~~~
 
@@ -49,7 +56,8 @@ Port              Width Dir.   Function
 ``age_limit_us``  32    in     ``AGE_OUT_LIMIT``, quasi-static, 0 disables
 ``insert_fire``   1     in     ``insert_valid`` and ``insert_ready`` of the
                                directory
-``insert``        54    in     ``dir_insert_t`` of the insert (length used)
+``insert``        62    in     ``dir_insert_t`` of the insert (ID valid, ID and
+                               length used)
 ``insert_pages``  40    in     Pages of the insert, head first
 ``free_page``     10    in     Page freed by the directory
 ``free_valid``    1     in     ``free_page`` is valid, one page per cycle
@@ -57,7 +65,8 @@ Port              Width Dir.   Function
                                cycle
 ``aged_valid``    1     out    Pulse, one fragment reported past the limit
 ``aged_page``     10    out    Head page of that fragment
-``aged_age_us``   16    out    Its age in microseconds
+``aged_id``       32    out    Level-1 ID of that fragment, 0 for an orphan
+``aged_age``      15    out    Its age in microseconds at the decision
 ``aged_held``     11    out    Head pages now held past the limit
 ================= ===== ====== ===================================================
 
@@ -109,10 +118,25 @@ Cycle Action
 ===== ===============================================================
 1     Entry address on port B
 2     Entry registered, candidate when valid, head and not reported
-3     Age computed as the time now minus the arrival, modulo 32,768
-4     Age compared with the limit, report and mark decided
+3     Age computed as the time now minus the arrival, modulo 32,768,
+      ID table address
+4     Age compared with the limit, report and mark decided, ID
+      registered at the ID table output
 5     Report on the outputs, mark written through port B
 ===== ===============================================================
+
+The ID read in cycle 3 belongs to the entry read in cycle 1. A page is
+written again only after a free, and a free that reaches the unit after the
+entry read drops the stage. A page written in the cycle of its ID read was
+free at its entry read, so that stage is no candidate. The ID table therefore
+needs no logic for a read and a write of one address in one cycle, and the
+synthesis attribute ``no_rw_check`` leaves it out. A freed page that is taken
+again at once reports the ID of its new fragment, never the old one.
+
+The outputs ``aged_page``, ``aged_id`` and ``aged_age`` hold their value
+until the next report, which comes two cycles later at the earliest. The
+register stage in front of the register block can therefore carry
+``aged_valid`` alone and take the other outputs from the unit.
 
 A stage is dropped when a free of its page reaches the unit after the read,
 or when port A writes the page in the cycle of the read. A fragment freed
@@ -144,7 +168,7 @@ cycle in which port B is taken by a write and one pass when the fragment
 before it in the scan was reported in the previous cycle. At the card's
 rates the reporting latency is 11.4 us, or 22.8 us for adjacent heads. The
 reported age is the age in the cycle of the decision, two cycles before the
-report. It is always below 32,768, so the 16-bit output never saturates.
+report. It is always below 32,768 and fits the 15-bit output.
 
 Behind the register block, the age slot of a link is emptied once every 18
 cycles, so a link's reports leave at most once in 18 cycles. A burst of 1024
@@ -190,6 +214,8 @@ through a reset. Inserts and frees seen during these 1024 cycles are ignored
 and the scan does not run. The directory sweeps for 2048 cycles after a core
 reset and accepts no insert meanwhile, so nothing is lost on the card. An
 insert in the first cycle after the sweep is stamped and scanned as usual.
+The ID table is not cleared, because an ID is read only for a head entry
+written after the sweep, and that write also wrote the ID.
 
 5.5.7 Block RAM cell
 ~~~~~~~~~~~~~~~~~~~~
@@ -200,7 +226,8 @@ it is by ``read_slang``. The unit also declares the ports of that cell as a
 blackbox for synthesis, because the cell library read by the flow does not.
 Without ``SYNTHESIS`` the table is a two-process array, which behaves as the
 cell does in every access the unit makes. Simulation of the synthesized or
-elaborated design needs a DP16KD model.
+elaborated design needs a DP16KD model. The ID table has one write port and
+one read port, and yosys infers its two blocks.
 
 5.5.8 Verification
 ~~~~~~~~~~~~~~~~~~
@@ -211,7 +238,9 @@ it, then runs it again on each planted fault. A reference model follows every
 page and checks the following at every cycle:
 
 - Each report names a held head page that was not reported before, with an
-  age above the clamped limit and within 2 us of the model age.
+  age above the clamped limit and within 2 us of the model age, and carries
+  the ID of the fragment that holds the page (0 for an orphan). One insert in
+  eight is an orphan, with a random ID on the insert port.
 - ``aged_held`` equals the number of reported head pages still held.
 - A head page past the limit is reported before its modular age wraps below
   the limit, and within 2,300 cycles in which ``aged_ready`` was high, no
@@ -238,6 +267,11 @@ page_counts              pass   Lengths 0, 1, 512, 513, 1024, 1025, 1536, 1537,
                                 the frees
 free_meets_scan          pass   Head freed from one cycle before its scan read to
                                 one cycle after its mark write
+reused_page_id           pass   Head freed near its scan read and taken again at
+                                once by a fragment of another ID, at nine
+                                offsets, while a four-page fragment is freed so
+                                that the new head is written through either
+                                port, reported once with the new ID
 random_traffic           pass   300,000 cycles, 1 to 4 pages, random frees, limit
                                 150 us
 insert_burst             pass   Four-page inserts every fourth cycle during a run
@@ -256,13 +290,15 @@ ready_stretches          pass   Slot model, 240,000 cycles of random traffic in
                                 the limit reported exactly once afterwards
 ======================== ====== ==================================================
 
-The last run ended with ``10 passed, 0 failed`` after checking 5,367 reports,
-and the same with Verilator seeds 1 to 12. The unit before the ready input
-fails both slot cases (967 and 2,095 errors). An earlier version of the
-testbench, without the last two cases, was also run on the unit as
-elaborated by yosys with ``SYNTHESIS`` defined, with a DP16KD model that
-returns random data on a read of an address the other port writes and starts
-from random contents. That run has not been repeated with the ready input.
+The last run ended with ``11 passed, 0 failed`` after checking 5,388 reports,
+each with the ID of its fragment, and the same with Verilator seeds 1 to 12
+(5,310 to 5,447 reports). The unit before the ready input fails both slot
+cases (967 and 2,095 errors). An earlier version of the testbench, without
+the last two cases and the ID checks, was also run on the unit as elaborated
+by yosys with ``SYNTHESIS`` defined, with a DP16KD model that returns random
+data on a read of an address the other port writes and starts from random
+contents. That run has not been repeated with the ready input or the ID
+table.
 
 Each check was seen to fail on a planted fault. The faults are listed in
 ``tests/cases/age/planted_bugs.txt``, and every one was detected.
@@ -281,26 +317,34 @@ No. Planted fault                                        First failing case
 9   Report made while the last is still on the outputs   slot_burst
 10  Mark written for a fragment found but not reported   ready_stretches
 11  ``aged_held`` raised for a fragment not reported     page_counts
+12  ID not written when port B takes the head page       reused_page_id
+13  ID read one stage early, at the address of cycle 2   first_cycle_after_reset
 === ==================================================== ======================
 
 5.5.9 Resources and timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The unit was synthesized alone with ``synth_ecp5 -nowidelut`` and placed and
-routed out of context at 120 MHz, a third above the 90 MHz core clock. The
-figures are given below.
+routed out of context at 120 MHz, a third above the 90 MHz core clock, with
+the default seed. The flow has no out-of-context target for this unit, so it
+was run with the flow's commands on the unit alone. The figures before and
+after the ID table are given below.
 
-============== =========
-Item           Value
-============== =========
-LUT4           258
-Flip-flops     209
-Distributed    15 TRELLIS_DPR16X4 (insert queue)
+============== ========= ========= ==========================================
+Item           Before    After     Note
+============== ========= ========= ==========================================
+LUT4           258       289
+Logic cells    488       567       nextpnr count, with carry and RAM cells
+Flip-flops     209       241
+Distributed    15        23        TRELLIS_DPR16X4, insert queue with the ID
 RAM
-Carry cells    55 CCU2C
-EBR            1 DP16KD
-Fmax ``clk``   168.8 MHz
-============== =========
+Carry cells    55        55        CCU2C
+EBR            1         3         Arrival table, ID table of 1024 x 32
+Fmax ``clk``   168.8 MHz 156.3 MHz
+============== ========= ========= ==========================================
 
-The slowest path runs from the age register through the limit comparison,
-the ready gate and the ``aged_held`` adder to its register.
+The ID table adds two EBR blocks per link, 12 on the card, and the
+flip-flops rise by the 32 bits of ``aged_id``. The stage payload no longer
+carries a reset. The slowest path runs from the age
+register through the limit comparison and the ready gate into the kill and
+report logic.

@@ -59,14 +59,21 @@ result              2 x 105 Result of each accepted request, the same word on bo
 result_valid        2       Result strobe of each port, no back-pressure
 done_count          2 x 8   Lookups completed per port, from the request engines
 free_level          11      Free pages of the input handler, copied into every result
-free_page           10      Page returned to the input handler
-free_valid          1       Returned page valid, at most one per cycle
+free_page           10      Page returned to the input handler, registered
+free_valid          1       Returned page valid, at most one per cycle, registered
 orphan_release      1       Pulse, frees every orphan of the link
 held_pages          11      Pages of entries, orphans and the deferred-free queue
 collisions_used     10      Collision-store entries in use
 sweep_done          1       Entry sweep after reset finished
 store_full          1       An insert waits for collision space, or the store is full
+held_slot           1       Pulse, one fragment stored in the collision store under a key
+                            in use (held-slot flag), the event of HELD_SLOTS
 =================== ======= ================================================================
+
+Every output is driven by a flip-flop, except ``request_ready``, which is the
+grant of the arbitration in cycle 1 (section 5.3.4). The card places a skid
+stage between each request engine and each directory, so the engine sees a
+registered ready, but the grant still reaches that stage through logic.
 
 5.3.3 Operations
 ~~~~~~~~~~~~~~~~
@@ -89,12 +96,18 @@ frees the matching entry and every collision entry with the same full ID, and
 lowers the count once for each. Its result is found when anything was freed.
 ORPHAN_RELEASE searches the whole store and frees every orphan.
 
+The held-slot pulse comes in the cycle after the modify stage of an insert
+that takes a collision slot under a valid entry, together with
+``insert_ready``. Orphans take a slot without the pulse.
+
 The pages of a freed fragment go to the deferred-free queue with two 8-bit
 stamps, the number of lookups accepted from each port when the fragment is
 freed. The queue head returns its pages to the input handler once
 ``done_count[p] - stamp[p]`` (mod 256) is below 128 for both ports. A
 fragment takes about six cycles and each further page two, which is far above
-the 100 kHz of fragments. Two rules keep the queue exact:
+the 100 kHz of fragments. Each freed page leaves on ``free_page`` one cycle
+after the chain walk has read its link. ``held_pages`` falls in the next
+cycle, together with the free level of the input handler. Two rules keep the queue exact:
 
 - A port's lookups are not accepted while 120 of them have been accepted
   since the stamp of the queue head. Without this rule a port that completes
@@ -132,6 +145,20 @@ one of two history registers. The compares run for every candidate beside the
 arbitration and are registered with the operation. In cycle 3 each source's
 tag is compared on its own, and only the match bits pass the forwarding
 select, so the bank select of the 4K-deep read stays out of the compare path.
+
+Because every read that meets a write of its own address is forwarded, the
+entry banks carry the synthesis attribute ``no_rw_check``, and yosys adds no
+bypass logic around them. The chain table carries it too, because a link is
+never read in the cycle in which it is written. Each bank has its own
+registered write enable and write address, kept as separate flip-flops,
+loaded from the next state of the write stage and the sweep. The write
+therefore lands in cycle 4 as before, and the write-stage logic no longer
+drives the address pins of twelve blocks.
+
+The free-slot search takes back its offer one cycle after an insert has
+taken the slot, from the registered take. The modify decision then drives
+only the slot write, and not the search pointer. One insert is in flight at
+a time, so no second insert can see the stale offer.
 
 Arbitration takes the sweep first, then operations waiting to be reissued,
 then ORPHAN_RELEASE, and then the insert and the two ports in turn. A lookup
@@ -299,6 +326,9 @@ following at every cycle:
 - ``collisions_used`` follows the store, and after each case every deferred
   page has come back and ``held_pages`` equals the reference.
 - An insert is never held back for 100 cycles while the reference has room.
+- ``held_slot`` pulses exactly in the cycle after the modify stage of each
+  insert that the reference stores in the collision store under a valid
+  entry, and at no other time.
 
 The results of the last run are listed below.
 
@@ -327,7 +357,14 @@ No. Planted fault                                                       First fa
 3   Deferred pages freed without waiting for the stamps                 same_key_spacing
 4   A waiting insert offered again only when a collision slot is freed  collision_count_full
 5   Issue in the cycle in which a search hands over to the write stage  same_key_spacing
+6   Held-slot event raised for orphans instead of held inserts          collision_count_full
 === =================================================================== ======================
+
+The independent testbench (``tb/unit/spec_directory_tb.sv``) connects the
+unit by name and declares no ``held_slot`` signal, so it does not build
+against the port list above. It was run on a copy that adds only that
+declaration, and passed all of its 12 tests with seed 1. It does not check
+the new output.
 
 The cases that name ``frag_open``, ``frag_close``, ``sram_reset`` or
 ``core_reset`` steps need the top-level testbench for their full effect. The
@@ -340,20 +377,37 @@ at unit level.
 
 The directory was synthesized alone with ``synth_ecp5 -nowidelut`` and placed
 and routed out of context at 120 MHz, a third above the 90 MHz core clock.
-The figures are given below.
+The figures before and after the changes of sections 5.3.2 to 5.3.4 (no
+reset on payload registers, registered frees and held-slot event, per-bank
+write copies, no collision logic around the entry banks and the chain table,
+offer withdrawn from the registered take) are given below. Both versions were
+placed from one netlist each with the seeds shown.
 
-================== ============ =============================================
-Figure             Value        Note
-================== ============ =============================================
-LUT4 cells         2,100        Logic cells after packing, with carry cells
-LUT RAM            17           Result queue, 16 deep
-Flip-flops         1,671
-EBR                16           12 entries, 1 chain, 2 collision store,
-                                1 deferred free
-Fmax, seed 1       132.8 MHz    Constraint 120 MHz, static placer
-Fmax, seed 2       139.0 MHz
-Fmax, seed 3       143.4 MHz
-================== ============ =============================================
+================== ============ ============ ===================================
+Figure             Before       After        Note
+================== ============ ============ ===================================
+LUT4 cells         2,100        1,964        Logic cells after packing, with
+                                             carry cells
+LUT4 (yosys)       1,642        1,508
+Carry cells        121          120          CCU2C
+LUT RAM            17           17           Result queue, 16 deep
+Flip-flops         1,671        1,550
+EBR                16           16           12 entries, 1 chain, 2 collision
+                                             store, 1 deferred free
+Fmax, seed 1       128.0 MHz    131.0 MHz    Constraint 120 MHz, static placer
+Fmax, seed 2       139.0 MHz    127.4 MHz
+Fmax, seed 3       143.4 MHz    128.2 MHz
+================== ============ ============ ===================================
+
+The cells fall by 136 and the flip-flops by 121, most of them from the
+collision logic that yosys had built around the two entry banks. Every
+placement meets the target, but the clock fell on two of the three seeds.
+The best figure is 12.4 MHz below the best before the change, and the worst
+0.6 MHz below. Which change costs the two seeds was not isolated. The worst paths after the change run from
+``request_valid`` through the arbitration and the issue mux to the read
+address pins of the entry banks and to the stage-1 registers. They cannot be
+cut without a further pipeline stage in front of the block RAMs, which would
+deepen the forwarding of section 5.3.4.
 
 The requirements budget 1,800 LUTs per directory (10,800 for six), so the
 directory is about 300 LUTs over, about 1,800 for the six. The block RAM

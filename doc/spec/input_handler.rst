@@ -114,7 +114,17 @@ up to 1024 on every cycle once ``init_done`` is set.
 Each stored word is held for one cycle, so that ``last`` can be set on the
 final word when the end of the fragment arrives. Words then pass a two-word
 buffer to ``wr_word``, which lets the handler take one receive word per cycle
-while the write stream is ready.
+while the write stream is ready. ``wr_valid`` is a flip-flop loaded from the
+next buffer count, because it runs to the write path, and its timing is
+unchanged.
+
+Two readies between the link units are still logic rather than flip-flops.
+``rx_ready`` is decided from the tag of the receive word, which comes from
+the output register of the receive FIFO, and returns to that FIFO's read
+logic. A register stage there would let the handler take words after the
+point at which the write-path reset and page checks of section 4.6 stop it.
+``core_ready`` of the write path is the FIFO's full flag and the reset holds,
+all flip-flops, combined in two gates.
 
 At its end a fragment enters a 16-entry insert queue held in distributed RAM.
 Fragments are numbered 1, 2, 3 and so on in the order of their last words,
@@ -184,22 +194,26 @@ which an insert waits on the directory. The other event bits are driven low.
 
 Each unit was synthesized alone with ``synth_ecp5 -nowidelut`` and placed and
 routed out of context, the input handler at 120 MHz and the write path at
-120 MHz for the core clock and 167 MHz for the SRAM clock. The results are
-given below.
+120 MHz for the core clock and 167 MHz for the SRAM clock. The results before
+and after the registered ``wr_valid`` are given below. The write path was not
+changed and was run once on the same tree.
 
 =============== ====== ====== ========= ========== ===== ====== =================
 Unit            LUT4   CCU2C  Logic     Flip-flops EBR   DPR16  Fmax
                               cells
 =============== ====== ====== ========= ========== ===== ====== =================
 input_handler   565    126    1073      625        1     24     144.6 MHz
-write_path      148    21     208       243        2     0      223.1 MHz (core),
-                                                                235.6 MHz (SRAM)
+(before)
+input_handler   569    126    1077      626        1     24     148.4 MHz
+write_path      164    31     252       245        2     0      251.6 MHz (core),
+                                                                284.3 MHz (SRAM)
 =============== ====== ====== ========= ========== ===== ====== =================
 
 The logic cells are the LUT positions that nextpnr reports, including the
-carry chains and the distributed RAM. The critical path of the input handler
-runs from the free-page FIFO's EBR output through the page select into the
-current-page register.
+carry chains and the distributed RAM. Each figure is from one placement with
+the default seed. The critical path of the input handler runs from the
+free-page FIFO's EBR output through the page select into the current-page
+register.
 
 4.9 Unit testbenches
 --------------------

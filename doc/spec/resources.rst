@@ -35,8 +35,8 @@ Unit                      Count LUT budget LUT actual EBR     EBR
 ========================= ===== ========== ========== ======= =======
 Link receiver             6     1,100      1,937      2       2
 Input handler, write path 6     1,200      1,030      2       3
-Directory                 6     1,800      2,100      12      16
-Age-out scan              6     none       378        1       1
+Directory                 6     1,800      1,964      12      16
+Age-out scan              6     none       567        1       3
 SRAM controller           3     1,500      270        2       0
 Request and clear engine  2     2,000      1,985      4       3
 Reply assembler           2     2,500      1,980      8       2
@@ -50,3 +50,11 @@ not padded or cut to match the estimate. The directory takes 16 EBR blocks
 instead of 12, because its chain table, deferred-free queue and collision
 store need four blocks beside the twelve entry blocks. The write FIFO of 512
 words of 52 bits takes two blocks, so the input path takes three per link.
+The age-out scan holds the level-1 ID of every head page in a table of
+1024 x 32 bits, two blocks beside its arrival table, so that an age report
+names the fragment. This adds 12 blocks to the card, and the card then needs
+169 of the 208 blocks (81 %) against the 157 of the synthesized total above.
+Until the register block takes ``aged_id``, yosys removes the ID tables as
+unused, and a synthesis of the card still gives 157 blocks.
+The directory and age-out figures are nextpnr's logic cells of the unit
+placed alone (sections 5.3.9 and 5.5.9).

@@ -25,7 +25,8 @@ module directory #(
   output logic [10:0]                   held_pages,
   output logic [9:0]                    collisions_used,
   output logic                          sweep_done,
-  output logic                          store_full
+  output logic                          store_full,
+  output logic                          held_slot
 );
   import rob_pkg::*;
 
@@ -107,6 +108,9 @@ module directory #(
   // ==========================================================================
   logic [KEY_BITS-2:0] sweep_index;
   logic                sweeping;
+  logic                sweep_next;
+
+  assign sweep_next = sweeping && !(&sweep_index);
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -249,30 +253,53 @@ module directory #(
   // ==========================================================================
   // Entry RAM, two banks of 2K x 54
   // ==========================================================================
-  entry_t bank0 [2048];
-  entry_t bank1 [2048];
+  // A read that meets the write of the operation three ahead is forwarded
+  // from the history registers, so the collision logic that yosys would
+  // otherwise add around the block RAMs is left out.
+  (* no_rw_check *) entry_t bank0 [2048];
+  (* no_rw_check *) entry_t bank1 [2048];
   entry_t bank0_read, bank1_read;
   entry_t bank0_q, bank1_q;
-  logic   ram_write0, ram_write1;
-  logic [KEY_BITS-2:0] ram_write_address;
   entry_t ram_write_data;
+  logic   w_write_next;
+  op_t    w_op_next;
+  logic   [KEY_BITS-2:0] sweep_index_next;
 
-  always_comb begin
-    ram_write_address = w_op.l1id[KEY_BITS-2:0];
-    ram_write_data    = w_entry;
-    ram_write0        = w_write && !w_op.l1id[KEY_BITS-1];
-    ram_write1        = w_write &&  w_op.l1id[KEY_BITS-1];
-    if (sweeping) begin
-      ram_write_address = sweep_index;
-      ram_write_data    = '0;
-      ram_write0        = 1'b1;
-      ram_write1        = 1'b1;
+  // Each bank has its own registered write enable and address, loaded from
+  // the next state of the write stage. The copies are reset to the first
+  // sweep write, which lands in the first cycle after reset. The keep
+  // attribute sits on the processes, because read_slang does not carry it
+  // from the declarations to the flip-flops.
+  logic                bank0_write, bank1_write;
+  logic [KEY_BITS-2:0] bank0_write_address, bank1_write_address;
+
+  assign w_op_next        = scan_finish ? scan_op : s2_op;
+  assign sweep_index_next = sweep_index + 1'b1;
+  assign ram_write_data   = sweeping ? '0 : w_entry;
+
+  (* keep *)
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      bank0_write         <= 1'b1;
+      bank0_write_address <= '0;
+    end else begin
+      bank0_write         <= sweep_next || (w_write_next && !w_op_next.l1id[KEY_BITS-1]);
+      bank0_write_address <= sweep_next ? sweep_index_next : w_op_next.l1id[KEY_BITS-2:0];
     end
-  end
+
+  (* keep *)
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      bank1_write         <= 1'b1;
+      bank1_write_address <= '0;
+    end else begin
+      bank1_write         <= sweep_next || (w_write_next && w_op_next.l1id[KEY_BITS-1]);
+      bank1_write_address <= sweep_next ? sweep_index_next : w_op_next.l1id[KEY_BITS-2:0];
+    end
 
   always_ff @(posedge clk) begin
-    if (ram_write0) bank0[ram_write_address] <= ram_write_data;
-    if (ram_write1) bank1[ram_write_address] <= ram_write_data;
+    if (bank0_write) bank0[bank0_write_address] <= ram_write_data;
+    if (bank1_write) bank1[bank1_write_address] <= ram_write_data;
   end
 
   always_ff @(posedge clk) begin
@@ -384,6 +411,10 @@ module directory #(
 
   assign scan_start = need_scan;
 
+  always_comb
+    if (scan_finish) w_write_next = scan_op.op == OP_CLEAR;
+    else             w_write_next = (s2_kind == OP_INSERT && insert_ok) || defer_primary;
+
   // ==========================================================================
   // Stage advance, cancel and reissue
   // ==========================================================================
@@ -395,7 +426,7 @@ module directory #(
     s1_forward <= issue_forward;
     s2_op      <= s1_op;
     s2_forward <= s1_forward;
-    w_op       <= scan_finish ? scan_op : s2_op;
+    w_op       <= w_op_next;
     if (!scan_busy && replay_pending == 0) begin
       shadow_op[0] <= s1_op;
       shadow_op[1] <= issue_op;
@@ -420,13 +451,9 @@ module directory #(
       else if (grant_replay)
         replay_pending <= replay_pending[0] ? {replay_pending[1], 1'b0} : 2'b00;
 
-      if (scan_finish) begin
-        w_write       <= scan_op.op == OP_CLEAR;
-        w_insert_done <= 1'b0;
-      end else begin
-        w_write       <= (s2_kind == OP_INSERT && insert_ok) || defer_primary;
-        w_insert_done <= (s2_kind == OP_INSERT || s2_kind == OP_ORPHAN) && insert_ok;
-      end
+      w_write <= w_write_next;
+      if (scan_finish) w_insert_done <= 1'b0;
+      else             w_insert_done <= (s2_kind == OP_INSERT || s2_kind == OP_ORPHAN) && insert_ok;
     end
 
   always_ff @(posedge clk) begin
@@ -510,14 +537,17 @@ module directory #(
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      w_slot_take  <= 1'b0;
-      w_slot_index <= '0;
-      w_slot_data  <= '0;
+      w_slot_take <= 1'b0;
+      held_slot   <= 1'b0;
     end else begin
-      w_slot_take  <= slot_take && !scan_finish;
-      w_slot_index <= slot_index;
-      w_slot_data  <= slot_data;
+      w_slot_take <= slot_take && !scan_finish;
+      held_slot   <= slot_take && !scan_finish && s2_kind == OP_INSERT;
     end
+
+  always_ff @(posedge clk) begin
+    w_slot_index <= slot_index;
+    w_slot_data  <= slot_data;
+  end
 
   // ==========================================================================
   // Free slot search
@@ -525,13 +555,16 @@ module directory #(
   // The collision store is read through its search port while no search
   // runs, one entry per cycle, until an invalid entry is found. The offer
   // stands until an insert takes it, and the reads then resume after it.
-  // Only a take can fill a slot, so an offered slot never goes stale.
+  // Only a take can fill a slot, so an offered slot never goes stale. The
+  // offer is withdrawn a cycle after the take, from the registered take, to
+  // keep the modify decision off the finder. One insert is in flight at a
+  // time, so no second take can meet the offer in that cycle.
   logic [COLL_BITS-1:0] finder_index;
   logic [2:0]           finder_valid;
   logic                 finder_read;
   logic                 slot_ready_q;
 
-  assign finder_read      = !sweeping && !scan_busy && !slot_ready && !slot_take;
+  assign finder_read      = !sweeping && !scan_busy && !slot_ready;
   assign store_read_index = scan_busy ? scan_index : finder_index;
 
   always_ff @(posedge clk or posedge rst)
@@ -544,7 +577,7 @@ module directory #(
     end else begin
       slot_ready_q <= slot_ready;
       finder_valid <= {finder_valid[1:0], finder_read};
-      if (slot_take) begin
+      if (w_slot_take) begin
         slot_ready   <= 1'b0;
         finder_valid <= '0;
         finder_index <= slot_index + 1'b1;
@@ -623,18 +656,12 @@ module directory #(
       scan_seen       <= '0;
       scan_total      <= '0;
       scan_found      <= 1'b0;
-      scan_op         <= '0;
-      scan_entry      <= '0;
-      scan_hit        <= '0;
     end else begin
       scan_finish <= 1'b0;
       if (!scan_busy) begin
         // the search registers follow the modify stage while idle, so only
         // the busy flag waits on the search decision
         scan_busy        <= scan_start;
-        scan_op          <= s2_op;
-        scan_entry       <= base;
-        scan_entry.valid <= base.valid && !(s2_kind == OP_CLEAR && tag_hit);
         scan_index       <= '0;
         scan_read        <= 1'b1;
         scan_valid       <= '0;
@@ -649,12 +676,8 @@ module directory #(
         end
         if (scan_valid[2] && scan_key_hit)
           scan_seen <= scan_seen + 1'b1;
-        if (scan_valid[2] && scan_id_hit && !scan_found) begin
+        if (scan_valid[2] && scan_id_hit && !scan_found)
           scan_found <= 1'b1;
-          scan_hit   <= scan_data;
-        end
-        if (scan_clear_slot && scan_op.op != OP_RELEASE)
-          scan_entry.count <= scan_entry.count - 1'b1;
         if (scan_done_now) begin
           scan_read   <= 1'b0;
           scan_valid  <= '0;
@@ -663,6 +686,19 @@ module directory #(
       end else begin
         scan_busy <= 1'b0;
       end
+    end
+
+  // search payload
+  always_ff @(posedge clk)
+    if (!scan_busy) begin
+      scan_op          <= s2_op;
+      scan_entry       <= base;
+      scan_entry.valid <= base.valid && !(s2_kind == OP_CLEAR && tag_hit);
+    end else if (!scan_finish) begin
+      if (scan_valid[2] && scan_id_hit && !scan_found)
+        scan_hit <= scan_data;
+      if (scan_clear_slot && scan_op.op != OP_RELEASE)
+        scan_entry.count <= scan_entry.count - 1'b1;
     end
 
   // ==========================================================================
@@ -702,32 +738,23 @@ module directory #(
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      w_defer        <= 1'b0;
-      w_defer_head   <= '0;
-      w_defer_length <= '0;
+      w_defer          <= 1'b0;
+      scan_primary_hit <= 1'b0;
     end else begin
-      w_defer        <= 1'b0;
-      if (scan_finish) begin
-        w_defer        <= scan_op.op == OP_CLEAR && scan_primary_hit;
-        w_defer_head   <= scan_primary_head;
-        w_defer_length <= scan_primary_length;
-      end else if (defer_primary) begin
-        w_defer        <= 1'b1;
-        w_defer_head   <= base.head;
-        w_defer_length <= base.length;
-      end
+      if (scan_finish) w_defer <= scan_op.op == OP_CLEAR && scan_primary_hit;
+      else             w_defer <= defer_primary;
+      if (!scan_busy) scan_primary_hit <= s2_kind == OP_CLEAR && tag_hit;
     end
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      scan_primary_hit    <= 1'b0;
-      scan_primary_head   <= '0;
-      scan_primary_length <= '0;
-    end else if (!scan_busy) begin
-      scan_primary_hit    <= s2_kind == OP_CLEAR && tag_hit;
+  // the head and length are used only with w_defer, so they load every cycle
+  always_ff @(posedge clk) begin
+    w_defer_head   <= scan_finish ? scan_primary_head   : base.head;
+    w_defer_length <= scan_finish ? scan_primary_length : base.length;
+    if (!scan_busy) begin
       scan_primary_head   <= base.head;
       scan_primary_length <= base.length;
     end
+  end
 
   always_ff @(posedge clk) begin
     if (defer_push) defer_ram[defer_write_pointer] <= defer_write_data;
@@ -795,7 +822,7 @@ module directory #(
   // ==========================================================================
   // Chain table
   // ==========================================================================
-  logic [PAGE_BITS-1:0] chain [PAGES];
+  (* no_rw_check *) logic [PAGE_BITS-1:0] chain [PAGES];
   logic [PAGE_BITS-1:0] chain_read_data;
   logic [PAGE_BITS-1:0] chain_read_address;
   logic                 chain_result_read;
@@ -806,20 +833,20 @@ module directory #(
 
   // The links are written in the three cycles after the insert is applied. A
   // lookup that finds the fragment reaches the result walk four cycles later
-  // at the earliest, so it never reads a link before it is written.
+  // at the earliest, so it never reads a link before it is written, and no
+  // walk reads a link in the cycle in which it is written.
   always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      chain_links <= '0;
-      chain_from  <= '0;
-      chain_to    <= '0;
-    end else if (insert_ready) begin
-      chain_links <= last_page_of(insert.length);
-      chain_from  <= {insert_pages[2], insert_pages[1], insert_pages[0]};
-      chain_to    <= {insert_pages[3], insert_pages[2], insert_pages[1]};
+    if (rst)                    chain_links <= '0;
+    else if (insert_ready)      chain_links <= last_page_of(insert.length);
+    else if (chain_links != 0)  chain_links <= chain_links - 1'b1;
+
+  always_ff @(posedge clk)
+    if (insert_ready) begin
+      chain_from <= {insert_pages[2], insert_pages[1], insert_pages[0]};
+      chain_to   <= {insert_pages[3], insert_pages[2], insert_pages[1]};
     end else if (chain_links != 0) begin
-      chain_links <= chain_links - 1'b1;
-      chain_from  <= chain_from >> PAGE_BITS;
-      chain_to    <= chain_to >> PAGE_BITS;
+      chain_from <= chain_from >> PAGE_BITS;
+      chain_to   <= chain_to >> PAGE_BITS;
     end
 
   assign chain_write = chain_links != 0;
@@ -842,22 +869,23 @@ module directory #(
 
   assign defer_pop = !walk_busy && head_valid && &head_released;
 
+  always_ff @(posedge clk)
+    if (defer_pop)                  walk_page <= defer_head.head;
+    else if (walk_busy && walk_wait) walk_page <= chain_read_data;
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       walk_busy   <= 1'b0;
-      walk_page   <= '0;
       walk_left   <= '0;
       walk_wait   <= 1'b0;
     end else begin
       if (defer_pop) begin
         walk_busy <= 1'b1;
-        walk_page <= defer_head.head;
         walk_left <= defer_head.last_page;
         walk_wait <= 1'b0;
       end else if (walk_busy) begin
         if (walk_wait) begin
           walk_wait <= 1'b0;
-          walk_page <= chain_read_data;
         end else if (!chain_result_read) begin
           if (walk_left == 0) begin
             walk_busy <= 1'b0;
@@ -869,10 +897,16 @@ module directory #(
       end
     end
 
-  // the chain is read at the page being freed, before the page leaves
+  // The chain is read at the page being freed, before the page leaves. The
+  // freed page is registered once more, because it runs to the input handler.
   assign chain_free_address = walk_page;
-  assign free_valid = walk_busy && !walk_wait && !chain_result_read;
-  assign free_page  = walk_page;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) free_valid <= 1'b0;
+    else     free_valid <= walk_busy && !walk_wait && !chain_result_read;
+
+  always_ff @(posedge clk)
+    free_page <= walk_page;
 
   // ==========================================================================
   // Page accounting
@@ -959,17 +993,22 @@ module directory #(
   assign chain_result_address = pages[page_step];
   assign chain_result_read    = walk_state == WALK_ADDRESS;
 
+  always_ff @(posedge clk)
+    if (walk_state == WALK_IDLE) begin
+      pages    <= '0;
+      pages[0] <= result_head.head;
+    end else if (walk_state == WALK_DATA) begin
+      pages[page_step + 1'b1] <= chain_read_data;
+    end
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       walk_state <= WALK_IDLE;
       page_step  <= '0;
-      pages      <= '0;
     end else
       case (walk_state)
         WALK_IDLE:
           if (result_head_valid) begin
-            pages     <= '0;
-            pages[0]  <= result_head.head;
             page_step <= '0;
             if (result_head.found && result_head.op == DIR_LOOKUP && result_head.last_page != 0)
               walk_state <= WALK_ADDRESS;
@@ -979,7 +1018,6 @@ module directory #(
         WALK_ADDRESS:
           walk_state <= WALK_DATA;
         WALK_DATA: begin
-          pages[page_step + 1'b1] <= chain_read_data;
           page_step <= page_step + 1'b1;
           walk_state <= page_step + 1'b1 == result_head.last_page ? WALK_DONE : WALK_ADDRESS;
         end
@@ -995,19 +1033,20 @@ module directory #(
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       result_valid <= '0;
-      result_word  <= '0;
     end else begin
       result_valid <= '0;
-      if (result_pop) begin
-        result_valid[result_head.port] <= 1'b1;
-        result_word.op         <= result_head.op;
-        result_word.found      <= result_head.found;
-        result_word.l1id       <= result_head.l1id;
-        result_word.length     <= result_head.length;
-        result_word.flags      <= result_head.flags;
-        result_word.free_pages <= free_level;
-        result_word.pages      <= pages;
-      end
+      if (result_pop) result_valid[result_head.port] <= 1'b1;
+    end
+
+  always_ff @(posedge clk)
+    if (result_pop) begin
+      result_word.op         <= result_head.op;
+      result_word.found      <= result_head.found;
+      result_word.l1id       <= result_head.l1id;
+      result_word.length     <= result_head.length;
+      result_word.flags      <= result_head.flags;
+      result_word.free_pages <= free_level;
+      result_word.pages      <= pages;
     end
 
   assign result[0] = result_word;

@@ -14,7 +14,8 @@ module page_age (
   input  logic                 aged_ready,
   output logic                 aged_valid,
   output logic [9:0]           aged_page,
-  output logic [15:0]          aged_age_us,
+  output logic [31:0]          aged_id,
+  output logic [14:0]          aged_age,
   output logic [10:0]          aged_held
 );
   import rob_pkg::*;
@@ -38,6 +39,7 @@ module page_age (
   } age_entry_t;
 
   typedef struct packed {
+    logic [31:0]               l1id;
     logic [3:0][PAGE_BITS-1:0] pages;
     logic [1:0]                last;
     logic [TIME_BITS-1:0]      arrival;
@@ -89,13 +91,11 @@ module page_age (
   logic [PAGE_BITS-1:0] free_address;
 
   always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      free_seen    <= 1'b0;
-      free_address <= '0;
-    end else begin
-      free_seen    <= free_valid && !sweeping;
-      free_address <= free_page;
-    end
+    if (rst) free_seen <= 1'b0;
+    else     free_seen <= free_valid && !sweeping;
+
+  always_ff @(posedge clk)
+    free_address <= free_page;
 
   // ==========================================================================
   // Insert queue
@@ -126,9 +126,11 @@ module page_age (
     else if (insert.length > LEN_BITS'(PAGE_WORDS))     insert_last = 2'd1;
   end
 
+  // an orphan is reported with ID 0
   always_ff @(posedge clk)
     if (queue_push)
-      queue[queue_write[QUEUE_BITS-1:0]] <= '{pages: insert_pages, last: insert_last, arrival: now};
+      queue[queue_write[QUEUE_BITS-1:0]] <= '{l1id: insert.id_valid ? insert.l1id : 32'd0,
+                                              pages: insert_pages, last: insert_last, arrival: now};
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -286,6 +288,28 @@ module page_age (
 `endif
 
   // ==========================================================================
+  // Level-1 ID table
+  // ==========================================================================
+  // The ID of a head page is written in the cycle in which its arrival entry
+  // is written, through whichever port takes the page. A scan stage reads it
+  // two cycles after the arrival entry. A page is written again only after a
+  // free, and a free after the entry read kills the stage, so the ID read
+  // belongs to the entry read. A page written in the cycle of its ID read was
+  // free at its entry read and is no candidate, so the table needs no
+  // collision logic.
+  (* no_rw_check *) logic [31:0] id_table [PAGES];
+  logic                 id_write;
+  logic [PAGE_BITS-1:0] id_read_address;
+  logic [31:0]          id_read;
+
+  assign id_write = queue_pop && page_index == 2'd0;
+
+  always_ff @(posedge clk) begin
+    if (id_write) id_table[queue_page] <= queue_head.l1id;
+    id_read <= id_table[id_read_address];
+  end
+
+  // ==========================================================================
   // Scan pipeline
   // ==========================================================================
   // A stage is killed when a free reaches its page after the read, or when
@@ -313,46 +337,40 @@ module page_age (
                   && !(free_seen && free_address == test_address);
   assign report = found && aged_ready && !aged_valid;
 
+  assign id_read_address = age_address;
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      scan_address   <= '0;
-      read_valid     <= 1'b0;
-      read_address   <= '0;
-      read_kill      <= 1'b0;
-      age_valid      <= 1'b0;
-      age_address    <= '0;
-      age_kill       <= 1'b0;
-      age_candidate  <= 1'b0;
-      age_arrival    <= '0;
-      test_valid     <= 1'b0;
-      test_address   <= '0;
-      test_kill      <= 1'b0;
-      test_candidate <= 1'b0;
-      test_arrival   <= '0;
-      test_age       <= '0;
+      scan_address <= '0;
+      read_valid   <= 1'b0;
+      age_valid    <= 1'b0;
+      test_valid   <= 1'b0;
     end else begin
       if (scan_issue) scan_address <= scan_address + 1'b1;
-
-      // read
-      read_valid   <= scan_issue;
-      read_address <= scan_address;
-      read_kill    <= a_write && a_address == scan_address;
-
-      // entry
-      age_valid     <= read_valid;
-      age_address   <= read_address;
-      age_kill      <= read_kill || (free_seen && free_address == read_address);
-      age_candidate <= b_read.valid && b_read.head && !b_read.reported;
-      age_arrival   <= b_read.arrival;
-
-      // age
-      test_valid     <= age_valid;
-      test_address   <= age_address;
-      test_kill      <= age_kill || (free_seen && free_address == age_address);
-      test_candidate <= age_candidate;
-      test_arrival   <= age_arrival;
-      test_age       <= now - age_arrival;
+      read_valid <= scan_issue;
+      age_valid  <= read_valid;
+      test_valid <= age_valid;
     end
+
+  // stage payload, qualified by the valid bits
+  always_ff @(posedge clk) begin
+    // read
+    read_address <= scan_address;
+    read_kill    <= a_write && a_address == scan_address;
+
+    // entry
+    age_address   <= read_address;
+    age_kill      <= read_kill || (free_seen && free_address == read_address);
+    age_candidate <= b_read.valid && b_read.head && !b_read.reported;
+    age_arrival   <= b_read.arrival;
+
+    // age
+    test_address   <= age_address;
+    test_kill      <= age_kill || (free_seen && free_address == age_address);
+    test_candidate <= age_candidate;
+    test_arrival   <= age_arrival;
+    test_age       <= now - age_arrival;
+  end
 
   // ==========================================================================
   // Report and mark
@@ -364,20 +382,21 @@ module page_age (
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       aged_valid   <= 1'b0;
-      aged_page    <= '0;
-      aged_age_us  <= '0;
       mark_pending <= 1'b0;
-      mark_address <= '0;
-      mark_arrival <= '0;
     end else begin
       aged_valid   <= report;
       mark_pending <= report;
-      if (report) begin
-        aged_page    <= test_address;
-        aged_age_us  <= 16'(test_age);
-        mark_address <= test_address;
-        mark_arrival <= test_arrival;
-      end
+    end
+
+  // The report holds until the next one, at least two cycles, so the one
+  // register stage in front of the register block can take aged_valid alone.
+  always_ff @(posedge clk)
+    if (report) begin
+      aged_page    <= test_address;
+      aged_id      <= id_read;
+      aged_age     <= test_age;
+      mark_address <= test_address;
+      mark_arrival <= test_arrival;
     end
 
   // ==========================================================================

@@ -111,7 +111,7 @@ module input_handler
   // Write buffer, two words
   // ==========================================================================
   wr_word_t   write_buffer [2];
-  logic [1:0] write_count;
+  logic [1:0] write_count, write_next;
   logic       write_push;
   wr_word_t   write_push_word;
   logic       write_pop;
@@ -119,7 +119,7 @@ module input_handler
 
   wr_word_t   second_word;
 
-  assign wr_valid    = (write_count != 2'd0);
+  assign write_next  = write_count + {1'b0, write_push} - {1'b0, write_pop};
   assign wr_word     = write_buffer[0];
   assign second_word = write_buffer[1];
   assign write_pop  = wr_valid && wr_ready;
@@ -140,8 +140,8 @@ module input_handler
   end
 
   always_ff @(posedge clk or posedge rst)
-    if (rst) write_count <= '0;
-    else     write_count <= write_count + {1'b0, write_push} - {1'b0, write_pop};
+    if (rst) begin write_count <= '0;         wr_valid <= 1'b0;                end
+    else     begin write_count <= write_next; wr_valid <= write_next != 2'd0; end
 
   // ==========================================================================
   // Fragment state

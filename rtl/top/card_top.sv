@@ -174,6 +174,7 @@ module card_top
   logic [LINKS-1:0][9:0]    collisions_used;
   logic [LINKS-1:0]         sweep_done;
   logic [LINKS-1:0]         orphan_release;
+  logic [LINKS-1:0]         held_slot;
 
   for (genvar n = 0; n < LINKS; n++) begin : link
     logic receiver_rst;
@@ -247,9 +248,10 @@ module card_top
 
     // stored fragments and words are counted by the handler alone
     always_comb begin
-      link_events[n]          = receiver_events[n] | handler_events[n];
-      link_events[n].fragment = handler_events[n].fragment;
-      link_events[n].word     = handler_events[n].word;
+      link_events[n]           = receiver_events[n] | handler_events[n];
+      link_events[n].fragment  = handler_events[n].fragment;
+      link_events[n].word      = handler_events[n].word;
+      link_events[n].held_slot = held_slot[n];
     end
   end
 
@@ -264,8 +266,9 @@ module card_top
   logic [31:0]              age_out_limit;
   logic [LINKS-1:0]         aged_valid;
   logic [LINKS-1:0][9:0]    aged_page;
+  logic [LINKS-1:0][31:0]   aged_id;
+  logic [LINKS-1:0][14:0]   aged_age;
   logic [LINKS-1:0][10:0]   aged_held;
-  logic [LINKS-1:0][15:0]   aged_age_us;
   logic [LINKS-1:0]         aged_ready;
 
   always_ff @(posedge core_clock or posedge core_rst)
@@ -355,7 +358,8 @@ module card_top
       .held_pages      (held_pages[n]),
       .collisions_used (collisions_used[n]),
       .sweep_done      (sweep_done[n]),
-      .store_full      (store_full[n]));
+      .store_full      (store_full[n]),
+      .held_slot       (held_slot[n]));
 
     // The age unit only observes, so its view of inserts and frees is one
     // register later, both delayed alike to keep their order.
@@ -393,7 +397,8 @@ module card_top
       .aged_ready   (aged_ready[n]),
       .aged_valid   (aged_valid[n]),
       .aged_page    (aged_page[n]),
-      .aged_age_us  (aged_age_us[n]),
+      .aged_id      (aged_id[n]),
+      .aged_age     (aged_age[n]),
       .aged_held    (aged_held[n]));
   end
 
@@ -706,12 +711,10 @@ module card_top
       aged_valid_stage  <= aged_valid;
     end
 
-  // The age unit has no level-1 ID output, so age reports are logged with
-  // ID 0.
   always_ff @(posedge core_clock) begin
     aged_page_stage <= aged_page;
-    aged_id_stage   <= '0;
-    for (int n = 0; n < LINKS; n++) aged_age_stage[n] <= aged_age_us[n][14:0];
+    aged_id_stage   <= aged_id;
+    aged_age_stage  <= aged_age;
   end
 
   // MDIO pads, driven only while the master sends

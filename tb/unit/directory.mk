@@ -21,12 +21,14 @@ directory-unit:
 # 3 deferred pages freed without waiting for the stamps
 # 4 a waiting insert retried only when a collision slot is freed
 # 5 issue in the cycle in which a search hands over to the write stage
+# 6 held-slot event raised for orphans instead of held inserts
 DIRECTORY_FAULTS := \
   's/else if (s2_forward\[3\]) base = h2_entry;/else if (1'"'"'b0) base = h2_entry;/' \
   's/else if (s2_forward\[3\]) tag_hit = h2_entry.valid/else if (1'"'"'b0) tag_hit = h2_entry.valid/' \
   's/head_released\[p\] <= !done_age\[STAMP_BITS-1\];/head_released[p] <= 1'"'"'b1;/' \
   's/slot_freed || slot_ready_rise || defer_push/slot_freed || slot_ready_rise/' \
-  's/assign issue_allowed = !sweeping \&\& !scan_busy;/assign issue_allowed = !sweeping \&\& (!scan_busy || scan_finish);/'
+  's/assign issue_allowed = !sweeping \&\& !scan_busy;/assign issue_allowed = !sweeping \&\& (!scan_busy || scan_finish);/' \
+  's/held_slot   <= slot_take \&\& !scan_finish \&\& s2_kind == OP_INSERT;/held_slot   <= slot_take \&\& !scan_finish \&\& s2_kind == OP_ORPHAN;/'
 
 directory-planted:
 	@set -e; n=0; for fault in $(DIRECTORY_FAULTS); do \

@@ -31,6 +31,7 @@ module directory_tb;
   logic [9:0]          collisions_used;
   logic                sweep_done;
   logic                store_full;
+  logic                held_slot;
 
   directory #(.LINK(0)) dut (.*);
 
@@ -56,6 +57,7 @@ module directory_tb;
   int    cycle  = 0;
   logic  trace;
   int    held_back = 0;
+  bit    held_slot_due = 1'b0;
   string case_name;
 
   function automatic void fail(string text);
@@ -202,7 +204,10 @@ module directory_tb;
           else begin
             f.flags.held_slot = op == 3'd1;
             store.push_back(f);
-            if (op == 3'd1) count[key]++;
+            if (op == 3'd1) begin
+              count[key]++;
+              held_slot_due = 1'b1;
+            end
           end
         end
       end
@@ -248,6 +253,11 @@ module directory_tb;
   // ==========================================================================
   always @(posedge clk) if (!rst && sweep_done) begin
     cycle++;
+
+    // held-slot event one cycle after the modify stage
+    if (held_slot != held_slot_due)
+      fail($sformatf("held_slot %0d, expected %0d", held_slot, held_slot_due));
+    held_slot_due = 1'b0;
 
     // forwarded entry against the reference
     if (dut.s2_kind inside {3'd1, 3'd3, 3'd4}) begin

@@ -33,7 +33,8 @@ module page_age_tb;
   logic              aged_ready = 1'b1;
   logic              aged_valid;
   logic [9:0]        aged_page;
-  logic [15:0]       aged_age_us;
+  logic [31:0]       aged_id;
+  logic [14:0]       aged_age;
   logic [10:0]       aged_held;
 
   page_age dut (.*);
@@ -53,6 +54,9 @@ module page_age_tb;
   int     report_count [PAGES];
   int     pages_of     [PAGES][4];
   int     count_of     [PAGES];
+  bit [31:0] id_of     [PAGES];
+  bit [31:0] next_id;
+  int     id_reports;
 
   int     pool[$];
   int     held_heads[$];
@@ -160,6 +164,7 @@ module page_age_tb;
       pages_of[head][i] = p;
     end
     count_of[head] = count;
+    id_of[head]    = sampled_record.id_valid ? sampled_record.l1id : 32'd0;
     report_count[head] = 0;
     held_heads.push_back(head);
   endtask
@@ -184,12 +189,16 @@ module page_age_tb;
     if (reported[p])    begin fail($sformatf("second report of page %0d", p)); return; end
     if (cycle - limit_change_cycle > 4) begin
       if (age_limit_us == 0)   fail($sformatf("report of page %0d while disabled", p));
-      else if (int'(aged_age_us) <= limit)
-        fail($sformatf("page %0d reported at %0d us, limit %0d", p, aged_age_us, limit));
+      else if (int'(aged_age) <= limit)
+        fail($sformatf("page %0d reported at %0d us, limit %0d", p, aged_age, limit));
     end
-    slip = (modular_age(p) - int'(aged_age_us) + TIME_WRAP) % TIME_WRAP;
+    if (aged_id != id_of[p])
+      fail($sformatf("page %0d reported with ID %h, held by ID %h", p, aged_id, id_of[p]));
+    else
+      id_reports++;
+    slip = (modular_age(p) - int'(aged_age) + TIME_WRAP) % TIME_WRAP;
     if (slip > AGE_SLACK)
-      fail($sformatf("page %0d reported at %0d us, model age %0d", p, aged_age_us, modular_age(p)));
+      fail($sformatf("page %0d reported at %0d us, model age %0d", p, aged_age, modular_age(p)));
     reported[p] = 1;
     report_count[p]++;
     model_held++;
@@ -315,8 +324,13 @@ module page_age_tb;
       return;
     end
     insert = '0;
-    insert.id_valid  = 1'b1;
+    insert.id_valid  = $urandom_range(0, 7) != 0;
     insert.l1id      = $urandom;
+    if (next_id != 0) begin
+      insert.id_valid = 1'b1;
+      insert.l1id     = next_id;
+      next_id         = 0;
+    end
     insert.length    = LEN_BITS'(length);
     insert_pages     = '0;
     for (int i = 0; i < count; i++) insert_pages[i] = 10'(pool.pop_front());
@@ -341,6 +355,15 @@ module page_age_tb;
     int head = held_heads[index];
     held_heads.delete(index);
     for (int i = 0; i < count_of[head]; i++) free_stream.push_back(pages_of[head][i]);
+  endtask
+
+  // Moves a free page to the front of the pool, so the next insert takes it.
+  task automatic take_first(int page);
+    foreach (pool[i]) if (pool[i] == page) begin
+      pool.delete(i);
+      break;
+    end
+    pool.push_front(page);
   endtask
 
   task automatic free_oldest_ready();
@@ -580,6 +603,50 @@ module page_age_tb;
     finish_case("free_meets_scan", good && model_held == 0);
   endtask
 
+  // A head page is freed near its scan read and taken again at once by a
+  // fragment of another ID, while the pages of a third fragment are freed so
+  // that the new head is written through either port. The report must carry
+  // the ID of the new fragment.
+  task automatic case_reused_page_id();
+    bit good = 1;
+    set_limit(20);
+    for (int offset = -2; offset <= 6; offset++) begin
+      int head, other;
+      bit [31:0] first_id;
+      idle(int'(FREE_HOLD));
+      other = pool[0];
+      put_insert(2048);
+      head = pool[0];
+      put_insert(64);
+      first_id = id_of[head];
+      idle(int'(FREE_HOLD));
+      while (!(dut.scan_issue && int'(dut.scan_address) == (head + PAGES - 3) % PAGES)) step();
+      foreach (held_heads[i]) if (held_heads[i] == head) begin
+        held_heads.delete(i);
+        break;
+      end
+      free_stream.push_back(head);
+      repeat (3 + (offset > 0 ? offset : 0)) step();
+      foreach (held_heads[i]) if (held_heads[i] == other) begin
+        free_fragment(i);
+        break;
+      end
+      repeat (offset < 0 ? 0 : 1) step();
+      take_first(head);
+      next_id = ~first_id;
+      put_insert(64);
+      while (free_stream.size() != 0) step();
+      idle(40 * 90);
+      if (report_count[head] != 1) begin
+        fail($sformatf("reused head %0d at offset %0d reported %0d times", head, offset,
+                       report_count[head]));
+        good = 0;
+      end
+      free_all();
+    end
+    finish_case("reused_page_id", good && model_held == 0);
+  endtask
+
   // Reset in the middle of a scan with reported fragments held.
   task automatic case_reset_mid_scan();
     int kept;
@@ -681,6 +748,7 @@ module page_age_tb;
     case_first_cycle();
     case_page_counts();
     case_free_meets_scan();
+    case_reused_page_id();
     case_random_traffic();
     case_insert_burst();
     case_disable();
@@ -689,7 +757,7 @@ module page_age_tb;
     case_slot_burst();
     case_ready_stretches();
 
-    $display("%0d reports checked", reports);
+    $display("%0d reports checked, %0d with the ID of their fragment", reports, id_reports);
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0 || passed == 0) $fatal(1, "page_age testbench failed");
     $finish;

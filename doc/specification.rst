@@ -162,7 +162,9 @@ SRAM        The write paths are reset, which clears each write FIFO and both
             ends of its written-fragment count. Every fragment not yet
             confirmed as written is flagged write-lost and inserted without
             waiting. The reply job paths are reset, and every job lost in them
-            counts as completed, so no deferred page waits for it.
+            counts as completed, so no deferred page waits for it. The
+            request engines drop the jobs they still hold for requests
+            accepted before the reset, which the MACs answer with status 4.
 RX *p*      Frames in progress on port *p* are dropped. The message FIFOs
             behind it are emptied through their reset bridges.
 register    Configuration returns to its defaults and counters to zero.

@@ -42,6 +42,8 @@ job_valid/ready    1, 1      Job handshake
 token              6         Completion token, link mask of the job's lookups
 token_valid/ready  1, 1      Token handshake, ready is high out of reset
 job_path_reset     1         Pulse after a reset of the job FIFO and token FIFO
+job_path_down      1         Job FIFO or token FIFO in reset, seen from the
+                             core side
 outstanding        5         Requests issued and not yet completed
 events             7         Event pulses for the port counters
 ================== ========= ===================================================
@@ -72,7 +74,9 @@ A get fragment is well formed with service 0x01, a ROL ID from 0 to 5 or
 0xFF, exactly four payload words and a byte count of 16 in the descriptor. A
 clear is well formed with service 0x10, a count N from 1 to 256, exactly N + 4
 payload words and a byte count of four times that. Bits 23:16 of word 0 and
-the ROL ID of a clear are not checked.
+the ROL ID of a clear are not checked. Bits 22:16 of word 0 hold the request
+tag of the MAC's journal, and they reach the reply unchanged because word 0
+is carried whole in job word J1.
 
 A message longer than 260 payload words (a clear of 256 IDs and its four
 header words) is read to its end and answered as bad. A message shorter than three payload
@@ -110,6 +114,61 @@ each link has a 16-entry lookup result FIFO.
 One clear is held at a time. A second clear message waits at its first ID
 word until the job of the first clear has been handed over.
 
+6.4.1 Clear reply time
+~~~~~~~~~~~~~~~~~~~~~~
+
+The time from the end of a clear message of N IDs to the end of its reply is
+derived below at 90 MHz in the core and 125 MHz in the SRAM domain. Each ID
+costs the time of its slowest directory, because the six directories search
+in parallel and the next ID is issued once all six have accepted. Each ID
+also adds at most one not-found pair of two words to the reply. The per-ID
+costs are listed in the following table.
+
+=================================== ============ ============ ==============
+Step per ID                         Empty store  Full store   Basis
+=================================== ============ ============ ==============
+Message word into the engine        11 ns        11 ns        one word per cycle
+Issue to six directories            22 ns        5,733 ns     2 cycles, or the
+                                                              516-cycle search
+Reissue of the two cancelled ops    0            33 ns        3 cycles
+Interleaved lookups, all searching  0            430 ns       13 kHz x 5.73 us
+                                                              = 7.5 %
+Interleaved inserts                 0            6 ns         100 kHz x 1 cycle
+Pair handed to the assembler        22 ns        22 ns        two job words
+Pair on the wire                    67 ns        67 ns        8 bytes at 125 MB/s
+                                                              and frame share
+Sum                                 122 ns       6,302 ns
+=================================== ============ ============ ==============
+
+With an empty store the cost of 0.12 us per ID is within the 0.2 us of the
+interface (Six-Link Readout Buffer Card Interface, section 5.6). With a full
+store and every interleaved lookup searching, the cost of 6.30 us per ID is
+above the 6 us of the interface. The figure falls to 5.93 us when only
+lookups of keys that hold collision entries search, which are at most 512
+of 4096 keys (12.5 %) with a full store. The round-robin arbitration of the
+directory can also place one searching lookup of the other port between two
+IDs of the clear, which gives 11.6 us per ID in the worst case.
+
+The fixed part is the sum of the items below. A clear that waits for an
+earlier clear of the same port is not covered, because it waits for that
+whole clear (section 6.4).
+
+=================================== ============ ================================
+Fixed item                          Time         Basis
+=================================== ============ ================================
+Search already running at the first 5.7 us       one 516-cycle search
+ID
+Directory results, combine, job     0.4 us       pipelines and the job FIFO
+header and FIFO crossing
+First datagram header and frame     0.6 us       9 words and 66 bytes on the wire
+One level-2 reply ahead on the port 12.3 us      one datagram of 1,538 bytes
+Sum                                 19.0 us
+=================================== ============ ================================
+
+The fixed part is within 20 us on the level-2 port. On the event-building
+port a six-link reply of five datagrams ahead of the clear takes 55.8 us on
+the wire, and the fixed part is then above 20 us.
+
 6.5 Jobs
 --------
 
@@ -126,7 +185,7 @@ Word    Contents
 ======= =================================================================
 J0      Bits 31:29 kind (0 fragment, 1 event, 2 clear, 3 status), 23:16
         reply status, 5:0 link mask of the lookups
-J1      Word 0 of the message
+J1      Word 0 of the message, with the request tag in bits 22:16
 J2      Address field
 J3      Extended address field
 J4      Bits 31:16 source MAC bits 47:32, 15:0 source UDP port
@@ -141,7 +200,10 @@ Pair    ID, then a word with the mask of links where it was not found
 ======= =================================================================
 
 The emitter keeps the results of a job until its last word has been taken,
-so a job cut by ``job_path_reset`` can be sent again from J0.
+so a job cut by ``job_path_reset`` can be sent again from J0. No job word is
+offered from the rise of ``job_path_down`` until the following
+``job_path_reset``, so no word can enter the job FIFO in the cycles between
+its reopening and the reset pulse.
 
 6.6 Completion and outstanding requests
 ---------------------------------------
@@ -155,10 +217,42 @@ frees deferred pages against these counts.
 A ``job_path_reset`` means that every job handed over and not yet completed
 is lost. These jobs count as completed at once, so ``done_count`` of each link
 is set to the lookups handed over and the outstanding count drops by the
-requests handed over. The kind FIFO is emptied, and a job cut in the middle is
-sent again from J0. Jobs still held in the engine keep their outstanding slot,
-because their pages have not been read yet. A token that finds the kind FIFO
-empty is taken and ignored.
+requests handed over. The kind FIFO is emptied. A token that finds the kind
+FIFO empty is taken and ignored.
+
+6.6.1 SRAM-domain reset
+~~~~~~~~~~~~~~~~~~~~~~~
+
+An SRAM-domain reset resets the reply assembler, the read side of the job
+FIFO and the write side of the token FIFO, and the job path then goes down
+(``job_path_down``). The MAC marks every open request of its journal lost at
+the same reset and answers each with status 4 once the SRAM domain runs
+again, so the engine sends nothing more for these requests. At the rise of
+``job_path_down`` the engine records the end of its job queue. Every job
+queued up to that point, including a job cut in the middle of its hand-over,
+is dropped instead of sent. A dropped job waits for its directory results,
+as a sent job would, then frees its queue entry, its lookup results and, for
+a clear, the ID buffer and the not-found list. It counts as emitted and as
+completed one cycle later, so ``done_count`` rises by its lookups and the
+outstanding count falls by one. Jobs decided after the rise are sent
+normally when the path is back.
+
+Nothing leaks, for the following reasons. A job handed over before the reset
+is completed by ``job_path_reset``, because its token is lost with the token
+FIFO. A queued job is completed when it is dropped, whether its results
+arrive before or after the pulse, because the drop adds to both the emitted
+and the completed counts and the pulse sets the completed counts to the
+emitted ones. Each dropped lookup therefore raises ``done_count`` exactly
+once, after its result has arrived, so the directory frees its deferred
+pages against a count that includes it and no page stays held for a reply
+that will never read it.
+
+The queue end is taken when the job path goes down, which is later than the
+reset itself. A job queued by then had its last message word in the engine
+at least nine core cycles (100 ns) before, and its message left the MAC's
+receive domain earlier still, so its request was open when the MAC saw the
+reset and is answered with status 4. A message decided after the rise is
+served. If the MAC counted it lost, it drops the reply by its tag.
 
 6.7 Port events
 ---------------
@@ -185,19 +279,26 @@ bad_message     Bad-message status job
 ------------------------
 
 The unit synthesized alone gives the figures below, with the out-of-context
-place and route at 120 MHz, a third above the core clock.
+place and route at 120 MHz, a third above the core clock, on the default
+seed. The earlier column is the unit before the request tag, the drop of
+lost jobs and the registered absent-link count, run on the same flow.
 
-=============================== ============
-Figure                          Value
-=============================== ============
-LUT4                            1417
-CCU2C carry cells               284
-DPR16X4 distributed RAM cells   132
-Logic cells after packing       3119
-Flip-flops                      1467
-EBR                             3
-Fmax, routed                    123.2 MHz
-=============================== ============
+=============================== ============ ============
+Figure                          Earlier      Now
+=============================== ============ ============
+LUT4                            1405         1445
+CCU2C carry cells               286          265
+DPR16X4 distributed RAM cells   132          132
+Logic cells after packing       3111         3081
+Flip-flops                      1467         1506
+EBR                             3            3
+Fmax, routed                    119.6 MHz    129.0 MHz
+=============================== ============ ============
+
+The earlier worst path ran from the job handshake through the pop of the
+lookup result FIFOs into the adder of the absent-link count. The count is
+now taken from the head records while the job is sent and added a cycle
+after it, and the drop of a lost job is decided a cycle ahead of the pop.
 
 The budget of the engine is 2,000 LUTs and four EBR blocks. The LUT4 count
 is within it, but the packed logic cells, which include the carry chains and

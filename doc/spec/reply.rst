@@ -69,8 +69,10 @@ assembled while the other leaves. The words of a slot are listed below.
 Slot word    Contents
 ============ ==============================================================
 0 to 3       MAC descriptor with the destination MAC and UDP port, the
-             destination IP, source UDP port 50000 and the UDP payload
-             bytes (20 + 4 n)
+             destination IP, and in word 3 the request tag (bits 22:16,
+             from bits 22:16 of request word 0) and the UDP payload bytes
+             (20 + 4 n, bits 15:0). Bits 31:23 are zero, because the MAC
+             sends every data reply from UDP port 50000
 4 to 8       Reply header (Six-Link Readout Buffer Card Interface,
              section 5.3)
 9 to 8 + n   Payload words of the datagram, n up to 363
@@ -80,7 +82,8 @@ The ROB header of a link takes ROD words 2, 3, 4, 6, 7 and 8 of the stored
 fragment. ROD words beyond the stored length read as zero. An absent link
 gives a 15-word ROB fragment with status bit 31 set and zero in words 3, 4 and
 11 to 14. Bit 35 of a frame buffer word marks a ROB status word, and bits
-34:32 give its link.
+34:32 give its link. The code 0001 in bits 35:32 marks slot word 4, which
+carries the reply status.
 
 6.12 SRAM reads
 ---------------
@@ -91,25 +94,43 @@ then the stored words in bursts. Word i of a fragment lies at offset i mod 512
 of page i / 512 of its link record, in SRAM link / 2 with the link select set
 to bit 0 of the link number. A burst never crosses a page, never passes the
 end of the fragment and never holds more words than the datagram has room
-for, so every word that arrives has its place in the frame buffer. Only one
-burst is outstanding, so the words always come from the SRAM that was asked
-and in order.
+for. Room for every word of a burst is therefore reserved in the frame
+buffer before its command is issued, and the read return is a pipeline with
+no back-pressure. Only one burst is outstanding, so the words always come
+from the SRAM that was asked and in order.
 
-A 1 kB fragment needs one header burst and one data burst. Each burst pays the
-controller's read latency of nine cycles once, and under full write load a
-wait of up to 2.6 us for the arbiter (section 7.3).
+The controllers sit at three edges of the die, so both directions have
+register stages. Each SRAM has its own command register, kept apart through
+synthesis, which holds the command until its controller takes it. Each read
+return passes a register per SRAM and then a second register after the
+pick of the SRAM. A burst costs the controller's read latency of nine cycles
+plus these two stages, 11 cycles from issue to the first word in the
+assembler, two more than before the stages were added. Under full write
+load the arbiter adds a wait of up to 2.6 us (section 7.3).
+
+A 1 kB fragment needs one header burst and one data burst, so the two
+stages add four cycles (32 ns) to its reply.
 
 6.13 Parity errors
 ------------------
 
 Status bit 24 of a ROB fragment is set when a word of that fragment read for
-the reply has a parity error. An error in the header burst is known before the
-status word is written. An error in a data word marks its link in every
-frame buffer slot of the same job that has not yet been handed over, and the
-status word is patched as it is read out of the slot. Note that an error
-found after the datagram holding the status word has left cannot be reported,
-which can only happen for a fragment whose data runs past the datagram that
-holds its ROB header.
+the reply has a parity error and the datagram holding its status word has not
+started to leave. An error in the header burst is known before the status
+word is written. An error in a data word is looked up against the datagram
+of its link's status word. If that datagram is the slot being filled, or the
+full slot of the same job that the MAC has not started, the link is marked in
+that slot and the status word is patched as it is read out.
+
+An error found after the datagram holding the status word has started to
+leave sets status 5 in the reply instead. The job is marked, every later slot
+of the job inherits the mark, and slot word 4 of the last datagram is patched
+to status 5 as it is read out. Earlier datagrams keep status 0. This can only
+happen for a fragment whose data runs at least one datagram past the one that
+holds its ROB header. The place of each status word and the state of the
+other slot are registered, which is safe because a data word comes at least
+nine cycles after a slot change and a status word is read out 15 cycles after
+its slot starts at the earliest.
 
 6.14 Completion, abort and reset
 --------------------------------
@@ -124,8 +145,13 @@ for the words of a burst already issued and drops every slot that the MAC has
 not started. A datagram already started is finished whole, and no token is
 sent for it or for the aborted job. The abort is held until that datagram has
 left, and ``idle`` then rises. The job FIFO is emptied by the same core reset,
-so the next job starts clean. A reset of the SRAM domain clears the assembler
-at once, holds ``job_ready`` and ``tx_valid`` low, and returns ``idle`` high.
+so the next job starts clean.
+
+An SRAM-domain reset clears the assembler at once, holds ``job_ready`` and
+``tx_valid`` low and returns ``idle`` high, together with a reset of the read
+side of the job FIFO and the write side of the token FIFO. The request
+engine drops the jobs it still holds for requests accepted before the reset
+(section 6.6.1), and the MAC answers those requests with status 4.
 
 6.15 Throughput and Ethernet load
 ---------------------------------
@@ -152,25 +178,31 @@ section 7.4.
 -------------------------
 
 The unit synthesized alone gives the figures below, with the out-of-context
-place and route at 167 MHz, a third above the SRAM clock.
+place and route at 167 MHz, a third above the SRAM clock. The earlier column
+is the unit before the request tag, the late parity status, the read-path
+stages and the removal of resets from data registers, run on the same flow.
 
-=============================== ============
-Figure                          Value
-=============================== ============
-LUT4                            1710
-CCU2C carry cells               135
-DPR16X4 distributed RAM cells   9
-Logic cells after packing       2128
-Flip-flops                      1600
-EBR                             2
-Fmax, routed                    168.4 MHz
-=============================== ============
+=============================== ============ ============
+Figure                          Earlier      Now
+=============================== ============ ============
+LUT4                            1709         1441
+CCU2C carry cells               135          140
+DPR16X4 distributed RAM cells   9            30
+Logic cells after packing       2127         2003
+Flip-flops                      1600         1387
+EBR                             2            2
+Fmax, routed, default seed      168.9 MHz    160.7 MHz
+Fmax, routed, seed 2            not run      153.2 MHz
+=============================== ============ ============
 
-The budget of the assembler is 2,500 LUTs and eight EBR blocks. The routed
-Fmax meets the 167 MHz target with less than 1 % to spare. It depends on the
-sequencer deciding from registered flags (room, remaining words and pairs at
-one, ready), on the one-hot word pick of the frame buffer writes and on the
-two register stages of the frame buffer reads.
+The budget of the assembler is 2,500 LUTs and eight EBR blocks. The unit
+now misses its 167 MHz target. Its worst path runs from ``word_index``
+through its increment and the next-state selection of the sequencer, almost
+two thirds of it routing. The read path is no longer on it, but the
+sequencer's own decisions are. The earlier figure depended on the sequencer
+deciding from registered flags (room, remaining words and pairs at one,
+ready), on the one-hot word pick of the frame buffer writes and on the two
+register stages of the frame buffer reads, which are kept.
 
 6.17 Unit verification
 ----------------------
@@ -191,15 +223,20 @@ Engine            Single-link and six-link requests, clears of 121 and 256
                   IDs with absent links, a request after a clear, ten kinds
                   of bad message, the 17th request, not ready, order with one
                   slow directory, a 100-ID clear that fills the window, job
-                  path reset with a job cut in the middle, reset in
-                  mid-traffic and a message in the first cycle after it
+                  path reset with a job cut in the middle, an SRAM-domain
+                  reset with queued jobs whose results arrive after the path
+                  is back and two requests decided while it is down, reset
+                  in mid-traffic and a message in the first cycle after it
 Assembler         Fragments of 0 to 2048 words across page and datagram
                   limits, absent fragments, six event replies (one with
                   2048-word fragments), clears with M of 0, 1, 181, 182
                   and 256, the three status replies, parity errors in
-                  header and data words, abort during a reply and while the
-                  last datagram waits, reset in mid-reply and a job in the
-                  first cycle after it
+                  header and data words, late parity errors giving status 5
+                  in three replies (one with an early error as well),
+                  abort during a reply and while the last datagram waits,
+                  reset in mid-reply and a job in the first cycle after it.
+                  Every expected datagram carries the request tag of its
+                  job in descriptor word 3
 ================= ==========================================================
 
 ``tests/cases/reply/run_units.py`` builds both testbenches with Verilator,
@@ -210,6 +247,6 @@ testbench to fail. The results of the last run are given below.
 ================= ============ ============== ==============
 Testbench         Checks       Planted faults Caught
 ================= ============ ============== ==============
-Engine            194          5              5
-Assembler         399          5              5
+Engine            208          9              9
+Assembler         484          7              7
 ================= ============ ============== ==============

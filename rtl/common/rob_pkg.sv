@@ -180,7 +180,9 @@ package rob_pkg;
     REPLY_OK          = 8'h00,
     REPLY_BUSY        = 8'h01,
     REPLY_BAD_MESSAGE = 8'h02,
-    REPLY_NOT_READY   = 8'h03
+    REPLY_NOT_READY   = 8'h03,
+    REPLY_LOST        = 8'h04,
+    REPLY_PARITY      = 8'h05
   } reply_status_e;
 
   localparam int REPLY_HEADER_WORDS = 5;

@@ -27,6 +27,7 @@ module request_engine
   input  logic                   token_valid,
   output logic                   token_ready,
   input  logic                   job_path_reset,
+  input  logic                   job_path_down,
   output logic [4:0]             outstanding,
   output port_events_t           events
 );
@@ -143,7 +144,6 @@ module request_engine
       parse_state  <= PARSE_WAIT;
       word_count   <= '0;
       commit_index <= '0;
-      decision    <= '0;
     end else begin
       case (parse_state)
         PARSE_WAIT:
@@ -529,6 +529,9 @@ module request_engine
   logic         backlog_high;
   logic         issue_word;
   logic         job_done;
+  logic         job_dropped;
+  logic         job_leaves;
+  logic         head_lost;
 
   logic         stage_valid;
   source_e      stage_source;
@@ -603,8 +606,8 @@ module request_engine
       stage_constant <= '0;
     end else if (job_path_reset) begin
       // the job FIFO lost its words, so a job not yet finished starts again
-      emit_state  <= emit_state_e'((emit_state == EMIT_IDLE || job_done) ? EMIT_IDLE
-                                                                          : EMIT_RUN);
+      emit_state  <= emit_state_e'((emit_state == EMIT_IDLE || job_done || head_lost)
+                                   ? EMIT_IDLE : EMIT_RUN);
       emit_index  <= '0;
       record_link <= (head.kind == JOB_FRAGMENT) ? head.link : 3'd0;
       record_word <= '0;
@@ -613,7 +616,7 @@ module request_engine
       stage_valid <= issue_word;
       case (emit_state)
         EMIT_IDLE:
-          if (head_valid && head_ready && kind_room && !backlog_high) begin
+          if (head_valid && head_ready && kind_room && !backlog_high && !head_lost) begin
             emit_state  <= EMIT_RUN;
             emit_index  <= '0;
             record_link <= (head.kind == JOB_FRAGMENT) ? head.link : 3'd0;
@@ -690,16 +693,78 @@ module request_engine
     end
   end
 
-  assign job_valid = (out_count != 2'd0);
+  // Nothing is handed over from the job path going down until its reset
+  // pulse, so no word can enter the job FIFO in the cycles after it reopens.
+  logic path_closed;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      path_closed <= 1'b0;
+    else
+      path_closed <= job_path_down || (path_closed && !job_path_reset);
+
+  assign job_valid = (out_count != 2'd0) && !path_closed;
   assign job_word  = out_buffer[0];
 
-  // release what the finished job held
-  assign queue_pop     = job_done;
-  assign clear_release = job_done && (head.kind == JOB_CLEAR);
+  // ==========================================================================
+  // Jobs lost in an SRAM-domain reset
+  // ==========================================================================
+  // Every job queued when the job path goes down is dropped once its results
+  // are in, and its requests count as completed. Jobs decided later are
+  // served, because their requests reached the engine after the reset began.
+  logic                down_seen;
+  logic                dropping;
+  logic [SLOTS_LOG2:0] lost_end;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      down_seen <= 1'b0;
+      dropping  <= 1'b0;
+      lost_end  <= '0;
+    end else begin
+      down_seen <= job_path_down;
+      if (job_path_down && !down_seen && queue_write != queue_read) begin
+        dropping <= 1'b1;
+        lost_end <= queue_write;
+      end else if (queue_pop && queue_read + 1'b1 == lost_end) begin
+        dropping <= 1'b0;
+      end
+    end
+
+  assign head_lost   = dropping && (queue_read != lost_end);
+
+  logic       dropped_pulse;
+  logic       dropped_counted;
+  logic [5:0] dropped_mask;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      dropped_pulse <= 1'b0;
+    else
+      dropped_pulse <= job_dropped;
+
+  always_ff @(posedge clk) begin
+    dropped_counted <= (head.kind != JOB_STATUS);
+    dropped_mask    <= (head.kind == JOB_FRAGMENT || head.kind == JOB_EVENT) ? head.mask : 6'b0;
+  end
+  assign job_leaves = job_done || job_dropped;
+
+  // The drop is decided a cycle ahead, to keep the result FIFOs' valid out
+  // of their own pop.
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      job_dropped <= 1'b0;
+    else
+      job_dropped <= (emit_state == EMIT_IDLE) && head_valid && head_ready && head_lost
+                     && !job_dropped;
+
+  // release what the finished or dropped job held
+  assign queue_pop     = job_leaves;
+  assign clear_release = job_leaves && (head.kind == JOB_CLEAR);
   always_comb
     case (head.kind)
-      JOB_FRAGMENT: record_pop = job_done ? head.mask : 6'b0;
-      JOB_EVENT:    record_pop = job_done ? 6'h3F : 6'b0;
+      JOB_FRAGMENT: record_pop = job_leaves ? head.mask : 6'b0;
+      JOB_EVENT:    record_pop = job_leaves ? 6'h3F : 6'b0;
       default:      record_pop = 6'b0;
     endcase
 
@@ -761,27 +826,28 @@ module request_engine
       if (parse_start)
         issued_requests <= issued_requests + 1'b1;
 
-      // emitted counts include a job finishing in the reset cycle
+      // A dropped job counts as emitted and completed together, one cycle
+      // after it left. Emitted counts include a job finishing in the reset
+      // cycle.
       if (job_path_reset) begin
-        completed_requests <= emitted_requests + 8'(job_done && counted_job);
+        completed_requests <= emitted_requests + 8'(job_done && counted_job)
+                              + 8'(dropped_pulse && dropped_counted);
         for (int link = 0; link < LINKS; link++)
-          done_count[link] <= emitted_lookups[link]
-                              + 8'(job_done && lookup_mask[link]);
-      end else if (token_take) begin
-        if (kind_counted)
-          completed_requests <= completed_requests + 1'b1;
+          done_count[link] <= emitted_lookups[link] + 8'(job_done && lookup_mask[link])
+                              + 8'(dropped_pulse && dropped_mask[link]);
+      end else begin
+        completed_requests <= completed_requests + 8'(token_take && kind_counted)
+                              + 8'(dropped_pulse && dropped_counted);
         for (int link = 0; link < LINKS; link++)
-          if (token[link])
-            done_count[link] <= done_count[link] + 1'b1;
+          done_count[link] <= done_count[link] + 8'(token_take && token[link])
+                              + 8'(dropped_pulse && dropped_mask[link]);
       end
 
-      if (job_done) begin
-        if (counted_job)
-          emitted_requests <= emitted_requests + 1'b1;
-        for (int link = 0; link < LINKS; link++)
-          if (lookup_mask[link])
-            emitted_lookups[link] <= emitted_lookups[link] + 1'b1;
-      end
+      emitted_requests <= emitted_requests + 8'(job_done && counted_job)
+                          + 8'(dropped_pulse && dropped_counted);
+      for (int link = 0; link < LINKS; link++)
+        emitted_lookups[link] <= emitted_lookups[link] + 8'(job_done && lookup_mask[link])
+                                 + 8'(dropped_pulse && dropped_mask[link]);
     end
 
   assign outstanding_count = {1'b0, issued_requests - completed_requests};
@@ -792,18 +858,26 @@ module request_engine
   // ==========================================================================
   logic [12:0] absent_backlog;
   logic [10:0] absent_added;
+  logic [10:0] absent_pending;
   logic [2:0]  absent_links;
 
   // A flood of clears that find nothing could outrun the one-per-cycle
   // count, so a new job waits while the backlog is high.
   assign backlog_high = (absent_backlog[12:11] != 2'b00);
 
+  // The absent links are counted from the head records while the job is
+  // sent and added one cycle after it, to keep the job handshake out of the
+  // backlog adder.
   always_comb begin
     absent_links = '0;
     for (int link = 0; link < LINKS; link++)
-      absent_links = absent_links + 3'(record_pop[link] && !head_record[link].found);
+      absent_links = absent_links + 3'(lookup_mask[link] && !head_record[link].found);
   end
-  assign absent_added = (head.kind == JOB_CLEAR) ? not_found_links : 11'(absent_links);
+
+  always_ff @(posedge clk) begin
+    absent_added   <= (head.kind == JOB_CLEAR) ? not_found_links : 11'(absent_links);
+    absent_pending <= job_done ? absent_added : 11'd0;
+  end
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -819,8 +893,7 @@ module request_engine
       events.bad_message   <= (parse_state == PARSE_DECIDE) && queue_room && core_ready
                               && !get_valid && !clear_valid;
       events.not_found     <= (absent_backlog != '0);
-      absent_backlog <= absent_backlog - 13'(absent_backlog != '0)
-                        + (job_done ? 13'(absent_added) : 13'd0);
+      absent_backlog <= absent_backlog - 13'(absent_backlog != '0) + 13'(absent_pending);
     end
 
 endmodule

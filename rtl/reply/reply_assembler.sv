@@ -78,7 +78,7 @@ module reply_assembler
   logic [31:0] destination_mac;
   logic [31:0] destination_ip;
   logic [31:0] job_argument;          // level-1 ID, or the not-found count
-  logic        job_tag;
+  logic        job_toggle;            // flips with every job
 
   logic [4:0]  load_index;
   logic [1:0]  record_word;
@@ -148,8 +148,11 @@ module reply_assembler
   logic [1:0][8:0] slot_length;
   logic [1:0]  slot_last;
   logic [1:0][5:0] slot_token;
-  logic [1:0]  slot_tag;
+  logic [1:0]  slot_toggle;
   logic [5:0]  slot_parity [2];
+  logic [1:0]  slot_late;
+  logic        job_late;
+  logic [5:0]  status_datagram [LINKS];
 
   logic        send_active;
   logic        send_slot;
@@ -160,21 +163,37 @@ module reply_assembler
   assign abort_active = abort_latched;
 
   // ==========================================================================
-  // SRAM read data, registered once
+  // SRAM read return
   // ==========================================================================
-  logic        read_valid;
-  logic [31:0] read_data;
-  logic        read_parity;
+  // A stage per controller, then the pick of the SRAM asked. A burst is only
+  // issued with room for all its words, so the return never waits.
+  (* keep *) logic [2:0]       return_valid;
+  (* keep *) logic [2:0][31:0] return_data;
+  (* keep *) logic [2:0]       return_parity;
+  logic                        read_valid;
+  logic [31:0]                 read_data;
+  logic                        read_parity;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      return_valid <= '0;
+    else
+      return_valid <= rd_data_valid;
+
+  always_ff @(posedge clk) begin
+    return_data   <= rd_data;
+    return_parity <= rd_parity_error;
+  end
 
   always_ff @(posedge clk or posedge rst)
     if (rst)
       read_valid <= 1'b0;
     else
-      read_valid <= rd_data_valid[burst_sram] && (burst_left != '0);
+      read_valid <= return_valid[burst_sram] && (burst_left != '0);
 
   always_ff @(posedge clk) begin
-    read_data   <= rd_data[burst_sram];
-    read_parity <= rd_parity_error[burst_sram];
+    read_data   <= return_data[burst_sram];
+    read_parity <= return_parity[burst_sram];
   end
 
   // ==========================================================================
@@ -226,15 +245,31 @@ module reply_assembler
 
   assign to_page_end = 10'd512 - {1'b0, data_offset[OFFSET_BITS-1:0]};
 
-  wire issuing = (fill_state == FILL_FETCH_ISSUE || fill_state == FILL_DATA_ISSUE);
+  // Each SRAM has its own command register, kept apart in synthesis so it can
+  // sit near its controller. The sequencer hands a burst over in one cycle,
+  // because only one burst is outstanding and its register is then empty.
+  wire issuing       = (fill_state == FILL_FETCH_ISSUE || fill_state == FILL_DATA_ISSUE);
+  wire command_taken = issuing;
 
   for (genvar sram = 0; sram < SRAMS; sram++) begin : g_command
-    assign rd_cmd[sram]       = {link_index[0], burst_page, data_offset[OFFSET_BITS-1:0],
-                                 burst_words};
-    assign rd_cmd_valid[sram] = issuing && (burst_sram == 2'(sram));
-  end
+    (* keep *) sram_read_t command;
+    (* keep *) logic       command_valid;
 
-  wire command_taken = rd_cmd_valid[burst_sram] && rd_cmd_ready[burst_sram];
+    always_ff @(posedge clk or posedge rst)
+      if (rst)
+        command_valid <= 1'b0;
+      else if (issuing && burst_sram == 2'(sram))
+        command_valid <= 1'b1;
+      else if (rd_cmd_ready[sram])
+        command_valid <= 1'b0;
+
+    always_ff @(posedge clk)
+      if (issuing && burst_sram == 2'(sram))
+        command <= {link_index[0], burst_page, data_offset[OFFSET_BITS-1:0], burst_words};
+
+    assign rd_cmd[sram]       = command;
+    assign rd_cmd_valid[sram] = command_valid;
+  end
 
   // ==========================================================================
   // Job sequencer
@@ -279,68 +314,32 @@ module reply_assembler
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      fill_state     <= FILL_IDLE;
-      resume_state   <= FILL_IDLE;
-      job_kind       <= JOB_STATUS;
-      job_status     <= '0;
-      job_mask       <= '0;
-      job_tag        <= 1'b0;
-      load_index     <= '0;
-      record_word    <= '0;
-      record_link    <= '0;
-      record_found   <= '0;
-      for (int link = 0; link < LINKS; link++) begin
-        record_flags[link]  <= '0;
-        record_length[link] <= '0;
-        record_pages[link]  <= '0;
-        record_free[link]   <= '0;
-      end
-      request_word     <= '0;
-      address_field    <= '0;
-      extended_field   <= '0;
-      destination_port <= '0;
-      destination_mac  <= '0;
-      destination_ip   <= '0;
-      job_argument     <= '0;
-      link_found       <= 1'b0;
-      link_flags       <= '0;
-      link_length      <= '0;
-      link_pages       <= '0;
-      link_free        <= '0;
-      rod_version      <= '0;
-      rod_source       <= '0;
-      rod_run          <= '0;
-      rod_bcid         <= '0;
-      rod_trigger_type <= '0;
-      rod_event_type   <= '0;
-      total_words    <= '0;
-      count_residue  <= '0;
-      datagram_count <= '0;
-      datagram_index <= '0;
-      remaining      <= '0;
-      room           <= '0;
-      room_is_one    <= 1'b0;
+      fill_state       <= FILL_IDLE;
+      resume_state     <= FILL_IDLE;
+      job_kind         <= JOB_STATUS;
+      job_toggle       <= 1'b0;
+      load_index       <= '0;
+      record_word      <= '0;
+      record_link      <= '0;
+      total_words      <= '0;
+      datagram_count   <= '0;
+      datagram_index   <= '0;
+      remaining        <= '0;
+      room             <= '0;
+      room_is_one      <= 1'b0;
       remaining_is_one <= 1'b0;
-      slot_words     <= '0;
-      slot_bytes     <= '0;
-      rob_size       <= '0;
-      need_slot      <= 1'b0;
-      link_index     <= '0;
-      word_index     <= '0;
-      data_offset    <= '0;
-      burst_words    <= '0;
-      burst_end      <= '0;
-      last_burst     <= 1'b0;
-      burst_left     <= '0;
-      burst_page     <= '0;
-      burst_sram     <= '0;
-      pairs_left     <= '0;
-      pairs_last     <= 1'b0;
-      pairs_waiting  <= 1'b0;
-      burst_limit    <= '0;
-      to_fragment_end <= '0;
-      parity_seen    <= '0;
-      abort_latched  <= 1'b0;
+      need_slot        <= 1'b0;
+      link_index       <= '0;
+      word_index       <= '0;
+      data_offset      <= '0;
+      burst_words      <= '0;
+      burst_left       <= '0;
+      burst_sram       <= '0;
+      pairs_left       <= '0;
+      pairs_last       <= 1'b0;
+      pairs_waiting    <= 1'b0;
+      parity_seen      <= '0;
+      abort_latched    <= 1'b0;
     end else begin
       if (abort)
         abort_latched <= 1'b1;
@@ -353,39 +352,17 @@ module reply_assembler
 
       // job words, one cycle after they are taken
       if (loaded_valid) begin
-        case (loaded_index)
-          5'd1: request_word     <= loaded_data;
-          5'd2: address_field    <= loaded_data;
-          5'd3: extended_field   <= loaded_data;
-          5'd4: destination_port <= loaded_data;
-          5'd5: destination_mac  <= loaded_data;
-          5'd6: destination_ip   <= loaded_data;
-          5'd7: begin
-            job_argument <= loaded_data;
-            if (job_kind == JOB_CLEAR)
-              total_words <= {loaded_data[14:0], 1'b1};
+        if (loaded_index == 5'd7) begin
+          if (job_kind == JOB_CLEAR)
+            total_words <= {loaded_data[14:0], 1'b1};
+        end else if (loaded_index > 5'd7) begin
+          record_word <= (record_word == 2'd2) ? 2'd0 : record_word + 1'b1;
+          if (record_word == 2'd0) begin
+            record_link <= loaded_data[22:20];
+            total_words <= total_words + 16'(ROB_HEADER_WORDS)
+                           + (loaded_data[31] ? 16'(loaded_data[19:8]) : 16'd0);
           end
-          default: begin
-            record_word <= (record_word == 2'd2) ? 2'd0 : record_word + 1'b1;
-            case (record_word)
-              2'd0: begin
-                record_link <= loaded_data[22:20];
-                record_found[loaded_data[22:20]]  <= loaded_data[31];
-                record_flags[loaded_data[22:20]]  <= loaded_data[30:24];
-                record_length[loaded_data[22:20]] <= loaded_data[19:8];
-                total_words <= total_words + 16'(ROB_HEADER_WORDS)
-                               + (loaded_data[31] ? 16'(loaded_data[19:8]) : 16'd0);
-              end
-              2'd1: begin
-                record_pages[record_link][29:0] <= loaded_data[29:0];
-              end
-              default: begin
-                record_pages[record_link][39:30] <= loaded_data[9:0];
-                record_free[record_link]     <= loaded_data[20:10];
-              end
-            endcase
-          end
-        endcase
+        end
       end
 
       // payload position
@@ -406,13 +383,10 @@ module reply_assembler
               abort_latched <= 1'b0;
           end else if (job_valid && job_ready) begin
             job_kind    <= job_kind_e'(job_word.data[31:29]);
-            job_status  <= job_word.data[23:16];
-            job_mask    <= job_word.data[5:0];
-            job_tag     <= !job_tag;
+            job_toggle  <= !job_toggle;
             total_words <= (job_kind_e'(job_word.data[31:29]) == JOB_EVENT)
                            ? 16'(ROS_HEADER_WORDS) : 16'd0;
-            record_found <= '0;
-            parity_seen  <= '0;
+            parity_seen <= '0;
             load_index  <= 5'd1;
             record_word <= '0;
             fill_state  <= FILL_LOAD;
@@ -432,22 +406,20 @@ module reply_assembler
 
         // datagram count by repeated subtraction, at most 35 steps
         FILL_COUNT_START: begin
-          count_residue  <= total_words;
           datagram_count <= 16'd1;
           fill_state     <= FILL_COUNT;
         end
 
         FILL_COUNT:
           if (count_residue > 16'(REPLY_DATA_WORDS)) begin
-            count_residue  <= count_residue - 16'(REPLY_DATA_WORDS);
             datagram_count <= datagram_count + 1'b1;
           end else begin
             remaining        <= total_words;
             remaining_is_one <= (total_words == 16'd1);
-            datagram_index <= '0;
-            need_slot      <= 1'b1;
-            word_index     <= '0;
-            link_index     <= record_link;
+            datagram_index   <= '0;
+            need_slot        <= 1'b1;
+            word_index       <= '0;
+            link_index       <= record_link;
             case (job_kind)
               JOB_FRAGMENT: fill_state <= FILL_LINK;
               JOB_EVENT: begin
@@ -466,16 +438,11 @@ module reply_assembler
           if (abort_active) begin
             fill_state <= FILL_ABORT_END;
           end else if (!slot_full[fill_slot] && !(send_active && send_slot == fill_slot)) begin
-            slot_words <= (remaining > 16'(REPLY_DATA_WORDS)) ? 9'(REPLY_DATA_WORDS)
-                                                              : remaining[8:0];
-            slot_bytes <= (remaining > 16'(REPLY_DATA_WORDS))
-                          ? 16'(4 * DATAGRAM_WORDS)
-                          : 16'(4 * REPLY_HEADER_WORDS) + {5'b0, remaining[8:0], 2'b00};
-            room       <= (remaining > 16'(REPLY_DATA_WORDS)) ? 9'(REPLY_DATA_WORDS)
-                                                              : remaining[8:0];
+            room        <= (remaining > 16'(REPLY_DATA_WORDS)) ? 9'(REPLY_DATA_WORDS)
+                                                               : remaining[8:0];
             room_is_one <= remaining_is_one;
-            word_index <= '0;
-            fill_state <= FILL_SLOT_HEAD;
+            word_index  <= '0;
+            fill_state  <= FILL_SLOT_HEAD;
           end
 
         FILL_SLOT_HEAD: begin
@@ -500,25 +467,11 @@ module reply_assembler
           end
 
         FILL_LINK: begin
-          link_found       <= record_found[link_index];
-          rob_size         <= (record_found[link_index] ? {1'b0, record_length[link_index]} : '0)
-                              + 13'(ROB_HEADER_WORDS);
-          link_flags       <= record_flags[link_index];
-          link_length      <= record_length[link_index];
-          link_pages       <= record_pages[link_index];
-          link_free        <= record_free[link_index];
-          rod_version      <= '0;
-          rod_source       <= '0;
-          rod_run          <= '0;
-          rod_bcid         <= '0;
-          rod_trigger_type <= '0;
-          rod_event_type   <= '0;
-          data_offset      <= '0;
-          word_index       <= '0;
-          burst_sram       <= 2'(link_index >> 1);
-          burst_page       <= record_pages[link_index][PAGE_BITS-1:0];
-          burst_words      <= (record_length[link_index] > 12'd9) ? 10'd9
-                                                                  : 10'(record_length[link_index]);
+          data_offset <= '0;
+          word_index  <= '0;
+          burst_sram  <= 2'(link_index >> 1);
+          burst_words <= (record_length[link_index] > 12'd9) ? 10'd9
+                                                             : 10'(record_length[link_index]);
           if (abort_active)
             fill_state <= FILL_ABORT_END;
           else if (record_found[link_index] && record_length[link_index] != '0)
@@ -527,27 +480,17 @@ module reply_assembler
             fill_state <= FILL_ROB;
         end
 
-        FILL_FETCH_ISSUE:
-          if (command_taken) begin
-            burst_left <= burst_words;
-            word_index <= '0;
-            fill_state <= fill_state_e'(abort_active ? FILL_DRAIN : FILL_FETCH_WAIT);
-          end
+        FILL_FETCH_ISSUE: begin
+          burst_left <= burst_words;
+          word_index <= '0;
+          fill_state <= fill_state_e'(abort_active ? FILL_DRAIN : FILL_FETCH_WAIT);
+        end
 
         FILL_FETCH_WAIT:
           if (abort_active) begin
             fill_state <= FILL_DRAIN;
           end else if (read_valid) begin
             word_index <= word_index + 1'b1;
-            case (word_index)
-              4'd2: rod_version      <= read_data;
-              4'd3: rod_source       <= read_data;
-              4'd4: rod_run          <= read_data;
-              4'd6: rod_bcid         <= read_data;
-              4'd7: rod_trigger_type <= read_data;
-              4'd8: rod_event_type   <= read_data;
-              default: ;
-            endcase
             if (burst_left == 10'd1) begin
               word_index <= '0;
               fill_state <= FILL_ROB;
@@ -574,10 +517,7 @@ module reply_assembler
             resume_state <= FILL_DATA_CALC;
             fill_state   <= FILL_SLOT_WAIT;
           end else begin
-            burst_limit     <= ({1'b0, room} < to_page_end) ? {1'b0, room} : to_page_end;
-            to_fragment_end <= link_length - data_offset;
-            burst_page      <= link_pages[PAGE_BITS * data_offset[LEN_BITS-2:OFFSET_BITS] +: PAGE_BITS];
-            fill_state      <= FILL_DATA_SIZE;
+            fill_state <= FILL_DATA_SIZE;
           end
 
         FILL_DATA_SIZE: begin
@@ -587,12 +527,8 @@ module reply_assembler
         end
 
         FILL_DATA_ISSUE: begin
-          burst_end  <= data_offset + LEN_BITS'(burst_words);
-          last_burst <= ({2'b0, burst_words} == to_fragment_end);
-          if (command_taken) begin
-            burst_left <= burst_words;
-            fill_state <= fill_state_e'(abort_active ? FILL_DRAIN : FILL_DATA_WAIT);
-          end
+          burst_left <= burst_words;
+          fill_state <= fill_state_e'(abort_active ? FILL_DRAIN : FILL_DATA_WAIT);
         end
 
         FILL_DATA_WAIT:
@@ -655,6 +591,94 @@ module reply_assembler
         datagram_index <= datagram_index + 1'b1;
     end
 
+  // data of the job and of the current link, no reset
+  always_ff @(posedge clk) begin
+    if (fill_state == FILL_IDLE && job_valid && job_ready) begin
+      job_status   <= job_word.data[23:16];
+      job_mask     <= job_word.data[5:0];
+      record_found <= '0;
+    end
+
+    if (loaded_valid)
+      case (loaded_index)
+        5'd1: request_word     <= loaded_data;
+        5'd2: address_field    <= loaded_data;
+        5'd3: extended_field   <= loaded_data;
+        5'd4: destination_port <= loaded_data;
+        5'd5: destination_mac  <= loaded_data;
+        5'd6: destination_ip   <= loaded_data;
+        5'd7: job_argument     <= loaded_data;
+        default:
+          case (record_word)
+            2'd0: begin
+              record_found[loaded_data[22:20]]  <= loaded_data[31];
+              record_flags[loaded_data[22:20]]  <= loaded_data[30:24];
+              record_length[loaded_data[22:20]] <= loaded_data[19:8];
+            end
+            2'd1:    record_pages[record_link][29:0] <= loaded_data[29:0];
+            default: begin
+              record_pages[record_link][39:30] <= loaded_data[9:0];
+              record_free[record_link]         <= loaded_data[20:10];
+            end
+          endcase
+      endcase
+
+    case (fill_state)
+      FILL_COUNT_START: count_residue <= total_words;
+      FILL_COUNT:       count_residue <= count_residue - 16'(REPLY_DATA_WORDS);
+
+      FILL_SLOT_WAIT: begin
+        slot_words <= (remaining > 16'(REPLY_DATA_WORDS)) ? 9'(REPLY_DATA_WORDS)
+                                                          : remaining[8:0];
+        slot_bytes <= (remaining > 16'(REPLY_DATA_WORDS))
+                      ? 16'(4 * DATAGRAM_WORDS)
+                      : 16'(4 * REPLY_HEADER_WORDS) + {5'b0, remaining[8:0], 2'b00};
+      end
+
+      FILL_LINK: begin
+        link_found       <= record_found[link_index];
+        rob_size         <= (record_found[link_index] ? {1'b0, record_length[link_index]} : '0)
+                            + 13'(ROB_HEADER_WORDS);
+        link_flags       <= record_flags[link_index];
+        link_length      <= record_length[link_index];
+        link_pages       <= record_pages[link_index];
+        link_free        <= record_free[link_index];
+        rod_version      <= '0;
+        rod_source       <= '0;
+        rod_run          <= '0;
+        rod_bcid         <= '0;
+        rod_trigger_type <= '0;
+        rod_event_type   <= '0;
+        burst_page       <= record_pages[link_index][PAGE_BITS-1:0];
+      end
+
+      FILL_FETCH_WAIT:
+        if (read_valid)
+          case (word_index)
+            4'd2: rod_version      <= read_data;
+            4'd3: rod_source       <= read_data;
+            4'd4: rod_run          <= read_data;
+            4'd6: rod_bcid         <= read_data;
+            4'd7: rod_trigger_type <= read_data;
+            4'd8: rod_event_type   <= read_data;
+            default: ;
+          endcase
+
+      FILL_DATA_CALC: begin
+        burst_limit     <= ({1'b0, room} < to_page_end) ? {1'b0, room} : to_page_end;
+        to_fragment_end <= link_length - data_offset;
+        burst_page      <= link_pages[PAGE_BITS * data_offset[LEN_BITS-2:OFFSET_BITS] +: PAGE_BITS];
+      end
+
+      FILL_DATA_ISSUE: begin
+        burst_end  <= data_offset + LEN_BITS'(burst_words);
+        last_burst <= ({2'b0, burst_words} == to_fragment_end);
+      end
+
+      default: ;
+    endcase
+  end
+
   // A slot header can interrupt a ROB or ROS header, so its word index is kept.
   always_ff @(posedge clk)
     if (fill_state != FILL_SLOT_WAIT && fill_state != FILL_SLOT_HEAD)
@@ -672,6 +696,10 @@ module reply_assembler
   localparam int PICK_ARGUMENT = 33;
   localparam int PICK_RAW      = 34;
   localparam int PICKS         = 35;
+
+  // Bit 35 marks a ROB status word with its link in 34:32. This code marks
+  // the reply header word that carries the reply status.
+  localparam logic [3:0] MARK_STATUS = 4'b0001;
 
   logic [8:0]        fill_position;
   logic              write_valid;
@@ -698,7 +726,9 @@ module reply_assembler
 
   always_ff @(posedge clk) begin
     write_raw    <= (fill_state == FILL_DATA_WAIT) ? read_data : job_word.data;
-    write_marker <= (fill_state == FILL_ROB && word_index == 4'd6) ? {1'b1, link_index} : 4'b0;
+    write_marker <= (fill_state == FILL_ROB && word_index == 4'd6) ? {1'b1, link_index}
+                  : (fill_state == FILL_SLOT_HEAD && word_index == 4'd4) ? MARK_STATUS
+                  : 4'b0;
     write_pick   <= '0;
     case (fill_state)
       FILL_SLOT_HEAD:   write_pick[PICK_HEADER + 32'(word_index)] <= 1'b1;
@@ -718,7 +748,7 @@ module reply_assembler
     candidate[PICK_HEADER + 0]  = destination_port;
     candidate[PICK_HEADER + 1]  = destination_mac;
     candidate[PICK_HEADER + 2]  = destination_ip;
-    candidate[PICK_HEADER + 3]  = {UDP_DATA_PORT, slot_bytes};
+    candidate[PICK_HEADER + 3]  = {9'b0, request_word[22:16], slot_bytes};
     candidate[PICK_HEADER + 4]  = {request_word[31:24], job_status, request_word[15:8],
                                    request_word[7:0] | SRV_REPLY_BIT};
     candidate[PICK_HEADER + 5]  = address_field;
@@ -784,6 +814,27 @@ module reply_assembler
     end
   wire  other_slot = !fill_slot;
 
+  // datagram of each ROB status word of the job
+  always_ff @(posedge clk)
+    if (put_word && fill_state == FILL_ROB && word_index == 4'd6)
+      status_datagram[link_index] <= datagram_index[5:0];
+
+  // Where the status word of the current link waits, registered every cycle.
+  // A data word comes at least nine cycles after a slot change, and a slot
+  // that starts to leave in the cycle of a bad word still takes its patch,
+  // because its status word is read out 15 cycles later at the earliest.
+  logic status_in_fill;
+  logic status_waiting;
+
+  always_ff @(posedge clk) begin
+    status_in_fill <= (status_datagram[link_index] == datagram_index[5:0]);
+    status_waiting <= (status_datagram[link_index] + 1'b1 == datagram_index[5:0])
+                      && slot_full[other_slot] && (slot_toggle[other_slot] == job_toggle)
+                      && !(send_active && send_slot == other_slot);
+  end
+
+  wire data_parity = read_valid && read_parity && fill_state == FILL_DATA_WAIT;
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       fill_slot     <= 1'b0;
@@ -791,23 +842,35 @@ module reply_assembler
       slot_length   <= '0;
       slot_last     <= '0;
       slot_token    <= '0;
-      slot_tag      <= '0;
+      slot_toggle    <= '0;
       slot_parity[0] <= '0;
       slot_parity[1] <= '0;
+      slot_late      <= '0;
+      job_late       <= 1'b0;
       token_pending <= 1'b0;
       token         <= '0;
     end else begin
+      if (fill_state == FILL_COUNT_START)
+        job_late <= 1'b0;
+
       if (fill_state == FILL_SLOT_HEAD && word_index == 4'd0) begin
         slot_parity[fill_slot] <= '0;
-        slot_tag[fill_slot]    <= job_tag;
+        slot_toggle[fill_slot] <= job_toggle;
+        slot_late[fill_slot]   <= job_late;
       end
 
-      // A parity error marks every unsent slot of this job, so the status
-      // word of the link is patched on its way out if it is still here.
-      if (read_valid && read_parity && fill_state != FILL_DRAIN) begin
-        slot_parity[fill_slot][link_index] <= 1'b1;
-        if (slot_full[other_slot] && slot_tag[other_slot] == job_tag)
+      // A parity error in a data word patches the status word of its link
+      // while that word waits in an unsent slot. Once the datagram holding
+      // it has started to leave, the reply ends with status 5 instead.
+      if (data_parity) begin
+        if (status_in_fill)
+          slot_parity[fill_slot][link_index] <= 1'b1;
+        else if (status_waiting)
           slot_parity[other_slot][link_index] <= 1'b1;
+        else begin
+          job_late             <= 1'b1;
+          slot_late[fill_slot] <= 1'b1;
+        end
       end
 
       // a slot is closed one cycle after its last word, which is never
@@ -917,11 +980,13 @@ module reply_assembler
       end
     end
 
-  // patch the parity bit of a ROB status word
+  // patch the status words
   always_comb begin
     stage_data = stage_read_data[31:0];
     if (stage_read_data[35] && slot_parity[send_slot][stage_read_data[34:32]])
       stage_data[24] = 1'b1;
+    if (stage_read_data[35:32] == MARK_STATUS && slot_last[send_slot] && slot_late[send_slot])
+      stage_data[23:16] = REPLY_PARITY;
   end
 
   always_ff @(posedge clk or posedge rst)

@@ -559,6 +559,9 @@ module card_top
       .out_data  (message_word[p]),
       .out_ready (message_ready[p]));
 
+    logic [1:0] job_fifo_in_reset;
+    logic       job_path_was_in_reset;
+
     request_engine #(.PORT(p)) engine (
       .clk            (core_clock),
       .rst            (engine_rst),
@@ -579,15 +582,13 @@ module card_top
       .token_valid    (core_token_valid[p]),
       .token_ready    (core_token_ready[p]),
       .job_path_reset (job_path_reset[p]),
+      .job_path_down  (|job_fifo_in_reset),
       .outstanding    (outstanding[p]),
       .events         (port_events[p]));
 
-    // Reply jobs and their completion tokens reset as one path. The engine is
-    // told once both FIFOs have reopened, so every job lost in between counts
-    // as completed.
-    logic [1:0] job_fifo_in_reset;
-    logic       job_path_was_in_reset;
-
+    // Reply jobs and their completion tokens reset as one path. The engine
+    // sees the path go down and is told once both FIFOs have reopened, so
+    // every job lost in between counts as completed.
     async_fifo #(.WIDTH($bits(job_word_t)), .DEPTH_LOG2(9)) job_fifo (
       .wr_clk      (core_clock),
       .wr_rst      (fifo_core_rst),

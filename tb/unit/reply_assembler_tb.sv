@@ -156,18 +156,34 @@ module reply_assembler_tb;
     return {1'(link & 1), r.pages[index / 512], 9'(index % 512)};
   endfunction
 
-  function automatic words_t rob_fragment(job_t j, int link);
+  // A bad word sets status bit 24 when it is read before the status word has
+  // left: in the header burst, or in the datagram of the status word. Further
+  // on, the reply ends with status 5. The datagram right after the status
+  // word depends on the MAC timing, so no case puts a bad word there.
+  bit late_parity;
+
+  function automatic words_t rob_fragment(job_t j, int link, int base);
     words_t w;
     record_t r;
     logic [31:0] rod [9];
     bit parity;
+    int status_datagram;
     r = j.records[link];
     parity = 1'b0;
+    status_datagram = (base + 6) / 363;
     for (int i = 0; i < 9; i++) rod[i] = 32'h0;
     if (r.found)
       for (int i = 0; i < r.length; i++) begin
+        int word_datagram;
+        word_datagram = (base + 15 + i) / 363;
         if (i < 9) rod[i] = stored_word(link / 2, word_address(link, r, i));
-        if (parity_bad.exists({2'(link / 2), word_address(link, r, i)})) parity = 1'b1;
+        if (parity_bad.exists({2'(link / 2), word_address(link, r, i)})) begin
+          if (i < 9 || word_datagram == status_datagram) parity = 1'b1;
+          else if (word_datagram == status_datagram + 1) begin
+            errors++;
+            $display("FAIL bad parity word %0d of link %0d has no defined outcome", i, link);
+          end else late_parity = 1'b1;
+        end
       end
     w.push_back(ROB_MARKER);
     w.push_back(32'(15 + (r.found ? r.length : 0)));
@@ -195,14 +211,14 @@ module reply_assembler_tb;
   function automatic words_t reply_payload(job_t j);
     words_t p;
     case (j.kind)
-      JOB_FRAGMENT: p = rob_fragment(j, j.link);
+      JOB_FRAGMENT: p = rob_fragment(j, j.link, 0);
       JOB_EVENT: begin
         words_t robs;
         logic [5:0] absent;
         absent = '0;
         for (int link = 0; link < 6; link++) begin
           words_t one;
-          one = rob_fragment(j, link);
+          one = rob_fragment(j, link, 9 + robs.size());
           foreach (one[i]) robs.push_back(one[i]);
           absent[link] = !j.records[link].found;
         end
@@ -234,6 +250,7 @@ module reply_assembler_tb;
     words_t p;
     int total;
     int count;
+    late_parity = 1'b0;
     p = reply_payload(j);
     total = p.size();
     count = (total + 362) / 363;
@@ -245,9 +262,10 @@ module reply_assembler_tb;
       g.push_back({j.mac[47:32], j.port});
       g.push_back(j.mac[31:0]);
       g.push_back(j.ip);
-      g.push_back({16'd50000, 16'(20 + 4 * n)});
-      g.push_back({j.request_word[31:24], j.status, j.request_word[15:8],
-                   j.request_word[7:0] | 8'h80});
+      g.push_back({9'b0, j.request_word[22:16], 16'(20 + 4 * n)});
+      g.push_back({j.request_word[31:24],
+                   (late_parity && d == count - 1) ? 8'(REPLY_PARITY) : j.status,
+                   j.request_word[15:8], j.request_word[7:0] | 8'h80});
       g.push_back(j.address_field);
       g.push_back(j.extended_field);
       g.push_back({16'(d), 16'(count)});
@@ -297,11 +315,17 @@ module reply_assembler_tb;
     jobs_sent++;
   endtask
 
+  // valid bit, generation and slot of the request journal
+  function automatic logic [6:0] request_tag(int sequence_number);
+    return {1'b1, 1'(sequence_number / 32), 5'(sequence_number * 7 + 3)};
+  endfunction
+
   function automatic job_t new_job(job_kind_e kind, int sequence_number);
     job_t j;
     j.kind           = kind;
     j.status         = 8'h00;
-    j.request_word   = {8'(kind == JOB_EVENT ? 8'hFF : 8'h00), 8'h00, 8'(sequence_number),
+    j.request_word   = {8'(kind == JOB_EVENT ? 8'hFF : 8'h00), 1'b0, request_tag(sequence_number),
+                        8'(sequence_number),
                         (kind == JOB_CLEAR) ? SRV_CLEAR : SRV_GET_FRAGMENT};
     j.address_field  = 32'hADD0_0000 + 32'(sequence_number);
     j.extended_field = 32'hE0E0_0000 + 32'(sequence_number);
@@ -341,6 +365,7 @@ module reply_assembler_tb;
   bit     discard_output = 1'b0;
   int     token_ready_percent = 70;
   int     tokens_received = 0;
+  int     late_replies = 0;
 
   always @(posedge clk) begin
     if (rst) begin
@@ -358,6 +383,8 @@ module reply_assembler_tb;
         in_datagram = !tx_word.last;
         if (tx_word.last) begin
           datagrams_received++;
+          if (current_datagram.size() > 4 && current_datagram[4][23:16] == 8'(REPLY_PARITY))
+            late_replies++;
           checks++;
           if (discard_output) begin
             void'(expected_datagrams.size());
@@ -513,6 +540,39 @@ module reply_assembler_tb;
     parity_bad.delete();
   endtask
 
+  // bad words found after the datagram of their status word has left
+  task automatic case_late_parity();
+    job_t j;
+    int late_before;
+    late_before = late_replies;
+    j = new_job(JOB_FRAGMENT, 83);
+    j.link = 3;
+    j.records[3] = found_record(3, 2048, 83);
+    parity_bad[{2'd1, word_address(3, j.records[3], 1500)}] = 1'b1;
+    send_job(j);
+    // late on link 0 and early on link 4, in one event reply
+    j = new_job(JOB_EVENT, 84);
+    for (int link = 0; link < 6; link++) j.records[link] = found_record(link, 1200, 120 + link);
+    parity_bad[{2'd0, word_address(0, j.records[0], 1000)}] = 1'b1;
+    parity_bad[{2'd2, word_address(4, j.records[4], 3)}] = 1'b1;
+    send_job(j);
+    // an early and a late bad word in one fragment
+    j = new_job(JOB_FRAGMENT, 85);
+    j.link = 1;
+    j.records[1] = found_record(1, 1800, 85);
+    parity_bad[{2'd0, word_address(1, j.records[1], 4)}] = 1'b1;
+    parity_bad[{2'd0, word_address(1, j.records[1], 1700)}] = 1'b1;
+    send_job(j);
+    // the next job starts clean
+    j = new_job(JOB_FRAGMENT, 86);
+    j.link = 2;
+    j.records[2] = found_record(2, 1400, 86);
+    send_job(j);
+    wait_replies();
+    check_equal("replies with status 5", late_replies - late_before, 3);
+    parity_bad.delete();
+  endtask
+
   // an abort ends at a datagram boundary and returns no token
   task automatic case_abort();
     job_t j;
@@ -620,6 +680,7 @@ module reply_assembler_tb;
     if (name == "all" || name == "clear")    case_clears();
     if (name == "all" || name == "status")   case_status();
     if (name == "all" || name == "parity")   case_parity();
+    if (name == "all" || name == "late")     case_late_parity();
     check_equal("datagram_sent pulses", sent_pulses, datagrams_received);
     if (name == "all" || name == "abort")    case_abort();
     if (name == "all" || name == "reset")    case_reset();

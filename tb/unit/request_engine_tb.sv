@@ -29,6 +29,7 @@ module request_engine_tb;
   logic                 token_valid;
   logic                 token_ready;
   logic                 job_path_reset;
+  logic                 job_path_down;
   logic [4:0]           outstanding;
   port_events_t         events;
 
@@ -79,6 +80,8 @@ module request_engine_tb;
     reference[{3'(link), id}] = content[{3'(link), id}];
   endtask
 
+  bit hold_results = 1'b0;
+
   for (genvar link = 0; link < 6; link++) begin : g_directory
     always @(posedge clk) begin
       dir_result_t r;
@@ -110,7 +113,7 @@ module request_engine_tb;
           due[link].push_back(d);
         end
         request_ready[link] <= ($urandom_range(99) < ready_percent);
-        if (due[link].size() != 0 && due[link][0] <= cycle) begin
+        if (!hold_results && due[link].size() != 0 && due[link][0] <= cycle) begin
           result[link]       <= pending[link].pop_front();
           result_valid[link] <= 1'b1;
           void'(due[link].pop_front());
@@ -203,9 +206,14 @@ module request_engine_tb;
     end
   endfunction
 
+  // Journal tag in bits 22:16 of word 0, which every job must carry in J1
+  function automatic logic [6:0] request_tag(logic [7:0] sequence_number);
+    return {1'b1, sequence_number[5], sequence_number[4:0] ^ 5'h15};
+  endfunction
+
   function automatic words_t get_payload(logic [7:0] rol, bit [31:0] id, logic [7:0] sequence_number);
     words_t p;
-    p.push_back({rol, 8'h00, sequence_number, SRV_GET_FRAGMENT});
+    p.push_back({rol, 1'b0, request_tag(sequence_number), sequence_number, SRV_GET_FRAGMENT});
     p.push_back(32'hA000_0000 | 32'(sequence_number));
     p.push_back(32'hE000_0000 | 32'(sequence_number));
     p.push_back(id);
@@ -214,7 +222,7 @@ module request_engine_tb;
 
   function automatic words_t clear_payload(bit [31:0] ids [$], logic [7:0] sequence_number);
     words_t p;
-    p.push_back({8'h00, 8'h00, sequence_number, SRV_CLEAR});
+    p.push_back({8'h00, 1'b0, request_tag(sequence_number), sequence_number, SRV_CLEAR});
     p.push_back(32'hA100_0000 | 32'(sequence_number));
     p.push_back(32'hE100_0000 | 32'(sequence_number));
     p.push_back(32'(ids.size()));
@@ -478,7 +486,7 @@ module request_engine_tb;
     void'(p.pop_back());
     expect_status(REPLY_BAD_MESSAGE, p); send_message(p);
     p.delete();                                           // header only
-    p.push_back({8'd2, 8'h0, 8'h45, SRV_GET_FRAGMENT});
+    p.push_back({8'd2, 1'b0, request_tag(8'h45), 8'h45, SRV_GET_FRAGMENT});
     expect_status(REPLY_BAD_MESSAGE, p); send_message(p);
     p = clear_payload(ids, 8'h46);                        // count zero
     expect_status(REPLY_BAD_MESSAGE, p); send_message(p);
@@ -620,6 +628,69 @@ module request_engine_tb;
     check_counts("job path reset");
   endtask
 
+  // An SRAM-domain reset takes the job path down. Queued jobs are dropped and
+  // release their requests, also when their results come after the path is
+  // back, and messages decided later are served.
+  task automatic case_sram_reset();
+    words_t p;
+    bit [31:0] ids [$];
+    int start;
+    int lost;
+    tokens_enabled = 1'b0;
+    job_ready_percent = 25;
+    start = jobs_received;
+    for (int n = 0; n < 6; n++) begin
+      store(n, 32'hD00 + 32'(n));
+      p = get_payload(8'(n), 32'hD00 + 32'(n), 8'(n));
+      expect_get(8'(n), 32'hD00 + 32'(n), p);
+      send_message(p);
+    end
+    wait (jobs_received >= start + 2);
+    job_ready_percent = 0;
+    hold_results = 1'b1;
+    store(2, 32'hD10);
+    p = get_payload(ROL_ALL_LINKS, 32'hD10, 8'h10);
+    expect_get(ROL_ALL_LINKS, 32'hD10, p);
+    send_message(p);
+    ids = '{32'hD00, 32'hD20, 32'hD21, 32'hD22, 32'hD23, 32'hD24, 32'hD25, 32'hD26};
+    p = clear_payload(ids, 8'h11);
+    expect_clear(ids, p);
+    send_message(p);
+    tick(100);
+    lost = expected.size();
+    checks++;
+    if (lost < 3) fail($sformatf("only %0d jobs queued at the SRAM reset", lost));
+    expected.delete();
+    token_queue.delete();
+    token_due.delete();
+
+    job_path_down <= 1'b1;
+    job_ready_percent = 80;
+    tick(3);
+    for (int n = 0; n < 2; n++) begin
+      store(4, 32'hD30 + 32'(n));
+      p = get_payload(8'd4, 32'hD30 + 32'(n), 8'(32 + n));
+      expect_get(8'd4, 32'hD30 + 32'(n), p);
+      send_message(p);
+    end
+    for (int n = 0; n < 40; n++) begin
+      if (job_valid) fail("job offered while the job path is down");
+      tick();
+    end
+    checks++;
+    job_path_down <= 1'b0;
+    tick();
+    job_path_reset <= 1'b1;
+    tick();
+    job_path_reset <= 1'b0;
+    tick(20);
+    hold_results = 1'b0;
+    tokens_enabled = 1'b1;
+    wait_jobs();
+    check_equal("jobs after the SRAM reset", jobs_received - start, 10 - lost);
+    check_counts("SRAM reset");
+  endtask
+
   // a reset in mid-traffic, then a message in the first cycle after it
   task automatic case_reset();
     words_t p;
@@ -658,6 +729,7 @@ module request_engine_tb;
     token          = '0;
     token_valid    = 1'b0;
     job_path_reset = 1'b0;
+    job_path_down  = 1'b0;
     for (int link = 0; link < 6; link++) begin
       latency_min[link] = 2;
       latency_max[link] = 12;
@@ -684,6 +756,7 @@ module request_engine_tb;
     check_equal("bad-message events", seen_bad, expect_bad);
 
     if (name == "all" || name == "path")   begin reset_dut(); case_job_path_reset(); end
+    if (name == "all" || name == "sram")   begin reset_dut(); case_sram_reset(); end
     if (name == "all" || name == "reset")  case_reset();
 
     if (checks == 0) fail("nothing ran");

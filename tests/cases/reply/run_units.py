@@ -8,7 +8,7 @@ import subprocess
 import sys
 
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", "..", ".."))
-BUILD = os.path.join(ROOT, "build", "reply", "units")
+BUILD = os.path.join(ROOT, os.environ.get("BUILD", "build"), "reply", "units")
 BUG_LIST = os.path.join(os.path.dirname(os.path.abspath(__file__)), "planted_bugs.txt")
 
 SOURCES = {

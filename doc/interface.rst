@@ -352,12 +352,15 @@ A clear is answered once all its IDs have been applied. The reply payload is
 the number M of IDs not found on at least one link, followed by M pairs of
 words: the ID and its mask of links (bits 5:0) where it was not found.
 
-The reply to a clear of N IDs leaves the port within 20 us + 6 us x N after
+The reply to a clear of N IDs leaves the port within 65 us + 6.4 us x N after
 the clear message has been received, at the rated input and request rates
-and with the collision store of every link full. Each ID searches the
-collision store of each link once, which takes at most 5.7 us, and the six
-links search in parallel (specification, directory section). With an empty
-collision store the bound is 20 us + 0.2 us x N.
+and with the collision store of every link full, and within 65 us + 0.2 us x
+N with an empty store. Each ID searches the collision store of each link at
+most once (5.7 us), the six links search in parallel, and the fixed part
+covers one reply of five datagrams ahead of the clear on the same port. A
+clear that waits behind an earlier clear of the same port adds that clear's
+time. The derivation is given in the specification (request engine, clear
+reply time).
 
 5.7 Register replies
 --------------------

@@ -140,10 +140,10 @@ Pair on the wire                    67 ns        67 ns        8 bytes at 125 MB/
 Sum                                 122 ns       6,302 ns
 =================================== ============ ============ ==============
 
-With an empty store the cost of 0.12 us per ID is within the 0.2 us of the
-interface (Six-Link Readout Buffer Card Interface, section 5.6). With a full
-store and every interleaved lookup searching, the cost of 6.30 us per ID is
-above the 6 us of the interface. The figure falls to 5.93 us when only
+With an empty store the cost is 0.12 us per ID, and with a full store and
+every interleaved lookup searching it is 6.30 us per ID. The interface
+(Six-Link Readout Buffer Card Interface, section 5.6) states 0.2 us and
+6.4 us per ID. The figure falls to 5.93 us when only
 lookups of keys that hold collision entries search, which are at most 512
 of 4096 keys (12.5 %) with a full store. The round-robin arbitration of the
 directory can also place one searching lookup of the other port between two
@@ -165,9 +165,9 @@ One level-2 reply ahead on the port 12.3 us      one datagram of 1,538 bytes
 Sum                                 19.0 us
 =================================== ============ ================================
 
-The fixed part is within 20 us on the level-2 port. On the event-building
-port a six-link reply of five datagrams ahead of the clear takes 55.8 us on
-the wire, and the fixed part is then above 20 us.
+The fixed part is 19.0 us on the level-2 port. On the event-building port a
+six-link reply of five datagrams ahead of the clear takes 55.8 us on the
+wire instead of 12.3 us, which gives 62.5 us. The interface states 65 us.
 
 6.5 Jobs
 --------

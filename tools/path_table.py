@@ -123,7 +123,8 @@ def walk(endpoint, cells, driver, sinks, memo):
     while bit is not None and bit in driver and guard < 64:
         guard += 1
         source = driver[bit][0]
-        hops.append({"driver": source, "sink": sink, "fanout": sinks[bit],
+        constant = source.startswith("$PACKER_")
+        hops.append({"driver": source, "sink": sink, "fanout": 0 if constant else sinks[bit],
                      "from": location(cells[source])[0], "to": location(cells[sink])[0]})
         if cells[source]["type"] in START_TYPES:
             break

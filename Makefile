@@ -19,7 +19,7 @@ include flow/checks.mk
 # ============================================================================
 # Continuous integration
 # ============================================================================
-test: lint pins docs tools-test unit sim synth pack pins-netlist mutate
+test: lint pins docs tools-test unit sim synth pack pins-netlist crossing-check mutate
 
 mutate:
 	python3 tools/mutate.py run --jobs 3 --build $(BUILD)/mutants

@@ -103,7 +103,9 @@ six links would need six of them for 1:4 gearing.
 Every crossing uses an asynchronous FIFO with Gray-coded pointers, a Gray-coded
 counter, or a toggle handshake with the data held stable. The crossings are
 listed below. Each has a bound on its routed delay that is checked after
-routing (section 11).
+routing (section 11). Every flip-flop of the synthesized netlist that samples
+another clock's data is checked to be one of these structures and to map to a
+row of flow/crossings.tsv (section 12).
 
 ======================== ========== ============ ===================================
 Crossing                 From       To           Method
@@ -122,6 +124,13 @@ ARP and ICMP replies     RX *p*     SRAM         Async FIFO
 Management messages      RX *p*     register     Async FIFO
 Management replies       register   SRAM         Async FIFO
 Counter and status reads register   every domain Toggle handshake with time-out
+Counter steps            RX *p*,    core         Gray-coded 8-bit step count per
+                         SRAM                    counter
+Error log entries        core       register     Async FIFO, 72 bits
+Lost-entry count         core       register     Toggle handshake
+SRAM window read         register,  SRAM,        Toggle handshake
+                         SRAM       register
+MDIO input               pad        register     Synchronizer
 Configuration            register   every domain Quasi-static, written before use
 Domain reset requests    register   every domain Reset synchronizer
 ======================== ========== ============ ===================================

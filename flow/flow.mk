@@ -80,14 +80,16 @@ pack: $(BUILD)/pack/pack.log
 # Place and route
 # ============================================================================
 # Every seed is placed and routed with all clocks enforced. The release seed
-# must meet timing and at least one of the others must too.
-PNR_OPTIONS := $(DEVICE) $(addprefix --lpf ,$(LPF_FILES)) --placer static --router router2
+# must meet timing and at least one of the others must too, hold included.
+# Timing and hold are both reported before the stage fails on either.
+PNR_OPTIONS := $(DEVICE) $(addprefix --lpf ,$(LPF_FILES)) --placer static --router router2 \
+               --detailed-timing-report
 
 $(BUILD)/pnr/inputs.sha256: FORCE
-	$(call content_hash,$(BUILD)/synth/card_top.json $(LPF_FILES) tools/timing_report.py,$(PNR_OPTIONS) $(SEEDS) $(RELEASE_SEED) $(shell nextpnr-ecp5 --version 2>&1))
+	$(call content_hash,$(BUILD)/synth/card_top.json $(LPF_FILES) tools/timing_report.py tools/hold_report.py,$(PNR_OPTIONS) $(SEEDS) $(RELEASE_SEED) $(shell nextpnr-ecp5 --version 2>&1))
 
 $(BUILD)/pnr/pnr.done: $(BUILD)/synth/card_top.json $(BUILD)/pnr/inputs.sha256
-	rm -f $(BUILD)/pnr/seed*.rc
+	rm -f $(BUILD)/pnr/seed*.rc $(BUILD)/pnr/*.sdf
 	printf '%s\n' $(SEEDS) | xargs -P $(PNR_JOBS) -I{} sh -c \
 	  'nextpnr-ecp5 $(PNR_OPTIONS) --json $< --seed {} \
 	     --report $(BUILD)/pnr/seed{}.report.json \
@@ -96,29 +98,21 @@ $(BUILD)/pnr/pnr.done: $(BUILD)/synth/card_top.json $(BUILD)/pnr/inputs.sha256
 	     -l $(BUILD)/pnr/seed{}.log > /dev/null 2>&1; \
 	   echo $$? > $(BUILD)/pnr/seed{}.rc'
 	python3 tools/timing_report.py --release $(RELEASE_SEED) \
-	  $(foreach s,$(SEEDS),--seed $(s)=$(BUILD)/pnr/seed$(s))
+	  $(foreach s,$(SEEDS),--seed $(s)=$(BUILD)/pnr/seed$(s)) > $(BUILD)/pnr/timing.txt; \
+	  echo $$? > $(BUILD)/pnr/timing.rc
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) hold-report > $(BUILD)/pnr/hold.txt 2>&1; \
+	  echo $$? > $(BUILD)/pnr/hold.rc
+	python3 tools/path_table.py $(BUILD)/pnr/seed$(RELEASE_SEED).routed.json \
+	  $(BUILD)/pnr/seed$(RELEASE_SEED).report.json > $(BUILD)/pnr/paths.md
 	ecppack --compress $(BUILD)/pnr/seed$(RELEASE_SEED).config $(BUILD)/pnr/card_top.bit
 	python3 tools/crossing_report.py $(BUILD)/pnr/seed$(RELEASE_SEED).log --table $(BUILD)/pnr/crossings.md
 	python3 tools/placement_png.py $(BUILD)/pnr/seed$(RELEASE_SEED).routed.json $(BUILD)/pnr/placement.png
+	cat $(BUILD)/pnr/timing.txt $(BUILD)/pnr/hold.txt
+	test "$$(cat $(BUILD)/pnr/timing.rc)" = 0
+	test "$$(cat $(BUILD)/pnr/hold.rc)" = 0
 	touch $@
 
 pnr: $(BUILD)/pnr/pnr.done
-
-# One seed that is allowed to miss timing, only to show that the design
-# routes completely, to pack its bitstream and to draw the placement while
-# clocks are still missed. The release target never uses it.
-EXPLORE_SEED ?= 5
-
-pnr-explore: $(BUILD)/synth/card_top.json
-	@mkdir -p $(BUILD)/explore
-	nextpnr-ecp5 $(PNR_OPTIONS) --json $< --seed $(EXPLORE_SEED) --timing-allow-fail \
-	  --report $(BUILD)/explore/seed$(EXPLORE_SEED).report.json \
-	  --textcfg $(BUILD)/explore/seed$(EXPLORE_SEED).config \
-	  --write $(BUILD)/explore/seed$(EXPLORE_SEED).routed.json \
-	  -l $(BUILD)/explore/seed$(EXPLORE_SEED).log > /dev/null
-	ecppack --compress $(BUILD)/explore/seed$(EXPLORE_SEED).config $(BUILD)/explore/card_top.bit
-	python3 tools/placement_png.py $(BUILD)/explore/seed$(EXPLORE_SEED).routed.json $(BUILD)/explore/placement.png
-	python3 tools/timing_report.py --quiet-paths $(BUILD)/explore/seed$(EXPLORE_SEED).report.json || true
 
 # ============================================================================
 # Units out of context

@@ -141,7 +141,23 @@ Domain reset requests    register   every domain Reset synchronizer
 Every domain has a reset of its own, asserted asynchronously and released
 synchronously. The board reset and a lost PLL lock reset every domain that the
 PLL clocks. The RESET_CONTROL register resets any one domain alone, and a link
-domain is also reset while its forwarded clock is missing.
+domain is also reset while its forwarded clock is missing. The sources of each
+reset are listed below.
+
+============ ================================================ =================
+Domain       Reset sources                                    RESET_CONTROL bit
+============ ================================================ =================
+link *n*     Board reset, PLL 1 lock lost, core reset, link    *n*
+             clock missing
+core         Board reset, PLL 1 lock lost                      6
+SRAM         Board reset, PLL 0 lock lost                      7
+RX *p*       Board reset                                       8 + *p*
+register     Board reset, PLL 0 lock lost                      none
+============ ================================================ =================
+
+The PHY reset pins belong to no domain. They are low during the board reset,
+for 10 ms after it and while the bit of their port in PHY_CONTROL is set, so
+no domain reset drops an Ethernet link (interface document, section 8.2).
 
 Every asynchronous FIFO carries a reset bridge. A reset of either side reaches
 the other side through a synchronizer in that side's own clock, so a running

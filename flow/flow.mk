@@ -6,7 +6,7 @@ DEVICE        := --85k --package CABGA756 --speed 8
 LPF_FILES     := constraints/card.lpf constraints/clocks.lpf
 SEEDS         := 1 2 3 4
 RELEASE_SEED  ?= 1
-PNR_JOBS      ?= 2
+PNR_JOBS      ?= 4
 
 # Packages first, the card package ahead of the others
 RTL_PACKAGES  := rtl/common/rob_pkg.sv $(filter-out rtl/common/rob_pkg.sv,$(sort $(wildcard rtl/*/*_pkg.sv)))

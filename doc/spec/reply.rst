@@ -111,6 +111,29 @@ load the arbiter adds a wait of up to 2.6 us (section 7.3).
 A 1 kB fragment needs one header burst and one data burst, so the two
 stages add four cycles (32 ns) to its reply.
 
+The other internal latencies of the assembler are listed below. Only the
+output path changed with the sequencer rework, and the datagrams seen by the
+MAC are the same word for word.
+
+================================== ============ ============ ==================
+Step                               Before       Now          Cause
+================================== ============ ============ ==================
+Job word to its register           1 cycle      1 cycle
+Slot header                        9 cycles     9 cycles
+Read issue to first word           11 cycles    11 cycles    Section 6.12
+Slot closed to first ``tx_valid``  4 cycles     5 cycles     Third read stage
+Output queue                       4 words      8 words      Five words in
+                                                             flight
+Status word place to patch flag    1 cycle      2 cycles     Registered lookup
+================================== ============ ============ ==================
+
+A frame buffer read passes the block RAM output register, a stage per slot
+and a register holding the patched word before it enters the output queue. A
+read is issued while fewer than five words are in these stages and the
+queue, so ``tx_ready`` does not reach the read address and a datagram still
+leaves without a gap. The extra cycle costs 8 ns per datagram against the
+12.3 us that a full datagram takes on the wire.
+
 6.13 Parity errors
 ------------------
 
@@ -127,10 +150,12 @@ leave sets status 5 in the reply instead. The job is marked, every later slot
 of the job inherits the mark, and slot word 4 of the last datagram is patched
 to status 5 as it is read out. Earlier datagrams keep status 0. This can only
 happen for a fragment whose data runs at least one datagram past the one that
-holds its ROB header. The place of each status word and the state of the
-other slot are registered, which is safe because a data word comes at least
-nine cycles after a slot change and a status word is read out 15 cycles after
-its slot starts at the earliest.
+holds its ROB header. The place of each status word is looked up one cycle
+after the link changes and compared in the next cycle, and the state of the
+other slot is registered. This is safe because a data word of a link comes more than 20
+cycles after its status word is written and at least nine cycles after a slot
+change, and a status word is read out 15 cycles after its slot starts at the
+earliest.
 
 6.14 Completion, abort and reset
 --------------------------------
@@ -178,31 +203,51 @@ section 7.4.
 -------------------------
 
 The unit synthesized alone gives the figures below, with the out-of-context
-place and route at 167 MHz, a third above the SRAM clock. The earlier column
-is the unit before the request tag, the late parity status, the read-path
-stages and the removal of resets from data registers, run on the same flow.
+place and route at 167 MHz, a third above the SRAM clock. The first column is
+the unit before the request tag, the late parity status and the read-path
+stages. The second is the unit with them, before the sequencer rework, and
+the third is the unit now, all run on the same flow.
 
-=============================== ============ ============
-Figure                          Earlier      Now
-=============================== ============ ============
-LUT4                            1709         1441
-CCU2C carry cells               135          140
-DPR16X4 distributed RAM cells   9            30
-Logic cells after packing       2127         2003
-Flip-flops                      1600         1387
-EBR                             2            2
-Fmax, routed, default seed      168.9 MHz    160.7 MHz
-Fmax, routed, seed 2            not run      153.2 MHz
-=============================== ============ ============
+=============================== ============ ============ ============
+Figure                          Earlier      Before       Now
+=============================== ============ ============ ============
+LUT4                            1709         1441         1417
+CCU2C carry cells               135          140          156
+DPR16X4 distributed RAM cells   9            30           31
+Logic cells after packing       2127         2003         2025
+Flip-flops                      1600         1387         1453
+EBR                             2            2            2
+Fmax, routed, default seed      168.9 MHz    160.7 MHz    180.5 MHz
+Fmax, routed, seed 2            not run      153.2 MHz    182.1 MHz
+Fmax, routed, seed 3            not run      not run      189.8 MHz
+=============================== ============ ============ ============
 
-The budget of the assembler is 2,500 LUTs and eight EBR blocks. The unit
-now misses its 167 MHz target. Its worst path runs from ``word_index``
-through its increment and the next-state selection of the sequencer, almost
-two thirds of it routing. The read path is no longer on it, but the
-sequencer's own decisions are. The earlier figure depended on the sequencer
-deciding from registered flags (room, remaining words and pairs at one,
-ready), on the one-hot word pick of the frame buffer writes and on the two
-register stages of the frame buffer reads, which are kept.
+The budget of the assembler is 2,500 LUTs and eight EBR blocks. Before the
+rework the worst path ran from the binary state and ``word_index`` through
+the index compares, the adders of the header word pick and the next-state
+selection, seven or eight LUT levels with two thirds of the delay in routing.
+The rework removed these levels in the following ways:
+
+* The sequencer state is one-hot, so each decision tests one flip-flop.
+* ``word_index`` is replaced by a one-hot step register for the ROB and ROS
+  headers and a separate one for the slot header, so no index is saved or
+  restored and the write pick is a plain AND of state and step.
+* Terminal counts and wide compares (remaining words above 363 or at zero,
+  burst words left at one or zero, the datagram count step, the last job word,
+  a link with words to fetch and its header burst length) are kept as flags
+  updated together with their counters.
+* The job word index is decoded into a one-hot field select as the word is
+  registered, and link records advance by a one-hot word step.
+* The read of the last slot word is a down counter with a terminal flag
+  instead of a compare against the slot length.
+* Each slot has its own block RAM with its own output register. Synthesis is
+  told that a slot is never written while it is read out
+  (``no_rw_check``), so no bypass mux is placed on the RAM output.
+
+The worst path on every seed is now the block RAM clock-to-output time of
+4.26 ns with about 1 ns of routing into the stage register, with no logic.
+Going further needs the block RAM output register (REGMODE OUTREG), which
+the inferred memory does not use.
 
 6.17 Unit verification
 ----------------------
@@ -239,6 +284,10 @@ Assembler         Fragments of 0 to 2048 words across page and datagram
                   job in descriptor word 3
 ================= ==========================================================
 
+The assembler also asserts in simulation that a slot is never written while
+it is read out, which the ``no_rw_check`` of its block RAM relies on. The
+assertion fires when the slot wait of the sequencer is removed.
+
 ``tests/cases/reply/run_units.py`` builds both testbenches with Verilator,
 requires each to end with no failure, and then plants each fault of
 ``tests/cases/reply/planted_bugs.txt`` in a copy of the RTL and requires the
@@ -248,5 +297,9 @@ testbench to fail. The results of the last run are given below.
 Testbench         Checks       Planted faults Caught
 ================= ============ ============== ==============
 Engine            208          9              9
-Assembler         484          7              7
+Assembler         472          7              7
 ================= ============ ============== ==============
+
+The number of assembler checks follows the random event lengths, whose
+stream shifts with the output timing. It fell from 484 to 472 with the third
+read stage, with no check failing.

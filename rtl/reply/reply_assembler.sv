@@ -39,34 +39,40 @@ module reply_assembler
   // ==========================================================================
   // Job registers
   // ==========================================================================
-  // Codes are chosen so that every state writing payload words has the top
-  // bit set.
-  typedef enum logic [4:0] {
-    FILL_IDLE         = 5'b00000,
-    FILL_LOAD         = 5'b00001,
-    FILL_COUNT_START  = 5'b00010,
-    FILL_COUNT        = 5'b00011,
-    FILL_SLOT_WAIT    = 5'b00100,
-    FILL_SLOT_HEAD    = 5'b00101,
-    FILL_LINK         = 5'b00110,
-    FILL_FETCH_ISSUE  = 5'b00111,
-    FILL_FETCH_WAIT   = 5'b01000,
-    FILL_DATA_CALC    = 5'b01001,
-    FILL_DATA_SIZE    = 5'b01010,
-    FILL_DATA_ISSUE   = 5'b01011,
-    FILL_NEXT_LINK    = 5'b01100,
-    FILL_DRAIN        = 5'b01101,
-    FILL_ABORT_END    = 5'b01110,
-    FILL_LOAD_END     = 5'b01111,
-    FILL_ROS          = 5'b10000,
-    FILL_ROB          = 5'b10001,
-    FILL_CLEAR_COUNT  = 5'b10010,
-    FILL_CLEAR_PAIRS  = 5'b10011,
-    FILL_DATA_WAIT    = 5'b10100
+  // The sequencer state is one-hot, and each state is a bit index into it.
+  typedef enum int {
+    FILL_IDLE,
+    FILL_LOAD,
+    FILL_LOAD_END,
+    FILL_COUNT_START,
+    FILL_COUNT,
+    FILL_SLOT_WAIT,
+    FILL_SLOT_HEAD,
+    FILL_ROS,
+    FILL_LINK,
+    FILL_FETCH_ISSUE,
+    FILL_FETCH_WAIT,
+    FILL_ROB,
+    FILL_DATA_CALC,
+    FILL_DATA_SIZE,
+    FILL_DATA_ISSUE,
+    FILL_DATA_WAIT,
+    FILL_NEXT_LINK,
+    FILL_CLEAR_COUNT,
+    FILL_CLEAR_PAIRS,
+    FILL_DRAIN,
+    FILL_ABORT_END,
+    FILL_STATES
   } fill_state_e;
 
-  fill_state_e fill_state;
-  fill_state_e resume_state;
+  typedef logic [FILL_STATES-1:0] fill_hot_t;
+
+  function automatic fill_hot_t hot(fill_state_e state);
+    return fill_hot_t'(1) << state;
+  endfunction
+
+  fill_hot_t fill_state;
+  fill_hot_t resume_state;
 
   job_kind_e   job_kind;
   logic [7:0]  job_status;
@@ -81,7 +87,9 @@ module reply_assembler
   logic        job_toggle;            // flips with every job
 
   logic [4:0]  load_index;
-  logic [1:0]  record_word;
+  logic        load_last;
+  logic        argument_zero;
+  logic [2:0]  record_step;
   logic [2:0]  record_link;
 
   logic [5:0]                          record_found;
@@ -89,15 +97,20 @@ module reply_assembler
   logic [LEN_BITS-1:0]                 record_length [LINKS];
   logic [MAX_PAGES*PAGE_BITS-1:0]      record_pages  [LINKS];
   logic [PAGE_BITS:0]                  record_free   [LINKS];
+  logic [5:0]                          record_fetch;
+  logic [3:0]                          record_head   [LINKS];
 
   logic [15:0] total_words;
   logic [15:0] count_residue;
+  logic        count_more;
   logic [15:0] datagram_count;
   logic [15:0] datagram_index;
   logic [15:0] remaining;
   logic [8:0]  room;
   logic        room_is_one;
   logic        remaining_is_one;
+  logic        remaining_zero;
+  logic        remaining_above;
   logic [8:0]  slot_words;
   logic [15:0] slot_bytes;
   logic        need_slot;
@@ -105,6 +118,7 @@ module reply_assembler
   // current link
   logic [2:0]                          link_index;
   logic                                link_found;
+  logic                                link_fetch;
   frag_flags_t                         link_flags;
   logic [LEN_BITS-1:0]                 link_length;
   logic [MAX_PAGES*PAGE_BITS-1:0]      link_pages;
@@ -117,13 +131,15 @@ module reply_assembler
   logic [31:0]                         rod_event_type;
   logic [5:0]                          parity_seen;
 
-  logic [3:0]  word_index;
-  logic [3:0]  saved_word_index;
+  logic [14:0] word_step;
+  logic [8:0]  header_step;
   logic [LEN_BITS-1:0] data_offset;
   logic [9:0]  burst_words;
   logic [LEN_BITS-1:0] burst_end;
   logic        last_burst;
   logic [9:0]  burst_left;
+  logic        burst_left_one;
+  logic        burst_open;
   logic [PAGE_BITS-1:0] burst_page;
   logic [1:0]  burst_sram;
   logic [9:0]  pairs_left;
@@ -138,9 +154,8 @@ module reply_assembler
   // ==========================================================================
   // Frame buffer and slots
   // ==========================================================================
-  logic [35:0] frame_buffer [1024];
-  logic        buffer_write;
-  logic [9:0]  buffer_write_address;
+  logic [1:0]  buffer_write;
+  logic [8:0]  buffer_write_address;
   logic [35:0] buffer_write_data;
 
   logic        fill_slot;
@@ -189,7 +204,7 @@ module reply_assembler
     if (rst)
       read_valid <= 1'b0;
     else
-      read_valid <= return_valid[burst_sram] && (burst_left != '0);
+      read_valid <= return_valid[burst_sram] && burst_open;
 
   always_ff @(posedge clk) begin
     read_data   <= return_data[burst_sram];
@@ -222,17 +237,14 @@ module reply_assembler
                             link_found && link_flags.write_lost,
                             23'b0};
 
-  always_comb
-    case (fill_state)
-      FILL_ROS, FILL_ROB, FILL_CLEAR_COUNT: put_word = !need_slot;
-      FILL_DATA_WAIT:                       put_word = read_valid;
-      FILL_CLEAR_PAIRS:                     put_word = job_valid && pairs_ready;
-      default:                              put_word = 1'b0;
-    endcase
+  assign put_word = ((fill_state[FILL_ROS] || fill_state[FILL_ROB] || fill_state[FILL_CLEAR_COUNT])
+                     && !need_slot)
+                    || (fill_state[FILL_DATA_WAIT] && read_valid)
+                    || (fill_state[FILL_CLEAR_PAIRS] && job_valid && pairs_ready);
 
   assign finish_job  = put_word && remaining_is_one;
   assign finish_slot = (put_word && room_is_one)
-                       || (fill_state == FILL_SLOT_HEAD && word_index == 4'd8 && remaining == '0);
+                       || (fill_state[FILL_SLOT_HEAD] && header_step[8] && remaining_zero);
 
   // ==========================================================================
   // Read burst sizing
@@ -248,8 +260,7 @@ module reply_assembler
   // Each SRAM has its own command register, kept apart in synthesis so it can
   // sit near its controller. The sequencer hands a burst over in one cycle,
   // because only one burst is outstanding and its register is then empty.
-  wire issuing       = (fill_state == FILL_FETCH_ISSUE || fill_state == FILL_DATA_ISSUE);
-  wire command_taken = issuing;
+  wire issuing = fill_state[FILL_FETCH_ISSUE] || fill_state[FILL_DATA_ISSUE];
 
   for (genvar sram = 0; sram < SRAMS; sram++) begin : g_command
     (* keep *) sram_read_t command;
@@ -274,10 +285,12 @@ module reply_assembler
   // ==========================================================================
   // Job sequencer
   // ==========================================================================
-  wire load_word = job_valid && job_ready && (fill_state == FILL_LOAD);
+  wire load_word = job_valid && job_ready && fill_state[FILL_LOAD];
+  wire load_end  = load_word && load_last;
 
   logic        loaded_valid;
-  logic [4:0]  loaded_index;
+  logic [7:1]  loaded_field;
+  logic        loaded_record;
   logic [31:0] loaded_data;
 
   always_ff @(posedge clk or posedge rst)
@@ -287,7 +300,9 @@ module reply_assembler
       loaded_valid <= load_word && !abort_active;
 
   always_ff @(posedge clk) begin
-    loaded_index <= load_index;
+    for (int field = 1; field < 8; field++)
+      loaded_field[field] <= (load_index == 5'(field));
+    loaded_record <= (load_index > 5'd7);
     loaded_data  <= job_word.data;
   end
 
@@ -295,31 +310,28 @@ module reply_assembler
   // idle or pair states, and it falls with the word that ends each of them.
   assign job_ready = load_ready || pairs_ready;
 
-  wire load_end = load_word && (((job_kind == JOB_STATUS || job_kind == JOB_CLEAR)
-                                 && load_index == 5'd7)
-                                || (job_kind == JOB_FRAGMENT && load_index == 5'd10)
-                                || (job_kind == JOB_EVENT && load_index == 5'd25));
-
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       load_ready  <= 1'b0;
       pairs_ready <= 1'b0;
     end else begin
-      load_ready  <= !abort_active && ((fill_state == FILL_IDLE)
-                                       || (fill_state == FILL_LOAD && !load_end));
-      pairs_ready <= !abort_active && (fill_state == FILL_CLEAR_PAIRS) && !need_slot
+      load_ready  <= !abort_active && (fill_state[FILL_IDLE] || (fill_state[FILL_LOAD] && !load_end));
+      pairs_ready <= !abort_active && fill_state[FILL_CLEAR_PAIRS] && !need_slot
                      && pairs_waiting
                      && !(put_word && (room_is_one || pairs_last));
     end
 
+  // Terminal counts and compares of the sequencer are kept as flags that are
+  // updated with their counters, so each decision starts from a flip-flop.
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      fill_state       <= FILL_IDLE;
-      resume_state     <= FILL_IDLE;
+      fill_state       <= hot(FILL_IDLE);
+      resume_state     <= hot(FILL_IDLE);
       job_kind         <= JOB_STATUS;
       job_toggle       <= 1'b0;
       load_index       <= '0;
-      record_word      <= '0;
+      load_last        <= 1'b0;
+      record_step      <= 3'b001;
       record_link      <= '0;
       total_words      <= '0;
       datagram_count   <= '0;
@@ -328,12 +340,17 @@ module reply_assembler
       room             <= '0;
       room_is_one      <= 1'b0;
       remaining_is_one <= 1'b0;
+      remaining_zero   <= 1'b1;
+      remaining_above  <= 1'b0;
       need_slot        <= 1'b0;
       link_index       <= '0;
-      word_index       <= '0;
+      word_step        <= '0;
+      header_step      <= '0;
       data_offset      <= '0;
       burst_words      <= '0;
       burst_left       <= '0;
+      burst_left_one   <= 1'b0;
+      burst_open       <= 1'b0;
       burst_sram       <= '0;
       pairs_left       <= '0;
       pairs_last       <= 1'b0;
@@ -345,19 +362,21 @@ module reply_assembler
         abort_latched <= 1'b1;
 
       // burst words arriving, whatever the state
-      if (read_valid && burst_left != '0)
-        burst_left <= burst_left - 1'b1;
+      if (read_valid && burst_open) begin
+        burst_left     <= burst_left - 1'b1;
+        burst_left_one <= (burst_left == 10'd2);
+        burst_open     <= !burst_left_one;
+      end
       if (read_valid && read_parity)
         parity_seen[link_index] <= 1'b1;
 
       // job words, one cycle after they are taken
       if (loaded_valid) begin
-        if (loaded_index == 5'd7) begin
-          if (job_kind == JOB_CLEAR)
-            total_words <= {loaded_data[14:0], 1'b1};
-        end else if (loaded_index > 5'd7) begin
-          record_word <= (record_word == 2'd2) ? 2'd0 : record_word + 1'b1;
-          if (record_word == 2'd0) begin
+        if (loaded_field[7] && job_kind == JOB_CLEAR)
+          total_words <= {loaded_data[14:0], 1'b1};
+        if (loaded_record) begin
+          record_step <= {record_step[1:0], record_step[2]};
+          if (record_step[0]) begin
             record_link <= loaded_data[22:20];
             total_words <= total_words + 16'(ROB_HEADER_WORDS)
                            + (loaded_data[31] ? 16'(loaded_data[19:8]) : 16'd0);
@@ -370,13 +389,15 @@ module reply_assembler
         remaining        <= remaining - 1'b1;
         room             <= room - 1'b1;
         remaining_is_one <= (remaining == 16'd2);
+        remaining_zero   <= remaining_is_one;
+        remaining_above  <= (remaining > 16'(REPLY_DATA_WORDS + 1));
         room_is_one      <= (room == 9'd2);
         if (room_is_one && !remaining_is_one)
           need_slot <= 1'b1;
       end
 
-      case (fill_state)
-        FILL_IDLE:
+      unique case (1'b1)
+        fill_state[FILL_IDLE]:
           if (abort_active) begin
             // held until the datagram on its way out has gone, so it sends no token
             if (!abort && !send_active)
@@ -388,203 +409,210 @@ module reply_assembler
                            ? 16'(ROS_HEADER_WORDS) : 16'd0;
             parity_seen <= '0;
             load_index  <= 5'd1;
-            record_word <= '0;
-            fill_state  <= FILL_LOAD;
+            load_last   <= 1'b0;
+            record_step <= 3'b001;
+            fill_state  <= hot(FILL_LOAD);
           end
 
-        FILL_LOAD:
+        fill_state[FILL_LOAD]:
           if (abort_active) begin
-            fill_state <= FILL_ABORT_END;
+            fill_state <= hot(FILL_ABORT_END);
           end else if (load_word) begin
             load_index <= load_index + 1'b1;
-            if (load_end)
-              fill_state <= FILL_LOAD_END;
+            load_last  <= ((job_kind == JOB_STATUS || job_kind == JOB_CLEAR) && load_index == 5'd6)
+                          || (job_kind == JOB_FRAGMENT && load_index == 5'd9)
+                          || (job_kind == JOB_EVENT && load_index == 5'd24);
+            if (load_last)
+              fill_state <= hot(FILL_LOAD_END);
           end
 
-        FILL_LOAD_END:
-          fill_state <= FILL_COUNT_START;
+        fill_state[FILL_LOAD_END]:
+          fill_state <= hot(FILL_COUNT_START);
 
         // datagram count by repeated subtraction, at most 35 steps
-        FILL_COUNT_START: begin
+        fill_state[FILL_COUNT_START]: begin
           datagram_count <= 16'd1;
-          fill_state     <= FILL_COUNT;
+          fill_state     <= hot(FILL_COUNT);
         end
 
-        FILL_COUNT:
-          if (count_residue > 16'(REPLY_DATA_WORDS)) begin
+        fill_state[FILL_COUNT]:
+          if (count_more) begin
             datagram_count <= datagram_count + 1'b1;
           end else begin
             remaining        <= total_words;
             remaining_is_one <= (total_words == 16'd1);
+            remaining_zero   <= (total_words == '0);
+            remaining_above  <= (total_words > 16'(REPLY_DATA_WORDS));
             datagram_index   <= '0;
             need_slot        <= 1'b1;
-            word_index       <= '0;
+            word_step        <= 15'd1;
             link_index       <= record_link;
             case (job_kind)
-              JOB_FRAGMENT: fill_state <= FILL_LINK;
+              JOB_FRAGMENT: fill_state <= hot(FILL_LINK);
               JOB_EVENT: begin
                 link_index <= '0;
-                fill_state <= FILL_ROS;
+                fill_state <= hot(FILL_ROS);
               end
-              JOB_CLEAR:    fill_state <= FILL_CLEAR_COUNT;
+              JOB_CLEAR:    fill_state <= hot(FILL_CLEAR_COUNT);
               default: begin
-                resume_state <= FILL_IDLE;
-                fill_state   <= FILL_SLOT_WAIT;
+                resume_state <= hot(FILL_IDLE);
+                fill_state   <= hot(FILL_SLOT_WAIT);
               end
             endcase
           end
 
-        FILL_SLOT_WAIT:
+        // The slot header has its own step register, so a ROB or ROS header
+        // that it interrupts resumes where it stopped.
+        fill_state[FILL_SLOT_WAIT]:
           if (abort_active) begin
-            fill_state <= FILL_ABORT_END;
+            fill_state <= hot(FILL_ABORT_END);
           end else if (!slot_full[fill_slot] && !(send_active && send_slot == fill_slot)) begin
-            room        <= (remaining > 16'(REPLY_DATA_WORDS)) ? 9'(REPLY_DATA_WORDS)
-                                                               : remaining[8:0];
+            room        <= remaining_above ? 9'(REPLY_DATA_WORDS) : remaining[8:0];
             room_is_one <= remaining_is_one;
-            word_index  <= '0;
-            fill_state  <= FILL_SLOT_HEAD;
+            header_step <= 9'd1;
+            fill_state  <= hot(FILL_SLOT_HEAD);
           end
 
-        FILL_SLOT_HEAD: begin
-          word_index <= word_index + 1'b1;
-          if (word_index == 4'd8) begin
+        fill_state[FILL_SLOT_HEAD]: begin
+          header_step <= header_step << 1;
+          if (header_step[8]) begin
             need_slot  <= 1'b0;
-            word_index <= saved_word_index;
             fill_state <= resume_state;
           end
         end
 
-        FILL_ROS:
+        fill_state[FILL_ROS]:
           if (abort_active) begin
-            fill_state <= FILL_ABORT_END;
+            fill_state <= hot(FILL_ABORT_END);
           end else if (need_slot) begin
-            resume_state <= FILL_ROS;
-            fill_state   <= FILL_SLOT_WAIT;
+            resume_state <= hot(FILL_ROS);
+            fill_state   <= hot(FILL_SLOT_WAIT);
           end else begin
-            word_index <= word_index + 1'b1;
-            if (word_index == 4'd8)
-              fill_state <= FILL_LINK;
+            word_step <= word_step << 1;
+            if (word_step[8])
+              fill_state <= hot(FILL_LINK);
           end
 
-        FILL_LINK: begin
+        fill_state[FILL_LINK]: begin
           data_offset <= '0;
-          word_index  <= '0;
+          word_step   <= 15'd1;
           burst_sram  <= 2'(link_index >> 1);
-          burst_words <= (record_length[link_index] > 12'd9) ? 10'd9
-                                                             : 10'(record_length[link_index]);
+          burst_words <= 10'(record_head[link_index]);
           if (abort_active)
-            fill_state <= FILL_ABORT_END;
-          else if (record_found[link_index] && record_length[link_index] != '0)
-            fill_state <= FILL_FETCH_ISSUE;
+            fill_state <= hot(FILL_ABORT_END);
+          else if (record_fetch[link_index])
+            fill_state <= hot(FILL_FETCH_ISSUE);
           else
-            fill_state <= FILL_ROB;
+            fill_state <= hot(FILL_ROB);
         end
 
-        FILL_FETCH_ISSUE: begin
-          burst_left <= burst_words;
-          word_index <= '0;
-          fill_state <= fill_state_e'(abort_active ? FILL_DRAIN : FILL_FETCH_WAIT);
+        fill_state[FILL_FETCH_ISSUE]: begin
+          burst_left     <= burst_words;
+          burst_left_one <= (burst_words == 10'd1);
+          burst_open     <= (burst_words != '0);
+          word_step      <= 15'd1;
+          fill_state     <= hot(abort_active ? FILL_DRAIN : FILL_FETCH_WAIT);
         end
 
-        FILL_FETCH_WAIT:
+        fill_state[FILL_FETCH_WAIT]:
           if (abort_active) begin
-            fill_state <= FILL_DRAIN;
+            fill_state <= hot(FILL_DRAIN);
           end else if (read_valid) begin
-            word_index <= word_index + 1'b1;
-            if (burst_left == 10'd1) begin
-              word_index <= '0;
-              fill_state <= FILL_ROB;
+            word_step <= word_step << 1;
+            if (burst_left_one) begin
+              word_step  <= 15'd1;
+              fill_state <= hot(FILL_ROB);
             end
           end
 
-        FILL_ROB:
+        fill_state[FILL_ROB]:
           if (abort_active) begin
-            fill_state <= FILL_ABORT_END;
+            fill_state <= hot(FILL_ABORT_END);
           end else if (need_slot) begin
-            resume_state <= FILL_ROB;
-            fill_state   <= FILL_SLOT_WAIT;
+            resume_state <= hot(FILL_ROB);
+            fill_state   <= hot(FILL_SLOT_WAIT);
           end else begin
-            word_index <= word_index + 1'b1;
-            if (word_index == 4'd14)
-              fill_state <= fill_state_e'((link_found && link_length != '0) ? FILL_DATA_CALC
-                                                                             : FILL_NEXT_LINK);
+            word_step <= word_step << 1;
+            if (word_step[14])
+              fill_state <= hot(link_fetch ? FILL_DATA_CALC : FILL_NEXT_LINK);
           end
 
-        FILL_DATA_CALC:
+        fill_state[FILL_DATA_CALC]:
           if (abort_active) begin
-            fill_state <= FILL_ABORT_END;
+            fill_state <= hot(FILL_ABORT_END);
           end else if (need_slot) begin
-            resume_state <= FILL_DATA_CALC;
-            fill_state   <= FILL_SLOT_WAIT;
+            resume_state <= hot(FILL_DATA_CALC);
+            fill_state   <= hot(FILL_SLOT_WAIT);
           end else begin
-            fill_state <= FILL_DATA_SIZE;
+            fill_state <= hot(FILL_DATA_SIZE);
           end
 
-        FILL_DATA_SIZE: begin
+        fill_state[FILL_DATA_SIZE]: begin
           burst_words <= ({2'b0, burst_limit} < to_fragment_end)
                          ? burst_limit : 10'(to_fragment_end);
-          fill_state  <= FILL_DATA_ISSUE;
+          fill_state  <= hot(FILL_DATA_ISSUE);
         end
 
-        FILL_DATA_ISSUE: begin
-          burst_left <= burst_words;
-          fill_state <= fill_state_e'(abort_active ? FILL_DRAIN : FILL_DATA_WAIT);
+        fill_state[FILL_DATA_ISSUE]: begin
+          burst_left     <= burst_words;
+          burst_left_one <= (burst_words == 10'd1);
+          burst_open     <= (burst_words != '0);
+          fill_state     <= hot(abort_active ? FILL_DRAIN : FILL_DATA_WAIT);
         end
 
-        FILL_DATA_WAIT:
+        fill_state[FILL_DATA_WAIT]:
           if (abort_active) begin
-            fill_state <= FILL_DRAIN;
-          end else if (read_valid && burst_left == 10'd1) begin
+            fill_state <= hot(FILL_DRAIN);
+          end else if (read_valid && burst_left_one) begin
             data_offset <= burst_end;
-            fill_state  <= fill_state_e'(last_burst ? FILL_NEXT_LINK : FILL_DATA_CALC);
+            fill_state  <= hot(last_burst ? FILL_NEXT_LINK : FILL_DATA_CALC);
           end
 
-        FILL_NEXT_LINK:
+        fill_state[FILL_NEXT_LINK]:
           if (job_kind == JOB_EVENT && link_index != 3'd5) begin
             link_index <= link_index + 1'b1;
-            fill_state <= FILL_LINK;
+            fill_state <= hot(FILL_LINK);
           end else begin
-            fill_state <= FILL_IDLE;
+            fill_state <= hot(FILL_IDLE);
           end
 
-        FILL_CLEAR_COUNT:
+        fill_state[FILL_CLEAR_COUNT]:
           if (abort_active) begin
-            fill_state <= FILL_ABORT_END;
+            fill_state <= hot(FILL_ABORT_END);
           end else if (need_slot) begin
-            resume_state <= FILL_CLEAR_COUNT;
-            fill_state   <= FILL_SLOT_WAIT;
+            resume_state <= hot(FILL_CLEAR_COUNT);
+            fill_state   <= hot(FILL_SLOT_WAIT);
           end else begin
             pairs_left    <= {job_argument[8:0], 1'b0};
             pairs_last    <= 1'b0;
-            pairs_waiting <= (job_argument[8:0] != '0);
-            fill_state <= fill_state_e'((job_argument[8:0] == '0) ? FILL_IDLE
-                                                                  : FILL_CLEAR_PAIRS);
+            pairs_waiting <= !argument_zero;
+            fill_state    <= hot(argument_zero ? FILL_IDLE : FILL_CLEAR_PAIRS);
           end
 
-        FILL_CLEAR_PAIRS:
+        fill_state[FILL_CLEAR_PAIRS]:
           if (abort_active) begin
-            fill_state <= FILL_ABORT_END;
+            fill_state <= hot(FILL_ABORT_END);
           end else if (need_slot) begin
-            resume_state <= FILL_CLEAR_PAIRS;
-            fill_state   <= FILL_SLOT_WAIT;
+            resume_state <= hot(FILL_CLEAR_PAIRS);
+            fill_state   <= hot(FILL_SLOT_WAIT);
           end else if (put_word) begin
             pairs_left <= pairs_left - 1'b1;
             pairs_last <= (pairs_left == 10'd2);
             if (pairs_last) begin
               pairs_waiting <= 1'b0;
-              fill_state    <= FILL_IDLE;
+              fill_state    <= hot(FILL_IDLE);
             end
           end
 
         // words of a read already issued still arrive and are dropped
-        FILL_DRAIN:
-          if (burst_left == '0 || (burst_left == 10'd1 && read_valid))
-            fill_state <= FILL_ABORT_END;
+        fill_state[FILL_DRAIN]:
+          if (!burst_open || (burst_left_one && read_valid))
+            fill_state <= hot(FILL_ABORT_END);
 
-        FILL_ABORT_END:
-          fill_state <= FILL_IDLE;
+        fill_state[FILL_ABORT_END]:
+          fill_state <= hot(FILL_IDLE);
 
-        default: fill_state <= FILL_IDLE;
+        default: ;
       endcase
 
       if (finished_slot)
@@ -593,50 +621,63 @@ module reply_assembler
 
   // data of the job and of the current link, no reset
   always_ff @(posedge clk) begin
-    if (fill_state == FILL_IDLE && job_valid && job_ready) begin
+    if (fill_state[FILL_IDLE] && job_valid && job_ready) begin
       job_status   <= job_word.data[23:16];
       job_mask     <= job_word.data[5:0];
       record_found <= '0;
+      record_fetch <= '0;
     end
 
-    if (loaded_valid)
-      case (loaded_index)
-        5'd1: request_word     <= loaded_data;
-        5'd2: address_field    <= loaded_data;
-        5'd3: extended_field   <= loaded_data;
-        5'd4: destination_port <= loaded_data;
-        5'd5: destination_mac  <= loaded_data;
-        5'd6: destination_ip   <= loaded_data;
-        5'd7: job_argument     <= loaded_data;
-        default:
-          case (record_word)
-            2'd0: begin
-              record_found[loaded_data[22:20]]  <= loaded_data[31];
-              record_flags[loaded_data[22:20]]  <= loaded_data[30:24];
-              record_length[loaded_data[22:20]] <= loaded_data[19:8];
-            end
-            2'd1:    record_pages[record_link][29:0] <= loaded_data[29:0];
-            default: begin
-              record_pages[record_link][39:30] <= loaded_data[9:0];
-              record_free[record_link]         <= loaded_data[20:10];
-            end
-          endcase
-      endcase
+    if (loaded_valid) begin
+      if (loaded_field[1]) request_word     <= loaded_data;
+      if (loaded_field[2]) address_field    <= loaded_data;
+      if (loaded_field[3]) extended_field   <= loaded_data;
+      if (loaded_field[4]) destination_port <= loaded_data;
+      if (loaded_field[5]) destination_mac  <= loaded_data;
+      if (loaded_field[6]) destination_ip   <= loaded_data;
+      if (loaded_field[7]) begin
+        job_argument  <= loaded_data;
+        argument_zero <= (loaded_data[8:0] == '0);
+      end
+    end
 
-    case (fill_state)
-      FILL_COUNT_START: count_residue <= total_words;
-      FILL_COUNT:       count_residue <= count_residue - 16'(REPLY_DATA_WORDS);
+    // link records, three words each
+    if (loaded_valid && loaded_record) begin
+      if (record_step[0]) begin
+        record_found[loaded_data[22:20]]  <= loaded_data[31];
+        record_flags[loaded_data[22:20]]  <= loaded_data[30:24];
+        record_length[loaded_data[22:20]] <= loaded_data[19:8];
+        record_fetch[loaded_data[22:20]]  <= loaded_data[31] && (loaded_data[19:8] != '0);
+        record_head[loaded_data[22:20]]   <= (loaded_data[19:8] > 12'd9) ? 4'd9 : loaded_data[11:8];
+      end
+      if (record_step[1])
+        record_pages[record_link][29:0] <= loaded_data[29:0];
+      if (record_step[2]) begin
+        record_pages[record_link][39:30] <= loaded_data[9:0];
+        record_free[record_link]         <= loaded_data[20:10];
+      end
+    end
 
-      FILL_SLOT_WAIT: begin
-        slot_words <= (remaining > 16'(REPLY_DATA_WORDS)) ? 9'(REPLY_DATA_WORDS)
-                                                          : remaining[8:0];
-        slot_bytes <= (remaining > 16'(REPLY_DATA_WORDS))
-                      ? 16'(4 * DATAGRAM_WORDS)
-                      : 16'(4 * REPLY_HEADER_WORDS) + {5'b0, remaining[8:0], 2'b00};
+    unique case (1'b1)
+      fill_state[FILL_COUNT_START]: begin
+        count_residue <= total_words;
+        count_more    <= (total_words > 16'(REPLY_DATA_WORDS));
       end
 
-      FILL_LINK: begin
+      fill_state[FILL_COUNT]: begin
+        count_residue <= count_residue - 16'(REPLY_DATA_WORDS);
+        count_more    <= (count_residue > 16'(2 * REPLY_DATA_WORDS));
+      end
+
+      fill_state[FILL_SLOT_WAIT]: begin
+        slot_words <= remaining_above ? 9'(REPLY_DATA_WORDS) : remaining[8:0];
+        slot_bytes <= remaining_above ? 16'(4 * DATAGRAM_WORDS)
+                                      : 16'(4 * REPLY_HEADER_WORDS) + {5'b0, remaining[8:0], 2'b00};
+      end
+
+      fill_state[FILL_LINK]: begin
         link_found       <= record_found[link_index];
+        link_fetch       <= record_fetch[link_index];
         rob_size         <= (record_found[link_index] ? {1'b0, record_length[link_index]} : '0)
                             + 13'(ROB_HEADER_WORDS);
         link_flags       <= record_flags[link_index];
@@ -652,25 +693,23 @@ module reply_assembler
         burst_page       <= record_pages[link_index][PAGE_BITS-1:0];
       end
 
-      FILL_FETCH_WAIT:
-        if (read_valid)
-          case (word_index)
-            4'd2: rod_version      <= read_data;
-            4'd3: rod_source       <= read_data;
-            4'd4: rod_run          <= read_data;
-            4'd6: rod_bcid         <= read_data;
-            4'd7: rod_trigger_type <= read_data;
-            4'd8: rod_event_type   <= read_data;
-            default: ;
-          endcase
+      fill_state[FILL_FETCH_WAIT]:
+        if (read_valid) begin
+          if (word_step[2]) rod_version      <= read_data;
+          if (word_step[3]) rod_source       <= read_data;
+          if (word_step[4]) rod_run          <= read_data;
+          if (word_step[6]) rod_bcid         <= read_data;
+          if (word_step[7]) rod_trigger_type <= read_data;
+          if (word_step[8]) rod_event_type   <= read_data;
+        end
 
-      FILL_DATA_CALC: begin
+      fill_state[FILL_DATA_CALC]: begin
         burst_limit     <= ({1'b0, room} < to_page_end) ? {1'b0, room} : to_page_end;
         to_fragment_end <= link_length - data_offset;
         burst_page      <= link_pages[PAGE_BITS * data_offset[LEN_BITS-2:OFFSET_BITS] +: PAGE_BITS];
       end
 
-      FILL_DATA_ISSUE: begin
+      fill_state[FILL_DATA_ISSUE]: begin
         burst_end  <= data_offset + LEN_BITS'(burst_words);
         last_burst <= ({2'b0, burst_words} == to_fragment_end);
       end
@@ -678,11 +717,6 @@ module reply_assembler
       default: ;
     endcase
   end
-
-  // A slot header can interrupt a ROB or ROS header, so its word index is kept.
-  always_ff @(posedge clk)
-    if (fill_state != FILL_SLOT_WAIT && fill_state != FILL_SLOT_HEAD)
-      saved_word_index <= word_index;
 
   // ==========================================================================
   // Frame buffer writes and slot bookkeeping
@@ -710,37 +744,38 @@ module reply_assembler
   logic [31:0]       candidate [PICKS];
   logic [31:0]       write_word;
 
+  // The slot header is counted from zero in the same position register, so
+  // the first payload word lands at word 9.
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       write_valid   <= 1'b0;
-      buffer_write  <= 1'b0;
+      buffer_write  <= '0;
       fill_position <= '0;
     end else begin
-      write_valid  <= put_word || (fill_state == FILL_SLOT_HEAD);
-      buffer_write <= write_valid;
-      if (fill_state == FILL_SLOT_HEAD)
-        fill_position <= 9'(SLOT_HEADER_WORDS);
-      else if (put_word)
+      write_valid  <= put_word || fill_state[FILL_SLOT_HEAD];
+      buffer_write <= {write_valid && write_address[9], write_valid && !write_address[9]};
+      if (fill_state[FILL_SLOT_WAIT])
+        fill_position <= '0;
+      else if (put_word || fill_state[FILL_SLOT_HEAD])
         fill_position <= fill_position + 1'b1;
     end
 
+  wire header_word = fill_state[FILL_SLOT_HEAD];
+  wire rob_word    = fill_state[FILL_ROB];
+  wire ros_word    = fill_state[FILL_ROS];
+  wire count_word  = fill_state[FILL_CLEAR_COUNT];
+
   always_ff @(posedge clk) begin
-    write_raw    <= (fill_state == FILL_DATA_WAIT) ? read_data : job_word.data;
-    write_marker <= (fill_state == FILL_ROB && word_index == 4'd6) ? {1'b1, link_index}
-                  : (fill_state == FILL_SLOT_HEAD && word_index == 4'd4) ? MARK_STATUS
-                  : 4'b0;
-    write_pick   <= '0;
-    case (fill_state)
-      FILL_SLOT_HEAD:   write_pick[PICK_HEADER + 32'(word_index)] <= 1'b1;
-      FILL_ROB:         write_pick[PICK_ROB + 32'(word_index)]    <= 1'b1;
-      FILL_ROS:         write_pick[PICK_ROS + 32'(word_index)]    <= 1'b1;
-      FILL_CLEAR_COUNT: write_pick[PICK_ARGUMENT]                 <= 1'b1;
-      default:          write_pick[PICK_RAW]                      <= 1'b1;
-    endcase
-    if (fill_state == FILL_SLOT_HEAD)
-      write_address <= {fill_slot, 5'b0, word_index};
-    else
-      write_address <= {fill_slot, fill_position};
+    write_raw     <= fill_state[FILL_DATA_WAIT] ? read_data : job_word.data;
+    write_marker  <= (rob_word && word_step[6])       ? {1'b1, link_index}
+                   : (header_word && header_step[4]) ? MARK_STATUS
+                   :                                   4'b0;
+    write_pick    <= {!(header_word || rob_word || ros_word || count_word),
+                      count_word,
+                      {9{ros_word}} & word_step[8:0],
+                      {15{rob_word}} & word_step,
+                      {9{header_word}} & header_step};
+    write_address <= {fill_slot, fill_position};
   end
 
   // candidate words
@@ -793,13 +828,33 @@ module reply_assembler
   end
 
   always_ff @(posedge clk) begin
-    buffer_write_address <= write_address;
+    buffer_write_address <= write_address[8:0];
     buffer_write_data    <= {write_marker, write_word};
   end
 
+  // One block RAM per slot, each read straight into its own register, so no
+  // slot pick sits between a block RAM output and a flip-flop. A slot is
+  // never written while it is read out, so synthesis is told to leave out
+  // its read-during-write bypass, which would put a mux on the RAM output.
+  logic [1:0][35:0] buffer_read_data;
+  logic [8:0]       send_index;
+
+  for (genvar slot = 0; slot < 2; slot++) begin : g_slot_buffer
+    (* no_rw_check *) logic [35:0] words [512];
+
+    always_ff @(posedge clk)
+      if (buffer_write[slot])
+        words[buffer_write_address] <= buffer_write_data;
+
+    always_ff @(posedge clk)
+      buffer_read_data[slot] <= words[send_index];
+  end
+
+`ifndef SYNTHESIS
   always_ff @(posedge clk)
-    if (buffer_write)
-      frame_buffer[buffer_write_address] <= buffer_write_data;
+    if (send_active && buffer_write[send_slot])
+      $error("frame buffer slot %0d written while it is read out", send_slot);
+`endif
 
   logic send_done;
   logic send_last_slot;
@@ -810,30 +865,37 @@ module reply_assembler
       finished_job  <= 1'b0;
     end else begin
       finished_slot <= finish_slot;
-      finished_job  <= finish_job || (fill_state == FILL_SLOT_HEAD);
+      finished_job  <= finish_job || fill_state[FILL_SLOT_HEAD];
     end
   wire  other_slot = !fill_slot;
 
   // datagram of each ROB status word of the job
   always_ff @(posedge clk)
-    if (put_word && fill_state == FILL_ROB && word_index == 4'd6)
+    if (put_word && fill_state[FILL_ROB] && word_step[6])
       status_datagram[link_index] <= datagram_index[5:0];
 
-  // Where the status word of the current link waits, registered every cycle.
-  // A data word comes at least nine cycles after a slot change, and a slot
+  // Where the status word of the current link waits, looked up and compared
+  // in two registered steps. A data word of a link comes more than 20 cycles
+  // after its status word is written and at least nine cycles after a slot
+  // change, and a slot
   // that starts to leave in the cycle of a bad word still takes its patch,
   // because its status word is read out 15 cycles later at the earliest.
   logic status_in_fill;
   logic status_waiting;
 
+  logic [5:0] link_status_datagram;
+  logic [5:0] link_status_next;
+
   always_ff @(posedge clk) begin
-    status_in_fill <= (status_datagram[link_index] == datagram_index[5:0]);
-    status_waiting <= (status_datagram[link_index] + 1'b1 == datagram_index[5:0])
+    link_status_datagram <= status_datagram[link_index];
+    link_status_next     <= status_datagram[link_index] + 1'b1;
+    status_in_fill <= (link_status_datagram == datagram_index[5:0]);
+    status_waiting <= (link_status_next == datagram_index[5:0])
                       && slot_full[other_slot] && (slot_toggle[other_slot] == job_toggle)
                       && !(send_active && send_slot == other_slot);
   end
 
-  wire data_parity = read_valid && read_parity && fill_state == FILL_DATA_WAIT;
+  wire data_parity = read_valid && read_parity && fill_state[FILL_DATA_WAIT];
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -850,10 +912,10 @@ module reply_assembler
       token_pending <= 1'b0;
       token         <= '0;
     end else begin
-      if (fill_state == FILL_COUNT_START)
+      if (fill_state[FILL_COUNT_START])
         job_late <= 1'b0;
 
-      if (fill_state == FILL_SLOT_HEAD && word_index == 4'd0) begin
+      if (fill_state[FILL_SLOT_HEAD] && header_step[0]) begin
         slot_parity[fill_slot] <= '0;
         slot_toggle[fill_slot] <= job_toggle;
         slot_late[fill_slot]   <= job_late;
@@ -896,7 +958,7 @@ module reply_assembler
         token_pending <= 1'b0;
 
       // abort drops every slot not yet on its way to the MAC
-      if (fill_state == FILL_ABORT_END || (fill_state == FILL_IDLE && abort_active)) begin
+      if (fill_state[FILL_ABORT_END] || (fill_state[FILL_IDLE] && abort_active)) begin
         for (int slot = 0; slot < 2; slot++)
           if (!(send_active && send_slot == 1'(slot)))
             slot_full[slot] <= 1'b0;
@@ -910,51 +972,63 @@ module reply_assembler
   // ==========================================================================
   // Datagram output
   // ==========================================================================
-  // The frame buffer read is registered twice (block RAM output and one more
-  // stage), so the output queue holds four words to keep a datagram gapless.
-  logic [8:0]  send_index;
+  // A frame buffer read passes three registers (block RAM output, a stage per
+  // slot and the patched word) before the output queue. A read is issued while
+  // fewer than five words are in the stages and the queue, which keeps a
+  // datagram gapless without looking at this cycle's pop, so tx_ready stays
+  // off the read address.
+  logic [8:0]  send_left;
+  logic        send_at_end;
+  logic [2:0]  pipe_count;
   logic        read_stage_valid;
   logic        read_stage_first;
   logic        read_stage_last;
   logic        stage_valid;
   logic        stage_first;
   logic        stage_last;
-  logic [35:0] buffer_read_data;
-  logic [35:0] stage_read_data;
+  logic        pick_valid;
+  logic        pick_first;
+  logic        pick_last;
+  logic [31:0] pick_data;
+  logic [1:0][35:0] stage_read_data;
+  logic [35:0] stage_word;
   logic [31:0] stage_data;
   logic        issue_read;
-  msg_word_t   out_queue [4];
+  msg_word_t   out_queue [8];
   logic [2:0]  out_count;
-  logic [1:0]  out_head;
-  logic [1:0]  out_tail;
+  logic [2:0]  out_head;
+  logic [2:0]  out_tail;
   logic        out_pop;
   logic        send_issued_all;
 
   assign out_pop        = tx_valid && tx_ready;
   assign send_done      = out_pop && tx_word.last;
   assign send_last_slot = slot_last[send_slot];
-  assign issue_read     = send_active && !send_issued_all
-                          && (out_count + {2'b0, read_stage_valid} + {2'b0, stage_valid}
-                              <= 3'd2 + {2'b0, out_pop});
+  assign issue_read     = send_active && !send_issued_all && (pipe_count < 3'd5);
 
-  always_ff @(posedge clk)
-    buffer_read_data <= frame_buffer[{send_slot, send_index}];
-
+  // Both slots are staged, and the slot is picked after the stage. The slot
+  // does not change while its words are in the stages.
   always_ff @(posedge clk)
     stage_read_data <= buffer_read_data;
+
+  assign stage_word = stage_read_data[send_slot];
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       send_active      <= 1'b0;
       send_slot        <= 1'b0;
       send_index       <= '0;
+      send_left        <= '0;
+      send_at_end      <= 1'b0;
       send_issued_all  <= 1'b0;
+      pipe_count       <= '0;
       read_stage_valid <= 1'b0;
       read_stage_first <= 1'b0;
       read_stage_last  <= 1'b0;
       stage_valid      <= 1'b0;
       stage_first      <= 1'b0;
       stage_last       <= 1'b0;
+      pick_valid       <= 1'b0;
       datagram_sent    <= 1'b0;
     end else begin
       datagram_sent    <= send_done;
@@ -962,11 +1036,15 @@ module reply_assembler
       stage_valid      <= read_stage_valid;
       stage_first      <= read_stage_first;
       stage_last       <= read_stage_last;
+      pick_valid       <= stage_valid;
+      pipe_count       <= pipe_count + 3'(issue_read) - 3'(out_pop);
       if (issue_read) begin
         read_stage_first <= (send_index == '0);
-        read_stage_last  <= (send_index == slot_length[send_slot] - 1'b1);
+        read_stage_last  <= send_at_end;
         send_index       <= send_index + 1'b1;
-        if (send_index == slot_length[send_slot] - 1'b1)
+        send_left        <= send_left - 1'b1;
+        send_at_end      <= (send_left == 9'd1);
+        if (send_at_end)
           send_issued_all <= 1'b1;
       end
       if (send_done) begin
@@ -976,17 +1054,25 @@ module reply_assembler
                    && !(slot_last[send_slot] && token_pending)) begin
         send_active     <= 1'b1;
         send_index      <= '0;
+        send_left       <= slot_length[send_slot] - 1'b1;
+        send_at_end     <= (slot_length[send_slot] == 9'd1);
         send_issued_all <= 1'b0;
       end
     end
 
   // patch the status words
   always_comb begin
-    stage_data = stage_read_data[31:0];
-    if (stage_read_data[35] && slot_parity[send_slot][stage_read_data[34:32]])
+    stage_data = stage_word[31:0];
+    if (stage_word[35] && slot_parity[send_slot][stage_word[34:32]])
       stage_data[24] = 1'b1;
-    if (stage_read_data[35:32] == MARK_STATUS && slot_last[send_slot] && slot_late[send_slot])
+    if (stage_word[35:32] == MARK_STATUS && slot_last[send_slot] && slot_late[send_slot])
       stage_data[23:16] = REPLY_PARITY;
+  end
+
+  always_ff @(posedge clk) begin
+    pick_first <= stage_first;
+    pick_last  <= stage_last;
+    pick_data  <= stage_data;
   end
 
   always_ff @(posedge clk or posedge rst)
@@ -995,9 +1081,9 @@ module reply_assembler
       out_head  <= '0;
       out_tail  <= '0;
     end else begin
-      if (stage_valid) out_tail <= out_tail + 1'b1;
-      if (out_pop)     out_head <= out_head + 1'b1;
-      case ({stage_valid, out_pop})
+      if (pick_valid) out_tail <= out_tail + 1'b1;
+      if (out_pop)    out_head <= out_head + 1'b1;
+      case ({pick_valid, out_pop})
         2'b10: out_count <= out_count + 1'b1;
         2'b01: out_count <= out_count - 1'b1;
         default: ;
@@ -1005,8 +1091,8 @@ module reply_assembler
     end
 
   always_ff @(posedge clk)
-    if (stage_valid)
-      out_queue[out_tail] <= {stage_first, stage_last, 2'b0, stage_data};
+    if (pick_valid)
+      out_queue[out_tail] <= {pick_first, pick_last, 2'b0, pick_data};
 
   assign tx_valid = (out_count != '0);
   assign tx_word  = out_queue[out_head];
@@ -1018,6 +1104,6 @@ module reply_assembler
     if (rst)
       idle <= 1'b1;
     else
-      idle <= (fill_state == FILL_IDLE) && (slot_full == '0) && !send_active && !token_pending;
+      idle <= fill_state[FILL_IDLE] && (slot_full == '0) && !send_active && !token_pending;
 
 endmodule

@@ -11,8 +11,9 @@ TB_LONG_LIMIT ?= 1200
 TB_RTL      := rtl/common/rob_pkg.sv \
                $(filter-out rtl/common/rob_pkg.sv,$(sort $(wildcard rtl/*/*_pkg.sv))) \
                $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*/*.sv)))
-TB_PACKAGES := tb/ref/card_tb_pkg.sv tb/ref/card_ref_pkg.sv tb/top/card_bench.sv
-TB_MODELS   := tb/models/link_source.sv tb/models/sram_model.sv tb/models/rgmii_phy.sv
+TB_PACKAGES := tb/top/card_probe_pkg.sv tb/ref/card_tb_pkg.sv tb/ref/card_ref_pkg.sv tb/top/card_bench.sv
+TB_MODELS   := tb/models/link_source.sv tb/models/sram_model.sv tb/models/rgmii_phy.sv \
+               tb/models/mdio_phy.sv
 TB_SOURCES  := $(TB_PACKAGES) $(TB_MODELS) tb/top/card_tb.sv
 TB_INCLUDES := tb/top/card_cases.svh tb/top/card_probes.svh
 ECP5_MODELS := tb/models/ecp5_models.sv
@@ -42,7 +43,7 @@ $(TB_BUILD)/%/inputs.sha256: tb-inputs
 # ============================================================================
 # Model self-check
 # ============================================================================
-TB_MODEL_INPUTS := tb/ref/card_tb_pkg.sv tb/ref/card_ref_pkg.sv $(TB_MODELS) tb/top/models_tb.sv
+TB_MODEL_INPUTS := tb/top/card_probe_pkg.sv tb/ref/card_tb_pkg.sv tb/ref/card_ref_pkg.sv $(TB_MODELS) tb/top/models_tb.sv
 
 $(TB_BUILD)/models/Vmodels_tb: $(TB_BUILD)/models/inputs.sha256
 	$(VERILATOR_TB) --top-module models_tb -Mdir $(@D) -o Vmodels_tb $(TB_MODEL_INPUTS)

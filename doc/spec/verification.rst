@@ -10,9 +10,11 @@ behavioral models of the board: six link sources, three SRAMs and two RGMII
 PHYs with a host behind each. The 25 MHz reference runs 30 ppm fast and the
 board reset is held for 2 us. The ECP5 primitives are simulated by the
 project's own primitive models. The testbench is written from the interface
-document (*Six-Link Readout Buffer Card Interface*) and the design review, and
-it reads only two kinds of internal signal: the page-accounting outputs of each
-input handler and directory, and the core clock that samples them.
+document (*Six-Link Readout Buffer Card Interface*) and the design review. It
+reads three kinds of internal signal: the page-accounting outputs of each input
+handler and directory with the core clock that samples them, the synchronized
+reset of every domain, and the input of the register-domain reset synchronizer,
+which it forces because RESET_CONTROL has no bit for the register bus.
 
 The parts of the testbench are listed in the following table.
 
@@ -25,9 +27,13 @@ Part                     Function
                          timing and contention checks
 ``rgmii_phy``            RGMII receive driver, transmit receiver, Ethernet,
                          ARP, IPv4, ICMP and UDP checks
+``mdio_phy``             Clause-22 management interface of each PHY, MDC
+                         timing checks
 ``card_ref_pkg``         Reference model and reply checker
 ``card_bench_pkg``       Message layer, reply collection, cases
-``card_probes.svh``      Page-accounting check on every core cycle
+``card_probes.svh``      Page-accounting check on every core cycle, reset
+                         releases, first edges after a release, PHY reset pins
+``card_probe_pkg``       State shared by the probes, the models and the cases
 ``models_tb``            Self-check of the models and of the reference model
 ``card_x_tb``            Four-state run under Icarus
 ======================== ===================================================
@@ -75,6 +81,15 @@ delimiter, FCS, minimum length, IPv4 header checksum, IPv4 length and a zero
 UDP checksum. The host answers nothing. It resolves the card's MAC address by
 ARP and checks one ICMP echo on each port after start-up.
 
+The MDIO model answers clause-22 frames at PHY address 1 while its
+phy_reset_n pin is high and ignores every other frame, so a read of another
+address or of a PHY held in reset gets no turnaround zero. It samples MDIO on
+the rising edge of MDC and drives read data 20 ns after it. While
+phy_reset_n is high it flags a preamble shorter than 32 bits, a bad start or
+opcode, a bad write turnaround, an MDC period below 2.5 MHz with the reference
+tolerance, an MDC high or low time under 160 ns, and MDIO driven from both
+ends. Register 1 reads 0x796D, whose bit 2 is the link state.
+
 The assumed figures of the models are listed in the following table.
 
 =========================================== ================ ========
@@ -92,6 +107,9 @@ Board trace, each net, each way             1.0 ns           ASSUMED
 FPGA clock to pad (t_CO), all SRAM outputs  3.5 ns           ASSUMED
 PHY receive clock delay                     2.0 ns           ASSUMED
 PHY clock offset                            +-50 ppm         ASSUMED
+Minimum MDC period (2.5 MHz, 100 ppm)       399.96 ns        ASSUMED
+MDC high and low time                       160 ns min       ASSUMED
+MDC rise to MDIO driven by the PHY          20 ns            ASSUMED
 =========================================== ================ ========
 
 Note that the primitive models switch their pads without delay. The SRAM
@@ -154,6 +172,21 @@ A reply is checked against these rules:
   last, with a consistent index, count and total.
 - A busy reply is allowed only when the port had 16 replies outstanding, and
   a not-ready reply only while a core reset or the sweep after it runs.
+- Every get-fragment or clear message must be answered once. Silence is
+  allowed only for a message sent while its port's receiver was in reset, and
+  for a register message whose reply a transmit-side reset may cut.
+- A status-4 reply must be a bare header (index 0, count 1, total 0). It is
+  allowed only for a get-fragment or clear message sent before the release of
+  a core or SRAM reset and answered after that reset was asserted, and it must
+  arrive within 100 us of the release. It may follow datagrams of the same
+  reply that the reset cut.
+- Status 5 is allowed only on the last datagram of a reply in which the case
+  has placed a parity error past the first datagram, and such a reply must not
+  end with status 0. Datagrams before the last carry status 0.
+- A clear of N IDs sent while its port had no other reply outstanding must be
+  answered within 20 us + 6 us x N, the bound of the interface document
+  (section 5.6) at a full collision store. The bench times from queueing the
+  request to the end of the reply, so the wire time of both frames is added.
 
 Where the interface document leaves an order free (section 6.1), the model
 accepts every outcome it allows. Two fragments held under one full ID may be
@@ -198,7 +231,8 @@ sram_turnaround      R8      Writes and reads interleaved on one SRAM, at least
                              one write-to-read switch, no contention
 collision_key        R3      A key with 15 collisions, XOFF on that link alone,
                              insert resumes after one clear
-collision_store      R3      A full collision store (long list)
+collision_store      R3      A full collision store, clears within the bound
+                             of the interface document, section 5.6 (long list)
 clock_loss           R7      Clock stop with a stalled input handler and a
                              receive FIFO holding complete fragments
 dual_read            R11     Both ports read one SRAM while its two links run
@@ -208,17 +242,37 @@ drift                        Every link driven to +-100 ppm with traffic
 reset_link           R4      Link reset in the middle of a fragment, the other
                              links undisturbed, first fragment after retrain
 reset_core           R6      Core reset with traffic, requests through the
-                             sweep and in the first microsecond after it
+                             sweep and in the first microsecond after it, one
+                             reply per request, LOST_REPLIES
 reset_sram           R5      SRAM reset with replies in flight and a clear
-                             pending, write-lost allowed, new fragments stored
+                             pending, one reply per request, write-lost
+                             allowed, new fragments stored, LOST_REPLIES
 reset_rx             R4      Receive reset of port 0 with frames arriving
 written_count                Inserts after an SRAM reset and a core reset alone
-core_reset_reply             Core reset during a long six-link reply
+core_reset_reply             Core reset during a long six-link reply, which
+                             ends whole or with status 4
 orphan                       Fragment cut before its level-1 ID, ORPHANS,
                              HELD_PAGES and ORPHAN_RELEASE
 block_lock                   Retraining of every link from twelve bit offsets
                              that cover all eight phases of a link cycle
 rate                 R2      Rate run with clears after a random decision time
+reset_register               Register-domain reset alone with fragments and
+                             requests running, defaults and counters after it
+reset_first                  Frame at the RGMII pins on the first receive edge
+                             after each RX reset, source data on the first
+                             link edge after a reset of every link
+log_write_lost               SRAM reset during short fragments, one write-lost
+                             entry per link with its repeats, ERROR_LOG_LOST
+                             unchanged
+log_age                      Age report read as POP, ID and AGE in one message
+held_slots                   HELD_SLOTS counts two held-slot fragments
+sram_window                  Window read of a word written through a link and
+                             of a word with bad parity, against the SRAM model
+late_parity                  Parity errors placed in the first datagram (bit 24)
+                             and past it (status 5), PARITY_REPLIES
+phy_management               PHY reset pins 10 ms after the board reset, not
+                             touched by an SRAM reset, PHY_CONTROL, MDIO write,
+                             read and a read of an absent PHY (long list)
 ==================== ======= ==================================================
 
 The rate run sends 1 kB fragments (256 words) on every link at 100 kHz,
@@ -240,8 +294,9 @@ The make targets of the testbench are listed in the following table.
 Target            Run
 ================= =============================================================
 ``sim``           Model self-check, then the CI list, two runs at a time
-``sim-long``      Full collision store and the rate run, at most 20 minutes
-                  of wall time per run (``TB_LONG_LIMIT``)
+``sim-long``      Full collision store, the rate run and the PHY management
+                  case, at most 20 minutes of wall time per run
+                  (``TB_LONG_LIMIT``)
 ``coverage``      CI list with line coverage, RTL line coverage against 90 %
 ``netlist-smoke`` Smoke case on the synthesized netlist with the yosys ECP5
                   simulation cells, the primitive models and the project's
@@ -261,15 +316,56 @@ as failed.
 The testbench cannot issue directory operations on chosen cycles. Operations
 on one key a few cycles apart come from the IDs of one clear message and from
 requests posted in the same microsecond, and the cycle-exact cases stay with
-the directory unit testbench. In the same way the first access after a reset
-is placed from the pins: requests are posted every microsecond across the end
-of the sweep, and the first fragment after a link reset is queued before the
-link returns to Send, so it starts on the first block the source may send. The
-four-state run simulates the RTL as
+the directory unit testbench. The four-state run simulates the RTL as
 elaborated by yosys, because Icarus does not read every construct of the RTL,
 so its X propagation through multiplexers is more pessimistic than that of
-the source. The netlist run has no page-accounting probes, because the
-netlist is flattened.
+the source. The netlist run has no page-accounting or reset probes, because
+the netlist is flattened.
+
+The requirements place an access on the first cycle after each reset ends.
+Where the port behind a reset is a pin, the case watches the synchronized
+reset through the probes and presents the access from the release itself, and
+a probe counts whether it was at the pin on the first edge. Where the port is
+fed by logic of the same domain, which leaves reset in the same cycle, no
+access can reach it from the pins on that edge, and the unit testbench places
+it instead. Each unit testbench records the valid signals on the first clock
+edge after its reset falls and fails when the access is not there. The
+placement for each domain is listed in the following table.
+
+============ ======================== ========================================
+Domain       Placed in                First-edge access at
+============ ======================== ========================================
+Link *n*     ``reset_first``          Lane pins of all six links
+RX *p*       ``reset_first``          RGMII receive pins of each port, a
+                                      get-fragment frame that must be answered
+Core         Directory, input handler Directory insert and both request ports,
+             and request engine unit  input-handler receive word,
+             testbenches              request-engine message word
+SRAM         SRAM controller and      Read command of port 0, job word
+             reply assembler unit
+             testbenches
+Register bus Not placed               None
+============ ======================== ========================================
+
+The remaining unit ports were not given a first-edge access: the write ports
+and the second read port of the SRAM controller, the token, read-data and
+transmit ports of the reply assembler, the result and token ports of the
+request engine, and the free, insert and write-path ports of the input
+handler. The register block has no independent testbench, so the
+register-domain reset is tested only at the top level, where ``reset_register``
+forces it with traffic running.
+
+The PHY model of each port drives its RGMII receive pins. When armed, it
+holds the frame until the probe sees the RX reset released and then starts it
+in the next byte slot. The lanes of a link carry the source
+stream on every edge, so the link access is present whenever the source
+runs, and the probe only confirms that the lanes were driven on that edge.
+
+The PHY reset pins are low for 10 ms after the board reset, so the PHY and
+MDIO checks run in the long list. The MDIO model does not answer a PHY in
+reset. ``phy_management`` stops the link clocks until 300 us before the end of
+the hold, because the idle links take most of the simulation time, and the
+links retrain before the checks start.
 
 12.7 Results
 ------------
@@ -313,8 +409,8 @@ explains, and both are rejected.
 CI list
 ~~~~~~~
 
-The runs of ``sim`` gave the results in the following table, 22 cases passed
-and one failed.
+The runs of ``sim`` gave the results in the following table, 21 cases passed
+and 9 failed, each of them listed as a known miss.
 
 =========== ============================================ =====================
 Run         Cases                                        Result
@@ -324,13 +420,31 @@ checks      faults, crc_control, clear_group             pass
 review      eof_race, key_ops, sram_turnaround           pass
 collisions  collision_key, clock_loss, orphan            pass
 resets      reset_link, reset_core, reset_rx             reset_core fails
-sram_resets reset_sram, written_count, core_reset_reply  pass
+sram_resets reset_sram, written_count, core_reset_reply  reset_sram and
+                                                         core_reset_reply fail
 ports       outstanding, dual_read, drift                pass
 lock        block_lock                                   pass
+registers   held_slots, sram_window, late_parity,        all four fail
+            log_age
+first_edges reset_first, reset_register                  reset_register fails
+error_log   log_write_lost                               fails
 =========== ============================================ =====================
 
-In ``reset_core`` one request posted around the core reset got no reply
-within 1 ms. The interface allows a not-ready reply there but no silence.
+In ``reset_core``, ``reset_sram`` and ``core_reset_reply`` the requests whose
+jobs the reset ended got no reply at all, where the interface now requires a
+status-4 reply, and LOST_REPLIES reads as an unused address (0xDEADBEEF).
+``log_write_lost`` found one or two write-lost fragments on every link and
+one log entry for each, with no repeats field and no ID. The other failures
+read registers that are not built. ``reset_register`` lost the three
+get-fragment messages and the register read sent to port 0 during the reset,
+and answered the three get-fragment messages of port 1.
+
+The whole ``sim`` target took 17 min 25 s of wall time on a shared machine
+with a load average near 30. The list without the three new runs was not
+timed on the same machine. The failing cases wait up to 1 ms for each missing
+reply, so ``first_edges`` simulates 2.6 ms, of which about 0.5 ms are
+expected to remain once every message is answered.
+
 ``clock_loss`` used to expect the link-error flag on its long fragment even
 when that fragment was not open at the clock stop. The clock now stops 2 us
 after the long fragment starts or after XOFF, whichever comes first, and the
@@ -364,9 +478,111 @@ Simulated time, wall time                5.75 ms, 559 s
 
 The same case at 150 kHz for 200 us failed as intended on every link with 28
 of 30 fragments stored, which is the link's own limit of about 136 kHz for
-259-block fragments. The full collision store run of ``sim-long`` failed,
-because its cleanup waits 1 ms for a clear of 200 IDs, which takes about
-1.14 ms on a full store. Every request of that run was answered within 11 us.
+259-block fragments.
+
+Full collision store
+~~~~~~~~~~~~~~~~~~~~
+
+The full collision store run used to fail, because its cleanup waited 1 ms for
+a clear of 200 IDs. Every clear is now held to the bound of the interface
+document (section 5.6), which is 1220 us for 200 IDs, and the bench waits
+twice the bound before it reports a missing reply. The run passes. Its slowest
+clear took 1116.5 us after the wire time was taken off, and the run simulated
+3.7 ms in 360 s of wall time. It was run on the bench before the last changes
+to the MDIO model and the reset cases, which do not touch the clear checks.
+The rate run was not repeated. With the bound set to zero in a private copy of
+the bench, ``clear_group`` failed on its clear of 108 IDs, answered after
+10.5 us against 6.2 us of wire time, which shows that the check can fail.
+
+Checks of the newer interface
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The cases of the status-4 and status-5 replies, the error-log fields,
+HELD_SLOTS, the PHY management and the SRAM window were run on RTL that does
+not yet contain these functions. They fail, each for the reason listed in
+``tests/cases/top/known_misses.txt``, and pass the summary only while they
+are listed there. A listed case that passes fails the summary, so each line
+must be removed when its function is built. The checks that pass on the
+present RTL were made to fail on a planted fault, as listed in the following
+table.
+
+=============================== ============================ ===================
+Check                           Planted fault                Result
+=============================== ============================ ===================
+Frame on the first receive edge PHY model starts the frame   ``reset_first``
+after an RX reset               one byte slot late           fails, 1 miss on
+                                                             each port
+Clear-reply bound               Bound set to zero            ``clear_group``
+                                                             fails
+First-edge access in the        Reset released just after    input-handler
+input-handler testbench         the driver's falling edge    reset test fails
+MDC period                      Limit of exactly 400 ns      Flagged 399.98 ns
+                                against a reference 30 ppm   periods, limit now
+                                fast                         399.96 ns
+=============================== ============================ ===================
+
+The planted runs used a private copy of the testbench. The status-4 checks
+(bare header, a reset around the request, 100 us after the release) were not
+seen to fail, because no card sends status 4 yet.
+
+The MDIO model is checked in the model self-check against a clause-22 station
+in the testbench. A read, a write read back and a read of an absent PHY are
+answered as expected, a preamble of 31 bits and an MDC of 3.3 MHz are
+flagged, and a PHY held in reset stays silent and reports nothing. The model
+self-check now passes with 35 checks.
+
+``phy_management`` of the long list fails on the present RTL, as listed.
+phy_reset_n rises 1.3 us after the board reset instead of 10 ms, falls at the
+SRAM-domain reset, does not follow PHY_CONTROL, and no MDIO frame reaches the
+PHY models, so every command stays busy for 100 us. The run simulated 11.1 ms
+in 4 min 28 s of wall time with the link clocks stopped during the hold, and
+in 20 min 5 s before they were stopped, which is just over the 20 minute limit
+of the long list.
+
+The register-domain reset of ``reset_register`` lost every get-fragment and
+register message that arrived while it was asserted, so those messages got no
+reply. The address bridges from the register domain to the MAC clock domains
+reset their word to zero, which is the likely cause, but the loss was not
+traced in a waveform. On the card the register domain is reset only together
+with the SRAM domain (board reset or loss of PLL 0 lock), so the case forces
+a reset that RESET_CONTROL cannot request.
+
+The MDIO model saw MDC high for 40 ns at an SRAM-domain reset in
+``reset_sram``, while the present RTL also pulses phy_reset_n. The model now
+checks MDC timing only while phy_reset_n has been high since the previous
+edge, so this runt pulse is not reported on the present RTL. It will be
+reported once an SRAM reset leaves phy_reset_n alone, if MDC is still reset
+with the SRAM domain.
+
+Unit testbench harness
+~~~~~~~~~~~~~~~~~~~~~~
+
+The seven independent unit testbenches share ``tb/unit/spec_harness.svh``,
+which holds the result counters, the check and test reporting, the run end,
+the run limit, the time-out and the seed. Each testbench kept its own checks.
+The counts of ``make unit`` are listed in the following table, before the
+change, with the harness alone, and with the first-edge checks of section 12.6
+added.
+
+=================================== ============ ============ ============
+Testbench                           Before       Harness      First edges
+=================================== ============ ============ ============
+``spec_directory_tb``               12 passed    12 passed    12 passed
+``spec_input_handler_tb``           10 passed    10 passed    10 passed
+``spec_request_engine_tb``          8 passed     8 passed     8 passed
+``spec_link_receiver_tb``           83 passed    83 passed    83 passed
+``spec_sram_ctrl_tb``, five t_CO    69 passed    69 passed    70 passed
+``spec_reply_assembler_tb``         65 passed    65 passed    66 passed
+``spec_gmac_tb``                    75 passed    75 passed    75 passed
+=================================== ============ ============ ============
+
+No testbench failed a check in any of the three runs. The logs of the
+directory, input-handler and request-engine testbenches were identical before
+and after the harness. The directory testbench now prints its overlap counts
+from the end of its sequence, so a run that reaches its run limit no longer
+prints them. The input-handler and request-engine testbenches release their
+reset half a cycle before the driver's edge, which places the first access on
+the first edge out of reset by construction.
 
 Coverage, four-state and netlist
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -14,6 +14,7 @@ module rgmii_phy #(
   input  logic       rgmii_tx_ctl
 );
   import card_tb_pkg::*;
+  import card_probe_pkg::*;
 
   real ppm;
   int  frames_sent;
@@ -48,6 +49,8 @@ module rgmii_phy #(
     byte unsigned wire_bytes[$];
     logic [31:0] fcs;
     int      gap;
+    bit      reset_seen;
+    bit      start_now;
     byte unsigned value;
 
     rgmii_rxc    = 1'b0;
@@ -57,7 +60,19 @@ module rgmii_phy #(
     edge_start = $realtime;
     gap = 0;
     forever begin
-      if (wire_bytes.size() == 0 && phy_tx[PORT].size() > 0 && gap >= 12) begin
+      // An armed port holds its frames until the RX reset ends, then starts
+      // the next one at once, so that its first nibble meets the first edge.
+      start_now = 0;
+      if (rx_first_armed[PORT]) begin
+        if (rx_reset_level[PORT]) reset_seen = 1;
+        else if (reset_seen) begin
+          start_now = 1;
+          reset_seen = 0;
+          rx_first_armed[PORT] = 0;
+        end
+      end
+      if (wire_bytes.size() == 0 && phy_tx[PORT].size() > 0 &&
+          (start_now || (gap >= 12 && !rx_first_armed[PORT]))) begin
         frame = phy_tx[PORT].pop_front();
         while (frame.size() < 60) frame.push_back(8'h00);
         fcs = eth_crc(frame, frame.size());

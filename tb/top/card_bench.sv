@@ -5,6 +5,33 @@
 package card_bench_pkg;
   import card_tb_pkg::*;
   import card_ref_pkg::*;
+  import card_probe_pkg::*;
+
+  // ==========================================================================
+  // Figures of the newer interface
+  // ==========================================================================
+  localparam logic [7:0]  ST_LOST            = 8'd4;
+  localparam logic [7:0]  ST_LATE_PARITY     = 8'd5;
+  localparam logic [15:0] REG_AGE_OUT_LIMIT  = 16'h0005;
+  localparam logic [15:0] REG_LOG_LEVEL      = 16'h0006;
+  localparam logic [15:0] REG_LOG_POP        = 16'h0007;
+  localparam logic [15:0] REG_LOG_ID         = 16'h0009;
+  localparam logic [15:0] REG_LOG_AGE        = 16'h000A;
+  localparam logic [15:0] REG_LOG_LOST       = 16'h000B;
+  localparam logic [15:0] REG_PHY_CONTROL    = 16'h000C;
+  localparam logic [15:0] REG_MDIO_COMMAND   = 16'h000D;
+  localparam logic [15:0] REG_MDIO_STATUS    = 16'h000E;
+  localparam logic [15:0] REG_PORT0_IP       = 16'h0012;
+  localparam logic [15:0] REG_WINDOW_ADDRESS = 16'h0018;
+  localparam logic [15:0] REG_WINDOW_DATA    = 16'h0019;
+  localparam logic [15:0] REG_WINDOW_STATE   = 16'h001A;
+  localparam int          PREG_LOST_REPLIES  = 'h10;
+  localparam int          PREG_PARITY_REPLIES = 'h11;
+  localparam int          LOG_WRITE_LOST     = 7;
+  localparam int          LOG_AGE            = 11;
+  localparam realtime     LOST_REPLY_LIMIT   = 100us;
+  localparam realtime     CLEAR_BASE         = 20us;
+  localparam realtime     CLEAR_PER_ID       = 6us;
 
   // The sequencer lives in a class because the timed tasks of a module are
   // inlined into one huge coroutine, which takes minutes to compile.
@@ -27,6 +54,12 @@ package card_bench_pkg;
     message    partial     [PORTS];
     int        busy_replies;
     int        not_ready_replies;
+    int        lost_replies   [PORTS];
+    int        parity_replies [PORTS];
+    bit        frames_dropped [PORTS];
+    bit        late_parity    [logic [31:0]];
+    bit        clear_timed    [logic [31:0]];
+    realtime   clear_worst;
     int        shown;
     bit        verbose;
 
@@ -39,6 +72,7 @@ package card_bench_pkg;
     function int total_errors();
       int sum = errors + model.errors + page_errors + phy_errors[0] + phy_errors[1];
       sum += sram_errors[0] + sram_errors[1] + sram_errors[2];
+      sum += mdio_errors[0] + mdio_errors[1];
       return sum;
     endfunction
 
@@ -91,12 +125,16 @@ package card_bench_pkg;
       item.t_sent = now;
       if (not_ready_start >= 0 && now >= not_ready_start && (not_ready_end < 0 || now <= not_ready_end))
         item.may_be_not_ready = 1;
+      // An accepted data message is answered even across a core or SRAM
+      // reset, so only a receive reset or a cut management reply loses one.
       if (lost_start[item.port] >= 0 && now >= lost_start[item.port] &&
-          (lost_end[item.port] < 0 || now <= lost_end[item.port]))
+          (lost_end[item.port] < 0 || now <= lost_end[item.port]) &&
+          (udp == UDP_MANAGEMENT || frames_dropped[item.port]))
         item.may_be_lost = 1;
       if (udp == UDP_DATA && item.kind != MSG_BAD) begin
         outstanding[item.port]++;
         if (outstanding[item.port] > OUTSTANDING) item.may_be_busy = 1;
+        if (item.kind == MSG_CLEAR && outstanding[item.port] == 1) clear_timed[item.tag] = 1;
       end
       messages.push_back(item);
       by_tag[item.tag] = item;
@@ -211,7 +249,20 @@ package card_bench_pkg;
           if (item.kind != MSG_BAD) flag($sformatf("port %0d tag %08h: bad-message reply to a good message", port, item.tag));
           return;
         end
-        ST_DONE: ;
+        ST_LOST: begin
+          lost_replies[port]++;
+          check_lost_reply(item);
+          return;
+        end
+        ST_LATE_PARITY: begin
+          parity_replies[port]++;
+          if (!late_parity.exists(item.tag))
+            flag($sformatf("port %0d tag %08h: status 5 without a parity error placed late in its reply", port, item.tag));
+        end
+        ST_DONE: begin
+          if (late_parity.exists(item.tag))
+            flag($sformatf("port %0d tag %08h: status 0 with a parity error past the first datagram", port, item.tag));
+        end
         default: begin
           flag($sformatf("port %0d tag %08h: status %0d", port, item.tag, item.status));
           return;
@@ -223,6 +274,8 @@ package card_bench_pkg;
         if (order < last_order[port]) flag($sformatf("port %0d tag %08h: reply out of request order", port, item.tag));
         last_order[port] = order;
       end
+
+      if (item.kind == MSG_CLEAR && clear_timed.exists(item.tag)) check_clear_time(item);
 
       case (item.kind)
         MSG_GET:     model.check_get(item);
@@ -240,6 +293,41 @@ package card_bench_pkg;
         end
         default: ;
       endcase
+    endfunction
+
+    // Status 4 only for a job that a core or SRAM reset may have ended, and
+    // within 100 us of that reset's release
+    function void check_lost_reply(message item);
+      bit covered = 0;
+      bit in_time = 0;
+      if (item.kind != MSG_GET && item.kind != MSG_GET_ALL && item.kind != MSG_CLEAR)
+        flag($sformatf("port %0d tag %08h: status 4 to a %s message", item.port, item.tag, item.kind.name()));
+      foreach (job_resets[i])
+        if (item.t_sent <= job_resets[i].released + 1us && item.t_reply >= job_resets[i].asserted) begin
+          covered = 1;
+          if (item.t_reply <= job_resets[i].released + LOST_REPLY_LIMIT) in_time = 1;
+        end
+      if (!covered)
+        flag($sformatf("port %0d tag %08h: status 4 with no core or SRAM reset during the request", item.port, item.tag));
+      else if (!in_time)
+        flag($sformatf("port %0d tag %08h: status 4 more than 100 us after the reset release", item.port, item.tag));
+    endfunction
+
+    function realtime clear_bound(int ids);
+      return CLEAR_BASE + CLEAR_PER_ID * ids;
+    endfunction
+
+    // Wire time of the request and of the reply is added to the bound,
+    // because the bench times from queueing the request to the reply's end.
+    function void check_clear_time(message item);
+      realtime taken = item.t_reply - item.t_sent;
+      realtime wire_time = (4 * item.words.size() + 80) * 8ns +
+                           (4 * item.reply.size() + 80 * item.datagrams + 20) * 8ns;
+      realtime bound = clear_bound(item.ids.size());
+      if (taken - wire_time > clear_worst) clear_worst = taken - wire_time;
+      if (taken > bound + wire_time)
+        flag($sformatf("port %0d tag %08h: clear of %0d IDs answered after %0.1f us, bound %0.1f us plus %0.1f us on the wire",
+                       item.port, item.tag, item.ids.size(), taken / 1us, bound / 1us, wire_time / 1us));
     endfunction
 
     function void take_datagram(int port, datagram item);
@@ -267,6 +355,29 @@ package card_bench_pkg;
       count = int'(item.words[3][15:0]);
       if (item.words.size() - REPLY_HEADER > DATAGRAM_DATA) flag("datagram over 363 words");
 
+      // A status-4 reply is one bare header, and may follow datagrams of the
+      // reply that the reset cut.
+      if (item.words[0][23:16] == ST_LOST) begin
+        if (index != 0 || count != 1 || item.words[4] != 0 || item.words.size() != REPLY_HEADER)
+          flag($sformatf("port %0d tag %08h: status-4 reply index %0d count %0d total %0d, %0d words", port, tag,
+                         index, count, item.words[4], item.words.size()));
+        if (request.answered) flag($sformatf("tag %08h: status 4 after a whole reply", tag));
+        if (request.datagrams != 0 && !request.may_be_cut)
+          flag($sformatf("tag %08h: status 4 after %0d datagrams of a reply that no reset cut", tag, request.datagrams));
+        if (partial[port] != null && partial[port] != request && !partial[port].may_be_cut)
+          flag($sformatf("port %0d: status 4 of %08h inside reply %08h", port, tag, partial[port].tag));
+        request.reply.delete();
+        request.status = ST_LOST;
+        request.datagrams = 1;
+        request.answered = 1;
+        request.t_reply = item.t_end;
+        if (partial[port] == request) partial[port] = null;
+        reply_done(request);
+        return;
+      end
+      if (index + 1 < count && item.words[0][23:16] != ST_DONE)
+        flag($sformatf("tag %08h: status %0d in datagram %0d of %0d", tag, item.words[0][23:16], index, count));
+
       if (index == 0) begin
         if (request.answered || request.datagrams != 0) flag($sformatf("tag %08h: reply started twice", tag));
         if (partial[port] != null && request.kind != MSG_REG_READ && request.kind != MSG_REG_WRITE) begin
@@ -284,6 +395,7 @@ package card_bench_pkg;
                        item.words.size() - REPLY_HEADER));
       for (int i = REPLY_HEADER; i < item.words.size(); i++) request.reply.push_back(item.words[i]);
       request.datagrams = index + 1;
+      request.status = item.words[0][23:16];
       if (request.kind != MSG_REG_READ && request.kind != MSG_REG_WRITE) partial[port] = request;
 
       if (index + 1 >= count) begin
@@ -364,7 +476,7 @@ package card_bench_pkg;
         logic [31:0] group[$];
         while (ids.size() > 0 && group.size() < 200) group.push_back(ids.pop_front());
         item = clear(port, group);
-        wait_reply(item);
+        wait_reply(item, 2 * clear_bound(group.size()) + 50us);
       end
     endtask
 

@@ -423,12 +423,13 @@
       wait_all_replies();
       for (int k = 0; k < 20; k++) ids.push_back(base + k + 32'h1000);
       item = clear(0, ids);
-      wait_reply(item);
+      wait_reply(item, 2 * clear_bound(ids.size()) + 50us);
       release_inserts(waiting);
       wait_stored();
       get_every(waiting);
       wait_all_replies();
       clear_everything();
+      $display("%t store_full: slowest clear %0.1f us after its wire time", $realtime, clear_worst / 1us);
     endtask
 
     // R7: clock loss with a full receive FIFO
@@ -586,6 +587,8 @@
     // core reset alone with traffic and queued requests
     task case_reset_core();
       logic [31:0] base = next_base();
+      logic [31:0] lost_before [PORTS];
+      int          seen_before [PORTS];
       fragment     before_reset[$];
       fragment     during[$];
       fragment     after_reset[$];
@@ -596,6 +599,7 @@
       for (int l = 0; l < LINKS; l++) before_reset.push_back(make(l, base + l, 300));
       foreach (before_reset[i]) send(before_reset[i]);
       wait_stored();
+      lost_counts(lost_before, seen_before);
       for (int i = 0; i < 6; i++)
         for (int l = 0; l < LINKS; l++) during.push_back(make(l, base + 32 + 8 * i + l, 400));
       foreach (during[i]) send(during[i]);
@@ -634,12 +638,15 @@
       get_every(after_reset);
       get_every(before_reset);
       wait_all_replies();
+      check_lost_counts(lost_before, seen_before);
       clear_everything();
     endtask
 
     // SRAM reset alone with replies in flight and clears pending
     task case_reset_sram();
       logic [31:0] base = next_base();
+      logic [31:0] lost_before [PORTS];
+      int          seen_before [PORTS];
       fragment     stored[$];
       fragment     during[$];
       fragment     after_reset[$];
@@ -651,6 +658,7 @@
         for (int i = 0; i < 3; i++) stored.push_back(make(l, base + i, 600));
       foreach (stored[i]) send(stored[i]);
       wait_stored();
+      lost_counts(lost_before, seen_before);
       for (int i = 0; i < 3; i++)
         for (int l = 0; l < LINKS; l++) during.push_back(make(l, base + 16 + i, 500));
       foreach (during[i]) send(during[i]);
@@ -663,8 +671,9 @@
       start = $realtime;
       foreach (messages[i])
         if (!messages[i].answered) begin
-          messages[i].may_be_lost = 1;
           messages[i].may_be_cut = 1;
+          if (messages[i].kind == MSG_REG_READ || messages[i].kind == MSG_REG_WRITE)
+            messages[i].may_be_lost = 1;
         end
       for (int p = 0; p < PORTS; p++) begin
         lost_start[p] = start - 1us;
@@ -696,6 +705,7 @@
       get_every(stored);
       get_every(during);
       wait_all_replies();
+      check_lost_counts(lost_before, seen_before);
       clear_everything();
     endtask
 
@@ -710,6 +720,7 @@
       wait_stored();
       lost_start[0] = $realtime;
       lost_end[0] = -1.0;
+      frames_dropped[0] = 1;
       write_register(1, REG_RESET_CONTROL, 32'h100, 0);
       for (int i = 0; i < 20; i++) begin
         item = get(0, i % LINKS, base + i % LINKS);
@@ -717,6 +728,7 @@
       end
       lost_end[0] = $realtime;
       #(10us);
+      frames_dropped[0] = 0;
       get_every(sent, 0);
       wait_all_replies();
       arp_resolve(0, ok);
@@ -762,7 +774,6 @@
       foreach (sent[i]) send(sent[i]);
       wait_stored();
       long_reply = get(0, 255, base);
-      long_reply.may_be_lost = 1;
       long_reply.may_be_cut = 1;
       while (long_reply.datagrams < 3 && !long_reply.answered) #(1us);
       not_ready_start = $realtime;
@@ -970,6 +981,572 @@
     endtask
 
     // ==========================================================================
+    // Register-domain reset and first cycles after a release
+    // ==========================================================================
+    function logic [15:0] port_register(int port, int offset);
+      return REG_PORT_BASE + 16'(32 * port + offset);
+    endfunction
+
+    task lost_counts(output logic [31:0] registers [PORTS], output int seen [PORTS]);
+      for (int p = 0; p < PORTS; p++) begin
+        read_register(p, port_register(p, PREG_LOST_REPLIES), registers[p]);
+        seen[p] = lost_replies[p];
+      end
+    endtask
+
+    task check_lost_counts(input logic [31:0] earlier [PORTS], input int seen [PORTS]);
+      logic [31:0] value;
+      for (int p = 0; p < PORTS; p++) begin
+        read_register(p, port_register(p, PREG_LOST_REPLIES), value);
+        if (value == 32'hDEAD_BEEF) flag($sformatf("port %0d LOST_REPLIES reads as an unused address", p));
+        if (value - earlier[p] != 32'(lost_replies[p] - seen[p]))
+          flag($sformatf("port %0d LOST_REPLIES rose by %0d, %0d status-4 replies seen", p,
+                         value - earlier[p], lost_replies[p] - seen[p]));
+      end
+    endtask
+
+    // register-domain reset alone, with fragments and requests running
+    task case_reset_register();
+      logic [31:0] base = next_base();
+      logic [31:0] earlier [LINKS];
+      logic [31:0] value;
+      fragment     stored[$];
+      fragment     during[$];
+      message      item;
+      message      held;
+      realtime     start;
+      int          closed [LINKS];
+
+      for (int l = 0; l < LINKS; l++) stored.push_back(make(l, base + l, 200));
+      foreach (stored[i]) send(stored[i]);
+      wait_stored();
+      for (int l = 0; l < LINKS; l++) begin
+        read_register(l % 2, link_register(l, LREG_FRAGMENTS), earlier[l]);
+        if (earlier[l] == 0) flag($sformatf("link %0d FRAGMENTS reads 0 after a stored fragment", l));
+      end
+      write_register(0, REG_AGE_OUT_LIMIT, 32'h0012_3456);
+      read_register(0, REG_AGE_OUT_LIMIT, value);
+      if (value != 32'h0012_3456) flag($sformatf("AGE_OUT_LIMIT reads %08h after a write", value));
+
+      for (int i = 0; i < 4; i++)
+        for (int l = 0; l < LINKS; l++) during.push_back(make(l, base + 16 + 8 * i + l, 300));
+      foreach (during[i]) send(during[i]);
+      #(5us);
+
+      start = $realtime;
+      for (int l = 0; l < LINKS; l++) closed[l] = model.fragments[l].size();
+      register_reset_forced = 1;
+      for (int i = 0; i < 6; i++) begin
+        item = get(i % 2, i, base + i);
+        #(300ns);
+      end
+      held = new_message(0, MSG_REG_READ, 8'h00, SRV_REG_READ);
+      held.addresses.push_back(REG_CARD_ID);
+      held.words.push_back(1);
+      held.words.push_back({16'h0, REG_CARD_ID});
+      held.may_be_not_ready = 1;
+      post(held);
+      #(1us);
+      register_reset_forced = 0;
+      while (register_released < start && $realtime - start < 20us) #(100ns);
+      if (register_released < start) flag("register-domain reset not seen at the probe");
+
+      wait_reply(held);
+      if (held.status == ST_DONE && (held.read_values.size() != 1 || held.read_values[0] != CARD_ID))
+        flag("CARD_ID read across the register reset");
+      read_register(1, REG_AGE_OUT_LIMIT, value);
+      if (value != 0) flag($sformatf("AGE_OUT_LIMIT reads %08h after a register reset, default 0", value));
+      read_register(1, REG_PORT0_IP, value);
+      if (value != 32'h0A00_000A) flag($sformatf("PORT0_IP reads %08h after a register reset", value));
+      wait_stored();
+      for (int l = 0; l < LINKS; l++) begin
+        int after_start = model.fragments[l].size() - closed[l];
+        read_register(l % 2, link_register(l, LREG_FRAGMENTS), value);
+        if (value > 32'(after_start + 1))
+          flag($sformatf("link %0d FRAGMENTS %0d after a register reset, %0d stored since", l, value, after_start));
+      end
+      get_every(stored);
+      get_every(during);
+      wait_all_replies();
+      clear_everything();
+    endtask
+
+    // Each RX port takes a frame whose first nibble is at the pins on the
+    // first edge after its reset, and every link resumes on its first edge.
+    task case_reset_first();
+      logic [31:0] base = next_base();
+      fragment     sent[$];
+      fragment     after_reset[$];
+      message      item;
+      int          hits;
+      int          misses;
+      int          link_hits [LINKS];
+      realtime     start;
+
+      for (int l = 0; l < LINKS; l++) sent.push_back(make(l, base + l, 100));
+      foreach (sent[i]) send(sent[i]);
+      wait_stored();
+
+      for (int p = 0; p < PORTS; p++) begin
+        hits = rx_first_hits[p];
+        misses = rx_first_misses[p];
+        rx_first_armed[p] = 1;
+        item = get(p, p, base + p);
+        write_register(1 - p, REG_RESET_CONTROL, 32'h100 << p, 0);
+        start = $realtime;
+        while (rx_first_armed[p] && $realtime - start < 100us) #(100ns);
+        if (rx_first_armed[p]) begin
+          flag($sformatf("port %0d: RX reset release not seen", p));
+          rx_first_armed[p] = 0;
+        end
+        wait_reply(item);
+        if (rx_first_hits[p] != hits + 1 || rx_first_misses[p] != misses)
+          flag($sformatf("port %0d: frame not at the pins on the first edge after the RX reset (%0d hits, %0d misses)",
+                         p, rx_first_hits[p] - hits, rx_first_misses[p] - misses));
+        if (item.answered && item.status != ST_DONE)
+          flag($sformatf("port %0d: first frame after the RX reset answered with status %0d", p, item.status));
+      end
+
+      for (int l = 0; l < LINKS; l++) begin
+        link_hits[l] = link_first_hits[l];
+        link_first_armed[l] = 1;
+      end
+      write_register(0, REG_RESET_CONTROL, 32'h3F);
+      for (int l = 0; l < LINKS; l++) after_reset.push_back(make(l, base + 16 + l, 80));
+      foreach (after_reset[i]) send(after_reset[i]);
+      #(5us);
+      wait_links_ready();
+      wait_stored();
+      for (int l = 0; l < LINKS; l++)
+        if (link_first_armed[l] || link_first_hits[l] != link_hits[l] + 1) begin
+          flag($sformatf("link %0d: no source data on the first edge after the link reset", l));
+          link_first_armed[l] = 0;
+        end
+      get_every(after_reset);
+      get_every(sent);
+      wait_all_replies();
+      clear_everything();
+    endtask
+
+    // ==========================================================================
+    // Error log, counters, PHY management and SRAM window
+    // ==========================================================================
+    typedef struct {
+      logic [31:0] pop;
+      logic [31:0] id;
+      logic [31:0] age;
+    } log_entry_t;
+
+    // one message reads a whole entry
+    task pop_entry(int port, output log_entry_t entry, output bit ok);
+      logic [15:0] addresses[$];
+      message item;
+      addresses.push_back(REG_LOG_POP);
+      addresses.push_back(REG_LOG_ID);
+      addresses.push_back(REG_LOG_AGE);
+      item = register_read(port, addresses);
+      wait_reply(item);
+      ok = item.answered && item.status == ST_DONE && item.read_values.size() == 3;
+      if (!ok) return;
+      entry.pop = item.read_values[0];
+      entry.id  = item.read_values[1];
+      entry.age = item.read_values[2];
+    endtask
+
+    task drain_log(output log_entry_t entries[$]);
+      logic [31:0] level;
+      log_entry_t  entry;
+      bit          ok;
+      entries.delete();
+      read_register(0, REG_LOG_LEVEL, level);
+      for (int i = 0; i < 600 && level != 0; i++) begin
+        pop_entry(0, entry, ok);
+        if (!ok) begin
+          flag("error log entry not read");
+          return;
+        end
+        entries.push_back(entry);
+        read_register(0, REG_LOG_LEVEL, level);
+      end
+      if (level != 0) flag($sformatf("error log still holds %0d entries", level));
+    endtask
+
+    // address of word index of a fragment in its SRAM, head page only
+    function longint find_word(fragment item, int index);
+      longint key;
+      longint sram = longint'(item.link / 2);
+      if (!sram_memory.first(key)) return -1;
+      do begin
+        if ((key >> 20) == sram && sram_memory[key][31:0] == item.words[5] && key[8:0] == 9'd5 &&
+            key[19] == 1'(item.link % 2)) begin
+          longint target = key - 5 + index;
+          if (sram_memory.exists(key - 5) && sram_memory[key - 5][31:0] == item.words[0] &&
+              sram_memory.exists(target) && sram_memory[target][31:0] == item.words[index])
+            return target;
+        end
+      end while (sram_memory.next(key));
+      return -1;
+    endfunction
+
+    // any word of a fragment, found by its value and its predecessor
+    function longint find_any_word(fragment item, int index);
+      longint key;
+      longint sram = longint'(item.link / 2);
+      if (!sram_memory.first(key)) return -1;
+      do begin
+        if ((key >> 20) == sram && key[19] == 1'(item.link % 2) && key[8:0] != 0 &&
+            sram_memory[key][31:0] == item.words[index] && sram_memory.exists(key - 1) &&
+            sram_memory[key - 1][31:0] == item.words[index - 1])
+          return key;
+      end while (sram_memory.next(key));
+      return -1;
+    endfunction
+
+    function bit named_lost(logic [31:0] ids[$], int links[$], int link, logic [31:0] id);
+      foreach (ids[i]) if (links[i] == link && ids[i] == id) return 1;
+      return 0;
+    endfunction
+
+    // write-lost inserts after an SRAM reset: one entry per link, counted
+    task case_log_write_lost();
+      logic [31:0] base = next_base();
+      logic [31:0] lost_before;
+      logic [31:0] lost_after;
+      log_entry_t  entries[$];
+      fragment     during[$];
+      message      requests[$];
+      realtime     start;
+      int          write_lost [LINKS];
+      int          logged     [LINKS];
+      int          repeats    [LINKS];
+      logic [31:0] first_id   [LINKS];
+      logic [31:0] lost_ids[$];
+      int          lost_links[$];
+
+      drain_log(entries);
+      read_register(0, REG_LOG_LOST, lost_before);
+      // short fragments, so that several per link are in the write path
+      for (int i = 0; i < 24; i++)
+        for (int l = 0; l < LINKS; l++) during.push_back(make(l, base + 8 * i + l, random_length(12, 24)));
+      foreach (during[i]) send(during[i]);
+      #(4us);
+
+      start = $realtime;
+      for (int l = 0; l < LINKS; l++) foreach (model.fragments[l][i]) begin
+        fragment frag = model.fragments[l][i];
+        if (frag.t_close > start - model.settle && frag.hold != HOLD_FREED) begin
+          frag.status_allowed |= FS_WRITE_LOST | FS_PARITY;
+          frag.hold = HOLD_MAYBE;
+        end
+      end
+      foreach (during[i]) during[i].status_allowed |= FS_WRITE_LOST | FS_PARITY;
+      for (int p = 0; p < PORTS; p++) begin
+        lost_start[p] = start - 1us;
+        lost_end[p] = start + 25us;
+        frame_cut_allowed[p] = 1;
+      end
+      model.loose_start = start - model.settle;
+      model.loose_end = start + 5us;
+      write_register(1, REG_RESET_CONTROL, 32'h80, 0);
+      #(20us);
+      for (int p = 0; p < PORTS; p++) frame_cut_allowed[p] = 0;
+      wait_all_replies();
+      wait_stored();
+      model.loose_end = -1.0;
+
+      // in groups, so that no request meets a busy port
+      foreach (during[i]) begin
+        requests.push_back(get(i % 2, during[i].link, during[i].l1id));
+        if (i % 24 == 23) wait_all_replies();
+      end
+      wait_all_replies();
+      foreach (requests[i])
+        if (requests[i].status != ST_DONE) flag($sformatf("request for link %0d ID %08h answered with status %0d",
+                                                        during[i].link, during[i].l1id, requests[i].status));
+      foreach (requests[i])
+        if (requests[i].answered && requests[i].status == ST_DONE && requests[i].reply.size() > 6 &&
+            requests[i].reply[6][23]) begin
+          write_lost[during[i].link]++;
+          lost_ids.push_back(during[i].l1id);
+          lost_links.push_back(during[i].link);
+        end
+
+      drain_log(entries);
+      read_register(0, REG_LOG_LOST, lost_after);
+      foreach (entries[i]) begin
+        int code = int'(entries[i].pop[31:28]);
+        int link = int'(entries[i].pop[27:24]);
+        if (code == LOG_WRITE_LOST && link < LINKS) begin
+          logged[link]++;
+          repeats[link] += int'(entries[i].pop[23:16]);
+          first_id[link] = entries[i].id;
+        end
+      end
+      if (lost_after == 32'hDEAD_BEEF) flag("ERROR_LOG_LOST reads as an unused address");
+      if (lost_after != lost_before)
+        flag($sformatf("ERROR_LOG_LOST rose by %0d during a write-lost burst", lost_after - lost_before));
+      for (int l = 0; l < LINKS; l++) begin
+        if (verbose) $display("%t log_write_lost: link %0d write-lost %0d, entries %0d, repeats %0d", $realtime,
+                              l, write_lost[l], logged[l], repeats[l]);
+        if (write_lost[l] > 0 && logged[l] != 1)
+          flag($sformatf("link %0d: %0d write-lost fragments gave %0d log entries, one expected", l,
+                         write_lost[l], logged[l]));
+        if (write_lost[l] == 0 && logged[l] != 0)
+          flag($sformatf("link %0d: write-lost entry with no write-lost fragment", l));
+        if (logged[l] == 1 && repeats[l] + 1 != write_lost[l])
+          flag($sformatf("link %0d: write-lost entry repeats %0d for %0d fragments", l, repeats[l], write_lost[l]));
+        if (logged[l] == 1 && !named_lost(lost_ids, lost_links, l, first_id[l]))
+          flag($sformatf("link %0d: write-lost entry names ID %08h, no write-lost fragment", l, first_id[l]));
+      end
+      begin
+        int total = 0;
+        foreach (write_lost[l]) total += write_lost[l];
+        if (total == 0) flag("the SRAM reset cut no fragment write, so the log was not exercised");
+      end
+      clear_everything();
+    endtask
+
+    // age-out report read as POP, ID and AGE in one message
+    task case_log_age();
+      logic [31:0] base = next_base();
+      log_entry_t  entries[$];
+      log_entry_t  entry;
+      fragment     old_one;
+      logic [31:0] level;
+      longint      address;
+      realtime     start;
+      bit          ok;
+
+      drain_log(entries);
+      old_one = make(2, base + 32'h0000_0ABC, 120);
+      send(old_one);
+      wait_stored();
+      address = find_word(old_one, 0);
+      if (address < 0) flag("age report fragment not found in the SRAM model");
+      write_register(0, REG_AGE_OUT_LIMIT, 32'd30);
+      start = $realtime;
+      level = 0;
+      while (level == 0 && $realtime - start < 400us) begin
+        #(20us);
+        read_register(0, REG_LOG_LEVEL, level);
+      end
+      write_register(0, REG_AGE_OUT_LIMIT, 32'd0);
+      if (level == 0) flag("no age report within 400 us at a 30 us limit");
+      else begin
+        pop_entry(1, entry, ok);
+        if (!ok) flag("age report not read");
+        else begin
+          if (entry.pop[31:28] != 4'(LOG_AGE) || entry.pop[27:24] != 4'd2)
+            flag($sformatf("age report POP %08h, expected code 11 on link 2", entry.pop));
+          if (entry.id != old_one.l1id)
+            flag($sformatf("age report ID %08h, expected %08h", entry.id, old_one.l1id));
+          if (address >= 0 && entry.pop[9:0] != 10'(address >> 9))
+            flag($sformatf("age report head page %0d, fragment stored in page %0d", entry.pop[9:0], 10'(address >> 9)));
+          if (entry.age[14:0] < 30 || real'(entry.age[14:0]) > ($realtime - old_one.t_close) / 1us + 5.0)
+            flag($sformatf("age report age %0d us, limit 30, fragment %0.1f us old", entry.age[14:0],
+                           ($realtime - old_one.t_close) / 1us));
+          if (entry.age[31:15] != 0) flag($sformatf("ERROR_LOG_AGE %08h has bits above 14", entry.age));
+        end
+      end
+      drain_log(entries);
+      clear_everything();
+    endtask
+
+    // HELD_SLOTS counts a fragment stored under a key already in use
+    task case_held_slots();
+      logic [31:0] base = next_base();
+      logic [31:0] x = {base[31:12], 12'h3C5};
+      logic [31:0] earlier;
+      logic [31:0] value;
+      fragment     sent[$];
+      read_register(0, link_register(4, LREG_HELD_SLOTS), earlier);
+      sent.push_back(make(4, x, 40));
+      sent.push_back(make(4, x + 32'h1000, 41));
+      sent.push_back(make(4, x + 32'h2000, 42));
+      sent.push_back(make(5, x + 32'h3000, 43));
+      foreach (sent[i]) send(sent[i]);
+      wait_stored();
+      read_register(0, link_register(4, LREG_HELD_SLOTS), value);
+      if (value - earlier != 2) flag($sformatf("link 4 HELD_SLOTS rose by %0d, 2 held-slot fragments stored", value - earlier));
+      get_every(sent);
+      wait_all_replies();
+      clear_everything();
+    endtask
+
+    // window read of words the links wrote, and of a word with bad parity
+    task case_sram_window();
+      logic [31:0] base = next_base();
+      logic [31:0] value;
+      logic [31:0] state;
+      logic [35:0] stored;
+      fragment     sent;
+      longint      address;
+      realtime     start;
+      longint      writes_before;
+      sent = make(3, base + 3, 300);
+      send(sent);
+      wait_stored();
+
+      for (int step = 0; step < 2; step++) begin
+        address = step == 0 ? find_word(sent, 100) : (longint'(1) << 20) | 20'h7FFF3;
+        if (address < 0) begin
+          flag("window word not found in the SRAM model");
+          continue;
+        end
+        stored = sram_memory.exists(address) ? sram_memory[address] : {4'hF, 32'hDEAD_BEEF};
+        writes_before = sram_writes[1];
+        write_register(0, REG_WINDOW_ADDRESS, {10'h0, 2'(address >> 20), 20'(address)});
+        start = $realtime;
+        state = 0;
+        while (!state[31] && $realtime - start < 20us) read_register(0, REG_WINDOW_STATE, state);
+        if (!state[31]) flag($sformatf("SRAM window read of %06h not done", address));
+        read_register(0, REG_WINDOW_DATA, value);
+        if (value != stored[31:0])
+          flag($sformatf("SRAM window reads %08h at %06h, the SRAM holds %08h", value, address, stored[31:0]));
+        if (state[3:0] != stored[35:32])
+          flag($sformatf("SRAM window parity bits %h, the SRAM holds %h", state[3:0], stored[35:32]));
+        if (state[4] != (stored[35:32] != {^stored[31:24], ^stored[23:16], ^stored[15:8], ^stored[7:0]}))
+          flag($sformatf("SRAM window parity error bit %0d at %06h", state[4], address));
+        if (sram_memory.exists(address) && sram_memory[address] != stored) flag("SRAM window changed the word");
+        if (sram_writes[1] != writes_before) flag("SRAM 1 written during a window read with its links idle");
+      end
+      begin
+        fragment list[$];
+        list.push_back(sent);
+        get_every(list);
+      end
+      wait_all_replies();
+      clear_everything();
+    endtask
+
+    // parity errors before and after the first datagram of a reply
+    task case_late_parity();
+      logic [31:0] base = next_base();
+      logic [31:0] earlier [PORTS];
+      logic [31:0] value;
+      fragment     late_one;
+      fragment     early_one;
+      message      item;
+      longint      late_address;
+      longint      early_address;
+      int          seen [PORTS];
+
+      late_one = make(0, base + 1, 1200);
+      early_one = make(0, base + 2, 300);
+      send(late_one);
+      send(early_one);
+      wait_stored();
+      for (int p = 0; p < PORTS; p++) begin
+        read_register(p, port_register(p, PREG_PARITY_REPLIES), earlier[p]);
+        seen[p] = parity_replies[p];
+      end
+      late_address = find_any_word(late_one, 1000);
+      early_address = find_word(early_one, 20);
+      if (late_address < 0 || early_address < 0) begin
+        flag("parity target words not found in the SRAM model");
+        return;
+      end
+
+      // flip one parity bit, leaving the data word intact
+      sram_memory[late_address] ^= 36'h1_0000_0000;
+      sram_memory[early_address] ^= 36'h2_0000_0000;
+      early_one.status_required |= FS_PARITY;
+      item = get(1, 0, late_one.l1id);
+      late_parity[item.tag] = 1;
+      wait_reply(item);
+      item = get(0, 0, early_one.l1id);
+      wait_reply(item);
+      wait_all_replies();
+      sram_memory[late_address] ^= 36'h1_0000_0000;
+      sram_memory[early_address] ^= 36'h2_0000_0000;
+      early_one.status_required &= ~FS_PARITY;
+
+      for (int p = 0; p < PORTS; p++) begin
+        read_register(p, port_register(p, PREG_PARITY_REPLIES), value);
+        if (value - earlier[p] != 32'(parity_replies[p] - seen[p]) || value - earlier[p] != 32'(p == 1))
+          flag($sformatf("port %0d PARITY_REPLIES rose by %0d, %0d status-5 replies seen, %0d expected", p,
+                         value - earlier[p], parity_replies[p] - seen[p], p == 1));
+      end
+      clear_everything();
+    endtask
+
+    // PHY reset pins and MDIO frames, more than 10 ms after the board reset
+    task case_phy_management();
+      logic [31:0] value;
+      int          falls [PORTS];
+      realtime     start;
+
+      // Stop the link clocks until shortly before the PHY reset hold ends,
+      // because the idle links take most of the simulation time. The links
+      // retrain afterwards.
+      if (board_released + 10.2ms - $realtime > 500us)
+        for (int l = 0; l < LINKS; l++) link_stop_ns[l] = int'((board_released + 10.2ms - $realtime - 300us) / 1ns);
+      while ($realtime < board_released + 10.2ms) #(10us);
+      wait_links_ready();
+      for (int p = 0; p < PORTS; p++) begin
+        if (phy_reset_first_rise[p] < board_released + 10ms)
+          flag($sformatf("phy_reset_n[%0d] rose %0.1f us after the board reset, 10 ms expected", p,
+                         (phy_reset_first_rise[p] - board_released) / 1us));
+        if (phy_reset_first_rise[p] < 0) flag($sformatf("phy_reset_n[%0d] still low 10.2 ms after the board reset", p));
+        falls[p] = phy_reset_falls[p];
+      end
+
+      // an SRAM-domain reset leaves the PHYs alone
+      for (int p = 0; p < PORTS; p++) begin
+        frame_cut_allowed[p] = 1;
+        lost_start[p] = $realtime - 1us;
+        lost_end[p] = $realtime + 20us;
+      end
+      write_register(1, REG_RESET_CONTROL, 32'h80, 0);
+      #(20us);
+      for (int p = 0; p < PORTS; p++) frame_cut_allowed[p] = 0;
+      wait_all_replies();
+      for (int p = 0; p < PORTS; p++)
+        if (phy_reset_falls[p] != falls[p]) flag($sformatf("phy_reset_n[%0d] pulsed by an SRAM-domain reset", p));
+
+      // PHY_CONTROL holds one PHY in reset
+      write_register(0, REG_PHY_CONTROL, 32'h1);
+      #(1us);
+      if (phy_reset_pins !== 2'b10) flag($sformatf("phy_reset_n %02b with PHY_CONTROL 1", phy_reset_pins));
+      write_register(0, REG_PHY_CONTROL, 32'h0);
+      #(1us);
+      if (phy_reset_pins !== 2'b11) flag($sformatf("phy_reset_n %02b with PHY_CONTROL 0", phy_reset_pins));
+
+      // clause-22 read and write on each port, then a read nobody answers
+      for (int p = 0; p < PORTS; p++) begin
+        int reads = mdio_reads[p];
+        int writes = mdio_writes[p];
+        int ignored = mdio_ignored[p];
+        mdio_command(p, {2'b00, 1'(p), 1'b0, 2'b00, 5'd1, 5'd4, 16'h0DE1 + 16'(p)}, value);
+        if (mdio_writes[p] != writes + 1 || mdio_registers[p][4] != 16'h0DE1 + 16'(p))
+          flag($sformatf("port %0d: MDIO write of register 4 not seen by the PHY", p));
+        mdio_command(p, {2'b00, 1'(p), 1'b1, 2'b00, 5'd1, 5'd1, 16'h0}, value);
+        if (value[31] || value[30] || value[15:0] != mdio_registers[p][1])
+          flag($sformatf("port %0d: MDIO_STATUS %08h after reading register 1 (%04h)", p, value, mdio_registers[p][1]));
+        if (!value[2]) flag($sformatf("port %0d: link state bit of register 1 not read", p));
+        mdio_command(p, {2'b00, 1'(p), 1'b1, 2'b00, 5'd1, 5'd4, 16'h0}, value);
+        if (value[15:0] != 16'h0DE1 + 16'(p)) flag($sformatf("port %0d: register 4 reads back %04h", p, value[15:0]));
+        mdio_command(p, {2'b00, 1'(p), 1'b1, 2'b00, 5'd9, 5'd1, 16'h0}, value);
+        if (!value[30]) flag($sformatf("port %0d: no-response bit clear after a read of an absent PHY (%08h)", p, value));
+        if (mdio_ignored[p] != ignored + 1) flag($sformatf("port %0d: read of an absent PHY not seen on MDIO", p));
+        if (mdio_reads[p] != reads + 2) flag($sformatf("port %0d: %0d MDIO reads answered, 2 expected", p, mdio_reads[p] - reads));
+      end
+    endtask
+
+    task mdio_command(int port, logic [31:0] command, output logic [31:0] status);
+      realtime start;
+      write_register(port, REG_MDIO_COMMAND, command);
+      start = $realtime;
+      status = 32'h8000_0000;
+      // a frame of 64 MDC periods takes 25.6 us
+      while (status[31] && $realtime - start < 100us) begin
+        #(5us);
+        read_register(port, REG_MDIO_STATUS, status);
+      end
+      if (status[31]) flag($sformatf("port %0d: MDIO busy 100 us after command %08h", port, command));
+    endtask
+
+    // ==========================================================================
     // Case selection
     // ==========================================================================
     task run_named_case(string name, output bit known);
@@ -1000,6 +1577,14 @@
         "orphan":           case_orphan();
         "block_lock":       case_block_lock();
         "rate":             case_rate();
+        "reset_register":   case_reset_register();
+        "reset_first":      case_reset_first();
+        "log_write_lost":   case_log_write_lost();
+        "log_age":          case_log_age();
+        "held_slots":       case_held_slots();
+        "sram_window":      case_sram_window();
+        "late_parity":      case_late_parity();
+        "phy_management":   case_phy_management();
         default:            known = 0;
       endcase
     endtask

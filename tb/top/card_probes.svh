@@ -1,10 +1,16 @@
 // ============================================================================
-// card_probes.svh : page-accounting probes inside card_top
+// card_probes.svh : page-accounting and reset probes inside card_top
 // ============================================================================
 `ifndef PROBE_CORE_CLK
 `define PROBE_CORE_CLK      dut.core_clock
 `define PROBE_INPUT(n)      dut.link[n].handler
 `define PROBE_DIRECTORY(n)  dut.directories[n].directory
+`define PROBE_CORE_RESET    dut.core_rst
+`define PROBE_SRAM_RESET    dut.sram_rst
+`define PROBE_REG_RESET     dut.reg_rst
+`define PROBE_REG_ARST      dut.reg_reset.arst
+`define PROBE_RX_RESET(p)   dut.port[p].mac.rx_rst
+`define PROBE_LINK_RESET(n) dut.link[n].receiver.link_rst
 `endif
 
   int page_mismatch_cycles;
@@ -38,6 +44,81 @@
           run = 0;
         end
       end
+    end
+  end
+`endif
+
+  // ==========================================================================
+  // PHY reset pins
+  // ==========================================================================
+  always @(posedge board_reset_n) card_probe_pkg::board_released = $realtime;
+
+  for (genvar p = 0; p < PORTS; p++) begin : phy_reset_probes
+    always @(phy_reset_n[p]) begin
+      card_probe_pkg::phy_reset_pins[p] = phy_reset_n[p];
+      if (phy_reset_n[p] === 1'b0 && card_probe_pkg::board_released >= 0)
+        card_probe_pkg::phy_reset_falls[p]++;
+      if (phy_reset_n[p] === 1'b1 && card_probe_pkg::phy_reset_first_rise[p] < 0)
+        card_probe_pkg::phy_reset_first_rise[p] = $realtime;
+    end
+  end
+
+`ifndef CARD_NO_PROBES
+  // ==========================================================================
+  // Domain resets
+  // ==========================================================================
+  realtime core_asserted;
+  realtime sram_asserted;
+
+  always @(posedge `PROBE_CORE_RESET) core_asserted = $realtime;
+  always @(posedge `PROBE_SRAM_RESET) sram_asserted = $realtime;
+  always @(negedge `PROBE_CORE_RESET) begin
+    realtime now;
+    now = $realtime;
+    card_probe_pkg::job_resets.push_back('{asserted: core_asserted, released: now});
+  end
+  always @(negedge `PROBE_SRAM_RESET) begin
+    realtime now;
+    now = $realtime;
+    card_probe_pkg::job_resets.push_back('{asserted: sram_asserted, released: now});
+  end
+  always @(negedge `PROBE_REG_RESET) card_probe_pkg::register_released = $realtime;
+
+  // The register domain has no RESET_CONTROL bit, so its synchronizer input
+  // is forced from the bench.
+  always @(card_probe_pkg::register_reset_forced)
+    if (card_probe_pkg::register_reset_forced) force `PROBE_REG_ARST = 1'b1;
+    else release `PROBE_REG_ARST;
+
+  // ==========================================================================
+  // First receive clock edge after an RX reset
+  // ==========================================================================
+  for (genvar p = 0; p < PORTS; p++) begin : rx_first_probes
+    bit was_in_reset;
+    always @(`PROBE_RX_RESET(p)) card_probe_pkg::rx_reset_level[p] = `PROBE_RX_RESET(p);
+    always @(posedge rgmii_rxc[p]) begin
+      if (was_in_reset && !`PROBE_RX_RESET(p)) begin
+        if (rgmii_rx_ctl[p] === 1'b1) card_probe_pkg::rx_first_hits[p]++;
+        else card_probe_pkg::rx_first_misses[p]++;
+      end
+      was_in_reset = `PROBE_RX_RESET(p);
+    end
+  end
+
+  // ==========================================================================
+  // First link clock edge after a link reset
+  // ==========================================================================
+  // The lanes carry the source stream on every edge, so the first edge after
+  // the release is an access whenever the source is sending.
+  for (genvar n = 0; n < LINKS; n++) begin : link_first_probes
+    bit was_in_reset;
+    always @(posedge link_clk[n]) begin
+      if (was_in_reset && !`PROBE_LINK_RESET(n) && card_probe_pkg::link_first_armed[n]) begin
+        if (!$isunknown(link_data[4 * n +: 4])) card_probe_pkg::link_first_hits[n]++;
+        else card_probe_pkg::link_first_misses[n]++;
+        card_probe_pkg::link_first_armed[n] = 0;
+      end
+      was_in_reset = `PROBE_LINK_RESET(n);
     end
   end
 `endif

@@ -60,6 +60,9 @@ module card_tb;
       .rgmii_rxc(rgmii_rxc[p]), .rgmii_rxd(rgmii_rxd[4 * p +: 4]), .rgmii_rx_ctl(rgmii_rx_ctl[p]),
       .rgmii_txc(rgmii_txc[p]), .rgmii_txd(rgmii_txd[4 * p +: 4]), .rgmii_tx_ctl(rgmii_tx_ctl[p])
     );
+    mdio_phy #(.PORT(p)) management (
+      .phy_mdc(phy_mdc[p]), .phy_mdio(phy_mdio[p]), .phy_reset_n(phy_reset_n[p])
+    );
   end
 
   // 25 MHz oscillator, 30 ppm fast

@@ -1,10 +1,11 @@
 // ============================================================================
-// models_tb.sv : self-check of the link, SRAM and PHY models
+// models_tb.sv : self-check of the link, SRAM, PHY and MDIO models
 // ============================================================================
 `timescale 1ps/1ps
 module models_tb;
   import card_tb_pkg::*;
   import card_ref_pkg::*;
+  import card_probe_pkg::*;
 
   int passed;
   int failed;
@@ -540,6 +541,107 @@ module models_tb;
   endtask
 
   // ==========================================================================
+  // MDIO model against a clause-22 station
+  // ==========================================================================
+  logic mdc;
+  logic mdio_drive_en;
+  logic mdio_drive;
+  logic mdio_reset_n;
+  wire  mdio;
+
+  pullup mdio_pull (mdio);
+  assign mdio = mdio_drive_en ? mdio_drive : 1'bz;
+
+  mdio_phy #(.PORT(0)) management (.phy_mdc(mdc), .phy_mdio(mdio), .phy_reset_n(mdio_reset_n));
+
+  // The station changes MDIO after the falling edge and samples read data
+  // just before the rising edge.
+  task automatic mdio_frame(int preamble, bit read, logic [4:0] phy, logic [4:0] register,
+                            logic [15:0] data, realtime half, output logic [15:0] value,
+                            output bit answered);
+    bit bits[$];
+    logic turnaround;
+    for (int i = 0; i < preamble; i++) bits.push_back(1'b1);
+    bits.push_back(1'b0);
+    bits.push_back(1'b1);
+    bits.push_back(read);
+    bits.push_back(!read);
+    for (int i = 4; i >= 0; i--) bits.push_back(phy[i]);
+    for (int i = 4; i >= 0; i--) bits.push_back(register[i]);
+    if (!read) begin
+      bits.push_back(1'b1);
+      bits.push_back(1'b0);
+      for (int i = 15; i >= 0; i--) bits.push_back(data[i]);
+    end
+    foreach (bits[i]) begin
+      mdio_drive_en = 1'b1;
+      mdio_drive = bits[i];
+      #(half);
+      mdc = 1'b1;
+      #(half);
+      mdc = 1'b0;
+    end
+    mdio_drive_en = 1'b0;
+    value = '0;
+    answered = 0;
+    if (read) begin
+      for (int i = 0; i < 18; i++) begin
+        #(half);
+        if (i == 1) turnaround = mdio;
+        if (i >= 2) value = {value[14:0], mdio};
+        mdc = 1'b1;
+        #(half);
+        mdc = 1'b0;
+      end
+      answered = turnaround === 1'b0;
+    end
+    repeat (2) begin
+      #(half);
+      mdc = 1'b1;
+      #(half);
+      mdc = 1'b0;
+    end
+  endtask
+
+  task automatic mdio_check();
+    logic [15:0] value;
+    bit          answered;
+    int          errors;
+    mdc = 1'b0;
+    mdio_drive_en = 1'b0;
+    mdio_reset_n = 1'b1;
+    #(1us);
+
+    mdio_frame(32, 1, 5'd1, 5'd1, 16'h0, 200ns, value, answered);
+    report("mdio: read of register 1", answered && value == 16'h796D && mdio_errors[0] == 0);
+    mdio_frame(32, 0, 5'd1, 5'd4, 16'h1234, 200ns, value, answered);
+    mdio_frame(32, 1, 5'd1, 5'd4, 16'h0, 200ns, value, answered);
+    report("mdio: write, then read back", answered && value == 16'h1234 && mdio_writes[0] == 1 &&
+           mdio_reads[0] == 2 && mdio_errors[0] == 0);
+    mdio_frame(32, 1, 5'd9, 5'd1, 16'h0, 200ns, value, answered);
+    report("mdio: absent PHY gives no turnaround", !answered && mdio_ignored[0] == 1 && mdio_errors[0] == 0);
+
+    // A write ending in a zero bit leaves two idle ones, so 29 more make a
+    // preamble of 31.
+    mdio_frame(32, 0, 5'd1, 5'd4, 16'h0002, 200ns, value, answered);
+    errors = mdio_errors[0];
+    mdio_frame(29, 1, 5'd1, 5'd1, 16'h0, 200ns, value, answered);
+    report("mdio: short preamble flagged", mdio_errors[0] > errors);
+    errors = mdio_errors[0];
+    mdio_frame(32, 1, 5'd1, 5'd1, 16'h0, 150ns, value, answered);
+    report("mdio: 3.3 MHz MDC flagged", mdio_errors[0] > errors);
+
+    mdio_reset_n = 1'b0;
+    errors = mdio_errors[0];
+    mdio_frame(20, 1, 5'd1, 5'd1, 16'h0, 150ns, value, answered);
+    report("mdio: PHY in reset silent and unchecked", !answered && mdio_errors[0] == errors);
+    mdio_reset_n = 1'b1;
+
+    // the faults above were planted, so their count is cleared
+    mdio_errors[0] = 0;
+  endtask
+
+  // ==========================================================================
   // Sequence
   // ==========================================================================
   initial begin
@@ -555,6 +657,7 @@ module models_tb;
       link_check();
       sram_check();
       phy_check();
+      mdio_check();
     join
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0 || passed == 0) $fatal(1, "model self-check failed");

@@ -9,9 +9,8 @@ module spec_directory_tb;
   // ==========================================================================
   // Clock, reset and device under test
   // ==========================================================================
-  logic clk = 1'b0;
-  logic rst = 1'b1;
-  always #5 clk = ~clk;
+  `define SPEC_HARNESS_CLOCK
+  `include "spec_harness.svh"
 
   dir_insert_t         insert;
   logic [3:0][9:0]     insert_pages;
@@ -42,50 +41,17 @@ module spec_directory_tb;
   localparam int SWEEP_MAX     = 4096 + 512;
   localparam int SWEEP_MIN     = 2040;
 
-  int    cycle        = 0;
-  string test_name    = "power-up";
-  int    test_errors  = 0;
-  int    tests_passed = 0;
-  int    tests_failed = 0;
   int    overlap_lookups = 0;
   int    overlap_seen    = 0;
   int    racing_clears   = 0;
   int    racing_found    = 0;
 
-  function automatic void error(string message);
-    test_errors++;
-    if (test_errors <= 12) $display("[%0d] %s: %s", cycle, test_name, message);
-  endfunction
-
-  task automatic begin_test(string name);
-    test_name   = name;
-    test_errors = 0;
-  endtask
-
-  task automatic end_test();
-    if (test_errors == 0) begin
-      tests_passed++;
-      $display("PASS  %s", test_name);
-    end else begin
-      tests_failed++;
-      $display("FAIL  %s (%0d errors)", test_name, test_errors);
-    end
-  endtask
-
-  task automatic finish_run();
+  function automatic void report_overlaps();
     $display("lookups accepted while an insert of their ID was offered: %0d, %0d of them found it",
              overlap_lookups, overlap_seen);
     $display("clears accepted while an insert of their ID was offered: %0d, %0d of them cleared it",
              racing_clears, racing_found);
-    $display("%0d passed, %0d failed", tests_passed, tests_failed);
-`ifdef VERILATOR
-    if (tests_failed != 0) $c("std::fflush(stdout); std::exit(1);");
-    $c("std::fflush(stdout); std::exit(0);");
-`else
-    if (tests_failed != 0) $fatal(1);
-    $finish;
-`endif
-  endtask
+  endfunction
 
   // ==========================================================================
   // Reference model
@@ -391,6 +357,17 @@ module spec_directory_tb;
   endfunction
 
   // ==========================================================================
+  // Transfers offered on the first edge after the reset release
+  // ==========================================================================
+  bit         reset_before_edge;
+  logic [2:0] first_offered;
+
+  always @(posedge clk) begin
+    if (reset_before_edge && !rst) first_offered = {request_valid, insert_valid};
+    reset_before_edge = rst;
+  end
+
+  // ==========================================================================
   // Drive on the falling edge
   // ==========================================================================
   always @(negedge clk) begin
@@ -538,12 +515,7 @@ module spec_directory_tb;
       end
     end
 
-    if (cycle > RUN_LIMIT) begin
-      error("run limit reached");
-      tests_failed++;
-      $display("FAIL  %s (run limit)", test_name);
-      finish_run();
-    end
+    check_run_limit(RUN_LIMIT);
   end
 
   // Found means the insert ran first and the clear took it, else the clear ran
@@ -1236,6 +1208,8 @@ module spec_directory_tb;
     make_pool();
     random_operations(1500);
     reset_and_sweep(1'b1);
+    if (first_offered != 3'b111)
+      error($sformatf("insert and requests offered on the first edge after reset: %03b", first_offered));
     make_pool();
     random_operations(1500);
     settle();
@@ -1246,8 +1220,7 @@ module spec_directory_tb;
   // Sequence
   // ==========================================================================
   initial begin
-    int seed;
-    if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
+    take_seed();
     release_orphans = 1'b0;
     free_level      = 11'd1024;
     flush_model();
@@ -1265,6 +1238,7 @@ module spec_directory_tb;
     test_key_count();
     test_random();
     test_reset_mid_traffic();
+    report_overlaps();
     finish_run();
   end
 

@@ -18,29 +18,7 @@ module spec_gmac_tb;
   // ==========================================================================
   // Results
   // ==========================================================================
-  int passed = 0;
-  int failed = 0;
-
-  task automatic check(input bit ok, input string what);
-    if (ok) passed++;
-    else begin
-      failed++;
-      if (failed <= 40) $display("FAIL %t: %s", $realtime, what);
-    end
-  endtask
-
-  // The run leaves through exit() to keep the summary as the last line,
-  // because the simulator prints its own lines after $finish.
-  task automatic finish_run();
-    $display("%0d passed, %0d failed", passed, failed);
-`ifdef VERILATOR
-    if (failed != 0) $c("std::exit(1);");
-    else $c("std::exit(0);");
-`else
-    if (failed != 0) $fatal(1);
-    $finish;
-`endif
-  endtask
+  `include "spec_harness.svh"
 
   // ==========================================================================
   // Clocks and device under test
@@ -914,10 +892,6 @@ module spec_gmac_tb;
     finish_run();
   end
 
-  initial begin
-    #(5ms);
-    check(1'b0, "time-out");
-    finish_run();
-  end
+  initial time_out(5ms);
 
 endmodule

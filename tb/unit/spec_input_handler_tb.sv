@@ -9,9 +9,8 @@ module spec_input_handler_tb;
   // ==========================================================================
   // Clock, reset and device under test
   // ==========================================================================
-  logic clk = 1'b0;
-  logic rst = 1'b1;
-  always #5 clk = ~clk;
+  `define SPEC_HARNESS_CLOCK
+  `include "spec_harness.svh"
 
   rx_word_t          rx_word;
   logic              rx_valid = 1'b0;
@@ -42,42 +41,7 @@ module spec_input_handler_tb;
   localparam int WAIT_LIMIT = 2_000_000;
   localparam int INIT_MAX   = 8192;
 
-  int    cycle        = 0;
-  string test_name    = "power-up";
-  int    test_errors  = 0;
-  int    tests_passed = 0;
-  int    tests_failed = 0;
 
-  function automatic void error(string message);
-    test_errors++;
-    if (test_errors <= 12) $display("[%0d] %s: %s", cycle, test_name, message);
-  endfunction
-
-  task automatic begin_test(string name);
-    test_name   = name;
-    test_errors = 0;
-  endtask
-
-  task automatic end_test();
-    if (test_errors == 0) begin
-      tests_passed++;
-      $display("PASS  %s", test_name);
-    end else begin
-      tests_failed++;
-      $display("FAIL  %s (%0d errors)", test_name, test_errors);
-    end
-  endtask
-
-  task automatic finish_run();
-    $display("%0d passed, %0d failed", tests_passed, tests_failed);
-`ifdef VERILATOR
-    if (tests_failed != 0) $c("std::fflush(stdout); std::exit(1);");
-    $c("std::fflush(stdout); std::exit(0);");
-`else
-    if (tests_failed != 0) $fatal(1);
-    $finish;
-`endif
-  endtask
 
   // ==========================================================================
   // Fragment records
@@ -287,6 +251,17 @@ module spec_input_handler_tb;
         sent[i].lost = (sent[i].confirm_cycle >= 0) ? LOST_NEVER : LOST_MUST;
   endfunction
 
+  // ==========================================================================
+  // Transfers offered on the first edge after the reset release
+  // ==========================================================================
+  bit         reset_before_edge;
+  logic [0:0] first_offered;
+
+  always @(posedge clk) begin
+    if (reset_before_edge && !rst) first_offered = rx_valid;
+    reset_before_edge = rst;
+  end
+
   always @(negedge clk) begin
     // receive stream
     if (!rx_presenting && rx_queue.size() != 0 && !rst && $urandom_range(99, 0) >= rx_gap_percent)
@@ -386,12 +361,7 @@ module spec_input_handler_tb;
       if (insert_valid && insert_ready) check_insert();
     end
 
-    if (cycle > RUN_LIMIT) begin
-      error("run limit reached");
-      tests_failed++;
-      $display("FAIL  %s (run limit)", test_name);
-      finish_run();
-    end
+    check_run_limit(RUN_LIMIT);
   end
 
   function automatic void check_write_word(wr_word_t w);
@@ -900,7 +870,14 @@ module spec_input_handler_tb;
     repeat (3) @(negedge clk);
     for (int n = 0; n < 20; n++) send_rod($urandom_range(700, 12), 32'h0900_1000 + 32'(n));
     set_traffic(0, 80, 80, 30);
+
+    // Release half a cycle before the driver's edge, so the first word is
+    // offered on the first edge out of reset.
+    @(posedge clk);
+    #1;
     rst = 1'b0;
+    repeat (2) @(posedge clk);
+    if (first_offered !== 1'b1) error("receive word not offered on the first edge after reset");
     wait_done();
     check_pages();
     end_test();
@@ -910,8 +887,7 @@ module spec_input_handler_tb;
   // Sequence
   // ==========================================================================
   initial begin
-    int seed;
-    if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
+    take_seed();
     sram_frozen       = 1'b0;
     write_reset_phase = 0;
     write_path_reset_previous = 1'b0;

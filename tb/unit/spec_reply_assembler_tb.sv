@@ -25,29 +25,7 @@ module spec_reply_assembler_tb;
   // ==========================================================================
   // Results
   // ==========================================================================
-  int passed = 0;
-  int failed = 0;
-
-  task automatic check(input bit ok, input string what);
-    if (ok) passed++;
-    else begin
-      failed++;
-      if (failed <= 40) $display("FAIL %t: %s", $realtime, what);
-    end
-  endtask
-
-  // The run leaves through exit() to keep the summary as the last line,
-  // because the simulator prints its own lines after $finish.
-  task automatic finish_run();
-    $display("%0d passed, %0d failed", passed, failed);
-`ifdef VERILATOR
-    if (failed != 0) $c("std::exit(1);");
-    else $c("std::exit(0);");
-`else
-    if (failed != 0) $fatal(1);
-    $finish;
-`endif
-  endtask
+  `include "spec_harness.svh"
 
   // ==========================================================================
   // Device under test
@@ -126,7 +104,6 @@ module spec_reply_assembler_tb;
 
   pending_t  pending [$];
   int        page_words [logic [21:0]];
-  int        cycle = 0;
   int        read_ready_percent = 70;
   int        extra_latency = 0;
   int        burst_errors = 0;
@@ -568,6 +545,17 @@ module spec_reply_assembler_tb;
   endtask
 
   // ==========================================================================
+  // Transfers offered on the first edge after the reset release
+  // ==========================================================================
+  bit         reset_before_edge;
+  logic [0:0] first_offered;
+
+  always @(posedge clk) begin
+    if (reset_before_edge && !rst) first_offered = job_valid;
+    reset_before_edge = rst;
+  end
+
+  // ==========================================================================
   // Cases
   // ==========================================================================
   initial begin
@@ -740,6 +728,8 @@ module spec_reply_assembler_tb;
       hold_jobs = 1'b0;
       job_word  = job_stream[0];
       job_valid = 1'b1;
+      repeat (2) @(posedge clk);
+      check(first_offered === 1'b1, "reset case: job word offered on the first edge after reset");
       wait_replies(30000, "after reset");
     end
 
@@ -747,10 +737,6 @@ module spec_reply_assembler_tb;
     finish_run();
   end
 
-  initial begin
-    #(30ms);
-    check(1'b0, "time-out");
-    finish_run();
-  end
+  initial time_out(30ms);
 
 endmodule

@@ -9,9 +9,8 @@ module spec_request_engine_tb;
   // ==========================================================================
   // Clock, reset and device under test
   // ==========================================================================
-  logic clk = 1'b0;
-  logic rst = 1'b1;
-  always #5 clk = ~clk;
+  `define SPEC_HARNESS_CLOCK
+  `include "spec_harness.svh"
 
   logic                        core_ready = 1'b0;
   msg_word_t                   msg_word;
@@ -41,42 +40,7 @@ module spec_request_engine_tb;
   localparam int RUN_LIMIT  = 6_000_000;
   localparam int WAIT_LIMIT = 400_000;
 
-  int    cycle        = 0;
-  string test_name    = "power-up";
-  int    test_errors  = 0;
-  int    tests_passed = 0;
-  int    tests_failed = 0;
 
-  function automatic void error(string message);
-    test_errors++;
-    if (test_errors <= 12) $display("[%0d] %s: %s", cycle, test_name, message);
-  endfunction
-
-  task automatic begin_test(string name);
-    test_name   = name;
-    test_errors = 0;
-  endtask
-
-  task automatic end_test();
-    if (test_errors == 0) begin
-      tests_passed++;
-      $display("PASS  %s", test_name);
-    end else begin
-      tests_failed++;
-      $display("FAIL  %s (%0d errors)", test_name, test_errors);
-    end
-  endtask
-
-  task automatic finish_run();
-    $display("%0d passed, %0d failed", tests_passed, tests_failed);
-`ifdef VERILATOR
-    if (tests_failed != 0) $c("std::fflush(stdout); std::exit(1);");
-    $c("std::fflush(stdout); std::exit(0);");
-`else
-    if (tests_failed != 0) $fatal(1);
-    $finish;
-`endif
-  endtask
 
   // ==========================================================================
   // Directory stand-ins, one per link
@@ -316,6 +280,17 @@ module spec_request_engine_tb;
   bit         pulse_job_reset;
   bit         job_reset_hold;
 
+  // ==========================================================================
+  // Transfers offered on the first edge after the reset release
+  // ==========================================================================
+  bit         reset_before_edge;
+  logic [0:0] first_offered;
+
+  always @(posedge clk) begin
+    if (reset_before_edge && !rst) first_offered = msg_valid;
+    reset_before_edge = rst;
+  end
+
   always @(negedge clk) begin
     if (!msg_presenting && msg_queue.size() != 0 && !rst && $urandom_range(99, 0) >= msg_gap_percent)
       msg_presenting = 1'b1;
@@ -408,12 +383,7 @@ module spec_request_engine_tb;
       event_counts[6] += int'(events.bad_message);
     end
 
-    if (cycle > RUN_LIMIT) begin
-      error("run limit reached");
-      tests_failed++;
-      $display("FAIL  %s (run limit)", test_name);
-      finish_run();
-    end
+    check_run_limit(RUN_LIMIT);
   end
 
   function automatic void directory_accepts(int link, dir_request_t r);
@@ -940,9 +910,15 @@ module spec_request_engine_tb;
     send_get(ROL_ALL_LINKS, ids[4]);
     send_clear({ids[5], ids[6]});
     msg_gap_percent = 0;
+
+    // Release half a cycle before the driver's edge, so the first message
+    // word is offered on the first edge out of reset.
+    @(posedge clk);
+    #1;
     rst = 1'b0;
     @(posedge clk);
     #1;
+    if (first_offered !== 1'b1) error("message word not offered on the first edge after reset");
     if (outstanding != 0) error($sformatf("outstanding %0d after reset", outstanding));
     foreach (done_count[link]) if (done_count[link] != 0) error($sformatf("done_count[%0d] %0d after reset", link, done_count[link]));
     wait_tokens();
@@ -953,8 +929,7 @@ module spec_request_engine_tb;
   // Sequence
   // ==========================================================================
   initial begin
-    int seed;
-    if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
+    take_seed();
     pulse_job_reset = 1'b0;
     job_reset_hold  = 1'b0;
     set_traffic(10, 80, 80, 80);

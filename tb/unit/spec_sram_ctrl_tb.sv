@@ -25,29 +25,7 @@ module spec_sram_ctrl_tb;
   // ==========================================================================
   // Results
   // ==========================================================================
-  int passed = 0;
-  int failed = 0;
-
-  task automatic check(input bit ok, input string what);
-    if (ok) passed++;
-    else begin
-      failed++;
-      if (failed <= 40) $display("FAIL %t: %s", $realtime, what);
-    end
-  endtask
-
-  // The run leaves through exit() to keep the summary as the last line,
-  // because the simulator prints its own lines after $finish.
-  task automatic finish_run();
-    $display("%0d passed, %0d failed", passed, failed);
-`ifdef VERILATOR
-    if (failed != 0) $c("std::exit(1);");
-    else $c("std::exit(0);");
-`else
-    if (failed != 0) $fatal(1);
-    $finish;
-`endif
-  endtask
+  `include "spec_harness.svh"
 
   // ==========================================================================
   // Device under test
@@ -469,6 +447,17 @@ module spec_sram_ctrl_tb;
   endtask
 
   // ==========================================================================
+  // Transfers offered on the first edge after the reset release
+  // ==========================================================================
+  bit         reset_before_edge;
+  logic [1:0] first_offered;
+
+  always @(posedge clk) begin
+    if (reset_before_edge && !rst) first_offered = rd_cmd_valid;
+    reset_before_edge = rst;
+  end
+
+  // ==========================================================================
   // Cases
   // ==========================================================================
   initial begin
@@ -621,6 +610,7 @@ module spec_sram_ctrl_tb;
         wait_cycles++;
       end while (!rd_cmd_ready[0] && wait_cycles < 100);
       check(wait_cycles < 100, "read command presented in the first cycle after reset is accepted");
+      check(first_offered[0] === 1'b1, "read command offered on the first edge after reset");
       $display("read command after reset accepted on edge %0d", wait_cycles);
     end
     queue_fragment(0, 10'd950, 300);
@@ -636,10 +626,6 @@ module spec_sram_ctrl_tb;
     finish_run();
   end
 
-  initial begin
-    #(20ms);
-    check(1'b0, "time-out");
-    finish_run();
-  end
+  initial time_out(20ms);
 
 endmodule

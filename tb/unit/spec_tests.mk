@@ -9,7 +9,7 @@ UNIT_A_TIMEOUT ?= 900
 
 UNIT_A_COMMON  := rtl/common/rob_pkg.sv \
                   $(filter-out rtl/common/rob_pkg.sv,$(sort $(wildcard rtl/common/*.sv)))
-UNIT_A_FLAGS   := --binary --timing --quiet-stats -j 2 \
+UNIT_A_FLAGS   := --binary --timing --quiet-stats -j 2 -Itb/unit \
                   -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-MULTITOP
 
 # Sources of each unit, its own packages first

@@ -3,7 +3,7 @@
 # ============================================================================
 BUILD         ?= build
 SPEC_B_BUILD  := $(BUILD)/unit-b
-SPEC_B_SIM    := verilator --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style
+SPEC_B_SIM    := verilator --binary --timing --timescale 1ns/1ps -j 4 -Itb/unit -Wno-fatal -Wno-lint -Wno-style
 SPEC_B_COMMON := rtl/common/rob_pkg.sv $(filter-out rtl/common/rob_pkg.sv,$(wildcard rtl/common/*.sv)) \
                  tb/models/ecp5_models.sv
 SPEC_B_RTL_link_receiver   := $(wildcard rtl/link/*.sv)

@@ -561,6 +561,10 @@ module card_top
 
     logic [1:0] job_fifo_in_reset;
     logic       job_path_was_in_reset;
+    logic       token_fifo_wr_in_reset;
+    job_token_t assembler_token;
+    logic       assembler_token_valid;
+    logic       assembler_token_ready;
 
     request_engine #(.PORT(p)) engine (
       .clk            (core_clock),
@@ -612,7 +616,7 @@ module card_top
       .wr_data     (sram_token[p]),
       .wr_ready    (sram_token_ready[p]),
       .wr_level    (),
-      .wr_in_reset (),
+      .wr_in_reset (token_fifo_wr_in_reset),
       .rd_clk      (core_clock),
       .rd_rst      (fifo_core_rst),
       .rd_valid    (core_token_valid[p]),
@@ -642,9 +646,9 @@ module card_top
       .job_word        (sram_job_word[p]),
       .job_valid       (sram_job_valid[p]),
       .job_ready       (sram_job_ready[p]),
-      .token           (sram_token[p]),
-      .token_valid     (sram_token_valid[p]),
-      .token_ready     (sram_token_ready[p]),
+      .token           (assembler_token),
+      .token_valid     (assembler_token_valid),
+      .token_ready     (assembler_token_ready),
       .rd_cmd          (read_command[p]),
       .rd_cmd_valid    (read_command_valid[p]),
       .rd_cmd_ready    (read_command_ready[p]),
@@ -655,6 +659,19 @@ module card_top
       .tx_valid        (assembler_valid),
       .tx_ready        (assembler_ready),
       .datagram_sent   ());
+
+    // The token FIFO is placed towards the core side, so the tokens pass a
+    // stage on the way. The stage is cleared with the FIFO's write side, or a
+    // token of a job lost in a reset would enter the reopened FIFO.
+    skid_buffer #(.WIDTH($bits(job_token_t))) token_stage (
+      .clk       (sram_clock),
+      .rst       (fifo_sram_rst || token_fifo_wr_in_reset),
+      .in_valid  (assembler_token_valid),
+      .in_data   (assembler_token),
+      .in_ready  (assembler_token_ready),
+      .out_valid (sram_token_valid[p]),
+      .out_data  (sram_token[p]),
+      .out_ready (sram_token_ready[p]));
 
     // A datagram keeps its valid through the stage, because the assembler
     // starts one only when it is whole.

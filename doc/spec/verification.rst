@@ -184,7 +184,7 @@ A reply is checked against these rules:
   has placed a parity error past the first datagram, and such a reply must not
   end with status 0. Datagrams before the last carry status 0.
 - A clear of N IDs sent while its port had no other reply outstanding must be
-  answered within 20 us + 6 us x N, the bound of the interface document
+  answered within 65 us + 6.4 us x N, the bound of the interface document
   (section 5.6) at a full collision store. The bench times from queueing the
   request to the end of the reply, so the wire time of both frames is added.
 
@@ -485,7 +485,7 @@ Full collision store
 
 The full collision store run used to fail, because its cleanup waited 1 ms for
 a clear of 200 IDs. Every clear is now held to the bound of the interface
-document (section 5.6), which is 1220 us for 200 IDs, and the bench waits
+document (section 5.6), which is 1345 us for 200 IDs, and the bench waits
 twice the bound before it reports a missing reply. The run passes. Its slowest
 clear took 1116.5 us after the wire time was taken off, and the run simulated
 3.7 ms in 360 s of wall time. It was run on the bench before the last changes

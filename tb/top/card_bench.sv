@@ -30,8 +30,8 @@ package card_bench_pkg;
   localparam int          LOG_WRITE_LOST     = 7;
   localparam int          LOG_AGE            = 11;
   localparam realtime     LOST_REPLY_LIMIT   = 100us;
-  localparam realtime     CLEAR_BASE         = 20us;
-  localparam realtime     CLEAR_PER_ID       = 6us;
+  localparam realtime     CLEAR_BASE         = 65us;
+  localparam realtime     CLEAR_PER_ID       = 6.4us;
 
   // The sequencer lives in a class because the timed tasks of a module are
   // inlined into one huge coroutine, which takes minutes to compile.

@@ -94,11 +94,16 @@ keeps sending TRAIN.
    2((j/2+4) mod 17)+1 (j even) of the even one, and this map commutes with
    rotations by whole cycles. A lane is found after 68 matching cycles. The
    search takes at most 169 cycles on a clean lane and fails after 2048.
+   Each compare is made a cycle ahead against the next expected sequence and
+   registered, so the search sees every lane one cycle late. All lanes are
+   delayed alike, so the relative offsets are unchanged.
 #. Deskew. The bit offsets of the lanes are taken relative to lane 0, folded
    into the range -17 to 16 bits, and each lane is delayed by whole bits so
    that all lanes reach the position of the latest lane, rounded down to a
    rising-edge bit. The delay line holds 18 bits, so up to 15 bits of relative
-   lane delay are corrected. The aligned 8-bit word then carries stream bits
+   lane delay are corrected. The bit select is split over two registers
+   (groups of four bits, then the pair within the group), which adds one
+   link cycle to the word path. The aligned 8-bit word then carries stream bits
    8t to 8t+7. When the lanes were found with odd parity, which must be the
    same on all four lanes or the step fails, the word is delayed by one bit
    and carries stream bits 8t-1 to 8t+6, so every block starts on an even bit
@@ -211,7 +216,7 @@ following table, at the link payload rate of 35.3 M words/s (28.3 ns a word).
 ======================================= ============ =======
 Contribution                            Time         Words
 ======================================= ============ =======
-Receiver pipeline, pads to FIFO write   67 ns        2.4
+Receiver pipeline, pads to FIFO write   73 ns        2.6
 Write pointer into the core, level      44 ns        1.6
 Decision and pair flip-flop             22 ns        0.8
 Send hold still running                 1511 ns      53.4
@@ -219,11 +224,11 @@ Cable to the source (assumed)           100 ns       3.5
 Source reaction (assumed)               1000 ns      35.3
 Current block finished                  28 ns        1.0
 Cable back (assumed)                    100 ns       3.5
-Total                                   2872 ns      101.5
+Total                                   2878 ns      101.7
 ======================================= ============ =======
 
 The writer stops at 1016 words (section 3.5), so 120 words are usable above
-the XOFF level. The worst case leaves 18.5 words (0.52 us) to spare, and the
+the XOFF level. The worst case leaves 18.3 words (0.52 us) to spare, and the
 FIFO still absorbs a source that reacts within 1.5 us instead of 1 us. The
 worst case never follows an XOFF release, because the level then needs 128
 words (3.6 us at the link rate) to climb from 768 back to 896. It needs a
@@ -258,6 +263,17 @@ have stopped, together with the core-side reset of the FIFO. The reset is held
 until the clock is present and the request is low. Its release is synchronous
 to the link clock, and training starts once both FIFO sides are out of reset.
 No register access or reload is needed.
+
+Inside the link domain only control state is reset: the state machines,
+valid flags and pulses, the gearbox phase, the lane delay controls and the
+FIFO write side. Counters and data registers are loaded by the state that
+uses them. The hold enters a ``reset_tree`` (``link_reset``) with five copies,
+one each for the training sequence with its synchronizers, the eye scan, the
+lane alignment, the block lock with the writer, and the FIFO write side. Each
+copy is set together with the hold and released one link cycle after the
+synchronized reset, so all groups leave reset in the same cycle. The card
+synthesis keeps the copies apart. The out-of-context synthesis does not, and
+merges them into one net.
 
 A core reset also resets the link domain through the same hold, so the link
 trains again after every core reset. The pair shows XOFF until ``core_ready``
@@ -415,6 +431,11 @@ train_idle      Alternating TRAIN and IDLE blocks never lock
 generator       Generated fragments, their format, return to the link
 =============== ==============================================================
 
+Four further runs start every flip-flop from a random value
+(``+verilator+rand+reset+2``), so a register without reset that is read
+before it is written makes them fail. The core reset rises 1 ps after the
+start, so every asynchronous reset sees an edge in the two-state simulator.
+
 The testbench is built with Verilator (``--binary --timing``, with
 ``CDC_JITTER`` defined) from the package, the common library, the ECP5 models
 and ``tb/unit/link_receiver_tb.sv``. A case is chosen with ``+case``, the seed
@@ -433,57 +454,111 @@ Ten cases, seeds 1 to 3                      30      0
 Traffic, start bit phases 0 to 33            34      0
 restart_offset, padding 1, 3, 5, 2 and 33    5       0
 bp_hold, seeds 1 to 3                        3       0
+traffic, reset, clock_loss, lock_loss from   4       0
+random start values
 ============================================ ======= =======
 
-Each planted fault below was built into a private copy of the sources and run
-against the named cases. A fault counts as caught when a case fails.
+Each planted fault below is built into a private copy of the sources and run
+against the named cases. A fault counts as caught when a case fails. The
+target ``link-planted`` of ``tb/unit/link_receiver.mk`` builds every fault of
+``tests/cases/link/planted.tsv`` and runs its cases until one fails. That run
+must pass on the clean sources. The target fails if a fault does not apply,
+does not build or is not caught, and it was seen to reject a table with an
+absent text, a fault without effect and a misspelt case.
 
-================= ======================================= ===================
-Fault             Change                                  Caught by
-================= ======================================= ===================
-crc_init          CRC starts from zero                    traffic, crc_control
-lock_header       Lock on the control header alone        start phases, 22 of
-                                                          34 runs
-xoff_level        XOFF at 1000 words                      xoff
-no_abort          No RX_ABORT after the drain             clock_loss, reset
-lane_order        Lanes 0 and 1 swapped in the word       traffic
-trailer           Data element count off by three         generator
-no_wrap           Windows across tap 127 never merged     traffic
-no_parity         Phase search of even parity only        restart_offset with
-                                                          1, 3 and 5 bits
-no_hold           Pair follows the request each cycle     bp_hold, xoff
-================= ======================================= ===================
+================= ======================================= ===========================
+Fault             Change                                  First failing run
+================= ======================================= ===========================
+crc_init          CRC starts from zero                    traffic, seed 1
+lock_header       Lock on the control header alone        traffic, phase 0
+xoff_level        XOFF at 1000 words                      xoff, seed 1
+lane_order        Lanes 0 and 1 swapped in the word       traffic, seed 1
+trailer           Data element count off by three         generator, seed 1
+no_wrap           Windows across tap 127 never merged     traffic, seed 1
+no_parity         Phase search of even parity only        restart_offset, 1 bit
+no_hold           Pair follows the request each cycle     bp_hold, seed 1
+found_kept        Found flags not cleared before a search traffic, random start
+no_abort          No RX_ABORT after the drain             not in the table, not run
+================= ======================================= ===========================
+
+The fault no_abort needs a change of more than one line and has no row in the
+table. It was caught by clock_loss and reset on the sources before the changes
+of section 3.13 and has not been run on the current sources.
 
 3.13 Resources and timing
 -------------------------
 
-One link receiver was synthesized alone (``synth_ecp5 -nowidelut``) and placed
-and routed out of context with ``nextpnr-ecp5 --out-of-context --placer
-static --freq 200``, so both clocks were timed at 200 MHz. The lane
-primitives were replaced by the fabric stand-ins of the flow for these runs,
-because a DELAYF must connect to a real pad. The results are given below,
-with the receiver before the parity search and the pair hold for comparison.
+One link receiver is synthesized alone (``synth_ecp5 -nowidelut``) and placed
+and routed out of context by the flow target ``ooc/link_receiver``, with the
+link clock timed at 200 MHz and the core clock at 120 MHz. The lane
+primitives are replaced by the fabric stand-ins of the flow, because a DELAYF
+must connect to a real pad. Seed 1 is the flow target itself. Seed 2 is the
+same netlist placed with ``nextpnr-ecp5 --seed 2`` and otherwise the same
+options. The flip-flop and control-set figures are counted on the link clock
+from the synthesized netlist, and the slice count from the routed seed-2
+design. The results before and after the reset and path changes of this
+section are given below.
 
-================================ ================= =================
-Figure                           Current           Without parity
-                                                   search and hold
-================================ ================= =================
-LUT4                             1937              1690
-CCU2C (two LUT4 each)            229               215
-Logic cells (TRELLIS_COMB)       2603              2314
-Flip-flops                       1426              1410
-EBR (DP16KD)                     2                 2
-Link clock (required 200 MHz)    207.7 MHz         223.3 MHz
-Core clock (required 120 MHz)    156.7 MHz         159.5 MHz
-================================ ================= =================
+========================================== =========== ===========
+Figure                                     Before      After
+========================================== =========== ===========
+LUT4                                       1956        1812
+CCU2C (two LUT4 each)                      229         233
+Logic cells (TRELLIS_COMB), seed 2         2622        2502
+Flip-flops, both clocks                    1464        1510
+EBR (DP16KD)                               2           2
+Link-domain flip-flops                     1011        1058
+Link-domain, asynchronous reset            803         93
+Link-domain, synchronous clear (LSR)       27          338
+Link-domain reset and enable pairs         70          67
+Slices in use, seed 2                      1658        1574
+Link clock, seed 1 (required 200 MHz)      217.7 MHz   226.7 MHz
+Link clock, seed 2 (required 200 MHz)      199.1 MHz   226.2 MHz
+Core clock, seed 1 (required 120 MHz)      164.5 MHz   161.6 MHz
+Core clock, seed 2 (required 120 MHz)      145.2 MHz   161.2 MHz
+========================================== =========== ===========
 
-Both clocks meet their targets. The receive FIFO registers the Gray pointer
-of the next write and compares both outcomes of the full flag a cycle ahead,
-so the path from its reset bridge flags through the push to the full flag,
-which limited the link clock to 166.8 MHz before, is no longer critical.
-The link clock is now limited by the deskew arithmetic of the lane
-alignment (4.8 ns). The logic is about 1.8 times the 1100 LUTs that the
-requirements plan for one link receiver. The lane alignment, with its
-parity swap of four 34-bit expected sequences, the block decoder with its
-32-bit CRC, the gearbox and lock, the eye scan and the test generator take
-most of it.
+Both clocks meet their targets on both seeds. Before the change the link
+clock missed on seed 2 by 0.9 MHz, and on the card the single link-domain
+reset drove the LSR pin of about 800 flip-flops per link. nextpnr times that
+pin like a data input, so the reset net itself used most of the 6.67 ns
+period. The reset now reaches 93 flip-flops through the five copies of
+section 3.7, the largest group being the 23 of the block lock and writer. Out
+of context the copies are merged into one net of 89 loads.
+
+The long paths were cut in four places. The phase search registers its
+compare a cycle ahead and keeps one copy of its search state per lane, so the
+34-bit select of the expected sequence starts at a flip-flop. The gearbox
+registers its four cut positions, and the FIFO writer selects the word kind
+with the flip-flop ``cut_pending`` instead of the write decision. The deskew
+arithmetic gives every operation its own register, and the delay line
+selects in two stages. The eye scan compares the next head record a cycle
+ahead. The worst link-clock path on seed 2 is now the lock state of the block
+lock (4.4 ns).
+
+The card netlist (``make synth``, with the copies kept) gives the link-domain
+figures of one link below. They are the same for all six links.
+
+========================================== =========== ===========
+Figure, card netlist, one link             Before      After
+========================================== =========== ===========
+Link-domain flip-flops                     1084        1144
+Asynchronous reset                         812         103
+Loads of the largest reset net             809         23
+Synchronous clear (LSR)                    27          338
+Reset and enable pairs                     76          82
+========================================== =========== ===========
+
+Yosys maps a register that loads a constant under a condition (the expected
+sequence outside the search, the counters cleared in IDLE) to the LSR pin as
+a synchronous clear, which explains the rise of that figure. These nets stay
+inside one submodule. The number of distinct reset and enable pairs is not
+reduced (70 to 67 out of context, 71 to 73 after packing on seed 2, 76 to 82
+on the card), because the per-lane flags of the search and the eye scan and
+the new synchronous clears each form their own pair. The card has not been
+placed and routed with these sources.
+
+The logic is about 1.6 times the 1100 LUTs that the requirements plan for one
+link receiver. The lane alignment, with its parity swap of four 34-bit
+expected sequences, the block decoder with its 32-bit CRC, the gearbox and
+lock, the eye scan and the test generator take most of it.

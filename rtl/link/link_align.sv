@@ -68,45 +68,63 @@ module link_align #(
   // rotates it one bit further, which tries the next of the 34 phases, and
   // counts one bit in the lane offset. After the last phase of one parity the
   // search goes on with the first phase of the other.
-  logic [3:0][33:0] expected;
+  logic [3:0][33:0] expected, expected_next;
   logic [3:0][5:0]  offset;
+  logic [3:0]       offset_last;
   logic [3:0]       odd;
   logic [3:0][6:0]  match_count;
   logic [3:0]       found;
+  logic [3:0]       hit;
   logic [3:0][33:0] advanced;
+  logic [3:0]       searching;
 
+  // The compare of each lane pair is made a cycle ahead against the next
+  // expected sequence and registered as hit, because its result selects all
+  // 34 bits of the sequence and the lane counters. The pair compared is the
+  // one of the previous cycle, which delays the whole search by one cycle
+  // and leaves the relative lane offsets unchanged.
   always_comb
-    for (int l = 0; l < 4; l++)
+    for (int l = 0; l < 4; l++) begin
       advanced[l] = {expected[l][30:0], expected[l][33:31]};
+      if (!searching[l])
+        expected_next[l] = lane_sequence(l);
+      else if (hit[l] || found[l])
+        expected_next[l] = {expected[l][31:0], expected[l][33:32]};
+      else if (!offset_last[l])
+        expected_next[l] = advanced[l];
+      else
+        expected_next[l] = odd[l] ? to_even(advanced[l]) : to_odd(advanced[l]);
+    end
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      for (int l = 0; l < 4; l++) expected[l] <= lane_sequence(l);
+  always_ff @(posedge clk)
+    for (int l = 0; l < 4; l++) begin
+      expected[l] <= expected_next[l];
+      hit[l]      <= lane_bits[l] == expected_next[l][33:32];
+    end
+
+  always_ff @(posedge clk)
+    if (state == IDLE) begin
       offset      <= '0;
+      offset_last <= '0;
       odd         <= '0;
       match_count <= '0;
       found       <= '0;
-    end else if (state == IDLE) begin
-      for (int l = 0; l < 4; l++) expected[l] <= lane_sequence(l);
-      offset      <= '0;
-      odd         <= '0;
-      match_count <= '0;
-      found       <= '0;
-    end else if (state == SEARCH) begin
+    end else begin
       for (int l = 0; l < 4; l++)
-        if (lane_bits[l] == expected[l][33:32] || found[l]) begin
-          expected[l] <= {expected[l][31:0], expected[l][33:32]};
-          if (!found[l]) match_count[l] <= match_count[l] + 1'b1;
-          if (match_count[l] == MATCH_LAST) found[l] <= 1'b1;
-        end else begin
-          match_count[l] <= '0;
-          if (offset[l] != 6'd33) begin
-            expected[l] <= advanced[l];
-            offset[l]   <= offset[l] + 1'b1;
+        if (searching[l]) begin
+          if (hit[l] || found[l]) begin
+            if (!found[l]) match_count[l] <= match_count[l] + 1'b1;
+            if (match_count[l] == MATCH_LAST) found[l] <= 1'b1;
           end else begin
-            expected[l] <= odd[l] ? to_even(advanced[l]) : to_odd(advanced[l]);
-            offset[l]   <= '0;
-            odd[l]      <= !odd[l];
+            match_count[l] <= '0;
+            if (!offset_last[l]) begin
+              offset[l]      <= offset[l] + 1'b1;
+              offset_last[l] <= offset[l] == 6'd32;
+            end else begin
+              offset[l]      <= '0;
+              offset_last[l] <= 1'b0;
+              odd[l]         <= !odd[l];
+            end
           end
         end
     end
@@ -117,74 +135,75 @@ module link_align #(
   // Offsets are taken relative to lane 0 and folded into -17..16 bits, which
   // assumes the lanes are skewed by less than half a TRAIN period. One lane
   // and one operation are handled per cycle, because training is not in a
-  // hurry.
+  // hurry. Each operation writes its own register, so no adder shares an
+  // input mux with another. Every register is written before it is read.
   logic signed [6:0] relative [4];
-  logic signed [6:0] value, earliest, target;
+  logic signed [6:0] picked, difference, minus_period, plus_period, folded;
+  logic signed [6:0] loaded, shifted, earliest, target;
   logic              above, below, lowest;
   logic [3:0][4:0]   delay;
   logic              delay_overflow;
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      for (int l = 0; l < 4; l++) relative[l] <= '0;
-      value          <= '0;
-      above          <= 1'b0;
-      below          <= 1'b0;
-      lowest         <= 1'b0;
-      earliest       <= '0;
-      target         <= '0;
-      delay          <= '0;
-      delay_overflow <= 1'b0;
-    end else begin
-      case (state)
-        PICK:     value <= $signed({1'b0, offset[lane]});
-        SUBTRACT: value <= value - $signed({1'b0, offset[0]});
+  always_ff @(posedge clk)
+    case (state)
+      PICK:     picked     <= $signed({1'b0, offset[lane]});
+      SUBTRACT: difference <= picked - $signed({1'b0, offset[0]});
 
-        TEST: begin
-          above <= value > 7'sd16;
-          below <= value < -7'sd17;
-        end
+      TEST: begin
+        above        <= difference > 7'sd16;
+        below        <= difference < -7'sd17;
+        minus_period <= difference - 7'sd34;
+        plus_period  <= difference + 7'sd34;
+      end
 
-        FOLD:
-          if (above)      value <= value - 7'sd34;
-          else if (below) value <= value + 7'sd34;
+      FOLD:
+        if (above)      folded <= minus_period;
+        else if (below) folded <= plus_period;
+        else            folded <= difference;
 
-        COMPARE:
-          lowest <= lane == 2'd0 || value < earliest;
+      COMPARE:
+        lowest <= lane == 2'd0 || folded < earliest;
 
-        STORE: begin
-          relative[lane] <= value;
-          if (lowest) earliest <= value;
-        end
+      STORE: begin
+        relative[lane] <= folded;
+        if (lowest) earliest <= folded;
+      end
 
-        // the common position must start a rising-edge pair
-        TARGET: begin
-          target         <= (offset[0][0] ^ earliest[0]) ? earliest - 7'sd1 : earliest;
-          delay_overflow <= 1'b0;
-        end
+      // the common position must start a rising-edge pair
+      TARGET: begin
+        target         <= (offset[0][0] ^ earliest[0]) ? earliest - 7'sd1 : earliest;
+        delay_overflow <= 1'b0;
+      end
 
-        LOAD:   value <= relative[lane];
-        OFFSET: value <= value - target;
+      LOAD:   loaded  <= relative[lane];
+      OFFSET: shifted <= loaded - target;
 
-        CHECK: begin
-          delay[lane] <= value[4:0];
-          if (value > DELAY_LIMIT) delay_overflow <= 1'b1;
-        end
+      CHECK: begin
+        delay[lane] <= shifted[4:0];
+        if (shifted > DELAY_LIMIT) delay_overflow <= 1'b1;
+      end
 
-        default: ;
-      endcase
-    end
+      default: ;
+    endcase
 
   // ==========================================================================
   // Delay lines
   // ==========================================================================
+  // The 18-bit select is split over two registers, whole groups of four bits
+  // first and then the pair within the group, so each stage is a 4:1 mux.
+  // The extra cycle is the same for every lane. Delays above 15 fail the
+  // alignment, so bit 4 of the delay is left out of the select.
   logic [3:0][17:0] line;
+  logic [3:0][5:0]  coarse;
+  logic [3:0][1:0]  fine_delay;
   logic [3:0][1:0]  aligned;
 
   always_ff @(posedge clk)
     for (int l = 0; l < 4; l++) begin
-      line[l]    <= {line[l][15:0], lane_bits[l]};
-      aligned[l] <= 2'(line[l] >> delay[l]);
+      line[l]       <= {line[l][15:0], lane_bits[l]};
+      coarse[l]     <= 6'(line[l] >> {delay[l][3:2], 2'b00});
+      fine_delay[l] <= delay[l][1:0];
+      aligned[l]    <= 2'(coarse[l] >> fine_delay[l]);
     end
 
   // ==========================================================================
@@ -213,8 +232,6 @@ module link_align #(
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       state <= IDLE;
-      timer <= '0;
-      lane  <= '0;
       done  <= 1'b0;
       fail  <= 1'b0;
     end else begin
@@ -222,41 +239,26 @@ module link_align #(
       fail <= 1'b0;
       case (state)
         IDLE:
-          if (start) begin
-            state <= SEARCH;
-            timer <= '0;
-          end
+          if (start) state <= SEARCH;
 
-        SEARCH: begin
-          timer <= timer + 1'b1;
-          lane  <= '0;
+        SEARCH:
           if (&found)
             state <= PICK;
           else if (timer == SEARCH_LAST) begin
             state <= IDLE;
             fail  <= 1'b1;
           end
-        end
 
         PICK:     state <= SUBTRACT;
         SUBTRACT: state <= TEST;
         TEST:     state <= FOLD;
         FOLD:     state <= COMPARE;
         COMPARE:  state <= STORE;
-
-        STORE: begin
-          lane  <= lane + 1'b1;
-          state <= (lane == 2'd3) ? TARGET : PICK;
-        end
-
-        TARGET: state <= LOAD;
-        LOAD:   state <= OFFSET;
-        OFFSET: state <= CHECK;
-
-        CHECK: begin
-          lane  <= lane + 1'b1;
-          state <= (lane == 2'd3) ? REPORT : LOAD;
-        end
+        STORE:    state <= (lane == 2'd3) ? TARGET : PICK;
+        TARGET:   state <= LOAD;
+        LOAD:     state <= OFFSET;
+        OFFSET:   state <= CHECK;
+        CHECK:    state <= (lane == 2'd3) ? REPORT : LOAD;
 
         // every lane must see the same block parity
         REPORT: begin
@@ -268,4 +270,27 @@ module link_align #(
         default: state <= IDLE;
       endcase
     end
+
+  // One copy of the search state for each lane, because each drives the
+  // select of 34 bits of the expected sequence and the lane counters.
+  logic search_end;
+
+  assign search_end = &found || timer == SEARCH_LAST;
+
+  (* keep *)
+  always_ff @(posedge clk or posedge rst)
+    if (rst)                               searching <= '0;
+    else if (state == IDLE && start)       searching <= '1;
+    else if (state == SEARCH && search_end) searching <= '0;
+
+  always_ff @(posedge clk)
+    case (state)
+      IDLE:          timer <= '0;
+      SEARCH: begin
+        timer <= timer + 1'b1;
+        lane  <= '0;
+      end
+      STORE, CHECK:  lane <= lane + 1'b1;
+      default: ;
+    endcase
 endmodule

@@ -77,20 +77,35 @@ module link_eye_scan #(
 
   assign head = ring[0];
 
+  // The two compares of the head record are made a cycle ahead on the record
+  // that becomes the head, which is ring[1] whenever the ring turns. Both
+  // records are compared and the turn only selects the result.
+  logic ring_turns, head_empty, head_longer;
+
+  assign ring_turns = state == CLEAR || state == RECORD || (state == CHOOSE && choose_step == 2'd2);
+
+  always_ff @(posedge clk) begin
+    head_empty  <= ring_turns ? ring[1].run_length == 0 : ring[0].run_length == 0;
+    head_longer <= ring_turns ? ring[1].run_length >= ring[1].best_length
+                              : ring[0].run_length >= ring[0].best_length;
+  end
+
   always_comb begin
     updated = head;
     if (state == CLEAR) begin
+      updated.run_start    = '0;
+      updated.best_start   = '0;
       updated.run_length   = '0;
       updated.best_length  = '0;
       updated.first_length = '0;
       updated.first_open   = 1'b1;
     end else if (!mismatch[0]) begin
-      if (head.run_length == 0) updated.run_start = tap;
+      if (head_empty) updated.run_start = tap;
       updated.run_length = head.run_length + 1'b1;
       if (head.first_open) updated.first_length = head.first_length + 1'b1;
-      if (head.run_length >= head.best_length) begin
+      if (head_longer) begin
         updated.best_length = head.run_length + 1'b1;
-        updated.best_start  = (head.run_length == 0) ? tap : head.run_start;
+        updated.best_start  = head_empty ? tap : head.run_start;
       end
     end else begin
       updated.run_length = '0;
@@ -98,68 +113,55 @@ module link_eye_scan #(
     end
   end
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      ring          <= '0;
-      merged_length <= '0;
-      chosen_length <= '0;
-      chosen_start  <= '0;
-      wraps         <= 1'b0;
-      centre        <= '0;
-      eye_small     <= 1'b0;
-    end else begin
-      case (state)
-        CLEAR, RECORD:
-          ring <= {updated, ring[3:1]};
+  // The records are cleared in CLEAR at the start of every scan, so they
+  // carry no reset.
+  always_ff @(posedge clk)
+    case (state)
+      CLEAR, RECORD:
+        ring <= {updated, ring[3:1]};
 
-        // A window that runs off tap 127 and one that starts at tap 0 are one
-        // window, because 128 taps cover nearly one bit period.
-        CHOOSE:
-          case (choose_step)
-            2'd0: begin
-              merged_length <= head.run_length + head.first_length;
-              wraps         <= head.run_length != 0 && head.first_length != 0;
+      // A window that runs off tap 127 and one that starts at tap 0 are one
+      // window, because 128 taps cover nearly one bit period.
+      CHOOSE:
+        case (choose_step)
+          2'd0: begin
+            merged_length <= head.run_length + head.first_length;
+            wraps         <= head.run_length != 0 && head.first_length != 0;
+          end
+          2'd1:
+            if (head.first_open) begin
+              chosen_start  <= 7'd0;
+              chosen_length <= 8'd128;
+            end else if (wraps && merged_length > head.best_length) begin
+              chosen_start  <= head.run_start;
+              chosen_length <= merged_length;
+            end else begin
+              chosen_start  <= head.best_start;
+              chosen_length <= head.best_length;
             end
-            2'd1:
-              if (head.first_open) begin
-                chosen_start  <= 7'd0;
-                chosen_length <= 8'd128;
-              end else if (wraps && merged_length > head.best_length) begin
-                chosen_start  <= head.run_start;
-                chosen_length <= merged_length;
-              end else begin
-                chosen_start  <= head.best_start;
-                chosen_length <= head.best_length;
-              end
-            default: begin
-              centre <= {chosen_start + chosen_length[7:1], centre[3:1]};
-              ring   <= {head, ring[3:1]};
-              if (chosen_length < MIN_EYE) eye_small <= 1'b1;
-            end
-          endcase
+          default: begin
+            centre <= {chosen_start + chosen_length[7:1], centre[3:1]};
+            ring   <= {head, ring[3:1]};
+            if (chosen_length < MIN_EYE) eye_small <= 1'b1;
+          end
+        endcase
 
-        IDLE:
-          eye_small <= 1'b0;
+      IDLE:
+        eye_small <= 1'b0;
 
-        default: ;
-      endcase
-    end
+      default: ;
+    endcase
 
   // ==========================================================================
   // Scan sequence
   // ==========================================================================
+  // Only the state, the delay controls and the pulses are reset. Every
+  // counter is loaded before the state that uses it.
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       state        <= IDLE;
-      timer        <= '0;
-      tap          <= '0;
-      lane_step    <= '0;
-      choose_step  <= '0;
-      centre_step  <= '0;
-      moving       <= '0;
       delay_load_n <= '0;
       delay_move   <= '0;
-      taps         <= '0;
       done         <= 1'b0;
       fail         <= 1'b0;
     end else begin
@@ -172,73 +174,42 @@ module link_eye_scan #(
           if (start) begin
             state        <= CLEAR;
             delay_load_n <= '0;
-            tap          <= '0;
-            taps         <= '0;
-            lane_step    <= '0;
           end
 
-        CLEAR: begin
-          lane_step <= lane_step + 1'b1;
+        CLEAR:
           if (lane_step == 2'd3) begin
             delay_load_n <= '1;
-            timer        <= '0;
             state        <= SETTLE;
           end
-        end
 
-        SETTLE: begin
-          timer <= timer + 1'b1;
-          if (timer == SETTLE_LAST) begin
-            timer <= '0;
-            state <= CHECK;
-          end
-        end
+        SETTLE:
+          if (timer == SETTLE_LAST) state <= CHECK;
 
-        CHECK: begin
-          timer <= timer + 1'b1;
+        CHECK:
           if (timer == CHECK_LAST) state <= RECORD;
-        end
 
-        RECORD: begin
-          lane_step <= lane_step + 1'b1;
-          if (lane_step == 2'd3) begin
-            state       <= (tap == 7'd127) ? CHOOSE : STEP;
-            choose_step <= '0;
-          end
-        end
+        RECORD:
+          if (lane_step == 2'd3) state <= (tap == 7'd127) ? CHOOSE : STEP;
 
         STEP: begin
           delay_move <= '1;
-          tap        <= tap + 1'b1;
-          timer      <= '0;
           state      <= SETTLE;
         end
 
-        CHOOSE: begin
-          choose_step <= (choose_step == 2'd2) ? 2'd0 : choose_step + 1'b1;
-          if (choose_step == 2'd2) begin
-            lane_step <= lane_step + 1'b1;
-            if (lane_step == 2'd3) begin
-              state        <= CENTRE;
-              delay_load_n <= '0;
-              centre_step  <= '0;
-              moving       <= '1;
-            end
+        CHOOSE:
+          if (choose_step == 2'd2 && lane_step == 2'd3) begin
+            state        <= CENTRE;
+            delay_load_n <= '0;
           end
-        end
 
         // one tap every second cycle, each lane up to its own centre
         CENTRE: begin
           delay_load_n <= '1;
-          centre_step  <= centre_step + 1'b1;
-          for (int l = 0; l < 4; l++)
-            if (centre_step[7:1] == centre[l]) moving[l] <= 1'b0;
           if (centre_step[0] && delay_load_n[0])
             for (int l = 0; l < 4; l++)
               if (moving[l]) delay_move[l] <= 1'b1;
           if (centre_step == 8'd255) begin
             state <= IDLE;
-            taps  <= centre;
             if (eye_small) fail <= 1'b1;
             else           done <= 1'b1;
           end
@@ -247,4 +218,52 @@ module link_eye_scan #(
         default: state <= IDLE;
       endcase
     end
+
+  always_ff @(posedge clk)
+    case (state)
+      IDLE:
+        if (start) begin
+          tap       <= '0;
+          lane_step <= '0;
+        end
+
+      CLEAR: begin
+        lane_step <= lane_step + 1'b1;
+        timer     <= '0;
+      end
+
+      SETTLE: begin
+        timer <= timer + 1'b1;
+        if (timer == SETTLE_LAST) timer <= '0;
+      end
+
+      CHECK:
+        timer <= timer + 1'b1;
+
+      RECORD: begin
+        lane_step   <= lane_step + 1'b1;
+        choose_step <= '0;
+      end
+
+      STEP: begin
+        tap   <= tap + 1'b1;
+        timer <= '0;
+      end
+
+      CHOOSE: begin
+        choose_step <= (choose_step == 2'd2) ? 2'd0 : choose_step + 1'b1;
+        if (choose_step == 2'd2) lane_step <= lane_step + 1'b1;
+        centre_step <= '0;
+        moving      <= '1;
+      end
+
+      CENTRE: begin
+        centre_step <= centre_step + 1'b1;
+        for (int l = 0; l < 4; l++)
+          if (centre_step[7:1] == centre[l]) moving[l] <= 1'b0;
+        if (centre_step == 8'd255) taps <= centre;
+      end
+
+      default: ;
+    endcase
 endmodule

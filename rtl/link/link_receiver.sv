@@ -25,7 +25,6 @@ module link_receiver #(parameter int LINK = 0) (
 );
   import rob_pkg::*;
 
-  logic link_rst;
   logic link_hold, fifo_hold, train_go, freeze;
 
   // ==========================================================================
@@ -33,10 +32,20 @@ module link_receiver #(parameter int LINK = 0) (
   // ==========================================================================
   // The hold is asserted asynchronously because the link clock may have
   // stopped, and it is released in the link clock once the clock is back.
-  reset_sync link_reset (
+  // Each group of control flip-flops takes its own copy, placed among its
+  // loads, so no reset net spans the receiver.
+  localparam int SEQUENCE_RST = 0;
+  localparam int SCAN_RST     = 1;
+  localparam int ALIGN_RST    = 2;
+  localparam int BLOCK_RST    = 3;
+  localparam int FIFO_RST     = 4;
+
+  logic [4:0] link_rst_copy;
+
+  reset_tree #(.COPIES(5)) link_reset (
     .clk  (link_clk),
     .arst (link_hold),
-    .rst  (link_rst)
+    .rst  (link_rst_copy)
   );
 
   // ==========================================================================
@@ -68,14 +77,14 @@ module link_receiver #(parameter int LINK = 0) (
   logic            taps_toggle;
   logic            trained_before;
 
-  sync_bit go_sync     (.clk(link_clk), .rst(link_rst), .d(train_go), .q(go_link));
-  sync_bit freeze_sync (.clk(link_clk), .rst(link_rst), .d(freeze),   .q(freeze_link));
+  sync_bit go_sync     (.clk(link_clk), .rst(link_rst_copy[SEQUENCE_RST]), .d(train_go), .q(go_link));
+  sync_bit freeze_sync (.clk(link_clk), .rst(link_rst_copy[SEQUENCE_RST]), .d(freeze),   .q(freeze_link));
 
   typedef enum logic [2:0] { WAIT_GO, SCAN, ALIGN, LOCK, LOST } train_e;
   train_e train_state;
 
-  always_ff @(posedge link_clk or posedge link_rst)
-    if (link_rst) begin
+  always_ff @(posedge link_clk or posedge link_rst_copy[SEQUENCE_RST])
+    if (link_rst_copy[SEQUENCE_RST]) begin
       train_state  <= WAIT_GO;
       scan_start   <= 1'b0;
       align_start  <= 1'b0;
@@ -134,7 +143,7 @@ module link_receiver #(parameter int LINK = 0) (
 
   link_eye_scan eye_scan (
     .clk          (link_clk),
-    .rst          (link_rst),
+    .rst          (link_rst_copy[SCAN_RST]),
     .start        (scan_start),
     .lane_bits    (lane_bits),
     .delay_load_n (delay_load_n),
@@ -146,7 +155,7 @@ module link_receiver #(parameter int LINK = 0) (
 
   link_align align (
     .clk       (link_clk),
-    .rst       (link_rst),
+    .rst       (link_rst_copy[ALIGN_RST]),
     .start     (align_start),
     .lane_bits (lane_bits),
     .word      (aligned_word),
@@ -167,7 +176,7 @@ module link_receiver #(parameter int LINK = 0) (
 
   link_block block_lock (
     .clk           (link_clk),
-    .rst           (link_rst),
+    .rst           (link_rst_copy[BLOCK_RST]),
     .word          (aligned_word),
     .search        (lock_search),
     .abandon       (lock_abandon),
@@ -186,7 +195,7 @@ module link_receiver #(parameter int LINK = 0) (
 
   async_fifo #(.WIDTH(36), .DEPTH_LOG2(10)) receive_fifo (
     .wr_clk      (link_clk),
-    .wr_rst      (link_rst),
+    .wr_rst      (link_rst_copy[FIFO_RST]),
     .wr_valid    (fifo_wr_valid),
     .wr_data     (fifo_wr_data),
     .wr_ready    (fifo_wr_ready),
@@ -222,8 +231,8 @@ module link_receiver #(parameter int LINK = 0) (
 
   logic locked_level, trained_level;
 
-  always_ff @(posedge link_clk or posedge link_rst)
-    if (link_rst) begin
+  always_ff @(posedge link_clk or posedge link_rst_copy[SEQUENCE_RST])
+    if (link_rst_copy[SEQUENCE_RST]) begin
       freeze_seen   <= 1'b0;
       freeze_ack    <= 1'b0;
       locked_level  <= 1'b0;

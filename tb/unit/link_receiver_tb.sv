@@ -30,7 +30,7 @@ module link_receiver_tb;
   logic [3:0]            lane_pad = '0;
   logic                  bp_pad;
   logic                  core_clk = 1'b0;
-  logic                  core_rst = 1'b1;
+  logic                  core_rst = 1'b0;
   logic                  link_reset_request = 1'b0;
   logic                  core_ready = 1'b1;
   logic                  buffer_full = 1'b0;
@@ -44,6 +44,10 @@ module link_receiver_tb;
   link_events_t          events;
 
   link_receiver #(.LINK(3)) dut (.*);
+
+  // The core reset rises at 1 ps, so that every asynchronous reset sees an
+  // edge even when the flip-flops start from random values.
+  initial #1 core_rst = 1'b1;
 
   // ==========================================================================
   // Checks

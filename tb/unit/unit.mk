@@ -21,7 +21,7 @@ age-unit:
 unit: library-test datapath-unit directory-unit link-unit mac-unit reply-unit age-unit \
       unit-spec-a unit-spec-b
 
-unit-planted: datapath-planted directory-planted mac-planted reply-planted age-planted \
+unit-planted: datapath-planted directory-planted mac-planted reply-planted age-planted link-planted \
               unit-spec-a-planted \
               unit-spec-b-planted
 

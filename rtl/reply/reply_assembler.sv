@@ -850,7 +850,9 @@ module reply_assembler
       buffer_read_data[slot] <= words[send_index];
   end
 
-`ifndef SYNTHESIS
+  // Simulation check only. The four-state flow elaborates the RTL in yosys
+  // without the SYNTHESIS define, and yosys has no $error task.
+`ifdef VERILATOR
   always_ff @(posedge clk)
     if (send_active && buffer_write[send_slot])
       $error("frame buffer slot %0d written while it is read out", send_slot);

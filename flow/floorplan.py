@@ -1,26 +1,45 @@
 # ============================================================================
-# floorplan.py : directory block RAMs kept to one row segment each
+# floorplan.py : block RAMs kept to row segments by their units
 # ============================================================================
 # Run with --pre-place. Without it the placer spreads a directory's 19 block
 # RAMs along a whole RAM row, up to 110 columns, and its issue logic sits far
 # from most of them. Each directory's blocks are kept to one segment of one
-# row on its link's side of the die, with room for about a third more blocks
-# than it has. Only block RAMs are constrained: they form no clusters, so the
-# legalizer never meets a chain split between a region and the rest of the
-# die. The LFE5U-85F has its RAM rows at y = 22, 46, 70 and 82.
+# row on its link's side of the die, the write FIFOs beside their SRAM
+# controller's pins and the reply buffers beside their MAC. Only block RAMs
+# are constrained: they form no clusters, so the legalizer never meets a
+# chain split between a region and the rest of the die. The LFE5U-85F has its
+# RAM rows at y = 22, 46, 70 and 82, with 28 sites from x = 4 to 64 and 24
+# sites from x = 69 to 120 in each row.
 
 import re
 import sys
 
-# Directory, RAM row segment (x0, y0, x1, y1) in tiles
+# Row segments (x0, y0, x1, y1) in tiles
 SEGMENTS = {
-    1: (4, 22, 64, 22),
-    0: (4, 46, 64, 46),
-    2: (4, 70, 64, 70),
-    4: (69, 22, 120, 22),
-    3: (69, 46, 120, 46),
-    5: (69, 70, 120, 70),
+    "upper_left":   (4, 22, 64, 22),
+    "upper_right":  (69, 22, 120, 22),
+    "middle_left":  (4, 46, 64, 46),
+    "middle_right": (69, 46, 120, 46),
+    "lower_left":   (4, 70, 64, 70),
+    "lower_right":  (69, 70, 120, 70),
+    "bottom_left":  (4, 82, 64, 82),
+    "bottom_right": (69, 82, 120, 82),
 }
+
+# Unit pattern and its segment
+UNITS = [
+    (r"directories\[1\]\.",      "upper_left"),
+    (r"directories\[0\]\.",      "middle_left"),
+    (r"directories\[2\]\.",      "lower_left"),
+    (r"directories\[4\]\.",      "upper_right"),
+    (r"directories\[3\]\.",      "middle_right"),
+    (r"directories\[5\]\.",      "lower_right"),
+    (r"link\[[01]\]\.writer\.",  "upper_left"),
+    (r"link\[[23]\]\.writer\.",  "upper_right"),
+    (r"link\[[45]\]\.writer\.",  "bottom_right"),
+    (r"port\[0\]\.(assembler|job_fifo)\.", "bottom_left"),
+    (r"port\[1\]\.(assembler|job_fifo)\.", "bottom_right"),
+]
 
 sites = {}
 for bel in ctx.getBels():
@@ -28,23 +47,30 @@ for bel in ctx.getBels():
         x, y, _ = str(bel).split("/")
         sites[str(bel)] = (int(x[1:]), int(y[1:]))
 
-members = {link: [] for link in SEGMENTS}
+for name, (x0, y0, x1, y1) in SEGMENTS.items():
+    ctx.createRectangularRegion(name, x0, y0, x1, y1)
+
+used = {name: 0 for name in SEGMENTS}
+matched = {pattern: 0 for pattern, _ in UNITS}
 for name, cell in ctx.cells:
-    match = re.match(r"directories\[(\d)\]\.", name.lstrip("\\"))
-    if cell.type == "DP16KD" and match:
-        members[int(match.group(1))].append(name)
+    if cell.type != "DP16KD":
+        continue
+    for pattern, segment in UNITS:
+        if re.match(pattern, name.lstrip("\\")):
+            ctx.constrainCellToRegion(name, segment)
+            used[segment] += 1
+            matched[pattern] += 1
+            break
 
 failed = False
-for link, (x0, y0, x1, y1) in SEGMENTS.items():
-    region = f"directory_{link}_rams"
-    ctx.createRectangularRegion(region, x0, y0, x1, y1)
+for name, (x0, y0, x1, y1) in SEGMENTS.items():
     room = sum(1 for x, y in sites.values() if x0 <= x <= x1 and y0 <= y <= y1)
-    for name in members[link]:
-        ctx.constrainCellToRegion(name, region)
-    print(f"floorplan: directory {link}, {len(members[link])} block RAMs in {room} sites")
-    if not members[link] or len(members[link]) > room:
+    print(f"floorplan: {name:13s} {used[name]:3d} block RAMs in {room} sites")
+    failed |= used[name] > room
+for pattern, count in matched.items():
+    if count == 0:
+        print(f"floorplan: no block RAM matches {pattern}")
         failed = True
 
 if failed:
-    print("floorplan: a directory has no block RAM or more than its segment holds")
     sys.exit(1)

@@ -83,10 +83,10 @@ pack: $(BUILD)/pack/pack.log
 # must meet timing and at least one of the others must too, hold included.
 # Timing and hold are both reported before the stage fails on either.
 PNR_OPTIONS := $(DEVICE) $(addprefix --lpf ,$(LPF_FILES)) --placer static --router router2 \
-               --detailed-timing-report
+               --pre-place flow/floorplan.py --detailed-timing-report
 
 $(BUILD)/pnr/inputs.sha256: FORCE
-	$(call content_hash,$(BUILD)/synth/card_top.json $(LPF_FILES) tools/timing_report.py tools/hold_report.py,$(PNR_OPTIONS) $(SEEDS) $(RELEASE_SEED) $(shell nextpnr-ecp5 --version 2>&1))
+	$(call content_hash,$(BUILD)/synth/card_top.json $(LPF_FILES) flow/floorplan.py tools/timing_report.py tools/hold_report.py,$(PNR_OPTIONS) $(SEEDS) $(RELEASE_SEED) $(shell nextpnr-ecp5 --version 2>&1))
 
 $(BUILD)/pnr/pnr.done: $(BUILD)/synth/card_top.json $(BUILD)/pnr/inputs.sha256
 	rm -f $(BUILD)/pnr/seed*.rc $(BUILD)/pnr/*.sdf

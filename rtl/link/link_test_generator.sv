@@ -51,10 +51,18 @@ module link_test_generator #(parameter int LINK = 0) (
   typedef enum logic [1:0] { GEN_BOF, GEN_DATA, GEN_EOF } step_e;
   step_e step;
 
-  always_comb
-    if (length < 12'(ROD_MIN_WORDS))  clamped_length = 12'(ROD_MIN_WORDS);
-    else if (length > 12'(MAX_WORDS)) clamped_length = 12'(MAX_WORDS);
-    else                              clamped_length = length;
+  // The length is one register value shared by the six links. Each link
+  // registers and clamps its own copy, kept so that synthesis does not merge
+  // the six into one cell that reaches across the die.
+  logic [11:0] length_copy;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    length_copy <= length;
+    if (length_copy < 12'(ROD_MIN_WORDS))  clamped_length <= 12'(ROD_MIN_WORDS);
+    else if (length_copy > 12'(MAX_WORDS)) clamped_length <= 12'(MAX_WORDS);
+    else                                   clamped_length <= length_copy;
+  end
 
   always_comb begin
     test_word.tag  = RX_DATA;

@@ -416,9 +416,9 @@ behind it.
        repeat.
    * - A3
      - The written-fragment count is reset with its write FIFO as one
-       unit,  A and unconfirmed fragments are stored with a new write-
-       lost flag.
-     - reset of one side left the count out of step for good, so new
+       unit, and unconfirmed fragments are stored with a new write-lost
+       flag.
+     - A reset of one side left the count out of step for good, so new
        fragments were never inserted or were inserted before their data.
    * - A4
      - A reset bridge stops and clears a running side synchronously in
@@ -454,3 +454,54 @@ behind it.
        header's header-size word.
      - The ROD header of the reference format has no length field, and
        the overrun and missing-trailer checks need one.
+   * - A10
+     - Each MAC keeps a journal of the requests it passes to the engine
+       in its receive domain and answers every request whose job a core
+       or SRAM-domain reset ended with a status-4 reply. A reply whose
+       tag matches no open entry is dropped.
+     - A request accepted just before a core reset got no reply at all,
+       and the farm could only time out. The receive domain is the one
+       that survives both resets.
+   * - A11
+     - A parity error found after the ROB status word has left sets
+       status 5 in the header of the reply's last datagram.
+     - Bit 24 of a status word that has left cannot be changed, so the
+       farm never learned of the error.
+   * - A12
+     - Error-log entries carry the full level-1 ID, a repeat count and,
+       for age reports, the head page and the age. Repeats of a link's
+       code merge into one entry, and every entry that is not stored is
+       counted in ERROR_LOG_LOST.
+     - The write-lost inserts after an SRAM reset overflowed the log
+       without a trace, and an age report naming only a page could not
+       be cleared.
+   * - A13
+     - The age-out unit keeps the level-1 ID of every head page in two
+       more EBR blocks per link.
+     - The later change of the requirements has the scan report
+       fragments, which the farm clears by ID.
+   * - A14
+     - The PHY resets leave the SRAM-domain reset and follow the board
+       reset and PHY_CONTROL, and an MDIO master serves both PHYs from
+       the register bus.
+     - A domain reset must not drop both Ethernet links, and the PHYs
+       could not be managed.
+   * - A15
+     - The block RAMs of each directory, of the write FIFOs and of the
+       reply buffers are kept to segments of the RAM rows by their
+       units (section 11.1).
+     - The placer spread a directory's blocks along a whole RAM row, and
+       the read address crossed up to 74 tiles after ten nanoseconds of
+       issue logic (runs 6 and 7).
+   * - A16
+     - The reply assembler issues a read only with frame-buffer room for
+       the whole burst, so read returns are a pipeline without back
+       pressure. Completion tokens pass a register stage.
+     - The ready of the read return and of the token FIFO crossed the
+       die inside the SRAM clock's worst paths.
+   * - A17
+     - Only control state is reset in the units. Data registers carry no
+       reset, and the link-domain reset reaches its flip-flops through
+       local copies.
+     - One link reset drove 809 flip-flops across 78 tiles, and resets
+       on data registers keep flip-flops from sharing slices.

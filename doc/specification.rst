@@ -371,17 +371,51 @@ named in the README.
 
 The pins fix the outline of the floorplan. The six link receivers sit by
 their pins on the left (links 0 to 2) and right (links 3 to 5) edges, between
-rows 29 and 56. The SRAM controllers sit under the top edge (SRAM 0 on the
-left, SRAM 1 on the right) and at the bottom-right corner (SRAM 2), and the
-two MACs at the lower left and lower right. The input handlers, directories,
-engines and assemblers have no pins and are free to sit between them.
+rows 29 and 56. SRAM 0 has its pins on the top edge at the left, SRAM 1 on
+the top edge at the right and SRAM 2 at the bottom-right corner, and the two
+PHYs on the left and right edges between rows 47 and 65. Links 0 and 1 write
+to SRAM 0, links 2 and 3 to SRAM 1 and links 4 and 5 to SRAM 2, so only the
+write stream of link 2 crosses the die.
 
-Without constraints the placer spreads every unit thinly over a large part
-of the die (the picture in the run records), and the remaining worst paths of
-the core, SRAM and receive clocks are short paths inside one unit with about
-10 ns of routing. flow/floorplan.py holds regions that keep each pin-bound
-unit beside its pins. It is not part of the release flow, because no run has
-yet placed the design with it (runs/2026-12-20-pnr-4.md).
+The LFE5U-85F has its 208 block RAMs in four rows, at y = 22, 46, 70 and 82,
+each with 28 sites between x = 4 and 64 and 24 sites between x = 69 and 120.
+The directories hold 114 of the card's 170 blocks. Left to itself, the
+placer spreads the 19 blocks of one directory along a whole row (up to 110
+columns), and the issue logic then reaches most of them across half the die
+(place and route runs 6 and 7). flow/floorplan.py therefore keeps the block
+RAMs of each unit to one segment of a row, on the side of the die where the
+unit's pins or partners are. The segments are listed below.
+
+============= ============== ====================================== ==========
+Segment       Sites          Units                                  Blocks
+============= ============== ====================================== ==========
+Row 22 left   28, x 4 to 64  Directory 1, write FIFOs of links 0, 1 23
+Row 22 right  24, x 69 to    Directory 4, write FIFOs of links 2, 3 23
+              120
+Row 46 left   28             Directory 0                            19
+Row 46 right  24             Directory 3                            19
+Row 70 left   28             Directory 2                            19
+Row 70 right  24             Directory 5                            19
+Row 82 left   28             Reply buffers and job FIFO of port 0   3
+Row 82 right  24             Reply buffers and job FIFO of port 1,  7
+                             write FIFOs of links 4, 5
+============= ============== ====================================== ==========
+
+Each directory sits on the side of its link's pins, in the row nearest
+them. The write FIFOs sit on the row nearest their SRAM controller's pins,
+and the reply buffers beside their MAC. Only block RAMs are constrained and
+the logic is left free to gather around them, because block RAMs form no
+clusters. Regions that constrained logic cells did not place: a carry chain
+split between a region and the rest of the die stops the heap legalizer
+(run 4), and with whole clusters kept together the heap legalizer still
+fills a small region with unconstrained cells first while the static
+legalizer stalls (run 7). Locking every block RAM to fixed adjacent sites
+placed, but the router diverged (run 6).
+
+The script fails when a unit it names has no block RAM or a segment is
+given more blocks than it has sites, so a renamed unit cannot silently drop
+out of the floorplan. The placement of the release run is drawn in
+runs/placement.png.
 
 12 Verification
 ===============

@@ -284,12 +284,15 @@ Status Meaning
 Every accepted request of the get-fragment or clear service gets exactly one
 reply whose last datagram carries status 0, 5 or 4, or one busy or bad-message
 reply. A status-4 reply is a single datagram of the five header words with
-datagram index 0, count 1 and total 0. It is sent within 100 us after the
+datagram index 0, count 1 and total 0. Header words 1 and 2 are zero when
+the request did not carry them. It is sent within 100 us after the
 reset that ended the job is released, after any datagrams of the cut reply
-that had already left. Status 5 is carried in the header of the last
-datagram of the reply. A reply longer
-than 363 words is split into datagrams of 363 words, the last one shorter, so
-no frame exceeds 1500 bytes of IP packet. The datagrams of one reply are sent
+that had already left, and no datagram of the cut reply follows it. Status 5
+is carried in the header of the last datagram of the reply. Each port holds
+at most 32 messages of UDP port 50000 whose replies have not been sent. A
+further message is dropped without a reply and counted in UDP_DROPS. A reply
+longer than 363 words is split into datagrams of 363 words, the last one
+shorter, so no frame exceeds 1500 bytes of IP packet. The datagrams of one reply are sent
 in order and never interleaved with another reply of the same port.
 
 5.4 Fragment reply
@@ -468,7 +471,10 @@ SRAM          Replies in progress are stopped, every request accepted and
               not yet answered gets a status-4 reply, fragments whose data
               was not yet written are stored with the write-lost flag. The
               PHY resets are not touched.
-RX *p*        Frames in progress on port *p* are dropped
+RX *p*        Frames in progress on port *p* are dropped. Requests accepted
+              on port *p* before the reset and not yet answered get no
+              reply, and their late replies are dropped. This is the one
+              case in which an accepted request goes unanswered.
 Register bus  Counters return to zero, configuration returns to defaults,
               the error log is emptied, the PHYs are held in reset for 10 ms
 ============= ===============================================================

@@ -29,8 +29,12 @@ FIFO. A message that arrives while the logic behind a port is in reset is
 therefore delivered when the reset ends and is never dropped for it. Note that
 a message already whole in the FIFO when the reset starts is cleared with it.
 
-The MAC contains five EBR blocks: the 512-word receive ring and four
-asynchronous FIFOs of 512 x 36 words.
+Every message passed to the request engine takes an entry in the port's
+request journal (section 8.10), which lets the MAC answer a request itself
+when a core or SRAM-domain reset has ended its job.
+
+The MAC contains six EBR blocks: the 512-word receive ring, four
+asynchronous FIFOs of 512 x 36 words and the 256 x 32 journal record store.
 
 8.2 Ports
 ---------
@@ -55,6 +59,8 @@ tx_clk90            1         TX 90      125 MHz at 90 degrees, clock output onl
 mac_address         48        register   Port MAC address, quasi-static
 ip_address          32        register   Port IPv4 address, quasi-static
 core_clk, core_rst  1, 1      core       Clock and reset of the message stream
+core_ready          1         core       Core ready flag, latched once per core reset
+sram_in_reset       1         SRAM       SRAM domain held in reset
 msg_word            36        core       UDP 50000 messages, msg_word_t
 msg_valid, ready    1, 1      core       Message stream handshake
 reg_clk, reg_rst    1, 1      register   Clock and reset of the management streams
@@ -66,15 +72,18 @@ reply_word          36        SRAM       Reply datagrams, descriptor first
 reply_valid, ready  1, 1      SRAM       Reply datagram handshake
 rx_in_reset         1         RX         RX domain held in reset
 rx_events           6         RX         Receive event pulses (section 8.5)
-tx_events           2         SRAM       Transmit event pulses (section 8.5)
+tx_events           4         SRAM       Transmit event pulses (section 8.5)
 =================== ========= ========== =================================================
 
 The message streams carry four descriptor words and then the UDP payload in
 big-endian words, the last one zero-padded. The descriptors of received
-messages hold the sender's MAC address (``{16'h0, mac[47:32]}``, then
+messages hold the sender's MAC address (``{9'h0, tag, mac[47:32]}``, then
 ``mac[31:0]``), its IP address and ``{udp_source_port, payload_bytes}``. The
-descriptors of replies hold ``{dst_mac[47:32], dst_port}``, ``dst_mac[31:0]``,
-the destination IP address and ``{src_port, payload_bytes}``.
+7-bit journal tag is ``{valid, generation, slot}`` and is zero on the
+management stream. The descriptors of reply datagrams hold
+``{dst_mac[47:32], dst_port}``, ``dst_mac[31:0]``, the destination IP address
+and ``{9'h0, tag, payload_bytes}``. Management replies keep
+``{src_port, payload_bytes}`` in word 3.
 
 8.3 Receive path
 ----------------
@@ -132,19 +141,24 @@ words). The forwarder copies one word per cycle, four times the arrival rate
 of one word per four bytes, so the ring cannot fill in operation. Frames are
 still taken while the forwarder waits for a FIFO in reset, and a frame that
 would overfill the ring or its 16-entry commit queue is dropped and counted in
-UDP_DROPS, or in IP_DROPS below UDP. Before copying, the forwarder waits one
-cycle for the FIFO's registered fill level and compares the free words with
-the message length.
+UDP_DROPS, or in IP_DROPS below UDP. Before copying, the forwarder waits two
+cycles, one for the FIFO's registered fill level and one for the registered
+comparison of the free words with the message length.
 
 8.4 Transmit path
 -----------------
 
 The transmit side takes its three sources through two-entry register slices
-and serves them round robin, starting after the source it served last. It
-reads the four descriptor words of the chosen source, and a management reply
-then waits until its FIFO holds the whole payload. A reply datagram from the
-reply assembler is whole in the assembler's frame buffer before it is offered,
-and a control message is written into its FIFO in one burst, so neither waits.
+and serves them round robin, starting after the source it served last. A
+fetch side reads the four descriptor words of the chosen source and, once the
+framer has started the frame, moves the payload into an eight-word queue at
+one word per cycle. The framer takes one word per four bytes from the queue.
+The fetch side is therefore done with a message while the framer still holds
+several words of it, and it reads the next descriptor and has its tag checked
+while the current frame is on the wire. A management reply waits until its
+FIFO holds the whole payload. A reply datagram from the reply assembler is
+whole in the assembler's frame buffer before it is offered, and a control
+message is written into its FIFO in one burst, so neither waits.
 
 Every frame is sent as 7 preamble bytes, the delimiter, the headers, the
 payload, zero padding up to 60 bytes and the FCS. At least 12 idle bytes
@@ -161,15 +175,32 @@ IPv4 flags and offset        DF set, offset 0
 IPv4 TTL                     64
 IPv4 protocol                17 (UDP) or 1 (ICMP)
 IPv4 header checksum         Computed during the preamble
-UDP source port              From the descriptor (50000 or 50001)
+UDP source port              50000 for reply datagrams and status-4 replies,
+                             from the descriptor for management replies
 UDP checksum                 0
 ARP reply                    Oper 2, sender = port MAC and IP, target = requester
 ============================ =====================================================
 
-A source that runs dry in the middle of a payload cannot occur in operation.
+A reply datagram or a status-4 reply is framed only after the journal has
+accepted its tag (section 8.10). A datagram whose tag is rejected, or that
+carries no tag, is read from its source and dropped. The check is a round
+trip through a handshake to the RX domain of about 20 cycles from the last
+descriptor word. When the fetch side leaves a full-size datagram, at least
+six words (24 bytes) of it are still queued, so with the FCS and the gap the
+check has about 40 cycles and the next frame follows after exactly 12 idle
+bytes. A check only delays the first frame after an idle line.
+
+The bytes pass one register before the pins, and the CRC is computed from
+that register. The FCS is placed in the same stage, which adds one cycle
+between the framer and the pins and leaves the gap unchanged.
+
+A queue that runs dry in the middle of a payload cannot occur in operation.
 If it does, after a reset of the far side of a FIFO, the frame is completed
-with zero bytes and an inverted FCS, so the PHY's partner drops it. Words
-left over from a cut message are dropped while the transmit side is idle.
+with zero bytes and an inverted FCS, so the PHY's partner drops it. Words of
+a message beyond the end of its frame are dropped by the fetch side, and
+words left over from a cut message are dropped while the fetch side is idle.
+The fetch side stops at the first word of the next message, so a message
+whose end was cleared by a FIFO reset does not take the next one with it.
 
 8.5 Events
 ----------
@@ -188,6 +219,10 @@ rx_events  4      A frame was dropped below UDP (IP_DROPS)
 rx_events  5      A UDP datagram was dropped (UDP_DROPS)
 tx_events  0      A frame was sent (TX_FRAMES)
 tx_events  1      A UDP datagram was sent, reply or management (DATAGRAMS)
+tx_events  2      The last datagram of a reply with status 4 was sent
+                  (LOST_REPLIES)
+tx_events  3      The last datagram of a reply with status 5 was sent
+                  (PARITY_REPLIES)
 ========== ====== ==========================================================
 
 8.6 Clock crossings and resets
@@ -288,33 +323,148 @@ of fragment data. The level-2 and event-building loads of section 10.3 use the
 same 66 bytes. A reply of only a header (20 bytes) needs no padding and takes
 86 bytes. An ARP reply is padded from 42 to 60 bytes.
 
-8.10 Results
+8.10 Request journal
+--------------------
+
+Each port keeps a journal of 32 entries in its RX domain, the one domain
+that survives core and SRAM-domain resets. The forwarder gives every message
+for UDP port 50000 a free entry, chosen round robin, and writes its tag into
+bits 22:16 of descriptor word 0. The first seven words of the message (the
+four descriptor words and request words 0 to 2) are kept in the record store
+at ``slot x 8``. The entry is opened once the message is whole in its FIFO.
+A message that finds the journal full is dropped and counted in UDP_DROPS.
+The generation bit of a slot flips at every use and is not reset, so a reply
+from before an RX reset does not match a reused slot.
+
+The entry states and their transitions are listed below.
+
+=============== ===================================== ======================
+State           Left when                             To
+=============== ===================================== ======================
+FREE            Message whole in the message FIFO     OPEN (LOST if a core
+                                                      reset began meanwhile)
+OPEN            Last datagram of its reply sent       FREE
+OPEN            Core or SRAM-domain reset begins      LOST
+LOST            Status-4 reply written to the control QUEUED
+                FIFO while the reply path is back
+LOST            Last datagram of its reply sent       FREE
+QUEUED          Status-4 reply sent                   FREE
+QUEUED          SRAM-domain reset begins              LOST
+=============== ===================================== ======================
+
+The transmit side checks the tag of every reply datagram (entry OPEN, same
+generation) and of every status-4 reply (entry QUEUED) before framing it. It
+closes the entry when the last datagram of the reply (index equal to count
+minus 1 in reply header word 3) has left with a good FCS. Checks and closes
+cross to the RX domain through one ``handshake_bridge``. Its transmit side is
+reset only with the RX domain, so a close raised just before an SRAM-domain
+reset still arrives. A check that gets no answer within 255 cycles fails.
+
+Because the check of the next frame runs while the current frame is sent, a
+duplicate of the last datagram of a reply can pass its check before the
+current frame closes the entry. The transmit side therefore turns a passed
+check into a failed one when a close of the same tag is raised before the
+frame starts. Closes wait in a queue of two and are sent before any check,
+so a check requested after a close always sees its result.
+
+A close that meets a stopped receive clock is held at the head of the queue
+and sent again unchanged after each 8 ms bridge time-out until it is
+answered, so it is never lost. While it waits, every check fails on its own
+255-cycle limit, so at most the frame on the wire and the frame already
+checked can add a close, and the queue cannot overflow. A tagged frame is
+not started while the queue is full.
+
+The reply path is back when the synchronized ``core_ready`` is high and the
+synchronized ``sram_in_reset`` is low. Both pass three ``sync_bit`` stages,
+one more than the message FIFO needs to close on a core reset, so a message
+copied after the reset has been seen always meets a closed FIFO. A message
+copied while a core reset begins is committed as LOST, because the reset may
+clear it from the FIFO. The status-4 reply is built by the forwarder from
+the record as nine control words and framed by the transmit side as a UDP
+datagram of 20 bytes from port 50000 to the requester. Its header is the
+request's word 0 with status 4 and service bit 7 set, the address fields,
+``{16'd0, 16'd1}`` and 0.
+
+The record words of request words 0 to 2 are written only for words that
+the request carries. The status-4 reply sends a record word as zero when the
+payload length stored in descriptor word 3 shows that the request did not
+carry it, so a short request never shows words left from an earlier use of
+its slot.
+
+A single generation bit lets a very late reply match again once its slot has
+been reused twice. The free scan waits at each free slot until a message
+takes it and steps past busy ones, so between two uses of a slot every other
+free slot is taken once. With at most 16 entries busy, which is the number
+of requests the engine holds outstanding, a slot is reused after at least 16
+further messages on its port and reused twice after at least 32. At most one
+message arrives per 672 ns (a 64-byte frame with preamble and gap), so a
+reply must be at least 21.5 us late, and it must arrive while the second
+user of the slot is still open. Entries held by messages still queued for
+the engine or by busy replies not yet sent shorten this bound, down to two
+messages with 31 entries busy.
+
+An RX reset empties the journal. Replies to entries from before it are then
+dropped, and their requests get no reply. A reply dropped because its check
+timed out, which only happens while the receive clock is stopped, leaves its
+entry open until the next core or SRAM-domain reset sends a status-4 reply
+for it.
+
+8.11 Results
 ------------
 
 The unit was synthesized alone with ``synth_ecp5 -nowidelut`` and placed and
 routed out of context with the static placer at a third above each clock, on
-two seeds. In these runs the DDR cells are replaced by plain flip-flops,
-because nextpnr accepts an ODDRX1F only on a top-level pin. The results are
-given below.
+seeds 1 and 2. In these runs the DDR cells are replaced by plain flip-flops,
+because nextpnr accepts an ODDRX1F only on a top-level pin. The figures
+before the journal, with the first build of the journal and with the current
+design are given below.
 
-=================== ================ ================ ==========
-Figure              Seed 1           Seed 2           Target
-=================== ================ ================ ==========
-LUT4 (with carry)   2779             2779
-Flip-flops          2365             2365
-EBR                 5                5                6
-rgmii_rxc           185.8 MHz        187.3 MHz        167 MHz
-tx_clk              183.3 MHz        178.5 MHz        167 MHz
-core_clk            241.3 MHz        232.6 MHz        120 MHz
-reg_clk             228.4 MHz        210.8 MHz        67 MHz
-=================== ================ ================ ==========
+=========== ============= ============= ============= =========
+Clock       Before        First         Current       Target
+            journal       journal       design
+            (seed 1, 2)   (seed 1, 2)   (seed 1, 2)
+=========== ============= ============= ============= =========
+rgmii_rxc   167.9, 169.2  161.6, 175.3  184.6, 179.8  167 MHz
+tx_clk      166.2, 178.5  162.7, 169.4  178.9, 176.0  167 MHz
+core_clk    209.0, 249.7  237.6, 271.6  245.8, 269.1  120 MHz
+reg_clk     200.5, 213.6  236.0, 206.2  242.8, 238.0  67 MHz
+=========== ============= ============= ============= =========
 
-Three changes brought both MAC clocks over their targets, where earlier runs
-gave 138 to 175 MHz depending on the seed. The receive ring output passes a
-second register before the FIFOs, the transmit sources pass two-entry slices
-that take block RAM data straight into flip-flops, and the frame lengths, the
-source choice and the room in the commit queue are computed from registered
-values one cycle ahead of use.
+Every clock meets its target on both seeds. The paths that limited the
+first build and their fixes are listed below. Header fields, descriptor
+copies, queue words and other data registers carry no reset.
+
+========== ============================================ ==========================================
+Clock      Path                                         Fix
+========== ============================================ ==========================================
+rgmii_rxc  FIFO free words, room test, forwarder        Room test registered, decision waits two
+           enables                                      cycles (section 8.3)
+rgmii_rxc  IPv4 and UDP length tests into the commit    Length tests registered
+           decision
+rgmii_rxc  Byte index against the IPv4 length into      Test registered, made one byte early
+           the commit decision
+tx_clk     Descriptor word 0 kind test, frame length    Kind taken at word 0, length at word 3,
+           adder                                        IP length one cycle later
+tx_clk     Check answer tag compare into the check      Compare registered
+           state
+tx_clk     Source select, pop, queue count              One-hot source select, queue room
+                                                        registered
+tx_clk     Frame start enabling the frame's copy of     Copies loaded through the gap, readiness
+           the descriptor                               registered
+tx_clk     Byte select, CRC step, CRC register          CRC taken from an output register
+========== ============================================ ==========================================
+
+The remaining worst paths are the journal record block RAM output into its
+stage register on rgmii_rxc (5.4 ns on both seeds), and the reply count
+compare (seed 1) and a source slice into the fetch side (seed 2) on tx_clk.
+
+Three latencies inside the unit have changed. The receive latency of a
+message to its FIFO grows by one cycle for the registered room test, on top
+of the two cycles of the first journal build (write plan and the register
+behind the block RAMs). The transmit path adds one cycle between the framer
+and the pins. The first frame after an idle line waits for its tag check,
+about 20 cycles for a reply datagram or status-4 reply. None of these is
+visible as a change of the inter-frame gap or of any rate.
 
 The unit testbench (``gmac_tb``) drives frames through an RGMII model with a
 2 ns receive clock delay and a receive clock 250 ppm off the transmit clock,
@@ -324,11 +474,44 @@ and 1472 data bytes and an oversized one, UDP payloads of 0 to 1472 bytes on
 both ports, drops for a bad FCS, RX_ER, a bad header checksum, IPv4 options,
 both kinds of fragment, another MAC or IP address, a closed port, an unknown
 protocol, a UDP length beyond its packet and an IPv4 length beyond its frame,
-a full message FIFO with random stalls, reply datagrams with padding and the 12-byte gap, a
+a full message FIFO with random stalls, reply datagrams with padding, a
 management reply held until whole, a register bus reset while one waits, an
 RX reset in the middle of a frame and an SRAM-domain reset in the middle of a
-transmitted frame. It passes 69 of 69 checks, also with ``CDC_JITTER``, and it
-catches each of the eleven bugs planted in the receive and transmit logic. The
-path that ends a frame with an inverted FCS when a source runs dry is not
-reached by any case, and the ring overflow guard cannot be reached in
-operation (section 8.3), so neither is tested.
+transmitted frame.
+
+The journal cases cover a tagged request closed by its reply, a second reply
+to a closed entry, a reply of two datagrams sent 12 idle bytes apart followed
+at once by a duplicate of its last datagram, an untagged datagram, a wrong
+generation, a core reset and an SRAM-domain reset with open entries (one
+status-4 reply each after the reply path is back, none before, late replies
+dropped, LOST_REPLIES and PARITY_REPLIES events), a full journal (32 taken,
+the 33rd dropped and counted), a stale reply to a reused slot, 32 status-4
+replies at once, the status-4 reply of a one-word request sent into a slot
+that held a longer one, a close raised while the receive clock is stopped for
+9 ms (taken after the clock returns, and a reply checked meanwhile dropped
+with its entry left open), and an RX reset that empties the journal.
+
+The results of the runs are given below.
+
+=============================== ==================== ==========================
+Run                             Result               Failing check
+=============================== ==================== ==========================
+``gmac_tb``                     93 of 93             None
+``gmac_tb`` with ``CDC_JITTER`` 93 of 93             None
+``spec_gmac_tb``                46 of 70             Tag in message word 0,
+                                                     untagged replies dropped
+Planted faults, ``gmac_tb`` and 29 of 29 caught        None
+``reg_block_tb``
+=============================== ==================== ==========================
+
+A close survives a bridge time-out by two means, because it stays queued
+until answered and a retry repeats the held request word. The planted fault
+for the stopped receive clock therefore breaks the retry word itself. A first
+choice, which popped the close when it was sent, was still repeated by the
+retry and went uncaught, so it was replaced.
+
+The independent testbench predates the journal. It expects descriptor word 0
+of a message with bits 31:16 zero and sends reply datagrams without a tag,
+which the MAC now drops. The path that ends a frame with an inverted FCS when
+a source runs dry is not reached by any case, and the ring overflow guard
+cannot be reached in operation (section 8.3), so neither is tested.

@@ -22,6 +22,8 @@ module gmac #(parameter int PORT = 0) (
   input  logic [31:0]           ip_address,
   input  logic                  core_clk,
   input  logic                  core_rst,
+  input  logic                  core_ready,
+  input  logic                  sram_in_reset,
   output rob_pkg::msg_word_t    msg_word,
   output logic                  msg_valid,
   input  logic                  msg_ready,
@@ -38,7 +40,7 @@ module gmac #(parameter int PORT = 0) (
   output logic                  reply_ready,
   output logic                  rx_in_reset,
   output logic [5:0]            rx_events,
-  output logic [1:0]            tx_events
+  output logic [3:0]            tx_events
 );
   import rob_pkg::*;
 
@@ -73,25 +75,30 @@ module gmac #(parameter int PORT = 0) (
   logic [7:0] rx_byte, pin_byte;
   logic       rx_dv, pin_dv;
   logic       rx_err, pin_err;
+  logic       rx_sfd, rx_preamble;
 
   // Two stages, so the placer can bridge the distance from the pins to the
-  // parser without the captured byte driving its wide fanout directly.
+  // parser without the captured byte driving its wide fanout directly. The
+  // delimiter and preamble tests are made on the first stage, which keeps
+  // them off the parser's frame-start path.
   always_ff @(posedge rgmii_rxc or posedge rx_rst)
     if (rx_rst) begin
-      pin_byte <= '0;
-      pin_dv   <= 1'b0;
-      pin_err  <= 1'b0;
-      rx_byte  <= '0;
-      rx_dv    <= 1'b0;
-      rx_err   <= 1'b0;
+      pin_dv <= 1'b0;
+      rx_dv  <= 1'b0;
+      rx_sfd <= 1'b0;
     end else begin
-      pin_byte <= {fall_sample[3:0], rise_sample[3:0]};
-      pin_dv   <= rise_sample[4];
-      pin_err  <= rise_sample[4] ^ fall_sample[4];
-      rx_byte  <= pin_byte;
-      rx_dv    <= pin_dv;
-      rx_err   <= pin_err;
+      pin_dv <= rise_sample[4];
+      rx_dv  <= pin_dv;
+      rx_sfd <= pin_dv && pin_byte == mac_pkg::SFD_BYTE;
     end
+
+  always_ff @(posedge rgmii_rxc) begin
+    pin_byte    <= {fall_sample[3:0], rise_sample[3:0]};
+    pin_err     <= rise_sample[4] ^ fall_sample[4];
+    rx_byte     <= pin_byte;
+    rx_err      <= pin_err;
+    rx_preamble <= pin_byte == mac_pkg::PREAMBLE_BYTE;
+  end
 
   // ==========================================================================
   // Port addresses in the receive and transmit domains
@@ -116,12 +123,35 @@ module gmac #(parameter int PORT = 0) (
   logic [2:0][DEPTH_LOG2:0] rx_fifo_level;
   logic [2:0]              rx_fifo_in_reset;
 
+  logic        path_back;
+  logic        core_begin;
+  logic        sram_begin;
+  logic        free_valid;
+  logic [4:0]  free_slot;
+  logic        free_generation;
+  logic        journal_full;
+  logic        commit_entry;
+  logic [4:0]  commit_slot;
+  logic        commit_generation;
+  logic        commit_lost;
+  logic        record_write;
+  logic [7:0]  record_write_address;
+  logic [31:0] record_write_data;
+  logic [7:0]  record_read_address;
+  logic [31:0] record_read_data;
+  logic        job_valid;
+  logic [4:0]  job_slot;
+  logic        job_generation;
+  logic        job_done;
+
   mac_rx #(.FIFO_DEPTH_LOG2(DEPTH_LOG2)) receive (
     .clk           (rgmii_rxc),
     .rst           (rx_rst),
     .rx_byte       (rx_byte),
     .rx_dv         (rx_dv),
     .rx_err        (rx_err),
+    .rx_sfd        (rx_sfd),
+    .rx_preamble   (rx_preamble),
     .own_mac       (rx_address[79:32]),
     .own_ip        (rx_address[31:0]),
     .fifo_valid    (rx_fifo_valid),
@@ -129,8 +159,83 @@ module gmac #(parameter int PORT = 0) (
     .fifo_ready    (rx_fifo_ready),
     .fifo_level    (rx_fifo_level),
     .fifo_in_reset (rx_fifo_in_reset),
+    .path_back            (path_back),
+    .core_begin           (core_begin),
+    .sram_begin           (sram_begin),
+    .free_valid           (free_valid),
+    .free_slot            (free_slot),
+    .free_generation      (free_generation),
+    .journal_full         (journal_full),
+    .commit_entry         (commit_entry),
+    .commit_slot          (commit_slot),
+    .commit_generation    (commit_generation),
+    .commit_lost          (commit_lost),
+    .record_write         (record_write),
+    .record_write_address (record_write_address),
+    .record_write_data    (record_write_data),
+    .record_read_address  (record_read_address),
+    .record_read_data     (record_read_data),
+    .job_valid            (job_valid),
+    .job_slot             (job_slot),
+    .job_generation       (job_generation),
+    .job_done             (job_done),
     .events        (rx_events)
   );
+
+  // ==========================================================================
+  // Request journal
+  // ==========================================================================
+  // The journal outlives core and SRAM-domain resets, so its transmit side
+  // is reset with the receive domain only.
+  logic       journal_tx_rst;
+  logic       check_request;
+  logic       check_queued;
+  logic [6:0] check_tag;
+  logic       check_answer_valid;
+  logic       check_accept;
+  logic [6:0] check_answer_tag;
+  logic       close_valid;
+  logic [6:0] close_tag;
+  logic       close_full;
+
+  reset_sync journal_tx_reset (.clk(tx_clk), .arst(rx_arst), .rst(journal_tx_rst));
+
+  mac_journal journal (
+    .clk                  (rgmii_rxc),
+    .rst                  (rx_rst),
+    .core_ready           (core_ready),
+    .sram_in_reset        (sram_in_reset),
+    .path_back            (path_back),
+    .core_begin           (core_begin),
+    .sram_begin           (sram_begin),
+    .free_valid           (free_valid),
+    .free_slot            (free_slot),
+    .free_generation      (free_generation),
+    .full                 (journal_full),
+    .commit               (commit_entry),
+    .commit_slot          (commit_slot),
+    .commit_generation    (commit_generation),
+    .commit_lost          (commit_lost),
+    .record_write         (record_write),
+    .record_write_address (record_write_address),
+    .record_write_data    (record_write_data),
+    .record_read_address  (record_read_address),
+    .record_read_data     (record_read_data),
+    .job_valid            (job_valid),
+    .job_slot             (job_slot),
+    .job_generation       (job_generation),
+    .job_done             (job_done),
+    .tx_clk               (tx_clk),
+    .tx_port_rst          (journal_tx_rst),
+    .check_request        (check_request),
+    .check_queued         (check_queued),
+    .check_tag            (check_tag),
+    .check_answer_valid   (check_answer_valid),
+    .check_accept         (check_accept),
+    .check_answer_tag     (check_answer_tag),
+    .close_valid          (close_valid),
+    .close_tag            (close_tag),
+    .close_full           (close_full));
 
   async_fifo #(.WIDTH(36), .DEPTH_LOG2(DEPTH_LOG2)) message_fifo (
     .wr_clk(rgmii_rxc), .wr_rst(rx_rst), .wr_valid(rx_fifo_valid[0]), .wr_data(rx_fifo_data),
@@ -191,6 +296,15 @@ module gmac #(parameter int PORT = 0) (
     .reply_word    (reply_word),
     .reply_valid   (reply_valid),
     .reply_ready   (reply_ready),
+    .check_request      (check_request),
+    .check_queued       (check_queued),
+    .check_tag          (check_tag),
+    .check_answer_valid (check_answer_valid),
+    .check_accept       (check_accept),
+    .check_answer_tag   (check_answer_tag),
+    .close_valid        (close_valid),
+    .close_tag          (close_tag),
+    .close_full         (close_full),
     .tx_byte       (tx_byte),
     .tx_en         (tx_en),
     .events        (tx_events)

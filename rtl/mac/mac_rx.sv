@@ -9,6 +9,8 @@ module mac_rx #(
   input  logic [7:0]                   rx_byte,
   input  logic                         rx_dv,
   input  logic                         rx_err,
+  input  logic                         rx_sfd,
+  input  logic                         rx_preamble,
   input  logic [47:0]                  own_mac,
   input  logic [31:0]                  own_ip,
 
@@ -18,6 +20,27 @@ module mac_rx #(
   input  logic [2:0]                   fifo_ready,
   input  logic [2:0][FIFO_DEPTH_LOG2:0] fifo_level,
   input  logic [2:0]                   fifo_in_reset,
+
+  input  logic                         path_back,
+  input  logic                         core_begin,
+  input  logic                         sram_begin,
+  input  logic                         free_valid,
+  input  logic [4:0]                   free_slot,
+  input  logic                         free_generation,
+  input  logic                         journal_full,
+  output logic                         commit_entry,
+  output logic [4:0]                   commit_slot,
+  output logic                         commit_generation,
+  output logic                         commit_lost,
+  output logic                         record_write,
+  output logic [7:0]                   record_write_address,
+  output logic [31:0]                  record_write_data,
+  output logic [7:0]                   record_read_address,
+  input  logic [31:0]                  record_read_data,
+  input  logic                         job_valid,
+  input  logic [4:0]                   job_slot,
+  input  logic                         job_generation,
+  output logic                         job_done,
 
   output logic [5:0]                   events
 );
@@ -35,7 +58,7 @@ module mac_rx #(
   path_e       path;
   logic [10:0] index;
   logic [31:0] crc;
-  logic [23:0] recent;
+  logic [31:0] recent;
   logic [47:0] own_shift;
   logic        to_own;
   logic        to_broadcast;
@@ -81,110 +104,126 @@ module mac_rx #(
   logic        overflow;
   msg_word_t   ring [RING_WORDS];
   msg_word_t   ring_q;
-  msg_word_t   ring_out;
 
   logic        start_frame;
   logic [15:0] field16;
   logic [31:0] field32;
   assign field16 = {recent[7:0], rx_byte};
-  assign field32 = {recent, rx_byte};
+  assign field32 = {recent[23:0], rx_byte};
 
-  assign start_frame = (state == HUNT || state == PREAMBLE) && rx_dv && rx_byte == SFD_BYTE;
+  assign start_frame = (state == HUNT || state == PREAMBLE) && rx_sfd;
 
   // ==========================================================================
-  // Write requests by byte index
+  // Write plan by byte index
   // ==========================================================================
-  logic      request_write;
-  msg_word_t request_word;
+  // The word to write is chosen from the byte position in one cycle and built
+  // from registered fields in the next, so the received byte never reaches
+  // the ring word through the chain of position tests.
+  typedef enum logic [3:0] {
+    W_MAC_HIGH, W_ICMP_HIGH, W_ARP_HIGH, W_MAC_LOW, W_ARP_LOW, W_SOURCE_IP, W_ARP_IP,
+    W_UDP_PORTS, W_ECHO_BYTES, W_ECHO_TYPE, W_PAYLOAD, W_ZERO
+  } write_e;
+
   logic      payload_byte;
   logic      payload_final;
-  logic [31:0] assembled;
+  logic      plan_write;
+  write_e    plan_kind;
+  logic      plan_last;
+  logic      plan_now;
+  write_e    plan_kind_now;
+  logic      plan_last_now;
+  logic [1:0] plan_position;
+  logic      request_write;
+  msg_word_t request_word;
 
   assign payload_byte  = in_payload || (path == PATH_UDP && byte_at[42] && final_known)
                                     || (path == PATH_ICMP && byte_at[34]);
   assign payload_final = payload_byte && final_known && final_hit;
 
-  always_comb
-    case (position)
-      2'd0:    assembled = {rx_byte, 24'h0};
-      2'd1:    assembled = {recent[7:0], rx_byte, 16'h0};
-      2'd2:    assembled = {recent[15:0], rx_byte, 8'h0};
-      default: assembled = field32;
-    endcase
-
   always_comb begin
-    request_write = 1'b0;
-    request_word  = '0;
+    plan_now      = 1'b0;
+    plan_kind_now = W_ZERO;
+    plan_last_now = 1'b0;
     if (state == FRAME && rx_dv)
       case (path)
         PATH_UDP:
-          if (byte_at[30]) begin
-            request_write      = 1'b1;
-            request_word.first = 1'b1;
-            request_word.data  = {16'h0, source_mac[47:32]};
-          end else if (byte_at[31]) begin
-            request_write     = 1'b1;
-            request_word.data = source_mac[31:0];
-          end else if (byte_at[32]) begin
-            request_write     = 1'b1;
-            request_word.data = source_ip;
-          end else if (byte_at[41]) begin
-            request_write     = 1'b1;
-            request_word.data = {source_port, udp_payload_bytes};
-            request_word.last = !final_known;
-          end else if (payload_byte && (position == 2'd3 || payload_final)) begin
-            request_write     = 1'b1;
-            request_word.data = assembled;
-            request_word.last = payload_final;
-          end
+          if (byte_at[30])      {plan_now, plan_kind_now} = {1'b1, W_MAC_HIGH};
+          else if (byte_at[31]) {plan_now, plan_kind_now} = {1'b1, W_MAC_LOW};
+          else if (byte_at[32]) {plan_now, plan_kind_now} = {1'b1, W_SOURCE_IP};
+          else if (byte_at[41]) {plan_now, plan_kind_now, plan_last_now} = {1'b1, W_UDP_PORTS, !final_known};
+          else if (payload_byte && (position == 2'd3 || payload_final))
+            {plan_now, plan_kind_now, plan_last_now} = {1'b1, W_PAYLOAD, payload_final};
 
         PATH_ICMP:
-          if (byte_at[30]) begin
-            request_write      = 1'b1;
-            request_word.first = 1'b1;
-            request_word.data  = {source_mac[47:32], CONTROL_ICMP};
-          end else if (byte_at[31]) begin
-            request_write     = 1'b1;
-            request_word.data = source_mac[31:0];
-          end else if (byte_at[32]) begin
-            request_write     = 1'b1;
-            request_word.data = source_ip;
-          end else if (byte_at[33]) begin
-            request_write     = 1'b1;
-            request_word.data = {16'h0, echo_bytes};
-          end else if (byte_at[39]) begin
-            // echo reply type and checksum, finished two bytes late
-            request_write     = 1'b1;
-            request_word.data = {8'h00, echo_code, echo_checksum};
-          end else if (payload_byte && !(|byte_at[37:34]) && (position == 2'd3 || payload_final)) begin
-            request_write     = 1'b1;
-            request_word.data = assembled;
-            request_word.last = payload_final;
-          end
+          if (byte_at[30])      {plan_now, plan_kind_now} = {1'b1, W_ICMP_HIGH};
+          else if (byte_at[31]) {plan_now, plan_kind_now} = {1'b1, W_MAC_LOW};
+          else if (byte_at[32]) {plan_now, plan_kind_now} = {1'b1, W_SOURCE_IP};
+          else if (byte_at[33]) {plan_now, plan_kind_now} = {1'b1, W_ECHO_BYTES};
+          // echo reply type and checksum, finished two bytes late
+          else if (byte_at[39]) {plan_now, plan_kind_now} = {1'b1, W_ECHO_TYPE};
+          else if (payload_byte && !(|byte_at[37:34]) && (position == 2'd3 || payload_final))
+            {plan_now, plan_kind_now, plan_last_now} = {1'b1, W_PAYLOAD, payload_final};
 
         PATH_ARP:
-          if (byte_at[32]) begin
-            request_write      = 1'b1;
-            request_word.first = 1'b1;
-            request_word.data  = {arp_mac[47:32], CONTROL_ARP};
-          end else if (byte_at[33]) begin
-            request_write     = 1'b1;
-            request_word.data = arp_mac[31:0];
-          end else if (byte_at[34]) begin
-            request_write     = 1'b1;
-            request_word.data = arp_ip;
-          end else if (byte_at[35]) begin
-            request_write     = 1'b1;
-            request_word.data = 32'h0;
-            request_word.last = 1'b1;
-          end
+          if (byte_at[32])      {plan_now, plan_kind_now} = {1'b1, W_ARP_HIGH};
+          else if (byte_at[33]) {plan_now, plan_kind_now} = {1'b1, W_ARP_LOW};
+          else if (byte_at[34]) {plan_now, plan_kind_now} = {1'b1, W_ARP_IP};
+          else if (byte_at[35]) {plan_now, plan_kind_now, plan_last_now} = {1'b1, W_ZERO, 1'b1};
 
         default: ;
       endcase
   end
 
+  always_ff @(posedge clk or posedge rst)
+    if (rst) plan_write <= 1'b0;
+    else     plan_write <= plan_now;
+
+  always_ff @(posedge clk) begin
+    plan_kind     <= plan_kind_now;
+    plan_last     <= plan_last_now;
+    plan_position <= position;
+  end
+
   // ==========================================================================
-  // Frame checks byte_at the end of a frame
+  // Ring word from the plan
+  // ==========================================================================
+  // recent now holds the byte of the planning cycle in bits 7:0.
+  logic [31:0] assembled;
+
+  always_comb
+    case (plan_position)
+      2'd0:    assembled = {recent[7:0], 24'h0};
+      2'd1:    assembled = {recent[15:0], 16'h0};
+      2'd2:    assembled = {recent[23:0], 8'h0};
+      default: assembled = recent;
+    endcase
+
+  assign request_write = plan_write;
+
+  always_comb begin
+    request_word       = '0;
+    request_word.first = plan_kind == W_MAC_HIGH || plan_kind == W_ICMP_HIGH
+                         || plan_kind == W_ARP_HIGH;
+    request_word.last  = plan_last;
+    case (plan_kind)
+      W_MAC_HIGH:   request_word.data = {16'h0, source_mac[47:32]};
+      W_ICMP_HIGH:  request_word.data = {source_mac[47:32], CONTROL_ICMP};
+      W_ARP_HIGH:   request_word.data = {arp_mac[47:32], CONTROL_ARP};
+      W_MAC_LOW:    request_word.data = source_mac[31:0];
+      W_ARP_LOW:    request_word.data = arp_mac[31:0];
+      W_SOURCE_IP:  request_word.data = source_ip;
+      W_ARP_IP:     request_word.data = arp_ip;
+      W_UDP_PORTS:  request_word.data = {source_port, udp_payload_bytes};
+      W_ECHO_BYTES: request_word.data = {16'h0, echo_bytes};
+      W_ECHO_TYPE:  request_word.data = {8'h00, echo_code, echo_checksum};
+      W_PAYLOAD:    request_word.data = assembled;
+      default:      request_word.data = 32'h0;
+    endcase
+  end
+
+
+  // ==========================================================================
+  // Frame checks at the end of a frame
   // ==========================================================================
   logic [15:0] folded_sum;
   logic        checksum_ok;
@@ -212,14 +251,19 @@ module mac_rx #(
   assign frame_end  = state == FRAME && !rx_dv;
   assign crc_ok     = crc == CRC_RESIDUE && !line_error;
 
+  // The length test is made one byte early, so it uses one byte less than
+  // the 18 of the Ethernet header and FCS.
+  logic length_present;
+
   always_ff @(posedge clk) begin
-    checksum_ok <= folded_sum == 16'hFFFF;
-    frame_need  <= 12'(total_length) + 12'd18;
+    checksum_ok    <= folded_sum == 16'hFFFF;
+    frame_need     <= 12'(total_length) + 12'd17;
+    length_present <= {1'b0, index} >= frame_need;
   end
 
   assign ip_ok = ethertype == ETHERTYPE_IPV4 && header_ok && fragment_ok && ip_match
                  && checksum_ok && total_length <= 16'(IP_MAX_BYTES)
-                 && {1'b0, index} >= frame_need;
+                 && length_present;
 
   always_comb begin
     destination_known = 1'b1;
@@ -235,94 +279,66 @@ module mac_rx #(
     endcase
   end
 
+  // The length tests are registered, as the lengths are complete at least
+  // four bytes before any frame that carries them ends.
+  logic udp_lengths_ok;
+  logic ip_long_enough;
+
+  always_ff @(posedge clk) begin
+    udp_lengths_ok <= udp_length >= 16'd8 && udp_length <= total_length - 16'd20;
+    ip_long_enough <= total_length >= 16'd28;
+  end
+
   always_comb
     case (path)
-      PATH_UDP:  path_ok = ip_ok && total_length >= 16'd28 && udp_length >= 16'd8
-                           && udp_length <= total_length - 16'd20;
-      PATH_ICMP: path_ok = ip_ok && echo_request && total_length >= 16'd28;
+      PATH_UDP:  path_ok = ip_ok && ip_long_enough && udp_lengths_ok;
+      PATH_ICMP: path_ok = ip_ok && echo_request && ip_long_enough;
       PATH_ARP:  path_ok = ethertype == ETHERTYPE_ARP && arp_fixed_ok && arp_request_ok
                            && arp_target_ok && index >= 11'd46;
       default:   path_ok = 1'b0;
     endcase
 
   always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      finish                <= 1'b0;
-      crc_ok_end            <= 1'b0;
-      address_ok_end        <= 1'b0;
-      path_ok_end           <= 1'b0;
-      destination_known_end <= 1'b0;
-      udp_to_us_end         <= 1'b0;
-      destination_end       <= DEST_MESSAGE;
-    end else begin
-      finish                <= frame_end;
-      crc_ok_end            <= crc_ok;
-      address_ok_end        <= to_own || to_broadcast;
-      path_ok_end           <= path_ok;
-      destination_known_end <= destination_known;
-      udp_to_us_end         <= path == PATH_UDP && path_ok && (to_own || to_broadcast);
-      destination_end       <= destination;
-    end
+    if (rst) finish <= 1'b0;
+    else     finish <= frame_end;
+
+  always_ff @(posedge clk) begin
+    crc_ok_end            <= crc_ok;
+    address_ok_end        <= to_own || to_broadcast;
+    path_ok_end           <= path_ok;
+    destination_known_end <= destination_known;
+    udp_to_us_end         <= path == PATH_UDP && path_ok && (to_own || to_broadcast);
+    destination_end       <= destination;
+  end
 
   assign commit = finish && crc_ok_end && address_ok_end && path_ok_end
                   && destination_known_end && !overflow && info_room;
 
   // ==========================================================================
-  // Parser
+  // Parser control
   // ==========================================================================
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      state <= HUNT;
-      path  <= PATH_NONE;
-      index <= '0;
-      crc   <= '1;
-      recent <= '0;
-      own_shift <= '0;
-      to_own <= 1'b0;
-      to_broadcast <= 1'b0;
-      line_error <= 1'b0;
-      source_mac <= '0;
-      ethertype <= '0;
-      header_ok <= 1'b0;
-      fragment_ok <= 1'b0;
-      header_sum <= '0;
-      total_length <= '0;
-      protocol <= '0;
-      source_ip <= '0;
-      ip_match <= 1'b0;
-      source_port <= '0;
-      destination_port <= '0;
-      udp_length <= '0;
-      echo_request <= 1'b0;
-      echo_code <= '0;
-      echo_sum <= '0;
-      arp_fixed_ok <= 1'b0;
-      arp_request_ok <= 1'b0;
-      arp_mac <= '0;
-      arp_ip <= '0;
-      arp_target_ok <= 1'b0;
-      byte_at <= '0;
-      final_index <= '0;
+      state       <= HUNT;
+      path        <= PATH_NONE;
+      index       <= '0;
+      byte_at     <= '0;
       final_known <= 1'b0;
-      final_hit <= 1'b0;
-      udp_payload_bytes <= '0;
-      echo_bytes <= '0;
-      echo_checksum <= '0;
-      in_payload <= 1'b0;
-      position <= '0;
+      in_payload  <= 1'b0;
+      position    <= '0;
     end else begin
       case (state)
         HUNT:
           if (rx_dv) begin
-            if (rx_byte == PREAMBLE_BYTE) state <= PREAMBLE;
-            else if (rx_byte == SFD_BYTE) state <= FRAME;
-            else                    state <= DISCARD;
+            if (rx_preamble)  state <= PREAMBLE;
+            else if (rx_sfd)  state <= FRAME;
+            else              state <= DISCARD;
           end
 
         PREAMBLE:
-          if (!rx_dv)                  state <= HUNT;
-          else if (rx_byte == SFD_BYTE)      state <= FRAME;
-          else if (rx_byte != PREAMBLE_BYTE) state <= DISCARD;
+          if (!rx_dv)            state <= HUNT;
+          else if (rx_sfd)       state <= FRAME;
+          else if (!rx_preamble) state <= DISCARD;
 
         DISCARD:
           if (!rx_dv) state <= HUNT;
@@ -333,51 +349,16 @@ module mac_rx #(
         default: state <= HUNT;
       endcase
 
-      // frame start
       if (start_frame) begin
-        byte_at           <= 48'h1;
-        index        <= '0;
-        crc          <= '1;
-        own_shift    <= own_mac;
-        to_own       <= 1'b1;
-        to_broadcast <= 1'b1;
-        line_error   <= 1'b0;
-        path         <= PATH_NONE;
-        header_sum   <= '0;
-        final_known  <= 1'b0;
-        in_payload   <= 1'b0;
-        position     <= '0;
+        byte_at     <= 48'h1;
+        index       <= '0;
+        path        <= PATH_NONE;
+        final_known <= 1'b0;
+        in_payload  <= 1'b0;
+        position    <= '0;
       end else if (state == FRAME && rx_dv) begin
-        crc    <= mac_pkg::crc_step(crc, rx_byte);
-        recent <= field32[23:0];
         if (index != 11'h7FF) index <= index + 1'b1;
-        if (rx_err) line_error <= 1'b1;
-
-        // Ethernet header
-        if (|byte_at[5:0]) begin
-          to_own       <= to_own && rx_byte == own_shift[47:40];
-          to_broadcast <= to_broadcast && rx_byte == 8'hFF;
-          own_shift    <= own_shift << 8;
-        end
-        if (|byte_at[11:6]) source_mac <= {source_mac[39:0], rx_byte};
-        if (byte_at[13]) ethertype <= field16;
-
-        // IPv4 header
-        if (byte_at[14]) header_ok <= rx_byte == 8'h45;
-        if (byte_at[17]) total_length <= field16;
-        if (byte_at[20]) fragment_ok <= (rx_byte & 8'hBF) == 8'h00;
-        if (byte_at[21]) fragment_ok <= fragment_ok && rx_byte == 8'h00;
-        if (byte_at[23]) protocol <= rx_byte;
-        if (byte_at[29]) source_ip <= field32;
-        if (byte_at[33]) ip_match <= field32 == own_ip;
-        if (|(byte_at & 48'h0002_AAAA_8000)) header_sum <= header_sum + 20'(field16);
-
-        // ARP body
-        if (byte_at[17]) arp_fixed_ok <= field32 == 32'h0001_0800;
-        if (byte_at[21]) arp_request_ok <= field32 == 32'h0604_0001;
-        if (|byte_at[27:22]) arp_mac <= {arp_mac[39:0], rx_byte};
-        if (byte_at[31]) arp_ip <= field32;
-        if (byte_at[41]) arp_target_ok <= field32 == own_ip;
+        byte_at <= byte_at << 1;
 
         // path from ethertype and protocol
         if (byte_at[14])
@@ -386,31 +367,10 @@ module mac_rx #(
           path <= protocol == PROTOCOL_UDP  ? PATH_UDP  :
                   protocol == PROTOCOL_ICMP ? PATH_ICMP : PATH_NONE;
 
-        // UDP header
-        if (byte_at[35]) source_port <= field16;
-        if (byte_at[37]) destination_port <= field16;
-        if (byte_at[39]) udp_length <= field16;
-        if (path == PATH_UDP && byte_at[40]) begin
-          final_index       <= 11'(udp_length) + 11'd33;
-          final_known       <= udp_length > 16'd8 && udp_length <= 16'(IP_MAX_BYTES);
-          udp_payload_bytes <= udp_length - 16'd8;
-        end
-
-        // ICMP echo header
-        if (path == PATH_ICMP && byte_at[30]) begin
-          final_index <= 11'(total_length) + 11'd13;
+        if (path == PATH_UDP && byte_at[40])
+          final_known <= udp_length > 16'd8 && udp_length <= 16'(IP_MAX_BYTES);
+        if (path == PATH_ICMP && byte_at[30])
           final_known <= total_length >= 16'd28 && total_length <= 16'(IP_MAX_BYTES);
-        end
-        if (byte_at[34]) echo_request <= rx_byte == 8'd8;
-        if (byte_at[35]) begin
-          echo_request <= echo_request && rx_byte == 8'd0;
-          echo_code    <= rx_byte;
-        end
-        if (byte_at[37]) echo_sum <= {1'b0, ~field16} + 17'h0F7FF;
-        if (byte_at[38]) echo_checksum <= ~(echo_sum[15:0] + 16'(echo_sum[16]));
-        if (byte_at[18]) echo_bytes <= total_length - 16'd20;
-        final_hit <= index + 11'd1 == final_index;
-        byte_at        <= byte_at << 1;
 
         // payload words
         if (payload_byte) begin
@@ -419,6 +379,78 @@ module mac_rx #(
         end
       end
     end
+
+  // ==========================================================================
+  // Header fields
+  // ==========================================================================
+  // Fields are written at fixed byte positions before any check reads them,
+  // so they carry no reset. A frame starts only outside FRAME, so the two
+  // conditions below never meet and the field enables do not wait for the
+  // delimiter test.
+  always_ff @(posedge clk) begin
+    if (start_frame) begin
+      crc          <= '1;
+      own_shift    <= own_mac;
+      to_own       <= 1'b1;
+      to_broadcast <= 1'b1;
+      line_error   <= 1'b0;
+      header_sum   <= '0;
+    end
+
+    if (state == FRAME && rx_dv) begin
+      crc    <= mac_pkg::crc_step(crc, rx_byte);
+      recent <= field32;
+      if (rx_err) line_error <= 1'b1;
+
+      // Ethernet header
+      if (|byte_at[5:0]) begin
+        to_own       <= to_own && rx_byte == own_shift[47:40];
+        to_broadcast <= to_broadcast && rx_byte == 8'hFF;
+        own_shift    <= own_shift << 8;
+      end
+      if (|byte_at[11:6]) source_mac <= {source_mac[39:0], rx_byte};
+      if (byte_at[13]) ethertype <= field16;
+
+      // IPv4 header
+      if (byte_at[14]) header_ok <= rx_byte == 8'h45;
+      if (byte_at[17]) total_length <= field16;
+      if (byte_at[20]) fragment_ok <= (rx_byte & 8'hBF) == 8'h00;
+      if (byte_at[21]) fragment_ok <= fragment_ok && rx_byte == 8'h00;
+      if (byte_at[23]) protocol <= rx_byte;
+      if (byte_at[29]) source_ip <= field32;
+      if (byte_at[33]) ip_match <= field32 == own_ip;
+      if (|(byte_at & 48'h0002_AAAA_8000)) header_sum <= header_sum + 20'(field16);
+
+      // ARP body
+      if (byte_at[17]) arp_fixed_ok <= field32 == 32'h0001_0800;
+      if (byte_at[21]) arp_request_ok <= field32 == 32'h0604_0001;
+      if (|byte_at[27:22]) arp_mac <= {arp_mac[39:0], rx_byte};
+      if (byte_at[31]) arp_ip <= field32;
+      if (byte_at[41]) arp_target_ok <= field32 == own_ip;
+
+      // UDP header
+      if (byte_at[35]) source_port <= field16;
+      if (byte_at[37]) destination_port <= field16;
+      if (byte_at[39]) udp_length <= field16;
+      if (path == PATH_UDP && byte_at[40]) begin
+        final_index       <= 11'(udp_length) + 11'd33;
+        udp_payload_bytes <= udp_length - 16'd8;
+      end
+
+      // ICMP echo header
+      if (path == PATH_ICMP && byte_at[30]) final_index <= 11'(total_length) + 11'd13;
+      if (byte_at[34]) echo_request <= rx_byte == 8'd8;
+      if (byte_at[35]) begin
+        echo_request <= echo_request && rx_byte == 8'd0;
+        echo_code    <= rx_byte;
+      end
+      if (byte_at[37]) echo_sum <= {1'b0, ~field16} + 17'h0F7FF;
+      if (byte_at[38]) echo_checksum <= ~(echo_sum[15:0] + 16'(echo_sum[16]));
+      if (byte_at[18]) echo_bytes <= total_length - 16'd20;
+      final_hit <= index + 11'd1 == final_index;
+    end
+  end
+
 
   // ==========================================================================
   // Receive ring
@@ -432,14 +464,12 @@ module mac_rx #(
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       ring_write      <= 1'b0;
-      ring_write_word <= '0;
       write_pointer   <= '0;
       commit_pointer  <= '0;
       overflow        <= 1'b0;
     end else begin
       ring_write      <= request_write && !overflow
                          && ring_used < (RING_LOG2+1)'(RING_WORDS - 2);
-      ring_write_word <= request_word;
       if (request_write && ring_used >= (RING_LOG2+1)'(RING_WORDS - 2)) overflow <= 1'b1;
       if (ring_write) write_pointer <= write_pointer + 1'b1;
 
@@ -449,6 +479,9 @@ module mac_rx #(
         else        write_pointer  <= commit_pointer;
       end
     end
+
+  always_ff @(posedge clk)
+    ring_write_word <= request_word;
 
   always_ff @(posedge clk)
     if (ring_write) ring[write_pointer[RING_LOG2-1:0]] <= ring_write_word;
@@ -474,43 +507,123 @@ module mac_rx #(
   // ==========================================================================
   // Forwarder
   // ==========================================================================
+  // Besides committed messages from the ring, the forwarder writes the
+  // status-4 replies of lost journal entries into the control FIFO.
   typedef enum logic [1:0] {F_IDLE, F_DECIDE, F_COPY, F_FLUSH} forward_e;
+
+  localparam int LOST_WORDS = 9;
 
   forward_e    forward_state;
   logic [1:0]  target;
   dest_e       kind;
+  logic        lost_job;
+  logic        spoiled;
+  logic [4:0]  slot;
+  logic        slot_generation;
   logic [9:0]  words;
   logic [9:0]  remaining;
+  logic [3:0]  fetch_index;
+  logic [3:0]  fetched_index;
+  logic [3:0]  stage_index;
+  logic [3:0]  out_index;
   logic        fetch_valid;
+  logic        stage_valid;
   logic        out_valid;
   logic        abandon;
   logic [FIFO_DEPTH_LOG2:0] free_words;
   logic        free_open;
   logic        room;
+  msg_word_t   ring_stage;
+  logic [31:0] record_stage;
+  msg_word_t   out_word;
+  logic [6:0]  tag;
 
-  // free space of the chosen FIFO, registered before the decision
+  assign tag = {1'b1, slot_generation, slot};
+
+  // Free space of the chosen FIFO and the room test are both registered, so
+  // the decision waits two cycles after a new target is set.
+  logic        decide_settle;
+  logic        decide_wait;
+
   always_ff @(posedge clk) begin
-    free_words <= (FIFO_DEPTH_LOG2+1)'(1 << FIFO_DEPTH_LOG2) - fifo_level[target];
-    free_open  <= !fifo_in_reset[target];
+    free_words    <= (FIFO_DEPTH_LOG2+1)'(1 << FIFO_DEPTH_LOG2) - fifo_level[target];
+    free_open     <= !fifo_in_reset[target];
+    room          <= free_open && free_words >= (FIFO_DEPTH_LOG2+1)'(words);
+    decide_settle <= forward_state == F_IDLE;
+    decide_wait   <= forward_state == F_IDLE || decide_settle;
   end
 
-  logic        decide_wait;
-  always_ff @(posedge clk) decide_wait <= info_take;
-
-  assign room      = free_open && free_words >= (FIFO_DEPTH_LOG2+1)'(words);
   assign info_take = forward_state == F_IDLE && info_valid;
 
   always_ff @(posedge clk)
     ring_q <= ring[read_pointer[RING_LOG2-1:0]];
 
-  // second register keeps the block RAM output delay off the FIFO inputs
-  always_ff @(posedge clk) ring_out <= ring_q;
+  assign record_read_address = {slot, fetch_index[2:0]};
+
+  // Block RAM outputs pass a plain register before the word is tagged or
+  // built, which keeps their delay off the FIFO inputs.
+  always_ff @(posedge clk) begin
+    ring_stage    <= ring_q;
+    record_stage  <= record_read_data;
+    fetched_index <= fetch_index;
+    stage_index   <= fetched_index;
+    out_index     <= stage_index;
+  end
+
+  // Request words beyond the stored payload length are left over from an
+  // earlier use of the slot, so they are sent as zero.
+  logic [2:0] request_present;
+
+  always_ff @(posedge clk)
+    if (stage_index == 4'd3)
+      request_present <= {record_stage[15:0] > 16'd8, record_stage[15:0] > 16'd4,
+                          record_stage[15:0] != 16'd0};
+
+  // status-4 reply from the stored request, one word per index
+  function automatic msg_word_t lost_word(logic [3:0] word_index, logic [31:0] record,
+                                          logic [2:0] present, logic [6:0] entry_tag);
+    logic [31:0] stored;
+    msg_word_t word;
+    stored     = word_index >= 4'd4 && word_index <= 4'd6 && !present[word_index[1:0]]
+                 ? 32'h0 : record;
+    word       = '0;
+    word.first = word_index == 4'd0;
+    word.last  = word_index == 4'(LOST_WORDS - 1);
+    case (word_index)
+      4'd0:    word.data = {stored[15:0], CONTROL_LOST};
+      4'd3:    word.data = {stored[31:16], 9'h0, entry_tag};
+      4'd4:    word.data = {stored[31:24], 8'd4, stored[15:8], stored[7:0] | SRV_REPLY_BIT};
+      4'd7:    word.data = 32'h0000_0001;
+      4'd8:    word.data = 32'h0;
+      default: word.data = stored;
+    endcase
+    return word;
+  endfunction
+
+  always_ff @(posedge clk)
+    if (lost_job)
+      out_word <= lost_word(stage_index, record_stage, request_present, tag);
+    else if (ring_stage.first && target == 2'd0)
+      out_word <= '{first: 1'b1, last: ring_stage.last, spare: ring_stage.spare,
+                    data: {ring_stage.data[31:23], tag, ring_stage.data[15:0]}};
+    else
+      out_word <= ring_stage;
 
   always_comb begin
     fifo_valid         = '0;
     fifo_valid[target] = out_valid && !abandon;
-    fifo_data          = ring_out;
+    fifo_data          = out_word;
   end
+
+  // first request words go into the journal with the message
+  always_ff @(posedge clk) begin
+    record_write_address <= {slot, out_index[2:0]};
+    record_write_data    <= out_word.data;
+  end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) record_write <= 1'b0;
+    else     record_write <= out_valid && !lost_job && target == 2'd0 && out_index < 4'd7;
 
   logic [5:0] parse_events;
   logic [5:0] forward_events;
@@ -520,18 +633,27 @@ module mac_rx #(
       forward_state   <= F_IDLE;
       target          <= '0;
       kind            <= DEST_MESSAGE;
+      lost_job        <= 1'b0;
+      spoiled         <= 1'b0;
       words           <= '0;
       remaining       <= '0;
+      fetch_index     <= '0;
       fetch_valid     <= 1'b0;
+      stage_valid     <= 1'b0;
       out_valid       <= 1'b0;
       abandon         <= 1'b0;
       read_pointer    <= '0;
       release_pointer <= '0;
       forward_events  <= '0;
+      commit_entry    <= 1'b0;
+      job_done        <= 1'b0;
     end else begin
       forward_events <= '0;
+      commit_entry   <= 1'b0;
+      job_done       <= 1'b0;
       fetch_valid    <= 1'b0;
-      out_valid      <= fetch_valid;
+      stage_valid    <= fetch_valid;
+      out_valid      <= stage_valid;
 
       // A FIFO whose far side goes into reset mid-message clears what it
       // took, so the rest is held back and the message is copied again whole.
@@ -540,24 +662,44 @@ module mac_rx #(
       case (forward_state)
         F_IDLE:
           if (info_valid) begin
-            kind    <= dest_e'(info_word[11:10]);
-            words   <= info_word[9:0];
-            target  <= info_word[11:10] == 2'(DEST_MESSAGE)    ? 2'd0 :
-                       info_word[11:10] == 2'(DEST_MANAGEMENT) ? 2'd1 : 2'd2;
-            abandon <= 1'b0;
+            kind     <= dest_e'(info_word[11:10]);
+            words    <= info_word[9:0];
+            target   <= info_word[11:10] == 2'(DEST_MESSAGE)    ? 2'd0 :
+                        info_word[11:10] == 2'(DEST_MANAGEMENT) ? 2'd1 : 2'd2;
+            lost_job <= 1'b0;
+            abandon  <= 1'b0;
+            forward_state <= F_DECIDE;
+          end else if (job_valid) begin
+            words    <= 10'(LOST_WORDS);
+            target   <= 2'd2;
+            lost_job <= 1'b1;
+            abandon  <= 1'b0;
             forward_state <= F_DECIDE;
           end
 
         // One cycle for the free space of the new target to settle. A FIFO
         // held in reset is waited for, because the port behind it must not
-        // lose a message, and only a FIFO that is open and full drops one.
+        // lose a message, and only a FIFO that is open and full drops one. A
+        // message for the request engine also needs a free journal slot.
         F_DECIDE:
           if (!decide_wait) begin
-            if (room) begin
-              forward_state     <= F_COPY;
-              remaining         <= words;
-              abandon           <= 1'b0;
-            end else if (free_open) begin
+            if (lost_job) begin
+              if (!path_back || (free_open && !room)) begin
+                forward_state <= F_IDLE;
+              end else if (room) begin
+                forward_state <= F_COPY;
+                remaining     <= words;
+                fetch_index   <= '0;
+                spoiled       <= 1'b0;
+                abandon       <= 1'b0;
+              end
+            end else if (room && (target != 2'd0 || free_valid)) begin
+              forward_state   <= F_COPY;
+              remaining       <= words;
+              fetch_index     <= '0;
+              spoiled         <= 1'b0;
+              abandon         <= 1'b0;
+            end else if (free_open && (!room || journal_full)) begin
               forward_state     <= F_IDLE;
               read_pointer      <= read_pointer + (RING_LOG2+1)'(words);
               release_pointer   <= read_pointer + (RING_LOG2+1)'(words);
@@ -568,30 +710,52 @@ module mac_rx #(
 
         F_COPY:
           if (remaining != 0) begin
-            read_pointer <= read_pointer + 1'b1;
-            remaining    <= remaining - 1'b1;
-            fetch_valid  <= 1'b1;
+            if (!lost_job) read_pointer <= read_pointer + 1'b1;
+            fetch_index <= fetch_index + 1'b1;
+            remaining   <= remaining - 1'b1;
+            fetch_valid <= 1'b1;
           end else begin
             forward_state <= F_FLUSH;
           end
 
         // ring space is released only once the message is whole in its FIFO
         F_FLUSH:
-          if (!fetch_valid && !out_valid) begin
-            if (abandon) begin
-              forward_state     <= F_DECIDE;
-              read_pointer      <= release_pointer;
+          if (!fetch_valid && !stage_valid && !out_valid) begin
+            if (abandon || (lost_job && spoiled)) begin
+              forward_state <= F_DECIDE;
+              if (!lost_job) read_pointer <= release_pointer;
             end else begin
               forward_state     <= F_IDLE;
-              release_pointer   <= read_pointer;
-              forward_events[2] <= kind == DEST_ARP;
-              forward_events[3] <= kind == DEST_ICMP;
+              if (!lost_job) release_pointer <= read_pointer;
+              forward_events[2] <= !lost_job && kind == DEST_ARP;
+              forward_events[3] <= !lost_job && kind == DEST_ICMP;
+              commit_entry      <= !lost_job && target == 2'd0;
+              job_done          <= lost_job;
             end
           end
 
         default: forward_state <= F_IDLE;
       endcase
+
+      // A reset that begins while a message is copied may clear it from its
+      // FIFO, so its entry starts lost. A status-4 reply is lost with the
+      // control FIFO only in an SRAM-domain reset.
+      if (lost_job ? sram_begin : core_begin) spoiled <= 1'b1;
     end
+
+  always_ff @(posedge clk)
+    if (forward_state == F_IDLE && !info_valid && job_valid) begin
+      slot            <= job_slot;
+      slot_generation <= job_generation;
+    end else if (forward_state == F_DECIDE && !decide_wait && !lost_job && target == 2'd0
+                 && room && free_valid) begin
+      slot            <= free_slot;
+      slot_generation <= free_generation;
+    end
+
+  assign commit_slot       = slot;
+  assign commit_generation = slot_generation;
+  assign commit_lost       = spoiled;
 
   // ==========================================================================
   // Events

@@ -22,9 +22,20 @@ module mac_tx #(
   input  logic                  reply_valid,
   output logic                  reply_ready,
 
+  // tag checks and closes through the request journal
+  output logic                  check_request,
+  output logic                  check_queued,
+  output logic [6:0]            check_tag,
+  input  logic                  check_answer_valid,
+  input  logic                  check_accept,
+  input  logic [6:0]            check_answer_tag,
+  output logic                  close_valid,
+  output logic [6:0]            close_tag,
+  input  logic                  close_full,
+
   output logic [7:0]            tx_byte,
   output logic                  tx_en,
-  output logic [1:0]            events
+  output logic [3:0]            events
 );
   import rob_pkg::*;
   import mac_pkg::*;
@@ -32,43 +43,24 @@ module mac_tx #(
   localparam int HEADER_BYTES = 42;
   localparam int GAP_BYTES    = 12;
   localparam int MIN_BYTES    = 60;
+  localparam int LOST_BYTES   = 20;
+  localparam int CHECK_CYCLES = 255;
+  localparam int QUEUE_WORDS  = 8;
 
-  typedef enum logic [3:0] {
-    IDLE, DESCRIPTOR, WHOLE, PREAMBLE, HEADER, PAYLOAD, PAD, FCS
-  } state_e;
+  typedef enum logic [2:0] {IDLE, PREAMBLE, HEADER, PAYLOAD, PAD, FCS} state_e;
+
+  typedef enum logic [2:0] {F_IDLE, F_DESCRIPTOR, F_READY, F_PAYLOAD, F_DROP} fetch_e;
+
+  typedef enum logic [2:0] {CHECK_NONE, CHECK_ASK, CHECK_WAIT, CHECK_PASS, CHECK_FAIL} check_e;
 
   typedef enum logic [1:0] {FRAME_UDP, FRAME_ICMP, FRAME_ARP} frame_e;
 
   state_e      state;
-  logic [1:0]  source;
-  logic [1:0]  last_source;
-  logic [1:0]  step;
-  logic [31:0] descriptor [4];
-  frame_e      kind;
-  logic [15:0] payload_bytes;
-  logic [15:0] payload_left;
-  logic [15:0] ip_length;
-  logic [15:0] identification;
-  logic [10:0] frame_count;
-  logic [5:0]  header_left;
-  logic [3:0]  count;
-  logic [3:0]  gap_left;
-  logic [1:0]  byte_in_word;
-  logic        header_last;
-  logic        has_payload;
-  logic        payload_last;
-  logic        frame_short;
-  logic        pad_last;
-  logic [31:0] word_reg;
-  logic [31:0] crc;
-  logic        underrun;
-  logic        source_done;
-  logic        settling;
-  frame_e      next_kind;
-
-  assign next_kind = source != 2'd0                        ? FRAME_UDP  :
-                     descriptor[0][15:0] == CONTROL_ICMP   ? FRAME_ICMP : FRAME_ARP;
-  logic [HEADER_BYTES*8-1:0] header;
+  fetch_e      fetch_state;
+  logic        start;
+  logic        frame_end;
+  logic [7:0]  reply_status;
+  logic        reply_final;
 
   // ==========================================================================
   // Source slices
@@ -98,22 +90,30 @@ module mac_tx #(
   // ==========================================================================
   // Source selection
   // ==========================================================================
+  logic [1:0]  source;
+  logic [2:0]  source_select;
+  logic [1:0]  last_source;
   logic [2:0]  head_first;
   msg_word_t   head;
   logic        head_ok;
   logic        pop;
 
+  // one-hot copy of the source keeps the head select to one level
   assign head_first = {head_word[2].first, head_word[1].first, head_word[0].first};
-  assign head       = head_word[source];
-  assign head_ok    = head_valid[source];
-
-  // words left over from a cut message are dropped while idle
-  logic [2:0] stray;
-  assign stray = state == IDLE ? head_valid & ~head_first : 3'b000;
+  assign head_ok    = |(head_valid & source_select);
 
   always_comb begin
-    head_ready = stray;
-    if (pop) head_ready[source] = 1'b1;
+    head = '0;
+    for (int i = 0; i < 3; i++)
+      if (source_select[i]) head = head | head_word[i];
+  end
+
+  // words left over from a cut message are dropped while the fetch side idles
+  logic [2:0] stray;
+  assign stray = fetch_state == F_IDLE ? head_valid & ~head_first : 3'b000;
+
+  always_comb begin
+    head_ready = stray | (pop ? source_select : 3'b000);
   end
 
   logic [2:0] candidates;
@@ -140,12 +140,279 @@ module mac_tx #(
   end
 
   // ==========================================================================
-  // IPv4 header checksum
+  // Fetch side
+  // ==========================================================================
+  // The descriptor of the next frame is read and its tag checked while the
+  // current frame is still on the wire. Payload words move into a short queue
+  // ahead of the framer, which frees the source for the next descriptor while
+  // the last words of the current frame are sent.
+  logic [1:0]  step;
+  logic        settling;
+  logic        source_done;
+  logic [31:0] ahead [4];
+  logic        ahead_lost;
+  logic        ahead_icmp;
+  logic        ahead_arp;
+  logic [15:0] ahead_bytes;
+  frame_e      ahead_kind;
+  logic [15:0] ahead_ip_length;
+  logic        ahead_has_payload;
+  logic        ahead_tagged;
+  logic [6:0]  ahead_tag;
+  logic [15:0] ahead_peer_port;
+  logic [15:0] ahead_local_port;
+  logic        mgmt_whole;
+  logic        queue_room;
+  check_e      check;
+  logic [7:0]  check_timer;
+  logic        closed;
+
+  always_comb begin
+    pop = 1'b0;
+    case (fetch_state)
+      F_DESCRIPTOR: pop = head_ok;
+      F_PAYLOAD:    pop = head_ok && !head.first && queue_room;
+      F_DROP:       pop = head_ok && !head.first;
+      default:      ;
+    endcase
+  end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      fetch_state   <= F_IDLE;
+      source        <= '0;
+      source_select <= 3'b001;
+      last_source   <= 2'd2;
+      step          <= '0;
+      settling      <= 1'b0;
+      source_done   <= 1'b0;
+    end else begin
+      settling <= fetch_state == F_DESCRIPTOR && head_ok && (step == 2'd3 || head.last);
+
+      case (fetch_state)
+        F_IDLE:
+          if (chosen) begin
+            source        <= choice;
+            source_select <= 3'b001 << choice;
+            step          <= '0;
+            fetch_state   <= F_DESCRIPTOR;
+          end
+
+        F_DESCRIPTOR:
+          if (head_ok) begin
+            step <= step + 1'b1;
+            if (step == 2'd3 || head.last) fetch_state <= F_READY;
+          end
+
+        // a management reply whose FIFO is reset while it waits is abandoned
+        F_READY:
+          if (source == 2'd1 && mgmt_in_reset) begin
+            fetch_state <= F_IDLE;
+          end else if (!settling && check == CHECK_FAIL) begin
+            fetch_state <= source_done ? F_IDLE : F_DROP;
+            if (source_done) last_source <= source;
+          end else if (start) begin
+            fetch_state <= source_done ? F_IDLE : F_PAYLOAD;
+            if (source_done) last_source <= source;
+          end
+
+        // a first word means the rest of a cut message was cleared
+        F_PAYLOAD:
+          if ((pop && head.last) || (head_ok && head.first)) begin
+            fetch_state <= F_IDLE;
+            last_source <= source;
+          end else if (frame_end) begin
+            fetch_state <= F_DROP;
+          end
+
+        F_DROP:
+          if ((pop && head.last) || (head_ok && head.first)) begin
+            fetch_state <= F_IDLE;
+            last_source <= source;
+          end
+
+        default: fetch_state <= F_IDLE;
+      endcase
+
+      if (pop && head.last)      source_done <= 1'b1;
+      if (fetch_state == F_IDLE) source_done <= 1'b0;
+    end
+
+  // descriptor words and what the frame needs from them
+  always_ff @(posedge clk) begin
+    if (fetch_state == F_DESCRIPTOR && head_ok) begin
+      ahead[step] <= head.data;
+      if (step == 2'd0) begin
+        ahead_lost <= source == 2'd0 && head.data[15:0] == CONTROL_LOST;
+        ahead_icmp <= source == 2'd0 && head.data[15:0] == CONTROL_ICMP;
+        ahead_arp  <= source == 2'd0 && head.data[15:0] != CONTROL_LOST
+                                     && head.data[15:0] != CONTROL_ICMP;
+      end
+    end
+    if (fetch_state == F_DESCRIPTOR && head_ok && step == 2'd3)
+      ahead_bytes <= ahead_arp  ? 16'd0 :
+                     ahead_lost ? 16'(LOST_BYTES) : head.data[15:0];
+
+    if (settling) begin
+      ahead_kind        <= ahead_arp ? FRAME_ARP : ahead_icmp ? FRAME_ICMP : FRAME_UDP;
+      ahead_ip_length   <= ahead_bytes + (ahead_icmp ? 16'd20 : 16'd28);
+      ahead_has_payload <= ahead_bytes != 16'd0;
+      ahead_tagged      <= source == 2'd2 || ahead_lost;
+      ahead_tag         <= source == 2'd2 ? ahead[3][22:16] : ahead[3][6:0];
+      ahead_peer_port   <= source == 2'd0 ? ahead[3][31:16] : ahead[0][15:0];
+      ahead_local_port  <= source == 2'd1 ? ahead[3][31:16] : UDP_DATA_PORT;
+      check_queued      <= source == 2'd0;
+    end
+
+    mgmt_whole <= 18'({mgmt_level + LEVEL_BITS'(mgmt_held), 2'b00}) >= 18'(ahead_bytes);
+  end
+
+  // ==========================================================================
+  // Journal tag check
+  // ==========================================================================
+  // Reply datagrams and status-4 replies are framed only once the journal
+  // has confirmed their tag. The check runs ahead of the frame, so a close
+  // of the same tag by the frame still on the wire turns a passed check into
+  // a failed one. The journal takes that close before any later check.
+  logic answer_hit;
+  logic answer_accept;
+
+  // the answer is compared with the tag a cycle before it is used
+  always_ff @(posedge clk) answer_accept <= check_accept;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      check         <= CHECK_NONE;
+      check_request <= 1'b0;
+      closed        <= 1'b0;
+      answer_hit    <= 1'b0;
+    end else begin
+      check_request <= 1'b0;
+      answer_hit    <= check_answer_valid && check_answer_tag == ahead_tag;
+      case (check)
+        CHECK_ASK: begin
+          check_request <= 1'b1;
+          check         <= CHECK_WAIT;
+        end
+
+        CHECK_WAIT:
+          if (answer_hit)
+            check <= answer_accept && !closed ? CHECK_PASS : CHECK_FAIL;
+          else if (check_timer == 8'(CHECK_CYCLES))
+            check <= CHECK_FAIL;
+
+        CHECK_PASS:
+          if (closed) check <= CHECK_FAIL;
+
+        default: ;
+      endcase
+
+      if (close_valid && close_tag == ahead_tag && fetch_state == F_READY) closed <= 1'b1;
+
+      // untagged reply datagrams are never sent
+      if (settling) begin
+        closed <= 1'b0;
+        check  <= source == 2'd2 && !ahead[3][22] ? CHECK_FAIL :
+                  source == 2'd2 || ahead_lost    ? CHECK_ASK  : CHECK_NONE;
+      end
+      if (fetch_state != F_READY) check <= CHECK_NONE;
+    end
+
+  // a stopped receive clock must not hold the transmitter
+  always_ff @(posedge clk)
+    if (check == CHECK_WAIT) check_timer <= check_timer + 1'b1;
+    else                     check_timer <= '0;
+
+  assign check_tag = ahead_tag;
+
+  // ==========================================================================
+  // Payload queue
+  // ==========================================================================
+  logic [31:0] queue [QUEUE_WORDS];
+  logic [2:0]  queue_write;
+  logic [2:0]  queue_read;
+  logic [3:0]  queue_count;
+  logic        push;
+  logic        take;
+  logic        word_needed;
+
+  assign push = fetch_state == F_PAYLOAD && pop;
+  assign take = word_needed && queue_count != 4'd0;
+
+  // A frame that ends early leaves no words behind for the next one. The
+  // room flag is one cycle old, so it is kept one word short of full.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      queue_write <= '0;
+      queue_read  <= '0;
+      queue_count <= '0;
+      queue_room  <= 1'b0;
+    end else begin
+      queue_room <= queue_count < 4'(QUEUE_WORDS - 1);
+      if (frame_end) begin
+        queue_write <= '0;
+        queue_read  <= '0;
+        queue_count <= '0;
+      end else begin
+        if (push) queue_write <= queue_write + 1'b1;
+        if (take) queue_read  <= queue_read + 1'b1;
+        queue_count <= queue_count + 4'(push) - 4'(take);
+      end
+    end
+
+  always_ff @(posedge clk)
+    if (push) queue[queue_write] <= head.data;
+
+  // ==========================================================================
+  // Frame start
   // ==========================================================================
   logic [31:0] peer_ip;
   logic [47:0] peer_mac;
   logic [15:0] peer_port;
   logic [15:0] local_port;
+  frame_e      kind;
+  logic [15:0] payload_bytes;
+  logic [15:0] ip_length;
+  logic        has_payload;
+  logic        journal_tagged;
+  logic [6:0]  tag;
+  logic [3:0]  gap_left;
+
+  // The readiness of the fetched frame is registered. It can be one cycle
+  // stale only where that is harmless, as a close sets closed nine cycles
+  // before the gap ends. A management FIFO reset is taken directly.
+  logic startable;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) startable <= 1'b0;
+    else     startable <= fetch_state == F_READY && !settling
+                          && (check == CHECK_NONE || (check == CHECK_PASS && !closed))
+                          && !(ahead_tagged && close_full)
+                          && (source != 2'd1 || mgmt_whole);
+
+  assign start = state == IDLE && gap_left == 0 && startable && fetch_state == F_READY
+                 && !(source == 2'd1 && mgmt_in_reset);
+
+  // Copied all through the gap, which keeps the frame start off their
+  // enables. The close of the previous frame has taken its tag by then.
+  always_ff @(posedge clk)
+    if (state == IDLE) begin
+      peer_mac       <= {ahead[0][31:16], ahead[1]};
+      peer_ip        <= ahead[2];
+      peer_port      <= ahead_peer_port;
+      local_port     <= ahead_local_port;
+      kind           <= ahead_kind;
+      payload_bytes  <= ahead_bytes;
+      ip_length      <= ahead_ip_length;
+      has_payload    <= ahead_has_payload;
+      journal_tagged <= ahead_tagged;
+      tag            <= ahead_tag;
+    end
+
+  // ==========================================================================
+  // IPv4 header checksum
+  // ==========================================================================
+  logic [15:0] identification;
   logic [7:0]  protocol;
   logic [17:0] sum_a;
   logic [17:0] sum_b;
@@ -157,12 +424,9 @@ module mac_tx #(
   logic [16:0] sum_h;
   logic [15:0] checksum;
 
-  assign peer_mac   = {descriptor[0][31:16], descriptor[1]};
-  assign peer_ip    = descriptor[2];
-  assign peer_port  = descriptor[0][15:0];
-  assign local_port = descriptor[3][31:16];
-  assign protocol   = kind == FRAME_ICMP ? PROTOCOL_ICMP : PROTOCOL_UDP;
+  assign protocol = kind == FRAME_ICMP ? PROTOCOL_ICMP : PROTOCOL_UDP;
 
+  // ready by the fifth preamble byte, taken with the header at the eighth
   always_ff @(posedge clk) begin
     sum_a    <= 18'h08500 + 18'({8'd64, protocol}) + 18'(ip_length);
     sum_b    <= 18'(identification) + 18'(own_ip[31:16]);
@@ -179,6 +443,8 @@ module mac_tx #(
   // Header image
   // ==========================================================================
   logic [HEADER_BYTES*8-1:0] image;
+  logic [HEADER_BYTES*8-1:0] header;
+
   always_comb begin
     image = '0;
     case (kind)
@@ -203,18 +469,24 @@ module mac_tx #(
   // ==========================================================================
   logic [7:0]  next_byte;
   logic        next_en;
-  logic        word_needed;
-  logic [15:0] payload_words;
+  logic [15:0] payload_left;
+  logic [10:0] frame_count;
+  logic [5:0]  header_left;
+  logic [3:0]  count;
+  logic [1:0]  byte_in_word;
+  logic        header_last;
+  logic        payload_last;
+  logic        frame_short;
+  logic        pad_last;
+  logic [31:0] word_reg;
+  logic [31:0] next_word;
+  logic [31:0] crc;
+  logic        underrun;
 
-  assign payload_words = (payload_bytes + 16'd3) >> 2;
-  assign word_needed   = (state == HEADER && header_last && has_payload)
-                         || (state == PAYLOAD && byte_in_word == 2'd3 && !payload_last);
-
-  always_comb begin
-    pop = 1'b0;
-    if (state == DESCRIPTOR) pop = head_ok;
-    if (word_needed)         pop = head_ok && !source_done;
-  end
+  assign word_needed = (state == HEADER && header_last && has_payload)
+                       || (state == PAYLOAD && byte_in_word == 2'd3 && !payload_last);
+  assign next_word   = queue_count != 4'd0 ? queue[queue_read] : 32'h0;
+  assign frame_end   = state == FCS && count == 4'd3;
 
   always_comb begin
     next_en   = 1'b1;
@@ -224,19 +496,43 @@ module mac_tx #(
       HEADER:   next_byte = header[HEADER_BYTES*8-1 -: 8];
       PAYLOAD:  next_byte = word_reg[31:24];
       PAD:      next_byte = 8'h00;
-      FCS:      next_byte = underrun ? crc[7:0] : ~crc[7:0];
+      FCS:      next_byte = 8'h00;
       default:  next_en   = 1'b0;
     endcase
   end
 
+  // ==========================================================================
+  // Output stage and FCS
+  // ==========================================================================
+  // Bytes pass one register before the CRC and the pins, so the CRC is
+  // updated from a register and not from the byte select. The FCS slots
+  // are filled in this stage, one cycle after the last byte entered the CRC.
+  logic [7:0] data_byte;
+  logic       data_en;
+  logic       data_crc;
+  logic       data_fcs;
+
+  always_ff @(posedge clk) data_byte <= next_byte;
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      tx_byte <= '0;
-      tx_en   <= 1'b0;
+      data_en  <= 1'b0;
+      data_crc <= 1'b0;
+      data_fcs <= 1'b0;
+      tx_byte  <= '0;
+      tx_en    <= 1'b0;
     end else begin
-      tx_byte <= next_en ? next_byte : 8'h00;
-      tx_en   <= next_en;
+      data_en  <= next_en;
+      data_crc <= state == HEADER || state == PAYLOAD || state == PAD;
+      data_fcs <= state == FCS;
+      tx_byte  <= !data_fcs ? data_byte : underrun ? crc[7:0] : ~crc[7:0];
+      tx_en    <= data_en;
     end
+
+  always_ff @(posedge clk)
+    if (data_crc)      crc <= mac_pkg::crc_step(crc, data_byte);
+    else if (data_fcs) crc <= {8'hFF, crc[31:8]};
+    else               crc <= '1;
 
   // ==========================================================================
   // Frame sequence
@@ -244,31 +540,10 @@ module mac_tx #(
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       state          <= IDLE;
-      source         <= '0;
-      last_source    <= 2'd2;
-      step           <= '0;
-      descriptor     <= '{default: '0};
-      kind           <= FRAME_UDP;
-      payload_bytes  <= '0;
-      payload_left   <= '0;
-      ip_length      <= '0;
       identification <= '0;
-      frame_count    <= '0;
-      header_left    <= '0;
       count          <= '0;
       gap_left       <= '0;
-      byte_in_word   <= '0;
-      header_last    <= 1'b0;
-      has_payload    <= 1'b0;
-      payload_last   <= 1'b0;
-      frame_short    <= 1'b1;
-      pad_last       <= 1'b0;
-      word_reg       <= '0;
-      crc            <= '1;
       underrun       <= 1'b0;
-      source_done    <= 1'b0;
-      settling       <= 1'b0;
-      header         <= '0;
       events         <= '0;
     end else begin
       events <= '0;
@@ -276,122 +551,130 @@ module mac_tx #(
 
       case (state)
         IDLE:
-          if (chosen) begin
-            source <= choice;
-            step   <= '0;
-            state  <= DESCRIPTOR;
-          end
-
-        DESCRIPTOR:
-          if (head_ok) begin
-            descriptor[step] <= head.data;
-            step <= step + 1'b1;
-            if (step == 2'd3 || head.last) begin
-              state <= WHOLE;
-              count <= '0;
-            end
-          end
-
-        // management replies start only once they are whole in their FIFO
-        WHOLE:
-          if (source == 2'd1 && mgmt_in_reset)
-            state <= IDLE;
-          else if (!settling && gap_left == 0 && (source != 2'd1
-                   || mgmt_level + LEVEL_BITS'(mgmt_held) >= LEVEL_BITS'(payload_words)))
+          if (start) begin
+            count <= '0;
             state <= PREAMBLE;
+          end
 
         PREAMBLE: begin
           count <= count + 1'b1;
           if (count == 4'd7) begin
-            count       <= '0;
-            header      <= image;
-            header_left <= kind == FRAME_ICMP ? 6'd34 : 6'd42;
-            header_last <= 1'b0;
-            frame_count <= '0;
-            frame_short <= 1'b1;
-            pad_last    <= 1'b0;
-            crc         <= '1;
-            underrun    <= 1'b0;
-            state       <= HEADER;
+            count    <= '0;
+            underrun <= 1'b0;
+            state    <= HEADER;
           end
         end
 
-        HEADER: begin
-          header       <= header << 8;
-          header_left  <= header_left - 1'b1;
-          header_last  <= header_left == 6'd2;
-          frame_count  <= frame_count + 1'b1;
-          frame_short  <= frame_count + 11'd2 < 11'(MIN_BYTES);
-          pad_last     <= frame_count + 11'd2 == 11'(MIN_BYTES);
-          payload_last <= payload_bytes == 16'd1;
-          crc          <= mac_pkg::crc_step(crc, next_byte);
-          payload_left <= payload_bytes;
-          byte_in_word <= '0;
+        HEADER:
           if (header_last) begin
             if (has_payload) begin
-              word_reg <= head_ok && !source_done ? head.data : 32'h0;
-              if (!head_ok || source_done) underrun <= 1'b1;
+              if (!take) underrun <= 1'b1;
               state <= PAYLOAD;
             end else begin
               state <= frame_short ? PAD : FCS;
             end
           end
-        end
 
         PAYLOAD: begin
-          crc          <= mac_pkg::crc_step(crc, next_byte);
-          frame_count  <= frame_count + 1'b1;
-          frame_short  <= frame_count + 11'd2 < 11'(MIN_BYTES);
-          pad_last     <= frame_count + 11'd2 == 11'(MIN_BYTES);
-          payload_left <= payload_left - 1'b1;
-          payload_last <= payload_left == 16'd2;
-          byte_in_word <= byte_in_word + 1'b1;
-          word_reg     <= word_reg << 8;
-          if (word_needed) begin
-            word_reg <= head.data;
-            if (!head_ok || source_done) begin
-              underrun <= 1'b1;
-              word_reg <= '0;
-            end
-          end
-          if (payload_last)
-            state <= frame_short ? PAD : FCS;
+          if (word_needed && !take) underrun <= 1'b1;
+          if (payload_last) state <= frame_short ? PAD : FCS;
         end
 
-        PAD: begin
-          crc         <= mac_pkg::crc_step(crc, next_byte);
-          frame_count <= frame_count + 1'b1;
-          pad_last    <= frame_count + 11'd2 == 11'(MIN_BYTES);
+        PAD:
           if (pad_last) state <= FCS;
-        end
 
         FCS: begin
-          crc   <= {8'hFF, crc[31:8]};
           count <= count + 1'b1;
           if (count == 4'd3) begin
-            state       <= IDLE;
-            gap_left    <= 4'(GAP_BYTES - 1);
-            count       <= '0;
-            last_source <= source;
-            events[0]   <= 1'b1;
-            events[1]   <= kind == FRAME_UDP;
+            state     <= IDLE;
+            gap_left  <= 4'(GAP_BYTES - 1);
+            count     <= '0;
+            events[0] <= 1'b1;
+            events[1] <= kind == FRAME_UDP;
+            events[2] <= journal_tagged && !underrun && reply_final && reply_status == 8'd4;
+            events[3] <= journal_tagged && !underrun && reply_final && reply_status == 8'd5;
+            if (kind != FRAME_ARP) identification <= identification + 1'b1;
           end
         end
 
         default: state <= IDLE;
       endcase
-
-      // frame kind and lengths from the stored descriptor
-      if (state == WHOLE && settling) begin
-        kind          <= next_kind;
-        payload_bytes <= next_kind == FRAME_ARP ? 16'd0 : descriptor[3][15:0];
-        has_payload   <= next_kind != FRAME_ARP && descriptor[3][15:0] != 16'd0;
-        ip_length     <= descriptor[3][15:0] + (next_kind == FRAME_ICMP ? 16'd20 : 16'd28);
-      end
-      settling <= state == DESCRIPTOR;
-      if (pop && head.last) source_done <= 1'b1;
-      if (state == IDLE) source_done <= 1'b0;
-      if (state == FCS && count == 4'd3 && kind != FRAME_ARP)
-        identification <= identification + 1'b1;
     end
+
+  // counters and shifters of the frame, no reset needed
+  always_ff @(posedge clk) begin
+    case (state)
+      PREAMBLE:
+        if (count == 4'd7) begin
+          header      <= image;
+          header_left <= kind == FRAME_ICMP ? 6'd34 : 6'd42;
+          header_last <= 1'b0;
+          frame_count <= '0;
+          frame_short <= 1'b1;
+          pad_last    <= 1'b0;
+        end
+
+      HEADER: begin
+        header       <= header << 8;
+        header_left  <= header_left - 1'b1;
+        header_last  <= header_left == 6'd2;
+        frame_count  <= frame_count + 1'b1;
+        frame_short  <= frame_count + 11'd2 < 11'(MIN_BYTES);
+        pad_last     <= frame_count + 11'd2 == 11'(MIN_BYTES);
+        payload_last <= payload_bytes == 16'd1;
+        payload_left <= payload_bytes;
+        byte_in_word <= '0;
+        if (header_last && has_payload) word_reg <= next_word;
+      end
+
+      PAYLOAD: begin
+        frame_count  <= frame_count + 1'b1;
+        frame_short  <= frame_count + 11'd2 < 11'(MIN_BYTES);
+        pad_last     <= frame_count + 11'd2 == 11'(MIN_BYTES);
+        payload_left <= payload_left - 1'b1;
+        payload_last <= payload_left == 16'd2;
+        byte_in_word <= byte_in_word + 1'b1;
+        word_reg     <= word_needed ? next_word : word_reg << 8;
+      end
+
+      PAD: begin
+        frame_count <= frame_count + 1'b1;
+        pad_last    <= frame_count + 11'd2 == 11'(MIN_BYTES);
+      end
+
+      default: ;
+    endcase
+  end
+
+  // ==========================================================================
+  // Journal close
+  // ==========================================================================
+  // Header words 0 and 3 of the reply are taken from the byte shifter at the
+  // first byte of each word, not from the sources, and the index is compared
+  // with the count well before the FCS. The last datagram of a reply closes
+  // its entry once its FCS has left.
+  logic [2:0]  payload_count;
+  logic [31:0] reply_counts;
+  logic        counts_seen;
+
+  always_ff @(posedge clk) begin
+    if (state == IDLE) begin
+      payload_count <= '0;
+      counts_seen   <= 1'b0;
+    end else if (state == PAYLOAD && byte_in_word == 2'd0) begin
+      if (payload_count != 3'd7) payload_count <= payload_count + 1'b1;
+      if (payload_count == 3'd0) reply_status <= word_reg[23:16];
+      if (payload_count == 3'd3) begin
+        reply_counts <= word_reg;
+        counts_seen  <= 1'b1;
+      end
+    end
+    reply_final <= counts_seen && reply_counts[31:16] + 16'd1 == reply_counts[15:0];
+  end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) close_valid <= 1'b0;
+    else     close_valid <= frame_end && journal_tagged && !underrun && reply_final;
+
+  assign close_tag = tag;
 endmodule

@@ -474,7 +474,8 @@ module card_top
   logic         [PORTS-1:0] reply_ready;
   logic         [PORTS-1:0] rx_in_reset;
   logic         [PORTS-1:0][5:0]  rx_events;
-  logic         [PORTS-1:0][1:0]  tx_events;
+  logic         [PORTS-1:0][3:0]  tx_events;
+  logic         [PORTS-1:0][1:0]  tx_counter_events;
   logic         [PORTS-1:0][47:0] mac_address;
   logic         [PORTS-1:0][31:0] ip_address;
 
@@ -531,6 +532,8 @@ module card_top
       .ip_address       (ip_address[p]),
       .core_clk         (core_clock),
       .core_rst         (mac_core_rst),
+      .core_ready       (core_ready),
+      .sram_in_reset    (sram_in_reset),
       .msg_word         (mac_message_word),
       .msg_valid        (mac_message_valid),
       .msg_ready        (mac_message_ready),
@@ -548,6 +551,10 @@ module card_top
       .rx_in_reset      (rx_in_reset[p]),
       .rx_events        (rx_events[p]),
       .tx_events        (tx_events[p]));
+
+    // LOST_REPLIES and PARITY_REPLIES (tx_events bits 2 and 3) wait for their
+    // counters in the register block.
+    assign tx_counter_events[p] = tx_events[p][1:0];
 
     skid_buffer #(.WIDTH($bits(msg_word_t))) message_stage (
       .clk       (core_clock),
@@ -784,7 +791,7 @@ module card_top
     .port_events        (port_events_stage),
     .outstanding        (outstanding),
     .sram_clk           (sram_clock),
-    .tx_events          (tx_events),
+    .tx_events          (tx_counter_events),
     .window_read        (window_read),
     .window_address     (window_address),
     .window_done        (window_done),

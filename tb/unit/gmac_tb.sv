@@ -25,7 +25,9 @@ module gmac_tb;
   logic core_clk     = 1'b0;
   logic reg_clk      = 1'b0;
 
-  always #4001 phy_rx_clock = ~phy_rx_clock;
+  bit rx_clock_stopped = 1'b0;
+
+  always #4001 if (!rx_clock_stopped) phy_rx_clock = ~phy_rx_clock;
   always @(phy_rx_clock) rgmii_rxc <= #2000 phy_rx_clock;
   always #4000 tx_clk = ~tx_clk;
   always @(tx_clk) tx_clk90 <= #2000 tx_clk;
@@ -46,6 +48,8 @@ module gmac_tb;
   logic       rx_arst = 1'b1;
   logic       tx_rst = 1'b1;
   logic       core_rst = 1'b1;
+  logic       core_ready = 1'b0;
+  logic       sram_in_reset = 1'b1;
   logic       reg_rst = 1'b1;
   msg_word_t  msg_word;
   logic       msg_valid;
@@ -61,12 +65,12 @@ module gmac_tb;
   logic       reply_ready;
   logic       rx_in_reset;
   logic [5:0] rx_events;
-  logic [1:0] tx_events;
+  logic [3:0] tx_events;
 
   gmac #(.PORT(0)) dut (
     .rgmii_rxc, .rgmii_rxd, .rgmii_rx_ctl, .rgmii_txc, .rgmii_txd, .rgmii_tx_ctl,
     .phy_mdc, .phy_mdio, .phy_reset_n, .rx_arst, .tx_clk, .tx_clk90, .tx_rst,
-    .mac_address(OWN_MAC), .ip_address(OWN_IP), .core_clk, .core_rst,
+    .mac_address(OWN_MAC), .ip_address(OWN_IP), .core_clk, .core_rst, .core_ready, .sram_in_reset,
     .msg_word, .msg_valid, .msg_ready, .reg_clk, .reg_rst,
     .mgmt_word, .mgmt_valid, .mgmt_ready, .mgmt_reply_word, .mgmt_reply_valid, .mgmt_reply_ready,
     .reply_word, .reply_valid, .reply_ready, .rx_in_reset, .rx_events, .tx_events);
@@ -86,11 +90,11 @@ module gmac_tb;
   endtask
 
   int rx_count [6];
-  int tx_count [2];
+  int tx_count [4];
   always @(posedge rgmii_rxc)
     for (int e = 0; e < 6; e++) if (rx_events[e]) rx_count[e]++;
   always @(posedge tx_clk)
-    for (int e = 0; e < 2; e++) if (tx_events[e]) tx_count[e]++;
+    for (int e = 0; e < 4; e++) if (tx_events[e]) tx_count[e]++;
 
   // ==========================================================================
   // Reference checksums
@@ -262,7 +266,10 @@ module gmac_tb;
   logic       low_en;
   int         gap_bytes = 100;
   int         shortest_gap = 1000;
+  int         frame_gaps[$];
   int         bad_line_frames = 0;
+  int         good_frames = 0;
+  int         good_datagrams = 0;
 
   always @(posedge rgmii_txc) begin
     low_nibble = rgmii_txd;
@@ -274,10 +281,16 @@ module gmac_tb;
       if (rgmii_tx_ctl != 1'b1) bad_line_frames++;
       line_bytes.push_back({rgmii_txd, low_nibble});
       if (line_bytes.size() == 1 && gap_bytes < shortest_gap) shortest_gap = gap_bytes;
+      if (line_bytes.size() == 1) frame_gaps.push_back(gap_bytes);
       gap_bytes = 0;
     end else begin
       gap_bytes++;
       if (line_bytes.size() != 0) begin
+        bytes_t frame;
+        if (strip_frame(line_bytes, frame)) begin
+          good_frames++;
+          if ({frame[12], frame[13]} == 16'h0800 && frame[23] == 8'd17) good_datagrams++;
+        end
         sent_frames.push_back(line_bytes);
         line_bytes = {};
       end
@@ -337,9 +350,21 @@ module gmac_tb;
   words_t mgmt_partial;
   bit     random_stall = 0;
 
+  // The journal tag of each request is kept aside and cleared from word 0,
+  // so the words compare with the untagged layout.
+  logic [6:0] msg_tags[$];
+  int         untagged_messages = 0;
+
   always @(posedge core_clk) begin
     if (msg_valid && msg_ready) begin
-      msg_partial.push_back(msg_word);
+      logic [35:0] word;
+      word = msg_word;
+      if (msg_word.first) begin
+        msg_tags.push_back(msg_word.data[22:16]);
+        if (!msg_word.data[22]) untagged_messages++;
+        word[22:16] = '0;
+      end
+      msg_partial.push_back(word);
       if (msg_word.last) begin
         msg_words.push_back(msg_partial);
         msg_partial = {};
@@ -387,10 +412,10 @@ module gmac_tb;
   // ==========================================================================
   // Transmit stream drivers
   // ==========================================================================
-  task automatic send_reply(logic [15:0] source_port, bytes_t payload);
-    words_t words = expected_message(source_port, payload);
+  task automatic send_reply(logic [6:0] tag, bytes_t payload);
+    words_t words = expected_message(16'd0, payload);
     words[0][31:0] = {PEER_MAC[47:32], 16'd40000};
-    words[3][31:16] = source_port;
+    words[3][31:16] = {9'h0, tag};
     // inputs change at the falling edge, so ready seen just after it holds
     // for the next rising edge
     foreach (words[i]) begin
@@ -442,6 +467,313 @@ module gmac_tb;
     return 1;
   endfunction
 
+
+  // ==========================================================================
+  // Requests and replies through the journal
+  // ==========================================================================
+  function automatic void put_word(ref bytes_t data, input logic [31:0] value);
+    put32(data, value);
+  endfunction
+
+  function automatic logic [31:0] address_of(logic [7:0] sequence_number);
+    return {16'hA000, 8'h00, sequence_number};
+  endfunction
+
+  function automatic logic [31:0] extended_of(logic [7:0] sequence_number);
+    return {16'hE000, 8'h00, sequence_number};
+  endfunction
+
+  // reply datagram: five header words, then data words
+  function automatic bytes_t reply_payload(logic [7:0] rol, logic [7:0] status,
+                                           logic [7:0] sequence_number, int index, int count,
+                                           int data_words);
+    bytes_t data;
+    put_word(data, {rol, status, sequence_number, 8'h81});
+    put_word(data, address_of(sequence_number));
+    put_word(data, extended_of(sequence_number));
+    put_word(data, {16'(index), 16'(count)});
+    put_word(data, 32'(data_words));
+    for (int w = 0; w < data_words; w++) put_word(data, 32'h1234_0000 + 32'(w));
+    return data;
+  endfunction
+
+  // sends a get-fragment request and returns the tag it got
+  task automatic open_request(input logic [7:0] rol, input logic [7:0] sequence_number,
+                              output logic [6:0] tag, output bit delivered,
+                              input int request_words = 4);
+    bytes_t payload;
+    put_word(payload, {rol, 8'h00, sequence_number, 8'h01});
+    if (request_words > 1) put_word(payload, address_of(sequence_number));
+    if (request_words > 2) put_word(payload, extended_of(sequence_number));
+    if (request_words > 3) put_word(payload, 32'h0000_1000 + 32'(sequence_number));
+    msg_words = {};
+    msg_tags  = {};
+    send_frame(ipv4(OWN_MAC, OWN_IP, 8'd17, udp_body(16'd40000, 16'd50000, payload)));
+    wait_messages(msg_words, 1, 20);
+    delivered = msg_words.size() == 1 && msg_tags.size() == 1;
+    tag = delivered ? msg_tags[0] : 7'h00;
+    msg_words = {};
+    msg_tags  = {};
+  endtask
+
+  function automatic bit is_status_4(bytes_t line, logic [7:0] rol, logic [7:0] sequence_number);
+    bytes_t expected;
+    put_word(expected, {rol, 8'd4, sequence_number, 8'h81});
+    put_word(expected, address_of(sequence_number));
+    put_word(expected, extended_of(sequence_number));
+    put_word(expected, 32'h0000_0001);
+    put_word(expected, 32'h0);
+    return check_udp(line, 16'd50000, 16'd40000, expected);
+  endfunction
+
+  // sequence number of a status-4 reply, or -1; frames of unknown order
+  // are not held to the identification sequence
+  function automatic int status_4_sequence(bytes_t line, logic [7:0] rol);
+    if (line.size() < 54) return -1;
+    last_identification = -1;
+    return is_status_4(line, rol, line[52]) ? int'(line[52]) : -1;
+  endfunction
+
+  // frames left unchecked break the identification sequence
+  task automatic clear_frames();
+    sent_frames = {};
+    last_identification = -1;
+  endtask
+
+  task automatic pulse_core_reset(int down_us);
+    @(negedge core_clk);
+    core_ready = 1'b0;
+    core_rst   = 1'b1;
+    #200000;
+    core_rst = 1'b0;
+    #(down_us * 1000000 - 200000);
+    @(negedge core_clk);
+    core_ready = 1'b1;
+  endtask
+
+  task automatic pulse_sram_reset(int down_us);
+    @(negedge tx_clk);
+    sram_in_reset = 1'b1;
+    tx_rst        = 1'b1;
+    #(down_us * 1000000);
+    @(negedge tx_clk);
+    sram_in_reset = 1'b0;
+    tx_rst        = 1'b0;
+  endtask
+
+  task automatic journal_cases();
+    logic [6:0] tag;
+    logic [6:0] first_tag;
+    logic [6:0] tags[$];
+    bit         delivered;
+    bit         seen [256];
+    int         counts_before [4];
+    int         found;
+    int         good;
+
+    last_identification = -1;
+    clear_frames();
+
+    // a reply of one datagram closes its entry
+    open_request(8'd2, 8'd1, tag, delivered);
+    first_tag = tag;
+    check(delivered && tag[6] && untagged_messages == 0, $sformatf("request tagged (%h)", tag));
+    send_reply(tag, reply_payload(8'd2, 8'd0, 8'd1, 0, 1, 3));
+    wait_frames(1);
+    check(sent_frames.size() == 1 && check_udp(sent_frames[0], 16'd50000, 16'd40000,
+          reply_payload(8'd2, 8'd0, 8'd1, 0, 1, 3)), "reply to an open entry sent");
+    clear_frames();
+    send_reply(tag, reply_payload(8'd2, 8'd0, 8'd1, 0, 1, 3));
+    wait_frames(1, 10);
+    check(sent_frames.size() == 0, "second reply to a closed entry dropped");
+    clear_frames();
+
+    // two datagrams, the second closes
+    open_request(8'd2, 8'd2, tag, delivered);
+    frame_gaps = {};
+    send_reply(tag, reply_payload(8'd2, 8'd0, 8'd2, 0, 2, 400));
+    send_reply(tag, reply_payload(8'd2, 8'd5, 8'd2, 1, 2, 20));
+    send_reply(tag, reply_payload(8'd2, 8'd0, 8'd2, 1, 2, 20));
+    wait_frames(3, 30);
+    check(sent_frames.size() == 2, $sformatf("two datagrams of one reply sent, the third dropped (%0d)",
+          sent_frames.size()));
+    check(frame_gaps.size() == 2 && frame_gaps[1] == 12,
+          $sformatf("datagrams of one reply 12 bytes apart (%0d)",
+                    frame_gaps.size() == 2 ? frame_gaps[1] : -1));
+    #1000000;
+    check(tx_count[3] == 1, $sformatf("status-5 reply counted once (%0d)", tx_count[3]));
+    clear_frames();
+
+    // untagged datagram and a wrong generation
+    open_request(8'd2, 8'd3, tag, delivered);
+    send_reply({1'b0, tag[5:0]}, reply_payload(8'd2, 8'd0, 8'd3, 0, 1, 0));
+    send_reply(tag ^ 7'h20, reply_payload(8'd2, 8'd0, 8'd3, 0, 1, 0));
+    wait_frames(1, 10);
+    check(sent_frames.size() == 0, "untagged reply and wrong generation dropped");
+    send_reply(tag, reply_payload(8'd2, 8'd0, 8'd3, 0, 1, 0));
+    wait_frames(1);
+    check(sent_frames.size() == 1 && check_udp(sent_frames[0], 16'd50000, 16'd40000,
+          reply_payload(8'd2, 8'd0, 8'd3, 0, 1, 0)), "header-only reply after the dropped ones");
+    clear_frames();
+
+    // core reset with three open entries
+    counts_before = tx_count;
+    tags = {};
+    for (int n = 0; n < 3; n++) begin
+      open_request(8'd3, 8'(10 + n), tag, delivered);
+      tags.push_back(tag);
+    end
+    fork
+      pulse_core_reset(10);
+      begin
+        #3000000;
+        send_reply(tags[0], reply_payload(8'd3, 8'd0, 8'd10, 0, 1, 0));
+        #4000000;
+        check(sent_frames.size() == 0, "nothing sent before the core is ready");
+      end
+    join
+    wait_frames(3, 20);
+    #5000000;
+    found = 0;
+    seen = '{default: 0};
+    foreach (sent_frames[i]) begin
+      automatic int n = status_4_sequence(sent_frames[i], 8'd3);
+      if (n >= 10 && n <= 12 && !seen[n]) begin
+        seen[n] = 1;
+        found++;
+      end
+    end
+    check(sent_frames.size() == 3 && found == 3,
+          $sformatf("core reset: %0d frames, %0d distinct status-4 replies", sent_frames.size(), found));
+    check(tx_count[2] - counts_before[2] == 3 && tx_count[3] == counts_before[3],
+          $sformatf("lost replies counted (%0d)", tx_count[2] - counts_before[2]));
+    clear_frames();
+    send_reply(tags[1], reply_payload(8'd3, 8'd0, 8'd11, 0, 1, 0));
+    wait_frames(1, 10);
+    check(sent_frames.size() == 0, "late reply after its status-4 dropped");
+    clear_frames();
+
+    // SRAM-domain reset with two open entries
+    counts_before = tx_count;
+    for (int n = 0; n < 2; n++) open_request(8'd4, 8'(20 + n), tag, delivered);
+    pulse_sram_reset(2);
+    wait_frames(2, 20);
+    #5000000;
+    good = 0;
+    foreach (sent_frames[i]) if (status_4_sequence(sent_frames[i], 8'd4) >= 20) good++;
+    check(sent_frames.size() == 2 && good == 2,
+          $sformatf("SRAM reset: %0d frames, %0d status-4 replies", sent_frames.size(), good));
+    check(tx_count[2] - counts_before[2] == 2, "lost replies after the SRAM reset counted");
+    clear_frames();
+
+    // journal full
+    snapshot();
+    tags = {};
+    for (int n = 0; n < 33; n++) begin
+      open_request(8'd5, 8'(100 + n), tag, delivered);
+      if (delivered) tags.push_back(tag);
+    end
+    check(tags.size() == 32 && delta(5) == 1,
+          $sformatf("journal full: %0d taken, %0d dropped", tags.size(), delta(5)));
+    begin
+      automatic bit distinct = 1;
+      foreach (tags[i]) foreach (tags[j]) if (i < j && tags[i][4:0] == tags[j][4:0]) distinct = 0;
+      check(distinct, "32 distinct slots");
+    end
+
+    // the first tag's slot is open again under the other generation
+    send_reply(first_tag, reply_payload(8'd2, 8'd0, 8'd1, 0, 1, 0));
+    wait_frames(1, 10);
+    check(sent_frames.size() == 0, "stale reply with the old generation of a reused slot dropped");
+    clear_frames();
+
+    // free one slot, then a new request is taken
+    send_reply(tags[0], reply_payload(8'd5, 8'd0, 8'd100, 0, 1, 0));
+    wait_frames(1);
+    clear_frames();
+    open_request(8'd5, 8'd133, tag, delivered);
+    check(delivered && tag[4:0] == tags[0][4:0], "freed slot taken again");
+
+    // a core reset turns all 32 entries into status-4 replies
+    counts_before = tx_count;
+    pulse_core_reset(5);
+    wait_frames(32, 100);
+    #5000000;
+    found = 0;
+    seen = '{default: 0};
+    foreach (sent_frames[i]) begin
+      automatic int n = status_4_sequence(sent_frames[i], 8'd5);
+      if (n >= 101 && n <= 133 && !seen[n]) begin
+        seen[n] = 1;
+        found++;
+      end
+    end
+    check(sent_frames.size() == 32 && found == 32 && tx_count[2] - counts_before[2] == 32,
+          $sformatf("full journal lost: %0d frames, %0d distinct status-4", sent_frames.size(), found));
+    clear_frames();
+
+    // a request of one word gets zero for the request words it lacks
+    open_request(8'd7, 8'd1, tag, delivered, 1);
+    pulse_core_reset(3);
+    wait_frames(1, 20);
+    #2000000;
+    begin
+      bytes_t expected;
+      put_word(expected, {8'd7, 8'd4, 8'd1, 8'h81});
+      put_word(expected, 32'h0);
+      put_word(expected, 32'h0);
+      put_word(expected, 32'h0000_0001);
+      put_word(expected, 32'h0);
+      check(sent_frames.size() == 1 && check_udp(sent_frames[0], 16'd50000, 16'd40000, expected),
+            "status-4 reply of a one-word request has zero request words 1 and 2");
+    end
+    clear_frames();
+
+    // A close held up by a stopped receive clock is repeated until it is
+    // taken. The reply checked meanwhile is dropped and its entry stays open.
+    begin
+      logic [6:0] other_tag;
+      open_request(8'd8, 8'd1, tag, delivered);
+      open_request(8'd8, 8'd2, other_tag, delivered);
+      fork
+        send_reply(tag, reply_payload(8'd8, 8'd0, 8'd1, 0, 1, 40));
+        begin
+          @(posedge rgmii_tx_ctl);
+          rx_clock_stopped = 1'b1;
+        end
+      join
+      wait_frames(1);
+      send_reply(other_tag, reply_payload(8'd8, 8'd0, 8'd2, 0, 1, 0));
+      repeat (9) #1000000000;
+      check(sent_frames.size() == 1, "reply checked while the receive clock is stopped dropped");
+      rx_clock_stopped = 1'b0;
+      #2000000;
+      clear_frames();
+      send_reply(tag, reply_payload(8'd8, 8'd0, 8'd1, 0, 1, 40));
+      send_reply(other_tag, reply_payload(8'd8, 8'd0, 8'd2, 0, 1, 0));
+      wait_frames(2, 20);
+      check(sent_frames.size() == 1 && check_udp(sent_frames[0], 16'd50000, 16'd40000,
+            reply_payload(8'd8, 8'd0, 8'd2, 0, 1, 0)),
+            $sformatf("close taken after the receive clock returned (%0d frames)", sent_frames.size()));
+      clear_frames();
+    end
+
+    // an RX reset empties the journal
+    open_request(8'd6, 8'd1, tag, delivered);
+    rx_arst = 1'b1;
+    #200000;
+    rx_arst = 1'b0;
+    #2000000;
+    send_reply(tag, reply_payload(8'd6, 8'd0, 8'd1, 0, 1, 0));
+    wait_frames(1, 10);
+    check(sent_frames.size() == 0, "reply for a tag from before an RX reset dropped");
+    pulse_core_reset(3);
+    #20000000;
+    check(sent_frames.size() == 0, "no status-4 for an entry emptied by an RX reset");
+    clear_frames();
+    last_identification = -1;
+  endtask
+
   // ==========================================================================
   // Cases
   // ==========================================================================
@@ -459,8 +791,10 @@ module gmac_tb;
   // Resets of the register bus and transmit domains
   // ==========================================================================
   task automatic reset_cases();
-    bytes_t payload;
-    bytes_t stripped;
+    bytes_t     payload;
+    bytes_t     stripped;
+    logic [6:0] tag;
+    bit         delivered;
 
     // a register bus reset while a management reply waits to be whole
     fork
@@ -475,8 +809,9 @@ module gmac_tb;
     #20000000;
     check(sent_frames.size() == 0 && line_bytes.size() == 0,
           "management reply cut by a register bus reset never sent");
-    payload = pattern(12, 6);
-    send_reply(16'd50000, payload);
+    open_request(8'd1, 8'd7, tag, delivered);
+    payload = reply_payload(8'd1, 8'd0, 8'd7, 0, 1, 2);
+    send_reply(tag, payload);
     wait_frames(1);
     check(sent_frames.size() == 1 && check_udp(sent_frames[0], 16'd50000, 16'd40000, payload),
           "reply datagram after the register bus reset");
@@ -515,10 +850,13 @@ module gmac_tb;
     #100000;
     reg_rst = 1'b0;
     #50000;
-    core_rst = 1'b0;
-    tx_rst   = 1'b0;
-    rx_arst  = 1'b0;
-    #2000000;
+    core_rst      = 1'b0;
+    tx_rst        = 1'b0;
+    sram_in_reset = 1'b0;
+    rx_arst       = 1'b0;
+    #1000000;
+    core_ready = 1'b1;
+    #1000000;
     check(phy_reset_n === 1'b1, "PHY reset released after transmit reset");
 
     // ARP request for the own address
@@ -662,16 +1000,26 @@ module gmac_tb;
 
     // reply datagrams, short one padded
     sent_frames = {};
-    payload = pattern(6, 3);
-    send_reply(16'd50000, payload);
-    payload = pattern(1472, 4);
-    send_reply(16'd50000, payload);
-    wait_frames(2);
-    check(sent_frames.size() == 2, "reply datagrams sent");
-    if (sent_frames.size() == 2) begin
-      check(check_udp(sent_frames[0], 16'd50000, 16'd40000, pattern(6, 3)), "short reply datagram");
-      check(sent_frames[0].size() == 8 + 64, "short reply padded to 64 bytes");
-      check(check_udp(sent_frames[1], 16'd50000, 16'd40000, pattern(1472, 4)), "full reply datagram");
+    begin
+      logic [6:0] short_tag;
+      logic [6:0] full_tag;
+      bit         delivered;
+      open_request(8'd1, 8'd5, short_tag, delivered);
+      open_request(8'd1, 8'd6, full_tag, delivered);
+      send_reply(short_tag, pattern(6, 3));
+      send_reply(full_tag, reply_payload(8'd1, 8'd0, 8'd6, 0, 1, 363));
+      wait_frames(2);
+      check(sent_frames.size() == 2, "reply datagrams sent");
+      if (sent_frames.size() == 2) begin
+        check(check_udp(sent_frames[0], 16'd50000, 16'd40000, pattern(6, 3)), "short reply datagram");
+        check(sent_frames[0].size() == 8 + 64, "short reply padded to 64 bytes");
+        check(check_udp(sent_frames[1], 16'd50000, 16'd40000, reply_payload(8'd1, 8'd0, 8'd6, 0, 1, 363)),
+              "full reply datagram");
+      end
+      clear_frames();
+      send_reply(short_tag, reply_payload(8'd1, 8'd0, 8'd5, 0, 1, 0));
+      wait_frames(1);
+      clear_frames();
     end
     check(shortest_gap == 12, $sformatf("shortest inter-frame gap %0d bytes", shortest_gap));
     check(bad_line_frames == 0, "no transmit error signalled");
@@ -709,8 +1057,16 @@ module gmac_tb;
 
     reset_cases();
 
-    check(tx_count[0] == 8 && tx_count[1] == 4,
-          $sformatf("transmit events %0d frames, %0d datagrams", tx_count[0], tx_count[1]));
+    // the journal is emptied first, as earlier cases left requests open
+    rx_arst = 1'b1;
+    #200000;
+    rx_arst = 1'b0;
+    #2000000;
+    journal_cases();
+
+    check(tx_count[0] == good_frames && tx_count[1] == good_datagrams,
+          $sformatf("transmit events %0d frames, %0d datagrams, checker saw %0d and %0d",
+                    tx_count[0], tx_count[1], good_frames, good_datagrams));
 
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0 || passed == 0) $fatal(1, "gmac_tb failed");
@@ -718,7 +1074,7 @@ module gmac_tb;
   end
 
   initial begin
-    #2_000_000_000;
+    repeat (10) #2_000_000_000;
     $display("%0d passed, %0d failed", passed, failed + 1);
     $fatal(1, "gmac_tb timed out");
   end

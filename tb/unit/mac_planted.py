@@ -17,7 +17,8 @@ COMMON = ["rtl/common/cdc_capture.sv", "rtl/common/sync_bit.sv", "rtl/common/res
 SOURCES = {
     "gmac_tb": ["rtl/common/rob_pkg.sv", "rtl/mac/mac_pkg.sv"] + COMMON +
                ["tb/models/ecp5_models.sv", "rtl/regs/config_bridge.sv", "rtl/mac/mac_rx.sv",
-                "rtl/mac/word_slice.sv", "rtl/mac/mac_tx.sv", "rtl/mac/gmac.sv",
+                "rtl/mac/word_slice.sv", "rtl/mac/mac_tx.sv", "rtl/mac/mac_journal.sv",
+                "rtl/mac/gmac.sv",
                 "tb/unit/gmac_tb.sv"],
     "reg_block_tb": ["rtl/common/rob_pkg.sv"] + COMMON +
                     ["rtl/common/gray_count_sync.sv",

@@ -1,0 +1,351 @@
+// ============================================================================
+// mac_journal.sv : request journal and status-4 bookkeeping
+// ============================================================================
+module mac_journal (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        core_ready,
+  input  logic        sram_in_reset,
+
+  output logic        path_back,
+  output logic        core_begin,
+  output logic        sram_begin,
+
+  output logic        free_valid,
+  output logic [4:0]  free_slot,
+  output logic        free_generation,
+  output logic        full,
+  input  logic        commit,
+  input  logic [4:0]  commit_slot,
+  input  logic        commit_generation,
+  input  logic        commit_lost,
+
+  input  logic        record_write,
+  input  logic [7:0]  record_write_address,
+  input  logic [31:0] record_write_data,
+  input  logic [7:0]  record_read_address,
+  output logic [31:0] record_read_data,
+
+  output logic        job_valid,
+  output logic [4:0]  job_slot,
+  output logic        job_generation,
+  input  logic        job_done,
+
+  input  logic        tx_clk,
+  input  logic        tx_port_rst,
+  input  logic        check_request,
+  input  logic        check_queued,
+  input  logic [6:0]  check_tag,
+  output logic        check_answer_valid,
+  output logic        check_accept,
+  output logic [6:0]  check_answer_tag,
+  input  logic        close_valid,
+  input  logic [6:0]  close_tag,
+  output logic        close_full
+);
+  import mac_pkg::*;
+
+  localparam int SLOTS = 32;
+
+  typedef enum logic [1:0] {FREE, OPEN, LOST, QUEUED} entry_e;
+
+  localparam logic [1:0] OP_CHECK_REPLY  = 2'd0;
+  localparam logic [1:0] OP_CHECK_QUEUED = 2'd1;
+  localparam logic [1:0] OP_CLOSE        = 2'd2;
+
+  entry_e [SLOTS-1:0] state;
+
+  // Generation bits carry no reset, so a slot reused after an RX reset never
+  // takes the generation of a reply still on its way. They start at zero at
+  // configuration.
+  /* verilator lint_off PROCASSINIT */
+  logic [SLOTS-1:0] generation = '0;
+  /* verilator lint_on PROCASSINIT */
+
+  // ==========================================================================
+  // Reset status of the reply path
+  // ==========================================================================
+  // Three stages, one more than the message FIFO takes to close on a core
+  // reset, so a message copied after core_begin always meets a closed FIFO.
+  logic core_ready_sync;
+  logic sram_reset_sync;
+  logic core_down_q;
+  logic sram_down_q;
+
+  sync_bit #(.STAGES(3), .RESET_VALUE(1'b0)) core_ready_synchronizer (
+    .clk(clk), .rst(rst), .d(core_ready), .q(core_ready_sync));
+
+  sync_bit #(.STAGES(3), .RESET_VALUE(1'b1)) sram_reset_synchronizer (
+    .clk(clk), .rst(rst), .d(sram_in_reset), .q(sram_reset_sync));
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      core_down_q <= 1'b1;
+      sram_down_q <= 1'b1;
+      core_begin  <= 1'b0;
+      sram_begin  <= 1'b0;
+      path_back   <= 1'b0;
+    end else begin
+      core_down_q <= !core_ready_sync;
+      sram_down_q <= sram_reset_sync;
+      core_begin  <= !core_ready_sync && !core_down_q;
+      sram_begin  <= sram_reset_sync && !sram_down_q;
+      path_back   <= core_ready_sync && !sram_reset_sync;
+    end
+
+  // ==========================================================================
+  // Check and close requests from the transmit side
+  // ==========================================================================
+  // The entry is looked up in the cycle after the request and acted on in
+  // the next. Only a close can free an entry, so the looked-up state is still
+  // good for the close one cycle later.
+  logic        request_valid;
+  logic [8:0]  request_data;
+  logic        response_valid;
+  logic [7:0]  response_data;
+  logic        lookup_valid;
+  logic [8:0]  lookup_request;
+  entry_e      lookup_state;
+  logic        lookup_generation;
+  logic        lookup_match;
+  logic        close_fire;
+  logic [4:0]  close_slot;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      lookup_valid   <= 1'b0;
+      response_valid <= 1'b0;
+      close_fire     <= 1'b0;
+    end else begin
+      lookup_valid   <= request_valid;
+      response_valid <= lookup_valid;
+      close_fire     <= lookup_valid && lookup_request[8:7] == OP_CLOSE && lookup_match
+                        && lookup_state != FREE;
+    end
+
+  always_ff @(posedge clk) begin
+    lookup_request    <= request_data;
+    lookup_state      <= state[request_data[4:0]];
+    lookup_generation <= generation[request_data[4:0]];
+  end
+
+  assign lookup_match = lookup_request[6] && lookup_generation == lookup_request[5];
+
+  always_ff @(posedge clk) begin
+    close_slot         <= lookup_request[4:0];
+    response_data[6:0] <= lookup_request[6:0];
+    response_data[7]   <= lookup_match
+                          && ((lookup_request[8:7] == OP_CHECK_REPLY  && lookup_state == OPEN)
+                           || (lookup_request[8:7] == OP_CHECK_QUEUED && lookup_state == QUEUED));
+  end
+
+  // ==========================================================================
+  // Entry states
+  // ==========================================================================
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      state <= '{default: FREE};
+    end else begin
+      for (int i = 0; i < SLOTS; i++) begin
+        automatic entry_e next = state[i];
+        if (close_fire && close_slot == 5'(i))   next = FREE;
+        if (commit && commit_slot == 5'(i))      next = commit_lost ? LOST : OPEN;
+        if (job_done && job_slot == 5'(i) && next == LOST) next = QUEUED;
+        if ((core_begin || sram_begin) && next == OPEN)   next = LOST;
+        if (sram_begin && next == QUEUED)                 next = LOST;
+        state[i] <= next;
+      end
+    end
+
+  always_ff @(posedge clk)
+    if (commit) generation[commit_slot] <= commit_generation;
+
+  // ==========================================================================
+  // Free slots, round robin
+  // ==========================================================================
+  // The scan steps past busy slots, so slots are reused in turn and a late
+  // reply rarely meets its own slot again. Each slot is looked up into a
+  // register first and judged in the next cycle, which keeps the 32-way
+  // state select off the scan pointer. A lookup is one cycle old, so a slot
+  // committed in either of the last two cycles is never offered.
+  logic [4:0] free_scan;
+  logic       free_lookup;
+  logic [4:0] free_lookup_slot;
+  logic       free_lookup_generation;
+  logic       commit_q;
+  logic [4:0] commit_slot_q;
+  logic       free_taken;
+  logic [5:0] used;
+
+  assign free_taken = (commit && commit_slot == free_lookup_slot)
+                      || (commit_q && commit_slot_q == free_lookup_slot);
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      free_scan  <= '0;
+      free_valid <= 1'b0;
+      commit_q   <= 1'b0;
+      used       <= '0;
+      full       <= 1'b0;
+    end else begin
+      if (free_lookup_slot == free_scan && (!free_lookup || free_taken))
+        free_scan <= free_scan + 1'b1;
+      free_valid <= free_lookup && free_lookup_slot == free_scan && !free_taken;
+      commit_q   <= commit;
+      used       <= used + 6'(commit) - 6'(close_fire);
+      full       <= used == 6'(SLOTS);
+    end
+
+  always_ff @(posedge clk) begin
+    free_lookup            <= state[free_scan] == FREE;
+    free_lookup_slot       <= free_scan;
+    free_lookup_generation <= !generation[free_scan];
+    commit_slot_q          <= commit_slot;
+    free_slot              <= free_lookup_slot;
+    free_generation        <= free_lookup_generation;
+  end
+
+  // ==========================================================================
+  // Lost entries waiting for their status-4 reply
+  // ==========================================================================
+  // The scan stops on a lost entry until it has been queued. The lookup is
+  // one cycle old, so no job is offered for two cycles after one was done.
+  logic [4:0] lost_scan;
+  logic       lost_lookup;
+  logic [4:0] lost_lookup_slot;
+  logic       lost_lookup_generation;
+  logic       job_done_q;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      lost_scan  <= '0;
+      job_valid  <= 1'b0;
+      job_done_q <= 1'b0;
+    end else begin
+      if (lost_lookup_slot == lost_scan && !lost_lookup) lost_scan <= lost_scan + 1'b1;
+      job_valid  <= lost_lookup && lost_lookup_slot == lost_scan && path_back
+                    && !job_done && !job_done_q;
+      job_done_q <= job_done;
+    end
+
+  always_ff @(posedge clk) begin
+    lost_lookup            <= state[lost_scan] == LOST;
+    lost_lookup_slot       <= lost_scan;
+    lost_lookup_generation <= generation[lost_scan];
+    job_slot               <= lost_lookup_slot;
+    job_generation         <= lost_lookup_generation;
+  end
+
+  // ==========================================================================
+  // Request copies
+  // ==========================================================================
+  // Eight words per slot: descriptor words 0 to 3, then request words 0 to 2
+  logic [31:0] records [256];
+
+  always_ff @(posedge clk)
+    if (record_write) records[record_write_address] <= record_write_data;
+
+  always_ff @(posedge clk)
+    record_read_data <= records[record_read_address];
+
+  // ==========================================================================
+  // Transmit side
+  // ==========================================================================
+  // This side is reset with the journal only. A close raised at the end of a
+  // frame must still arrive when an SRAM-domain reset cuts the transmitter
+  // right after it. Closes wait in a queue of two and go before any check.
+  // Two are enough because checks cannot pass while a close is held up, so
+  // only the frame on the wire and the one already checked can add closes.
+  logic       bridge_request;
+  logic [8:0] bridge_data;
+  logic [8:0] bridge_sent;
+  logic       bridge_busy;
+  logic       bridge_answer;
+  logic       bridge_timeout;
+  logic [7:0] bridge_answer_data;
+  logic       bridge_retry;
+  logic       close_sent;
+  logic       check_sent;
+  logic       check_stale;
+  logic       check_pending;
+  logic [8:0] check_held;
+  logic [1:0] close_count;
+  logic [6:0] close_queue [2];
+  logic       close_push;
+  logic       close_pop;
+
+  // A request that timed out is sent again unchanged until it is answered,
+  // because the bridge still finishes the abandoned access with the held
+  // request word, which therefore must not change.
+  assign bridge_request = !bridge_busy && !bridge_answer && !bridge_timeout
+                          && (bridge_retry || close_count != 2'd0 || check_pending);
+  assign bridge_data    = bridge_retry         ? bridge_sent :
+                          close_count != 2'd0  ? {OP_CLOSE, close_queue[0]} : check_held;
+  assign close_push     = close_valid && close_count != 2'd2;
+  assign close_pop      = bridge_answer && close_sent;
+  assign close_full     = close_count == 2'd2;
+
+  always_ff @(posedge tx_clk or posedge tx_port_rst)
+    if (tx_port_rst) begin
+      bridge_retry       <= 1'b0;
+      close_sent         <= 1'b0;
+      close_count        <= '0;
+      check_sent         <= 1'b0;
+      check_stale        <= 1'b0;
+      check_pending      <= 1'b0;
+      check_answer_valid <= 1'b0;
+    end else begin
+      check_answer_valid <= bridge_answer && check_sent && !check_stale;
+
+      if (bridge_answer) begin
+        bridge_retry <= 1'b0;
+        close_sent   <= 1'b0;
+        check_sent   <= 1'b0;
+      end
+      if (bridge_timeout) bridge_retry <= 1'b1;
+
+      if (bridge_request && !bridge_retry) begin
+        close_sent <= close_count != 2'd0;
+        check_sent <= close_count == 2'd0;
+        if (close_count == 2'd0) begin
+          check_pending <= 1'b0;
+          check_stale   <= 1'b0;
+        end
+      end
+
+      close_count <= close_count + 2'(close_push) - 2'(close_pop);
+
+      // an answer still owed to an older check is not passed on
+      if (check_request) begin
+        check_pending <= 1'b1;
+        if (check_sent || (bridge_request && !bridge_retry && close_count == 2'd0))
+          check_stale <= 1'b1;
+      end
+    end
+
+  always_ff @(posedge tx_clk) begin
+    if (bridge_request && !bridge_retry) bridge_sent <= bridge_data;
+    if (check_request) check_held <= {check_queued ? OP_CHECK_QUEUED : OP_CHECK_REPLY, check_tag};
+    if (bridge_answer) {check_accept, check_answer_tag} <= bridge_answer_data;
+
+    if (close_pop) close_queue[0] <= close_queue[1];
+    if (close_push) close_queue[1'(close_count - 2'(close_pop))] <= close_tag;
+  end
+
+  handshake_bridge #(.REQUEST_WIDTH(9), .RESPONSE_WIDTH(8), .TIMEOUT_CYCLES(1 << 20)) bridge (
+    .src_clk            (tx_clk),
+    .src_rst            (tx_port_rst),
+    .src_request        (bridge_request),
+    .src_request_data   (bridge_data),
+    .src_busy           (bridge_busy),
+    .src_response_valid (bridge_answer),
+    .src_response_data  (bridge_answer_data),
+    .src_timeout        (bridge_timeout),
+    .dst_clk            (clk),
+    .dst_rst            (rst),
+    .dst_request_valid  (request_valid),
+    .dst_request_data   (request_data),
+    .dst_response_valid (response_valid),
+    .dst_response_data  (response_data));
+
+endmodule

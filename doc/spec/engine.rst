@@ -234,8 +234,13 @@ is dropped instead of sent. A dropped job waits for its directory results,
 as a sent job would, then frees its queue entry, its lookup results and, for
 a clear, the ID buffer and the not-found list. It counts as emitted and as
 completed one cycle later, so ``done_count`` rises by its lookups and the
-outstanding count falls by one. Jobs decided after the rise are sent
-normally when the path is back.
+outstanding count falls by one. The drop waits for the emitter to be idle,
+so when the head job had started its hand-over as the path went down, that
+job and every job behind it complete only at the ``job_path_reset`` pulse,
+which sets the completed counts to the emitted ones. Until then their
+lookups and requests stay counted, and a request that finds 16 outstanding
+gets the busy reply. Jobs decided after the rise are sent normally when the
+path is back.
 
 Nothing leaks, for the following reasons. A job handed over before the reset
 is completed by ``job_path_reset``, because its token is lost with the token

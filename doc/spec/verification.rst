@@ -340,20 +340,29 @@ RX *p*       ``reset_first``          RGMII receive pins of each port, a
                                       get-fragment frame that must be answered
 Core         Directory, input handler Directory insert and both request ports,
              and request engine unit  input-handler receive word,
-             testbenches              request-engine message word
-SRAM         SRAM controller and      Read command of port 0, job word
-             reply assembler unit
+             testbenches              request-engine message word and token
+Job path     Request engine unit      Directory result after the job-path
+             testbench                reset pulse
+SRAM         SRAM controller and      Read command of both ports, write word
+             reply assembler unit     of both streams, job word
              testbenches
 Register bus Not placed               None
 ============ ======================== ========================================
 
-The remaining unit ports were not given a first-edge access: the write ports
-and the second read port of the SRAM controller, the token, read-data and
-transmit ports of the reply assembler, the result and token ports of the
-request engine, and the free, insert and write-path ports of the input
-handler. The register block has no independent testbench, so the
-register-domain reset is tested only at the top level, where ``reset_register``
-forces it with traffic running.
+The token placed on the request engine has no job behind it, and it must be
+taken on that edge and ignored, so ``done_count`` and ``outstanding`` stay at
+zero. No directory result is placed on the engine after a core reset,
+because none can be due across it. The engine takes such a result into its
+lookup result FIFO, where the next job picks it up, and the engine section
+does not say what a result without a lookup should do. The result port is
+instead given its access on the first edge after the job-path reset pulse,
+with results of jobs decided while the path was down.
+
+The remaining unit ports were not given a first-edge access: the token,
+read-data and transmit ports of the reply assembler and the free, insert and
+write-path ports of the input handler. The register block has no independent
+testbench, so the register-domain reset is tested only at the top level,
+where ``reset_register`` forces it with traffic running.
 
 The PHY model of each port drives its RGMII receive pins. When armed, it
 holds the frame until the probe sees the RX reset released and then starts it
@@ -583,6 +592,83 @@ from the end of its sequence, so a run that reaches its run limit no longer
 prints them. The input-handler and request-engine testbenches release their
 reset half a cycle before the driver's edge, which places the first access on
 the first edge out of reset by construction.
+
+Unit contract changes
+~~~~~~~~~~~~~~~~~~~~~
+
+The independent testbenches follow the present port lists and replies of
+their units. The directory testbench connects ``held_slot`` and expects it
+on exactly the cycles on which the reference stores an insert in the
+collision store under a valid entry, together with ``insert_ready``, and
+never in reset. The reply assembler testbench gives each job a random request
+tag in bits 22:16 of J1 and expects it in bits 22:16 of descriptor word 3,
+with bits 31:23 zero. It also places late parity errors two or more
+datagrams past the ROB status word in three replies, one of them with an
+early error as well, and expects status 5 in the last datagram only.
+
+The request engine testbench drives ``job_path_down`` as the card does. The
+job FIFO stops taking words while the path is down, reopens one cycle before
+the ``job_path_reset`` pulse, and every token still queued is lost. Jobs
+queued at the rise are dropped and their lookups raise ``done_count`` once
+their results are in, while down or after the pulse. A word may be offered
+on the edge at which the engine first sees the rise, and none after it until
+the pulse. Jobs decided while the path is down are served after the pulse,
+and 15 requests at once are served at the end, so no count has leaked.
+
+The counts of ``make unit`` with seed 1 are given in the following table.
+
+=================================== ============== ==========================
+Testbench                           Result         Change
+=================================== ============== ==========================
+``spec_directory_tb``               12 passed      ``held_slot`` checked
+                                                   every cycle (5700 pulses)
+``spec_input_handler_tb``           10 passed      none
+``spec_request_engine_tb``          9 passed,      job path down, first-edge
+                                    1 failed       token, result after the
+                                                   job-path reset
+``spec_link_receiver_tb``           83 passed      none
+``spec_sram_ctrl_tb``, five t_CO    72 passed      both read ports and both
+                                                   write streams on the first
+                                                   edge
+``spec_reply_assembler_tb``         73 passed      request tag, status 5
+``spec_gmac_tb``                    75 passed      none
+=================================== ============== ==========================
+
+The gmac testbench does not cover a request journal in the MAC. With one,
+every message carries its tag in descriptor word 0 and a reply without an
+open tag is dropped, so the testbench must take the tag of each message into
+its replies before it can pass.
+
+The failing test is ``job path down with the head job offered and its
+results in``. The engine section requires a dropped job to count as
+completed one cycle after its results are in. When the head job of the queue
+has started its hand-over at the rise, even with no word taken, the engine
+completes it and every job behind it only after the ``job_path_reset``
+pulse. In the test, the 7 lookups and 2 requests of the two queued jobs stay
+counted while the path is down. Nothing leaks, because the counts are right
+after the pulse.
+The test stays in and fails until the engine or its section is changed.
+
+Each new check was seen to fail on a fault planted in a private copy of the
+unit, as listed in the following table.
+
+============================================================= ===================================================
+Planted fault                                                 First failing check
+============================================================= ===================================================
+``held_slot`` never raised                                    held_slot 0, expected 1
+``held_slot`` also raised for orphans                         held_slot 1, expected 0 (orphan test)
+Request tag left out of descriptor word 3                     datagrams equal the reference, every case
+Status 5 never patched into the last datagram                 datagrams equal the reference, late parity errors
+Job words offered while the path is down                      job word offered while the job path is down
+Dropped lookups not added to ``done_count``                   done_count while down, results in
+Queued jobs sent instead of dropped                           done_count while down, results in
+Token ready low in the first cycle after reset                token not taken on the first edge after reset
+Read port 1 not ready for 1024 cycles after reset             read commands of both ports accepted
+Write streams not ready for 1024 cycles after reset           write words of both streams taken
+============================================================= ===================================================
+
+The placement checks (an access offered on the first edge) watch the
+testbench itself and cannot fail on a fault in the unit.
 
 Coverage, four-state and netlist
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

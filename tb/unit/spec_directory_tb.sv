@@ -30,6 +30,7 @@ module spec_directory_tb;
   logic [9:0]          collisions_used;
   logic                sweep_done;
   logic                store_full;
+  logic                held_slot;
 
   directory #(.LINK(0)) dut (.*);
 
@@ -45,12 +46,15 @@ module spec_directory_tb;
   int    overlap_seen    = 0;
   int    racing_clears   = 0;
   int    racing_found    = 0;
+  int    held_expected   = 0;
+  int    held_seen       = 0;
 
   function automatic void report_overlaps();
     $display("lookups accepted while an insert of their ID was offered: %0d, %0d of them found it",
              overlap_lookups, overlap_seen);
     $display("clears accepted while an insert of their ID was offered: %0d, %0d of them cleared it",
              racing_clears, racing_found);
+    $display("held-slot pulses: %0d expected, %0d seen", held_expected, held_seen);
   endfunction
 
   // ==========================================================================
@@ -168,7 +172,7 @@ module spec_directory_tb;
     end
   endfunction
 
-  function automatic void model_insert(int serial);
+  function automatic bit model_insert(int serial);
     int key = int'(fragments[serial].id[11:0]);
     note(key, $sformatf("I%s%08h/%0d", fragments[serial].orphan ? "o" : "", fragments[serial].id, fragments[serial].length));
     if (insert_blocked(serial)) error($sformatf("insert of %08h accepted while the store is full", fragments[serial].id));
@@ -181,7 +185,9 @@ module spec_directory_tb;
       fragments[serial].flags.held_slot = 1'b1;
       store.push_back(serial);
       key_count[key] = count_of(key) + 1;
+      return 1'b1;
     end
+    return 1'b0;
   endfunction
 
   function automatic expectation model_lookup(bit [31:0] id);
@@ -416,6 +422,7 @@ module spec_directory_tb;
   // ==========================================================================
   always @(posedge clk) begin
     bit        accepted[3];
+    bit        held_due;
     bit [7:0]  low[2];
     bit [7:0]  high[2];
 
@@ -466,12 +473,21 @@ module spec_directory_tb;
           quiet_results     = 1'b0;
         end
       end
+      held_due = 1'b0;
       if (accepted[0]) begin
-        model_insert(presented[0].serial);
+        held_due      = model_insert(presented[0].serial);
         presenting[0] = 1'b0;
         quiet_results = 1'b0;
       end
       if (orphan_release) model_orphan_release();
+
+      // Held-slot event, registered beside insert_ready
+      held_expected += int'(held_due);
+      held_seen     += int'(held_slot);
+      if (held_slot !== held_due)
+        error($sformatf("held_slot %b, expected %b (insert_ready %b)", held_slot, held_due, insert_ready));
+    end else if (held_slot !== 1'b0) begin
+      error("held_slot high in reset");
     end
 
     // Results
@@ -909,8 +925,10 @@ module spec_directory_tb;
   endtask
 
   task automatic test_duplicates();
+    int held_before;
     begin_test("clear of an ID held two and three times frees all");
     reset_and_sweep();
+    held_before = held_seen;
     for (int k = 0; k < 20; k++) begin
       bit [31:0] id = {20'(k * 7 + 3), 12'(k * 97)};
       insert_id(id);
@@ -918,7 +936,9 @@ module spec_directory_tb;
       if (k % 2 == 1) insert_id(id);
     end
     wait_idle();
+    repeat (2) @(posedge clk);
     check_counters();
+    if (held_seen - held_before != 30) error($sformatf("%0d held-slot pulses for 30 held inserts", held_seen - held_before));
     for (int k = 0; k < 20; k++) lookup({20'(k * 7 + 3), 12'(k * 97)});
     for (int k = 0; k < 20; k++) clear({20'(k * 7 + 3), 12'(k * 97)});
     for (int k = 0; k < 20; k++) lookup({20'(k * 7 + 3), 12'(k * 97)});

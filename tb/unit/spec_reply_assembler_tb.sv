@@ -14,7 +14,6 @@ module spec_reply_assembler_tb;
   localparam int          ROS_HEADER     = 9;
   localparam logic [31:0] ROB_START      = 32'hDD12_34DD;
   localparam logic [31:0] ROS_START      = 32'hCC12_34CC;
-  localparam logic [15:0] DATA_PORT      = 16'd50000;
   localparam int          ROD_VERSION    = 2;
   localparam int          ROD_SOURCE     = 3;
   localparam int          ROD_RUN        = 4;
@@ -178,6 +177,7 @@ module spec_reply_assembler_tb;
     logic [15:0] udp_port;
     logic [31:0] ip;
     logic [31:0] l1id;
+    bit          late_parity;
     record_t     records [$];
     logic [31:0] clear_ids [$];
     logic [5:0]  clear_masks [$];
@@ -319,9 +319,10 @@ module spec_reply_assembler_tb;
       datagram.push_back({4'h0, job.mac[47:32], job.udp_port});
       datagram.push_back({4'h0, job.mac[31:0]});
       datagram.push_back({4'h0, job.ip});
-      datagram.push_back({4'h0, DATA_PORT, 16'(4 * (HEADER_WORDS + words))});
-      datagram.push_back({4'h0, job.request[31:24], job.status, job.request[15:8],
-                          job.request[7:0] | SRV_REPLY_BIT});
+      datagram.push_back({4'h0, 9'h0, job.request[22:16], 16'(4 * (HEADER_WORDS + words))});
+      datagram.push_back({4'h0, job.request[31:24],
+                          (job.late_parity && d == count - 1) ? REPLY_PARITY : job.status,
+                          job.request[15:8], job.request[7:0] | SRV_REPLY_BIT});
       datagram.push_back({4'h0, job.address});
       datagram.push_back({4'h0, job.extended});
       datagram.push_back({4'h0, 16'(d), 16'(count)});
@@ -353,17 +354,24 @@ module spec_reply_assembler_tb;
     return rec;
   endfunction
 
+  // Place of stored word i of a link record
+  function automatic location_t word_location(input record_t record, input int index);
+    return '{sram: record.link / 2, select: record.link[0], page: record.pages[index / 512],
+             offset: index % 512};
+  endfunction
+
   function automatic job_t make_job(input job_kind_e kind, input logic [7:0] status = REPLY_OK);
     job_t job;
     job.kind     = kind;
     job.status   = status;
-    job.request  = {8'h00, 8'h00, 8'($urandom), kind == JOB_CLEAR ? SRV_CLEAR : SRV_GET_FRAGMENT};
+    job.request  = {8'h00, 1'b0, 7'($urandom), 8'($urandom), kind == JOB_CLEAR ? SRV_CLEAR : SRV_GET_FRAGMENT};
     job.address  = $urandom;
     job.extended = $urandom;
     job.mac      = {16'h0200, 32'($urandom)};
     job.udp_port = 16'(1024 + $urandom_range(60000));
     job.ip       = {8'd10, 8'd0, 8'd0, 8'($urandom_range(20, 200))};
     job.l1id     = $urandom;
+    job.late_parity = 1'b0;
     foreach (job.parity_links[l]) job.parity_links[l] = 1'b0;
     return job;
   endfunction
@@ -635,6 +643,27 @@ module spec_reply_assembler_tb;
     submit(job);
     submit(fragment_job(2, 1'b1, 200));
     wait_replies(30000, "parity errors");
+    bad_parity.delete();
+
+    // Late parity errors, two datagrams or more past the ROB status word
+    job = fragment_job(1, 1'b1, 2048);
+    bad_parity.push_back(word_location(job.records[0], 1000));
+    job.late_parity = 1'b1;
+    submit(job);
+    job = fragment_job(4, 1'b1, 1500);
+    bad_parity.push_back(word_location(job.records[0], 3));
+    bad_parity.push_back(word_location(job.records[0], 1200));
+    job.parity_links[4] = 1'b1;
+    job.late_parity     = 1'b1;
+    submit(job);
+    lengths = '{2048, 100, 100, 100, 100, 100};
+    found   = '{1, 1, 1, 1, 1, 1};
+    job = event_job(lengths, found);
+    bad_parity.push_back(word_location(job.records[0], 1100));
+    job.late_parity = 1'b1;
+    submit(job);
+    submit(fragment_job(1, 1'b1, 800));
+    wait_replies(60000, "late parity errors");
     bad_parity.delete();
 
     // Random jobs under random stalls and slow reads

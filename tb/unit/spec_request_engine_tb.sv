@@ -29,6 +29,7 @@ module spec_request_engine_tb;
   logic                        token_valid = 1'b0;
   logic                        token_ready;
   logic                        job_path_reset = 1'b0;
+  logic                        job_path_down = 1'b0;
   logic [4:0]                  outstanding;
   port_events_t                events;
 
@@ -39,8 +40,6 @@ module spec_request_engine_tb;
   // ==========================================================================
   localparam int RUN_LIMIT  = 6_000_000;
   localparam int WAIT_LIMIT = 400_000;
-
-
 
   // ==========================================================================
   // Directory stand-ins, one per link
@@ -61,6 +60,7 @@ module spec_request_engine_tb;
 
   typedef struct {
     int          link;
+    int          message;
     dir_result_t value;
     int          due;
   } pending_result_t;
@@ -130,8 +130,11 @@ module spec_request_engine_tb;
     bit [5:0]      not_found[$];
     dir_result_t   results[6];
     bit [5:0]      have_result;
+    bit [5:0]      lookups_in;
     int            clear_results;
+    int            results_due;
     bit            token_returned;
+    bit            dropped;
   endclass
 
   message    messages[$];
@@ -167,7 +170,9 @@ module spec_request_engine_tb;
     for (int i = 0; i < 3; i++) m.header[i] = (i < payload.size()) ? payload[i] : 32'h0;
     m.token_returned = 1'b0;
     m.have_result    = '0;
+    m.lookups_in     = '0;
     m.clear_results  = 0;
+    m.dropped        = 1'b0;
     messages.push_back(m);
 
     w = '0;
@@ -217,7 +222,10 @@ module spec_request_engine_tb;
     end
     if (!forced_status)
       for (int link = 0; link < 6; link++)
-        if (m.mask[link]) dir_expected.push_back('{link, messages.size(), DIR_LOOKUP, l1id, 0});
+        if (m.mask[link]) begin
+          dir_expected.push_back('{link, messages.size(), DIR_LOOKUP, l1id, 0});
+          m.results_due++;
+        end
     send_message(payload, 16, m);
   endtask
 
@@ -236,7 +244,10 @@ module spec_request_engine_tb;
     foreach (ids[i]) m.not_found.push_back('0);
     if (!forced_status)
       for (int link = 0; link < 6; link++)
-        foreach (ids[i]) dir_expected.push_back('{link, messages.size(), DIR_CLEAR, ids[i], i});
+        foreach (ids[i]) begin
+          dir_expected.push_back('{link, messages.size(), DIR_CLEAR, ids[i], i});
+          m.results_due++;
+        end
     send_message(payload, 4 * payload.size(), m);
   endtask
 
@@ -279,19 +290,34 @@ module spec_request_engine_tb;
   bit         token_presenting;
   bit         pulse_job_reset;
   bit         job_reset_hold;
+  bit         hold_results;
+  bit         path_closed;
 
   // ==========================================================================
   // Transfers offered on the first edge after the reset release
   // ==========================================================================
   bit         reset_before_edge;
-  logic [0:0] first_offered;
+  logic [1:0] first_offered;
+  bit         stray_access;
+  bit         stray_on_bus;
+  bit         pulse_before_edge;
+  logic [5:0] results_after_pulse;
+  bit         release_at_pulse;
 
   always @(posedge clk) begin
-    if (reset_before_edge && !rst) first_offered = msg_valid;
+    if (reset_before_edge && !rst)
+      first_offered = {token_valid && token_ready, msg_valid};
     reset_before_edge = rst;
+    if (pulse_before_edge) results_after_pulse = result_valid;
+    pulse_before_edge = job_path_reset;
   end
 
   always @(negedge clk) begin
+    if (release_at_pulse && job_path_reset) begin
+      hold_results     = 1'b0;
+      release_at_pulse = 1'b0;
+    end
+
     if (!msg_presenting && msg_queue.size() != 0 && !rst && $urandom_range(99, 0) >= msg_gap_percent)
       msg_presenting = 1'b1;
     msg_valid = msg_presenting;
@@ -304,9 +330,10 @@ module spec_request_engine_tb;
       begin
         int index;
         index = first_of_link(link, 1'b1);
-        if (index >= 0 && dir_pending[index].due <= cycle) begin
+        if (index >= 0 && dir_pending[index].due <= cycle && !hold_results) begin
           result[link]       = dir_pending[index].value;
           result_valid[link] = 1'b1;
+          result_delivered(dir_pending[index]);
           dir_pending.delete(index);
         end
       end
@@ -321,9 +348,31 @@ module spec_request_engine_tb;
     token_valid = token_presenting && !job_reset_hold;
     token       = token_presenting ? token_queue[0] : job_token_t'($urandom());
 
+    // Token of no job, placed on the first edge after a reset
+    stray_on_bus = stray_access;
+    if (stray_access) begin
+      token_valid  = 1'b1;
+      token        = job_token_t'($urandom_range(63, 1));
+      stray_access = 1'b0;
+    end
+
     job_path_reset  = pulse_job_reset;
+    if (pulse_job_reset) path_closed = 1'b0;
     pulse_job_reset = 1'b0;
   end
+
+  // A dropped job completes once all of its results are in, and each of its
+  // lookups may then raise done_count of its link.
+  function automatic void result_delivered(pending_result_t p);
+    message m = messages[p.message];
+    m.results_due--;
+    if (m.dropped) begin
+      if (p.value.op == DIR_LOOKUP) tokens_per_link[p.link]++;
+      if (m.results_due == 0) m.token_returned = 1'b1;
+    end else if (p.value.op == DIR_LOOKUP) begin
+      m.lookups_in[p.link] = 1'b1;
+    end
+  endfunction
 
   // ==========================================================================
   // Monitor on the rising edge
@@ -334,6 +383,7 @@ module spec_request_engine_tb;
   int        tokens_per_link[6];
   int        token_owner[$];         // message index of each queued token
   int        event_counts[7];
+  int        stray_tokens;
 
   always @(posedge clk) begin
     cycle = cycle + 1;
@@ -351,6 +401,8 @@ module spec_request_engine_tb;
       for (int link = 0; link < 6; link++)
         if (request_valid[link] && request_ready[link]) directory_accepts(link, request[link]);
 
+      if (path_closed && job_valid) error("job word offered while the job path is down");
+
       if (job_valid && job_ready) begin
         job_words.push_back(job_word.data);
         if (job_word.last) begin
@@ -359,7 +411,9 @@ module spec_request_engine_tb;
         end
       end
 
-      if (token_valid && token_ready) begin
+      if (token_valid && token_ready && stray_on_bus) begin
+        stray_tokens++;
+      end else if (token_valid && token_ready) begin
         for (int link = 0; link < 6; link++) if (token[link]) tokens_per_link[link]++;
         messages[token_owner.pop_front()].token_returned = 1'b1;
         void'(token_queue.pop_front());
@@ -426,7 +480,8 @@ module spec_request_engine_tb;
     last_due = -1;
     foreach (dir_pending[i]) if (dir_pending[i].link == link) last_due = dir_pending[i].due;
     if (last_due >= p.due) p.due = last_due + 1;
-    p.link = link;
+    p.link    = link;
+    p.message = e.message;
     dir_pending.push_back(p);
 
     m = messages[e.message];
@@ -568,6 +623,9 @@ module spec_request_engine_tb;
     msg_presenting   = 1'b0;
     token_presenting = 1'b0;
     hold_tokens      = 1'b0;
+    hold_results     = 1'b0;
+    release_at_pulse = 1'b0;
+    path_closed      = 1'b0;
     foreach (event_counts[i]) event_counts[i] = 0;
     expected_not_found = 0;
     cut_jobs           = 1'b0;
@@ -785,33 +843,79 @@ module spec_request_engine_tb;
     end_test();
   endtask
 
-  // Jobs handed over count as completed at the pulse, and a job cut in the
-  // middle is sent again from J0.
-  task automatic job_reset_now();
-    int issued[6];
+  // Jobs handed over and not completed are lost with the token FIFO, and
+  // count as completed at the pulse.
+  function automatic void lose_handed_over();
+    for (int i = 0; i < next_job; i++)
+      if (!messages[i].token_returned && !messages[i].dropped) begin
+        for (int link = 0; link < 6; link++) if (messages[i].mask[link]) tokens_per_link[link]++;
+        messages[i].token_returned = 1'b1;
+      end
+    token_queue.delete();
+    token_owner.delete();
+    job_words.delete();
+    token_presenting = 1'b0;
+  endfunction
 
+  task automatic check_completions(string when);
+    foreach (tokens_per_link[link])
+      if (done_count[link] != 8'(tokens_per_link[link]))
+        error($sformatf("done_count[%0d] %0d %s, expected %0d", link, done_count[link], when, 8'(tokens_per_link[link])));
+    if (outstanding != 5'(expected_outstanding()))
+      error($sformatf("outstanding %0d %s, expected %0d", outstanding, when, expected_outstanding()));
+  endtask
+
+  function automatic int expected_outstanding();
+    int n = 0;
+    foreach (messages[i]) if (messages[i].kind != JOB_STATUS && !messages[i].token_returned) n++;
+    return n;
+  endfunction
+
+  // A job cut in the middle is sent again from J0.
+  task automatic job_reset_now();
     // The job FIFO and token FIFO take nothing while they are reset.
     @(negedge clk);
     job_reset_hold = 1'b1;
     repeat (3) @(negedge clk);
 
-    foreach (issued[link]) issued[link] = tokens_per_link[link];
-    for (int i = 0; i < next_job; i++)
-      if (!messages[i].token_returned)
-        for (int link = 0; link < 6; link++) if (messages[i].mask[link]) issued[link]++;
     pulse_job_reset = 1'b1;
-    token_queue.delete();
-    token_owner.delete();
-    job_words.delete();
-    token_presenting = 1'b0;
-    for (int i = 0; i < next_job; i++) messages[i].token_returned = 1'b1;
-    foreach (tokens_per_link[link]) tokens_per_link[link] = issued[link];
+    lose_handed_over();
     repeat (2) @(negedge clk);
     job_reset_hold = 1'b0;
     repeat (20) @(posedge clk);
-    foreach (issued[link])
-      if (done_count[link] != 8'(issued[link]))
-        error($sformatf("done_count[%0d] %0d after job_path_reset, expected %0d", link, done_count[link], 8'(issued[link])));
+    check_completions("after job_path_reset");
+  endtask
+
+  // Every job queued at the rise of job_path_down is dropped, including one
+  // cut in its hand-over. A word may still be offered on the edge at which
+  // the engine first sees the rise, and nothing after it until the pulse.
+  task automatic job_path_goes_down();
+    @(negedge clk);
+    job_path_down  = 1'b1;
+    job_reset_hold = 1'b1;
+    for (int i = next_job; i < messages.size(); i++) begin
+      messages[i].dropped = 1'b1;
+      for (int link = 0; link < 6; link++) if (messages[i].lookups_in[link]) tokens_per_link[link]++;
+      if (messages[i].results_due == 0) messages[i].token_returned = 1'b1;
+    end
+    next_job = messages.size();
+    job_words.delete();
+    token_queue.delete();
+    token_owner.delete();
+    token_presenting = 1'b0;
+    @(negedge clk);
+    path_closed = 1'b1;
+  endtask
+
+  // The job FIFO reopens one cycle ahead of the pulse, as on the card.
+  task automatic job_path_comes_back();
+    @(negedge clk);
+    job_path_down  = 1'b0;
+    job_reset_hold = 1'b0;
+    @(negedge clk);
+    pulse_job_reset = 1'b1;
+    lose_handed_over();
+    @(negedge clk);
   endtask
 
   task automatic test_job_path_reset();
@@ -851,6 +955,130 @@ module spec_request_engine_tb;
     hold_tokens = 1'b0;
     wait_tokens();
     end_test();
+  endtask
+
+  task automatic test_job_path_down();
+    bit [31:0] a = 32'h0000_F100;
+    bit [31:0] b = 32'h0000_F200;
+    bit [31:0] c = 32'h0000_F300;
+    begin_test("job path down: queued jobs dropped and completed, nothing offered until job_path_reset");
+    set_traffic(0, 90, 100, 100);
+    core_ready = 1'b1;
+    reset_engine();
+    hold(2, a);
+    hold(5, b);
+    hold(0, c);
+    hold(3, c);
+
+    // handed over, tokens held
+    hold_tokens = 1'b1;
+    send_get(8'd2, a);
+    send_get(ROL_ALL_LINKS, b);
+    wait_jobs();
+
+    // queued behind held results, so the emitter is idle at the rise
+    hold_results = 1'b1;
+    send_get(8'd5, b);
+    send_clear({a, c});
+    send_get(ROL_ALL_LINKS, c);
+    send_bad({request_word(8'd9, SRV_GET_FRAGMENT), 32'h1, 32'h2, 32'h3});
+    wait_messages_taken();
+    repeat (100) @(posedge clk);
+    check_completions("with jobs queued");
+
+    // down with results outstanding: no completion before the results
+    job_path_goes_down();
+    repeat (40) @(posedge clk);
+    check_completions("while down, results held");
+
+    // a message decided while down is served once the path is back
+    send_get(8'd2, a);
+    wait_messages_taken();
+    repeat (30) @(posedge clk);
+    hold_results = 1'b0;
+    repeat (80) @(posedge clk);
+    check_completions("while down, results in");
+    job_path_comes_back();
+    repeat (30) @(posedge clk);
+    check_completions("after job_path_reset");
+    hold_tokens = 1'b0;
+    wait_tokens();
+
+    // a job cut in its hand-over and results held past the pulse
+    hold_tokens = 1'b1;
+    send_get(8'd0, c);
+    wait_jobs();
+    cut_jobs = 1'b1;
+    send_get(ROL_ALL_LINKS, b);
+    repeat (200) @(posedge clk);
+    if (job_words.size() != 3) error($sformatf("%0d words of the cut job taken, expected 3", job_words.size()));
+    hold_results = 1'b1;
+    send_get(8'd3, c);
+    send_clear({b});
+    send_get(ROL_ALL_LINKS, a);
+    wait_messages_taken();
+    repeat (100) @(posedge clk);
+    job_path_goes_down();
+    cut_jobs = 1'b0;
+    repeat (20) @(posedge clk);
+
+    // held results land on the first edge after the pulse
+    release_at_pulse    = 1'b1;
+    results_after_pulse = '0;
+    job_path_comes_back();
+    repeat (80) @(posedge clk);
+    if (results_after_pulse == 0) error("no result on the first edge after job_path_reset");
+    check_completions("after the results held past job_path_reset");
+    hold_tokens = 1'b0;
+    wait_tokens();
+
+    // 15 requests at once are still served, so nothing leaked
+    hold_tokens = 1'b1;
+    for (int n = 0; n < 15; n++) send_get((n % 4 == 0) ? ROL_ALL_LINKS : 8'(n % 6), (n % 2 == 0) ? a : c);
+    wait_jobs();
+    repeat (20) @(posedge clk);
+    if (outstanding != 5'd15) error($sformatf("outstanding %0d with 15 requests open, expected 15", outstanding));
+    hold_tokens = 1'b0;
+    send_clear({a, b, c});
+    wait_tokens();
+    end_test();
+  endtask
+
+  task automatic test_job_path_down_offered();
+    bit [31:0] a = 32'h0000_F400;
+    bit [31:0] b = 32'h0000_F500;
+    begin_test("job path down with the head job offered and its results in");
+    set_traffic(0, 90, 100, 100);
+    core_ready = 1'b1;
+    reset_engine();
+    hold(1, a);
+    hold(5, b);
+    hold_tokens    = 1'b1;
+    job_reset_hold = 1'b1;
+    send_get(ROL_ALL_LINKS, a);
+    send_get(8'd5, b);
+    wait_messages_taken();
+    repeat (60) @(posedge clk);
+    job_path_goes_down();
+    repeat (40) @(posedge clk);
+    check_completions("while down, head job offered at the rise");
+    job_path_comes_back();
+    repeat (40) @(posedge clk);
+    check_completions("after job_path_reset, head job offered at the rise");
+    hold_tokens = 1'b0;
+    wait_tokens();
+    end_test();
+  endtask
+
+  task automatic wait_messages_taken();
+    int start = cycle;
+    while (msg_queue.size() != 0) begin
+      @(posedge clk);
+      if (cycle - start > WAIT_LIMIT) begin
+        error("time-out: message words not taken");
+        return;
+      end
+    end
   endtask
 
   task automatic test_random();
@@ -910,16 +1138,23 @@ module spec_request_engine_tb;
     send_get(ROL_ALL_LINKS, ids[4]);
     send_clear({ids[5], ids[6]});
     msg_gap_percent = 0;
+    stray_tokens    = 0;
 
     // Release half a cycle before the driver's edge, so the first message
-    // word is offered on the first edge out of reset.
+    // word and a token are offered on the first edge out of reset. The token
+    // finds no job and must be taken and ignored. No result is placed,
+    // because none can be due across a core reset.
     @(posedge clk);
     #1;
-    rst = 1'b0;
+    rst          = 1'b0;
+    stray_access = 1'b1;
     @(posedge clk);
     #1;
-    if (first_offered !== 1'b1) error("message word not offered on the first edge after reset");
-    if (outstanding != 0) error($sformatf("outstanding %0d after reset", outstanding));
+    if (first_offered[0] !== 1'b1) error("message word not offered on the first edge after reset");
+    if (first_offered[1] !== 1'b1) error("token not taken on the first edge after reset");
+    repeat (4) @(posedge clk);
+    if (stray_tokens != 1) error($sformatf("%0d tokens of no job taken, expected 1", stray_tokens));
+    if (outstanding > 5'd3) error($sformatf("outstanding %0d after reset with three messages", outstanding));
     foreach (done_count[link]) if (done_count[link] != 0) error($sformatf("done_count[%0d] %0d after reset", link, done_count[link]));
     wait_tokens();
     end_test();
@@ -932,6 +1167,7 @@ module spec_request_engine_tb;
     take_seed();
     pulse_job_reset = 1'b0;
     job_reset_hold  = 1'b0;
+    stray_access    = 1'b0;
     set_traffic(10, 80, 80, 80);
     flush_model();
 
@@ -941,6 +1177,8 @@ module spec_request_engine_tb;
     test_busy();
     test_not_ready();
     test_job_path_reset();
+    test_job_path_down();
+    test_job_path_down_offered();
     test_random();
     test_reset_mid_traffic();
     finish_run();

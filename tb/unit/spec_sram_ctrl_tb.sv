@@ -450,10 +450,10 @@ module spec_sram_ctrl_tb;
   // Transfers offered on the first edge after the reset release
   // ==========================================================================
   bit         reset_before_edge;
-  logic [1:0] first_offered;
+  logic [3:0] first_offered;
 
   always @(posedge clk) begin
-    if (reset_before_edge && !rst) first_offered = rd_cmd_valid;
+    if (reset_before_edge && !rst) first_offered = {wr_valid, rd_cmd_valid};
     reset_before_edge = rst;
   end
 
@@ -567,7 +567,8 @@ module spec_sram_ctrl_tb;
           $sformatf("read to write switch has a deselect (%0d switches, min gap %0d)",
                     switch_count[1], switch_gap_min[1]));
 
-    // Reset in mid-traffic, then a read in the first cycle after it
+    // Reset in mid-traffic, then both reads and both writes in the first
+    // cycle after it
     write_gap_percent = 10;
     for (int f = 0; f < 4; f++) queue_fragment(f % 2, 10'(900 + 4 * f), 1500);
     queue_read(0, 1'b0, 10'd20, 0, 512);
@@ -596,25 +597,40 @@ module spec_sram_ctrl_tb;
     end
     repeat (8) @(posedge clk);
     check(reset_handshakes == 0, $sformatf("no ready or handshake during reset (%0d cycles)", reset_handshakes));
+    queue_fragment(0, 10'd950, 300);
+    queue_fragment(1, 10'd950, 300);
     #1;
     rst             = 1'b0;
     hold            = 1'b0;
     rd_cmd[0]       = '{link_select: 1'b1, page: 10'd23, offset: 9'd0, words: 10'd100};
-    rd_cmd_valid[0] = 1'b1;
-    read_queue[0].push_back('{link_select: 1'b1, page: 10'd23, offset: 9'd0, words: 10'd100});
+    rd_cmd[1]       = '{link_select: 1'b0, page: 10'd24, offset: 9'd0, words: 10'd100};
+    rd_cmd_valid    = 2'b11;
+    read_queue[0].push_back(rd_cmd[0]);
+    read_queue[1].push_back(rd_cmd[1]);
+    wr_word[0]      = write_queue[0][0];
+    wr_word[1]      = write_queue[1][0];
+    wr_valid        = 2'b11;
     begin
-      int wait_cycles;
+      int       wait_cycles;
+      int       taken_on[4];
+      bit [3:0] taken;
       wait_cycles = 0;
+      taken       = '0;
       do begin
         @(posedge clk);
         wait_cycles++;
-      end while (!rd_cmd_ready[0] && wait_cycles < 100);
-      check(wait_cycles < 100, "read command presented in the first cycle after reset is accepted");
-      check(first_offered[0] === 1'b1, "read command offered on the first edge after reset");
-      $display("read command after reset accepted on edge %0d", wait_cycles);
+        for (int k = 0; k < 2; k++) begin
+          if (!taken[k] && rd_cmd_ready[k]) begin taken[k] = 1'b1; taken_on[k] = wait_cycles; end
+          if (!taken[k + 2] && wr_ready[k]) begin taken[k + 2] = 1'b1; taken_on[k + 2] = wait_cycles; end
+        end
+      end while (taken != 4'b1111 && wait_cycles < 400);
+      check(taken[0] && taken[1], "read commands of both ports presented in the first cycle after reset are accepted");
+      check(taken[2] && taken[3], "write words of both streams presented in the first cycle after reset are taken");
+      check(first_offered[1:0] === 2'b11, "read commands of both ports offered on the first edge after reset");
+      check(first_offered[3:2] === 2'b11, "write words of both streams offered on the first edge after reset");
+      $display("after reset, read commands accepted on edges %0d and %0d, first write words on edges %0d and %0d",
+               taken_on[0], taken_on[1], taken_on[2], taken_on[3]);
     end
-    queue_fragment(0, 10'd950, 300);
-    queue_fragment(1, 10'd950, 300);
     wait_reads_done(20000);
     wait_writes_done(20000);
     queue_read(1, 1'b0, 10'd950, 0, 300);

@@ -71,9 +71,28 @@ held_slot           1       Pulse, one fragment stored in the collision store un
 =================== ======= ================================================================
 
 Every output is driven by a flip-flop, except ``request_ready``, which is the
-grant of the arbitration in cycle 1 (section 5.3.4). The card places a skid
-stage between each request engine and each directory, so the engine sees a
-registered ready, but the grant still reaches that stage through logic.
+grant of the arbitration in cycle 1 (section 5.3.4). The grant is formed from
+the request's valid bit and operation and from registered issue turns and
+room flags, about three LUT levels. The card places a skid stage between each
+request engine and each directory, so the engine sees a registered ready, but
+the grant still reaches that stage through logic.
+
+The latencies at the ports are given in the following table. They hold with
+an idle pipeline and an empty result queue, and were measured in the unit
+testbench.
+
+=============================================== ====== ===== ==========================
+Latency                                         Before After Note
+=============================================== ====== ===== ==========================
+Request accepted to ``result_valid``, 1 page    7      8     2 more per further page
+Insert granted to ``insert_ready``              3      4     ``held_slot`` with it
+``request_valid`` to ``request_ready``          0      0     Same cycle, combinational
+=============================================== ====== ===== ==========================
+
+The figures are in core cycles. The request engines take results without a
+fixed latency, through their result FIFOs and completion counts. The input
+handler counts an insert as stalled after 8 cycles without ``insert_ready``,
+and the arbitration and the pipeline now take up to 6 of them.
 
 5.3.3 Operations
 ~~~~~~~~~~~~~~~~
@@ -113,8 +132,8 @@ cycle, together with the free level of the input handler. Two rules keep the que
   since the stamp of the queue head. Without this rule a port that completes
   128 lookups while the other holds one would see the head stamp wrap, and
   the pages would stay held once both ports are idle.
-- A clear is not accepted while fewer than 96 queue entries are free, since
-  up to six operations in flight can each free 16 fragments. ORPHAN_RELEASE
+- A clear is not accepted while fewer than 112 queue entries are free, since
+  up to seven operations in flight can each free 16 fragments. ORPHAN_RELEASE
   can free all 512 slots, so it holds all other issue until the pipeline is
   empty and the queue has drained. The queue is drained by completions
   alone, so neither wait can deadlock.
@@ -123,37 +142,53 @@ cycle, together with the free level of the input handler. Two rules keep the que
 ~~~~~~~~~~~~~~
 
 The pipeline stages are listed in the following table. Cycle 1 is the cycle
-in which the operation is chosen and its address is presented to the block
-RAMs.
+in which the operation is chosen.
 
 ===== ======================================================================
 Cycle Action
 ===== ======================================================================
-1     Arbitration, key compare with the three operations ahead, EBR address
-2     EBR array read into the output registers
-3     Bank select, forwarding, modify, collision and deferred-free decisions
-4     Entry written back, result queued
+1     Arbitration, key compare with the three operations ahead, read
+      address registered
+2     EBR address from the registers, array read
+3     EBR output into fabric registers, bank tags compared in bit pairs
+4     Bank select, forwarding, modify, collision and deferred-free decisions
+5     Entry written back, result queued
 ===== ======================================================================
+
+Each bank is split into two column groups of three blocks (27 bits). Every
+group has its own read address, write enable and write address registers,
+which are kept through synthesis and drive the block RAM pins with no logic
+between. The arbitration therefore ends in flip-flops and never drives the
+twelve blocks itself. The read is enabled in every cycle, and the write data
+passes one LUT that inserts the zeros of the sweep.
 
 An operation reads its entry before the writes of the three operations
 issued just ahead of it have landed. The write of the operation three ahead
 is captured at the same clock edge as the read address, where the block RAM
-may return either the old or the new word. The key of every issued operation
-is therefore compared with those of the three operations ahead of it, and the
-youngest match supplies the entry in cycle 3 from the write register or from
-one of two history registers. The compares run for every candidate beside the
-arbitration and are registered with the operation. In cycle 3 each source's
-tag is compared on its own, and only the match bits pass the forwarding
-select, so the bank select of the 4K-deep read stays out of the compare path.
+may return either the old or the new word. The address stage of cycle 2
+delays the read and the write alike, so the distance stays at three
+operations. The key of every issued operation is compared with those of the
+operations in cycles 2, 3 and 4, and the youngest match supplies the entry in
+cycle 4 from the write register or from one of two history registers. The
+compares run for every candidate beside the arbitration and are registered
+with the operation. The tag of each source is compared on its own, and only
+the match bits pass the forwarding select in cycle 4. The compares with the
+write register and the history registers are made one cycle early from their
+next contents. The bank tags are compared in cycle 3 straight from the block
+RAM outputs, in ten 2-bit pairs of one LUT each, because at 140 MHz the
+block RAM leaves less than 3 ns of the cycle after its 4.3 ns
+clock-to-output. The pair matches are registered and joined in cycle 4. A
+whole 20-bit compare at that point was tried and reached only 136.9 MHz on
+seed 1.
 
 Because every read that meets a write of its own address is forwarded, the
 entry banks carry the synthesis attribute ``no_rw_check``, and yosys adds no
 bypass logic around them. The chain table carries it too, because a link is
-never read in the cycle in which it is written. Each bank has its own
-registered write enable and write address, kept as separate flip-flops,
-loaded from the next state of the write stage and the sweep. The write
-therefore lands in cycle 4 as before, and the write-stage logic no longer
-drives the address pins of twelve blocks.
+never read in the cycle in which it is written. Every insert and clear writes
+its entry back in cycle 5, also when the modify leaves it unchanged. The write
+enables then follow the operation and not the modify decision. Forwarding
+already takes the write register as the current entry of its key, so the
+extra writes change no result.
 
 The free-slot search takes back its offer one cycle after an insert has
 taken the slot, from the registered take. The modify decision then drives
@@ -161,14 +196,23 @@ only the slot write, and not the search pointer. One insert is in flight at
 a time, so no second insert can see the stale offer.
 
 Arbitration takes the sweep first, then operations waiting to be reissued,
-then ORPHAN_RELEASE, and then the insert and the two ports in turn. A lookup
-or clear whose key has a nonzero count holds issue while the collision store
-is searched, one entry per cycle with the compare three cycles behind the
-read. The two operations behind it are cancelled and issued again, in their
-order, once the searching operation has entered the write stage, so that the
-first of them compares against it. The search stops once it has seen as many
-entries of the key as the count says. It never takes more than 516 cycles
-(5.7 us), including the read latency.
+then ORPHAN_RELEASE, and then the insert and the two ports in turn. Which of
+these may issue is decided one cycle ahead into three turn registers, from
+the next state of the sweep, the search, the reissue and the release. The
+round-robin pick among the insert and the ports uses only the request bits
+and the room flags, and it alone selects the key. The key reaches the
+address registers through seven LUT levels in the yosys mapping. The
+result-queue room, the stamp pause and the clear room are held in one
+register per port and operation.
+
+A lookup or clear whose key has a nonzero count holds issue while the
+collision store is searched, one entry per cycle with the compare three
+cycles behind the read. The three operations behind it are cancelled and
+issued again, in their order, once the searching operation has entered the
+write stage. Its write lands one edge before the first of them presents its
+read address, so none of them needs the entry forwarded. The search stops
+once it has seen as many entries of the key as the count says. It never
+takes more than 516 cycles (5.7 us), including the read latency.
 
 5.3.5 Reset and sweep
 ~~~~~~~~~~~~~~~~~~~~~
@@ -246,6 +290,12 @@ The cut-down sizes leave the following out:
   trace, in either order and at any point. Two of each did not finish within
   the limit.
 - Orphans, ORPHAN_RELEASE and the sweep after a core reset are not modelled.
+- The pipeline model has four stages, without the address stage of section
+  5.3.4, and compares each key with the modify, EBR and write stages. The
+  address stage delays the read and the write alike and keeps the forwarding
+  distance at three operations, but the five-stage pipeline with three
+  cancelled operations behind a search has not been model-checked. The unit
+  testbench checks the forwarded entry at every modify.
 - Stamps of 8 bits with a pause at an age of 120 are modelled as 2-bit stamps
   with a pause at an age of 1.
 
@@ -330,6 +380,14 @@ following at every cycle:
   insert that the reference stores in the collision store under a valid
   entry, and at no other time.
 
+The request engine completes every lookup that it has been given, and the
+testbench does the same. Lookups whose results arrive after the last
+completion step of a random sequence are completed at once. Without this
+rule such a lookup holds the head of the deferred-free queue, and an
+ORPHAN_RELEASE that is pending then holds every insert, as section 5.3.3
+requires, until the case times out. The four-stage pipeline hung in this way
+on random seeds 14, 33, 40, 49 and 52, and the five-stage pipeline on seed 3.
+
 The results of the last run are listed below.
 
 ======================== ====== =====================================================
@@ -344,6 +402,8 @@ scan_issue_gap           pass   Clear right behind a search
 stamp_wrap               pass   200 lookups on one port while the other holds one
 write_lost_open          pass   Insert with the write-lost flag
 Random seeds 1 to 8      pass   4,800 operations, including orphans and releases
+Random seeds 9 to 60     pass   Run once with ``+first=9 +last=60``, not in
+                                ``make directory-unit``
 ======================== ====== =====================================================
 
 Each check was seen to fail on a planted fault. ``make directory-planted``
@@ -358,13 +418,17 @@ No. Planted fault                                                       First fa
 4   A waiting insert offered again only when a collision slot is freed  collision_count_full
 5   Issue in the cycle in which a search hands over to the write stage  same_key_spacing
 6   Held-slot event raised for orphans instead of held inserts          collision_count_full
+7   Bank 0 tag pairs compared with the key one stage late               collision_count_full
+8   Early write-stage tag compare ignores an insert into a free entry   scan_issue_gap
+9   Third operation behind a search not issued again                    same_key_spacing
+10  No key compare with the operation one ahead                         same_key_spacing
 === =================================================================== ======================
 
 The independent testbench (``tb/unit/spec_directory_tb.sv``) connects the
 unit by name and declares no ``held_slot`` signal, so it does not build
 against the port list above. It was run on a copy that adds only that
-declaration, and passed all of its 12 tests with seed 1. It does not check
-the new output.
+declaration, and passed all of its 12 tests with seeds 1, 2 and 3 on the
+five-stage pipeline. It does not check the new output.
 
 The cases that name ``frag_open``, ``frag_close``, ``sram_reset`` or
 ``core_reset`` steps need the top-level testbench for their full effect. The
@@ -377,51 +441,61 @@ at unit level.
 
 The directory was synthesized alone with ``synth_ecp5 -nowidelut`` and placed
 and routed out of context at 120 MHz, a third above the 90 MHz core clock.
-The figures before and after the changes of sections 5.3.2 to 5.3.4 (no
-reset on payload registers, registered frees and held-slot event, per-bank
-write copies, no collision logic around the entry banks and the chain table,
-offer withdrawn from the registered take) are given below. Both versions were
-placed from one netlist each with the seeds shown.
+The figures of the four-stage pipeline and of the five-stage pipeline of
+section 5.3.4 are given below. Each version was placed from one netlist with
+seeds 1 and 2 of the static placer.
 
 ================== ============ ============ ===================================
 Figure             Before       After        Note
 ================== ============ ============ ===================================
-LUT4 cells         2,100        1,964        Logic cells after packing, with
+LUT4 cells         1,972        2,105        Logic cells after packing, with
                                              carry cells
-LUT4 (yosys)       1,642        1,508
-Carry cells        121          120          CCU2C
+LUT4 (yosys)       1,516        1,647
+Carry cells        120          121          CCU2C
 LUT RAM            17           17           Result queue, 16 deep
-Flip-flops         1,671        1,550
+Flip-flops         1,550        1,707
 EBR                16           16           12 entries, 1 chain, 2 collision
                                              store, 1 deferred free
-Fmax, seed 1       128.0 MHz    131.0 MHz    Constraint 120 MHz, static placer
-Fmax, seed 2       139.0 MHz    127.4 MHz
-Fmax, seed 3       143.4 MHz    128.2 MHz
+Fmax, seed 1       126.9 MHz    141.3 MHz    Constraint 120 MHz
+Fmax, seed 2       126.9 MHz    143.4 MHz
+LUT levels to EBR  7            0            Entry bank address and enables,
+                                             in the yosys netlist
 ================== ============ ============ ===================================
 
-The cells fall by 136 and the flip-flops by 121, most of them from the
-collision logic that yosys had built around the two entry banks. Every
-placement meets the target, but the clock fell on two of the three seeds.
-The best figure is 12.4 MHz below the best before the change, and the worst
-0.6 MHz below. Which change costs the two seeds was not isolated. The worst paths after the change run from
+Seed 1 gains 14.3 MHz and seed 2 16.5 MHz. The 157 added flip-flops are
+mostly the address stage, the third shadow operation, the 20 tag pair
+matches and the register sets of the column groups, which now hold 92 kept
+flip-flops in place of 24. Before the change the worst paths ran from
 ``request_valid`` through the arbitration and the issue mux to the read
-address pins of the entry banks and to the stage-1 registers. They cannot be
-cut without a further pipeline stage in front of the block RAMs, which would
-deepen the forwarding of section 5.3.4.
+address pins of the entry banks, seven LUT levels and then one long route to
+the block row. After it, the entry banks
+see only flip-flops. The chain table address passes two LUT levels, the
+collision store one and the deferred-free queue none.
+
+The worst paths now lie in the modify stage, seven to eight LUT levels
+within about ten tiles. On seed 1 the path runs from the forwarding select
+(``s2_forward``) through the entry select and the inserted tag to the early
+compare of the write stage (``tag_equal_w``). On seed 2 it runs from the
+bank bit of the key (``s2_op``) through the entry select and the count
+check to the insert hand-back (``bounce``). The arbitration still takes
+seven LUT levels from ``request_valid`` to the read address registers in
+the yosys mapping, but it ends beside those registers and is not among the
+worst paths. A further version that compared the write-stage tag per source
+ahead of the select reached 138.2 and 133.5 MHz and was dropped.
 
 The requirements budget 1,800 LUTs per directory (10,800 for six), so the
 directory is about 300 LUTs over, about 1,800 for the six. The block RAM
 count matches the 16 of the architecture, four more than the requirements'
 table gives.
 
-The critical paths run from the arbitration through the issue mux into the
-block RAM address and the key compare. A first version reached 64 MHz. The
-changes that closed timing were structural: a fabric register after every
-block RAM whose output fed logic, the stamp compare of the queue head moved
-behind a register, the collision-store search split into read, compare and
-act stages, the per-source tag compares, the live bits that leave the wide
-pipeline registers free of the search decision, and the compare of every
-candidate's key beside the arbitration. Replacing a 512-bit map of used slots
-by a search through the store's own read port saved about 1,600 LUTs, and
-reading an insert's page, length and flags from the held insert port instead
-of carrying them down the pipeline saved about 250 flip-flops.
+A first version reached 64 MHz. The changes that closed timing were
+structural: a fabric register after every block RAM whose output fed logic
+(the bank tag pairs of section 5.3.4 are the one exception), the stamp compare of the queue head moved behind a register, the
+collision-store search split into read, compare and act stages, the
+per-source tag compares, the live bits that leave the wide pipeline
+registers free of the search decision, the compare of every candidate's key
+beside the arbitration and, last, the address stage in front of the entry
+banks. Replacing a 512-bit map of used slots by a search through the store's
+own read port saved about 1,600 LUTs, and reading an insert's page, length
+and flags from the held insert port instead of carrying them down the
+pipeline saved about 250 flip-flops.

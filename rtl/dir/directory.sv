@@ -39,7 +39,7 @@ module directory #(
   localparam int RESULT_BITS     = 4;
   localparam int STAMP_PAUSE     = 120;
   // room kept for the clears in flight, each freeing up to 16 fragments
-  localparam int DEFER_CLEAR_MAX = DEFER_ENTRIES - 6 * 16;
+  localparam int DEFER_CLEAR_MAX = DEFER_ENTRIES - 7 * 16;
 
   typedef enum logic [2:0] {
     OP_NONE    = 3'd0,
@@ -126,20 +126,21 @@ module directory #(
   // ==========================================================================
   // Pipeline registers
   // ==========================================================================
-  op_t          s1_op, s2_op, w_op, scan_op;
-  logic [3:1]   s1_forward, s2_forward;
+  op_t          s0_op, s1_op, s2_op, w_op, scan_op;
+  logic [3:1]   s0_forward, s1_forward, s2_forward;
   entry_t       w_entry, h1_entry, h2_entry;
-  logic         w_write, w_insert_done;
+  logic         w_insert_done;
   logic         scan_busy;
   logic         scan_start;
   logic         scan_finish;
   entry_t       scan_entry;
 
-  op_t          shadow_op [2];
-  logic [1:0]   replay_pending;
-  logic         s1_live, s2_live, w_live;
-  op_e          s1_kind, s2_kind, w_kind;
+  op_t          shadow_op [3];
+  logic [2:0]   replay_pending;
+  logic         s0_live, s1_live, s2_live, w_live;
+  op_e          s0_kind, s1_kind, s2_kind, w_kind;
 
+  assign s0_kind = s0_live ? s0_op.op : OP_NONE;
   assign s1_kind = s1_live ? s1_op.op : OP_NONE;
   assign s2_kind = s2_live ? s2_op.op : OP_NONE;
   assign w_kind  = w_live  ? w_op.op  : OP_NONE;
@@ -152,68 +153,75 @@ module directory #(
   logic         release_pending;
   logic [1:0]   round_robin;
   logic [1:0][STAMP_BITS-1:0] accepted;
-  logic [1:0]   lookup_paused;
+  logic [1:0]   lookup_room;
   logic         clear_room;
   logic         release_room;
-  logic         result_room;
-  logic         issue_allowed;
+  logic         normal_turn;
+  logic         replay_turn;
+  logic         release_turn;
   logic         want_insert;
   logic [1:0]   want_port;
+  logic         pick_insert;
+  logic [1:0]   pick_port;
   logic         grant_insert;
   logic [1:0]   grant_port;
   logic         grant_release;
   logic         grant_replay;
+  logic         issue_valid;
+  op_t          replay_op;
   op_t          issue_op;
 
-  assign issue_allowed = !sweeping && !scan_busy;
-
-  assign want_insert  = insert_valid && !insert_in_flight && !insert_blocked;
+  assign want_insert = insert_valid && !insert_in_flight && !insert_blocked;
   for (genvar p = 0; p < 2; p++) begin : g_want
-    assign want_port[p] = request_valid[p] && result_room &&
-                          (request[p].op == DIR_LOOKUP ? !lookup_paused[p] : clear_room);
+    assign want_port[p] = request_valid[p] && (request[p].op == DIR_LOOKUP ? lookup_room[p] : clear_room);
   end
 
+  // The pick ignores the issue turn, so the key mux follows the requests
+  // alone and only the grants wait on the turn registers.
   always_comb begin
-    grant_insert  = 1'b0;
-    grant_port    = '0;
-    grant_release = 1'b0;
-    grant_replay  = 1'b0;
-    if (issue_allowed) begin
-      if (replay_pending != 0)
-        grant_replay = 1'b1;
-      else if (release_pending)
-        // other issue waits, so that the queue and the pipeline drain
-        grant_release = release_room && !s1_live && !s2_live && !w_live;
-      else
-        case (round_robin)
-          2'd0:    if (want_insert) grant_insert = 1'b1;
-                   else if (want_port[0]) grant_port[0] = 1'b1;
-                   else if (want_port[1]) grant_port[1] = 1'b1;
-          2'd1:    if (want_port[0]) grant_port[0] = 1'b1;
-                   else if (want_port[1]) grant_port[1] = 1'b1;
-                   else if (want_insert) grant_insert = 1'b1;
-          default: if (want_port[1]) grant_port[1] = 1'b1;
-                   else if (want_insert) grant_insert = 1'b1;
-                   else if (want_port[0]) grant_port[0] = 1'b1;
-        endcase
-    end
+    pick_insert = 1'b0;
+    pick_port   = '0;
+    case (round_robin)
+      2'd0:    if (want_insert) pick_insert = 1'b1;
+               else if (want_port[0]) pick_port[0] = 1'b1;
+               else if (want_port[1]) pick_port[1] = 1'b1;
+      2'd1:    if (want_port[0]) pick_port[0] = 1'b1;
+               else if (want_port[1]) pick_port[1] = 1'b1;
+               else if (want_insert) pick_insert = 1'b1;
+      default: if (want_port[1]) pick_port[1] = 1'b1;
+               else if (want_insert) pick_insert = 1'b1;
+               else if (want_port[0]) pick_port[0] = 1'b1;
+    endcase
   end
+
+  // other issue waits on a release, so that the queue and the pipeline drain
+  assign grant_replay  = replay_turn;
+  assign grant_release = release_turn && release_room && !s0_live && !s1_live && !s2_live && !w_live;
+  assign grant_insert  = normal_turn && pick_insert;
+  assign grant_port    = normal_turn ? pick_port : 2'b00;
+  assign issue_valid   = grant_replay || grant_release || grant_insert || grant_port != 0;
 
   assign request_ready = grant_port;
 
   always_comb begin
+    if (replay_pending[0])      replay_op = shadow_op[0];
+    else if (replay_pending[1]) replay_op = shadow_op[1];
+    else                        replay_op = shadow_op[2];
+  end
+
+  always_comb begin
     issue_op = '0;
-    if (grant_replay) begin
-      issue_op = replay_pending[0] ? shadow_op[0] : shadow_op[1];
-    end else if (grant_release) begin
-      issue_op.op = OP_RELEASE;
-    end else if (grant_insert) begin
-      issue_op.op   = insert.id_valid ? OP_INSERT : OP_ORPHAN;
-      issue_op.l1id = insert.l1id;
-    end else if (grant_port[0] || grant_port[1]) begin
-      issue_op.port = grant_port[1];
-      issue_op.op   = request[grant_port[1]].op == DIR_LOOKUP ? OP_LOOKUP : OP_CLEAR;
-      issue_op.l1id = request[grant_port[1]].l1id;
+    if (replay_turn) begin
+      issue_op = replay_op;
+    end else begin
+      if (pick_insert)       issue_op.l1id = insert.l1id;
+      else if (pick_port[1]) issue_op.l1id = request[1].l1id;
+      else                   issue_op.l1id = request[0].l1id;
+      issue_op.port = pick_port[1];
+      if (grant_release)     issue_op.op = OP_RELEASE;
+      else if (grant_insert) issue_op.op = insert.id_valid ? OP_INSERT : OP_ORPHAN;
+      else if (grant_port != 0)
+        issue_op.op = request[grant_port[1]].op == DIR_LOOKUP ? OP_LOOKUP : OP_CLEAR;
     end
   end
 
@@ -225,8 +233,8 @@ module directory #(
 
   // Every candidate is compared with the three operations ahead beside the
   // arbitration, and the grant only selects the match bits.
-  logic [4:0][KEY_BITS-1:0] candidate_key;
-  logic [4:0][3:1]          candidate_forward;
+  logic [5:0][KEY_BITS-1:0] candidate_key;
+  logic [5:0][3:1]          candidate_forward;
 
   assign issue_key = issue_op.l1id[KEY_BITS-1:0];
 
@@ -235,16 +243,20 @@ module directory #(
   assign candidate_key[2] = request[1].l1id[KEY_BITS-1:0];
   assign candidate_key[3] = shadow_op[0].l1id[KEY_BITS-1:0];
   assign candidate_key[4] = shadow_op[1].l1id[KEY_BITS-1:0];
+  assign candidate_key[5] = shadow_op[2].l1id[KEY_BITS-1:0];
 
-  for (genvar c = 0; c < 5; c++) begin : g_candidate
-    assign candidate_forward[c][1] = has_key(s1_kind) && s1_op.l1id[KEY_BITS-1:0] == candidate_key[c];
-    assign candidate_forward[c][2] = has_key(s2_kind) && s2_op.l1id[KEY_BITS-1:0] == candidate_key[c];
-    assign candidate_forward[c][3] = has_key(w_kind)  && w_op.l1id[KEY_BITS-1:0]  == candidate_key[c];
+  for (genvar c = 0; c < 6; c++) begin : g_candidate
+    assign candidate_forward[c][1] = has_key(s0_kind) && s0_op.l1id[KEY_BITS-1:0] == candidate_key[c];
+    assign candidate_forward[c][2] = has_key(s1_kind) && s1_op.l1id[KEY_BITS-1:0] == candidate_key[c];
+    assign candidate_forward[c][3] = has_key(s2_kind) && s2_op.l1id[KEY_BITS-1:0] == candidate_key[c];
   end
 
   always_comb begin
     issue_forward = '0;
-    if (grant_replay)       issue_forward = replay_pending[0] ? candidate_forward[3] : candidate_forward[4];
+    if (replay_turn)
+      if (replay_pending[0])      issue_forward = candidate_forward[3];
+      else if (replay_pending[1]) issue_forward = candidate_forward[4];
+      else                        issue_forward = candidate_forward[5];
     else if (grant_insert)  issue_forward = candidate_forward[0];
     else if (grant_port[0]) issue_forward = candidate_forward[1];
     else if (grant_port[1]) issue_forward = candidate_forward[2];
@@ -253,63 +265,59 @@ module directory #(
   // ==========================================================================
   // Entry RAM, two banks of 2K x 54
   // ==========================================================================
-  // A read that meets the write of the operation three ahead is forwarded
-  // from the history registers, so the collision logic that yosys would
-  // otherwise add around the block RAMs is left out.
-  (* no_rw_check *) entry_t bank0 [2048];
-  (* no_rw_check *) entry_t bank1 [2048];
-  entry_t bank0_read, bank1_read;
+  localparam int GROUP_BITS = $bits(entry_t) / 2;
+
   entry_t bank0_q, bank1_q;
   entry_t ram_write_data;
   logic   w_write_next;
   op_t    w_op_next;
   logic   [KEY_BITS-2:0] sweep_index_next;
 
-  // Each bank has its own registered write enable and address, loaded from
-  // the next state of the write stage. The copies are reset to the first
-  // sweep write, which lands in the first cycle after reset. The keep
-  // attribute sits on the processes, because read_slang does not carry it
-  // from the declarations to the flip-flops.
-  logic                bank0_write, bank1_write;
-  logic [KEY_BITS-2:0] bank0_write_address, bank1_write_address;
-
   assign w_op_next        = scan_finish ? scan_op : s2_op;
   assign sweep_index_next = sweep_index + 1'b1;
   assign ram_write_data   = sweeping ? '0 : w_entry;
 
-  (* keep *)
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      bank0_write         <= 1'b1;
-      bank0_write_address <= '0;
-    end else begin
-      bank0_write         <= sweep_next || (w_write_next && !w_op_next.l1id[KEY_BITS-1]);
-      bank0_write_address <= sweep_next ? sweep_index_next : w_op_next.l1id[KEY_BITS-2:0];
-    end
+  // Each bank is split into two column groups of three blocks, and every
+  // group has its own read address, write enable and write address
+  // registers with nothing between them and the block RAM pins. The keep
+  // attribute sits on the processes, because read_slang does not carry it
+  // from the declarations to the flip-flops.
+  for (genvar b = 0; b < 2; b++) begin : g_bank
+    for (genvar g = 0; g < 2; g++) begin : g_group
+      // A read that meets the write of the operation three ahead is
+      // forwarded from the history registers, so the collision logic that
+      // yosys would otherwise add around the block RAMs is left out.
+      (* no_rw_check *) logic [GROUP_BITS-1:0] memory [2048];
+      logic [GROUP_BITS-1:0] read_data;
+      logic [KEY_BITS-2:0]   read_address;
+      logic [KEY_BITS-2:0]   write_address;
+      logic                  write;
 
-  (* keep *)
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      bank1_write         <= 1'b1;
-      bank1_write_address <= '0;
-    end else begin
-      bank1_write         <= sweep_next || (w_write_next && w_op_next.l1id[KEY_BITS-1]);
-      bank1_write_address <= sweep_next ? sweep_index_next : w_op_next.l1id[KEY_BITS-2:0];
-    end
+      // reset to the first sweep write, which lands in the first cycle after reset
+      (* keep *)
+      always_ff @(posedge clk or posedge rst)
+        if (rst) begin
+          write         <= 1'b1;
+          write_address <= '0;
+        end else begin
+          write         <= sweep_next || (w_write_next && w_op_next.l1id[KEY_BITS-1] == 1'(b));
+          write_address <= sweep_next ? sweep_index_next : w_op_next.l1id[KEY_BITS-2:0];
+        end
 
-  always_ff @(posedge clk) begin
-    if (bank0_write) bank0[bank0_write_address] <= ram_write_data;
-    if (bank1_write) bank1[bank1_write_address] <= ram_write_data;
+      (* keep *)
+      always_ff @(posedge clk)
+        read_address <= issue_key[KEY_BITS-2:0];
+
+      always_ff @(posedge clk) begin
+        if (write) memory[write_address] <= ram_write_data[g*GROUP_BITS +: GROUP_BITS];
+        read_data <= memory[read_address];
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
-    bank0_read <= bank0[issue_key[KEY_BITS-2:0]];
-    bank1_read <= bank1[issue_key[KEY_BITS-2:0]];
-  end
-
-  always_ff @(posedge clk) begin
-    bank0_q <= bank0_read;
-    bank1_q <= bank1_read;
+    bank0_q <= {g_bank[0].g_group[1].read_data, g_bank[0].g_group[0].read_data};
+    bank1_q <= {g_bank[1].g_group[1].read_data, g_bank[1].g_group[0].read_data};
   end
 
   // ==========================================================================
@@ -335,15 +343,33 @@ module directory #(
   end
 
   // Each source is compared with the tag on its own, and only the match bits
-  // pass the forwarding select. The history compares are made a cycle early.
+  // pass the forwarding select. The compares of the write stage and the
+  // history are made a cycle early, from the next write-stage entry.
   logic tag_equal_w, tag_equal_bank0, tag_equal_bank1;
   logic tag_equal_h1, tag_equal_h2;
 
-  assign tag_equal_w     = w_entry.tag == s2_op.l1id[31:KEY_BITS];
-  assign tag_equal_bank0 = bank0_q.tag == s2_op.l1id[31:KEY_BITS];
-  assign tag_equal_bank1 = bank1_q.tag == s2_op.l1id[31:KEY_BITS];
+  // The bank tags are compared in bit pairs straight from the block RAM
+  // outputs, one LUT per pair, and the pair matches are registered. A whole
+  // compare does not fit behind the 4.3 ns clock-to-output of the block RAM.
+  localparam int TAG_PAIRS = TAG_BITS / 2;
+
+  entry_t bank0_read, bank1_read;
+  logic [TAG_PAIRS-1:0] tag_pairs_bank0, tag_pairs_bank1;
+
+  assign bank0_read = {g_bank[0].g_group[1].read_data, g_bank[0].g_group[0].read_data};
+  assign bank1_read = {g_bank[1].g_group[1].read_data, g_bank[1].g_group[0].read_data};
+
+  always_ff @(posedge clk)
+    for (int i = 0; i < TAG_PAIRS; i++) begin
+      tag_pairs_bank0[i] <= bank0_read.tag[2*i +: 2] == s1_op.l1id[KEY_BITS + 2*i +: 2];
+      tag_pairs_bank1[i] <= bank1_read.tag[2*i +: 2] == s1_op.l1id[KEY_BITS + 2*i +: 2];
+    end
+
+  assign tag_equal_bank0 = &tag_pairs_bank0;
+  assign tag_equal_bank1 = &tag_pairs_bank1;
 
   always_ff @(posedge clk) begin
+    tag_equal_w  <= (scan_finish ? scan_entry.tag : modified.tag) == s1_op.l1id[31:KEY_BITS];
     tag_equal_h1 <= w_entry.tag  == s1_op.l1id[31:KEY_BITS];
     tag_equal_h2 <= h1_entry.tag == s1_op.l1id[31:KEY_BITS];
   end
@@ -411,47 +437,53 @@ module directory #(
 
   assign scan_start = need_scan;
 
+  // Every insert and clear writes its entry back, also when the modify leaves
+  // it unchanged, so the bank write enables wait on the operation alone and
+  // not on the modify decision.
   always_comb
     if (scan_finish) w_write_next = scan_op.op == OP_CLEAR;
-    else             w_write_next = (s2_kind == OP_INSERT && insert_ok) || defer_primary;
+    else             w_write_next = s2_kind == OP_INSERT || s2_kind == OP_CLEAR;
 
   // ==========================================================================
   // Stage advance, cancel and reissue
   // ==========================================================================
-  // The two operations behind a search are issued again after it, in their
-  // order. Shadow registers follow s1 and the issue mux until then, so the
-  // search decision only drives the live bits.
+  // The three operations behind a search are issued again after it, in
+  // their order. Shadow registers follow s1, s0 and the issue mux until
+  // then, so the search decision only drives the live bits.
   always_ff @(posedge clk) begin
-    s1_op      <= issue_op;
-    s1_forward <= issue_forward;
+    s0_op      <= issue_op;
+    s0_forward <= issue_forward;
+    s1_op      <= s0_op;
+    s1_forward <= s0_forward;
     s2_op      <= s1_op;
     s2_forward <= s1_forward;
     w_op       <= w_op_next;
     if (!scan_busy && replay_pending == 0) begin
       shadow_op[0] <= s1_op;
-      shadow_op[1] <= issue_op;
+      shadow_op[1] <= s0_op;
+      shadow_op[2] <= issue_op;
     end
   end
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
+      s0_live        <= 1'b0;
       s1_live        <= 1'b0;
       s2_live        <= 1'b0;
       w_live         <= 1'b0;
-      w_write        <= 1'b0;
       w_insert_done  <= 1'b0;
       replay_pending <= '0;
     end else begin
-      s1_live <= issue_op.op != OP_NONE && !scan_start;
+      s0_live <= issue_valid && !scan_start;
+      s1_live <= s0_live && !scan_start;
       s2_live <= s1_live && !scan_start;
       w_live  <= scan_finish || (s2_live && !scan_start);
 
       if (scan_start)
-        replay_pending <= {issue_op.op != OP_NONE, s1_live};
+        replay_pending <= {issue_valid, s0_live, s1_live};
       else if (grant_replay)
-        replay_pending <= replay_pending[0] ? {replay_pending[1], 1'b0} : 2'b00;
+        replay_pending <= replay_pending & (replay_pending - 1'b1);
 
-      w_write <= w_write_next;
       if (scan_finish) w_insert_done <= 1'b0;
       else             w_insert_done <= (s2_kind == OP_INSERT || s2_kind == OP_ORPHAN) && insert_ok;
     end
@@ -785,30 +817,23 @@ module directory #(
       end
     end
 
+  logic [1:0] pause_next;
+
   for (genvar p = 0; p < 2; p++) begin : g_stamp
     logic [STAMP_BITS-1:0] done_age, accept_age;
-    assign done_age   = done_count[p] - defer_head.stamp[p];
-    assign accept_age = accepted[p] - defer_head.stamp[p];
+    assign done_age      = done_count[p] - defer_head.stamp[p];
+    assign accept_age    = accepted[p] - defer_head.stamp[p];
+    assign pause_next[p] = defer_level != 0 && (!head_valid || accept_age >= STAMP_BITS'(STAMP_PAUSE));
     always_ff @(posedge clk or posedge rst)
-      if (rst) begin
-        head_released[p] <= 1'b0;
-        lookup_paused[p] <= 1'b0;
-      end else begin
-        head_released[p] <= !done_age[STAMP_BITS-1];
-        lookup_paused[p] <= defer_level != 0 && (!head_valid || accept_age >= STAMP_BITS'(STAMP_PAUSE));
-      end
+      if (rst) head_released[p] <= 1'b0;
+      else     head_released[p] <= !done_age[STAMP_BITS-1];
   end
 
+  // a release can free every one of the 512 slots, so it starts only on an
+  // empty queue
   always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      clear_room   <= 1'b0;
-      release_room <= 1'b0;
-    end else begin
-      clear_room   <= defer_level < (DEFER_BITS+1)'(DEFER_CLEAR_MAX);
-      // a release can free every one of the 512 slots, so it starts only
-      // on an empty queue
-      release_room <= defer_level == 0 && !w_defer;
-    end
+    if (rst) release_room <= 1'b0;
+    else     release_room <= defer_level == 0 && !w_defer;
 
   // ==========================================================================
   // Lookup counts
@@ -976,10 +1001,22 @@ module directory #(
     .level    (result_level)
   );
 
-  // results are let in only while the queue has room for everything in flight
+  // Requests are let in only while the result queue has room for everything
+  // in flight. The result room, the stamp pause and the deferred-free room
+  // share one register per port and operation, so a request meets a single
+  // flip-flop in the arbitration.
+  logic result_room_next;
+
+  assign result_room_next = result_level < (RESULT_BITS+1)'((1 << RESULT_BITS) - 8);
+
   always_ff @(posedge clk or posedge rst)
-    if (rst) result_room <= 1'b0;
-    else     result_room <= result_level < (RESULT_BITS+1)'((1 << RESULT_BITS) - 8);
+    if (rst) begin
+      lookup_room <= '0;
+      clear_room  <= 1'b0;
+    end else begin
+      lookup_room <= {2{result_room_next}} & ~pause_next;
+      clear_room  <= result_room_next && defer_level < (DEFER_BITS+1)'(DEFER_CLEAR_MAX);
+    end
 
   // ==========================================================================
   // Result page walk
@@ -1064,6 +1101,31 @@ module directory #(
       else if (grant_release) release_pending <= 1'b0;
       if (grant_insert || grant_port != 0)
         round_robin <= round_robin == 2'd2 ? 2'd0 : round_robin + 1'b1;
+    end
+
+  // Issue turns for the next cycle, from the next state of the sweep, the
+  // search, the replay and the release. A search that starts now closes
+  // every turn, so the replay bits it loads are not needed here.
+  logic scan_busy_next;
+  logic replay_empty_next;
+  logic release_pending_next;
+  logic issue_allowed_next;
+
+  assign scan_busy_next       = scan_busy ? !scan_finish : scan_start;
+  assign replay_empty_next    = grant_replay ? (replay_pending & (replay_pending - 1'b1)) == 0
+                                             : replay_pending == 0;
+  assign release_pending_next = orphan_release || (release_pending && !grant_release);
+  assign issue_allowed_next   = !sweep_next && !scan_busy_next;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      normal_turn  <= 1'b0;
+      replay_turn  <= 1'b0;
+      release_turn <= 1'b0;
+    end else begin
+      normal_turn  <= issue_allowed_next && replay_empty_next && !release_pending_next;
+      replay_turn  <= issue_allowed_next && !replay_empty_next;
+      release_turn <= issue_allowed_next && replay_empty_next && release_pending_next;
     end
 
   always_ff @(posedge clk or posedge rst)

@@ -22,13 +22,21 @@ directory-unit:
 # 4 a waiting insert retried only when a collision slot is freed
 # 5 issue in the cycle in which a search hands over to the write stage
 # 6 held-slot event raised for orphans instead of held inserts
+# 7 bank 0 tag pairs compared with the key one stage late
+# 8 early write-stage compare ignores an insert into a free entry
+# 9 third operation behind a search not issued again
+# 10 no key compare with the operation one ahead
 DIRECTORY_FAULTS := \
   's/else if (s2_forward\[3\]) base = h2_entry;/else if (1'"'"'b0) base = h2_entry;/' \
   's/else if (s2_forward\[3\]) tag_hit = h2_entry.valid/else if (1'"'"'b0) tag_hit = h2_entry.valid/' \
   's/head_released\[p\] <= !done_age\[STAMP_BITS-1\];/head_released[p] <= 1'"'"'b1;/' \
   's/slot_freed || slot_ready_rise || defer_push/slot_freed || slot_ready_rise/' \
-  's/assign issue_allowed = !sweeping \&\& !scan_busy;/assign issue_allowed = !sweeping \&\& (!scan_busy || scan_finish);/' \
-  's/held_slot   <= slot_take \&\& !scan_finish \&\& s2_kind == OP_INSERT;/held_slot   <= slot_take \&\& !scan_finish \&\& s2_kind == OP_ORPHAN;/'
+  's/assign issue_allowed_next   = !sweep_next \&\& !scan_busy_next;/assign issue_allowed_next   = !sweep_next \&\& (!scan_busy_next || scan_done_now);/' \
+  's/held_slot   <= slot_take \&\& !scan_finish \&\& s2_kind == OP_INSERT;/held_slot   <= slot_take \&\& !scan_finish \&\& s2_kind == OP_ORPHAN;/' \
+  's/tag_pairs_bank0\[i\] <= bank0_read.tag\[2\*i +: 2\] == s1_op/tag_pairs_bank0[i] <= bank0_read.tag[2*i +: 2] == s2_op/' \
+  's/scan_entry.tag : modified.tag) == s1_op/scan_entry.tag : base.tag) == s1_op/' \
+  's/replay_pending <= {issue_valid, s0_live, s1_live};/replay_pending <= {1'"'"'b0, s0_live, s1_live};/' \
+  's/assign candidate_forward\[c\]\[1\] = has_key(s0_kind) \&\&/assign candidate_forward[c][1] = 1'"'"'b0 \&\&/'
 
 directory-planted:
 	@set -e; n=0; for fault in $(DIRECTORY_FAULTS); do \

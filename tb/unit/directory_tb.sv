@@ -441,6 +441,10 @@ module directory_tb;
         if (next_complete[p] < steps.size() && steps[next_complete[p]].cycle <= cycle) begin
           if (complete_one(p) || cycle > steps[next_complete[p]].cycle + 200) next_complete[p]++;
         end
+        // The engine completes every lookup it is given. Lookups received after
+        // the last completion step are completed here, because a deferred head
+        // held by them would stall a pending orphan release and every insert.
+        if (next_complete[p] >= steps.size()) void'(complete_one(p));
       end
       while (next_other < steps.size() &&
              !(steps[next_other].op inside {"orphan_release", "core_reset"})) next_other++;
@@ -464,9 +468,9 @@ module directory_tb;
       if (!busy) break;
     end
     if (limit <= 0)
-      fail($sformatf("case did not finish: insert %0d/%0d valid %0d, ports %0d %0d, completions %0d %0d, paused %b, blocked %0d, deferred %0d",
+      fail($sformatf("case did not finish: insert %0d/%0d valid %0d, ports %0d %0d, completions %0d %0d, lookup room %b, blocked %0d, deferred %0d",
                      next_insert, steps.size(), insert_valid, next_port[0], next_port[1],
-                     next_complete[0], next_complete[1], dut.lookup_paused, dut.insert_blocked, dut.defer_level));
+                     next_complete[0], next_complete[1], dut.lookup_room, dut.insert_blocked, dut.defer_level));
 
     // drain, complete every lookup and check that every page comes back
     idle = 0;

@@ -130,18 +130,18 @@ Step per ID                         Empty store  Full store   Basis
 Message word into the engine        11 ns        11 ns        one word per cycle
 Issue to six directories            22 ns        5,733 ns     2 cycles, or the
                                                               516-cycle search
-Reissue of the two cancelled ops    0            33 ns        3 cycles
+Reissue of three cancelled ops     0            44 ns        4 cycles
 Interleaved lookups, all searching  0            430 ns       13 kHz x 5.73 us
                                                               = 7.5 %
 Interleaved inserts                 0            6 ns         100 kHz x 1 cycle
 Pair handed to the assembler        22 ns        22 ns        two job words
 Pair on the wire                    67 ns        67 ns        8 bytes at 125 MB/s
                                                               and frame share
-Sum                                 122 ns       6,302 ns
+Sum                                 122 ns       6,313 ns
 =================================== ============ ============ ==============
 
 With an empty store the cost is 0.12 us per ID, and with a full store and
-every interleaved lookup searching it is 6.30 us per ID. The interface
+every interleaved lookup searching it is 6.31 us per ID. The interface
 (Six-Link Readout Buffer Card Interface, section 5.6) states 0.2 us and
 6.4 us per ID. The figure falls to 5.93 us when only
 lookups of keys that hold collision entries search, which are at most 512

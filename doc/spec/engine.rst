@@ -130,7 +130,7 @@ Step per ID                         Empty store  Full store   Basis
 Message word into the engine        11 ns        11 ns        one word per cycle
 Issue to six directories            22 ns        5,733 ns     2 cycles, or the
                                                               516-cycle search
-Reissue of three cancelled ops     0            44 ns        4 cycles
+Reissue of three cancelled ops      0            44 ns        4 cycles
 Interleaved lookups, all searching  0            430 ns       13 kHz x 5.73 us
                                                               = 7.5 %
 Interleaved inserts                 0            6 ns         100 kHz x 1 cycle

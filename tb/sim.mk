@@ -6,7 +6,8 @@ TB_JOBS     ?= 6
 TB_PARALLEL ?= 2
 TB_SEED     ?= 1
 TB_LIMIT    ?= 900
-TB_LONG_LIMIT ?= 1200
+# A 46 ms rate run takes 1.3 to 1.7 hours at 8 to 10 us of card time per second.
+TB_LONG_LIMIT ?= 14400
 
 TB_RTL      := rtl/common/rob_pkg.sv \
                $(filter-out rtl/common/rob_pkg.sv,$(sort $(wildcard rtl/*/*_pkg.sv))) \

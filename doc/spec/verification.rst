@@ -32,7 +32,8 @@ Part                     Function
 ``card_ref_pkg``         Reference model and reply checker
 ``card_bench_pkg``       Message layer, reply collection, cases
 ``card_probes.svh``      Page-accounting check on every core cycle, reset
-                         releases, first edges after a release, PHY reset pins
+                         releases, first edges after a release, PHY reset
+                         pins, SRAM and RGMII load counters at the pins
 ``card_probe_pkg``       State shared by the probes, the models and the cases
 ``models_tb``            Self-check of the models and of the reference model
 ``card_x_tb``            Four-state run under Icarus
@@ -275,15 +276,87 @@ phy_management               PHY reset pins 10 ms after the board reset, not
                              read and a read of an absent PHY (long list)
 ==================== ======= ==================================================
 
-The rate run sends 1 kB fragments (256 words) on every link at 100 kHz,
-level-2 requests at 10 kHz per link on port 0, event-building requests at
-3 kHz on port 1 and clears in groups of 100. Each fragment is cleared after a
-decision time drawn uniformly from 0.5 to 1.5 times the mean. Requests name
-fragments sent at least 50 us earlier whose clear is at least 100 us away, so
-they read stored data. The run fails when a link has closed fewer than all but
-one of its fragments 10 us after the last trigger. It reports the sustained
-rate of the slowest link, the message counts, and the XOFF time of every link
-both as seen at the source and as counted in XOFF_CYCLES.
+Rate runs
+~~~~~~~~~
+
+The rate case triggers a 1 kB fragment (256 words) on all six links at
+100 kHz. Port 0 carries level-2 requests at 10 kHz per link, and port 1
+carries event-building requests for all links at 3 kHz and the clears. Each ID
+is decided after a time drawn uniformly from 0.5 to 1.5 times the mean
+decision time D. Decided IDs are collected every 10 us and cleared in groups
+of exactly 100. A request names an ID whose six fragments the reference model
+holds as inserted and whose decision is at least 100 us away, so every request
+must find stored data. An ID that does not qualify is redrawn up to four times
+before the request slot is counted as missed.
+
+A trigger is refused while any link source still queues a fragment that it
+has not started, as a front end with a derandomizer of two fragments raises
+busy. Without XOFF a source sends a fragment in 7.3 us of the 10 us between
+triggers, so no trigger is refused. Under XOFF the refused triggers lower the
+sustained rate, while the decision time still counts from the trigger.
+
+The run length follows from the holding time. A fragment is held for at most
+1.5 D, plus up to 1 ms while its group of 100 clears gathers at 100 kHz. The
+measured window therefore opens after a warm-up of 1.5 D + 1 ms, when no
+fragment from the empty start is left in the page pool, and it lasts at least
+3 D. A run with a shorter window fails when either rate check is asked for.
+After the last trigger the clears of decided IDs go on until every source has
+drained, because a held source waits for freed pages. Every ID still held is
+then cleared in groups of 100 without waiting for its decision, which ends a
+run in about 1 ms instead of 1.5 D.
+
+The runs of ``sim-long`` are listed in the following table.
+
+=============== ======== ========== ========== ========== ====================
+Run             D        Triggers   Warm-up    Window     Rate check
+=============== ======== ========== ========== ========== ====================
+``rate_9p7ms``  9.7 ms   46 ms      15.55 ms   30.45 ms   full rate
+``rate_10ms``   10 ms    46 ms      16 ms      30 ms      reduced rate
+``rate_1ms``    1 ms     5.5 ms     2.5 ms     3 ms       full rate
+=============== ======== ========== ========== ========== ====================
+
+The checks of the case are listed in the following table. The full-rate
+checks are enabled by ``+expect_full_rate`` and the reduced-rate check by
+``+expect_reduced_rate``.
+
+===================== =======================================================
+Runs                  Check
+===================== =======================================================
+every run             Every fragment sent is closed at its source
+every run             FRAGMENTS of each link rises by the fragments sent
+every run             HELD_PAGES and the free-page level of each link return
+                      to their values before the run
+every run             NOT_FOUND of both ports is unchanged, so every request
+                      and clear found all six links
+every run             No busy or not-ready reply, and every reply matches the
+                      reference model
+full and reduced rate The window lasts at least 3 D
+full rate             No XOFF at any source and no rise of XOFF_CYCLES during
+                      the whole run
+full rate             Fragments closed in the window on each link, plus one,
+                      reach the offered rate times the window
+reduced rate          The same against 97.5 kHz
+===================== =======================================================
+
+The one fragment allows for a fragment in flight at each end of the window.
+The loads are measured over the window at the pins. Each SRAM model counts
+the reads and writes that it samples after the board trace, and the load is
+given against the 125 M words per second of one SRAM. At each RGMII port the
+bytes with the transmit or receive enable asserted are counted, 12 bytes of
+inter-frame gap are added per frame, and the load is given against 125 MB/s.
+The figures of a run are printed on lines that begin with ``rate:``.
+
+The two long runs are expected to fail their rate checks, although neither
+has been made. Section 5.2 counts the mean wait of 0.5 ms for a clear group,
+but the pool must also hold a whole group of 100 decided fragments just
+before its clear. At D = 9.7 ms a link holds 970 fragments within their
+decision time on average, and 1070 pages with a full group, so XOFF is
+expected. At D = 10 ms the refused triggers settle where the rate times 10 ms
+plus 100 fills the 1024 pages and the four or so fragments that the receive
+FIFO and the source can hold, which is about 93 kHz. Without XOFF the pool
+holds a mean decision time of about (1024 - 100) / 100 kHz = 9.2 ms, less
+three standard deviations of the number of fragments within their decision
+time (about 12 pages each), or about 8.8 ms.
 
 12.5 Targets
 ------------
@@ -294,8 +367,8 @@ The make targets of the testbench are listed in the following table.
 Target            Run
 ================= =============================================================
 ``sim``           Model self-check, then the CI list, two runs at a time
-``sim-long``      Full collision store, the rate run and the PHY management
-                  case, at most 20 minutes of wall time per run
+``sim-long``      The rate runs, the full collision store and the PHY
+                  management case, at most 4 hours of wall time per run
                   (``TB_LONG_LIMIT``)
 ``coverage``      CI list with line coverage, RTL line coverage against 90 %
 ``netlist-smoke`` Smoke case on the synthesized netlist with the yosys ECP5
@@ -464,30 +537,76 @@ ones, which the source closes with its own expectation.
 Rate run
 ~~~~~~~~
 
-The rate run of ``sim-long`` covers 4 ms of triggers with a mean decision
-time of 1 ms. The simulation runs at about 10 us of card time per second, so
-the 10 ms decision time of the requirements would need over 40 minutes and
-the run was cut to fit within 20 minutes. It therefore fills about a tenth of
-each link's buffer and does not reach the full-buffer regime. Its figures are
-listed in the following table.
+The two long runs (``rate_9p7ms`` and ``rate_10ms``) have not been made. The
+short runs in the following table were made to measure the simulation speed
+and to see every check fail once on a bad input. The directory fault was
+planted in a copy of the RTL, where every ID whose low byte is 0x40 is inserted
+as an orphan.
+
+============================= ======================= ========================
+Run                           Input                   Result
+============================= ======================= ========================
+``rate_1ms``                  D = 1 ms, 5.5 ms of     pass
+                              triggers, full rate
+Long decision, full rate      D = 20 ms, 12 ms of     fails, XOFF for 6.2 ms
+                              triggers, 2 ms warm-up  on every link,
+                                                      82.30 kHz
+Long decision, reduced rate   the same                fails, 82.30 kHz, no
+                                                      fragment dropped
+Directory fault, reduced rate D = 1 ms, 3.5 ms of     fails, HELD_PAGES 2 on
+                              triggers, 0.5 ms        every link, NOT_FOUND
+                              warm-up                 of port 1 up by 12, the
+                                                      reference model flags
+                                                      both IDs on every link
+============================= ======================= ========================
+
+Both runs at D = 20 ms also fail the window check, because their 10 ms window
+is shorter than 3 D. The FRAGMENTS check did not fire on the directory fault,
+because an orphan is counted like any other fragment.
+
+The figures of ``rate_1ms`` are listed in the following table. They agree with
+the budgets of section 10 (Rate budgets).
 
 ======================================== ==================================
 Figure                                   Value
 ======================================== ==================================
-Fragments offered per link               400 of 256 words in 4000 us
-Fragments stored per link within the run 400 on every link
-Sustained rate, slowest link             100.0 kHz
-Level-2 requests, port 0                 210 (10 kHz per link after 0.5 ms)
-Event-building requests, port 1          11 (3 kHz after 0.5 ms)
-Clears                                   70 naming 400 IDs
-XOFF at the sources                      0 on every link
-XOFF_CYCLES increase                     0 on every link
-Simulated time, wall time                5.75 ms, 559 s
+Triggers, refused triggers               550, 0
+Sustained rate, slowest link             100.00 kHz (300 fragments in 3 ms)
+Level-2 requests, port 0                 300, no slot missed
+Event-building requests, port 1          16, no slot missed
+Clears                                   6 naming 550 IDs
+XOFF at the sources, XOFF_CYCLES         0 on every link
+SRAM writes, each SRAM                   51.20 M words/s
+SRAM reads                               6.27 to 7.60 M words/s
+SRAM load                                46.0 to 47.0 % of 125 M words/s
+Port 0, sent and received                70.20 MB/s (56.2 %), 5.04 MB/s
+Port 1, sent and received                21.00 MB/s (16.8 %), 0.73 MB/s
+Simulated time, wall time                5.95 ms, 586 s (10.2 us/s)
 ======================================== ==================================
 
-The same case at 150 kHz for 200 us failed as intended on every link with 28
-of 30 fragments stored, which is the link's own limit of about 136 kHz for
-259-block fragments.
+The first run of ``rate_1ms`` failed with NOT_FOUND of port 1 up by 12 and
+552 IDs named for 550 triggers. Under Verilator 5.046 the queue slice
+``pending[100:$]`` of a 100-element queue returns its last element instead of
+an empty queue, so the last ID of each group of exactly 100 was cleared again
+in the next group and reported absent on all six links. The groups are now
+taken with ``pop_front``. The effect is shown in the following table.
+
+============ ========================================= ==================
+Run          Before                                    After
+============ ========================================= ==================
+``rate_1ms`` 552 IDs in 6 clears, NOT_FOUND up by 12   550 IDs, pass
+============ ========================================= ==================
+
+The speed was measured on these runs, with two or three other simulations on
+the machine. ``rate_1ms`` ran at 10.2 us of card time per second, and the
+former 2 ms rate run at 8.2 us/s on a busier machine. A long run simulates
+about 48 ms, 46 ms of triggers and about 2 ms to drain and clear, so it is
+expected to take 1.3 to 1.7 hours. ``sim-long`` runs two at a time and starts
+the two long runs first, so the list is expected to take 2 to 2.5 hours.
+
+The full collision store run of ``sim-long`` failed, because its cleanup
+waits 1 ms for a clear of 200 IDs, which takes about 1.14 ms on a full store.
+Every request of that run was answered within 11 us.
 
 Full collision store
 ~~~~~~~~~~~~~~~~~~~~

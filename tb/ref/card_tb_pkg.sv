@@ -406,6 +406,8 @@ package card_tb_pkg;
   int          sram_errors       [SRAMS];
   longint      sram_writes       [SRAMS];
   longint      sram_write_to_read [SRAMS];
+  longint      sram_reads        [SRAMS];
+  longint      sram_cycles       [SRAMS];
 
   function automatic void sram_poke(int index, int unsigned address, logic [31:0] data);
     sram_memory[longint'(index) << 20 | longint'(address)] =
@@ -425,6 +427,12 @@ package card_tb_pkg;
   bit          frame_cut_allowed [PORTS];
   int          phy_errors        [PORTS];
   logic [15:0] ip_ident          [PORTS];
+
+  // bytes and frames at the RGMII pins, tx from the card
+  longint      rgmii_tx_bytes    [PORTS];
+  longint      rgmii_tx_frames   [PORTS];
+  longint      rgmii_rx_bytes    [PORTS];
+  longint      rgmii_rx_frames   [PORTS];
 
   function automatic void phy_flag(int port, string what);
     phy_errors[port]++;

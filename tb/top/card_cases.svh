@@ -853,130 +853,358 @@
     // ==========================================================================
     // Rate runs
     // ==========================================================================
+    localparam int PREG_NOT_FOUND = 'h05;
+
+    function logic [15:0] port_register(int port, int offset);
+      return REG_PORT_BASE + 16'(32 * port + offset);
+    endfunction
+
+    // link and port counters in one register read
+    task read_rate_registers(output int free_pages [LINKS], output int fragments [LINKS],
+                             output int xoff_cycles [LINKS], output int held_pages [LINKS],
+                             output int not_found [PORTS]);
+      logic [15:0] addresses[$];
+      message      item;
+      for (int l = 0; l < LINKS; l++) begin
+        addresses.push_back(link_register(l, LREG_STATUS));
+        addresses.push_back(link_register(l, LREG_FRAGMENTS));
+        addresses.push_back(link_register(l, LREG_XOFF_CYCLES));
+        addresses.push_back(link_register(l, LREG_HELD_PAGES));
+      end
+      for (int p = 0; p < PORTS; p++) addresses.push_back(port_register(p, PREG_NOT_FOUND));
+      item = register_read(0, addresses);
+      wait_reply(item);
+      if (item.read_values.size() != addresses.size()) begin
+        flag($sformatf("rate registers: %0d of %0d values", item.read_values.size(), addresses.size()));
+        while (item.read_values.size() < addresses.size()) item.read_values.push_back(32'hFFFF_FFFF);
+      end
+      for (int l = 0; l < LINKS; l++) begin
+        free_pages[l]  = int'(item.read_values[4 * l][26:16]);
+        fragments[l]   = int'(item.read_values[4 * l + 1]);
+        xoff_cycles[l] = int'(item.read_values[4 * l + 2]);
+        held_pages[l]  = int'(item.read_values[4 * l + 3]);
+      end
+      for (int p = 0; p < PORTS; p++) not_found[p] = int'(item.read_values[4 * LINKS + p]);
+    endtask
+
+    // A trigger is refused while any source still queues an unsent fragment,
+    // as a front end with a two-fragment derandomizer raises busy.
+    function bit sources_waiting();
+      for (int l = 0; l < LINKS; l++)
+        if (link_queue[l].size() > 0) return 1;
+      return 0;
+    endfunction
+
+    // state of the running rate case, shared with its request threads
+    logic [31:0] rate_base;
+    logic [31:0] rate_next_id;
+    realtime     rate_due [logic [31:0]];
+    fragment     rate_issued[$];
+
+    // every fragment of the ID stored and certain in the model
+    function bit all_held(logic [31:0] id);
+      int first = LINKS * int'(id - rate_base);
+      for (int l = 0; l < LINKS; l++) begin
+        fragment frag = rate_issued[first + l];
+        if (frag.hold != HOLD_HELD) return 0;
+      end
+      return 1;
+    endfunction
+
+    // Requests name an ID whose fragments are all certain in the model and
+    // whose clear is at least 100 us away. An ID that does not qualify is
+    // retried up to four times before the slot counts as missed.
+    task rate_requests(int port, int link, int hz, int rate_hz, int decision_us, realtime first,
+                       realtime last, output int count, output int missed);
+      int      youngest = 300 * rate_hz / 1000000;
+      int      span = (decision_us / 2 - 100) * rate_hz / 1000000 - youngest;
+      realtime next_request = first;
+      message  item;
+      count = 0;
+      missed = 0;
+      if (span < 1) span = 1;
+      while (next_request < last) begin
+        bit sent = 0;
+        if (next_request > $realtime) #(next_request - $realtime);
+        for (int attempt = 0; attempt < 4 && !sent; attempt++) begin
+          logic [31:0] id = rate_next_id - youngest - ($urandom() % span);
+          if (id >= rate_base && rate_due.exists(id) && rate_due[id] > $realtime + 100us && all_held(id)) begin
+            item = get(port, link >= 0 ? link : int'($urandom() % LINKS), id);
+            count++;
+            sent = 1;
+          end
+        end
+        if (!sent) missed++;
+        next_request += 1s / hz;
+      end
+    endtask
+
+    // Freed fragments are dropped from the model 1 ms after their clear was
+    // answered. The model scans its lists on every poll, which would
+    // otherwise grow with the length of the run.
+    function void forget_freed(realtime cutoff);
+      for (int l = 0; l < LINKS; l++) begin
+        fragment kept[$];
+        foreach (model.fragments[l][i])
+          if (model.fragments[l][i].hold != HOLD_FREED || model.fragments[l][i].t_free_done >= cutoff)
+            kept.push_back(model.fragments[l][i]);
+        model.fragments[l] = kept;
+      end
+    endfunction
+
     // 1 kB fragments on every link at a set rate, level-2 requests on port 0,
     // event building on port 1 and clears in groups after a random decision.
     task case_rate();
       int          rate_hz = 100000;
       int          run_us = 2000;
       int          decision_us = 500;
+      int          warm_us;
+      int          min_rate_hz = 97500;
       int          l2_hz = 10000;
       int          eb_hz = 3000;
+      int          group = 100;
+      bit          expect_full = $test$plusargs("expect_full_rate");
+      bit          expect_reduced = $test$plusargs("expect_reduced_rate");
       logic [31:0] base = next_base();
-      logic [31:0] next_id;
-      logic [31:0] ids[$];
-      logic [31:0] value;
-      logic [31:0] xoff_cycles [LINKS];
-      realtime     due [logic [31:0]];
+      logic [31:0] pending[$];
       realtime     start;
-      realtime     window_end;
-      realtime     xoff_start [LINKS];
-      fragment     issued[$];
-      int          stored_count [LINKS];
-      int          recent_first;
-      int          recent_span;
-      int          sent_count;
+      realtime     window_start;
+      realtime     run_end;
+      real         window_s;
+      int          triggers;
+      int          refused;
+      int          refused_in_window;
       int          l2_count;
+      int          l2_missed;
       int          eb_count;
+      int          eb_missed;
       int          clear_count;
       int          cleared;
-      int          slowest;
+      int          busy_start;
+      int          not_ready_start;
+      int          sent_count       [LINKS];
+      int          stored_count     [LINKS];
+      int          in_window        [LINKS];
+      realtime     xoff_start       [LINKS];
+      realtime     xoff_time        [LINKS];
+      int          free_before      [LINKS];
+      int          fragments_before [LINKS];
+      int          xoff_before      [LINKS];
+      int          held_before      [LINKS];
+      int          free_after       [LINKS];
+      int          fragments_after  [LINKS];
+      int          xoff_after       [LINKS];
+      int          held_after       [LINKS];
+      int          absent_before    [PORTS];
+      int          absent_after     [PORTS];
+      longint      sram_written     [SRAMS];
+      longint      sram_read        [SRAMS];
+      longint      sram_clocks      [SRAMS];
+      longint      tx_bytes         [PORTS];
+      longint      tx_frames        [PORTS];
+      longint      rx_bytes         [PORTS];
+      longint      rx_frames        [PORTS];
+      real         slowest_hz;
       message      item;
+
       void'($value$plusargs("rate_hz=%d", rate_hz));
       void'($value$plusargs("run_us=%d", run_us));
       void'($value$plusargs("decision_us=%d", decision_us));
-      model.settle = 200us;
-      for (int l = 0; l < LINKS; l++) read_register(0, link_register(l, LREG_XOFF_CYCLES), xoff_cycles[l]);
-      start = $realtime;
-      window_end = start + run_us * 1us;
-      for (int l = 0; l < LINKS; l++) xoff_start[l] = link_xoff_time[l];
-      next_id = base;
+      void'($value$plusargs("min_rate_hz=%d", min_rate_hz));
+      warm_us = decision_us * 3 / 2 + group * 1000000 / rate_hz;
+      void'($value$plusargs("warm_us=%d", warm_us));
+      if (warm_us > run_us / 2) warm_us = run_us / 2;
+      if ((expect_full || expect_reduced) && run_us - warm_us < 3 * decision_us)
+        flag($sformatf("rate: window of %0d us after %0d us of warm-up is under three decision times",
+                       run_us - warm_us, warm_us));
 
-      // Requests go to fragments sent 50 us or more ago whose clear is still
-      // 100 us or more away, so they find stored data at the full rate.
-      recent_first = 50 * rate_hz / 1000000 + 1;
-      recent_span = (decision_us / 2 - 100) * rate_hz / 1000000 - recent_first;
-      if (recent_span < 1) recent_span = 1;
+      // counters before the run
+      model.settle = 200us;
+      read_rate_registers(free_before, fragments_before, xoff_before, held_before, absent_before);
+      busy_start = busy_replies;
+      not_ready_start = not_ready_replies;
+      start = $realtime;
+      window_start = start + warm_us * 1us;
+      run_end = start + run_us * 1us;
+      window_s = (run_end - window_start) / 1s;
+      for (int l = 0; l < LINKS; l++) xoff_start[l] = link_xoff_time[l];
+      rate_base = base;
+      rate_next_id = base;
+      rate_due.delete();
+      rate_issued.delete();
+
       fork
-        // trigger
+        // triggers
         begin
-          while ($realtime < window_end) begin
-            for (int l = 0; l < LINKS; l++) begin
-              fragment frag = make(l, next_id, 256);
-              issued.push_back(frag);
-              send(frag);
+          realtime next_trigger = start;
+          while (next_trigger < run_end) begin
+            if (next_trigger > $realtime) #(next_trigger - $realtime);
+            if (sources_waiting()) begin
+              refused++;
+              if ($realtime >= window_start) refused_in_window++;
+            end else begin
+              for (int l = 0; l < LINKS; l++) begin
+                fragment frag = make(l, rate_next_id, 256);
+                rate_issued.push_back(frag);
+                send(frag);
+              end
+              rate_due[rate_next_id] = $realtime + (decision_us * 0.5 + ($urandom() % (decision_us + 1))) * 1us;
+              rate_next_id++;
+              triggers++;
             end
-            due[next_id] = $realtime + (decision_us * 0.5 + ($urandom() % (decision_us + 1))) * 1us;
-            next_id++;
-            sent_count++;
-            #(1s / rate_hz);
+            next_trigger += 1s / rate_hz;
           end
         end
+
+        // pin counters at the start of the window
+        begin
+          #(window_start - $realtime);
+          for (int s = 0; s < SRAMS; s++) begin
+            sram_written[s] = sram_writes[s];
+            sram_read[s]    = sram_reads[s];
+            sram_clocks[s]  = sram_cycles[s];
+          end
+          for (int p = 0; p < PORTS; p++) begin
+            tx_bytes[p]  = rgmii_tx_bytes[p];
+            tx_frames[p] = rgmii_tx_frames[p];
+            rx_bytes[p]  = rgmii_rx_bytes[p];
+            rx_frames[p] = rgmii_rx_frames[p];
+          end
+          #(run_end - $realtime);
+          for (int s = 0; s < SRAMS; s++) begin
+            sram_written[s] = sram_writes[s] - sram_written[s];
+            sram_read[s]    = sram_reads[s] - sram_read[s];
+            sram_clocks[s]  = sram_cycles[s] - sram_clocks[s];
+          end
+          for (int p = 0; p < PORTS; p++) begin
+            tx_bytes[p]  = rgmii_tx_bytes[p] - tx_bytes[p];
+            tx_frames[p] = rgmii_tx_frames[p] - tx_frames[p];
+            rx_bytes[p]  = rgmii_rx_bytes[p] - rx_bytes[p];
+            rx_frames[p] = rgmii_rx_frames[p] - rx_frames[p];
+          end
+        end
+
         // level-2 requests, one link each
-        begin
-          #(2 * decision_us * 1us / 4);
-          while ($realtime < window_end) begin
-            logic [31:0] id = next_id - recent_first - ($urandom() % recent_span);
-            if (due.exists(id) && due[id] > $realtime + 100us) begin
-              item = get(0, int'($urandom() % LINKS), id);
-              l2_count++;
-            end
-            #(1s / (l2_hz * LINKS));
-          end
-        end
+        rate_requests(0, -1, l2_hz * LINKS, rate_hz, decision_us, start + decision_us * 1us / 2, run_end,
+                      l2_count, l2_missed);
+
         // event building
+        rate_requests(1, 255, eb_hz, rate_hz, decision_us, start + decision_us * 1us / 2, run_end,
+                      eb_count, eb_missed);
+
+        // Clears of 100 decided IDs go on after the last trigger until every
+        // source has drained, because a held source waits for freed pages.
         begin
-          #(decision_us * 1us / 2);
-          while ($realtime < window_end) begin
-            logic [31:0] id = next_id - recent_first - ($urandom() % recent_span);
-            if (due.exists(id) && due[id] > $realtime + 100us) begin
-              item = get(1, 255, id);
-              eb_count++;
-            end
-            #(1s / eb_hz);
-          end
-        end
-        // clears grouped by 100, the last decision falls 1.5 decision times
-        // after the last trigger
-        begin
-          while ($realtime < window_end + 1.5 * decision_us * 1us + 20us) begin
+          realtime next_forget = start + 1ms;
+          while ($realtime < run_end || !links_idle()) begin
+            logic [31:0] ready_ids[$];
             #(10us);
-            foreach (due[id]) if (due[id] < $realtime) ids.push_back(id);
-            foreach (ids[i]) due.delete(ids[i]);
-            if (ids.size() >= 100 || ($realtime > window_end && ids.size() > 0)) begin
+            foreach (rate_due[id]) if (rate_due[id] < $realtime) ready_ids.push_back(id);
+            foreach (ready_ids[i]) begin
+              rate_due.delete(ready_ids[i]);
+              pending.push_back(ready_ids[i]);
+            end
+            // Under Verilator 5.046 the slice [n:$] of an n-element queue
+            // returns its last element, so the group is taken with pop_front.
+            while (pending.size() >= group) begin
+              logic [31:0] ids[$];
+              while (ids.size() < group) ids.push_back(pending.pop_front());
               item = clear(1, ids);
               clear_count++;
               cleared += ids.size();
-              ids.delete();
+            end
+            if ($realtime > next_forget) begin
+              forget_freed($realtime - 1ms);
+              next_forget += 1ms;
             end
           end
         end
       join
 
-      // stored within the window, one fragment in flight allowed
-      slowest = sent_count;
-      foreach (issued[i])
-        if (issued[i].closed && issued[i].t_close <= window_end + 10us) stored_count[issued[i].link]++;
-      for (int l = 0; l < LINKS; l++) begin
-        if (stored_count[l] < slowest) slowest = stored_count[l];
-        if (stored_count[l] < sent_count - 1)
-          flag($sformatf("link %0d stored %0d of %0d fragments within the run", l, stored_count[l],
-                         sent_count));
+      // clear what is left without waiting for its decision
+      #(model.settle + 1us);
+      model.update($realtime);
+      foreach (rate_due[id]) pending.push_back(id);
+      rate_due.delete();
+      while (pending.size() > 0) begin
+        logic [31:0] ids[$];
+        while (pending.size() > 0 && ids.size() < group) ids.push_back(pending.pop_front());
+        item = clear(1, ids);
+        clear_count++;
+        cleared += ids.size();
+        wait_reply(item, 2ms);
       end
       wait_all_replies(10ms);
+      #(20us);
+      read_rate_registers(free_after, fragments_after, xoff_after, held_after, absent_after);
 
-      $display("rate: run %0d us, offered %0d Hz per link, decision %0d us mean", run_us, rate_hz,
-               decision_us);
-      $display("rate: sustained %0.1f kHz per link (slowest link %0d of %0d fragments)",
-               real'(slowest) / run_us * 1000.0, slowest, sent_count);
-      $display("rate: level-2 requests %0d, event requests %0d, %0d clears naming %0d IDs",
-               l2_count, eb_count, clear_count, cleared);
-      for (int l = 0; l < LINKS; l++) begin
-        read_register(0, link_register(l, LREG_XOFF_CYCLES), value);
-        xoff_cycles[l] = value - xoff_cycles[l];
+      // every fragment stored, counted and cleared
+      foreach (rate_issued[i]) begin
+        fragment frag = rate_issued[i];
+        sent_count[frag.link]++;
+        if (frag.closed) stored_count[frag.link]++;
+        if (frag.closed && frag.t_close >= window_start && frag.t_close < run_end) in_window[frag.link]++;
       end
+      for (int l = 0; l < LINKS; l++) begin
+        xoff_time[l] = link_xoff_time[l] - xoff_start[l];
+        if (stored_count[l] != sent_count[l])
+          flag($sformatf("rate: link %0d closed %0d of %0d fragments", l, stored_count[l], sent_count[l]));
+        if (fragments_after[l] - fragments_before[l] != sent_count[l])
+          flag($sformatf("rate: link %0d FRAGMENTS rose by %0d for %0d sent", l,
+                         fragments_after[l] - fragments_before[l], sent_count[l]));
+        if (held_after[l] != held_before[l] || free_after[l] != free_before[l])
+          flag($sformatf("rate: link %0d after the clears HELD_PAGES %0d, free %0d (before %0d, %0d)",
+                         l, held_after[l], free_after[l], held_before[l], free_before[l]));
+      end
+      for (int p = 0; p < PORTS; p++)
+        if (absent_after[p] != absent_before[p])
+          flag($sformatf("rate: port %0d NOT_FOUND rose by %0d", p, absent_after[p] - absent_before[p]));
+      if (busy_replies != busy_start || not_ready_replies != not_ready_start)
+        flag($sformatf("rate: %0d busy and %0d not-ready replies", busy_replies - busy_start,
+                       not_ready_replies - not_ready_start));
+
+      // sustained rate, one fragment of slack for the window edges
+      slowest_hz = 1.0e12;
       for (int l = 0; l < LINKS; l++)
-        $display("rate: link %0d stored %0d, XOFF at the source %0t ps, XOFF_CYCLES %0d",
-                 l, stored_count[l], link_xoff_time[l] - xoff_start[l], xoff_cycles[l]);
+        if (in_window[l] / window_s < slowest_hz) slowest_hz = in_window[l] / window_s;
+      if (expect_full) begin
+        for (int l = 0; l < LINKS; l++) begin
+          if (xoff_time[l] != 0 || xoff_after[l] != xoff_before[l])
+            flag($sformatf("rate: link %0d in XOFF for %0t at the source, XOFF_CYCLES rose by %0d",
+                           l, xoff_time[l], xoff_after[l] - xoff_before[l]));
+          if ((in_window[l] + 1) / window_s < rate_hz)
+            flag($sformatf("rate: link %0d sustained %0.2f kHz, below %0.2f kHz", l,
+                           in_window[l] / window_s / 1000.0, rate_hz / 1000.0));
+        end
+      end
+      if (expect_reduced)
+        for (int l = 0; l < LINKS; l++)
+          if ((in_window[l] + 1) / window_s < min_rate_hz)
+            flag($sformatf("rate: link %0d sustained %0.2f kHz, below %0.2f kHz", l,
+                           in_window[l] / window_s / 1000.0, min_rate_hz / 1000.0));
+
+      // figures
+      $display("rate: offered %0d Hz per link, decision %0d us mean, warm-up %0d us, window %0d us",
+               rate_hz, decision_us, warm_us, run_us - warm_us);
+      $display("rate: sustained %0.2f kHz on the slowest link, %0d triggers, %0d refused (%0d in the window)",
+               slowest_hz / 1000.0, triggers, refused, refused_in_window);
+      $display("rate: level-2 requests %0d (%0d slots without a qualifying ID), event requests %0d (%0d)",
+               l2_count, l2_missed, eb_count, eb_missed);
+      $display("rate: %0d clears naming %0d IDs", clear_count, cleared);
+      for (int l = 0; l < LINKS; l++)
+        $display("rate: link %0d sent %0d, in window %0d, XOFF at the source %0t, XOFF_CYCLES %0d",
+                 l, sent_count[l], in_window[l], xoff_time[l], xoff_after[l] - xoff_before[l]);
+      for (int s = 0; s < SRAMS; s++)
+        $display("rate: sram %0d writes %0.2f M/s, reads %0.2f M/s, %0.1f %% of 125 M words/s, %0.1f %% of cycles",
+                 s, sram_written[s] / window_s / 1.0e6, sram_read[s] / window_s / 1.0e6,
+                 (sram_written[s] + sram_read[s]) / window_s / 1.25e6,
+                 sram_clocks[s] == 0 ? 0.0 : 100.0 * (sram_written[s] + sram_read[s]) / sram_clocks[s]);
+      for (int p = 0; p < PORTS; p++)
+        $display("rate: port %0d sent %0.2f MB/s (%0.1f %%), received %0.2f MB/s (%0.1f %%) of 125 MB/s",
+                 p, (tx_bytes[p] + 12 * tx_frames[p]) / window_s / 1.0e6,
+                 (tx_bytes[p] + 12 * tx_frames[p]) / window_s / 1.25e6,
+                 (rx_bytes[p] + 12 * rx_frames[p]) / window_s / 1.0e6,
+                 (rx_bytes[p] + 12 * rx_frames[p]) / window_s / 1.25e6);
       model.settle = 20us;
     endtask
 

@@ -1,5 +1,5 @@
 // ============================================================================
-// card_probes.svh : page-accounting and reset probes inside card_top
+// card_probes.svh : page-accounting, reset and pin-load probes
 // ============================================================================
 `ifndef PROBE_CORE_CLK
 `define PROBE_CORE_CLK      dut.core_clock
@@ -122,3 +122,31 @@
     end
   end
 `endif
+
+  // ==========================================================================
+  // Pin loads
+  // ==========================================================================
+  // The SRAM counts follow the model, which samples its pins after the trace.
+  for (genvar s = 0; s < SRAMS; s++) begin : sram_load
+    always @(posedge srams[s].sram.clk_pin) begin
+      sram_cycles[s]++;
+      sram_reads[s] = srams[s].sram.reads;
+    end
+  end
+
+  for (genvar p = 0; p < PORTS; p++) begin : rgmii_load
+    bit sending;
+    bit receiving;
+
+    always @(posedge rgmii_txc[p]) begin
+      if (rgmii_tx_ctl[p]) rgmii_tx_bytes[p]++;
+      if (rgmii_tx_ctl[p] && !sending) rgmii_tx_frames[p]++;
+      sending = rgmii_tx_ctl[p];
+    end
+
+    always @(posedge rgmii_rxc[p]) begin
+      if (rgmii_rx_ctl[p]) rgmii_rx_bytes[p]++;
+      if (rgmii_rx_ctl[p] && !receiving) rgmii_rx_frames[p]++;
+      receiving = rgmii_rx_ctl[p];
+    end
+  end

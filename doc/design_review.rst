@@ -14,7 +14,11 @@ Each finding below was shown on a concrete case, and the plan was corrected.
 The table gives the failing case, its severity, the fix or the reason for
 none, and the test or run that covers it. Rows R1 to R12 come from the review
 of the architecture, rows S1 to S5 from a second review of the plan, and rows
-from C1 on from later changes of the architecture.
+from C1 on from later changes of the architecture. Rows C15 to C23 come from
+a review of changes A10 to A17 (the request journal with status 4, status 5,
+the error log, the age ID table, PHY management and the SRAM window, the
+floorplan, the credit-based reads with the token stage, and the reset of
+control state only) against the requirements and the interface document.
 
 .. include:: review_table.rst
 

@@ -231,3 +231,125 @@ target.
      - Low
      - The register is defined as the fragments reported and not yet freed.
      - Documents
+   * - C15
+     - Port 1 has 16 requests open when its PHY is held in reset through
+       PHY_CONTROL for 1 ms, and the PHY stops its receive clock meanwhile
+       (assumed PHY behaviour). Each of the 16 replies fails its tag check
+       after 255 cycles and is dropped, and its entry stays open, because
+       only a close or a core, SRAM-domain or RX reset moves it. These
+       requests get neither a reply nor status 4. A second such event
+       leaves 32 entries open, and every later message to UDP port 50000
+       is dropped without a reply until a core or SRAM-domain reset.
+     - High
+     - None yet. The transmit side can pass the tag of a reply dropped on
+       a timed-out check through the close queue as a lost mark, so the
+       entry turns LOST and gets its status-4 reply once the clock returns.
+     - Not covered. The gmac_tb case with the receive clock stopped for
+       9 ms shows one entry left open, not the full journal
+   * - C16
+     - The close of a reply is raised one cycle after the framer's last
+       FCS cycle and is queued at the next edge, while the last FCS byte
+       still sits in the output register in front of the ODDRX1F. An
+       SRAM-domain reset asserted in the next 8 ns clears that register, so
+       the frame leaves one byte short and is dropped by the partner, but
+       the entry is already closed. The request gets no reply and no
+       status 4. With a reply ending every 16.7 us on the level-2 port,
+       about one SRAM-domain reset in 2000 meets this window.
+     - Low
+     - None yet. The close should be raised from the output register once
+       the ODDRX1F has taken the last FCS byte, because the pad cell has no
+       reset.
+     - Not covered. The gmac_tb SRAM-domain reset cuts a frame in the
+       middle only
+   * - C17
+     - Thirteen requests of the event-building port are open at an
+       SRAM-domain reset, and the farm sends three more event requests
+       during it, which keeps it within 16 outstanding. Their first
+       datagrams are ready about 3.5 us after the release, when five
+       status-4 replies (0.69 us each) have left. The transmit side then
+       serves the remaining eight in turn with the 15 full datagrams, so
+       the last one leaves 3.5 us + 8 x (12.3 us + 0.69 us) = 107 us after
+       the release, beyond the 100 us that the interface gives.
+     - Low
+     - None yet. Either the control FIFO is served ahead of reply
+       datagrams while status-4 replies wait, or the bound is given as
+       100 us plus 12.3 us for each reply datagram waiting at the release.
+     - Not covered. The gmac_tb case with 32 status-4 replies at once has
+       no reply datagrams competing
+   * - C18
+     - A clear group of 100 IDs is lost on all six links, and the 600
+       stale fragments pass the age limit within 1 ms. The error log holds
+       513 entries and the farm reads one entry per management message, so
+       at least 87 reports find the log full. The register block keeps
+       ``aged_ready`` high and drops them, and the age unit sets their
+       reported bits, so these fragments are never reported again and
+       their pages stay held until a core reset. ERROR_LOG_LOST and
+       AGED_HELD count them without naming them.
+     - Medium
+     - None yet. With ``aged_ready`` held low while the log is full, the
+       age unit offers each fragment again on a later pass. A fragment held
+       back beyond the 256 us guard is then reported one time wrap
+       (32.768 ms) late instead of never.
+     - reg_block_tb age reports until the log is full, which checks the
+       drop as now specified. The failing case is not covered
+   * - C19
+     - An orphan past the age limit is logged with code 11 and ID 0, the
+       same entry as a fragment whose level-1 ID is 0, such as the first
+       event after the trigger's counter has been reset. The farm cannot
+       tell that the report needs ORPHAN_RELEASE, and a clear of ID 0
+       frees the real fragment and leaves the orphan held.
+     - Low
+     - None yet. Bit 27 of ERROR_LOG_POP, which now reads 0, can mark an
+       age report of an orphan.
+     - page_age_tb checks ID 0 for orphans. The card case is not covered
+   * - C20
+     - After an SRAM-domain reset, six write-lost inserts on link 0 within
+       18 cycles give one entry with the first ID and 5 repeats, so five of
+       the six IDs never reach the log. An overrun fragment on the same
+       link inside that burst finds the slot waiting with another code,
+       and its entry and ID are lost, counted only in ERROR_LOG_LOST.
+     - Low
+     - None. The write-lost and overrun flags reach the ROB status word of
+       every such fragment, and the interface states that a merged entry
+       keeps the first ID.
+     - Top case log_write_lost; reg_block_tb burst of 40 inserts
+   * - C21
+     - The documents describe the design before changes A10, A13 and A14.
+       The register section says that ``aged_id`` is tied to zero, but the
+       card top connects it. The MAC section says that ``phy_reset_n``
+       follows the SRAM-domain reset and MDIO is never driven, but the card
+       top leaves both MAC ports open and drives the pins from the register
+       block. The block RAM total is given as 169 in the resource budget and
+       170 in the floorplan section, while 157 + 12 ID tables + 2 journal
+       record stores + 1 register block gives 172, which a card synthesis
+       of the current design confirms (172 DP16KD).
+     - Low
+     - None yet. The MAC, register and resource sections, the known issues
+       and the list of known top-level misses are to be corrected from a
+       new card synthesis.
+     - Documents; card synthesis
+   * - C22
+     - The floorplan puts directory 4 in row 22 and the write FIFO of link 4
+       in row 82 on the right, 60 rows apart on the core-side write port,
+       while directory 3 sits in row 46 and its write FIFO in row 22. The
+       clocks of links 3 and 4 are both at row 44, so exchanging the two
+       directories keeps each one 22 to 24 rows from its link and brings
+       the rows between directory and write FIFO on the right side from
+       60 + 24 + 12 = 96 down to 0 + 36 + 12 = 48. Row 22 right holds 23
+       blocks in 24 sites either way. The segments of the write FIFOs and
+       reply buffers have no place and route record yet, because run 8
+       constrained only the directories.
+     - Low
+     - None yet. The exchange is to be tried in the next place and route
+       run, which also places the full floorplan for the first time.
+     - Not covered. Place and route run 8 covers the directory segments
+       only. The floorplan script on the current netlist gives the segment
+       counts of the table in section 11.1
+   * - C23
+     - A parity error found late in an event reply sets status 5, but every
+       ROB status word of the reply has bit 24 clear, so the farm cannot
+       tell which of the six fragments holds the bad word.
+     - Low
+     - None. A status word that has left cannot change, and the farm can
+       request the event again.
+     - Top case late_parity; assembler late parity cases

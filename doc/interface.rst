@@ -285,7 +285,7 @@ Every accepted request of the get-fragment or clear service gets exactly one
 reply whose last datagram carries status 0, 5 or 4, or one busy or bad-message
 reply. A status-4 reply is a single datagram of the five header words with
 datagram index 0, count 1 and total 0. Header words 1 and 2 are zero when
-the request did not carry them. It is sent within 100 us after the
+the request did not carry them. It is sent within 500 us after the
 reset that ended the job is released, after any datagrams of the cut reply
 that had already left, and no datagram of the cut reply follows it. Status 5
 is carried in the header of the last datagram of the reply. Each port holds

@@ -271,9 +271,9 @@ target.
        the last one leaves 3.5 us + 8 x (12.3 us + 0.69 us) = 107 us after
        the release, beyond the 100 us that the interface gives.
      - Low
-     - None yet. Either the control FIFO is served ahead of reply
-       datagrams while status-4 replies wait, or the bound is given as
-       100 us plus 12.3 us for each reply datagram waiting at the release.
+     - The interface bound is 500 us. Up to 32 status-4 replies of a port
+       can each wait behind one full reply datagram in the round robin,
+       which gives 3.5 us + 32 x (12.3 us + 0.69 us) = 420 us.
      - Not covered. The gmac_tb case with 32 status-4 replies at once has
        no reply datagrams competing
    * - C18

@@ -50,9 +50,10 @@ rgmii_rx_ctl        1         pin        RX_DV on the rising edge, RX_DV xor RX_
 rgmii_txc           1         pin        Transmit clock, ODDRX1F clocked by tx_clk90
 rgmii_txd           4         pin        Transmit data, DDR, ODDRX1F
 rgmii_tx_ctl        1         pin        TX_EN on both edges
-phy_mdc             1         pin        Management clock, 2.5 MHz
-phy_mdio            1         pin        Management data, never driven
-phy_reset_n         1         pin        PHY reset, low while tx_rst is asserted
+phy_mdc             1         pin        Idle management clock, left open on the card
+phy_mdio            1         pin        Not driven, left open on the card
+phy_reset_n         1         pin        Low while tx_rst is asserted, left open on
+                                         the card
 rx_arst             1         any        Asynchronous reset request of the RX domain
 tx_clk, tx_rst      1, 1      SRAM       Transmit clock (125 MHz) and its reset
 tx_clk90            1         TX 90      125 MHz at 90 degrees, clock output only
@@ -252,19 +253,17 @@ reset bridges. The next frame is received normally. A reset of the core or
 register domain empties the message or management FIFO through its bridge,
 and the forwarder holds the messages for that FIFO in the ring until the
 bridge opens again (section 8.1). A reset of the SRAM domain empties the
-control and management-reply FIFOs, ends a frame in progress at once and
-holds ``phy_reset_n`` low. No port accepts a transfer while the logic behind
+control and management-reply FIFOs and ends a frame in progress at once.
+No port accepts a transfer while the logic behind
 it is in reset.
 
 8.7 PHY management
 ------------------
 
-MDIO is never driven, so it stays an input and the PHY runs on its strapped
-configuration. The straps must select 1000BASE-T, RGMII with the receive
-clock delay on and the transmit clock delay off (section 8.8). ``phy_mdc``
-runs at 2.5 MHz (``tx_clk`` divided by 50). ``phy_reset_n`` is low while
-``tx_rst`` is asserted. Note that a reset of the SRAM domain from
-RESET_CONTROL therefore also resets the PHYs, and the link renegotiates.
+The PHY pins are driven by the register block, which holds the PHY resets
+and the MDIO master (registers section). The MAC's own PHY outputs, an idle
+MDC and a reset that follows ``tx_rst``, remain on the unit for its
+testbenches and are left open on the card, where synthesis removes them.
 
 8.8 RGMII timing budget
 -----------------------

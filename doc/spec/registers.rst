@@ -84,8 +84,7 @@ The card top merges the link receiver's and the input handler's link events
 by OR. Each field of ``link_events_t`` must be driven by one of the two units
 only, or two pulses in one cycle count once. The age reports pass one
 register stage in the card top, and ``aged_id`` and ``aged_age`` are staged
-with them. The age unit has no level-1 ID output yet, so the card top ties
-``aged_id`` to zero and age reports are logged with ID 0.
+with them.
 
 9.3 Management server
 ---------------------

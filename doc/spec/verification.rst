@@ -179,7 +179,7 @@ A reply is checked against these rules:
 - A status-4 reply must be a bare header (index 0, count 1, total 0). It is
   allowed only for a get-fragment or clear message sent before the release of
   a core or SRAM reset and answered after that reset was asserted, and it must
-  arrive within 100 us of the release. It may follow datagrams of the same
+  arrive within 500 us of the release. It may follow datagrams of the same
   reply that the reset cut.
 - Status 5 is allowed only on the last datagram of a reply in which the case
   has placed a parity error past the first datagram, and such a reply must not

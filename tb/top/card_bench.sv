@@ -29,7 +29,7 @@ package card_bench_pkg;
   localparam int          PREG_PARITY_REPLIES = 'h11;
   localparam int          LOG_WRITE_LOST     = 7;
   localparam int          LOG_AGE            = 11;
-  localparam realtime     LOST_REPLY_LIMIT   = 100us;
+  localparam realtime     LOST_REPLY_LIMIT   = 500us;
   localparam realtime     CLEAR_BASE         = 65us;
   localparam realtime     CLEAR_PER_ID       = 6.4us;
 

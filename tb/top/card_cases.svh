@@ -1211,9 +1211,6 @@
     // ==========================================================================
     // Register-domain reset and first cycles after a release
     // ==========================================================================
-    function logic [15:0] port_register(int port, int offset);
-      return REG_PORT_BASE + 16'(32 * port + offset);
-    endfunction
 
     task lost_counts(output logic [31:0] registers [PORTS], output int seen [PORTS]);
       for (int p = 0; p < PORTS; p++) begin

@@ -10,7 +10,7 @@
 `define PROBE_REG_RESET     dut.reg_rst
 `define PROBE_REG_ARST      dut.reg_reset.arst
 `define PROBE_RX_RESET(p)   dut.port[p].mac.rx_rst
-`define PROBE_LINK_RESET(n) dut.link[n].receiver.link_rst
+`define PROBE_LINK_RESET(n) dut.link[n].receiver.link_rst_copy[0]
 `endif
 
   int page_mismatch_cycles;

@@ -389,23 +389,27 @@ unit's pins or partners are. The segments are listed below.
 ============= ============== ====================================== ==========
 Segment       Sites          Units                                  Blocks
 ============= ============== ====================================== ==========
-Row 22 left   28, x 4 to 64  Directory 1, write FIFOs of links 0, 1 23
-Row 22 right  24, x 69 to    Directory 3, write FIFOs of links 2, 3 23
-              120
-Row 46 left   28             Directory 0                            19
-Row 46 right  24             Directory 4                            19
-Row 70 left   28             Directory 2                            19
-Row 70 right  24             Directory 5                            19
+Row 22 left   28, x 4 to 64  Directory 1, write FIFOs of links 0    25
+                             and 1, receive FIFO of link 1
+Row 22 right  24, x 69 to    Directory 3, write FIFOs of links 2    23
+              120            and 3
+Row 46 left   28             Directory 0, receive FIFOs of links 0  23
+                             and 2
+Row 46 right  24             Directory 4, receive FIFOs of links 3  23
+                             and 4
+Row 70 left   28             Directory 2, MAC 0                     25
+Row 70 right  24             Directory 5, receive FIFO of link 5    21
 Row 82 left   28             Reply buffers and job FIFO of port 0   3
-Row 82 right  24             Reply buffers and job FIFO of port 1,  7
-                             write FIFOs of links 4, 5
+Row 82 right  24             Reply buffers and job FIFO of port 1,  13
+                             write FIFOs of links 4 and 5, MAC 1
 ============= ============== ====================================== ==========
 
 Each directory sits on the side of its link's pins, in the row nearest
 them and its SRAM controller. Directory 3 takes the upper row on the right,
 beside SRAM 1, and directory 4 the middle row, between link 4's pins and
 SRAM 2. The write FIFOs sit on the row nearest their SRAM controller's pins,
-and the reply buffers beside their MAC. Only block RAMs are constrained and
+the receive FIFOs on the row nearest their link's pins, and the reply and MAC
+buffers near their PHY's pins. The register block's four blocks are free. Only block RAMs are constrained and
 the logic is left free to gather around them, because block RAMs form no
 clusters. Regions that constrained logic cells did not place: a carry chain
 split between a region and the rest of the die stops the heap legalizer

@@ -5,7 +5,8 @@
 # RAMs along a whole RAM row, up to 110 columns, and its issue logic sits far
 # from most of them. Each directory's blocks are kept to one segment of one
 # row on its link's side of the die, the write FIFOs beside their SRAM
-# controller's pins and the reply buffers beside their MAC. Only block RAMs
+# controller's pins, the receive FIFOs beside their link's pins and the
+# reply and MAC buffers beside their PHY's pins. Only block RAMs
 # are constrained: they form no clusters, so the legalizer never meets a
 # chain split between a region and the rest of the die. The LFE5U-85F has its
 # RAM rows at y = 22, 46, 70 and 82, with 28 sites from x = 4 to 64 and 24
@@ -39,6 +40,12 @@ UNITS = [
     (r"link\[[45]\]\.writer\.",  "bottom_right"),
     (r"port\[0\]\.(assembler|job_fifo)\.", "bottom_left"),
     (r"port\[1\]\.(assembler|job_fifo)\.", "bottom_right"),
+    (r"link\[1\]\.receiver\.",   "upper_left"),
+    (r"link\[[02]\]\.receiver\.", "middle_left"),
+    (r"link\[[34]\]\.receiver\.", "middle_right"),
+    (r"link\[5\]\.receiver\.",   "lower_right"),
+    (r"port\[0\]\.mac\.",        "lower_left"),
+    (r"port\[1\]\.mac\.",        "bottom_right"),
 ]
 
 sites = {}

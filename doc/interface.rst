@@ -476,8 +476,22 @@ RX *p*        Frames in progress on port *p* are dropped. Requests accepted
               reply, and their late replies are dropped. This is the one
               case in which an accepted request goes unanswered.
 Register bus  Counters return to zero, configuration returns to defaults,
-              the error log is emptied, the PHYs are held in reset for 10 ms
+              the error log is emptied. The ports keep their addresses
+              during the reset and take the default addresses after it.
+              A reset from RESET_CONTROL leaves the PHY reset pins to
+              PHY_CONTROL, which returns to 0. A board reset or a lost
+              lock of PLL 0 holds the PHYs in reset for 10 ms.
 ============= ===============================================================
+
+A register bus reset requested through RESET_CONTROL bit 10 starts once the
+reply to the write has been passed to the MAC, and it lasts 1.34 us. The MAC
+sends that reply normally. Writes that follow bit 10 in the same message are
+made and then undone by the reset, so bit 10 should be the last write of its
+message. A management message that arrives while the reset is pending or
+asserted waits in the management FIFO of its port and is answered after the
+reset, with the defaults. No management message is dropped. Data messages,
+ARP and ICMP requests are served throughout, and the port addresses change to
+their defaults within 1 us after the reset ends.
 
 8 Registers
 ===========
@@ -492,9 +506,11 @@ Address Name              Type Contents
 0x0000  CARD_ID           RO   0x524F4236
 0x0001  VERSION           RO   Design version
 0x0002  RESET_CONTROL     WO   Writing 1 resets a domain: bits 5:0 link,
-                               6 core, 7 SRAM, 8 RX 0, 9 RX 1
+                               6 core, 7 SRAM, 8 RX 0, 9 RX 1, 10 register
+                               bus after the reply (section 7)
 0x0003  STATUS            RO   Bit 0 PLL 0 lock, bit 1 PLL 1 lock, bits 25:16
                                domains in reset, same order as RESET_CONTROL
+                               bits 9:0
 0x0004  TEST_GENERATOR    RW   Bits 5:0 link enable, bits 27:16 fragment
                                length in words (12 to 2048)
 0x0005  AGE_OUT_LIMIT     RW   Age limit in microseconds, 0 disables
@@ -619,9 +635,11 @@ log returns 0 and sets ERROR_LOG_ID and ERROR_LOG_AGE to 0.
 The PHY reset pins are low during the board reset and for 10 ms after it,
 and while the bit of their port in PHY_CONTROL is set. A loss of lock of the
 PLL of the register bus clock resets them as the board reset does. No domain
-reset of RESET_CONTROL touches them. MDC is low between frames. MDIO frames follow IEEE 802.3 clause 22 at an MDC
-of 2.5 MHz. A command written while MDIO_STATUS shows busy is ignored. The
-link state of a port is read from bit 2 of PHY register 1.
+reset of RESET_CONTROL pulses them, but a register bus reset through bit 10
+clears PHY_CONTROL and so releases a PHY that it held. MDC is low between
+frames. MDIO frames follow IEEE 802.3 clause 22 at an MDC of 2.5 MHz. A
+command written while MDIO_STATUS shows busy is ignored. The link state of a
+port is read from bit 2 of PHY register 1.
 
 8.3 SRAM window
 ---------------

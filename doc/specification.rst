@@ -152,8 +152,13 @@ link *n*     Board reset, PLL 1 lock lost, core reset, link    *n*
 core         Board reset, PLL 1 lock lost                      6
 SRAM         Board reset, PLL 0 lock lost                      7
 RX *p*       Board reset                                       8 + *p*
-register     Board reset, PLL 0 lock lost                      none
+register     Board reset, PLL 0 lock lost                      10
 ============ ================================================ =================
+
+The register domain has a second reset (``reg_board_rst``) that follows only
+the board reset and PLL 0 lock. It holds the register side of the MACs (the
+management FIFOs, the reply FIFOs and the address bridges), the reset-request
+timer and the PHY reset timer, so none of them is cleared by bit 10.
 
 The PHY reset pins belong to no domain. They are low during the board reset,
 for 10 ms after it and while the bit of their port in PHY_CONTROL is set, so
@@ -192,7 +197,13 @@ SRAM        The write paths are reset, which clears each write FIFO and both
             accepted before the reset, which the MACs answer with status 4.
 RX *p*      Frames in progress on port *p* are dropped. The message FIFOs
             behind it are emptied through their reset bridges.
-register    Configuration returns to its defaults and counters to zero.
+register    Configuration returns to its defaults and counters to zero. The
+            reset starts only after the management server has handed the
+            reply to the RESET_CONTROL write to the MAC, and the server takes
+            no new message from then until the reset ends. Management
+            messages wait in the MACs' FIFOs meanwhile. The port addresses
+            hold through the reset and are set to their defaults two cycles
+            after it.
 =========== ==================================================================
 
 Note that a reset of the SRAM domain cannot leave the written-fragment count

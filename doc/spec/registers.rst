@@ -29,12 +29,13 @@ of a window bus is the SRAM.
 ===================== ========== ========= ==================================================
 Port                  Width      Domain    Function
 ===================== ========== ========= ==================================================
-reg_clk, reg_rst      1, 1       register  Register bus clock and reset
+reg_clk, reg_rst      1, 1       register  Clock, reset by the board or RESET_CONTROL bit 10
+reg_board_rst         1          register  Reset by the board and PLL 0 lock only
 mgmt_word             2 x 36     register  Management messages from each MAC
 mgmt_valid, ready     2, 2       register  Management message handshakes
 mgmt_reply_word       2 x 36     register  Management replies to each MAC
 mgmt_reply_valid      2, 2       register  Management reply handshakes (ready is an input)
-reset_request         10         register  Domain reset request levels, RESET_CONTROL order
+reset_request         11         register  Domain reset request levels, RESET_CONTROL order
 domain_in_reset       10         any       Domains in reset, synchronized inside
 pll_locked            2          any       PLL lock, synchronized inside
 mac_address           2 x 48     register  Port MAC addresses
@@ -111,6 +112,11 @@ in message order and is answered with N after the last one. Every reply is one
 datagram, at most 70 words, sent from UDP port 50001 to the sender's MAC, IP
 address and port. The MAC starts it only when it is whole in the reply FIFO.
 
+A hold input keeps the server idle between messages. It is raised by a write
+of RESET_CONTROL bit 10 and lowered when the register-domain reset ends, so
+the server finishes the reply to that write and then takes no word that the
+reset could lose.
+
 9.4 Registers
 -------------
 
@@ -123,8 +129,12 @@ Register          Behaviour
 RESET_CONTROL     A write with any of bits 9:0 set requests those domains and
                   restarts one shared 64-cycle timer (1.28 us). Every domain
                   requested since the timer last ran out is held until it
-                  runs out again. Reads return 0.
-STATUS            Lock and in-reset bits pass two synchronizer stages.
+                  runs out again. Bit 10 is taken when the server is idle
+                  after its reply and then restarts the same timer. Reads
+                  return 0.
+STATUS            Lock and in-reset bits pass two synchronizer stages. There
+                  is no in-reset bit for the register bus, which cannot
+                  answer a read while it is in reset.
 TEST_GENERATOR    Stored as written. The core domain sees it within about ten
                   core cycles.
 ERROR_LOG_LEVEL   Entries in the log, at most 513
@@ -215,14 +225,43 @@ read. Only a stopped core clock makes a read answer 0xDEADDEAD.
 order of RESET_CONTROL. The card top takes each one as an asynchronous reset
 request of its domain. A request is held for at least 64 register cycles
 (1.28 us), more than three cycles of every domain clock, and a unit that
-needs the request for longer must hold it itself.
+needs the request for longer must hold it itself. The request timer takes
+``reg_board_rst``, so a register-domain reset cuts no request short.
+
+Bit 10 is not requested at the write. It arms a flag that holds the server,
+and the request starts in the first cycle in which the server is idle, which
+is the cycle after the last word of the reply has been accepted by the MAC.
+The card top feeds ``reset_request[10]`` into the ``reset_sync`` of
+``reg_rst``, so the register domain is in reset from the cycle in which the
+request rises until three cycles after it falls, 67 register cycles
+(1.34 us) in all. The hold ends with the request, while the server is still
+in reset.
 
 The core-domain configuration (test generator and age limit) and the port
 addresses in the MACs are copied by ``config_bridge``, a toggle handshake that
 repeats without pause. The word changes only together with the toggle, so it
-is stable when the destination samples it. ORPHAN_RELEASE toggles one bit per
-link, and each toggle becomes one pulse of ``orphan_release`` after two
-synchronizer stages in the core domain.
+is stable when the destination samples it. The held word has no reset. A
+reset of the source side alone returns the toggle to 0 without a new word,
+and the destination then takes the held word again, which is the value it
+already has. A settle count, full during a source reset, keeps the held word
+from loading the reset value of the source, and after the reset the first
+toggle waits 15 source cycles. A toggle cut short by the reset can still be
+sampled three destination cycles later, and the reset and the wait keep the
+held word unchanged for 18 source cycles, which covers a destination clock
+down to a sixth of the source clock. The core configuration therefore keeps
+its value through a register-domain reset and takes the defaults within 20
+register cycles after it.
+
+The MACs' address bridges take ``reg_board_rst`` on their register side and
+run through a register-domain reset. The address registers also take
+``reg_board_rst``. They hold their value during the reset and are loaded with
+the defaults two cycles after it, when a flip-flop reset by ``reg_rst`` has
+risen and its copy on ``reg_board_rst`` has not yet followed. Each destination
+word therefore holds its old value until the reset has ended and then changes
+once, to the default.
+
+ORPHAN_RELEASE toggles one bit per link, and each toggle becomes one pulse of
+``orphan_release`` after two synchronizer stages in the core domain.
 
 9.7 Error log
 -------------
@@ -302,11 +341,12 @@ that has reached a slot.
 ----------------------
 
 The PHY reset pins are driven from the register domain. They are low while
-the register bus reset is asserted, which follows the board reset and the
-lock of PLL 0, and for 500,000 register cycles (10 ms) after it. After that
-each pin is low while its bit of PHY_CONTROL is set. No reset of
-RESET_CONTROL reaches them. A loss of lock of PLL 0 resets the register bus,
-and the PHYs with it, because their pins have no clock without it.
+``reg_board_rst`` is asserted, which follows the board reset and the lock of
+PLL 0, and for 500,000 register cycles (10 ms) after it. After that each pin
+is low while its bit of PHY_CONTROL is set. No reset of RESET_CONTROL reaches
+the timer. Bit 10 clears PHY_CONTROL, which releases a PHY that it held. A
+loss of lock of PLL 0 resets the register bus, and the PHYs with it, because
+their pins have no clock without it.
 
 The MDIO master (``mdio_master``) serves both ports with one sequencer and
 sends each frame on the port of the command only. A frame is 64 bit periods
@@ -354,42 +394,46 @@ done within 3.5 us. The window never writes the SRAM.
 ------------
 
 The block was synthesized alone with ``synth_ecp5 -nowidelut`` and placed and
-routed out of context with the static placer at a third above each clock.
-LUT4 counts each CCU2C as two. The figures before and after the changes of
-this section are given below.
+routed out of context with the static placer at a third above each clock, on
+placer seeds 1 and 2. LUT4 counts each CCU2C as two. The figures before and
+after RESET_CONTROL bit 10 and the bridge changes of section 9.6 are given
+below, with the clocks as seed 1, seed 2.
 
 =================== ==================== ====================
 Figure              Before               After
 =================== ==================== ====================
-LUT4 (with carry)   5372 (budget 4000)   5582 (budget 4000)
-LUT4, CCU2C         3588, 892            4140, 721
-Flip-flops          3424                 4426
-EBR                 3 (budget 4)         4 (budget 4)
-Distributed RAM     8 DPR16X4            18 DPR16X4
-reg_clk             72.6 MHz             70.4 MHz (67 target)
-core_clk            155.6 MHz            136.3 MHz (120 target)
-sram_clk            241.8 MHz            289.6 MHz (167 target)
-rx_clk[0]           226.1 MHz            344.0 MHz (167 target)
-rx_clk[1]           228.1 MHz            332.0 MHz (167 target)
+LUT4 (with carry)   5582 (budget 4000)   5616 (budget 4000)
+LUT4, CCU2C         4140, 721            4174, 721
+Flip-flops          4426                 4439
+EBR                 4 (budget 4)         4 (budget 4)
+Distributed RAM     18 DPR16X4           18 DPR16X4
+reg_clk (67)        70.4, 67.4 MHz       69.0, 73.1 MHz
+core_clk (120)      136.3, 139.6 MHz     140.2, 127.9 MHz
+sram_clk (167)      289.6, 313.3 MHz     261.4, 247.4 MHz
+rx_clk[0] (167)     344.0, 337.2 MHz     307.1, 344.7 MHz
+rx_clk[1] (167)     332.0, 323.8 MHz     326.9, 350.4 MHz
 =================== ==================== ====================
 
-The utilization before was taken from a run of the same flow on the
-unchanged block. Its timing report was overwritten by the later run, so the
-clock figures before are the ones recorded for the block in the previous
-version of this section. The figures after are from one seed.
+Every clock meets its target on both seeds before and after. The worst
+register clock path is still the address decode into the registered bank
+request (14.5 ns on seed 1), which the change does not touch, and the spread
+between seeds is larger than the change. The message fields of the server
+lost their reset, and the settle counts of the bridges, the bit-10 flag and
+the restart flags added 13 flip-flops.
 
-The LUT figure is over its budget and grew by 210. Moving the sixteen MAC
-counters into the block RAM of the core bank removed the two RX banks and the
-SRAM bank, about 1,330 LUTs, and the shared reset timer removed ten 7-bit
-timers. The error log with its 72-bit entries, full IDs, merging and loss
-count, the MDIO master, the PHY reset timer and the SRAM window added more
-than that. The largest remaining parts are the 104 step counts of 8 bits in
-flip-flops with their 120-input read multiplexer (about 1,500 LUTs) and the
-eighteen error log slots with their entry multiplexer. The flip-flops grew by
-the log slots and the registered inserts. The core clock lost margin to the
-log, and its worst path now runs through the entry multiplexer of the slots
-into the entry register (7.3 ns). The worst register clock path is the
-address decode into the registered bank request (14.2 ns).
+The MAC (``gmac``) holds two of the bridges and was run through the same
+flow before and after. Its receive clock reached 167.9 and 169.2 MHz before
+and 164.7 and 158.4 MHz after, below the 167 MHz target on both seeds, and
+its transmit clock 166.2 and 178.5 MHz before and 172.4 and 171.0 MHz after.
+The worst receive paths run inside the receive parser (checksum and request
+word), and the bridges change no logic in the receive clock, so the drop is
+taken to be placement spread. It was not confirmed on further seeds.
+
+The LUT figure is over its budget. The largest parts are the 104 step counts
+of 8 bits in flip-flops with their 120-input read multiplexer (about 1,500
+LUTs) and the eighteen error log slots with their entry multiplexer. The core
+clock's worst path runs through the entry multiplexer of the slots into the
+entry register (7.1 ns on seed 1).
 
 The unit testbench (``reg_block_tb``) sends messages on both ports and checks
 every reply word. It covers the identity and default registers, writes that
@@ -405,24 +449,48 @@ that must give a saturated entry and account for every insert in repeats or
 ERROR_LOG_LOST, and age reports on all six links paced by the ready signal
 until the log is full. The 537 or more age entries read back must hold every
 link's reports in order with their ID and age, and ERROR_LOG_LOST must rise
-by exactly the reports taken after the log filled. The PHY resets must rise
-10 ms after the register bus reset, ignore domain resets and follow
-PHY_CONTROL. MDIO frames run against two clause-22 PHY models that check the
-preamble, start, operation and turnaround bits, a master that releases the
-turnaround of a read, 10 ns of setup and hold at the PHY and driver
-contention, and drive their read data 280 ns after each rising
-MDC edge. The cases are a write, reads on both ports, a command ignored while
-busy, and a read of an absent PHY. The SRAM window is checked against
-controller models that answer after 20 to 400 SRAM cycles, with a stored
-parity error, two address writes in one message, SRAM 3, and a read dropped
-as in an SRAM reset followed by a good one. The remaining cases are six kinds
-of bad message, both ports at once with stalled replies, a 64-address read, a
-register bus reset, and core and register bus resets that must release no
-orphan. The age reports are driven as the age unit drives them, one register
-stage ahead of the block. None may reach a full slot before the log is full,
-and the ready signals must all be high once it is.
+by exactly the reports taken after the log filled. The PHY resets must rise 10
+ms after the board reset, ignore domain resets and follow PHY_CONTROL. MDIO
+frames run against two clause-22 PHY models that check the preamble, start,
+operation and turnaround bits, a master that releases the turnaround of a
+read, 10 ns of setup and hold at the PHY and driver contention, and drive
+their read data 280 ns after each rising MDC edge. The cases are a write,
+reads on both ports, a command ignored while busy, and a read of an absent
+PHY. The SRAM window is checked against controller models that answer after 20
+to 400 SRAM cycles, with a stored parity error, two address writes in one
+message, SRAM 3, and a read dropped as in an SRAM reset followed by a good
+one. The remaining cases are six kinds of bad message, both ports at once with
+stalled replies, a 64-address read, a board reset, and core and board resets
+that must release no orphan. The age reports are driven as the age unit drives
+them, one register stage ahead of the block. None may reach a full slot before
+the log is full, and the ready signals must all be high once it is.
 
-It passes 57 of 57 checks, also with ``CDC_JITTER``. The planted-bug table of
+The register-domain reset is run eight times through RESET_CONTROL bit 10. The
+testbench builds ``reg_rst`` and ``reg_board_rst`` as the card top does and
+copies the port addresses into an RX and an SRAM clock through
+``config_bridge`` instances that take ``reg_board_rst``, as the MACs do. Each
+round first writes new values to TEST_GENERATOR, AGE_OUT_LIMIT and the
+addresses of both ports and sets PHY_CONTROL bit 1. The write of bit 10 then
+starts 13 ns later than in the round before, so the bridges meet the reset in
+eight phases of their handshake, and a read is offered on port 1 while the
+write is served. The four address words and the core configuration are watched
+on every destination clock edge. Each must keep its old value throughout the
+reset and then change once, to its default, within 1 us of the reset's end.
+The reply to the write must be complete before the reset rises, the request
+must last 64 cycles, no word may be taken from a management stream while the
+server is held or in reset, and the read must be answered after the reset with
+the defaults and a zero counter. The PHY resets must not fall, and PHY 1 must
+be released by the cleared PHY_CONTROL.
+
+It passes 121 of 121 checks, also with ``CDC_JITTER``. Five faults were
+planted by hand in the parts of section 9.6, and each was caught: the
+previous ``config_bridge`` (seven of eight rounds fail, the core
+configuration takes its default within the reset), no settle count (seven
+rounds), no server hold (the read on port 1 is lost in all eight rounds), the
+PHY reset timer on ``reg_rst``, and address defaults loaded while the reset is
+asserted. These five are not in the planted-bug table. The sixteen rows of
+that table for this testbench were run again on the changed block, and every
+one is caught. The planted-bug table of
 the register and MAC testbenches holds eight bugs in the new parts: a slot
 that leaves while a burst still merges, a merge that never happens, age
 losses left out of ERROR_LOG_LOST, ERROR_LOG_AGE taken from the wrong bits, a

@@ -4,6 +4,8 @@
 module mgmt_server (
   input  logic                     clk,
   input  logic                     rst,
+  input  logic                     hold,
+  output logic                     idle,
 
   input  rob_pkg::msg_word_t [1:0] mgmt_word,
   input  logic [1:0]               mgmt_valid,
@@ -67,7 +69,7 @@ module mgmt_server (
   // ==========================================================================
   always_comb
     case (state)
-      IDLE:       take = mgmt_valid[port] && !word.first;
+      IDLE:       take = mgmt_valid[port] && !word.first && !hold;
       DESCRIPTOR,
       HEADER,
       DRAIN,
@@ -134,6 +136,7 @@ module mgmt_server (
   // Server sequence
   // ==========================================================================
   assign next_port = ~port;
+  assign idle      = state == IDLE;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -146,33 +149,17 @@ module mgmt_server (
       write_service  <= 1'b0;
       bad            <= 1'b0;
       seen_last      <= 1'b0;
-      peer_mac       <= '0;
-      peer_ip        <= '0;
-      peer_port      <= '0;
-      payload_bytes  <= '0;
-      request_word   <= '0;
-      address_field  <= '0;
-      extended_field <= '0;
-      count_word     <= '0;
-      result         <= '0;
       access_start   <= 1'b0;
-      access_write   <= 1'b0;
-      access_address <= '0;
-      access_data    <= '0;
     end else begin
       access_start <= 1'b0;
 
       case (state)
         // alternate ports, skipping words outside a message
         IDLE:
-          if (mgmt_valid[port] && word.first) begin
-            state          <= DESCRIPTOR;
-            step           <= '0;
-            seen_last      <= 1'b0;
-            request_word   <= '0;
-            address_field  <= '0;
-            extended_field <= '0;
-            count_word     <= '0;
+          if (mgmt_valid[port] && word.first && !hold) begin
+            state     <= DESCRIPTOR;
+            step      <= '0;
+            seen_last <= 1'b0;
           end else if (!mgmt_valid[port]) begin
             port <= next_port;
           end
@@ -180,12 +167,6 @@ module mgmt_server (
         DESCRIPTOR:
           if (take) begin
             step <= step + 1'b1;
-            case (step)
-              2'd0: peer_mac[47:32] <= word.data[15:0];
-              2'd1: peer_mac[31:0]  <= word.data;
-              2'd2: peer_ip         <= word.data;
-              2'd3: {peer_port, payload_bytes} <= word.data;
-            endcase
             if (word.last) begin
               seen_last <= 1'b1;
               state     <= CHECK;
@@ -197,12 +178,6 @@ module mgmt_server (
         HEADER:
           if (take) begin
             step <= step + 1'b1;
-            case (step)
-              2'd0: request_word   <= word.data;
-              2'd1: address_field  <= word.data;
-              2'd2: extended_field <= word.data;
-              2'd3: count_word     <= word.data;
-            endcase
             if (word.last) seen_last <= 1'b1;
             if (word.last || step == 2'd3) state <= CHECK;
           end
@@ -229,8 +204,6 @@ module mgmt_server (
         // the address of a read or write, then the value of a write
         OPERAND:
           if (take || seen_last) begin
-            access_address <= seen_last ? 16'hFFFF : word.data[15:0];
-            access_write   <= write_service;
             if (take && word.last) seen_last <= 1'b1;
             if (write_service) begin
               state <= VALUE;
@@ -242,7 +215,6 @@ module mgmt_server (
 
         VALUE:
           if (take || seen_last) begin
-            access_data  <= seen_last ? 32'h0 : word.data;
             access_start <= 1'b1;
             if (take && word.last) seen_last <= 1'b1;
             state <= ACCESS;
@@ -250,7 +222,6 @@ module mgmt_server (
 
         ACCESS:
           if (access_done) begin
-            result     <= access_read_data;
             done_count <= done_count + 1'b1;
             if (!write_service)                state <= RESULT;
             else if (done_count + 1'b1 == count) state <= REPLY;
@@ -281,4 +252,51 @@ module mgmt_server (
         default: state <= IDLE;
       endcase
     end
+
+  // ==========================================================================
+  // Message fields
+  // ==========================================================================
+  // Each field is loaded before it is used, so none needs a reset.
+  always_ff @(posedge clk)
+    case (state)
+      IDLE:
+        if (mgmt_valid[port] && word.first && !hold) begin
+          request_word   <= '0;
+          address_field  <= '0;
+          extended_field <= '0;
+          count_word     <= '0;
+        end
+
+      DESCRIPTOR:
+        if (take)
+          case (step)
+            2'd0: peer_mac[47:32] <= word.data[15:0];
+            2'd1: peer_mac[31:0]  <= word.data;
+            2'd2: peer_ip         <= word.data;
+            2'd3: {peer_port, payload_bytes} <= word.data;
+          endcase
+
+      HEADER:
+        if (take)
+          case (step)
+            2'd0: request_word   <= word.data;
+            2'd1: address_field  <= word.data;
+            2'd2: extended_field <= word.data;
+            2'd3: count_word     <= word.data;
+          endcase
+
+      OPERAND:
+        if (take || seen_last) begin
+          access_address <= seen_last ? 16'hFFFF : word.data[15:0];
+          access_write   <= write_service;
+        end
+
+      VALUE:
+        if (take || seen_last) access_data <= seen_last ? 32'h0 : word.data;
+
+      ACCESS:
+        if (access_done) result <= access_read_data;
+
+      default: ;
+    endcase
 endmodule

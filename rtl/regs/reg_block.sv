@@ -6,7 +6,8 @@ module reg_block #(
 ) (
   // register bus domain
   input  logic                             reg_clk,
-  input  logic                             reg_rst,
+  input  logic                             reg_rst,          // board reset or RESET_CONTROL bit 10
+  input  logic                             reg_board_rst,    // board reset only
 
   // management messages and replies, index = Ethernet port, register domain
   input  rob_pkg::msg_word_t [1:0]         mgmt_word,
@@ -16,8 +17,8 @@ module reg_block #(
   output logic [1:0]                       mgmt_reply_valid,
   input  logic [1:0]                       mgmt_reply_ready,
 
-  // domain resets, bits 5:0 link, 6 core, 7 SRAM, 8 RX 0, 9 RX 1
-  output logic [9:0]                       reset_request,    // register domain levels
+  // domain resets, bits 5:0 link, 6 core, 7 SRAM, 8 RX 0, 9 RX 1, 10 register
+  output logic [10:0]                      reset_request,    // register domain levels
   input  logic [9:0]                       domain_in_reset,  // any domain, synchronized here
   input  logic [1:0]                       pll_locked,       // asynchronous
 
@@ -94,6 +95,10 @@ module reg_block #(
   localparam int          PORT_STATUS_BASE = LINK_STATUS_BASE + LINKS*5;
   localparam int          PHY_RESET_CYCLES = 500_000;
 
+  localparam logic [1:0][15:0] MAC_HIGH_DEFAULT = {16'h0200, 16'h0200};
+  localparam logic [1:0][31:0] MAC_LOW_DEFAULT  = {32'h0000_0011, 32'h0000_0010};
+  localparam logic [1:0][31:0] IP_DEFAULT       = {32'h0A00_000B, 32'h0A00_000A};
+
   // ==========================================================================
   // Management server
   // ==========================================================================
@@ -103,10 +108,14 @@ module reg_block #(
   logic [31:0] access_data;
   logic        access_done;
   logic [31:0] access_read_data;
+  logic        server_hold;
+  logic        server_idle;
 
   mgmt_server server (
     .clk              (reg_clk),
     .rst              (reg_rst),
+    .hold             (server_hold),
+    .idle             (server_idle),
     .mgmt_word        (mgmt_word),
     .mgmt_valid       (mgmt_valid),
     .mgmt_ready       (mgmt_ready),
@@ -190,8 +199,10 @@ module reg_block #(
   logic [11:0]       test_length_reg;
   logic [31:0]       age_limit_reg;
   logic [5:0]        orphan_toggle;
-  logic [9:0]        reset_pending;
-  logic [9:0]        reset_mask;
+  logic [10:0]       reset_pending;
+  logic [10:0]       reset_mask;
+  logic              register_reset_armed;
+  logic              register_reset_start;
   logic [6:0]        reset_timer;
   logic [9:0]        in_reset_sync;
   logic [1:0]        locked_sync;
@@ -278,9 +289,6 @@ module reg_block #(
       age_limit_reg   <= '0;
       orphan_toggle   <= '0;
       phy_control     <= '0;
-      mac_high        <= {16'h0200, 16'h0200};
-      mac_low         <= {32'h0000_0011, 32'h0000_0010};
-      ip_reg          <= {32'h0A00_000B, 32'h0A00_000A};
     end else if (local_write)
       case (access_address[7:0])
         8'h04: begin
@@ -290,26 +298,75 @@ module reg_block #(
         8'h05: age_limit_reg <= access_data;
         8'h08: orphan_toggle <= orphan_toggle ^ access_data[5:0];
         8'h0C: phy_control   <= access_data[1:0];
-        8'h10: mac_high[0]   <= access_data[15:0];
-        8'h11: mac_low[0]    <= access_data;
-        8'h12: ip_reg[0]     <= access_data;
-        8'h14: mac_high[1]   <= access_data[15:0];
-        8'h15: mac_low[1]    <= access_data;
-        8'h16: ip_reg[1]     <= access_data;
+        default: ;
+      endcase
+
+  // The MACs take the board reset on their register side, so their address
+  // bridges keep running through a register-domain reset. The addresses
+  // therefore hold through that reset and take their defaults in the second
+  // cycle after it, and the MACs never see any other word.
+  logic register_running;
+  logic register_running_seen;
+  logic register_restart;
+
+  always_ff @(posedge reg_clk or posedge reg_rst)
+    if (reg_rst) register_running <= 1'b0;
+    else         register_running <= 1'b1;
+
+  always_ff @(posedge reg_clk or posedge reg_board_rst)
+    if (reg_board_rst) register_running_seen <= 1'b0;
+    else               register_running_seen <= register_running;
+
+  assign register_restart = register_running && !register_running_seen;
+
+  always_ff @(posedge reg_clk or posedge reg_board_rst)
+    if (reg_board_rst) begin
+      mac_high <= MAC_HIGH_DEFAULT;
+      mac_low  <= MAC_LOW_DEFAULT;
+      ip_reg   <= IP_DEFAULT;
+    end else if (register_restart) begin
+      mac_high <= MAC_HIGH_DEFAULT;
+      mac_low  <= MAC_LOW_DEFAULT;
+      ip_reg   <= IP_DEFAULT;
+    end else if (local_write)
+      case (access_address[7:0])
+        8'h10: mac_high[0] <= access_data[15:0];
+        8'h11: mac_low[0]  <= access_data;
+        8'h12: ip_reg[0]   <= access_data;
+        8'h14: mac_high[1] <= access_data[15:0];
+        8'h15: mac_low[1]  <= access_data;
+        8'h16: ip_reg[1]   <= access_data;
         default: ;
       endcase
 
   // Reset requests share one hold timer. A write restarts it, so a domain
   // written twice in a row stays requested until the last write has aged.
-  always_ff @(posedge reg_clk or posedge reg_rst)
-    if (reg_rst) begin
-      reset_timer   <= '0;
-      reset_mask    <= '0;
-      reset_pending <= '0;
+  // Only the board reset clears the timer, so a register-domain reset cuts
+  // no request short. Bit 10 waits until the server has handed the reply of
+  // its message to the MAC, and the server then takes no new message until
+  // the register domain has left its reset.
+  logic reset_write;
+
+  assign reset_write          = local_write && access_address[7:0] == 8'h02;
+  assign register_reset_start = register_reset_armed && server_idle;
+  assign server_hold          = register_reset_armed || reset_mask[10];
+
+  always_ff @(posedge reg_clk or posedge reg_board_rst)
+    if (reg_board_rst) begin
+      reset_timer          <= '0;
+      reset_mask           <= '0;
+      reset_pending        <= '0;
+      register_reset_armed <= 1'b0;
     end else begin
-      if (local_write && access_address[7:0] == 8'h02 && access_data[9:0] != 0) begin
+      if (register_reset_start)                register_reset_armed <= 1'b0;
+      else if (reset_write && access_data[10]) register_reset_armed <= 1'b1;
+
+      if (register_reset_start) begin
         reset_timer <= 7'(RESET_HOLD);
-        reset_mask  <= reset_mask | access_data[9:0];
+        reset_mask  <= reset_mask | 11'h400;
+      end else if (reset_write && access_data[9:0] != 0) begin
+        reset_timer <= 7'(RESET_HOLD);
+        reset_mask  <= reset_mask | {1'b0, access_data[9:0]};
       end else if (reset_timer != 0) begin
         reset_timer <= reset_timer - 1'b1;
       end else begin
@@ -332,8 +389,9 @@ module reg_block #(
   logic [18:0] phy_hold;
   logic        phy_released;
 
-  always_ff @(posedge reg_clk or posedge reg_rst)
-    if (reg_rst) begin
+  // board reset only, so RESET_CONTROL bit 10 does not pulse the PHY resets
+  always_ff @(posedge reg_clk or posedge reg_board_rst)
+    if (reg_board_rst) begin
       phy_hold     <= '0;
       phy_released <= 1'b0;
       phy_reset_n  <= '0;

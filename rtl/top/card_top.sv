@@ -89,8 +89,9 @@ module card_top
   // Resets
   // ==========================================================================
   logic        board_reset;
-  logic [9:0]  reset_request;
+  logic [10:0] reset_request;
   logic        reg_rst;
+  logic        reg_board_rst;
   logic        sram_rst;
   logic        core_rst;
   logic [14:0] sram_rst_copy;
@@ -102,8 +103,16 @@ module card_top
 
   assign board_reset = !board_reset_n;
 
+  // The register domain has two resets. reg_rst also follows RESET_CONTROL
+  // bit 10 and resets the register block. reg_board_rst resets the register
+  // side of the MACs (management and reply FIFOs, address bridges), so a
+  // management message that arrives during a bit-10 reset waits in its FIFO
+  // and the MACs keep their addresses.
   reset_sync reg_reset (
-    .clk(reg_clock), .arst(board_reset || !pll_0_lock), .rst(reg_rst));
+    .clk(reg_clock), .arst(board_reset || !pll_0_lock || reset_request[10]), .rst(reg_rst));
+
+  reset_sync reg_board_reset (
+    .clk(reg_clock), .arst(board_reset || !pll_0_lock), .rst(reg_board_rst));
 
   // Copies of the SRAM reset: write paths 0 to 5, controllers 6 to 8, reply
   // assemblers 9 and 10, MAC transmitters and job FIFOs 11 and 12, 13 for the
@@ -538,7 +547,7 @@ module card_top
       .msg_valid        (mac_message_valid),
       .msg_ready        (mac_message_ready),
       .reg_clk          (reg_clock),
-      .reg_rst          (reg_rst),
+      .reg_rst          (reg_board_rst),
       .mgmt_word        (mgmt_word[p]),
       .mgmt_valid       (mgmt_valid[p]),
       .mgmt_ready       (mgmt_ready[p]),
@@ -753,6 +762,7 @@ module card_top
   reg_block registers (
     .reg_clk            (reg_clock),
     .reg_rst            (reg_rst),
+    .reg_board_rst      (reg_board_rst),
     .mgmt_word          (mgmt_word),
     .mgmt_valid         (mgmt_valid),
     .mgmt_ready         (mgmt_ready),

@@ -31,7 +31,9 @@ module reg_block_tb;
   // ==========================================================================
   // Device under test
   // ==========================================================================
-  logic                    reg_rst = 1'b1;
+  logic                    board_reset = 1'b1;
+  logic                    reg_rst;
+  logic                    reg_board_rst;
   logic                    core_rst = 1'b1;
   msg_word_t [1:0]         mgmt_word = '0;
   logic [1:0]              mgmt_valid = '0;
@@ -39,7 +41,7 @@ module reg_block_tb;
   msg_word_t [1:0]         mgmt_reply_word;
   logic [1:0]              mgmt_reply_valid;
   logic [1:0]              mgmt_reply_ready = '1;
-  logic [9:0]              reset_request;
+  logic [10:0]             reset_request;
   logic [9:0]              domain_in_reset = '0;
   logic [1:0]              pll_locked = 2'b11;
   logic [1:0][47:0]        mac_address;
@@ -82,6 +84,95 @@ module reg_block_tb;
   logic [1:0]              phy_mdio_in;
 
   reg_block #(.VERSION(32'h0001_0000)) dut (.*);
+
+  // register-domain resets built as in the card top
+  reset_sync register_reset (
+    .clk(reg_clk), .arst(board_reset || reset_request[10]), .rst(reg_rst));
+
+  reset_sync register_board_reset (
+    .clk(reg_clk), .arst(board_reset), .rst(reg_board_rst));
+
+  // ==========================================================================
+  // Port addresses on the MAC side
+  // ==========================================================================
+  // Each MAC copies its addresses into its receive and transmit domains with
+  // bridges whose register side takes the board reset only.
+  logic [1:0]       rx_side_rst;
+  logic             tx_side_rst;
+  logic [1:0][79:0] rx_side_address;
+  logic [1:0][79:0] tx_side_address;
+
+  reset_sync tx_side_reset (.clk(sram_clk), .arst(board_reset), .rst(tx_side_rst));
+
+  for (genvar p = 0; p < 2; p++) begin : g_mac_side
+    reset_sync rx_side_reset (.clk(rx_clk[p]), .arst(board_reset), .rst(rx_side_rst[p]));
+
+    config_bridge #(.WIDTH(80)) rx_side_bridge (
+      .src_clk(reg_clk), .src_rst(reg_board_rst), .src_value({mac_address[p], ip_address[p]}),
+      .dst_clk(rx_clk[p]), .dst_rst(rx_side_rst[p]), .dst_value(rx_side_address[p]));
+
+    config_bridge #(.WIDTH(80)) tx_side_bridge (
+      .src_clk(reg_clk), .src_rst(reg_board_rst), .src_value({mac_address[p], ip_address[p]}),
+      .dst_clk(sram_clk), .dst_rst(tx_side_rst), .dst_value(tx_side_address[p]));
+  end
+
+  // ==========================================================================
+  // Bridged words across a register-domain reset
+  // ==========================================================================
+  // Words 0 and 1 are the receive-side addresses, 2 and 3 the transmit-side
+  // addresses and 4 the core configuration. While the watch is on, each word
+  // must hold its value from before the reset until it changes once to its
+  // default, and never within the reset.
+  localparam int WATCHED = 5;
+
+  bit          bridge_watch = 0;
+  logic [79:0] word_before  [WATCHED];
+  logic [79:0] word_default [WATCHED];
+  bit          word_changed [WATCHED];
+  realtime     word_changed_at [WATCHED];
+  int          bridge_errors = 0;
+
+  function automatic logic [79:0] core_word();
+    return 80'({test_enable, test_length, age_out_limit});
+  endfunction
+
+  function automatic void watch_word(int index, logic [79:0] value);
+    string fault = "";
+    if (!bridge_watch) return;
+    if (value === word_default[index] && !word_changed[index]) begin
+      word_changed[index] = 1;
+      word_changed_at[index] = $realtime;
+      if (reg_rst) fault = "took its default within the reset";
+    end else if (value !== (word_changed[index] ? word_default[index] : word_before[index])) begin
+      fault = "left the old and the default value";
+    end
+    if (fault != "") begin
+      bridge_errors++;
+      if (bridge_errors <= 10)
+        $display("FAIL %0t: bridged word %0d %s: %h, before %h, default %h", $time, index, fault,
+                 value, word_before[index], word_default[index]);
+    end
+  endfunction
+
+  always @(posedge rx_clk[0]) watch_word(0, rx_side_address[0]);
+  always @(posedge rx_clk[1]) watch_word(1, rx_side_address[1]);
+  always @(posedge sram_clk) begin
+    watch_word(2, tx_side_address[0]);
+    watch_word(3, tx_side_address[1]);
+  end
+  always @(posedge core_clk) watch_word(4, core_word());
+
+  // register-domain reset edges and replies seen within it
+  realtime register_reset_rose = -1;
+  realtime register_reset_fell = -1;
+  int      words_taken_in_reset = 0;
+
+  always @(posedge reg_rst) register_reset_rose = $realtime;
+  always @(negedge reg_rst) register_reset_fell = $realtime;
+  always @(posedge reg_clk)
+    if ((reg_rst || (dut.server_hold && dut.server_idle)) && !board_reset
+        && (mgmt_valid & mgmt_ready) != 0)
+      words_taken_in_reset++;
 
   // ==========================================================================
   // PHYs on the management lines
@@ -213,9 +304,10 @@ module reg_block_tb;
     return message({8'h00, 8'h00, sequence_number, SRV_REG_WRITE}, data);
   endfunction
 
-  words_t replies [2][$];
-  words_t partial [2];
-  bit     stall_replies = 0;
+  words_t  replies [2][$];
+  words_t  partial [2];
+  realtime reply_time [2];
+  bit      stall_replies = 0;
 
   always @(posedge reg_clk)
     for (int p = 0; p < 2; p++) begin
@@ -224,6 +316,7 @@ module reg_block_tb;
         if (mgmt_reply_word[p].last) begin
           replies[p].push_back(partial[p]);
           partial[p] = {};
+          reply_time[p] = $realtime;
         end
       end
       if (stall_replies) mgmt_reply_ready[p] <= ($urandom % 3) != 0;
@@ -318,11 +411,11 @@ module reg_block_tb;
   // Cases
   // ==========================================================================
   int orphan_pulses [6];
-  int reset_cycles [10];
+  int reset_cycles [11];
   always @(posedge core_clk)
     for (int n = 0; n < 6; n++) if (orphan_release[n]) orphan_pulses[n]++;
   always @(posedge reg_clk)
-    for (int d = 0; d < 10; d++) if (reset_request[d]) reset_cycles[d]++;
+    for (int d = 0; d < 11; d++) if (reset_request[d]) reset_cycles[d]++;
 
   // longest register access seen by the server, in register cycles
   int access_cycles = 0;
@@ -346,7 +439,7 @@ module reg_block_tb;
   int      phy_reset_falls = 0;
   int      phy_reset_errors = 0;
 
-  always @(negedge reg_rst) reg_released = $realtime;
+  always @(negedge reg_board_rst) reg_released = $realtime;
 
   always @(posedge phy_reset_n[0]) begin
     phy_reset_checked++;
@@ -360,7 +453,7 @@ module reg_block_tb;
   always @(negedge phy_reset_n[0] or negedge phy_reset_n[1]) phy_reset_falls++;
 
   always @(posedge reg_clk)
-    if (reg_rst && phy_reset_n != 2'b00) phy_reset_errors++;
+    if (reg_board_rst && phy_reset_n != 2'b00) phy_reset_errors++;
 
   task automatic wait_mdio(output logic [31:0] status);
     values_t values;
@@ -391,7 +484,7 @@ module reg_block_tb;
     bit      ok;
 
     #100000;
-    reg_rst = 1'b0;
+    board_reset = 1'b0;
     #30000;
     core_rst = 1'b0;
     #1000000;
@@ -501,7 +594,7 @@ module reg_block_tb;
     write_registers(0, '{32'h2, 32'h0000_0241}, ok);
     #3000000;
     check(reset_cycles[0] == 64 && reset_cycles[6] == 64 && reset_cycles[9] == 64
-          && reset_cycles[1] == 0 && reset_cycles[7] == 0,
+          && reset_cycles[1] == 0 && reset_cycles[7] == 0 && reset_cycles[10] == 0,
           $sformatf("reset request held %0d cycles", reset_cycles[0]));
     pll_locked      = 2'b10;
     domain_in_reset = 10'h281;
@@ -832,11 +925,84 @@ module reg_block_tb;
       check(ok && values.size() == 64 && values[1] == 32'd2, "64 reads in one message");
     end
 
-    // register bus reset clears counters and configuration
-    reg_rst = 1'b1;
+    // Register-domain resets through RESET_CONTROL bit 10, each after new
+    // configuration and started 13 ns later than the one before, so the
+    // bridges meet the reset in different phases of their handshake.
+    for (int round = 0; round < 8; round++) begin
+      values_t data;
+      int      falls_before;
+      int      errors_before;
+      bit      in_time;
+      realtime started;
+      write_registers(0, '{32'h4, {4'h0, 12'h400 + 12'(round), 10'h0, 6'h2A ^ 6'(round)},
+                           32'h5, 32'd5000 + 32'(round), 32'h10, 32'h0000_0A0B,
+                           32'h11, 32'h0C0D_0E00 + 32'(round), 32'h12, 32'hC0A8_0001 + 32'(round),
+                           32'h14, 32'h0000_1234, 32'h16, 32'hC0A8_0100 + 32'(round),
+                           32'hC, 32'h2}, ok);
+      #2000000;
+      for (int p = 0; p < 2; p++) begin
+        word_before[p]      = rx_side_address[p];
+        word_before[2 + p]  = tx_side_address[p];
+        word_default[p]     = {48'h0200_0000_0010 + 48'(p), 32'h0A00_000A + 32'(p)};
+        word_default[2 + p] = word_default[p];
+      end
+      word_before[4]  = core_word();
+      word_default[4] = 80'({6'h0, 12'd256, 32'h0});
+      check(ok && phy_reset_n == 2'b01
+            && word_before[0] == {48'h0A0B_0C0D_0E00 + 48'(round), 32'hC0A8_0001 + 32'(round)}
+            && word_before[1] == {48'h1234_0000_0011, 32'hC0A8_0100 + 32'(round)}
+            && word_before[2] == word_before[0] && word_before[3] == word_before[1]
+            && word_before[4] == 80'({6'h2A ^ 6'(round), 12'h400 + 12'(round), 32'd5000 + 32'(round)}),
+            $sformatf("round %0d: bridged words and PHY_CONTROL set before the reset", round));
+      word_changed = '{default: 0};
+      falls_before  = phy_reset_falls;
+      errors_before = bridge_errors;
+      #(13000 * round);
+      started      = $realtime;
+      bridge_watch = 1;
+
+      // The write is answered first. A read offered on port 1 while the
+      // write is served waits through the reset.
+      send(0, write_message(8'h22, '{32'h2, 32'h0000_0400}));
+      send(1, read_message(8'h11, '{32'h4, 32'h5, 32'hC, 32'h10, 32'h11, 32'h12, 32'h16, 32'h0163}));
+      wait_reply(0);
+      wait_reply(1);
+      #2000000;
+      bridge_watch = 0;
+
+      ok = replies[0].size() == 1
+           && check_reply(replies[0].pop_front(), SRV_REG_WRITE, 8'h00, 8'h22, data)
+           && same(data, '{32'd1});
+      check(ok && register_reset_rose > started && reply_time[0] < register_reset_rose,
+            $sformatf("round %0d: RESET_CONTROL bit 10 answered before the reset", round));
+      check(reset_cycles[10] == 64 * (round + 1) && register_reset_fell - register_reset_rose > 64 * 20000,
+            $sformatf("round %0d: reset requested for %0d cycles in all, %0.2f us long", round,
+                      reset_cycles[10], (register_reset_fell - register_reset_rose) / 1e6));
+      check(words_taken_in_reset == 0,
+            $sformatf("round %0d: %0d message words taken while the server was held or in reset",
+                      round, words_taken_in_reset));
+      ok = replies[1].size() == 1
+           && check_reply(replies[1].pop_front(), SRV_REG_READ, 8'h00, 8'h11, data);
+      check(ok && reply_time[1] > register_reset_fell
+            && same(data, '{32'd8, 32'h0100_0000, 32'h0, 32'h0, 32'h0200, 32'h10, 32'h0A00_000A,
+                            32'h0A00_000B, 32'h0}),
+            $sformatf("round %0d: read held through the reset sees the defaults: %s", round, show(data)));
+      check(bridge_errors == errors_before,
+            $sformatf("round %0d: %0d faults on the bridged words", round, bridge_errors - errors_before));
+      in_time = 1;
+      for (int k = 0; k < WATCHED; k++)
+        if (!word_changed[k] || word_changed_at[k] > register_reset_fell + 1e6) in_time = 0;
+      check(in_time, $sformatf("round %0d: every bridged word took its default within 1 us of the reset",
+                               round));
+      check(phy_reset_falls == falls_before && phy_reset_n == 2'b11 && phy_reset_errors == 0,
+            $sformatf("round %0d: the reset leaves the PHY resets to PHY_CONTROL", round));
+    end
+
+    // board reset clears counters and configuration
+    board_reset = 1'b1;
     #100000;
-    check(phy_reset_n == 2'b00 && phy_reset_errors == 0, "PHY resets low in the register bus reset");
-    reg_rst = 1'b0;
+    check(phy_reset_n == 2'b00 && phy_reset_errors == 0, "PHY resets low in the board reset");
+    board_reset = 1'b0;
     #1000000;
     read_registers(0, '{32'h0163, 32'h5, 32'h16, 32'h022C}, values, ok);
     check(ok && same(values, '{32'd0, 32'd0, 32'h0A00_000B, 32'd0}),
@@ -849,9 +1015,9 @@ module reg_block_tb;
     #100000;
     core_rst = 1'b0;
     #500000;
-    reg_rst = 1'b1;
+    board_reset = 1'b1;
     #100000;
-    reg_rst = 1'b0;
+    board_reset = 1'b0;
     #1000000;
     check(orphan_pulses[0] == 1 && orphan_pulses[2] == 1 && orphan_pulses[5] == 1
           && orphan_pulses[1] + orphan_pulses[3] + orphan_pulses[4] == 0,

@@ -410,9 +410,11 @@ Row 46 right  24             Directory 4, receive FIFOs of links 3  23
                              and 4
 Row 70 left   28             Directory 2, MAC 0                     25
 Row 70 right  24             Directory 5, receive FIFO of link 5    21
-Row 82 left   28             Reply buffers and job FIFO of port 0   3
-Row 82 right  24             Reply buffers and job FIFO of port 1,  13
-                             write FIFOs of links 4 and 5, MAC 1
+Row 82 left   28             Engine, reply buffers and job FIFO of  6
+                             port 0
+Row 82 right  24             Engine, reply buffers and job FIFO of  16
+                             port 1, write FIFOs of links 4 and 5,
+                             MAC 1
 ============= ============== ====================================== ==========
 
 Each directory sits on the side of its link's pins, in the row nearest

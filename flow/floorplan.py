@@ -45,6 +45,8 @@ UNITS = [
     (r"link\[[34]\]\.receiver\.", "middle_right"),
     (r"link\[5\]\.receiver\.",   "lower_right"),
     (r"port\[0\]\.mac\.",        "lower_left"),
+    (r"port\[0\]\.engine\.",     "bottom_left"),
+    (r"port\[1\]\.engine\.",     "bottom_right"),
     (r"port\[1\]\.mac\.",        "bottom_right"),
 ]
 

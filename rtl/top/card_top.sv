@@ -316,12 +316,28 @@ module card_top
       logic stage_rst;
       reset_leaf stage_rst_leaf (.clk(core_clock), .upstream(core_rst_copy[n]), .rst(stage_rst));
 
-      skid_buffer #(.WIDTH($bits(dir_request_t))) request_stage (
+      // Two stages, one placed by the engine and one by the directory, so
+      // the wire across the die runs from flip-flop to flip-flop.
+      dir_request_t launch_request;
+      logic         launch_valid;
+      logic         launch_ready;
+
+      skid_buffer #(.WIDTH($bits(dir_request_t))) launch_stage (
         .clk       (core_clock),
         .rst       (stage_rst),
         .in_valid  (engine_request_valid[p][n]),
         .in_data   (engine_request[p][n]),
         .in_ready  (engine_request_ready[p][n]),
+        .out_valid (launch_valid),
+        .out_data  (launch_request),
+        .out_ready (launch_ready));
+
+      skid_buffer #(.WIDTH($bits(dir_request_t))) request_stage (
+        .clk       (core_clock),
+        .rst       (stage_rst),
+        .in_valid  (launch_valid),
+        .in_data   (launch_request),
+        .in_ready  (launch_ready),
         .out_valid (request_valid[p]),
         .out_data  (request[p]),
         .out_ready (request_ready[p]));

@@ -412,13 +412,16 @@ Link *n*     ``reset_first``          Lane pins of all six links
 RX *p*       ``reset_first``          RGMII receive pins of each port, a
                                       get-fragment frame that must be answered
 Core         Directory, input handler Directory insert and both request ports,
-             and request engine unit  input-handler receive word,
-             testbenches              request-engine message word and token
+             and request engine unit  input-handler receive word and the
+             testbenches              readies of its insert and write
+                                      streams, request-engine message word
+                                      and token
 Job path     Request engine unit      Directory result after the job-path
              testbench                reset pulse
 SRAM         SRAM controller and      Read command of both ports, write word
-             reply assembler unit     of both streams, job word
-             testbenches
+             reply assembler unit     of both streams, job word, the token and
+             testbenches              datagram readies of the reply assembler
+                                      and a read word on its SRAM 1 port
 Register bus Not placed               None
 ============ ======================== ========================================
 
@@ -431,11 +434,23 @@ does not say what a result without a lookup should do. The result port is
 instead given its access on the first edge after the job-path reset pulse,
 with results of jobs decided while the path was down.
 
-The remaining unit ports were not given a first-edge access: the token,
-read-data and transmit ports of the reply assembler and the free, insert and
-write-path ports of the input handler. The register block has no independent
-testbench, so the register-domain reset is tested only at the top level,
-where ``reset_register`` forces it with traffic running.
+The reply assembler testbench releases the SRAM-domain reset half a cycle
+before an edge, as the input handler and engine testbenches do, and presents
+on that edge the first job word, ``token_ready``, ``tx_ready`` and a read word
+that no burst asked for. The reply section does not say what such a word
+does. The testbench expects it to be ignored, as a token without a job is on
+the engine, so the replies after the reset must still equal the reference.
+The assembler can only offer a token or a datagram once a job has run, so
+the ready is the whole access on those two ports.
+
+The free-page port of the input handler was not given a first-edge access.
+On the card the directory leaves the core reset together with the input
+handler and sweeps for 22.8 us, so no page can come back on that edge. A
+page returned then would be counted twice against the 1024 pages of the
+input handler section (section 4.4), which does not say what must happen.
+The register block has no independent testbench, so the register-domain
+reset is tested only at the top level, where ``reset_register`` forces it
+with traffic running.
 
 The PHY model of each port drives its RGMII receive pins. When armed, it
 holds the frame until the probe sees the RX reset released and then starts it
@@ -753,41 +768,150 @@ Testbench                           Result         Change
 ``spec_gmac_tb``                    75 passed      none
 =================================== ============== ==========================
 
-The gmac testbench does not cover a request journal in the MAC. With one,
-every message carries its tag in descriptor word 0 and a reply without an
-open tag is dropped, so the testbench must take the tag of each message into
-its replies before it can pass.
-
 The failing test is ``job path down with the head job offered and its
-results in``. The engine section requires a dropped job to count as
-completed one cycle after its results are in. When the head job of the queue
-has started its hand-over at the rise, even with no word taken, the engine
-completes it and every job behind it only after the ``job_path_reset``
-pulse. In the test, the 7 lookups and 2 requests of the two queued jobs stay
-counted while the path is down. Nothing leaks, because the counts are right
-after the pulse.
-The test stays in and fails until the engine or its section is changed.
+results in``. It first failed because the engine section promised completion
+one cycle after the results for every dropped job, while the engine completes
+a head job whose hand-over had started as the path went down, and every job
+behind it, only after the ``job_path_reset`` pulse. The engine section was
+corrected on that finding (section 6.6.1) and now says that these jobs
+complete at the pulse, which sets the completed counts to the emitted ones.
 
-Each new check was seen to fail on a fault planted in a private copy of the
-unit, as listed in the following table.
+The test now follows the corrected section. The rise of ``job_path_down``
+tells the reference whether the head job had started its hand-over, and the
+test fails if the engine's job handshake says otherwise. In that case the
+dropped jobs stay counted while the path is down and on the edge that takes
+the pulse, and must be completed on the next edge. The check fails again,
+for a new reason. The counts of the head job (six lookups) are registered
+three cycles after the edge that takes the pulse and those of the second job
+(one lookup) three cycles later, because each is dropped only once the
+emitter, idle after the pulse, reaches it. The counts are held while the
+path is down and are right six cycles after the pulse, so nothing leaks, but
+the section does not describe this delay. The test stays in and fails until the
+section or the engine is changed.
 
-============================================================= ===================================================
-Planted fault                                                 First failing check
-============================================================= ===================================================
-``held_slot`` never raised                                    held_slot 0, expected 1
-``held_slot`` also raised for orphans                         held_slot 1, expected 0 (orphan test)
-Request tag left out of descriptor word 3                     datagrams equal the reference, every case
-Status 5 never patched into the last datagram                 datagrams equal the reference, late parity errors
-Job words offered while the path is down                      job word offered while the job path is down
-Dropped lookups not added to ``done_count``                   done_count while down, results in
-Queued jobs sent instead of dropped                           done_count while down, results in
-Token ready low in the first cycle after reset                token not taken on the first edge after reset
-Read port 1 not ready for 1024 cycles after reset             read commands of both ports accepted
-Write streams not ready for 1024 cycles after reset           write words of both streams taken
-============================================================= ===================================================
+The test used to raise the pulse from the test process and the driver on
+the same falling edge, so the pulse came one cycle earlier or later
+depending on the order of the two processes. It is now requested on the
+rising edge before.
 
-The placement checks (an access offered on the first edge) watch the
-testbench itself and cannot fail on a fault in the unit.
+The gmac testbench follows the request journal of the MAC section (sections
+8.10 and 8.4) and the interface document (sections 5.3 and 7). It connects
+``core_ready`` and ``sram_in_reset``, takes the tag of every message from
+bits 22:16 of descriptor word 0 and checks that bits 31:23 are zero, the
+valid bit is set, the slot is not open and its generation bit has flipped
+since the slot was last used. Every reply datagram carries the tag of its
+request in bits 22:16 of descriptor word 3 and a reply header whose word 3
+gives its index and count. The journal cases are listed in the following
+table.
+
+======================================== ====================================
+Case                                     Expected
+======================================== ====================================
+Reply datagrams of 5 to 368 words        Framed from UDP port 50000 to the
+                                         requester's port
+Untagged reply, other generation, slot   Read from the source, no frame, no
+not open, second reply to a closed tag   TX_FRAMES or DATAGRAMS event
+Reply of two datagrams, queued back to   Exactly 12 idle bytes between them,
+back                                     the tag closed by the second
+SRAM-domain reset in a 368-word reply,   None while ``sram_in_reset`` is held
+``sram_in_reset`` held 4 us after        high, then one status-4 reply per
+``tx_rst``                               open request within 100 us, late
+                                         reply dropped
+Core reset with requests of one, two     None for 5 us while ``core_ready``
+and four words open, ``core_ready`` low  is low, then one status-4 reply per
+5 us after the release                   open request within 100 us of the
+                                         release
+======================================== ====================================
+
+A status-4 reply must be a 20-byte UDP datagram from port 50000 to the
+requester, holding the request's word 0 with status 4 and service bit 7 set,
+request words 1 and 2 or zero where the request did not carry them, then
+``0x00000001`` and zero. Every status-4 reply must raise LOST_REPLIES, and
+none may follow beyond one per open request. Before the core reset, the
+round robin is stepped with answered requests until the next slot has held
+a request of three words, and the one-word request must land there, so a
+record word left from that use would show. The slot choice is seen from the
+tag and fails the check if the one-word request lands elsewhere.
+
+The counts of ``make unit`` with seed 1 after these changes are given in the
+following table.
+
+=================================== ============== ==========================
+Testbench                           Result         Change
+=================================== ============== ==========================
+``spec_directory_tb``               12 passed      none
+``spec_input_handler_tb``           10 passed      insert and write-stream
+                                                   readies on the first edge
+``spec_request_engine_tb``          9 passed,      dropped jobs held to the
+                                    1 failed       pulse, checked on the
+                                                   edge after it
+``spec_link_receiver_tb``           83 passed      none
+``spec_sram_ctrl_tb``, five t_CO    72 passed      none
+``spec_reply_assembler_tb``         75 passed      token and datagram readies
+                                                   and a stray read word on
+                                                   the first edge
+``spec_gmac_tb``                    104 passed     request journal, 46 of 70
+                                                   passed before
+=================================== ============== ==========================
+
+Outside the independent testbenches, ``make unit`` also fails on
+``link_receiver_tb``, whose generator case fails four checks of the generated
+fragment (length, size word, element count and trailer) on each of its three
+seeds. No link file was changed with these testbenches.
+
+The checks were made to fail on faults planted in private copies in the
+build folder. The faults of the earlier wrappers in ``tests/cases/unit`` and
+``tests/cases/unit-b`` are joined by edited faults, each a sed expression on
+a copy of one RTL or testbench file, which ``unit-spec-a-planted`` and
+``unit-spec-b-planted`` run with the other planted faults. A fault is caught
+when its run reports a failure that the clean run of the same testbench does
+not, compared with the numbers masked. This comparison is needed because the
+clean engine testbench fails one test, and every fault would pass as caught
+on that failure alone. The edited faults and their first new failure are
+listed in the following table.
+
+==================================== ============================================= ==========================================
+Fault                                Planted                                       Failing check
+==================================== ============================================= ==========================================
+``re_drop_while_offering``           Queued jobs dropped without waiting for the   job path down, queued jobs dropped
+                                     emitter to be idle
+``re_dropped_not_counted``           Dropped lookups not added to ``done_count``   job path down, queued jobs dropped
+``re_token_ready_late``              Token ready low in the first cycle after      reset in mid-traffic, message in the first
+                                     reset                                         cycle after
+``re_offered_while_down``            Job words offered while the path is down      job path down, queued jobs dropped
+``dir_held_slot_never``              ``held_slot`` never raised                    IDs sharing a 12-bit key
+``ih_first_edge_late``               Testbench releases the reset after the        receive word, ``insert_ready`` and
+                                     driver's falling edge                         ``wr_ready`` missing on the first edge
+``reply_first_edge_readies``         Testbench leaves ``token_ready`` and the read token and datagram readies, stray read
+                                     word out of the first edge                    word on the first edge
+``gmac_tag_not_written``             Tag left out of message word 0                tag rules of descriptor word 0, every
+                                                                                   tagged reply dropped
+``gmac_check_ignored``               Every tag check passes                        untagged, other-generation, closed and
+                                                                                   lost replies framed
+``gmac_lost_before_core``            Reply path back without ``core_ready``        status-4 reply before ``core_ready``
+``gmac_lost_before_sram``            Reply path back with ``sram_in_reset`` high   status-4 reply while ``sram_in_reset`` is
+                                                                                   high
+``gmac_lost_stale_words``            Record words sent whether or not the request  status-4 reply to the one-word request,
+                                     carried them                                  payload word 1
+``gmac_gap_13``                      Inter-frame gap of 13 bytes                   idle bytes between the datagrams of one
+                                                                                   reply 13, expected 12
+``gmac_data_port_from_descriptor``   UDP source port of data replies taken from    UDP source port of every data reply
+                                     descriptor word 3
+==================================== ============================================= ==========================================
+
+The faults of the earlier changes to the directory, reply assembler and
+SRAM controller testbenches (``held_slot`` raised for orphans, request tag
+left out of descriptor word 3, status 5 never patched, read port 1 and the
+write streams not ready for 1024 cycles) were run on private copies at the
+time and are not in the targets.
+
+Seven of the wrapped faults no longer build, so both planted targets fail.
+The wrappers of ``dir_free_early``, ``dir_store_full_low`` and
+``dir_tag_ignored`` lack ``held_slot``, those of ``re_clear_skips_link``,
+``re_done_count_stuck`` and ``re_found_dropped`` lack ``job_path_down``, and
+the gmac wrapper of ``gmac_first_lost`` lacks ``core_ready`` and
+``sram_in_reset``. Each must take the new ports of its unit before its fault
+can be judged again.
 
 Coverage, four-state and netlist
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -38,6 +38,9 @@ module spec_gmac_tb;
   logic        tx_rst = 1'b1;
   logic        core_clk = 1'b0;
   logic        core_rst = 1'b1;
+  logic        core_ready = 1'b0;
+  logic        sram_reset_hold = 1'b0;
+  wire         sram_in_reset = tx_rst || sram_reset_hold;
   logic        reg_clk = 1'b0;
   logic        reg_rst = 1'b1;
   msg_word_t   msg_word;
@@ -54,7 +57,7 @@ module spec_gmac_tb;
   logic        reply_ready;
   logic        rx_in_reset;
   logic [5:0]  rx_events;
-  logic [1:0]  tx_events;
+  logic [3:0]  tx_events;
 
   // Receive clock 250 ppm slow against the transmit clock
   always #(3.999) rgmii_rxc = ~rgmii_rxc;
@@ -72,7 +75,7 @@ module spec_gmac_tb;
     .rgmii_rxc, .rgmii_rxd, .rgmii_rx_ctl, .rgmii_txc, .rgmii_txd, .rgmii_tx_ctl,
     .phy_mdc, .phy_mdio, .phy_reset_n, .rx_arst,
     .tx_clk, .tx_clk90, .tx_rst, .mac_address(PORT_MAC), .ip_address(PORT_IP),
-    .core_clk, .core_rst, .msg_word, .msg_valid, .msg_ready,
+    .core_clk, .core_rst, .core_ready, .sram_in_reset, .msg_word, .msg_valid, .msg_ready,
     .reg_clk, .reg_rst, .mgmt_word, .mgmt_valid, .mgmt_ready,
     .mgmt_reply_word, .mgmt_reply_valid, .mgmt_reply_ready,
     .reply_word, .reply_valid, .reply_ready,
@@ -295,21 +298,95 @@ module spec_gmac_tb;
 
   always @(posedge core_clk) begin
     if (msg_valid && msg_ready) begin
+      logic [33:0] got;
       msg_words++;
       if ($realtime < frame_end_time) early_words++;
+      got = {msg_word.first, msg_word.last, msg_word.data};
+      record_word(got);
+      if (msg_word.first) got[22:16] = '0;
       if (msg_expected.size() == 0) msg_errors++;
       else begin
         logic [33:0] want;
         want = msg_expected.pop_front();
-        if ({msg_word.first, msg_word.last, msg_word.data} !== want) begin
+        if (got !== want) begin
           msg_errors++;
-          if (msg_errors <= 4)
-            $display("msg word %h, expected %h", {msg_word.first, msg_word.last, msg_word.data}, want);
+          if (msg_errors <= 4) $display("msg word %h, expected %h with the tag masked", got, want);
         end
       end
     end
     msg_ready <= $urandom_range(99) < msg_ready_percent;
   end
+
+  // ==========================================================================
+  // Request journal model
+  // ==========================================================================
+  typedef struct {
+    logic [6:0]  tag;
+    logic [47:0] mac;
+    logic [31:0] ip;
+    logic [15:0] port;
+    int          bytes;
+    logic [31:0] words [3];
+    bit          reused_long;
+  } request_t;
+
+  request_t requests_seen [$];
+  request_t open_requests [$];
+  request_t incoming;
+  int       incoming_index = 0;
+  int       slot_generation [32];
+  bit       slot_held_three [32];
+  int       last_slot = -1;
+  int       tag_errors = 0;
+
+  initial foreach (slot_generation[i]) slot_generation[i] = -1;
+
+  function automatic int open_index(input logic [6:0] tag);
+    foreach (open_requests[i]) if (open_requests[i].tag[4:0] == tag[4:0]) return i;
+    return -1;
+  endfunction
+
+  function automatic void tag_error(input string what);
+    tag_errors++;
+    if (tag_errors <= 6) $display("message tag: %s", what);
+  endfunction
+
+  // Tag rules of word 0: bits 31:23 zero, valid set, a slot not open, and
+  // the generation flipped since the slot was last used
+  function automatic void record_word(input logic [33:0] word);
+    if (word[33]) begin
+      logic [6:0] tag;
+      tag = word[22:16];
+      incoming_index = 0;
+      incoming.tag   = tag;
+      incoming.mac   = {word[15:0], 32'h0};
+      incoming.words = '{32'h0, 32'h0, 32'h0};
+      if (word[31:23] != 0) tag_error($sformatf("word 0 bits 31:23 are %h", word[31:23]));
+      if (!tag[6]) tag_error("valid bit clear");
+      if (open_index(tag) >= 0) tag_error($sformatf("slot %0d taken while open", tag[4:0]));
+      if (slot_generation[tag[4:0]] == int'(tag[5]))
+        tag_error($sformatf("generation of slot %0d not flipped", tag[4:0]));
+    end
+    case (incoming_index)
+      0:       ;
+      1:       incoming.mac[31:0] = word[31:0];
+      2:       incoming.ip = word[31:0];
+      3: begin
+        incoming.port  = word[31:16];
+        incoming.bytes = int'(word[15:0]);
+      end
+      default: if (incoming_index < 7) incoming.words[incoming_index - 4] = word[31:0];
+    endcase
+    incoming_index++;
+    if (word[32]) begin
+      incoming.reused_long = slot_held_three[incoming.tag[4:0]];
+      if (incoming.bytes >= 12) slot_held_three[incoming.tag[4:0]] = 1'b1;
+      slot_generation[incoming.tag[4:0]] = incoming.tag[5];
+      last_slot = incoming.tag[4:0];
+      requests_seen.push_back(incoming);
+      open_requests.push_back(incoming);
+    end
+  endfunction
 
   always @(posedge reg_clk) begin
     if (mgmt_valid && mgmt_ready) begin
@@ -332,17 +409,25 @@ module spec_gmac_tb;
   // Events
   // ==========================================================================
   int rx_counts [6] = '{0, 0, 0, 0, 0, 0};
-  int tx_counts [2] = '{0, 0};
+  int tx_counts [4] = '{0, 0, 0, 0};
 
   always @(posedge rgmii_rxc)
     for (int b = 0; b < 6; b++) if (rx_events[b]) rx_counts[b]++;
   always @(posedge tx_clk)
-    for (int b = 0; b < 2; b++) if (tx_events[b]) tx_counts[b]++;
+    for (int b = 0; b < 4; b++) if (tx_events[b]) tx_counts[b]++;
 
   // ==========================================================================
   // RGMII transmit monitor
   // ==========================================================================
   bytes_t  tx_frames [$];
+  int      tx_gaps [$];
+  int      current_gap = 0;
+  int      last_gap = 0;
+
+  function automatic void forget_frames();
+    tx_frames.delete();
+    tx_gaps.delete();
+  endfunction
   bytes_t  tx_current;
   logic [3:0] low_nibble;
   logic    low_enable;
@@ -361,6 +446,7 @@ module spec_gmac_tb;
     if (low_enable) begin
       if (!in_frame) begin
         if (idle_bytes < 12) short_gaps++;
+        current_gap = idle_bytes;
         tx_current.delete();
         in_frame = 1'b1;
       end
@@ -368,6 +454,7 @@ module spec_gmac_tb;
     end else begin
       if (in_frame) begin
         tx_frames.push_back(tx_current);
+        tx_gaps.push_back(current_gap);
         in_frame   = 1'b0;
         idle_bytes = 0;
       end
@@ -412,6 +499,7 @@ module spec_gmac_tb;
       ok = 1'b0;
       return;
     end
+    last_gap = tx_gaps.size() != 0 ? tx_gaps.pop_front() : -1;
     ok = unwrap(tx_frames.pop_front(), frame, why);
     if (!ok) $display("transmitted frame rejected: %s", why);
   endtask
@@ -447,7 +535,8 @@ module spec_gmac_tb;
   // ==========================================================================
   task automatic send_reply(input logic [47:0] mac, input logic [15:0] dst_port,
                             input logic [31:0] ip, input logic [15:0] src_port,
-                            input logic [31:0] words [$], input bit management);
+                            input logic [31:0] words [$], input bit management,
+                            input bit wait_taken = 1'b1);
     msg_word_t stream [$];
     stream.push_back('{first: 1'b1, last: 1'b0, spare: 2'b00, data: {mac[47:32], dst_port}});
     stream.push_back('{first: 1'b0, last: 1'b0, spare: 2'b00, data: mac[31:0]});
@@ -466,10 +555,34 @@ module spec_gmac_tb;
         #1 mgmt_reply_valid = 1'b0;
       end
     end else begin
+      realtime start;
       foreach (stream[i]) reply_queue.push_back(stream[i]);
-      while (reply_queue.size() != 0) @(posedge tx_clk);
+      start = $realtime;
+      while (wait_taken && reply_queue.size() != 0 && $realtime - start < 100000) @(posedge tx_clk);
+      if (wait_taken && reply_queue.size() != 0) begin
+        check(1'b0, "reply datagram not taken within 100 us");
+        reply_queue.delete();
+      end
     end
   endtask
+
+  // Reply datagram of a request, with the tag in bits 22:16 of word 3
+  task automatic reply_datagram(input request_t r, input logic [6:0] tag, input logic [31:0] words [$],
+                                input bit wait_taken = 1'b1);
+    send_reply(r.mac, r.port, r.ip, {9'h0, tag}, words, 1'b0, wait_taken);
+  endtask
+
+  // Reply header and data words of one datagram
+  function automatic void reply_words(input request_t r, input int index, input int count, input int total,
+                                      input int data_words, output logic [31:0] words [$]);
+    words.delete();
+    words.push_back({r.words[0][31:24], 8'd0, r.words[0][15:8], r.words[0][7:0] | 8'h80});
+    words.push_back(r.words[1]);
+    words.push_back(r.words[2]);
+    words.push_back({16'(index), 16'(count)});
+    words.push_back(32'(total));
+    for (int w = 0; w < data_words; w++) words.push_back($urandom);
+  endfunction
 
   // Reply datagrams are offered whole and valid stays high until the last
   // word, as the reply assembler does.
@@ -522,7 +635,7 @@ module spec_gmac_tb;
     settle(1000);
   endtask
 
-  task automatic expect_counts(input string what, input int rx_before [6], input int tx_before [2],
+  task automatic expect_counts(input string what, input int rx_before [6], input int tx_before [4],
                                input int frames, input int fcs, input int arp, input int icmp,
                                input int ip_drop, input int udp_drop, input int tx_frames_sent,
                                input int datagrams);
@@ -535,6 +648,116 @@ module spec_gmac_tb;
     check(got == want, $sformatf("%s: events %p, expected %p", what, got, want));
   endtask
 
+  // ==========================================================================
+  // Journal cases
+  // ==========================================================================
+  int request_sequence = 0;
+
+  // A request of whole words on UDP 50000, returned as the message stream
+  // carried it
+  task automatic open_request(input int bytes, input logic [15:0] src_port, output request_t r);
+    bytes_t      payload;
+    int          seen;
+    for (int w = 0; w < bytes / 4; w++)
+      put32(payload, (w == 0) ? {8'd3, 8'h00, 8'(request_sequence), 8'h01} : $urandom);
+    request_sequence++;
+    seen = requests_seen.size();
+    expect_message(msg_expected, PEER_MAC, PEER_IP, src_port, payload);
+    send_frame(ip_frame(plain_ip(), udp_body(src_port, DATA_PORT, payload)));
+    drain_streams();
+    if (requests_seen.size() == seen + 1 && requests_seen[seen].port == src_port) begin
+      r = requests_seen[seen];
+    end else begin
+      check(1'b0, $sformatf("request from port %0d not seen on the message stream", src_port));
+      r.tag   = '0;
+      r.mac   = PEER_MAC;
+      r.ip    = PEER_IP;
+      r.port  = src_port;
+      r.bytes = bytes;
+      r.words = '{32'h0, 32'h0, 32'h0};
+    end
+  endtask
+
+  function automatic void close_request(input logic [6:0] tag);
+    int index;
+    index = open_index(tag);
+    if (index >= 0) open_requests.delete(index);
+  endfunction
+
+  // One reply to a request, closed by its last datagram
+  task automatic answer(input request_t r, input int data_words, input string what);
+    logic [31:0] words [$];
+    bytes_t      frame;
+    bit          ok;
+    string       why;
+    reply_words(r, 0, 1, data_words, data_words, words);
+    reply_datagram(r, r.tag, words);
+    wait_frame(frame, ok);
+    if (ok) ok = check_udp_frame(frame, r.mac, r.port, r.ip, DATA_PORT, words, why);
+    check(ok, $sformatf("%s (%s)", what, why));
+    close_request(r.tag);
+  endtask
+
+  // A reply that the journal must reject is read and never framed
+  task automatic expect_dropped(input request_t r, input logic [6:0] tag, input string what);
+    logic [31:0] words [$];
+    int          tx_before [4];
+    tx_before = tx_counts;
+    reply_words(r, 0, 1, 4, 4, words);
+    reply_datagram(r, tag, words);
+    settle(10000);
+    check(tx_frames.size() == 0 && tx_counts[0] == tx_before[0] && tx_counts[1] == tx_before[1],
+          $sformatf("%s dropped (%0d frames)", what, tx_frames.size()));
+    forget_frames();
+  endtask
+
+  // One status-4 reply for every open request, within 100 us of the release
+  task automatic expect_lost_replies(input string what, input realtime released);
+    int          expected;
+    int          received;
+    int          lost_before;
+    bytes_t      frame;
+    bit          ok;
+    string       why;
+    logic [31:0] words [$];
+    expected    = open_requests.size();
+    received    = 0;
+    lost_before = tx_counts[2];
+    while (received < expected) begin
+      int index;
+      wait_frame(frame, ok, int'(released + 100000 - $realtime));
+      if (!ok) break;
+      received++;
+      index = -1;
+      foreach (open_requests[i]) if (open_requests[i].port == get16(frame, 36)) index = i;
+      if (index < 0) begin
+        check(1'b0, $sformatf("%s: frame to port %0d matches no open request", what, get16(frame, 36)));
+        continue;
+      end
+      begin
+        request_t r;
+        r = open_requests[index];
+        words.delete();
+        words.push_back({r.words[0][31:24], 8'd4, r.words[0][15:8], r.words[0][7:0] | 8'h80});
+        words.push_back(r.bytes >= 8 ? r.words[1] : 32'h0);
+        words.push_back(r.bytes >= 12 ? r.words[2] : 32'h0);
+        words.push_back(32'h0000_0001);
+        words.push_back(32'h0);
+        ok = check_udp_frame(frame, r.mac, r.port, r.ip, DATA_PORT, words, why);
+        check(ok, $sformatf("%s: status-4 reply to a request of %0d bytes (%s)", what, r.bytes, why));
+        open_requests.delete(index);
+      end
+    end
+    check(received == expected, $sformatf("%s: %0d of %0d status-4 replies within 100 us of the release",
+                                          what, received, expected));
+    settle(5000);
+    check(tx_frames.size() == 0, $sformatf("%s: no reply beyond one per open request (%0d more)",
+                                           what, tx_frames.size()));
+    forget_frames();
+    check(tx_counts[2] - lost_before == expected,
+          $sformatf("%s: LOST_REPLIES %0d, expected %0d", what, tx_counts[2] - lost_before, expected));
+  endtask
+
   initial begin
     bytes_t frame;
     bytes_t reply;
@@ -543,7 +766,7 @@ module spec_gmac_tb;
     bit     ok;
     string  why;
     int     rx_before [6];
-    int     tx_before [2];
+    int     tx_before [4];
     ip_options_t opt;
     logic [31:0] words [$];
 
@@ -555,6 +778,8 @@ module spec_gmac_tb;
     tx_rst   = 1'b0;
     core_rst = 1'b0;
     reg_rst  = 1'b0;
+    #500;
+    core_ready = 1'b1;
     settle(4000);
     check(phy_reset_n === 1'b1, "PHY reset released with the transmit reset");
     begin
@@ -766,6 +991,7 @@ module spec_gmac_tb;
       begin
         #800;
         rx_arst = 1'b1;
+        open_requests.delete();
         #100;
         rx_arst = 1'b0;
       end
@@ -781,6 +1007,7 @@ module spec_gmac_tb;
 
     // A frame whose preamble starts as the receive reset is released
     rx_arst = 1'b1;
+    open_requests.delete();
     #100;
     payload = random_bytes(40);
     expect_message(msg_expected, PEER_MAC, PEER_IP, 16'd42001, payload);
@@ -796,98 +1023,194 @@ module spec_gmac_tb;
           $sformatf("frame starting at the receive reset release is received (%0d errors, %0d left)",
                     msg_errors, msg_expected.size()));
 
-    // Transmit reset in the middle of a reply, then the next reply
-    words.delete();
-    for (int w = 0; w < 368; w++) words.push_back($urandom);
-    fork
-      send_reply(PEER_MAC, 16'd44000, PEER_IP, DATA_PORT, words, 1'b0);
-      begin
-        #2000;
-        tx_rst = 1'b1;
-        #100;
-        check(phy_reset_n === 1'b0, "PHY reset low during a transmit reset");
-        #100;
-        tx_rst = 1'b0;
-      end
-    join
-    settle();
-    tx_frames.delete();
-    ip_ids_seen = 0;
-    words.delete();
-    for (int w = 0; w < 30; w++) words.push_back($urandom);
-    send_reply(PEER_MAC, 16'd44001, PEER_IP, DATA_PORT, words, 1'b0);
-    wait_frame(reply, ok);
-    if (ok) ok = check_udp_frame(reply, PEER_MAC, 16'd44001, PEER_IP, DATA_PORT, words, why);
-    check(ok, $sformatf("reply after a transmit reset (%s)", why));
+    // SRAM-domain reset in the middle of a reply, status 4 once the path is back
+    begin
+      request_t  cut;
+      realtime   released;
+      open_request(16, 16'd43000, cut);
+      reply_words(cut, 0, 1, 363, 363, words);
+      tx_before = tx_counts;
+      fork
+        reply_datagram(cut, cut.tag, words);
+        begin
+          #2000;
+          tx_rst          = 1'b1;
+          sram_reset_hold = 1'b1;
+          #100;
+          check(phy_reset_n === 1'b0, "PHY reset low during a transmit reset");
+          #100;
+          tx_rst = 1'b0;
+        end
+      join
+      settle(1000);
+      forget_frames();
+      ip_ids_seen = 0;
+      settle(4000);
+      check(tx_frames.size() == 0, $sformatf("no status-4 reply while sram_in_reset is high (%0d frames)",
+                                             tx_frames.size()));
+      sram_reset_hold = 1'b0;
+      released        = $realtime;
+      expect_lost_replies("SRAM-domain reset", released);
+      expect_dropped(cut, cut.tag, "late reply to a request answered with status 4");
+    end
+    begin
+      request_t r;
+      open_request(8, 16'd44001, r);
+      answer(r, 30, "reply after a transmit reset");
+    end
 
-    // Reply datagrams
+    // Reply datagrams, from port 50000 with the request tag
     for (int k = 0; k < 4; k++) begin
-      int sizes [4] = '{1, 5, 96, 368};
-      words.delete();
-      for (int w = 0; w < sizes[k]; w++) words.push_back($urandom);
+      int       sizes [4] = '{0, 1, 91, 363};
+      request_t r;
+      open_request(16, 16'(45000 + k), r);
+      reply_words(r, 0, 1, sizes[k], sizes[k], words);
       tx_before = tx_counts;
       rx_before = rx_counts;
-      send_reply(PEER_MAC, 16'(45000 + k), PEER_IP, DATA_PORT, words, 1'b0);
+      reply_datagram(r, r.tag, words);
       wait_frame(reply, ok);
-      check(ok, $sformatf("reply datagram of %0d words sent with a good FCS", sizes[k]));
+      check(ok, $sformatf("reply datagram of %0d words sent with a good FCS", words.size()));
       if (ok) begin
-        ok = check_udp_frame(reply, PEER_MAC, 16'(45000 + k), PEER_IP, DATA_PORT, words, why);
-        check(ok, $sformatf("reply datagram of %0d words (%s)", sizes[k], why));
+        ok = check_udp_frame(reply, r.mac, r.port, r.ip, DATA_PORT, words, why);
+        check(ok, $sformatf("reply datagram of %0d words (%s)", words.size(), why));
       end
+      close_request(r.tag);
       settle(500);
       expect_counts("reply datagram", rx_before, tx_before, 0, 0, 0, 0, 0, 0, 1, 1);
     end
 
-    // Management reply
-    words.delete();
-    for (int w = 0; w < 40; w++) words.push_back($urandom);
-    tx_before = tx_counts;
-    send_reply(PEER_MAC, 16'd46000, PEER_IP, MGMT_PORT, words, 1'b1);
-    wait_frame(reply, ok);
-    check(ok, "management reply sent with a good FCS");
-    if (ok) begin
-      ok = check_udp_frame(reply, PEER_MAC, 16'd46000, PEER_IP, MGMT_PORT, words, why);
-      check(ok, $sformatf("management reply (%s)", why));
+    // Replies with no open tag
+    begin
+      request_t r;
+      open_request(12, 16'd45100, r);
+      expect_dropped(r, 7'h00, "untagged reply");
+      expect_dropped(r, r.tag ^ 7'h20, "reply of the other generation");
+      expect_dropped(r, r.tag ^ 7'h01, "reply to a slot that is not open");
+      answer(r, 2, "reply after three rejected ones");
+      expect_dropped(r, r.tag, "second reply to a closed request");
     end
-    settle(500);
-    check(tx_counts[1] - tx_before[1] == 1, "management reply counted as a datagram");
+
+    // Two datagrams of one reply, 12 idle bytes apart
+    begin
+      request_t    r;
+      logic [31:0] second [$];
+      open_request(16, 16'd45200, r);
+      reply_words(r, 0, 2, 373, 363, words);
+      reply_words(r, 1, 2, 373, 10, second);
+      fork
+        reply_datagram(r, r.tag, words);
+        begin
+          @(posedge tx_clk);
+          reply_datagram(r, r.tag, second, 1'b0);
+        end
+      join
+      wait_frame(reply, ok);
+      if (ok) ok = check_udp_frame(reply, r.mac, r.port, r.ip, DATA_PORT, words, why);
+      check(ok, $sformatf("first datagram of a two-datagram reply (%s)", why));
+      wait_frame(reply, ok);
+      if (ok) ok = check_udp_frame(reply, r.mac, r.port, r.ip, DATA_PORT, second, why);
+      check(ok, $sformatf("second datagram of a two-datagram reply (%s)", why));
+      check(last_gap == 12, $sformatf("idle bytes between the datagrams of one reply %0d, expected 12", last_gap));
+      close_request(r.tag);
+      expect_dropped(r, r.tag, "reply to a request closed by its second datagram");
+    end
+
+    // Management reply, padded to the minimum frame
+    for (int k = 0; k < 2; k++) begin
+      int sizes [2] = '{40, 1};
+      words.delete();
+      for (int w = 0; w < sizes[k]; w++) words.push_back($urandom);
+      tx_before = tx_counts;
+      send_reply(PEER_MAC, 16'(46000 + k), PEER_IP, MGMT_PORT, words, 1'b1);
+      wait_frame(reply, ok);
+      check(ok, $sformatf("management reply of %0d words sent with a good FCS", sizes[k]));
+      if (ok) begin
+        ok = check_udp_frame(reply, PEER_MAC, 16'(46000 + k), PEER_IP, MGMT_PORT, words, why);
+        check(ok, $sformatf("management reply of %0d words (%s)", sizes[k], why));
+      end
+      settle(500);
+      check(tx_counts[1] - tx_before[1] == 1, "management reply counted as a datagram");
+    end
 
     // Echo request while a long reply is leaving, one whole frame at a time
-    words.delete();
-    for (int w = 0; w < 368; w++) words.push_back($urandom);
-    opt = plain_ip();
-    opt.protocol = 8'd1;
-    body = icmp_echo(200);
-    fork
-      send_reply(PEER_MAC, 16'd48000, PEER_IP, DATA_PORT, words, 1'b0);
-      begin
-        #500;
-        send_frame(ip_frame(opt, body));
+    begin
+      request_t r;
+      open_request(16, 16'd48000, r);
+      reply_words(r, 0, 1, 363, 363, words);
+      opt = plain_ip();
+      opt.protocol = 8'd1;
+      body = icmp_echo(200);
+      fork
+        reply_datagram(r, r.tag, words);
+        begin
+          #500;
+          send_frame(ip_frame(opt, body));
+        end
+      join
+      settle(5000);
+      check(tx_frames.size() == 2, $sformatf("reply and echo reply both sent (%0d frames)", tx_frames.size()));
+      for (int k = 0; k < 2 && tx_frames.size() != 0; k++) begin
+        wait_frame(reply, ok);
+        if (ok && get16(reply, 12) == 16'h0800 && reply[23] == 8'd17)
+          ok = check_udp_frame(reply, r.mac, r.port, r.ip, DATA_PORT, words, why);
+        else if (ok)
+          ok = check_ip_header(reply, PEER_MAC, PEER_IP, 8'd1, 20 + body.size(), why);
+        check(ok, $sformatf("frame %0d of reply and echo reply intact (%s)", k, why));
       end
-    join
-    settle(5000);
-    check(tx_frames.size() == 2, $sformatf("reply and echo reply both sent (%0d frames)", tx_frames.size()));
-    for (int k = 0; k < 2 && tx_frames.size() != 0; k++) begin
-      wait_frame(reply, ok);
-      if (ok && get16(reply, 12) == 16'h0800 && reply[23] == 8'd17)
-        ok = check_udp_frame(reply, PEER_MAC, 16'd48000, PEER_IP, DATA_PORT, words, why);
-      else if (ok)
-        ok = check_ip_header(reply, PEER_MAC, PEER_IP, 8'd1, 20 + body.size(), why);
-      check(ok, $sformatf("frame %0d of reply and echo reply intact (%s)", k, why));
+      close_request(r.tag);
     end
 
     // Back-to-back replies and gaps
-    for (int k = 0; k < 3; k++) begin
-      words.delete();
-      for (int w = 0; w < 20; w++) words.push_back($urandom);
-      send_reply(PEER_MAC, 16'(47000 + k), PEER_IP, DATA_PORT, words, 1'b0);
+    begin
+      request_t r [3];
+      for (int k = 0; k < 3; k++) open_request(16, 16'(47000 + k), r[k]);
+      for (int k = 0; k < 3; k++) begin
+        reply_words(r[k], 0, 1, 15, 15, words);
+        reply_datagram(r[k], r[k].tag, words);
+        close_request(r[k].tag);
+      end
     end
     settle(3000);
     check(tx_frames.size() == 3, $sformatf("three back-to-back replies sent (%0d)", tx_frames.size()));
-    tx_frames.delete();
+    forget_frames();
+    ip_ids_seen = 0;
+
+    // Core reset with open requests, none answered until core_ready
+    begin
+      request_t r;
+      realtime  released;
+      int       walked;
+
+      // Step the round robin to a slot that held a request of three words
+      walked = 0;
+      while (!slot_held_three[(last_slot + 1) % 32] && walked < 40) begin
+        open_request(12, 16'(49000 + walked), r);
+        answer(r, 1, "filler request");
+        walked++;
+      end
+      open_request(4, 16'd49100, r);
+      check(r.reused_long, $sformatf("one-word request placed in slot %0d, which held a longer request",
+                                     r.tag[4:0]));
+      open_request(8, 16'd49101, r);
+      open_request(16, 16'd49102, r);
+      drain_streams();
+      core_ready = 1'b0;
+      core_rst   = 1'b1;
+      #300;
+      core_rst = 1'b0;
+      released = $realtime;
+      settle(5000);
+      check(tx_frames.size() == 0, $sformatf("no status-4 reply before core_ready (%0d frames)",
+                                             tx_frames.size()));
+      core_ready = 1'b1;
+      expect_lost_replies("core reset", released);
+    end
+
     check(short_gaps == 0, $sformatf("at least 12 idle bytes between frames (%0d short)", short_gaps));
     check(ctl_mismatch == 0, $sformatf("TX_EN equal on both edges (%0d)", ctl_mismatch));
     check(early_words == 0, "no message word before its frame has ended");
+    check(tag_errors == 0, $sformatf("tag rules of descriptor word 0 (%0d errors)", tag_errors));
+    check(msg_errors == 0 && mgmt_errors == 0, $sformatf("message streams (%0d, %0d errors)", msg_errors, mgmt_errors));
 
     finish_run();
   end

@@ -255,10 +255,11 @@ module spec_input_handler_tb;
   // Transfers offered on the first edge after the reset release
   // ==========================================================================
   bit         reset_before_edge;
-  logic [0:0] first_offered;
+  logic [2:0] first_offered;
+  bit         first_edge_ready;
 
   always @(posedge clk) begin
-    if (reset_before_edge && !rst) first_offered = rx_valid;
+    if (reset_before_edge && !rst) first_offered = {rx_valid, insert_ready, wr_ready};
     reset_before_edge = rst;
   end
 
@@ -283,7 +284,7 @@ module spec_input_handler_tb;
 
     // write FIFO of 512 words, SRAM writing when not frozen
     wr_ready = !rst && write_fifo.size() < WR_FIFO_WORDS && $urandom_range(99, 0) < wr_ready_percent &&
-               write_reset_phase == 0 && !write_path_reset;
+               write_reset_phase == 0 && !write_path_reset || first_edge_ready;
     if (!sram_frozen && write_reset_phase == 0 && !write_path_reset && write_fifo.size() != 0 &&
         $urandom_range(3, 0) != 0) begin
       if (write_fifo[0] >= 0) begin
@@ -299,7 +300,8 @@ module spec_input_handler_tb;
     end
     written_count = count_drive;
 
-    insert_ready = !rst && $urandom_range(99, 0) < insert_ready_percent;
+    insert_ready = !rst && $urandom_range(99, 0) < insert_ready_percent || first_edge_ready;
+    first_edge_ready = 1'b0;
 
     // directory returns held pages
     free_valid = 1'b0;
@@ -875,9 +877,12 @@ module spec_input_handler_tb;
     // offered on the first edge out of reset.
     @(posedge clk);
     #1;
-    rst = 1'b0;
+    rst              = 1'b0;
+    first_edge_ready = 1'b1;
     repeat (2) @(posedge clk);
-    if (first_offered !== 1'b1) error("receive word not offered on the first edge after reset");
+    if (first_offered[2] !== 1'b1) error("receive word not offered on the first edge after reset");
+    if (first_offered[1] !== 1'b1) error("insert_ready not high on the first edge after reset");
+    if (first_offered[0] !== 1'b1) error("wr_ready not high on the first edge after reset");
     wait_done();
     check_pages();
     end_test();

@@ -556,10 +556,10 @@ module spec_reply_assembler_tb;
   // Transfers offered on the first edge after the reset release
   // ==========================================================================
   bit         reset_before_edge;
-  logic [0:0] first_offered;
+  logic [3:0] first_offered;
 
   always @(posedge clk) begin
-    if (reset_before_edge && !rst) first_offered = job_valid;
+    if (reset_before_edge && !rst) first_offered = {job_valid, token_ready, tx_ready, rd_data_valid[1]};
     reset_before_edge = rst;
   end
 
@@ -752,13 +752,23 @@ module spec_reply_assembler_tb;
       submit(fragment_job(0, 1'b1, 30));
       submit(make_job(JOB_STATUS, REPLY_BUSY));
 
-      // The first job word is offered in the first cycle out of reset
-      rst       = 1'b0;
-      hold_jobs = 1'b0;
-      job_word  = job_stream[0];
-      job_valid = 1'b1;
+      // The first job word is offered in the first cycle out of reset, with
+      // both readies and a read word that no burst asked for. The word must
+      // be ignored, so the replies that follow still equal the reference.
+      @(negedge clk);
+      rst              = 1'b0;
+      hold_jobs        = 1'b0;
+      job_word         = job_stream[0];
+      job_valid        = 1'b1;
+      token_ready      = 1'b1;
+      tx_ready         = 1'b1;
+      rd_data_valid    = 3'b010;
+      rd_data[1]       = $urandom;
+      rd_parity_error  = 3'b000;
       repeat (2) @(posedge clk);
-      check(first_offered === 1'b1, "reset case: job word offered on the first edge after reset");
+      check(first_offered[3] === 1'b1, "reset case: job word offered on the first edge after reset");
+      check(first_offered[2:1] === 2'b11, "reset case: token and datagram readies on the first edge after reset");
+      check(first_offered[0] === 1'b1, "reset case: stray read word on the first edge after reset");
       wait_replies(30000, "after reset");
     end
 

@@ -135,6 +135,7 @@ module spec_request_engine_tb;
     int            results_due;
     bit            token_returned;
     bit            dropped;
+    bit            held_to_pulse;
   endclass
 
   message    messages[$];
@@ -362,11 +363,12 @@ module spec_request_engine_tb;
   end
 
   // A dropped job completes once all of its results are in, and each of its
-  // lookups may then raise done_count of its link.
+  // lookups may then raise done_count of its link. A job held to the pulse
+  // only gathers its results until job_path_reset.
   function automatic void result_delivered(pending_result_t p);
     message m = messages[p.message];
     m.results_due--;
-    if (m.dropped) begin
+    if (m.dropped && !m.held_to_pulse) begin
       if (p.value.op == DIR_LOOKUP) tokens_per_link[p.link]++;
       if (m.results_due == 0) m.token_returned = 1'b1;
     end else if (p.value.op == DIR_LOOKUP) begin
@@ -857,6 +859,11 @@ module spec_request_engine_tb;
     token_presenting = 1'b0;
   endfunction
 
+  function automatic bit completions_match();
+    foreach (tokens_per_link[link]) if (done_count[link] != 8'(tokens_per_link[link])) return 1'b0;
+    return outstanding == 5'(expected_outstanding());
+  endfunction
+
   task automatic check_completions(string when);
     foreach (tokens_per_link[link])
       if (done_count[link] != 8'(tokens_per_link[link]))
@@ -889,12 +896,20 @@ module spec_request_engine_tb;
   // Every job queued at the rise of job_path_down is dropped, including one
   // cut in its hand-over. A word may still be offered on the edge at which
   // the engine first sees the rise, and nothing after it until the pulse.
-  task automatic job_path_goes_down();
+  // When the head job had started its hand-over, the drop waits for the idle
+  // emitter, so that job and every one behind it complete at the pulse.
+  task automatic job_path_goes_down(bit head_started = 1'b0);
     @(negedge clk);
+    if ((job_valid || job_words.size() != 0) != head_started)
+      error($sformatf("head job hand-over %0s at the rise of job_path_down, expected %0s",
+                      (job_valid || job_words.size() != 0) ? "started" : "not started",
+                      head_started ? "started" : "not started"));
     job_path_down  = 1'b1;
     job_reset_hold = 1'b1;
     for (int i = next_job; i < messages.size(); i++) begin
-      messages[i].dropped = 1'b1;
+      messages[i].dropped       = 1'b1;
+      messages[i].held_to_pulse = head_started;
+      if (head_started) continue;
       for (int link = 0; link < 6; link++) if (messages[i].lookups_in[link]) tokens_per_link[link]++;
       if (messages[i].results_due == 0) messages[i].token_returned = 1'b1;
     end
@@ -907,14 +922,31 @@ module spec_request_engine_tb;
     path_closed = 1'b1;
   endtask
 
-  // The job FIFO reopens one cycle ahead of the pulse, as on the card.
+  // Jobs held to the pulse complete with it once their results are in, and
+  // the others when the last result arrives, as any dropped job does.
+  function automatic void release_held_jobs();
+    foreach (messages[i])
+      if (messages[i].held_to_pulse) begin
+        messages[i].held_to_pulse = 1'b0;
+        for (int link = 0; link < 6; link++) if (messages[i].lookups_in[link]) tokens_per_link[link]++;
+        if (messages[i].results_due == 0) messages[i].token_returned = 1'b1;
+      end
+  endfunction
+
+  // The job FIFO reopens one cycle ahead of the pulse, as on the card. The
+  // pulse is requested on the rising edge so that the driver raises it on
+  // the next falling edge, whatever order the two processes run in.
   task automatic job_path_comes_back();
     @(negedge clk);
     job_path_down  = 1'b0;
     job_reset_hold = 1'b0;
-    @(negedge clk);
+    @(posedge clk);
     pulse_job_reset = 1'b1;
+    @(negedge clk);
+    @(posedge clk);
+    check_completions("on the edge that takes job_path_reset");
     lose_handed_over();
+    release_held_jobs();
     @(negedge clk);
   endtask
 
@@ -1018,7 +1050,7 @@ module spec_request_engine_tb;
     send_get(ROL_ALL_LINKS, a);
     wait_messages_taken();
     repeat (100) @(posedge clk);
-    job_path_goes_down();
+    job_path_goes_down(1'b1);
     cut_jobs = 1'b0;
     repeat (20) @(posedge clk);
 
@@ -1059,10 +1091,20 @@ module spec_request_engine_tb;
     send_get(8'd5, b);
     wait_messages_taken();
     repeat (60) @(posedge clk);
-    job_path_goes_down();
+    job_path_goes_down(1'b1);
     repeat (40) @(posedge clk);
     check_completions("while down, head job offered at the rise");
     job_path_comes_back();
+    @(posedge clk);
+    if (!completions_match()) begin
+      int late = 0;
+      check_completions("on the edge after job_path_reset, head job offered at the rise");
+      while (!completions_match() && late < 40) begin
+        @(posedge clk);
+        late++;
+      end
+      error($sformatf("counts complete %0d cycles after that edge", late));
+    end
     repeat (40) @(posedge clk);
     check_completions("after job_path_reset, head job offered at the rise");
     hold_tokens = 1'b0;

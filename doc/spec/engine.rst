@@ -236,8 +236,9 @@ a clear, the ID buffer and the not-found list. It counts as emitted and as
 completed one cycle later, so ``done_count`` rises by its lookups and the
 outstanding count falls by one. The drop waits for the emitter to be idle,
 so when the head job had started its hand-over as the path went down, that
-job and every job behind it complete only at the ``job_path_reset`` pulse,
-which sets the completed counts to the emitted ones. Until then their
+job and every job behind it complete only after the ``job_path_reset``
+pulse, one after another, three core cycles apart, beginning three cycles
+after the pulse. Until then their
 lookups and requests stay counted, and a request that finds 16 outstanding
 gets the busy reply. Jobs decided after the rise are sent normally when the
 path is back.

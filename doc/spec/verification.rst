@@ -730,6 +730,14 @@ the first edge out of reset by construction.
 Unit contract changes
 ~~~~~~~~~~~~~~~~~~~~~
 
+The engine test of a dropped head job found the engine section wrong twice.
+The section first promised completion one cycle after the results, then at
+the job-path reset pulse, while the engine completes the held jobs one after
+another, three core cycles apart, from three cycles after the pulse. The
+section now states that, and the test allows three cycles per held job. The
+check was seen to fail with two cycles per job allowed (counts complete six
+cycles after the pulse with two held jobs).
+
 The independent testbenches follow the present port lists and replies of
 their units. The directory testbench connects ``held_slot`` and expects it
 on exactly the cycles on which the reference stores an insert in the

@@ -690,6 +690,9 @@ module link_receiver_tb;
     int fragments;
     train();
     test_length = 12'd16;
+
+    // the generator takes a new length a few core cycles after it is written
+    repeat (4) @(posedge core_clk);
     test_enable = 1'b1;
     fragments   = 0;
     for (int n = 0; n < 2000 && fragments < 5; n++) begin

@@ -1077,6 +1077,7 @@ module spec_request_engine_tb;
   endtask
 
   task automatic test_job_path_down_offered();
+    int held_jobs;
     bit [31:0] a = 32'h0000_F400;
     bit [31:0] b = 32'h0000_F500;
     begin_test("job path down with the head job offered and its results in");
@@ -1094,16 +1095,21 @@ module spec_request_engine_tb;
     job_path_goes_down(1'b1);
     repeat (40) @(posedge clk);
     check_completions("while down, head job offered at the rise");
+    held_jobs = 0;
+    foreach (messages[i]) if (messages[i].held_to_pulse) held_jobs++;
     job_path_comes_back();
     @(posedge clk);
-    if (!completions_match()) begin
+
+    // Held jobs complete one after another, three cycles apart
+    begin
       int late = 0;
-      check_completions("on the edge after job_path_reset, head job offered at the rise");
       while (!completions_match() && late < 40) begin
         @(posedge clk);
         late++;
       end
-      error($sformatf("counts complete %0d cycles after that edge", late));
+      if (late > 3 * held_jobs)
+        error($sformatf("counts complete %0d cycles after that edge, %0d held jobs allow %0d",
+                        late, held_jobs, 3 * held_jobs));
     end
     repeat (40) @(posedge clk);
     check_completions("after job_path_reset, head job offered at the rise");

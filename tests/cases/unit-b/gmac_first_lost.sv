@@ -19,6 +19,8 @@ module gmac #(parameter int PORT = 0) (
   input  logic [31:0]           ip_address,
   input  logic                  core_clk,
   input  logic                  core_rst,
+  input  logic                  core_ready,
+  input  logic                  sram_in_reset,
   output rob_pkg::msg_word_t    msg_word,
   output logic                  msg_valid,
   input  logic                  msg_ready,
@@ -35,7 +37,7 @@ module gmac #(parameter int PORT = 0) (
   output logic                  reply_ready,
   output logic                  rx_in_reset,
   output logic [5:0]            rx_events,
-  output logic [1:0]            tx_events
+  output logic [3:0]            tx_events
 );
 
   rob_pkg::msg_word_t word;
@@ -43,7 +45,8 @@ module gmac #(parameter int PORT = 0) (
   gmac_original #(.PORT(PORT)) original (
     .rgmii_rxc, .rgmii_rxd, .rgmii_rx_ctl, .rgmii_txc, .rgmii_txd, .rgmii_tx_ctl,
     .phy_mdc, .phy_mdio, .phy_reset_n, .rx_arst, .tx_clk, .tx_clk90, .tx_rst,
-    .mac_address, .ip_address, .core_clk, .core_rst, .msg_word(word), .msg_valid,
+    .mac_address, .ip_address, .core_clk, .core_rst, .core_ready, .sram_in_reset,
+    .msg_word(word), .msg_valid,
     .msg_ready, .reg_clk, .reg_rst, .mgmt_word, .mgmt_valid, .mgmt_ready,
     .mgmt_reply_word, .mgmt_reply_valid, .mgmt_reply_ready, .reply_word,
     .reply_valid, .reply_ready, .rx_in_reset, .rx_events, .tx_events

@@ -21,7 +21,8 @@ module directory #(parameter int LINK = 0) (
   output logic [10:0]                   held_pages,
   output logic [9:0]                    collisions_used,
   output logic                          sweep_done,
-  output logic                          store_full
+  output logic                          store_full,
+  output logic                          held_slot
 );
 
   logic [1:0][7:0] done_ahead;

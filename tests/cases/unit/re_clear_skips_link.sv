@@ -21,6 +21,7 @@ module request_engine #(parameter int PORT = 0) (
   input  logic                          token_valid,
   output logic                          token_ready,
   input  logic                          job_path_reset,
+  input  logic                          job_path_down,
   output logic [4:0]                    outstanding,
   output rob_pkg::port_events_t         events
 );

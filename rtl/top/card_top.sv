@@ -581,11 +581,37 @@ module card_top
     // counters in the register block.
     assign tx_counter_events[p] = tx_events[p][1:0];
 
+    // The MAC carries the journal tag in bits 22:16 of descriptor word 0 and
+    // the engine takes it from bits 22:16 of request word 0, which the
+    // interface leaves zero, so the tag is moved on the way.
+    msg_word_t  tagged_word;
+    logic [6:0] message_tag;
+    logic [2:0] message_index;
+
+    always_ff @(posedge core_clock or posedge mac_core_rst)
+      if (mac_core_rst) begin
+        message_tag   <= '0;
+        message_index <= '0;
+      end else if (mac_message_valid && mac_message_ready) begin
+        if (mac_message_word.first) begin
+          message_tag   <= mac_message_word.data[22:16];
+          message_index <= 3'd1;
+        end else if (message_index != 3'd7) begin
+          message_index <= message_index + 1'b1;
+        end
+      end
+
+    always_comb begin
+      tagged_word = mac_message_word;
+      if (!mac_message_word.first && message_index == 3'd4)
+        tagged_word.data[22:16] = message_tag;
+    end
+
     skid_buffer #(.WIDTH($bits(msg_word_t))) message_stage (
       .clk       (core_clock),
       .rst       (mac_core_rst),
       .in_valid  (mac_message_valid),
-      .in_data   (mac_message_word),
+      .in_data   (tagged_word),
       .in_ready  (mac_message_ready),
       .out_valid (message_valid[p]),
       .out_data  (message_word[p]),

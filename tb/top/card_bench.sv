@@ -296,7 +296,7 @@ package card_bench_pkg;
     endfunction
 
     // Status 4 only for a job that a core or SRAM reset may have ended, and
-    // within 100 us of that reset's release
+    // within LOST_REPLY_LIMIT of that reset's release
     function void check_lost_reply(message item);
       bit covered = 0;
       bit in_time = 0;
@@ -310,7 +310,8 @@ package card_bench_pkg;
       if (!covered)
         flag($sformatf("port %0d tag %08h: status 4 with no core or SRAM reset during the request", item.port, item.tag));
       else if (!in_time)
-        flag($sformatf("port %0d tag %08h: status 4 more than 100 us after the reset release", item.port, item.tag));
+        flag($sformatf("port %0d tag %08h: status 4 more than %0.0f us after the reset release", item.port, item.tag,
+                       LOST_REPLY_LIMIT / 1us));
     endfunction
 
     function realtime clear_bound(int ids);
@@ -364,8 +365,11 @@ package card_bench_pkg;
         if (request.answered) flag($sformatf("tag %08h: status 4 after a whole reply", tag));
         if (request.datagrams != 0 && !request.may_be_cut)
           flag($sformatf("tag %08h: status 4 after %0d datagrams of a reply that no reset cut", tag, request.datagrams));
-        if (partial[port] != null && partial[port] != request && !partial[port].may_be_cut)
-          flag($sformatf("port %0d: status 4 of %08h inside reply %08h", port, tag, partial[port].tag));
+        // nested, because Verilator 5.046 dereferences the handle of a
+        // short-circuited condition
+        if (partial[port] != null)
+          if (partial[port] != request && !partial[port].may_be_cut)
+            flag($sformatf("port %0d: status 4 of %08h inside reply %08h", port, tag, partial[port].tag));
         request.reply.delete();
         request.status = ST_LOST;
         request.datagrams = 1;

@@ -619,14 +619,17 @@ Code Cause                        Level-1 ID
 10   Clock loss                   0
 11   Held past the age limit      Full ID of the fragment, with its head
                                   page and age
+12   Orphan held past the age     0, with the head page and age of the
+     limit                        orphan
 ==== ============================ ==========================================
 
 An entry of codes 1 to 10 that finds the waiting entry of its link with the
 same code is merged into it, and the repeats field of the waiting entry is
 raised by one (up to 255). The merged entry keeps the first ID. An entry that
 cannot be stored or merged is counted in ERROR_LOG_LOST, so no entry is lost
-without a count. Age reports are never merged and never lost while the log
-has room. A single entry has 0 repeats. A read of ERROR_LOG_POP on an empty
+without a count. Age reports are never merged and never lost. While the log
+is full they wait in the card and are logged once it has room again. A
+single entry has 0 repeats. A read of ERROR_LOG_POP on an empty
 log returns 0 and sets ERROR_LOG_ID and ERROR_LOG_AGE to 0.
 
 8.2 PHY management

@@ -286,12 +286,15 @@ target.
        their pages stay held until a core reset. ERROR_LOG_LOST and
        AGED_HELD count them without naming them.
      - Medium
-     - None yet. With ``aged_ready`` held low while the log is full, the
-       age unit offers each fragment again on a later pass. A fragment held
-       back beyond the 256 us guard is then reported one time wrap
-       (32.768 ms) late instead of never.
-     - reg_block_tb age reports until the log is full, which checks the
-       drop as now specified. The failing case is not covered
+     - Fixed. The register block takes an age report only into an empty
+       age slot, so ``aged_ready`` stays low while the log is full and the
+       age unit offers the fragment again on a later pass. A fragment held
+       back beyond the 256 us guard is reported one time wrap (32.768 ms)
+       late instead of never.
+     - reg_block_tb fills the log with age reports, checks that every
+       ready signal stays low, reads the log out while reports continue
+       and requires every report taken to be logged once and in order with
+       no loss. The card case of 600 stale fragments is not covered
    * - C19
      - An orphan past the age limit is logged with code 11 and ID 0, the
        same entry as a fragment whose level-1 ID is 0, such as the first
@@ -299,8 +302,9 @@ target.
        tell that the report needs ORPHAN_RELEASE, and a clear of ID 0
        frees the real fragment and leaves the orphan held.
      - Low
-     - None yet. Bit 27 of ERROR_LOG_POP, which now reads 0, can mark an
-       age report of an orphan.
+     - Fixed. An orphan's age report is logged with code 12. The register
+       block keeps the ID-valid bit of every head page from the inserts
+       and reads it with the page of the report.
      - page_age_tb checks ID 0 for orphans. The card case is not covered
    * - C20
      - After an SRAM-domain reset, six write-lost inserts on link 0 within

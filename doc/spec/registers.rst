@@ -19,6 +19,12 @@ that has not arrived after 256 register cycles is read as 0xDEADDEAD.
 The register map is the one of the interface document (section 8), with two
 counters added for each Ethernet port (section 9.4).
 
+The address decode is registered twice before the bank request. The first
+stage looks up a base index from the unit number and the offset range, and
+the second adds the offset, so the request leaves two register cycles after
+the access starts and no carry chain follows the decode. A bank read
+therefore takes one register cycle more than a single decode stage would.
+
 9.2 Ports
 ---------
 
@@ -60,7 +66,7 @@ free_level            6 x 11     core      LINK_STATUS bits 26:16
 held_pages            6 x 11     core      HELD_PAGES
 collisions_used       6 x 10     core      COLLISIONS
 lane_delays           6 x 32     core      LANE_DELAYS
-aged_valid            6          core      Age-out report, error log code 11
+aged_valid            6          core      Age-out report, error log code 11 or 12
 aged_page             6 x 10     core      Head page of the report
 aged_id               6 x 32     core      Level-1 ID of the report
 aged_age              6 x 15     core      Age of the report in microseconds
@@ -71,7 +77,7 @@ insert_accepted       6          core      insert_valid and insert_ready of each
 port_events           2 x 7      core      port_events_t of each request engine
 outstanding           2 x 5      core      PORT_STATUS
 sram_clk              1          SRAM      SRAM clock
-tx_events             2 x 2      SRAM      Transmit events of each MAC
+tx_events             2 x 4      SRAM      Transmit events of each MAC
 window_read           3          SRAM      One-cycle window read request to each controller
 window_address        20         SRAM      Word address of the window read
 window_done           3          SRAM      Window word returned by each controller
@@ -189,21 +195,22 @@ Index        Contents
              0x0F, in the field order of ``link_events_t``
 90 to 103    Port p counter k at 90 + 7p + k - 1, k = port register offset
              0x01 to 0x07, in the field order of ``port_events_t``
-104 to 107   TX_FRAMES and DATAGRAMS of port p at 104 + 2p and 105 + 2p
-108 to 119   RX_FRAMES, FCS_ERRORS, ARP_REPLIES, ICMP_REPLIES, IP_DROPS and
-             UDP_DROPS of port p at 108 + 6p to 113 + 6p
-120 to 149   Link n status at 120 + 5n: LINK_STATUS, HELD_PAGES, COLLISIONS,
+104 to 111   TX_FRAMES, DATAGRAMS, LOST_REPLIES and PARITY_REPLIES of port p
+             at 104 + 4p to 107 + 4p, from bits 0 to 3 of ``tx_events``
+112 to 123   RX_FRAMES, FCS_ERRORS, ARP_REPLIES, ICMP_REPLIES, IP_DROPS and
+             UDP_DROPS of port p at 112 + 6p to 117 + 6p
+124 to 153   Link n status at 124 + 5n: LINK_STATUS, HELD_PAGES, COLLISIONS,
              LANE_DELAYS, AGED_HELD
-150, 151     PORT_STATUS of port 0 and port 1
+154, 155     PORT_STATUS of port 0 and port 1
 ============ ==================================================================
 
-The 120 counters are kept in one block RAM, 40 bits wide. Each core event
+The 124 counters are kept in one block RAM, 40 bits wide. Each core event
 steps a free-running 8-bit count in flip-flops. Each MAC event steps an 8-bit
 count in its own domain that crosses to the core domain in Gray code
 (``gray_count_sync``), three core cycles late. A sweep visits one counter per
 core cycle, adds the steps since its last visit to the 32-bit total and
 stores the step value beside it, so every counter is visited at least once in
-120 cycles plus the pauses for reads. Fewer than 256 events fall between two
+124 cycles plus the pauses for reads. Fewer than 256 events fall between two
 visits, because an event pulses at most once per cycle of its domain, the
 fastest domain runs at 1.4 times the core clock, and a read pauses the sweep
 for only three cycles. A read returns the stored total plus the steps not yet
@@ -211,10 +218,10 @@ added, so it is exact up to the events still in the Gray crossing. It waits
 until the last sweep write has landed, because a read and a write of one
 address on the two ports of the block RAM in one cycle return undefined data.
 After a register bus reset the sweep first writes zero to every counter,
-which takes 120 core cycles.
+which takes 124 core cycles.
 
-A read of the bank took at most 13 register cycles in simulation, well inside
-the 256-cycle time-out. A MAC counter keeps its value while its clock is
+The longest answered register access in the unit testbench took 27 register
+cycles, well inside the 256-cycle time-out of a bank read. A MAC counter keeps its value while its clock is
 stopped, for example an RX counter without a PHY clock, and it can still be
 read. Only a stopped core clock makes a read answer 0xDEADDEAD.
 
@@ -284,8 +291,8 @@ Field     Bits  Contents
 Code      4     Code of the interface document, section 8.1
 Link      3     Link number
 Repeats   8     Entries merged into this one, 0 for a single one
-ID        32    Full level-1 ID, 0 for codes 8 to 10
-Page      10    Head page of an age report, else 0
+ID        32    Full level-1 ID, 0 for codes 8 to 10 and 12
+Page      10    Head page of an age report (codes 11 and 12), else 0
 Age       15    Age of an age report in microseconds, else 0
 ========= ===== ==============================================================
 
@@ -319,16 +326,29 @@ up to 256 inserts of one code on a link, such as the write-lost inserts after
 an SRAM reset, therefore gives one entry with the count of the burst. A
 single entry waits 18 to 36 cycles before it leaves its slot.
 
-Age reports are never merged and never lost while the log has room. The age
-slot of a link takes a report through a ready signal to the age unit, which
-is high while neither the slot nor the register stage in front of it holds a
-report of that link. A fragment that is not taken stays unreported in the age
-unit and is offered again on its next scan pass, so a link's reports enter
-the log at most once in eighteen core cycles. Once the log is full, which is
-seen in the core domain three cycles late, and the crossing holds an entry it
-cannot pass on, the ready signal is held high and reports that find their
-slot full are counted as lost. AGED_HELD counts every report taken, so it
-stays right in both cases.
+Age reports are never merged and never lost. The age slot of a link takes a
+report through a ready signal to the age unit, which is high while neither
+the slot nor the register stage in front of it holds a report of that link.
+A fragment that is not taken stays unreported in the age unit and is offered
+again on its next scan pass, so a link's reports enter the log at most once
+in eighteen core cycles. While the log is full the crossing stops, the slots
+are no longer emptied and every ready signal stays low, so the reports wait
+in the age units. Reads of ERROR_LOG_POP empty the log and restart the
+crossing, and no read waits for an age report, so the wait cannot deadlock.
+AGED_HELD counts only the reports taken and therefore never counts a report
+that is still waiting. A fragment held back for longer than the 256 us guard
+of the age unit is reported one time wrap (32.768 ms) late.
+
+An age report of an orphan is logged with code 12 instead of 11. The block
+keeps one bit per head page and link in a 1024 x 1 block RAM, written with
+the ID-valid bit of every insert one cycle after the handshake and read with
+the page of each age report. The bit is copied into the age slot one cycle
+after the report, and the slot is passed over in that cycle. The bit belongs
+to the fragment reported only if a freed page is not inserted again as a
+head within the three cycles between the ID read in the age unit and the bit
+read here. No test covers that case. The six block RAMs have no
+reset and take the core reset only on their write enable, because every page
+that the age unit reports has been inserted since that reset.
 
 Every loss happens in the core domain, also those caused by a full log,
 because a full log only stops the crossing. The losses of each cycle are
@@ -396,49 +416,55 @@ done within 3.5 us. The window never writes the SRAM.
 The block was synthesized alone with ``synth_ecp5 -nowidelut`` and placed and
 routed out of context with the static placer at a third above each clock, on
 placer seeds 1 and 2. LUT4 counts each CCU2C as two. The figures before and
-after RESET_CONTROL bit 10 and the bridge changes of section 9.6 are given
-below, with the clocks as seed 1, seed 2.
+after the reply counters, the age-report and orphan changes of section 9.7
+and the two-stage address decode of section 9.1 are given below, with the
+clocks as seed 1, seed 2. The figures before are those of the previous run
+of this table and were not run again.
 
 =================== ==================== ====================
 Figure              Before               After
 =================== ==================== ====================
-LUT4 (with carry)   5582 (budget 4000)   5616 (budget 4000)
-LUT4, CCU2C         4140, 721            4174, 721
-Flip-flops          4426                 4439
-EBR                 4 (budget 4)         4 (budget 4)
+LUT4 (with carry)   5616 (budget 4000)   5765 (budget 4000)
+LUT4, CCU2C         4174, 721            4335, 715
+Flip-flops          4439                 4786
+EBR                 4 (budget 4)         10 (budget 4)
 Distributed RAM     18 DPR16X4           18 DPR16X4
-reg_clk (67)        70.4, 67.4 MHz       69.0, 73.1 MHz
-core_clk (120)      136.3, 139.6 MHz     140.2, 127.9 MHz
-sram_clk (167)      289.6, 313.3 MHz     261.4, 247.4 MHz
-rx_clk[0] (167)     344.0, 337.2 MHz     307.1, 344.7 MHz
-rx_clk[1] (167)     332.0, 323.8 MHz     326.9, 350.4 MHz
+reg_clk (67)        69.0, 73.1 MHz       125.3, 121.7 MHz
+core_clk (120)      140.2, 127.9 MHz     125.1, 124.2 MHz
+sram_clk (167)      261.4, 247.4 MHz     249.3, 255.2 MHz
+rx_clk[0] (167)     307.1, 344.7 MHz     327.4, 331.6 MHz
+rx_clk[1] (167)     326.9, 350.4 MHz     338.6, 331.1 MHz
 =================== ==================== ====================
 
-Every clock meets its target on both seeds before and after. The worst
-register clock path is still the address decode into the registered bank
-request (14.5 ns on seed 1), which the change does not touch, and the spread
-between seeds is larger than the change. The message fields of the server
-lost their reset, and the settle counts of the bridges, the bit-10 flag and
-the restart flags added 13 flip-flops.
+Every clock meets its target on both seeds. The register clock's worst path
+was the address decode through a carry chain into the bank request (14.5 ns
+on seed 1). It is now the unregistered output of the log store's block RAM
+(8.0 and 8.2 ns, six logic levels), and the bank request is fed by a single
+8-bit add of two registers. The core clock lost about 10 MHz on seed 1 and
+its worst path is still the entry multiplexer of the slots into the entry
+register (8.0 ns on seed 1), which now also takes the orphan code and the
+one-cycle hold of a fresh age slot. The six orphan maps take six EBR, which
+puts the block six over its EBR budget. The four new transmit step counts
+and the decode and orphan stages add most of the 347 flip-flops.
 
-The MAC (``gmac``) holds two of the bridges and was run through the same
-flow before and after. Its receive clock reached 167.9 and 169.2 MHz before
-and 164.7 and 158.4 MHz after, below the 167 MHz target on both seeds, and
-its transmit clock 166.2 and 178.5 MHz before and 172.4 and 171.0 MHz after.
-The worst receive paths run inside the receive parser (checksum and request
-word), and the bridges change no logic in the receive clock, so the drop is
-taken to be placement spread. It was not confirmed on further seeds.
+The MAC (``gmac``) holds two of the bridges of section 9.6 and was run
+through the same flow before and after they were added. Its receive clock
+reached 167.9 and 169.2 MHz before and 164.7 and 158.4 MHz after, below the
+167 MHz target on both seeds, and its transmit clock 166.2 and 178.5 MHz
+before and 172.4 and 171.0 MHz after. The worst receive paths run inside the
+receive parser (checksum and request word), and the bridges change no logic
+in the receive clock, so the drop is taken to be placement spread. It was
+not confirmed on further seeds.
 
 The LUT figure is over its budget. The largest parts are the 104 step counts
-of 8 bits in flip-flops with their 120-input read multiplexer (about 1,500
-LUTs) and the eighteen error log slots with their entry multiplexer. The core
-clock's worst path runs through the entry multiplexer of the slots into the
-entry register (7.1 ns on seed 1).
+of 8 bits in flip-flops with their 124-input read multiplexer (about 1,500
+LUTs) and the eighteen error log slots with their entry multiplexer.
 
 The unit testbench (``reg_block_tb``) sends messages on both ports and checks
 every reply word. It covers the identity and default registers, writes that
 reach the core domain and the MAC addresses, unused and read-only addresses,
-counters in all three domains including 100 events in consecutive cycles,
+counters in all three domains including 100 events in consecutive cycles
+and the four transmit counters of each port with a different count on each,
 status words, MAC counters read with their receive clock stopped, a time-out
 on a stopped core clock and the read after the clock returns, reset request
 lengths, STATUS and ORPHAN_RELEASE pulses. The error log is checked with
@@ -447,9 +473,13 @@ inserts in successive cycles on all six links that must give one entry per
 link with 39 repeats and the first ID, a burst of 300 inserts on one link
 that must give a saturated entry and account for every insert in repeats or
 ERROR_LOG_LOST, and age reports on all six links paced by the ready signal
-until the log is full. The 537 or more age entries read back must hold every
-link's reports in order with their ID and age, and ERROR_LOG_LOST must rise
-by exactly the reports taken after the log filled. The PHY resets must rise 10
+until the log is full. Every ready signal must then stay low for 100 core
+cycles. The log is read out while the reports continue for 20 messages of 21
+entries and then drained. Every report taken must come back exactly once, in
+order for each link with its ID and age, and ERROR_LOG_LOST must not change.
+An orphan's age report must give code 12, a report of a real ID 0 and one of
+a page that was an orphan and then taken by a fragment with an ID must give
+code 11. The PHY resets must rise 10
 ms after the board reset, ignore domain resets and follow PHY_CONTROL. MDIO
 frames run against two clause-22 PHY models that check the preamble, start,
 operation and turnaround bits, a master that releases the turnaround of a
@@ -462,8 +492,7 @@ message, SRAM 3, and a read dropped as in an SRAM reset followed by a good
 one. The remaining cases are six kinds of bad message, both ports at once with
 stalled replies, a 64-address read, a board reset, and core and board resets
 that must release no orphan. The age reports are driven as the age unit drives
-them, one register stage ahead of the block. None may reach a full slot before
-the log is full, and the ready signals must all be high once it is.
+them, one register stage ahead of the block, and none may reach a full slot.
 
 The register-domain reset is run eight times through RESET_CONTROL bit 10. The
 testbench builds ``reg_rst`` and ``reg_board_rst`` as the card top does and
@@ -482,25 +511,30 @@ server is held or in reset, and the read must be answered after the reset with
 the defaults and a zero counter. The PHY resets must not fall, and PHY 1 must
 be released by the cleared PHY_CONTROL.
 
-It passes 121 of 121 checks, also with ``CDC_JITTER``. Five faults were
+It passes 122 of 122 checks, also with ``CDC_JITTER``. Five faults were
 planted by hand in the parts of section 9.6, and each was caught: the
 previous ``config_bridge`` (seven of eight rounds fail, the core
 configuration takes its default within the reset), no settle count (seven
 rounds), no server hold (the read on port 1 is lost in all eight rounds), the
 PHY reset timer on ``reg_rst``, and address defaults loaded while the reset is
-asserted. These five are not in the planted-bug table. The sixteen rows of
-that table for this testbench were run again on the changed block, and every
-one is caught. The planted-bug table of
-the register and MAC testbenches holds eight bugs in the new parts: a slot
-that leaves while a burst still merges, a merge that never happens, age
-losses left out of ERROR_LOG_LOST, ERROR_LOG_AGE taken from the wrong bits, a
-PHY reset of 8 ms, a failed window read reported as done, the no-response bit
-taken from the first turnaround bit, and a read that drives the first
-turnaround bit. Each of the eight is caught, and so is the step-count bug of the counter
-bank, moved from the removed flip-flop counters to the step counts. The
-last of the eight was first missed, and the PHY model now also fails when
-the master drives the turnaround of a read. The wait
-of a read for the last sweep write is not tested, because the simulated block
-RAM returns the old value where the device returns undefined data. The MDIO
+asserted. These five are not in the planted-bug table.
+
+The planted-bug table holds 21 rows for this testbench. Among them are a slot
+that leaves while a burst still merges, a merge that never happens, losses
+of link 5 left out of ERROR_LOG_LOST, ERROR_LOG_AGE taken from
+the wrong bits, a PHY reset of 8 ms, a failed window read reported as done,
+the no-response bit taken from the first turnaround bit, a read that drives
+the first turnaround bit and the step-count bug of the counter bank. The
+rows for the parts of sections 9.1 and 9.7 are a link counter base one too
+high, the LOST_REPLIES base of the previous TX layout, transmit bits 2 and 3
+counted from bits 0 and 1, ``aged_ready`` high while the age slot is
+full, an orphan map that is never cleared by a later
+insert with an ID, and code 11 for every age report. Every row is caught.
+The one-cycle hold of a fresh age slot is not covered, because a slot is
+taken in that cycle only when the turn happens to reach it, and removing the
+hold was not tried.
+
+The wait of a read for the last sweep write is not tested, because the
+simulated block RAM returns the old value where the device returns undefined data. The MDIO
 pads and the PHY reset timing were checked only in this testbench, against
 the PHY model, and not on a board.

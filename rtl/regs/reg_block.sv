@@ -62,7 +62,7 @@ module reg_block #(
 
   // SRAM domain MAC transmit events and window reads, index = SRAM
   input  logic                             sram_clk,
-  input  logic [1:0][1:0]                  tx_events,
+  input  logic [1:0][3:0]                  tx_events,
   output logic [2:0]                       window_read,
   output logic [19:0]                      window_address,
   input  logic [2:0]                       window_done,
@@ -88,8 +88,8 @@ module reg_block #(
   localparam int          PORT_COUNTERS    = 7;
   localparam int          CORE_COUNTERS    = LINKS*LINK_COUNTERS + PORTS*PORT_COUNTERS;
   localparam int          TX_BASE          = CORE_COUNTERS;
-  localparam int          RX_BASE          = TX_BASE + PORTS*2;
-  localparam int          MAC_COUNTERS     = PORTS*2 + PORTS*6;
+  localparam int          RX_BASE          = TX_BASE + PORTS*4;
+  localparam int          MAC_COUNTERS     = PORTS*4 + PORTS*6;
   localparam int          CORE_STATUS      = LINKS*5 + PORTS;
   localparam int          LINK_STATUS_BASE = CORE_COUNTERS + MAC_COUNTERS;
   localparam int          PORT_STATUS_BASE = LINK_STATUS_BASE + LINKS*5;
@@ -133,10 +133,27 @@ module reg_block #(
   // ==========================================================================
   // Address decode
   // ==========================================================================
+  // The bank index is built in two registered steps, a base looked up from
+  // the unit and the offset range, then the sum with the offset, so the
+  // decode drives no carry chain.
+  function automatic logic [7:0][7:0] unit_bases(int first, int step);
+    for (int u = 0; u < 8; u++) unit_bases[u] = 8'(first + u * step);
+  endfunction
+
+  localparam logic [7:0][7:0] LINK_STATUS_FIRST = unit_bases(LINK_STATUS_BASE, 5);
+  localparam logic [7:0][7:0] LINK_COUNTER_BASE = unit_bases(-1, LINK_COUNTERS);
+  localparam logic [7:0][7:0] LINK_STATUS_REST  = unit_bases(LINK_STATUS_BASE - 15, 5);
+  localparam logic [7:0][7:0] PORT_STATUS_FIRST = unit_bases(PORT_STATUS_BASE, 1);
+  localparam logic [7:0][7:0] PORT_COUNTER_BASE = unit_bases(LINKS*LINK_COUNTERS - 1, PORT_COUNTERS);
+  localparam logic [7:0][7:0] RX_FIRST_BASE     = unit_bases(RX_BASE - 8, 6);
+  localparam logic [7:0][7:0] TX_FIRST_BASE     = unit_bases(TX_BASE - 12, 4);
+  localparam logic [7:0][7:0] RX_REST_BASE      = unit_bases(RX_BASE - 10, 6);
+  localparam logic [7:0][7:0] TX_REST_BASE      = unit_bases(TX_BASE - 14, 4);
+
   typedef enum logic [1:0] {TARGET_LOCAL, TARGET_CORE, TARGET_NONE} target_e;
 
   target_e    target;
-  logic [7:0] bank_index;
+  logic [7:0] bank_base;
   logic [2:0] unit;
   logic [4:0] offset;
 
@@ -144,49 +161,34 @@ module reg_block #(
   assign offset = access_address[4:0];
 
   always_comb begin
-    target     = TARGET_NONE;
-    bank_index = '0;
+    target    = TARGET_NONE;
+    bank_base = '0;
     case (access_address[15:8])
       8'h00: target = TARGET_LOCAL;
 
       8'h01:
         if (unit < 3'(LINKS)) begin
-          if (offset >= 5'h01 && offset <= 5'h0F) begin
-            target     = TARGET_CORE;
-            bank_index = 8'(int'(unit) * LINK_COUNTERS + int'(offset) - 1);
-          end else if (offset == 5'h00 || (offset >= 5'h10 && offset <= 5'h13)) begin
-            target     = TARGET_CORE;
-            bank_index = 8'(LINK_STATUS_BASE + int'(unit) * 5
-                            + (offset == 5'h00 ? 0 : int'(offset) - 15));
-          end
+          target = TARGET_CORE;
+          if (offset == 5'h00)       bank_base = LINK_STATUS_FIRST[unit];
+          else if (offset <= 5'h0F)  bank_base = LINK_COUNTER_BASE[unit];
+          else if (offset <= 5'h13)  bank_base = LINK_STATUS_REST[unit];
+          else                       target    = TARGET_NONE;
         end
 
       8'h02:
-        if (unit < 3'(PORTS))
+        if (unit < 3'(PORTS)) begin
+          target = TARGET_CORE;
           case (offset)
-            5'h00: begin
-              target     = TARGET_CORE;
-              bank_index = 8'(PORT_STATUS_BASE + int'(unit));
-            end
-            5'h01, 5'h02, 5'h03, 5'h04, 5'h05, 5'h06, 5'h07: begin
-              target     = TARGET_CORE;
-              bank_index = 8'(LINKS*LINK_COUNTERS + int'(unit) * PORT_COUNTERS
-                              + int'(offset) - 1);
-            end
-            5'h08, 5'h09, 5'h0A, 5'h0B: begin
-              target     = TARGET_CORE;
-              bank_index = 8'(RX_BASE + int'(unit) * 6 + int'(offset) - 8);
-            end
-            5'h0C, 5'h0D: begin
-              target     = TARGET_CORE;
-              bank_index = 8'(TX_BASE + int'(unit) * 2 + int'(offset) - 12);
-            end
-            5'h0E, 5'h0F: begin
-              target     = TARGET_CORE;
-              bank_index = 8'(RX_BASE + int'(unit) * 6 + int'(offset) - 10);
-            end
-            default: ;
+            5'h00:                                    bank_base = PORT_STATUS_FIRST[unit];
+            5'h01, 5'h02, 5'h03, 5'h04, 5'h05, 5'h06,
+            5'h07:                                    bank_base = PORT_COUNTER_BASE[unit];
+            5'h08, 5'h09, 5'h0A, 5'h0B:               bank_base = RX_FIRST_BASE[unit];
+            5'h0C, 5'h0D:                             bank_base = TX_FIRST_BASE[unit];
+            5'h0E, 5'h0F:                             bank_base = RX_REST_BASE[unit];
+            5'h10, 5'h11:                             bank_base = TX_REST_BASE[unit];
+            default:                                  target    = TARGET_NONE;
           endcase
+        end
 
       default: ;
     endcase
@@ -584,6 +586,9 @@ module reg_block #(
   logic                           log_rst;
   logic                           sram_count_rst;
   logic [1:0]                     rx_count_rst;
+  logic                           decode_start;
+  logic [7:0]                     decode_base;
+  logic [4:0]                     decode_offset;
   logic                           bank_start;
   logic [7:0]                     bank_request;
   logic                           bank_done;
@@ -591,9 +596,9 @@ module reg_block #(
 
   reset_sync sram_count_reset (.clk(sram_clk), .arst(reg_rst), .rst(sram_count_rst));
 
-  for (genvar k = 0; k < PORTS*2; k++) begin : g_tx_steps
+  for (genvar k = 0; k < PORTS*4; k++) begin : g_tx_steps
     gray_count_sync #(.WIDTH(8)) tx_step (
-      .src_clk(sram_clk), .src_rst(sram_count_rst), .src_increment(tx_events[k/2][k%2]),
+      .src_clk(sram_clk), .src_rst(sram_count_rst), .src_increment(tx_events[k/4][k%4]),
       .dst_clk(core_clk), .dst_rst(log_rst), .dst_count(mac_steps[k]));
   end
 
@@ -603,7 +608,7 @@ module reg_block #(
     for (genvar k = 0; k < 6; k++) begin : g_rx_steps
       gray_count_sync #(.WIDTH(8)) rx_step (
         .src_clk(rx_clk[p]), .src_rst(rx_count_rst[p]), .src_increment(rx_events[p][k]),
-        .dst_clk(core_clk), .dst_rst(log_rst), .dst_count(mac_steps[PORTS*2 + 6*p + k]));
+        .dst_clk(core_clk), .dst_rst(log_rst), .dst_count(mac_steps[PORTS*4 + 6*p + k]));
     end
   end
 
@@ -625,12 +630,21 @@ module reg_block #(
     end
   end
 
-  // bank request registered after the address decode
+  // bank request, two cycles after the access
   always_ff @(posedge reg_clk or posedge reg_rst)
-    if (reg_rst) bank_start <= 1'b0;
-    else         bank_start <= access_start && !access_write && target == TARGET_CORE;
+    if (reg_rst) begin
+      decode_start <= 1'b0;
+      bank_start   <= 1'b0;
+    end else begin
+      decode_start <= access_start && !access_write && target == TARGET_CORE;
+      bank_start   <= decode_start;
+    end
 
-  always_ff @(posedge reg_clk) bank_request <= bank_index;
+  always_ff @(posedge reg_clk) begin
+    decode_base   <= bank_base;
+    decode_offset <= offset;
+    bank_request  <= decode_base + 8'(decode_offset);
+  end
 
   counter_bank #(.COUNTERS(CORE_COUNTERS), .REMOTE_COUNTERS(MAC_COUNTERS),
                  .STATUS_WORDS(CORE_STATUS)) core_bank (
@@ -702,6 +716,12 @@ module reg_block #(
   logic [5:0][31:0]  age_slot_id;
   logic [5:0][9:0]   age_slot_page;
   logic [5:0][14:0]  age_slot_age;
+  logic [5:0]        age_slot_orphan;
+  logic [5:0]        age_slot_fresh;
+  logic [5:0]        orphan_write;
+  logic [5:0][9:0]   orphan_page;
+  logic [5:0]        orphan_value;
+  logic [5:0]        orphan_read;
 
   logic [17:0]       slot_valid;
   logic [17:0]       slot_held;
@@ -717,28 +737,39 @@ module reg_block #(
   logic              core_log_valid;
   log_entry_t        core_log_entry;
   logic              core_log_ready;
-  logic              log_full;
-  logic              log_full_at_core;
-  logic              log_stalled;
-  logic [17:0]       lost;
-  logic [17:0]       lost_stage;
+  logic [11:0]       lost;
+  logic [11:0]       lost_stage;
   logic [31:0]       lost_total;
 
   reset_sync log_reset (.clk(core_clk), .arst(reg_rst), .rst(log_rst));
 
-  // Age reports are offered only while the age slot is empty and no report
-  // is in the stage ahead of this block, so none is lost while the log has
-  // room. Once the log is full and the crossing backs up, every report is
-  // taken and counted as lost, to avoid holding back the held-page count.
-  // The stall is registered to keep the crossing's full flag off the path to
-  // the age units, which run across the die.
-  always_ff @(posedge core_clk or posedge log_rst)
-    if (log_rst) log_stalled <= 1'b0;
-    else         log_stalled <= log_full_at_core && core_log_valid && !core_log_ready;
-
+  // An age report is taken only into an empty slot, so a full log holds
+  // the reports back in the age units, which offer them again on a later
+  // pass. The ready signals therefore depend on flip-flops of this block
+  // only and never on the crossing.
   always_comb
     for (int n = 0; n < LINKS; n++)
-      aged_ready[n] = (!age_slot_valid[n] && !aged_valid[n]) || log_stalled;
+      aged_ready[n] = !age_slot_valid[n] && !aged_valid[n];
+
+  // orphan head pages, to tell an orphan's age report from one of ID 0
+  always_ff @(posedge core_clk or posedge core_rst)
+    if (core_rst) orphan_write <= '0;
+    else          orphan_write <= insert_accepted;
+
+  always_ff @(posedge core_clk)
+    for (int n = 0; n < LINKS; n++) begin
+      orphan_page[n]  <= insert[n].head_page;
+      orphan_value[n] <= !insert[n].id_valid;
+    end
+
+  for (genvar n = 0; n < LINKS; n++) begin : g_orphan_map
+    logic orphan_map [1024];
+
+    always_ff @(posedge core_clk) begin
+      if (orphan_write[n]) orphan_map[orphan_page[n]] <= orphan_value[n];
+      orphan_read[n] <= orphan_map[aged_page[n]];
+    end
+  end
 
   function automatic logic [3:0] error_code(dir_insert_t entry);
     if (!entry.id_valid)                  return 4'd8;
@@ -776,14 +807,14 @@ module reg_block #(
       slot_valid[12+n]  = age_slot_valid[n];
       slot_held[2*n]    = slot_recent[2*n] && insert_slot_repeats[n] != 8'hFF;
       slot_held[2*n+1]  = slot_recent[2*n+1] && event_slot_repeats[n] != 8'hFF;
-      slot_held[12+n]   = 1'b0;
+      slot_held[12+n]   = age_slot_fresh[n];
     end
 
     turn_link  = slot_turn >= 5'd12 ? 3'(slot_turn - 5'd12) : slot_turn[3:1];
     turn_entry = '0;
     turn_entry.link = turn_link;
     if (slot_turn >= 5'd12) begin
-      turn_entry.code = 4'd11;
+      turn_entry.code = age_slot_orphan[turn_link] ? 4'd12 : 4'd11;
       turn_entry.id   = age_slot_id[turn_link];
       turn_entry.page = age_slot_page[turn_link];
       turn_entry.age  = age_slot_age[turn_link];
@@ -854,6 +885,7 @@ module reg_block #(
       event_slot_valid    <= '0;
       event_slot_repeats  <= '0;
       age_slot_valid      <= '0;
+      age_slot_fresh      <= '0;
       lost                <= '0;
     end else
       for (int n = 0; n < LINKS; n++) begin
@@ -874,10 +906,10 @@ module reg_block #(
         if (event_merge[n]) event_slot_repeats[n] <= event_slot_repeats[n] + 1'b1;
 
         if (age_store[n]) age_slot_valid[n] <= 1'b1;
+        age_slot_fresh[n] <= age_store[n];
 
         lost[2*n]   <= insert_hit[n] && !insert_store[n] && !insert_merge[n];
         lost[2*n+1] <= link_event[n] && !event_store[n] && !event_merge[n];
-        lost[12+n]  <= aged_valid[n] && !age_store[n];
       end
 
   always_ff @(posedge core_clk)
@@ -892,6 +924,7 @@ module reg_block #(
         age_slot_page[n] <= aged_page[n];
         age_slot_age[n]  <= aged_age[n];
       end
+      if (age_slot_fresh[n]) age_slot_orphan[n] <= orphan_read[n];
     end
 
   // losses, counted one stage after the slots
@@ -941,12 +974,4 @@ module reg_block #(
       log_id_reg  <= log_entry_valid ? log_entry[56:25] : 32'h0;
       log_age_reg <= log_entry_valid ? log_entry[14:0]  : 15'h0;
     end
-
-  // log full, registered before its synchronizer
-  always_ff @(posedge reg_clk or posedge reg_rst)
-    if (reg_rst) log_full <= 1'b0;
-    else         log_full <= !log_cross_ready;
-
-  sync_bit #(.STAGES(2)) log_full_sync (
-    .clk(core_clk), .rst(log_rst), .d(log_full), .q(log_full_at_core));
 endmodule

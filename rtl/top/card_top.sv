@@ -500,7 +500,6 @@ module card_top
   logic         [PORTS-1:0] rx_in_reset;
   logic         [PORTS-1:0][5:0]  rx_events;
   logic         [PORTS-1:0][3:0]  tx_events;
-  logic         [PORTS-1:0][1:0]  tx_counter_events;
   logic         [PORTS-1:0][47:0] mac_address;
   logic         [PORTS-1:0][31:0] ip_address;
 
@@ -576,10 +575,6 @@ module card_top
       .rx_in_reset      (rx_in_reset[p]),
       .rx_events        (rx_events[p]),
       .tx_events        (tx_events[p]));
-
-    // LOST_REPLIES and PARITY_REPLIES (tx_events bits 2 and 3) wait for their
-    // counters in the register block.
-    assign tx_counter_events[p] = tx_events[p][1:0];
 
     // The MAC carries the journal tag in bits 22:16 of descriptor word 0 and
     // the engine takes it from bits 22:16 of request word 0, which the
@@ -801,6 +796,14 @@ module card_top
     assign phy_mdio[p] = mdio_enable[p] ? mdio_out[p] : 1'bz;
   end
 
+  // The transmit events pass a stage, because the register block's step
+  // counters sit far from the MACs.
+  logic [PORTS-1:0][3:0] tx_events_stage;
+
+  always_ff @(posedge sram_clock or posedge sram_rst)
+    if (sram_rst) tx_events_stage <= '0;
+    else          tx_events_stage <= tx_events;
+
   reg_block registers (
     .reg_clk            (reg_clock),
     .reg_rst            (reg_rst),
@@ -843,7 +846,7 @@ module card_top
     .port_events        (port_events_stage),
     .outstanding        (outstanding),
     .sram_clk           (sram_clock),
-    .tx_events          (tx_counter_events),
+    .tx_events          (tx_events_stage),
     .window_read        (window_read),
     .window_address     (window_address),
     .window_done        (window_done),

@@ -70,7 +70,7 @@ module reg_block_tb;
   logic [5:0]              insert_accepted = '0;
   port_events_t [1:0]      port_events = '0;
   logic [1:0][4:0]         outstanding = '0;
-  logic [1:0][1:0]         tx_events = '0;
+  logic [1:0][3:0]         tx_events = '0;
   logic [1:0][5:0]         rx_events = '0;
   logic [2:0]              window_read;
   logic [19:0]             window_address;
@@ -234,13 +234,14 @@ module reg_block_tb;
   // Each link reports as the age unit does, one register stage ahead of the
   // block, and never while its own output still holds a report.
   bit              age_drive;
+  bit              age_manual;
   logic [5:0]      age_output = '0;
   logic [5:0]      age_taken = '0;
   logic [5:0][9:0] age_output_page;
   int              age_sent [6];
   int              age_dropped;
 
-  always @(negedge core_clk) begin
+  always @(negedge core_clk) if (!age_manual) begin
     for (int n = 0; n < LINKS; n++) begin
       aged_valid[n] = age_output[n];
       aged_page[n]  = age_output_page[n];
@@ -248,7 +249,7 @@ module reg_block_tb;
       aged_age[n]   = 15'(1000 * n + int'(age_output_page[n]));
       age_output[n] = age_taken[n];
       age_output_page[n] = 10'(age_sent[n] - 1);
-      if (aged_valid[n] && dut.slot_valid[12+n] && !dut.log_stalled) age_dropped++;
+      if (aged_valid[n] && dut.slot_valid[12+n]) age_dropped++;
     end
     #1;
     for (int n = 0; n < LINKS; n++) begin
@@ -513,10 +514,12 @@ module reg_block_tb;
 
     // unused and read-only addresses
     write_registers(0, '{32'h0, 32'h1234_5678, 32'h0300, 32'h1}, ok);
-    read_registers(0, '{32'h0, 32'hF, 32'h0013, 32'h0114, 32'h01C0, 32'h0240, 32'hFFFF, 32'h0210},
+    read_registers(0, '{32'h0, 32'hF, 32'h0013, 32'h0114, 32'h01C0, 32'h0240, 32'hFFFF, 32'h0212,
+                         32'h0232, 32'h021F},
                    values, ok);
     check(ok && same(values, '{32'h524F_4236, 32'hDEAD_BEEF, 32'hDEAD_BEEF, 32'hDEAD_BEEF,
-                             32'hDEAD_BEEF, 32'hDEAD_BEEF, 32'hDEAD_BEEF, 32'hDEAD_BEEF}),
+                             32'hDEAD_BEEF, 32'hDEAD_BEEF, 32'hDEAD_BEEF, 32'hDEAD_BEEF,
+                             32'hDEAD_BEEF, 32'hDEAD_BEEF}),
           $sformatf("unused addresses: %s", show(values)));
 
     // counters in the core, SRAM and receive domains
@@ -543,9 +546,21 @@ module reg_block_tb;
       begin
         repeat (4) begin
           @(negedge sram_clk);
-          tx_events[1] = 2'b11;
+          tx_events[1][1:0] = 2'b11;
           @(negedge sram_clk);
-          tx_events[1] = 2'b00;
+          tx_events[1][1:0] = 2'b00;
+        end
+      end
+      begin
+        // status-4 and status-5 replies, a different count on each bit
+        for (int k = 0; k < 3; k++) begin
+          @(negedge sram_clk);
+          tx_events[1][2] = k < 2;
+          tx_events[1][3] = 1'b1;
+          tx_events[0][3] = k == 0;
+          @(negedge sram_clk);
+          tx_events[1][3:2] = 2'b00;
+          tx_events[0][3]   = 1'b0;
         end
       end
       begin
@@ -559,10 +574,12 @@ module reg_block_tb;
     join
     #500000;
     read_registers(0, '{32'h0163, 32'h0101, 32'h01AF, 32'h0148, 32'h0201, 32'h0226, 32'h022C,
-                         32'h022D, 32'h0208, 32'h0209, 32'h020A, 32'h020E, 32'h020F, 32'h0164},
+                         32'h022D, 32'h0208, 32'h0209, 32'h020A, 32'h020E, 32'h020F, 32'h0164,
+                         32'h0230, 32'h0231, 32'h0210, 32'h0211, 32'h020C, 32'h020D},
                    values, ok);
     check(ok && same(values, '{32'd5, 32'd2, 32'd7, 32'd100, 32'd3, 32'd3, 32'd4, 32'd4,
-                             32'd6, 32'd6, 32'd0, 32'd6, 32'd6, 32'd0}),
+                             32'd6, 32'd6, 32'd0, 32'd6, 32'd6, 32'd0,
+                             32'd2, 32'd3, 32'd0, 32'd1, 32'd0, 32'd0}),
           $sformatf("counters: %s", show(values)));
 
     // status words
@@ -717,43 +734,66 @@ module reg_block_tb;
             && values[10] > 0, $sformatf("saturated burst: %s", show(values)));
     end
 
-    // age reports fill the log without a loss, then are counted as lost
+    // age reports wait while the log is full, and each is logged once
     begin
       values_t addresses;
       values_t entries;
       int      next_page [6];
       bit      in_order = 1;
-      bit      all_ready;
       int      sent_before;
       int      sent_total;
+      int      held_cycles = 0;
       logic [31:0] lost_before;
+
+      // every head page inserted with an ID and no flag, which logs nothing
+      for (int page = 0; page < 1024; page++) begin
+        @(negedge core_clk);
+        for (int n = 0; n < LINKS; n++) begin
+          insert[n]           = '0;
+          insert[n].id_valid  = 1'b1;
+          insert[n].head_page = 10'(page);
+        end
+        insert_accepted = '1;
+      end
+      @(negedge core_clk);
+      insert_accepted = '0;
+
       read_registers(0, '{32'hB}, values, ok);
       lost_before = values[0];
       sent_before = age_sent.sum();
       age_drive = 1;
       #(3000 * 11112);
-      all_ready = &aged_ready;
-      age_drive = 0;
-      #(10 * 11112);
-      sent_total = age_sent.sum() - sent_before;
-      check(all_ready, "age reports taken once the log is full");
-      check(age_dropped == 0, $sformatf("%0d age reports lost with the log not full", age_dropped));
+      repeat (100) begin
+        @(negedge core_clk);
+        if (aged_ready == '0) held_cycles++;
+      end
+      check(held_cycles == 100, $sformatf("age reports held back by a full log in %0d of 100 cycles",
+                                          held_cycles));
       read_registers(0, '{32'h6}, values, ok);
       check(ok && values[0] == 32'd513, $sformatf("log level %0d after the age burst", values[0]));
+
+      // read out while reports keep coming, then drain
       for (int i = 0; i < 21; i++) begin
         addresses.push_back(32'h7);
         addresses.push_back(32'h9);
         addresses.push_back(32'hA);
       end
-      repeat (30) begin
+      for (int round = 0; round < 80; round++) begin
+        int found = 0;
+        if (round == 20) age_drive = 0;
         read_registers(0, addresses, values, ok);
         for (int i = 0; i + 2 < values.size(); i += 3)
           if (values[i] != 32'h0) begin
             entries.push_back(values[i]);
             entries.push_back(values[i + 1]);
             entries.push_back(values[i + 2]);
+            found++;
           end
+        if (round > 20 && found == 0) break;
       end
+      sent_total = age_sent.sum() - sent_before;
+      $display("%0d age reports taken and %0d logged around a full log", sent_total, entries.size() / 3);
+
       for (int i = 0; i + 2 < entries.size(); i += 3) begin
         automatic int n = int'(entries[i][27:24]);
         if (entries[i][31:28] != 4'd11 || n >= LINKS || entries[i][23:10] != 0
@@ -767,13 +807,66 @@ module reg_block_tb;
           next_page[n]++;
         end
       end
-      check(in_order && entries.size() / 3 >= 513 + 15,
-            $sformatf("%0d age entries, every link in order from page 0", entries.size() / 3));
+      check(age_dropped == 0, $sformatf("%0d age reports offered to a full slot", age_dropped));
+      check(in_order && entries.size() / 3 == sent_total && sent_total > 513 + 20 * 21 - 60,
+            $sformatf("%0d age entries of %0d reports taken, every link in order from page 0",
+                      entries.size() / 3, sent_total));
       read_registers(0, '{32'h6, 32'hB}, values, ok);
       check(ok && values[0] == 32'd0, "log empty after the age entries");
-      check(ok && values[1] - lost_before == 32'(sent_total - entries.size() / 3),
-            $sformatf("%0d age reports lost, %0d sent, %0d logged", values[1] - lost_before, sent_total,
-                      entries.size() / 3));
+      check(ok && values[1] == lost_before,
+            $sformatf("%0d entries lost during the age reports", values[1] - lost_before));
+    end
+
+    // an orphan's age report has its own code, also beside a real ID 0
+    begin
+      values_t entries;
+      @(negedge core_clk);
+      insert = '0;
+      insert[2].head_page = 10'd900;
+      insert[3].id_valid  = 1'b1;
+      insert[3].head_page = 10'd901;
+      insert[4].head_page = 10'd902;
+      insert_accepted     = 6'b011100;
+      @(negedge core_clk);
+      insert[4].id_valid  = 1'b1;
+      insert[4].l1id      = 32'h55;
+      insert_accepted     = 6'b010000;
+      @(negedge core_clk);
+      insert          = '0;
+      insert_accepted = '0;
+
+      age_manual = 1;
+      wait (aged_ready[4:2] == 3'b111);
+      @(negedge core_clk);
+      for (int n = 2; n <= 4; n++) begin
+        aged_valid[n] = 1'b1;
+        aged_page[n]  = 10'(898 + n);
+        aged_id[n]    = n == 4 ? 32'h55 : 32'h0;
+        aged_age[n]   = 15'(4000 + n);
+      end
+      @(negedge core_clk);
+      aged_valid = '0;
+      age_manual = 0;
+      #2000000;
+      for (int i = 0; i < 6; i++) begin
+        entries.push_back(32'h7);
+        entries.push_back(32'h9);
+        entries.push_back(32'hA);
+      end
+      read_registers(0, entries, values, ok);
+      begin
+        logic [95:0] logged [$];
+        for (int i = 0; ok && i + 2 < values.size(); i += 3)
+          if (values[i] != 32'h0) logged.push_back({values[i], values[i + 1], values[i + 2]});
+        logged.sort();
+        check(ok && logged.size() == 5
+              && logged[0] == {4'd8, 4'd2, 24'h0, 32'h0, 32'h0}
+              && logged[1] == {4'd8, 4'd4, 24'h0, 32'h0, 32'h0}
+              && logged[2] == {4'd11, 4'd3, 14'h0, 10'd901, 32'h0, 32'd4003}
+              && logged[3] == {4'd11, 4'd4, 14'h0, 10'd902, 32'h55, 32'd4004}
+              && logged[4] == {4'd12, 4'd2, 14'h0, 10'd900, 32'h0, 32'd4002},
+              $sformatf("orphan age reports: %s", show(values)));
+      end
     end
 
     // PHY resets follow PHY_CONTROL and no domain reset

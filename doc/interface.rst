@@ -287,7 +287,10 @@ reply. A status-4 reply is a single datagram of the five header words with
 datagram index 0, count 1 and total 0. Header words 1 and 2 are zero when
 the request did not carry them. It is sent within 500 us after the
 reset that ended the job is released, after any datagrams of the cut reply
-that had already left, and no datagram of the cut reply follows it. Status 5
+that had already left, and no datagram of the cut reply follows it. A clear
+answered with status 4 may have been applied to some or all of its IDs.
+Sending it again is safe, because an ID that is no longer held is reported
+as not found. Status 5
 is carried in the header of the last datagram of the reply. Each port holds
 at most 32 messages of UDP port 50000 whose replies have not been sent. A
 further message is dropped without a reply and counted in UDP_DROPS. A reply

@@ -232,7 +232,9 @@ package card_bench_pkg;
       if (verbose) $display("%t reply port %0d tag %08h status %0d words %0d", $realtime, item.port,
                             item.tag, item.status, item.reply.size());
       if (data && item.kind != MSG_BAD && outstanding[port] > 0) outstanding[port]--;
-      if (item.kind == MSG_CLEAR && item.status != ST_DONE) model.clear_settled(item);
+      // A clear answered with status 4 may have run in part, so it stays open
+      if (item.kind == MSG_CLEAR && item.status != ST_DONE && item.status != ST_LOST)
+        model.clear_settled(item);
       case (item.status)
         ST_BUSY: begin
           busy_replies++;

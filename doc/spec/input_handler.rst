@@ -11,8 +11,9 @@ handler takes the words of the receive FIFO, checks each fragment, gives it
 pages from its own free-page FIFO, and sends its words as a write stream to
 the SRAM controller. When a fragment ends, its directory insert is queued and
 held back until the SRAM controller reports that the fragment's last word is
-written. The write path carries the write stream through a 512 x 52
-asynchronous FIFO and returns the count of written fragments in Gray code.
+written. The write path carries the write stream through a register stage, a
+512 x 52 asynchronous FIFO and a second register stage, and returns the count
+of written fragments in Gray code.
 
 A fragment takes its first page at BOF and a further page when its words 512,
 1024 and 1536 arrive, so it holds between one and four pages. Word *i* of a
@@ -52,12 +53,14 @@ The ports of ``write_path`` are listed below.
 Port               Width   Domain Function
 ================== ======= ====== ==============================================
 core_word          52      core   Write stream from the input handler
-core_valid/ready   1, 1    core   Handshake, ready is low while either side is
-                                  in reset and in the cycle of the pulse
+core_valid/ready   1, 1    core   Handshake, ready is a flip-flop and is low
+                                  while either side is in reset and in the
+                                  cycle of the pulse
 written_count      16      core   Fragments whose last word is written
 write_path_reset   1       core   Pulse once both sides are out of reset
-sram_word          52      SRAM   Write stream to the SRAM controller
-sram_valid/ready   1, 1    SRAM   Handshake
+sram_word          52      SRAM   Write stream to the SRAM controller, from
+                                  flip-flops
+sram_valid/ready   1, 1    SRAM   Handshake, valid is a flip-flop
 sram_last_written  1       SRAM   Pulse from the SRAM controller per last word
 ================== ======= ====== ==============================================
 
@@ -118,13 +121,12 @@ while the write stream is ready. ``wr_valid`` is a flip-flop loaded from the
 next buffer count, because it runs to the write path, and its timing is
 unchanged.
 
-Two readies between the link units are still logic rather than flip-flops.
+One ready between the link units is still logic rather than a flip-flop.
 ``rx_ready`` is decided from the tag of the receive word, which comes from
 the output register of the receive FIFO, and returns to that FIFO's read
 logic. A register stage there would let the handler take words after the
 point at which the write-path reset and page checks of section 4.6 stop it.
-``core_ready`` of the write path is the FIFO's full flag and the reset holds,
-all flip-flops, combined in two gates.
+``wr_ready`` comes from a flip-flop of the write path (section 4.6).
 
 At its end a fragment enters a 16-entry insert queue held in distributed RAM.
 Fragments are numbered 1, 2, 3 and so on in the order of their last words,
@@ -145,6 +147,27 @@ EBR blocks in the 512 x 36 organisation. The SRAM controller pulses
 pulses into the core, and the count reaches ``written_count`` through two
 more registers.
 
+The floorplan keeps each write FIFO's block RAMs beside its SRAM controller,
+which can be across the die from the link's input handler. A register stage
+(``flush_skid``) is therefore placed on each side of the FIFO, so that no
+logic path runs from the FIFO's flags or block RAM output into another unit.
+Each stage is a skid buffer of two words with a registered ready and passes
+one word per cycle. The stages and their latencies are listed below.
+
+============ ======= ====================================== ==================
+Stage        Clock   Between                                Added latency
+============ ======= ====================================== ==================
+core_stage   core    ``core_word`` and the FIFO write       1 core cycle
+sram_stage   SRAM    FIFO read word and ``sram_word``       1 SRAM cycle
+============ ======= ====================================== ==================
+
+``core_ready`` is the registered ready of the core stage. It is loaded one
+cycle ahead from the next state of the hold registers, so it follows the same
+cycles as before the stage was added. The core stage takes a word without
+waiting for the FIFO and holds up to two words while the FIFO is full or
+still leaving its reset. A written fragment is confirmed one core cycle and
+one SRAM cycle later than without the stages.
+
 The FIFO and both ends of the count form one reset unit. A reset of the SRAM
 domain clears the SRAM end of the count at once and reaches the core side
 through a synchronizer, which holds the core end. A core reset reaches the SRAM
@@ -156,6 +179,19 @@ that time. The core side is released once the SRAM side is, and
 ``write_path_reset`` then pulses for one cycle. ``core_ready`` stays low from
 the reset until the cycle after the pulse, so every word taken before the pulse
 belongs to the old count and every word taken after it to the new one.
+
+Both stages are flushed synchronously while their side is held, and cleared
+by their own asynchronous reset. The core stage is flushed while
+``core_hold``, ``core_hold_previous`` or ``write_path_reset`` is high. A word
+that waited in it through an SRAM reset would otherwise enter the FIFO once
+the FIFO reopens, under the new count, and its last word could confirm the
+next fragment before that fragment's data is written. The SRAM stage is
+flushed from the cycle before ``sram_hold`` rises until it falls, and it takes
+no word from the FIFO during that time. Its flush starts one cycle ahead so
+that, after a core reset, the controller takes its last word no later than it
+did without the stage. Its last-word pulse therefore still arrives at most
+five cycles after the hold rises, well inside the hold, and SETTLE_CYCLES is
+unchanged. A word flushed from the SRAM stage never reaches the controller.
 
 A reset of the SRAM side clears the count source while the core side still
 runs, so the synchronized count can be corrupt for a cycle before the core
@@ -172,6 +208,12 @@ inserted without waiting, though it keeps its number for the new count. The
 figures are taken in the pulse cycle and the queue is then walked one entry per
 cycle, so the handler takes no receive word and releases no insert for 17
 cycles from the pulse.
+
+A core reset of one or two core cycles can end before the SRAM side has
+raised its hold. The core side then pulses once at its own release and once
+more when the SRAM hold ends, and the handler treats the two pulses as two
+resets. The reset tree holds the write path's core reset for at least four
+core cycles, so this is seen only in the unit testbench.
 
 4.7 Back-pressure and events
 ----------------------------
@@ -194,9 +236,9 @@ which an insert waits on the directory. The other event bits are driven low.
 
 Each unit was synthesized alone with ``synth_ecp5 -nowidelut`` and placed and
 routed out of context, the input handler at 120 MHz and the write path at
-120 MHz for the core clock and 167 MHz for the SRAM clock. The results before
-and after the registered ``wr_valid`` are given below. The write path was not
-changed and was run once on the same tree.
+120 MHz for the core clock and 167 MHz for the SRAM clock. The results for
+the input handler before and after the registered ``wr_valid``, and for the
+write path before and after its two register stages, are given below.
 
 =============== ====== ====== ========= ========== ===== ====== =================
 Unit            LUT4   CCU2C  Logic     Flip-flops EBR   DPR16  Fmax
@@ -206,7 +248,9 @@ input_handler   565    126    1073      625        1     24     144.6 MHz
 (before)
 input_handler   569    126    1077      626        1     24     148.4 MHz
 write_path      164    31     252       245        2     0      251.6 MHz (core),
-                                                                284.3 MHz (SRAM)
+(before)                                                        284.3 MHz (SRAM)
+write_path      277    31     365       459        2     0      248.5 MHz (core),
+                                                                182.7 MHz (SRAM)
 =============== ====== ====== ========= ========== ===== ====== =================
 
 The logic cells are the LUT positions that nextpnr reports, including the
@@ -214,6 +258,15 @@ carry chains and the distributed RAM. Each figure is from one placement with
 the default seed. The critical path of the input handler runs from the
 free-page FIFO's EBR output through the page select into the current-page
 register.
+
+The write path was also placed with seed 2, which gave 242.9 MHz (core) and
+268.0 MHz (SRAM) before the stages and 234.1 MHz and 185.6 MHz after them.
+Before the stages the FIFO's block RAM output ran straight to the
+``sram_word`` port, which is not timed out of context. Its path now ends in
+the SRAM stage and sets the SRAM clock figure. The block RAM has no output
+register, so 4.26 ns of the 5.5 ns path is its clock-to-output delay. On the
+card this path replaces the longer one from the block RAM into the SRAM
+controller.
 
 4.9 Unit testbenches
 --------------------
@@ -234,14 +287,22 @@ cycle after the refill.
 The testbench ``write_path_tb`` runs the write path on drifting clocks with a
 model of the controller's last-word latency, resets the core side, the SRAM
 side, both together and the SRAM side twice in a row, 24 times in
-mid-traffic, and pushes a word in the first cycle after each reset. It checks
-one pulse per reset, a count that never runs ahead of the last words written
-since the pulse and never falls before the pulse, a count that settles at the
-right value, words in order and never duplicated, and no handshake during a
-reset.
+mid-traffic, and pushes a word in the first cycle after each reset. In 12 of
+these rounds the controller model stalls across the reset, so words wait in
+the SRAM stage through the hold. Eight more rounds hold a last word at
+``sram_word``, reset the core for one cycle and let the controller take the
+word zero to three SRAM cycles after the reset rises. Its last-word pulse
+then arrives after the hold if the settle time is too short. The testbench
+checks a pulse within 200 core cycles of every reset, a count that never runs ahead of the last words written since the
+pulse and never falls before the pulse, a count that settles at the right
+value, words in order and never duplicated, and no handshake during a reset.
+From the fifth SRAM edge after a reset rises, ``sram_valid`` must stay low
+until the pulse and no word accepted before the reset may reach the
+controller again.
 
 Each of the three unit testbenches is run once more on copies of its unit
-with a planted bug, twelve in all, among them an insert released before its
+with a planted bug, sixteen in all, among them an insert released before its
 count, a lost write flag dropped, a wrong page boundary, a count that follows
-the SRAM side through a reset, a capture one cycle early and a burst switch
-without its deselect cycle. Every planted bug makes its testbench fail.
+the SRAM side through a reset, a write-path stage that is not flushed on
+either side, a capture one cycle early and a burst switch without its
+deselect cycle. Every planted bug makes its testbench fail.

@@ -29,17 +29,41 @@ module write_path
   // ==========================================================================
   // Write FIFO
   // ==========================================================================
-  logic fifo_wr_ready;
-  logic fifo_rd_valid;
-  logic sram_hold;
-  logic sram_clear;
-  logic core_hold;
-  logic core_hold_previous;
-  logic core_clear;
+  logic       sram_hold;
+  logic       sram_hold_next;
+  logic       sram_clear;
+  logic       sram_hold_seen;
+  logic       core_hold;
+  logic       core_hold_previous;
+  logic       core_clear;
+  logic       core_open_next;
+  wr_word_t   fifo_wr_word;
+  logic       fifo_wr_valid;
+  logic       fifo_wr_ready;
+  wr_word_t   fifo_rd_word;
+  logic       fifo_rd_valid;
+  logic       fifo_rd_ready;
   logic [9:0] wr_level_unused;
   logic [9:0] rd_level_unused;
   logic       wr_in_reset_unused;
   logic       rd_in_reset_unused;
+
+  // A word left in the core stage across a hold would enter the FIFO under
+  // the new count, so the stage is flushed while the handler is held off.
+  assign core_open_next = !sram_hold_seen && !core_hold && !core_hold_previous;
+
+  flush_skid #(.WIDTH($bits(wr_word_t))) core_stage (
+    .clk         (core_clk),
+    .rst         (core_rst),
+    .flush       (core_hold || core_hold_previous || write_path_reset),
+    .accept_next (core_open_next),
+    .in_valid    (core_valid),
+    .in_data     (core_word),
+    .in_ready    (core_ready),
+    .out_valid   (fifo_wr_valid),
+    .out_data    (fifo_wr_word),
+    .out_ready   (fifo_wr_ready)
+  );
 
   async_fifo #(
     .WIDTH      ($bits(wr_word_t)),
@@ -47,22 +71,35 @@ module write_path
   ) write_fifo (
     .wr_clk      (core_clk),
     .wr_rst      (core_rst),
-    .wr_valid    (core_valid && core_ready),
-    .wr_data     (core_word),
+    .wr_valid    (fifo_wr_valid),
+    .wr_data     (fifo_wr_word),
     .wr_ready    (fifo_wr_ready),
     .wr_level    (wr_level_unused),
     .wr_in_reset (wr_in_reset_unused),
     .rd_clk      (sram_clk),
     .rd_rst      (sram_rst),
     .rd_valid    (fifo_rd_valid),
-    .rd_data     (sram_word),
-    .rd_ready    (sram_ready && !sram_hold),
+    .rd_data     (fifo_rd_word),
+    .rd_ready    (fifo_rd_ready),
     .rd_level    (rd_level_unused),
     .rd_in_reset (rd_in_reset_unused)
   );
 
-  assign sram_valid = fifo_rd_valid && !sram_hold;
-  assign core_ready = fifo_wr_ready && !core_hold && !core_hold_previous && !write_path_reset;
+  // The SRAM stage is flushed from one cycle ahead of sram_hold, so after a
+  // core reset the controller takes no word later than it did without the
+  // stage and every last-word pulse still falls inside the settle window.
+  flush_skid #(.WIDTH($bits(wr_word_t))) sram_stage (
+    .clk         (sram_clk),
+    .rst         (sram_rst),
+    .flush       (sram_hold || sram_hold_next),
+    .accept_next (!sram_hold_next),
+    .in_valid    (fifo_rd_valid),
+    .in_data     (fifo_rd_word),
+    .in_ready    (fifo_rd_ready),
+    .out_valid   (sram_valid),
+    .out_data    (sram_word),
+    .out_ready   (sram_ready)
+  );
 
   // ==========================================================================
   // SRAM side hold
@@ -77,6 +114,8 @@ module write_path
     .q   (core_reset_seen)
   );
 
+  assign sram_hold_next = core_reset_seen || (settle != 0);
+
   // sram_clear is a flip-flop of its own because it drives the asynchronous
   // clear of the count source
   always_ff @(posedge sram_clk or posedge sram_rst)
@@ -87,14 +126,13 @@ module write_path
     end else begin
       if (core_reset_seen)  settle <= ($clog2(SETTLE_CYCLES)+1)'(SETTLE_CYCLES);
       else if (settle != 0) settle <= settle - 1'b1;
-      sram_hold  <= core_reset_seen || (settle != 0);
-      sram_clear <= core_reset_seen || (settle != 0);
+      sram_hold  <= sram_hold_next;
+      sram_clear <= sram_hold_next;
     end
 
   // ==========================================================================
   // Written count
   // ==========================================================================
-  logic        sram_hold_seen;
   logic [15:0] count_synced;
   logic [15:0] count_delayed;
 

@@ -70,6 +70,7 @@ module write_path_tb;
       if (write_path_reset) begin
         pulses++;
         epoch++;
+        path_closed = 0;
         word_number = 0;
         lasts_this_epoch = 0;
         // push in the first cycle the path is open again
@@ -102,6 +103,8 @@ module write_path_tb;
   logic [3:0]  pulse_pipe;
   logic [3:0][15:0] pulse_epoch;
   int          valid_in_reset = 0;
+  bit          stall_sram = 0;
+  bit          take_now = 0;
 
   always @(posedge sram_clk or posedge sram_rst) begin
     if (sram_rst) begin
@@ -120,7 +123,7 @@ module write_path_tb;
         e = int'(pulse_epoch[3]);
         ref_count[e] = ref_count.exists(e) ? ref_count[e] + 1 : 1;
       end
-      sram_ready <= ($urandom_range(0, 4) != 0);
+      sram_ready <= take_now || (!stall_sram && ($urandom_range(0, 4) != 0));
     end
   end
 
@@ -155,6 +158,49 @@ module write_path_tb;
     end
 
   // ==========================================================================
+  // Stale words
+  // ==========================================================================
+  // A word taken before a reset may still reach the controller in the first
+  // SRAM cycles, while the reset crosses to the SRAM side. From the fifth SRAM
+  // edge on, sram_valid stays low until the pulse and no word of an earlier
+  // epoch may ever arrive again. The margin of two edges covers a core reset
+  // that rises in the same step as an SRAM edge.
+  localparam int RESET_GRACE = 5;
+
+  bit path_closed   = 0;
+  int reset_age     = RESET_GRACE;
+  int pending_floor = 0;
+  int epoch_floor   = 0;
+  int valid_in_hold = 0;
+  int stale_words   = 0;
+
+  always @(posedge core_rst or posedge sram_rst) begin
+    path_closed   = 1;
+    reset_age     = 0;
+    pending_floor = epoch + 1;
+  end
+
+  always @(posedge sram_clk) begin
+    if (reset_age < RESET_GRACE) begin
+      reset_age++;
+      if (reset_age == RESET_GRACE) epoch_floor = pending_floor;
+    end
+
+    if (path_closed && reset_age == RESET_GRACE && sram_valid && !sram_rst) begin
+      valid_in_hold++;
+      if (valid_in_hold < 5)
+        $display("FAIL %0t: sram_valid high between a reset and its pulse", $time);
+    end
+
+    if (sram_valid && sram_ready && !sram_rst && int'(sram_word.data[31:16]) < epoch_floor) begin
+      stale_words++;
+      if (stale_words < 5)
+        $display("FAIL %0t: word %08h of epoch %0d reached the controller after a reset into epoch %0d",
+                 $time, sram_word.data, sram_word.data[31:16], epoch_floor);
+    end
+  end
+
+  // ==========================================================================
   // Cases
   // ==========================================================================
   task automatic wait_pulse(input int limit, input string what);
@@ -179,6 +225,32 @@ module write_path_tb;
     #1 sram_rst = 1'b1;
     repeat (cycles) @(posedge sram_clk);
     #1 sram_rst = 1'b0;
+  endtask
+
+  // The controller stalls on a last word, the core is reset for one cycle,
+  // and the word is taken a set number of SRAM cycles after the reset rises.
+  // Its last-word pulse then arrives at the end of a short hold.
+  task automatic reset_core_at_last(input int delay);
+    stall_sram = 1;
+    forever begin
+      @(posedge sram_clk);
+      #1;
+      if (sram_valid && sram_word.last && !sram_ready) break;
+      take_now = !(sram_valid && sram_word.last);
+    end
+    take_now = 1'b0;
+
+    @(posedge core_clk);
+    #1 core_rst = 1'b1;
+    fork
+      begin @(posedge core_clk); #1 core_rst = 1'b0; end
+      begin
+        repeat (delay) @(posedge sram_clk);
+        #1 take_now = 1'b1;
+        @(posedge sram_clk);
+        #1 take_now = 1'b0;
+      end
+    join
   endtask
 
   task automatic drain_and_compare(input string what);
@@ -206,6 +278,14 @@ module write_path_tb;
       int kind;
       kind = round % 4;
       repeat ($urandom_range(50, 1500)) @(posedge core_clk);
+
+      // In every other group of four rounds the controller stalls across the
+      // reset, so that words wait in the SRAM stage through the hold.
+      if ((round / 4) % 2 == 1) begin
+        stall_sram = 1;
+        repeat ($urandom_range(2, 30)) @(posedge core_clk);
+      end
+
       case (kind)
         0: reset_sram($urandom_range(1, 10));
         1: reset_core($urandom_range(1, 10));
@@ -220,8 +300,19 @@ module write_path_tb;
         end
       endcase
       wait_pulse(200, $sformatf("one pulse after reset round %0d", round));
+      repeat ($urandom_range(0, 40)) @(posedge core_clk);
+      stall_sram = 0;
       repeat ($urandom_range(100, 800)) @(posedge core_clk);
       drain_and_compare($sformatf("reset round %0d", round));
+    end
+
+    for (int round = 0; round < 8; round++) begin
+      repeat ($urandom_range(50, 500)) @(posedge core_clk);
+      reset_core_at_last(round % 4);
+      wait_pulse(200, $sformatf("one pulse after last-word reset %0d", round));
+      stall_sram = 0;
+      repeat ($urandom_range(100, 400)) @(posedge core_clk);
+      drain_and_compare($sformatf("last-word reset %0d", round));
     end
 
     // words arrive in order, each at most once
@@ -244,6 +335,10 @@ module write_path_tb;
     check(count_ahead == 0, $sformatf("written_count ran ahead %0d times", count_ahead));
     check(ready_in_reset == 0, "core_ready low in reset and during the pulse");
     check(valid_in_reset == 0, "sram_valid low in reset");
+    check(valid_in_hold == 0, $sformatf("sram_valid high %0d times between a reset and its pulse",
+                                        valid_in_hold));
+    check(stale_words == 0, $sformatf("%0d words from before a reset reached the controller",
+                                      stale_words));
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0 || passed == 0) $fatal(1, "write_path_tb failed");
     $finish;

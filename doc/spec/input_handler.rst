@@ -99,7 +99,12 @@ at most 2048, and the page count follows from it.
 ---------
 
 The free-page FIFO holds 1024 page numbers in one EBR block in the 1024 x 18
-organisation, with its output register as the head of the FIFO. After a core
+organisation. The block's read data is loaded into a fabric register, which
+is the head of the FIFO and the only load of the block's data pins, because
+the read data arrives 4.3 ns after the clock without the block's own output
+register. A page returned into an empty FIFO is therefore offered three
+cycles after it arrives, one more than with the block output as the head.
+After a core
 reset it is refilled with pages 0 to 1023 in 1024 cycles (11.4 us), well
 inside the 22.8 us directory sweep, and ``init_done`` is then set. A page
 returned on ``free_page`` is written in the cycle it arrives and delays the
@@ -117,8 +122,10 @@ up to 1024 on every cycle once ``init_done`` is set.
 Each stored word is held for one cycle, so that ``last`` can be set on the
 final word when the end of the fragment arrives. Words then pass a two-word
 buffer to ``wr_word``, which lets the handler take one receive word per cycle
-while the write stream is ready. ``wr_valid`` is a flip-flop loaded from the
-next buffer count, because it runs to the write path, and its timing is
+while the write stream is ready. The two slots are loaded in turn and read in
+turn, so a slot's clock enable depends on the push alone, and ``wr_word`` is
+selected by the read slot. ``wr_valid`` is a flip-flop loaded from the next
+buffer count, because it runs to the write path, and its timing is
 unchanged.
 
 One ready between the link units is still logic rather than a flip-flop.
@@ -129,10 +136,32 @@ point at which the write-path reset and page checks of section 4.6 stop it.
 ``wr_ready`` comes from a flip-flop of the write path (section 4.6).
 
 At its end a fragment enters a 16-entry insert queue held in distributed RAM.
-Fragments are numbered 1, 2, 3 and so on in the order of their last words,
+The close is registered before the write, so the entry is written one cycle
+after the end word is taken. The full flag counts the fragment from the close
+itself, so back-pressure on the receive words is unchanged. The RAM is split
+into three column groups of 32, 32 and 30 bits. Each group has its own
+registered write enable and write slot and its own head register, which
+takes the entry at the head of the queue from the RAM while no insert is
+offered. The head registers drive ``insert`` and ``insert_pages``, so the
+release of an insert sets only ``insert_valid`` and the lost flag. Fragments
+are numbered 1, 2, 3 and so on in the order of their last words,
 modulo 2^16, and fragment k leaves the queue once written_count - k, modulo
 2^16, is below 2^15. The compare is registered, so the queue releases at most
-one insert every two cycles. A request that reaches the directory before the
+one insert every two cycles.
+
+The queue timing at the insert port is given below in core cycles. A
+fragment that waits on ``written_count`` sees no change, because its head
+entry is loaded long before its last word is written.
+
+=============================================== ========= ==========
+Step                                            Before    Now
+=============================================== ========= ==========
+End word taken to ``insert_valid``, no wait     2         4
+Minimum idle cycles between two inserts         0         1
+Count reaching the fragment to ``insert_valid`` 2         2
+=============================================== ========= ==========
+
+A request that reaches the directory before the
 insert gets the absent reply. The queue covers the write FIFO's delay: at line
 rate with fragments of 12 words the link ends 2.35 M fragments per second, and
 a write FIFO of 87 words (section 7.4) delays each by about 2.5 us, which
@@ -207,7 +236,12 @@ last words. A fragment that is open at the pulse is flagged when it ends and is
 inserted without waiting, though it keeps its number for the new count. The
 figures are taken in the pulse cycle and the queue is then walked one entry per
 cycle, so the handler takes no receive word and releases no insert for 17
-cycles from the pulse.
+cycles from the pulse. The walk compares each position with two limits taken
+into registers, the start of the unconfirmed fragments and the start of those
+still in the write buffer. The first limit is ready from the second position,
+and the first position uses the confirmed count alone, which is the only
+case in which it can be decided. A head entry that is already loaded takes
+its lost flag from the walk when it is released.
 
 A core reset of one or two core cycles can end before the SRAM side has
 raised its hold. The core side then pulses once at its own release and once
@@ -236,17 +270,22 @@ which an insert waits on the directory. The other event bits are driven low.
 
 Each unit was synthesized alone with ``synth_ecp5 -nowidelut`` and placed and
 routed out of context, the input handler at 120 MHz and the write path at
-120 MHz for the core clock and 167 MHz for the SRAM clock. The results for
-the input handler before and after the registered ``wr_valid``, and for the
-write path before and after its two register stages, are given below.
+120 MHz for the core clock and 167 MHz for the SRAM clock. The results of the
+input handler before and after the registered queue and free-page heads,
+and of the write path before and after its two register stages, are given
+below.
 
 =============== ====== ====== ========= ========== ===== ====== =================
 Unit            LUT4   CCU2C  Logic     Flip-flops EBR   DPR16  Fmax
                               cells
 =============== ====== ====== ========= ========== ===== ====== =================
 input_handler   565    126    1073      625        1     24     144.6 MHz
-(before)
+(earlier)
 input_handler   569    126    1077      626        1     24     148.4 MHz
+(before)
+input_handler   555    132    1081      748        1     24     167.8 MHz,
+                                                                158.8, 169.0
+                                                                (seeds 2, 3)
 write_path      164    31     252       245        2     0      251.6 MHz (core),
 (before)                                                        284.3 MHz (SRAM)
 write_path      277    31     365       459        2     0      248.5 MHz (core),
@@ -254,10 +293,19 @@ write_path      277    31     365       459        2     0      248.5 MHz (core)
 =============== ====== ====== ========= ========== ===== ====== =================
 
 The logic cells are the LUT positions that nextpnr reports, including the
-carry chains and the distributed RAM. Each figure is from one placement with
-the default seed. The critical path of the input handler runs from the
-free-page FIFO's EBR output through the page select into the current-page
-register.
+carry chains and the distributed RAM. The earlier figures are from one
+placement with the default seed, the last row also from seeds 2 and 3 of the
+same netlist. The unit stays above its 120 MHz target on every seed but
+misses the aim of 170 MHz on two seeds.
+
+Before the change the critical path ran from the free-page FIFO's EBR output
+(4.26 ns clock to output) through the page select into the current-page
+register, 6.74 ns. It now runs from a control flip-flop through the three
+LUT levels of ``rx_ready`` and three more into the clock enable of a
+write-buffer slot, 5.96 ns, of which 4.48 ns is routing. The worst path of seed 2
+is of the same kind. That of seed 3 computes the confirmed count of the
+write-path reset from ``head_distance`` in the pulse cycle. The handshake
+paths remain because ``rx_ready`` stays logic, as stated in 4.5.
 
 The write path was also placed with seed 2, which gave 242.9 MHz (core) and
 268.0 MHz (SRAM) before the stages and 234.1 MHz and 185.6 MHz after them.

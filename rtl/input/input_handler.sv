@@ -50,14 +50,19 @@ module input_handler
   // ==========================================================================
   // Free-page FIFO
   // ==========================================================================
-  logic [PAGE_BITS-1:0] free_memory [PAGES];
+  // The block RAM output feeds one register and nothing else, because its
+  // clock-to-out without the output register takes most of a cycle.
+  (* no_rw_check *) logic [PAGE_BITS-1:0] free_memory [PAGES];
   logic [PAGE_BITS:0]   free_write_pointer;
   logic [PAGE_BITS:0]   free_read_pointer;
   logic [PAGE_BITS:0]   free_count;
   logic [PAGE_BITS:0]   refill_page;
   logic                 refilling;
+  logic [PAGE_BITS-1:0] memory_page;
+  logic                 memory_page_valid;
   logic [PAGE_BITS-1:0] next_page;
   logic                 next_page_valid;
+  logic                 next_page_load;
   logic                 page_take;
   logic                 free_write;
   logic [PAGE_BITS-1:0] free_write_page;
@@ -66,14 +71,18 @@ module input_handler
   // returned pages win over the refill, which then waits a cycle
   assign free_write      = free_valid || refilling;
   assign free_write_page = free_valid ? free_page : refill_page[PAGE_BITS-1:0];
+  assign next_page_load  = memory_page_valid && (!next_page_valid || page_take);
   assign free_fetch      = (free_write_pointer != free_read_pointer)
-                           && (!next_page_valid || page_take);
+                           && (!memory_page_valid || next_page_load);
 
   always_ff @(posedge clk)
     if (free_write) free_memory[free_write_pointer[PAGE_BITS-1:0]] <= free_write_page;
 
   always_ff @(posedge clk)
-    if (free_fetch) next_page <= free_memory[free_read_pointer[PAGE_BITS-1:0]];
+    if (free_fetch) memory_page <= free_memory[free_read_pointer[PAGE_BITS-1:0]];
+
+  always_ff @(posedge clk)
+    if (next_page_load) next_page <= memory_page;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -82,13 +91,17 @@ module input_handler
       free_count         <= '0;
       refill_page        <= '0;
       refilling          <= 1'b1;
+      memory_page_valid  <= 1'b0;
       next_page_valid    <= 1'b0;
       init_done          <= 1'b0;
     end else begin
       if (free_write) free_write_pointer <= free_write_pointer + 1'b1;
       if (free_fetch) free_read_pointer  <= free_read_pointer + 1'b1;
 
-      if (free_fetch)     next_page_valid <= 1'b1;
+      if (free_fetch)          memory_page_valid <= 1'b1;
+      else if (next_page_load) memory_page_valid <= 1'b0;
+
+      if (next_page_load) next_page_valid <= 1'b1;
       else if (page_take) next_page_valid <= 1'b0;
 
       case ({free_write, page_take})
@@ -110,8 +123,12 @@ module input_handler
   // ==========================================================================
   // Write buffer, two words
   // ==========================================================================
+  // Slots are loaded in turn and never shifted, so a slot's clock enable
+  // depends on the push alone.
   wr_word_t   write_buffer [2];
   logic [1:0] write_count, write_next;
+  logic       write_in_slot;
+  logic       write_out_slot;
   logic       write_push;
   wr_word_t   write_push_word;
   logic       write_pop;
@@ -120,28 +137,29 @@ module input_handler
   wr_word_t   second_word;
 
   assign write_next  = write_count + {1'b0, write_push} - {1'b0, write_pop};
-  assign wr_word     = write_buffer[0];
-  assign second_word = write_buffer[1];
-  assign write_pop  = wr_valid && wr_ready;
-  assign write_room = (write_count != 2'd2);
+  assign wr_word     = write_buffer[write_out_slot];
+  assign second_word = write_buffer[!write_out_slot];
+  assign write_pop   = wr_valid && wr_ready;
 
   always_ff @(posedge clk) begin
-    case ({write_push, write_pop})
-      2'b10: write_buffer[write_count[0]] <= write_push_word;
-      2'b01: write_buffer[0] <= write_buffer[1];
-      2'b11:
-        if (write_count == 2'd1) write_buffer[0] <= write_push_word;
-        else begin
-          write_buffer[0] <= write_buffer[1];
-          write_buffer[1] <= write_push_word;
-        end
-      default: ;
-    endcase
+    if (write_push && !write_in_slot) write_buffer[0] <= write_push_word;
+    if (write_push &&  write_in_slot) write_buffer[1] <= write_push_word;
   end
 
   always_ff @(posedge clk or posedge rst)
-    if (rst) begin write_count <= '0;         wr_valid <= 1'b0;                end
-    else     begin write_count <= write_next; wr_valid <= write_next != 2'd0; end
+    if (rst) begin
+      write_count    <= '0;
+      wr_valid       <= 1'b0;
+      write_room     <= 1'b1;
+      write_in_slot  <= 1'b0;
+      write_out_slot <= 1'b0;
+    end else begin
+      write_count <= write_next;
+      wr_valid    <= write_next != 2'd0;
+      write_room  <= write_next != 2'd2;
+      if (write_push) write_in_slot  <= !write_in_slot;
+      if (write_pop)  write_out_slot <= !write_out_slot;
+    end
 
   // ==========================================================================
   // Fragment state
@@ -171,6 +189,7 @@ module input_handler
   logic [31:0]          data_elements;
   logic                 trailer_captured;
   logic                 trailer_bad;
+  logic [LEN_BITS:0]    trailer_expected;
   logic                 open_lost;
   logic                 walking;
   logic                 walk_done;
@@ -178,10 +197,14 @@ module input_handler
   // ==========================================================================
   // Insert queue state
   // ==========================================================================
-  queue_entry_t            queue_memory [QUEUE_SIZE];
+  localparam int ENTRY_BITS   = $bits(queue_entry_t);
+  localparam int QUEUE_GROUPS = 3;
+  localparam int GROUP_BITS   = 32;
+
   logic [QUEUE_LOG2:0]     queue_write_pointer;
   logic [QUEUE_LOG2:0]     queue_read_pointer;
   logic [QUEUE_LOG2:0]     queue_level;
+  logic [QUEUE_LOG2:0]     queue_stored;
   logic                    queue_full;
   logic [QUEUE_SIZE-1:0]   queue_lost;
   logic [QUEUE_LOG2:0]     release_count;
@@ -217,9 +240,18 @@ module input_handler
     end
   end
 
+  // The kept terms are decided beside rx_ready, so each enable is one gate
+  // behind the handshake.
+  (* keep *) logic close_if_accepted;
+  (* keep *) logic push_if_accepted;
+
+  assign close_if_accepted = open && (is_end || is_bof);
+  assign push_if_accepted  = open && (is_end || is_bof
+                                      || (is_data && !received[LEN_BITS-1] && held_valid));
+
   assign accept         = rx_valid && rx_ready;
   assign store_word     = accept && is_data && open && !received[LEN_BITS-1];
-  assign close_fragment = accept && open && (is_end || is_bof);
+  assign close_fragment = accept && close_if_accepted;
   assign open_fragment  = accept && is_bof;
   assign page_take      = open_fragment || (store_word && need_page);
 
@@ -259,23 +291,19 @@ module input_handler
 
   assign store_page = need_page ? next_page : current_page;
   assign queue_push = close_fragment;
-  assign write_push = close_fragment || (store_word && held_valid);
+  assign write_push = accept && push_if_accepted;
 
+  // A push without a held word is an empty fragment closing, so the held
+  // flag selects the fields and the close only sets last.
   always_comb begin
-    write_push_word = '0;
-    if (close_fragment) begin
-      write_push_word.last = 1'b1;
-      if (held_valid) begin
-        write_push_word.page   = held_page;
-        write_push_word.offset = held_offset;
-        write_push_word.data   = held_data;
-      end else
-        write_push_word.page   = pages[0];
-    end else begin
+    write_push_word      = '0;
+    write_push_word.last = close_fragment;
+    if (held_valid) begin
       write_push_word.page   = held_page;
       write_push_word.offset = held_offset;
       write_push_word.data   = held_data;
-    end
+    end else
+      write_push_word.page   = pages[0];
   end
 
   // ==========================================================================
@@ -323,9 +351,7 @@ module input_handler
 
       if (trailer_captured)
         trailer_bad <= (status_elements[31:LEN_BITS] != 0) || (data_elements[31:LEN_BITS] != 0)
-                       || ((LEN_BITS+1)'(header_length) != (LEN_BITS+1)'(ROD_MIN_WORDS)
-                           + (LEN_BITS+1)'(status_elements[LEN_BITS-1:0])
-                           + (LEN_BITS+1)'(data_elements[LEN_BITS-1:0]));
+                       || (trailer_expected != (LEN_BITS+1)'(data_elements[LEN_BITS-1:0]));
 
       // close, then open again on a BOF
       if (close_fragment) begin
@@ -351,6 +377,13 @@ module input_handler
       if (write_path_reset && open) open_lost <= 1'b1;
     end
 
+  // The data count that the trailer must hold is taken from the status count
+  // one cycle later, which is always before the trailer is checked, so the
+  // check is a compare without an adder. The sum wraps at 2^13 as before.
+  always_ff @(posedge clk)
+    trailer_expected <= (LEN_BITS+1)'(header_length) - (LEN_BITS+1)'(ROD_MIN_WORDS)
+                        - (LEN_BITS+1)'(status_elements[LEN_BITS-1:0]);
+
   // payload registers, no reset needed
   always_ff @(posedge clk) begin
     if (store_word) begin
@@ -363,16 +396,18 @@ module input_handler
       end
     end
 
-    if (store_word) begin
-      if (received == 1) begin
-        header_length <= rx_word.data[16 +: LEN_BITS];
-        status_index  <= rx_word.data[16 +: LEN_BITS] - LEN_BITS'(3);
-        data_index    <= rx_word.data[16 +: LEN_BITS] - LEN_BITS'(2);
-      end
-      if (received == 5) l1id <= rx_word.data;
-      if (received == status_index) status_elements <= rx_word.data;
-      if (received == data_index)   data_elements   <= rx_word.data;
+    // Header and trailer fields follow the receive word for as long as the
+    // count stands at their index, so their enables leave out the
+    // handshake. The count moves only when a data word at that index is
+    // taken, which makes that word the last one captured.
+    if (received == 1) begin
+      header_length <= rx_word.data[16 +: LEN_BITS];
+      status_index  <= rx_word.data[16 +: LEN_BITS] - LEN_BITS'(3);
+      data_index    <= rx_word.data[16 +: LEN_BITS] - LEN_BITS'(2);
     end
+    if (received == 5) l1id <= rx_word.data;
+    if (received == status_index) status_elements <= rx_word.data;
+    if (received == data_index)   data_elements   <= rx_word.data;
 
     if (open_fragment) begin
       current_page <= next_page;
@@ -384,24 +419,33 @@ module input_handler
   // ==========================================================================
   // Insert queue
   // ==========================================================================
-  logic         head_written;
-  logic         head_release;
-  logic [15:0]  head_distance;
-  queue_entry_t head_entry;
+  // queue_level counts fragments closed and not released, and gives the
+  // full flag and the walk. queue_stored counts those written to the queue
+  // RAM, one cycle after the close, and not released.
+  logic                  head_written;
+  logic                  head_release;
+  logic                  head_loaded;
+  logic [15:0]           head_distance;
+  logic [ENTRY_BITS-1:0] head_bits;
+  queue_entry_t          head_entry;
+  logic                  queue_push_stage;
 
   // Fragment k is written once written_count - k, modulo 2^16, is below 2^15.
   // The compare is registered, so it is ignored for one cycle after
-  // head_sequence moves, which limits inserts to one every two cycles. A
-  // fragment that was open at a write-path reset is already flagged lost and
-  // goes without waiting, but it keeps its number for the new count.
+  // head_sequence moves. A fragment that was open at a write-path reset is
+  // already flagged lost and goes without waiting, but it keeps its number
+  // for the new count.
   logic sequence_moved;
 
   assign head_distance = written_count - head_sequence;
-  assign head_entry    = queue_memory[queue_read_pointer[QUEUE_LOG2-1:0]];
-  assign head_release  = (queue_level != 0) && !write_path_reset && !walking
+  assign head_entry    = queue_entry_t'(head_bits);
+  assign head_loaded   = queue_group[0].loaded;
+  assign queue_push_stage = queue_group[0].push;
+
+  // A loaded head implies a free insert port, since loading waits for it.
+  assign head_release  = head_loaded && !write_path_reset && !walking
                          && (release_count != 0 || head_entry.flags.write_lost
-                             || (head_written && !sequence_moved))
-                         && (!insert_valid || insert_ready);
+                             || (head_written && !sequence_moved));
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -412,8 +456,52 @@ module input_handler
       sequence_moved <= walk_done || (head_release && release_count == 0);
     end
 
-  always_ff @(posedge clk)
-    if (queue_push) queue_memory[queue_write_pointer[QUEUE_LOG2-1:0]] <= queue_push_entry;
+  // Queue RAM groups
+  // The queue RAM is split into three column groups. Each has its own
+  // registered write enable, write slot and write data, and its own copy of
+  // the head-loaded flag for the load enable of its head register, to keep
+  // the close and load nets short. The keep attribute sits on the processes,
+  // because read_slang does not carry it from the declarations.
+  for (genvar g = 0; g < QUEUE_GROUPS; g++) begin : queue_group
+    localparam int LOW   = g * GROUP_BITS;
+    localparam int WIDTH = (ENTRY_BITS - LOW < GROUP_BITS) ? ENTRY_BITS - LOW : GROUP_BITS;
+
+    logic [WIDTH-1:0]      memory [QUEUE_SIZE];
+    logic                  push;
+    logic [QUEUE_LOG2-1:0] push_slot;
+    logic [WIDTH-1:0]      push_data;
+    logic                  loaded;
+    logic                  load;
+    logic [WIDTH-1:0]      head;
+
+    assign load = !loaded && (queue_stored != 0) && (!insert_valid || insert_ready);
+
+    (* keep *)
+    always_ff @(posedge clk or posedge rst)
+      if (rst) begin
+        push   <= 1'b0;
+        loaded <= 1'b0;
+      end else begin
+        push <= queue_push;
+        if (load)              loaded <= 1'b1;
+        else if (head_release) loaded <= 1'b0;
+      end
+
+    (* keep *)
+    always_ff @(posedge clk)
+      push_slot <= queue_write_pointer[QUEUE_LOG2-1:0];
+
+    always_ff @(posedge clk)
+      push_data <= queue_push_entry[LOW +: WIDTH];
+
+    always_ff @(posedge clk)
+      if (push) memory[push_slot] <= push_data;
+
+    always_ff @(posedge clk)
+      if (load) head <= memory[queue_read_pointer[QUEUE_LOG2-1:0]];
+
+    assign head_bits[LOW +: WIDTH] = head;
+  end
 
   // Every fragment queued at a write-path reset is released without waiting.
   // Those still unconfirmed by the frozen count, and those whose last word has
@@ -423,16 +511,29 @@ module input_handler
   // one slot per cycle while it stands still, which costs 17 cycles per reset
   // and saves sixteen sets of comparators.
   logic [1:0]            buffered_last;
+  logic [1:0]            buffered_now;
   logic [QUEUE_LOG2:0]   confirmed;
+  logic [QUEUE_LOG2+1:0] confirmed_end;
+  logic [QUEUE_LOG2:0]   buffered_from;
+
+  assign buffered_now = ((write_count != 0) && wr_word.last ? 2'd1 : 2'd0)
+                      + ((write_count == 2) && second_word.last ? 2'd1 : 2'd0);
 
   always_ff @(posedge clk)
     if (write_path_reset) begin
-      buffered_last <= ((write_count != 0) && wr_word.last ? 2'd1 : 2'd0)
-                     + ((write_count == 2) && second_word.last ? 2'd1 : 2'd0);
+      buffered_last <= buffered_now;
+      buffered_from <= queue_level - (QUEUE_LOG2+1)'(buffered_now);
       confirmed     <= head_distance[15] ? '0
                      : (head_distance >= 16'(QUEUE_SIZE)) ? (QUEUE_LOG2+1)'(QUEUE_SIZE)
                      : head_distance[QUEUE_LOG2:0] + 1'b1;
     end
+
+  // Walk thresholds
+  // confirmed_end is valid from the second walk step, because release_count
+  // and confirmed stand still from the pulse. The first step can decide only
+  // with release_count at zero, where the threshold is confirmed alone.
+  always_ff @(posedge clk)
+    confirmed_end <= (QUEUE_LOG2+2)'(release_count) + (QUEUE_LOG2+2)'(confirmed);
 
   logic [QUEUE_LOG2:0]   walk_position;
   logic [QUEUE_LOG2-1:0] walk_slot;
@@ -442,14 +543,16 @@ module input_handler
   assign walk_done   = walking && (walk_position == (QUEUE_LOG2+1)'(QUEUE_SIZE - 1));
   assign walk_slot   = queue_read_pointer[QUEUE_LOG2-1:0] + walk_position[QUEUE_LOG2-1:0];
   assign walk_decide = (walk_position < queue_level) && (walk_position >= release_count);
-  assign walk_lost   = (walk_position - release_count >= confirmed)
-                       || (walk_position >= queue_level - (QUEUE_LOG2+1)'(buffered_last));
+  assign walk_lost   = ((walk_position == 0) ? (confirmed == 0)
+                                               : ((QUEUE_LOG2+2)'(walk_position) >= confirmed_end))
+                       || (walk_position >= buffered_from);
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       queue_write_pointer <= '0;
       queue_read_pointer  <= '0;
       queue_level         <= '0;
+      queue_stored        <= '0;
       queue_lost          <= '0;
       release_count       <= '0;
       head_sequence       <= 16'd1;
@@ -461,8 +564,10 @@ module input_handler
         queue_lost[queue_write_pointer[QUEUE_LOG2-1:0]] <= 1'b0;
       end
 
-      queue_level <= queue_level + {{QUEUE_LOG2{1'b0}}, queue_push}
-                                 - {{QUEUE_LOG2{1'b0}}, head_release};
+      queue_level  <= queue_level + {{QUEUE_LOG2{1'b0}}, queue_push}
+                                  - {{QUEUE_LOG2{1'b0}}, head_release};
+      queue_stored <= queue_stored + {{QUEUE_LOG2{1'b0}}, queue_push_stage}
+                                   - {{QUEUE_LOG2{1'b0}}, head_release};
 
       if (head_release) begin
         queue_read_pointer <= queue_read_pointer + 1'b1;
@@ -488,30 +593,38 @@ module input_handler
   // ==========================================================================
   // Insert output
   // ==========================================================================
+  // The head registers drive the insert port. They change only while no
+  // insert is offered, and the lost flag is taken at release, because a walk
+  // can mark a head that is already loaded.
+  logic insert_lost;
+
   always_ff @(posedge clk or posedge rst)
     if (rst) insert_valid <= 1'b0;
     else if (head_release) insert_valid <= 1'b1;
     else if (insert_ready) insert_valid <= 1'b0;
 
   always_ff @(posedge clk)
-    if (head_release) begin
-      insert.id_valid  <= head_entry.id_valid;
-      insert.l1id      <= head_entry.l1id;
-      insert.head_page <= head_entry.pages[0];
-      insert.length    <= head_entry.length;
-      insert.flags     <= head_entry.flags;
-      insert.flags.write_lost <= head_entry.flags.write_lost
-                                 || queue_lost[queue_read_pointer[QUEUE_LOG2-1:0]];
-      insert_pages     <= head_entry.pages;
-    end
+    if (head_release)
+      insert_lost <= head_entry.flags.write_lost
+                     || queue_lost[queue_read_pointer[QUEUE_LOG2-1:0]];
+
+  always_comb begin
+    insert.id_valid         = head_entry.id_valid;
+    insert.l1id             = head_entry.l1id;
+    insert.head_page        = head_entry.pages[0];
+    insert.length           = head_entry.length;
+    insert.flags            = head_entry.flags;
+    insert.flags.write_lost = insert_lost;
+  end
+
+  assign insert_pages = head_entry.pages;
 
   // ==========================================================================
   // Page accounting
   // ==========================================================================
   logic [1:0] insert_last_page;
 
-  always_ff @(posedge clk)
-    if (head_release) insert_last_page <= head_entry.last_page;
+  assign insert_last_page = head_entry.last_page;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) open_pages <= '0;

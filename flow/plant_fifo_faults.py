@@ -6,9 +6,9 @@ import pathlib
 import sys
 
 # Each fault replaces one exact fragment of the source. A fragment that is no
-# longer found stops the check, so the list cannot drift from the design. An
-# asynchronous clear of the exported pointer is not listed, because the four
-# flag stages ahead of each open side make it harmless here.
+# longer found stops the check, so the list cannot drift from the design.
+# The early clear is hidden at the ports by the flag stages ahead of each open
+# side, so it is caught by the check on the exported Gray pointers.
 FAULTS = {
     "full_flag": (
         "assign wr_full_target = {~rd_gray_sync[PTR-1:PTR-2], rd_gray_sync[PTR-3:0]};",
@@ -25,6 +25,10 @@ FAULTS = {
     "binary_crossing": (
         "    return value ^ (value >> 1);",
         "    return value;",
+    ),
+    "early_clear": (
+        "assign wr_clear = wr_stop && !wr_done && rd_stop_pipe[1];",
+        "assign wr_clear = wr_stop || !wr_done && rd_stop_pipe[1];",
     ),
     "no_bridge": (
         "if (rd_stop_pipe[1] && !rd_done_pipe[2]) wr_stop <= 1'b1;",

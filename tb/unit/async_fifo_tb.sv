@@ -187,6 +187,61 @@ module async_fifo_tb;
     end
   end
 
+  // ==========================================================================
+  // Pointer crossings
+  // ==========================================================================
+  // A Gray pointer that jumps while the far side runs can be captured with
+  // some bits old and some new. Besides one count, a pointer may therefore
+  // change only while the far side holds its stop flag.
+  logic [9:0] write_pointer [2];
+  logic [9:0] read_pointer [2];
+  logic [1:0] write_stopped, read_stopped;
+
+  assign write_pointer[0] = {5'd0, small_fifo.wr_gray};
+  assign write_pointer[1] = large_fifo.wr_gray;
+  assign read_pointer[0]  = {5'd0, small_fifo.rd_gray};
+  assign read_pointer[1]  = large_fifo.rd_gray;
+  assign write_stopped    = {large_fifo.wr_stop, small_fifo.wr_stop};
+  assign read_stopped     = {large_fifo.rd_stop, small_fifo.rd_stop};
+
+  function automatic logic [9:0] gray_successor(input logic [9:0] gray, input int bits);
+    logic [9:0] value;
+    logic [9:0] mask;
+    mask = 10'((11'd1 << bits) - 11'd1);
+    for (int i = 0; i < 10; i++) value[i] = ^(gray >> i);
+    value = (value + 10'd1) & mask;
+    return value ^ (value >> 1);
+  endfunction
+
+  for (genvar k = 0; k < 2; k++) begin : crossing
+    localparam int BITS = (k == 0) ? 5 : 10;
+    logic [9:0] write_before, read_before;
+    logic       read_stop_before, write_stop_before;
+    bit         write_started, read_started;
+
+    always @(posedge wr_clk) begin
+      if (write_started && write_pointer[k] != write_before) checks++;
+      if (write_started && write_pointer[k] != write_before && !read_stop_before
+          && write_pointer[k] != gray_successor(write_before, BITS))
+        fail($sformatf("fifo %0d: write pointer jumped from %h to %h while the read side ran",
+                       k, write_before, write_pointer[k]));
+      write_before      <= write_pointer[k];
+      read_stop_before  <= read_stopped[k];
+      write_started     <= 1'b1;
+    end
+
+    always @(posedge rd_clk) begin
+      if (read_started && read_pointer[k] != read_before) checks++;
+      if (read_started && read_pointer[k] != read_before && !write_stop_before
+          && read_pointer[k] != gray_successor(read_before, BITS))
+        fail($sformatf("fifo %0d: read pointer jumped from %h to %h while the write side ran",
+                       k, read_before, read_pointer[k]));
+      read_before       <= read_pointer[k];
+      write_stop_before <= write_stopped[k];
+      read_started      <= 1'b1;
+    end
+  end
+
   // Each word carries its sequence number and a check nibble, so a corrupted
   // word is told apart from a misordered one.
   for (genvar k = 0; k < 2; k++) begin : stimulus

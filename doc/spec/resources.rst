@@ -2,20 +2,20 @@
 .. resources.rst : resource budget against the synthesized design
 .. ===========================================================================
 
-The whole design was synthesized with ``synth_ecp5 -nowidelut`` in the run
-recorded as runs/2026-12-20-pnr-1.md, and the totals are
+The whole design was synthesized with ``synth_ecp5 -nowidelut`` in place and
+route run 10 (commit 73d0244, runs/2026-12-20-pnr-10.md), and the totals are
 nextpnr's count of that netlist. Its cells are listed below against the
 device.
 
 ================== ======== ========= ======
 Resource           Used     Available Share
 ================== ======== ========= ======
-Logic LUT4         43,674
-Carry LUT4         11,938
-RAM LUT4           3,588
-Total LUT4         59,200   83,640    70 %
-Flip-flops         42,475   83,640    50 %
-EBR (DP16KD)       157      208       75 %
+Logic LUT4         46,141
+Carry LUT4         11,904
+RAM LUT4           4,368
+Total LUT4         62,413   83,640    74 %
+Flip-flops         49,711   83,640    59 %
+EBR (DP16KD)       178      208       86 %
 PLL                2        4
 I/O pins           245      365       67 %
 ================== ======== ========= ======
@@ -41,7 +41,7 @@ SRAM controller           3     1,500      270        2       0
 Request and clear engine  2     2,000      1,985      4       3
 Reply assembler           2     2,500      1,980      8       2
 Gigabit MAC with UDP/IP   2     3,000      2,779      6       5
-Registers                 1     4,000      5,156      4       3
+Registers                 1     4,000      5,765      4       10
 ========================= ===== ========== ========== ======= =======
 
 The link receivers, directories and register block are larger than their
@@ -52,9 +52,9 @@ store need four blocks beside the twelve entry blocks. The write FIFO of 512
 words of 52 bits takes two blocks, so the input path takes three per link.
 The age-out scan holds the level-1 ID of every head page in a table of
 1024 x 32 bits, two blocks beside its arrival table, so that an age report
-names the fragment. This adds 12 blocks to the card, and the card then needs
-169 of the 208 blocks (81 %) against the 157 of the synthesized total above.
-Until the register block takes ``aged_id``, yosys removes the ID tables as
-unused, and a synthesis of the card still gives 157 blocks.
+names the fragment, and the register block keeps a 1024 x 1 map of pages
+that hold an ID for every link, so that an orphan's age report gets its own
+code. The register block therefore takes 10 blocks against 4, and the card
+178 of 208.
 The directory and age-out figures are nextpnr's logic cells of the unit
 placed alone (sections 5.3.9 and 5.5.9).

@@ -31,22 +31,24 @@ runs, in order of the Makefile:
 | `lint` | Verilator `-Wall` lint of the whole design |
 | `pins` | pin checker on the constraints, 23 bad constraint files that must be rejected, pin tables of the pinout document |
 | `docs` | parses the documents with their included sections, and two bad documents that must be rejected |
-| `tools-test` | the project's own checking scripts on good and bad inputs |
+| `tools-test` | the project's own checking scripts on good and bad inputs, the hold report and the crossing check among them |
 | `unit` | every unit testbench, under its author's testbench and under an independent one written from the specification |
-| `sim` | the top-level testbench, 23 cases on short frames through the pin-level models |
+| `sim` | the top-level testbench, 30 cases in 11 runs on short frames through the pin-level models, with known misses listed in tests/cases/top/known_misses.txt |
 | `synth` | yosys `synth_ecp5 -nowidelut` of the whole card |
 | `pack` | nextpnr-ecp5 pack-only run with the constraints |
 | `pins-netlist` | pin checker against the synthesized port list |
+| `crossing-check` | structural check of every clock crossing of the synthesized netlist against flow/crossings.tsv |
 | `mutate` | the planted-fault table tests/mutants.tsv: every fault must be caught by its check |
 
 Full-size runs are one target, outside CI: `make release` adds place and
-route on four seeds with the timing and crossing checks and the placement
-picture (`pnr`), every unit out of context (`ooc`), the Murphi models
-(`model`), the planted faults of every unit testbench (`unit-planted`), the
-rate runs (`sim-long`), line coverage (`coverage`), the netlist smoke test
-(`netlist-smoke`) and the four-state run (`four-state`). `build/` is a link to
-a folder under /var/cache and is not committed; every stage reruns when the
-hash of its inputs changes.
+route on four seeds with the block-RAM floorplan, timing, hold, the path
+table, the crossing delays, the bitstream and the placement picture (`pnr`),
+every unit out of context (`ooc`), the Murphi models (`model`), the planted
+faults of every unit testbench (`unit-planted`), the rate runs (`sim-long`),
+line coverage (`coverage`), the netlist smoke test (`netlist-smoke`) and the
+four-state run (`four-state`). `build/` is a link to a folder under
+/var/cache and is not committed; every stage reruns when the hash of its
+inputs changes.
 
 Tools: yosys 0.69 with `read_slang`, nextpnr-ecp5 0.11.1 and ecppack,
 Verilator 5.046 and Icarus 13 from the machine image, and Debian's rumur

@@ -108,6 +108,8 @@ def walk(endpoint, cells, driver, sinks, memo):
                 if bit not in driver:
                     continue
                 source = driver[bit][0]
+                if source.startswith("$PACKER_"):
+                    continue
                 value = estimate(source)[0] + hop_estimate(location(cells[source])[0], here) + 0.2
                 if value > best[0]:
                     best = (value, bit)

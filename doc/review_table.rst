@@ -202,16 +202,18 @@ target.
        maps a page to a level-1 ID, so the farm cannot clear what is
        reported.
      - Medium
-     - None yet. The fix is to read ROD word 5 of the head page and log the
-       ID. Listed in the known issues.
-     - Not covered
+     - The age unit keeps the level-1 ID of every head page (A13), and the
+       report carries the ID, the head page and the age (interface
+       document, section 8.1).
+     - Age unit case reused_page_id; top case log_age
    * - C11
      - After an SRAM reset, about six write-lost inserts per link reach the
        directory within 24 cycles, and most of their log entries are lost.
      - Low
-     - None yet, the flag still reaches the ROB status word. Listed in the
-       known issues.
-     - Top case reset_sram checks the status bit only
+     - Entries of one code merge into the waiting entry of their link with
+       a repeat count, and every entry not stored is counted in
+       ERROR_LOG_LOST (A12).
+     - Register unit testbench, write-lost burst; top case log_write_lost
    * - C12
      - The sweep takes 2048 cycles (22.8 us), but the specification and the
        interface gave 4096 cycles and about 46 us.

@@ -57,97 +57,104 @@ installs. `make release` needs the same packages.
 
 ## Status
 
-Each figure names the commit and the run record it comes from.
+Release 1.0 is not complete: the core and SRAM clocks are not met on any
+seed, and the rate runs at the 9.7 ms and 10 ms decision times had not
+finished when this was written. Each figure names the commit and the run
+record it comes from.
 
 | Requirement | Status | Figure | Commit, run |
 |---|---|---|---|
-| Whole function at full size | built | 6 links, 3 SRAM controllers, 2 Ethernet ports, directories with collision store, deferred free and age-out scan | 2062676 |
-| Every port has its pin and I/O standard | met | 245 port bits, 23 bad constraint files rejected, netlist port list checked | 01ebdfa, runs/2026-12-20-ci-1.md |
-| Synthesis and packing | met | 59,200 of 83,640 LUT4 (70 %), 157 of 208 EBR, packs | cf2541b, runs/2026-12-20-pnr-2.md |
-| Bitstream packs | met, from an allow-fail run | ecppack of the run-2 netlist routed with `--timing-allow-fail` | cf2541b, runs/2026-12-20-pnr-2.md |
-| Link clocks 150 MHz | met on one seed | all six met on run 3 seed 1 (151.4 to 185.6 MHz) | 2062676, runs/2026-12-20-pnr-3.md |
-| Register bus 50 MHz | met on every seed | 56.5 to 60.9 MHz | 2062676, runs/2026-12-20-pnr-3.md |
-| Core 90 MHz | **not met** | best 83.23 MHz | 2062676, runs/2026-12-20-pnr-3.md |
-| SRAM and RGMII transmit 125 MHz | **not met** | best 97.58 MHz (heap placer), 90.49 with the release flow's static placer | 2062676, runs/2026-12-20-pnr-5.md, pnr-1.md |
-| RGMII receive 125 MHz | **not met on one seed for both ports** | port 0 met on run 3 seed 1 (125.16); port 1 best 122.41 (heap placer) | runs/2026-12-20-pnr-3.md, pnr-5.md |
-| Hold | **not checked** | nextpnr-ecp5 reports no hold analysis | |
-| Every crossing listed, synchronized, bounded | listed and bounded; synchronizers by design, not by a tool | 30 of 30 crossings inside one period of the faster clock | runs/2026-12-20-pnr-3.md |
-| Units out of context, a third above their clocks | met, two marginal | every unit; the reply assembler with under 1 % margin, and the MAC receive clock 168.0 MHz on one of two seeds after the last MAC change (159.3 on the other) | runs/2026-12-20-ooc.md |
-| Protocol models | met | messages 793,283 states in 49 s, pipeline 2,972,048 in 117 s, five broken variants caught | runs/2026-12-20-models.md |
-| Unit testbenches, author and independent | pass | every unit under both; planted faults of every unit testbench caught in the units' own runs | f31423c, runs/2026-12-20-ci-3.md |
-| Top-level testbench | 22 of 23 pass | reset_core fails, listed | f31423c, runs/2026-12-20-ci-3.md |
-| Planted faults in CI | met | 4 of 4 caught, one in the constraints | f31423c, runs/2026-12-20-ci-3.md |
-| CI from a clean clone, empty HOME | passes | 16 min 16 s | f31423c, runs/2026-12-20-ci-3.md |
-| Line coverage 90 % | met | 94.2 % (3626 of 3848 lines) | 56ffdde, doc/spec/verification.rst |
-| Four-state run shows no unknown control output | met | 2000 samples over 100 us | 56ffdde |
-| Netlist smoke test | met | smoke case passes on the synthesized netlist of the RTL of 2062676, 263 s run after a 31 min build | runs/2026-12-20-netlist.md |
-| Rates in long runs | partly | 100 kHz held on every link with no XOFF over 4 ms at a 1 ms mean decision time; the 10 ms decision time was not run | 56ffdde |
-| Age-out scan (later change) | built, closed out of context | 163.2 MHz alone against 120 | runs/2026-12-20-ooc.md |
-
+| Whole function at full size | built | 6 links, 3 SRAM controllers, 2 Ethernet ports with request journals, directories with collision store, deferred free and age-out scan with level-1 IDs, error log, MDIO, SRAM window | 73d0244 |
+| Every port has its pin and I/O standard | met | 245 port bits, 23 bad constraint files rejected, netlist port list checked | @CI@ |
+| Synthesis and packing | met | 62,413 of 83,640 LUT4 (74 %), 49,711 flip-flops, 178 of 208 EBR | 73d0244, runs/2026-12-20-pnr-10.md |
+| Bitstream packs | met, no allow-fail option | ecppack of the release seed in `make pnr` | 87ef129, runs/2026-12-20-pnr-9.md |
+| Link clocks 150 MHz | met on two seeds | all six on run 9 seeds 1 and 2 (151.75 to 203.38 MHz) | 87ef129, runs/2026-12-20-pnr-9.md |
+| Register bus 50 MHz | met on every routed seed | 51.00 to 54.09 MHz (run 9), 79.83 MHz (run 10 seed 2) | runs/2026-12-20-pnr-9.md, pnr-10.md |
+| Core 90 MHz | **not met** | best 81.52 MHz | 87ef129, runs/2026-12-20-pnr-9.md |
+| SRAM and RGMII transmit 125 MHz | **not met** | best 124.84 MHz | 87ef129, runs/2026-12-20-pnr-9.md |
+| RGMII receive 125 MHz | met on one seed for both ports | 138.16 and 140.17 MHz on run 10 seed 2 | 73d0244, runs/2026-12-20-pnr-10.md |
+| Hold | met on every routed seed | no negative slack, worst +0.317 ns (111,687 checks per seed, run 9) | 87ef129, runs/2026-12-20-pnr-9.md |
+| Every crossing listed, synchronized, bounded | met | structural check: every crossing of the netlist at a synchronizer, Gray capture, FIFO read or held word, each matched to a row of flow/crossings.tsv, 0 unsafe; routed delays within one period of the faster clock | @CI@, runs/2026-12-20-pnr-9.md |
+| Units out of context, a third above their clocks | met | every unit and clock on seed 1 of 73d0244; the input handler reached 167.8, 158.8 and 169.0 MHz after its last change against 120 | 73d0244, runs/2026-12-20-ooc-2.md |
+| Protocol models | not repeated | messages and pipeline models pass on the four-stage directory pipeline; the five-stage pipeline is not modelled | runs/2026-12-20-models.md |
+| Unit testbenches, author and independent | pass | every unit under both | @CI@ |
+| Top-level testbench | 29 of 30 pass | reset_core fails, listed | @CI@ |
+| Planted faults in CI | met | 4 of 4 caught (M001 constraints, M002, M005, M006); M003 and M004 gone with their lines | @CI@ |
+| CI from a clean clone, empty HOME | @CITIME@ | | @CI@ |
+| Line coverage 90 % | **not repeated** | 94.2 % on the RTL of 56ffdde; not run on the final RTL | 56ffdde |
+| Four-state run shows no unknown control output | met | 2000 samples, 0 unknown control bits | 73d0244 |
+| Netlist smoke test | @NETLIST@ | | 73d0244 |
+| Rates in long runs | @RATE@ | | 73d0244, runs/2026-12-20-rates.md |
+| Age-out scan (later change) | built | reports carry the level-1 ID, head page and age | 73d0244 |
 
 ## Known issues
 
 Missed targets, failing tests, unbuilt parts and known weaknesses, one list,
 each with its reason.
 
-1. **Core clock misses 90 MHz** (best 83.23 MHz, run 3 seed 2). Three
-   attempts (runs 1 to 3: reset leaves, pin-side stages, unit-boundary
-   registers) each moved the worst path, and the remaining worst paths lie
-   inside single units with about 10 ns of routing. The static placer spreads
-   every unit thinly at 70 % use. A region floorplan (run 4) did not place:
-   the heap placer stops on carry chains inside regions and the static
-   placer's strict legalizer did not finish.
-2. **SRAM clock misses 125 MHz** (best 97.58 MHz with the heap placer, run 5;
-   90.49 MHz with the static placer of the release flow, run 1), for the same
-   cause, on paths inside the reply assembler. The heap placer does not
-   legalize every seed at this use and gave the worst core figure (73.50 MHz).
-3. **RGMII receive clock of port 1 misses 125 MHz** (best 122.41 MHz, run 5),
-   port 0 met on one seed only. The parser's fanout from the received byte is spread
-   by the placer.
-4. **No seed meets every clock**, so the release requirement of the committed
-   seed and one more meeting timing is not met, and `make pnr` fails.
-5. **Hold is not checked**: nextpnr-ecp5 0.11.1 reports no hold analysis.
-6. **Pad timing is not checked by a tool**: the LVDS, SRAM and RGMII budgets
-   are hand budgets with marked assumed figures (specification, link, SRAM and
-   MAC sections); nextpnr does not time the pads.
-7. **Top-level case reset_core fails**: a request accepted just before a core
-   reset loses its job with the reset and gets no reply. The interface now
-   states this, and the case still expects a reply; it stays listed in
+1. **Core clock misses 90 MHz** (best 81.52 MHz, run 9 seed 2). Attempts:
+   register stages at unit boundaries (runs 1 to 3), locked block RAMs (run
+   6, router diverged), regions of whole clusters (runs 4 and 7, did not
+   legalize), block RAMs kept to row segments (runs 8 to 10), and the unit
+   pipelining of runs 7 to 10 (directory address stage, assembler read
+   credits, link resets, write-FIFO stages, engine launch stages). The
+   remaining worst paths lie in the input handlers (link 2 on run 10) and
+   cross 36 tiles with fanouts of 60, at 74 % LUT and 91 % slice use. The
+   input handler's last change (167.8 MHz out of context against 148.4) is
+   not in a routed run.
+2. **SRAM clock misses 125 MHz** (best 124.84 MHz, run 9 seed 2; 117.59 on run
+   10 seed 2). The worst paths are inside the assemblers (fanout 32 on a
+   frame-buffer write pick) and in the SRAM reset tree's input, 122 tiles.
+3. **No seed meets every clock**, so `make pnr` fails and the release
+   requirement of the committed seed and one more is not met. On run 10 two
+   of four seeds did not finish routing (@R10@).
+4. **Pad timing is not checked by a tool**: the LVDS, SRAM and RGMII budgets
+   are hand budgets with marked assumed figures; nextpnr does not time pads,
+   and it takes the IDDRX1F and ODDRX1F hold as zero (verification section,
+   hold check).
+5. **Hold between clocks is not timed by nextpnr**; tools/hold_report.py
+   times same-clock hold from the SDF. Crossings are covered by the
+   structural check and the routed-delay bound instead.
+6. **Top-level case reset_core fails**: one get-fragment request posted
+   about 1 us before a core reset gets neither its reply nor a status-4
+   reply, while the request before it gets status 4. Where it is lost (MAC
+   journal, message FIFO or engine) is not traced. Listed in
    tests/cases/top/known_misses.txt.
-8. **Netlist smoke test not repeated on the last RTL**: it passes on the
-   netlist of 2062676; the later age-unit change was not run on a netlist.
-9. **Long case store_full fails**: its end-of-case cleanup waits 1 ms for a
-   clear of 200 IDs, which takes about 1.14 ms on a full collision store
-   (one 5.7 us search per ID, specification section 6.4). Every request of
-   the case is answered within 11 us; the interface sets no bound on a clear
-   reply, so the testbench limit is wrong and stays to be corrected.
-10. **Page pool holds 9.7 ms, not 10 ms**: 1024 pages of 2 kB hold 10.24 ms at
-    100 kHz less 0.5 ms of clear grouping (specification 5.2). At a 10 ms mean
-    decision time the card falls to about 97.5 kHz with XOFF, dropping nothing.
-11. **Rate run at the 10 ms decision time not run**: it needs over 40 minutes
-    of simulation; the run done covers 4 ms at a 1 ms mean.
-12. **Write-lost inserts after an SRAM reset overflow the error log** (review
-    C11): most of their log entries are lost, although the flag reaches every
-    ROB status word. Age-out reports no longer overflow it (C9, fixed).
-13. **Age-out reports name a page, not a level-1 ID** (review C10), so the farm
-    cannot clear from the report alone.
-14. **HELD_SLOTS always reads 0**: the directory has no event output for the
-    held-slot flag; the flag itself reaches the ROB status word.
-15. **Parity error after the first datagram**: a parity error found after the
-    datagram holding the ROB status word has left cannot set status bit 24.
-16. **SRAM register read window not built**; MDIO is not driven (the pins are
-    inputs), and an SRAM-domain reset also resets the PHYs through phy_reset_n.
-17. **Sizes above the requirements' estimates**: link receiver 1,937 LUT4
-    against 1,100, directory 2,100 against 1,800, registers 5,156 against
-    4,000, and the directory takes 16 EBR, not 12. The design is not cut to fit.
-18. **Crossings are bounded but their synchronizers are not checked
-    structurally**: the routed-delay check covers every crossing, but no tool
-    proves that each crossing passes through a synchronizer cell.
-19. **Unit timing out of context uses fabric stand-ins for the pad
+7. **Rate runs at 9.7 ms and 10 ms**: @RATEISSUE@ The specification's 97.5 kHz
+   at 10 ms leaves out the full group of 100 decided fragments that a link
+   holds before its clear; counted with it, the page pool sustains about
+   93 kHz at 10 ms and holds only about 8.8 ms at 100 kHz (verification
+   section, rate runs).
+8. **Page pool holds 9.7 ms, not 10 ms** (requirements contradiction, kept
+   and recorded in the specification, section 5.2).
+9. **Line coverage not repeated on the final RTL** (94.2 % on 56ffdde).
+10. **Directory pipeline model not updated**: the Murphi pipeline model checks
+    the four-stage directory with two reissued operations; the five-stage
+    directory with three is tested by the unit testbenches only.
+11. **Journal fills when a PHY stops its receive clock** (review C15, High):
+    replies whose tag check times out leave their entries open, and after
+    enough such events every message to UDP 50000 is dropped until a core
+    or SRAM reset. Not fixed.
+12. **Journal entry closed before the last FCS byte leaves** (review C16,
+    Low): an SRAM reset in that 8 ns gives a cut frame and no status-4 reply.
+13. **A request whose RX domain is reset goes unanswered** (stated in the
+    interface, section 7), and a close lost while the receive clock is
+    stopped for over 8 ms leaves an entry open (MAC section 8.10).
+14. **Merged error-log entries keep the first ID only** (review C20), and a
+    late status 5 does not say which fragment held the bad word (C23).
+15. **Sizes above the requirements' estimates**: link receiver 1,937 LUT4
+    against 1,100, directory 1,964 against 1,800, registers 5,765 against
+    4,000 with 10 EBR against 4, directory 16 EBR against 12. The design is
+    not cut to fit.
+16. **Unit timing out of context uses fabric stand-ins for the pad
     primitives**, because nextpnr refuses a DDR or delay cell that reaches no
-    pin. The MAC receive clock met its 167 MHz out-of-context target on one of
-    two seeds after the last MAC change (168.0 and 159.3 MHz).
-20. **Repeated code**: the duplicates scan finds the independent unit
-    testbenches sharing their check and clock harness line for line, and two
-    parser branches of the MAC of the same shape. They were left as they are.
-
+    pin.
+17. **The input handler misses its own aim** of 170 MHz out of context on two
+    of three seeds (167.8, 158.8, 169.0 against a 120 MHz target that it
+    meets).
+18. **Repeated code**: the duplicates scan lists port lists and instance
+    shapes across units, the two FIFO instances of the MAC and parts of the
+    unit testbenches; none was merged.
+19. **The engine section was corrected twice after its independent test**
+    (completion of jobs held across an SRAM-domain reset); the test checks
+    the corrected text.

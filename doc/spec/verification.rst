@@ -674,21 +674,19 @@ answered as expected, a preamble of 31 bits and an MDC of 3.3 MHz are
 flagged, and a PHY held in reset stays silent and reports nothing. The model
 self-check now passes with 35 checks.
 
-``phy_management`` of the long list fails on the present RTL, as listed.
-phy_reset_n rises 1.3 us after the board reset instead of 10 ms, falls at the
-SRAM-domain reset, does not follow PHY_CONTROL, and no MDIO frame reaches the
-PHY models, so every command stays busy for 100 us. The run simulated 11.1 ms
-in 4 min 28 s of wall time with the link clocks stopped during the hold, and
-in 20 min 5 s before they were stopped, which is just over the 20 minute limit
-of the long list.
+``phy_management`` of the long list failed on the RTL before the register
+block drove the PHY pins, with phy_reset_n following the SRAM-domain reset and
+no MDIO frame. On commit 73d0244 it passes: the PHY reset is held for 10 ms
+after the board reset, does not fall at an SRAM-domain reset, follows
+PHY_CONTROL, and MDIO reads and writes reach the PHY models.
 
-The register-domain reset of ``reset_register`` lost every get-fragment and
-register message that arrived while it was asserted, so those messages got no
-reply. The address bridges from the register domain to the MAC clock domains
-reset their word to zero, which is the likely cause, but the loss was not
-traced in a waveform. On the card the register domain is reset only together
-with the SRAM domain (board reset or loss of PLL 0 lock), so the case forces
-a reset that RESET_CONTROL cannot request.
+The register-domain reset of ``reset_register`` first lost every
+get-fragment and register message that arrived while it was asserted,
+because the configuration bridges reset their held word and the MAC took it
+for its address. The bridges now keep their word through the reset, and the
+case passes. It forces the reset at the synchronizer input, so the reset can
+start inside a message; RESET_CONTROL bit 10, which waits for the management
+server to be idle, is tested in the register unit testbench.
 
 The MDIO model saw MDC high for 40 ns at an SRAM-domain reset in
 ``reset_sram``, while the present RTL also pulses phy_reset_n. The model now

@@ -84,8 +84,9 @@
   end
   always @(negedge `PROBE_REG_RESET) card_probe_pkg::register_released = $realtime;
 
-  // The register domain has no RESET_CONTROL bit, so its synchronizer input
-  // is forced from the bench.
+  // The register-domain reset is forced at its synchronizer input, so it can
+  // start at any point of a message; RESET_CONTROL bit 10 waits for the
+  // server to be idle and is tested in the register unit testbench.
   always @(card_probe_pkg::register_reset_forced)
     if (card_probe_pkg::register_reset_forced) force `PROBE_REG_ARST = 1'b1;
     else release `PROBE_REG_ARST;

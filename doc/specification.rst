@@ -131,6 +131,9 @@ Lost-entry count         core       register     Toggle handshake
 SRAM window read         register,  SRAM,        Toggle handshake
                          SRAM       register
 MDIO input               pad        register     Synchronizer
+Journal checks, closes   RX *p*,    SRAM,        Toggle handshake
+                         SRAM       RX *p*
+Core ready, SRAM reset   core, SRAM RX *p*       Synchronizers
 Configuration            register   every domain Quasi-static, written before use
 Domain reset requests    register   every domain Reset synchronizer
 ======================== ========== ============ ===================================

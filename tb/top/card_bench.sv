@@ -30,6 +30,7 @@ package card_bench_pkg;
   localparam int          LOG_WRITE_LOST     = 7;
   localparam int          LOG_AGE            = 11;
   localparam realtime     LOST_REPLY_LIMIT   = 500us;
+  localparam int          JOURNAL_SLOTS      = 32;
   localparam realtime     CLEAR_BASE         = 65us;
   localparam realtime     CLEAR_PER_ID       = 6.4us;
 
@@ -134,6 +135,10 @@ package card_bench_pkg;
       if (udp == UDP_DATA && item.kind != MSG_BAD) begin
         outstanding[item.port]++;
         if (outstanding[item.port] > OUTSTANDING) item.may_be_busy = 1;
+
+        // The MAC journals at most 32 unanswered messages of a port and drops
+        // the rest (interface document, section 5.3)
+        if (outstanding[item.port] > JOURNAL_SLOTS) item.may_be_lost = 1;
         if (item.kind == MSG_CLEAR && outstanding[item.port] == 1) clear_timed[item.tag] = 1;
       end
       messages.push_back(item);

@@ -76,14 +76,14 @@ record it comes from.
 | Hold | met on every routed seed | no negative slack, worst +0.317 ns (111,687 checks per seed, run 9) | 87ef129, runs/2026-12-20-pnr-9.md |
 | Every crossing listed, synchronized, bounded | met | structural check: every crossing of the netlist at a synchronizer, Gray capture, FIFO read or held word, each matched to a row of flow/crossings.tsv, 0 unsafe; routed delays within one period of the faster clock | @CI@, runs/2026-12-20-pnr-9.md |
 | Units out of context, a third above their clocks | met | every unit and clock on seed 1 of 73d0244; the input handler reached 167.8, 158.8 and 169.0 MHz after its last change against 120 | 73d0244, runs/2026-12-20-ooc-2.md |
-| Protocol models | not repeated | messages and pipeline models pass on the four-stage directory pipeline; the five-stage pipeline is not modelled | runs/2026-12-20-models.md |
+| Protocol models | met for the modelled design | messages 793,283 states in 48 s, pipeline 2,972,048 in 102 s, five broken variants caught; the pipeline model has the four-stage directory, not the final five-stage one | 73d0244, runs/2026-12-20-release.md |
 | Unit testbenches, author and independent | pass | every unit under both | @CI@ |
 | Top-level testbench | 29 of 30 pass | reset_core fails, listed | @CI@ |
 | Planted faults in CI | met | 4 of 4 caught (M001 constraints, M002, M005, M006); M003 and M004 gone with their lines | @CI@ |
 | CI from a clean clone, empty HOME | @CITIME@ | | @CI@ |
-| Line coverage 90 % | **not repeated** | 94.2 % on the RTL of 56ffdde; not run on the final RTL | 56ffdde |
-| Four-state run shows no unknown control output | met | 2000 samples, 0 unknown control bits | 73d0244 |
-| Netlist smoke test | @NETLIST@ | | 73d0244 |
+| Line coverage 90 % | met | 95.1 % (4268 of 4488 lines) | 73d0244, runs/2026-12-20-release.md |
+| Four-state run shows no unknown control output | met | 2000 samples, 0 unknown control bits | 73d0244, runs/2026-12-20-release.md |
+| Netlist smoke test | met | smoke case passes on the synthesized netlist (27 min build, 303 s run) | 73d0244, runs/2026-12-20-release.md |
 | Rates in long runs | @RATE@ | | 73d0244, runs/2026-12-20-rates.md |
 | Age-out scan (later change) | built | reports carry the level-1 ID, head page and age | 73d0244 |
 
@@ -106,8 +106,12 @@ each with its reason.
    10 seed 2). The worst paths are inside the assemblers (fanout 32 on a
    frame-buffer write pick) and in the SRAM reset tree's input, 122 tiles.
 3. **No seed meets every clock**, so `make pnr` fails and the release
-   requirement of the committed seed and one more is not met. On run 10 two
-   of four seeds did not finish routing (@R10@).
+   requirement of the committed seed and one more is not met. Link 0 missed
+   on both routed seeds of run 10 (129.60 and 123.35 MHz) on its receive
+   FIFO's Gray-to-binary pointer view, a chain of seven LUTs, although all
+   six links met on two seeds of run 9. On run 10 two
+   of four seeds did not finish routing: their routers diverged and were
+   stopped after 35 minutes.
 4. **Pad timing is not checked by a tool**: the LVDS, SRAM and RGMII budgets
    are hand budgets with marked assumed figures; nextpnr does not time pads,
    and it takes the IDDRX1F and ODDRX1F hold as zero (verification section,
@@ -127,7 +131,10 @@ each with its reason.
    section, rate runs).
 8. **Page pool holds 9.7 ms, not 10 ms** (requirements contradiction, kept
    and recorded in the specification, section 5.2).
-9. **Line coverage not repeated on the final RTL** (94.2 % on 56ffdde).
+9. **Release runs on 73d0244, not on the final commit**: place and route,
+   out of context, models, coverage, netlist smoke, four-state and the rate
+   runs were made on 73d0244; the input handler's last rework came after it
+   and is timed out of context only (runs/2026-12-20-release.md).
 10. **Directory pipeline model not updated**: the Murphi pipeline model checks
     the four-stage directory with two reissued operations; the five-stage
     directory with three is tested by the unit testbenches only.
@@ -137,24 +144,28 @@ each with its reason.
     or SRAM reset. Not fixed.
 12. **Journal entry closed before the last FCS byte leaves** (review C16,
     Low): an SRAM reset in that 8 ns gives a cut frame and no status-4 reply.
-13. **A request whose RX domain is reset goes unanswered** (stated in the
+13. **Beyond 32 unanswered messages on a port, a message is dropped** and
+    counted in UDP_DROPS (interface, section 5.3), where the card answered
+    busy before the request journal; a farm that keeps more than 32 requests
+    open on one port only sees its time-out.
+14. **A request whose RX domain is reset goes unanswered** (stated in the
     interface, section 7), and a close lost while the receive clock is
     stopped for over 8 ms leaves an entry open (MAC section 8.10).
-14. **Merged error-log entries keep the first ID only** (review C20), and a
+15. **Merged error-log entries keep the first ID only** (review C20), and a
     late status 5 does not say which fragment held the bad word (C23).
-15. **Sizes above the requirements' estimates**: link receiver 1,937 LUT4
+16. **Sizes above the requirements' estimates**: link receiver 1,937 LUT4
     against 1,100, directory 1,964 against 1,800, registers 5,765 against
     4,000 with 10 EBR against 4, directory 16 EBR against 12. The design is
     not cut to fit.
-16. **Unit timing out of context uses fabric stand-ins for the pad
+17. **Unit timing out of context uses fabric stand-ins for the pad
     primitives**, because nextpnr refuses a DDR or delay cell that reaches no
     pin.
-17. **The input handler misses its own aim** of 170 MHz out of context on two
+18. **The input handler misses its own aim** of 170 MHz out of context on two
     of three seeds (167.8, 158.8, 169.0 against a 120 MHz target that it
     meets).
-18. **Repeated code**: the duplicates scan lists port lists and instance
+19. **Repeated code**: the duplicates scan lists port lists and instance
     shapes across units, the two FIFO instances of the MAC and parts of the
     unit testbenches; none was merged.
-19. **The engine section was corrected twice after its independent test**
+20. **The engine section was corrected twice after its independent test**
     (completion of jobs held across an SRAM-domain reset); the test checks
     the corrected text.

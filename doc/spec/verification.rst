@@ -922,9 +922,10 @@ can be judged again.
 Coverage, four-state and netlist
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The CI list under ``coverage`` covered 3626 of 3848 RTL lines (94.2 %). The
-least covered files are the link test generator (51 %) and the register
-block (68 %).
+The CI list under ``coverage`` covered 4268 of 4488 RTL lines (95.1 %) on
+commit 73d0244, against 3626 of 3848 (94.2 %) on the RTL before the request
+journal, the error-log rework and the directory stage. The netlist smoke test
+passed on the synthesized netlist of the same commit.
 
 The four-state run passes with 2000 samples and no unknown control bit.
 An earlier run on RTL whose SRAM address register had no reset value failed

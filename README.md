@@ -65,7 +65,7 @@ record it comes from.
 | Requirement | Status | Figure | Commit, run |
 |---|---|---|---|
 | Whole function at full size | built | 6 links, 3 SRAM controllers, 2 Ethernet ports with request journals, directories with collision store, deferred free and age-out scan with level-1 IDs, error log, MDIO, SRAM window | 73d0244 |
-| Every port has its pin and I/O standard | met | 245 port bits, 23 bad constraint files rejected, netlist port list checked | @CI@ |
+| Every port has its pin and I/O standard | met | 245 port bits, 23 bad constraint files rejected, netlist port list checked | 3d9cea8, runs/2026-12-20-ci-5.md |
 | Synthesis and packing | met | 62,413 of 83,640 LUT4 (74 %), 49,711 flip-flops, 178 of 208 EBR | 73d0244, runs/2026-12-20-pnr-10.md |
 | Bitstream packs | met, no allow-fail option | ecppack of the release seed in `make pnr` | 87ef129, runs/2026-12-20-pnr-9.md |
 | Link clocks 150 MHz | met on two seeds | all six on run 9 seeds 1 and 2 (151.75 to 203.38 MHz) | 87ef129, runs/2026-12-20-pnr-9.md |
@@ -74,13 +74,13 @@ record it comes from.
 | SRAM and RGMII transmit 125 MHz | **not met** | best 124.84 MHz | 87ef129, runs/2026-12-20-pnr-9.md |
 | RGMII receive 125 MHz | met on one seed for both ports | 138.16 and 140.17 MHz on run 10 seed 2 | 73d0244, runs/2026-12-20-pnr-10.md |
 | Hold | met on every routed seed | no negative slack, worst +0.317 ns (111,687 checks per seed, run 9) | 87ef129, runs/2026-12-20-pnr-9.md |
-| Every crossing listed, synchronized, bounded | met | structural check: every crossing of the netlist at a synchronizer, Gray capture, FIFO read or held word, each matched to a row of flow/crossings.tsv, 0 unsafe; routed delays within one period of the faster clock | @CI@, runs/2026-12-20-pnr-9.md |
+| Every crossing listed, synchronized, bounded | met | structural check: every crossing of the netlist at a synchronizer, Gray capture, FIFO read or held word, each matched to a row of flow/crossings.tsv, 0 unsafe; routed delays within one period of the faster clock | 3d9cea8, runs/2026-12-20-ci-5.md, runs/2026-12-20-pnr-9.md |
 | Units out of context, a third above their clocks | met | every unit and clock on seed 1 of 73d0244; the input handler reached 167.8, 158.8 and 169.0 MHz after its last change against 120 | 73d0244, runs/2026-12-20-ooc-2.md |
 | Protocol models | met for the modelled design | messages 793,283 states in 48 s, pipeline 2,972,048 in 102 s, five broken variants caught; the pipeline model has the four-stage directory, not the final five-stage one | 73d0244, runs/2026-12-20-release.md |
-| Unit testbenches, author and independent | pass | every unit under both | @CI@ |
-| Top-level testbench | 29 of 30 pass | reset_core fails, listed | @CI@ |
-| Planted faults in CI | met | 4 of 4 caught (M001 constraints, M002, M005, M006); M003 and M004 gone with their lines | @CI@ |
-| CI from a clean clone, empty HOME | @CITIME@ | | @CI@ |
+| Unit testbenches, author and independent | pass | every unit under both | 3d9cea8, runs/2026-12-20-ci-5.md |
+| Top-level testbench | 29 of 30 pass | reset_core fails, listed | 3d9cea8, runs/2026-12-20-ci-5.md |
+| Planted faults in CI | met | 4 of 4 caught (M001 constraints, M002, M005, M006); M003 and M004 gone with their lines | 3d9cea8, runs/2026-12-20-ci-5.md |
+| CI from a clean clone, empty HOME | passes in 18 min 9 s | | 3d9cea8, runs/2026-12-20-ci-5.md |
 | Line coverage 90 % | met | 95.1 % (4268 of 4488 lines) | 73d0244, runs/2026-12-20-release.md |
 | Four-state run shows no unknown control output | met | 2000 samples, 0 unknown control bits | 73d0244, runs/2026-12-20-release.md |
 | Netlist smoke test | met | smoke case passes on the synthesized netlist (27 min build, 303 s run) | 73d0244, runs/2026-12-20-release.md |

@@ -72,8 +72,8 @@ record it comes from.
 | Register bus 50 MHz | met on every routed seed | 51.00 to 54.09 MHz (run 9), 79.83 MHz (run 10 seed 2) | runs/2026-12-20-pnr-9.md, pnr-10.md |
 | Core 90 MHz | **not met** | best 81.52 MHz | 87ef129, runs/2026-12-20-pnr-9.md |
 | SRAM and RGMII transmit 125 MHz | **not met** | best 124.84 MHz | 87ef129, runs/2026-12-20-pnr-9.md |
-| RGMII receive 125 MHz | met on one seed for both ports | 138.16 and 140.17 MHz on run 10 seed 2 | 73d0244, runs/2026-12-20-pnr-10.md |
-| Hold | met on every routed seed | no negative slack, worst +0.317 ns (111,687 checks per seed, run 9) | 87ef129, runs/2026-12-20-pnr-9.md |
+| RGMII receive 125 MHz | met on two seeds | 138.16 and 140.17 MHz on run 10 seed 2, 137.49 and 140.65 on seed 4 | 73d0244, runs/2026-12-20-pnr-10.md |
+| Hold | met on every routed seed | no negative slack, worst +0.317 ns (111,687 checks on each of four seeds of run 9, 118,525 on each of two of run 10) | 87ef129, 73d0244, runs/2026-12-20-pnr-9.md, pnr-10.md |
 | Every crossing listed, synchronized, bounded | met | structural check: every crossing of the netlist at a synchronizer, Gray capture, FIFO read or held word, each matched to a row of flow/crossings.tsv, 0 unsafe; routed delays within one period of the faster clock | 3d9cea8, runs/2026-12-20-ci-5.md, runs/2026-12-20-pnr-9.md |
 | Units out of context, a third above their clocks | met | every unit and clock on seed 1 of 73d0244; the input handler reached 167.8, 158.8 and 169.0 MHz after its last change against 120 | 73d0244, runs/2026-12-20-ooc-2.md |
 | Protocol models | met for the modelled design | messages 793,283 states in 48 s, pipeline 2,972,048 in 102 s, five broken variants caught; the pipeline model has the four-stage directory, not the final five-stage one | 73d0244, runs/2026-12-20-release.md |

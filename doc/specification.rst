@@ -269,6 +269,16 @@ about 97.5 kHz at a 10 ms mean. No fragment is dropped. The free-page level is
 reported in every ROB status word and in the link status register, so the
 farm can see the margin. This limit is listed in the known issues.
 
+The mean figures above are not enough, because the pool must also hold at
+every moment the whole group of decided fragments that waits for its clear,
+up to 100 pages, and the number of fragments within their decision time
+varies by about 12 pages. The full-length rate runs showed it
+(runs/2026-12-20-rates.md): at a 9.7 ms mean decision the links met XOFF and
+sustained 94.68 kHz, and at 10 ms they sustained 93.70 kHz, against 97.5 kHz
+from the mean arithmetic. Counted with the group, 100 kHz is held only below
+about (1024 - 100) / 100 kHz = 9.24 ms less the spread, about 8.8 ms. No
+fragment was dropped in either run.
+
 5.3 Directory
 -------------
 

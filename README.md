@@ -58,8 +58,8 @@ installs. `make release` needs the same packages.
 ## Status
 
 Release 1.0 is not complete: the core and SRAM clocks are not met on any
-seed, and the rate runs at the 9.7 ms and 10 ms decision times had not
-finished when this was written. Each figure names the commit and the run
+seed, and the rate runs at the 9.7 ms and 10 ms decision times fall short of
+their rates. Each figure names the commit and the run
 record it comes from.
 
 | Requirement | Status | Figure | Commit, run |
@@ -84,7 +84,7 @@ record it comes from.
 | Line coverage 90 % | met | 95.1 % (4268 of 4488 lines) | 73d0244, runs/2026-12-20-release.md |
 | Four-state run shows no unknown control output | met | 2000 samples, 0 unknown control bits | 73d0244, runs/2026-12-20-release.md |
 | Netlist smoke test | met | smoke case passes on the synthesized netlist (27 min build, 303 s run) | 73d0244, runs/2026-12-20-release.md |
-| Rates in long runs | @RATE@ | | 73d0244, runs/2026-12-20-rates.md |
+| Rates in long runs | **not met** | 9.7 ms decision: 94.68 kHz with XOFF; 10 ms: 93.70 kHz against 97.5; no fragment dropped, every request answered; 1 ms: 100 kHz without XOFF | 73d0244, runs/2026-12-20-rates.md |
 | Age-out scan (later change) | built | reports carry the level-1 ID, head page and age | 73d0244 |
 
 ## Known issues
@@ -124,7 +124,8 @@ each with its reason.
    reply, while the request before it gets status 4. Where it is lost (MAC
    journal, message FIFO or engine) is not traced. Listed in
    tests/cases/top/known_misses.txt.
-7. **Rate runs at 9.7 ms and 10 ms**: @RATEISSUE@ The specification's 97.5 kHz
+7. **Rate runs at 9.7 ms and 10 ms fail their rates** (94.68 kHz with XOFF
+   and 93.70 kHz, runs/2026-12-20-rates.md). No fragment is dropped. The specification's 97.5 kHz
    at 10 ms leaves out the full group of 100 decided fragments that a link
    holds before its clear; counted with it, the page pool sustains about
    93 kHz at 10 ms and holds only about 8.8 ms at 100 kHz (verification

@@ -28,11 +28,22 @@ module async_fifo #(
     return value ^ (value >> 1);
   endfunction
 
-  // Each bit is its own reduction, so it maps to a shallow tree rather than
-  // one XOR chain through every bit.
-  function automatic logic [PTR-1:0] to_binary(input logic [PTR-1:0] gray);
+  // The pointer view is converted in two registered halves. Synthesis
+  // shares the per-bit reductions into one XOR chain through every bit,
+  // seven LUTs deep on the card, so each half is kept short instead.
+  localparam int SPLIT = PTR / 2;
+
+  function automatic logic [PTR-1:SPLIT] upper_binary(input logic [PTR-1:0] gray);
+    logic [PTR-1:SPLIT] value;
+    for (int i = SPLIT; i < PTR; i++) value[i] = ^(gray >> i);
+    return value;
+  endfunction
+
+  function automatic logic [PTR-1:0] lower_binary(input logic [PTR-1:SPLIT] upper,
+                                                  input logic [SPLIT-1:0]   gray);
     logic [PTR-1:0] value;
-    for (int i = 0; i < PTR; i++) value[i] = ^(gray >> i);
+    value[PTR-1:SPLIT] = upper;
+    for (int i = 0; i < SPLIT; i++) value[i] = upper[SPLIT] ^ (^(gray >> i));
     return value;
   endfunction
 
@@ -43,7 +54,7 @@ module async_fifo #(
   // cleared too. The exported Gray pointer is never reset asynchronously, so
   // the far side can never see it jump while that side is still running. The
   // done flag crosses through one stage more than the stop flag, so leaving
-  // DONE is never seen as a fresh stop, and a side opens only after four
+  // DONE is never seen as a fresh stop, and a side opens only after five
   // stages of the other's stop flag, one more than its pointer view takes.
 
   logic           wr_stop, wr_done;
@@ -54,24 +65,28 @@ module async_fifo #(
   // ==========================================================================
   // Write side
   // ==========================================================================
-  logic [3:0]     rd_stop_pipe;
-  logic [2:0]     rd_done_pipe;
-  logic [PTR-1:0] rd_gray_meta;
-  logic [PTR-1:0] rd_gray_sync;
-  logic [PTR-1:0] rd_binary_view;
-  logic [PTR-1:0] wr_gray_pushed;
-  logic [PTR-1:0] wr_full_target;
-  logic           wr_open, wr_full, wr_push, wr_clear;
+  logic [4:0]           rd_stop_pipe;
+  logic [2:0]           rd_done_pipe;
+  logic [PTR-1:0]       rd_gray_meta;
+  logic [PTR-1:0]       rd_gray_sync;
+  logic [PTR-1:SPLIT]   rd_upper_view;
+  logic [SPLIT-1:0]     rd_lower_gray;
+  logic [PTR-1:0]       rd_binary_view;
+  logic [PTR-1:0]       wr_gray_pushed;
+  logic [PTR-1:0]       wr_full_target;
+  logic                 wr_open, wr_full, wr_push, wr_clear;
 
   cdc_capture #(.WIDTH(PTR + 2)) rd_capture (
     .clk(wr_clk), .d({rd_stop, rd_done, rd_gray}),
     .q({rd_stop_pipe[0], rd_done_pipe[0], rd_gray_meta}));
 
   always_ff @(posedge wr_clk) begin
-    rd_stop_pipe[3:1] <= rd_stop_pipe[2:0];
+    rd_stop_pipe[4:1] <= rd_stop_pipe[3:0];
     rd_done_pipe[2:1] <= rd_done_pipe[1:0];
     rd_gray_sync      <= rd_gray_meta;
-    rd_binary_view    <= to_binary(rd_gray_sync);
+    rd_upper_view     <= upper_binary(rd_gray_sync);
+    rd_lower_gray     <= rd_gray_sync[SPLIT-1:0];
+    rd_binary_view    <= lower_binary(rd_upper_view, rd_lower_gray);
   end
 
   always_ff @(posedge wr_clk or posedge wr_rst)
@@ -88,7 +103,7 @@ module async_fifo #(
     end
 
   assign wr_clear = wr_stop && !wr_done && rd_stop_pipe[1];
-  assign wr_open  = !wr_stop && (rd_stop_pipe[3:1] == 3'b000);
+  assign wr_open  = !wr_stop && (rd_stop_pipe[4:1] == 4'b0000);
   assign wr_ready = wr_open && !wr_full;
   assign wr_push  = wr_valid && wr_ready;
 
@@ -124,23 +139,27 @@ module async_fifo #(
   // ==========================================================================
   // Read side
   // ==========================================================================
-  logic [3:0]     wr_stop_pipe;
-  logic [2:0]     wr_done_pipe;
-  logic [PTR-1:0] wr_gray_meta;
-  logic [PTR-1:0] wr_gray_sync;
-  logic [PTR-1:0] wr_binary_view;
-  logic [PTR-1:0] rd_gray_fetched;
-  logic           rd_open, rd_empty, rd_fetch, rd_clear, rd_held;
+  logic [4:0]           wr_stop_pipe;
+  logic [2:0]           wr_done_pipe;
+  logic [PTR-1:0]       wr_gray_meta;
+  logic [PTR-1:0]       wr_gray_sync;
+  logic [PTR-1:SPLIT]   wr_upper_view;
+  logic [SPLIT-1:0]     wr_lower_gray;
+  logic [PTR-1:0]       wr_binary_view;
+  logic [PTR-1:0]       rd_gray_fetched;
+  logic                 rd_open, rd_empty, rd_fetch, rd_clear, rd_held;
 
   cdc_capture #(.WIDTH(PTR + 2)) wr_capture (
     .clk(rd_clk), .d({wr_stop, wr_done, wr_gray}),
     .q({wr_stop_pipe[0], wr_done_pipe[0], wr_gray_meta}));
 
   always_ff @(posedge rd_clk) begin
-    wr_stop_pipe[3:1] <= wr_stop_pipe[2:0];
+    wr_stop_pipe[4:1] <= wr_stop_pipe[3:0];
     wr_done_pipe[2:1] <= wr_done_pipe[1:0];
     wr_gray_sync      <= wr_gray_meta;
-    wr_binary_view    <= to_binary(wr_gray_sync);
+    wr_upper_view     <= upper_binary(wr_gray_sync);
+    wr_lower_gray     <= wr_gray_sync[SPLIT-1:0];
+    wr_binary_view    <= lower_binary(wr_upper_view, wr_lower_gray);
   end
 
   always_ff @(posedge rd_clk or posedge rd_rst)
@@ -157,7 +176,7 @@ module async_fifo #(
     end
 
   assign rd_clear = rd_stop && !rd_done && wr_stop_pipe[1];
-  assign rd_open  = !rd_stop && (wr_stop_pipe[3:1] == 3'b000);
+  assign rd_open  = !rd_stop && (wr_stop_pipe[4:1] == 4'b0000);
   assign rd_fetch = rd_open && !rd_empty && (!rd_held || rd_ready);
   assign rd_valid = rd_open && rd_held;
 

@@ -738,7 +738,6 @@ module reply_assembler
   logic [8:0]        fill_position;
   logic              write_valid;
   logic [9:0]        write_address;
-  logic [PICKS-1:0]  write_pick;
   logic [31:0]       write_raw;
   logic [3:0]        write_marker;
   logic [31:0]       candidate [PICKS];
@@ -770,12 +769,22 @@ module reply_assembler
     write_marker  <= (rob_word && word_step[6])       ? {1'b1, link_index}
                    : (header_word && header_step[4]) ? MARK_STATUS
                    :                                   4'b0;
-    write_pick    <= {!(header_word || rob_word || ros_word || count_word),
-                      count_word,
-                      {9{ros_word}} & word_step[8:0],
-                      {15{rob_word}} & word_step,
-                      {9{header_word}} & header_step};
     write_address <= {fill_slot, fill_position};
+  end
+
+  // One pick register per byte lane, each placed among its own 8 bits of
+  // the word mux. A single copy fans out 32 ways and was routed across the
+  // assembler on the card.
+  logic [3:0][PICKS-1:0] write_pick_lane;
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_pick_lane
+    (* keep *)
+    always_ff @(posedge clk)
+      write_pick_lane[lane] <= {!(header_word || rob_word || ros_word || count_word),
+                                count_word,
+                                {9{ros_word}} & word_step[8:0],
+                                {15{rob_word}} & word_step,
+                                {9{header_word}} & header_step};
   end
 
   // candidate words
@@ -823,8 +832,10 @@ module reply_assembler
 
   always_comb begin
     write_word = '0;
-    for (int pick = 0; pick < PICKS; pick++)
-      write_word = write_word | ({32{write_pick[pick]}} & candidate[pick]);
+    for (int lane = 0; lane < 4; lane++)
+      for (int pick = 0; pick < PICKS; pick++)
+        write_word[lane*8 +: 8] = write_word[lane*8 +: 8]
+                                | ({8{write_pick_lane[lane][pick]}} & candidate[pick][lane*8 +: 8]);
   end
 
   always_ff @(posedge clk) begin

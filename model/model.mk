@@ -25,7 +25,7 @@ model-messages model-pipeline: model-%: model/directory_%.m | $(MODEL_DIR)
 # ============================================================================
 # Broken variants, each must report a violation
 # ============================================================================
-BROKEN_VARIANTS := messages:1 messages:2 messages:3 pipeline:1 pipeline:2
+BROKEN_VARIANTS := messages:1 messages:2 messages:3 pipeline:1 pipeline:2 pipeline:3 pipeline:4
 
 model-broken: | $(MODEL_DIR)
 	@set -e; for v in $(BROKEN_VARIANTS); do \

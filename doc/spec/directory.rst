@@ -227,18 +227,28 @@ free-page FIFO.
 5.3.6 Protocol models
 ~~~~~~~~~~~~~~~~~~~~~
 
-The directory protocol was model-checked in Murphi before the RTL was written,
-with two models at the smallest sizes at which requests collide. The message
-model (``model/directory_messages.m``) has atomic directory operations and
-follows every message between the input handler, the SRAM write path, the
-directory, the two request engines, the reply assemblers and the deferred
-free, with resets of the core domain and of the SRAM domain. A message that a
-state does not expect is an error. The pipeline model
-(``model/directory_pipeline.m``) follows the read-modify-write pipeline cycle
-by cycle, with the entry RAM, the forwarding registers, the collision store
-with its counts, the deferred-free queue with its stamps and the search with
-its cancel and reissue. At every modify it compares the forwarded entry with
-a sequential reference that applies each operation to the true entry.
+The directory protocol is model-checked in Murphi with two models at the
+smallest sizes at which requests collide. The message model
+(``model/directory_messages.m``) was written before the RTL. It has atomic
+directory operations and follows every message between the input handler,
+the SRAM write path, the directory, the two request engines, the reply
+assemblers and the deferred free, with resets of the core domain and of the
+SRAM domain. A message that a state does not expect is an error.
+
+The pipeline model (``model/directory_pipeline.m``) follows the five-stage
+pipeline of section 5.3.4 cycle by cycle, and one rule firing is one core
+clock edge. It holds the entry RAM, the address, EBR, modify and write stages,
+the two history registers, the collision store with its counts, the search
+register, the three operations that are cancelled behind a search and issued
+again, the deferred-free queue with its stamps, the registered lookup room of
+the port and the insert handshake with its refusal and retry. Each issued
+operation is compared with the address, EBR and modify stages, and the
+youngest match supplies the entry at modify from the write register or a
+history register. The RAM is read at the edge that ends the address stage and
+written at the edge that ends the write stage. Where a read meets the write of
+its own entry at one edge, the model goes on with the old word and with the
+new word. At every modify the forwarded entry is compared with a sequential
+reference that applies each operation to the true entry.
 
 Both models check the following properties:
 
@@ -253,25 +263,50 @@ Both models check the following properties:
 The message model also checks that an insert happens only once the SRAM holds
 the whole fragment, unless the fragment carries the write-lost flag, and that
 the buffer can always drain back to an empty deferred queue with no
-outstanding request (a Rumur liveness property), which covers deadlock. The pipeline model checks that the RAM equals the
-reference whenever the pipeline is empty. ``make model`` runs both and the
-five broken variants, and fails on any violation, on a variant that reports
-none, or on a run that does not finish within 300 s.
+outstanding request (a Rumur liveness property), which covers deadlock. The
+pipeline model checks that the RAM equals the reference whenever the pipeline
+is empty and that no search starts while operations wait to be issued again.
+Its deadlock check is a liveness property as well: from every state the
+pipeline can drain to no operation in flight, no insert waiting and an empty
+deferred queue. Rumur's own deadlock detection cannot fire in the pipeline
+model, because the idle clock edge is always enabled, and the four-stage model
+had no other deadlock check. ``make model`` runs both models and the seven
+broken variants, and fails on any violation, on a variant that reports none,
+or on a run that does not finish within 300 s.
 
-The sizes and results of the runs are given below. The times are for two
-threads on the build machine.
+The sizes and results of the last run are given below. They come from one
+``make model`` run on the RTL of commit d067eda with the models of this
+section, with two threads on the build machine.
 
 ========== ================================================ =========== ======
 Model      Size                                             States      Time
 ========== ================================================ =========== ======
-Messages   3 pages, 2 IDs on one key, 1 collision entry,    793,283     49 s
+Messages   3 pages, 2 IDs on one key, 1 collision entry,    793,283     47 s
            2 ports with 1 outstanding request each, counts
            and stamps modulo 4, one fragment in the input
            handler, a write FIFO of one word
-Pipeline   3 pages, 2 IDs on one key, 2 collision entries,  2,972,048   117 s
-           collision count limit 2, 1 port, stamps
-           modulo 4
+Pipeline   3 pages, 2 IDs on one key, 2 collision entries,  3,327,944   167 s
+           collision count limit 2, 1 port with 1
+           outstanding lookup and any number of clears,
+           stamps modulo 4
 ========== ================================================ =========== ======
+
+Each broken variant sets ``BROKEN`` in a copy of its model and must report a
+violation. The variants and what the same run reported are listed below.
+
+=========== ================================================ ============================================
+Variant     Fault                                            Violation reported
+=========== ================================================ ============================================
+Messages 1  Open fragment not flagged at an SRAM reset (M3)  Insert before the SRAM holds the fragment
+Messages 2  No stamp pause (M4)                              An idle port holds a deferred page
+Messages 3  Core ready before the assemblers are idle (M5)   Reply carries data of another fragment
+Pipeline 1  No forwarding from the third operation ahead     Forwarded entry differs from the reference
+            (M1)
+Pipeline 2  Issue in the cycle in which a search ends (M2)   Forwarded entry differs from the reference
+Pipeline 3  No key compare with the address stage            Forwarded entry differs from the reference
+Pipeline 4  Third operation behind a search not issued       An idle port holds a deferred page
+            again
+=========== ================================================ ============================================
 
 The cut-down sizes leave the following out:
 
@@ -285,17 +320,27 @@ The cut-down sizes leave the following out:
   once per page at insert and read only for pages that the directory holds,
   so its safety follows from the ownership check of the message model.
 - The search of the collision store takes one cycle in the pipeline model.
-  Nothing else moves while it runs, so its length does not matter.
+  No operation is live while it runs, and the first reissued operation makes
+  its own key compares, so its length does not matter. The three-cycle search
+  pipeline and the stop at the key's count are left to the unit testbench.
+- The free-slot finder offers a free slot at once in the pipeline model. In
+  the RTL an insert can also be refused while the finder searches after a
+  take, and it is offered again when the new offer rises. A version with the
+  finder's delay as a free choice had about 18 million states, and its
+  liveness check did not finish within 15 minutes, so it is not part of
+  ``make model``.
+- The bank tag pairs and the early tag compares of the write and history
+  registers (section 5.3.4) are taken as the tag match of the selected
+  entry, which they equal by construction. Planted faults 7 and 8 of the unit
+  testbench cover them.
+- The result queue, its room and the clear room of the deferred-free queue
+  are not modelled. The head of the deferred queue counts for the pause at
+  once, while the RTL also pauses during the four cycles in which a new head
+  settles, so the model lets more lookups in than the RTL.
 - The message model allows one core reset and one SRAM-domain reset in each
   trace, in either order and at any point. Two of each did not finish within
   the limit.
 - Orphans, ORPHAN_RELEASE and the sweep after a core reset are not modelled.
-- The pipeline model has four stages, without the address stage of section
-  5.3.4, and compares each key with the modify, EBR and write stages. The
-  address stage delays the read and the write alike and keeps the forwarding
-  distance at three operations, but the five-stage pipeline with three
-  cancelled operations behind a search has not been model-checked. The unit
-  testbench checks the forwarded entry at every modify.
 - Stamps of 8 bits with a pause at an age of 120 are modelled as 2-bit stamps
   with a pause at an age of 1.
 

@@ -128,8 +128,10 @@ the 100 kHz of fragments. Each freed page leaves on ``free_page`` one cycle
 after the chain walk has read its link. ``held_pages`` falls in the next
 cycle, together with the free level of the input handler. Two rules keep the queue exact:
 
-- A port's lookups are not accepted while 120 of them have been accepted
-  since the stamp of the queue head. Without this rule a port that completes
+- A port's lookups are not accepted once 120 of them have been accepted
+  since the stamp of the queue head. The room flag is registered, so one
+  more lookup can be granted in the cycle after the 120th, and at most 121
+  are accepted, 7 below the wrap. Without this rule a port that completes
   128 lookups while the other holds one would see the head stamp wrap, and
   the pages would stay held once both ports are idle.
 - A clear is not accepted while fewer than 112 queue entries are free, since

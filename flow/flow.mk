@@ -82,7 +82,10 @@ pack: $(BUILD)/pack/pack.log
 # Every seed is placed and routed with all clocks enforced. The release seed
 # must meet timing and at least one of the others must too, hold included.
 # Timing and hold are both reported before the stage fails on either.
-PNR_OPTIONS := $(DEVICE) $(addprefix --lpf ,$(LPF_FILES)) --placer static --router router2 \
+# router1 is used because router2 diverges on this design: its overuse
+# settles at a few hundred wires around the register block in the middle of
+# the die and then grows without bound.
+PNR_OPTIONS := $(DEVICE) $(addprefix --lpf ,$(LPF_FILES)) --placer static --router router1 \
                --pre-place flow/floorplan.py --detailed-timing-report
 
 $(BUILD)/pnr/inputs.sha256: FORCE

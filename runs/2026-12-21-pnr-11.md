@@ -23,3 +23,39 @@ Run 10 routed two seeds of four on a netlist of nearly the same size (46,141
 LUT4, 49,711 flip-flops), so the design sits at the edge of what router2
 completes with this placement, and the outcome of a seed is close to chance.
 The run decided that routability comes before any further path work.
+
+## Congestion map and router1
+
+Seed 2 was placed again with `--router2-heatmap`. At iteration 28, where the
+overuse was lowest (425 wires), the overused wires sat in one area in the
+middle of the die, x 56 to 76 and y 39 to 66, with smaller spots at x 104
+to 110, y 90 to 100. On the routed seed 2 of run 10 that area holds 2,309
+cells of the register block, 640 of port 1's engine and 1,222 of the age
+units of directories 0, 2, 4 and 5, so it is the register block and the
+units that report to it, which draw more than a thousand status and event
+wires from every link to the middle.
+
+The same netlist, seed and placer were then routed with router1, the
+router nextpnr-ecp5 uses by default. It completed in 645 s (412,497 arc
+iterations) and met every clock:
+
+| Clock | Target | Router1, seed 2 |
+|---|---|---|
+| core | 90 | 95.20 |
+| SRAM | 125 | 134.88 |
+| RX 0 | 125 | 158.63 |
+| RX 1 | 125 | 171.17 |
+| links 0 to 5 | 150.01 | 154.27 to 207.64 |
+| register | 50 | 91.07 |
+| hold, worst slack | 0 | +0.263 ns (119,599 checks, none negative) |
+
+The figures are runs/figures/pnr-11-router1-timing.txt and
+pnr-11-router1-hold.txt, made with the flow's own scripts. All 30 crossing
+paths lie within their bounds. Router2 had given at best 81.52 MHz on the
+core clock (run 9), because it spends its later iterations on congestion
+and lets critical nets detour (a 5.57 ns route over 15 tiles in the
+assembler on run 10); router1 rips up by timing criticality as well. The
+flow now uses router1. A router2 run with `--tmg-ripup` on seeds 1 and 2
+diverged like the others (overuse 9,363 and 8,574 at iterations 52 and 58)
+and was stopped. A heap-placer run with `--placer-heap-beta 0.7` had not
+finished its placement after 25 minutes and was stopped.

@@ -275,8 +275,9 @@ Status Meaning
 2      Bad message
 3      Not ready, sent while the core is in reset or sweeping its
        directories
-4      Lost in a reset, send again. The request was accepted, but a core or
-       SRAM-domain reset ended its job before the whole reply was sent.
+4      Lost, send again. The request was accepted, but a core or
+       SRAM-domain reset ended its job, or the receive clock of the port's
+       PHY stopped, before the whole reply was sent.
 5      Done, with an SRAM parity error on a word of the reply that was found
        after the datagram holding its ROB status word had left
 ====== ===================================================================
@@ -287,7 +288,10 @@ reply. A status-4 reply is a single datagram of the five header words with
 datagram index 0, count 1 and total 0. Header words 1 and 2 are zero when
 the request did not carry them. It is sent within 500 us after the
 reset that ended the job is released, after any datagrams of the cut reply
-that had already left, and no datagram of the cut reply follows it. A clear
+that had already left, and no datagram of the cut reply follows it. A reply
+datagram that a port cannot send because the receive clock of its PHY has
+stopped ends its reply in the same way, and the status-4
+reply is sent within 600 us after the receive clock runs again. A clear
 answered with status 4 may have been applied to some or all of its IDs.
 Sending it again is safe, because an ID that is no longer held is reported
 as not found. Status 5

@@ -144,7 +144,13 @@ still taken while the forwarder waits for a FIFO in reset, and a frame that
 would overfill the ring or its 16-entry commit queue is dropped and counted in
 UDP_DROPS, or in IP_DROPS below UDP. Before copying, the forwarder waits two
 cycles, one for the FIFO's registered fill level and one for the registered
-comparison of the free words with the message length.
+comparison of the free words with the message length. The decision to drop
+for lack of room is registered in the same stage from the same fill level.
+The open flag of the FIFO is one stage earlier, and in the cycle in which a
+FIFO reopens after a reset it would meet a room test made while the FIFO was
+still closed. A drop taken from that pair lost the first message that had
+waited for the FIFO, which was the request missing in the top-level case
+``reset_core``.
 
 8.4 Transmit path
 -----------------
@@ -344,11 +350,13 @@ FREE            Message whole in the message FIFO     OPEN (LOST if a core
                                                       reset began meanwhile)
 OPEN            Last datagram of its reply sent       FREE
 OPEN            Core or SRAM-domain reset begins      LOST
+OPEN            Lost mark of its tag arrives          LOST
 LOST            Status-4 reply written to the control QUEUED
                 FIFO while the reply path is back
 LOST            Last datagram of its reply sent       FREE
 QUEUED          Status-4 reply sent                   FREE
 QUEUED          SRAM-domain reset begins              LOST
+QUEUED          Lost mark of its tag arrives          LOST
 =============== ===================================== ======================
 
 The transmit side checks the tag of every reply datagram (entry OPEN, same
@@ -357,7 +365,10 @@ closes the entry when the last datagram of the reply (index equal to count
 minus 1 in reply header word 3) has left with a good FCS. Checks and closes
 cross to the RX domain through one ``handshake_bridge``. Its transmit side is
 reset only with the RX domain, so a close raised just before an SRAM-domain
-reset still arrives. A check that gets no answer within 255 cycles fails.
+reset still arrives. A check fails when the journal has answered nothing for
+255 cycles, which happens only while the receive clock is stopped. The timer
+restarts at every answer, so a check that waits behind closes and lost marks
+once the clock runs again does not fail.
 
 Because the check of the next frame runs while the current frame is sent, a
 duplicate of the last datagram of a reply can pass its check before the
@@ -373,6 +384,33 @@ answered, so it is never lost. While it waits, every check fails on its own
 checked can add a close, and the queue cannot overflow. A tagged frame is
 not started while the queue is full.
 
+A tagged frame that is dropped because its check timed out leaves a lost
+mark on its slot. The marks are kept as one bit and one generation bit per
+slot on the transmit side, so they cannot overflow, and a second mark of a
+slot replaces the first. They are sent after the closes and before any
+check, one per bridge access, and the journal turns an OPEN or QUEUED entry
+of the same generation into LOST. A later datagram of the same reply then
+fails its check, and the entry gets its status-4 reply as after a reset.
+The requester sees the datagrams that had left before the stop and then
+status 4. A mark for an entry that was closed in the meantime finds it FREE
+or under the other generation and is ignored.
+
+The journal has no time limit on an open entry. An entry is left by its
+close, by a lost mark or by a core or SRAM-domain reset, and every reply
+datagram or status-4 reply offered to the transmit side ends in one of
+these: it is sent, its check fails because the entry is no longer open, or
+its check times out and it is marked. A limit would have to exceed the
+longest reply of a loaded port, and it would turn slow replies into status
+4, so none is used.
+
+Once the receive clock runs again, the journal takes at most the access
+held at the stop and its retry, two closes and 32 marks, 36 accesses of
+about 20 cycles (5.8 us). Each status-4 reply then takes 86 bytes on the
+wire (0.69 us), and the round robin can put one full reply datagram (1538
+bytes, 12.3 us) and one management reply of a 64-address read (346 bytes,
+2.8 us) ahead of it. With 32 entries marked, the last status-4 reply has
+left within 5.8 + 32 x 15.8 = 511 us, which the interface rounds to 600 us.
+
 The reply path is back when the synchronized ``core_ready`` is high and the
 synchronized ``sram_in_reset`` is low. Both pass three ``sync_bit`` stages,
 one more than the message FIFO needs to close on a core reset, so a message
@@ -383,6 +421,15 @@ the record as nine control words and framed by the transmit side as a UDP
 datagram of 20 bytes from port 50000 to the requester. Its header is the
 request's word 0 with status 4 and service bit 7 set, the address fields,
 ``{16'd0, 16'd1}`` and 0.
+
+The forwarder takes a status-4 job from the journal's registered offer,
+which is still raised in the cycle in which the previous job is reported
+done, so the forwarder ignores it in that cycle. Without this the forwarder
+took every job twice. The second copy was dropped by its tag check, but
+when the lost scan had moved on meanwhile, its completion queued the next
+LOST entry before that entry's reply was written, and the entry was left
+without one whenever a message reached the forwarder first. The journal
+therefore marks the job done on the forwarder's own slot.
 
 The record words of request words 0 to 2 are written only for words that
 the request carries. The status-4 reply sends a record word as zero when the
@@ -402,11 +449,8 @@ user of the slot is still open. Entries held by messages still queued for
 the engine or by busy replies not yet sent shorten this bound, down to two
 messages with 31 entries busy.
 
-An RX reset empties the journal. Replies to entries from before it are then
-dropped, and their requests get no reply. A reply dropped because its check
-timed out, which only happens while the receive clock is stopped, leaves its
-entry open until the next core or SRAM-domain reset sends a status-4 reply
-for it.
+An RX reset empties the journal and clears the lost marks. Replies to
+entries from before it are then dropped, and their requests get no reply.
 
 8.11 Results
 ------------
@@ -415,21 +459,29 @@ The unit was synthesized alone with ``synth_ecp5 -nowidelut`` and placed and
 routed out of context with the static placer at a third above each clock, on
 seeds 1 and 2. In these runs the DDR cells are replaced by plain flip-flops,
 because nextpnr accepts an ODDRX1F only on a top-level pin. The figures
-before the journal, with the first build of the journal and with the current
-design are given below.
+before the journal, with the first build of the journal, with the journal
+before the lost marks and with the current design are given below. The
+column before the lost marks was run again on commit d067eda, alongside the
+current design.
 
-=========== ============= ============= ============= =========
-Clock       Before        First         Current       Target
-            journal       journal       design
-            (seed 1, 2)   (seed 1, 2)   (seed 1, 2)
-=========== ============= ============= ============= =========
-rgmii_rxc   167.9, 169.2  161.6, 175.3  184.6, 179.8  167 MHz
-tx_clk      166.2, 178.5  162.7, 169.4  178.9, 176.0  167 MHz
-core_clk    209.0, 249.7  237.6, 271.6  245.8, 269.1  120 MHz
-reg_clk     200.5, 213.6  236.0, 206.2  242.8, 238.0  67 MHz
-=========== ============= ============= ============= =========
+=========== ============= ============= ============= ============= =========
+Clock       Before        First         Before lost   Current       Target
+            journal       journal       marks         design
+            (seed 1, 2)   (seed 1, 2)   (seed 1, 2)   (seed 1, 2)
+=========== ============= ============= ============= ============= =========
+rgmii_rxc   167.9, 169.2  161.6, 175.3  180.9, 183.5  179.3, 175.2  167 MHz
+tx_clk      166.2, 178.5  162.7, 169.4  188.1, 158.2  180.3, 173.8  167 MHz
+core_clk    209.0, 249.7  237.6, 271.6  237.3, 263.7  253.3, 285.6  120 MHz
+reg_clk     200.5, 213.6  236.0, 206.2  200.8, 215.8  227.6, 236.4  67 MHz
+=========== ============= ============= ============= ============= =========
 
-Every clock meets its target on both seeds. The paths that limited the
+The current design meets every clock on both seeds. The run of commit
+d067eda missed tx_clk on seed 2, on a path from the frame counters into the
+header shifter, and did not reproduce the figures recorded here before for
+that design (184.6, 179.8 and 178.9, 176.0 MHz). The first
+build of the lost marks missed tx_clk on seed 1 (156.5 MHz), because the
+bridge handshake decided the clear of the 32 mark bits in the same cycle.
+The clear now follows one cycle after the send. The paths that limited the
 first build and their fixes are listed below. Header fields, descriptor
 copies, queue words and other data registers carry no reset.
 
@@ -453,9 +505,10 @@ tx_clk     Frame start enabling the frame's copy of     Copies loaded through th
 tx_clk     Byte select, CRC step, CRC register          CRC taken from an output register
 ========== ============================================ ==========================================
 
-The remaining worst paths are the journal record block RAM output into its
-stage register on rgmii_rxc (5.4 ns on both seeds), and the reply count
-compare (seed 1) and a source slice into the fetch side (seed 2) on tx_clk.
+The remaining worst paths are the slot decode into the 32 entry states on
+rgmii_rxc (5.6 and 5.7 ns), and on tx_clk a source slice into the payload
+queue (seed 1, 5.5 ns) and the bridge handshake into the request word of
+the bridge (seed 2, 5.8 ns).
 
 Three latencies inside the unit have changed. The receive latency of a
 message to its FIFO grows by one cycle for the registered room test, on top
@@ -487,21 +540,40 @@ dropped, LOST_REPLIES and PARITY_REPLIES events), a full journal (32 taken,
 the 33rd dropped and counted), a stale reply to a reused slot, 32 status-4
 replies at once, the status-4 reply of a one-word request sent into a slot
 that held a longer one, a close raised while the receive clock is stopped for
-9 ms (taken after the clock returns, and a reply checked meanwhile dropped
-with its entry left open), and an RX reset that empties the journal.
+9 ms (taken after the clock returns, and a reply checked meanwhile answered
+with status 4), and an RX reset that empties the journal.
+
+Further journal cases cover the stopped receive clock and the core reset. A
+request that arrives while the core is held in reset is delivered once the
+message FIFO opens and is not counted as dropped. Two stops of the receive
+clock, of 200 us and of 9 ms, each drop the replies of 16 open requests, and
+every request gets one status-4 reply after the clock returns (the last
+13.0 us after it in both runs), counted in LOST_REPLIES, while a late reply
+is dropped. A reply offered as the clock returns waits behind 31 lost marks,
+longer than the check limit, and is still sent. A status-4 reply whose own
+check times out is queued again and sent once. After these cases all 32
+slots can be taken again.
 
 The results of the runs are given below.
 
 =============================== ==================== ==========================
 Run                             Result               Failing check
 =============================== ==================== ==========================
-``gmac_tb``                     93 of 93             None
-``gmac_tb`` with ``CDC_JITTER`` 93 of 93             None
-``spec_gmac_tb``                46 of 70             Tag in message word 0,
-                                                     untagged replies dropped
-Planted faults, ``gmac_tb`` and 29 of 29 caught        None
-``reg_block_tb``
+``gmac_tb``                     112 of 112           None
+``gmac_tb`` with ``CDC_JITTER`` 112 of 112           None
+``gmac_tb`` on commit d067eda   96 of 109, time-out  Every case of this change
+``spec_gmac_tb``                104 of 104           None
+Planted faults, ``gmac_tb``     26 of 26 caught      None
 =============================== ==================== ==========================
+
+The run on commit d067eda used the current testbench with the RTL before
+this change. It failed the request held over a core reset, every status-4
+reply after a stop of the receive clock, the reply checked behind lost
+marks and the status-4 reply whose check timed out. It then hung on a full
+journal and ended at the testbench time-out. Five of the planted
+faults in the table cover this change: the old drop decision, lost marks
+never set, marks that ignore QUEUED entries, a check timer that ignores
+answers, and the second take of a job.
 
 A close survives a bridge time-out by two means, because it stays queued
 until answered and a retry repeats the held request word. The planted fault
@@ -509,8 +581,9 @@ for the stopped receive clock therefore breaks the retry word itself. A first
 choice, which popped the close when it was sent, was still repeated by the
 retry and went uncaught, so it was replaced.
 
-The independent testbench predates the journal. It expects descriptor word 0
-of a message with bits 31:16 zero and sends reply datagrams without a tag,
-which the MAC now drops. The path that ends a frame with an inverted FCS when
-a source runs dry is not reached by any case, and the ring overflow guard
-cannot be reached in operation (section 8.3), so neither is tested.
+The path that ends a frame with an inverted FCS when a source runs dry is
+not reached by any case, and the ring overflow guard cannot be reached in
+operation (section 8.3), so neither is tested. The 26 planted faults of
+``gmac_tb`` were run row by row with the build and verdict code of
+``mac_planted.py``. The 21 faults of ``reg_block_tb`` were not run again for
+this change, as none of their files changed.

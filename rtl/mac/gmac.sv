@@ -197,6 +197,9 @@ module gmac #(parameter int PORT = 0) (
   logic       close_valid;
   logic [6:0] close_tag;
   logic       close_full;
+  logic       lost_valid;
+  logic [6:0] lost_tag;
+  logic       journal_answer;
 
   reset_sync journal_tx_reset (.clk(tx_clk), .arst(rx_arst), .rst(journal_tx_rst));
 
@@ -235,7 +238,10 @@ module gmac #(parameter int PORT = 0) (
     .check_answer_tag     (check_answer_tag),
     .close_valid          (close_valid),
     .close_tag            (close_tag),
-    .close_full           (close_full));
+    .close_full           (close_full),
+    .lost_valid           (lost_valid),
+    .lost_tag             (lost_tag),
+    .journal_answer       (journal_answer));
 
   async_fifo #(.WIDTH(36), .DEPTH_LOG2(DEPTH_LOG2)) message_fifo (
     .wr_clk(rgmii_rxc), .wr_rst(rx_rst), .wr_valid(rx_fifo_valid[0]), .wr_data(rx_fifo_data),
@@ -305,6 +311,9 @@ module gmac #(parameter int PORT = 0) (
     .close_valid        (close_valid),
     .close_tag          (close_tag),
     .close_full         (close_full),
+    .lost_valid         (lost_valid),
+    .lost_tag           (lost_tag),
+    .journal_answer     (journal_answer),
     .tx_byte       (tx_byte),
     .tx_en         (tx_en),
     .events        (tx_events)

@@ -41,7 +41,10 @@ module mac_journal (
   output logic [6:0]  check_answer_tag,
   input  logic        close_valid,
   input  logic [6:0]  close_tag,
-  output logic        close_full
+  output logic        close_full,
+  input  logic        lost_valid,
+  input  logic [6:0]  lost_tag,
+  output logic        journal_answer
 );
   import mac_pkg::*;
 
@@ -52,6 +55,7 @@ module mac_journal (
   localparam logic [1:0] OP_CHECK_REPLY  = 2'd0;
   localparam logic [1:0] OP_CHECK_QUEUED = 2'd1;
   localparam logic [1:0] OP_CLOSE        = 2'd2;
+  localparam logic [1:0] OP_LOST         = 2'd3;
 
   entry_e [SLOTS-1:0] state;
 
@@ -98,7 +102,7 @@ module mac_journal (
   // ==========================================================================
   // The entry is looked up in the cycle after the request and acted on in
   // the next. Only a close can free an entry, so the looked-up state is still
-  // good for the close one cycle later.
+  // good for a close or a lost mark one cycle later.
   logic        request_valid;
   logic [8:0]  request_data;
   logic        response_valid;
@@ -109,18 +113,22 @@ module mac_journal (
   logic        lookup_generation;
   logic        lookup_match;
   logic        close_fire;
-  logic [4:0]  close_slot;
+  logic        lost_fire;
+  logic [4:0]  action_slot;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       lookup_valid   <= 1'b0;
       response_valid <= 1'b0;
       close_fire     <= 1'b0;
+      lost_fire      <= 1'b0;
     end else begin
       lookup_valid   <= request_valid;
       response_valid <= lookup_valid;
       close_fire     <= lookup_valid && lookup_request[8:7] == OP_CLOSE && lookup_match
                         && lookup_state != FREE;
+      lost_fire      <= lookup_valid && lookup_request[8:7] == OP_LOST && lookup_match
+                        && (lookup_state == OPEN || lookup_state == QUEUED);
     end
 
   always_ff @(posedge clk) begin
@@ -132,7 +140,7 @@ module mac_journal (
   assign lookup_match = lookup_request[6] && lookup_generation == lookup_request[5];
 
   always_ff @(posedge clk) begin
-    close_slot         <= lookup_request[4:0];
+    action_slot        <= lookup_request[4:0];
     response_data[6:0] <= lookup_request[6:0];
     response_data[7]   <= lookup_match
                           && ((lookup_request[8:7] == OP_CHECK_REPLY  && lookup_state == OPEN)
@@ -142,15 +150,18 @@ module mac_journal (
   // ==========================================================================
   // Entry states
   // ==========================================================================
+  // A status-4 job is queued on the forwarder's own slot (commit_slot), as the
+  // lost scan may have moved on while the job ran.
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       state <= '{default: FREE};
     end else begin
       for (int i = 0; i < SLOTS; i++) begin
         automatic entry_e next = state[i];
-        if (close_fire && close_slot == 5'(i))   next = FREE;
+        if (close_fire && action_slot == 5'(i))  next = FREE;
         if (commit && commit_slot == 5'(i))      next = commit_lost ? LOST : OPEN;
-        if (job_done && job_slot == 5'(i) && next == LOST) next = QUEUED;
+        if (job_done && commit_slot == 5'(i) && next == LOST) next = QUEUED;
+        if (lost_fire && action_slot == 5'(i) && (next == OPEN || next == QUEUED)) next = LOST;
         if ((core_begin || sram_begin) && next == OPEN)   next = LOST;
         if (sram_begin && next == QUEUED)                 next = LOST;
         state[i] <= next;
@@ -253,9 +264,11 @@ module mac_journal (
   // ==========================================================================
   // This side is reset with the journal only. A close raised at the end of a
   // frame must still arrive when an SRAM-domain reset cuts the transmitter
-  // right after it. Closes wait in a queue of two and go before any check.
-  // Two are enough because checks cannot pass while a close is held up, so
-  // only the frame on the wire and the one already checked can add closes.
+  // right after it. Closes go first, lost marks next and checks last, so a
+  // check always sees every close and mark raised before it. Closes wait in
+  // a queue of two, which is enough because checks cannot pass while a close
+  // is held up, so only the frame on the wire and the one already checked can
+  // add closes. Lost marks are kept as one bit per slot and cannot overflow.
   logic       bridge_request;
   logic [8:0] bridge_data;
   logic [8:0] bridge_sent;
@@ -264,6 +277,7 @@ module mac_journal (
   logic       bridge_timeout;
   logic [7:0] bridge_answer_data;
   logic       bridge_retry;
+  logic       bridge_new;
   logic       close_sent;
   logic       check_sent;
   logic       check_stale;
@@ -273,17 +287,38 @@ module mac_journal (
   logic [6:0] close_queue [2];
   logic       close_push;
   logic       close_pop;
+  logic       send_close;
+  logic       send_mark;
+  logic       send_check;
+
+  logic [SLOTS-1:0] mark_pending;
+  logic [SLOTS-1:0] mark_generation;
+  logic [4:0]       mark_scan;
+  logic             mark_ready;
+  logic [4:0]       mark_slot;
+  logic             mark_word_generation;
+  logic             mark_waiting;
+  logic             mark_sent;
+  logic [4:0]       mark_sent_slot;
 
   // A request that timed out is sent again unchanged until it is answered,
   // because the bridge still finishes the abandoned access with the held
   // request word, which therefore must not change.
   assign bridge_request = !bridge_busy && !bridge_answer && !bridge_timeout
-                          && (bridge_retry || close_count != 2'd0 || check_pending);
-  assign bridge_data    = bridge_retry         ? bridge_sent :
-                          close_count != 2'd0  ? {OP_CLOSE, close_queue[0]} : check_held;
+                          && (bridge_retry || close_count != 2'd0 || mark_ready
+                              || (check_pending && !mark_waiting));
+  assign bridge_data    = bridge_retry        ? bridge_sent :
+                          close_count != 2'd0 ? {OP_CLOSE, close_queue[0]} :
+                          mark_ready          ? {OP_LOST, 1'b1, mark_word_generation, mark_slot} :
+                                                check_held;
+  assign bridge_new     = bridge_request && !bridge_retry;
+  assign send_close     = bridge_new && close_count != 2'd0;
+  assign send_mark      = bridge_new && close_count == 2'd0 && mark_ready;
+  assign send_check     = bridge_new && close_count == 2'd0 && !mark_ready;
   assign close_push     = close_valid && close_count != 2'd2;
   assign close_pop      = bridge_answer && close_sent;
   assign close_full     = close_count == 2'd2;
+  assign journal_answer = bridge_answer;
 
   always_ff @(posedge tx_clk or posedge tx_port_rst)
     if (tx_port_rst) begin
@@ -304,13 +339,13 @@ module mac_journal (
       end
       if (bridge_timeout) bridge_retry <= 1'b1;
 
-      if (bridge_request && !bridge_retry) begin
-        close_sent <= close_count != 2'd0;
-        check_sent <= close_count == 2'd0;
-        if (close_count == 2'd0) begin
-          check_pending <= 1'b0;
-          check_stale   <= 1'b0;
-        end
+      if (bridge_new) begin
+        close_sent <= send_close;
+        check_sent <= send_check;
+      end
+      if (send_check) begin
+        check_pending <= 1'b0;
+        check_stale   <= 1'b0;
       end
 
       close_count <= close_count + 2'(close_push) - 2'(close_pop);
@@ -318,18 +353,51 @@ module mac_journal (
       // an answer still owed to an older check is not passed on
       if (check_request) begin
         check_pending <= 1'b1;
-        if (check_sent || (bridge_request && !bridge_retry && close_count == 2'd0))
-          check_stale <= 1'b1;
+        if (check_sent || send_check) check_stale <= 1'b1;
       end
     end
 
   always_ff @(posedge tx_clk) begin
-    if (bridge_request && !bridge_retry) bridge_sent <= bridge_data;
+    if (bridge_new) bridge_sent <= bridge_data;
     if (check_request) check_held <= {check_queued ? OP_CHECK_QUEUED : OP_CHECK_REPLY, check_tag};
     if (bridge_answer) {check_accept, check_answer_tag} <= bridge_answer_data;
 
     if (close_pop) close_queue[0] <= close_queue[1];
     if (close_push) close_queue[1'(close_count - 2'(close_pop))] <= close_tag;
+  end
+
+  // ==========================================================================
+  // Lost marks
+  // ==========================================================================
+  // A tagged frame dropped after its check timed out leaves a mark on its
+  // slot, which turns the entry LOST once the receive clock runs again. The
+  // scan stops on a marked slot until the mark is sent. Its outputs are up to
+  // two cycles old, which is harmless because the bridge stays busy for many
+  // cycles after a send. A sent mark is cleared one cycle late to keep the
+  // bridge handshake off the 32 bit enables, and is kept when the same slot
+  // was marked again in the cycle of the send.
+  always_ff @(posedge tx_clk or posedge tx_port_rst)
+    if (tx_port_rst) begin
+      mark_pending <= '0;
+      mark_scan    <= '0;
+      mark_ready   <= 1'b0;
+      mark_waiting <= 1'b0;
+      mark_sent    <= 1'b0;
+    end else begin
+      if (!mark_pending[mark_scan]) mark_scan <= mark_scan + 1'b1;
+      mark_ready   <= mark_pending[mark_scan] && !mark_sent && !send_mark;
+      mark_waiting <= |mark_pending;
+      mark_sent    <= send_mark && !(lost_valid && lost_tag[4:0] == mark_slot);
+
+      if (mark_sent) mark_pending[mark_sent_slot] <= 1'b0;
+      if (lost_valid && lost_tag[6]) mark_pending[lost_tag[4:0]] <= 1'b1;
+    end
+
+  always_ff @(posedge tx_clk) begin
+    mark_slot            <= mark_scan;
+    mark_sent_slot       <= mark_slot;
+    mark_word_generation <= mark_generation[mark_scan];
+    if (lost_valid && lost_tag[6]) mark_generation[lost_tag[4:0]] <= lost_tag[5];
   end
 
   handshake_bridge #(.REQUEST_WIDTH(9), .RESPONSE_WIDTH(8), .TIMEOUT_CYCLES(1 << 20)) bridge (

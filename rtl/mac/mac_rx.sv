@@ -533,6 +533,7 @@ module mac_rx #(
   logic [FIFO_DEPTH_LOG2:0] free_words;
   logic        free_open;
   logic        room;
+  logic        refused;
   msg_word_t   ring_stage;
   logic [31:0] record_stage;
   msg_word_t   out_word;
@@ -541,7 +542,10 @@ module mac_rx #(
   assign tag = {1'b1, slot_generation, slot};
 
   // Free space of the chosen FIFO and the room test are both registered, so
-  // the decision waits two cycles after a new target is set.
+  // the decision waits two cycles after a new target is set. A drop is taken
+  // from refused, which comes from the same sample as room. free_open runs a
+  // cycle ahead of both and would meet a stale room in the cycle in which the
+  // FIFO reopens after a reset.
   logic        decide_settle;
   logic        decide_wait;
 
@@ -549,6 +553,7 @@ module mac_rx #(
     free_words    <= (FIFO_DEPTH_LOG2+1)'(1 << FIFO_DEPTH_LOG2) - fifo_level[target];
     free_open     <= !fifo_in_reset[target];
     room          <= free_open && free_words >= (FIFO_DEPTH_LOG2+1)'(words);
+    refused       <= free_open && free_words <  (FIFO_DEPTH_LOG2+1)'(words);
     decide_settle <= forward_state == F_IDLE;
     decide_wait   <= forward_state == F_IDLE || decide_settle;
   end
@@ -660,6 +665,8 @@ module mac_rx #(
       if (out_valid && !fifo_ready[target]) abandon <= 1'b1;
 
       case (forward_state)
+        // The journal's offer is registered and is still raised in the cycle
+        // of job_done, which would start the same job a second time.
         F_IDLE:
           if (info_valid) begin
             kind     <= dest_e'(info_word[11:10]);
@@ -669,7 +676,7 @@ module mac_rx #(
             lost_job <= 1'b0;
             abandon  <= 1'b0;
             forward_state <= F_DECIDE;
-          end else if (job_valid) begin
+          end else if (job_valid && !job_done) begin
             words    <= 10'(LOST_WORDS);
             target   <= 2'd2;
             lost_job <= 1'b1;
@@ -684,7 +691,7 @@ module mac_rx #(
         F_DECIDE:
           if (!decide_wait) begin
             if (lost_job) begin
-              if (!path_back || (free_open && !room)) begin
+              if (!path_back || refused) begin
                 forward_state <= F_IDLE;
               end else if (room) begin
                 forward_state <= F_COPY;
@@ -699,7 +706,7 @@ module mac_rx #(
               fetch_index     <= '0;
               spoiled         <= 1'b0;
               abandon         <= 1'b0;
-            end else if (free_open && (!room || journal_full)) begin
+            end else if (refused || (room && journal_full)) begin
               forward_state     <= F_IDLE;
               read_pointer      <= read_pointer + (RING_LOG2+1)'(words);
               release_pointer   <= read_pointer + (RING_LOG2+1)'(words);
@@ -744,7 +751,7 @@ module mac_rx #(
     end
 
   always_ff @(posedge clk)
-    if (forward_state == F_IDLE && !info_valid && job_valid) begin
+    if (forward_state == F_IDLE && !info_valid && job_valid && !job_done) begin
       slot            <= job_slot;
       slot_generation <= job_generation;
     end else if (forward_state == F_DECIDE && !decide_wait && !lost_job && target == 2'd0

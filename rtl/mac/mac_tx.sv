@@ -32,6 +32,9 @@ module mac_tx #(
   output logic                  close_valid,
   output logic [6:0]            close_tag,
   input  logic                  close_full,
+  output logic                  lost_valid,
+  output logic [6:0]            lost_tag,
+  input  logic                  journal_answer,
 
   output logic [7:0]            tx_byte,
   output logic                  tx_en,
@@ -165,6 +168,7 @@ module mac_tx #(
   logic        queue_room;
   check_e      check;
   logic [7:0]  check_timer;
+  logic        check_expired;
   logic        closed;
 
   always_comb begin
@@ -284,6 +288,7 @@ module mac_tx #(
     if (rst) begin
       check         <= CHECK_NONE;
       check_request <= 1'b0;
+      check_expired <= 1'b0;
       closed        <= 1'b0;
       answer_hit    <= 1'b0;
     end else begin
@@ -296,10 +301,12 @@ module mac_tx #(
         end
 
         CHECK_WAIT:
-          if (answer_hit)
+          if (answer_hit) begin
             check <= answer_accept && !closed ? CHECK_PASS : CHECK_FAIL;
-          else if (check_timer == 8'(CHECK_CYCLES))
-            check <= CHECK_FAIL;
+          end else if (check_timer == 8'(CHECK_CYCLES)) begin
+            check         <= CHECK_FAIL;
+            check_expired <= 1'b1;
+          end
 
         CHECK_PASS:
           if (closed) check <= CHECK_FAIL;
@@ -311,17 +318,30 @@ module mac_tx #(
 
       // untagged reply datagrams are never sent
       if (settling) begin
-        closed <= 1'b0;
-        check  <= source == 2'd2 && !ahead[3][22] ? CHECK_FAIL :
-                  source == 2'd2 || ahead_lost    ? CHECK_ASK  : CHECK_NONE;
+        closed        <= 1'b0;
+        check_expired <= 1'b0;
+        check         <= source == 2'd2 && !ahead[3][22] ? CHECK_FAIL :
+                         source == 2'd2 || ahead_lost    ? CHECK_ASK  : CHECK_NONE;
       end
       if (fetch_state != F_READY) check <= CHECK_NONE;
     end
 
-  // a stopped receive clock must not hold the transmitter
+  // A stopped receive clock must not hold the transmitter. The timer runs
+  // only while the journal answers nothing at all, because a check may wait
+  // behind closes and lost marks after the receive clock returns.
   always_ff @(posedge clk)
-    if (check == CHECK_WAIT) check_timer <= check_timer + 1'b1;
-    else                     check_timer <= '0;
+    if (check == CHECK_WAIT && !journal_answer) check_timer <= check_timer + 1'b1;
+    else                                        check_timer <= '0;
+
+  // A frame dropped on a timed-out check is marked lost in the journal, which
+  // then answers it with status 4.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) lost_valid <= 1'b0;
+    else     lost_valid <= fetch_state == F_READY && source != 2'd1 && !settling
+                           && check == CHECK_FAIL && check_expired;
+
+  always_ff @(posedge clk)
+    lost_tag <= ahead_tag;
 
   assign check_tag = ahead_tag;
 

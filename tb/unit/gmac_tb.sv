@@ -616,6 +616,41 @@ module gmac_tb;
           reply_payload(8'd2, 8'd0, 8'd3, 0, 1, 0)), "header-only reply after the dropped ones");
     clear_frames();
 
+    // A request that arrives while the core is in reset waits in the ring
+    // and is delivered once the message FIFO opens again.
+    snapshot();
+    msg_words = {};
+    msg_tags  = {};
+    @(negedge core_clk);
+    core_ready = 1'b0;
+    core_rst   = 1'b1;
+    begin
+      bytes_t request;
+      put_word(request, {8'd2, 8'h00, 8'd4, 8'h01});
+      put_word(request, address_of(8'd4));
+      put_word(request, extended_of(8'd4));
+      put_word(request, 32'h0000_1004);
+      send_frame(ipv4(OWN_MAC, OWN_IP, 8'd17, udp_body(16'd40000, 16'd50000, request)));
+    end
+    #2000000;
+    check(msg_words.size() == 0, "no message passed while the core is in reset");
+    @(negedge core_clk);
+    core_rst = 1'b0;
+    wait_messages(msg_words, 1, 20);
+    check(msg_words.size() == 1 && msg_tags.size() == 1 && msg_tags[0][6] && delta(5) == 0,
+          $sformatf("request held over a core reset delivered (%0d messages, %0d dropped)",
+                    msg_words.size(), delta(5)));
+    tag = msg_tags.size() == 1 ? msg_tags[0] : 7'h00;
+    msg_words = {};
+    msg_tags  = {};
+    @(negedge core_clk);
+    core_ready = 1'b1;
+    send_reply(tag, reply_payload(8'd2, 8'd0, 8'd4, 0, 1, 0));
+    wait_frames(1, 20);
+    check(sent_frames.size() == 1 && check_udp(sent_frames[0], 16'd50000, 16'd40000,
+          reply_payload(8'd2, 8'd0, 8'd4, 0, 1, 0)), "reply to the request held over a core reset");
+    clear_frames();
+
     // core reset with three open entries
     counts_before = tx_count;
     tags = {};
@@ -730,7 +765,8 @@ module gmac_tb;
     clear_frames();
 
     // A close held up by a stopped receive clock is repeated until it is
-    // taken. The reply checked meanwhile is dropped and its entry stays open.
+    // taken. The reply checked meanwhile is dropped, and its entry gets a
+    // status-4 reply once the clock returns.
     begin
       logic [6:0] other_tag;
       open_request(8'd8, 8'd1, tag, delivered);
@@ -747,16 +783,139 @@ module gmac_tb;
       repeat (9) #1000000000;
       check(sent_frames.size() == 1, "reply checked while the receive clock is stopped dropped");
       rx_clock_stopped = 1'b0;
+      wait_frames(2, 20);
       #2000000;
+      check(sent_frames.size() == 2 && status_4_sequence(sent_frames[1], 8'd8) == 2,
+            $sformatf("status-4 reply for the dropped reply after the clock returned (%0d frames)",
+                      sent_frames.size()));
       clear_frames();
       send_reply(tag, reply_payload(8'd8, 8'd0, 8'd1, 0, 1, 40));
       send_reply(other_tag, reply_payload(8'd8, 8'd0, 8'd2, 0, 1, 0));
-      wait_frames(2, 20);
-      check(sent_frames.size() == 1 && check_udp(sent_frames[0], 16'd50000, 16'd40000,
-            reply_payload(8'd8, 8'd0, 8'd2, 0, 1, 0)),
-            $sformatf("close taken after the receive clock returned (%0d frames)", sent_frames.size()));
+      wait_frames(1, 20);
+      check(sent_frames.size() == 0,
+            $sformatf("close taken and late reply of the lost entry dropped (%0d frames)",
+                      sent_frames.size()));
       clear_frames();
     end
+
+    // Two stops of the receive clock with 16 replies each, one short and one
+    // past the bridge time-out. Every dropped reply turns into a status-4
+    // reply, and the journal is free again afterwards.
+    for (int stop = 0; stop < 2; stop++) begin
+      realtime restart;
+      tags = {};
+      counts_before = tx_count;
+      for (int n = 0; n < 16; n++) begin
+        open_request(8'd9, 8'(16 * stop + n), tag, delivered);
+        tags.push_back(tag);
+      end
+      check(tags.size() == 16 && delivered, $sformatf("stop %0d: 16 requests open", stop));
+      rx_clock_stopped = 1'b1;
+      #1000000;
+      foreach (tags[n]) send_reply(tags[n], reply_payload(8'd9, 8'd0, 8'(16 * stop + n), 0, 1, 8));
+      if (stop == 0) #200000000;
+      else           repeat (9) #1000000000;
+      check(sent_frames.size() == 0, $sformatf("stop %0d: replies dropped while stopped", stop));
+      rx_clock_stopped = 1'b0;
+      restart = $realtime;
+      wait_frames(16, 50);
+      check(sent_frames.size() == 16, $sformatf("stop %0d: %0d status-4 replies within 50 us",
+                                                stop, sent_frames.size()));
+      $display("stop %0d: 16th status-4 reply %0.1f us after the receive clock returned", stop,
+               ($realtime - restart) / 1.0e6);
+      #5000000;
+      found = 0;
+      seen = '{default: 0};
+      foreach (sent_frames[i]) begin
+        automatic int n = status_4_sequence(sent_frames[i], 8'd9);
+        if (n >= 16 * stop && n < 16 * stop + 16 && !seen[n]) begin
+          seen[n] = 1;
+          found++;
+        end
+      end
+      check(sent_frames.size() == 16 && found == 16 && tx_count[2] - counts_before[2] == 16,
+            $sformatf("stop %0d: %0d frames, %0d distinct status-4, %0d counted", stop,
+                      sent_frames.size(), found, tx_count[2] - counts_before[2]));
+      clear_frames();
+      send_reply(tags[0], reply_payload(8'd9, 8'd0, 8'(16 * stop), 0, 1, 8));
+      wait_frames(1, 10);
+      check(sent_frames.size() == 0, $sformatf("stop %0d: late reply after its status-4 dropped", stop));
+      clear_frames();
+    end
+
+    // A reply offered as the receive clock returns is checked behind 31 lost
+    // marks, which take longer than the check limit, and is still sent.
+    tags = {};
+    counts_before = tx_count;
+    for (int n = 0; n < 32; n++) begin
+      open_request(8'd11, 8'(n), tag, delivered);
+      tags.push_back(tag);
+    end
+    rx_clock_stopped = 1'b1;
+    #1000000;
+    for (int n = 0; n < 31; n++) send_reply(tags[n], reply_payload(8'd11, 8'd0, 8'(n), 0, 1, 8));
+    #10000000;
+    check(sent_frames.size() == 0, "31 replies dropped while stopped");
+    rx_clock_stopped = 1'b0;
+    send_reply(tags[31], reply_payload(8'd11, 8'd0, 8'd31, 0, 1, 8));
+    wait_frames(32, 100);
+    #5000000;
+    found = 0;
+    good  = 0;
+    seen  = '{default: 0};
+    foreach (sent_frames[i]) begin
+      automatic int n = status_4_sequence(sent_frames[i], 8'd11);
+      if (n >= 0 && n < 31 && !seen[n]) begin
+        seen[n] = 1;
+        found++;
+      end
+      last_identification = -1;
+      if (check_udp(sent_frames[i], 16'd50000, 16'd40000, reply_payload(8'd11, 8'd0, 8'd31, 0, 1, 8)))
+        good++;
+    end
+    check(sent_frames.size() == 32 && found == 31 && good == 1
+          && tx_count[2] - counts_before[2] == 31,
+          $sformatf("reply checked behind lost marks: %0d frames, %0d status-4, %0d replies",
+                    sent_frames.size(), found, good));
+    clear_frames();
+
+    // A status-4 reply dropped on a timed-out check is queued again. The
+    // receive clock stops just after the reply was written to the control
+    // FIFO, before its check can reach the journal.
+    open_request(8'd10, 8'd1, tag, delivered);
+    counts_before = tx_count;
+    fork
+      pulse_core_reset(3);
+      begin
+        wait (dut.job_done === 1'b1);
+        repeat (3) @(posedge rgmii_rxc);
+        rx_clock_stopped = 1'b1;
+      end
+    join
+    #100000000;
+    check(sent_frames.size() == 0, "status-4 reply checked while the receive clock is stopped dropped");
+    rx_clock_stopped = 1'b0;
+    wait_frames(1, 50);
+    #2000000;
+    check(sent_frames.size() == 1 && status_4_sequence(sent_frames[0], 8'd10) == 1
+          && tx_count[2] - counts_before[2] == 1,
+          $sformatf("status-4 reply queued again after the clock returned (%0d frames)",
+                    sent_frames.size()));
+    clear_frames();
+
+    // every slot can be taken again
+    snapshot();
+    tags = {};
+    for (int n = 0; n < 32; n++) begin
+      open_request(8'd9, 8'(64 + n), tag, delivered);
+      if (delivered) tags.push_back(tag);
+    end
+    check(tags.size() == 32 && delta(5) == 0,
+          $sformatf("journal free after the stops: %0d taken, %0d dropped", tags.size(), delta(5)));
+    rx_arst = 1'b1;
+    #200000;
+    rx_arst = 1'b0;
+    #2000000;
 
     // an RX reset empties the journal
     open_request(8'd6, 8'd1, tag, delivered);
@@ -1074,7 +1233,7 @@ module gmac_tb;
   end
 
   initial begin
-    repeat (10) #2_000_000_000;
+    repeat (15) #2_000_000_000;
     $display("%0d passed, %0d failed", passed, failed + 1);
     $fatal(1, "gmac_tb timed out");
   end

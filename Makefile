@@ -27,7 +27,7 @@ mutate:
 # ============================================================================
 # Release, full size, outside continuous integration
 # ============================================================================
-release: test pnr ooc model unit-planted sim-long coverage netlist-smoke four-state
+release: sim-long pnr test ooc model unit-planted coverage netlist-smoke four-state
 
 clean:
 	rm -rf $(BUILD)/*

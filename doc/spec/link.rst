@@ -217,19 +217,19 @@ following table, at the link payload rate of 35.3 M words/s (28.3 ns a word).
 Contribution                            Time         Words
 ======================================= ============ =======
 Receiver pipeline, pads to FIFO write   73 ns        2.6
-Write pointer into the core, level      56 ns        2.0
+Write pointer into the core, level      100 ns       3.5
 Decision and pair flip-flop             22 ns        0.8
 Send hold still running                 1511 ns      53.4
 Cable to the source (assumed)           100 ns       3.5
 Source reaction (assumed)               1000 ns      35.3
 Current block finished                  28 ns        1.0
 Cable back (assumed)                    100 ns       3.5
-Total                                   2890 ns      102.1
+Total                                   2934 ns      103.6
 ======================================= ============ =======
 
 The writer stops at 1016 words (section 3.5), so 120 words are usable above
-the XOFF level. The worst case leaves 17.9 words (0.51 us) to spare, and the
-FIFO still absorbs a source that reacts within 1.5 us instead of 1 us. The
+the XOFF level. The worst case leaves 16.4 words (0.46 us) to spare, and the
+FIFO still absorbs a source that reacts within 1.45 us instead of 1 us. The
 worst case never follows an XOFF release, because the level then needs 128
 words (3.6 us at the link rate) to climb from 768 back to 896. It needs a
 Send entered on the fall of ``buffer_full`` or the rise of ``core_ready``

@@ -28,23 +28,19 @@ module async_fifo #(
     return value ^ (value >> 1);
   endfunction
 
-  // The pointer view is converted in two registered halves. Synthesis
-  // shares the per-bit reductions into one XOR chain through every bit,
-  // seven LUTs deep on the card, so each half is kept short instead.
-  localparam int SPLIT = PTR / 2;
+  // The pointer view is converted two bits per registered step, from the
+  // top bit down. Synthesis otherwise shares the per-bit reductions into one
+  // XOR chain through every bit and maps it for area, because it cannot see
+  // that the link clock is the fastest on the card.
+  localparam int STEPS = (PTR + 1) / 2;
 
-  function automatic logic [PTR-1:SPLIT] upper_binary(input logic [PTR-1:0] gray);
-    logic [PTR-1:SPLIT] value;
-    for (int i = SPLIT; i < PTR; i++) value[i] = ^(gray >> i);
-    return value;
-  endfunction
-
-  function automatic logic [PTR-1:0] lower_binary(input logic [PTR-1:SPLIT] upper,
-                                                  input logic [SPLIT-1:0]   gray);
-    logic [PTR-1:0] value;
-    value[PTR-1:SPLIT] = upper;
-    for (int i = 0; i < SPLIT; i++) value[i] = upper[SPLIT] ^ (^(gray >> i));
-    return value;
+  function automatic logic [PTR-1:0] convert_step(input logic [PTR-1:0] value, input int step);
+    logic [PTR-1:0] result;
+    result = value;
+    for (int i = PTR - 1; i >= 0; i--)
+      if (i <= PTR - 1 - 2 * step && i >= PTR - 2 - 2 * step && i < PTR - 1)
+        result[i] = value[i] ^ result[i + 1];
+    return result;
   endfunction
 
   // Reset bridge. Each side runs RUN (stop 0, done 0), STOP (1, 0) and DONE
@@ -54,8 +50,9 @@ module async_fifo #(
   // cleared too. The exported Gray pointer is never reset asynchronously, so
   // the far side can never see it jump while that side is still running. The
   // done flag crosses through one stage more than the stop flag, so leaving
-  // DONE is never seen as a fresh stop, and a side opens only after five
-  // stages of the other's stop flag, one more than its pointer view takes.
+  // DONE is never seen as a fresh stop, and a side opens only after
+  // STEPS + 3 stages of the other's stop flag, one more than its pointer
+  // view takes.
 
   logic           wr_stop, wr_done;
   logic           rd_stop, rd_done;
@@ -65,12 +62,11 @@ module async_fifo #(
   // ==========================================================================
   // Write side
   // ==========================================================================
-  logic [4:0]           rd_stop_pipe;
+  logic [STEPS+2:0]     rd_stop_pipe;
   logic [2:0]           rd_done_pipe;
   logic [PTR-1:0]       rd_gray_meta;
   logic [PTR-1:0]       rd_gray_sync;
-  logic [PTR-1:SPLIT]   rd_upper_view;
-  logic [SPLIT-1:0]     rd_lower_gray;
+  logic [PTR-1:0]       rd_convert [STEPS];
   logic [PTR-1:0]       rd_binary_view;
   logic [PTR-1:0]       wr_gray_pushed;
   logic [PTR-1:0]       wr_full_target;
@@ -81,13 +77,15 @@ module async_fifo #(
     .q({rd_stop_pipe[0], rd_done_pipe[0], rd_gray_meta}));
 
   always_ff @(posedge wr_clk) begin
-    rd_stop_pipe[4:1] <= rd_stop_pipe[3:0];
-    rd_done_pipe[2:1] <= rd_done_pipe[1:0];
-    rd_gray_sync      <= rd_gray_meta;
-    rd_upper_view     <= upper_binary(rd_gray_sync);
-    rd_lower_gray     <= rd_gray_sync[SPLIT-1:0];
-    rd_binary_view    <= lower_binary(rd_upper_view, rd_lower_gray);
+    rd_stop_pipe[STEPS+2:1] <= rd_stop_pipe[STEPS+1:0];
+    rd_done_pipe[2:1]       <= rd_done_pipe[1:0];
+    rd_gray_sync            <= rd_gray_meta;
+    rd_convert[0]           <= convert_step(rd_gray_sync, 0);
+    for (int step = 1; step < STEPS; step++)
+      rd_convert[step] <= convert_step(rd_convert[step-1], step);
   end
+
+  assign rd_binary_view = rd_convert[STEPS-1];
 
   always_ff @(posedge wr_clk or posedge wr_rst)
     if (wr_rst) begin
@@ -103,7 +101,7 @@ module async_fifo #(
     end
 
   assign wr_clear = wr_stop && !wr_done && rd_stop_pipe[1];
-  assign wr_open  = !wr_stop && (rd_stop_pipe[4:1] == 4'b0000);
+  assign wr_open  = !wr_stop && (rd_stop_pipe[STEPS+2:1] == '0);
   assign wr_ready = wr_open && !wr_full;
   assign wr_push  = wr_valid && wr_ready;
 
@@ -124,6 +122,13 @@ module async_fifo #(
     else              wr_full <= (wr_gray == wr_full_target);
   end
 
+  // The view of the far pointer lags the full and empty flags by the
+  // conversion steps, so the write level can read above the depth and the
+  // read level below zero for a few cycles. Both are clamped, which errs
+  // towards full on the write side.
+  logic [PTR-1:0] wr_distance;
+  assign wr_distance = wr_binary - rd_binary_view;
+
   always_ff @(posedge wr_clk or posedge wr_rst)
     if (wr_rst) begin
       wr_binary <= '0;
@@ -131,7 +136,9 @@ module async_fifo #(
     end else begin
       if (wr_clear)     wr_binary <= '0;
       else if (wr_push) wr_binary <= wr_binary + 1'b1;
-      wr_level <= wr_open ? wr_binary - rd_binary_view : '0;
+      if (!wr_open)                        wr_level <= '0;
+      else if (wr_distance[DEPTH_LOG2])    wr_level <= PTR'(DEPTH);
+      else                                 wr_level <= wr_distance;
     end
 
   assign wr_in_reset = !wr_open;
@@ -139,12 +146,11 @@ module async_fifo #(
   // ==========================================================================
   // Read side
   // ==========================================================================
-  logic [4:0]           wr_stop_pipe;
+  logic [STEPS+2:0]     wr_stop_pipe;
   logic [2:0]           wr_done_pipe;
   logic [PTR-1:0]       wr_gray_meta;
   logic [PTR-1:0]       wr_gray_sync;
-  logic [PTR-1:SPLIT]   wr_upper_view;
-  logic [SPLIT-1:0]     wr_lower_gray;
+  logic [PTR-1:0]       wr_convert [STEPS];
   logic [PTR-1:0]       wr_binary_view;
   logic [PTR-1:0]       rd_gray_fetched;
   logic                 rd_open, rd_empty, rd_fetch, rd_clear, rd_held;
@@ -154,13 +160,15 @@ module async_fifo #(
     .q({wr_stop_pipe[0], wr_done_pipe[0], wr_gray_meta}));
 
   always_ff @(posedge rd_clk) begin
-    wr_stop_pipe[4:1] <= wr_stop_pipe[3:0];
-    wr_done_pipe[2:1] <= wr_done_pipe[1:0];
-    wr_gray_sync      <= wr_gray_meta;
-    wr_upper_view     <= upper_binary(wr_gray_sync);
-    wr_lower_gray     <= wr_gray_sync[SPLIT-1:0];
-    wr_binary_view    <= lower_binary(wr_upper_view, wr_lower_gray);
+    wr_stop_pipe[STEPS+2:1] <= wr_stop_pipe[STEPS+1:0];
+    wr_done_pipe[2:1]       <= wr_done_pipe[1:0];
+    wr_gray_sync            <= wr_gray_meta;
+    wr_convert[0]           <= convert_step(wr_gray_sync, 0);
+    for (int step = 1; step < STEPS; step++)
+      wr_convert[step] <= convert_step(wr_convert[step-1], step);
   end
+
+  assign wr_binary_view = wr_convert[STEPS-1];
 
   always_ff @(posedge rd_clk or posedge rd_rst)
     if (rd_rst) begin
@@ -176,7 +184,7 @@ module async_fifo #(
     end
 
   assign rd_clear = rd_stop && !rd_done && wr_stop_pipe[1];
-  assign rd_open  = !rd_stop && (wr_stop_pipe[4:1] == 4'b0000);
+  assign rd_open  = !rd_stop && (wr_stop_pipe[STEPS+2:1] == '0);
   assign rd_fetch = rd_open && !rd_empty && (!rd_held || rd_ready);
   assign rd_valid = rd_open && rd_held;
 
@@ -193,6 +201,9 @@ module async_fifo #(
     else               rd_empty <= (rd_gray == wr_gray_sync);
   end
 
+  logic [PTR-1:0] rd_distance;
+  assign rd_distance = wr_binary_view - rd_binary + PTR'(rd_held);
+
   always_ff @(posedge rd_clk or posedge rd_rst)
     if (rd_rst) begin
       rd_binary <= '0;
@@ -206,7 +217,8 @@ module async_fifo #(
       else if (rd_fetch)             rd_held <= 1'b1;
       else if (rd_valid && rd_ready) rd_held <= 1'b0;
 
-      rd_level <= rd_open ? wr_binary_view - rd_binary + {{DEPTH_LOG2{1'b0}}, rd_held} : '0;
+      if (!rd_open || rd_distance[PTR-1] && rd_distance[PTR-2]) rd_level <= '0;
+      else                                                        rd_level <= rd_distance;
     end
 
   assign rd_in_reset = !rd_open;

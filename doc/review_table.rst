@@ -243,11 +243,14 @@ target.
        leaves 32 entries open, and every later message to UDP port 50000
        is dropped without a reply until a core or SRAM-domain reset.
      - High
-     - None yet. The transmit side can pass the tag of a reply dropped on
-       a timed-out check through the close queue as a lost mark, so the
-       entry turns LOST and gets its status-4 reply once the clock returns.
-     - Not covered. The gmac_tb case with the receive clock stopped for
-       9 ms shows one entry left open, not the full journal
+     - Fixed. The transmit side passes the tag of a reply dropped on a
+       timed-out check back as a lost mark, which turns the entry LOST, so
+       it gets its status-4 reply once the clock returns (MAC section
+       8.10, within 600 us).
+     - gmac_tb: two receive-clock stops of 200 us and 9 ms with 16 dropped
+       replies each, every request answered once with status 4 and all 32
+       slots free afterwards; a reply checked behind 31 lost marks is still
+       sent. The cases fail on the RTL before the fix
    * - C16
      - The close of a reply is raised one cycle after the framer's last
        FCS cycle and is queued at the next edge, while the last FCS byte

@@ -435,7 +435,8 @@ them and its SRAM controller. Directory 3 takes the upper row on the right,
 beside SRAM 1, and directory 4 the middle row, between link 4's pins and
 SRAM 2. The write FIFOs sit on the row nearest their SRAM controller's pins,
 the receive FIFOs on the row nearest their link's pins, and the reply and MAC
-buffers near their PHY's pins. The register block's four blocks are free. Only block RAMs are constrained and
+buffers near their PHY's pins. The register block's ten blocks and the input
+handlers' free-page blocks are free. Only block RAMs are constrained and
 the logic is left free to gather around them, because block RAMs form no
 clusters. Regions that constrained logic cells did not place: a carry chain
 split between a region and the rest of the die stops the heap legalizer
@@ -448,6 +449,14 @@ The script fails when a unit it names has no block RAM or a segment is
 given more blocks than it has sites, so a renamed unit cannot silently drop
 out of the floorplan. The placement of the release run is drawn in
 runs/placement.png.
+
+The register block gathers more than a thousand status and event wires
+from every link and port, so the placer puts it, with the age units and
+one engine, in the middle of the die (x 56 to 76, y 39 to 66). That area is
+the most congested of the card. router2 leaves a few hundred overused wires
+there and then diverges on most seeds, while router1 completes every seed
+in 9 to 13 minutes and meets every clock. The release flow therefore routes
+with router1 (place and route runs 11 and 12).
 
 12 Verification
 ===============

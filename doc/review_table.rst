@@ -362,3 +362,95 @@ target.
      - None. A status word that has left cannot change, and the farm can
        request the event again.
      - Top case late_parity; assembler late parity cases
+   * - C24
+     - Port 1 holds 16 open requests when its PHY is held in reset through
+       PHY_CONTROL for 1 ms and stops its receive clock (assumed PHY
+       behaviour, as in C15). A core reset is requested 1 us into the
+       stop. ``core_ready`` is low for about 23 us and high again about
+       975 us before the receive clock returns, and the journal samples it
+       only on ``rgmii_rxc`` edges, so no entry turns LOST. The reset ends
+       the jobs of all 16 requests. Only the datagram whose check was
+       pending at the stop and one already whole in the assembler's frame
+       buffer can still reach the transmit side and time out (255 cycles,
+       2.04 us), so at least 14 entries carry no lost mark. No reply is
+       ever offered for them, and they stay OPEN. These requests get
+       neither a reply nor status 4, although the interface (section 7)
+       names the RX reset as the only case without a reply. An SRAM-domain
+       reset inside the stop is missed in the same way through
+       ``sram_in_reset``. Because it also empties the control FIFO, a
+       QUEUED entry then loses its status-4 reply and stays QUEUED. Two
+       such events hold at least 28 of the 32 entries, and the port takes
+       at most four requests at a time until a core or SRAM-domain reset
+       is seen with the receive clock running.
+     - Medium
+     - None yet. The transmit side of the journal bridge runs on the SRAM
+       clock and is reset only with the RX domain. It can latch the start
+       of every core and SRAM-domain reset (one more synchronizer of
+       ``core_ready`` into the SRAM clock) and pass it through the bridge
+       once the receive clock runs again, and the journal then moves its
+       entries as for the reset that it did not see. Section 2.3 and the
+       interface (section 7) should give this order of events.
+     - Not covered. The gmac_tb stops of 200 us and 9 ms contain no
+       reset, and its core and SRAM-domain reset cases keep the receive
+       clock running
+   * - C25
+     - Section 2.3 states that a FIFO side whose clock has stopped is
+       cleared by its own asynchronous reset. That holds for the link
+       FIFOs, whose link domain is reset while its clock is missing, but
+       the RX domains have no clock monitor and are reset only by the board
+       reset and RESET_CONTROL. In the case of C24 the core side of the
+       port 1 message FIFO is cleared at the core reset, while its RX side
+       is cleared neither asynchronously nor synchronously during the
+       remaining 999 us of the stop and keeps its write pointer. The plan
+       does not say whether the core side then stays closed until the
+       receive clock returns or whether the RX side is cleared at that
+       point. The same order is open for an SRAM-domain reset inside a stop
+       (control FIFO) and a register-domain reset inside a stop
+       (management FIFO).
+     - Low
+     - None yet. Section 2.3 should state that a far-side reset request is
+       held until the stopped side has taken it after its clock returns,
+       and that neither side opens before then. A FIFO case with the write
+       clock stopped across a reset of the read side alone should check it.
+     - Not covered. The MAC cases reset the core, SRAM and register
+       domains with the receive clock running
+   * - C26
+     - A clear of 256 IDs fills 264 words of the 512-word message FIFO.
+       With a full collision store the engine serves such a clear (A) in
+       about 1.5 ms. A second clear of 256 IDs (B) arrives about 9 us after
+       A and waits at its first ID word, so its 256 IDs stay in the FIFO.
+       A third clear of 256 IDs (C) then finds 256 free words against the
+       264 it needs and is dropped without a reply and counted in
+       UDP_DROPS, although the port holds only two messages. The interface
+       (section 5.3) says that a message is dropped only beyond 32 held
+       messages. The drop happens whenever the IDs of the waiting clear and
+       of a new clear add up to more than 504, and earlier when requests
+       wait behind the waiting clear.
+     - Low
+     - None yet. The interface should state the drop for lack of room in
+       the message FIFO, with this limit. Otherwise the engine can take the
+       IDs of a waiting clear into a second ID buffer (one more EBR).
+     - Not covered. The gmac_tb case of a full message FIFO checks the drop
+       itself, not the number of messages held
+   * - C27
+     - The pointer view of the asynchronous FIFO, now six registered steps
+       behind the flags on the link FIFOs, was worked through the following
+       cases. The XOFF budget was recomputed with nine core cycles (100 ns)
+       from the write to the level, which gives 2934 ns, 103.6 words and
+       16.4 words to spare below the writer's stop at 1016 words. Reads
+       during the lag make the write-side level high by at most 6 words
+       (nine link cycles, 60 ns, at one read per core cycle), which can
+       only stop the writer early. A core that reads at a rate r removes
+       r x 2.93 us of arrivals against at most r x 60 ns of overstatement.
+       The read-side level is low by at most 3.5 words, which the budget
+       counts, and after an XOFF release the level still needs at least
+       124 words (3.5 us) to reach 896 again, longer than the 1.51 us
+       hold. Both errors are far below the depth, so neither clamp can
+       read an overstated difference as an understated one. The room test
+       of the 512-word MAC message FIFOs errs only toward refusing, by
+       fewer than 10 words. None of these cases failed. The plan does not
+       give the cycles by which the reset bridge waits for the longer view,
+       so the first cycles after a FIFO reset were not worked.
+     - None
+     - None needed for the cases worked.
+     - XOFF budget in the link receiver section; link unit case xoff

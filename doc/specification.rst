@@ -173,6 +173,11 @@ side is stopped and cleared synchronously and never cleared asynchronously in
 mid-transfer. A side whose clock has stopped is cleared by its own
 asynchronous reset. Neither side shows ready until both sides have been
 released. No port accepts a transfer while the logic behind it is in reset.
+A side opens only after the far side's release has passed one register more
+than the side's view of the far pointer (two synchronizer stages and one
+conversion step per two pointer bits), so no level is taken from a pointer
+of before the reset. A side of a link FIFO waits nine cycles of its own
+clock for this.
 
 The effect of a reset of each domain alone is given in the following table.
 

@@ -2,25 +2,25 @@
 .. resources.rst : resource budget against the synthesized design
 .. ===========================================================================
 
-The whole design was synthesized with ``synth_ecp5 -nowidelut`` in place and
-route run 10 (commit 73d0244, runs/2026-12-20-pnr-10.md), and the totals are
-nextpnr's count of that netlist. Its cells are listed below against the
+The whole design was synthesized with ``synth_ecp5 -nowidelut`` in the
+release run of commit 5ac02a7 (runs/2026-12-21-release.md), and the totals
+are the count of that netlist. Its cells are listed below against the
 device.
 
 ================== ======== ========= ======
 Resource           Used     Available Share
 ================== ======== ========= ======
-Logic LUT4         46,141
-Carry LUT4         11,904
+Logic LUT4         46,766
+Carry LUT4         11,988
 RAM LUT4           4,368
-Total LUT4         62,413   83,640    74 %
-Flip-flops         49,711   83,640    59 %
+Total LUT4         63,122   83,640    75 %
+Flip-flops         52,021   83,640    62 %
 EBR (DP16KD)       178      208       86 %
 PLL                2        4
 I/O pins           245      365       67 %
 ================== ======== ========= ======
 
-The totals are nextpnr's count before packing, in which a carry cell takes
+The totals count before packing, in which a carry cell takes
 two LUT4 and a distributed RAM cell takes LUT4 for its storage and its write
 port.
 

@@ -506,8 +506,9 @@ explains, and both are rejected.
 CI list
 ~~~~~~~
 
-The runs of ``sim`` gave the results in the following table, 21 cases passed
-and 9 failed, each of them listed as a known miss.
+The runs of ``sim`` on commit 5ac02a7 gave the results in the following
+table. All 30 cases pass and no known miss is listed. The same list under
+``coverage`` gave the same results.
 
 =========== ============================================ =====================
 Run         Cases                                        Result
@@ -516,31 +517,26 @@ basic       smoke, six_links, shared_key, bad_message    pass
 checks      faults, crc_control, clear_group             pass
 review      eof_race, key_ops, sram_turnaround           pass
 collisions  collision_key, clock_loss, orphan            pass
-resets      reset_link, reset_core, reset_rx             reset_core fails
-sram_resets reset_sram, written_count, core_reset_reply  reset_sram and
-                                                         core_reset_reply fail
+resets      reset_link, reset_core, reset_rx             pass
+sram_resets reset_sram, written_count, core_reset_reply  pass
 ports       outstanding, dual_read, drift                pass
 lock        block_lock                                   pass
-registers   held_slots, sram_window, late_parity,        all four fail
+registers   held_slots, sram_window, late_parity,        pass
             log_age
-first_edges reset_first, reset_register                  reset_register fails
-error_log   log_write_lost                               fails
+first_edges reset_first, reset_register                  pass
+error_log   log_write_lost                               pass
 =========== ============================================ =====================
 
-In ``reset_core``, ``reset_sram`` and ``core_reset_reply`` the requests whose
-jobs the reset ended got no reply at all, where the interface now requires a
-status-4 reply, and LOST_REPLIES reads as an unused address (0xDEADBEEF).
-``log_write_lost`` found one or two write-lost fragments on every link and
-one log entry for each, with no repeats field and no ID. The other failures
-read registers that are not built. ``reset_register`` lost the three
-get-fragment messages and the register read sent to port 0 during the reset,
-and answered the three get-fragment messages of port 1.
-
-The whole ``sim`` target took 17 min 25 s of wall time on a shared machine
-with a load average near 30. The list without the three new runs was not
-timed on the same machine. The failing cases wait up to 1 ms for each missing
-reply, so ``first_edges`` simulates 2.6 ms, of which about 0.5 ms are
-expected to remain once every message is answered.
+The first run against the newer interface failed 9 cases, where the
+requests whose jobs a reset ended got no reply and the new registers were
+not yet built. After the request journal and the register rework only
+``reset_core`` failed: a get-fragment request posted about 1 us before the
+second core reset got neither its reply nor status 4. It was lost in the
+MAC's forwarder. The forwarder's open flag was registered one stage ahead of
+its room test, so in the first cycle after the message FIFO reopened it took
+the FIFO as open and full and dropped the message that had waited through
+the reset. The drop now uses a refused flag taken from the same sample as
+the room test (MAC section 8.3), and the case passes unchanged.
 
 ``clock_loss`` used to expect the link-error flag on its long fragment even
 when that fragment was not open at the clock stop. The clock now stops 2 us

@@ -41,14 +41,17 @@ runs, in order of the Makefile:
 | `mutate` | the planted-fault table tests/mutants.tsv: every fault must be caught by its check |
 
 Full-size runs are one target, outside CI: `make release` adds place and
-route on four seeds with the block-RAM floorplan, timing, hold, the path
-table, the crossing delays, the bitstream and the placement picture (`pnr`),
-every unit out of context (`ooc`), the Murphi models (`model`), the planted
-faults of every unit testbench (`unit-planted`), the rate runs (`sim-long`),
-line coverage (`coverage`), the netlist smoke test (`netlist-smoke`) and the
-four-state run (`four-state`). `build/` is a link to a folder under
-/var/cache and is not committed; every stage reruns when the hash of its
-inputs changes.
+route on four seeds with the block-RAM floorplan and router1, timing, hold,
+the path table, the crossing delays, the bitstream and the placement picture
+(`pnr`), every unit out of context (`ooc`), the Murphi models (`model`), the
+planted faults of every unit testbench (`unit-planted`), the rate runs
+(`sim-long`), line coverage (`coverage`), the netlist smoke test
+(`netlist-smoke`) and the four-state run (`four-state`). The release figures
+below were made with its targets started side by side after
+`make sim-build build/synth/card_top.json`, which takes about two hours;
+under one `make -j4 release` the jobserver starts the rate runs late.
+`build/` is a link to a folder under /var/cache and is not committed; every
+stage reruns when the hash of its inputs changes.
 
 Tools: yosys 0.69 with `read_slang`, nextpnr-ecp5 0.11.1 and ecppack,
 Verilator 5.046 and Icarus 13 from the machine image, and Debian's rumur

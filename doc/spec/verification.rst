@@ -918,26 +918,28 @@ can be judged again.
 Coverage, four-state and netlist
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The CI list under ``coverage`` covered 4268 of 4488 RTL lines (95.1 %) on
-commit 73d0244, against 3626 of 3848 (94.2 %) on the RTL before the request
-journal, the error-log rework and the directory stage. The netlist smoke test
-passed on the synthesized netlist of the same commit.
+The CI list under ``coverage`` covered 4341 of 4559 RTL lines (95.2 %) on
+the release commit 5ac02a7, against 4268 of 4488 (95.1 %) on commit 73d0244
+and 3626 of 3848 (94.2 %) on the RTL before the request journal, the
+error-log rework and the directory stage. The netlist smoke test passed on
+the synthesized netlist of the release commit, after a build of 27 minutes.
 
 The four-state run passes with 2000 samples and no unknown control bit.
 An earlier run on RTL whose SRAM address register had no reset value failed
 with all 60 bits of ``sram_addr`` unknown in every sample, which shows that
 the check can fail.
 
-The yosys cell library has a DP16KD model but no MULT18X18D model, so the
-netlist run adds a model of the unregistered multiplier, the only
+The yosys cell library has no MULT18X18D model, so the netlist run adds a
+model of the unregistered multiplier, the only
 configuration that synthesis produces. It was checked against a product in
 4000 random cases and failed on a copy that ignored SIGNEDA.
 
-The smoke case on the synthesized netlist fails at start-up. The links train
-and lock, but neither Ethernet port answers ARP or ICMP, so every later
-message goes unanswered. The cause was not found. The netlist simulation runs
-at about 4 us of card time per second, so a passing smoke run needs about two
-minutes, and a failing one exceeds the time limit of the target.
+An earlier netlist run failed at start-up: the links trained and locked,
+but neither Ethernet port answered ARP or ICMP, because the yosys cell
+library declares DP16KD only as a blackbox and every block RAM of the
+netlist read 0. The netlist models now include a DP16KD model, read ahead of
+the library. The netlist simulation runs at about 4 us of card time per
+second, so the smoke case takes a few minutes after the build.
 
 12.8 Hold check
 ---------------

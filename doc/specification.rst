@@ -585,3 +585,15 @@ behind it.
        local copies.
      - One link reset drove 809 flip-flops across 78 tiles, and resets
        on data registers keep flip-flops from sharing slices.
+   * - A18
+     - A reply or status-4 frame that the MAC drops on a timed-out tag
+       check sends a lost mark back to the journal, which turns the entry
+       LOST and answers it with status 4.
+     - A receive clock stopped by the PHY left such entries open for good,
+       and two such events closed the port to new requests (review C15).
+   * - A19
+     - The asynchronous FIFO's view of the far pointer is converted two
+       bits per registered step, and its levels are clamped while the view
+       lags the full and empty flags.
+     - Synthesis mapped the conversion as a chain of up to seven LUTs for
+       area, which missed the link clock (place and route runs 10 and 12).

@@ -346,10 +346,10 @@ bytes with the transmit or receive enable asserted are counted, 12 bytes of
 inter-frame gap are added per frame, and the load is given against 125 MB/s.
 The figures of a run are printed on lines that begin with ``rate:``.
 
-The two long runs are expected to fail their rate checks, although neither
-has been made. Section 5.2 counts the mean wait of 0.5 ms for a clear group,
-but the pool must also hold a whole group of 100 decided fragments just
-before its clear. At D = 9.7 ms a link holds 970 fragments within their
+The two long runs fail their rate checks, as the following arithmetic
+expects. Section 5.2 once counted only the mean wait of 0.5 ms for a clear
+group, but the pool must also hold a whole group of 100 decided fragments
+just before its clear. At D = 9.7 ms a link holds 970 fragments within their
 decision time on average, and 1070 pages with a full group, so XOFF is
 expected. At D = 10 ms the refused triggers settle where the rate times 10 ms
 plus 100 fills the 1024 pages and the four or so fragments that the receive
@@ -548,9 +548,22 @@ ones, which the source closes with its own expectation.
 Rate run
 ~~~~~~~~
 
-The two long runs (``rate_9p7ms`` and ``rate_10ms``) have not been made. The
-short runs in the following table were made to measure the simulation speed
-and to see every check fail once on a bad input. The directory fault was
+The long runs on the release commit 5ac02a7 gave the results in the
+following table (runs/2026-12-21-rates.md). Both failed only their rate
+checks. Every fragment was stored and cleared, and every request was
+answered as the reference model expects.
+
+=============== =========================== ===============================
+Run             Sustained rate              XOFF at the sources
+=============== =========================== ===============================
+``rate_9p7ms``  94.09 kHz, 180 triggers     2.22 to 2.24 ms per link
+                refused in the window
+``rate_10ms``   92.87 kHz against 97.5 kHz  2.74 to 2.77 ms per link
+``rate_1ms``    100.00 kHz                  none
+=============== =========================== ===============================
+
+The short runs in the following table were made earlier, to measure the
+simulation speed and to see every check fail once on a bad input. The directory fault was
 planted in a copy of the RTL, where every ID whose low byte is 0x40 is inserted
 as an orphan.
 

@@ -21,6 +21,7 @@ landing commit (runs/2026-12-21-ci-6.md).
 | `model` | messages 793,283 states in 51 s, pipeline 3,327,944 states in 169 s, no error; all seven broken variants violate | 4 min |
 | `ooc` | fails: the MAC's receive clock reached 166.92 MHz against 167 (seed 1); every other unit and clock meets | with `model` |
 | `four-state` | 2000 samples, 0 unknown control bits (Icarus) | 5 min |
+| `unit-planted` | 127 planted faults over the author and independent unit testbenches, every one caught | about 1 h 40 min |
 
 ## Place and route
 

@@ -48,6 +48,15 @@ rgmii_tx_ctl[p]     out    2      LVCMOS25    RGMII transmit control, DDR
 phy_mdc[p]          out    2      LVCMOS25    PHY management clock, 2.5 MHz
 phy_mdio[p]         inout  2      LVCMOS25    PHY management data (IEEE 802.3 clause 22)
 phy_reset_n[p]      out    2      LVCMOS25    PHY reset, active low
+flash_cs_n          out    1      LVCMOS33    Configuration flash select, active low
+flash_mosi          out    1      LVCMOS33    Flash data in (D0)
+flash_miso          in     1      LVCMOS33    Flash data out (D1)
+flash_wp_n          out    1      LVCMOS33    Flash write protect (D2), held high
+flash_hold_n        out    1      LVCMOS33    Flash hold (D3), held high
+flash_reload_n      out    1      LVCMOS33    To PROGRAMN, low only while reloading
+geo_address_n       in     5      LVCMOS33    Crate slot, inverted, pulled up on the
+                                              card (slot s = inverse of the pins)
+geo_parity_n        in     1      LVCMOS33    Slot parity, odd over all six pins
 =================== ====== ====== =========== ====================================
 
 3 Link protocol
@@ -280,6 +289,8 @@ Status Meaning
        PHY stopped, before the whole reply was sent.
 5      Done, with an SRAM parity error on a word of the reply that was found
        after the datagram holding its ROB status word had left
+6      Refused, a register access was refused (section 5.7), on UDP port
+       50001 only
 ====== ===================================================================
 
 Every accepted request of the get-fragment or clear service gets exactly one
@@ -379,6 +390,11 @@ A register read is answered with the count N and then N values. A register
 write is answered with the count N after all writes are done. A read of an
 unused address returns 0xDEADBEEF. Register access is served only on port
 50001, on either Ethernet port.
+
+An access that the unit behind it refuses (section 8.4) ends its message. The
+reply then carries status 6 (Refused), and its count is the number of
+accesses made before the refused one, followed for a read by their values.
+The accesses after the refused one are not made.
 
 6 Buffer behaviour at the ports
 ===============================
@@ -661,3 +677,169 @@ window never writes the SRAM. A read of SRAM 3, or one cut by an SRAM-domain
 reset, never sets the done bit, and the next address write starts a new read.
 An address written while a read is in flight is read after it, and only the
 read of the last address written sets the done bit.
+
+8.4 Configuration flash
+-----------------------
+
+The flash unit is reached through the registers below and a page buffer of
+64 words at 0x0080 to 0x00BF. A buffer word holds four flash bytes, the
+byte at the lowest address in bits 31:24.
+
+======= ================= ==== ==============================================
+Address Name              Type Contents
+======= ================= ==== ==============================================
+0x0040  FLASH_ADDRESS     RW   Bits 23:0 byte address of the next command
+0x0041  FLASH_LENGTH      RW   Bits 24:0 bytes covered by a CRC command
+0x0042  FLASH_COMMAND     WO   Bits 3:0 command, see below
+0x0043  FLASH_STATUS      RO   Bit 31 busy, 30 last command refused, 29
+                               settings loaded since the last reset, 28
+                               settings taken from the parameter sector (0
+                               derived), 27 geographic parity good, bits
+                               19:16 last command, 7:0 flash status register
+                               1 as last read
+0x0044  FLASH_CRC         RO   CRC-32 of the last CRC command
+0x0045  FLASH_ID          RO   Bits 23:0 manufacturer, type and capacity
+0x0046  FLASH_UID_HIGH    RO   Unique ID bits 63:32
+0x0047  FLASH_UID_LOW     RO   Unique ID bits 31:0
+0x0048  FLASH_REFUSED     RO   Refused commands and reloads, counter
+0x0049  RELOAD_KEY        WO   Key 0x52454C44 arms the next write of RELOAD
+0x004A  RELOAD            WO   Any value reloads the device when armed
+0x004B  SLOT              RO   Bits 4:0 slot s, bit 5 parity pin, bit 8
+                               parity good
+0x0080  FLASH_BUFFER      RW   64 words, 0x0080 to 0x00BF
+======= ================= ==== ==============================================
+
+The commands of FLASH_COMMAND are listed below. Each starts at once and runs
+in the background, and FLASH_STATUS shows busy until it ends.
+
+======= ============== ========================================================
+Command Name           Action
+======= ============== ========================================================
+1       Read page      Reads 256 bytes from FLASH_ADDRESS into the buffer
+2       Program page   Programs the buffer at FLASH_ADDRESS, page-aligned, in
+                       the update slot
+3       Erase sector   Erases the 4 kB sector at FLASH_ADDRESS, in the update
+                       slot
+4       Erase block    Erases the 64 kB block at FLASH_ADDRESS, in the update
+                       slot
+5       CRC            CRC-32 over FLASH_LENGTH bytes from FLASH_ADDRESS,
+                       result in FLASH_CRC
+6       Store settings Writes the kept settings into the parameter sector
+7       Load settings  Loads the kept settings from the parameter sector, as
+                       after a reset
+======= ============== ========================================================
+
+A write of FLASH_COMMAND is refused while the unit is busy, for another
+command number, and for a program or erase whose address is not aligned or
+lies outside the update slot. A write or read of FLASH_BUFFER while a read
+or program command runs is refused, and a read then returns 0. A write of
+RELOAD that is not armed, or that arrives while the unit is busy, is refused.
+Every refused access is counted in FLASH_REFUSED, sets bit 30 of
+FLASH_STATUS and makes the reply to its register message carry status 6
+(section 5.7). The CRC is the CRC-32 of IEEE 802.3 over the bytes in address
+order, with the initial value and final inversion of all ones, and equals
+the CRC-32 of common software libraries over the same bytes. A CRC over 4 MB
+takes about 2.7 s.
+
+9 Configuration flash and image update
+======================================
+
+9.1 Flash map
+-------------
+
+The configuration flash holds 16 MB. Its regions are listed below.
+
+===================== ========== ============================================
+Bytes                 Region     Use
+===================== ========== ============================================
+0x000000 to 0x3FFFFF  Golden     Image loaded at power-up, never written by
+                                 the card
+0x400000 to 0x7FFFFF  Update     Image loaded by a reload
+0x800000 to 0xFFEFFF  Unused     Read only
+0xFFF000 to 0xFFFFFF  Parameters Settings record, written only by the store
+                                 command
+===================== ========== ============================================
+
+The settings record is ten words at 0xFFF000, most significant byte first.
+
+====== ===========================================================
+Word   Contents
+====== ===========================================================
+0      Marker 0x524F4253
+1      Layout version, 1
+2      Bits 15:0 port 0 MAC address bits 47:32
+3      Port 0 MAC address bits 31:0
+4      Port 0 IPv4 address
+5      Bits 15:0 port 1 MAC address bits 47:32
+6      Port 1 MAC address bits 31:0
+7      Port 1 IPv4 address
+8      AGE_OUT_LIMIT
+9      CRC-32 of words 0 to 8, as for the CRC command
+====== ===========================================================
+
+The kept settings are the MAC and IP addresses of both ports and the age
+limit. After every register-domain reset the card loads them from the record.
+A record whose marker, version or CRC does not match is not used, and the
+card then derives its addresses: the MAC address of port *p* is 0x02, bits
+39:1 of the exclusive-or of unique-ID bits 39:0 and 63:40, and *p*, and the
+IP address is 10.1.*s*.(10 + *p*) with *s* the slot from the geographic
+address pins (255 when their parity is wrong). The age limit then takes its
+default. FLASH_STATUS bit 28 tells which source was used.
+
+While the settings load, after the board reset and after every register bus
+reset, management messages wait in the management FIFO of their port and ARP
+and ICMP requests are dropped and counted in IP_DROPS. Data messages are
+served throughout, at the addresses that the port held before. The load ends
+about 60 us after the reset with a ready flash, and at most 2 s after it when
+the reset cut a block erase. The loaded addresses are then in place before
+the first ARP or management reply.
+
+9.2 Boot
+--------
+
+At power-up the device loads the golden image from address 0 (configuration
+mode master SPI). Both images are built from the same sources with the next
+boot address set to the update slot (0x400000), which enables multi-boot. A
+reload drives PROGRAMN low, and the device then loads the image at the next
+boot address of the running image, the update slot. When the update slot is
+blank or its image fails its CRC, the device falls back to the golden image.
+This fallback is the behaviour of the device's configuration engine as its
+documentation describes it and is an assumption to confirm on the board. A
+power cycle always returns to the golden image.
+
+The reload pin (flash_reload_n) is driven low only during the 10 us reload
+pulse and is left floating otherwise. The board ties it to PROGRAMN, which
+carries its own pull-up.
+
+9.3 Image update
+----------------
+
+The host writes a new image into the update slot in the following steps. A
+reply with status 6 means that the access was refused and was not made.
+
+1. Read FLASH_STATUS until busy is clear.
+2. For each 64 kB block of the slot that the image covers, write
+   FLASH_ADDRESS and then FLASH_COMMAND = 4 in one message, and read
+   FLASH_STATUS until busy is clear (at most 2 s each).
+3. For each 256-byte page of the image, write the 64 words of FLASH_BUFFER in
+   one message, then FLASH_ADDRESS and FLASH_COMMAND = 2 in a second message,
+   and read FLASH_STATUS until busy is clear (at most 3 ms each). The last
+   page is padded with 0xFF.
+4. Write FLASH_ADDRESS = 0x400000, FLASH_LENGTH = the image length and
+   FLASH_COMMAND = 5, read FLASH_STATUS until busy is clear, and compare
+   FLASH_CRC with the CRC-32 of the image. A page can also be read back with
+   FLASH_COMMAND = 1 and a read of the 64 buffer words.
+5. Write RELOAD_KEY = 0x52454C44 and then RELOAD = 1 as the last two writes
+   of one message. The reply leaves, and the device reconfigures 1 ms after
+   the write.
+
+A step cut by a lost message, a register bus reset or a power loss is
+repeated from step 1, with the erase of step 2, because a cut program or
+erase leaves its page or block undefined. The golden region is never
+written, so the card stays bootable at every step.
+
+The settings are stored by writing the address and age-limit registers and
+then FLASH_COMMAND = 6. The store erases the parameter sector and programs
+the record, about 50 ms and at most 410 ms. A store cut by a reset or power
+loss leaves the sector blank or with a bad CRC, and the card then comes up
+with derived addresses until the settings are stored again.

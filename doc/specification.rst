@@ -67,6 +67,8 @@ Request and clear engine      2     core        Message decode, lookups, clears,
 Reply assembler               2     SRAM        ROB and ROS fragments, datagrams
 Gigabit MAC with UDP/IP       2     RX, SRAM    RGMII, FCS, ARP, ICMP, IPv4, UDP
 Registers                     1     register    Register map, counters, error log, resets
+Configuration flash           1     register    SPI flash access, kept settings, image
+                                                update, reload
 ============================= ===== =========== ===========================================
 
 2 Clocks and resets
@@ -332,6 +334,8 @@ or merged, and a key's count never wraps.
 ===========
 
 .. include:: spec/registers.rst
+
+.. include:: spec/flash.rst
 
 10 Rate budgets
 ===============

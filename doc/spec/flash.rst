@@ -21,7 +21,7 @@ the reload timer. Commands run in the background, so no register access
 waits for the flash. A command written while the unit is busy is refused.
 
 9.11.1 Assumed flash figures
-............................
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The board carries a 128 Mbit 3.3 V quad-SPI NOR flash with the common
 25-series command set. The design relies on the figures below, taken from
@@ -63,7 +63,7 @@ D2 and D3 are held high as the write-protect and hold inputs, because the
 unit uses single-bit transfers.
 
 9.11.2 SPI timing
-.................
+~~~~~~~~~~~~~~~~~
 
 SCK is the register clock divided by four (12.5 MHz, SPI mode 0) and leaves
 through the USRMCLK cell to the dedicated MCLK pin. The unit changes MOSI
@@ -93,7 +93,7 @@ The MISO capture is timed inside the register domain by this budget and is
 no clock crossing.
 
 9.11.3 Settings load
-....................
+~~~~~~~~~~~~~~~~~~~~
 
 After every register-domain reset the unit reads the ID, the unique ID and
 the settings record of the parameter sector (interface section 9.1). A flash
@@ -118,7 +118,7 @@ their defaults. Two cards in one crate differ in slot, and two cards in one
 network differ in unique ID except in the rare case of equal folds.
 
 9.11.4 Protection and interrupted updates
-.........................................
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The page program and both erase commands are checked before anything is
 sent to the flash. A page program needs a page-aligned address inside the
@@ -136,7 +136,7 @@ The golden image is never touched, so the card can always boot, and an
 update is repeated from its first erase.
 
 9.11.5 Reload
-.............
+~~~~~~~~~~~~~
 
 A write of RELOAD arms only when the register write just before it on the
 register bus wrote the key to RELOAD_KEY. Any other access in between

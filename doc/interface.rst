@@ -496,11 +496,15 @@ SRAM          Replies in progress are stopped, every request accepted and
               PHY resets are not touched.
 RX *p*        Frames in progress on port *p* are dropped. Requests accepted
               on port *p* before the reset and not yet answered get no
-              reply, and their late replies are dropped. This is the one
-              case in which an accepted request goes unanswered.
+              reply, and their late replies are dropped. Apart from a
+              reload of the device, this is the one case in which an
+              accepted request goes unanswered.
 Register bus  Counters return to zero, configuration returns to defaults,
               the error log is emptied. The ports keep their addresses
-              during the reset and take the default addresses after it.
+              during the reset and the settings load that follows it, and
+              take the loaded or derived addresses, and the loaded age
+              limit, once the load ends (section 9.1). An armed reload
+              that has not yet pulsed is cancelled.
               A reset from RESET_CONTROL leaves the PHY reset pins to
               PHY_CONTROL, which returns to 0. A board reset or a lost
               lock of PLL 0 holds the PHYs in reset for 10 ms.
@@ -511,10 +515,16 @@ reply to the write has been passed to the MAC, and it lasts 1.34 us. The MAC
 sends that reply normally. Writes that follow bit 10 in the same message are
 made and then undone by the reset, so bit 10 should be the last write of its
 message. A management message that arrives while the reset is pending or
-asserted waits in the management FIFO of its port and is answered after the
-reset, with the defaults. No management message is dropped. Data messages,
-ARP and ICMP requests are served throughout, and the port addresses change to
-their defaults within 1 us after the reset ends.
+asserted, or while the settings load after it, waits in the management FIFO
+of its port and is answered after the load, with the loaded settings. No
+management message is dropped while the FIFO has room (section 9.1). Data
+messages are served throughout, and ARP and ICMP requests are served except
+during the load. The port addresses change once, within 1 us after the load
+ends.
+
+A reload of the device (section 9.2) ends every reply in progress and loses
+every stored fragment. Requests accepted and not yet answered get no reply,
+so the farm stops its traffic to a card before it reloads it.
 
 8 Registers
 ===========
@@ -691,12 +701,15 @@ Address Name              Type Contents
 0x0040  FLASH_ADDRESS     RW   Bits 23:0 byte address of the next command
 0x0041  FLASH_LENGTH      RW   Bits 24:0 bytes covered by a CRC command
 0x0042  FLASH_COMMAND     WO   Bits 3:0 command, see below
-0x0043  FLASH_STATUS      RO   Bit 31 busy, 30 last command refused, 29
+0x0043  FLASH_STATUS      RO   Bit 31 busy, 30 last access refused, 29
                                settings loaded since the last reset, 28
                                settings taken from the parameter sector (0
-                               derived), 27 geographic parity good, bits
-                               19:16 last command, 7:0 flash status register
-                               1 as last read
+                               derived), 27 geographic parity good, 26 last
+                               command ended normally, 25 last command or
+                               load timed out, 24 flash capacity other than
+                               16 MB (writes refused), 23 reload armed,
+                               bits 19:16 last command, 7:0 flash status
+                               register 1 as last read
 0x0044  FLASH_CRC         RO   CRC-32 of the last CRC command
 0x0045  FLASH_ID          RO   Bits 23:0 manufacturer, type and capacity
 0x0046  FLASH_UID_HIGH    RO   Unique ID bits 63:32
@@ -729,14 +742,61 @@ Command Name           Action
                        after a reset
 ======= ============== ========================================================
 
-A write of FLASH_COMMAND is refused while the unit is busy, for another
-command number, and for a program or erase whose address is not aligned or
-lies outside the update slot. A write or read of FLASH_BUFFER while a read
-or program command runs is refused, and a read then returns 0. A write of
-RELOAD that is not armed, or that arrives while the unit is busy, is refused.
-Every refused access is counted in FLASH_REFUSED, sets bit 30 of
-FLASH_STATUS and makes the reply to its register message carry status 6
-(section 5.7). The CRC is the CRC-32 of IEEE 802.3 over the bytes in address
+A command copies FLASH_ADDRESS and FLASH_LENGTH when it is written, checks
+the copy and sends the copy to the flash. The unit is busy from the command
+write until the command has ended, the flash included, and from an armed
+RELOAD write until the reload pulse. While the unit is busy, a write of
+FLASH_COMMAND, FLASH_ADDRESS, FLASH_LENGTH or RELOAD and any access of
+FLASH_BUFFER is refused. A write of FLASH_COMMAND is also refused for another
+command number, for a program or erase whose address is not aligned or lies
+outside the update slot, for a program, erase or store when the capacity
+byte of FLASH_ID is not 0x18 (16 MB), for a program when not all 64 buffer
+words have been written since the last program, read page or reset, and for
+a read page while buffer words written since then have not been programmed.
+A write of RELOAD that is not armed is refused. Every refused access is
+counted in FLASH_REFUSED, sets bit 30 of FLASH_STATUS and makes the reply to
+its register message carry status 6 (section 5.7).
+
+Every wait on the flash's busy bit ends after 3 s. A command that times out
+ends with bits 25 set and 26 clear, and a settings load that times out
+derives the addresses as for a blank record.
+
+The reload key arms only the register access that directly follows it in
+the same message. Any other access in between, and the end of the message,
+disarm it. An armed reload waits 1 ms, so that the reply to its message
+leaves the MAC, then waits until the flash's busy bit is clear, and then
+pulses the reload pin for 10 us.
+
+The outcomes where accesses meet on the flash unit are listed below. The
+management server serves one message at a time, so two accesses never meet
+inside one register cycle.
+
+================================== =============================================
+Accesses                           Outcome
+================================== =============================================
+Command while another runs         Refused, status 6, the running command goes
+                                   on
+Buffer access while a command runs Refused, status 6
+Buffer writes from two hosts       Words are taken in the order of their
+between programs                   messages, and a program uses the last word
+                                   written to each buffer address. One host at
+                                   a time updates a card.
+Read page between the buffer       Refused, status 6, the buffer keeps its words
+writes and the program
+Register bus reset between the     Buffer words count as not written, the
+buffer writes and the program      program is refused, status 6
+Settings load or store against the The load and store never use the buffer
+buffer
+Register write of a kept setting   The load writes the kept registers at its
+during a load command              end. Management messages wait during the
+                                   load, so only a write in the message that
+                                   started the load, after the command, is
+                                   overwritten
+Kept-setting write during a store  The store writes the values copied at its
+                                   command write
+================================== =============================================
+
+The CRC is the CRC-32 of IEEE 802.3 over the bytes in address
 order, with the initial value and final inversion of all ones, and equals
 the CRC-32 of common software libraries over the same bytes. A CRC over 4 MB
 takes about 2.7 s.
@@ -755,12 +815,14 @@ Bytes                 Region     Use
 0x000000 to 0x3FFFFF  Golden     Image loaded at power-up, never written by
                                  the card
 0x400000 to 0x7FFFFF  Update     Image loaded by a reload
-0x800000 to 0xFFEFFF  Unused     Read only
-0xFFF000 to 0xFFFFFF  Parameters Settings record, written only by the store
+0x800000 to 0xFEEFFF  Unused     Read only
+0xFEF000 to 0xFEFFFF  Parameters Settings record, written only by the store
                                  command
+0xFF0000 to 0xFFFFFF  Reserved   Kept for the device's multi-boot jump
+                                 table, never written by the card
 ===================== ========== ============================================
 
-The settings record is ten words at 0xFFF000, most significant byte first.
+The settings record is ten words at 0xFEF000, most significant byte first.
 
 ====== ===========================================================
 Word   Contents
@@ -780,19 +842,26 @@ Word   Contents
 The kept settings are the MAC and IP addresses of both ports and the age
 limit. After every register-domain reset the card loads them from the record.
 A record whose marker, version or CRC does not match is not used, and the
-card then derives its addresses: the MAC address of port *p* is 0x02, bits
-39:1 of the exclusive-or of unique-ID bits 39:0 and 63:40, and *p*, and the
-IP address is 10.1.*s*.(10 + *p*) with *s* the slot from the geographic
-address pins (255 when their parity is wrong). The age limit then takes its
-default. FLASH_STATUS bit 28 tells which source was used.
+card then derives its addresses from the 40-bit fold *f* of the unique ID
+(the exclusive-or of unique-ID bits 39:0 and 63:40). The MAC address of port
+*p* is 0x02, bits 39:1 of *f*, and *p*. The IP address is 10.*a*.*s*.(10 +
+*p*), where *a* is bits 7:0 of *f* and *s* is the slot from the geographic
+address pins, or bits 15:8 of *f* when their parity is wrong. Cards of one
+crate differ in slot, and cards of different crates differ in *a* in all but
+one case in 256, so a farm gives each card stored settings when it installs
+it. The age limit then takes its default. FLASH_STATUS bit 28 tells which
+source was used.
 
-While the settings load, after the board reset and after every register bus
-reset, management messages wait in the management FIFO of their port and ARP
-and ICMP requests are dropped and counted in IP_DROPS. Data messages are
-served throughout, at the addresses that the port held before. The load ends
-about 60 us after the reset with a ready flash, and at most 2 s after it when
-the reset cut a block erase. The loaded addresses are then in place before
-the first ARP or management reply.
+While the settings load, after the board reset, after every register bus
+reset and during a load command, management messages wait in the management
+FIFO of their port and ARP and ICMP requests are dropped and counted in
+IP_DROPS. Data messages are served throughout, at the addresses that the port
+held before. The load ends about 60 us after the reset with a ready flash,
+and at most 2 s after it when the reset cut a block erase (3 s with a flash
+that never leaves busy). Management messages that find the FIFO full during
+such a long load are dropped and counted in UDP_DROPS. The loaded addresses
+reach the MACs in the same crossing as the end of the load, so they are in
+place before the first ARP or management reply.
 
 9.2 Boot
 --------
@@ -804,8 +873,12 @@ reload drives PROGRAMN low, and the device then loads the image at the next
 boot address of the running image, the update slot. When the update slot is
 blank or its image fails its CRC, the device falls back to the golden image.
 This fallback is the behaviour of the device's configuration engine as its
-documentation describes it and is an assumption to confirm on the board. A
-power cycle always returns to the golden image.
+documentation describes it and is an assumption to confirm on the board.
+Open-source multi-boot tools place a jump table for the fallback in the last
+256 bytes of the flash, so the top 64 kB block is reserved for it and the
+card never writes there. A power cycle always returns to the golden image.
+An armed reload waits until the flash is not busy, because the configuration
+engine cannot read a flash that is erasing or programming.
 
 The reload pin (flash_reload_n) is driven low only during the 10 us reload
 pulse and is left floating otherwise. The board ties it to PROGRAMN, which
@@ -829,17 +902,21 @@ reply with status 6 means that the access was refused and was not made.
    FLASH_COMMAND = 5, read FLASH_STATUS until busy is clear, and compare
    FLASH_CRC with the CRC-32 of the image. A page can also be read back with
    FLASH_COMMAND = 1 and a read of the 64 buffer words.
-5. Write RELOAD_KEY = 0x52454C44 and then RELOAD = 1 as the last two writes
-   of one message. The reply leaves, and the device reconfigures 1 ms after
-   the write.
+5. Stop the data traffic to the card, then write RELOAD_KEY = 0x52454C44
+   and RELOAD = 1 as the last two writes of one message. The reply leaves,
+   and the device reconfigures 1 ms after the write once the flash is not
+   busy. A register bus reset in that millisecond cancels the reload.
 
-A step cut by a lost message, a register bus reset or a power loss is
-repeated from step 1, with the erase of step 2, because a cut program or
-erase leaves its page or block undefined. The golden region is never
+After each poll of steps 2 to 4 the host checks that bit 26 of FLASH_STATUS
+is set, because a register bus reset clears it. A step cut by a lost
+message, a register bus reset or a power loss is repeated from step 1, with
+the erase of step 2, because a cut program or erase leaves its page or block
+undefined. The golden region is never
 written, so the card stays bootable at every step.
 
 The settings are stored by writing the address and age-limit registers and
-then FLASH_COMMAND = 6. The store erases the parameter sector and programs
-the record, about 50 ms and at most 410 ms. A store cut by a reset or power
+then FLASH_COMMAND = 6. The store copies the kept registers and their CRC
+at the command write, erases the parameter sector and programs the record,
+about 50 ms and at most 410 ms. A store cut by a reset or power
 loss leaves the sector blank or with a bad CRC, and the card then comes up
 with derived addresses until the settings are stored again.

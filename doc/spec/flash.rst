@@ -95,52 +95,68 @@ no clock crossing.
 9.11.3 Settings load
 ~~~~~~~~~~~~~~~~~~~~
 
-After every register-domain reset the unit reads the ID, the unique ID and
-the settings record of the parameter sector (interface section 9.1). A flash
-still busy from a program or erase that a reset cut is polled until it is
-ready. The whole load takes about 60 us with a ready flash, and at most the
+After every register-domain reset, and on the load command, the unit reads
+the ID, the unique ID and the settings record of the parameter sector
+(interface section 9.1). A flash still busy from a program or erase that a
+reset cut is polled until it is ready, for at most 3 s. The whole load takes about 60 us with a ready flash, and at most the
 flash's longest erase time after a reset during an erase. A record whose
 marker or CRC does not match is not used, and the unit derives addresses
 that differ between the cards of a crate instead. The result is handed to
 the register block with a one-cycle strobe, the register block takes it into
 its address and age-limit registers, and ``settings_ready`` rises. Until then
 the management server holds its messages and the MACs answer no ARP or ICMP
-request, so the loaded addresses are in place before the first ARP or
+request. The ready bit crosses to each MAC in the same configuration word as
+the addresses, so the loaded addresses are in place before the first ARP or
 management reply.
 
 The derived addresses are formed as follows. The 64-bit unique ID is folded
-into 40 bits by an exclusive-or of bits 39:0 with bits 63:40. The MAC address
-of port *p* is 0x02 (locally administered, unicast), then bits 39:1 of the
-fold, then *p* in the last bit. The IP address of port *p* is 10.1.*s*.(10 +
-*p*), where *s* is the slot number from the geographic address pins, or 255
-when their parity is wrong. The age limit and every other kept setting take
-their defaults. Two cards in one crate differ in slot, and two cards in one
-network differ in unique ID except in the rare case of equal folds.
+into 40 bits *f* by an exclusive-or of bits 39:0 with bits 63:40. The MAC
+address of port *p* is 0x02 (locally administered, unicast), then bits 39:1
+of *f*, then *p* in the last bit. The IP address of port *p* is 10.*a*.*s*.(10
++ *p*), where *a* is bits 7:0 of *f* and *s* is the slot number from the
+geographic address pins, or bits 15:8 of *f* when their parity is wrong. The
+age limit takes its default. Two cards in one crate differ in slot, and two
+crates differ in *a* in all but one case in 256.
 
 9.11.4 Protection and interrupted updates
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The page program and both erase commands are checked before anything is
-sent to the flash. A page program needs a page-aligned address inside the
+sent to the flash, on copies of FLASH_ADDRESS and FLASH_LENGTH taken at the
+command write. A page program needs a page-aligned address inside the
 update slot, a sector erase a sector-aligned one and a block erase a
-block-aligned one. The golden region and the parameter sector are never
-written by these commands, and only the settings store writes the parameter
-sector. A refused command is answered with status 6 and counted in
-FLASH_REFUSED.
+block-aligned one. The golden region, the parameter sector and the reserved
+top block are never written by these commands, and only the settings store
+writes the parameter sector. Every program, erase and store is also refused
+unless the capacity byte of the flash ID read at the load is 0x18 (16 MB),
+because a smaller part would wrap the update slot onto the golden image. A
+refused command is answered with status 6 and counted in FLASH_REFUSED.
+
+A page program needs all 64 buffer words written since the last program,
+read page or reset (a 64-bit written mask), and a read page is refused while
+written words wait for their program. The load and the store never use the
+page buffer. The store builds its record from the kept registers copied at
+the command write.
 
 A register-domain reset returns CS high at once. A program or erase whose
-command had not been completed is never started, and one already started
-runs to its end inside the flash. Either way only the update slot or the
-parameter sector can be left partly written. A power loss is the same case.
-The golden image is never touched, so the card can always boot, and an
-update is repeated from its first erase.
+command and address had not been sent whole is ignored by the flash, a page
+program cut on a byte boundary after its address programs the bytes sent,
+and an erase already started runs to its end. Either way only the update
+slot or the parameter sector can be left partly written. A power loss is the
+same case. The golden image is never touched, so the card can always boot,
+and an update is repeated from its first erase. The reset clears bit 26 of
+FLASH_STATUS, so the host sees that its command did not end normally.
 
 9.11.5 Reload
 ~~~~~~~~~~~~~
 
-A write of RELOAD arms only when the register write just before it on the
-register bus wrote the key to RELOAD_KEY. Any other access in between
-disarms the key. An armed reload waits 1 ms, so the reply to its message
-leaves the MAC, and then drives the reload pin low for 10 us. The board
-ties this pin to PROGRAMN, and the device reconfigures (section 9.2 of the
-interface). A reload is refused while a flash command runs.
+A write of RELOAD arms only when the register access just before it, in the
+same message, wrote the key to RELOAD_KEY. Any other access in between and
+the end of a message disarm the key (``bus_access`` pulses at every access
+and at every message end). An armed reload keeps the unit busy, so every
+command is refused during its wait. It waits 1 ms, so the reply to its
+message leaves the MAC, then polls the flash until it is not busy, and then
+drives the reload pin for 10 us. The board ties this pin to PROGRAMN, and
+the device reconfigures (interface section 9.2). A reload is refused while a
+flash command runs. The device cannot read a flash that is erasing, so a
+reload into a busy flash would find neither image.

@@ -98,16 +98,17 @@ no clock crossing.
 After every register-domain reset, and on the load command, the unit reads
 the ID, the unique ID and the settings record of the parameter sector
 (interface section 9.1). A flash still busy from a program or erase that a
-reset cut is polled until it is ready, for at most 3 s. The whole load takes about 60 us with a ready flash, and at most the
+reset cut is polled until it is ready, for at most 3 s. The whole load takes
+about 41 us with a ready flash (63 bytes at 12.5 MHz), and at most the
 flash's longest erase time after a reset during an erase. A record whose
-marker or CRC does not match is not used, and the unit derives addresses
-that differ between the cards of a crate instead. The result is handed to
-the register block with a one-cycle strobe, the register block takes it into
-its address and age-limit registers, and ``settings_ready`` rises. Until then
-the management server holds its messages and the MACs answer no ARP or ICMP
-request. The ready bit crosses to each MAC in the same configuration word as
-the addresses, so the loaded addresses are in place before the first ARP or
-management reply.
+marker, version or CRC does not match is not used, and the unit derives
+addresses that differ between the cards of a crate instead. The result is
+handed to the register block with a one-cycle strobe, the register block
+takes it into its address and age-limit registers, and ``settings_ready``
+rises in the next cycle. Until then the management server holds its
+messages and the MACs answer no ARP or ICMP request. The ready bit crosses
+to each MAC in the same configuration word as the addresses, so the loaded
+addresses are in place before the first ARP or management reply.
 
 The derived addresses are formed as follows. The 64-bit unique ID is folded
 into 40 bits *f* by an exclusive-or of bits 39:0 with bits 63:40. The MAC
@@ -159,4 +160,5 @@ message leaves the MAC, then polls the flash until it is not busy, and then
 drives the reload pin for 10 us. The board ties this pin to PROGRAMN, and
 the device reconfigures (interface section 9.2). A reload is refused while a
 flash command runs. The device cannot read a flash that is erasing, so a
-reload into a busy flash would find neither image.
+reload into a busy flash would find neither image. A reload whose poll
+times out ends without a pulse and with bit 25 of FLASH_STATUS set.

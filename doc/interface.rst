@@ -856,7 +856,7 @@ While the settings load, after the board reset, after every register bus
 reset and during a load command, management messages wait in the management
 FIFO of their port and ARP and ICMP requests are dropped and counted in
 IP_DROPS. Data messages are served throughout, at the addresses that the port
-held before. The load ends about 60 us after the reset with a ready flash,
+held before. The load ends about 41 us after the reset with a ready flash,
 and at most 2 s after it when the reset cut a block erase (3 s with a flash
 that never leaves busy). Management messages that find the FIFO full during
 such a long load are dropped and counted in UDP_DROPS. The loaded addresses

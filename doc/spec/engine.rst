@@ -65,10 +65,10 @@ Get fragment for all links     Six lookups, event job
 Clear                          N clears on each of the six links, clear job
 ============================== ===================================================
 
-The engine takes ``core_ready`` as a level when it decides a message. It must
-therefore stay high in normal operation, including while the assemblers are
-busy, and fall only from a core reset until the sweep, the refill and the
-abort of both assemblers have finished.
+The engine takes ``core_ready`` as a level, registered once, when it decides
+a message. It must therefore stay high in normal operation, including while
+the assemblers are busy, and fall only from a core reset until the sweep, the
+refill and the abort of both assemblers have finished.
 
 A get fragment is well formed with service 0x01, a ROL ID from 0 to 5 or
 0xFF, exactly four payload words and a byte count of 16 in the descriptor. A
@@ -102,10 +102,11 @@ therefore answered after about 1.15 ms, and one of 256 IDs after about
 1.5 ms. This still keeps pace with clears of 100 kHz of fragments.
 
 Every clear result enters a 16-entry found FIFO of its link, and every issued
-ID enters a window FIFO. When all six found FIFOs and the window FIFO hold an
-entry, the combiner forms the mask of links whose result has ``found`` = 0. A
-nonzero mask writes the ID and the mask as two words into the not-found list
-(512 x 32, one EBR). The count M of the clear reply is therefore known before
+ID enters a window FIFO in the cycle after the last directory accepted it.
+When all six found FIFOs and the window FIFO hold an entry, the combiner
+forms the mask of links whose result has ``found`` = 0. A nonzero mask writes
+the ID and the mask as two words into the not-found list (512 x 32, one
+EBR). The count M of the clear reply is therefore known before
 the clear job starts. The issue stops while 15 IDs are in flight, so a found
 FIFO can never overflow although directory results have no back-pressure.
 Lookup results are bounded in the same way by the 16 outstanding requests, and
@@ -158,16 +159,21 @@ Fixed item                          Time         Basis
 =================================== ============ ================================
 Search already running at the first 5.7 us       one 516-cycle search
 ID
-Directory results, combine, job     0.4 us       pipelines and the job FIFO
-header and FIFO crossing
+Directory results, combine, job     0.43 us      pipelines and the job FIFO,
+header and FIFO crossing                         with three registered stages
+                                                 (section 6.8)
 First datagram header and frame     0.6 us       9 words and 66 bytes on the wire
 One level-2 reply ahead on the port 12.3 us      one datagram of 1,538 bytes
 Sum                                 19.0 us
 =================================== ============ ================================
 
-The fixed part is 19.0 us on the level-2 port. On the event-building port a
-six-link reply of five datagrams ahead of the clear takes 55.8 us on the
-wire instead of 12.3 us, which gives 62.5 us. The interface states 65 us.
+The registered stages of section 6.8 add at most three core cycles (33 ns)
+to a clear reply: the dispatch of the decision, the window push of the last ID and the
+held word ahead of the output buffer. The per-ID costs do not change, because
+an ID is still issued in two cycles. The fixed part is 19.03 us, given as
+19.0 us, on the level-2 port. On the event-building port a six-link reply of
+five datagrams ahead of the clear takes 55.8 us on the wire instead of
+12.3 us, which gives 62.5 us. The interface states 65 us.
 
 6.5 Jobs
 --------
@@ -199,11 +205,27 @@ L2      Bits 20:10 free pages of the link, 9:0 page 3
 Pair    ID, then a word with the mask of links where it was not found
 ======= =================================================================
 
-The emitter keeps the results of a job until its last word has been taken,
-so a job cut by ``job_path_reset`` can be sent again from J0. No job word is
-offered from the rise of ``job_path_down`` until the following
-``job_path_reset``, so no word can enter the job FIFO in the cycles between
-its reopening and the reset pulse.
+The job handshake moves only a four-word output buffer. The emitter issues a
+word while the buffer has room for it and for the words in its two stages,
+without counting the word taken in the same cycle, and one word still leaves
+per cycle. A job is done one cycle after its last word has been taken, and it
+then frees its queue entry and results. The emitter keeps the results of a job
+until it is done, so a job cut by ``job_path_reset`` can be sent again from
+J0. No job word is offered from the rise of ``job_path_down`` until the
+following ``job_path_reset``, so no word can enter the job FIFO in the cycles
+between its reopening and the reset pulse.
+
+6.5.1 Results without an operation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For each link the engine counts the lookups and the clears that the
+directory has accepted and not yet answered, up to 16 of each. A result is
+taken into the lookup result FIFO or the found FIFO of its link only while
+the link waits for a result of that kind. Any other result can only come
+from a fault, and it is ignored, so it cannot stand for the record or the
+found bit of a later job. An ignored result is not counted and raises no
+event. A result that arrives while its link waits for one of the same kind
+cannot be told apart from the awaited one and is taken in its place.
 
 6.6 Completion and outstanding requests
 ---------------------------------------
@@ -212,7 +234,9 @@ A served get fragment or clear counts as outstanding from its issue until its
 completion token returns. Status jobs do not count, but each returns a token,
 so a 32-entry kind FIFO records for every job handed over whether it counts.
 Every token bit raises ``done_count`` of its link by one, and the directory
-frees deferred pages against these counts.
+frees deferred pages against these counts. The token FIFO head is registered
+before it meets the kind FIFO, so a count rises two cycles after its token is
+offered.
 
 A ``job_path_reset`` means that every job handed over and not yet completed
 is lost. These jobs count as completed at once, so ``done_count`` of each link
@@ -255,7 +279,7 @@ that will never read it.
 
 The queue end is taken when the job path goes down, which is later than the
 reset itself. A job queued by then had its last message word in the engine
-at least nine core cycles (100 ns) before, and its message left the MAC's
+at least ten core cycles (111 ns) before, and its message left the MAC's
 receive domain earlier still, so its request was open when the MAC saw the
 reset and is answered with status 4. A message decided after the rise is
 served. If the MAC counted it lost, it drops the reply by its tag.
@@ -281,32 +305,97 @@ busy            Busy status job
 bad_message     Bad-message status job
 =============== ==========================================================
 
-6.8 Resources and timing
+6.8 Pipeline and latency
+------------------------
+
+No port handshake and no FIFO head reaches the decision logic in the cycle
+in which it arrives. The decision path is split into the registered stages
+listed in the following table.
+
+=============== ==============================================================
+Stage           Registered in it
+=============== ==============================================================
+Message check   Terms of the get and clear checks, each compared alone: word
+                count against the count field, byte count, count range and
+                service
+Decision        Kind, status, link mask and next parser state, from the
+                check terms, ``busy`` and the registered ``core_ready``
+Dispatch        Start of the lookups, the clear or the status job, the
+                events and the count of issued requests
+Token           Head of the token FIFO, ahead of the kind FIFO
+Job word        Word chosen from header slot, not-found list or record, held
+                once more ahead of the output buffer
+Job done        Last word taken, one cycle ahead of the release of the queue
+                entry, the results and the counts
+=============== ==============================================================
+
+Only control state is reset, that is the parser, clear and emitter states,
+pointers, counts and valid flags. Message fields, word position, decision,
+job position, stage words and the output buffer are loaded before they are
+read and have no reset.
+
+The latencies that changed are given below in core cycles. They were
+measured in a simulation of two get-fragment messages against directories
+that accept at once and answer two cycles later, run once on each unit. That
+simulation is not one of the unit testbenches.
+
+=============================================== ======= =====
+Latency                                         Earlier Now
+=============================================== ======= =====
+Last message word to first directory request    3       4
+Lookup result to first job word                 9       10
+Last word of a job to first word of the next    5       7
+Token offered to ``done_count`` raised          1       2
+=============================================== ======= =====
+
+The window push adds one cycle to the combining of each clear ID, which does
+not slow the issue of the next one. A dropped job still completes three
+cycles after the ``job_path_reset`` pulse or after the previous drop.
+
+6.9 Resources and timing
 ------------------------
 
 The unit synthesized alone gives the figures below, with the out-of-context
-place and route at 120 MHz, a third above the core clock, on the default
-seed. The earlier column is the unit before the request tag, the drop of
-lost jobs and the registered absent-link count, run on the same flow.
+place and route of the flow at 120 MHz, a third above the core clock. The
+default seed is the flow's own run, and seeds 1 and 2 were run side by side
+with the same netlist and options. The earlier column is the unit before the
+registered stages of section 6.8.
 
 =============================== ============ ============
 Figure                          Earlier      Now
 =============================== ============ ============
-LUT4                            1405         1445
-CCU2C carry cells               286          265
+LUT4                            1445         1515
+CCU2C carry cells               265          307
 DPR16X4 distributed RAM cells   132          132
-Logic cells after packing       3111         3081
-Flip-flops                      1467         1506
+Logic cells after packing       3081         3287
+Flip-flops                      1506         1787
+Flip-flops with reset           455          428
 EBR                             3            3
-Fmax, routed                    119.6 MHz    129.0 MHz
+Fmax, default seed              129.00 MHz   159.36 MHz
+Fmax, seed 1                    132.24 MHz   159.29 MHz
+Fmax, seed 2                    134.17 MHz   160.59 MHz
 =============================== ============ ============
 
-The earlier worst path ran from the job handshake through the pop of the
-lookup result FIFOs into the adder of the absent-link count. The count is
-now taken from the head records while the job is sent and added a cycle
-after it, and the drop of a lost job is decided a cycle ahead of the pop.
+The earlier worst path ran from the not-found count of a clear through the
+job length of 8 + 2M words and its comparison with the word index into the
+emitter state (7.75 ns). The last word index is now taken once when the job
+starts. The worst path on all three seeds now runs from the read port of the
+ID buffer, which has no output register (4.26 ns from clock to output),
+through one LUT into the window FIFO (6.23 to 6.28 ns).
+
+Out of context the ports are not timed, while on the card the paths from the
+job FIFO and token FIFO heads were the ones that failed. A wrapper with a
+register on every port, which is not part of the flow, was therefore placed
+and routed as well. It reaches 160.80 and 161.94 MHz on seeds 1 and 2,
+against 129.97 and 123.87 MHz with the earlier unit.
+
+The data registers left the reset, but the result counts of section 6.5.1
+take 72 reset flip-flops, so the reset of the engine still drives 428
+flip-flops, against 455 before. A smaller load on the reset leaf of each
+engine would need a second leaf on the card.
 
 The budget of the engine is 2,000 LUTs and four EBR blocks. The LUT4 count
-is within it, but the packed logic cells, which include the carry chains and
-the distributed RAM of the six lookup result FIFOs, are not. The third EBR is
-the header slot memory of the pending jobs.
+is within it, but with each carry cell counted as two LUTs it is 2,129, and
+the packed logic cells, which include the carry chains and the distributed
+RAM of the six lookup result FIFOs, are 3,287. The third EBR is the header
+slot memory of the pending jobs.

@@ -296,7 +296,7 @@ testbench to fail. The results of the last run are given below.
 ================= ============ ============== ==============
 Testbench         Checks       Planted faults Caught
 ================= ============ ============== ==============
-Engine            208          9              9
+Engine            221          10             10
 Assembler         472          7              7
 ================= ============ ============== ==============
 

@@ -38,18 +38,19 @@ Input handler, write path 6     1,200      1,030      2       3
 Directory                 6     1,800      1,964      12      16
 Age-out scan              6     none       567        1       3
 SRAM controller           3     1,500      270        2       0
-Request and clear engine  2     2,000      1,985      4       3
+Request and clear engine  2     2,000      2,129      4       3
 Reply assembler           2     2,500      1,980      8       2
 Gigabit MAC with UDP/IP   2     3,000      2,779      6       5
 Registers                 1     4,000      5,765      4       10
 ========================= ===== ========== ========== ======= =======
 
-The link receivers, directories and register block are larger than their
-budgets, and the SRAM controllers and reply assemblers smaller. The design is
-not padded or cut to match the estimate. The directory takes 16 EBR blocks
-instead of 12, because its chain table, deferred-free queue and collision
-store need four blocks beside the twelve entry blocks. The write FIFO of 512
-words of 52 bits takes two blocks, so the input path takes three per link.
+The link receivers, directories, request engines and register block are
+larger than their budgets, and the SRAM controllers and reply assemblers
+smaller. The design is not padded or cut to match the estimate. The
+directory takes 16 EBR blocks instead of 12, because its chain table,
+deferred-free queue and collision store need four blocks beside the twelve
+entry blocks. The write FIFO of 512 words of 52 bits takes two blocks, so the
+input path takes three per link.
 The age-out scan holds the level-1 ID of every head page in a table of
 1024 x 32 bits, two blocks beside its arrival table, so that an age report
 names the fragment, and the register block keeps a 1024 x 1 map of pages

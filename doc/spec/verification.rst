@@ -429,8 +429,9 @@ The token placed on the request engine has no job behind it, and it must be
 taken on that edge and ignored, so ``done_count`` and ``outstanding`` stay at
 zero. No directory result is placed on the engine after a core reset,
 because none can be due across it. The engine takes such a result into its
-lookup result FIFO, where the next job picks it up, and the engine section
-does not say what a result without a lookup should do. The result port is
+lookup result FIFO only while its link awaits a result of that kind, and
+ignores it otherwise (engine section, results without an operation). The
+author testbench places stray results on idle and busy links. The result port is
 instead given its access on the first edge after the job-path reset pulse,
 with results of jobs decided while the path was down.
 

@@ -60,6 +60,7 @@ module request_engine
     PARSE_MESSAGE,
     PARSE_CHECK,
     PARSE_DECIDE,
+    PARSE_DISPATCH,
     PARSE_LOOKUP,
     PARSE_CLEAR,
     PARSE_COMMIT
@@ -79,6 +80,8 @@ module request_engine
   logic [5:0]   accepted;
   logic [2:0]   commit_index;
   pending_t     decision;
+  parse_state_e dispatch_state;
+  logic         core_ready_held;
 
   logic         clear_free;
   logic         busy;
@@ -88,6 +91,9 @@ module request_engine
   logic         message_word;
   logic         id_write;
   logic [7:0]   id_write_address;
+  logic         clear_message;
+  logic         past_header;
+  logic         ids_open;
 
   wire [7:0]  rol_id  = request_word[31:24];
   wire [7:0]  service = request_word[7:0];
@@ -95,17 +101,15 @@ module request_engine
   // Clear IDs go straight into the ID buffer, so a clear waits here until
   // the job of the previous clear has been handed over.
   logic clear_stall;
-  assign clear_stall = (parse_state == PARSE_MESSAGE) && (word_count >= 9'd8)
-                       && (service == SRV_CLEAR) && !clear_free;
+  assign clear_stall = (parse_state == PARSE_MESSAGE) && past_header && clear_message
+                       && !clear_free;
 
   assign msg_ready    = !rst && ((parse_state == PARSE_WAIT)
                                  || (parse_state == PARSE_MESSAGE && !clear_stall));
   assign message_word = msg_valid && msg_ready;
 
-  assign id_write         = message_word && !msg_word.first && (parse_state == PARSE_MESSAGE)
-                            && (service == SRV_CLEAR) && (word_count >= 9'd8)
-                            && (word_count < 9'd264);
-  assign id_write_address = 8'(word_count - 9'd8);
+  assign id_write = message_word && !msg_word.first && (parse_state == PARSE_MESSAGE)
+                    && clear_message && ids_open;
 
   // validity of the finished message, registered in PARSE_CHECK
   logic [8:0]  payload_words;
@@ -114,22 +118,31 @@ module request_engine
   logic        clear_valid;
   logic        all_links;
   logic        saturated;
+  logic        clear_service;
+  logic        clear_count_fits;
+  logic        clear_words_match;
+  logic        clear_bytes_match;
 
   assign payload_words = word_count - 9'd4;
   assign clear_count   = (data_word[31:9] == '0) ? data_word[8:0] : 9'd0;
   assign saturated     = (word_count == 9'h1FF);
 
+  // The clear is checked as four terms, and the word count is compared
+  // with the raw count field, which only matters when the count fits.
   always_ff @(posedge clk)
     if (parse_state == PARSE_CHECK) begin
-      get_valid   <= (service == SRV_GET_FRAGMENT)
-                     && ((rol_id < 8'd6) || (rol_id == ROL_ALL_LINKS))
-                     && (word_count == 9'd8) && (payload_bytes == 16'd16);
-      clear_valid <= (service == SRV_CLEAR) && !saturated
-                     && (clear_count != 9'd0) && (clear_count <= 9'(CLEAR_MAX_IDS))
-                     && (payload_words == clear_count + 9'd4)
-                     && (payload_bytes == {5'b0, payload_words, 2'b00});
-      all_links   <= (rol_id == ROL_ALL_LINKS);
+      get_valid         <= (service == SRV_GET_FRAGMENT)
+                           && ((rol_id < 8'd6) || (rol_id == ROL_ALL_LINKS))
+                           && (word_count == 9'd8) && (payload_bytes == 16'd16);
+      clear_service     <= (service == SRV_CLEAR) && !saturated;
+      clear_count_fits  <= (data_word[31:9] == '0) && (data_word[8:0] != 9'd0)
+                           && (data_word[8:0] <= 9'(CLEAR_MAX_IDS));
+      clear_words_match <= (word_count == data_word[8:0] + 9'd8);
+      clear_bytes_match <= (payload_bytes == {5'b0, payload_words, 2'b00});
+      all_links         <= (rol_id == ROL_ALL_LINKS);
     end
+
+  assign clear_valid = clear_service && clear_count_fits && clear_words_match && clear_bytes_match;
 
   // A count one cycle old is safe here, because a request is issued at
   // least eight cycles before the next message can be decided.
@@ -140,80 +153,114 @@ module request_engine
       busy <= (outstanding_count >= 9'(OUTSTANDING));
 
   always_ff @(posedge clk or posedge rst)
+    if (rst)
+      core_ready_held <= 1'b0;
+    else
+      core_ready_held <= core_ready;
+
+  always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      parse_state  <= PARSE_WAIT;
-      word_count   <= '0;
-      commit_index <= '0;
+      parse_state <= PARSE_WAIT;
     end else begin
       case (parse_state)
         PARSE_WAIT:
-          if (message_word && msg_word.first) begin
-            word_count  <= 9'd1;
+          if (message_word && msg_word.first)
             parse_state <= parse_state_e'(msg_word.last ? PARSE_CHECK : PARSE_MESSAGE);
-          end
 
         PARSE_MESSAGE:
-          if (message_word) begin
-            // a new first word restarts parsing, dropping the cut message
-            if (msg_word.first)
-              word_count <= 9'd1;
-            else if (!saturated)
-              word_count <= word_count + 1'b1;
-            if (msg_word.last)
-              parse_state <= PARSE_CHECK;
-          end
+          if (message_word && msg_word.last)
+            parse_state <= PARSE_CHECK;
 
         PARSE_CHECK:
           parse_state <= PARSE_DECIDE;
 
         PARSE_DECIDE:
-          if (queue_room) begin
-            commit_index <= 3'd1;
-            decision     <= '0;
-            if (!core_ready) begin
-              decision.kind   <= JOB_STATUS;
-              decision.status <= 2'(REPLY_NOT_READY);
-              parse_state     <= PARSE_COMMIT;
-            end else if (!get_valid && !clear_valid) begin
-              decision.kind   <= JOB_STATUS;
-              decision.status <= 2'(REPLY_BAD_MESSAGE);
-              parse_state     <= PARSE_COMMIT;
-            end else if (busy) begin
-              decision.kind   <= JOB_STATUS;
-              decision.status <= 2'(REPLY_BUSY);
-              parse_state     <= PARSE_COMMIT;
-            end else if (clear_valid) begin
-              decision.kind   <= JOB_CLEAR;
-              parse_state     <= PARSE_CLEAR;
-            end else if (all_links) begin
-              decision.kind   <= JOB_EVENT;
-              decision.mask   <= 6'h3F;
-              parse_state     <= PARSE_LOOKUP;
-            end else begin
-              decision.kind   <= JOB_FRAGMENT;
-              decision.mask   <= 6'b1 << rol_id[2:0];
-              decision.link   <= rol_id[2:0];
-              parse_state     <= PARSE_LOOKUP;
-            end
-          end
+          if (queue_room)
+            parse_state <= PARSE_DISPATCH;
+
+        PARSE_DISPATCH:
+          parse_state <= dispatch_state;
 
         PARSE_LOOKUP:
-          if ((accepted | (request_valid & request_ready)) == decision.mask)
+          if (&(accepted | request_ready | ~decision.mask))
             parse_state <= PARSE_COMMIT;
 
         PARSE_CLEAR:
           if (clear_issue_done)
             parse_state <= PARSE_COMMIT;
 
-        PARSE_COMMIT: begin
-          commit_index <= commit_index + 1'b1;
+        PARSE_COMMIT:
           if (commit_index == 3'd7)
             parse_state <= PARSE_WAIT;
-        end
 
         default: parse_state <= PARSE_WAIT;
       endcase
     end
+
+  // Word position, loaded by the first word before any use. The flags
+  // stand for the word count comparisons on the message handshake (service
+  // is a clear, word 8 reached, words 8 to 263 for the ID buffer).
+  always_ff @(posedge clk)
+    if (message_word) begin
+      // a new first word restarts parsing, dropping the cut message
+      if (msg_word.first) begin
+        word_count       <= 9'd1;
+        clear_message    <= 1'b0;
+        past_header      <= 1'b0;
+        ids_open         <= 1'b0;
+        id_write_address <= '0;
+      end else begin
+        if (!saturated)
+          word_count <= word_count + 1'b1;
+        if (word_count == 9'd4)
+          clear_message <= (msg_word.data[7:0] == SRV_CLEAR);
+        if (word_count == 9'd7) begin
+          past_header <= 1'b1;
+          ids_open    <= 1'b1;
+        end
+        if (word_count == 9'd263)
+          ids_open <= 1'b0;
+        if (id_write)
+          id_write_address <= id_write_address + 1'b1;
+      end
+    end
+
+  // outcome, decided from registered checks a cycle ahead of its dispatch
+  always_ff @(posedge clk)
+    if (parse_state == PARSE_DECIDE) begin
+      decision <= '0;
+      if (!core_ready_held) begin
+        decision.kind   <= JOB_STATUS;
+        decision.status <= 2'(REPLY_NOT_READY);
+        dispatch_state  <= PARSE_COMMIT;
+      end else if (!get_valid && !clear_valid) begin
+        decision.kind   <= JOB_STATUS;
+        decision.status <= 2'(REPLY_BAD_MESSAGE);
+        dispatch_state  <= PARSE_COMMIT;
+      end else if (busy) begin
+        decision.kind   <= JOB_STATUS;
+        decision.status <= 2'(REPLY_BUSY);
+        dispatch_state  <= PARSE_COMMIT;
+      end else if (clear_valid) begin
+        decision.kind   <= JOB_CLEAR;
+        dispatch_state  <= PARSE_CLEAR;
+      end else if (all_links) begin
+        decision.kind   <= JOB_EVENT;
+        decision.mask   <= 6'h3F;
+        dispatch_state  <= PARSE_LOOKUP;
+      end else begin
+        decision.kind   <= JOB_FRAGMENT;
+        decision.mask   <= 6'b1 << rol_id[2:0];
+        decision.link   <= rol_id[2:0];
+        dispatch_state  <= PARSE_LOOKUP;
+      end
+    end
+
+  always_ff @(posedge clk)
+    if (parse_state == PARSE_DISPATCH)
+      commit_index <= 3'd1;
+    else if (parse_state == PARSE_COMMIT)
+      commit_index <= commit_index + 1'b1;
 
   // message fields
   always_ff @(posedge clk)
@@ -239,8 +286,8 @@ module request_engine
       end
     end
 
-  wire parse_start = (parse_state == PARSE_DECIDE) && queue_room && core_ready
-                     && (get_valid || clear_valid) && !busy;
+  wire dispatch    = (parse_state == PARSE_DISPATCH);
+  wire parse_start = dispatch && (decision.kind != JOB_STATUS);
 
   // ==========================================================================
   // Pending jobs: header slots and descriptors in message order
@@ -249,11 +296,11 @@ module request_engine
   pending_t             pending_memory [SLOTS];
   logic [SLOTS_LOG2:0]  queue_write;
   logic [SLOTS_LOG2:0]  queue_read;
+  logic [SLOTS_LOG2:0]  queue_level;
   logic                 queue_push;
   logic                 queue_pop;
   logic [31:0]          commit_word;
 
-  assign queue_room = (queue_write - queue_read) != SLOTS[SLOTS_LOG2:0];
   assign queue_push = (parse_state == PARSE_COMMIT) && (commit_index == 3'd7);
 
   always_comb
@@ -279,10 +326,21 @@ module request_engine
     if (rst) begin
       queue_write <= '0;
       queue_read  <= '0;
+      queue_level <= '0;
     end else begin
       if (queue_push) queue_write <= queue_write + 1'b1;
       if (queue_pop)  queue_read  <= queue_read + 1'b1;
+      if (queue_push != queue_pop)
+        queue_level <= queue_level + (queue_push ? 6'd1 : 6'h3F);
     end
+
+  // The room is a cycle old, which is safe because a message is pushed at
+  // least eight cycles before the next one is decided.
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      queue_room <= 1'b0;
+    else
+      queue_room <= (queue_level != SLOTS[SLOTS_LOG2:0]);
 
   // ==========================================================================
   // Directory requests
@@ -296,6 +354,51 @@ module request_engine
     assign request[link] = lookup_phase ? {DIR_LOOKUP, data_word} : {DIR_CLEAR, clear_id};
     assign request_valid[link] = !accepted[link]
                                  && (lookup_phase ? decision.mask[link] : clear_presenting);
+  end
+
+  // ==========================================================================
+  // Results awaited per link
+  // ==========================================================================
+  // A result whose operation the link was never sent can only come from a
+  // fault. It is ignored, so it cannot shift the records or found bits of
+  // later jobs. At most 16 of each kind are open on a link.
+  logic [5:0] lookup_result;
+  logic [5:0] clear_result;
+
+  for (genvar link = 0; link < LINKS; link++) begin : g_awaited
+    logic [4:0] lookups_open;
+    logic [4:0] clears_open;
+    logic       lookup_awaited;
+    logic       clear_awaited;
+    logic       lookup_sent;
+    logic       clear_sent;
+
+    assign lookup_sent = lookup_phase && decision.mask[link] && !accepted[link]
+                         && request_ready[link];
+    assign clear_sent  = clear_presenting && !accepted[link] && request_ready[link];
+
+    assign lookup_result[link] = result_valid[link] && (result[link].op == DIR_LOOKUP)
+                                 && lookup_awaited;
+    assign clear_result[link]  = result_valid[link] && (result[link].op == DIR_CLEAR)
+                                 && clear_awaited;
+
+    always_ff @(posedge clk or posedge rst)
+      if (rst) begin
+        lookups_open   <= '0;
+        lookup_awaited <= 1'b0;
+        clears_open    <= '0;
+        clear_awaited  <= 1'b0;
+      end else begin
+        // one adder of plus or minus one each
+        if (lookup_sent != lookup_result[link]) begin
+          lookups_open   <= lookups_open + (lookup_sent ? 5'd1 : 5'h1F);
+          lookup_awaited <= lookup_sent || (lookups_open != 5'd1);
+        end
+        if (clear_sent != clear_result[link]) begin
+          clears_open   <= clears_open + (clear_sent ? 5'd1 : 5'h1F);
+          clear_awaited <= clear_sent || (clears_open != 5'd1);
+        end
+      end
   end
 
   // ==========================================================================
@@ -313,6 +416,7 @@ module request_engine
   logic [31:0]  id_buffer [CLEAR_MAX_IDS];
   logic [8:0]   clear_total;
   logic [8:0]   issue_index;
+  logic         issue_last;
   logic [8:0]   combine_index;
   logic [8:0]   not_found_count;
   logic [10:0]  not_found_links;
@@ -343,9 +447,18 @@ module request_engine
       window_open <= 1'b0;
     else
       window_open <= (issue_index - combine_index) < 9'(WINDOW - 1);
-  assign clear_accepted_all = clear_presenting
-                              && ((accepted | (request_valid & request_ready)) == 6'h3F);
-  assign window_push = clear_accepted_all;
+
+  // No lookup is presented while a clear is, so a link that has not
+  // accepted the ID is being offered it.
+  assign clear_accepted_all = clear_presenting && ((accepted | request_ready) == 6'h3F);
+
+  // The accepted ID stays in clear_id for one more cycle, and enters the
+  // window FIFO then, off the accept path.
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      window_push <= 1'b0;
+    else
+      window_push <= clear_accepted_all;
 
   always_ff @(posedge clk)
     if (id_write)
@@ -354,27 +467,21 @@ module request_engine
   always_ff @(posedge clk)
     clear_id <= id_buffer[issue_index[7:0]];
 
+  wire clear_start = parse_start && (decision.kind == JOB_CLEAR);
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       clear_state <= CLEAR_FREE;
-      clear_total <= '0;
-      issue_index <= '0;
     end else begin
       case (clear_state)
         CLEAR_FREE:
-          if (parse_start && clear_valid) begin
-            clear_total <= clear_count;
-            issue_index <= '0;
+          if (clear_start)
             clear_state <= CLEAR_READ;
-          end
         CLEAR_READ:
           clear_state <= CLEAR_PRESENT;
         CLEAR_PRESENT:
-          if (clear_accepted_all) begin
-            issue_index <= issue_index + 1'b1;
-            clear_state <= clear_state_e'((issue_index + 1'b1 == clear_total) ? CLEAR_COMBINE
-                                                                               : CLEAR_READ);
-          end
+          if (clear_accepted_all)
+            clear_state <= clear_state_e'(issue_last ? CLEAR_COMBINE : CLEAR_READ);
         CLEAR_COMBINE:
           if (combine_index == clear_total)
             clear_state <= CLEAR_DONE;
@@ -384,6 +491,19 @@ module request_engine
         default: clear_state <= CLEAR_FREE;
       endcase
     end
+
+  // Every ID passes CLEAR_READ before it is presented, so the last-ID flag
+  // is compared there and off the accept path.
+  always_ff @(posedge clk) begin
+    if (clear_start) begin
+      clear_total <= clear_count;
+      issue_index <= '0;
+    end else if (clear_accepted_all) begin
+      issue_index <= issue_index + 1'b1;
+    end
+    if (clear_state == CLEAR_READ)
+      issue_last <= (issue_index + 1'b1 == clear_total);
+  end
 
   // per-link accept mask, shared by lookups and clears
   always_ff @(posedge clk or posedge rst)
@@ -404,7 +524,7 @@ module request_engine
     sync_fifo #(.WIDTH(1), .DEPTH_LOG2(4)) found_fifo (
       .clk      (clk),
       .rst      (rst),
-      .wr_valid (result_valid[link] && result[link].op == DIR_CLEAR),
+      .wr_valid (clear_result[link]),
       .wr_data  (result[link].found),
       .wr_ready (found_room),
       .rd_valid (found_valid[link]),
@@ -449,13 +569,8 @@ module request_engine
       mask_weight = mask_weight + 3'(combine_mask[link]);
   end
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      combine_index   <= '0;
-      combine_phase   <= 1'b0;
-      not_found_count <= '0;
-      not_found_links <= '0;
-    end else if (clear_state == CLEAR_FREE) begin
+  always_ff @(posedge clk)
+    if (clear_state == CLEAR_FREE) begin
       combine_index   <= '0;
       combine_phase   <= 1'b0;
       not_found_count <= '0;
@@ -493,7 +608,7 @@ module request_engine
     sync_fifo #(.WIDTH(RECORD_BITS), .DEPTH_LOG2(4)) record_fifo (
       .clk      (clk),
       .rst      (rst),
-      .wr_valid (result_valid[link] && result[link].op == DIR_LOOKUP),
+      .wr_valid (lookup_result[link]),
       .wr_data  (incoming),
       .wr_ready (record_room),
       .rd_valid (record_valid[link]),
@@ -522,12 +637,14 @@ module request_engine
   pending_t     head;
   logic [9:0]   emit_index;
   logic [9:0]   emit_words;
+  logic [9:0]   emit_final;
   logic [2:0]   record_link;
   logic [1:0]   record_word;
   logic         head_ready;
   logic         kind_room;
   logic         backlog_high;
   logic         issue_word;
+  logic         job_taken;
   logic         job_done;
   logic         job_dropped;
   logic         job_leaves;
@@ -541,8 +658,15 @@ module request_engine
   logic [31:0]  list_read_data;
   logic [31:0]  stage_word;
 
-  job_word_t    out_buffer [2];
-  logic [1:0]   out_count;
+  logic         held_valid;
+  logic         held_last;
+  source_e      held_source;
+  logic [31:0]  held_constant;
+  logic [31:0]  header_held;
+  logic [31:0]  list_held;
+
+  job_word_t    out_buffer [4];
+  logic [2:0]   out_count;
   logic         out_pop;
 
   // The head entry is read into a register, valid one cycle after the
@@ -556,7 +680,7 @@ module request_engine
     if (rst)
       head_valid <= 1'b0;
     else
-      head_valid <= (queue_write != queue_read) && !queue_pop;
+      head_valid <= (queue_level != '0) && !queue_pop;
 
   always_comb
     case (head.kind)
@@ -574,10 +698,22 @@ module request_engine
       default:      emit_words = 10'd8;
     endcase
 
+  // A word is issued only while the output buffer has room for it and the
+  // words in both stages, without counting the word taken in the same
+  // cycle. This keeps job_ready out of the emitter, and four entries still
+  // carry one word per cycle.
   assign out_pop    = job_valid && job_ready;
   assign issue_word = (emit_state == EMIT_RUN)
-                      && ({1'b0, out_count} + {2'b0, stage_valid} <= 3'd1 + {2'b0, out_pop});
-  assign job_done   = out_pop && job_word.last;
+                      && (out_count + {2'b0, stage_valid} + {2'b0, held_valid} <= 3'd3);
+  assign job_taken  = out_pop && job_word.last;
+
+  // The job counts as done a cycle after its last word was taken, so the
+  // job handshake does not reach the queue, the result FIFOs or the counts.
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      job_done <= 1'b0;
+    else
+      job_done <= job_taken;
 
   // record word of the link FIFO head
   link_record_t current_record;
@@ -594,61 +730,37 @@ module request_engine
     endcase
 
   // stage 1 chooses the word and addresses the memories
+  logic emit_start;
+
+  always_comb begin
+    emit_start = 1'b0;
+    if (emit_state == EMIT_IDLE)
+      if (head_valid && head_ready && kind_room && !backlog_high && !head_lost) begin
+        emit_start = 1'b1;
+      end
+  end
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      emit_state   <= EMIT_IDLE;
-      emit_index   <= '0;
-      record_link  <= '0;
-      record_word  <= '0;
-      stage_valid  <= 1'b0;
-      stage_source <= SOURCE_CONSTANT;
-      stage_last   <= 1'b0;
-      stage_constant <= '0;
+      emit_state  <= EMIT_IDLE;
+      stage_valid <= 1'b0;
+      held_valid  <= 1'b0;
     end else if (job_path_reset) begin
       // the job FIFO lost its words, so a job not yet finished starts again
-      emit_state  <= emit_state_e'((emit_state == EMIT_IDLE || job_done || head_lost)
+      emit_state  <= emit_state_e'((emit_state == EMIT_IDLE || job_taken || job_done || head_lost)
                                    ? EMIT_IDLE : EMIT_RUN);
-      emit_index  <= '0;
-      record_link <= (head.kind == JOB_FRAGMENT) ? head.link : 3'd0;
-      record_word <= '0;
       stage_valid <= 1'b0;
+      held_valid  <= 1'b0;
     end else begin
       stage_valid <= issue_word;
+      held_valid  <= stage_valid;
       case (emit_state)
         EMIT_IDLE:
-          if (head_valid && head_ready && kind_room && !backlog_high && !head_lost) begin
-            emit_state  <= EMIT_RUN;
-            emit_index  <= '0;
-            record_link <= (head.kind == JOB_FRAGMENT) ? head.link : 3'd0;
-            record_word <= '0;
-          end
+          if (emit_start)
+            emit_state <= EMIT_RUN;
         EMIT_RUN:
-          if (issue_word) begin
-            emit_index <= emit_index + 1'b1;
-            stage_last <= (emit_index == emit_words - 1'b1);
-            if (emit_index == emit_words - 1'b1)
-              emit_state <= EMIT_WAIT_LAST;
-            if (emit_index == 10'd0) begin
-              stage_source   <= SOURCE_CONSTANT;
-              stage_constant <= {head.kind, 5'b0, 6'b0, head.status, 10'b0, head.mask};
-            end else if (emit_index == 10'd7 && head.kind == JOB_CLEAR) begin
-              stage_source   <= SOURCE_CONSTANT;
-              stage_constant <= {23'b0, not_found_count};
-            end else if (emit_index < 10'd8) begin
-              stage_source   <= SOURCE_HEADER;
-            end else if (head.kind == JOB_CLEAR) begin
-              stage_source   <= SOURCE_LIST;
-            end else begin
-              stage_source   <= SOURCE_CONSTANT;
-              stage_constant <= record_data;
-              if (record_word == 2'd2) begin
-                record_word <= '0;
-                record_link <= record_link + 1'b1;
-              end else begin
-                record_word <= record_word + 1'b1;
-              end
-            end
-          end
+          if (issue_word && emit_index == emit_final)
+            emit_state <= EMIT_WAIT_LAST;
         EMIT_WAIT_LAST:
           if (job_done)
             emit_state <= EMIT_IDLE;
@@ -656,42 +768,89 @@ module request_engine
       endcase
     end
 
+  // position in the job, loaded when it starts or starts again
+  wire record_step = (emit_index >= 10'd8) && (head.kind != JOB_CLEAR);
+
+  always_ff @(posedge clk)
+    if (emit_start || job_path_reset) begin
+      emit_index  <= '0;
+      emit_final  <= emit_words - 1'b1;
+      record_link <= (head.kind == JOB_FRAGMENT) ? head.link : 3'd0;
+      record_word <= '0;
+    end else if (issue_word) begin
+      emit_index <= emit_index + 1'b1;
+      if (record_step) begin
+        if (record_word == 2'd2) begin
+          record_word <= '0;
+          record_link <= record_link + 1'b1;
+        end else begin
+          record_word <= record_word + 1'b1;
+        end
+      end
+    end
+
+  always_ff @(posedge clk)
+    if (issue_word) begin
+      stage_last <= (emit_index == emit_final);
+      if (emit_index == 10'd0) begin
+        stage_source   <= SOURCE_CONSTANT;
+        stage_constant <= {head.kind, 5'b0, 6'b0, head.status, 10'b0, head.mask};
+      end else if (emit_index == 10'd7 && head.kind == JOB_CLEAR) begin
+        stage_source   <= SOURCE_CONSTANT;
+        stage_constant <= {23'b0, not_found_count};
+      end else if (emit_index < 10'd8) begin
+        stage_source   <= SOURCE_HEADER;
+      end else if (head.kind == JOB_CLEAR) begin
+        stage_source   <= SOURCE_LIST;
+      end else begin
+        stage_source   <= SOURCE_CONSTANT;
+        stage_constant <= record_data;
+      end
+    end
+
   always_ff @(posedge clk) begin
     header_read_data <= header_memory[{queue_read[SLOTS_LOG2-1:0], emit_index[2:0]}];
     list_read_data   <= not_found_list[9'(emit_index - 10'd8)];
   end
 
-  // stage 2 and a two-word output buffer
+  // The block RAM outputs are slow, so stage 2 only holds them, and the
+  // word is selected on its way into the buffer.
+  always_ff @(posedge clk) begin
+    header_held   <= header_read_data;
+    list_held     <= list_read_data;
+    held_source   <= stage_source;
+    held_constant <= stage_constant;
+    held_last     <= stage_last;
+  end
+
   always_comb
-    case (stage_source)
-      SOURCE_HEADER: stage_word = header_read_data;
-      SOURCE_LIST:   stage_word = list_read_data;
-      default:       stage_word = stage_constant;
+    case (held_source)
+      SOURCE_HEADER: stage_word = header_held;
+      SOURCE_LIST:   stage_word = list_held;
+      default:       stage_word = held_constant;
     endcase
 
+  // four-word output buffer
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       out_count <= '0;
     end else if (job_path_reset) begin
       out_count <= '0;
     end else begin
-      case ({stage_valid, out_pop})
-        2'b10: out_count <= out_count + 1'b1;
-        2'b01: out_count <= out_count - 1'b1;
-        default: ;
-      endcase
+      if (held_valid != out_pop)
+        out_count <= out_count + (held_valid ? 3'd1 : 3'h7);
     end
 
-  always_ff @(posedge clk) begin
-    if (out_pop)
-      out_buffer[0] <= out_buffer[1];
-    if (stage_valid) begin
-      if (out_count == 2'd0 || (out_count == 2'd1 && out_pop))
-        out_buffer[0] <= {stage_last, 3'b0, stage_word};
-      else
-        out_buffer[1] <= {stage_last, 3'b0, stage_word};
-    end
-  end
+  // the held word lands behind the words that stay
+  logic [2:0] out_fill;
+  assign out_fill = out_count - 3'(out_pop);
+
+  always_ff @(posedge clk)
+    for (int entry = 0; entry < 4; entry++)
+      if (held_valid && out_fill == 3'(entry))
+        out_buffer[entry] <= {held_last, 3'b0, stage_word};
+      else if (out_pop && entry < 3)
+        out_buffer[entry] <= out_buffer[(entry + 1) % 4];
 
   // Nothing is handed over from the job path going down until its reset
   // pulse, so no word can enter the job FIFO in the cycles after it reopens.
@@ -703,7 +862,7 @@ module request_engine
     else
       path_closed <= job_path_down || (path_closed && !job_path_reset);
 
-  assign job_valid = (out_count != 2'd0) && !path_closed;
+  assign job_valid = (out_count != 3'd0) && !path_closed;
   assign job_word  = out_buffer[0];
 
   // ==========================================================================
@@ -713,25 +872,27 @@ module request_engine
   // are in, and its requests count as completed. Jobs decided later are
   // served, because their requests reached the engine after the reset began.
   logic                down_seen;
-  logic                dropping;
-  logic [SLOTS_LOG2:0] lost_end;
+  logic [SLOTS_LOG2:0] lost_count;
 
+  // The jobs to drop are counted from the queue level at the rise. A job
+  // that leaves in that cycle is not among them, or the drop would wait
+  // for it forever. Every job that leaves while the head is lost is one
+  // of them, whether it was dropped or had just been handed over.
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      down_seen <= 1'b0;
-      dropping  <= 1'b0;
-      lost_end  <= '0;
+      down_seen  <= 1'b0;
+      head_lost  <= 1'b0;
+      lost_count <= '0;
     end else begin
       down_seen <= job_path_down;
-      if (job_path_down && !down_seen && queue_write != queue_read) begin
-        dropping <= 1'b1;
-        lost_end <= queue_write;
-      end else if (queue_pop && queue_read + 1'b1 == lost_end) begin
-        dropping <= 1'b0;
+      if (job_path_down && !down_seen) begin
+        lost_count <= queue_level - (SLOTS_LOG2 + 1)'(queue_pop);
+        head_lost  <= (queue_level > (SLOTS_LOG2 + 1)'(queue_pop));
+      end else if (queue_pop && head_lost) begin
+        lost_count <= lost_count - 1'b1;
+        head_lost  <= (lost_count != (SLOTS_LOG2 + 1)'(1));
       end
     end
-
-  assign head_lost   = dropping && (queue_read != lost_end);
 
   logic       dropped_pulse;
   logic       dropped_counted;
@@ -789,9 +950,12 @@ module request_engine
   logic       kind_memory [32];
   logic [5:0] kind_write;
   logic [5:0] kind_read;
+  logic [5:0] kind_write_next;
+  logic [5:0] kind_read_next;
 
-  assign kind_room    = (kind_write - kind_read) != 6'd32;
-  assign kind_valid   = (kind_write != kind_read);
+  assign kind_write_next = kind_write + 6'(job_done);
+  assign kind_read_next  = kind_read + 6'(token_take);
+
   assign kind_counted = kind_memory[kind_read[4:0]];
 
   always_ff @(posedge clk)
@@ -802,18 +966,43 @@ module request_engine
     if (rst) begin
       kind_write <= '0;
       kind_read  <= '0;
+      kind_valid <= 1'b0;
     end else if (job_path_reset) begin
       kind_write <= '0;
       kind_read  <= '0;
+      kind_valid <= 1'b0;
     end else begin
-      if (job_done)   kind_write <= kind_write + 1'b1;
-      if (token_take) kind_read  <= kind_read + 1'b1;
+      kind_write <= kind_write_next;
+      kind_read  <= kind_read_next;
+      kind_valid <= (kind_write_next != kind_read_next);
     end
 
-  // A token without a job entry can only follow a job path reset, so it is
-  // taken and ignored rather than left to block the token FIFO.
+  // The room is a cycle old, which is safe because the queue head is not
+  // valid in the cycle after a job is done.
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      kind_room <= 1'b1;
+    else
+      kind_room <= (kind_write - kind_read) != 6'd32;
+
+  // The token FIFO head is registered before it meets the kind FIFO. A token
+  // without a job entry can only follow a job path reset, so it is taken and
+  // ignored rather than left to block the token FIFO.
+  logic       token_held_valid;
+  job_token_t token_held;
+
   assign token_ready = !rst;
-  assign token_take  = token_valid && token_ready && kind_valid && !job_path_reset;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      token_held_valid <= 1'b0;
+    else
+      token_held_valid <= token_valid && !job_path_reset;
+
+  always_ff @(posedge clk)
+    token_held <= token;
+
+  assign token_take = token_held_valid && kind_valid && !job_path_reset;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -839,7 +1028,7 @@ module request_engine
         completed_requests <= completed_requests + 8'(token_take && kind_counted)
                               + 8'(dropped_pulse && dropped_counted);
         for (int link = 0; link < LINKS; link++)
-          done_count[link] <= done_count[link] + 8'(token_take && token[link])
+          done_count[link] <= done_count[link] + 8'(token_take && token_held[link])
                               + 8'(dropped_pulse && dropped_mask[link]);
       end
 
@@ -884,14 +1073,14 @@ module request_engine
       events         <= '0;
       absent_backlog <= '0;
     end else begin
-      events.request       <= parse_start && get_valid && !all_links;
-      events.event_request <= parse_start && get_valid && all_links;
-      events.clear         <= parse_start && clear_valid;
+      events.request       <= parse_start && (decision.kind == JOB_FRAGMENT);
+      events.event_request <= parse_start && (decision.kind == JOB_EVENT);
+      events.clear         <= clear_start;
       events.clear_id      <= window_push;
-      events.busy          <= (parse_state == PARSE_DECIDE) && queue_room && core_ready
-                              && (get_valid || clear_valid) && busy;
-      events.bad_message   <= (parse_state == PARSE_DECIDE) && queue_room && core_ready
-                              && !get_valid && !clear_valid;
+      events.busy          <= dispatch && (decision.kind == JOB_STATUS)
+                              && (decision.status == 2'(REPLY_BUSY));
+      events.bad_message   <= dispatch && (decision.kind == JOB_STATUS)
+                              && (decision.status == 2'(REPLY_BAD_MESSAGE));
       events.not_found     <= (absent_backlog != '0);
       absent_backlog <= absent_backlog - 13'(absent_backlog != '0) + 13'(absent_pending);
     end

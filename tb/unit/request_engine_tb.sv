@@ -82,6 +82,25 @@ module request_engine_tb;
 
   bit hold_results = 1'b0;
 
+  // Results of no operation, placed when no real result is due. Results
+  // on hold do not hold them back.
+  int stray_lookups [6];
+  int stray_clears  [6];
+  int strays_placed = 0;
+
+  function automatic dir_result_t stray_result(int link, dir_op_e op);
+    dir_result_t r;
+    r            = '0;
+    r.op         = op;
+    r.found      = (op == DIR_LOOKUP);
+    r.l1id       = 32'h5EED_0000 | 32'(link);
+    r.flags      = 7'h55;
+    r.length     = 12'hABC;
+    r.free_pages = 11'd7;
+    for (int p = 0; p < 4; p++) r.pages[p] = 10'(700 + p);
+    return r;
+  endfunction
+
   for (genvar link = 0; link < 6; link++) begin : g_directory
     always @(posedge clk) begin
       dir_result_t r;
@@ -117,6 +136,16 @@ module request_engine_tb;
           result[link]       <= pending[link].pop_front();
           result_valid[link] <= 1'b1;
           void'(due[link].pop_front());
+        end else if (stray_lookups[link] != 0) begin
+          result[link]       <= stray_result(link, DIR_LOOKUP);
+          result_valid[link] <= 1'b1;
+          stray_lookups[link]--;
+          strays_placed++;
+        end else if (stray_clears[link] != 0) begin
+          result[link]       <= stray_result(link, DIR_CLEAR);
+          result_valid[link] <= 1'b1;
+          stray_clears[link]--;
+          strays_placed++;
         end
       end
     end
@@ -592,6 +621,49 @@ module request_engine_tb;
     check_counts("order");
   endtask
 
+  // A result that no operation of its link awaits is ignored. Taken into a
+  // result FIFO, it would stand for the record or found bit of a later job.
+  task automatic case_stray_results();
+    words_t p;
+    bit [31:0] ids [$];
+    for (int link = 0; link < 6; link++) begin
+      store(link, 32'hE00 + 32'(link));
+      store(link, 32'hE10);
+      stray_lookups[link] = 2;
+      stray_clears[link]  = 2;
+    end
+    tick(20);
+
+    // one lookup waits on link 2 while the other links and the other kind
+    // on link 2 receive strays
+    hold_results = 1'b1;
+    p = get_payload(8'd2, 32'hE02, 8'h90);
+    expect_get(8'd2, 32'hE02, p);
+    send_message(p);
+    tick(40);
+    check_equal("lookups held on link 2", pending[2].size(), 1);
+    for (int link = 0; link < 6; link++) begin
+      if (link != 2) stray_lookups[link] = 1;
+      stray_clears[link] = 1;
+    end
+    tick(20);
+    check_equal("stray results placed", strays_placed, 35);
+    hold_results = 1'b0;
+
+    p = get_payload(ROL_ALL_LINKS, 32'hE10, 8'h91);
+    expect_get(ROL_ALL_LINKS, 32'hE10, p);
+    send_message(p);
+    ids = '{32'hE00, 32'hE01, 32'hE20};
+    p = clear_payload(ids, 8'h92);
+    expect_clear(ids, p);
+    send_message(p);
+    p = get_payload(8'd4, 32'hE04, 8'h93);
+    expect_get(8'd4, 32'hE04, p);
+    send_message(p);
+    wait_jobs();
+    check_counts("stray results");
+  endtask
+
   // jobs already handed over count as completed, the others are sent again
   task automatic case_job_path_reset();
     words_t p;
@@ -734,6 +806,8 @@ module request_engine_tb;
       latency_min[link] = 2;
       latency_max[link] = 12;
       lookups_seen[link] = 0;
+      stray_lookups[link] = 0;
+      stray_clears[link] = 0;
     end
     if (!$value$plusargs("case=%s", name)) name = "all";
     reset_dut();
@@ -744,6 +818,7 @@ module request_engine_tb;
     if (name == "all" || name == "busy")   case_busy();
     if (name == "all" || name == "ready")  case_not_ready();
     if (name == "all" || name == "order")  case_order();
+    if (name == "all" || name == "stray")  case_stray_results();
 
     // event counts cover the cases above, once the not-found count has drained
     tick(8000);

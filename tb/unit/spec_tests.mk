@@ -82,7 +82,7 @@ UNIT_A_EDIT_re_dropped_not_counted := s/+ 8'(dropped_pulse \&\& dropped_mask\[li
 UNIT_A_FILE_re_token_ready_late    := rtl/engine/request_engine.sv
 UNIT_A_EDIT_re_token_ready_late    := s/assign token_ready = !rst;/logic rst_held; always_ff @(posedge clk) rst_held <= rst; assign token_ready = !rst \&\& !rst_held;/
 UNIT_A_FILE_re_offered_while_down  := rtl/engine/request_engine.sv
-UNIT_A_EDIT_re_offered_while_down  := s/assign job_valid = (out_count != 2'd0) \&\& !path_closed;/assign job_valid = (out_count != 2'd0);/
+UNIT_A_EDIT_re_offered_while_down  := s/assign job_valid = (out_count != 3'd0) \&\& !path_closed;/assign job_valid = (out_count != 3'd0);/
 UNIT_A_FILE_dir_held_slot_never    := rtl/dir/directory.sv
 UNIT_A_EDIT_dir_held_slot_never    := s/held_slot   <= slot_take .*;/held_slot   <= 1'b0;/
 UNIT_A_FILE_ih_first_edge_late     := tb/unit/spec_input_handler_tb.sv

@@ -15,7 +15,7 @@ BANK 4 VCCIO 2.5 V;
 BANK 6 VCCIO 2.5 V;
 BANK 7 VCCIO 2.5 V;
 
-# configuration flash (3.3 V assumed), no user pins
+# configuration flash (3.3 V assumed)
 BANK 8 VCCIO 3.3 V;
 
 # ============================================================================
@@ -641,3 +641,43 @@ LOCATE COMP "phy_mdio[1]"      SITE "T31";
 IOBUF  PORT "phy_mdio[1]"      IO_TYPE=LVCMOS25 PULLMODE=UP;
 LOCATE COMP "phy_reset_n[1]"   SITE "W30";
 IOBUF  PORT "phy_reset_n[1]"   IO_TYPE=LVCMOS25 SLEWRATE=SLOW;
+
+# ============================================================================
+# Configuration flash
+# ============================================================================
+# Bank 8 pins that master SPI configuration uses and that are user I/O once
+# the device is configured. SCK leaves through USRMCLK on the dedicated MCLK
+# pin, so it has no line here.
+LOCATE COMP "flash_cs_n"       SITE "AJ3";
+IOBUF  PORT "flash_cs_n"       IO_TYPE=LVCMOS33 PULLMODE=UP DRIVE=8 SLEWRATE=SLOW;
+LOCATE COMP "flash_mosi"       SITE "AK2";
+IOBUF  PORT "flash_mosi"       IO_TYPE=LVCMOS33 PULLMODE=UP DRIVE=8 SLEWRATE=SLOW;
+LOCATE COMP "flash_miso"       SITE "AJ2";
+IOBUF  PORT "flash_miso"       IO_TYPE=LVCMOS33 PULLMODE=UP;
+LOCATE COMP "flash_wp_n"       SITE "AM2";
+IOBUF  PORT "flash_wp_n"       IO_TYPE=LVCMOS33 PULLMODE=UP DRIVE=8 SLEWRATE=SLOW;
+LOCATE COMP "flash_hold_n"     SITE "AL1";
+IOBUF  PORT "flash_hold_n"     IO_TYPE=LVCMOS33 PULLMODE=UP DRIVE=8 SLEWRATE=SLOW;
+
+# Reload, wired to PROGRAMN. WRITEN is an input of the slave parallel mode
+# only, so the device leaves it undriven in master SPI configuration.
+LOCATE COMP "flash_reload_n"   SITE "AL3";
+IOBUF  PORT "flash_reload_n"   IO_TYPE=LVCMOS33 PULLMODE=UP DRIVE=8 SLEWRATE=SLOW;
+
+# ============================================================================
+# Crate slot
+# ============================================================================
+# The backplane leaves each pin open or grounds it, so the pull-ups set the
+# ones.
+LOCATE COMP "geo_address_n[0]" SITE "AB1";
+IOBUF  PORT "geo_address_n[0]" IO_TYPE=LVCMOS25 PULLMODE=UP;
+LOCATE COMP "geo_address_n[1]" SITE "AB2";
+IOBUF  PORT "geo_address_n[1]" IO_TYPE=LVCMOS25 PULLMODE=UP;
+LOCATE COMP "geo_address_n[2]" SITE "AB3";
+IOBUF  PORT "geo_address_n[2]" IO_TYPE=LVCMOS25 PULLMODE=UP;
+LOCATE COMP "geo_address_n[3]" SITE "AB4";
+IOBUF  PORT "geo_address_n[3]" IO_TYPE=LVCMOS25 PULLMODE=UP;
+LOCATE COMP "geo_address_n[4]" SITE "AB5";
+IOBUF  PORT "geo_address_n[4]" IO_TYPE=LVCMOS25 PULLMODE=UP;
+LOCATE COMP "geo_parity_n"     SITE "AB6";
+IOBUF  PORT "geo_parity_n"     IO_TYPE=LVCMOS25 PULLMODE=UP;

@@ -54,9 +54,9 @@ flash_miso          in     1      LVCMOS33    Flash data out (D1)
 flash_wp_n          out    1      LVCMOS33    Flash write protect (D2), held high
 flash_hold_n        out    1      LVCMOS33    Flash hold (D3), held high
 flash_reload_n      out    1      LVCMOS33    To PROGRAMN, low only while reloading
-geo_address_n       in     5      LVCMOS33    Crate slot, inverted, pulled up on the
+geo_address_n       in     5      LVCMOS25    Crate slot, inverted, pulled up on the
                                               card (slot s = inverse of the pins)
-geo_parity_n        in     1      LVCMOS33    Slot parity, odd over all six pins
+geo_parity_n        in     1      LVCMOS25    Slot parity, odd over all six pins
 =================== ====== ====== =========== ====================================
 
 3 Link protocol
@@ -519,8 +519,8 @@ asserted, or while the settings load after it, waits in the management FIFO
 of its port and is answered after the load, with the loaded settings. No
 management message is dropped while the FIFO has room (section 9.1). Data
 messages are served throughout, and ARP and ICMP requests are served except
-during the load. The port addresses change once, within 1 us after the load
-ends.
+during the load and for 1.28 us after it. The port addresses change once,
+within 1 us after the load ends.
 
 A reload of the device (section 9.2) ends every reply in progress and loses
 every stored fragment. Requests accepted and not yet answered get no reply,
@@ -859,9 +859,10 @@ IP_DROPS. Data messages are served throughout, at the addresses that the port
 held before. The load ends about 41 us after the reset with a ready flash,
 and at most 2 s after it when the reset cut a block erase (3 s with a flash
 that never leaves busy). Management messages that find the FIFO full during
-such a long load are dropped and counted in UDP_DROPS. The loaded addresses
-reach the MACs in the same crossing as the end of the load, so they are in
-place before the first ARP or management reply.
+such a long load are dropped and counted in UDP_DROPS. The end of the load
+is passed to the management server and to the MACs 1.28 us late, when the
+loaded addresses have reached the receive and transmit sides of both MACs,
+so they are in place before the first ARP or management reply.
 
 9.2 Boot
 --------

@@ -14,7 +14,8 @@ pins in eight banks. The six links are placed on the left and right sides,
 because only banks 2, 3, 6 and 7 drive true LVDS. The three SRAMs sit at the
 top-left, top-right and bottom-right corners, and each Ethernet port shares a
 side bank with one link. Every user bank runs at 2.5 V. Bank 8 holds the
-configuration pins and carries no user signal.
+configuration pins at 3.3 V, and after configuration six of them carry the
+configuration flash and the reload pin.
 
 The banks are listed in the following table. Blocked pins are the complements
 of LVDS pins, which cannot carry a signal of their own.
@@ -29,10 +30,10 @@ Bank Side   Pins Used Blocked Free VCCIO Use
 2    Right  48   23   12      13   2.5 V Links 3 and 4, SRAM 1 overflow (11)
 3    Right  64   56   6       2    2.5 V Link 5, Ethernet 1 (15), SRAM 2 overflow (35)
 4    Bottom 24   24   0       0    2.5 V SRAM 2 (24 of 59)
-6    Left   64   21   6       37   2.5 V Link 2, Ethernet 0 (15)
+6    Left   64   27   6       31   2.5 V Link 2, Ethernet 0 (15), crate slot (6)
 7    Left   48   17   12      19   2.5 V Links 0 and 1, SRAM 0 overflow (3), reference clock, board reset
-8    Bottom 13   0    0       13   3.3 V Configuration
-All         365  245  36      84
+8    Bottom 13   6    0       7    3.3 V Configuration flash and reload (6)
+All         365  257  36      72
 ==== ====== ==== ==== ======= ==== ===== ================================================================
 
 .. generated banks end
@@ -77,7 +78,7 @@ Bottom bank 4                  24
 Shortfall (177 - 104 - 24)     49
 ============================== ======
 
-Bank 8 is not counted, because its 13 pins are kept for configuration. Every
+Bank 8 is not counted, because its pins serve configuration and the flash. Every
 pin of banks 0, 1 and 4 carries an SRAM signal, and the 49 pins that are left
 over are placed in the side bank at the same corner as their SRAM.
 
@@ -115,6 +116,42 @@ the internal pull-up enabled.
 
 The 25 MHz reference clock is placed on C5, the true pin of ULC_GPLL0, which
 is the dedicated input of the upper-left PLL.
+
+The configuration flash is wired to the bank 8 pins that master SPI
+configuration uses, so the device loads its image from the flash that the
+flash unit reads and writes. These pins are user I/O once the device is
+configured. SCK reaches the flash on the dedicated MCLK pin through the
+USRMCLK cell, and D2 and D3 are held high as the write-protect and hold
+inputs.
+
+The reload pin is placed on WRITEN (AL3), which the board ties to PROGRAMN.
+WRITEN is an input of the slave parallel mode only, and the design assumes
+that the device leaves it undriven in master SPI configuration. This follows
+from the pin function in the device database and is to be confirmed on the
+board. The card drives the pin low only during the reload pulse and leaves it
+floating otherwise, and PROGRAMN carries its own pull-up. DOUT/CSON (AK3) is
+avoided, because the device drives it during configuration.
+
+The six crate slot pins are inputs on free pins of bank 6 with the internal
+pull-up enabled. The backplane leaves each pin open or grounds it, and a
+grounded pin reads as a one of the slot number. No configuration pin is used,
+so nothing drives these pins during configuration.
+
+The board wiring of these pins is listed in the following table.
+
+================ ========== ======================================================
+Port             Pin        Board connection
+================ ========== ======================================================
+(SCK)            MCLK       Flash clock, from USRMCLK
+flash_cs_n       AJ3        Flash chip select
+flash_mosi       AK2        Flash data in (IO0)
+flash_miso       AJ2        Flash data out (IO1)
+flash_wp_n       AM2        Flash write protect (IO2)
+flash_hold_n     AL1        Flash hold (IO3)
+flash_reload_n   AL3        PROGRAMN, with the board pull-up of PROGRAMN
+geo_address_n    AB1 to AB5 Backplane slot bits 0 to 4, open or grounded
+geo_parity_n     AB6        Backplane slot parity, open or grounded
+================ ========== ======================================================
 
 5 Clocks
 ========
@@ -187,11 +224,16 @@ RGMII transmit                  LVCMOS25   SLEWRATE=FAST
 MDC and PHY reset               LVCMOS25   SLEWRATE=SLOW
 MDIO                            LVCMOS25   SLEWRATE=SLOW, PULLMODE=UP
 Board reset                     LVCMOS25   PULLMODE=UP
+Crate slot                      LVCMOS25   PULLMODE=UP
+Flash outputs and reload        LVCMOS33   PULLMODE=UP, DRIVE=8,
+                                           SLEWRATE=SLOW
+Flash data out                  LVCMOS33   PULLMODE=UP
 Other inputs                    LVCMOS25   None
 =============================== ========== ================================
 
-No drive strength is set. Nextpnr applies DRIVE to 3.3 V pins only and warns
-on any other, so every 2.5 V output keeps the default drive of the device.
+A drive strength is set on the 3.3 V flash pins only. Nextpnr applies DRIVE
+to 3.3 V pins only and warns on any other, so every 2.5 V output keeps the
+default drive of the device.
 
 The SRAM data pins are bidirectional. Nextpnr accepts an IDDRX1F on such a
 pin only when its output is driven by an ODDRX1F, so that both share one I/O
@@ -240,7 +282,12 @@ SRAMs                                  An SRAM in more than one top or bottom
                                        bank, overflow in a bank that is not at
                                        its corner, overflow while a top or
                                        bottom pin is free, or a byte lane split
-Configuration bank                     Any user pin in bank 8
+Configuration bank                     A pin other than the flash pins in bank
+                                       8, or a flash pin off its function
+                                       (D0/MOSI, D1/MISO, CSSPIN, D2, D3, and
+                                       WRITEN for the reload pin)
+Pull-ups                               A slot pin or the reload pin without
+                                       PULLMODE=UP
 Port order                             An ascending unpacked range on a port of
                                        the top module (netlist check only)
 ====================================== ========================================
@@ -608,5 +655,37 @@ phy_mdc[1]      Port 1 MDC       R32 3    PR65A IO_TYPE=LVCMOS25 SLEWRATE=SLOW
 phy_mdio[1]     Port 1 MDIO      T31 3    PR65B IO_TYPE=LVCMOS25 PULLMODE=UP
 phy_reset_n[1]  Port 1 PHY reset W30 3    PR65C IO_TYPE=LVCMOS25 SLEWRATE=SLOW
 =============== ================ === ==== ===== ============================== ========
+
+8.9 Configuration flash
+-----------------------
+
+The pins of the configuration flash are listed in the following table.
+
+============== ======================== === ==== ===== ================================================== ========================
+Port           Signal                   Pin Bank Site  Buffer                                             Note
+============== ======================== === ==== ===== ================================================== ========================
+flash_cs_n     Flash select             AJ3 8    PB15A IO_TYPE=LVCMOS33 PULLMODE=UP DRIVE=8 SLEWRATE=SLOW HOLDN/DI/BUSY/CSSPIN/CEN
+flash_mosi     Flash data in (D0)       AK2 8    PB11B IO_TYPE=LVCMOS33 PULLMODE=UP DRIVE=8 SLEWRATE=SLOW D0/MOSI/IO0
+flash_miso     Flash data out (D1)      AJ2 8    PB11A IO_TYPE=LVCMOS33 PULLMODE=UP                       D1/MISO/IO1
+flash_wp_n     Flash write protect (D2) AM2 8    PB9B  IO_TYPE=LVCMOS33 PULLMODE=UP DRIVE=8 SLEWRATE=SLOW D2/IO2
+flash_hold_n   Flash hold (D3)          AL1 8    PB9A  IO_TYPE=LVCMOS33 PULLMODE=UP DRIVE=8 SLEWRATE=SLOW D3/IO3
+flash_reload_n Reload, to PROGRAMN      AL3 8    PB18A IO_TYPE=LVCMOS33 PULLMODE=UP DRIVE=8 SLEWRATE=SLOW WRITEN
+============== ======================== === ==== ===== ================================================== ========================
+
+8.10 Crate slot
+---------------
+
+The pins of the crate slot are listed in the following table.
+
+================ ===================== === ==== ===== ============================ ====
+Port             Signal                Pin Bank Site  Buffer                       Note
+================ ===================== === ==== ===== ============================ ====
+geo_address_n[0] Slot bit 0, inverted  AB1 6    PL92A IO_TYPE=LVCMOS25 PULLMODE=UP
+geo_address_n[1] Slot bit 1, inverted  AB2 6    PL89B IO_TYPE=LVCMOS25 PULLMODE=UP
+geo_address_n[2] Slot bit 2, inverted  AB3 6    PL83A IO_TYPE=LVCMOS25 PULLMODE=UP
+geo_address_n[3] Slot bit 3, inverted  AB4 6    PL83B IO_TYPE=LVCMOS25 PULLMODE=UP
+geo_address_n[4] Slot bit 4, inverted  AB5 6    PL77A IO_TYPE=LVCMOS25 PULLMODE=UP
+geo_parity_n     Slot parity, inverted AB6 6    PL77B IO_TYPE=LVCMOS25 PULLMODE=UP
+================ ===================== === ==== ===== ============================ ====
 
 .. generated pins end

@@ -99,6 +99,12 @@ two receive clocks use the primary network without a PLL, so the design uses
 per lane and cycle, because the device has only four edge-clock dividers and
 six links would need six of them for 1:4 gearing.
 
+The flash clock (SCK, 12.5 MHz) is the register clock divided by four in a
+flip-flop of the flash unit. It leaves through the USRMCLK cell to the
+dedicated MCLK pin and clocks no logic of the card, so it adds no clock
+domain and takes no primary clock. The flash unit launches its outputs and
+captures MISO in the register domain (section 9.11.2).
+
 2.2 Clock crossings
 -------------------
 
@@ -136,6 +142,11 @@ MDIO input               pad        register     Synchronizer
 Journal checks, closes   RX *p*,    SRAM,        Toggle handshake
                          SRAM       RX *p*
 Core ready, SRAM reset   core, SRAM RX *p*       Synchronizers
+Crate slot pins          pad        register     Synchronizers in the flash unit
+Flash data out (MISO)    pad        register     Pad capture timed by the SPI budget
+                                                 of section 9.11.2, no crossing
+Settings ready           register   RX *p*       In the receive-side address word
+                                                 of the configuration bridge
 Configuration            register   every domain Quasi-static, written before use
 Domain reset requests    register   every domain Reset synchronizer
 ======================== ========== ============ ===================================
@@ -212,8 +223,9 @@ register    Configuration returns to its defaults and counters to zero. The
             reply to the RESET_CONTROL write to the MAC, and the server takes
             no new message from then until the reset ends. Management
             messages wait in the MACs' FIFOs meanwhile. The port addresses
-            hold through the reset and are set to their defaults two cycles
-            after it.
+            and the age limit hold through the reset and take the settings
+            that the flash unit loads after it. The server and the ARP and
+            ICMP answers wait for that load.
 =========== ==================================================================
 
 Note that a reset of the SRAM domain cannot leave the written-fragment count

@@ -118,6 +118,26 @@ $(BUILD)/pnr/pnr.done: $(BUILD)/synth/card_top.json $(BUILD)/pnr/inputs.sha256
 pnr: $(BUILD)/pnr/pnr.done
 
 # ============================================================================
+# Flash images
+# ============================================================================
+# Golden and update images come from the same routed design. Both carry the
+# update slot as next boot address, so a reload starts the update image and
+# the device falls back to the golden image when the slot holds none.
+IMAGE_OPTIONS := --compress --bootaddr 0x400000
+IMAGE_SLOT    := 4194304
+
+$(BUILD)/images/%.bit: $(BUILD)/pnr/pnr.done
+	@mkdir -p $(@D)
+	ecppack $(IMAGE_OPTIONS) $(BUILD)/pnr/seed$(RELEASE_SEED).config $@.tmp
+	test $$(stat -c %s $@.tmp) -le $(IMAGE_SLOT)
+	mv $@.tmp $@
+
+.PHONY: images
+
+images: $(BUILD)/images/golden.bit $(BUILD)/images/update.bit
+	@ls -l $^
+
+# ============================================================================
 # Units out of context
 # ============================================================================
 # Each clock of a unit is timed a third faster than it runs on the card. Pad

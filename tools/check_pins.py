@@ -18,6 +18,19 @@ SIDE = {0: "top", 1: "top", 2: "right", 3: "right", 4: "bottom",
         6: "left", 7: "left", 8: "bottom"}
 CONFIG_BANK = 8
 LVDS_BANKS = {2, 3, 6, 7}
+
+# Bank 8 pins of the flash, each on the configuration function that the
+# flash is wired to. The reload pin needs one that master SPI configuration
+# never drives.
+CONFIG_PINS = {
+    "flash_mosi":     "D0/MOSI/IO0",
+    "flash_miso":     "D1/MISO/IO1",
+    "flash_cs_n":     "HOLDN/DI/BUSY/CSSPIN/CEN",
+    "flash_wp_n":     "D2/IO2",
+    "flash_hold_n":   "D3/IO3",
+    "flash_reload_n": "WRITEN",
+}
+PULL_UP_PORTS = {"geo_address_n", "geo_parity_n", "flash_reload_n"}
 BOARD_VCCIO = "2.5"
 
 # top or bottom bank of an SRAM and the side bank at the same corner
@@ -211,6 +224,10 @@ def role(name, index, port):
         return "sram", group
     if name.startswith("rgmii_") or name.startswith("phy_"):
         return "ethernet", group
+    if name.startswith("flash_"):
+        return "flash", 0
+    if name.startswith("geo_"):
+        return "slot", 0
     return "board", 0
 
 
@@ -309,6 +326,8 @@ def check(args):
             errors.append(f"{bit}: DRIVE is only applied to 3.3 V pins, so it must not be set")
         if "DIFFRESISTOR" in attributes and (io_type != "LVDS" or output):
             errors.append(f"{bit}: DIFFRESISTOR on a pin that is not an LVDS input")
+        if name in PULL_UP_PORTS and attributes.get("PULLMODE") != "UP":
+            errors.append(f"{bit}: no pull-up, PULLMODE=UP is required")
 
         pin = placed.get(bit)
         if pin is None:
@@ -316,8 +335,13 @@ def check(args):
         info = pins[pin]
         bank = info["bank"]
         used_banks.add(bank)
-        if bank == CONFIG_BANK:
-            errors.append(f"{bit}: pin {pin} is in configuration bank {CONFIG_BANK}")
+        if name in CONFIG_PINS:
+            if info["function"] != CONFIG_PINS[name]:
+                errors.append(f"{bit}: pin {pin} ({info['function'] or 'no function'}, bank {bank}), "
+                              f"{name} belongs on {CONFIG_PINS[name]} in bank {CONFIG_BANK}")
+        elif bank == CONFIG_BANK:
+            errors.append(f"{bit}: pin {pin} is in configuration bank {CONFIG_BANK}, "
+                          f"which carries the flash pins only")
         if bank not in banks:
             errors.append(f"{bit}: pin {pin} is in bank {bank}, which has no VCCIO line")
         elif io_type in IO_VOLTAGE and IO_VOLTAGE[io_type] != banks[bank]:

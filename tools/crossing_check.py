@@ -22,7 +22,7 @@ import time
 COMBINATIONAL = {"LUT4", "CCU2C", "MULT18X18D", "$_TBUF_", "L6MUX21", "PFUMX"}
 CLOCK_PORTS = {"TRELLIS_FF": ("CLK",), "DP16KD": ("CLKA", "CLKB"), "TRELLIS_DPR16X4": ("WCK",),
                "IDDRX1F": ("SCLK",), "ODDRX1F": ("SCLK",)}
-IGNORED = {"$scopeinfo", "EHXPLLL", "DCCA", "DELAYF"}
+IGNORED = {"$scopeinfo", "EHXPLLL", "DCCA", "DELAYF", "USRMCLK"}
 AUTONAME = re.compile(r"_(TRELLIS_FF|LUT4|CCU2C|TRELLIS_DPR16X4|DP16KD|MULT18X18D)_|\$")
 
 # Synchronizer modules, told apart by the net names inside one instance. A
@@ -122,6 +122,14 @@ class Netlist:
         names = self.register_names(bit)
         return min(names, key=len) if names else f"net {bit}"
 
+    def clock_label(self, bit):
+        """Name of a clock net, a top-level name first, as the table uses.
+
+        A port of a unit can be as short as the top-level net, and the
+        shorter name alone would then depend on the netlist order."""
+        names = self.register_names(bit)
+        return min(names, key=lambda n: ("." in n, len(n), n)) if names else f"net {bit}"
+
     def enclosing(self, path, modules):
         """Outermost instance above path whose module is one of modules."""
         parts = split_path(path)
@@ -178,7 +186,7 @@ class Domains:
             name, port = netlist.driver[bit]
             cell = netlist.cells[name]
             if cell["type"] == "EHXPLLL":
-                return netlist.label(bit)
+                return netlist.clock_label(bit)
             if cell["type"] == "DCCA":
                 bit = cell["connections"]["CLKI"][0]
                 continue

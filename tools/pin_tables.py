@@ -74,12 +74,16 @@ def bank_table(result):
                     uses.append(f"SRAM {group} overflow ({count})")
             elif kind == "ethernet":
                 uses.append(f"Ethernet {group} ({count})")
+            elif kind == "flash":
+                uses.append(f"configuration flash and reload ({count})")
+            elif kind == "slot":
+                uses.append(f"crate slot ({count})")
         if ("board", "clk_ref") in found:
             uses.append("reference clock")
         if ("board", "board_reset_n") in found:
             uses.append("board reset")
-        if bank == check_pins.CONFIG_BANK:
-            uses.append("Configuration")
+        if bank == check_pins.CONFIG_BANK and uses:
+            uses[0] = uses[0][0].upper() + uses[0][1:]
         count = used.get(bank, 0)
         lost = blocked.get(bank, 0)
         rows.append([bank, check_pins.SIDE[bank].capitalize(), available[bank], count, lost,
@@ -117,6 +121,8 @@ INTERFACES = [
     ("SRAM 2", lambda kind, group: kind == "sram" and group == 2),
     ("Ethernet 0", lambda kind, group: kind == "ethernet" and group == 0),
     ("Ethernet 1", lambda kind, group: kind == "ethernet" and group == 1),
+    ("Configuration flash", lambda kind, group: kind == "flash"),
+    ("Crate slot", lambda kind, group: kind == "slot"),
 ]
 
 
@@ -143,7 +149,13 @@ def signal(name, index, port):
         return f"Port {group} PHY reset"
     if name.startswith("phy_"):
         return f"Port {group} {name[4:].upper()}"
-    return {"clk_ref": "Reference clock", "board_reset_n": "Board reset"}.get(name, name)
+    if name == "geo_address_n":
+        return f"Slot bit {index}, inverted"
+    return {"clk_ref": "Reference clock", "board_reset_n": "Board reset",
+            "flash_cs_n": "Flash select", "flash_mosi": "Flash data in (D0)",
+            "flash_miso": "Flash data out (D1)", "flash_wp_n": "Flash write protect (D2)",
+            "flash_hold_n": "Flash hold (D3)", "flash_reload_n": "Reload, to PROGRAMN",
+            "geo_parity_n": "Slot parity, inverted"}.get(name, name)
 
 
 def pin_tables(result, section):
@@ -172,6 +184,8 @@ def pin_tables(result, section):
         heading = f"{section}.{number} {title}"
         text.append(f"{heading}\n{'-' * len(heading)}\n\n")
         subject = title[0].lower() + title[1:] if title.startswith(("Board", "Links")) else title
+        if title.startswith(("Configuration", "Crate")):
+            subject = "the " + subject.lower()
         text.append(f"The pins of {subject} are listed in the following table.\n\n")
         text.append(table(["Port", "Signal", "Pin", "Bank", "Site", "Buffer", "Note"], rows))
         text.append("\n")

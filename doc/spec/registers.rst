@@ -46,6 +46,19 @@ domain_in_reset       10         any       Domains in reset, synchronized inside
 pll_locked            2          any       PLL lock, synchronized inside
 mac_address           2 x 48     register  Port MAC addresses
 ip_address            2 x 32     register  Port IP addresses
+flash_access_start    1          register  One-cycle start of an access in the flash window
+flash_access_write    1          register  The access is a write
+flash_access_address  8          register  Low byte of the register address
+flash_access_data     32         register  Write value
+flash_access_done     1          register  One-cycle end of the flash access
+flash_access_refused  1          register  The flash unit refused the access, with done
+flash_read_data       32         register  Read value, with done
+bus_access            1          register  One-cycle pulse at every access and message end
+current_settings      192        register  Address and age-limit registers, flash_settings_t
+default_settings      192        register  Their defaults
+loaded_settings       192        register  Settings loaded by the flash unit
+settings_load         1          register  One-cycle strobe that loads loaded_settings
+settings_ready        1          register  The settings load has ended, passed on 64 cycles late
 phy_reset_n           2          register  PHY reset pins, active low
 phy_mdc               2          register  MDC pins, low between frames
 phy_mdio_out          2          register  MDIO level driven by the master
@@ -112,22 +125,38 @@ A bad message is read to its end and answered with the five header words
 only, status 2 and a total of 0 words after the header. A write message that
 fails the check changes nothing.
 
-A read is answered as it is served. The reply header and N are written first,
-then one value for each address in message order. A write executes its writes
-in message order and is answered with N after the last one. Every reply is one
-datagram, at most 70 words, sent from UDP port 50001 to the sender's MAC, IP
-address and port. The MAC starts it only when it is whole in the reply FIFO.
+A message makes its accesses in message order before any reply word is
+written. A read keeps its values in a 64-word buffer and is answered with the
+header, the count and one value for each address. A write is answered with
+the count. Every reply is one datagram, at most 70 words, sent from UDP port
+50001 to the sender's MAC, IP address and port. The MAC starts it only when
+it is whole in the reply FIFO.
+
+An access that the flash unit refuses ends the accesses of its message. The
+words left of the message are read and dropped, and the reply carries status
+6 with the count of accesses made before the refused one, followed for a read
+by their values. The reads are made before the header, because the header
+carries the status and the length, and a refusal can only be known when its
+access is made. The block pulses ``bus_access`` at the start of every access
+and once more when the server returns to idle, so a reload key written last
+in its message is disarmed before the next message.
 
 A hold input keeps the server idle between messages. It is raised by a write
 of RESET_CONTROL bit 10 and lowered when the register-domain reset ends, so
 the server finishes the reply to that write and then takes no word that the
-reset could lose.
+reset could lose. It is also raised while ``settings_ready`` is low, so no
+management message is served before the kept settings are loaded. The card
+top passes the ready output of the flash unit on 64 register cycles (1.28 us)
+after it rises, to the server and to the MACs, because the MACs' address
+bridges need some tens of cycles to carry the loaded addresses across.
 
 9.4 Registers
 -------------
 
 Registers hold the defaults of the interface document after a register bus
-reset. The behaviour that the interface document leaves open is given below.
+reset, except the kept settings (the port addresses and AGE_OUT_LIMIT), which
+hold their value until the flash unit loads them. The behaviour that the
+interface document leaves open is given below.
 
 ================= =============================================================
 Register          Behaviour
@@ -161,6 +190,11 @@ SRAM_WINDOW_DATA  Loaded with the state bits when the read completes
 SRAM_WINDOW_STATE A read of SRAM 3, or one cut by an SRAM-domain reset, never
                   sets bit 31. A new address write starts again.
 ORPHAN_RELEASE    Reads return 0
+Flash window      Accesses to 0x0040 to 0x004F and 0x0080 to 0x00BF are
+                  passed to the flash unit, which answers them and holds
+                  every register of the window, FLASH_STATUS included
+                  (section 9.11). An unused address of the window is
+                  answered by the unit.
 Read-only         Writes are ignored
 Unused address    Reads return 0xDEADBEEF, writes are ignored
 ================= =============================================================
@@ -256,16 +290,20 @@ toggle waits 15 source cycles. A toggle cut short by the reset can still be
 sampled three destination cycles later, and the reset and the wait keep the
 held word unchanged for 18 source cycles, which covers a destination clock
 down to a sixth of the source clock. The core configuration therefore keeps
-its value through a register-domain reset and takes the defaults within 20
-register cycles after it.
+its value through a register-domain reset, and the test generator takes its
+default within 20 register cycles after it. The age limit is a kept setting
+and changes only with the load described below.
 
 The MACs' address bridges take ``reg_board_rst`` on their register side and
-run through a register-domain reset. The address registers also take
-``reg_board_rst``. They hold their value during the reset and are loaded with
-the defaults two cycles after it, when a flip-flop reset by ``reg_rst`` has
-risen and its copy on ``reg_board_rst`` has not yet followed. Each destination
-word therefore holds its old value until the reset has ended and then changes
-once, to the default.
+run through a register-domain reset. The kept settings (address registers and
+AGE_OUT_LIMIT) also take ``reg_board_rst``, which loads the defaults. They
+hold their value through a register-domain reset and load
+``loaded_settings`` at the strobe ``settings_load`` of the flash unit, which
+comes once after every register-domain reset and after a load command. Each
+destination word therefore holds its old value until the load has ended and
+then changes once, to the loaded value. The flash unit reads
+``current_settings`` for the store command and ``default_settings`` for the
+age limit of a record that is not used.
 
 ORPHAN_RELEASE toggles one bit per link, and each toggle becomes one pulse of
 ``orphan_release`` after two synchronizer stages in the core domain.
@@ -533,6 +571,13 @@ insert with an ID, and code 11 for every age report. Every row is caught.
 The one-cycle hold of a fresh age slot is not covered, because a slot is
 taken in that cycle only when the turn happens to reach it, and removing the
 hold was not tried.
+
+The flash window, the refused access, the read buffer of the server and the
+settings load were added after the runs above. The unit testbench was not
+extended for them and was not run again. It does not build until it declares
+the new ports, because it connects the block through implicit port names, and
+its reset rounds expect the age limit to take its default at the end of the
+reset, which it now does only at the load.
 
 The wait of a read for the last sweep write is not tested, because the
 simulated block RAM returns the old value where the device returns undefined data. The MDIO

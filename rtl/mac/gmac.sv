@@ -20,6 +20,7 @@ module gmac #(parameter int PORT = 0) (
   input  logic                  tx_rst,
   input  logic [47:0]           mac_address,
   input  logic [31:0]           ip_address,
+  input  logic                  settings_ready,
   input  logic                  core_clk,
   input  logic                  core_rst,
   input  logic                  core_ready,
@@ -103,11 +104,13 @@ module gmac #(parameter int PORT = 0) (
   // ==========================================================================
   // Port addresses in the receive and transmit domains
   // ==========================================================================
-  logic [79:0] rx_address;
+  logic [80:0] rx_address;
   logic [79:0] tx_address;
 
-  config_bridge #(.WIDTH(80)) rx_address_bridge (
-    .src_clk(reg_clk), .src_rst(reg_rst), .src_value({mac_address, ip_address}),
+  // ARP and ICMP requests are answered only with the settings ready, which
+  // arrive in the same word as the addresses.
+  config_bridge #(.WIDTH(81)) rx_address_bridge (
+    .src_clk(reg_clk), .src_rst(reg_rst), .src_value({settings_ready, mac_address, ip_address}),
     .dst_clk(rgmii_rxc), .dst_rst(rx_rst), .dst_value(rx_address));
 
   config_bridge #(.WIDTH(80)) tx_address_bridge (
@@ -154,6 +157,7 @@ module gmac #(parameter int PORT = 0) (
     .rx_preamble   (rx_preamble),
     .own_mac       (rx_address[79:32]),
     .own_ip        (rx_address[31:0]),
+    .answer_enable (rx_address[80]),
     .fifo_valid    (rx_fifo_valid),
     .fifo_data     (rx_fifo_data),
     .fifo_ready    (rx_fifo_ready),

@@ -13,6 +13,7 @@ module mac_rx #(
   input  logic                         rx_preamble,
   input  logic [47:0]                  own_mac,
   input  logic [31:0]                  own_ip,
+  input  logic                         answer_enable,
 
   // index 0 messages, 1 management, 2 ARP and ICMP replies
   output logic [2:0]                   fifo_valid,
@@ -292,9 +293,9 @@ module mac_rx #(
   always_comb
     case (path)
       PATH_UDP:  path_ok = ip_ok && ip_long_enough && udp_lengths_ok;
-      PATH_ICMP: path_ok = ip_ok && echo_request && ip_long_enough;
+      PATH_ICMP: path_ok = ip_ok && echo_request && ip_long_enough && answer_enable;
       PATH_ARP:  path_ok = ethertype == ETHERTYPE_ARP && arp_fixed_ok && arp_request_ok
-                           && arp_target_ok && index >= 11'd46;
+                           && arp_target_ok && index >= 11'd46 && answer_enable;
       default:   path_ok = 1'b0;
     endcase
 

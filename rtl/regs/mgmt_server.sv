@@ -19,12 +19,15 @@ module mgmt_server (
   output logic [15:0]              access_address,
   output logic [31:0]              access_data,
   input  logic                     access_done,
+  input  logic                     access_refused,
   input  logic [31:0]              access_read_data
 );
   import rob_pkg::*;
 
+  localparam logic [7:0] REPLY_REFUSED = 8'h06;
+
   typedef enum logic [3:0] {
-    IDLE, DESCRIPTOR, HEADER, CHECK, DRAIN, OPERAND, VALUE, ACCESS, REPLY, RESULT
+    IDLE, DESCRIPTOR, HEADER, CHECK, DRAIN, OPERAND, VALUE, ACCESS, SKIP, REPLY, RESULT
   } state_e;
 
   state_e      state;
@@ -34,8 +37,10 @@ module mgmt_server (
   logic [3:0]  reply_step;
   logic [6:0]  count;
   logic [6:0]  done_count;
+  logic [5:0]  result_index;
   logic        write_service;
   logic        bad;
+  logic        refused;
   logic        seen_last;
   logic [47:0] peer_mac;
   logic [31:0] peer_ip;
@@ -73,18 +78,19 @@ module mgmt_server (
       DESCRIPTOR,
       HEADER,
       DRAIN,
+      SKIP,
       VALUE:      take = mgmt_valid[port];
       OPERAND:    take = mgmt_valid[port] && !seen_last;
       default:    take = 1'b0;
     endcase
 
-  // Replies carry 5 header words, the count and one value per read
+  // Replies carry 5 header words, the count and one value per read made
   logic [15:0] reply_words;
   logic [15:0] reply_bytes;
   always_comb begin
     if (bad)                reply_words = 16'd0;
     else if (write_service) reply_words = 16'd1;
-    else                    reply_words = 16'(count) + 16'd1;
+    else                    reply_words = 16'(done_count) + 16'd1;
     reply_bytes = (reply_words + 16'(REPLY_HEADER_WORDS)) << 2;
   end
 
@@ -101,6 +107,22 @@ module mgmt_server (
     else                          expected_bytes = 16'd16 + (16'(count_word[6:0]) << 2);
 
   // ==========================================================================
+  // Read values
+  // ==========================================================================
+  // Every read is made before the header is sent, because a refused read
+  // changes the status and the length that the header carries.
+  logic [31:0] values [64];
+  logic [5:0]  value_next;
+
+  assign value_next = state == RESULT && reply_ready ? result_index + 1'b1 : result_index;
+
+  always_ff @(posedge clk) begin
+    if (state == ACCESS && access_done && !access_refused)
+      values[done_count[5:0]] <= access_read_data;
+    result <= values[value_next];
+  end
+
+  // ==========================================================================
   // Reply words
   // ==========================================================================
   always_comb begin
@@ -115,20 +137,20 @@ module mgmt_server (
         4'd2:    reply.data = peer_ip;
         4'd3:    reply.data = {UDP_MANAGEMENT_PORT, reply_bytes};
         4'd4:    reply.data = {request_word[31:24],
-                               bad ? REPLY_BAD_MESSAGE : REPLY_OK,
+                               bad ? REPLY_BAD_MESSAGE : refused ? REPLY_REFUSED : REPLY_OK,
                                request_word[15:8], request_word[7:0] | SRV_REPLY_BIT};
         4'd5:    reply.data = address_field;
         4'd6:    reply.data = extended_field;
         4'd7:    reply.data = 32'h0000_0001;
         4'd8:    reply.data = 32'(reply_words);
-        default: reply.data = 32'(count);
+        default: reply.data = 32'(done_count);
       endcase
       reply.last = bad ? reply_step == 4'd8
-                       : reply_step == 4'd9 && (write_service || count == 0);
+                       : reply_step == 4'd9 && (write_service || done_count == 0);
     end else if (state == RESULT) begin
       reply_valid = 1'b1;
       reply.data  = result;
-      reply.last  = done_count == count;
+      reply.last  = 7'(result_index) + 1'b1 == done_count;
     end
   end
 
@@ -146,8 +168,10 @@ module mgmt_server (
       reply_step     <= '0;
       count          <= '0;
       done_count     <= '0;
+      result_index   <= '0;
       write_service  <= 1'b0;
       bad            <= 1'b0;
+      refused        <= 1'b0;
       seen_last      <= 1'b0;
       access_start   <= 1'b0;
     end else begin
@@ -186,7 +210,9 @@ module mgmt_server (
           write_service <= service == SRV_REG_WRITE;
           count         <= count_word[6:0];
           done_count    <= '0;
+          result_index  <= '0;
           reply_step    <= '0;
+          refused       <= 1'b0;
           if ((service != SRV_REG_READ && service != SRV_REG_WRITE) || !count_ok
               || payload_bytes != expected_bytes || seen_last) begin
             bad   <= 1'b1;
@@ -194,7 +220,7 @@ module mgmt_server (
             state <= seen_last ? REPLY : DRAIN;
           end else begin
             bad   <= 1'b0;
-            state <= service == SRV_REG_WRITE ? OPERAND : REPLY;
+            state <= OPERAND;
           end
         end
 
@@ -220,13 +246,21 @@ module mgmt_server (
             state <= ACCESS;
           end
 
+        // A refused access ends the accesses, and the words left of the
+        // message are drained without any.
         ACCESS:
           if (access_done) begin
-            done_count <= done_count + 1'b1;
-            if (!write_service)                state <= RESULT;
-            else if (done_count + 1'b1 == count) state <= REPLY;
-            else                               state <= OPERAND;
+            if (access_refused) begin
+              refused <= 1'b1;
+              state   <= seen_last ? REPLY : SKIP;
+            end else begin
+              done_count <= done_count + 1'b1;
+              state      <= done_count + 1'b1 == count ? REPLY : OPERAND;
+            end
           end
+
+        SKIP:
+          if (take && word.last) state <= REPLY;
 
         REPLY:
           if (reply_ready) begin
@@ -235,17 +269,16 @@ module mgmt_server (
               state <= IDLE;
               port  <= next_port;
             end else if (reply_step == 4'd9) begin
-              state <= OPERAND;
+              state <= RESULT;
             end
           end
 
         RESULT:
           if (reply_ready) begin
+            result_index <= result_index + 1'b1;
             if (reply.last) begin
               state <= IDLE;
               port  <= next_port;
-            end else begin
-              state <= OPERAND;
             end
           end
 
@@ -293,9 +326,6 @@ module mgmt_server (
 
       VALUE:
         if (take || seen_last) access_data <= seen_last ? 32'h0 : word.data;
-
-      ACCESS:
-        if (access_done) result <= access_read_data;
 
       default: ;
     endcase

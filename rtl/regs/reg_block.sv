@@ -26,6 +26,21 @@ module reg_block #(
   output logic [1:0][47:0]                 mac_address,
   output logic [1:0][31:0]                 ip_address,
 
+  // flash unit window and kept settings, register domain
+  output logic                             flash_access_start,
+  output logic                             flash_access_write,
+  output logic [7:0]                       flash_access_address,
+  output logic [31:0]                      flash_access_data,
+  input  logic                             flash_access_done,
+  input  logic                             flash_access_refused,
+  input  logic [31:0]                      flash_read_data,
+  output logic                             bus_access,
+  output flash_pkg::flash_settings_t       current_settings,
+  output flash_pkg::flash_settings_t       default_settings,
+  input  flash_pkg::flash_settings_t       loaded_settings,
+  input  logic                             settings_load,
+  input  logic                             settings_ready,
+
   // core domain configuration and release
   input  logic                             core_clk,
   input  logic                             core_rst,
@@ -98,6 +113,7 @@ module reg_block #(
   localparam logic [1:0][15:0] MAC_HIGH_DEFAULT = {16'h0200, 16'h0200};
   localparam logic [1:0][31:0] MAC_LOW_DEFAULT  = {32'h0000_0011, 32'h0000_0010};
   localparam logic [1:0][31:0] IP_DEFAULT       = {32'h0A00_000B, 32'h0A00_000A};
+  localparam logic [31:0]      AGE_DEFAULT      = 32'h0;
 
   // ==========================================================================
   // Management server
@@ -107,6 +123,7 @@ module reg_block #(
   logic [15:0] access_address;
   logic [31:0] access_data;
   logic        access_done;
+  logic        access_refused;
   logic [31:0] access_read_data;
   logic        server_hold;
   logic        server_idle;
@@ -127,6 +144,7 @@ module reg_block #(
     .access_address   (access_address),
     .access_data      (access_data),
     .access_done      (access_done),
+    .access_refused   (access_refused),
     .access_read_data (access_read_data)
   );
 
@@ -150,7 +168,7 @@ module reg_block #(
   localparam logic [7:0][7:0] RX_REST_BASE      = unit_bases(RX_BASE - 10, 6);
   localparam logic [7:0][7:0] TX_REST_BASE      = unit_bases(TX_BASE - 14, 4);
 
-  typedef enum logic [1:0] {TARGET_LOCAL, TARGET_CORE, TARGET_NONE} target_e;
+  typedef enum logic [1:0] {TARGET_LOCAL, TARGET_CORE, TARGET_FLASH, TARGET_NONE} target_e;
 
   target_e    target;
   logic [7:0] bank_base;
@@ -164,7 +182,9 @@ module reg_block #(
     target    = TARGET_NONE;
     bank_base = '0;
     case (access_address[15:8])
-      8'h00: target = TARGET_LOCAL;
+      8'h00:
+        if (access_address[7:4] == 4'h4 || access_address[7:6] == 2'b10) target = TARGET_FLASH;
+        else                                                             target = TARGET_LOCAL;
 
       8'h01:
         if (unit < 3'(LINKS)) begin
@@ -288,7 +308,6 @@ module reg_block #(
     if (reg_rst) begin
       test_enable_reg <= '0;
       test_length_reg <= 12'd256;
-      age_limit_reg   <= '0;
       orphan_toggle   <= '0;
       phy_control     <= '0;
     end else if (local_write)
@@ -297,49 +316,49 @@ module reg_block #(
           test_enable_reg <= access_data[5:0];
           test_length_reg <= access_data[27:16];
         end
-        8'h05: age_limit_reg <= access_data;
         8'h08: orphan_toggle <= orphan_toggle ^ access_data[5:0];
         8'h0C: phy_control   <= access_data[1:0];
         default: ;
       endcase
 
-  // The MACs take the board reset on their register side, so their address
-  // bridges keep running through a register-domain reset. The addresses
-  // therefore hold through that reset and take their defaults in the second
-  // cycle after it, and the MACs never see any other word.
-  logic register_running;
-  logic register_running_seen;
-  logic register_restart;
-
-  always_ff @(posedge reg_clk or posedge reg_rst)
-    if (reg_rst) register_running <= 1'b0;
-    else         register_running <= 1'b1;
-
-  always_ff @(posedge reg_clk or posedge reg_board_rst)
-    if (reg_board_rst) register_running_seen <= 1'b0;
-    else               register_running_seen <= register_running;
-
-  assign register_restart = register_running && !register_running_seen;
-
+  // Kept settings. The MACs take the board reset on their register side, so
+  // their address bridges keep running through a register-domain reset. The
+  // addresses and the age limit therefore hold through that reset and change
+  // only when the flash unit hands over the settings it has loaded.
   always_ff @(posedge reg_clk or posedge reg_board_rst)
     if (reg_board_rst) begin
-      mac_high <= MAC_HIGH_DEFAULT;
-      mac_low  <= MAC_LOW_DEFAULT;
-      ip_reg   <= IP_DEFAULT;
-    end else if (register_restart) begin
-      mac_high <= MAC_HIGH_DEFAULT;
-      mac_low  <= MAC_LOW_DEFAULT;
-      ip_reg   <= IP_DEFAULT;
+      mac_high      <= MAC_HIGH_DEFAULT;
+      mac_low       <= MAC_LOW_DEFAULT;
+      ip_reg        <= IP_DEFAULT;
+      age_limit_reg <= AGE_DEFAULT;
+    end else if (settings_load) begin
+      for (int p = 0; p < 2; p++) begin
+        {mac_high[p], mac_low[p]} <= loaded_settings.mac[p];
+        ip_reg[p]                 <= loaded_settings.ip[p];
+      end
+      age_limit_reg <= loaded_settings.age_limit;
     end else if (local_write)
       case (access_address[7:0])
-        8'h10: mac_high[0] <= access_data[15:0];
-        8'h11: mac_low[0]  <= access_data;
-        8'h12: ip_reg[0]   <= access_data;
-        8'h14: mac_high[1] <= access_data[15:0];
-        8'h15: mac_low[1]  <= access_data;
-        8'h16: ip_reg[1]   <= access_data;
+        8'h05: age_limit_reg <= access_data;
+        8'h10: mac_high[0]   <= access_data[15:0];
+        8'h11: mac_low[0]    <= access_data;
+        8'h12: ip_reg[0]     <= access_data;
+        8'h14: mac_high[1]   <= access_data[15:0];
+        8'h15: mac_low[1]    <= access_data;
+        8'h16: ip_reg[1]     <= access_data;
         default: ;
       endcase
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      current_settings.mac[p] = {mac_high[p], mac_low[p]};
+      current_settings.ip[p]  = ip_reg[p];
+      default_settings.mac[p] = {MAC_HIGH_DEFAULT[p], MAC_LOW_DEFAULT[p]};
+      default_settings.ip[p]  = IP_DEFAULT[p];
+    end
+    current_settings.age_limit = age_limit_reg;
+    default_settings.age_limit = AGE_DEFAULT;
+  end
 
   // Reset requests share one hold timer. A write restarts it, so a domain
   // written twice in a row stays requested until the last write has aged.
@@ -351,7 +370,7 @@ module reg_block #(
 
   assign reset_write          = local_write && access_address[7:0] == 8'h02;
   assign register_reset_start = register_reset_armed && server_idle;
-  assign server_hold          = register_reset_armed || reset_mask[10];
+  assign server_hold          = register_reset_armed || reset_mask[10] || !settings_ready;
 
   always_ff @(posedge reg_clk or posedge reg_board_rst)
     if (reg_board_rst) begin
@@ -653,22 +672,49 @@ module reg_block #(
     .read_done(bank_done), .read_data(bank_data));
 
   // ==========================================================================
+  // Flash unit window
+  // ==========================================================================
+  assign flash_access_start   = access_start && target == TARGET_FLASH;
+  assign flash_access_write   = access_write;
+  assign flash_access_address = access_address[7:0];
+  assign flash_access_data    = access_data;
+
+  // The end of a message counts as an access, so a reload key written last
+  // in its message arms nothing.
+  logic server_was_idle;
+
+  always_ff @(posedge reg_clk or posedge reg_rst)
+    if (reg_rst) server_was_idle <= 1'b1;
+    else         server_was_idle <= server_idle;
+
+  assign bus_access = access_start || (server_idle && !server_was_idle);
+
+  // ==========================================================================
   // Access completion
   // ==========================================================================
   logic bank_wait;
+  logic flash_wait;
 
   always_ff @(posedge reg_clk or posedge reg_rst)
     if (reg_rst) begin
-      access_done <= 1'b0;
-      bank_wait   <= 1'b0;
+      access_done    <= 1'b0;
+      access_refused <= 1'b0;
+      bank_wait      <= 1'b0;
+      flash_wait     <= 1'b0;
     end else begin
-      access_done <= 1'b0;
+      access_done    <= 1'b0;
+      access_refused <= 1'b0;
       if (access_start) begin
-        if (target != TARGET_CORE || access_write) access_done <= 1'b1;
-        else                                       bank_wait   <= 1'b1;
+        if (target == TARGET_FLASH)                     flash_wait  <= 1'b1;
+        else if (target != TARGET_CORE || access_write) access_done <= 1'b1;
+        else                                            bank_wait   <= 1'b1;
       end else if (bank_wait && bank_done) begin
         bank_wait   <= 1'b0;
         access_done <= 1'b1;
+      end else if (flash_wait && flash_access_done) begin
+        flash_wait     <= 1'b0;
+        access_done    <= 1'b1;
+        access_refused <= flash_access_refused;
       end
     end
 
@@ -679,6 +725,8 @@ module reg_block #(
       else if (access_write)          access_read_data <= 32'h0;
     end else if (bank_wait && bank_done) begin
       access_read_data <= bank_data;
+    end else if (flash_wait && flash_access_done) begin
+      access_read_data <= flash_read_data;
     end
 
   // ==========================================================================

@@ -25,7 +25,17 @@ module card_top
   output logic [1:0]            rgmii_tx_ctl,
   output logic [1:0]            phy_mdc,
   inout  wire  [1:0]            phy_mdio,
-  output logic [1:0]            phy_reset_n
+  output logic [1:0]            phy_reset_n,
+
+  output logic                  flash_cs_n,
+  output logic                  flash_mosi,
+  input  logic                  flash_miso,
+  output logic                  flash_wp_n,
+  output logic                  flash_hold_n,
+  output logic                  flash_reload_n,
+
+  input  logic [4:0]            geo_address_n,
+  input  logic                  geo_parity_n
 );
 
   localparam logic [31:0] CARD_ID = 32'h524F_4236;
@@ -502,6 +512,8 @@ module card_top
   logic         [PORTS-1:0][3:0]  tx_events;
   logic         [PORTS-1:0][47:0] mac_address;
   logic         [PORTS-1:0][31:0] ip_address;
+  logic                           settings_ready;
+  logic                           settings_settled;
 
   job_word_t    [PORTS-1:0] core_job_word;
   logic         [PORTS-1:0] core_job_valid;
@@ -554,6 +566,7 @@ module card_top
       .tx_rst           (mac_tx_rst),
       .mac_address      (mac_address[p]),
       .ip_address       (ip_address[p]),
+      .settings_ready   (settings_settled),
       .core_clk         (core_clock),
       .core_rst         (mac_core_rst),
       .core_ready       (core_ready),
@@ -804,6 +817,70 @@ module card_top
     if (sram_rst) tx_events_stage <= '0;
     else          tx_events_stage <= tx_events;
 
+  // ==========================================================================
+  // Configuration flash
+  // ==========================================================================
+  logic                       flash_access_start;
+  logic                       flash_access_write;
+  logic [7:0]                 flash_access_address;
+  logic [31:0]                flash_access_data;
+  logic                       flash_access_done;
+  logic                       flash_access_refused;
+  logic [31:0]                flash_read_data;
+  logic                       bus_access;
+  flash_pkg::flash_settings_t current_settings;
+  flash_pkg::flash_settings_t default_settings;
+  flash_pkg::flash_settings_t loaded_settings;
+  logic                       settings_load;
+  logic                       spi_sck;
+  logic                       reload_pulse;
+
+  flash_unit flash (
+    .clk                 (reg_clock),
+    .rst                 (reg_rst),
+    .access_start        (flash_access_start),
+    .access_write        (flash_access_write),
+    .access_address      (flash_access_address),
+    .access_data         (flash_access_data),
+    .access_done         (flash_access_done),
+    .access_refused      (flash_access_refused),
+    .access_read_data    (flash_read_data),
+    .bus_access          (bus_access),
+    .current_settings    (current_settings),
+    .default_settings    (default_settings),
+    .loaded_settings     (loaded_settings),
+    .settings_load       (settings_load),
+    .settings_ready      (settings_ready),
+    .settings_from_flash (),
+    .geo_address_n       (geo_address_n),
+    .geo_parity_n        (geo_parity_n),
+    .spi_sck             (spi_sck),
+    .spi_cs_n            (flash_cs_n),
+    .spi_mosi            (flash_mosi),
+    .spi_miso            (flash_miso),
+    .reload_pulse        (reload_pulse));
+
+  // SCK leaves on the dedicated MCLK pin, which only USRMCLK reaches after
+  // configuration.
+  USRMCLK flash_clock (.USRMCLKI(spi_sck), .USRMCLKTS(1'b0));
+
+  assign flash_wp_n     = 1'b1;
+  assign flash_hold_n   = 1'b1;
+  assign flash_reload_n = reload_pulse ? 1'b0 : 1'bz;
+
+  // The MACs carry their addresses to the receive and transmit sides in two
+  // separate bridges, so ready is passed on 64 cycles after the load, when
+  // both have delivered the loaded addresses. No ARP, ICMP or management
+  // reply then leaves with an old address.
+  logic [6:0] settle_count;
+
+  always_ff @(posedge reg_clock or posedge reg_rst)
+    if (reg_rst)               settle_count <= '0;
+    else if (!settings_ready)  settle_count <= '0;
+    else if (!settle_count[6]) settle_count <= settle_count + 1'b1;
+
+  assign settings_settled = settle_count[6];
+
   reg_block registers (
     .reg_clk            (reg_clock),
     .reg_rst            (reg_rst),
@@ -819,6 +896,19 @@ module card_top
     .pll_locked         ({pll_1_lock, pll_0_lock}),
     .mac_address        (mac_address),
     .ip_address         (ip_address),
+    .flash_access_start (flash_access_start),
+    .flash_access_write (flash_access_write),
+    .flash_access_address (flash_access_address),
+    .flash_access_data  (flash_access_data),
+    .flash_access_done  (flash_access_done),
+    .flash_access_refused (flash_access_refused),
+    .flash_read_data    (flash_read_data),
+    .bus_access         (bus_access),
+    .current_settings   (current_settings),
+    .default_settings   (default_settings),
+    .loaded_settings    (loaded_settings),
+    .settings_load      (settings_load),
+    .settings_ready     (settings_settled),
     .core_clk           (core_clock),
     .core_rst           (core_rst),
     .test_enable        (test_enable),

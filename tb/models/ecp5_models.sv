@@ -147,6 +147,22 @@ module DCCA (
 endmodule
 
 // ============================================================================
+// USRMCLK
+// ============================================================================
+// The cell has no output port, because it drives the dedicated MCLK pin. The
+// pin level is kept on MCLK for a testbench to read by hierarchical name.
+module USRMCLK (
+  input  wire USRMCLKI,
+  input  wire USRMCLKTS
+);
+
+  wire MCLK;
+
+  assign MCLK = USRMCLKTS ? 1'bz : USRMCLKI;
+
+endmodule
+
+// ============================================================================
 // EHXPLLL
 // ============================================================================
 // The reference period is measured on CLKI. After four periods that agree to

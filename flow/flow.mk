@@ -144,7 +144,7 @@ images: $(BUILD)/images/golden.bit $(BUILD)/images/update.bit
 # cells are replaced by fabric stand-ins and tristate pads by logic, because
 # nothing reaches a pad here.
 OOC_UNITS := link_receiver input_handler write_path directory sram_ctrl \
-             request_engine reply_assembler gmac reg_block async_fifo
+             request_engine reply_assembler gmac reg_block async_fifo flash_unit
 
 OOC_CLOCKS_link_receiver   := link_clk=200 core_clk=120
 OOC_CLOCKS_input_handler   := clk=120
@@ -156,6 +156,7 @@ OOC_CLOCKS_reply_assembler := clk=167
 OOC_CLOCKS_gmac            := rgmii_rxc=167 tx_clk=167 tx_clk90=167 core_clk=120 reg_clk=67
 OOC_CLOCKS_reg_block       := reg_clk=67 core_clk=120 sram_clk=167 rx_clk[0]=167 rx_clk[1]=167
 OOC_CLOCKS_async_fifo      := wr_clk=200 rd_clk=200
+OOC_CLOCKS_flash_unit      := clk=67
 
 OOC_FILES := flow/ooc_primitives.sv $(filter-out rtl/top/%,$(RTL_FILES))
 

@@ -23,6 +23,7 @@ unit: library-test datapath-unit directory-unit link-unit mac-unit reply-unit ag
       unit-spec-a unit-spec-b
 
 unit-planted: datapath-planted directory-planted mac-planted reply-planted age-planted link-planted \
+              flash-planted \
               unit-spec-a-planted \
               unit-spec-b-planted
 

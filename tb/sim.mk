@@ -14,7 +14,7 @@ TB_RTL      := rtl/common/rob_pkg.sv \
                $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*/*.sv)))
 TB_PACKAGES := tb/top/card_probe_pkg.sv tb/ref/card_tb_pkg.sv tb/ref/card_ref_pkg.sv tb/top/card_bench.sv
 TB_MODELS   := tb/models/link_source.sv tb/models/sram_model.sv tb/models/rgmii_phy.sv \
-               tb/models/mdio_phy.sv
+               tb/models/mdio_phy.sv tb/models/spi_flash_model.sv
 TB_SOURCES  := $(TB_PACKAGES) $(TB_MODELS) tb/top/card_tb.sv
 TB_INCLUDES := tb/top/card_cases.svh tb/top/card_probes.svh
 ECP5_MODELS := tb/models/ecp5_models.sv

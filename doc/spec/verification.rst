@@ -274,7 +274,103 @@ late_parity                  Parity errors placed in the first datagram (bit 24)
 phy_management               PHY reset pins 10 ms after the board reset, not
                              touched by an SRAM reset, PHY_CONTROL, MDIO write,
                              read and a read of an absent PHY (long list)
+register_first               A management message of each port at the read
+                             side of its management FIFO on the first register
+                             clock edge after a register-domain reset, in two
+                             rounds, answered after the settings load
+settings_load                Record loaded at power-up and after a register
+                             bus reset, addresses and age limit, FLASH_STATUS
+                             bits 29 and 28, flash ID, unique ID and slot, ARP
+                             request dropped during the load, replies and ARP
+                             from the new addresses after it
+settings_derived             Blank sector, and records with a bad CRC, marker
+                             or version, give the derived addresses of the
+                             interface document (section 9.1) and the default
+                             age limit
+settings_store               Store of written settings, record and its CRC in
+                             the flash, loaded after a register bus reset and
+                             by the load command
+flash_refused                Program and erase of the golden image, parameter
+                             sector, reserved block, unused region and
+                             misaligned addresses, an unknown command, status
+                             6 with the count of accesses made, FLASH_REFUSED,
+                             flash contents unchanged
+flash_reload                 Reload without its key, with the key disarmed by
+                             another access or by the end of its message, with
+                             a wrong key and during a command, all refused,
+                             then a keyed reload that pulses the reload pin
+                             for 10 us 1 ms after the write
+image_update                 Update procedure of the interface document
+                             (section 9.3) on a 640-byte image, with refusals
+                             of a partly written buffer and of accesses during
+                             a command, CRC against the testbench, read-back
+update_cut                   Register bus resets during a page program and
+                             during a block erase, flash outside the update
+                             slot unchanged, golden page CRC read through the
+                             card, bit 26 clear, load after the erase ends,
+                             card answers on both ports
 ==================== ======= ==================================================
+
+The flash cases run with a flash model on the flash pins. The 25-series
+part is modelled with its busy times divided by 1000, so a page program takes
+0.4 us, a sector erase 45 us and a block erase 150 us. SCK leaves the device
+through the USRMCLK cell, which is no port of ``card_top``, so the model takes
+its clock from ``spi_sck`` of the flash unit by hierarchical name. The board
+carries two models that differ in their unique ID, and the run chooses the one
+on the pins, the slot pins and the parameter record at power-up, as listed
+below. The default record holds the addresses that the other cases expect, so
+they run unchanged. At start-up, and after every register bus reset that a
+case forces, the bench waits for ``settings_ready`` through a probe and then
+2 us more, within which the interface document places the address change.
+Besides ``spi_sck`` and ``settings_ready``, the probes of these cases read the
+register clock and the valid signals at the read side of both management
+FIFOs. The reload pin is watched at the pin, and nothing reconfigures the
+simulated device after its pulse.
+
+=================================== ============================================
+Plusarg                             Setting
+=================================== ============================================
+``+flash_part=1``                   Second model, unique ID 0x3C1907E4A2D65B71
+                                    (default first, 0xD5A13C7E0B946F28)
+``+slot=n``                         Slot pins for slot *n* (default 5)
+``+geo_parity_bad``                 Parity pin wrong
+``+flash_record=kind``              ``default``, ``alt`` (other addresses and an
+                                    age limit of 10 ms), ``blank`` or
+                                    ``bad_crc``
+=================================== ============================================
+
+``settings_derived`` runs twice, once with the first part at slot 5 and a
+blank sector, and once with the second part at slot 12, a wrong parity pin and
+a record with a bad CRC, so the slot byte comes from the unique ID. Each run
+checks its own derived values in the registers, in the source MAC and IP
+address of its replies and in the ARP reply, and checks that they differ in
+every address from those of the other setting. Two cards with these settings
+therefore answer at distinct addresses. The golden image, the parameter
+sector and the reserved block are compared byte by byte with a copy of the
+model's contents taken before the case.
+
+The new checks were seen to fail on private copies of the flash unit and of
+``card_top`` with one planted fault each, as listed in the following table.
+The copies were built and run outside the repository.
+
+=================================== ================ ==========================
+Planted fault                       Case             Failure reported
+=================================== ================ ==========================
+Derived slot byte always from the   settings_derived No ARP reply at start-up,
+unique ID                                            registers unreadable
+Reload after 0.8 ms                 flash_reload     Reload pulse 800.30 us
+                                                     after its reply
+Management FIFO in the register-    register_first   No management word on the
+domain reset                                         first edge, both ports
+CRC command result not inverted     image_update     FLASH_CRC differs from the
+                                                     testbench CRC-32
+Record CRC not inverted at the      settings_store   Record word 9 differs,
+store                                                derived addresses after
+                                                     the reset
+Golden region inside the update     flash_refused    Status 0 to refused
+slot check                                           commands, 510 golden bytes
+                                                     changed
+=================================== ================ ==========================
 
 Rate runs
 ~~~~~~~~~
@@ -393,7 +489,8 @@ the directory unit testbench. The four-state run simulates the RTL as
 elaborated by yosys, because Icarus does not read every construct of the RTL,
 so its X propagation through multiplexers is more pessimistic than that of
 the source. The netlist run has no page-accounting or reset probes, because
-the netlist is flattened.
+the netlist is flattened. For the same reason its flash model gets no SCK, so
+the settings load reads no record there.
 
 The requirements place an access on the first cycle after each reset ends.
 Where the port behind a reset is a pin, the case watches the synchronized
@@ -422,8 +519,20 @@ SRAM         SRAM controller and      Read command of both ports, write word
              reply assembler unit     of both streams, job word, the token and
              testbenches              datagram readies of the reply assembler
                                       and a read word on its SRAM 1 port
-Register bus Not placed               None
+Register bus ``register_first``       Read side of the management FIFO of
+                                      both ports, a read on each in one round
+                                      and a read and a write in the other,
+                                      answered after the settings load
 ============ ======================== ========================================
+
+The management FIFOs of the MACs are reset by the board reset alone, so a
+message posted while ``register_first`` holds the register-domain reset waits
+at the read side of its FIFO. The probe samples the valid signal of each port
+at the first register clock edge at which the register block sees its reset
+low. The management server is held until the settings load ends, so the word
+is presented on that edge and taken when the load ends, 41 us after the
+release in these runs. The case checks that the reply comes after the load
+and carries the loaded values.
 
 The token placed on the request engine has no job behind it, and it must be
 taken on that edge and ignored, so ``done_count`` and ``outstanding`` stay at
@@ -527,6 +636,32 @@ registers   held_slots, sram_window, late_parity,        pass
 first_edges reset_first, reset_register                  pass
 error_log   log_write_lost                               pass
 =========== ============================================ =====================
+
+The configuration flash added five runs and ``register_first`` to the list.
+The whole list was run on the flash unit and its integration in ``card_top``
+before their commit, and all 39 cases passed. The runs that changed are listed
+in the following table with their wall time. The whole list took 24 minutes
+of wall time with three runs in parallel.
+
+=============== ========================================== ====== =========
+Run             Cases                                      Result Wall time
+=============== ========================================== ====== =========
+flash_image     image_update, update_cut                   pass   319 s
+flash_store     settings_store, flash_refused,             pass   268 s
+                flash_reload
+first_edges     reset_first, reset_register,               pass   220 s
+                register_first
+flash_load      settings_load                              pass   94 s
+flash_blank     settings_derived                           pass   122 s
+flash_corrupt   settings_derived                           pass   120 s
+=============== ========================================== ====== =========
+
+The settings load ended 40.7 us after the release of the register-domain
+reset with a valid record and 41.2 us with a bad one, against about 60 us in
+section 9.11.3. The keyed reload pulsed the reload pin 1000.29 us
+after its reply for 9.999 us. A reset 50 us into a page program cut the
+program inside a byte, and the load after a reset during a block erase ended
+40.6 us after the erase.
 
 The first run against the newer interface failed 9 cases, where the
 requests whose jobs a reset ended got no reply and the new registers were

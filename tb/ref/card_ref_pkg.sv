@@ -35,10 +35,143 @@ package card_ref_pkg;
     bit          may_be_busy;
     bit          may_be_not_ready;
     bit          may_be_cut;      // reply may stop at a datagram boundary
+    int          refused_at = -1; // access that must be refused, status 6
     logic [7:0]  status;
     logic [31:0] reply[$];
     logic [31:0] read_values[$];
     int          datagrams;
+    logic [47:0] reply_mac;
+    logic [31:0] reply_ip;
+  endclass
+
+  // ==========================================================================
+  // Kept settings and the parameter record
+  // ==========================================================================
+  class card_settings;
+    logic [47:0] mac [PORTS];
+    logic [31:0] ip  [PORTS];
+    logic [31:0] age_limit;
+
+    function new(logic [47:0] mac0 = 48'h0200_0000_0010, logic [31:0] ip0 = 32'h0A00_000A,
+                 logic [47:0] mac1 = 48'h0200_0000_0011, logic [31:0] ip1 = 32'h0A00_000B,
+                 logic [31:0] age_limit = 0);
+      mac[0] = mac0;
+      ip[0]  = ip0;
+      mac[1] = mac1;
+      ip[1]  = ip1;
+      this.age_limit = age_limit;
+    endfunction
+
+    function bit equals(card_settings other);
+      return mac[0] == other.mac[0] && mac[1] == other.mac[1] && ip[0] == other.ip[0] &&
+             ip[1] == other.ip[1] && age_limit == other.age_limit;
+    endfunction
+
+    function string describe();
+      return $sformatf("port 0 %012h %08h, port 1 %012h %08h, age limit %0d", mac[0], ip[0],
+                       mac[1], ip[1], age_limit);
+    endfunction
+
+    // ten words at PARAMETER_BASE, the last one the CRC of the nine before
+    function void record(ref logic [31:0] words[$]);
+      logic [7:0] data[$];
+      words = '{RECORD_MARKER, RECORD_VERSION, {16'h0, mac[0][47:32]}, mac[0][31:0], ip[0],
+                {16'h0, mac[1][47:32]}, mac[1][31:0], ip[1], age_limit};
+      words_to_bytes(words, data);
+      words.push_back(flash_crc(data));
+    endfunction
+
+    // Addresses formed from the unique ID and the slot when the record is
+    // not used, with the default age limit
+    function void derive(logic [63:0] unique_id, int slot, bit parity_good, logic [31:0] default_age = 0);
+      logic [39:0] fold = unique_id[39:0] ^ {16'h0, unique_id[63:40]};
+      logic [7:0]  third = parity_good ? 8'(slot) : fold[15:8];
+      for (int p = 0; p < PORTS; p++) begin
+        mac[p] = {8'h02, fold[39:1], 1'(p)};
+        ip[p]  = {8'd10, fold[7:0], third, 8'(10 + p)};
+      end
+      age_limit = default_age;
+    endfunction
+  endclass
+
+  // ==========================================================================
+  // Flash unit register rules
+  // ==========================================================================
+  // The bench keeps the written mask of the page buffer and the busy state,
+  // and the model tells which access of a message must be refused.
+  class flash_rules;
+    bit          busy;
+    bit          reload_armed;
+    bit          capacity_good = 1;
+    logic [63:0] written;
+    logic [23:0] address;
+
+    // command write with the copies of FLASH_ADDRESS taken now
+    function bit command_refused(logic [31:0] command);
+      if (busy || reload_armed) return 1;
+      case (command)
+        FLASH_READ_PAGE:    return written != 0;
+        FLASH_PROGRAM_PAGE: return !capacity_good || written != '1 || address[7:0] != 0 ||
+                                   !in_update(address);
+        FLASH_ERASE_SECTOR: return !capacity_good || address[11:0] != 0 || !in_update(address);
+        FLASH_ERASE_BLOCK:  return !capacity_good || address[15:0] != 0 || !in_update(address);
+        FLASH_CRC_COMMAND:  return 0;
+        FLASH_STORE:        return !capacity_good;
+        FLASH_LOAD:         return 0;
+        default:            return 1;
+      endcase
+    endfunction
+
+    function bit in_update(logic [23:0] value);
+      return value >= UPDATE_FIRST && value <= UPDATE_LAST;
+    endfunction
+
+    // Outcome of one access, and the state that it leaves
+    function bit access_refused(bit write, logic [15:0] target, logic [31:0] value);
+      bit buffer = target >= REG_FLASH_BUFFER && target < REG_FLASH_BUFFER + 64;
+      if (buffer && (busy || reload_armed)) return 1;
+      if (buffer && write) written[target - REG_FLASH_BUFFER] = 1'b1;
+      if (!write || buffer) return 0;
+      case (target)
+        REG_FLASH_ADDRESS: begin
+          if (busy || reload_armed) return 1;
+          address = value[23:0];
+        end
+        REG_FLASH_LENGTH:  if (busy || reload_armed) return 1;
+        REG_RELOAD:        return 1;
+        REG_FLASH_COMMAND: begin
+          if (command_refused(value)) return 1;
+          if (value == FLASH_PROGRAM_PAGE || value == FLASH_READ_PAGE) written = 0;
+          busy = 1;
+        end
+        default: ;
+      endcase
+      return 0;
+    endfunction
+
+    // index of the first refused access of a message, or -1
+    // The key arms only the access directly after it in the same message.
+    function int first_refused(bit write, logic [15:0] addresses[$], logic [31:0] values[$]);
+      bit key = 0;
+      for (int i = 0; i < addresses.size(); i++) begin
+        bit next_key = write && addresses[i] == REG_RELOAD_KEY && values[i] == RELOAD_KEY;
+        if (write && addresses[i] == REG_RELOAD && key && !busy && !reload_armed) begin
+          reload_armed = 1;
+          key = 0;
+          continue;
+        end
+        if (access_refused(write, addresses[i], write ? values[i] : 32'h0)) return i;
+        key = next_key;
+      end
+      return -1;
+    endfunction
+
+    // a register-domain reset
+    function void reset();
+      busy = 0;
+      reload_armed = 0;
+      written = 0;
+    endfunction
   endclass
 
   // ==========================================================================

@@ -65,6 +65,7 @@ package card_tb_pkg;
   localparam logic [7:0]  ST_BUSY         = 8'd1;
   localparam logic [7:0]  ST_BAD          = 8'd2;
   localparam logic [7:0]  ST_NOT_READY    = 8'd3;
+  localparam logic [7:0]  ST_REFUSED      = 8'd6;
 
   // registers
   localparam logic [15:0] REG_CARD_ID        = 16'h0000;
@@ -83,6 +84,63 @@ package card_tb_pkg;
   localparam int LREG_HELD_PAGES  = 'h10;
   localparam int LREG_COLLISIONS  = 'h11;
   localparam int PREG_BUSY        = 'h06;
+
+  // configuration flash registers
+  localparam logic [15:0] REG_PORT0_MAC_HIGH   = 16'h0010;
+  localparam logic [15:0] REG_PORT0_MAC_LOW    = 16'h0011;
+  localparam logic [15:0] REG_PORT1_MAC_HIGH   = 16'h0014;
+  localparam logic [15:0] REG_PORT1_MAC_LOW    = 16'h0015;
+  localparam logic [15:0] REG_PORT1_IP         = 16'h0016;
+  localparam logic [15:0] REG_FLASH_ADDRESS    = 16'h0040;
+  localparam logic [15:0] REG_FLASH_LENGTH     = 16'h0041;
+  localparam logic [15:0] REG_FLASH_COMMAND    = 16'h0042;
+  localparam logic [15:0] REG_FLASH_STATUS     = 16'h0043;
+  localparam logic [15:0] REG_FLASH_CRC        = 16'h0044;
+  localparam logic [15:0] REG_FLASH_ID         = 16'h0045;
+  localparam logic [15:0] REG_FLASH_UID_HIGH   = 16'h0046;
+  localparam logic [15:0] REG_FLASH_UID_LOW    = 16'h0047;
+  localparam logic [15:0] REG_FLASH_REFUSED    = 16'h0048;
+  localparam logic [15:0] REG_RELOAD_KEY       = 16'h0049;
+  localparam logic [15:0] REG_RELOAD           = 16'h004A;
+  localparam logic [15:0] REG_SLOT             = 16'h004B;
+  localparam logic [15:0] REG_FLASH_BUFFER     = 16'h0080;
+  localparam int PREG_IP_DROPS    = 'h0E;
+  localparam int PREG_ARP_REPLIES = 'h0A;
+
+  // FLASH_STATUS bits
+  localparam int FS_BUSY        = 31;
+  localparam int FS_REFUSED     = 30;
+  localparam int FS_LOADED      = 29;
+  localparam int FS_FROM_FLASH  = 28;
+  localparam int FS_PARITY_GOOD = 27;
+  localparam int FS_NORMAL_END  = 26;
+  localparam int FS_TIMED_OUT   = 25;
+  localparam int FS_CAPACITY    = 24;
+  localparam int FS_RELOAD      = 23;
+
+  // FLASH_COMMAND values
+  localparam logic [31:0] FLASH_READ_PAGE    = 32'd1;
+  localparam logic [31:0] FLASH_PROGRAM_PAGE = 32'd2;
+  localparam logic [31:0] FLASH_ERASE_SECTOR = 32'd3;
+  localparam logic [31:0] FLASH_ERASE_BLOCK  = 32'd4;
+  localparam logic [31:0] FLASH_CRC_COMMAND  = 32'd5;
+  localparam logic [31:0] FLASH_STORE        = 32'd6;
+  localparam logic [31:0] FLASH_LOAD         = 32'd7;
+
+  // flash map and record
+  localparam logic [23:0] GOLDEN_FIRST   = 24'h00_0000;
+  localparam logic [23:0] GOLDEN_LAST    = 24'h3F_FFFF;
+  localparam logic [23:0] UPDATE_FIRST   = 24'h40_0000;
+  localparam logic [23:0] UPDATE_LAST    = 24'h7F_FFFF;
+  localparam logic [23:0] PARAMETER_BASE = 24'hFE_F000;
+  localparam logic [23:0] RESERVED_FIRST = 24'hFF_0000;
+  localparam logic [31:0] RECORD_MARKER  = 32'h524F_4253;
+  localparam logic [31:0] RECORD_VERSION = 32'd1;
+  localparam logic [31:0] RELOAD_KEY     = 32'h5245_4C44;
+  localparam logic [23:0] FLASH_JEDEC_ID = 24'hEF_4018;
+
+  // unique IDs of the two flash parts of card_tb
+  localparam logic [63:0] FLASH_UIDS [2] = '{64'hD5A1_3C7E_0B94_6F28, 64'h3C19_07E4_A2D6_5B71};
 
   // reset control bits
   localparam int RESET_CORE = 6;
@@ -137,6 +195,22 @@ package card_tb_pkg;
     end
     while (sum[31:16] != 0) sum = sum[15:0] + sum[31:16];
     return ~sum[15:0];
+  endfunction
+
+  // ==========================================================================
+  // Flash CRC-32
+  // ==========================================================================
+  // IEEE 802.3 CRC over bytes in address order, as common software computes it
+  function automatic logic [31:0] flash_crc(const ref logic [7:0] data[$]);
+    byte unsigned copy[$];
+    foreach (data[i]) copy.push_back(data[i]);
+    return eth_crc(copy, copy.size());
+  endfunction
+
+  function automatic void words_to_bytes(const ref logic [31:0] words[$], ref logic [7:0] data[$]);
+    data.delete();
+    foreach (words[i])
+      for (int b = 3; b >= 0; b--) data.push_back(words[i][8 * b +: 8]);
   endfunction
 
   // ==========================================================================

@@ -42,6 +42,7 @@ package card_bench_pkg;
     // Reference model and bookkeeping
     // ==========================================================================
     card_model model;
+    flash_rules flash;
     message    messages [$];
     message    by_tag   [logic [31:0]];
     int        message_count;
@@ -74,11 +75,13 @@ package card_bench_pkg;
       int sum = errors + model.errors + page_errors + phy_errors[0] + phy_errors[1];
       sum += sram_errors[0] + sram_errors[1] + sram_errors[2];
       sum += mdio_errors[0] + mdio_errors[1];
+      sum += flash_errors;
       return sum;
     endfunction
 
     function new();
       model = new();
+      flash = new();
       verbose = $test$plusargs("verbose");
       not_ready_start = -1.0;
       not_ready_end = -1.0;
@@ -171,6 +174,7 @@ package card_bench_pkg;
       item.addresses = addresses;
       item.words.push_back(addresses.size());
       foreach (addresses[i]) item.words.push_back({16'h0, addresses[i]});
+      item.refused_at = flash.first_refused(0, addresses, '{});
       post(item);
       return item;
     endfunction
@@ -182,6 +186,25 @@ package card_bench_pkg;
       item.words.push_back(1);
       item.words.push_back({16'h0, address});
       item.words.push_back(value);
+      item.refused_at = flash.first_refused(1, item.addresses, item.values);
+      post(item);
+      return item;
+    endfunction
+
+    // register message of several reads or writes, with the access that the
+    // flash rules refuse
+    function message register_access(int port, bit write, logic [15:0] addresses[$],
+                                     logic [31:0] values[$] = '{});
+      message item = new_message(port, write ? MSG_REG_WRITE : MSG_REG_READ, 8'h00,
+                                 write ? SRV_REG_WRITE : SRV_REG_READ);
+      item.addresses = addresses;
+      item.values = values;
+      item.words.push_back(addresses.size());
+      foreach (addresses[i]) begin
+        item.words.push_back({16'h0, addresses[i]});
+        if (write) item.words.push_back(values[i]);
+      end
+      item.refused_at = flash.first_refused(write, addresses, values);
       post(item);
       return item;
     endfunction
@@ -269,6 +292,12 @@ package card_bench_pkg;
         ST_DONE: begin
           if (late_parity.exists(item.tag))
             flag($sformatf("port %0d tag %08h: status 0 with a parity error past the first datagram", port, item.tag));
+          if (item.refused_at >= 0)
+            flag($sformatf("port %0d tag %08h: status 0, access %0d must be refused", port, item.tag, item.refused_at));
+        end
+        ST_REFUSED: begin
+          check_refused(item);
+          return;
         end
         default: begin
           flag($sformatf("port %0d tag %08h: status %0d", port, item.tag, item.status));
@@ -300,6 +329,36 @@ package card_bench_pkg;
         end
         default: ;
       endcase
+    endfunction
+
+    // Status 6 carries the count of the accesses made before the refused one,
+    // and for a read their values.
+    function void check_refused(message item);
+      bit read = item.kind == MSG_REG_READ;
+      int made;
+      if (!read && item.kind != MSG_REG_WRITE) begin
+        flag($sformatf("port %0d tag %08h: status 6 to a %s message", item.port, item.tag, item.kind.name()));
+        return;
+      end
+      if (item.refused_at < 0) begin
+        flag($sformatf("port %0d tag %08h: status 6, no access may be refused", item.port, item.tag));
+        return;
+      end
+      if (item.reply.size() < 1) begin
+        flag($sformatf("port %0d tag %08h: status-6 reply without a count", item.port, item.tag));
+        return;
+      end
+      made = int'(item.reply[0]);
+      if (item.refused_at >= 0 && made != item.refused_at)
+        flag($sformatf("port %0d tag %08h: status 6 with count %0d, access %0d refused", item.port, item.tag,
+                       made, item.refused_at));
+      if (made >= item.addresses.size())
+        flag($sformatf("port %0d tag %08h: status 6 with count %0d of %0d accesses", item.port, item.tag,
+                       made, item.addresses.size()));
+      if (item.reply.size() != 1 + (read ? made : 0))
+        flag($sformatf("port %0d tag %08h: status-6 reply of %0d words, count %0d", item.port, item.tag,
+                       item.reply.size(), made));
+      for (int i = 1; i < item.reply.size(); i++) item.read_values.push_back(item.reply[i]);
     endfunction
 
     // Status 4 only for a job that a core or SRAM reset may have ended, and
@@ -405,6 +464,8 @@ package card_bench_pkg;
         flag($sformatf("tag %08h: datagram %0d of %0d has %0d words", tag, index, count,
                        item.words.size() - REPLY_HEADER));
       for (int i = REPLY_HEADER; i < item.words.size(); i++) request.reply.push_back(item.words[i]);
+      request.reply_mac = item.src_mac;
+      request.reply_ip = item.src_ip;
       request.datagrams = index + 1;
       request.status = item.words[0][23:16];
       if (request.kind != MSG_REG_READ && request.kind != MSG_REG_WRITE) partial[port] = request;
@@ -527,14 +588,157 @@ package card_bench_pkg;
       end
     endtask
 
+    // ==========================================================================
+    // Configuration flash on the board
+    // ==========================================================================
+    int          slot;
+    bit          parity_good;
+    string       record_kind;
+    card_settings power_up_settings;
+
+    task flash_served();
+      while (flash_request != FLASH_IDLE) #(50ns);
+    endtask
+
+    task flash_write(logic [23:0] address, logic [7:0] data[$]);
+      flash_served();
+      flash_address = address;
+      flash_bytes = data;
+      flash_request = FLASH_WRITE;
+      flash_served();
+    endtask
+
+    task flash_write_words(logic [23:0] address, logic [31:0] words[$]);
+      logic [7:0] data[$];
+      words_to_bytes(words, data);
+      flash_write(address, data);
+    endtask
+
+    task flash_read(logic [23:0] address, int length, output logic [7:0] data[$]);
+      flash_served();
+      flash_address = address;
+      flash_length = length;
+      flash_request = FLASH_READ;
+      flash_served();
+      data = flash_bytes;
+    endtask
+
+    task flash_erase(logic [23:0] address, int length);
+      flash_served();
+      flash_address = address;
+      flash_length = length;
+      flash_request = FLASH_ERASE;
+      flash_served();
+    endtask
+
+    task flash_take_snapshot(output logic [7:0] copy [int unsigned]);
+      flash_served();
+      flash_request = FLASH_SNAPSHOT;
+      flash_served();
+      copy = flash_snapshot;
+    endtask
+
+    task flash_put_record(card_settings settings);
+      logic [31:0] words[$];
+      settings.record(words);
+      flash_erase(PARAMETER_BASE, 4096);
+      flash_write_words(PARAMETER_BASE, words);
+    endtask
+
+    // fill of the golden image pages that the cases check
+    function logic [7:0] golden_byte(logic [23:0] address);
+      return address[7:0] ^ address[15:8] ^ address[23:16] ^ 8'h5A;
+    endfunction
+
+    task flash_put_golden();
+      logic [23:0] pages[$] = '{GOLDEN_FIRST, 24'h00_1000, 24'h3F_0000, 24'h3F_FF00, 24'hFF_FF00};
+      foreach (pages[i]) begin
+        logic [7:0] data[$];
+        for (int b = 0; b < 256; b++) data.push_back(golden_byte(pages[i] + 24'(b)));
+        flash_write(pages[i], data);
+      end
+    endtask
+
+    function void set_slot(int value, bit good);
+      logic [4:0] pins = ~5'(value);
+      geo_address_pins = pins;
+      geo_parity_pin = good ? ~^pins : ^pins;
+    endfunction
+
+    // settings that a card with the given record kind comes up with
+    function card_settings settings_for(string kind);
+      card_settings settings = new();
+      case (kind)
+        "alt":   settings = new(48'h0200_0000_0520, 32'h0A00_0514, 48'h0200_0000_0521, 32'h0A00_0515, 32'd10000);
+        "blank", "bad_crc": settings.derive(FLASH_UIDS[flash_select], slot, parity_good);
+        default: ;
+      endcase
+      return settings;
+    endfunction
+
+    // Flash part, slot pins and parameter record before the board reset ends
+    task setup_flash();
+      int part;
+      if (!$value$plusargs("flash_part=%d", part)) part = 0;
+      if (!$value$plusargs("slot=%d", slot)) slot = 5;
+      if (!$value$plusargs("flash_record=%s", record_kind)) record_kind = "default";
+      parity_good = !$test$plusargs("geo_parity_bad");
+      flash_select = part;
+      set_slot(slot, parity_good);
+      flash_put_golden();
+      power_up_settings = settings_for(record_kind);
+      case (record_kind)
+        "default", "alt": flash_put_record(power_up_settings);
+        "blank":          flash_erase(PARAMETER_BASE, 4096);
+        "bad_crc": begin
+          logic [31:0] words[$];
+          power_up_settings.record(words);
+          words[9] ^= 32'h0000_0001;
+          flash_erase(PARAMETER_BASE, 4096);
+          flash_write_words(PARAMETER_BASE, words);
+        end
+        default: flag($sformatf("unknown flash record %s", record_kind));
+      endcase
+      expect_addresses(power_up_settings);
+    endtask
+
+    // addresses that the host uses and that the replies must carry
+    function void expect_addresses(card_settings settings);
+      for (int p = 0; p < PORTS; p++) begin
+        card_mac[p] = settings.mac[p];
+        card_ip[p] = settings.ip[p];
+        resolved[p] = 0;
+      end
+    endfunction
+
+    // The settings load ends with settings_ready, and the addresses reach
+    // the MACs within 1 us after it.
+    task wait_settings(realtime since, realtime limit = 4ms);
+      realtime start = $realtime;
+`ifdef CARD_NO_PROBES
+      #(200us);
+`else
+      while (settings_ready_rise < since && $realtime - start < limit) #(1us);
+      if (settings_ready_rise < since) flag($sformatf("settings load not ended %0.0f us after the reset", limit / 1us));
+`endif
+      #(2us);
+    endtask
+
     task start_card();
       bit ok;
       tb_reset_n = 1'b0;
+      #(100ns);
+      setup_flash();
       #(2us);
       tb_reset_n = 1'b1;
       #(20us);
       for (int s = 0; s < SRAMS; s++) sram_armed[s] = 1;
       wait_links_ready();
+      wait_settings(0.0);
+`ifndef CARD_NO_PROBES
+      $display("%t settings loaded %0.1f us after the register-domain reset", $realtime,
+               (settings_ready_rise - register_released) / 1us);
+`endif
       page_check_on = 1;
       for (int p = 0; p < PORTS; p++) begin
         arp_resolve(p, ok);

@@ -1772,6 +1772,604 @@
     endtask
 
     // ==========================================================================
+    // Configuration flash
+    // ==========================================================================
+
+    // Every message of these cases is checked by the bench, and the flash
+    // rules of the reference set the access that must be refused.
+    task access(int port, bit write, logic [15:0] addresses[$], logic [31:0] values[$],
+                output message item);
+      item = register_access(port, write, addresses, values);
+      wait_reply(item);
+    endtask
+
+    task read_many(int port, logic [15:0] addresses[$], output logic [31:0] values[$]);
+      message item;
+      access(port, 0, addresses, '{}, item);
+      values = item.read_values;
+      while (values.size() < addresses.size()) values.push_back(32'hFFFF_FFFF);
+    endtask
+
+    function void check_source(message item, string where);
+      if (!item.answered) return;
+      if (item.reply_mac != card_mac[item.port] || item.reply_ip != card_ip[item.port])
+        flag($sformatf("%s: port %0d reply from %012h %08h, expected %012h %08h", where, item.port,
+                       item.reply_mac, item.reply_ip, card_mac[item.port], card_ip[item.port]));
+    endfunction
+
+    // Register-domain reset forced at its synchronizer input, as in
+    // reset_register
+    task register_reset(output realtime start);
+      start = $realtime;
+      register_reset_forced = 1;
+      #(1us);
+      register_reset_forced = 0;
+      while (register_released < start && $realtime - start < 20us) #(100ns);
+      if (register_released < start) flag("register-domain reset not seen at the probe");
+      flash.reset();
+    endtask
+
+    task flash_wait_idle(int port, realtime limit, output logic [31:0] status);
+      realtime start = $realtime;
+      read_register(port, REG_FLASH_STATUS, status);
+      while (status[FS_BUSY] && $realtime - start < limit) begin
+        #(5us);
+        read_register(port, REG_FLASH_STATUS, status);
+      end
+      if (status[FS_BUSY]) flag($sformatf("flash unit still busy %0.0f us after its command", limit / 1us));
+      else flash.busy = 0;
+    endtask
+
+    // FLASH_STATUS after a command that must have ended normally
+    task flash_command(int port, logic [15:0] addresses[$], logic [31:0] values[$], realtime limit,
+                       string what);
+      message      item;
+      logic [31:0] status;
+      access(port, 1, addresses, values, item);
+      if (item.refused_at >= 0) flag($sformatf("%s: the rules refuse access %0d", what, item.refused_at));
+      flash_wait_idle(port, limit, status);
+      if (!status[FS_NORMAL_END] || status[FS_TIMED_OUT])
+        flag($sformatf("%s: FLASH_STATUS %08h, not ended normally", what, status));
+    endtask
+
+    task check_settings(int port, card_settings want, bit from_flash, string where);
+      logic [15:0] addresses[$] = '{REG_PORT0_MAC_HIGH, REG_PORT0_MAC_LOW, REG_PORT0_IP, REG_PORT1_MAC_HIGH,
+                                     REG_PORT1_MAC_LOW, REG_PORT1_IP, REG_AGE_OUT_LIMIT, REG_FLASH_STATUS};
+      logic [31:0] values[$];
+      message      item;
+      access(port, 0, addresses, '{}, item);
+      check_source(item, where);
+      values = item.read_values;
+      if (values.size() != addresses.size()) return;
+      if ({values[0][15:0], values[1]} != want.mac[0] || values[2] != want.ip[0] ||
+          {values[3][15:0], values[4]} != want.mac[1] || values[5] != want.ip[1] || values[6] != want.age_limit)
+        flag($sformatf("%s: registers hold port 0 %04h%08h %08h, port 1 %04h%08h %08h, age limit %0d, expected %s",
+                       where, values[0][15:0], values[1], values[2], values[3][15:0], values[4], values[5],
+                       values[6], want.describe()));
+      if (!values[7][FS_LOADED]) flag($sformatf("%s: FLASH_STATUS %08h, settings not loaded", where, values[7]));
+      if (values[7][FS_FROM_FLASH] != from_flash)
+        flag($sformatf("%s: FLASH_STATUS %08h, bit 28 should be %0d", where, values[7], from_flash));
+      if (values[7][FS_PARITY_GOOD] != parity_good)
+        flag($sformatf("%s: FLASH_STATUS %08h, bit 27 should be %0d", where, values[7], parity_good));
+      if (values[7][FS_CAPACITY] || values[7][FS_TIMED_OUT])
+        flag($sformatf("%s: FLASH_STATUS %08h, capacity or time-out bit set", where, values[7]));
+    endtask
+
+    // Register-domain reset with a new parameter sector. An ARP request to
+    // the old address during the load stays unanswered and is counted in
+    // IP_DROPS, a management read sent then waits and is answered from the
+    // new address, and the ARP reply after the load carries the new MAC.
+    task reload_settings(card_settings want, bit from_flash, string where);
+      realtime     start;
+      message      held;
+      logic [31:0] drops;
+      bit          ok;
+      register_reset(start);
+      if (settings_ready_level) flag($sformatf("%s: settings ready right after the reset", where));
+      send_arp_request(0);
+      held = register_read(1, '{REG_CARD_ID});
+      #(3us);
+      if (settings_ready_level) flag($sformatf("%s: load ended before the ARP request had arrived", where));
+      expect_addresses(want);
+      wait_settings(start);
+      $display("%t %s: settings loaded %0.1f us after the reset release", $realtime, where,
+               (settings_ready_rise - register_released) / 1us);
+      if (settings_ready_rise - register_released > 100us)
+        flag($sformatf("%s: load took %0.1f us with a ready flash", where, (settings_ready_rise - register_released) / 1us));
+      wait_reply(held);
+      check_source(held, {where, ", read held through the load"});
+      if (resolved[0]) flag($sformatf("%s: ARP request answered during the load", where));
+      read_register(0, port_register(0, PREG_IP_DROPS), drops);
+      if (drops != 1) flag($sformatf("%s: port 0 IP_DROPS %0d after an ARP request during the load, 1 expected", where, drops));
+      for (int p = 0; p < PORTS; p++) begin
+        arp_resolve(p, ok);
+        icmp_echo(p, ok);
+      end
+      check_settings(0, want, from_flash, where);
+    endtask
+
+    task check_identity(string where);
+      logic [31:0] values[$];
+      logic [63:0] uid = FLASH_UIDS[flash_select];
+      read_many(0, '{REG_FLASH_ID, REG_FLASH_UID_HIGH, REG_FLASH_UID_LOW, REG_SLOT}, values);
+      if (values[0][23:0] != FLASH_JEDEC_ID) flag($sformatf("%s: FLASH_ID %08h", where, values[0]));
+      if ({values[1], values[2]} != uid)
+        flag($sformatf("%s: unique ID %08h%08h, part has %016h", where, values[1], values[2], uid));
+      if (values[3][4:0] != 5'(slot) || values[3][5] != geo_parity_pin || values[3][8] != parity_good)
+        flag($sformatf("%s: SLOT %08h, slot %0d parity pin %0d good %0d", where, values[3], slot,
+                       geo_parity_pin, parity_good));
+    endtask
+
+    // settings of the record at power-up and after a register-domain reset
+    task case_settings_load();
+      card_settings second = new(48'h0200_0000_0630, 32'h0A00_061E, 48'h0200_0000_0631, 32'h0A00_061F, 32'd5000);
+      card_settings first = settings_for(record_kind);
+      check_identity("power-up");
+      check_settings(0, first, record_kind == "default" || record_kind == "alt", "power-up");
+      check_settings(1, first, record_kind == "default" || record_kind == "alt", "power-up, port 1");
+
+      // the record replaces a written age limit
+      write_register(1, REG_AGE_OUT_LIMIT, 32'd77);
+      flash_put_record(second);
+      reload_settings(second, 1, "second record");
+
+      flash_put_record(power_up_settings);
+      reload_settings(power_up_settings, record_kind == "default" || record_kind == "alt", "first record again");
+    endtask
+
+    // Blank and corrupt records give the addresses derived from the unique ID
+    // and the slot, with the default age limit.
+    task case_settings_derived();
+      card_settings derived = new();
+      card_settings other = new();
+      card_settings record = new();
+      logic [31:0]  words[$];
+      derived.derive(FLASH_UIDS[flash_select], slot, parity_good);
+      $display("%t derived from unique ID %016h, slot %0d, parity good %0d: %s", $realtime,
+               FLASH_UIDS[flash_select], slot, parity_good, derived.describe());
+
+      // the other run of this case, part 1 at slot 12 with bad parity
+      if (flash_select == 0) other.derive(FLASH_UIDS[1], 12, 0);
+      else other.derive(FLASH_UIDS[0], 5, 1);
+      for (int p = 0; p < PORTS; p++)
+        if (derived.mac[p] == other.mac[p] || derived.ip[p] == other.ip[p])
+          flag($sformatf("port %0d: derived address equal to that of the other setting", p));
+
+      if (record_kind != "blank" && record_kind != "bad_crc")
+        flag("settings_derived needs +flash_record=blank or bad_crc");
+      check_identity("power-up");
+      check_settings(0, derived, 0, "power-up");
+      check_settings(1, derived, 0, "power-up, port 1");
+
+      // a good record, then corrupt ones with an age limit that must not load
+      reload_settings_from(record, 1, "good record");
+      record.age_limit = 32'd1234;
+      record.record(words);
+      words[9] ^= 32'h8000_0000;
+      flash_write_words(PARAMETER_BASE, words);
+      reload_settings(derived, 0, "record with a bad CRC");
+      record.record(words);
+      words[0] = 32'h524F_4254;
+      flash_write_words(PARAMETER_BASE, words);
+      reload_settings(derived, 0, "record with a bad marker");
+      record.record(words);
+      words[1] = 32'd2;
+      flash_erase(PARAMETER_BASE, 4096);
+      flash_write_words(PARAMETER_BASE, words);
+      reload_settings(derived, 0, "record of another version");
+      flash_erase(PARAMETER_BASE, 4096);
+    endtask
+
+    task reload_settings_from(card_settings settings, bit from_flash, string where);
+      flash_put_record(settings);
+      reload_settings(settings, from_flash, where);
+    endtask
+
+    // store of written settings, then a reset and a load command
+    task case_settings_store();
+      card_settings stored = new(48'h0200_0000_0740, 32'h0A00_0728, 48'h0200_0000_0741, 32'h0A00_0729, 32'd20000);
+      logic [31:0]  words[$];
+      logic [7:0]   data[$];
+      logic [31:0]  value;
+      message       item;
+      realtime      start;
+      bit           ok;
+
+      // each port's addresses written through the other port
+      access(1, 1, '{REG_PORT0_MAC_HIGH, REG_PORT0_MAC_LOW, REG_PORT0_IP},
+             '{32'(stored.mac[0][47:32]), stored.mac[0][31:0], stored.ip[0]}, item);
+      #(5us);
+      card_mac[0] = stored.mac[0];
+      card_ip[0] = stored.ip[0];
+      resolved[0] = 0;
+      access(0, 1, '{REG_PORT1_MAC_HIGH, REG_PORT1_MAC_LOW, REG_PORT1_IP, REG_AGE_OUT_LIMIT},
+             '{32'(stored.mac[1][47:32]), stored.mac[1][31:0], stored.ip[1], stored.age_limit}, item);
+      #(5us);
+      expect_addresses(stored);
+      for (int p = 0; p < PORTS; p++) arp_resolve(p, ok);
+
+      flash_command(0, '{REG_FLASH_COMMAND}, '{FLASH_STORE}, 2ms, "store");
+      stored.record(words);
+      flash_read(PARAMETER_BASE, 40, data);
+      for (int i = 0; i < 10; i++)
+        if ({data[4 * i], data[4 * i + 1], data[4 * i + 2], data[4 * i + 3]} != words[i])
+          flag($sformatf("record word %0d is %02h%02h%02h%02h, expected %08h", i, data[4 * i], data[4 * i + 1],
+                         data[4 * i + 2], data[4 * i + 3], words[i]));
+
+      // written and not stored, so the reset loads the stored value
+      write_register(0, REG_AGE_OUT_LIMIT, 32'd3);
+      reload_settings(stored, 1, "after the store");
+
+      // load command: the age limit written before it is replaced
+      write_register(0, REG_AGE_OUT_LIMIT, 32'd4);
+      flash_command(1, '{REG_FLASH_COMMAND}, '{FLASH_LOAD}, 1ms, "load");
+      check_settings(0, stored, 1, "after the load command");
+
+      flash_put_record(power_up_settings);
+      reload_settings(power_up_settings, 1, "first record again");
+    endtask
+
+    // pages and records outside the update slot are never changed
+    function void check_outside_update(logic [7:0] earlier [int unsigned], logic [7:0] later [int unsigned],
+                                       string where);
+      int changed = 0;
+      foreach (earlier[a])
+        if (!(a >= UPDATE_FIRST && a <= UPDATE_LAST) && (!later.exists(a) || later[a] != earlier[a])) changed++;
+      foreach (later[a])
+        if (!(a >= UPDATE_FIRST && a <= UPDATE_LAST) && !earlier.exists(a)) changed++;
+      if (changed != 0) flag($sformatf("%s: %0d flash bytes outside the update slot changed", where, changed));
+    endfunction
+
+    // program and erase of the golden image, parameter sector and reserved
+    // block refused with status 6, nothing sent to the flash
+    task case_flash_refused();
+      logic [7:0]  earlier [int unsigned];
+      logic [7:0]  later [int unsigned];
+      logic [31:0] values[$];
+      logic [31:0] words[$];
+      logic [15:0] buffer[$];
+      logic [31:0] refused_before;
+      logic [31:0] refused_after;
+      logic [31:0] status;
+      int          refusals;
+      int          programs = flash_programs;
+      int          erases = flash_sector_erases + flash_block_erases;
+      message      item;
+      logic [23:0] targets[$]  = '{GOLDEN_FIRST, 24'h3F_0000, 24'h3F_FF00, PARAMETER_BASE, RESERVED_FIRST,
+                                   24'hFF_FF00, 24'h40_0080, 24'h40_0800, 24'h80_0000};
+      logic [31:0] commands[$] = '{FLASH_ERASE_BLOCK, FLASH_ERASE_SECTOR, FLASH_PROGRAM_PAGE, FLASH_ERASE_SECTOR,
+                                   FLASH_ERASE_BLOCK, FLASH_PROGRAM_PAGE, FLASH_PROGRAM_PAGE, FLASH_ERASE_BLOCK,
+                                   FLASH_ERASE_SECTOR};
+
+      flash_take_snapshot(earlier);
+      read_register(0, REG_FLASH_REFUSED, refused_before);
+
+      // a full buffer, so that only the address refuses the programs
+      for (int i = 0; i < 64; i++) begin
+        buffer.push_back(REG_FLASH_BUFFER + 16'(i));
+        words.push_back(32'hC0DE_0000 + 32'(i));
+      end
+      access(1, 1, buffer, words, item);
+
+      foreach (targets[i]) begin
+        access(i % 2, 1, '{REG_FLASH_ADDRESS, REG_FLASH_COMMAND}, '{32'(targets[i]), commands[i]}, item);
+        if (item.refused_at != 1)
+          flag($sformatf("rules do not refuse command %0d at %06h", commands[i], targets[i]));
+        if (item.answered && item.status == ST_REFUSED) refusals++;
+        read_register(i % 2, REG_FLASH_STATUS, status);
+        if (!status[FS_REFUSED] || status[FS_BUSY])
+          flag($sformatf("FLASH_STATUS %08h after command %0d at %06h refused", status, commands[i], targets[i]));
+      end
+
+      // unknown command, and a refusal that ends a message before its last write
+      access(0, 1, '{REG_FLASH_COMMAND}, '{32'd9}, item);
+      if (item.answered && item.status == ST_REFUSED) refusals++;
+      access(1, 1, '{REG_AGE_OUT_LIMIT, REG_FLASH_ADDRESS, REG_FLASH_COMMAND, REG_AGE_OUT_LIMIT},
+             '{32'd11, 32'(GOLDEN_FIRST), FLASH_ERASE_SECTOR, 32'd12}, item);
+      if (item.answered && item.status == ST_REFUSED) refusals++;
+      read_register(0, REG_AGE_OUT_LIMIT, status);
+      if (status != 32'd11)
+        flag($sformatf("AGE_OUT_LIMIT %0d, 11 written before the refused access and 12 after it", status));
+      write_register(0, REG_AGE_OUT_LIMIT, 32'd0);
+
+      read_register(0, REG_FLASH_REFUSED, refused_after);
+      if (refused_after - refused_before != 32'(targets.size() + 2))
+        flag($sformatf("FLASH_REFUSED rose by %0d, %0d refused", refused_after - refused_before, targets.size() + 2));
+      if (refusals != targets.size() + 2) flag($sformatf("%0d status-6 replies, %0d expected", refusals, targets.size() + 2));
+      #(10us);
+      flash_take_snapshot(later);
+      check_outside_update(earlier, later, "refused commands");
+      if (flash_programs != programs || flash_sector_erases + flash_block_erases != erases)
+        flag("a program or erase reached the flash");
+      if (earlier.size() != later.size()) flag("flash contents changed");
+      register_reset_and_wait();
+    endtask
+
+    task register_reset_and_wait();
+      realtime start;
+      register_reset(start);
+      wait_settings(start);
+    endtask
+
+    // reload refused without its key, and pulsed 1 ms after a keyed write
+    task case_flash_reload();
+      logic [31:0] refused_before;
+      logic [31:0] refused_after;
+      logic [31:0] status;
+      int          falls = reload_falls.size();
+      realtime     fall;
+      realtime     width;
+      message      item;
+      message      keyed;
+
+      read_register(0, REG_FLASH_REFUSED, refused_before);
+      access(0, 1, '{REG_RELOAD}, '{32'd1}, item);
+      access(1, 1, '{REG_RELOAD_KEY, REG_AGE_OUT_LIMIT, REG_RELOAD}, '{RELOAD_KEY, 32'd0, 32'd1}, item);
+      access(0, 1, '{REG_RELOAD_KEY}, '{RELOAD_KEY}, item);
+      access(0, 1, '{REG_RELOAD}, '{32'd1}, item);
+      access(1, 1, '{REG_RELOAD_KEY, REG_RELOAD}, '{RELOAD_KEY ^ 32'h1, 32'd1}, item);
+
+      // a reload is refused while a command runs
+      access(0, 1, '{REG_FLASH_ADDRESS, REG_FLASH_COMMAND}, '{32'(UPDATE_FIRST), FLASH_ERASE_SECTOR}, item);
+      access(1, 1, '{REG_RELOAD_KEY, REG_RELOAD}, '{RELOAD_KEY, 32'd1}, item);
+      flash_wait_idle(0, 1ms, status);
+
+      read_register(0, REG_FLASH_REFUSED, refused_after);
+      if (refused_after - refused_before != 32'd5) flag($sformatf("FLASH_REFUSED rose by %0d, 5 reloads refused", refused_after - refused_before));
+      if (reload_falls.size() != falls) flag("reload pin low after a refused reload");
+
+      // keyed
+      access(1, 1, '{REG_RELOAD_KEY, REG_RELOAD}, '{RELOAD_KEY, 32'd1}, keyed);
+      read_register(0, REG_FLASH_STATUS, status);
+      if (!status[FS_RELOAD] || !status[FS_BUSY]) flag($sformatf("FLASH_STATUS %08h while the reload waits", status));
+      access(0, 1, '{REG_FLASH_ADDRESS, REG_FLASH_LENGTH, REG_FLASH_COMMAND}, '{32'(UPDATE_FIRST), 32'd4, FLASH_CRC_COMMAND}, item);
+      access(1, 0, '{REG_FLASH_STATUS, REG_FLASH_BUFFER}, '{}, item);
+      while (reload_falls.size() == falls && $realtime - keyed.t_sent < 1.2ms) #(1us);
+      if (reload_falls.size() == falls) begin
+        flag("no reload pulse 1.2 ms after a keyed RELOAD");
+        return;
+      end
+      fall = reload_falls[falls];
+      while (reload_rises.size() <= falls && $realtime - fall < 50us) #(1us);
+      width = reload_rises.size() > falls ? reload_rises[falls] - fall : -1.0;
+      $display("%t reload pin low %0.2f us after the reply, for %0.3f us", $realtime, (fall - keyed.t_reply) / 1us,
+               width / 1us);
+      if (fall - keyed.t_sent < 1ms || fall - keyed.t_reply > 1ms + 20us)
+        flag($sformatf("reload pulse %0.2f us after the request, %0.2f us after its reply, 1 ms expected",
+                       (fall - keyed.t_sent) / 1us, (fall - keyed.t_reply) / 1us));
+      if (width < 9.9us || width > 10.1us) flag($sformatf("reload pulse of %0.3f us, 10 us expected", width / 1us));
+      #(2us);
+      flash.reload_armed = 0;
+      read_register(0, REG_FLASH_STATUS, status);
+      if (status[FS_RELOAD] || status[FS_BUSY]) flag($sformatf("FLASH_STATUS %08h after the reload pulse", status));
+    endtask
+
+    // image written, read back and checked by CRC as the host procedure does
+    task case_image_update();
+      int          length = 640;
+      int          pages = (length + 255) / 256;
+      logic [7:0]  image[$];
+      logic [7:0]  padded[$];
+      logic [7:0]  earlier [int unsigned];
+      logic [7:0]  later [int unsigned];
+      logic [31:0] status;
+      logic [31:0] crc;
+      logic [31:0] values[$];
+      logic [15:0] buffer[$];
+      message      item;
+      int          differ;
+
+      for (int i = 0; i < length; i++) image.push_back(8'($urandom()));
+      padded = image;
+      while (padded.size() < 256 * pages) padded.push_back(8'hFF);
+      for (int i = 0; i < 64; i++) buffer.push_back(REG_FLASH_BUFFER + 16'(i));
+      flash_take_snapshot(earlier);
+
+      // steps 1 and 2, one block covers the image
+      flash_wait_idle(0, 10us, status);
+      flash_command(0, '{REG_FLASH_ADDRESS, REG_FLASH_COMMAND}, '{32'(UPDATE_FIRST), FLASH_ERASE_BLOCK}, 3ms, "block erase");
+
+      // a program needs all 64 words, a read page no words waiting
+      access(1, 1, buffer[0:9], '{32'h1234_5678, 32'h1234_5679, 32'h1234_567A, 32'h1234_567B, 32'h1234_567C,
+                                  32'h1234_567D, 32'h1234_567E, 32'h1234_567F, 32'h1234_5680, 32'h1234_5681}, item);
+      access(1, 1, '{REG_FLASH_ADDRESS, REG_FLASH_COMMAND}, '{32'(UPDATE_FIRST), FLASH_PROGRAM_PAGE}, item);
+      access(1, 1, '{REG_FLASH_ADDRESS, REG_FLASH_COMMAND}, '{32'(UPDATE_FIRST), FLASH_READ_PAGE}, item);
+
+      // step 3
+      for (int page = 0; page < pages; page++) begin
+        logic [31:0] words[$];
+        for (int w = 0; w < 64; w++)
+          words.push_back({padded[256 * page + 4 * w], padded[256 * page + 4 * w + 1],
+                           padded[256 * page + 4 * w + 2], padded[256 * page + 4 * w + 3]});
+        access(page % 2, 1, buffer, words, item);
+        flash_command(page % 2, '{REG_FLASH_ADDRESS, REG_FLASH_COMMAND},
+                      '{32'(UPDATE_FIRST) + 32'(256 * page), FLASH_PROGRAM_PAGE}, 1ms, "page program");
+      end
+
+      // step 4, CRC and read-back, with accesses refused while a command runs
+      flash_command(0, '{REG_FLASH_ADDRESS, REG_FLASH_LENGTH, REG_FLASH_COMMAND},
+                    '{32'(UPDATE_FIRST), 32'(length), FLASH_CRC_COMMAND}, 2ms, "CRC");
+      read_register(0, REG_FLASH_CRC, crc);
+      $display("%t image CRC %08h, testbench %08h", $realtime, crc, flash_crc(image));
+      if (crc != flash_crc(image)) flag($sformatf("FLASH_CRC %08h, image CRC-32 %08h", crc, flash_crc(image)));
+      for (int page = 0; page < pages; page++) begin
+        access(1, 1, '{REG_FLASH_ADDRESS, REG_FLASH_COMMAND}, '{32'(UPDATE_FIRST) + 32'(256 * page), FLASH_READ_PAGE}, item);
+        if (page == 0) begin
+          access(0, 0, '{REG_FLASH_STATUS, REG_FLASH_BUFFER}, '{}, item);
+          access(0, 1, '{REG_FLASH_COMMAND}, '{FLASH_CRC_COMMAND}, item);
+          access(0, 1, '{REG_FLASH_ADDRESS}, '{32'h0}, item);
+        end
+        flash_wait_idle(1, 1ms, status);
+        read_many(page % 2, buffer, values);
+        differ = 0;
+        foreach (values[w])
+          if (values[w] != {padded[256 * page + 4 * w], padded[256 * page + 4 * w + 1],
+                            padded[256 * page + 4 * w + 2], padded[256 * page + 4 * w + 3]}) differ++;
+        if (differ != 0) flag($sformatf("page %0d read back with %0d words differing", page, differ));
+      end
+
+      flash_take_snapshot(later);
+      check_outside_update(earlier, later, "image update");
+      differ = 0;
+      for (int i = 0; i < 65536; i++) begin
+        logic [7:0] want = i < padded.size() ? padded[i] : 8'hFF;
+        logic [7:0] have = later.exists(UPDATE_FIRST + i) ? later[UPDATE_FIRST + i] : 8'hFF;
+        if (want != have) differ++;
+      end
+      if (differ != 0) flag($sformatf("update block holds %0d bytes other than the image", differ));
+    endtask
+
+    // register-domain resets in the middle of a page program and of a block
+    // erase leave the golden image and the records unchanged
+    task case_update_cut();
+      logic [7:0]  earlier [int unsigned];
+      logic [7:0]  later [int unsigned];
+      logic [31:0] status;
+      logic [31:0] words[$];
+      logic [15:0] buffer[$];
+      logic [31:0] value;
+      logic [31:0] base = next_base();
+      int          cuts;
+      int          programs;
+      logic [7:0]  golden[$];
+      message      item;
+      realtime     start;
+      realtime     erase_end;
+      fragment     sent[$];
+      bit          ok;
+
+      for (int i = 0; i < 64; i++) begin
+        buffer.push_back(REG_FLASH_BUFFER + 16'(i));
+        words.push_back(32'h0F0F_0000 + 32'(i));
+      end
+      flash_take_snapshot(earlier);
+      flash_command(0, '{REG_FLASH_ADDRESS, REG_FLASH_COMMAND}, '{32'h41_0000, FLASH_ERASE_BLOCK}, 3ms, "block erase");
+
+      // page program cut about 50 us into its 166 us transfer
+      access(0, 1, buffer, words, item);
+      cuts = flash_cut_commands;
+      programs = flash_programs;
+      flash_allow_cut = 1;
+      access(1, 1, '{REG_FLASH_ADDRESS, REG_FLASH_COMMAND}, '{32'h41_0000, FLASH_PROGRAM_PAGE}, item);
+      #(50us);
+      register_reset(start);
+      wait_settings(start);
+      #(1us);
+      flash_allow_cut = 0;
+      // A deselect on a byte boundary programs the bytes sent, any other cuts
+      // the program.
+      if (flash_cut_commands - cuts + flash_programs - programs != 1)
+        flag($sformatf("reset during the page program: %0d cut and %0d partial programs at the flash, 1 expected",
+                       flash_cut_commands - cuts, flash_programs - programs));
+      else if (flash_cut_commands != cuts) $display("%t page program cut by the reset", $realtime);
+      else $display("%t page program ended on a byte boundary by the reset", $realtime);
+      read_register(0, REG_FLASH_STATUS, status);
+      if (status[FS_NORMAL_END] || status[FS_BUSY] || !status[FS_LOADED])
+        flag($sformatf("FLASH_STATUS %08h after a reset during a page program", status));
+
+      // block erase cut after its command, so the load waits for the flash
+      access(1, 1, '{REG_FLASH_ADDRESS, REG_FLASH_COMMAND}, '{32'h42_0000, FLASH_ERASE_BLOCK}, item);
+      #(20us);
+      if (!flash_busy) flag("flash not erasing 20 us after a block erase command");
+      register_reset(start);
+      while (flash_busy && $realtime - start < 1ms) #(100ns);
+      erase_end = $realtime;
+      wait_settings(start);
+      $display("%t load after a reset during a block erase ended %0.1f us after the erase", $realtime,
+               (settings_ready_rise - erase_end) / 1us);
+      if (settings_ready_rise < erase_end) flag("settings load ended while the flash was erasing");
+      read_register(1, REG_FLASH_STATUS, status);
+      if (status[FS_NORMAL_END] || status[FS_BUSY] || !status[FS_LOADED] || !status[FS_FROM_FLASH])
+        flag($sformatf("FLASH_STATUS %08h after a reset during a block erase", status));
+
+      flash_take_snapshot(later);
+      check_outside_update(earlier, later, "cut update");
+      check_settings(0, power_up_settings, 1, "after the cut update");
+
+      // first golden page read back through the card by its CRC
+      golden.delete();
+      for (int b = 0; b < 256; b++) golden.push_back(golden_byte(GOLDEN_FIRST + 24'(b)));
+      flash_command(1, '{REG_FLASH_ADDRESS, REG_FLASH_LENGTH, REG_FLASH_COMMAND},
+                    '{32'(GOLDEN_FIRST), 32'd256, FLASH_CRC_COMMAND}, 1ms, "golden CRC");
+      read_register(1, REG_FLASH_CRC, value);
+      if (value != flash_crc(golden)) flag($sformatf("golden page CRC %08h, expected %08h", value, flash_crc(golden)));
+
+      // the card still answers
+      for (int p = 0; p < PORTS; p++) begin
+        read_register(p, REG_CARD_ID, value);
+        if (value != CARD_ID) flag($sformatf("port %0d: CARD_ID %08h after the cut update", p, value));
+        arp_resolve(p, ok);
+        icmp_echo(p, ok);
+      end
+      for (int l = 0; l < LINKS; l++) sent.push_back(make(l, base + l, 60));
+      foreach (sent[i]) send(sent[i]);
+      wait_stored();
+      get_every(sent);
+      wait_all_replies();
+      clear_everything();
+    endtask
+
+    // Register-domain reset released with a management message of each port
+    // at the read side of its management FIFO
+    task case_register_first();
+      message      reads [PORTS];
+      message      write_item;
+      realtime     start;
+      int          hits [PORTS];
+      int          misses [PORTS];
+      logic [31:0] value;
+
+      for (int round = 0; round < 2; round++) begin
+        start = $realtime;
+        register_reset_forced = 1;
+        #(200ns);
+        for (int p = 0; p < PORTS; p++) begin
+          logic [15:0] addresses[$] = '{REG_CARD_ID, REG_FLASH_STATUS, p == 0 ? REG_PORT0_IP : REG_PORT1_IP};
+          if (round == 1 && p == 1) write_item = register_write(1, REG_AGE_OUT_LIMIT, 32'h0000_1234);
+          else reads[p] = register_access(p, 0, addresses);
+        end
+        while (!(mgmt_valid_level[0] && mgmt_valid_level[1]) && $realtime - start < 20us) #(100ns);
+        if (!(mgmt_valid_level[0] && mgmt_valid_level[1])) flag("management messages not at their FIFO outputs");
+        for (int p = 0; p < PORTS; p++) begin
+          hits[p] = mgmt_first_hits[p];
+          misses[p] = mgmt_first_misses[p];
+          mgmt_first_armed[p] = 1;
+        end
+        register_reset_forced = 0;
+        flash.reset();
+        while (register_released < start && $realtime - start < 40us) #(100ns);
+        #(1us);
+        for (int p = 0; p < PORTS; p++) begin
+          if (mgmt_first_armed[p]) begin
+            flag($sformatf("port %0d: register reset release not seen", p));
+            mgmt_first_armed[p] = 0;
+          end
+          if (mgmt_first_hits[p] != hits[p] + 1 || mgmt_first_misses[p] != misses[p])
+            flag($sformatf("round %0d port %0d: no management word on the first edge after the register reset", round, p));
+        end
+        wait_settings(start);
+        for (int p = 0; p < PORTS; p++) begin
+          if (round == 1 && p == 1) begin
+            wait_reply(write_item);
+            continue;
+          end
+          wait_reply(reads[p]);
+          if (reads[p].answered && reads[p].read_values.size() == 3) begin
+            if (reads[p].read_values[0] != CARD_ID || !reads[p].read_values[1][FS_LOADED] ||
+                reads[p].read_values[2] != power_up_settings.ip[p])
+              flag($sformatf("round %0d port %0d: read after the reset gave %08h %08h %08h", round, p,
+                             reads[p].read_values[0], reads[p].read_values[1], reads[p].read_values[2]));
+            if (reads[p].t_reply < settings_ready_rise)
+              flag($sformatf("round %0d port %0d: answered before the settings load ended", round, p));
+          end
+        end
+      end
+      read_register(0, REG_AGE_OUT_LIMIT, value);
+      if (value != 32'h0000_1234) flag($sformatf("AGE_OUT_LIMIT %08h after a write on the first edge", value));
+      write_register(0, REG_AGE_OUT_LIMIT, 32'd0);
+    endtask
+
+    // ==========================================================================
     // Case selection
     // ==========================================================================
     task run_named_case(string name, output bit known);
@@ -1810,6 +2408,14 @@
         "sram_window":      case_sram_window();
         "late_parity":      case_late_parity();
         "phy_management":   case_phy_management();
+        "settings_load":    case_settings_load();
+        "settings_derived": case_settings_derived();
+        "settings_store":   case_settings_store();
+        "flash_refused":    case_flash_refused();
+        "flash_reload":     case_flash_reload();
+        "image_update":     case_image_update();
+        "update_cut":       case_update_cut();
+        "register_first":   case_register_first();
         default:            known = 0;
       endcase
     endtask

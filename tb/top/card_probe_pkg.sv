@@ -52,4 +52,56 @@ package card_probe_pkg;
     if (mdio_errors[port] <= 20) $display("%t mdio %0d: %s", $realtime, port, what);
   endfunction
 
+  // ==========================================================================
+  // Register-domain reset and settings load
+  // ==========================================================================
+  bit      settings_ready_level;
+  realtime settings_ready_rise = -1.0;
+  int      settings_ready_rises;
+
+  // A management word is at the read side of the management FIFO of an armed
+  // port on the first register clock edge after the register-domain reset.
+  bit mgmt_valid_level  [2];
+  bit mgmt_first_armed  [2];
+  int mgmt_first_hits   [2];
+  int mgmt_first_misses [2];
+
+  // ==========================================================================
+  // Configuration flash
+  // ==========================================================================
+  // Slot pins, inverted, and parity pin, odd over all six
+  logic [4:0] geo_address_pins = ~5'd5;
+  logic       geo_parity_pin   = 1'b0;
+
+  // Flash model on the pins, 0 or 1, each with its own unique ID
+  int         flash_select;
+
+  // Requests served by card_tb, because a class cannot reach a module
+  typedef enum int {
+    FLASH_IDLE,
+    FLASH_WRITE,      // flash_bytes from flash_address, 0xFF erases
+    FLASH_READ,       // flash_length bytes from flash_address into flash_bytes
+    FLASH_ERASE,      // flash_length bytes from flash_address
+    FLASH_SNAPSHOT    // every programmed byte into flash_snapshot
+  } flash_request_e;
+
+  flash_request_e flash_request = FLASH_IDLE;
+  logic [23:0]    flash_address;
+  int             flash_length;
+  logic [7:0]     flash_bytes [$];
+  logic [7:0]     flash_snapshot [int unsigned];
+  bit             flash_allow_cut;
+
+  // copies of the model's results
+  int flash_errors;
+  int flash_cut_commands;
+  int flash_programs;
+  int flash_sector_erases;
+  int flash_block_erases;
+  bit flash_busy;
+
+  // reload pin, low edges and high edges
+  realtime reload_falls [$];
+  realtime reload_rises [$];
+
 endpackage

@@ -11,6 +11,9 @@
 `define PROBE_REG_ARST      dut.reg_reset.arst
 `define PROBE_RX_RESET(p)   dut.port[p].mac.rx_rst
 `define PROBE_LINK_RESET(n) dut.link[n].receiver.link_rst_copy[0]
+`define PROBE_REG_CLK       dut.reg_clock
+`define PROBE_MGMT_VALID(p) dut.mgmt_valid[p]
+`define PROBE_SETTINGS_READY dut.settings_ready
 `endif
 
   int page_mismatch_cycles;
@@ -84,6 +87,14 @@
   end
   always @(negedge `PROBE_REG_RESET) card_probe_pkg::register_released = $realtime;
 
+  always @(`PROBE_SETTINGS_READY) begin
+    card_probe_pkg::settings_ready_level = `PROBE_SETTINGS_READY;
+    if (`PROBE_SETTINGS_READY === 1'b1) begin
+      card_probe_pkg::settings_ready_rise = $realtime;
+      card_probe_pkg::settings_ready_rises++;
+    end
+  end
+
   // The register-domain reset is forced at its synchronizer input, so it can
   // start at any point of a message; RESET_CONTROL bit 10 waits for the
   // server to be idle and is tested in the register unit testbench.
@@ -103,6 +114,24 @@
         else card_probe_pkg::rx_first_misses[p]++;
       end
       was_in_reset = `PROBE_RX_RESET(p);
+    end
+  end
+
+  // ==========================================================================
+  // First register clock edge after a register-domain reset
+  // ==========================================================================
+  // The edge is the first one at which the register block samples its reset
+  // low, and the management word must be valid at the FIFO read side then.
+  for (genvar p = 0; p < PORTS; p++) begin : mgmt_first_probes
+    bit was_in_reset;
+    always @(`PROBE_MGMT_VALID(p)) card_probe_pkg::mgmt_valid_level[p] = `PROBE_MGMT_VALID(p);
+    always @(posedge `PROBE_REG_CLK) begin
+      if (was_in_reset && !`PROBE_REG_RESET && card_probe_pkg::mgmt_first_armed[p]) begin
+        if (`PROBE_MGMT_VALID(p) === 1'b1) card_probe_pkg::mgmt_first_hits[p]++;
+        else card_probe_pkg::mgmt_first_misses[p]++;
+        card_probe_pkg::mgmt_first_armed[p] = 0;
+      end
+      was_in_reset = `PROBE_REG_RESET;
     end
   end
 

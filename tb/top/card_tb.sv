@@ -27,13 +27,23 @@ module card_tb;
   wire  [1:0]   phy_mdc;
   wire  [1:0]   phy_mdio;
   wire  [1:0]   phy_reset_n;
+  wire          flash_cs_n;
+  wire          flash_mosi;
+  wire          flash_miso;
+  wire          flash_wp_n;
+  wire          flash_hold_n;
+  wire          flash_reload_n;
+  wire  [4:0]   geo_address_n;
+  wire          geo_parity_n;
 
   card_top dut (
     .clk_ref, .board_reset_n,
     .link_clk, .link_data, .link_bp,
     .sram_clk, .sram_addr, .sram_dq, .sram_ce_n, .sram_we_n,
     .rgmii_rxc, .rgmii_rxd, .rgmii_rx_ctl, .rgmii_txc, .rgmii_txd, .rgmii_tx_ctl,
-    .phy_mdc, .phy_mdio, .phy_reset_n
+    .phy_mdc, .phy_mdio, .phy_reset_n,
+    .flash_cs_n, .flash_mosi, .flash_miso, .flash_wp_n, .flash_hold_n, .flash_reload_n,
+    .geo_address_n, .geo_parity_n
   );
 
   // ==========================================================================
@@ -72,6 +82,90 @@ module card_tb;
   end
 
   assign board_reset_n = tb_reset_n;
+
+  // ==========================================================================
+  // Configuration flash
+  // ==========================================================================
+  // Busy times of the flash are divided by 1000 (page program 0.4 us, sector
+  // erase 45 us, block erase 150 us), so that updates fit the CI time.
+  localparam real FLASH_TIME_SCALE = 1000.0;
+
+  // SCK leaves the device through USRMCLK, which has no port on card_top, so
+  // the flash clock is taken from the flash unit by hierarchical name.
+  // The flattened netlist keeps no such name, so its smoke run has no flash
+  // clock.
+  wire flash_sck;
+`ifdef CARD_NO_PROBES
+  assign flash_sck = 1'b0;
+`else
+  assign flash_sck = dut.flash.spi_sck;
+`endif
+
+  // Two flash parts that differ in unique ID, one of them on the pins
+  wire [1:0] flash_part_miso;
+
+  spi_flash_model #(.TIME_SCALE(FLASH_TIME_SCALE), .UNIQUE_ID(FLASH_UIDS[0])) flash_first (
+    .sck(flash_sck), .cs_n(flash_cs_n || card_probe_pkg::flash_select != 0), .mosi(flash_mosi),
+    .miso(flash_part_miso[0]), .wp_n(flash_wp_n), .hold_n(flash_hold_n)
+  );
+
+  spi_flash_model #(.TIME_SCALE(FLASH_TIME_SCALE), .UNIQUE_ID(FLASH_UIDS[1])) flash_second (
+    .sck(flash_sck), .cs_n(flash_cs_n || card_probe_pkg::flash_select != 1), .mosi(flash_mosi),
+    .miso(flash_part_miso[1]), .wp_n(flash_wp_n), .hold_n(flash_hold_n)
+  );
+
+  assign flash_miso = flash_part_miso[card_probe_pkg::flash_select];
+
+  // PROGRAMN carries its own pull-up on the board
+  pullup reload_pull (flash_reload_n);
+
+  assign geo_address_n = card_probe_pkg::geo_address_pins;
+  assign geo_parity_n  = card_probe_pkg::geo_parity_pin;
+
+  always @(flash_reload_n)
+    if (flash_reload_n === 1'b0) card_probe_pkg::reload_falls.push_back($realtime);
+    else if (card_probe_pkg::reload_falls.size() > card_probe_pkg::reload_rises.size())
+      card_probe_pkg::reload_rises.push_back($realtime);
+
+  // requests of the cases and copies of the model's results
+  task automatic flash_serve();
+    import card_probe_pkg::*;
+    case (flash_request)
+      FLASH_WRITE:
+        foreach (flash_bytes[i])
+          if (flash_select == 0) flash_first.preload_byte(flash_address + 24'(i), flash_bytes[i]);
+          else flash_second.preload_byte(flash_address + 24'(i), flash_bytes[i]);
+      FLASH_READ: begin
+        flash_bytes.delete();
+        for (int i = 0; i < flash_length; i++)
+          flash_bytes.push_back(flash_select == 0 ? flash_first.peek_byte(flash_address + 24'(i))
+                                                  : flash_second.peek_byte(flash_address + 24'(i)));
+      end
+      FLASH_ERASE:
+        if (flash_select == 0) flash_first.erase_range(flash_address, flash_length);
+        else flash_second.erase_range(flash_address, flash_length);
+      FLASH_SNAPSHOT: begin
+        flash_snapshot.delete();
+        if (flash_select == 0) foreach (flash_first.memory[a]) flash_snapshot[a] = flash_first.memory[a];
+        else foreach (flash_second.memory[a]) flash_snapshot[a] = flash_second.memory[a];
+      end
+      default: ;
+    endcase
+    flash_request = FLASH_IDLE;
+  endtask
+
+  always begin
+    #(50ns);
+    if (card_probe_pkg::flash_request != card_probe_pkg::FLASH_IDLE) flash_serve();
+    flash_first.allow_cut  = card_probe_pkg::flash_allow_cut;
+    flash_second.allow_cut = card_probe_pkg::flash_allow_cut;
+    card_probe_pkg::flash_errors        = flash_first.errors + flash_second.errors;
+    card_probe_pkg::flash_cut_commands  = flash_first.cut_commands + flash_second.cut_commands;
+    card_probe_pkg::flash_programs      = flash_first.programs + flash_second.programs;
+    card_probe_pkg::flash_sector_erases = flash_first.sector_erases + flash_second.sector_erases;
+    card_probe_pkg::flash_block_erases  = flash_first.block_erases + flash_second.block_erases;
+    card_probe_pkg::flash_busy          = flash_first.busy || flash_second.busy;
+  end
 
   // ==========================================================================
   // Page accounting

@@ -23,13 +23,20 @@ module card_x_tb;
   wire  [1:0]   phy_mdc;
   wire  [1:0]   phy_mdio;
   wire  [1:0]   phy_reset_n;
+  wire          flash_cs_n;
+  wire          flash_mosi;
+  wire          flash_wp_n;
+  wire          flash_hold_n;
+  wire          flash_reload_n;
 
   card_top dut (
     .clk_ref, .board_reset_n,
     .link_clk, .link_data, .link_bp,
     .sram_clk, .sram_addr, .sram_dq, .sram_ce_n, .sram_we_n,
     .rgmii_rxc, .rgmii_rxd, .rgmii_rx_ctl, .rgmii_txc, .rgmii_txd, .rgmii_tx_ctl,
-    .phy_mdc, .phy_mdio, .phy_reset_n
+    .phy_mdc, .phy_mdio, .phy_reset_n,
+    .flash_cs_n, .flash_mosi, .flash_miso(1'b1), .flash_wp_n, .flash_hold_n, .flash_reload_n,
+    .geo_address_n(5'b11010), .geo_parity_n(1'b0)
   );
 
   pullup dq_pull [107:0] (sram_dq);
@@ -69,9 +76,10 @@ module card_x_tb;
   // ==========================================================================
   int    samples;
   int    unknown;
-  int    unknown_count [10];
-  string names [10] = '{"link_bp", "sram_clk", "sram_addr", "sram_ce_n", "sram_we_n",
-                        "rgmii_txc", "rgmii_txd", "rgmii_tx_ctl", "phy_mdc", "phy_reset_n"};
+  int    unknown_count [12];
+  string names [12] = '{"link_bp", "sram_clk", "sram_addr", "sram_ce_n", "sram_we_n",
+                        "rgmii_txc", "rgmii_txd", "rgmii_tx_ctl", "phy_mdc", "phy_reset_n",
+                        "flash_cs_n", "flash_mosi"};
 
   function automatic void check(int index, logic [127:0] value, int width);
     for (int i = 0; i < width; i++)
@@ -103,8 +111,10 @@ module card_x_tb;
       check(7, 128'(rgmii_tx_ctl), 2);
       check(8, 128'(phy_mdc), 2);
       check(9, 128'(phy_reset_n), 2);
+      check(10, 128'(flash_cs_n), 1);
+      check(11, 128'(flash_mosi), 1);
     end
-    for (int i = 0; i < 10; i++)
+    for (int i = 0; i < 12; i++)
       if (unknown_count[i] != 0) $display("%-14s %0d unknown bit samples", names[i], unknown_count[i]);
     $display("%0d samples, %0d unknown control bits", samples, unknown);
     $display("%0d passed, %0d failed", unknown == 0 ? 1 : 0, unknown == 0 ? 0 : 1);

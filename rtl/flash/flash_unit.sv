@@ -323,7 +323,11 @@ module flash_unit
     else if (data_index < 8'(RECORD_CRC_AT)) record_byte = 8'h00;
     else                                    record_byte = ~crc_state[{~data_index[1:0], 3'b000} +: 8];
 
-  assign write_data = job == COMMAND_STORE ? record_byte : buffer_word[{~data_index[1:0], 3'b000} +: 8];
+  // Read phases shift zeros, so MOSI never carries stale buffer bytes.
+  always_comb
+    if (state != S_PROGRAM)         write_data = 8'h00;
+    else if (job == COMMAND_STORE)  write_data = record_byte;
+    else                            write_data = buffer_word[{~data_index[1:0], 3'b000} +: 8];
 
   // One CRC generator serves the CRC command, the record read and the record
   // program, each over the bytes in flash order.

@@ -554,7 +554,9 @@ Address Name              Type Contents
 0x0008  ORPHAN_RELEASE    WO   Bits 5:0 frees the orphans of each link
 0x0009  ERROR_LOG_ID      RO   Level-1 ID of the entry last popped
 0x000A  ERROR_LOG_AGE     RO   Bits 14:0 age in microseconds of the age
-                               report last popped, else 0
+                               report last popped. For code 13, bit 11
+                               Ethernet port and bits 10:0 word offset.
+                               Else 0
 0x000B  ERROR_LOG_LOST    RO   Entries lost, counter
 0x000C  PHY_CONTROL       RW   Bit p holds PHY p in reset, default 0
 0x000D  MDIO_COMMAND      WO   Starts an MDIO frame: bit 29 port, bit 28
@@ -562,6 +564,9 @@ Address Name              Type Contents
                                15:0 write data
 0x000E  MDIO_STATUS       RO   Bit 31 busy, bit 30 no response to the last
                                read, 15:0 data of the last read
+0x000F  ERROR_LOG_LAST_ID RO   Level-1 ID of the last fragment merged into
+                               the entry last popped, equal to ERROR_LOG_ID
+                               for a single entry
 0x0010  PORT0_MAC_HIGH    RW   MAC address bits 47:32, default 0x0200
 0x0011  PORT0_MAC_LOW     RW   MAC address bits 31:0, default 0x00000010
 0x0012  PORT0_IP          RW   IPv4 address, default 10.0.0.10
@@ -633,10 +638,11 @@ Offset Name              Contents
 8.1 Error log
 -------------
 
-Every entry carries a code, the link, a level-1 ID and, for an age report,
-the head page and the age. One read message that reads ERROR_LOG_POP, then
-ERROR_LOG_ID and ERROR_LOG_AGE, gets one whole entry, because the management
-server handles one message at a time. The codes are listed below.
+Every entry carries a code, the link, the level-1 IDs of its first and last
+fragment and, for an age report, the head page and the age. One read message
+that reads ERROR_LOG_POP, then ERROR_LOG_ID, ERROR_LOG_LAST_ID and
+ERROR_LOG_AGE, gets one whole entry, because the management server handles
+one message at a time. The codes are listed below.
 
 ==== ============================ ==========================================
 Code Cause                        Level-1 ID
@@ -654,16 +660,31 @@ Code Cause                        Level-1 ID
                                   page and age
 12   Orphan held past the age     0, with the head page and age of the
      limit                        orphan
+13   Parity error found late in   Full ID of the fragment, with the port
+     a reply                      and the word offset in ERROR_LOG_AGE
 ==== ============================ ==========================================
 
 An entry of codes 1 to 10 that finds the waiting entry of its link with the
 same code is merged into it, and the repeats field of the waiting entry is
-raised by one (up to 255). The merged entry keeps the first ID. An entry that
-cannot be stored or merged is counted in ERROR_LOG_LOST, so no entry is lost
-without a count. Age reports are never merged and never lost. While the log
-is full they wait in the card and are logged once it has room again. A
-single entry has 0 repeats. A read of ERROR_LOG_POP on an empty
-log returns 0 and sets ERROR_LOG_ID and ERROR_LOG_AGE to 0.
+raised by one (up to 255). The merged entry keeps the ID of its first
+fragment in ERROR_LOG_ID and that of its last in ERROR_LOG_LAST_ID, so the
+farm can name the ends of a burst of consecutive IDs. The IDs between them
+are not kept. An entry that cannot be stored or merged is counted in
+ERROR_LOG_LOST, so no entry is lost without a count. Age reports are never
+merged and never lost. While the log is full they wait in the card and are
+logged once it has room again. A single entry has 0 repeats and equal IDs. A
+read of ERROR_LOG_POP on an empty log returns 0 and sets ERROR_LOG_ID,
+ERROR_LOG_LAST_ID and ERROR_LOG_AGE to 0.
+
+An entry of code 13 is made for an SRAM parity error found after the
+datagram holding the ROB status word of its fragment has left, the case that
+ends a reply with status 5 (section 5.3). It is made as the word is read, so
+a reply cut by a reset can leave an entry without a status-5 reply. The
+entry names the fragment that held the bad word by its level-1 ID and link,
+and gives the Ethernet port of the reply and the offset of the bad word in
+the ROD fragment (0 is the start-of-header marker). One entry is made for
+the first such word of each link in a reply. Entries of code 13 are never
+merged and have 0 repeats.
 
 8.2 PHY management
 ------------------

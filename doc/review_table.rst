@@ -318,10 +318,14 @@ target.
        link inside that burst finds the slot waiting with another code,
        and its entry and ID are lost, counted only in ERROR_LOG_LOST.
      - Low
-     - None. The write-lost and overrun flags reach the ROB status word of
-       every such fragment, and the interface states that a merged entry
-       keeps the first ID.
-     - Top case log_write_lost; reg_block_tb burst of 40 inserts
+     - Fixed in part. A merged entry now keeps the ID of its last insert as
+       well (ERROR_LOG_LAST_ID, interface section 8.1), so the farm knows
+       both ends of the burst. The IDs between them and the entry lost to a
+       slot that waits with another code are still only counted. The
+       write-lost and overrun flags reach the ROB status word of every such
+       fragment.
+     - reg_block_tb burst of 40 inserts, which checks the first and last
+       ID of every link. Top case log_write_lost does not read the last ID
    * - C21
      - The documents describe the design before changes A10, A13 and A14.
        The register section says that ``aged_id`` is tied to zero, but the
@@ -359,9 +363,14 @@ target.
        ROB status word of the reply has bit 24 clear, so the farm cannot
        tell which of the six fragments holds the bad word.
      - Low
-     - None. A status word that has left cannot change, and the farm can
-       request the event again.
-     - Top case late_parity; assembler late parity cases
+     - Fixed. The assembler reports the first late bad word of each link in
+       a job, and the register block logs it with code 13, the level-1 ID,
+       the link, the port and the word offset (interface section 8.1). The
+       status words still cannot change.
+     - Assembler late parity cases (four reports checked against the
+       reference); reg_block_tb late parity cases. Top case late_parity
+       checks status 5 only, because the card top does not yet connect the
+       reports to the register block
    * - C24
      - Port 1 holds 16 open requests when its PHY is held in reset through
        PHY_CONTROL for 1 ms and stops its receive clock (assumed PHY
@@ -408,11 +417,12 @@ target.
        (control FIFO) and a register-domain reset inside a stop
        (management FIFO).
      - Low
-     - None yet. Section 2.3 should state that a far-side reset request is
-       held until the stopped side has taken it after its clock returns,
-       and that neither side opens before then. A FIFO case with the write
-       clock stopped across a reset of the read side alone should check it.
-     - Not covered. The MAC cases reset the core, SRAM and register
+     - Fixed in the documents. The reset bridge already holds the stop flag
+       of the reset side until the stopped side has taken it, and section
+       2.3 now states this order. The RX side closes on the second or third
+       edge of its returning clock, and both sides then open empty.
+     - async_fifo_tb case of a read reset in a write clock stop (four
+       rounds). The MAC cases still reset the core, SRAM and register
        domains with the receive clock running
    * - C26
      - A clear of 256 IDs fills 264 words of the 512-word message FIFO.

@@ -184,8 +184,23 @@ Every asynchronous FIFO carries a reset bridge. A reset of either side reaches
 the other side through a synchronizer in that side's own clock, so a running
 side is stopped and cleared synchronously and never cleared asynchronously in
 mid-transfer. A side whose clock has stopped is cleared by its own
-asynchronous reset. Neither side shows ready until both sides have been
+asynchronous reset when its own domain is reset, as a link domain is while
+its clock is missing. Neither side shows ready until both sides have been
 released. No port accepts a transfer while the logic behind it is in reset.
+
+A reset of the far side alone is held for a side whose clock has stopped
+until that side has taken it. This case arises on the RX side of the
+message, control and management FIFOs, because an RX domain has no clock
+monitor and is not reset when its receive clock stops, while a core or
+SRAM-domain reset or a loss of PLL 0 lock can happen during the stop. The side
+that was reset keeps its stop flag raised and stays closed for the whole
+stop, however long its own reset lasts. When the receive clock returns, the
+RX side sees the flag on its second edge (third if the first synchronizer
+stage resolves late), closes and clears its pointers, and both sides then
+open as after any other reset. Words accepted on the RX edges before it
+closes are cleared with the rest, and the forwarder of the MAC copies a
+message cut in this way again whole. Neither side opens before the RX side
+has taken the reset, and both open empty.
 A side opens only after the far side's release has passed one register more
 than the side's view of the far pointer (two synchronizer stages and one
 conversion step per two pointer bits), so no level is taken from a pointer

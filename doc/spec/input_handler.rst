@@ -107,8 +107,14 @@ cycles after it arrives, one more than with the block output as the head.
 After a core
 reset it is refilled with pages 0 to 1023 in 1024 cycles (11.4 us), well
 inside the 22.8 us directory sweep, and ``init_done`` is then set. A page
-returned on ``free_page`` is written in the cycle it arrives and delays the
-refill by one cycle.
+returned on ``free_page`` after the refill is written in the cycle it arrives.
+
+A page returned during the refill, including one on the first edge after the
+reset, is dropped. It can only come from before the reset, and the refill
+already writes it, so keeping it would place 1025 page numbers in the 1024
+words of the FIFO and give the same page to two fragments. On the card no
+page arrives then, because the directory leaves the same reset and sweeps
+its entries for longer than the refill takes.
 
 ``free_level`` counts the pages in the FIFO. ``open_pages`` rises by one when a
 page is taken and falls by the fragment's page count when the directory
@@ -330,7 +336,11 @@ insert queue against a stalled directory and resets the write path six times
 in mid-traffic. A fragment that lost a word in a reset must be flagged and a
 fragment confirmed before it must not be. It ends with a core reset in
 mid-traffic, with no handshake allowed during it and a BOF taken in the first
-cycle after the refill.
+cycle after the refill. Pages are returned on the first edge after that reset
+and 300 cycles into the refill, and the refill must still end with 1024 free
+pages and give page 0 to the first fragment. Before the returned pages were
+dropped, this case failed three checks (1025 free pages and page 700 given
+out first).
 
 The testbench ``write_path_tb`` runs the write path on drifting clocks with a
 model of the controller's last-word latency, resets the core side, the SRAM

@@ -96,6 +96,10 @@ window_address        20         SRAM      Word address of the window read
 window_done           3          SRAM      Window word returned by each controller
 window_word           3 x 36     SRAM      Data and stored parity of the window word
 window_parity_error   3          SRAM      Parity error on the window word
+late_parity           2          SRAM      Late parity report pulse of each reply assembler
+late_parity_link      2 x 3      SRAM      Link of the report
+late_parity_id        2 x 32     SRAM      Level-1 ID of the report
+late_parity_offset    2 x 11     SRAM      Word offset of the report in its ROD fragment
 rx_clk                2          RX        RGMII receive clock of each port
 rx_events             2 x 6      RX        Receive events of each MAC
 ===================== ========== ========= ==================================================
@@ -176,8 +180,10 @@ ERROR_LOG_LEVEL   Entries in the log, at most 513
 ERROR_LOG_POP     0 when the log is empty. Bit 27 is 0, the link is in 26:24.
 ERROR_LOG_ID      Loaded by every read of ERROR_LOG_POP, 0 when the log was
                   empty
-ERROR_LOG_AGE     As ERROR_LOG_ID, 0 for entries other than age reports
+ERROR_LOG_AGE     As ERROR_LOG_ID. Port and word offset for code 13, 0 for
+                  entries other than age reports and code 13
 ERROR_LOG_LOST    Lags a loss by at most about ten register cycles
+ERROR_LOG_LAST_ID As ERROR_LOG_ID, placed at the free address 0x000F
 PHY_CONTROL       Bits 1:0 stored, other bits read 0
 MDIO_COMMAND      Reads return 0. A command is taken only while MDIO_STATUS
                   bit 31 is clear.
@@ -311,15 +317,17 @@ ORPHAN_RELEASE toggles one bit per link, and each toggle becomes one pulse of
 9.7 Error log
 -------------
 
-The error log holds up to 513 entries of 72 bits in the register domain (512
-in two EBR blocks and one in the output register of the FIFO). Entries are
+The error log holds up to 513 entries of 104 bits in the register domain (512
+in three EBR blocks and one in the output register of the FIFO). Entries are
 made in the core domain and cross through a 16-word asynchronous FIFO in
 distributed RAM. An entry is made for every directory insert whose fragment
 has a flag set or has no ID, for every loss of lock or of the clock, and for
-every age report. An insert with several flags gives one entry with the code
-of the first flag in the table below. The held-slot flag is set inside the
-directory after the insert, so it makes no entry. A loss of the clock that
-comes with a loss of lock gives code 10.
+every age report. Late parity reports of the reply assemblers come from the
+SRAM domain and are described at the end of this section. An insert with
+several flags gives one entry with the code of the first flag in the table
+below. The held-slot flag is set inside the directory after the insert, so
+it makes no entry. A loss of the clock that comes with a loss of lock gives
+code 10.
 
 The entry fields are listed below, from the most significant bit.
 
@@ -330,8 +338,11 @@ Code      4     Code of the interface document, section 8.1
 Link      3     Link number
 Repeats   8     Entries merged into this one, 0 for a single one
 ID        32    Full level-1 ID, 0 for codes 8 to 10 and 12
+Last ID   32    ID of the last insert merged into the entry, equal to ID for
+                a single entry
 Page      10    Head page of an age report (codes 11 and 12), else 0
-Age       15    Age of an age report in microseconds, else 0
+Age       15    Age of an age report in microseconds, port (bit 11) and word
+                offset (bits 10:0) for code 13, else 0
 ========= ===== ==============================================================
 
 The codes of inserts are taken in the order below.
@@ -354,8 +365,9 @@ while the crossing can take an entry. Inserts are registered once on entry to
 the block, because the directories are spread over the die. An insert or link
 event stores in its slot when the slot is empty or is emptied in the same
 cycle. When the slot waits with the same code it is merged, and the repeats
-field rises by one. Otherwise it is lost and counted in ERROR_LOG_LOST. A
-merge that finds 255 repeats is also counted as lost.
+field rises by one, and the ID of the merged insert becomes the last ID of
+the slot. Otherwise it is lost and counted in ERROR_LOG_LOST. A merge that
+finds 255 repeats is also counted as lost.
 
 An insert or event slot that has taken an entry or a merge since its last
 visit is passed over, so a burst leaves as one entry once it has paused for a
@@ -394,6 +406,23 @@ added to a 32-bit count one cycle later, and the count is mirrored into
 ERROR_LOG_LOST by a ``config_bridge``. The slots, the crossing and the loss
 count are reset only by a register bus reset, so a core reset loses no entry
 that has reached a slot.
+
+A reply assembler pulses ``late_parity`` when a bad word is found after the
+datagram holding its ROB status word has started to leave, once for each link
+of a job. Each port has its own 16-word asynchronous FIFO from the SRAM domain
+into the register domain, written with the link, the level-1 ID of the job
+and the word offset. The log store takes the core crossing first and then
+port 0 before port 1, and builds an entry of code 13 with 0 repeats, the ID
+as first and last ID, and the port and offset in the age field. A report
+that finds its FIFO full or in reset is counted by a Gray-coded 8-bit step
+count in the SRAM domain, which the register domain adds to a loss count of
+its own. ERROR_LOG_LOST reads the sum of this count and the core count. A
+port sends at most six reports per reply, spaced by at least the header
+burst and ROB header of a link (37 SRAM cycles), so the FIFO fills only
+while the log is full, while the register domain is in reset, or while core
+entries keep the store busy for several microseconds. Both FIFO sides and the
+step counts take the register bus reset, the SRAM side through the existing
+``sram_count_reset``.
 
 9.8 PHY reset and MDIO
 ----------------------
@@ -498,6 +527,27 @@ The LUT figure is over its budget. The largest parts are the 104 step counts
 of 8 bits in flip-flops with their 124-input read multiplexer (about 1,500
 LUTs) and the eighteen error log slots with their entry multiplexer.
 
+The last ID and the late parity reports of section 9.7 were run through the
+same flow on the default seed only, both on the committed block and on the
+changed one. The results are given below.
+
+=================== ==================== ====================
+Figure              Without              With
+=================== ==================== ====================
+LUT4, CCU2C         4338, 715            4976, 779
+Flip-flops          4790                 5478
+EBR                 10                   11
+Distributed RAM     18 DPR16X4           50 DPR16X4
+reg_clk (67)        124.2 MHz            130.5 MHz
+core_clk (120)      132.9 MHz            140.4 MHz
+sram_clk (167)      263.3 MHz            216.5 MHz
+rx_clk[0], [1]      336.9, 329.1 MHz     331.7, 334.3 MHz
+=================== ==================== ====================
+
+The third EBR holds the wider log entries, and the two report FIFOs and the
+wider log crossing add the distributed RAM. Every clock still meets its
+target, and the block is further over its LUT and EBR budgets.
+
 The unit testbench (``reg_block_tb``) sends messages on both ports and checks
 every reply word. It covers the identity and default registers, writes that
 reach the core domain and the MAC addresses, unused and read-only addresses,
@@ -508,10 +558,13 @@ on a stopped core clock and the read after the clock returns, reset request
 lengths, STATUS and ORPHAN_RELEASE pulses. The error log is checked with
 entries of four codes read as POP, ID and AGE, a write-lost burst of 40
 inserts in successive cycles on all six links that must give one entry per
-link with 39 repeats and the first ID, a burst of 300 inserts on one link
-that must give a saturated entry and account for every insert in repeats or
-ERROR_LOG_LOST, and age reports on all six links paced by the ready signal
-until the log is full. Every ready signal must then stay low for 100 core
+link with 39 repeats, the first ID and the last ID, a burst of 300 inserts
+on one link that must give a saturated entry and account for every insert in
+repeats or ERROR_LOG_LOST, one late parity report on each port that must
+give code 13 with link, ID, last ID, port and offset, 40 reports on port 1
+in successive SRAM cycles that must each be logged in order or counted in
+ERROR_LOG_LOST (28 logged and 12 counted in the last run), and age reports
+on all six links paced by the ready signal until the log is full. Every ready signal must then stay low for 100 core
 cycles. The log is read out while the reports continue for 20 messages of 21
 entries and then drained. Every report taken must come back exactly once, in
 order for each link with its ID and age, and ERROR_LOG_LOST must not change.
@@ -549,9 +602,12 @@ server is held or in reset, and the read must be answered after the reset with
 the defaults and a zero counter. The PHY resets must not fall, and PHY 1 must
 be released by the cleared PHY_CONTROL.
 
-It passes 122 of 122 checks, also with ``CDC_JITTER``. Five faults were
-planted by hand in the parts of section 9.6, and each was caught: the
-previous ``config_bridge`` (seven of eight rounds fail, the core
+It passes 124 of 124 checks, also with ``CDC_JITTER``. The last-ID and late
+parity checks were seen to fail once each on a copy of the block whose merge
+does not update the last ID and on a copy that never counts a report lost
+to a full FIFO. Five faults were planted by hand in the parts of section
+9.6, and each was caught: the previous ``config_bridge`` (seven of eight
+rounds fail, the core
 configuration takes its default within the reset), no settle count (seven
 rounds), no server hold (the read on port 1 is lost in all eight rounds), the
 PHY reset timer on ``reg_rst``, and address defaults loaded while the reset is

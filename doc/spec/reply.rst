@@ -40,6 +40,10 @@ rd_data_valid      3         This port's read word valid, per SRAM
 tx_word            36        Datagram stream (first, last, data) to the MAC
 tx_valid/ready     1, 1      Datagram handshake
 datagram_sent      1         Pulse when a datagram has been handed over
+late_parity        1         Pulse for a parity error found late (section 6.13)
+late_parity_link   3         Link of the fragment, held until the next pulse
+late_parity_id     32        Level-1 ID of the job, held
+late_parity_offset 11        Offset of the bad word in its ROD fragment, held
 ================== ========= ===================================================
 
 6.11 Reply layout
@@ -111,6 +115,19 @@ load the arbiter adds a wait of up to 2.6 us (section 7.3).
 A 1 kB fragment needs one header burst and one data burst, so the two
 stages add four cycles (32 ns) to its reply.
 
+A read word of an SRAM is taken only while a burst of the assembler is
+outstanding on that SRAM, from the cycle in which its command is raised to
+the cycle of its last word. A word outside this window, or from another
+SRAM, is one that no burst asked for and is dropped together with its parity
+flag, so it changes no reply, status bit or report. This also holds on the
+first edge after a reset. Words that arrive one cycle before the command or
+one cycle after the last word would otherwise be taken, because the return
+passes two registers, so the assembler closes the window for both cycles
+with a registered copy of the issue and with the last-word flag. A word that
+no burst asked for but that arrives inside the window cannot be told apart
+from the burst's own words, so the SRAM controller must return words only
+for the commands that it has taken.
+
 The other internal latencies of the assembler are listed below. Only the
 output path changed with the sequencer rework, and the datagrams seen by the
 MAC are the same word for word.
@@ -156,6 +173,16 @@ other slot is registered. This is safe because a data word of a link comes more 
 cycles after its status word is written and at least nine cycles after a slot
 change, and a status word is read out 15 cycles after its slot starts at the
 earliest.
+
+The first late bad word of each link in a job is also reported on
+``late_parity``, with the link, the level-1 ID of the job and the offset of
+the word in its ROD fragment (0 is the start-of-header marker). The register
+block logs it with code 13 (Six-Link Readout Buffer Card Interface, section
+8.1), so the farm learns which fragment held the word, although every ROB
+status word of the reply has bit 24 clear. Later bad words of the same link
+in the job give no report. A job therefore gives at most six reports, and two
+of them are at least 37 cycles apart, the header burst and ROB header of the
+next link.
 
 6.14 Completion, abort and reset
 --------------------------------
@@ -249,6 +276,15 @@ The worst path on every seed is now the block RAM clock-to-output time of
 Going further needs the block RAM output register (REGMODE OUTREG), which
 the inferred memory does not use.
 
+The late parity reports and the closed read window were run through the same
+flow on the default seed only, both on the committed unit and on the changed
+one. The committed unit gave 1441 LUT4, 156 CCU2C, 1558 flip-flops and
+190.3 MHz, and the changed one 1465 LUT4, 162 CCU2C, 1624 flip-flops and
+187.5 MHz, with two EBR in both. The new flip-flops are the held report, the
+six reported-link flags, the registered issue and a counter of the data word
+index. The index was first taken as the burst end less the words left, which
+gave 180.4 MHz.
+
 6.17 Unit verification
 ----------------------
 
@@ -279,9 +315,15 @@ Assembler         Fragments of 0 to 2048 words across page and datagram
                   header and data words, late parity errors giving status 5
                   in three replies (one with an early error as well),
                   abort during a reply and while the last datagram waits,
-                  reset in mid-reply and a job in the first cycle after it.
-                  Every expected datagram carries the request tag of its
-                  job in descriptor word 3
+                  reset in mid-reply and a job in the first cycle after it,
+                  together with a read word that no burst asked for on each
+                  SRAM, and 5,400 such words with parity errors on every
+                  SRAM without an outstanding burst across six fragments,
+                  an event and a clear. Every expected datagram carries the
+                  request tag of its job in descriptor word 3, and every
+                  late parity report must match the link, ID and offset of
+                  the reference, one per link and job (four in the late
+                  parity cases)
 ================= ==========================================================
 
 The assembler also asserts in simulation that a slot is never written while
@@ -297,9 +339,15 @@ testbench to fail. The results of the last run are given below.
 Testbench         Checks       Planted faults Caught
 ================= ============ ============== ==============
 Engine            221          10             10
-Assembler         472          7              7
+Assembler         552          7              7
 ================= ============ ============== ==============
 
 The number of assembler checks follows the random event lengths, whose
 stream shifts with the output timing. It fell from 484 to 472 with the third
-read stage, with no check failing.
+read stage, with no check failing, and rose to 552 with the cases of words
+that no burst asked for and of the late parity reports. The stray-word case
+was seen to fail on copies of the assembler without the window closure,
+with 12 failed checks without both closures, 15 without the issue closure
+and 2 without the last-word closure (``+case=stray``). The report check was
+seen to fail on a copy that reports every late bad word, which gave a fifth
+report for the second bad word of one fragment (``+case=late``).

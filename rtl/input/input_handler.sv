@@ -68,9 +68,9 @@ module input_handler
   logic [PAGE_BITS-1:0] free_write_page;
   logic                 free_fetch;
 
-  // returned pages win over the refill, which then waits a cycle
+  // the refill writes every page, so a page returned meanwhile is dropped
   assign free_write      = free_valid || refilling;
-  assign free_write_page = free_valid ? free_page : refill_page[PAGE_BITS-1:0];
+  assign free_write_page = refilling ? refill_page[PAGE_BITS-1:0] : free_page;
   assign next_page_load  = memory_page_valid && (!next_page_valid || page_take);
   assign free_fetch      = (free_write_pointer != free_read_pointer)
                            && (!memory_page_valid || next_page_load);
@@ -110,7 +110,7 @@ module input_handler
         default: free_count <= free_count;
       endcase
 
-      if (refilling && !free_valid) begin
+      if (refilling) begin
         refill_page <= refill_page + 1'b1;
         if (refill_page == (PAGE_BITS+1)'(PAGES - 1)) refilling <= 1'b0;
       end

@@ -84,6 +84,12 @@ module reg_block #(
   input  logic [2:0][35:0]                 window_word,
   input  logic [2:0]                       window_parity_error,
 
+  // SRAM domain late parity reports of the reply assemblers, index = port
+  input  logic [1:0]                       late_parity,
+  input  logic [1:0][2:0]                  late_parity_link,
+  input  logic [1:0][31:0]                 late_parity_id,
+  input  logic [1:0][10:0]                 late_parity_offset,
+
   // RX domain MAC receive events
   input  logic [1:0]                       rx_clk,
   input  logic [1:0][5:0]                  rx_events,
@@ -232,13 +238,25 @@ module reg_block #(
   logic [31:0]       local_read;
   logic              local_valid;
 
+  typedef struct packed {
+    logic [3:0]  code;
+    logic [2:0]  link;
+    logic [7:0]  repeats;
+    logic [31:0] id;
+    logic [31:0] last_id;
+    logic [9:0]  page;
+    logic [14:0] age;
+  } log_entry_t;
+
   logic              log_pop;
-  logic [71:0]       log_entry;
+  log_entry_t        log_entry;
   logic              log_entry_valid;
   logic [9:0]        log_level;
   logic [31:0]       log_id_reg;
+  logic [31:0]       log_last_id_reg;
   logic [14:0]       log_age_reg;
   logic [31:0]       log_lost;
+  logic [31:0]       log_lost_total;
 
   logic              mdio_busy;
   logic              mdio_no_response;
@@ -275,15 +293,16 @@ module reg_block #(
       8'h04: local_read = {4'h0, test_length_reg, 10'h0, test_enable_reg};
       8'h05: local_read = age_limit_reg;
       8'h06: local_read = {22'h0, log_level};
-      8'h07: local_read = log_entry_valid ? {log_entry[71:68], 1'b0, log_entry[67:57], 6'h0,
-                                             log_entry[24:15]} : 32'h0;
+      8'h07: local_read = log_entry_valid ? {log_entry.code, 1'b0, log_entry.link, log_entry.repeats,
+                                             6'h0, log_entry.page} : 32'h0;
       8'h08: local_read = 32'h0;
       8'h09: local_read = log_id_reg;
       8'h0A: local_read = {17'h0, log_age_reg};
-      8'h0B: local_read = log_lost;
+      8'h0B: local_read = log_lost_total;
       8'h0C: local_read = {30'h0, phy_control};
       8'h0D: local_read = 32'h0;
       8'h0E: local_read = {mdio_busy, mdio_no_response, 14'h0, mdio_read_data};
+      8'h0F: local_read = log_last_id_reg;
       8'h10: local_read = {16'h0, mac_high[0]};
       8'h11: local_read = mac_low[0];
       8'h12: local_read = ip_reg[0];
@@ -740,15 +759,6 @@ module reg_block #(
   // paused for a whole turn or its repeat count is full. The slots and the
   // loss count are cleared only by a register bus reset, so a core reset
   // loses nothing that has reached them.
-  typedef struct packed {
-    logic [3:0]  code;
-    logic [2:0]  link;
-    logic [7:0]  repeats;
-    logic [31:0] id;
-    logic [9:0]  page;
-    logic [14:0] age;
-  } log_entry_t;
-
   logic [5:0]        insert_hit;
   logic [5:0][3:0]   insert_code;
   logic [5:0][31:0]  insert_id;
@@ -756,6 +766,7 @@ module reg_block #(
   logic [5:0]        insert_slot_valid;
   logic [5:0][3:0]   insert_slot_code;
   logic [5:0][31:0]  insert_slot_id;
+  logic [5:0][31:0]  insert_slot_last_id;
   logic [5:0][7:0]   insert_slot_repeats;
   logic [5:0]        event_slot_valid;
   logic [5:0]        event_slot_clock;
@@ -863,9 +874,10 @@ module reg_block #(
     turn_entry.link = turn_link;
     if (slot_turn >= 5'd12) begin
       turn_entry.code = age_slot_orphan[turn_link] ? 4'd12 : 4'd11;
-      turn_entry.id   = age_slot_id[turn_link];
-      turn_entry.page = age_slot_page[turn_link];
-      turn_entry.age  = age_slot_age[turn_link];
+      turn_entry.id      = age_slot_id[turn_link];
+      turn_entry.last_id = age_slot_id[turn_link];
+      turn_entry.page    = age_slot_page[turn_link];
+      turn_entry.age     = age_slot_age[turn_link];
     end else if (slot_turn[0]) begin
       turn_entry.code    = event_slot_clock[turn_link] ? 4'd10 : 4'd9;
       turn_entry.repeats = event_slot_repeats[turn_link];
@@ -873,6 +885,7 @@ module reg_block #(
       turn_entry.code    = insert_slot_code[turn_link];
       turn_entry.repeats = insert_slot_repeats[turn_link];
       turn_entry.id      = turn_entry.code == 4'd8 ? 32'h0 : insert_slot_id[turn_link];
+      turn_entry.last_id = turn_entry.code == 4'd8 ? 32'h0 : insert_slot_last_id[turn_link];
     end
 
     slot_advance = !core_log_valid;
@@ -963,9 +976,11 @@ module reg_block #(
   always_ff @(posedge core_clk)
     for (int n = 0; n < LINKS; n++) begin
       if (insert_store[n]) begin
-        insert_slot_code[n] <= insert_code[n];
-        insert_slot_id[n]   <= insert_id[n];
+        insert_slot_code[n]    <= insert_code[n];
+        insert_slot_id[n]      <= insert_id[n];
+        insert_slot_last_id[n] <= insert_id[n];
       end
+      if (insert_merge[n]) insert_slot_last_id[n] <= insert_id[n];
       if (event_store[n]) event_slot_clock[n] <= link_events[n].clock_loss;
       if (age_store[n]) begin
         age_slot_id[n]   <= aged_id[n];
@@ -995,31 +1010,108 @@ module reg_block #(
   );
 
   // ==========================================================================
+  // Error log, late parity reports
+  // ==========================================================================
+  // Each reply assembler has its own crossing into the register domain. A
+  // report that finds it full or in reset is counted as lost through a
+  // Gray-coded step count.
+  localparam logic [3:0] CODE_LATE_PARITY = 4'd13;
+
+  typedef struct packed {
+    logic [2:0]  link;
+    logic [10:0] offset;
+    logic [31:0] id;
+  } parity_report_t;
+
+  parity_report_t [1:0] parity_report;
+  logic [1:0]           parity_valid;
+  logic [1:0]           parity_take;
+  logic [1:0][7:0]      parity_drops;
+  logic [1:0][7:0]      parity_drops_seen;
+  logic [31:0]          parity_lost;
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_parity
+    logic room;
+
+    async_fifo #(.WIDTH($bits(parity_report_t)), .DEPTH_LOG2(4)) parity_crossing (
+      .wr_clk(sram_clk), .wr_rst(sram_count_rst), .wr_valid(late_parity[p]),
+      .wr_data({late_parity_link[p], late_parity_offset[p], late_parity_id[p]}),
+      .wr_ready(room), .wr_level(), .wr_in_reset(),
+      .rd_clk(reg_clk), .rd_rst(reg_rst), .rd_valid(parity_valid[p]), .rd_data(parity_report[p]),
+      .rd_ready(parity_take[p]), .rd_level(), .rd_in_reset());
+
+    gray_count_sync #(.WIDTH(8)) drop_step (
+      .src_clk(sram_clk), .src_rst(sram_count_rst), .src_increment(late_parity[p] && !room),
+      .dst_clk(reg_clk), .dst_rst(reg_rst), .dst_count(parity_drops[p]));
+  end
+
+  always_ff @(posedge reg_clk or posedge reg_rst)
+    if (reg_rst) begin
+      parity_drops_seen <= '0;
+      parity_lost       <= '0;
+      log_lost_total    <= '0;
+    end else begin
+      parity_drops_seen <= parity_drops;
+      parity_lost       <= parity_lost + 32'(parity_drops[0] - parity_drops_seen[0])
+                                       + 32'(parity_drops[1] - parity_drops_seen[1]);
+      log_lost_total    <= log_lost + parity_lost;
+    end
+
+  // ==========================================================================
   // Error log, register domain
   // ==========================================================================
   logic        log_cross_valid;
-  logic [71:0] log_cross_data;
+  log_entry_t  log_cross_data;
   logic        log_cross_ready;
+  logic        store_valid;
+  log_entry_t  store_entry;
+  logic        store_ready;
 
-  async_fifo #(.WIDTH(72), .DEPTH_LOG2(4)) log_crossing (
+  async_fifo #(.WIDTH($bits(log_entry_t)), .DEPTH_LOG2(4)) log_crossing (
     .wr_clk(core_clk), .wr_rst(log_rst), .wr_valid(core_log_valid), .wr_data(core_log_entry),
     .wr_ready(core_log_ready), .wr_level(), .wr_in_reset(),
     .rd_clk(reg_clk), .rd_rst(reg_rst), .rd_valid(log_cross_valid), .rd_data(log_cross_data),
     .rd_ready(log_cross_ready), .rd_level(), .rd_in_reset());
 
-  sync_fifo #(.WIDTH(72), .DEPTH_LOG2(9)) log_store (
+  // core entries first, then the reports of port 0 and port 1
+  logic           parity_port;
+  parity_report_t parity_next;
+
+  always_comb begin
+    parity_port     = !parity_valid[0];
+    parity_next     = parity_report[parity_port];
+    log_cross_ready = store_ready;
+    parity_take[0]  = store_ready && !log_cross_valid && parity_valid[0];
+    parity_take[1]  = store_ready && !log_cross_valid && !parity_valid[0] && parity_valid[1];
+    store_valid     = log_cross_valid || (parity_valid != '0);
+
+    store_entry = log_cross_data;
+    if (!log_cross_valid) begin
+      store_entry         = '0;
+      store_entry.code    = CODE_LATE_PARITY;
+      store_entry.link    = parity_next.link;
+      store_entry.id      = parity_next.id;
+      store_entry.last_id = parity_next.id;
+      store_entry.age     = {3'b0, parity_port, parity_next.offset};
+    end
+  end
+
+  sync_fifo #(.WIDTH($bits(log_entry_t)), .DEPTH_LOG2(9)) log_store (
     .clk(reg_clk), .rst(reg_rst),
-    .wr_valid(log_cross_valid), .wr_data(log_cross_data), .wr_ready(log_cross_ready),
+    .wr_valid(store_valid), .wr_data(store_entry), .wr_ready(store_ready),
     .rd_valid(log_entry_valid), .rd_data(log_entry), .rd_ready(log_pop),
     .level(log_level));
 
-  // ID and age of the entry popped last, cleared by a pop of the empty log
+  // ID, last ID and age of the entry popped last, cleared by a pop of the
+  // empty log
   always_ff @(posedge reg_clk or posedge reg_rst)
     if (reg_rst) begin
-      log_id_reg  <= '0;
-      log_age_reg <= '0;
+      log_id_reg      <= '0;
+      log_last_id_reg <= '0;
+      log_age_reg     <= '0;
     end else if (local_access && !access_write && access_address[7:0] == 8'h07) begin
-      log_id_reg  <= log_entry_valid ? log_entry[56:25] : 32'h0;
+      log_id_reg <= log_entry_valid ? log_entry.id : 32'h0;
+      log_last_id_reg <= log_entry_valid ? log_entry.last_id : 32'h0;
       log_age_reg <= log_entry_valid ? log_entry[14:0]  : 15'h0;
     end
 endmodule

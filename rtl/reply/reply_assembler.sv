@@ -30,7 +30,11 @@ module reply_assembler
   output msg_word_t             tx_word,
   output logic                  tx_valid,
   input  logic                  tx_ready,
-  output logic                  datagram_sent
+  output logic                  datagram_sent,
+  output logic                  late_parity,
+  output logic [2:0]            late_parity_link,
+  output logic [31:0]           late_parity_id,
+  output logic [10:0]           late_parity_offset
 );
 
   localparam int SLOT_HEADER_WORDS = 9;      // MAC descriptor and reply header
@@ -200,11 +204,22 @@ module reply_assembler
     return_parity <= rd_parity_error;
   end
 
+  // A word is taken only from the cycle in which the command is raised to the
+  // last word of the burst, so a word that no burst asked for is dropped with
+  // its parity flag. The word of the issue cycle itself and one in the cycle
+  // after the last word would otherwise be taken.
+  logic issuing;
+  logic issued;
+
   always_ff @(posedge clk or posedge rst)
-    if (rst)
+    if (rst) begin
+      issued     <= 1'b0;
       read_valid <= 1'b0;
-    else
-      read_valid <= return_valid[burst_sram] && burst_open;
+    end else begin
+      issued     <= issuing;
+      read_valid <= return_valid[burst_sram] && burst_open && !issued
+                    && !(read_valid && burst_left_one);
+    end
 
   always_ff @(posedge clk) begin
     read_data   <= return_data[burst_sram];
@@ -260,7 +275,7 @@ module reply_assembler
   // Each SRAM has its own command register, kept apart in synthesis so it can
   // sit near its controller. The sequencer hands a burst over in one cycle,
   // because only one burst is outstanding and its register is then empty.
-  wire issuing = fill_state[FILL_FETCH_ISSUE] || fill_state[FILL_DATA_ISSUE];
+  assign issuing = fill_state[FILL_FETCH_ISSUE] || fill_state[FILL_DATA_ISSUE];
 
   for (genvar sram = 0; sram < SRAMS; sram++) begin : g_command
     (* keep *) sram_read_t command;
@@ -981,6 +996,41 @@ module reply_assembler
     end
 
   assign token_valid = token_pending;
+
+  // ==========================================================================
+  // Late parity reports
+  // ==========================================================================
+  // The first late bad word of each link in a job is reported to the error
+  // log with the job's level-1 ID and the word's index in its ROD fragment.
+  logic [5:0]          late_reported;
+  logic [LEN_BITS-1:0] data_index;
+  logic                late_word;
+  logic                late_report;
+
+  // index of the next data word of the burst
+  always_ff @(posedge clk)
+    if (fill_state[FILL_DATA_ISSUE])   data_index <= data_offset;
+    else if (read_valid && burst_open) data_index <= data_index + 1'b1;
+
+  assign late_word   = data_parity && !status_in_fill && !status_waiting;
+  assign late_report = late_word && !late_reported[link_index];
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      late_reported <= '0;
+      late_parity   <= 1'b0;
+    end else begin
+      late_parity <= late_report;
+      if (fill_state[FILL_COUNT_START]) late_reported <= '0;
+      else if (late_word)               late_reported[link_index] <= 1'b1;
+    end
+
+  always_ff @(posedge clk)
+    if (late_report) begin
+      late_parity_link   <= link_index;
+      late_parity_id     <= job_argument;
+      late_parity_offset <= 11'(data_index);
+    end
 
   // ==========================================================================
   // Datagram output

@@ -277,6 +277,82 @@ module async_fifo_tb;
     read_chance  = 80;
   endtask
 
+  // The write side sees nothing of a read reset until its clock returns.
+  // The read side must stay closed during the stop, and it may open only
+  // after the write side has closed, which must be seen by the third write
+  // edge (fourth if the first synchronizer stage resolves late). Even rounds
+  // stop writing as the clock returns and check that both sides open empty.
+  task automatic read_reset_in_write_stop(input int round);
+    bit   write_closed [2];
+    bit   read_opened [2];
+    int   write_edges;
+    int   settle;
+
+    wr_clock_run = 1'b0;
+    #($urandom_range(100, 20000));
+    rd_rst = 1'b1;
+    repeat ($urandom_range(3, 12)) @(posedge rd_clk);
+    rd_rst <= 1'b0;
+
+    repeat ($urandom_range(200, 1500)) begin
+      @(posedge rd_clk);
+      for (int k = 0; k < 2; k++) begin
+        checks++;
+        if (!rd_in_reset[k] || rd_valid[k] || (k == 0 ? 10'(small_rd_level) : large_rd_level) != 0)
+          fail($sformatf("fifo %0d: read side open while the write clock is stopped", k));
+      end
+    end
+
+    if (round % 2 == 0) write_chance = 0;
+    write_closed = '{default: 1'b0};
+    read_opened  = '{default: 1'b0};
+    write_edges  = 0;
+    wr_clock_run = 1'b1;
+
+    fork
+      while (!(write_closed[0] && write_closed[1])) begin
+        @(posedge wr_clk);
+        write_edges++;
+        for (int k = 0; k < 2; k++)
+          if (wr_in_reset[k]) write_closed[k] = 1'b1;
+        if (write_edges > 4 && !(write_closed[0] && write_closed[1]))
+          fail($sformatf("write side missed the held read reset for %0d edges", write_edges));
+        if (write_edges > 40) break;
+      end
+      for (int cycle = 0; cycle < 400 && !(read_opened[0] && read_opened[1]); cycle++) begin
+        @(posedge rd_clk);
+        for (int k = 0; k < 2; k++)
+          if (!rd_in_reset[k] && !read_opened[k]) begin
+            read_opened[k] = 1'b1;
+            checks++;
+            if (!write_closed[k])
+              fail($sformatf("fifo %0d: read side opened before the write side took the reset", k));
+          end
+      end
+    join
+
+    for (int k = 0; k < 2; k++)
+      if (!read_opened[k]) fail($sformatf("fifo %0d: read side still closed after the stop", k));
+
+    if (round % 2 == 0) begin
+      settle = 0;
+      while ((wr_in_reset != 2'b00 || rd_in_reset != 2'b00) && settle < 400) begin
+        @(posedge rd_clk);
+        settle++;
+      end
+      repeat (12) @(posedge rd_clk);
+      checks++;
+      if (rd_valid != 2'b00 || small_rd_level != 0 || large_rd_level != 0
+          || small_wr_level != 0 || large_wr_level != 0)
+        fail("a side holds words after the reset in the write stop");
+      if (small_fifo.wr_gray != small_fifo.rd_gray || large_fifo.wr_gray != large_fifo.rd_gray
+          || small_fifo.wr_binary != small_fifo.rd_binary
+          || large_fifo.wr_binary != large_fifo.rd_binary)
+        fail("pointers disagree after the reset in the write stop");
+      write_chance = 80;
+    end
+  endtask
+
   initial begin
     wr_valid = 1'b0;
     rd_ready = 1'b0;
@@ -331,6 +407,13 @@ module async_fifo_tb;
         wr_rst <= 1'b0;
       end
       drain_and_check("stopped clock");
+
+      // read side reset alone while the write clock is stopped
+      for (int i = 0; i < 4; i++) begin
+        repeat ($urandom_range(50, 300)) @(posedge wr_clk);
+        read_reset_in_write_stop(i);
+      end
+      drain_and_check("read reset in write stop");
 
       // reset overlapping in both orders
       for (int i = 0; i < 6; i++) begin

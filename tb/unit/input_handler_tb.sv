@@ -260,6 +260,7 @@ module input_handler_tb;
   bit          keep_pages = 0;
   int          free_delay = 200;
   int          flagged_lost = 0;
+  bit          stale_return = 0;
 
   always @(posedge clk) begin
     if (insert_valid && insert_ready) begin
@@ -312,7 +313,7 @@ module input_handler_tb;
       inserted++;
     end
 
-    if (free_valid) begin
+    if (free_valid && !stale_return) begin
       page_held[free_page] = 0;
       held--;
     end
@@ -488,7 +489,10 @@ module input_handler_tb;
           $sformatf("page accounting held on every cycle (%0d errors)", accounting_errors));
     check(free_level == 11'd1024 && open_pages == 0, "every page returned");
 
-    // core reset in mid-traffic, then a BOF in the first cycle after the refill
+    // Core reset in mid-traffic, then a BOF in the first cycle after the
+    // refill. Pages returned on the first edge after the reset and during the
+    // refill date from before it and must be dropped, so the first fragment
+    // still takes page 0.
     rx_gap_percent = 10;
     wr_stall_percent = 10;
     insert_stall_percent = 20;
@@ -511,15 +515,30 @@ module input_handler_tb;
     for (int i = 0; i < 4; i++) count_delay[i] = '0;
     @(posedge clk);
     #0.2 rst = 1'b0;
+    stale_return = 1;
+    free_valid   = 1'b1;
+    free_page    = 10'd700;
     send_fragment(0, 40);
     send_fragment(9, 3);
+    fork
+      begin
+        while (!(insert_valid && insert_ready)) @(posedge clk);
+        check(insert.head_page == 10'd0,
+              $sformatf("first fragment after the reset took page %0d, not page 0", insert.head_page));
+      end
+    join_none
     begin
       int waited;
       waited = 0;
       while (!init_done && waited < 1100) begin
         @(negedge clk);
         waited++;
+        if (waited == 300) begin
+          free_valid = 1'b1;
+          free_page  = 10'd3;
+        end
       end
+      stale_return = 0;
       check(init_done && free_level == 11'd1024 && open_pages == 0,
             $sformatf("refill after reset in %0d cycles", waited));
       check(rx_valid && rx_ready && rx_word.tag == RX_BOF, "BOF taken in the first cycle after the refill");

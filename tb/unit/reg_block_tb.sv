@@ -77,6 +77,10 @@ module reg_block_tb;
   logic [2:0]              window_done = '0;
   logic [2:0][35:0]        window_word = '0;
   logic [2:0]              window_parity_error = '0;
+  logic [1:0]              late_parity = '0;
+  logic [1:0][2:0]         late_parity_link = '0;
+  logic [1:0][31:0]        late_parity_id = '0;
+  logic [1:0][10:0]        late_parity_offset = '0;
   logic [1:0]              phy_reset_n;
   logic [1:0]              phy_mdc;
   logic [1:0]              phy_mdio_out;
@@ -514,7 +518,7 @@ module reg_block_tb;
 
     // unused and read-only addresses
     write_registers(0, '{32'h0, 32'h1234_5678, 32'h0300, 32'h1}, ok);
-    read_registers(0, '{32'h0, 32'hF, 32'h0013, 32'h0114, 32'h01C0, 32'h0240, 32'hFFFF, 32'h0212,
+    read_registers(0, '{32'h0, 32'h17, 32'h0013, 32'h0114, 32'h01C0, 32'h0240, 32'hFFFF, 32'h0212,
                          32'h0232, 32'h021F},
                    values, ok);
     check(ok && same(values, '{32'h524F_4236, 32'hDEAD_BEEF, 32'hDEAD_BEEF, 32'hDEAD_BEEF,
@@ -670,7 +674,8 @@ module reg_block_tb;
             $sformatf("error log: %s", show(values)));
     end
 
-    // a write-lost burst on every link gives one entry per link
+    // a write-lost burst on every link gives one entry per link, with the
+    // first and the last ID of the burst
     begin
       values_t addresses;
       values_t entries;
@@ -690,20 +695,24 @@ module reg_block_tb;
       for (int i = 0; i < 8; i++) begin
         addresses.push_back(32'h7);
         addresses.push_back(32'h9);
+        addresses.push_back(32'hF);
       end
       addresses.push_back(32'hB);
       read_registers(0, addresses, values, ok);
-      for (int i = 0; i + 1 < values.size() - 1; i += 2)
+      for (int i = 0; i + 2 < values.size() - 1; i += 3)
         if (values[i] != 0) begin
           entries.push_back(values[i]);
           entries.push_back(values[i + 1]);
+          entries.push_back(values[i + 2]);
         end
       begin
         bit right;
-        right = ok && entries.size() == 12 && values[16] == 32'd0;
-        for (int i = 0; right && i < 12; i += 2) begin
+        right = ok && entries.size() == 18 && values[24] == 32'd0;
+        for (int i = 0; right && i < 18; i += 3) begin
           automatic int n = int'(entries[i][26:24]);
-          right = entries[i] == {4'd7, 4'(n), 8'd39, 16'h0} && entries[i + 1] == 32'h7000_0000 + 32'(1000 * n);
+          right = entries[i] == {4'd7, 4'(n), 8'd39, 16'h0}
+                  && entries[i + 1] == 32'h7000_0000 + 32'(1000 * n)
+                  && entries[i + 2] == 32'h7000_0000 + 32'(1000 * n + 39);
         end
         check(right, $sformatf("write-lost burst: %s", show(values)));
       end
@@ -732,6 +741,80 @@ module reg_block_tb;
         if (values[i][31:28] == 4'd1 || values[i][31:28] == 4'd5) logged += int'(values[i][23:16]) + 1;
       check(ok && values[0] == {4'd1, 4'd5, 8'd255, 16'h0} && logged + int'(values[10]) == 300
             && values[10] > 0, $sformatf("saturated burst: %s", show(values)));
+    end
+
+    // Late parity reports of both assemblers: one of each, then 40 on port 1
+    // in successive SRAM cycles, which overflow the crossing. Every report
+    // must be logged with code 13 or counted in ERROR_LOG_LOST.
+    begin
+      values_t addresses;
+      logic [31:0] lost_before;
+      int      logged = 0;
+      int      previous = -1;
+      bit      right = 1;
+      read_registers(0, '{32'hB}, values, ok);
+      lost_before = values[0];
+      @(negedge sram_clk);
+      late_parity           = 2'b01;
+      late_parity_link[0]   = 3'd4;
+      late_parity_id[0]     = 32'hC0DE_0001;
+      late_parity_offset[0] = 11'd1500;
+      @(negedge sram_clk);
+      late_parity           = 2'b00;
+      repeat (3) @(negedge sram_clk);
+      late_parity           = 2'b10;
+      late_parity_link[1]   = 3'd1;
+      late_parity_id[1]     = 32'hC0DE_0002;
+      late_parity_offset[1] = 11'd2047;
+      @(negedge sram_clk);
+      late_parity           = 2'b00;
+      #2000000;
+      for (int i = 0; i < 3; i++) begin
+        addresses.push_back(32'h7);
+        addresses.push_back(32'h9);
+        addresses.push_back(32'hF);
+        addresses.push_back(32'hA);
+      end
+      read_registers(0, addresses, values, ok);
+      check(ok && same(values, '{{4'd13, 4'd4, 24'h0}, 32'hC0DE_0001, 32'hC0DE_0001, 32'd1500,
+                                 {4'd13, 4'd1, 24'h0}, 32'hC0DE_0002, 32'hC0DE_0002, 32'h800 | 32'd2047,
+                                 32'h0, 32'h0, 32'h0, 32'h0}),
+            $sformatf("late parity entries: %s", show(values)));
+
+      for (int k = 0; k < 40; k++) begin
+        @(negedge sram_clk);
+        late_parity           = 2'b10;
+        late_parity_link[1]   = 3'(k % 6);
+        late_parity_id[1]     = 32'hD000_0000 + 32'(k);
+        late_parity_offset[1] = 11'(k);
+      end
+      @(negedge sram_clk);
+      late_parity = 2'b00;
+      #2000000;
+      addresses.delete();
+      for (int i = 0; i < 20; i++) begin
+        addresses.push_back(32'h7);
+        addresses.push_back(32'h9);
+        addresses.push_back(32'hA);
+      end
+      addresses.push_back(32'hB);
+      for (int message = 0; message < 3; message++) begin
+        read_registers(0, addresses, values, ok);
+        right &= ok;
+        for (int i = 0; ok && i + 2 < 60; i += 3)
+          if (values[i] != 32'h0) begin
+            automatic int k = int'(values[i + 1] - 32'hD000_0000);
+            right &= values[i] == {4'd13, 4'(k % 6), 24'h0} && k > previous && k < 40
+                     && values[i + 2] == (32'h800 | 32'(k));
+            previous = k;
+            logged++;
+          end
+      end
+      $display("%0d of 40 late parity reports logged and %0d counted lost", logged,
+               values[60] - lost_before);
+      check(right && logged >= 16 && logged + int'(values[60] - lost_before) == 40,
+            $sformatf("%0d of 40 late parity reports logged, %0d counted lost", logged,
+                      values[60] - lost_before));
     end
 
     // age reports wait while the log is full, and each is logged once

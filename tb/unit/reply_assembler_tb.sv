@@ -31,6 +31,10 @@ module reply_assembler_tb;
   logic                 tx_valid;
   logic                 tx_ready;
   logic                 datagram_sent;
+  logic                 late_parity;
+  logic [2:0]           late_parity_link;
+  logic [31:0]          late_parity_id;
+  logic [10:0]          late_parity_offset;
 
   reply_assembler #(.PORT(1)) dut (.*);
 
@@ -60,6 +64,8 @@ module reply_assembler_tb;
   int sram_ready_percent = 70;
   int sram_gap_percent = 10;
   int bursts_seen = 0;
+  int stray_percent = 0;
+  int strays_sent = 0;
 
   function automatic logic [31:0] stored_word(int sram, logic [19:0] address);
     return {4'(sram), address, 8'h5A} ^ (32'(address) * 32'h9E37_79B9);
@@ -97,6 +103,15 @@ module reply_assembler_tb;
           rd_data[sram]         <= stored_word(sram, a);
           rd_parity_error[sram] <= parity_bad.exists({2'(sram), a});
           rd_data_valid[sram]   <= 1'b1;
+        end else if (queue_address.size() == 0 && !rd_cmd_valid[sram]
+                     && !(dut.issuing && dut.burst_sram == 2'(sram))
+                     && $urandom_range(99) < stray_percent) begin
+          // A word that no burst asked for, with a parity error. The window
+          // of a burst opens in the cycle in which its command is raised.
+          rd_data[sram]         <= $urandom;
+          rd_parity_error[sram] <= 1'b1;
+          rd_data_valid[sram]   <= 1'b1;
+          strays_sent++;
         end
       end
     end
@@ -160,16 +175,26 @@ module reply_assembler_tb;
   // left: in the header burst, or in the datagram of the status word. Further
   // on, the reply ends with status 5. The datagram right after the status
   // word depends on the MAC timing, so no case puts a bad word there.
-  bit late_parity;
+  bit late_status;
+
+  typedef struct {
+    int          link;
+    logic [31:0] id;
+    int          offset;
+  } report_t;
+
+  report_t expected_reports [$];
 
   function automatic words_t rob_fragment(job_t j, int link, int base);
     words_t w;
     record_t r;
     logic [31:0] rod [9];
     bit parity;
+    bit reported;
     int status_datagram;
     r = j.records[link];
     parity = 1'b0;
+    reported = 1'b0;
     status_datagram = (base + 6) / 363;
     for (int i = 0; i < 9; i++) rod[i] = 32'h0;
     if (r.found)
@@ -182,7 +207,11 @@ module reply_assembler_tb;
           else if (word_datagram == status_datagram + 1) begin
             errors++;
             $display("FAIL bad parity word %0d of link %0d has no defined outcome", i, link);
-          end else late_parity = 1'b1;
+          end else begin
+            late_status = 1'b1;
+            if (!reported) expected_reports.push_back('{link, j.argument, i});
+            reported = 1'b1;
+          end
         end
       end
     w.push_back(ROB_MARKER);
@@ -250,7 +279,7 @@ module reply_assembler_tb;
     words_t p;
     int total;
     int count;
-    late_parity = 1'b0;
+    late_status = 1'b0;
     p = reply_payload(j);
     total = p.size();
     count = (total + 362) / 363;
@@ -264,7 +293,7 @@ module reply_assembler_tb;
       g.push_back(j.ip);
       g.push_back({9'b0, j.request_word[22:16], 16'(20 + 4 * n)});
       g.push_back({j.request_word[31:24],
-                   (late_parity && d == count - 1) ? 8'(REPLY_PARITY) : j.status,
+                   (late_status && d == count - 1) ? 8'(REPLY_PARITY) : j.status,
                    j.request_word[15:8], j.request_word[7:0] | 8'h80});
       g.push_back(j.address_field);
       g.push_back(j.extended_field);
@@ -429,6 +458,27 @@ module reply_assembler_tb;
     end
   end
 
+  // Each late report must match the next one of the reference, in order.
+  int reports_received = 0;
+
+  always @(posedge clk)
+    if (!rst && late_parity) begin
+      reports_received++;
+      checks++;
+      if (expected_reports.size() == 0)
+        fail($sformatf("unexpected late parity report, link %0d ID %h offset %0d",
+                       late_parity_link, late_parity_id, late_parity_offset));
+      else begin
+        report_t want;
+        want = expected_reports.pop_front();
+        if (int'(late_parity_link) != want.link || late_parity_id != want.id
+            || int'(late_parity_offset) != want.offset)
+          fail($sformatf("late parity report link %0d ID %h offset %0d, expected %0d %h %0d",
+                         late_parity_link, late_parity_id, late_parity_offset,
+                         want.link, want.id, want.offset));
+      end
+    end
+
   // ==========================================================================
   // Helpers
   // ==========================================================================
@@ -441,6 +491,9 @@ module reply_assembler_tb;
     if (expected_datagrams.size() != 0 || expected_tokens.size() != 0)
       fail($sformatf("timeout with %0d datagrams and %0d tokens missing",
                      expected_datagrams.size(), expected_tokens.size()));
+    checks++;
+    if (expected_reports.size() != 0)
+      fail($sformatf("%0d late parity reports missing", expected_reports.size()));
     checks++;
     if (!idle) fail("not idle after the replies");
   endtask
@@ -544,24 +597,28 @@ module reply_assembler_tb;
   task automatic case_late_parity();
     job_t j;
     int late_before;
+    int reports_before;
     late_before = late_replies;
+    reports_before = reports_received;
     j = new_job(JOB_FRAGMENT, 83);
     j.link = 3;
     j.records[3] = found_record(3, 2048, 83);
     parity_bad[{2'd1, word_address(3, j.records[3], 1500)}] = 1'b1;
     send_job(j);
-    // late on link 0 and early on link 4, in one event reply
+    // late on links 0 and 2 and early on link 4, in one event reply
     j = new_job(JOB_EVENT, 84);
     for (int link = 0; link < 6; link++) j.records[link] = found_record(link, 1200, 120 + link);
     parity_bad[{2'd0, word_address(0, j.records[0], 1000)}] = 1'b1;
+    parity_bad[{2'd1, word_address(2, j.records[2], 900)}] = 1'b1;
     parity_bad[{2'd2, word_address(4, j.records[4], 3)}] = 1'b1;
     send_job(j);
-    // an early and a late bad word in one fragment
+    // an early and two late bad words in one fragment, one report
     j = new_job(JOB_FRAGMENT, 85);
     j.link = 1;
     j.records[1] = found_record(1, 1800, 85);
     parity_bad[{2'd0, word_address(1, j.records[1], 4)}] = 1'b1;
     parity_bad[{2'd0, word_address(1, j.records[1], 1700)}] = 1'b1;
+    parity_bad[{2'd0, word_address(1, j.records[1], 1750)}] = 1'b1;
     send_job(j);
     // the next job starts clean
     j = new_job(JOB_FRAGMENT, 86);
@@ -570,7 +627,44 @@ module reply_assembler_tb;
     send_job(j);
     wait_replies();
     check_equal("replies with status 5", late_replies - late_before, 3);
+    check_equal("late parity reports", reports_received - reports_before, 4);
     parity_bad.delete();
+  endtask
+
+  // Words that no burst asked for, with parity errors, on every SRAM without
+  // an outstanding burst, also in the cycle after the last word of a burst.
+  // They must leave the replies and the reports unchanged.
+  task automatic case_stray();
+    job_t j;
+    int strays_before;
+    int reports_before;
+    strays_before  = strays_sent;
+    reports_before = reports_received;
+    stray_percent  = 30;
+    for (int i = 0; i < 6; i++) begin
+      j = new_job(JOB_FRAGMENT, 100 + i);
+      j.link = i;
+      j.records[i] = found_record(i, (i == 3) ? 1500 : 20 + 97 * i, 200 + i);
+      send_job(j);
+    end
+    j = new_job(JOB_EVENT, 106);
+    for (int link = 0; link < 6; link++)
+      if (link != 2) j.records[link] = found_record(link, 300 + 50 * link, 210 + link);
+    send_job(j);
+    j = new_job(JOB_CLEAR, 107);
+    j.argument = 32'd3;
+    for (int k = 0; k < 3; k++) begin
+      j.pairs.push_back(32'h0004_0000 + 32'(k));
+      j.pairs.push_back(32'(k + 1));
+    end
+    send_job(j);
+    wait_replies();
+    stray_percent = 0;
+    checks++;
+    if (strays_sent - strays_before < 100)
+      fail($sformatf("only %0d stray words sent", strays_sent - strays_before));
+    check_equal("late parity reports from stray words", reports_received - reports_before, 0);
+    $display("%0d stray read words sent", strays_sent - strays_before);
   endtask
 
   // an abort ends at a datagram boundary and returns no token
@@ -656,6 +750,10 @@ module reply_assembler_tb;
     expected_tokens.delete();
     discard_output = 1'b0;
     rst <= 1'b0;
+    // read words that no burst asked for, with parity errors, on the first edge
+    rd_data         = {32'hBAD0_0002, 32'hBAD0_0001, 32'hBAD0_0000};
+    rd_parity_error = 3'b111;
+    rd_data_valid   = 3'b111;
     j = new_job(JOB_FRAGMENT, 96);
     j.link = 0;
     j.records[0] = found_record(0, 64, 96);
@@ -681,6 +779,7 @@ module reply_assembler_tb;
     if (name == "all" || name == "status")   case_status();
     if (name == "all" || name == "parity")   case_parity();
     if (name == "all" || name == "late")     case_late_parity();
+    if (name == "all" || name == "stray")    case_stray();
     check_equal("datagram_sent pulses", sent_pulses, datagrams_received);
     if (name == "all" || name == "abort")    case_abort();
     if (name == "all" || name == "reset")    case_reset();

@@ -530,6 +530,10 @@ module card_top
   logic         [PORTS-1:0] job_path_reset;
   logic         [PORTS-1:0] assembler_abort;
   logic         [PORTS-1:0] assembler_idle;
+  logic         [PORTS-1:0] late_parity;
+  logic [PORTS-1:0][2:0]    late_parity_link;
+  logic [PORTS-1:0][31:0]   late_parity_id;
+  logic [PORTS-1:0][10:0]   late_parity_offset;
   logic         [PORTS-1:0] assembler_idle_core;
   port_events_t [PORTS-1:0] port_events;
   logic         [PORTS-1:0][4:0] outstanding;
@@ -724,7 +728,11 @@ module card_top
       .tx_word         (assembler_word),
       .tx_valid        (assembler_valid),
       .tx_ready        (assembler_ready),
-      .datagram_sent   ());
+      .datagram_sent   (),
+      .late_parity        (late_parity[p]),
+      .late_parity_link   (late_parity_link[p]),
+      .late_parity_id     (late_parity_id[p]),
+      .late_parity_offset (late_parity_offset[p]));
 
     // The token FIFO is placed towards the core side, so the tokens pass a
     // stage on the way. The stage is cleared with the FIFO's write side, or a
@@ -881,6 +889,22 @@ module card_top
 
   assign settings_settled = settle_count[6];
 
+  // late parity reports, one SRAM-clock stage as for the transmit events
+  logic [PORTS-1:0]        late_parity_stage;
+  logic [PORTS-1:0][2:0]   late_parity_link_stage;
+  logic [PORTS-1:0][31:0]  late_parity_id_stage;
+  logic [PORTS-1:0][10:0]  late_parity_offset_stage;
+
+  always_ff @(posedge sram_clock or posedge sram_rst)
+    if (sram_rst) late_parity_stage <= '0;
+    else          late_parity_stage <= late_parity;
+
+  always_ff @(posedge sram_clock) begin
+    late_parity_link_stage   <= late_parity_link;
+    late_parity_id_stage     <= late_parity_id;
+    late_parity_offset_stage <= late_parity_offset;
+  end
+
   reg_block registers (
     .reg_clk            (reg_clock),
     .reg_rst            (reg_rst),
@@ -942,6 +966,10 @@ module card_top
     .window_done        (window_done),
     .window_word        (window_word),
     .window_parity_error (window_parity_error),
+    .late_parity        (late_parity_stage),
+    .late_parity_link   (late_parity_link_stage),
+    .late_parity_id     (late_parity_id_stage),
+    .late_parity_offset (late_parity_offset_stage),
     .rx_clk             (rgmii_rxc),
     .rx_events          (rx_events),
     .phy_reset_n        (phy_reset_n),

@@ -779,8 +779,13 @@ counted in FLASH_REFUSED, sets bit 30 of FLASH_STATUS and makes the reply to
 its register message carry status 6 (section 5.7).
 
 Every wait on the flash's busy bit ends after 3 s. A command that times out
-ends with bits 25 set and 26 clear, and a settings load that times out
-derives the addresses as for a blank record.
+ends with bits 25 set and 26 clear. A settings load that times out derives
+the addresses as for a blank record, with a unique ID of zero because the
+flash could not be read, and FLASH_ID then reads 0, so every write stays
+refused until a load succeeds. A reload whose wait times out ends without a
+pulse. FLASH_STATUS shows busy during every load, bit 29 is clear from the
+start of a load to its end, and bit 23 is set only while an armed reload
+waits.
 
 The reload key arms only the register access that directly follows it in
 the same message. Any other access in between, and the end of the message,
@@ -850,10 +855,10 @@ Word   Contents
 ====== ===========================================================
 0      Marker 0x524F4253
 1      Layout version, 1
-2      Bits 15:0 port 0 MAC address bits 47:32
+2      Bits 15:0 port 0 MAC address bits 47:32, bits 31:16 zero and ignored
 3      Port 0 MAC address bits 31:0
 4      Port 0 IPv4 address
-5      Bits 15:0 port 1 MAC address bits 47:32
+5      Bits 15:0 port 1 MAC address bits 47:32, bits 31:16 zero and ignored
 6      Port 1 MAC address bits 31:0
 7      Port 1 IPv4 address
 8      AGE_OUT_LIMIT

@@ -8,9 +8,8 @@ FLASH_SIM     := verilator --binary --timing --timescale 1ns/1ps --quiet-stats -
 FLASH_RTL     := rtl/common/sync_bit.sv rtl/common/reset_sync.sv \
                  $(sort $(wildcard rtl/flash/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/flash/*.sv))) \
                  tb/models/spi_flash_model.sv
-FLASH_SPEC_TB ?= tb/unit/spec_flash_unit_tb.sv
 
-.PHONY: flash-unit flash-spec-unit
+.PHONY: flash-unit
 
 # Build and run one testbench. It passes only with exit status 0 and a last
 # summary line of some passed and none failed.
@@ -31,12 +30,6 @@ endef
 
 flash-unit:
 	$(call flash_run,flash_unit_tb,tb/unit/flash_unit_tb.sv)
-
-# The independent testbench is written apart from the unit, and its absence
-# is a failure.
-flash-spec-unit:
-	@test -f $(FLASH_SPEC_TB) || { echo "flash-spec-unit: $(FLASH_SPEC_TB) missing"; exit 1; }
-	$(call flash_run,spec_flash_unit_tb,$(FLASH_SPEC_TB))
 
 # ============================================================================
 # Planted faults, each must make the author testbench fail

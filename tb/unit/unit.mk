@@ -4,6 +4,7 @@
 include tb/unit/datapath.mk
 include tb/unit/directory.mk
 include tb/unit/flash.mk
+include tb/unit/flash_model.mk
 include tb/unit/link_receiver.mk
 include tb/unit/mac.mk
 include tb/unit/spec_tests.mk
@@ -19,7 +20,7 @@ age-unit:
 	python3 tests/cases/age/run_age.py --clean-only
 
 # Each unit runs under its author's testbench and an independent one.
-unit: library-test datapath-unit directory-unit link-unit mac-unit reply-unit age-unit flash-unit \
+unit: library-test datapath-unit directory-unit link-unit mac-unit reply-unit age-unit flash-model flash-unit unit-spec-flash \
       unit-spec-a unit-spec-b
 
 unit-planted: datapath-planted directory-planted mac-planted reply-planted age-planted link-planted \

@@ -280,7 +280,8 @@ The status codes are listed in the following table.
 Status Meaning
 ====== ===================================================================
 0      Done
-1      Busy, the port already holds 16 outstanding requests
+1      Busy, send again. The port already holds 16 outstanding requests,
+       or the message found no room in the port's message FIFO.
 2      Bad message
 3      Not ready, sent while the core is in reset or sweeping its
        directories
@@ -308,10 +309,23 @@ Sending it again is safe, because an ID that is no longer held is reported
 as not found. Status 5
 is carried in the header of the last datagram of the reply. Each port holds
 at most 32 messages of UDP port 50000 whose replies have not been sent. A
-further message is dropped without a reply and counted in UDP_DROPS. A reply
-longer than 363 words is split into datagrams of 363 words, the last one
-shorter, so no frame exceeds 1500 bytes of IP packet. The datagrams of one reply are sent
-in order and never interleaved with another reply of the same port.
+further message is dropped without a reply and counted in UDP_DROPS.
+
+A message of UDP port 50000 that finds too few free words in the port's
+message FIFO is answered at once by the MAC with a header-only busy reply,
+laid out as the status-4 reply, and counted in BUSY. The FIFO holds 512
+words. A message takes 4 words plus one word for every 4 bytes of UDP
+payload, so a get-fragment request takes 8 words and a clear of N IDs takes
+8 + N words. A clear of 256 IDs (264 words) is therefore answered busy
+while more than 248 words wait in the FIFO, such as the IDs of a clear of
+256 IDs that the engine has not yet taken. The free words can read up to
+10 words low just after the engine has read from the FIFO. A busy reply
+that an SRAM-domain reset clears before it is sent is not repeated.
+
+A reply longer than 363 words is split into datagrams of 363 words, the last
+one shorter, so no frame exceeds 1500 bytes of IP packet. The datagrams of one
+reply are sent in order and never interleaved with another reply of the same
+port.
 
 5.4 Fragment reply
 ------------------
@@ -489,11 +503,14 @@ Core          Every stored fragment is discarded, replies in progress are
               requests get not-ready replies
               until the directory sweep, the page refill and any aborted reply
               have ended (about 23 us), every link is held
-              in XOFF until then
+              in XOFF until then. On a port whose receive clock is
+              stopped, the status-4 replies follow within 600 us after
+              the clock runs again, even when the reset has ended before.
 SRAM          Replies in progress are stopped, every request accepted and
               not yet answered gets a status-4 reply, fragments whose data
               was not yet written are stored with the write-lost flag. The
-              PHY resets are not touched.
+              PHY resets are not touched. On a port whose receive clock is
+              stopped, the status-4 replies follow as for a core reset.
 RX *p*        Frames in progress on port *p* are dropped. Requests accepted
               on port *p* before the reset and not yet answered get no
               reply, and their late replies are dropped. Apart from a

@@ -261,11 +261,15 @@ target.
        status 4. With a reply ending every 16.7 us on the level-2 port,
        about one SRAM-domain reset in 2000 meets this window.
      - Low
-     - None yet. The close should be raised from the output register once
-       the ODDRX1F has taken the last FCS byte, because the pad cell has no
-       reset.
-     - Not covered. The gmac_tb SRAM-domain reset cuts a frame in the
-       middle only
+     - Fixed. The close is raised one cycle later and is queued at the edge
+       that moves the last FCS byte from the output register into the
+       ODDRX1F, so an SRAM-domain reset cuts both or neither. The frame
+       events move with it (MAC section 8.10).
+     - gmac_tb: SRAM-domain reset 1 ns after the edge that loads the last
+       FCS byte into the output register (frame one byte short, one
+       status-4 reply, frame not counted) and 1 ns after the next edge
+       (reply whole, entry closed). The first case fails on the RTL before
+       the fix
    * - C17
      - Thirteen requests of the event-building port are open at an
        SRAM-domain reset, and the farm sends three more event requests
@@ -392,16 +396,18 @@ target.
        at most four requests at a time until a core or SRAM-domain reset
        is seen with the receive clock running.
      - Medium
-     - None yet. The transmit side of the journal bridge runs on the SRAM
-       clock and is reset only with the RX domain. It can latch the start
-       of every core and SRAM-domain reset (one more synchronizer of
-       ``core_ready`` into the SRAM clock) and pass it through the bridge
-       once the receive clock runs again, and the journal then moves its
-       entries as for the reset that it did not see. Section 2.3 and the
-       interface (section 7) should give this order of events.
-     - Not covered. The gmac_tb stops of 200 us and 9 ms contain no
-       reset, and its core and SRAM-domain reset cases keep the receive
-       clock running
+     - Fixed. The start of every core reset (falling ``core_ready``) and
+       SRAM-domain reset is caught on the SRAM clock by the transmit side
+       of the journal bridge, held, and passed to the journal by a toggle
+       handshake that completes once the receive clock runs again. The
+       journal takes its reset starts only from there and moves its entries
+       as for a reset it has seen (MAC section 8.10). Section 2.3 and the
+       interface (section 7) give this order.
+     - gmac_tb: a core reset and an SRAM-domain reset each inside a stop
+       of the receive clock with eight open requests (eight status-4
+       replies, then 32 requests taken), and an SRAM-domain reset inside a
+       stop that clears a queued status-4 reply (sent once after the
+       clock returns). All three fail on the RTL before the fix
    * - C25
      - Section 2.3 states that a FIFO side whose clock has stopped is
        cleared by its own asynchronous reset. That holds for the link
@@ -437,11 +443,17 @@ target.
        of a new clear add up to more than 504, and earlier when requests
        wait behind the waiting clear.
      - Low
-     - None yet. The interface should state the drop for lack of room in
-       the message FIFO, with this limit. Otherwise the engine can take the
-       IDs of a waiting clear into a second ID buffer (one more EBR).
-     - Not covered. The gmac_tb case of a full message FIFO checks the drop
-       itself, not the number of messages held
+     - Fixed. A message for the engine that finds no room while the
+       journal has a free entry is answered at once with a header-only
+       busy reply (status 1), built from its first words in the ring and
+       counted in BUSY. The interface (section 5.3) states the room limit.
+       The drop at 32 held messages is unchanged.
+     - gmac_tb: three clears of 256 IDs with the second waiting at its
+       first ID (third answered busy), three clears of 100 IDs behind a
+       waiting clear of 256 IDs (one busy), each clear answered once; the
+       full-FIFO case now expects busy replies. All fail on the RTL before
+       the fix. spec_gmac_tb still expects the drop and fails its full-FIFO
+       case and the case after it (102 of 104)
    * - C27
      - The pointer view of the asynchronous FIFO, now six registered steps
        behind the flags on the link FIFOs, was worked through the following

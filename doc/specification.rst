@@ -249,6 +249,14 @@ reset both ends count from zero and no fragment waits for a count that will
 never come. A fragment whose last word was still in the FIFO is stored with
 the write-lost flag, because its page may hold a previous occupant's data.
 
+The request journal of each MAC sits in the port's RX domain and must see
+every core and SRAM-domain reset, even one that begins and ends while the
+receive clock is stopped. The start of such a reset is caught on the SRAM
+clock by the transmit side of the journal bridge, which is reset only with
+the RX domain, and held until the journal has taken it through a toggle
+handshake. Once the receive clock runs again, the journal moves its entries
+as for a reset that it has seen itself (MAC section 8.10).
+
 3 Link receiver
 ===============
 

@@ -18,8 +18,10 @@ A frame is taken whole into a receive ring before any of it becomes visible.
 Its words are written beyond a commit pointer while it arrives, and the
 pointer moves over them only when the frame has ended with a good FCS and has
 passed every check in section 8.3. A forwarder then copies each committed
-message into its FIFO if the FIFO has room for all of it, or skips it and
-counts the drop. A message FIFO therefore never holds part of a message.
+message into its FIFO if the FIFO has room for all of it. Otherwise a request
+for the engine is answered with a busy reply, and any other message is
+skipped and counted as dropped. A message FIFO therefore never holds part of
+a message.
 
 A FIFO held in reset by its reset bridge is not a full FIFO. The forwarder
 waits until it opens, and a message cut by a reset of the FIFO's far side is
@@ -72,7 +74,7 @@ mgmt_reply_valid    1, 1      register   Management reply handshake
 reply_word          36        SRAM       Reply datagrams, descriptor first
 reply_valid, ready  1, 1      SRAM       Reply datagram handshake
 rx_in_reset         1         RX         RX domain held in reset
-rx_events           6         RX         Receive event pulses (section 8.5)
+rx_events           7         RX         Receive event pulses (section 8.5)
 tx_events           4         SRAM       Transmit event pulses (section 8.5)
 =================== ========= ========== =================================================
 
@@ -113,8 +115,11 @@ IPv4: total length at most 1500 and present in the frame   IP_DROPS
 ICMP: echo request (type 8, code 0)                        IP_DROPS
 UDP: length consistent with the IPv4 total length          IP_DROPS
 UDP: destination port 50000 or 50001                       UDP_DROPS
-Room for the whole message in its FIFO                     UDP_DROPS, or IP_DROPS
-                                                           for ARP and ICMP
+Room for the whole message in its FIFO                     Busy reply and BUSY
+                                                           for UDP 50000,
+                                                           UDP_DROPS for 50001,
+                                                           IP_DROPS for ARP and
+                                                           ICMP
 ========================================================== ====================
 
 The UDP checksum is not checked. Bytes after the UDP length (Ethernet padding)
@@ -145,7 +150,12 @@ would overfill the ring or its 16-entry commit queue is dropped and counted in
 UDP_DROPS, or in IP_DROPS below UDP. Before copying, the forwarder waits two
 cycles, one for the FIFO's registered fill level and one for the registered
 comparison of the free words with the message length. The decision to drop
-for lack of room is registered in the same stage from the same fill level.
+or answer busy for lack of room is registered in the same stage from the
+same fill level, and the ring position after the message is registered
+while it settles. A word that a FIFO refuses in the middle of a copy is
+registered before the copy is abandoned, and the next word is held back
+meanwhile, which keeps the ready flags of the three FIFOs off the state
+logic.
 The open flag of the FIFO is one stage earlier, and in the cycle in which a
 FIFO reopens after a reset it would meet a room test made while the FIFO was
 still closed. A drop taken from that pair lost the first message that had
@@ -182,20 +192,22 @@ IPv4 flags and offset        DF set, offset 0
 IPv4 TTL                     64
 IPv4 protocol                17 (UDP) or 1 (ICMP)
 IPv4 header checksum         Computed during the preamble
-UDP source port              50000 for reply datagrams and status-4 replies,
-                             from the descriptor for management replies
+UDP source port              50000 for reply datagrams, status-4 and busy
+                             replies, from the descriptor for management
+                             replies
 UDP checksum                 0
 ARP reply                    Oper 2, sender = port MAC and IP, target = requester
 ============================ =====================================================
 
 A reply datagram or a status-4 reply is framed only after the journal has
-accepted its tag (section 8.10). A datagram whose tag is rejected, or that
-carries no tag, is read from its source and dropped. The check is a round
+accepted its tag (section 8.10). A busy reply carries no tag and is framed
+like a status-4 reply without a check. A datagram whose tag is rejected, or
+that carries no tag, is read from its source and dropped. The check is a round
 trip through a handshake to the RX domain of about 20 cycles from the last
-descriptor word. When the fetch side leaves a full-size datagram, at least
-six words (24 bytes) of it are still queued, so with the FCS and the gap the
-check has about 40 cycles and the next frame follows after exactly 12 idle
-bytes. A check only delays the first frame after an idle line.
+descriptor word. When the fetch side leaves a full-size datagram, at least six
+words (24 bytes) of it are still queued, so with the FCS and the gap the check
+has about 40 cycles and the next frame follows after exactly 12 idle bytes. A
+check only delays the first frame after an idle line.
 
 The bytes pass one register before the pins, and the CRC is computed from
 that register. The FCS is placed in the same stage, which adds one cycle
@@ -224,7 +236,8 @@ rx_events  2      An ARP reply was queued for transmission (ARP_REPLIES)
 rx_events  3      An echo reply was queued for transmission (ICMP_REPLIES)
 rx_events  4      A frame was dropped below UDP (IP_DROPS)
 rx_events  5      A UDP datagram was dropped (UDP_DROPS)
-tx_events  0      A frame was sent (TX_FRAMES)
+rx_events  6      A busy reply was queued for transmission (BUSY)
+tx_events  0      A frame was sent, its last byte in the ODDRX1F (TX_FRAMES)
 tx_events  1      A UDP datagram was sent, reply or management (DATAGRAMS)
 tx_events  2      The last datagram of a reply with status 4 was sent
                   (LOST_REPLIES)
@@ -245,6 +258,7 @@ Management messages      RX         register   Async FIFO 512 x 36
 ARP and ICMP replies     RX         SRAM       Async FIFO 512 x 36
 Management replies       register   SRAM       Async FIFO 512 x 36
 Port addresses           register   RX, SRAM   Toggle handshake, word held stable
+Reset starts             core, SRAM SRAM, RX   Sync to SRAM clock, toggle handshake
 ======================== ========== ========== ====================================
 
 The port addresses are copied by ``config_bridge``, which repeats a toggle
@@ -362,13 +376,17 @@ QUEUED          Lost mark of its tag arrives          LOST
 The transmit side checks the tag of every reply datagram (entry OPEN, same
 generation) and of every status-4 reply (entry QUEUED) before framing it. It
 closes the entry when the last datagram of the reply (index equal to count
-minus 1 in reply header word 3) has left with a good FCS. Checks and closes
-cross to the RX domain through one ``handshake_bridge``. Its transmit side is
-reset only with the RX domain, so a close raised just before an SRAM-domain
-reset still arrives. A check fails when the journal has answered nothing for
-255 cycles, which happens only while the receive clock is stopped. The timer
-restarts at every answer, so a check that waits behind closes and lost marks
-once the clock runs again does not fail.
+minus 1 in reply header word 3) has left with a good FCS. The close is queued
+at the edge that moves the last FCS byte from the output register into the
+ODDRX1F, which has no reset. An SRAM-domain reset before that edge cuts the
+byte and the close, so the entry turns LOST, and a reset after it cuts
+neither. The frame events of section 8.5 are raised at the same point. Checks
+and closes cross to the RX domain through one ``handshake_bridge``. Its
+transmit side is reset only with the RX domain, so a close raised just before
+an SRAM-domain reset still arrives. A check fails when the journal has
+answered nothing for 255 cycles, which happens only while the receive clock is
+stopped. The timer restarts at every answer, so a check that waits behind
+closes and lost marks once the clock runs again does not fail.
 
 Because the check of the next frame runs while the current frame is sent, a
 duplicate of the last datagram of a reply can pass its check before the
@@ -412,15 +430,38 @@ bytes, 12.3 us) and one management reply of a 64-address read (346 bytes,
 left within 5.8 + 32 x 15.8 = 511 us, which the interface rounds to 600 us.
 
 The reply path is back when the synchronized ``core_ready`` is high and the
-synchronized ``sram_in_reset`` is low. Both pass three ``sync_bit`` stages,
-one more than the message FIFO needs to close on a core reset, so a message
-copied after the reset has been seen always meets a closed FIFO. A message
-copied while a core reset begins is committed as LOST, because the reset may
-clear it from the FIFO. The status-4 reply is built by the forwarder from
-the record as nine control words and framed by the transmit side as a UDP
-datagram of 20 bytes from port 50000 to the requester. Its header is the
-request's word 0 with status 4 and service bit 7 set, the address fields,
-``{16'd0, 16'd1}`` and 0.
+synchronized ``sram_in_reset`` is low. The start of a core reset (a falling
+``core_ready``) and of an SRAM-domain reset is not taken from these levels,
+because the receive clock may be stopped for the whole reset. Both are
+caught on the SRAM clock by the transmit side of the bridge and held until
+the journal has taken them through a toggle handshake of their own, so the
+entries move when the receive clock runs again. Starts that meet while one
+is in flight are taken as one, which moves the same entries. From the
+start of the reset to the move takes two SRAM clock stages, two registers
+and two RX stages, more than the two RX cycles in which the message FIFO
+closes, so a message copied after the move always meets a closed FIFO. A
+message copied while a reset start is taken is committed as LOST, because
+the reset may clear it from the FIFO. The path takes about 60 ns. After the
+reset ends, the write side of the FIFO opens only seven RX cycles after the
+read side, and a copy and its commit take at least ten more, so a message
+delivered after the reset is never turned LOST by its start.
+
+The status-4 reply is built by the forwarder from the record as nine control
+words and framed by the transmit side as a UDP datagram of 20 bytes from port
+50000 to the requester. Its header is the request's word 0 with status 4 and
+service bit 7 set, the address fields, ``{16'd0, 16'd1}`` and 0.
+
+A request for the engine that finds too few free words in the message FIFO
+while the journal has a free entry is answered with a busy reply and counted
+in BUSY (``rx_events`` bit 6). The forwarder builds it from the message's
+own first seven words in the ring, as the status-4 reply is built from the
+record, with status 1 and control kind 3, writes it into the control FIFO
+and then skips the message. It waits for room in the control FIFO, which
+the transmit side drains at line rate, so no such request is dropped. A
+message that finds the journal full is still dropped and counted in
+UDP_DROPS. A busy reply carries no journal entry, so one that an
+SRAM-domain reset clears from the control FIFO is lost, like an ARP or ICMP
+reply.
 
 The forwarder takes a status-4 job from the journal's registered offer,
 which is still raised in the cycle in which the previous job is reported
@@ -460,12 +501,12 @@ routed out of context with the static placer at a third above each clock, on
 seeds 1 and 2. In these runs the DDR cells are replaced by plain flip-flops,
 because nextpnr accepts an ODDRX1F only on a top-level pin. The figures
 before the journal, with the first build of the journal, with the journal
-before the lost marks and with the current design are given below. The
+before the lost marks and with the release design are given below. The
 column before the lost marks was run again on commit d067eda, alongside the
-current design.
+release design.
 
 =========== ============= ============= ============= ============= =========
-Clock       Before        First         Before lost   Current       Target
+Clock       Before        First         Before lost   Release       Target
             journal       journal       marks         design
             (seed 1, 2)   (seed 1, 2)   (seed 1, 2)   (seed 1, 2)
 =========== ============= ============= ============= ============= =========
@@ -475,7 +516,7 @@ core_clk    209.0, 249.7  237.6, 271.6  237.3, 263.7  253.3, 285.6  120 MHz
 reg_clk     200.5, 213.6  236.0, 206.2  200.8, 215.8  227.6, 236.4  67 MHz
 =========== ============= ============= ============= ============= =========
 
-The current design meets every clock on both seeds. The run of commit
+The release design met every clock on both seeds in that run. The run of commit
 d067eda missed tx_clk on seed 2, on a path from the frame counters into the
 header shifter, and did not reproduce the figures recorded here before for
 that design (184.6, 179.8 and 178.9, 176.0 MHz). The first
@@ -505,10 +546,53 @@ tx_clk     Frame start enabling the frame's copy of     Copies loaded through th
 tx_clk     Byte select, CRC step, CRC register          CRC taken from an output register
 ========== ============================================ ==========================================
 
-The remaining worst paths are the slot decode into the 32 entry states on
-rgmii_rxc (5.6 and 5.7 ns), and on tx_clk a source slice into the payload
-queue (seed 1, 5.5 ns) and the bridge handshake into the request word of
-the bridge (seed 2, 5.8 ns).
+The release design was run again on commit 80f4aac with the same flow and
+seeds, alongside the current design, which adds the reset starts, the busy
+reply and the later close. The figures are given below, with seeds 3 and 4
+of the current design as a check of the placement spread.
+
+=========== ============= ============= ============= =========
+Clock       Release       Current       Current       Target
+            (seed 1, 2)   (seed 1, 2)   (seed 3, 4)
+=========== ============= ============= ============= =========
+rgmii_rxc   172.1, 173.2  180.1, 177.6  172.5, 177.9  167 MHz
+tx_clk      173.7, 161.7  181.4, 174.9  180.5, 186.4  167 MHz
+core_clk    225.5, 214.4  231.2, 231.2  222.1, 216.0  120 MHz
+reg_clk     210.4, 204.4  203.2, 199.2  227.2, 220.0  67 MHz
+=========== ============= ============= ============= =========
+
+The rerun of the release missed tx_clk on seed 2, on the bridge handshake
+into the enables of the bridge's request. The first build of this change
+missed rgmii_rxc on seed 1 (166.9 MHz), and two later builds missed tx_clk
+on seed 2 (164.6 and 165.8 MHz). The paths found in these runs and their
+fixes are listed below. The worst path moves between runs of nearly the
+same netlist, and the figures of one design differ by up to 7 % between
+seeds. The current margin, 4.7 % on seeds 1 and 2 and 3.3 % on seed 3, is
+therefore small.
+
+========== ============================================ ==========================================
+Clock      Path                                         Fix
+========== ============================================ ==========================================
+rgmii_rxc  Ready flags of the three FIFOs into the      Refused word registered, next word held
+           abandon and state logic of the forwarder     back until the copy is abandoned
+rgmii_rxc  Room decision into the ring pointer adders   Ring position after the message
+                                                        registered while the decision settles
+rgmii_rxc  IPv4 total length minus 20 into the UDP      Difference registered
+           length test
+tx_clk     Bridge handshake into the request enables    Request registered, access in flight
+                                                        kept by a flag of its own
+tx_clk     Source select into the control kind          Kind decoded from the stored word 0
+           compares
+tx_clk     Preamble count into the enables of the       Load flag registered one byte ahead
+           header shifter
+tx_clk     Round robin into the source select           Choice registered, taken from the second
+                                                        idle cycle
+========== ============================================ ==========================================
+
+The remaining worst paths of the current design are the block RAM outputs
+of the ring and of the control FIFO on seed 1 (5.6 and 5.5 ns), and on
+seed 2 the forwarder's decision logic on rgmii_rxc (5.6 ns) and the source
+slices into the fetch side on tx_clk (5.7 ns).
 
 Three latencies inside the unit have changed. The receive latency of a
 message to its FIFO grows by one cycle for the registered room test, on top
@@ -516,7 +600,11 @@ of the two cycles of the first journal build (write plan and the register
 behind the block RAMs). The transmit path adds one cycle between the framer
 and the pins. The first frame after an idle line waits for its tag check,
 about 20 cycles for a reply datagram or status-4 reply. None of these is
-visible as a change of the inter-frame gap or of any rate.
+visible as a change of the inter-frame gap or of any rate. The current
+design adds one cycle to every journal access for the registered request,
+one idle cycle of the fetch side before it chooses the next source, and
+one cycle from the end of a frame to its close and events. The fetch side
+works a frame ahead, so the gap is still 12 bytes.
 
 The unit testbench (``gmac_tb``) drives frames through an RGMII model with a
 2 ns receive clock delay and a receive clock 250 ppm off the transmit clock,
@@ -526,10 +614,10 @@ and 1472 data bytes and an oversized one, UDP payloads of 0 to 1472 bytes on
 both ports, drops for a bad FCS, RX_ER, a bad header checksum, IPv4 options,
 both kinds of fragment, another MAC or IP address, a closed port, an unknown
 protocol, a UDP length beyond its packet and an IPv4 length beyond its frame,
-a full message FIFO with random stalls, reply datagrams with padding, a
-management reply held until whole, a register bus reset while one waits, an
-RX reset in the middle of a frame and an SRAM-domain reset in the middle of a
-transmitted frame.
+a full message FIFO with random stalls and busy replies, reply datagrams
+with padding, a management reply held until whole, a register bus reset
+while one waits, an RX reset in the middle of a frame and an SRAM-domain
+reset in the middle of a transmitted frame.
 
 The journal cases cover a tagged request closed by its reply, a second reply
 to a closed entry, a reply of two datagrams sent 12 idle bytes apart followed
@@ -554,26 +642,76 @@ longer than the check limit, and is still sent. A status-4 reply whose own
 check times out is queued again and sent once. After these cases all 32
 slots can be taken again.
 
+Further cases cover the reset starts, the room in the message FIFO and the
+close. A core reset of 10 us and an SRAM-domain reset of 5 us each begin and
+end inside a stop of the receive clock of about 30 us with eight requests
+open. Every request gets one status-4 reply after the clock returns, and 32
+requests are taken afterwards. An SRAM-domain reset inside a stop clears a
+queued status-4 reply from the control FIFO before the transmit side has
+fetched it, and the reply is sent once after the clock returns.
+
+The request engine is modelled by a budget of words that it takes before it
+stalls. Three clears of 256 IDs arrive while the engine holds the first and
+waits at the first ID of the second, and the third gets a busy reply. Three
+clears of 100 IDs arrive together behind a clear of 256 IDs that waits at
+its first ID, and the third of them gets a busy reply. In both cases every
+clear gets exactly one reply. The case of a full message FIFO (eight
+messages of 1000 bytes) expects a busy reply for every message without
+room.
+
+An SRAM-domain reset 1 ns after the edge that loads the last FCS byte into
+the output register leaves the frame one byte short and not counted, and
+the entry gets a status-4 reply. A reset 1 ns after the next edge leaves
+the reply whole and its entry closed.
+
+Two lost marks 31 slots apart in scan order are followed, as the receive
+clock returns, by the second datagram of the reply marked later, which
+must fail its check. At the bound, 32 marked entries are answered on a port
+loaded with management replies of 280 bytes and with full reply datagrams
+of requests opened as slots free up.
+
 The results of the runs are given below.
 
 =============================== ==================== ==========================
 Run                             Result               Failing check
 =============================== ==================== ==========================
-``gmac_tb``                     112 of 112           None
-``gmac_tb`` with ``CDC_JITTER`` 112 of 112           None
-``gmac_tb`` on commit d067eda   96 of 109, time-out  Every case of this change
-``spec_gmac_tb``                104 of 104           None
-Planted faults, ``gmac_tb``     26 of 26 caught      None
+``gmac_tb``                     140 of 140           None
+``gmac_tb`` with ``CDC_JITTER`` 140 of 140           None
+``gmac_tb`` on commit 80f4aac   127 of 140           Reset starts, busy replies
+                                                     and the close window
+``gmac_tb`` on commit d067eda   96 of 109, time-out  Every case of the lost
+                                                     marks
+``spec_gmac_tb``                102 of 104           Full message FIFO, and
+                                                     the drop case after it
+Planted faults, ``gmac_tb``     29 of 29 caught      None
 =============================== ==================== ==========================
 
-The run on commit d067eda used the current testbench with the RTL before
-this change. It failed the request held over a core reset, every status-4
+The run on commit 80f4aac used the current testbench with the RTL of the
+release. It failed all three cases of resets inside a stop and the three
+checks that 32 requests are taken after them, the full message FIFO, both
+cases of clears without room, the SRAM-domain reset with the last FCS byte
+in the output register, and the final count of sent frames, which then
+included the frame cut in its last byte. The mark order and the marks at
+the bound passed there, as they test behaviour that the release already
+had. The planted fault that lets checks pass ahead of pending lost marks
+was caught by the mark order case only.
+
+``spec_gmac_tb`` still expects the drop for lack of room in the message
+FIFO. In its full-FIFO case two messages of 1472 bytes now get busy
+replies, so UDP_DROPS counts 0 instead of 2 and two frames are sent, and
+its next case sees those two frames. The testbench has to follow the
+interface (section 5.3) before it can pass again.
+
+The run on commit d067eda used the testbench of that time with the RTL
+before the lost marks. It failed the request held over a core reset, every status-4
 reply after a stop of the receive clock, the reply checked behind lost
 marks and the status-4 reply whose check timed out. It then hung on a full
 journal and ended at the testbench time-out. Five of the planted
-faults in the table cover this change: the old drop decision, lost marks
+faults in the table cover that change: the old drop decision, lost marks
 never set, marks that ignore QUEUED entries, a check timer that ignores
-answers, and the second take of a job.
+answers, and the second take of a job. Three cover the current one: checks
+sent ahead of pending lost marks, a request without room dropped instead
+of answered busy, and the close raised one cycle early.
 
 A close survives a bridge time-out by two means, because it stays queued
 until answered and a retry repeats the held request word. The planted fault
@@ -583,7 +721,9 @@ retry and went uncaught, so it was replaced.
 
 The path that ends a frame with an inverted FCS when a source runs dry is
 not reached by any case, and the ring overflow guard cannot be reached in
-operation (section 8.3), so neither is tested. The 26 planted faults of
+operation (section 8.3), so neither is tested. The 29 planted faults of
 ``gmac_tb`` were run row by row with the build and verdict code of
 ``mac_planted.py``. The 21 faults of ``reg_block_tb`` were not run again for
-this change, as none of their files changed.
+this change, as none of their files changed. The new reset-start path has
+no planted fault of its own, and the stopped receive clock is modelled only
+in ``gmac_tb``, not in the card testbench.

@@ -69,12 +69,10 @@ module mac_journal (
   // ==========================================================================
   // Reset status of the reply path
   // ==========================================================================
-  // Three stages, one more than the message FIFO takes to close on a core
-  // reset, so a message copied after core_begin always meets a closed FIFO.
+  // Levels only. A reset that begins and ends while the receive clock is
+  // stopped is not seen here, so its start is taken from the SRAM clock below.
   logic core_ready_sync;
   logic sram_reset_sync;
-  logic core_down_q;
-  logic sram_down_q;
 
   sync_bit #(.STAGES(3), .RESET_VALUE(1'b0)) core_ready_synchronizer (
     .clk(clk), .rst(rst), .d(core_ready), .q(core_ready_sync));
@@ -83,18 +81,70 @@ module mac_journal (
     .clk(clk), .rst(rst), .d(sram_in_reset), .q(sram_reset_sync));
 
   always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      core_down_q <= 1'b1;
-      sram_down_q <= 1'b1;
-      core_begin  <= 1'b0;
-      sram_begin  <= 1'b0;
-      path_back   <= 1'b0;
+    if (rst) path_back   <= 1'b0;
+    else     path_back   <= core_ready_sync && !sram_reset_sync;
+
+  // ==========================================================================
+  // Reset starts
+  // ==========================================================================
+  // The start of a core or SRAM-domain reset is caught on tx_clk and held
+  // until the journal has taken it, because a reset may begin and end while
+  // the receive clock is stopped. Bit 0 is the core, bit 1 the SRAM domain.
+  // Starts that meet while one is in flight are taken as one, which moves
+  // the same entries. The path is longer than the two cycles in which the
+  // message FIFO closes, so a message copied after a begin pulse always
+  // meets a closed FIFO.
+  logic [1:0] down_tx;
+  logic [1:0] down_tx_q;
+  logic [1:0] start_pending;
+  logic [1:0] start_toggle;
+  logic [1:0] start_seen;
+  logic [1:0] start_seen_tx;
+  logic [1:0] start_toggle_rx;
+
+  sync_bit #(.STAGES(2), .RESET_VALUE(1'b1)) core_down_synchronizer (
+    .clk(tx_clk), .rst(tx_port_rst), .d(!core_ready), .q(down_tx[0]));
+
+  sync_bit #(.STAGES(2), .RESET_VALUE(1'b1)) sram_down_synchronizer (
+    .clk(tx_clk), .rst(tx_port_rst), .d(sram_in_reset), .q(down_tx[1]));
+
+  sync_bit #(.STAGES(2), .RESET_VALUE(1'b0)) core_start_synchronizer (
+    .clk(clk), .rst(rst), .d(start_toggle[0]), .q(start_toggle_rx[0]));
+
+  sync_bit #(.STAGES(2), .RESET_VALUE(1'b0)) sram_start_synchronizer (
+    .clk(clk), .rst(rst), .d(start_toggle[1]), .q(start_toggle_rx[1]));
+
+  sync_bit #(.STAGES(2), .RESET_VALUE(1'b0)) core_seen_synchronizer (
+    .clk(tx_clk), .rst(tx_port_rst), .d(start_seen[0]), .q(start_seen_tx[0]));
+
+  sync_bit #(.STAGES(2), .RESET_VALUE(1'b0)) sram_seen_synchronizer (
+    .clk(tx_clk), .rst(tx_port_rst), .d(start_seen[1]), .q(start_seen_tx[1]));
+
+  always_ff @(posedge tx_clk or posedge tx_port_rst)
+    if (tx_port_rst) begin
+      down_tx_q     <= 2'b11;
+      start_pending <= '0;
+      start_toggle  <= '0;
     end else begin
-      core_down_q <= !core_ready_sync;
-      sram_down_q <= sram_reset_sync;
-      core_begin  <= !core_ready_sync && !core_down_q;
-      sram_begin  <= sram_reset_sync && !sram_down_q;
-      path_back   <= core_ready_sync && !sram_reset_sync;
+      down_tx_q <= down_tx;
+      for (int k = 0; k < 2; k++) begin
+        if (start_pending[k] && start_toggle[k] == start_seen_tx[k]) begin
+          start_toggle[k]  <= !start_toggle[k];
+          start_pending[k] <= 1'b0;
+        end
+        if (down_tx[k] && !down_tx_q[k]) start_pending[k] <= 1'b1;
+      end
+    end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      start_seen <= '0;
+      core_begin <= 1'b0;
+      sram_begin <= 1'b0;
+    end else begin
+      start_seen <= start_toggle_rx;
+      core_begin <= start_toggle_rx[0] != start_seen[0];
+      sram_begin <= start_toggle_rx[1] != start_seen[1];
     end
 
   // ==========================================================================
@@ -270,9 +320,11 @@ module mac_journal (
   // is held up, so only the frame on the wire and the one already checked can
   // add closes. Lost marks are kept as one bit per slot and cannot overflow.
   logic       bridge_request;
+  logic       bridge_in_flight;
+  logic       bridge_start;
+  logic [8:0] bridge_word;
   logic [8:0] bridge_data;
   logic [8:0] bridge_sent;
-  logic       bridge_busy;
   logic       bridge_answer;
   logic       bridge_timeout;
   logic [7:0] bridge_answer_data;
@@ -303,8 +355,11 @@ module mac_journal (
 
   // A request that timed out is sent again unchanged until it is answered,
   // because the bridge still finishes the abandoned access with the held
-  // request word, which therefore must not change.
-  assign bridge_request = !bridge_busy && !bridge_answer && !bridge_timeout
+  // request word, which therefore must not change. The choice is registered
+  // before it reaches the bridge, and a flag of its own marks the access in
+  // flight until its answer or time-out, which keeps the bridge handshake
+  // off the request enables.
+  assign bridge_request = !bridge_in_flight
                           && (bridge_retry || close_count != 2'd0 || mark_ready
                               || (check_pending && !mark_waiting));
   assign bridge_data    = bridge_retry        ? bridge_sent :
@@ -319,6 +374,19 @@ module mac_journal (
   assign close_pop      = bridge_answer && close_sent;
   assign close_full     = close_count == 2'd2;
   assign journal_answer = bridge_answer;
+
+  always_ff @(posedge tx_clk or posedge tx_port_rst)
+    if (tx_port_rst) begin
+      bridge_start     <= 1'b0;
+      bridge_in_flight <= 1'b0;
+    end else begin
+      bridge_start <= bridge_request;
+      if (bridge_request)                       bridge_in_flight <= 1'b1;
+      else if (bridge_answer || bridge_timeout) bridge_in_flight <= 1'b0;
+    end
+
+  always_ff @(posedge tx_clk)
+    if (bridge_request) bridge_word <= bridge_data;
 
   always_ff @(posedge tx_clk or posedge tx_port_rst)
     if (tx_port_rst) begin
@@ -403,9 +471,9 @@ module mac_journal (
   handshake_bridge #(.REQUEST_WIDTH(9), .RESPONSE_WIDTH(8), .TIMEOUT_CYCLES(1 << 20)) bridge (
     .src_clk            (tx_clk),
     .src_rst            (tx_port_rst),
-    .src_request        (bridge_request),
-    .src_request_data   (bridge_data),
-    .src_busy           (bridge_busy),
+    .src_request        (bridge_start),
+    .src_request_data   (bridge_word),
+    .src_busy           (),
     .src_response_valid (bridge_answer),
     .src_response_data  (bridge_answer_data),
     .src_timeout        (bridge_timeout),

@@ -18,6 +18,7 @@ package mac_pkg;
   localparam logic [15:0] CONTROL_ARP  = 16'h0000;
   localparam logic [15:0] CONTROL_ICMP = 16'h0001;
   localparam logic [15:0] CONTROL_LOST = 16'h0002;
+  localparam logic [15:0] CONTROL_BUSY = 16'h0003;
 
   // reflected CRC-32 of Ethernet, one byte per step
   function automatic logic [31:0] crc_step(logic [31:0] crc, logic [7:0] data);

@@ -43,7 +43,7 @@ module mac_rx #(
   input  logic                         job_generation,
   output logic                         job_done,
 
-  output logic [5:0]                   events
+  output logic [6:0]                   events
 );
   import rob_pkg::*;
   import mac_pkg::*;
@@ -282,12 +282,14 @@ module mac_rx #(
 
   // The length tests are registered, as the lengths are complete at least
   // four bytes before any frame that carries them ends.
-  logic udp_lengths_ok;
-  logic ip_long_enough;
+  logic [15:0] ip_payload_length;
+  logic        udp_lengths_ok;
+  logic        ip_long_enough;
 
   always_ff @(posedge clk) begin
-    udp_lengths_ok <= udp_length >= 16'd8 && udp_length <= total_length - 16'd20;
-    ip_long_enough <= total_length >= 16'd28;
+    ip_payload_length <= total_length - 16'd20;
+    udp_lengths_ok    <= udp_length >= 16'd8 && udp_length <= ip_payload_length;
+    ip_long_enough    <= total_length >= 16'd28;
   end
 
   always_comb
@@ -509,7 +511,9 @@ module mac_rx #(
   // Forwarder
   // ==========================================================================
   // Besides committed messages from the ring, the forwarder writes the
-  // status-4 replies of lost journal entries into the control FIFO.
+  // status-4 replies of lost journal entries into the control FIFO, and a
+  // busy reply for a request that finds no room in the message FIFO while
+  // the journal still has a free entry.
   typedef enum logic [1:0] {F_IDLE, F_DECIDE, F_COPY, F_FLUSH} forward_e;
 
   localparam int LOST_WORDS = 9;
@@ -518,6 +522,9 @@ module mac_rx #(
   logic [1:0]  target;
   dest_e       kind;
   logic        lost_job;
+  logic        busy_job;
+  logic [9:0]  skip_words;
+  logic [RING_LOG2:0] message_end;
   logic        spoiled;
   logic [4:0]  slot;
   logic        slot_generation;
@@ -531,6 +538,7 @@ module mac_rx #(
   logic        stage_valid;
   logic        out_valid;
   logic        abandon;
+  logic        refused_write;
   logic [FIFO_DEPTH_LOG2:0] free_words;
   logic        free_open;
   logic        room;
@@ -559,7 +567,12 @@ module mac_rx #(
     decide_wait   <= forward_state == F_IDLE || decide_settle;
   end
 
-  assign info_take = forward_state == F_IDLE && info_valid;
+  // The ring position after the message is registered while the decision
+  // settles. The read pointer rests at the message start until then.
+  always_ff @(posedge clk)
+    message_end <= release_pointer + (RING_LOG2+1)'(busy_job ? skip_words : words);
+
+  assign info_take = forward_state == F_IDLE && info_valid && !busy_job;
 
   always_ff @(posedge clk)
     ring_q <= ring[read_pointer[RING_LOG2-1:0]];
@@ -576,18 +589,24 @@ module mac_rx #(
     out_index     <= stage_index;
   end
 
+  // A busy reply is built from the ring, a status-4 reply from the record.
   // Request words beyond the stored payload length are left over from an
-  // earlier use of the slot, so they are sent as zero.
-  logic [2:0] request_present;
+  // earlier use of the slot or belong to the next message, so they are sent
+  // as zero.
+  logic [31:0] source_stage;
+  logic [2:0]  request_present;
+
+  assign source_stage = busy_job ? ring_stage.data : record_stage;
 
   always_ff @(posedge clk)
     if (stage_index == 4'd3)
-      request_present <= {record_stage[15:0] > 16'd8, record_stage[15:0] > 16'd4,
-                          record_stage[15:0] != 16'd0};
+      request_present <= {source_stage[15:0] > 16'd8, source_stage[15:0] > 16'd4,
+                          source_stage[15:0] != 16'd0};
 
-  // status-4 reply from the stored request, one word per index
+  // header-only reply from the stored request, one word per index
   function automatic msg_word_t lost_word(logic [3:0] word_index, logic [31:0] record,
-                                          logic [2:0] present, logic [6:0] entry_tag);
+                                          logic [2:0] present, logic [6:0] entry_tag,
+                                          logic busy);
     logic [31:0] stored;
     msg_word_t word;
     stored     = word_index >= 4'd4 && word_index <= 4'd6 && !present[word_index[1:0]]
@@ -596,9 +615,10 @@ module mac_rx #(
     word.first = word_index == 4'd0;
     word.last  = word_index == 4'(LOST_WORDS - 1);
     case (word_index)
-      4'd0:    word.data = {stored[15:0], CONTROL_LOST};
-      4'd3:    word.data = {stored[31:16], 9'h0, entry_tag};
-      4'd4:    word.data = {stored[31:24], 8'd4, stored[15:8], stored[7:0] | SRV_REPLY_BIT};
+      4'd0:    word.data = {stored[15:0], busy ? CONTROL_BUSY : CONTROL_LOST};
+      4'd3:    word.data = {stored[31:16], 9'h0, busy ? 7'h00 : entry_tag};
+      4'd4:    word.data = {stored[31:24], busy ? 8'd1 : 8'd4, stored[15:8],
+                            stored[7:0] | SRV_REPLY_BIT};
       4'd7:    word.data = 32'h0000_0001;
       4'd8:    word.data = 32'h0;
       default: word.data = stored;
@@ -607,8 +627,8 @@ module mac_rx #(
   endfunction
 
   always_ff @(posedge clk)
-    if (lost_job)
-      out_word <= lost_word(stage_index, record_stage, request_present, tag);
+    if (lost_job || busy_job)
+      out_word <= lost_word(stage_index, source_stage, request_present, tag, busy_job);
     else if (ring_stage.first && target == 2'd0)
       out_word <= '{first: 1'b1, last: ring_stage.last, spare: ring_stage.spare,
                     data: {ring_stage.data[31:23], tag, ring_stage.data[15:0]}};
@@ -617,7 +637,7 @@ module mac_rx #(
 
   always_comb begin
     fifo_valid         = '0;
-    fifo_valid[target] = out_valid && !abandon;
+    fifo_valid[target] = out_valid && !abandon && !refused_write;
     fifo_data          = out_word;
   end
 
@@ -631,8 +651,8 @@ module mac_rx #(
     if (rst) record_write <= 1'b0;
     else     record_write <= out_valid && !lost_job && target == 2'd0 && out_index < 4'd7;
 
-  logic [5:0] parse_events;
-  logic [5:0] forward_events;
+  logic [6:0] parse_events;
+  logic [6:0] forward_events;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -640,6 +660,8 @@ module mac_rx #(
       target          <= '0;
       kind            <= DEST_MESSAGE;
       lost_job        <= 1'b0;
+      busy_job        <= 1'b0;
+      skip_words      <= '0;
       spoiled         <= 1'b0;
       words           <= '0;
       remaining       <= '0;
@@ -648,6 +670,7 @@ module mac_rx #(
       stage_valid     <= 1'b0;
       out_valid       <= 1'b0;
       abandon         <= 1'b0;
+      refused_write   <= 1'b0;
       read_pointer    <= '0;
       release_pointer <= '0;
       forward_events  <= '0;
@@ -663,13 +686,19 @@ module mac_rx #(
 
       // A FIFO whose far side goes into reset mid-message clears what it
       // took, so the rest is held back and the message is copied again whole.
-      if (out_valid && !fifo_ready[target]) abandon <= 1'b1;
+      // A refused word is registered first, which keeps the ready flags of
+      // the three FIFOs off the state logic, and it holds back the next word
+      // until abandon is set.
+      refused_write <= |(fifo_valid & ~fifo_ready);
+      if (refused_write) abandon <= 1'b1;
 
       case (forward_state)
         // The journal's offer is registered and is still raised in the cycle
         // of job_done, which would start the same job a second time.
         F_IDLE:
-          if (info_valid) begin
+          if (busy_job) begin
+            forward_state <= F_DECIDE;
+          end else if (info_valid) begin
             kind     <= dest_e'(info_word[11:10]);
             words    <= info_word[9:0];
             target   <= info_word[11:10] == 2'(DEST_MESSAGE)    ? 2'd0 :
@@ -688,10 +717,18 @@ module mac_rx #(
         // One cycle for the free space of the new target to settle. A FIFO
         // held in reset is waited for, because the port behind it must not
         // lose a message, and only a FIFO that is open and full drops one. A
-        // message for the request engine also needs a free journal slot.
+        // message for the request engine also needs a free journal slot, and
+        // one that finds its FIFO full is answered busy instead of dropped.
         F_DECIDE:
           if (!decide_wait) begin
-            if (lost_job) begin
+            if (busy_job) begin
+              if (room) begin
+                forward_state <= F_COPY;
+                remaining     <= words;
+                fetch_index   <= '0;
+                abandon       <= 1'b0;
+              end
+            end else if (lost_job) begin
               if (!path_back || refused) begin
                 forward_state <= F_IDLE;
               end else if (room) begin
@@ -707,10 +744,16 @@ module mac_rx #(
               fetch_index     <= '0;
               spoiled         <= 1'b0;
               abandon         <= 1'b0;
+            end else if (refused && target == 2'd0 && !journal_full) begin
+              forward_state <= F_IDLE;
+              busy_job      <= 1'b1;
+              skip_words    <= words;
+              words         <= 10'(LOST_WORDS);
+              target        <= 2'd2;
             end else if (refused || (room && journal_full)) begin
               forward_state     <= F_IDLE;
-              read_pointer      <= read_pointer + (RING_LOG2+1)'(words);
-              release_pointer   <= read_pointer + (RING_LOG2+1)'(words);
+              read_pointer      <= message_end;
+              release_pointer   <= message_end;
               forward_events[4] <= target == 2'd2;
               forward_events[5] <= target != 2'd2;
             end
@@ -729,9 +772,15 @@ module mac_rx #(
         // ring space is released only once the message is whole in its FIFO
         F_FLUSH:
           if (!fetch_valid && !stage_valid && !out_valid) begin
-            if (abandon || (lost_job && spoiled)) begin
+            if (abandon || refused_write || (lost_job && spoiled)) begin
               forward_state <= F_DECIDE;
               if (!lost_job) read_pointer <= release_pointer;
+            end else if (busy_job) begin
+              forward_state     <= F_IDLE;
+              busy_job          <= 1'b0;
+              read_pointer      <= message_end;
+              release_pointer   <= message_end;
+              forward_events[6] <= 1'b1;
             end else begin
               forward_state     <= F_IDLE;
               if (!lost_job) release_pointer <= read_pointer;
@@ -752,7 +801,7 @@ module mac_rx #(
     end
 
   always_ff @(posedge clk)
-    if (forward_state == F_IDLE && !info_valid && job_valid && !job_done) begin
+    if (forward_state == F_IDLE && !busy_job && !info_valid && job_valid && !job_done) begin
       slot            <= job_slot;
       slot_generation <= job_generation;
     end else if (forward_state == F_DECIDE && !decide_wait && !lost_job && target == 2'd0

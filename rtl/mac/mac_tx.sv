@@ -129,7 +129,13 @@ module mac_tx #(
     if (rst) candidates <= '0;
     else     candidates <= head_valid & head_first;
 
-  // round robin, starting after the source served last
+  // Round robin, starting after the source served last. The choice is
+  // registered and taken only from the second idle cycle, when it was made
+  // with the last source of the message just finished.
+  logic [1:0] choice_q;
+  logic       chosen_q;
+  logic       idle_q;
+
   always_comb begin
     chosen = 1'b0;
     choice = last_source;
@@ -141,6 +147,18 @@ module mac_tx #(
       end
     end
   end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      chosen_q <= 1'b0;
+      idle_q   <= 1'b0;
+    end else begin
+      chosen_q <= chosen;
+      idle_q   <= fetch_state == F_IDLE;
+    end
+
+  always_ff @(posedge clk)
+    choice_q <= choice;
 
   // ==========================================================================
   // Fetch side
@@ -154,6 +172,7 @@ module mac_tx #(
   logic        source_done;
   logic [31:0] ahead [4];
   logic        ahead_lost;
+  logic        ahead_short;
   logic        ahead_icmp;
   logic        ahead_arp;
   logic [15:0] ahead_bytes;
@@ -195,9 +214,9 @@ module mac_tx #(
 
       case (fetch_state)
         F_IDLE:
-          if (chosen) begin
-            source        <= choice;
-            source_select <= 3'b001 << choice;
+          if (chosen_q && idle_q) begin
+            source        <= choice_q;
+            source_select <= 3'b001 << choice_q;
             step          <= '0;
             fetch_state   <= F_DESCRIPTOR;
           end
@@ -242,20 +261,20 @@ module mac_tx #(
       if (fetch_state == F_IDLE) source_done <= 1'b0;
     end
 
-  // descriptor words and what the frame needs from them
+  // Descriptor words and what the frame needs from them. The kind of a
+  // control message is decoded from the stored word 0, which keeps the
+  // source select off the compares, and is ready before word 3 can arrive.
   always_ff @(posedge clk) begin
-    if (fetch_state == F_DESCRIPTOR && head_ok) begin
-      ahead[step] <= head.data;
-      if (step == 2'd0) begin
-        ahead_lost <= source == 2'd0 && head.data[15:0] == CONTROL_LOST;
-        ahead_icmp <= source == 2'd0 && head.data[15:0] == CONTROL_ICMP;
-        ahead_arp  <= source == 2'd0 && head.data[15:0] != CONTROL_LOST
-                                     && head.data[15:0] != CONTROL_ICMP;
-      end
-    end
+    if (fetch_state == F_DESCRIPTOR && head_ok) ahead[step] <= head.data;
+
+    ahead_lost  <= source == 2'd0 && ahead[0][15:0] == CONTROL_LOST;
+    ahead_short <= source == 2'd0 && (ahead[0][15:0] == CONTROL_LOST
+                                      || ahead[0][15:0] == CONTROL_BUSY);
+    ahead_icmp  <= source == 2'd0 && ahead[0][15:0] == CONTROL_ICMP;
+    ahead_arp   <= source == 2'd0 && ahead[0][15:0] == CONTROL_ARP;
     if (fetch_state == F_DESCRIPTOR && head_ok && step == 2'd3)
-      ahead_bytes <= ahead_arp  ? 16'd0 :
-                     ahead_lost ? 16'(LOST_BYTES) : head.data[15:0];
+      ahead_bytes <= ahead_arp   ? 16'd0 :
+                     ahead_short ? 16'(LOST_BYTES) : head.data[15:0];
 
     if (settling) begin
       ahead_kind        <= ahead_arp ? FRAME_ARP : ahead_icmp ? FRAME_ICMP : FRAME_UDP;
@@ -399,7 +418,7 @@ module mac_tx #(
   logic [3:0]  gap_left;
 
   // The readiness of the fetched frame is registered. It can be one cycle
-  // stale only where that is harmless, as a close sets closed nine cycles
+  // stale only where that is harmless, as a close sets closed eight cycles
   // before the gap ends. A management FIFO reset is taken directly.
   logic startable;
 
@@ -557,6 +576,10 @@ module mac_tx #(
   // ==========================================================================
   // Frame sequence
   // ==========================================================================
+  // The frame events are raised together with the close, when the last FCS
+  // byte has reached the output register.
+  logic [3:0] sent_events;
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       state          <= IDLE;
@@ -564,9 +587,11 @@ module mac_tx #(
       count          <= '0;
       gap_left       <= '0;
       underrun       <= 1'b0;
+      sent_events    <= '0;
       events         <= '0;
     end else begin
-      events <= '0;
+      events      <= sent_events;
+      sent_events <= '0;
       if (gap_left != 0) gap_left <= gap_left - 1'b1;
 
       case (state)
@@ -609,10 +634,10 @@ module mac_tx #(
             state     <= IDLE;
             gap_left  <= 4'(GAP_BYTES - 1);
             count     <= '0;
-            events[0] <= 1'b1;
-            events[1] <= kind == FRAME_UDP;
-            events[2] <= journal_tagged && !underrun && reply_final && reply_status == 8'd4;
-            events[3] <= journal_tagged && !underrun && reply_final && reply_status == 8'd5;
+            sent_events[0] <= 1'b1;
+            sent_events[1] <= kind == FRAME_UDP;
+            sent_events[2] <= journal_tagged && !underrun && reply_final && reply_status == 8'd4;
+            sent_events[3] <= journal_tagged && !underrun && reply_final && reply_status == 8'd5;
             if (kind != FRAME_ARP) identification <= identification + 1'b1;
           end
         end
@@ -621,11 +646,18 @@ module mac_tx #(
       endcase
     end
 
-  // counters and shifters of the frame, no reset needed
+  // Counters and shifters of the frame, no reset needed. The header is
+  // loaded on a flag registered one preamble byte ahead, which keeps the
+  // count compare off the enables of the 336 shifter bits.
+  logic header_load;
+
+  always_ff @(posedge clk)
+    header_load <= state == PREAMBLE && count == 4'd6;
+
   always_ff @(posedge clk) begin
     case (state)
       PREAMBLE:
-        if (count == 4'd7) begin
+        if (header_load) begin
           header      <= image;
           header_left <= kind == FRAME_ICMP ? 6'd34 : 6'd42;
           header_last <= 1'b0;
@@ -692,9 +724,21 @@ module mac_tx #(
     reply_final <= counts_seen && reply_counts[31:16] + 16'd1 == reply_counts[15:0];
   end
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) close_valid <= 1'b0;
-    else     close_valid <= frame_end && journal_tagged && !underrun && reply_final;
+  // The close is raised in the cycle in which the last FCS byte sits in the
+  // output register, so it is queued at the edge that moves the byte into
+  // the ODDRX1F. The pad cell has no reset, so an SRAM-domain reset before
+  // that edge loses both the byte and the close, and one after it neither.
+  logic close_due;
 
-  assign close_tag = tag;
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      close_due   <= 1'b0;
+      close_valid <= 1'b0;
+    end else begin
+      close_due   <= frame_end && journal_tagged && !underrun && reply_final;
+      close_valid <= close_due;
+    end
+
+  always_ff @(posedge clk)
+    if (frame_end) close_tag <= tag;
 endmodule

@@ -64,7 +64,7 @@ module gmac_tb;
   logic       reply_valid = 1'b0;
   logic       reply_ready;
   logic       rx_in_reset;
-  logic [5:0] rx_events;
+  logic [6:0] rx_events;
   logic [3:0] tx_events;
 
   gmac #(.PORT(0)) dut (
@@ -89,10 +89,10 @@ module gmac_tb;
     end
   endtask
 
-  int rx_count [6];
+  int rx_count [7];
   int tx_count [4];
   always @(posedge rgmii_rxc)
-    for (int e = 0; e < 6; e++) if (rx_events[e]) rx_count[e]++;
+    for (int e = 0; e < 7; e++) if (rx_events[e]) rx_count[e]++;
   always @(posedge tx_clk)
     for (int e = 0; e < 4; e++) if (tx_events[e]) tx_count[e]++;
 
@@ -350,6 +350,9 @@ module gmac_tb;
   words_t mgmt_partial;
   bit     random_stall = 0;
 
+  // words the request engine takes before it stalls, none below zero
+  int     msg_budget = -1;
+
   // The journal tag of each request is kept aside and cleared from word 0,
   // so the words compare with the untagged layout.
   logic [6:0] msg_tags[$];
@@ -369,8 +372,10 @@ module gmac_tb;
         msg_words.push_back(msg_partial);
         msg_partial = {};
       end
+      if (msg_budget > 0) msg_budget--;
     end
-    if (random_stall) msg_ready <= ($urandom % 4) != 0;
+    if (random_stall)         msg_ready <= ($urandom % 4) != 0;
+    else if (msg_budget >= 0) msg_ready <= msg_budget > 0;
   end
 
   always @(posedge reg_clk)
@@ -936,7 +941,7 @@ module gmac_tb;
   // ==========================================================================
   // Cases
   // ==========================================================================
-  int baseline [6];
+  int baseline [7];
 
   task automatic snapshot();
     baseline = rx_count;
@@ -999,6 +1004,379 @@ module gmac_tb;
     check(sent_frames.size() == 1 && sent_frames[0].size() == 72, "ARP reply after transmit reset");
     sent_frames = {};
 
+  endtask
+
+  // ==========================================================================
+  // Resets inside a stop of the receive clock
+  // ==========================================================================
+  // header-only reply, request words 1 and 2 from the sequence number
+  function automatic bit is_header_reply(bytes_t line, logic [7:0] rol, logic [7:0] status,
+                                         logic [7:0] sequence_number, logic [7:0] service);
+    bytes_t expected;
+    put_word(expected, {rol, status, sequence_number, service | 8'h80});
+    put_word(expected, address_of(sequence_number));
+    put_word(expected, extended_of(sequence_number));
+    put_word(expected, 32'h0000_0001);
+    put_word(expected, 32'h0);
+    last_identification = -1;
+    return check_udp(line, 16'd50000, 16'd40000, expected);
+  endfunction
+
+  // status-4 replies of one ROL ID with sequence numbers first to first + count - 1
+  function automatic int distinct_status_4(logic [7:0] rol, int first, int count);
+    bit seen [256];
+    int found = 0;
+    foreach (sent_frames[i]) begin
+      automatic int n = status_4_sequence(sent_frames[i], rol);
+      if (n >= first && n < first + count && !seen[n]) begin
+        seen[n] = 1;
+        found++;
+      end
+    end
+    return found;
+  endfunction
+
+  // 32 requests are taken, then an RX reset empties the journal again
+  task automatic expect_journal_free(string what);
+    logic [6:0] tag;
+    bit         delivered;
+    int         taken = 0;
+    snapshot();
+    for (int n = 0; n < 32; n++) begin
+      open_request(8'd14, 8'(n), tag, delivered);
+      if (delivered) taken++;
+    end
+    check(taken == 32 && delta(5) == 0,
+          $sformatf("%s: %0d of 32 requests taken, %0d dropped", what, taken, delta(5)));
+    rx_arst = 1'b1;
+    #200000;
+    rx_arst = 1'b0;
+    #2000000;
+    clear_frames();
+  endtask
+
+  task automatic stop_reset_cases();
+    logic [6:0] tag;
+    bit         delivered;
+    int         counts_before [4];
+    int         open_count;
+
+    clear_frames();
+
+    // A core reset, then an SRAM-domain reset, begins and ends while the
+    // receive clock is stopped with eight requests open.
+    for (int variant = 0; variant < 2; variant++) begin
+      automatic string name = variant == 0 ? "core reset in a stop" : "SRAM reset in a stop";
+      automatic logic [7:0] rol = 8'(12 + variant);
+      counts_before = tx_count;
+      open_count = 0;
+      for (int n = 0; n < 8; n++) begin
+        open_request(rol, 8'(n), tag, delivered);
+        if (delivered) open_count++;
+      end
+      rx_clock_stopped = 1'b1;
+      #2000000;
+      if (variant == 0) pulse_core_reset(10);
+      else              pulse_sram_reset(5);
+      #20000000;
+      check(sent_frames.size() == 0, $sformatf("%s: nothing sent while stopped", name));
+      rx_clock_stopped = 1'b0;
+      wait_frames(8, 100);
+      #5000000;
+      check(open_count == 8 && sent_frames.size() == 8 && distinct_status_4(rol, 0, 8) == 8
+            && tx_count[2] - counts_before[2] == 8,
+            $sformatf("%s: %0d frames, %0d distinct status-4, %0d counted", name,
+                      sent_frames.size(), distinct_status_4(rol, 0, 8),
+                      tx_count[2] - counts_before[2]));
+      clear_frames();
+      expect_journal_free(name);
+    end
+
+    // An SRAM-domain reset inside a stop clears a queued status-4 reply from
+    // the control FIFO before the transmit side has fetched it.
+    open_request(8'd15, 8'd1, tag, delivered);
+    counts_before = tx_count;
+    fork
+      pulse_core_reset(3);
+      begin
+        wait (dut.job_done === 1'b1);
+        rx_clock_stopped = 1'b1;
+        @(negedge tx_clk);
+        sram_in_reset = 1'b1;
+        tx_rst        = 1'b1;
+      end
+    join
+    #3000000;
+    @(negedge tx_clk);
+    sram_in_reset = 1'b0;
+    tx_rst        = 1'b0;
+    #10000000;
+    check(sent_frames.size() == 0, "queued status-4 cut by an SRAM reset: nothing sent while stopped");
+    rx_clock_stopped = 1'b0;
+    wait_frames(1, 50);
+    #5000000;
+    check(sent_frames.size() == 1 && distinct_status_4(8'd15, 1, 1) == 1
+          && tx_count[2] - counts_before[2] == 1,
+          $sformatf("queued status-4 cut by an SRAM reset in a stop: %0d frames, %0d counted",
+                    sent_frames.size(), tx_count[2] - counts_before[2]));
+    clear_frames();
+    expect_journal_free("queued status-4 cut by an SRAM reset");
+  endtask
+
+  // ==========================================================================
+  // Busy replies for lack of room in the message FIFO
+  // ==========================================================================
+  function automatic bytes_t clear_request(logic [7:0] sequence_number, int ids);
+    bytes_t payload;
+    put_word(payload, {8'd0, 8'h00, sequence_number, 8'h10});
+    put_word(payload, address_of(sequence_number));
+    put_word(payload, extended_of(sequence_number));
+    put_word(payload, 32'(ids));
+    for (int i = 0; i < ids; i++) put_word(payload, 32'h0001_0000 + 32'(i));
+    return payload;
+  endfunction
+
+  task automatic send_clear(logic [7:0] sequence_number, int ids);
+    send_frame(ipv4(OWN_MAC, OWN_IP, 8'd17,
+                    udp_body(16'd40000, 16'd50000, clear_request(sequence_number, ids))));
+  endtask
+
+  task automatic wait_budget(int timeout_us);
+    for (int t = 0; t < timeout_us * 10 && msg_budget != 0; t++) #100000;
+  endtask
+
+  // Answers the delivered clears in order, then counts the done and busy
+  // replies of each sequence number from first on.
+  task automatic answer_clears(string what, logic [7:0] first, int clears, int ids []);
+    int done [256];
+    int busy [256];
+    int once = 0;
+    int unknown = 0;
+    wait_messages(msg_words, clears, 100);
+    foreach (msg_words[m]) begin
+      automatic logic [7:0] sequence_number = msg_words[m][4][15:8];
+      automatic int index = int'(sequence_number) - int'(first);
+      check(index >= 0 && index < clears && words_diff(msg_words[m],
+            expected_message(16'd40000, clear_request(sequence_number, ids[index]))) == "",
+            $sformatf("%s: clear %0d delivered whole", what, sequence_number));
+      send_reply(msg_tags[m], reply_payload(8'd0, 8'd0, sequence_number, 0, 1, 1));
+    end
+    wait_frames(clears, 50);
+    #5000000;
+    foreach (sent_frames[i]) begin
+      automatic int sequence_number = sent_frames[i].size() > 52 ? int'(sent_frames[i][52]) : -1;
+      automatic bit is_busy = sequence_number >= 0
+                              && is_header_reply(sent_frames[i], 8'd0, 8'd1, 8'(sequence_number), 8'h10);
+      automatic bit is_done;
+      last_identification = -1;
+      is_done = sequence_number >= 0 && check_udp(sent_frames[i], 16'd50000, 16'd40000,
+                reply_payload(8'd0, 8'd0, 8'(sequence_number), 0, 1, 1));
+      if (is_busy)      busy[sequence_number]++;
+      else if (is_done) done[sequence_number]++;
+      else              unknown++;
+    end
+    for (int n = 0; n < clears; n++) begin
+      $display("%s: clear %0d of %0d IDs, %0d done, %0d busy", what, int'(first) + n, ids[n],
+               done[int'(first) + n], busy[int'(first) + n]);
+      if (done[int'(first) + n] + busy[int'(first) + n] == 1) once++;
+    end
+    check(once == clears && unknown == 0 && sent_frames.size() == clears,
+          $sformatf("%s: %0d of %0d clears answered once, %0d other frames", what, once, clears,
+                    unknown));
+    msg_words = {};
+    msg_tags  = {};
+    clear_frames();
+  endtask
+
+  task automatic room_cases();
+    clear_frames();
+    msg_words = {};
+    msg_tags  = {};
+
+    // The engine holds clear A, clear B waits at its first ID with 256 IDs
+    // in the FIFO, and clear C of 264 words finds 256 free.
+    snapshot();
+    msg_budget = 264 + 8;
+    send_clear(8'd1, 256);
+    send_clear(8'd2, 256);
+    wait_budget(50);
+    send_clear(8'd3, 256);
+    wait_frames(1, 30);
+    check(sent_frames.size() == 1 && is_header_reply(sent_frames[0], 8'd0, 8'd1, 8'd3, 8'h10)
+          && delta(6) == 1 && delta(5) == 0,
+          $sformatf("third clear of 256 IDs answered busy (%0d frames, %0d busy, %0d dropped)",
+                    sent_frames.size(), delta(6), delta(5)));
+    msg_budget = -1;
+    msg_ready  = 1'b1;
+    answer_clears("clears of 256 IDs", 8'd1, 3, '{256, 256, 256});
+
+    // Three clears of 100 IDs arrive together behind a clear of 256 IDs that
+    // waits at its first ID.
+    snapshot();
+    msg_budget = 8;
+    send_clear(8'd4, 256);
+    wait_budget(50);
+    send_clear(8'd5, 100);
+    send_clear(8'd6, 100);
+    send_clear(8'd7, 100);
+    #20000000;
+    check(delta(6) >= 1 && delta(5) == 0,
+          $sformatf("clears of 100 IDs behind a slow clear: %0d busy, %0d dropped", delta(6), delta(5)));
+    msg_budget = -1;
+    msg_ready  = 1'b1;
+    answer_clears("clears of 100 IDs", 8'd4, 4, '{256, 100, 100, 100});
+  endtask
+
+  // ==========================================================================
+  // SRAM-domain reset around the last FCS byte
+  // ==========================================================================
+  // The reset is asserted 1 ns after the edge that moves the last FCS byte
+  // into the output register, or after the next edge, which moves it into
+  // the ODDRX1F. The first cut loses the byte and must leave the entry for
+  // a status-4 reply, the second loses nothing.
+  task automatic close_window_cases();
+    logic [6:0] tag;
+    bit         delivered;
+    bytes_t     stripped;
+    int         counts_before [4];
+
+    for (int late = 0; late < 2; late++) begin
+      automatic string name = late == 0 ? "SRAM reset with the last FCS byte in the output register"
+                                        : "SRAM reset after the last FCS byte left";
+      clear_frames();
+      open_request(8'd16, 8'(late), tag, delivered);
+      counts_before = tx_count;
+      fork
+        send_reply(tag, reply_payload(8'd16, 8'd0, 8'(late), 0, 1, 4));
+        begin
+          wait (dut.transmit.frame_end === 1'b1);
+          repeat (2 + late) @(posedge tx_clk);
+          #1000;
+          sram_in_reset = 1'b1;
+          tx_rst        = 1'b1;
+        end
+      join
+      #2000000;
+      @(negedge tx_clk);
+      sram_in_reset = 1'b0;
+      tx_rst        = 1'b0;
+      wait_frames(2, 20);
+      #5000000;
+      if (late == 0)
+        check(sent_frames.size() == 2 && !strip_frame(sent_frames[0], stripped)
+              && distinct_status_4(8'd16, 0, 1) == 1 && tx_count[2] - counts_before[2] == 1
+              && tx_count[0] - counts_before[0] == 1,
+              $sformatf("%s: %0d frames, %0d status-4, %0d frames counted", name,
+                        sent_frames.size(), distinct_status_4(8'd16, 0, 1),
+                        tx_count[0] - counts_before[0]));
+      else
+        check(sent_frames.size() == 1 && check_udp(sent_frames[0], 16'd50000, 16'd40000,
+              reply_payload(8'd16, 8'd0, 8'd1, 0, 1, 4)) && tx_count[2] == counts_before[2]
+              && tx_count[0] - counts_before[0] == 1,
+              $sformatf("%s: %0d frames, reply whole and closed", name, sent_frames.size()));
+      clear_frames();
+    end
+    expect_journal_free("after the SRAM resets around the FCS");
+  endtask
+
+  // ==========================================================================
+  // Lost marks
+  // ==========================================================================
+  task automatic mark_cases();
+    logic [6:0] tag;
+    logic [6:0] tags[$];
+    logic [6:0] first_tag;
+    logic [6:0] second_tag;
+    bit         delivered;
+    int         counts_before [4];
+    int         found;
+    int         stray;
+    bit         loading;
+    realtime    restart;
+    realtime    all_lost;
+
+    // Two marks 31 slots apart in scan order, and the second datagram of
+    // the later-marked reply offered as the receive clock returns. Its check
+    // must wait for the mark of its own slot.
+    clear_frames();
+    counts_before = tx_count;
+    open_request(8'd18, 8'd2, second_tag, delivered);
+    open_request(8'd18, 8'd1, first_tag, delivered);
+    check(first_tag[4:0] == 5'(second_tag[4:0] + 1), "mark order: adjacent slots");
+    rx_clock_stopped = 1'b1;
+    #1000000;
+    send_reply(first_tag, reply_payload(8'd18, 8'd0, 8'd1, 0, 2, 8));
+    send_reply(second_tag, reply_payload(8'd18, 8'd0, 8'd2, 0, 2, 8));
+    #10000000;
+    rx_clock_stopped = 1'b0;
+    send_reply(second_tag, reply_payload(8'd18, 8'd0, 8'd2, 1, 2, 8));
+    wait_frames(2, 30);
+    #10000000;
+    check(sent_frames.size() == 2 && distinct_status_4(8'd18, 1, 2) == 2
+          && tx_count[2] - counts_before[2] == 2,
+          $sformatf("mark order: %0d frames, %0d status-4, second datagram after its mark dropped",
+                    sent_frames.size(), distinct_status_4(8'd18, 1, 2)));
+    clear_frames();
+    expect_journal_free("after the mark order case");
+
+    // 32 marked entries on a port loaded with management replies of a
+    // 64-address read and full reply datagrams of requests opened as slots
+    // free up. The last status-4 reply must leave within 600 us of the
+    // receive clock returning.
+    tags = {};
+    counts_before = tx_count;
+    for (int n = 0; n < 32; n++) begin
+      open_request(8'd19, 8'(n), tag, delivered);
+      if (delivered) tags.push_back(tag);
+    end
+    check(tags.size() == 32, $sformatf("marks at the bound: %0d requests open", tags.size()));
+    rx_clock_stopped = 1'b1;
+    #1000000;
+    foreach (tags[n]) send_reply(tags[n], reply_payload(8'd19, 8'd0, 8'(n), 0, 1, 8));
+    #5000000;
+    check(sent_frames.size() == 0, "marks at the bound: 32 replies dropped while stopped");
+    rx_clock_stopped = 1'b0;
+    restart  = $realtime;
+    all_lost = restart + 1.0e12;
+    loading  = 1'b1;
+    fork
+      while (loading) send_mgmt_reply(pattern(280, 4), -1);
+      begin
+        logic [6:0] load_tag;
+        bit         load_delivered;
+        for (int round = 0; loading; round++) begin
+          wait (sent_frames.size() > 0);
+          open_request(8'd20, 8'(round), load_tag, load_delivered);
+          if (load_delivered)
+            for (int d = 0; d < 15; d++)
+              send_reply(load_tag, reply_payload(8'd20, 8'd0, 8'(round), d, 15, 358));
+        end
+      end
+      begin
+        found = 0;
+        for (int t = 0; t < 800 && found < 32; t++) begin
+          #1000000;
+          found = distinct_status_4(8'd19, 0, 32);
+        end
+        if (found == 32) all_lost = $realtime;
+        loading = 1'b0;
+      end
+    join
+    #20000000;
+    found = distinct_status_4(8'd19, 0, 32);
+    stray = 0;
+    foreach (sent_frames[i]) begin
+      bytes_t frame;
+      if (!strip_frame(sent_frames[i], frame)) stray++;
+    end
+    $display("marks at the bound: 32nd status-4 reply seen %0.0f us after the clock returned, %0d frames",
+             (all_lost - restart) / 1.0e6, sent_frames.size());
+    check(found == 32 && tx_count[2] - counts_before[2] == 32 && stray == 0
+          && all_lost - restart <= 600.0e6,
+          $sformatf("marks at the bound: %0d status-4, last seen %0.0f us after the clock returned, %0d counted, %0d bad frames",
+                    found, (all_lost - restart) / 1.0e6, tx_count[2] - counts_before[2], stray));
+    clear_frames();
+    expect_journal_free("after the marks at the bound");
   endtask
 
   initial begin : cases
@@ -1133,8 +1511,11 @@ module gmac_tb;
     check(msg_words.size() == 1, "datagram with DF delivered");
     msg_words = {};
 
-    // message FIFO full: only whole messages, drops counted
+    // Message FIFO full: only whole messages, and every message without room
+    // is answered busy from its own first words.
     snapshot();
+    sent_frames = {};
+    last_identification = -1;
     msg_ready = 1'b0;
     for (int n = 0; n < 8; n++)
       send_frame(ipv4(OWN_MAC, OWN_IP, 8'd17, udp_body(16'd40000, 16'd50000, pattern(1000, n))));
@@ -1145,17 +1526,34 @@ module gmac_tb;
     msg_ready = 1'b1;
     begin
       automatic int whole = 0;
+      automatic int busy  = 0;
       foreach (msg_words[i]) begin
         automatic int n = -1;
         for (int k = 0; k < 8; k++)
           if (words_diff(msg_words[i], expected_message(16'd40000, pattern(1000, k))) == "") n = k;
         if (n >= 0) whole++;
       end
-      check(whole == msg_words.size() && whole + delta(5) == 8 && delta(5) > 0,
-            $sformatf("FIFO full: %0d whole, %0d dropped", whole, delta(5)));
-      check(msg_partial.size() == 0, "no partial message after drops");
+      foreach (sent_frames[i])
+        for (int k = 0; k < 8; k++) begin
+          automatic bytes_t request = pattern(1000, k);
+          automatic bytes_t expected;
+          put_word(expected, {request[0], 8'd1, request[2], request[3] | 8'h80});
+          put_word(expected, {request[4], request[5], request[6], request[7]});
+          put_word(expected, {request[8], request[9], request[10], request[11]});
+          put_word(expected, 32'h0000_0001);
+          put_word(expected, 32'h0);
+          last_identification = -1;
+          if (check_udp(sent_frames[i], 16'd50000, 16'd40000, expected)) busy++;
+        end
+      check(whole == msg_words.size() && whole + busy == 8 && busy > 0
+            && busy == sent_frames.size() && delta(6) == busy && delta(5) == 0,
+            $sformatf("FIFO full: %0d whole, %0d busy replies, %0d counted, %0d dropped",
+                      whole, busy, delta(6), delta(5)));
+      check(msg_partial.size() == 0, "no partial message after busy replies");
     end
     msg_words = {};
+    sent_frames = {};
+    last_identification = -1;
 
     // reply datagrams, short one padded
     sent_frames = {};
@@ -1222,6 +1620,10 @@ module gmac_tb;
     rx_arst = 1'b0;
     #2000000;
     journal_cases();
+    stop_reset_cases();
+    room_cases();
+    close_window_cases();
+    mark_cases();
 
     check(tx_count[0] == good_frames && tx_count[1] == good_datagrams,
           $sformatf("transmit events %0d frames, %0d datagrams, checker saw %0d and %0d",
@@ -1233,7 +1635,7 @@ module gmac_tb;
   end
 
   initial begin
-    repeat (15) #2_000_000_000;
+    repeat (20) #2_000_000_000;
     $display("%0d passed, %0d failed", passed, failed + 1);
     $fatal(1, "gmac_tb timed out");
   end

@@ -313,7 +313,7 @@ further message is dropped without a reply and counted in UDP_DROPS.
 
 A message of UDP port 50000 that finds too few free words in the port's
 message FIFO is answered at once by the MAC with a header-only busy reply,
-laid out as the status-4 reply, and counted in BUSY. The FIFO holds 512
+laid out as the status-4 reply, and counted in ROOM_BUSY. The FIFO holds 512
 words. A message takes 4 words plus one word for every 4 bytes of UDP
 payload, so a get-fragment request takes 8 words and a clear of N IDs takes
 8 + N words. A clear of 256 IDs (264 words) is therefore answered busy
@@ -650,6 +650,8 @@ Offset Name              Contents
 0x0F   UDP_DROPS         Datagrams dropped at the UDP checks
 0x10   LOST_REPLIES      Status-4 replies sent
 0x11   PARITY_REPLIES    Status-5 replies sent
+0x12   ROOM_BUSY         Busy replies to messages that found no room in the
+                         message FIFO
 ====== ================= ====================================================
 
 8.1 Error log

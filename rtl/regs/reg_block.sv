@@ -92,7 +92,7 @@ module reg_block #(
 
   // RX domain MAC receive events
   input  logic [1:0]                       rx_clk,
-  input  logic [1:0][5:0]                  rx_events,
+  input  logic [1:0][6:0]                  rx_events,
 
   // PHY reset and management, register domain, index = Ethernet port
   output logic [1:0]                       phy_reset_n,
@@ -110,7 +110,8 @@ module reg_block #(
   localparam int          CORE_COUNTERS    = LINKS*LINK_COUNTERS + PORTS*PORT_COUNTERS;
   localparam int          TX_BASE          = CORE_COUNTERS;
   localparam int          RX_BASE          = TX_BASE + PORTS*4;
-  localparam int          MAC_COUNTERS     = PORTS*4 + PORTS*6;
+  localparam int          RX_COUNTERS      = 7;
+  localparam int          MAC_COUNTERS     = PORTS*4 + PORTS*RX_COUNTERS;
   localparam int          CORE_STATUS      = LINKS*5 + PORTS;
   localparam int          LINK_STATUS_BASE = CORE_COUNTERS + MAC_COUNTERS;
   localparam int          PORT_STATUS_BASE = LINK_STATUS_BASE + LINKS*5;
@@ -169,9 +170,10 @@ module reg_block #(
   localparam logic [7:0][7:0] LINK_STATUS_REST  = unit_bases(LINK_STATUS_BASE - 15, 5);
   localparam logic [7:0][7:0] PORT_STATUS_FIRST = unit_bases(PORT_STATUS_BASE, 1);
   localparam logic [7:0][7:0] PORT_COUNTER_BASE = unit_bases(LINKS*LINK_COUNTERS - 1, PORT_COUNTERS);
-  localparam logic [7:0][7:0] RX_FIRST_BASE     = unit_bases(RX_BASE - 8, 6);
+  localparam logic [7:0][7:0] RX_FIRST_BASE     = unit_bases(RX_BASE - 8, RX_COUNTERS);
   localparam logic [7:0][7:0] TX_FIRST_BASE     = unit_bases(TX_BASE - 12, 4);
-  localparam logic [7:0][7:0] RX_REST_BASE      = unit_bases(RX_BASE - 10, 6);
+  localparam logic [7:0][7:0] RX_REST_BASE      = unit_bases(RX_BASE - 10, RX_COUNTERS);
+  localparam logic [7:0][7:0] RX_LAST_BASE      = unit_bases(RX_BASE - 12, RX_COUNTERS);
   localparam logic [7:0][7:0] TX_REST_BASE      = unit_bases(TX_BASE - 14, 4);
 
   typedef enum logic [1:0] {TARGET_LOCAL, TARGET_CORE, TARGET_FLASH, TARGET_NONE} target_e;
@@ -212,6 +214,7 @@ module reg_block #(
             5'h0C, 5'h0D:                             bank_base = TX_FIRST_BASE[unit];
             5'h0E, 5'h0F:                             bank_base = RX_REST_BASE[unit];
             5'h10, 5'h11:                             bank_base = TX_REST_BASE[unit];
+            5'h12:                                    bank_base = RX_LAST_BASE[unit];
             default:                                  target    = TARGET_NONE;
           endcase
         end
@@ -643,10 +646,10 @@ module reg_block #(
   for (genvar p = 0; p < PORTS; p++) begin : g_rx
     reset_sync rx_count_reset (.clk(rx_clk[p]), .arst(reg_rst), .rst(rx_count_rst[p]));
 
-    for (genvar k = 0; k < 6; k++) begin : g_rx_steps
+    for (genvar k = 0; k < RX_COUNTERS; k++) begin : g_rx_steps
       gray_count_sync #(.WIDTH(8)) rx_step (
         .src_clk(rx_clk[p]), .src_rst(rx_count_rst[p]), .src_increment(rx_events[p][k]),
-        .dst_clk(core_clk), .dst_rst(log_rst), .dst_count(mac_steps[PORTS*4 + 6*p + k]));
+        .dst_clk(core_clk), .dst_rst(log_rst), .dst_count(mac_steps[PORTS*4 + RX_COUNTERS*p + k]));
     end
   end
 

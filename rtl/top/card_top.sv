@@ -508,7 +508,7 @@ module card_top
   logic         [PORTS-1:0] reply_valid;
   logic         [PORTS-1:0] reply_ready;
   logic         [PORTS-1:0] rx_in_reset;
-  logic         [PORTS-1:0][5:0]  rx_events;
+  logic         [PORTS-1:0][6:0]  rx_events;
   logic         [PORTS-1:0][3:0]  tx_events;
   logic         [PORTS-1:0][47:0] mac_address;
   logic         [PORTS-1:0][31:0] ip_address;

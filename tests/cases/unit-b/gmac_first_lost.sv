@@ -36,7 +36,7 @@ module gmac #(parameter int PORT = 0) (
   input  logic                  reply_valid,
   output logic                  reply_ready,
   output logic                  rx_in_reset,
-  output logic [5:0]            rx_events,
+  output logic [6:0]            rx_events,
   output logic [3:0]            tx_events
 );
 

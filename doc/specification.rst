@@ -636,3 +636,31 @@ behind it.
        lags the full and empty flags.
      - Synthesis mapped the conversion as a chain of up to seven LUTs for
        area, which missed the link clock (place and route runs 10 and 12).
+   * - A20
+     - A configuration flash unit on the register bus keeps the port
+       addresses and the age limit in a parameter sector, derives
+       per-card addresses from the flash's unique ID and the crate slot
+       when the sector is blank, writes and checks an update image slot
+       and reloads the device through PROGRAMN (section 9.11, interface
+       section 9).
+     - Every card came up at the same addresses and lost its settings at
+       each power cycle, and a new image needed JTAG, so a crate of cards
+       could not be run without a cable to each one.
+   * - A21
+     - The journal's transmit side catches the start of every core and
+       SRAM-domain reset on the SRAM clock and passes it to the receive
+       side once the receive clock runs again.
+     - A reset that began and ended while the receive clock was stopped
+       left journal entries open with neither reply nor status 4 (review
+       C24).
+   * - A22
+     - A message for the request engine that finds no room in the message
+       FIFO gets a header-only busy reply from the MAC.
+     - A clear could be dropped silently while fewer than 32 messages were
+       held, and its pages stayed held until the age-out scan (review
+       C26).
+   * - A23
+     - The request engine decides in two stages from registered FIFO
+       heads, and its data registers carry no reset.
+     - The decision path of 11 to 18 levels missed the core clock on two
+       of four place and route seeds of release 1.0.

@@ -35,7 +35,7 @@ Link payload capacity                           141.2 MB/s            3.1
 Link load at 100 kHz of 1 kB fragments          73.4 %                3.1
 Receive FIFO, XOFF on and off levels            1024, 896, 768 words  3.4
 Pages per link                                  1024 of 2 kB          5.1
-Mean decision time held at 100 kHz              9.7 ms                5.2
+Mean decision time held at 100 kHz              8.7 ms                5.2
 Directory                                       4096 entries per link 5.3
 Collision store                                 512 entries per link  5.4
 Stale fragments tolerated per link              2,090                 5.4
@@ -293,33 +293,55 @@ queue.
 5.2 Holding time
 ----------------
 
-Two figures of the requirements meet at the page pool, and the arithmetic is
-recorded here. A 1 kB fragment takes one 2 kB page, so 1024 pages hold 10.24
-ms of input at 100 kHz. A fragment is held for the farm's decision time, plus
-the wait for its clear group, plus the card's own latency. Clears grouped by
-100 IDs leave a mean wait of 0.5 ms at 100 kHz. The card adds about 10 us
-(insert after the SRAM write, clear application and the deferred free after
-replies in flight). By Little's law the pool sustains 100 kHz without XOFF
-while the mean decision time stays below 10.24 - 0.5 - 0.01 = 9.73 ms.
+A 1 kB fragment takes one 2 kB page at its BOF and gives it back when its
+clear has been applied and the deferred free has returned the page. At
+100 kHz a link takes a page every 10 us, so the 1024 pages of a link hold
+10.24 ms of input. XOFF is raised as soon as the free-page FIFO is empty
+(section 4.7), so the pool must hold the highest page count of a run and not
+only its mean.
 
-The requirements fix the 2 kB page, the 2 MB per link, the 100 kHz rate and a
-mean decision time of about 10 ms. The external figures are kept, and the
-page size and memory per link stay as fixed. The card's limit is therefore a
-mean decision time of 9.7 ms at 100 kHz of 1 kB fragments. Above it the free
-pages run out, XOFF holds the sources back and the sustained rate falls to
-about 97.5 kHz at a 10 ms mean. No fragment is dropped. The free-page level is
-reported in every ROB status word and in the link status register, so the
-farm can see the margin. This limit is listed in the known issues.
+A page is held for the farm's decision time, then while its clear group
+gathers, then for the card latency, and each part adds pages as follows.
 
-The mean figures above are not enough, because the pool must also hold at
-every moment the whole group of decided fragments that waits for its clear,
-up to 100 pages, and the number of fragments within their decision time
-varies by about 12 pages. The full-length rate runs showed it
-(runs/2026-12-20-rates.md): at a 9.7 ms mean decision the links met XOFF and
-sustained 94.68 kHz, and at 10 ms they sustained 93.70 kHz, against 97.5 kHz
-from the mean arithmetic. Counted with the group, 100 kHz is held only below
-about (1024 - 100) / 100 kHz = 9.24 ms less the spread, about 8.8 ms. No
-fragment was dropped in either run.
+- The fragments within their decision time number r x D on average, at rate r
+  and mean decision time D. The requirements give only the mean, and the
+  decision times are taken as spread evenly from 0.5 D to 1.5 D, as in the
+  rate runs of section 12.4. The count then has a standard deviation of
+  sqrt(r x D / 6), which is 12 pages at 8.7 ms. Over a run of a few decision
+  times the count reaches about two standard deviations above its mean, and
+  four are kept as margin.
+- Decided fragments wait until 100 of them form a clear group. Just before
+  each clear the group holds 100 pages.
+- The card latency is about 60 us, or 6 pages. A clear of 100 IDs takes 4 us
+  on the wire and its IDs are issued in about 2 us. The deferred free then
+  waits for the replies in flight, at most one event-building reply of
+  55.8 us (section 6.4.1).
+
+The pages of one link at the limit are counted in the following table.
+
+============================================ =====
+Pages held                                   Pages
+============================================ =====
+Fragments within their decision time, mean   870
+Spread of that count, four deviations        48
+Decided group waiting for its clear          100
+Card latency                                 6
+Total                                        1024
+============================================ =====
+
+The limit follows from r x D + 4 sqrt(r x D / 6) = 1024 - 100 - 6 = 918,
+which gives r x D = 870. The pool therefore holds 100 kHz of 1 kB fragments
+without XOFF up to a mean decision time of 8.7 ms. With the usual peak of two
+deviations, XOFF first appears near r x D = 894, or 8.9 ms.
+
+The requirements fix the 2 kB page, the 2 MB per link, the 100 kHz rate and
+a mean decision time of about 10 ms. The page size and the memory per link
+are kept, so 100 kHz is held only up to 8.7 ms. Above it the free pages run
+out, XOFF holds the sources back and the front ends refuse triggers, and at
+10 ms the links sustain about 93 kHz (section 12.7). No fragment is dropped.
+The free-page level is reported in every ROB status word and in the link
+status register, so the farm can see the margin. This limit is listed in the
+known issues.
 
 5.3 Directory
 -------------

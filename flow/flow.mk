@@ -15,10 +15,13 @@ RTL_FILES     := $(RTL_PACKAGES) $(RTL_SOURCES) $(EXTRA_RTL)
 
 # A stage reruns when the sha256 of its inputs changes. Each hash file is
 # rewritten only when its content differs, so make's dates follow content.
+# The new hash goes to a file named after the shell's process and is renamed
+# into place, so two makes that hash the same stage at once cannot mix their
+# output. A missing input fails the hash.
 define content_hash
-	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo "$(2)"; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@mkdir -p $(@D); new=$@.new.$$$$; \
+	{ sha256sum $(1) && echo "$(2)"; } > $$new || { rm -f $$new; exit 1; }; \
+	if cmp -s $$new $@; then rm $$new; else mv -f $$new $@; fi
 endef
 
 .PRECIOUS: $(BUILD)/ooc/%/inputs.sha256

@@ -29,11 +29,12 @@ VERILATOR_TB := verilator --binary --timing -j $(TB_JOBS) --output-split 20000 \
 
 .PHONY: sim sim-long coverage coverage-runs netlist-smoke four-state sim-models sim-build tb-inputs
 
-# A build reruns when the sha256 of its inputs changes, not their dates.
+# A build reruns when the sha256 of its inputs changes, not their dates. The
+# hash is written and renamed as in flow.mk.
 define tb_hash
-	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo "$(2)"; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@mkdir -p $(@D); new=$@.new.$$$$; \
+	{ sha256sum $(1) && echo "$(2)"; } > $$new || { rm -f $$new; exit 1; }; \
+	if cmp -s $$new $@; then rm $$new; else mv -f $$new $@; fi
 endef
 
 TB_CARD_INPUTS := $(TB_RTL) $(TB_EXTRA) $(ECP5_MODELS) $(TB_SOURCES) $(TB_INCLUDES)

@@ -11,6 +11,12 @@ run   applies each active row to a fresh copy of the tracked tree, checks
       that the copy still builds, runs the row's check and fails unless the
       check fails. A row whose line is gone or whose copy does not build is
       reported, and the table must then mark it (status gone or no-build).
+find  reports where the line of each active row is now, and fails if the
+      text of any is gone.
+
+A row's line is found by its original text. The line number is only a hint
+that picks the nearest of several equal lines, so a line that moved keeps
+its row. Rows marked gone are never looked for again.
 """
 import argparse
 import concurrent.futures
@@ -97,10 +103,10 @@ def mutate_line(path, line, operator):
 # ============================================================================
 # Table
 # ============================================================================
-def read_table():
-    if not TABLE.exists():
+def read_table(table=TABLE):
+    if not table.exists():
         return []
-    with TABLE.open() as handle:
+    with table.open() as handle:
         rows = [row for row in csv.DictReader(
             (line for line in handle if not line.startswith("#")),
             delimiter="\t")]
@@ -158,6 +164,42 @@ def draw(count, seed):
 
 
 # ============================================================================
+# Line of a row
+# ============================================================================
+def find_line(lines, row):
+    hint = int(row["line"])
+    matches = [number for number, line in enumerate(lines, 1)
+               if line.strip() == row["original"]]
+    if not matches:
+        return None
+    return min(matches, key=lambda number: (abs(number - hint), number))
+
+
+def find(table, root):
+    rows = [row for row in read_table(table) if row["status"] == "active"]
+    if not rows:
+        print(f"mutate: no active row in {table}")
+        return 1
+    gone = 0
+    for row in rows:
+        path = root / row["file"]
+        if not path.is_file():
+            print(f"{row['id']:6s} gone      {row['file']} does not exist")
+            gone += 1
+            continue
+        number = find_line(path.read_text().splitlines(), row)
+        if number is None:
+            print(f"{row['id']:6s} gone      {row['file']}: text no longer present")
+            gone += 1
+        elif number != int(row["line"]):
+            print(f"{row['id']:6s} moved     {row['file']}:{row['line']} is now line {number}")
+        else:
+            print(f"{row['id']:6s} in place  {row['file']}:{number}")
+    print(f"{len(rows) - gone} found, {gone} gone")
+    return 1 if gone else 0
+
+
+# ============================================================================
 # Run
 # ============================================================================
 def tracked_files():
@@ -185,8 +227,18 @@ def copy_tree(work):
     (work / "build").mkdir(exist_ok=True)
 
 
+# A copy is made with its own build folder. The flags of a calling make are
+# dropped, because a BUILD given on its command line would otherwise reach
+# the make of every copy and point them all at one folder.
+def copy_environment(work):
+    environment = {name: value for name, value in os.environ.items()
+                   if name not in ("MAKEFLAGS", "MFLAGS", "MAKELEVEL", "MAKEOVERRIDES")}
+    environment["BUILD"] = str(work / "build")
+    return environment
+
+
 def run_check(work, check, log_name):
-    environment = dict(os.environ, BUILD=str(work / "build"))
+    environment = copy_environment(work)
     try:
         result = subprocess.run(["make", "-s", check], cwd=work,
                                 env=environment, capture_output=True,
@@ -211,15 +263,15 @@ def run_row(row, build_root):
 
     path = work / row["file"]
     lines = path.read_text().splitlines(keepends=True)
-    number = int(row["line"])
-    if number > len(lines) or lines[number - 1].strip() != row["original"]:
-        return row["id"], "gone", "line no longer matches"
+    number = find_line(lines, row)
+    if number is None:
+        return row["id"], "gone", "text no longer present"
     indent = lines[number - 1][:len(lines[number - 1]) -
                                len(lines[number - 1].lstrip())]
     lines[number - 1] = indent + row["mutated"] + "\n"
     path.write_text("".join(lines))
 
-    environment = dict(os.environ, BUILD=str(work / "build"))
+    environment = copy_environment(work)
     build = build_target(row["check"])
     if build:
         result = subprocess.run(["make", "-s", build], cwd=work,
@@ -277,10 +329,15 @@ def main():
     run_parser = sub.add_parser("run")
     run_parser.add_argument("--jobs", type=int, default=3)
     run_parser.add_argument("--build", default=str(ROOT / "build" / "mutants"))
+    find_parser = sub.add_parser("find")
+    find_parser.add_argument("--table", default=str(TABLE))
+    find_parser.add_argument("--root", default=str(ROOT))
     args = parser.parse_args()
     if args.command == "draw":
         draw(args.count, args.seed)
         return 0
+    if args.command == "find":
+        return find(Path(args.table), Path(args.root))
     return run(args.jobs, Path(args.build).resolve())
 
 

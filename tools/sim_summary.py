@@ -5,8 +5,9 @@
 """Summarize the logs of one run list of the top-level testbench.
 
 Every case named in the list must report a verdict. A failing case passes the
-summary only when the known-miss list names it, and a listed case that passes
-fails the summary, so the list always matches what the card does.
+summary only when the known-miss list names it or its run, and a listed case
+that passes fails the summary, so the list always matches what the card does.
+A run is named when one case runs in several runs and only some of them fail.
 """
 import argparse
 import re
@@ -56,13 +57,14 @@ def main():
         exit_zero = "\nexit 0" in text
         for case in cases:
             verdict = verdicts.get(case)
+            name = run if run in misses else case
             if verdict == "pass":
-                if case in misses:
-                    unexpected.append(f"{case}: passes but is listed as a known miss")
+                if name in misses:
+                    unexpected.append(f"{name}: passes but is listed as a known miss")
                 else:
                     passed += 1
-            elif verdict == "FAIL" and case in misses:
-                listed.append(case)
+            elif verdict == "FAIL" and name in misses:
+                listed.append(name)
             else:
                 reason = "failed" if verdict == "FAIL" else "gave no verdict"
                 unexpected.append(f"{case}: {reason}, see {log}")

@@ -408,12 +408,14 @@ Run             D        Triggers   Warm-up    Window     Rate check
 =============== ======== ========== ========== ========== ====================
 ``rate_9p7ms``  9.7 ms   46 ms      15.55 ms   30.45 ms   full rate
 ``rate_10ms``   10 ms    46 ms      16 ms      30 ms      reduced rate
+``rate_8p7ms``  8.7 ms   41 ms      14.05 ms   26.95 ms   full rate
+``rate_9p1ms``  9.1 ms   43 ms      14.65 ms   28.35 ms   XOFF
 ``rate_1ms``    1 ms     5.5 ms     2.5 ms     3 ms       full rate
 =============== ======== ========== ========== ========== ====================
 
 The checks of the case are listed in the following table. The full-rate
-checks are enabled by ``+expect_full_rate`` and the reduced-rate check by
-``+expect_reduced_rate``.
+checks are enabled by ``+expect_full_rate``, the reduced-rate check by
+``+expect_reduced_rate`` and the XOFF check by ``+expect_xoff``.
 
 ===================== =======================================================
 Runs                  Check
@@ -432,6 +434,8 @@ full rate             No XOFF at any source and no rise of XOFF_CYCLES during
 full rate             Fragments closed in the window on each link, plus one,
                       reach the offered rate times the window
 reduced rate          The same against 97.5 kHz
+XOFF                  At least one source meets XOFF, or XOFF_CYCLES of at
+                      least one link rises
 ===================== =======================================================
 
 The one fragment allows for a fragment in flight at each end of the window.
@@ -442,17 +446,18 @@ bytes with the transmit or receive enable asserted are counted, 12 bytes of
 inter-frame gap are added per frame, and the load is given against 125 MB/s.
 The figures of a run are printed on lines that begin with ``rate:``.
 
-The two long runs fail their rate checks, as the following arithmetic
-expects. Section 5.2 once counted only the mean wait of 0.5 ms for a clear
-group, but the pool must also hold a whole group of 100 decided fragments
-just before its clear. At D = 9.7 ms a link holds 970 fragments within their
-decision time on average, and 1070 pages with a full group, so XOFF is
-expected. At D = 10 ms the refused triggers settle where the rate times 10 ms
-plus 100 fills the 1024 pages and the four or so fragments that the receive
-FIFO and the source can hold, which is about 93 kHz. Without XOFF the pool
-holds a mean decision time of about (1024 - 100) / 100 kHz = 9.2 ms, less
-three standard deviations of the number of fragments within their decision
-time (about 12 pages each), or about 8.8 ms.
+Section 5.2 derives the limit of the page pool, 100 kHz up to a mean
+decision time of 8.7 ms. ``rate_8p7ms`` must hold the full rate at that
+limit, and ``rate_9p1ms``, 0.4 ms above it, must show XOFF. The runs at
+9.7 ms and 10 ms stay in the list as known misses, because they ask for more
+than the pool holds.
+
+Every rate run draws its decision times, request IDs and links from the one
+random stream of the simulator, which ``TB_SEED`` seeds through the source and
+PHY models. A refused trigger draws no decision time, and a request ID that
+does not yet qualify is drawn again. A change of the RTL that moves an XOFF
+edge or the close of a fragment across a trigger or a request slot therefore
+changes every later decision time of the run.
 
 12.5 Targets
 ------------
@@ -478,6 +483,36 @@ Target            Run
 The seed is set with ``TB_SEED`` and the number of parallel runs with
 ``TB_PARALLEL``. A run that crashes, times out or prints no final line counts
 as failed.
+
+``make release`` runs every full-size target from a clean checkout. It builds
+the card simulator, then starts three chains of separate makes, so that the
+longest runs begin at once and no jobserver slot holds them back. Synthesis
+runs beside the first two chains, and every target that reads the netlist
+waits for it. The chains are listed in the following table, with the cores
+each one keeps busy and a wall time summed from the separate runs of its
+targets on the release commit. The release has not yet been run as one
+target at full size. A shortened release in a copy of the tree, with two
+short rate runs, ``age-planted``, ``lint``, ``four-state``, ``model`` and a
+target that does not exist, ran its chains side by side, finished every
+other target, reported the missing one as failed and failed as a whole.
+
+======== =================================================== ===== =========
+Chain    Targets, in order                                   Cores Time
+======== =================================================== ===== =========
+rates    ``sim-long``, five runs at a time                   5     1.7 h
+units    ``unit-planted``, then ``test``                     4     2.0 h
+netlist  synthesis, ``pnr``, ``netlist-smoke``,              4     1.7 h
+         ``coverage``, ``ooc``, ``model``, ``four-state``
+======== =================================================== ===== =========
+
+``test`` follows ``unit-planted``, because both build the clean reply and
+page-age testbenches in the same folders. Each target runs with ``-k`` and
+keeps its log and status in ``release`` under the build folder. The release
+prints one line per target and fails when any target failed or left no
+status. The card simulator and the netlist are made before any chain reads
+them, so the chains find their hash files unchanged. A hash is written under
+a name of its own and renamed into place, so two makes that hash one stage at
+once never mix their files.
 
 12.6 Limits
 -----------
@@ -697,6 +732,26 @@ Run             Sustained rate              XOFF at the sources
 ``rate_10ms``   92.87 kHz against 97.5 kHz  2.74 to 2.77 ms per link
 ``rate_1ms``    100.00 kHz                  none
 =============== =========================== ===============================
+
+The runs at the limit of section 5.2 were made afterwards on the same RTL,
+two side by side on a shared machine, at 7.5 us of card time per second
+(1 h 56 min and 2 h 0 min). Both pass and drop no fragment, and their results
+are given in the following table. XOFF therefore starts between 8.7 ms and
+9.1 ms, as section 5.2 expects.
+
+=============== =========================== ===============================
+Run             Sustained rate              XOFF at the sources
+=============== =========================== ===============================
+``rate_8p7ms``  100.00 kHz, no trigger      none, XOFF_CYCLES unchanged
+                refused
+``rate_9p1ms``  99.75 kHz, 7 triggers       112.6 to 123.6 us per link,
+                refused in the window       XOFF_CYCLES up by 10,134 to
+                                            11,128
+=============== =========================== ===============================
+
+``+expect_xoff`` was seen to fail once on a run without XOFF. The
+``rate_1ms`` run with that flag ended with ``rate: no link met XOFF`` and a
+failed case.
 
 The short runs in the following table were made earlier, to measure the
 simulation speed and to see every check fail once on a bad input. The directory fault was

@@ -965,6 +965,7 @@
       int          group = 100;
       bit          expect_full = $test$plusargs("expect_full_rate");
       bit          expect_reduced = $test$plusargs("expect_reduced_rate");
+      bit          expect_xoff = $test$plusargs("expect_xoff");
       logic [31:0] base = next_base();
       logic [31:0] pending[$];
       realtime     start;
@@ -1182,6 +1183,12 @@
           if ((in_window[l] + 1) / window_s < min_rate_hz)
             flag($sformatf("rate: link %0d sustained %0.2f kHz, below %0.2f kHz", l,
                            in_window[l] / window_s / 1000.0, min_rate_hz / 1000.0));
+      if (expect_xoff) begin
+        bit seen = 0;
+        for (int l = 0; l < LINKS; l++)
+          if (xoff_time[l] != 0 || xoff_after[l] != xoff_before[l]) seen = 1;
+        if (!seen) flag("rate: no link met XOFF");
+      end
 
       // figures
       $display("rate: offered %0d Hz per link, decision %0d us mean, warm-up %0d us, window %0d us",

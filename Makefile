@@ -41,10 +41,10 @@ mutate:
 # netlist pnr, netlist-smoke, coverage, ooc, model,  4      1.7
 #         four-state
 RELEASE_DIR      := $(BUILD)/release
-RELEASE_PARALLEL ?= 5
+RELEASE_PARALLEL ?= 7
 RELEASE_UNITS    ?= unit-planted
 RELEASE_CI       ?= test
-RELEASE_NETLIST  ?= pnr netlist-smoke coverage ooc model four-state
+RELEASE_NETLIST  ?= pnr images netlist-smoke coverage ooc model four-state
 RELEASE_TARGETS  := sim-build sim-long synth $(RELEASE_UNITS) $(RELEASE_CI) $(RELEASE_NETLIST)
 
 # The chains are started from a line that names $(MAKE), so make -n runs

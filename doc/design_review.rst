@@ -19,6 +19,10 @@ a review of changes A10 to A17 (the request journal with status 4, status 5,
 the error log, the age ID table, PHY management and the SRAM window, the
 floorplan, the credit-based reads with the token stage, and the reset of
 control state only) against the requirements and the interface document.
+Rows F1 to F20 come from a review of the configuration flash change (change
+A20) against the requirements and the changed plan. The flash RTL was begun
+while that review ran, and its findings were applied to the plan first and
+then to the RTL and its tests.
 
 .. include:: review_table.rst
 

@@ -28,7 +28,7 @@ target.
        plus 0.5 ms of clear grouping, so XOFF is held in steady state.
      - High
      - The arithmetic is recorded and the external rates are kept. The card
-       sustains 100 kHz up to a mean decision time of 9.7 ms and reports its
+       sustains 100 kHz up to a mean decision time of 8.7 ms and reports its
        free pages. The deferred-free queue has its own block RAM.
      - Rate run (sim-long); listed in the known issues
    * - R3
@@ -476,3 +476,163 @@ target.
      - None
      - None needed for the cases worked.
      - XOFF budget in the link receiver section; link unit case xoff
+   * - F1
+     - A host clears the counters through RESET_CONTROL bit 10 on a card
+       that holds stored addresses. The reset section said that the
+       ports take the default addresses within 1 us after the reset,
+       while the settings load after it takes 60 us to 2 s. Requests to
+       the stored address in that window were dropped, and every card
+       reset at once answered at 10.0.0.10 with one MAC address.
+     - High
+     - Fixed. The ports keep their addresses through the reset and the
+       load and change once when the load ends (interface sections 7 and
+       9.1).
+     - Top case settings_load: a register bus reset with a new parameter
+       sector, ARP dropped during the load and answered after it with the
+       loaded MAC; reg_block_tb reset rounds
+   * - F2
+     - An armed reload waits 1 ms, and a settings store written in that
+       wait starts its sector erase. PROGRAMN falls while the flash is
+       busy, so the device reads neither the update nor the golden image
+       and stays unconfigured until a power cycle.
+     - High
+     - Fixed. An armed reload keeps the unit busy, so every command is
+       refused, and the pulse waits until the flash is not busy.
+     - spec_flash_unit_tb: reload delay, pulse and busy; reload waiting for
+       a flash held busy 2 ms
+   * - F3
+     - Open-source multi-boot tools write the fallback jump table into
+       the last 256 bytes of the flash, which lay inside the parameter
+       sector, so the first store erased it and a reload into a bad
+       update slot had no fallback.
+     - High
+     - Fixed. The parameter sector moved to 0xFEF000, and the top 64 kB
+       block is reserved and refused to every write. The jump table's
+       place is an assumption to confirm on the board.
+     - spec_flash_unit_tb: refusals of the parameter sector, reserved block
+       and unused region. The fallback itself needs the board
+   * - F4
+     - Twelve new 3.3 V ports had no pins, and the pin check rejected any
+       user pin in bank 8, the only 3.3 V bank.
+     - Medium
+     - Fixed. The flash pins and the reload pin are placed in bank 8 and
+       the slot pins in a 2.5 V bank, and the pin check allows exactly
+       these.
+     - make pins
+   * - F5
+     - A reload ends replies in flight, and the interface named the RX
+       reset as the only case of an unanswered request.
+     - Medium
+     - Fixed in the interface. The reload is listed, and the host stops
+       traffic to the card before it reloads it.
+     - Documents
+   * - F6
+     - A 4 MB part ignores address bit 22, so the erase of the update
+       slot at 0x400000 erases the golden image at 0.
+     - Medium
+     - Fixed. Program, erase and store are refused unless the capacity
+       byte of the flash ID is 0x18.
+     - spec_flash_unit_tb: writes refused on a part of another capacity
+   * - F7
+     - FLASH_ADDRESS written by the other port while an erase still
+       shifts its address could move the erase into the golden region.
+     - Medium
+     - Fixed. A command copies the address and length at its write and
+       checks and sends the copies, and both registers are refused while
+       busy.
+     - spec_flash_unit_tb: the command takes the address written before it,
+       and accesses are refused while a command runs
+   * - F8
+     - A page program needs 66 accesses, so the buffer is exposed between
+       two messages. A read page from another host or a reset in between
+       made the program write other data.
+     - Medium
+     - Fixed. A program needs all 64 words written since the last
+       program, read page or reset, a read page is refused while words
+       wait, and the outcomes where accesses meet are tabled.
+     - spec_flash_unit_tb: program refused without 64 written words, buffer
+       refused during program, read page and CRC
+   * - F9
+     - The busy poll had no time-out, so a stuck MISO held the settings
+       load and the management server for ever.
+     - Medium
+     - Fixed. Every busy poll ends after 3 s. A load that times out
+       derives the addresses, and a status bit shows the time-out.
+     - spec_flash_unit_tb with +long, outside CI: both time-outs at 3.000 s
+   * - F10
+     - Cards in the same slot of two crates derived the same IP address,
+       and cards without slot pins all took 10.1.255.x.
+     - Medium
+     - Fixed. The second byte of the derived IP address comes from the
+       unique ID, and the slot byte falls back to the unique ID when the
+       slot parity is wrong. A cut store still leaves derived addresses
+       (no second record), which is listed as a known issue.
+     - Top case settings_derived in runs flash_blank and flash_corrupt, on
+       two unique IDs and slots
+   * - F11
+     - A load command did not hold the management server, so a register
+       write in the next message was overwritten by the load.
+     - Low
+     - Fixed. The management server is held during every load.
+     - Not covered. No test writes a kept register during a load command
+   * - F12
+     - The store had no snapshot point, so a register write during the
+       erase could leave a record whose CRC does not match.
+     - Low
+     - Fixed. The store copies the kept registers at its command write.
+     - spec_flash_unit_tb: store copied at the command write, then load
+   * - F13
+     - A register bus reset cut a page program, and the host saw busy
+       clear and went on.
+     - Low
+     - Fixed. FLASH_STATUS bit 26 shows a normal end and is cleared by a
+       reset.
+     - spec_flash_unit_tb: resets during a page program and an erase; top
+       case update_cut
+   * - F14
+     - A refused buffer read was said both to return 0 and to be left out
+       of the reply.
+     - Low
+     - Fixed in the interface (left out of the reply).
+     - Documents
+   * - F15
+     - A message ending with the key armed a RELOAD written first in the
+       next message, from any host.
+     - Low
+     - Fixed. The end of a message disarms the key.
+     - flash_unit_tb: an access between key and RELOAD disarms. The disarm
+       at a message end has no test that fails without it
+   * - F16
+     - A register bus reset in the 1 ms wait cancels a reload that was
+       answered as done.
+     - Low
+     - None. The cancel is stated in the interface (sections 7 and 9.3),
+       and the host sees the card still running.
+     - Documents
+   * - F17
+     - During a 2 s load after a cut erase, a host polling every 10 ms
+       fills the management FIFO and later messages are dropped.
+     - Low
+     - None. The drop is stated in the interface (section 9.1).
+     - Documents
+   * - F18
+     - An update image that configures but cannot reach the network needs
+       a power cycle, and an update image with a wrong region constant
+       could erase the golden image, because the flash's own block
+       protection is unused.
+     - Low
+     - None. Listed in the known issues, with block protection of the
+       lowest 4 MB at production as the remedy.
+     - Not covered
+   * - F19
+     - A ready bit crossing through its own synchronizer could reach the
+       MAC before the addresses, so an ARP reply carried the old address.
+     - Low
+     - Fixed. The ready bit crosses in the configuration word of the
+       addresses.
+     - Top case settings_load (ARP reply after the load carries the new MAC)
+   * - F20
+     - The flash unit had no row in the resource table.
+     - Low
+     - Fixed with the synthesis figures.
+     - Resource table

@@ -467,11 +467,15 @@ module spec_flash_unit_tb;
     end
   endfunction
 
-  function automatic flash_settings_t derived(input int u, input bit parity_good);
+  // A load that times out cannot read the unique ID and derives from zero.
+  function automatic flash_settings_t derived(input int u, input bit parity_good,
+                                              input bit id_unread = 1'b0);
     flash_settings_t settings;
     logic [39:0]     fold;
     logic [7:0]      slot;
-    fold = UNIQUE_ID[u][39:0] ^ {16'h0, UNIQUE_ID[u][63:40]};
+    logic [63:0]     unique_id;
+    unique_id = id_unread ? 64'h0 : UNIQUE_ID[u];
+    fold = unique_id[39:0] ^ {16'h0, unique_id[63:40]};
     slot = parity_good ? {3'b0, SLOT[u]} : fold[15:8];
     for (int p = 0; p < 2; p++) begin
       settings.mac[p] = {8'h02, fold[39:1], 1'(p)};
@@ -1185,7 +1189,7 @@ module spec_flash_unit_tb;
       reset_and_load(0, 3.2s);
       $display("load time-out after %0.3f s", (strobe_time[0] - release_time[0]) / 1.0e9);
       if (strobe_time[0] - release_time[0] < 3s) error("load ended while the flash was busy");
-      check_loaded(0, derived(0, 1'b1), 1'b0);
+      check_loaded(0, derived(0, 1'b1, 1'b1), 1'b0);
       read_status(0, status);
       if (!status[25]) error("status bit 25 clear after a load time-out");
       end_test();

@@ -582,17 +582,17 @@ with results of jobs decided while the path was down.
 The reply assembler testbench releases the SRAM-domain reset half a cycle
 before an edge, as the input handler and engine testbenches do, and presents
 on that edge the first job word, ``token_ready``, ``tx_ready`` and a read word
-that no burst asked for. The reply section does not say what such a word
-does. The testbench expects it to be ignored, as a token without a job is on
-the engine, so the replies after the reset must still equal the reference.
+that no burst asked for. The reply section drops such a word with its
+parity flag, and the testbench requires the replies after the reset to
+equal the reference and no late parity report to follow.
 The assembler can only offer a token or a datagram once a job has run, so
 the ready is the whole access on those two ports.
 
-The free-page port of the input handler was not given a first-edge access.
-On the card the directory leaves the core reset together with the input
-handler and sweeps for 22.8 us, so no page can come back on that edge. A
-page returned then would be counted twice against the 1024 pages of the
-input handler section (section 4.4), which does not say what must happen.
+The free-page port of the input handler is given a page on the first edge
+after the core reset and another 300 cycles into the refill. The input
+handler section (section 4.4) drops a page returned during the refill,
+because the refill writes every page itself, and the testbench requires
+1024 free pages and no page handed out twice.
 The register block has no independent testbench, so the register-domain
 reset is tested only at the top level, where ``reset_register`` forces it
 with traffic running.

@@ -51,6 +51,7 @@ module gmac_tb;
   logic       core_ready = 1'b0;
   logic       sram_in_reset = 1'b1;
   logic       reg_rst = 1'b1;
+  logic       settings_ready = 1'b1;
   msg_word_t  msg_word;
   logic       msg_valid;
   logic       msg_ready = 1'b1;
@@ -70,7 +71,8 @@ module gmac_tb;
   gmac #(.PORT(0)) dut (
     .rgmii_rxc, .rgmii_rxd, .rgmii_rx_ctl, .rgmii_txc, .rgmii_txd, .rgmii_tx_ctl,
     .phy_mdc, .phy_mdio, .phy_reset_n, .rx_arst, .tx_clk, .tx_clk90, .tx_rst,
-    .mac_address(OWN_MAC), .ip_address(OWN_IP), .core_clk, .core_rst, .core_ready, .sram_in_reset,
+    .mac_address(OWN_MAC), .ip_address(OWN_IP), .settings_ready,
+    .core_clk, .core_rst, .core_ready, .sram_in_reset,
     .msg_word, .msg_valid, .msg_ready, .reg_clk, .reg_rst,
     .mgmt_word, .mgmt_valid, .mgmt_ready, .mgmt_reply_word, .mgmt_reply_valid, .mgmt_reply_ready,
     .reply_word, .reply_valid, .reply_ready, .rx_in_reset, .rx_events, .tx_events);
@@ -1449,6 +1451,34 @@ module gmac_tb;
       end
       check(delta(3) == 1, "echo counted");
     end
+
+    // ARP and ICMP requests are dropped while the settings load, and data
+    // messages are still delivered
+    settings_ready = 1'b0;
+    #3000000;
+    snapshot();
+    send_frame(arp_request(OWN_IP));
+    send_frame(ipv4(OWN_MAC, OWN_IP, 8'd1, echo_body(56, 16'd7)));
+    payload = pattern(20, 7);
+    send_frame(ipv4(OWN_MAC, OWN_IP, 8'd17, udp_body(16'd40000, 16'd50000, payload)));
+    wait_messages(msg_words, 1);
+    wait_frames(1, 30);
+    check(sent_frames.size() == 0 && delta(4) == 2 && delta(2) == 0 && delta(3) == 0,
+          $sformatf("ARP and echo dropped while the settings load: %0d frames, %0d IP drops",
+                    sent_frames.size(), delta(4)));
+    check(msg_words.size() == 1, "message delivered while the settings load");
+    msg_words = {};
+    sent_frames = {};
+    settings_ready = 1'b1;
+    #3000000;
+    snapshot();
+    send_frame(arp_request(OWN_IP));
+    wait_frames(1);
+    send_frame(ipv4(OWN_MAC, OWN_IP, 8'd1, echo_body(56, 16'd8)));
+    wait_frames(2);
+    check(sent_frames.size() == 2 && delta(2) == 1 && delta(3) == 1 && delta(4) == 0,
+          $sformatf("ARP and echo answered after the settings load: %0d frames", sent_frames.size()));
+    sent_frames = {};
 
     // oversized echo
     snapshot();

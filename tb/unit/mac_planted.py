@@ -20,7 +20,7 @@ SOURCES = {
                 "rtl/mac/word_slice.sv", "rtl/mac/mac_tx.sv", "rtl/mac/mac_journal.sv",
                 "rtl/mac/gmac.sv",
                 "tb/unit/gmac_tb.sv"],
-    "reg_block_tb": ["rtl/common/rob_pkg.sv"] + COMMON +
+    "reg_block_tb": ["rtl/common/rob_pkg.sv", "rtl/flash/flash_pkg.sv"] + COMMON +
                     ["rtl/common/gray_count_sync.sv",
                      "rtl/regs/config_bridge.sv", "rtl/regs/counter_bank.sv",
                      "rtl/regs/mgmt_server.sv", "rtl/regs/mdio_master.sv",

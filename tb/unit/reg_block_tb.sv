@@ -46,6 +46,19 @@ module reg_block_tb;
   logic [1:0]              pll_locked = 2'b11;
   logic [1:0][47:0]        mac_address;
   logic [1:0][31:0]        ip_address;
+  logic                    flash_access_start;
+  logic                    flash_access_write;
+  logic [7:0]              flash_access_address;
+  logic [31:0]             flash_access_data;
+  logic                    flash_access_done = 1'b0;
+  logic                    flash_access_refused = 1'b0;
+  logic [31:0]             flash_read_data = '0;
+  logic                    bus_access;
+  flash_pkg::flash_settings_t current_settings;
+  flash_pkg::flash_settings_t default_settings;
+  flash_pkg::flash_settings_t loaded_settings = '0;
+  logic                    settings_load = 1'b0;
+  logic                    settings_ready = 1'b0;
   logic [5:0]              test_enable;
   logic [11:0]             test_length;
   logic [31:0]             age_out_limit;
@@ -71,7 +84,7 @@ module reg_block_tb;
   port_events_t [1:0]      port_events = '0;
   logic [1:0][4:0]         outstanding = '0;
   logic [1:0][3:0]         tx_events = '0;
-  logic [1:0][5:0]         rx_events = '0;
+  logic [1:0][6:0]         rx_events = '0;
   logic [2:0]              window_read;
   logic [19:0]             window_address;
   logic [2:0]              window_done = '0;
@@ -95,6 +108,98 @@ module reg_block_tb;
 
   reset_sync register_board_reset (
     .clk(reg_clk), .arst(board_reset), .rst(reg_board_rst));
+
+  // ==========================================================================
+  // Flash unit stand-in
+  // ==========================================================================
+  // Window accesses end 2 to 6 register cycles after their start. An access
+  // to refuse_address is refused, and the others act on a 256-word register
+  // file. Every register-domain reset is followed by a settings load of
+  // load_value, and settings_ready rises 64 cycles after the strobe, as the
+  // card top passes it on.
+  typedef struct {
+    bit          write;
+    logic [7:0]  address;
+    logic [31:0] data;
+  } flash_access_t;
+
+  localparam int LOAD_DELAY = 150;
+
+  flash_access_t              flash_log [$];
+  logic [31:0]                flash_registers [256];
+  logic [7:0]                 refuse_address = 8'h4A;
+  flash_pkg::flash_settings_t load_value;
+  bit                         load_done = 0;
+  realtime                    load_strobe_at = -1;
+  realtime                    ready_rose_at = -1;
+  int                         loads = 0;
+
+  function automatic flash_pkg::flash_settings_t settings_of(int n);
+    flash_pkg::flash_settings_t value;
+    for (int p = 0; p < 2; p++) begin
+      value.mac[p] = 48'h02C0_FFEE_0000 + 48'(16 * n + p);
+      value.ip[p]  = 32'h0A01_0000 + 32'(16 * n + p);
+    end
+    value.age_limit = 32'd7000 + 32'(n);
+    return value;
+  endfunction
+
+  initial begin
+    foreach (flash_registers[a]) flash_registers[a] = {16'hF1A5, 8'h00, 8'(a)};
+    load_value = settings_of(0);
+  end
+
+  always @(posedge reg_clk)
+    if (flash_access_start) begin
+      automatic flash_access_t access = '{flash_access_write, flash_access_address, flash_access_data};
+      flash_log.push_back(access);
+      fork
+        begin
+          repeat ($urandom_range(2, 6)) @(negedge reg_clk);
+          flash_access_refused = access.address == refuse_address;
+          flash_read_data      = flash_access_refused ? 32'hBAD0_BAD0
+                                 : access.write ? 32'h0 : flash_registers[access.address];
+          if (!flash_access_refused && access.write) flash_registers[access.address] = access.data;
+          flash_access_done    = 1'b1;
+          @(negedge reg_clk);
+          flash_access_done    = 1'b0;
+          flash_access_refused = 1'b0;
+          flash_read_data      = 32'hX;
+        end
+      join_none
+    end
+
+  initial forever begin
+    wait (reg_rst);
+    settings_ready = 1'b0;
+    load_done      = 0;
+    wait (!reg_rst);
+    repeat (LOAD_DELAY) @(negedge reg_clk);
+    loaded_settings = load_value;
+    settings_load   = 1'b1;
+    @(posedge reg_clk);
+    load_strobe_at = $realtime;
+    load_done      = 1;
+    loads++;
+    @(negedge reg_clk);
+    settings_load   = 1'b0;
+    loaded_settings = '0;
+    repeat (64) @(posedge reg_clk);
+    @(negedge reg_clk);
+    settings_ready = 1'b1;
+    ready_rose_at  = $realtime;
+  end
+
+  // bus_access pulses and window starts without one
+  int bus_pulses = 0;
+  int bus_missing = 0;
+  int words_taken_unready = 0;
+
+  always @(posedge reg_clk) begin
+    if (bus_access) bus_pulses++;
+    if (flash_access_start && !bus_access) bus_missing++;
+    if (!settings_ready && !board_reset && (mgmt_valid & mgmt_ready) != 0) words_taken_unready++;
+  end
 
   // ==========================================================================
   // Port addresses on the MAC side
@@ -124,14 +229,17 @@ module reg_block_tb;
   // Bridged words across a register-domain reset
   // ==========================================================================
   // Words 0 and 1 are the receive-side addresses, 2 and 3 the transmit-side
-  // addresses and 4 the core configuration. While the watch is on, each word
-  // must hold its value from before the reset until it changes once to its
-  // default, and never within the reset.
+  // addresses and 4 the core configuration. While the watch is on, no word
+  // may change within the reset, and a kept setting (an address or the age
+  // limit in bits 31:0 of word 4) may change only after the load strobe.
+  // The test generator bits of word 4 take their defaults after the reset,
+  // so that word may pass through word_middle before word_final.
   localparam int WATCHED = 5;
 
   bit          bridge_watch = 0;
   logic [79:0] word_before  [WATCHED];
-  logic [79:0] word_default [WATCHED];
+  logic [79:0] word_middle  [WATCHED];
+  logic [79:0] word_final   [WATCHED];
   bit          word_changed [WATCHED];
   realtime     word_changed_at [WATCHED];
   int          bridge_errors = 0;
@@ -140,21 +248,30 @@ module reg_block_tb;
     return 80'({test_enable, test_length, age_out_limit});
   endfunction
 
+  function automatic logic [79:0] kept_part(int index, logic [79:0] value);
+    return index == 4 ? 80'(value[31:0]) : value;
+  endfunction
+
   function automatic void watch_word(int index, logic [79:0] value);
     string fault = "";
     if (!bridge_watch) return;
-    if (value === word_default[index] && !word_changed[index]) begin
-      word_changed[index] = 1;
+    if (value !== word_before[index] && reg_rst)
+      fault = "changed within the reset";
+    else if (kept_part(index, value) !== kept_part(index, word_before[index]) && !load_done)
+      fault = "changed before the settings load";
+    else if (word_changed[index] && value !== word_final[index])
+      fault = "left its loaded value";
+    else if (value !== word_before[index] && value !== word_middle[index] && value !== word_final[index])
+      fault = "left the old, reset and loaded values";
+    if (value === word_final[index] && !word_changed[index]) begin
+      word_changed[index]    = 1;
       word_changed_at[index] = $realtime;
-      if (reg_rst) fault = "took its default within the reset";
-    end else if (value !== (word_changed[index] ? word_default[index] : word_before[index])) begin
-      fault = "left the old and the default value";
     end
     if (fault != "") begin
       bridge_errors++;
       if (bridge_errors <= 10)
-        $display("FAIL %0t: bridged word %0d %s: %h, before %h, default %h", $time, index, fault,
-                 value, word_before[index], word_default[index]);
+        $display("FAIL %0t: bridged word %0d %s: %h, before %h, loaded %h", $time, index, fault,
+                 value, word_before[index], word_final[index]);
     end
   endfunction
 
@@ -494,14 +611,28 @@ module reg_block_tb;
     core_rst = 1'b0;
     #1000000;
 
-    // identity and defaults
+    // kept settings at their defaults until the load
+    check(loads == 0 && !settings_ready && mac_address == {48'h0200_0000_0011, 48'h0200_0000_0010}
+          && ip_address == {32'h0A00_000B, 32'h0A00_000A} && age_out_limit == 32'h0,
+          "address and age limit outputs at their defaults before the settings load");
+    check(default_settings.mac == {48'h0200_0000_0011, 48'h0200_0000_0010}
+          && default_settings.ip == {32'h0A00_000B, 32'h0A00_000A} && default_settings.age_limit == 0
+          && current_settings == default_settings, "default and current settings before the load");
+
+    // identity and loaded settings, served only after settings_ready
     read_registers(0, '{32'h0, 32'h1, 32'h4, 32'h5, 32'h10, 32'h11, 32'h12, 32'h14, 32'h15, 32'h16},
                    values, ok);
-    check(ok && same(values, '{32'h524F_4236, 32'h0001_0000, 32'h0100_0000, 32'h0, 32'h0200,
-                             32'h10, 32'h0A00_000A, 32'h0200, 32'h11, 32'h0A00_000B}),
-          $sformatf("identity and defaults: %s", show(values)));
-    check(mac_address[0] == 48'h0200_0000_0010 && ip_address[1] == 32'h0A00_000B,
-          "address outputs at defaults");
+    check(ok && same(values, '{32'h524F_4236, 32'h0001_0000, 32'h0100_0000, 32'd7000, 32'h02C0,
+                             32'hFFEE_0000, 32'h0A01_0000, 32'h02C0, 32'hFFEE_0001, 32'h0A01_0001}),
+          $sformatf("identity and loaded settings: %s", show(values)));
+    check(loads == 1 && reply_time[0] > ready_rose_at && ready_rose_at - load_strobe_at >= 64 * 20000
+          && words_taken_unready == 0,
+          $sformatf("first message served after settings_ready (%0d words taken before)",
+                    words_taken_unready));
+    check(mac_address == {48'h02C0_FFEE_0001, 48'h02C0_FFEE_0000}
+          && ip_address == {32'h0A01_0001, 32'h0A01_0000} && age_out_limit == 32'd7000
+          && current_settings == settings_of(0) && default_settings.age_limit == 0,
+          "address and age limit outputs at the loaded settings");
 
     // configuration writes reach their domains
     write_registers(1, '{32'h4, 32'h0800_002A, 32'h5, 32'd5000, 32'h16, 32'hC0A8_0102,
@@ -510,7 +641,7 @@ module reg_block_tb;
     #1000000;
     check(test_enable == 6'h2A && test_length == 12'h800 && age_out_limit == 32'd5000,
           "test generator and age limit in the core domain");
-    check(ip_address[1] == 32'hC0A8_0102 && mac_address[1] == 48'h1234_0000_0011,
+    check(ip_address[1] == 32'hC0A8_0102 && mac_address[1] == 48'h1234_FFEE_0001,
           "port 1 addresses");
     read_registers(1, '{32'h4, 32'h5, 32'h16, 32'h14}, values, ok);
     check(ok && same(values, '{32'h0800_002A, 32'd5000, 32'hC0A8_0102, 32'h1234}),
@@ -518,8 +649,8 @@ module reg_block_tb;
 
     // unused and read-only addresses
     write_registers(0, '{32'h0, 32'h1234_5678, 32'h0300, 32'h1}, ok);
-    read_registers(0, '{32'h0, 32'h17, 32'h0013, 32'h0114, 32'h01C0, 32'h0240, 32'hFFFF, 32'h0212,
-                         32'h0232, 32'h021F},
+    read_registers(0, '{32'h0, 32'h17, 32'h0013, 32'h0114, 32'h01C0, 32'h0240, 32'hFFFF, 32'h0213,
+                         32'h0233, 32'h021F},
                    values, ok);
     check(ok && same(values, '{32'h524F_4236, 32'hDEAD_BEEF, 32'hDEAD_BEEF, 32'hDEAD_BEEF,
                              32'hDEAD_BEEF, 32'hDEAD_BEEF, 32'hDEAD_BEEF, 32'hDEAD_BEEF,
@@ -570,9 +701,17 @@ module reg_block_tb;
       begin
         repeat (6) begin
           @(negedge rx_clk[0]);
-          rx_events[0] = 6'b110011;
+          rx_events[0] = 7'b1110011;
           @(negedge rx_clk[0]);
-          rx_events[0] = 6'b000000;
+          rx_events[0] = 7'b0000000;
+        end
+      end
+      begin
+        repeat (4) begin
+          @(negedge rx_clk[1]);
+          rx_events[1][6] = 1'b1;
+          @(negedge rx_clk[1]);
+          rx_events[1][6] = 1'b0;
         end
       end
     join
@@ -585,6 +724,9 @@ module reg_block_tb;
                              32'd6, 32'd6, 32'd0, 32'd6, 32'd6, 32'd0,
                              32'd2, 32'd3, 32'd0, 32'd1, 32'd0, 32'd0}),
           $sformatf("counters: %s", show(values)));
+    read_registers(0, '{32'h0212, 32'h0232, 32'h0228, 32'h0210, 32'h0211}, values, ok);
+    check(ok && same(values, '{32'd6, 32'd4, 32'd0, 32'd0, 32'd1}),
+          $sformatf("ROOM_BUSY of both ports from rx_events bit 6: %s", show(values)));
 
     // status words
     free_level[4]      = 11'd1000;
@@ -1047,6 +1189,83 @@ module reg_block_tb;
       check(ok && state[31] && values[0] == sram_word(0, 20'h778)[31:0], "window works after a dropped read");
     end
 
+    // flash window accesses reach the flash unit, other addresses do not
+    begin
+      int pulses_before;
+      int log_before;
+      bit right;
+      log_before    = flash_log.size();
+      pulses_before = bus_pulses;
+      write_registers(1, '{32'h0040, 32'h0012_3400, 32'h004F, 32'hAAAA_0001, 32'h0080, 32'h5555_0002,
+                           32'h00BF, 32'h0BF0_0003}, ok);
+      #200000;
+      check(ok && bus_pulses - pulses_before == 5,
+            $sformatf("window write: %0d bus_access pulses for 4 accesses and the message end",
+                      bus_pulses - pulses_before));
+      right = flash_log.size() == log_before + 4;
+      for (int i = 0; right && i < 4; i++) begin
+        automatic logic [7:0]  address [4] = '{8'h40, 8'h4F, 8'h80, 8'hBF};
+        automatic logic [31:0] data    [4] = '{32'h0012_3400, 32'hAAAA_0001, 32'h5555_0002, 32'h0BF0_0003};
+        right = flash_log[log_before + i].write && flash_log[log_before + i].address == address[i]
+                && flash_log[log_before + i].data == data[i];
+      end
+      check(right, $sformatf("window writes reach the flash unit in order (%0d accesses)",
+                             flash_log.size() - log_before));
+      log_before    = flash_log.size();
+      pulses_before = bus_pulses;
+      read_registers(0, '{32'h0040, 32'h0041, 32'h003F, 32'h0050, 32'h007F, 32'h00C0, 32'h00BF,
+                          32'h0080, 32'h004F, 32'h0148}, values, ok);
+      #200000;
+      check(ok && same(values, '{32'h0012_3400, 32'hF1A5_0041, 32'hDEAD_BEEF, 32'hDEAD_BEEF,
+                                 32'hDEAD_BEEF, 32'hDEAD_BEEF, 32'h0BF0_0003, 32'h5555_0002,
+                                 32'hAAAA_0001, 32'd100}),
+            $sformatf("window reads: %s", show(values)));
+      check(flash_log.size() == log_before + 5 && !flash_log[log_before].write
+            && flash_log[log_before].address == 8'h40 && flash_log[log_before + 4].address == 8'h4F,
+            $sformatf("only the window addresses reach the flash unit (%0d accesses)",
+                      flash_log.size() - log_before));
+      check(bus_pulses - pulses_before == 11 && bus_missing == 0,
+            $sformatf("window read: %0d bus_access pulses for 10 accesses and the message end",
+                      bus_pulses - pulses_before));
+    end
+
+    // A refused access ends its message with status 6, the accesses before
+    // it made and none after it
+    begin
+      values_t data;
+      int      pulses_before;
+      int      log_before;
+      log_before    = flash_log.size();
+      pulses_before = bus_pulses;
+      send(0, read_message(8'h41, '{32'h0000, 32'h0040, 32'h004A, 32'h0001, 32'h0041}));
+      wait_reply(0);
+      #200000;
+      ok = replies[0].size() == 1
+           && check_reply(replies[0].pop_front(), SRV_REG_READ, 8'h06, 8'h41, data);
+      check(ok && same(data, '{32'd2, 32'h524F_4236, 32'h0012_3400}),
+            $sformatf("refused read: status 6 with the two reads made before it: %s", show(data)));
+      check(flash_log.size() == log_before + 2 && flash_log[log_before + 1].address == 8'h4A,
+            $sformatf("refused read: %0d flash accesses, none after the refused one",
+                      flash_log.size() - log_before));
+      check(bus_pulses - pulses_before == 4,
+            $sformatf("refused read: %0d bus_access pulses for 3 accesses and the message end",
+                      bus_pulses - pulses_before));
+
+      log_before = flash_log.size();
+      send(1, write_message(8'h42, '{32'h0041, 32'h4141_4141, 32'h004A, 32'h1, 32'h0042, 32'h4242_4242,
+                                     32'h0005, 32'd123}));
+      wait_reply(1);
+      ok = replies[1].size() == 1
+           && check_reply(replies[1].pop_front(), SRV_REG_WRITE, 8'h06, 8'h42, data);
+      check(ok && same(data, '{32'd1}), $sformatf("refused write: status 6 with count 1: %s", show(data)));
+      check(flash_log.size() == log_before + 2 && flash_registers[8'h41] == 32'h4141_4141
+            && flash_registers[8'h42] == 32'hF1A5_0042,
+            "refused write: the write before it made, the ones after it not");
+      read_registers(0, '{32'h0005, 32'h0042, 32'h0041}, values, ok);
+      check(ok && same(values, '{32'd5000, 32'hF1A5_0042, 32'h4141_4141}),
+            $sformatf("a message after the refused one is served: %s", show(values)));
+    end
+
     // bad messages
     begin
       values_t data;
@@ -1087,7 +1306,7 @@ module reg_block_tb;
                                                      8'h11, data0);
       automatic bit ok1 = replies[1].size() == 1 && check_reply(replies[1].pop_front(), SRV_REG_READ, 8'h0,
                                                      8'h11, data1);
-      check(ok0 && ok1 && same(data0, '{32'd2, 32'h524F_4236, 32'h0A00_000A})
+      check(ok0 && ok1 && same(data0, '{32'd2, 32'h524F_4236, 32'h0A01_0000})
             && same(data1, '{32'd2, 32'h0001_0000, 32'hC0A8_0102}), "both ports served");
     end
     stall_replies = 0;
@@ -1116,17 +1335,21 @@ module reg_block_tb;
                            32'h14, 32'h0000_1234, 32'h16, 32'hC0A8_0100 + 32'(round),
                            32'hC, 32'h2}, ok);
       #2000000;
+      load_value = settings_of(round + 1);
       for (int p = 0; p < 2; p++) begin
-        word_before[p]      = rx_side_address[p];
-        word_before[2 + p]  = tx_side_address[p];
-        word_default[p]     = {48'h0200_0000_0010 + 48'(p), 32'h0A00_000A + 32'(p)};
-        word_default[2 + p] = word_default[p];
+        word_before[p]     = rx_side_address[p];
+        word_before[2 + p] = tx_side_address[p];
+        word_middle[p]     = word_before[p];
+        word_middle[2 + p] = word_before[2 + p];
+        word_final[p]      = {load_value.mac[p], load_value.ip[p]};
+        word_final[2 + p]  = word_final[p];
       end
-      word_before[4]  = core_word();
-      word_default[4] = 80'({6'h0, 12'd256, 32'h0});
+      word_before[4] = core_word();
+      word_middle[4] = 80'({6'h0, 12'd256, age_out_limit});
+      word_final[4]  = 80'({6'h0, 12'd256, load_value.age_limit});
       check(ok && phy_reset_n == 2'b01
             && word_before[0] == {48'h0A0B_0C0D_0E00 + 48'(round), 32'hC0A8_0001 + 32'(round)}
-            && word_before[1] == {48'h1234_0000_0011, 32'hC0A8_0100 + 32'(round)}
+            && word_before[1] == {16'h1234, settings_of(round).mac[1][31:0], 32'hC0A8_0100 + 32'(round)}
             && word_before[2] == word_before[0] && word_before[3] == word_before[1]
             && word_before[4] == 80'({6'h2A ^ 6'(round), 12'h400 + 12'(round), 32'd5000 + 32'(round)}),
             $sformatf("round %0d: bridged words and PHY_CONTROL set before the reset", round));
@@ -1154,35 +1377,45 @@ module reg_block_tb;
       check(reset_cycles[10] == 64 * (round + 1) && register_reset_fell - register_reset_rose > 64 * 20000,
             $sformatf("round %0d: reset requested for %0d cycles in all, %0.2f us long", round,
                       reset_cycles[10], (register_reset_fell - register_reset_rose) / 1e6));
-      check(words_taken_in_reset == 0,
-            $sformatf("round %0d: %0d message words taken while the server was held or in reset",
-                      round, words_taken_in_reset));
+      check(words_taken_in_reset == 0 && words_taken_unready == 0,
+            $sformatf("round %0d: %0d message words taken while the server was held or in reset, %0d before settings_ready",
+                      round, words_taken_in_reset, words_taken_unready));
       ok = replies[1].size() == 1
            && check_reply(replies[1].pop_front(), SRV_REG_READ, 8'h00, 8'h11, data);
-      check(ok && reply_time[1] > register_reset_fell
-            && same(data, '{32'd8, 32'h0100_0000, 32'h0, 32'h0, 32'h0200, 32'h10, 32'h0A00_000A,
-                            32'h0A00_000B, 32'h0}),
-            $sformatf("round %0d: read held through the reset sees the defaults: %s", round, show(data)));
+      check(ok && reply_time[1] > register_reset_fell && reply_time[1] > ready_rose_at
+            && ready_rose_at > load_strobe_at && load_strobe_at > register_reset_fell
+            && same(data, '{32'd8, 32'h0100_0000, load_value.age_limit, 32'h0,
+                            32'(load_value.mac[0][47:32]), load_value.mac[0][31:0], load_value.ip[0],
+                            load_value.ip[1], 32'h0}),
+            $sformatf("round %0d: read held through the reset and the load sees the loaded settings: %s",
+                      round, show(data)));
+      check(loads == round + 2 && current_settings == load_value,
+            $sformatf("round %0d: one settings load after the reset (%0d in all)", round, loads));
       check(bridge_errors == errors_before,
             $sformatf("round %0d: %0d faults on the bridged words", round, bridge_errors - errors_before));
       in_time = 1;
       for (int k = 0; k < WATCHED; k++)
-        if (!word_changed[k] || word_changed_at[k] > register_reset_fell + 1e6) in_time = 0;
-      check(in_time, $sformatf("round %0d: every bridged word took its default within 1 us of the reset",
+        if (!word_changed[k] || word_changed_at[k] > load_strobe_at + 1e6) in_time = 0;
+      check(in_time, $sformatf("round %0d: every bridged word took its loaded value within 1 us of the load",
                                round));
       check(phy_reset_falls == falls_before && phy_reset_n == 2'b11 && phy_reset_errors == 0,
             $sformatf("round %0d: the reset leaves the PHY resets to PHY_CONTROL", round));
     end
 
-    // board reset clears counters and configuration
+    // board reset clears counters and gives the defaults until the load
+    load_value = settings_of(12);
     board_reset = 1'b1;
     #100000;
     check(phy_reset_n == 2'b00 && phy_reset_errors == 0, "PHY resets low in the board reset");
     board_reset = 1'b0;
     #1000000;
+    check(!load_done && current_settings == default_settings
+          && mac_address == {48'h0200_0000_0011, 48'h0200_0000_0010}
+          && ip_address == {32'h0A00_000B, 32'h0A00_000A} && age_out_limit == 32'h0,
+          "board reset gives the default settings before the load");
     read_registers(0, '{32'h0163, 32'h5, 32'h16, 32'h022C}, values, ok);
-    check(ok && same(values, '{32'd0, 32'd0, 32'h0A00_000B, 32'd0}),
-          $sformatf("after register bus reset: %s", show(values)));
+    check(ok && same(values, '{32'd0, 32'd7012, 32'h0A01_00C1, 32'd0}),
+          $sformatf("after register bus reset and load: %s", show(values)));
 
     // resets of either side release no orphans
     write_registers(0, '{32'h8, 32'h20}, ok);

@@ -43,6 +43,7 @@ module spec_gmac_tb;
   wire         sram_in_reset = tx_rst || sram_reset_hold;
   logic        reg_clk = 1'b0;
   logic        reg_rst = 1'b1;
+  logic        settings_ready = 1'b1;
   msg_word_t   msg_word;
   logic        msg_valid;
   logic        msg_ready = 1'b0;
@@ -56,7 +57,7 @@ module spec_gmac_tb;
   logic        reply_valid = 1'b0;
   logic        reply_ready;
   logic        rx_in_reset;
-  logic [5:0]  rx_events;
+  logic [6:0]  rx_events;
   logic [3:0]  tx_events;
 
   // Receive clock 250 ppm slow against the transmit clock
@@ -74,7 +75,7 @@ module spec_gmac_tb;
   gmac #(.PORT(0)) dut (
     .rgmii_rxc, .rgmii_rxd, .rgmii_rx_ctl, .rgmii_txc, .rgmii_txd, .rgmii_tx_ctl,
     .phy_mdc, .phy_mdio, .phy_reset_n, .rx_arst,
-    .tx_clk, .tx_clk90, .tx_rst, .mac_address(PORT_MAC), .ip_address(PORT_IP),
+    .tx_clk, .tx_clk90, .tx_rst, .mac_address(PORT_MAC), .ip_address(PORT_IP), .settings_ready,
     .core_clk, .core_rst, .core_ready, .sram_in_reset, .msg_word, .msg_valid, .msg_ready,
     .reg_clk, .reg_rst, .mgmt_word, .mgmt_valid, .mgmt_ready,
     .mgmt_reply_word, .mgmt_reply_valid, .mgmt_reply_ready,
@@ -408,11 +409,11 @@ module spec_gmac_tb;
   // ==========================================================================
   // Events
   // ==========================================================================
-  int rx_counts [6] = '{0, 0, 0, 0, 0, 0};
+  int rx_counts [7] = '{0, 0, 0, 0, 0, 0, 0};
   int tx_counts [4] = '{0, 0, 0, 0};
 
   always @(posedge rgmii_rxc)
-    for (int b = 0; b < 6; b++) if (rx_events[b]) rx_counts[b]++;
+    for (int b = 0; b < 7; b++) if (rx_events[b]) rx_counts[b]++;
   always @(posedge tx_clk)
     for (int b = 0; b < 4; b++) if (tx_events[b]) tx_counts[b]++;
 
@@ -524,7 +525,8 @@ module spec_gmac_tb;
     else if (get32(frame, 26) != PORT_IP) why = "source IP";
     else if (get32(frame, 30) != dst_ip) why = "destination IP";
     else if (frame.size() < 60) why = "frame shorter than 60 bytes";
-    else if (ip_ids_seen != 0 && get16(frame, 18) != 16'(last_ip_id + 1)) why = "identification not stepped";
+    else if (ip_ids_seen != 0 && get16(frame, 18) != 16'(last_ip_id + 1))
+      why = $sformatf("identification %0d after %0d", get16(frame, 18), last_ip_id);
     last_ip_id = get16(frame, 18);
     ip_ids_seen++;
     return why == "";
@@ -635,16 +637,17 @@ module spec_gmac_tb;
     settle(1000);
   endtask
 
-  task automatic expect_counts(input string what, input int rx_before [6], input int tx_before [4],
+  task automatic expect_counts(input string what, input int rx_before [7], input int tx_before [4],
                                input int frames, input int fcs, input int arp, input int icmp,
                                input int ip_drop, input int udp_drop, input int tx_frames_sent,
-                               input int datagrams);
-    int got [8];
-    int want [8];
+                               input int datagrams, input int room_busy = 0);
+    int got [9];
+    int want [9];
     for (int b = 0; b < 6; b++) got[b] = rx_counts[b] - rx_before[b];
     got[6] = tx_counts[0] - tx_before[0];
     got[7] = tx_counts[1] - tx_before[1];
-    want = '{frames, fcs, arp, icmp, ip_drop, udp_drop, tx_frames_sent, datagrams};
+    got[8] = rx_counts[6] - rx_before[6];
+    want = '{frames, fcs, arp, icmp, ip_drop, udp_drop, tx_frames_sent, datagrams, room_busy};
     check(got == want, $sformatf("%s: events %p, expected %p", what, got, want));
   endtask
 
@@ -652,6 +655,89 @@ module spec_gmac_tb;
   // Journal cases
   // ==========================================================================
   int request_sequence = 0;
+
+  bytes_t      busy_payloads [2];
+  logic [31:0] busy_words [$];
+
+  // ARP and ICMP requests dropped while the settings load, answered after
+  task automatic settings_ready_case();
+    bytes_t reply;
+    bytes_t body;
+    bit     ok;
+    string  why;
+    int     rx_before [7];
+    int     tx_before [4];
+    ip_options_t opt;
+
+    settings_ready = 1'b0;
+    settle(3000);
+    rx_before = rx_counts;
+    tx_before = tx_counts;
+    send_frame(arp_request(PORT_IP));
+    opt = plain_ip();
+    opt.protocol = 8'd1;
+    send_frame(ip_frame(opt, icmp_echo(56)));
+    settle(10000);
+    check(tx_frames.size() == 0, "ARP and echo requests not answered while settings_ready is low");
+    expect_counts("settings not ready", rx_before, tx_before, 2, 0, 0, 0, 2, 0, 0, 0);
+    forget_frames();
+    settings_ready = 1'b1;
+    settle(3000);
+    rx_before = rx_counts;
+    tx_before = tx_counts;
+    send_frame(arp_request(PORT_IP));
+    wait_frame(reply, ok);
+    check(ok && get16(reply, 12) == 16'h0806, "ARP request answered after settings_ready rises");
+    body = icmp_echo(56);
+    send_frame(ip_frame(opt, body));
+    wait_frame(reply, ok);
+    ok = ok && check_ip_header(reply, PEER_MAC, PEER_IP, 8'd1, 20 + body.size(), why);
+    check(ok, $sformatf("echo request answered after settings_ready rises (%s)", why));
+    expect_counts("settings ready again", rx_before, tx_before, 2, 0, 1, 1, 0, 0, 2, 0);
+  endtask
+
+  // Full message FIFO, the first message whole and the others answered
+  // with a header-only busy reply
+  task automatic full_fifo_case();
+    bytes_t reply;
+    bytes_t payload;
+    bit     ok;
+    string  why;
+    int     rx_before [7];
+    int     tx_before [4];
+
+    rx_before = rx_counts;
+    tx_before = tx_counts;
+    msg_ready_percent = 0;
+    #200;
+    payload = random_bytes(1472);
+    busy_payloads[0] = random_bytes(1472);
+    busy_payloads[1] = random_bytes(600);
+    expect_message(msg_expected, PEER_MAC, PEER_IP, 16'd41100, payload);
+    send_frame(ip_frame(plain_ip(), udp_body(16'd41100, DATA_PORT, payload)));
+    send_frame(ip_frame(plain_ip(), udp_body(16'd41101, DATA_PORT, busy_payloads[0])));
+    send_frame(ip_frame(plain_ip(), udp_body(16'd41102, DATA_PORT, busy_payloads[1])));
+    settle();
+    for (int k = 0; k < 2; k++) begin
+      busy_words.delete();
+      busy_words.push_back({busy_payloads[k][0], 8'd1, busy_payloads[k][2], busy_payloads[k][3] | 8'h80});
+      busy_words.push_back(get32(busy_payloads[k], 4));
+      busy_words.push_back(get32(busy_payloads[k], 8));
+      busy_words.push_back(32'h0000_0001);
+      busy_words.push_back(32'h0);
+      wait_frame(reply, ok);
+      ok = ok && check_udp_frame(reply, PEER_MAC, 16'(41101 + k), PEER_IP, DATA_PORT, busy_words, why);
+      check(ok, $sformatf("full message FIFO: busy reply to message %0d (%s)", k + 1, why));
+    end
+    msg_ready_percent = 70;
+    drain_streams();
+    settle(3000);
+    check(msg_expected.size() == 0 && msg_errors == 0 && tx_frames.size() == 0,
+          $sformatf("full message FIFO: first message whole, no other word delivered (%0d errors, %0d left, %0d frames more)",
+                    msg_errors, msg_expected.size(), tx_frames.size()));
+    forget_frames();
+    expect_counts("full message FIFO", rx_before, tx_before, 3, 0, 0, 0, 0, 0, 2, 2, 2);
+  endtask
 
   // A request of whole words on UDP 50000, returned as the message stream
   // carried it
@@ -765,7 +851,7 @@ module spec_gmac_tb;
     bytes_t body;
     bit     ok;
     string  why;
-    int     rx_before [6];
+    int     rx_before [7];
     int     tx_before [4];
     ip_options_t opt;
     logic [31:0] words [$];
@@ -852,6 +938,8 @@ module spec_gmac_tb;
     check(tx_frames.size() == 0, "echo request of 1473 bytes not answered");
     expect_counts("oversized ICMP", rx_before, tx_before, 1, 0, 0, 0, 1, 0, 0, 0);
 
+    settings_ready_case();
+
     // UDP to the message and management streams
     for (int k = 0; k < 7; k++) begin
       int sizes [7] = '{1, 3, 4, 16, 17, 1040, 1472};
@@ -897,24 +985,7 @@ module spec_gmac_tb;
           $sformatf("six messages in order under back-pressure (%0d errors, %0d left)",
                     msg_errors, msg_expected.size()));
 
-    // Full message FIFO, the whole message is dropped
-    rx_before = rx_counts;
-    tx_before = tx_counts;
-    msg_ready_percent = 0;
-    #200;
-    payload = random_bytes(1472);
-    expect_message(msg_expected, PEER_MAC, PEER_IP, 16'd41100, payload);
-    send_frame(ip_frame(plain_ip(), udp_body(16'd41100, DATA_PORT, payload)));
-    send_frame(ip_frame(plain_ip(), udp_body(16'd41101, DATA_PORT, random_bytes(1472))));
-    send_frame(ip_frame(plain_ip(), udp_body(16'd41102, DATA_PORT, random_bytes(600))));
-    settle();
-    msg_ready_percent = 70;
-    drain_streams();
-    settle(3000);
-    check(msg_expected.size() == 0 && msg_errors == 0,
-          $sformatf("full message FIFO: first message whole, the others dropped (%0d errors, %0d left)",
-                    msg_errors, msg_expected.size()));
-    expect_counts("full message FIFO", rx_before, tx_before, 3, 0, 0, 0, 0, 2, 0, 0);
+    full_fifo_case();
 
     // Dropped frames
     rx_before = rx_counts;

@@ -28,10 +28,15 @@ unit-spec-b:
 # Build and run one testbench, once per argument set
 SPEC_B_RUNS_sram_ctrl := +t_co=3.5 +t_co=2.5 +t_co=4.5 +t_co=1.1 +t_co=6.0
 
+# Verilator can split the long initial block of the MAC testbench between a
+# fork and the declaration of its join counter, which does not compile, so
+# that testbench is built with its functions kept whole.
+SPEC_B_FLAGS_gmac := --output-split-cfuncs 0
+
 define SPEC_B_RULE
 unit-spec-b-$(1):
 	mkdir -p $(SPEC_B_BUILD)/$(1)
-	$(SPEC_B_SIM) --top-module spec_$(1)_tb -Mdir $(SPEC_B_BUILD)/$(1) -o spec_$(1)_tb \
+	$(SPEC_B_SIM) $(SPEC_B_FLAGS_$(1)) --top-module spec_$(1)_tb -Mdir $(SPEC_B_BUILD)/$(1) -o spec_$(1)_tb \
 	  $(SPEC_B_COMMON) $(SPEC_B_RTL_$(1)) $(SPEC_B_TB_$(1))
 	for args in $(or $(SPEC_B_RUNS_$(1)),+none); do \
 	  timeout 900 $(SPEC_B_BUILD)/$(1)/spec_$(1)_tb $$$$args || exit 1; \

@@ -17,6 +17,7 @@ module gmac #(parameter int PORT = 0) (
   input  logic                  tx_rst,
   input  logic [47:0]           mac_address,
   input  logic [31:0]           ip_address,
+  input  logic                  settings_ready,
   input  logic                  core_clk,
   input  logic                  core_rst,
   input  logic                  core_ready,
@@ -45,7 +46,7 @@ module gmac #(parameter int PORT = 0) (
   gmac_original #(.PORT(PORT)) original (
     .rgmii_rxc, .rgmii_rxd, .rgmii_rx_ctl, .rgmii_txc, .rgmii_txd, .rgmii_tx_ctl,
     .phy_mdc, .phy_mdio, .phy_reset_n, .rx_arst, .tx_clk, .tx_clk90, .tx_rst,
-    .mac_address, .ip_address, .core_clk, .core_rst, .core_ready, .sram_in_reset,
+    .mac_address, .ip_address, .settings_ready, .core_clk, .core_rst, .core_ready, .sram_in_reset,
     .msg_word(word), .msg_valid,
     .msg_ready, .reg_clk, .reg_rst, .mgmt_word, .mgmt_valid, .mgmt_ready,
     .mgmt_reply_word, .mgmt_reply_valid, .mgmt_reply_ready, .reply_word,

@@ -2,6 +2,8 @@
 # ============================================================================
 # mac_planted.py : MAC and register testbenches, clean and with planted bugs
 # ============================================================================
+import concurrent.futures
+import os
 import pathlib
 import re
 import shutil
@@ -80,22 +82,30 @@ def planted(build):
             return False
         rows.append(fields)
 
-    caught = 0
-    for number, (name, path, original, bug) in enumerate(rows, 1):
+    def plant(number, row):
+        name, path, original, bug = row
         work = build / f"bug{number:02d}"
         shutil.rmtree(work, ignore_errors=True)
         work.mkdir(parents=True)
         text = (ROOT / path).read_text()
         if text.count(original) != 1:
-            print(f"bug {number}: original text not found once in {path}")
-            continue
+            return number, f"bug {number}: original text not found once in {path}", False
         copy = work / pathlib.Path(path).name
         copy.write_text(text.replace(original, bug))
         # a planted bug that does not build tells nothing, so it counts as missed
         built, passed, summary = run_testbench(name, work, {path: copy})
         verdict = "caught" if built and not passed else "missed"
-        caught += verdict == "caught"
-        print(f"bug {number} ({name}, {path}): {verdict}, {summary}")
+        return number, f"bug {number} ({name}, {path}): {verdict}, {summary}", verdict == "caught"
+
+    # Each build uses two Verilator threads, so JOBS rows take about twice as
+    # many cores.
+    jobs = int(os.environ.get("MAC_PLANTED_JOBS", "4"))
+    with concurrent.futures.ThreadPoolExecutor(max_workers=jobs) as pool:
+        results = sorted(pool.map(lambda item: plant(*item), enumerate(rows, 1)))
+    caught = 0
+    for _, line, was_caught in results:
+        print(line)
+        caught += was_caught
     print(f"{caught} of {len(rows)} planted bugs caught")
     return caught == len(rows) and len(rows) > 0
 

@@ -115,7 +115,7 @@ IPv4: total length at most 1500 and present in the frame   IP_DROPS
 ICMP: echo request (type 8, code 0)                        IP_DROPS
 UDP: length consistent with the IPv4 total length          IP_DROPS
 UDP: destination port 50000 or 50001                       UDP_DROPS
-Room for the whole message in its FIFO                     Busy reply and BUSY
+Room for the whole message in its FIFO                     Busy reply and ROOM_BUSY
                                                            for UDP 50000,
                                                            UDP_DROPS for 50001,
                                                            IP_DROPS for ARP and
@@ -236,7 +236,7 @@ rx_events  2      An ARP reply was queued for transmission (ARP_REPLIES)
 rx_events  3      An echo reply was queued for transmission (ICMP_REPLIES)
 rx_events  4      A frame was dropped below UDP (IP_DROPS)
 rx_events  5      A UDP datagram was dropped (UDP_DROPS)
-rx_events  6      A busy reply was queued for transmission (BUSY)
+rx_events  6      A busy reply was queued for transmission (ROOM_BUSY)
 tx_events  0      A frame was sent, its last byte in the ODDRX1F (TX_FRAMES)
 tx_events  1      A UDP datagram was sent, reply or management (DATAGRAMS)
 tx_events  2      The last datagram of a reply with status 4 was sent
@@ -453,7 +453,7 @@ service bit 7 set, the address fields, ``{16'd0, 16'd1}`` and 0.
 
 A request for the engine that finds too few free words in the message FIFO
 while the journal has a free entry is answered with a busy reply and counted
-in BUSY (``rx_events`` bit 6). The forwarder builds it from the message's
+in ROOM_BUSY (``rx_events`` bit 6). The forwarder builds it from the message's
 own first seven words in the ring, as the status-4 reply is built from the
 record, with status 1 and control kind 3, writes it into the control FIFO
 and then skips the message. It waits for room in the control FIFO, which

@@ -17,7 +17,9 @@ a handshake with the request index and the answer held stable, and an answer
 that has not arrived after 256 register cycles is read as 0xDEADDEAD.
 
 The register map is the one of the interface document (section 8), with two
-counters added for each Ethernet port (section 9.4).
+counters added for each Ethernet port (section 9.4) and ROOM_BUSY, the
+count of busy replies for lack of room in the message FIFO (interface
+section 8).
 
 The address decode is registered twice before the bank request. The first
 stage looks up a base index from the unit number and the offset range, and
@@ -629,11 +631,18 @@ taken in that cycle only when the turn happens to reach it, and removing the
 hold was not tried.
 
 The flash window, the refused access, the read buffer of the server and the
-settings load were added after the runs above. The unit testbench was not
-extended for them and was not run again. It does not build until it declares
-the new ports, because it connects the block through implicit port names, and
-its reset rounds expect the age limit to take its default at the end of the
-reset, which it now does only at the load.
+settings load were added after the runs above. The unit testbench takes them
+with a stand-in of the flash unit that answers window accesses, refuses one
+address and strobes a settings load after every register-domain reset. It
+checks that window accesses reach the stand-in and no others do, that a
+refused read or write ends its message with status 6 and the count of
+accesses made, that ``bus_access`` pulses at every access and at every
+message end, that no message word is taken before ``settings_ready``, that
+the addresses and age limit keep their values through each reset round and
+take the loaded ones within 1 us of the strobe, and that ROOM_BUSY counts
+bit 6 of ``rx_events``. It gives 148 checks, also with CDC jitter. A flash
+access cut by a register-domain reset, a reset during the load delay and the
+management drops of a long load are not covered.
 
 The wait of a read for the last sweep write is not tested, because the
 simulated block RAM returns the old value where the device returns undefined data. The MDIO

@@ -3,7 +3,7 @@
 # ============================================================================
 TB_BUILD    := $(BUILD)/tb
 TB_JOBS     ?= 6
-TB_PARALLEL ?= 2
+TB_PARALLEL ?= 6
 TB_SEED     ?= 1
 TB_LIMIT    ?= 900
 # A 46 ms rate run takes 1.3 to 1.7 hours at 8 to 10 us of card time per second.

@@ -600,8 +600,9 @@ target.
        next message, from any host.
      - Low
      - Fixed. The end of a message disarms the key.
-     - flash_unit_tb: an access between key and RELOAD disarms. The disarm
-       at a message end has no test that fails without it
+     - reg_block_tb: ``bus_access`` at every access and message end (a
+       copy without the message-end pulse fails three checks);
+       flash_unit_tb: an access between key and RELOAD disarms
    * - F16
      - A register bus reset in the 1 ms wait cancels a reload that was
        answered as done.

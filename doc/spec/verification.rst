@@ -315,7 +315,8 @@ The flash cases run with a flash model on the flash pins. The 25-series
 part is modelled with its busy times divided by 1000, so a page program takes
 0.4 us, a sector erase 45 us and a block erase 150 us. SCK leaves the device
 through the USRMCLK cell, which is no port of ``card_top``, so the model takes
-its clock from ``spi_sck`` of the flash unit by hierarchical name. The board
+its clock by hierarchical name from the pin level that the USRMCLK model
+keeps (``flash_clock.MCLK``), which the synthesized netlist also has. The board
 carries two models that differ in their unique ID, and the run chooses the one
 on the pins, the slot pins and the parameter record at power-up, as listed
 below. The default record holds the addresses that the other cases expect, so

@@ -95,11 +95,10 @@ module card_tb;
   // The flattened netlist keeps no such name, so its smoke run has no flash
   // clock.
   wire flash_sck;
-`ifdef CARD_NO_PROBES
-  assign flash_sck = 1'b0;
-`else
-  assign flash_sck = dut.flash.spi_sck;
-`endif
+  // The flash clock leaves through USRMCLK, which has no port. Its model
+  // keeps the pin level on MCLK, and the instance keeps its name in the
+  // synthesized netlist, so both simulations take it from there.
+  assign flash_sck = dut.flash_clock.MCLK;
 
   // Two flash parts that differ in unique ID, one of them on the pins
   wire [1:0] flash_part_miso;

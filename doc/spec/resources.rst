@@ -3,21 +3,21 @@
 .. ===========================================================================
 
 The whole design was synthesized with ``synth_ecp5 -nowidelut`` in the
-release run of commit 5ac02a7 (runs/2026-12-21-release.md), and the totals
-are the count of that netlist. Its cells are listed below against the
+release run of commit f3ce9df (runs/2026-12-21-release-1.1.md), and the
+totals are the count of that netlist. Its cells are listed below against the
 device.
 
 ================== ======== ========= ======
 Resource           Used     Available Share
 ================== ======== ========= ======
-Logic LUT4         46,766
-Carry LUT4         11,988
-RAM LUT4           4,368
-Total LUT4         63,122   83,640    75 %
-Flip-flops         52,021   83,640    62 %
-EBR (DP16KD)       178      208       86 %
+Logic LUT4         49,036
+Carry LUT4         12,490
+RAM LUT4           4,752
+Total LUT4         66,278   83,640    79 %
+Flip-flops         54,564   83,640    65 %
+EBR (DP16KD)       180      208       87 %
 PLL                2        4
-I/O pins           245      365       67 %
+I/O pins           257      365       70 %
 ================== ======== ========= ======
 
 The totals count before packing, in which a carry cell takes
@@ -41,7 +41,8 @@ SRAM controller           3     1,500      270        2       0
 Request and clear engine  2     2,000      2,129      4       3
 Reply assembler           2     2,500      1,980      8       2
 Gigabit MAC with UDP/IP   2     3,000      2,779      6       5
-Registers                 1     4,000      5,765      4       10
+Registers                 1     4,000      6,534      4       11
+Configuration flash       1     none       1,536      none    0
 ========================= ===== ========== ========== ======= =======
 
 The link receivers, directories, request engines and register block are
@@ -55,7 +56,13 @@ The age-out scan holds the level-1 ID of every head page in a table of
 1024 x 32 bits, two blocks beside its arrival table, so that an age report
 names the fragment, and the register block keeps a 1024 x 1 map of pages
 that hold an ID for every link, so that an orphan's age report gets its own
-code. The register block therefore takes 10 blocks against 4, and the card
-178 of 208.
+code. The register block therefore takes 10 blocks against 4. Release 1.1
+adds one block for the read buffer of the management server and one for the
+wider error-log entries that keep the last merged ID, so the register block
+takes 11 blocks with the flash window (its page buffer is distributed RAM)
+and the card 180 of 208. The flash unit has no budget in the requirements,
+because it was added for operation in a crate (change A20). Its figure and
+those of the request engine and register block are from the unit syntheses
+of release 1.1, and the other rows are from release 1.0.
 The directory and age-out figures are nextpnr's logic cells of the unit
 placed alone (sections 5.3.9 and 5.5.9).

@@ -41,7 +41,7 @@ SRAM controller           3     1,500      270        2       0
 Request and clear engine  2     2,000      2,129      4       3
 Reply assembler           2     2,500      1,980      8       2
 Gigabit MAC with UDP/IP   2     3,000      2,779      6       5
-Registers                 1     4,000      6,534      4       11
+Registers                 1     4,000      6,534      4       12
 Configuration flash       1     none       1,536      none    0
 ========================= ===== ========== ========== ======= =======
 
@@ -59,7 +59,7 @@ that hold an ID for every link, so that an orphan's age report gets its own
 code. The register block therefore takes 10 blocks against 4. Release 1.1
 adds one block for the read buffer of the management server and one for the
 wider error-log entries that keep the last merged ID, so the register block
-takes 11 blocks with the flash window (its page buffer is distributed RAM)
+takes 12 blocks with the flash window (its page buffer is distributed RAM)
 and the card 180 of 208. The flash unit has no budget in the requirements,
 because it was added for operation in a crate (change A20). Its figure and
 those of the request engine and register block are from the unit syntheses

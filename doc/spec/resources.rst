@@ -63,6 +63,7 @@ takes 12 blocks with the flash window (its page buffer is distributed RAM)
 and the card 180 of 208. The flash unit has no budget in the requirements,
 because it was added for operation in a crate (change A20). Its figure and
 those of the request engine and register block are from the unit syntheses
-of release 1.1, and the other rows are from release 1.0.
+of release 1.1 (the register block's LUT figure before the server's read
+buffer was added), and the other rows are from release 1.0.
 The directory and age-out figures are nextpnr's logic cells of the unit
 placed alone (sections 5.3.9 and 5.5.9).

@@ -69,7 +69,9 @@ synth: $(BUILD)/synth/card_top.json
 # ============================================================================
 PACK_OPTIONS := $(DEVICE) $(addprefix --lpf ,$(LPF_FILES)) --pack-only
 
-$(BUILD)/pack/inputs.sha256: FORCE
+# A hash that reads the netlist waits for synthesis, because a missing input
+# fails the hash.
+$(BUILD)/pack/inputs.sha256: $(BUILD)/synth/card_top.json FORCE
 	$(call content_hash,$(BUILD)/synth/card_top.json $(LPF_FILES),$(PACK_OPTIONS) $(shell nextpnr-ecp5 --version 2>&1))
 
 $(BUILD)/pack/pack.log: $(BUILD)/synth/card_top.json $(BUILD)/pack/inputs.sha256
@@ -91,7 +93,7 @@ pack: $(BUILD)/pack/pack.log
 PNR_OPTIONS := $(DEVICE) $(addprefix --lpf ,$(LPF_FILES)) --placer static --router router1 \
                --pre-place flow/floorplan.py --detailed-timing-report
 
-$(BUILD)/pnr/inputs.sha256: FORCE
+$(BUILD)/pnr/inputs.sha256: $(BUILD)/synth/card_top.json FORCE
 	$(call content_hash,$(BUILD)/synth/card_top.json $(LPF_FILES) flow/floorplan.py tools/timing_report.py tools/hold_report.py,$(PNR_OPTIONS) $(SEEDS) $(RELEASE_SEED) $(shell nextpnr-ecp5 --version 2>&1))
 
 $(BUILD)/pnr/pnr.done: $(BUILD)/synth/card_top.json $(BUILD)/pnr/inputs.sha256

@@ -108,7 +108,7 @@ each with its reason.
 1. **Place and route of the release 1.1 card does not finish**
    (runs/2026-12-21-release-1.1.md). At 71,847 of 83,640 logic sites
    (85.9 %) the static placer's final legalisation did not end on any of the
-   four seeds in more than 90 minutes, while the same flow legalised run 13
+   four seeds in 110 minutes, while the same flow legalised run 13
    (69,065 sites) and a one-seed run of the merged card at 69,720. HeAP with
    several settings and a wide-LUT synthesis gave no placement either, and
    HeAP stops at link 4 flip-flops even on the netlist of run 13, which

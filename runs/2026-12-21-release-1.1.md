@@ -15,7 +15,7 @@ clock from the USRMCLK model, so that the netlist simulation has it too.
 |---|---|---|---|
 | `sim-build`, `synth` | f3ce9df | pass | 39 s, 11 min |
 | `sim-long` | f3ce9df | "5 passed, 0 failed", rate_9p7ms and rate_10ms failing as listed (runs/2026-12-21-rates-1.1.md) | 1 h 42 min |
-| `pnr` | f3ce9df | **did not finish**: every seed still in the placer's final legalisation after more than 90 minutes | stopped |
+| `pnr` | f3ce9df | **did not finish**: every seed still in the placer's final legalisation when stopped after 110 minutes | stopped |
 | `images` | f3ce9df | not run, no routed design | |
 | `netlist-smoke` | 804c1b6 | smoke case passes on the synthesized netlist | 52 min with `four-state` (30 min build) |
 | `four-state` | 804c1b6 | 2000 samples, 0 unknown control bits | |
@@ -39,7 +39,7 @@ minutes and then entered its final strict legalisation of all 79,742 cells,
 with 10.0 % of the logic cells still overlapping, against 8.7 % in run 13
 and 9.4 % in an earlier one-seed run of the merged card with 77,667 cells,
 both of which legalised. The legalisation had not finished on any seed after
-more than 90 minutes at full processor load. Three further attempts did not
+110 minutes at full processor load, when it was stopped. Three further attempts did not
 give a placement.
 
 | Attempt | Reason | Result |
@@ -50,8 +50,8 @@ give a placement.
 
 HeAP stops at the same link 4 flip-flops on the netlist of run 13 as well,
 which the static placer placed and routed, so that stop does not explain the
-static legalisation. Synthesis without ABC9 was started to measure its
-logic cells and is recorded below if it finished. The figures of the last
+static legalisation. A synthesis without ABC9 gave the same 49,036 LUT4 and
+71,847 logic sites, so the mapping does not offer the room either. The figures of the last
 routed card remain those of run 13 (runs/2026-12-21-pnr-13.md): every clock
 met on seeds 1 and 2, and the core clock at 99.31 to 102.49 MHz on all four
 seeds, on the netlist without the flash unit and without the later MAC and

@@ -693,8 +693,7 @@ flash_corrupt   settings_derived                           pass   120 s
 =============== ========================================== ====== =========
 
 The settings load ended 40.7 us after the release of the register-domain
-reset with a valid record and 41.2 us with a bad one, against about 60 us in
-section 9.11.3. The keyed reload pulsed the reload pin 1000.29 us
+reset with a valid record and 41.2 us with a bad one. The keyed reload pulsed the reload pin 1000.29 us
 after its reply for 9.999 us. A reset 50 us into a page program cut the
 program inside a byte, and the load after a reset during a block erase ended
 40.6 us after the erase.

@@ -65,16 +65,17 @@ installs. `make release` needs the same packages.
 ## Status
 
 Release 1.1 is the RTL of commit f3ce9df, which the landing commit keeps
-unchanged; the commits after it change testbenches, tools and documents
-only. It adds the configuration flash (per-card addresses, settings kept in
-flash, image update over the network and a keyed reload) and fixes the
-findings left open in 1.0. **Place and route of the release 1.1 card does
-not finish**: at 85.9 % of the logic sites the placer's final legalisation
-did not end on any seed (known issue 1), so no clock, hold or crossing-delay
-figure, and no bitstream, exists for this RTL. The last routed card is run
-13, the 1.0 card with the two-stage request engine, which met every clock on
-seeds 1 and 2 and the core clock on all four seeds. Each figure names the
-commit and the run record it comes from.
+unchanged; the commits after it change testbenches, tools, documents and the
+order of two hash rules of the flow only. It adds the configuration flash
+(per-card addresses, settings kept in flash, image update over the network
+and a keyed reload) and fixes the findings left open in 1.0. **Place and
+route of the release 1.1 card does not finish**: at 85.9 % of the logic
+sites the placer's final legalisation did not end on any seed (known issue
+1), so no clock, hold or crossing-delay figure, and no bitstream, exists for
+this RTL. The last routed card is run 13, the 1.0 card with the two-stage
+request engine, which met every clock on seeds 1 and 2 and the core clock on
+all four seeds. Each figure names the commit and the run record it comes
+from.
 
 | Requirement | Status | Figure | Commit, run |
 |---|---|---|---|

@@ -102,8 +102,14 @@ module mac_journal (
   logic [1:0] start_seen_tx;
   logic [1:0] start_toggle_rx;
 
-  sync_bit #(.STAGES(2), .RESET_VALUE(1'b1)) core_down_synchronizer (
-    .clk(tx_clk), .rst(tx_port_rst), .d(!core_ready), .q(down_tx[0]));
+  // The ready level itself is synchronized and inverted behind the
+  // synchronizer, because no logic may sit in front of its first stage.
+  logic ready_tx;
+
+  sync_bit #(.STAGES(2), .RESET_VALUE(1'b0)) core_down_synchronizer (
+    .clk(tx_clk), .rst(tx_port_rst), .d(core_ready), .q(ready_tx));
+
+  assign down_tx[0] = !ready_tx;
 
   sync_bit #(.STAGES(2), .RESET_VALUE(1'b1)) sram_down_synchronizer (
     .clk(tx_clk), .rst(tx_port_rst), .d(sram_in_reset), .q(down_tx[1]));

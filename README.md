@@ -64,9 +64,12 @@ installs. `make release` needs the same packages.
 
 ## Status
 
-Release 1.1 is the RTL of commit f3ce9df, which the landing commit keeps
-unchanged; the commits after it change testbenches, tools, documents and the
-order of two hash rules of the flow only. It adds the configuration flash
+Release 1.1 is the RTL of commit f3ce9df. The landing commit changes it in
+one place, where the CI crossing check rejected an inverter in front of a
+synchronizer of the MAC journal (runs/2026-12-21-ci-8.md); the inverter now
+sits behind it, with the same latency and reset value. The other commits
+after f3ce9df change testbenches, tools, documents and the order of two hash
+rules of the flow only. It adds the configuration flash
 (per-card addresses, settings kept in flash, image update over the network
 and a keyed reload) and fixes the findings left open in 1.0. **Place and
 route of the release 1.1 card does not finish**: at 85.9 % of the logic
@@ -89,7 +92,7 @@ from.
 | Units out of context, a third above their clocks | met | every unit and clock, MAC receive 181.52 and transmit 182.65 MHz against 167, engine 159.36 against 120, flash unit 96.48 against 67 | 804c1b6, runs/2026-12-21-release-1.1.md |
 | Protocol models | met for the modelled design | messages 793,283 states, pipeline 3,327,944 states, seven broken variants caught | 804c1b6, runs/2026-12-21-release-1.1.md |
 | Unit testbenches, author and independent | pass | every unit under both, the flash unit and its model included | CI_ROW |
-| Planted faults of the unit testbenches | PLANTED_STATUS | PLANTED_FIGURE | 3f25a88, runs/2026-12-21-release-1.1.md |
+| Planted faults of the unit testbenches | met | `make unit-planted` passes, none missed: datapath 16, directory 10, MAC and registers 50, engine and assembler 17, age-out 13, link 9, flash 11, and every row of the independent testbenches | 3f25a88, runs/2026-12-21-release-1.1.md |
 | Top-level testbench | 39 of 39 pass | no known miss | CI_ROW |
 | Planted faults in CI | MUTATE_STATUS | MUTATE_FIGURE | CI_ROW |
 | CI from a clean clone, empty HOME | CI_STATUS | CI_TIME | CI_ROW |

@@ -652,9 +652,11 @@ explains, and both are rejected.
 CI list
 ~~~~~~~
 
-The runs of ``sim`` on commit 5ac02a7 gave the results in the following
-table. All 30 cases pass and no known miss is listed. The same list under
-``coverage`` gave the same results.
+The runs of ``sim`` on the release 1.0 commit 5ac02a7 gave the results in
+the following table. All 30 cases passed and no known miss was listed. The
+same list under ``coverage`` gave the same results. The list of release 1.1,
+39 cases in 16 runs, passed whole in CI dry run 9 on commit 8db27f2
+(runs/2026-12-21-ci-9.md), again with no known miss.
 
 =========== ============================================ =====================
 Run         Cases                                        Result
@@ -1122,8 +1124,9 @@ can be judged again.
 Coverage, four-state and netlist
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The CI list under ``coverage`` covered 4341 of 4559 RTL lines (95.2 %) on
-the release commit 5ac02a7, against 4268 of 4488 (95.1 %) on commit 73d0244
+The CI list under ``coverage`` covered 4919 of 5150 RTL lines (95.5 %) on
+commit 804c1b6 of release 1.1, and 4341 of 4559 (95.2 %) on the release 1.0
+commit 5ac02a7, against 4268 of 4488 (95.1 %) on commit 73d0244
 and 3626 of 3848 (94.2 %) on the RTL before the request journal, the
 error-log rework and the directory stage. The netlist smoke test passed on
 the synthesized netlist of the release commit, after a build of 27 minutes.

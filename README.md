@@ -83,19 +83,19 @@ from.
 | Requirement | Status | Figure | Commit, run |
 |---|---|---|---|
 | Whole function at full size | built | 6 links, 3 SRAM controllers, 2 Ethernet ports with request journals, directories with collision store, deferred free and age-out scan, error log with last IDs and late parity reports, MDIO, SRAM window, configuration flash with settings, image update and reload | f3ce9df |
-| Every port has its pin and I/O standard | met | 257 port bits, 27 bad constraint files rejected, netlist port list checked | CI_ROW |
+| Every port has its pin and I/O standard | met | 257 port bits, 27 bad constraint files rejected, netlist port list checked | 8db27f2, runs/2026-12-21-ci-9.md |
 | Synthesis and packing | met | 66,278 of 83,640 LUT4 (79 %), 71,847 logic sites after packing (85.9 %), 54,564 flip-flops, 180 of 208 EBR | f3ce9df, runs/2026-12-21-release-1.1.md |
 | Every clock met with hold on the committed seed and one of three others | **not met on 1.1**: placement does not finish | run 13 (1.0 card with the new engine): all clocks met on seeds 1 and 2, hold clean on all four | f3ce9df, runs/2026-12-21-release-1.1.md; 6b18e8e, runs/2026-12-21-pnr-13.md |
 | Core 90 MHz | met on all four seeds of run 13 | 99.31 to 102.49 MHz (release 1.0: 87.92 to 96.05) | 6b18e8e, runs/2026-12-21-pnr-13.md |
 | Bitstream packs, golden and update images | **not produced for 1.1** | `make images` packs both with `--bootaddr 0x400000` once a routed design exists | f3ce9df |
-| Every crossing listed, synchronized, bounded | structural check met; routed bound not measured for 1.1 | 229 crossings and 143 pad captures in 68 rows, none unsafe | CI_ROW |
+| Every crossing listed, synchronized, bounded | structural check met; routed bound not measured for 1.1 | 241 crossings and 143 pad captures in 73 rows, none unsafe | 8db27f2, runs/2026-12-21-ci-9.md |
 | Units out of context, a third above their clocks | met | every unit and clock, MAC receive 181.52 and transmit 182.65 MHz against 167, engine 159.36 against 120, flash unit 96.48 against 67 | 804c1b6, runs/2026-12-21-release-1.1.md |
 | Protocol models | met for the modelled design | messages 793,283 states, pipeline 3,327,944 states, seven broken variants caught | 804c1b6, runs/2026-12-21-release-1.1.md |
-| Unit testbenches, author and independent | pass | every unit under both, the flash unit and its model included | CI_ROW |
+| Unit testbenches, author and independent | pass | every unit under both, the flash unit and its model included | 8db27f2, runs/2026-12-21-ci-9.md |
 | Planted faults of the unit testbenches | met | `make unit-planted` passes, none missed: datapath 16, directory 10, MAC and registers 50, engine and assembler 17, age-out 13, link 9, flash 11, and every row of the independent testbenches | 3f25a88, runs/2026-12-21-release-1.1.md |
-| Top-level testbench | 39 of 39 pass | no known miss | CI_ROW |
-| Planted faults in CI | MUTATE_STATUS | MUTATE_FIGURE | CI_ROW |
-| CI from a clean clone, empty HOME | CI_STATUS | CI_TIME | CI_ROW |
+| Top-level testbench | 39 of 39 pass | no known miss | 8db27f2, runs/2026-12-21-ci-9.md |
+| Planted faults in CI | met | 4 of 4 active rows caught (constraints, engine, input handler) | 8db27f2, runs/2026-12-21-ci-9.md |
+| CI from a clean clone, empty HOME | pass | 1012 s | 8db27f2, runs/2026-12-21-ci-9.md |
 | Line coverage 90 % | met | 95.5 % (4919 of 5150 lines) | 804c1b6, runs/2026-12-21-release-1.1.md |
 | Four-state run shows no unknown control output | met | 2000 samples, 0 unknown control bits | 804c1b6, runs/2026-12-21-release-1.1.md |
 | Netlist smoke test | met | smoke case passes on the synthesized netlist, flash load included | 804c1b6, runs/2026-12-21-release-1.1.md |

@@ -23,7 +23,7 @@ clock from the USRMCLK model, so that the netlist simulation has it too.
 | `ooc` | 804c1b6 | every unit and clock met (table below) | |
 | `model` | 804c1b6 | messages 793,283 states in 48 s, pipeline 3,327,944 states in 183 s, no error; all seven broken variants violate | |
 | `unit-planted` | 3f25a88 | passes, none missed: datapath 16 of 16, directory 10, MAC and registers 50 of 50 (four rows side by side), engine and assembler 17, age-out 13, link 9, flash 11, and the rows of the independent testbenches | 1 h 50 min |
-| `test` (CI) | CI_COMMIT | CI_RESULT | |
+| `test` (CI) | 8db27f2 | passes, `ci: 1 passed, 0 failed` (runs/2026-12-21-ci-9.md) | 17 min |
 
 ## Synthesis and placement
 

@@ -43,7 +43,20 @@ lint:
 # that spans the device.
 SYNTH_READ  := read_slang $(CELLS_BB) $(RTL_FILES) --top card_top
 SYNTH_KEEP  := setattr -set keep 1 w:*.reset_copy %ci1 c:* %i
-SYNTH_MAP   := synth_ecp5 -nowidelut -top card_top
+# Flip-flops are legalized before synth_ecp5 does it, with the same cell
+# list less the synchronous-reset cells. Otherwise yosys turns every
+# condition that clears a register into that register's LSR net, which
+# gave 336 synchronous-reset nets on the 1.1 card, many with a handful of
+# flip-flops. A tile's eight flip-flops share one clock and one LSR net,
+# and with those nets neither placer legalized the card (runs of
+# 2026-12-21, release 1.1 record). The clear goes into the LUT in front of
+# the flip-flop instead. The cell list is single-quoted for the shell.
+SYNTH_FFS   := dfflegalize -cell $$_DFF_?_ 01 -cell $$_DFF_?P?_ r -cell $$_DFFE_??_ 01 \
+               -cell $$_DFFE_?P??_ r -cell $$_DLATCH_?_ x
+synth_steps = -p "synth_ecp5 -nowidelut -top $(1) -run begin:map_ffs" -p 'opt_clean; $(SYNTH_FFS)' \
+              -p "synth_ecp5 -nowidelut -top $(1) -run map_ffs: -json $(2)"
+# The same steps without quotes and dollar signs, for the hash files
+synth_text  = $(subst $$,,$(subst ',,$(subst ",,$(call synth_steps,$(1),json))))
 
 # The mapping script is the default one without its final &mfs step, which
 # aborts on this design with an assertion in Abc_LitIsCompl. Yosys would read
@@ -52,11 +65,11 @@ SYNTH_MAP   := synth_ecp5 -nowidelut -top card_top
 SYNTH_ABC   := scratchpad -set abc9.script +&scorr;&sweep;&dc2;&dch,-f,-r;&ps;&if,-W,300,-v
 
 $(BUILD)/synth/inputs.sha256: FORCE
-	$(call content_hash,$(RTL_FILES),$(SYNTH_READ) $(SYNTH_KEEP) $(SYNTH_ABC) $(SYNTH_MAP) $(shell yosys -V))
+	$(call content_hash,$(RTL_FILES),$(SYNTH_READ) $(SYNTH_KEEP) $(SYNTH_ABC) $(call synth_text,card_top) $(shell yosys -V))
 
 $(BUILD)/synth/card_top.json: $(BUILD)/synth/inputs.sha256
 	yosys -q -l $(BUILD)/synth/yosys.log -p "$(SYNTH_READ)" -p "$(SYNTH_KEEP)" \
-	  -p "$(SYNTH_ABC)" -p "$(SYNTH_MAP) -json $@.tmp" \
+	  -p "$(SYNTH_ABC)" $(call synth_steps,card_top,$@.tmp) \
 	  -p "tee -q -o $(BUILD)/synth/utilization.txt stat"
 	! grep -n 'ABC: execution of command .* failed' $(BUILD)/synth/yosys.log
 	mv $@.tmp $@
@@ -169,11 +182,11 @@ OOC_PREPARE := hierarchy; proc; tribuf -formal
 OOC_PLACE   := --out-of-context --placer static --timing-allow-fail -q
 
 $(BUILD)/ooc/%/inputs.sha256: FORCE
-	$(call content_hash,$(OOC_FILES),$* $(OOC_CLOCKS_$*) $(OOC_PREPARE) $(OOC_PLACE) $(shell yosys -V))
+	$(call content_hash,$(OOC_FILES),$* $(OOC_CLOCKS_$*) $(OOC_PREPARE) $(call synth_text,$*) $(OOC_PLACE) $(shell yosys -V))
 
 $(BUILD)/ooc/%/report.json: $(BUILD)/ooc/%/inputs.sha256
 	yosys -q -l $(@D)/yosys.log -p "read_slang $(OOC_FILES) --top $*" -p "$(OOC_PREPARE)" \
-	  -p "synth_ecp5 -nowidelut -top $* -json $(@D)/$*.json"
+	  $(call synth_steps,$*,$(@D)/$*.json)
 	printf 'ctx.addClock("%s", %s)\n' $(subst =, ,$(OOC_CLOCKS_$*)) > $(@D)/clocks.py
 	nextpnr-ecp5 $(DEVICE) $(OOC_PLACE) --json $(@D)/$*.json --pre-pack $(@D)/clocks.py \
 	  --report $@.tmp -l $(@D)/nextpnr.log

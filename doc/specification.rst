@@ -479,16 +479,18 @@ unit's pins or partners are. The segments are listed below.
 ============= ============== ====================================== ==========
 Segment       Sites          Units                                  Blocks
 ============= ============== ====================================== ==========
-Row 22 left   28, x 4 to 64  Directory 1, write FIFOs of links 0    25
-                             and 1, receive FIFO of link 1
-Row 22 right  24, x 69 to    Directory 3, write FIFOs of links 2    23
-              120            and 3
-Row 46 left   28             Directory 0, receive FIFOs of links 0  23
-                             and 2
-Row 46 right  24             Directory 4, receive FIFOs of links 3  23
-                             and 4
+Row 22 left   28, x 4 to 64  Directory 1, write FIFOs of links 0    26
+                             and 1, receive FIFO and free-page
+                             block of link 1
+Row 22 right  24, x 69 to    Directory 3, write FIFOs of links 2    24
+              120            and 3, free-page block of link 3
+Row 46 left   28             Directory 0, receive FIFOs and         25
+                             free-page blocks of links 0 and 2
+Row 46 right  24             Directory 4, receive FIFOs of links 3  24
+                             and 4, free-page block of link 4
 Row 70 left   28             Directory 2, MAC 0                     25
-Row 70 right  24             Directory 5, receive FIFO of link 5    21
+Row 70 right  24             Directory 5, receive FIFO and          22
+                             free-page block of link 5
 Row 82 left   28             Engine, reply buffers and job FIFO of  6
                              port 0
 Row 82 right  24             Engine, reply buffers and job FIFO of  16
@@ -501,8 +503,9 @@ them and its SRAM controller. Directory 3 takes the upper row on the right,
 beside SRAM 1, and directory 4 the middle row, between link 4's pins and
 SRAM 2. The write FIFOs sit on the row nearest their SRAM controller's pins,
 the receive FIFOs on the row nearest their link's pins, and the reply and MAC
-buffers near their PHY's pins. The register block's ten blocks and the input
-handlers' free-page blocks are free. Only block RAMs are constrained and
+buffers near their PHY's pins, and each input handler's free-page block
+beside its link's receive FIFO, or for link 3 beside its directory. The
+register block's twelve blocks are free. Only block RAMs are constrained and
 the logic is left free to gather around them, because block RAMs form no
 clusters. Regions that constrained logic cells did not place: a carry chain
 split between a region and the rest of the die stops the heap legalizer
@@ -523,6 +526,40 @@ the most congested of the card. router2 leaves a few hundred overused wires
 there and then diverges on most seeds, while router1 completes every seed
 in 9 to 13 minutes and meets every clock. The release flow therefore routes
 with router1 (place and route runs 11 and 12).
+
+11.2 Flip-flop control sets
+----------------------------
+
+The eight flip-flops of a logic tile share one clock net, one LSR net and one
+LSR mode, and the two of a slice share one clock enable. By default yosys
+turns every condition that loads a constant into a register, such as a
+counter cleared in IDLE or a word replaced by a cut marker, into a
+synchronous clear on the flip-flop's LSR pin. The release 1.1 card had 336
+such clear nets, most with a few flip-flops each, which split its 54,564
+flip-flops into 511 clock and LSR sets. With them neither placer legalized
+the card: the static placer's final legalisation did not end in 110
+minutes, and HeAP stopped on a flip-flop whose LSR net was such a clear
+(place and route run 14).
+
+The flow therefore legalizes the flip-flops itself before ``synth_ecp5``
+does, with the cell list of ``synth_ecp5`` less its synchronous-reset cells
+(``SYNTH_FFS`` in flow/flow.mk, also used for the out-of-context units). A
+clear then goes into the LUT in front of its flip-flop. The card has 175
+clock and LSR sets instead of 511, all of them either the asynchronous reset
+of a reset leaf or no reset, at a cost of about 3,400 LUT4, and every seed
+legalizes within a minute. tools/control_sets.py counts the sets of a
+netlist.
+
+Signals that a unit sends to the counter bank in the middle of the die
+leave the unit from a flip-flop, so that no logic of the unit is shared
+with a LUT beside the counter bank. The link receiver's events were the one
+exception: its CRC event is taken from the handler's ready, and on two
+seeds of run 14 the placer pulled a handler's accept logic to the counter
+bank, which missed the core clock on seed 2. card_top now registers the
+receiver's events beside their link, and the floorplan keeps each input
+handler's free-page block RAM on its link's side of the die (section 11.1),
+because on the same seed link 3's block was placed on the far edge (place
+and route run 15).
 
 12 Verification
 ===============

@@ -6,7 +6,9 @@
 # from most of them. Each directory's blocks are kept to one segment of one
 # row on its link's side of the die, the write FIFOs beside their SRAM
 # controller's pins, the receive FIFOs beside their link's pins and the
-# reply and MAC buffers beside their PHY's pins. Only block RAMs
+# reply and MAC buffers beside their PHY's pins, and each input handler's
+# free-page block beside its link's receive FIFO (link 3: its directory,
+# because row 46 on the right is full). Only block RAMs
 # are constrained: they form no clusters, so the legalizer never meets a
 # chain split between a region and the rest of the die. The LFE5U-85F has its
 # RAM rows at y = 22, 46, 70 and 82, with 28 sites from x = 4 to 64 and 24
@@ -44,6 +46,11 @@ UNITS = [
     (r"link\[[02]\]\.receiver\.", "middle_left"),
     (r"link\[[34]\]\.receiver\.", "middle_right"),
     (r"link\[5\]\.receiver\.",   "lower_right"),
+    (r"link\[1\]\.handler\.",    "upper_left"),
+    (r"link\[[02]\]\.handler\.", "middle_left"),
+    (r"link\[3\]\.handler\.",    "upper_right"),
+    (r"link\[4\]\.handler\.",    "middle_right"),
+    (r"link\[5\]\.handler\.",    "lower_right"),
     (r"port\[0\]\.mac\.",        "lower_left"),
     (r"port\[0\]\.engine\.",     "bottom_left"),
     (r"port\[1\]\.engine\.",     "bottom_right"),

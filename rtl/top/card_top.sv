@@ -265,9 +265,20 @@ module card_top
       .sram_ready        (sram_wr_ready[n]),
       .sram_last_written (last_written[n]));
 
+    // The receiver's events are combinational and its CRC event depends on
+    // the handler's ready, so they are registered here, beside their link,
+    // before they join the handler's registered events. Unregistered, they
+    // drew the handler's accept logic towards the counter bank in the middle
+    // of the die. Counting them one cycle later changes no count.
+    link_events_t receiver_events_q;
+
+    always_ff @(posedge core_clock or posedge receiver_rst)
+      if (receiver_rst) receiver_events_q <= '0;
+      else              receiver_events_q <= receiver_events[n];
+
     // stored fragments and words are counted by the handler alone
     always_comb begin
-      link_events[n]           = receiver_events[n] | handler_events[n];
+      link_events[n]           = receiver_events_q | handler_events[n];
       link_events[n].fragment  = handler_events[n].fragment;
       link_events[n].word      = handler_events[n].word;
       link_events[n].held_slot = held_slot[n];

@@ -98,7 +98,11 @@ module sram_ctrl
       if (!choice_valid && request[candidate]) begin
         choice_valid = 1'b1;
         choice       = candidate;
-        choice_wraps = step > 3 - int'(last_owner);
+        // The rotation wraps past requester 3 exactly when the candidate
+        // is not above the last owner. The former form, step > 3 -
+        // last_owner, is the same function but was built as a carry chain
+        // in the path to the owner's enable.
+        choice_wraps = candidate <= last_owner;
       end
     end
   end

@@ -85,7 +85,19 @@ module sram_ctrl
   logic                  burst_end;
   logic                  owner_port;
 
-  assign request    = {read_active, wr_valid};
+  // The writers' valid flags are registered before the rotation. They come
+  // from the write paths' output stages across the die, and the choice, the
+  // window turn and the owner's enable behind them are ten LUT levels deep.
+  // A writer granted on a flag that has since dropped gets a burst that ends
+  // at once, because its writes and the end of its burst follow the live
+  // flag (issue_write, burst_end).
+  logic [1:0] wr_valid_seen;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) wr_valid_seen <= '0;
+    else     wr_valid_seen <= wr_valid;
+
+  assign request    = {read_active, wr_valid_seen};
   assign owner_port = owner[0];
 
   always_comb begin

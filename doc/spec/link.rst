@@ -555,8 +555,11 @@ a synchronous clear, which explains the rise of that figure. These nets stay
 inside one submodule. The number of distinct reset and enable pairs is not
 reduced (70 to 67 out of context, 71 to 73 after packing on seed 2, 76 to 82
 on the card), because the per-lane flags of the search and the eye scan and
-the new synchronous clears each form their own pair. The card has not been
-placed and routed with these sources.
+the new synchronous clears each form their own pair. These figures are of
+the mapping used until release 1.1. The flow now maps no synchronous clear
+onto the LSR pin (section 11.2), so on the card the clears are LUT logic and
+the link domain keeps only its asynchronous reset sets; the out-of-context
+runs of the release use the same mapping.
 
 The logic is about 1.6 times the 1100 LUTs that the requirements plan for one
 link receiver. The lane alignment, with its parity swap of four 34-bit

@@ -68,6 +68,15 @@ before every burst. A write burst ends after 128 words or when its stream runs
 empty. A read burst ends after 64 words or at the end of its command, and a
 longer command continues in a later burst.
 
+A write stream's request is its valid flag registered once in the
+controller, so a stream that becomes valid is seen one cycle later. A stream
+granted on a flag that has dropped since gets a burst that ends in its first
+cycle without a write, because the writes and the end of a write burst follow
+the live flag. Such a burst is shorter than a full one, so the bounds below
+hold. The register keeps the wire from the write paths' output stages, which
+may sit across the die, out of the ten LUT levels of the choice, the window
+grant and the owner's enable (section 7.6).
+
 A window read is granted like a burst of one word, with its own deselect
 cycle before it and after it. It is granted when no other requester is
 waiting, or when the round-robin order passes from requester 3 back to 0, so
@@ -263,6 +272,15 @@ Fmax out of context         239.0 MHz      215.3 MHz
 The window adds a fifth grant case to the arbiter and a 36-bit held word. The
 worst path runs from the burst owner through the round-robin choice to the
 window grant, 4.6 ns against 6.0 ns at 167 MHz.
+
+On the card the arbiter met its clock out of context but not in place: in
+the release run of 1baecc5 every seed missed the SRAM clock (110.83 to
+118.86 MHz) on a path from a write path's output stage, placed up to 51
+tiles away, through the choice to the owner's enable. The wrap test of the
+rotation had also been built as a carry chain (place and route run 15). With
+the wrap test as a plain compare and the writers' flags registered, the SRAM
+clock met on all four seeds at 130.16 to 132.35 MHz (place and route run
+16).
 
 7.7 Unit testbench
 ------------------

@@ -64,42 +64,40 @@ installs. `make release` needs the same packages.
 
 ## Status
 
-Release 1.1 is the RTL of commit f3ce9df. The landing commit changes it in
-one place, where the CI crossing check rejected an inverter in front of a
-synchronizer of the MAC journal (runs/2026-12-21-ci-8.md); the inverter now
-sits behind it, with the same latency and reset value. The other commits
-after f3ce9df change testbenches, tools, documents and the order of two hash
-rules of the flow only. It adds the configuration flash
+Release 1.1 is the RTL of commit bce0384. It adds the configuration flash
 (per-card addresses, settings kept in flash, image update over the network
-and a keyed reload) and fixes the findings left open in 1.0. **Place and
-route of the release 1.1 card does not finish**: at 85.9 % of the logic
-sites the placer's final legalisation did not end on any seed (known issue
-1), so no clock, hold or crossing-delay figure, and no bitstream, exists for
-this RTL. The last routed card is run 13, the 1.0 card with the two-stage
-request engine, which met every clock on seeds 1 and 2 and the core clock on
-all four seeds. Each figure names the commit and the run record it comes
-from.
+and a keyed reload) and fixes the findings left open in 1.0. Its place and
+route (`make pnr` from a clean clone of bce0384, run 16) meets every clock
+on all four seeds, hold included, and `make images` packs the golden and
+update images from it. The one-command release, `make release`, was run from
+a clean clone of 1baecc5, whose RTL differs from bce0384 only in the SRAM
+controller's registered writer flags: every target passed except `pnr`,
+where the SRAM clock missed on all four seeds, which led to bce0384, and
+`images`, which needs a routed design (known issue 1). Commits after
+bce0384 change documents and run records only. Each figure names the commit
+and the run record it comes from.
 
 | Requirement | Status | Figure | Commit, run |
 |---|---|---|---|
-| Whole function at full size | built | 6 links, 3 SRAM controllers, 2 Ethernet ports with request journals, directories with collision store, deferred free and age-out scan, error log with last IDs and late parity reports, MDIO, SRAM window, configuration flash with settings, image update and reload | f3ce9df |
-| Every port has its pin and I/O standard | met | 257 port bits, 27 bad constraint files rejected, netlist port list checked | 8db27f2, runs/2026-12-21-ci-9.md |
-| Synthesis and packing | met | 66,278 of 83,640 LUT4 (79 %), 71,847 logic sites after packing (85.9 %), 54,564 flip-flops, 180 of 208 EBR | f3ce9df, runs/2026-12-21-release-1.1.md |
-| Every clock met with hold on the committed seed and one of three others | **not met on 1.1**: placement does not finish | run 13 (1.0 card with the new engine): all clocks met on seeds 1 and 2, hold clean on all four | f3ce9df, runs/2026-12-21-release-1.1.md; 6b18e8e, runs/2026-12-21-pnr-13.md |
-| Core 90 MHz | met on all four seeds of run 13 | 99.31 to 102.49 MHz (release 1.0: 87.92 to 96.05) | 6b18e8e, runs/2026-12-21-pnr-13.md |
-| Bitstream packs, golden and update images | **not produced for 1.1** | `make images` packs both with `--bootaddr 0x400000` once a routed design exists | f3ce9df |
-| Every crossing listed, synchronized, bounded | structural check met; routed bound not measured for 1.1 | 241 crossings and 143 pad captures in 73 rows, none unsafe | 8db27f2, runs/2026-12-21-ci-9.md |
-| Units out of context, a third above their clocks | met | every unit and clock, MAC receive 181.52 and transmit 182.65 MHz against 167, engine 159.36 against 120, flash unit 96.48 against 67 | 804c1b6, runs/2026-12-21-release-1.1.md |
-| Protocol models | met for the modelled design | messages 793,283 states, pipeline 3,327,944 states, seven broken variants caught | 804c1b6, runs/2026-12-21-release-1.1.md |
-| Unit testbenches, author and independent | pass | every unit under both, the flash unit and its model included | 8db27f2, runs/2026-12-21-ci-9.md |
-| Planted faults of the unit testbenches | met | `make unit-planted` passes, none missed: datapath 16, directory 10, MAC and registers 50, engine and assembler 17, age-out 13, link 9, flash 11, and every row of the independent testbenches | 3f25a88, runs/2026-12-21-release-1.1.md |
-| Top-level testbench | 39 of 39 pass | no known miss | 8db27f2, runs/2026-12-21-ci-9.md |
-| Planted faults in CI | met | 4 of 4 active rows caught (constraints, engine, input handler) | 8db27f2, runs/2026-12-21-ci-9.md |
-| CI from a clean clone, empty HOME | pass | 1012 s | 8db27f2, runs/2026-12-21-ci-9.md |
-| Line coverage 90 % | met | 95.5 % (4919 of 5150 lines) | 804c1b6, runs/2026-12-21-release-1.1.md |
-| Four-state run shows no unknown control output | met | 2000 samples, 0 unknown control bits | 804c1b6, runs/2026-12-21-release-1.1.md |
-| Netlist smoke test | met | smoke case passes on the synthesized netlist, flash load included | 804c1b6, runs/2026-12-21-release-1.1.md |
-| Rates in long runs | met at the derived limit; **not met** at 9.7 and 10 ms | 8.7 ms: 100.00 kHz without XOFF; 9.1 ms: XOFF at 99.33 kHz; 9.7 ms: 94.81 kHz; 10 ms: 93.33 kHz; no fragment dropped | f3ce9df, runs/2026-12-21-rates-1.1.md |
+| Whole function at full size | built | 6 links, 3 SRAM controllers, 2 Ethernet ports with request journals, directories with collision store, deferred free and age-out scan, error log with last IDs and late parity reports, MDIO, SRAM window, configuration flash with settings, image update and reload | bce0384 |
+| Every port has its pin and I/O standard | met | 257 port bits, 27 bad constraint files rejected, netlist port list checked | bce0384, runs/2026-12-21-ci-10.md |
+| Synthesis and packing | met | 52,532 LUT4, 6,245 CCU2C, 792 distributed-RAM cells, 54,606 flip-flops, 180 of 208 EBR; 75,319 of 83,640 logic cells after packing (90 %) | bce0384, runs/2026-12-21-pnr-16.md |
+| Every clock met with hold on the committed seed and one of three others | met on all four seeds | core 96.88 to 101.53 MHz (target 90), SRAM 130.16 to 132.35 (125), RX 129.72 to 156.49 (125), links 150.47 to 204.08 (150.01), register 82.20 to 86.68 (50); hold clean on all four, worst slack +0.263 ns | bce0384, runs/2026-12-21-pnr-16.md |
+| Core 90 MHz on every seed | met | 96.88 to 101.53 MHz; 95.08 to 100.19 on 1baecc5 | bce0384, run 16; 1baecc5, release record |
+| Bitstream packs, golden and update images | met | both packed from seed 1 with `--bootaddr 0x400000`, 1,843,913 bytes each, within the 4 MB slot | bce0384, runs/2026-12-21-pnr-16.md |
+| One-command release | run on 1baecc5; fails only on `pnr` (SRAM clock, fixed in bce0384) and `images` | every other target passes (table in the release record) | 1baecc5, runs/2026-12-21-release-1.1.md |
+| Every crossing listed, synchronized, bounded | structural check met; routed bound met | 241 crossings and 143 pad captures in 73 rows, none unsafe; every routed crossing delay of seed 1 within its bound (30 clock pairs) | bce0384, runs/2026-12-21-ci-10.md; bce0384, run 16 |
+| Units out of context, a third above their clocks | **not met** for one clock | link receiver link clock 198.33 MHz against 200 (known issue 22); every other unit and clock met, register block core 143.33 against 120, MAC receive 179.53 against 167 | 1baecc5, runs/2026-12-21-release-1.1.md |
+| Protocol models | met for the modelled design | messages 793,283 states, pipeline 3,327,944 states, seven broken variants caught | 1baecc5, runs/2026-12-21-release-1.1.md |
+| Unit testbenches, author and independent | pass | every unit under both, the flash unit and its model included; the SRAM controller of bce0384 under both | bce0384, runs/2026-12-21-ci-10.md |
+| Planted faults of the unit testbenches | met | `make unit-planted` passes with none missed, every table of the author and independent unit testbenches, flash 11 of 11; the datapath table (SRAM controller rows included) 16 of 16 again on bce0384 | 1baecc5, runs/2026-12-21-release-1.1.md; bce0384, runs/2026-12-21-pnr-16.md |
+| Top-level testbench | 39 of 39 pass | no known miss | bce0384, runs/2026-12-21-ci-10.md |
+| Planted faults in CI | met | 4 of 4 active rows caught (constraints, engine, input handler) | bce0384, runs/2026-12-21-ci-10.md |
+| CI from a clean clone, empty HOME | pass | 1599 s on a shared machine (1012 s idle, CI dry run 9) | bce0384, runs/2026-12-21-ci-10.md |
+| Line coverage 90 % | met | 95.5 % (4925 of 5156 lines) on bce0384; 4922 of 5153 on 1baecc5 | bce0384, runs/2026-12-21-pnr-16.md; 1baecc5, release record |
+| Four-state run shows no unknown control output | met | 2000 samples, 0 unknown control bits | 1baecc5, runs/2026-12-21-release-1.1.md |
+| Netlist smoke test | met | smoke case passes on the synthesized netlist, flash load included | 1baecc5, runs/2026-12-21-release-1.1.md |
+| Rates in long runs | met at the derived limit; **not met** at 9.7 and 10 ms | 8.7 ms: 100.00 kHz without XOFF; 9.1 ms: XOFF at 99.33 kHz; 9.7 ms: 94.81 kHz; 10 ms: 93.33 kHz; no fragment dropped | 1baecc5, runs/2026-12-21-release-1.1.md |
 | Age-out scan (later change) | built | reports carry the level-1 ID, head page and age | f3ce9df |
 | Per-card addresses, kept settings, image update | built and tested in simulation | settings load 40.7 us after a reset; derived addresses from the unique ID and slot; refused golden writes with status 6; CRC over 4 MB 2.684 s; reload 1 ms after its keyed write; board behaviour of the configuration engine is assumed (known issue 6) | f3ce9df, runs/2026-12-21-flash.md |
 | Review findings of 1.0 | fixed | C24, C26, C16, C20 (last ID), C23, C25, lost marks at their bound, three unspecified behaviours | runs/2026-12-21-findings.md |
@@ -109,22 +107,23 @@ from.
 Missed targets, failing tests, unbuilt parts and known weaknesses, one list,
 each with its reason.
 
-1. **Place and route of the release 1.1 card does not finish**
-   (runs/2026-12-21-release-1.1.md). At 71,847 of 83,640 logic sites
-   (85.9 %) the static placer's final legalisation did not end on any of the
-   four seeds in 110 minutes, while the same flow legalised run 13
-   (69,065 sites) and a one-seed run of the merged card at 69,720. HeAP with
-   several settings and a wide-LUT synthesis gave no placement either, and
-   HeAP stops at link 4 flip-flops even on the netlist of run 13, which
-   static placed and routed. The limit is the logic density: the flash unit
-   (1,536 LUT4), the register block's flash window, status-6 replies and
-   wider error log, and the MAC and engine changes added about 3,400 sites.
-   Reducing it (the register block's more than a thousand status and event
-   wires, the flash unit's size) was not done. The best figures are those of
-   run 13, on the 1.0 card with the two-stage engine: every clock met on
-   seeds 1 and 2, and the core clock met on all four seeds (99.31 to
-   102.49 MHz). Without a routed 1.1 design there is no clock, hold or routed
-   crossing figure, no bitstream and no golden or update image for 1.1.
+1. **The one-command release was not repeated on the final RTL.**
+   `make release` ran from a clean clone of 1baecc5
+   (runs/2026-12-21-release-1.1.md). Its `pnr` missed the SRAM clock on all
+   four seeds (110.83 to 118.86 MHz, hold clean) on a path from a write
+   path's output stage across the die through the SRAM arbiter, and
+   `images` had no routed design to pack. Commit bce0384 registers the
+   writers' valid flags in the arbiter, and `make pnr` and `make images` from
+   a clean clone of bce0384 meet every clock on all four seeds (run 16). The
+   other release targets (rate runs, planted faults of the unit testbenches,
+   netlist smoke test, coverage, out of context, models, four-state) were
+   not run on bce0384. On the changed controller the SRAM unit testbenches
+   (author and independent), the top-level list (39 of 39) and CI ran on
+   bce0384. A second release run takes about two hours and was not started.
+   In the release run `images` was stopped by hand as it started: it depends
+   on the stamp of a place and route that met timing, so after a failed
+   `pnr` it places and routes all four seeds again. The release chain does
+   not yet skip it.
 2. **Rate runs at 9.7 ms and 10 ms fail their rates** (94.81 and 93.33 kHz
    on release 1.1, runs/2026-12-21-rates-1.1.md; 94.09 and 92.87 kHz on
    release 1.0).
@@ -150,8 +149,10 @@ each with its reason.
    structural check and the routed-delay bound instead.
 5. **router2 diverges on this design** (runs 10 and 11), so the flow routes
    with router1. The register block still draws more than a thousand status
-   and event wires to the middle of the die; they were not reduced, because
-   the core clock now meets on every seed of run 13 without it.
+   and event wires to the middle of the die. The link receivers' events, the
+   one group of them that left its unit through logic, are registered beside
+   their link since run 15 (specification 11.2); the others were not
+   reduced, because the core clock meets on all four seeds of run 16.
 6. **The flash behaviour rests on assumptions to confirm on the board**: the
    part's figures (specification 9.11.1), the fallback of the configuration
    engine to the golden image when the update slot is blank or bad, the place
@@ -191,7 +192,9 @@ each with its reason.
 15. **Sizes above the requirements' estimates**: link receiver 1,937 LUT4
     against 1,100, directory 1,964 against 1,800, request engine 2,129
     against 2,000, registers 6,534 against 4,000 with 12 EBR against 4,
-    directory 16 EBR against 12. The design is not cut to fit.
+    directory 16 EBR against 12, counted on unit syntheses with the clears
+    on the LSR pin (the card with the clears in LUTs has about 7 % more
+    LUT4, item 21). The design is not cut to fit.
 16. **Unit timing out of context uses fabric stand-ins for the pad
     primitives**, because nextpnr refuses a DDR or delay cell that reaches no
     pin. The MAC meets its aim with 3 % to 5 % to spare on four seeds, while
@@ -206,9 +209,19 @@ each with its reason.
 19. **Planted-fault runs count a time-out as a catch**, in the flash and MAC
     tables as in the others, so a fault that only slows a testbench down is
     reported as caught.
-20. **`make release` from one clean checkout did not pass as a whole**:
-    `pnr` did not finish (item 1), so the targets queued behind it in the
-    netlist chain did not start, and the unit chain was stopped because the
-    unit testbenches of the register block and the MAC in that commit had
-    not yet taken the merged RTL. Those targets were run from clean clones
-    of later commits that change no RTL (release record).
+20. **Thin margins on single seeds** (run 16): link 3 at 150.47 MHz on seed
+    3, 0.3 % above its 150.01 MHz; receive clock 1 at 129.72 MHz (3.8 %) and
+    the SRAM clock at 130.16 MHz (4.1 %) on the same seed. The link misses
+    of runs 13 and 15 came from lock logic placed away from its link.
+    A change that adds logic near the links or the SRAM controllers can take
+    these margins back.
+21. **The synchronous clears now cost about 3,400 LUT4** (specification
+    11.2): the card needs 90 % of the logic cells after packing, against
+    85 % with the clears on the LSR pin, which did not legalize.
+22. **The link receiver misses its out-of-context aim** for the link clock,
+    198.33 MHz against 200 (0.8 %, release record). The lane alignment's
+    clear of its expected sequence is a LUT level since the synchronous
+    clears left the LSR pin (item 21); with them the unit reached 209.91
+    MHz. On the card the link clocks meet on all four seeds of run 16, with
+    0.3 % to spare on the worst (item 20). Splitting that clear from the
+    sequence select was not done.

@@ -32,3 +32,19 @@ the placement of seed 1 is runs/placement.png. `make images` then packed the
 golden and update images from seed 1 with `--bootaddr 0x400000`, 1,843,913
 bytes each, within the 4 MB slot. The run took 58 minutes (3504 s) for
 synthesis and the four seeds side by side.
+
+## Other targets run on bce0384
+
+The release run was made on 1baecc5 (runs/2026-12-21-release-1.1.md). Of
+its targets these were run again from the same clean clone of bce0384,
+beside it:
+
+| Target | Result |
+|---|---|
+| `datapath-planted` | 16 of 16 planted bugs caught, the six SRAM-controller rows included |
+| `coverage` | 4925 of 5156 RTL lines, 95.5 % (target 90 %); the 39 CI cases pass on the coverage build |
+| `netlist-smoke` | not finished when this record was landed (its netlist build was still compiling) |
+| CI | passes, runs/2026-12-21-ci-10.md |
+
+`sim-long`, the other planted-fault tables, `ooc`, `model` and `four-state`
+were not run on bce0384.

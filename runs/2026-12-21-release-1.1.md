@@ -1,31 +1,91 @@
-# Release 1.1 runs on commit f3ce9df
+# Release 1.1 runs
 
-`make release` was started from a clean clone of commit f3ce9df, whose RTL,
-constraints and flow are those of the landing commit. Its three chains ran
-side by side. The unit chain (`unit-planted`, then `test`) was stopped after
-the first minutes, because the unit testbenches of the register block and
-the MAC in that commit had not yet taken the merged RTL. Both targets were
-run again from clean clones of later commits that change only testbenches,
-tools and documents. The netlist chain waits on `pnr`, which did not finish
-(below), so `netlist-smoke`, `four-state`, `coverage`, `ooc` and `model`
-were also run from a clean clone of 804c1b6, whose testbench takes the flash
-clock from the USRMCLK model, so that the netlist simulation has it too.
+## Release run on commit 1baecc5
 
-| Target | Commit | Result | Time |
+`make release` was run from a clean clone of commit 1baecc5 with an empty
+build folder, as the one command that makes every full-size result. Its three
+chains ran side by side on 15 cores. The `images` target was stopped as soon as it
+started, because it depends on a routed design that meets timing and would
+otherwise have placed and routed all four seeds a second time; it is
+counted as failed.
+
+| Target | Result | Time |
+|---|---|---|
+| `sim-build`, `synth` | pass | 74 s, 11 min |
+| `sim-long` | "5 passed, 0 failed": 8.7 ms 100.00 kHz without XOFF, 9.1 ms 99.33 kHz with XOFF, 1 ms 100.00 kHz; rate_9p7ms (94.81 kHz) and rate_10ms (93.33 kHz) failing as listed | 1 h 44 min |
+| `unit-planted` | passes, none missed: every planted-fault table of the author and independent unit testbenches, flash 11 of 11 | 2 h 24 min |
+| `test` (CI) | not finished when this record was landed; CI of bce0384 passes (runs/2026-12-21-ci-10.md) | |
+| `pnr` | **fails**: SRAM clock missed on all four seeds (below); hold clean | 58 min |
+| `images` | **fails**: stopped at its start, no routed design that meets timing | |
+| `netlist-smoke` | smoke case passes on the synthesized netlist | 40 min |
+| `coverage` | 4922 of 5153 RTL lines, 95.5 % (target 90 %) | 10 min |
+| `ooc` | **fails**: link receiver's link clock 198.33 MHz against 200; every other unit and clock met (below) | 12 min |
+| `model` | messages 793,283 states in 59 s, pipeline 3,327,944 states in 219 s, no error; all seven broken variants violate | 7 min |
+| `four-state` | 2000 samples, 0 unknown control bits | 7 min |
+
+### Place and route
+
+Synthesis gave 52,568 LUT4, 6,245 CCU2C, 792 distributed-RAM cells, 54,600
+flip-flops and 180 EBR, with the synchronous clears in LUTs (specification
+11.2). Every seed legalized and routed. Hold was clean on all four seeds
+(120,951 checks each, worst slack +0.263 ns). The core clock met on all four
+seeds, 95.08 to 100.19 MHz, but the SRAM clock missed on all four:
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| core | 90 | 96.24 | 100.19 | 95.08 | 98.40 |
+| SRAM and RGMII transmit | 125 | **118.86** | **110.83** | **114.67** | **118.79** |
+| RX 0, RX 1 | 125 | 147.32, 134.30 | 145.56, 140.71 | 145.60, **122.88** | 138.43, 139.08 |
+| links 0 to 5 | 150.01 | 170.88 to 183.96 | 166.33 to 201.57 | 164.15 to 188.75 | 159.64 to 188.01 |
+| register | 50 | 75.52 | 73.25 | 79.13 | 72.03 |
+
+Figures: runs/figures/pnr-release-1.1-timing.txt and
+runs/figures/pnr-release-1.1-hold.txt. On every seed the worst SRAM path
+starts at a write path's output stage and crosses the die to the SRAM
+controller's round-robin choice, then runs through ten LUT levels of window
+turn and owner enable (seed 2: link 1's stage at (34,15), SRAM 0's
+controller at (85,30), 9.02 ns with 6.83 ns of wire). Commit bce0384
+registers the writers' valid flags in the controller before the choice
+(place and route run 16).
+
+### Out of context
+
+Every unit was synthesized alone with the flow's mapping, synchronous
+clears in LUTs included, and timed a third above its card clock. The link
+receiver's link clock missed its aim by 0.8 %, so the target failed:
+
+| Unit | Clock | Achieved MHz | Required MHz |
 |---|---|---|---|
-| `sim-build`, `synth` | f3ce9df | pass | 39 s, 11 min |
-| `sim-long` | f3ce9df | "5 passed, 0 failed", rate_9p7ms and rate_10ms failing as listed (runs/2026-12-21-rates-1.1.md) | 1 h 42 min |
-| `pnr` | f3ce9df | **did not finish**: every seed still in the placer's final legalisation when stopped after 110 minutes | stopped |
-| `images` | f3ce9df | not run, no routed design | |
-| `netlist-smoke` | 804c1b6 | smoke case passes on the synthesized netlist | 52 min with `four-state` (30 min build) |
-| `four-state` | 804c1b6 | 2000 samples, 0 unknown control bits | |
-| `coverage` | 804c1b6 | 4919 of 5150 RTL lines, 95.5 % (target 90 %) | |
-| `ooc` | 804c1b6 | every unit and clock met (table below) | |
-| `model` | 804c1b6 | messages 793,283 states in 48 s, pipeline 3,327,944 states in 183 s, no error; all seven broken variants violate | |
-| `unit-planted` | 3f25a88 | passes, none missed: datapath 16 of 16, directory 10, MAC and registers 50 of 50 (four rows side by side), engine and assembler 17, age-out 13, link 9, flash 11, and the rows of the independent testbenches | 1 h 50 min |
-| `test` (CI) | 8db27f2 | passes, `ci: 1 passed, 0 failed` (runs/2026-12-21-ci-9.md) | 17 min |
+| link_receiver | core_clk, link_clk | 155.21, **198.33** | 120, 200 |
+| input_handler | clk | 163.19 | 120 |
+| write_path | core_clk, sram_clk | 223.21, 181.98 | 120, 167 |
+| directory | clk | 132.93 | 120 |
+| sram_ctrl | clk | 215.61 | 167 |
+| request_engine | clk | 153.09 | 120 |
+| reply_assembler | clk | 184.60 | 167 |
+| gmac | core_clk, reg_clk, rgmii_rxc, tx_clk | 190.69, 214.96, 179.53, 181.62 | 120, 67, 167, 167 |
+| reg_block | core_clk, reg_clk, rx_clk 0 and 1, sram_clk | 143.33, 126.82, 340.83 and 303.49, 219.78 | 120, 67, 167, 167 |
+| async_fifo | rd_clk, wr_clk | 244.20, 267.38 | 200, 200 |
+| flash_unit | clk | 101.45 | 67 |
 
-## Synthesis and placement
+The link receiver's worst path (5.04 ns against 5.00) loads the lane
+alignment's expected sequence, whose clear outside the search was an LSR
+clear before and is now a LUT level in front of the flip-flop. With the
+clears on the LSR pin the same unit reached 209.91 MHz (804c1b6). On the
+card the link clocks meet on all four seeds of run 16 (150.47 to 204.08
+MHz). The register block's core clock rose from 121.79 to 143.33 MHz, and
+the MAC's receive clock fell from 181.52 to 179.53 MHz, still above its aim.
+
+## First attempt, commit f3ce9df
+
+The first `make release` of 1.1 ran on commit f3ce9df. Its place and route
+did not finish, and the targets behind it were run from clean clones of
+later commits that changed no RTL: `sim-long` on f3ce9df ("5 passed, 0
+failed", runs/2026-12-21-rates-1.1.md), `netlist-smoke`, `four-state`,
+`coverage` (95.5 %), `ooc` and `model` on 804c1b6, `unit-planted` on 3f25a88
+(none missed), and the CI on 8db27f2 (runs/2026-12-21-ci-9.md).
+
+### Synthesis and placement of f3ce9df
 
 Synthesis gave 49,036 LUT4, 6,245 CCU2C, 792 distributed-RAM cells, 54,564
 flip-flops and 180 EBR. After packing nextpnr needs 71,847 of 83,640 LUT
@@ -57,22 +117,8 @@ met on seeds 1 and 2, and the core clock at 99.31 to 102.49 MHz on all four
 seeds, on the netlist without the flash unit and without the later MAC and
 register changes.
 
-## Out of context
-
-| Unit | Clock | Achieved MHz | Required MHz |
-|---|---|---|---|
-| link_receiver | core_clk, link_clk | 156.84, 209.91 | 120, 200 |
-| input_handler | clk | 168.92 | 120 |
-| write_path | core_clk, sram_clk | 237.02, 183.42 | 120, 167 |
-| directory | clk | 141.28 | 120 |
-| sram_ctrl | clk | 215.29 | 167 |
-| request_engine | clk | 159.36 | 120 |
-| reply_assembler | clk | 187.48 | 167 |
-| gmac | core_clk, reg_clk, rgmii_rxc, tx_clk | 256.87, 212.18, 181.52, 182.65 | 120, 67, 167, 167 |
-| reg_block | core_clk, reg_clk, rx_clk, sram_clk | 121.79, 125.00, 337.61 and 335.12, 240.73 | 120, 67, 167, 167 |
-| async_fifo | rd_clk, wr_clk | 226.55, 286.86 | 200, 200 |
-| flash_unit | clk | 96.48 | 67 |
-
-The register block's core clock has 1.5 % to spare out of context, down from
-132.86 MHz in release 1.0, and the input handler stays below its own aim of
-170 MHz.
+Run 14 found the cause (runs/2026-12-21-pnr-14.md): not the density itself
+but the 336 synchronous-clear nets that yosys had put on the flip-flops'
+LSR pins, which split the flip-flops into 511 clock and LSR sets. The HeAP
+stop named above is a flip-flop of such a set. With the clears moved into
+LUTs every seed legalized within a minute, at 89 % of the logic cells.

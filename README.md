@@ -72,8 +72,9 @@ on all four seeds, hold included, and `make images` packs the golden and
 update images from it. The one-command release, `make release`, was run from
 a clean clone of 1baecc5, whose RTL differs from bce0384 only in the SRAM
 controller's registered writer flags: every target passed except `pnr`,
-where the SRAM clock missed on all four seeds, which led to bce0384, and
-`images`, which needs a routed design (known issue 1). Commits after
+where the SRAM clock missed on all four seeds, which led to bce0384,
+`images`, which needs a routed design, and `ooc`, where the link receiver
+missed its out-of-context aim by 0.8 % (known issues 1 and 22). Commits after
 bce0384 change documents and run records only. Each figure names the commit
 and the run record it comes from.
 
@@ -85,7 +86,7 @@ and the run record it comes from.
 | Every clock met with hold on the committed seed and one of three others | met on all four seeds | core 96.88 to 101.53 MHz (target 90), SRAM 130.16 to 132.35 (125), RX 129.72 to 156.49 (125), links 150.47 to 204.08 (150.01), register 82.20 to 86.68 (50); hold clean on all four, worst slack +0.263 ns | bce0384, runs/2026-12-21-pnr-16.md |
 | Core 90 MHz on every seed | met | 96.88 to 101.53 MHz; 95.08 to 100.19 on 1baecc5 | bce0384, run 16; 1baecc5, release record |
 | Bitstream packs, golden and update images | met | both packed from seed 1 with `--bootaddr 0x400000`, 1,843,913 bytes each, within the 4 MB slot | bce0384, runs/2026-12-21-pnr-16.md |
-| One-command release | run on 1baecc5; fails only on `pnr` (SRAM clock, fixed in bce0384) and `images` | every other target passes (table in the release record) | 1baecc5, runs/2026-12-21-release-1.1.md |
+| One-command release | run on 1baecc5: 3 of 12 targets failed, `pnr` (SRAM clock, fixed in bce0384), `images` (no routed design) and `ooc` (known issue 22) | every other target passes (table in the release record) | 1baecc5, runs/2026-12-21-release-1.1.md |
 | Every crossing listed, synchronized, bounded | structural check met; routed bound met | 241 crossings and 143 pad captures in 73 rows, none unsafe; every routed crossing delay of seed 1 within its bound (30 clock pairs) | bce0384, runs/2026-12-21-ci-10.md; bce0384, run 16 |
 | Units out of context, a third above their clocks | **not met** for one clock | link receiver link clock 198.33 MHz against 200 (known issue 22); every other unit and clock met, register block core 143.33 against 120, MAC receive 179.53 against 167 | 1baecc5, runs/2026-12-21-release-1.1.md |
 | Protocol models | met for the modelled design | messages 793,283 states, pipeline 3,327,944 states, seven broken variants caught | 1baecc5, runs/2026-12-21-release-1.1.md |
@@ -96,7 +97,7 @@ and the run record it comes from.
 | CI from a clean clone, empty HOME | pass | 1599 s on a shared machine (1012 s idle, CI dry run 9) | bce0384, runs/2026-12-21-ci-10.md |
 | Line coverage 90 % | met | 95.5 % (4925 of 5156 lines) on bce0384; 4922 of 5153 on 1baecc5 | bce0384, runs/2026-12-21-pnr-16.md; 1baecc5, release record |
 | Four-state run shows no unknown control output | met | 2000 samples, 0 unknown control bits | 1baecc5, runs/2026-12-21-release-1.1.md |
-| Netlist smoke test | met | smoke case passes on the synthesized netlist, flash load included | 1baecc5, runs/2026-12-21-release-1.1.md |
+| Netlist smoke test | met | smoke case passes on the synthesized netlist, flash load included | bce0384, runs/2026-12-21-pnr-16.md; 1baecc5, release record |
 | Rates in long runs | met at the derived limit; **not met** at 9.7 and 10 ms | 8.7 ms: 100.00 kHz without XOFF; 9.1 ms: XOFF at 99.33 kHz; 9.7 ms: 94.81 kHz; 10 ms: 93.33 kHz; no fragment dropped | 1baecc5, runs/2026-12-21-release-1.1.md |
 | Age-out scan (later change) | built | reports carry the level-1 ID, head page and age | f3ce9df |
 | Per-card addresses, kept settings, image update | built and tested in simulation | settings load 40.7 us after a reset; derived addresses from the unique ID and slot; refused golden writes with status 6; CRC over 4 MB 2.684 s; reload 1 ms after its keyed write; board behaviour of the configuration engine is assumed (known issue 6) | f3ce9df, runs/2026-12-21-flash.md |
@@ -115,11 +116,12 @@ each with its reason.
    `images` had no routed design to pack. Commit bce0384 registers the
    writers' valid flags in the arbiter, and `make pnr` and `make images` from
    a clean clone of bce0384 meet every clock on all four seeds (run 16). The
-   other release targets (rate runs, planted faults of the unit testbenches,
-   netlist smoke test, coverage, out of context, models, four-state) were
-   not run on bce0384. On the changed controller the SRAM unit testbenches
-   (author and independent), the top-level list (39 of 39) and CI ran on
-   bce0384. A second release run takes about two hours and was not started.
+   rate runs, the planted faults of the unit testbenches other than the
+   datapath table, the out-of-context runs, the models and the four-state
+   run were not repeated on bce0384; its SRAM unit testbenches (author and
+   independent), the datapath planted faults (16 of 16), coverage (95.5 %),
+   the netlist smoke test and CI ran on it. A second release run, 2 h 44 min
+   on this machine, was not started.
    In the release run `images` was stopped by hand as it started: it depends
    on the stamp of a place and route that met timing, so after a failed
    `pnr` it places and routes all four seeds again. The release chain does

@@ -43,7 +43,7 @@ beside it:
 |---|---|
 | `datapath-planted` | 16 of 16 planted bugs caught, the six SRAM-controller rows included |
 | `coverage` | 4925 of 5156 RTL lines, 95.5 % (target 90 %); the 39 CI cases pass on the coverage build |
-| `netlist-smoke` | not finished when this record was landed (its netlist build was still compiling) |
+| `netlist-smoke` | smoke case passes on the synthesized netlist of bce0384 (46 min on the shared machine) |
 | CI | passes, runs/2026-12-21-ci-10.md |
 
 `sim-long`, the other planted-fault tables, `ooc`, `model` and `four-state`

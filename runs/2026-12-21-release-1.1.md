@@ -7,14 +7,15 @@ build folder, as the one command that makes every full-size result. Its three
 chains ran side by side on 15 cores. The `images` target was stopped as soon as it
 started, because it depends on a routed design that meets timing and would
 otherwise have placed and routed all four seeds a second time; it is
-counted as failed.
+counted as failed. The run ended after 2 h 44 min with "release: 3 of 12
+targets failed": `pnr`, `images` and `ooc`.
 
 | Target | Result | Time |
 |---|---|---|
 | `sim-build`, `synth` | pass | 74 s, 11 min |
 | `sim-long` | "5 passed, 0 failed": 8.7 ms 100.00 kHz without XOFF, 9.1 ms 99.33 kHz with XOFF, 1 ms 100.00 kHz; rate_9p7ms (94.81 kHz) and rate_10ms (93.33 kHz) failing as listed | 1 h 44 min |
 | `unit-planted` | passes, none missed: every planted-fault table of the author and independent unit testbenches, flash 11 of 11 | 2 h 24 min |
-| `test` (CI) | not finished when this record was landed; CI of bce0384 passes (runs/2026-12-21-ci-10.md) | |
+| `test` (CI) | passes, 39 of 39 top cases, 4 of 4 planted faults | 18 min |
 | `pnr` | **fails**: SRAM clock missed on all four seeds (below); hold clean | 58 min |
 | `images` | **fails**: stopped at its start, no routed design that meets timing | |
 | `netlist-smoke` | smoke case passes on the synthesized netlist | 40 min |

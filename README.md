@@ -122,7 +122,7 @@ each with its reason.
    independent), the datapath planted faults (16 of 16), coverage (95.5 %),
    the netlist smoke test and CI ran on it. A second release run, 2 h 44 min
    on this machine, was not started.
-   In the release run `images` was stopped by hand as it started: it depends
+   In the release run `images` was stopped as it started, because it depends
    on the stamp of a place and route that met timing, so after a failed
    `pnr` it places and routes all four seeds again. The release chain does
    not yet skip it.

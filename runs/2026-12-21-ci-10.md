@@ -14,3 +14,6 @@ machine).
 | `synth`, `pack`, `pins-netlist` | pass, synchronous clears in LUTs |
 | `crossing-check` | 241 crossings and 143 pad captures in 73 rows, 0 unsafe, 0 without a row, 0 rows unused |
 | `mutate` | 4 of 4 active planted faults caught; M002 found at line 512 after the engine rework moved it from 392 |
+
+The same command passed again from a clean clone of d94989f, which adds
+only documents and run records to bce0384, in 1306 s on an idle machine.

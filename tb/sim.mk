@@ -16,7 +16,8 @@ TB_PACKAGES := tb/top/card_probe_pkg.sv tb/ref/card_tb_pkg.sv tb/ref/card_ref_pk
 TB_MODELS   := tb/models/link_source.sv tb/models/sram_model.sv tb/models/rgmii_phy.sv \
                tb/models/mdio_phy.sv tb/models/spi_flash_model.sv
 TB_SOURCES  := $(TB_PACKAGES) $(TB_MODELS) tb/top/card_tb.sv
-TB_INCLUDES := tb/top/card_cases.svh tb/top/card_probes.svh
+TB_INCLUDES := tb/top/card_cases.svh tb/top/card_cases_messages.svh tb/top/card_cases_resets.svh \
+               tb/top/card_probes.svh
 ECP5_MODELS := tb/models/ecp5_models.sv
 ECP5_NETLIST_MODELS := tb/models/ecp5_netlist_models.sv
 ECP5_CELLS  := /usr/local/share/yosys/ecp5/cells_sim.v

@@ -560,6 +560,8 @@ package card_bench_pkg;
     // Cases
     // ==========================================================================
     `include "card_cases.svh"
+    `include "card_cases_messages.svh"
+    `include "card_cases_resets.svh"
 
     // ==========================================================================
     // Run

@@ -2423,6 +2423,9 @@
         "image_update":     case_image_update();
         "update_cut":       case_update_cut();
         "register_first":   case_register_first();
-        default:            known = 0;
+        default: begin
+          run_message_case(name, known);
+          if (!known) run_reset_case(name, known);
+        end
       endcase
     endtask

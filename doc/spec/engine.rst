@@ -74,9 +74,12 @@ A get fragment is well formed with service 0x01, a ROL ID from 0 to 5 or
 0xFF, exactly four payload words and a byte count of 16 in the descriptor. A
 clear is well formed with service 0x10, a count N from 1 to 256, exactly N + 4
 payload words and a byte count of four times that. Bits 23:16 of word 0 and
-the ROL ID of a clear are not checked. Bits 22:16 of word 0 hold the request
-tag of the MAC's journal, and they reach the reply unchanged because word 0
-is carried whole in job word J1.
+the ROL ID of a clear are not checked. The MAC writes the request tag of its
+journal into bits 22:16 of descriptor word 0, and the engine takes it from
+there at the first word of every message, whatever its length, into bits
+22:16 of word 0, which the interface leaves zero. The tag reaches the reply
+because word 0 is carried whole in job word J1, so a message without payload
+is answered with its tag and zero header fields.
 
 A message longer than 260 payload words (a clear of 256 IDs and its four
 header words) is read to its end and answered as bad. A message shorter than three payload

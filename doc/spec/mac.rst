@@ -63,6 +63,7 @@ mac_address         48        register   Port MAC address, quasi-static
 ip_address          32        register   Port IPv4 address, quasi-static
 core_clk, core_rst  1, 1      core       Clock and reset of the message stream
 core_ready          1         core       Core ready flag, latched once per core reset
+core_in_reset       1         core       Core domain held in reset
 sram_in_reset       1         SRAM       SRAM domain held in reset
 msg_word            36        core       UDP 50000 messages, msg_word_t
 msg_valid, ready    1, 1      core       Message stream handshake
@@ -71,6 +72,8 @@ mgmt_word           36        register   UDP 50001 messages, msg_word_t
 mgmt_valid, ready   1, 1      register   Management message handshake
 mgmt_reply_word     36        register   Management replies, descriptor first
 mgmt_reply_valid    1, 1      register   Management reply handshake
+mgmt_reply_empty    1         register   Management-reply FIFO empty
+mgmt_reply_in_reset 1         register   Management-reply FIFO closed by a reset
 reply_word          36        SRAM       Reply datagrams, descriptor first
 reply_valid, ready  1, 1      SRAM       Reply datagram handshake
 rx_in_reset         1         RX         RX domain held in reset
@@ -430,9 +433,11 @@ bytes, 12.3 us) and one management reply of a 64-address read (346 bytes,
 left within 5.8 + 32 x 15.8 = 511 us, which the interface rounds to 600 us.
 
 The reply path is back when the synchronized ``core_ready`` is high and the
-synchronized ``sram_in_reset`` is low. The start of a core reset (a falling
-``core_ready``) and of an SRAM-domain reset is not taken from these levels,
-because the receive clock may be stopped for the whole reset. Both are
+synchronized ``sram_in_reset`` is low. The start of a core reset (a rising
+``core_in_reset``) and of an SRAM-domain reset (a rising ``sram_in_reset``)
+is not taken from these levels, because the receive clock may be stopped for
+the whole reset. ``core_ready`` stays low through the sweep, so its fall
+would not show a second core reset that begins in the sweep of the first. Both are
 caught on the SRAM clock by the transmit side of the bridge and held until
 the journal has taken them through a toggle handshake of their own, so the
 entries move when the receive clock runs again. Starts that meet while one

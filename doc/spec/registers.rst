@@ -43,6 +43,8 @@ mgmt_word             2 x 36     register  Management messages from each MAC
 mgmt_valid, ready     2, 2       register  Management message handshakes
 mgmt_reply_word       2 x 36     register  Management replies to each MAC
 mgmt_reply_valid      2, 2       register  Management reply handshakes (ready is an input)
+mgmt_reply_empty      2          register  Management-reply FIFO empty, from its write side
+mgmt_reply_in_reset   2          register  Management-reply FIFO closed by a reset
 reset_request         11         register  Domain reset request levels, RESET_CONTROL order
 domain_in_reset       10         any       Domains in reset, synchronized inside
 pll_locked            2          any       PLL lock, synchronized inside
@@ -171,8 +173,12 @@ RESET_CONTROL     A write with any of bits 9:0 set requests those domains and
                   restarts one shared 64-cycle timer (1.28 us). Every domain
                   requested since the timer last ran out is held until it
                   runs out again. Bit 10 is taken when the server is idle
-                  after its reply and then restarts the same timer. Reads
-                  return 0.
+                  after its reply and then restarts the same timer. Bit 7
+                  is taken once the management-reply FIFOs of both ports
+                  are empty, and the reply of its message is held until
+                  both FIFOs have closed in the reset, so that reply waits
+                  in its FIFO and leaves once the SRAM domain is back.
+                  Reads return 0.
 STATUS            Lock and in-reset bits pass two synchronizer stages. There
                   is no in-reset bit for the register bus, which cannot
                   answer a read while it is in reset.
@@ -440,7 +446,11 @@ their pins have no clock without it.
 The MDIO master (``mdio_master``) serves both ports with one sequencer and
 sends each frame on the port of the command only. A frame is 64 bit periods
 of 20 register cycles, which gives MDC at 2.5 MHz with a 50 % duty cycle. MDC
-is low between frames. The frame contents are listed below.
+is low between frames. Each high phase of MDC is timed by a counter of its
+own that only the board reset clears, so a register-domain reset during a
+frame ends the frame but lets the current high phase run to its end. The
+reset lasts 64 cycles, longer than a half period, so the next frame cannot
+shorten the low phase either. The frame contents are listed below.
 
 ========= ===== ==============================================================
 Bits      Width Contents

@@ -157,6 +157,7 @@ module directory #(
   logic         clear_room;
   logic         release_room;
   logic         normal_turn;
+  logic         insert_turn;
   logic         replay_turn;
   logic         release_turn;
   logic         want_insert;
@@ -173,7 +174,8 @@ module directory #(
 
   assign want_insert = insert_valid && !insert_in_flight && !insert_blocked;
   for (genvar p = 0; p < 2; p++) begin : g_want
-    assign want_port[p] = request_valid[p] && (request[p].op == DIR_LOOKUP ? lookup_room[p] : clear_room);
+    assign want_port[p] = request_valid[p] && !release_pending
+                          && (request[p].op == DIR_LOOKUP ? lookup_room[p] : clear_room);
   end
 
   // The pick ignores the issue turn, so the key mux follows the requests
@@ -194,10 +196,14 @@ module directory #(
     endcase
   end
 
-  // other issue waits on a release, so that the queue and the pipeline drain
+  // Lookups and clears wait on a release, so that the deferred-free queue
+  // drains. Inserts go on until the queue is empty, because the orphans
+  // that a later ORPHAN_RELEASE write must free are among them, and then
+  // wait for the pipeline to drain.
   assign grant_replay  = replay_turn;
-  assign grant_release = release_turn && release_room && !s0_live && !s1_live && !s2_live && !w_live;
-  assign grant_insert  = normal_turn && pick_insert;
+  assign grant_release = release_turn && release_room && !insert_turn
+                         && !s0_live && !s1_live && !s2_live && !w_live;
+  assign grant_insert  = insert_turn && pick_insert;
   assign grant_port    = normal_turn ? pick_port : 2'b00;
   assign issue_valid   = grant_replay || grant_release || grant_insert || grant_port != 0;
 
@@ -1120,10 +1126,13 @@ module directory #(
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       normal_turn  <= 1'b0;
+      insert_turn  <= 1'b0;
       replay_turn  <= 1'b0;
       release_turn <= 1'b0;
     end else begin
       normal_turn  <= issue_allowed_next && replay_empty_next && !release_pending_next;
+      insert_turn  <= issue_allowed_next && replay_empty_next
+                      && !(release_pending_next && release_room);
       replay_turn  <= issue_allowed_next && !replay_empty_next;
       release_turn <= issue_allowed_next && replay_empty_next && release_pending_next;
     end

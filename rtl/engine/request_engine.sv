@@ -263,11 +263,15 @@ module request_engine
       commit_index <= commit_index + 1'b1;
 
   // message fields
+  // The MAC's journal tag arrives in bits 22:16 of descriptor word 0 and is
+  // kept in the same bits of request word 0, which the interface leaves
+  // zero. It is taken at the first word, so a message without payload still
+  // carries its tag into the reply.
   always_ff @(posedge clk)
     if (message_word) begin
       if (msg_word.first) begin
         mac_high       <= msg_word.data[15:0];
-        request_word   <= '0;
+        request_word   <= {9'd0, msg_word.data[22:16], 16'd0};
         address_field  <= '0;
         extended_field <= '0;
         data_word      <= '0;
@@ -277,7 +281,7 @@ module request_engine
           9'd1:    mac_low    <= msg_word.data;
           9'd2:    ip_address <= msg_word.data;
           9'd3:    {udp_port, payload_bytes} <= msg_word.data;
-          9'd4:    request_word   <= msg_word.data;
+          9'd4:    request_word   <= {msg_word.data[31:23], request_word[22:16], msg_word.data[15:0]};
           9'd5:    address_field  <= msg_word.data;
           9'd6:    extended_field <= msg_word.data;
           9'd7:    data_word      <= msg_word.data;

@@ -24,6 +24,7 @@ module gmac #(parameter int PORT = 0) (
   input  logic                  core_clk,
   input  logic                  core_rst,
   input  logic                  core_ready,
+  input  logic                  core_in_reset,
   input  logic                  sram_in_reset,
   output rob_pkg::msg_word_t    msg_word,
   output logic                  msg_valid,
@@ -36,6 +37,8 @@ module gmac #(parameter int PORT = 0) (
   input  rob_pkg::msg_word_t    mgmt_reply_word,
   input  logic                  mgmt_reply_valid,
   output logic                  mgmt_reply_ready,
+  output logic                  mgmt_reply_empty,
+  output logic                  mgmt_reply_in_reset,
   input  rob_pkg::msg_word_t    reply_word,
   input  logic                  reply_valid,
   output logic                  reply_ready,
@@ -211,6 +214,7 @@ module gmac #(parameter int PORT = 0) (
     .clk                  (rgmii_rxc),
     .rst                  (rx_rst),
     .core_ready           (core_ready),
+    .core_in_reset        (core_in_reset),
     .sram_in_reset        (sram_in_reset),
     .path_back            (path_back),
     .core_begin           (core_begin),
@@ -277,12 +281,15 @@ module gmac #(parameter int PORT = 0) (
   logic                  answer_ready;
   logic [DEPTH_LOG2:0]   answer_level;
   logic                  answer_in_reset;
+  logic [DEPTH_LOG2:0]   answer_write_level;
 
   async_fifo #(.WIDTH(36), .DEPTH_LOG2(DEPTH_LOG2)) answer_fifo (
     .wr_clk(reg_clk), .wr_rst(reg_rst), .wr_valid(mgmt_reply_valid), .wr_data(mgmt_reply_word),
-    .wr_ready(mgmt_reply_ready), .wr_level(), .wr_in_reset(),
+    .wr_ready(mgmt_reply_ready), .wr_level(answer_write_level), .wr_in_reset(mgmt_reply_in_reset),
     .rd_clk(tx_clk), .rd_rst(tx_rst), .rd_valid(answer_valid), .rd_data(answer_word),
     .rd_ready(answer_ready), .rd_level(answer_level), .rd_in_reset(answer_in_reset));
+
+  assign mgmt_reply_empty = answer_write_level == 0;
 
   // ==========================================================================
   // Transmit path

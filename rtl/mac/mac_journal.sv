@@ -5,6 +5,7 @@ module mac_journal (
   input  logic        clk,
   input  logic        rst,
   input  logic        core_ready,
+  input  logic        core_in_reset,
   input  logic        sram_in_reset,
 
   output logic        path_back,
@@ -90,6 +91,8 @@ module mac_journal (
   // The start of a core or SRAM-domain reset is caught on tx_clk and held
   // until the journal has taken it, because a reset may begin and end while
   // the receive clock is stopped. Bit 0 is the core, bit 1 the SRAM domain.
+  // Both are taken from the reset itself, not from core_ready, which stays
+  // low through the sweep and would hide a second core reset begun in it.
   // Starts that meet while one is in flight are taken as one, which moves
   // the same entries. The path is longer than the two cycles in which the
   // message FIFO closes, so a message copied after a begin pulse always
@@ -102,14 +105,8 @@ module mac_journal (
   logic [1:0] start_seen_tx;
   logic [1:0] start_toggle_rx;
 
-  // The ready level itself is synchronized and inverted behind the
-  // synchronizer, because no logic may sit in front of its first stage.
-  logic ready_tx;
-
-  sync_bit #(.STAGES(2), .RESET_VALUE(1'b0)) core_down_synchronizer (
-    .clk(tx_clk), .rst(tx_port_rst), .d(core_ready), .q(ready_tx));
-
-  assign down_tx[0] = !ready_tx;
+  sync_bit #(.STAGES(2), .RESET_VALUE(1'b1)) core_down_synchronizer (
+    .clk(tx_clk), .rst(tx_port_rst), .d(core_in_reset), .q(down_tx[0]));
 
   sync_bit #(.STAGES(2), .RESET_VALUE(1'b1)) sram_down_synchronizer (
     .clk(tx_clk), .rst(tx_port_rst), .d(sram_in_reset), .q(down_tx[1]));

@@ -642,6 +642,8 @@ module mac_rx #(
   end
 
   // first request words go into the journal with the message
+  // The word index saturates, because a wrapped index would write the words
+  // of a long message over the record.
   always_ff @(posedge clk) begin
     record_write_address <= {slot, out_index[2:0]};
     record_write_data    <= out_word.data;
@@ -762,7 +764,7 @@ module mac_rx #(
         F_COPY:
           if (remaining != 0) begin
             if (!lost_job) read_pointer <= read_pointer + 1'b1;
-            fetch_index <= fetch_index + 1'b1;
+            if (fetch_index != '1) fetch_index <= fetch_index + 1'b1;
             remaining   <= remaining - 1'b1;
             fetch_valid <= 1'b1;
           end else begin

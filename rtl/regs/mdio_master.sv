@@ -6,6 +6,7 @@ module mdio_master #(
 ) (
   input  logic        clk,
   input  logic        rst,
+  input  logic        pin_rst,
 
   input  logic        start,
   input  logic        port,
@@ -51,13 +52,13 @@ module mdio_master #(
   logic                  selected;
   logic                  reading;
   logic                  driving;
+  logic [1:0]            mdc_rise;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       busy        <= 1'b0;
       bit_index   <= '0;
       phase       <= '0;
-      mdc         <= '0;
       mdio_enable <= '0;
       no_response <= 1'b0;
     end else if (!busy) begin
@@ -73,9 +74,7 @@ module mdio_master #(
         mdio_enable           <= '0;
         mdio_enable[selected] <= driving;
       end
-      if (phase == PHASE_BITS'(HALF_PERIOD))         mdc[selected] <= 1'b1;
       if (phase == PHASE_BITS'(2 * HALF_PERIOD - 1)) begin
-        mdc <= '0;
         if (bit_index == 6'(FRAME_BITS - 1)) begin
           busy        <= 1'b0;
           mdio_enable <= '0;
@@ -88,6 +87,31 @@ module mdio_master #(
     end
 
   assign driving = !reading || int'(bit_index) < DRIVEN_READ;
+
+  // MDC pins
+  // A high phase runs to its end on its own timer, which only the board
+  // reset clears, so a register-domain reset in a frame leaves no runt
+  // pulse. The reset lasts longer than a half period, so no new frame
+  // starts before the pulse has ended.
+  logic [PHASE_BITS-1:0] high_left;
+
+  always_comb begin
+    mdc_rise = '0;
+    if (busy && phase == PHASE_BITS'(HALF_PERIOD)) mdc_rise[selected] = 1'b1;
+  end
+
+  always_ff @(posedge clk or posedge pin_rst)
+    if (pin_rst) begin
+      mdc       <= '0;
+      high_left <= '0;
+    end else if (mdc_rise != 0) begin
+      mdc       <= mdc_rise;
+      high_left <= PHASE_BITS'(HALF_PERIOD - 2);
+    end else if (high_left != 0) begin
+      high_left <= high_left - 1'b1;
+    end else begin
+      mdc       <= '0;
+    end
 
   // frame contents and read data
   always_ff @(posedge clk) begin

@@ -16,6 +16,8 @@ module reg_block #(
   output rob_pkg::msg_word_t [1:0]         mgmt_reply_word,
   output logic [1:0]                       mgmt_reply_valid,
   input  logic [1:0]                       mgmt_reply_ready,
+  input  logic [1:0]                       mgmt_reply_empty,
+  input  logic [1:0]                       mgmt_reply_in_reset,
 
   // domain resets, bits 5:0 link, 6 core, 7 SRAM, 8 RX 0, 9 RX 1, 10 register
   output logic [10:0]                      reset_request,    // register domain levels
@@ -144,8 +146,8 @@ module reg_block #(
     .mgmt_valid       (mgmt_valid),
     .mgmt_ready       (mgmt_ready),
     .mgmt_reply_word  (mgmt_reply_word),
-    .mgmt_reply_valid (mgmt_reply_valid),
-    .mgmt_reply_ready (mgmt_reply_ready),
+    .mgmt_reply_valid (server_reply_valid),
+    .mgmt_reply_ready (mgmt_reply_ready & ~{2{reply_hold}}),
     .access_start     (access_start),
     .access_write     (access_write),
     .access_address   (access_address),
@@ -234,6 +236,13 @@ module reg_block #(
   logic [10:0]       reset_mask;
   logic              register_reset_armed;
   logic              register_reset_start;
+  logic              sram_reset_armed;
+  logic              sram_reset_start;
+  logic              reply_wait;
+  logic [1:0]        reply_closed;
+  logic              reply_hold;
+  logic [1:0]        server_reply_valid;
+  logic [10:0]       reset_bits;
   logic [6:0]        reset_timer;
   logic [9:0]        in_reset_sync;
   logic [1:0]        locked_sync;
@@ -394,22 +403,48 @@ module reg_block #(
   assign register_reset_start = register_reset_armed && server_idle;
   assign server_hold          = register_reset_armed || reset_mask[10] || !settings_ready;
 
+  // An SRAM-domain reset empties the management-reply FIFOs of both ports.
+  // Bit 7 therefore waits until both have sent what they hold, and the reply
+  // of its own message is held until both FIFOs have closed, so it waits in
+  // its FIFO and leaves once the SRAM domain is back.
+  assign sram_reset_start = sram_reset_armed && &(mgmt_reply_empty | mgmt_reply_in_reset);
+  assign reply_hold       = sram_reset_armed || reply_wait;
+  assign mgmt_reply_valid = server_reply_valid & ~{2{reply_hold}};
+
+  always_comb begin
+    reset_bits = '0;
+    if (register_reset_start)                  reset_bits[10]  = 1'b1;
+    if (reset_write)                           reset_bits[9:0] = access_data[9:0] & ~10'h080;
+    if (sram_reset_start)                      reset_bits[7]   = 1'b1;
+  end
+
   always_ff @(posedge reg_clk or posedge reg_board_rst)
     if (reg_board_rst) begin
       reset_timer          <= '0;
       reset_mask           <= '0;
       reset_pending        <= '0;
       register_reset_armed <= 1'b0;
+      sram_reset_armed     <= 1'b0;
+      reply_wait           <= 1'b0;
+      reply_closed         <= '0;
     end else begin
       if (register_reset_start)                register_reset_armed <= 1'b0;
       else if (reset_write && access_data[10]) register_reset_armed <= 1'b1;
 
-      if (register_reset_start) begin
+      if (sram_reset_start)                    sram_reset_armed <= 1'b0;
+      else if (reset_write && access_data[7])  sram_reset_armed <= 1'b1;
+
+      if (sram_reset_start) begin
+        reply_wait   <= 1'b1;
+        reply_closed <= '0;
+      end else if (reply_wait) begin
+        reply_closed <= reply_closed | mgmt_reply_in_reset;
+        if (&reply_closed) reply_wait <= 1'b0;
+      end
+
+      if (reset_bits != 0) begin
         reset_timer <= 7'(RESET_HOLD);
-        reset_mask  <= reset_mask | 11'h400;
-      end else if (reset_write && access_data[9:0] != 0) begin
-        reset_timer <= 7'(RESET_HOLD);
-        reset_mask  <= reset_mask | {1'b0, access_data[9:0]};
+        reset_mask  <= reset_mask | reset_bits;
       end else if (reset_timer != 0) begin
         reset_timer <= reset_timer - 1'b1;
       end else begin
@@ -449,6 +484,7 @@ module reg_block #(
   mdio_master mdio (
     .clk              (reg_clk),
     .rst              (reg_rst),
+    .pin_rst          (reg_board_rst),
     .start            (local_write && access_address[7:0] == 8'h0D),
     .port             (access_data[29]),
     .read             (access_data[28]),

@@ -515,6 +515,8 @@ module card_top
   msg_word_t    [PORTS-1:0] mgmt_reply_word;
   logic         [PORTS-1:0] mgmt_reply_valid;
   logic         [PORTS-1:0] mgmt_reply_ready;
+  logic         [PORTS-1:0] mgmt_reply_empty;
+  logic         [PORTS-1:0] mgmt_reply_in_reset;
   msg_word_t    [PORTS-1:0] reply_word;
   logic         [PORTS-1:0] reply_valid;
   logic         [PORTS-1:0] reply_ready;
@@ -585,6 +587,7 @@ module card_top
       .core_clk         (core_clock),
       .core_rst         (mac_core_rst),
       .core_ready       (core_ready),
+      .core_in_reset    (core_in_reset),
       .sram_in_reset    (sram_in_reset),
       .msg_word         (mac_message_word),
       .msg_valid        (mac_message_valid),
@@ -597,6 +600,8 @@ module card_top
       .mgmt_reply_word  (mgmt_reply_word[p]),
       .mgmt_reply_valid (mgmt_reply_valid[p]),
       .mgmt_reply_ready (mgmt_reply_ready[p]),
+      .mgmt_reply_empty (mgmt_reply_empty[p]),
+      .mgmt_reply_in_reset (mgmt_reply_in_reset[p]),
       .reply_word       (reply_word[p]),
       .reply_valid      (reply_valid[p]),
       .reply_ready      (reply_ready[p]),
@@ -604,37 +609,11 @@ module card_top
       .rx_events        (rx_events[p]),
       .tx_events        (tx_events[p]));
 
-    // The MAC carries the journal tag in bits 22:16 of descriptor word 0 and
-    // the engine takes it from bits 22:16 of request word 0, which the
-    // interface leaves zero, so the tag is moved on the way.
-    msg_word_t  tagged_word;
-    logic [6:0] message_tag;
-    logic [2:0] message_index;
-
-    always_ff @(posedge core_clock or posedge mac_core_rst)
-      if (mac_core_rst) begin
-        message_tag   <= '0;
-        message_index <= '0;
-      end else if (mac_message_valid && mac_message_ready) begin
-        if (mac_message_word.first) begin
-          message_tag   <= mac_message_word.data[22:16];
-          message_index <= 3'd1;
-        end else if (message_index != 3'd7) begin
-          message_index <= message_index + 1'b1;
-        end
-      end
-
-    always_comb begin
-      tagged_word = mac_message_word;
-      if (!mac_message_word.first && message_index == 3'd4)
-        tagged_word.data[22:16] = message_tag;
-    end
-
     skid_buffer #(.WIDTH($bits(msg_word_t))) message_stage (
       .clk       (core_clock),
       .rst       (mac_core_rst),
       .in_valid  (mac_message_valid),
-      .in_data   (tagged_word),
+      .in_data   (mac_message_word),
       .in_ready  (mac_message_ready),
       .out_valid (message_valid[p]),
       .out_data  (message_word[p]),
@@ -829,12 +808,13 @@ module card_top
   end
 
   // The transmit events pass a stage, because the register block's step
-  // counters sit far from the MACs.
+  // counters sit far from the MACs. The stage has no reset, because its
+  // events leave with closes that the journal has already queued, and an
+  // SRAM-domain reset must not lose the count of a frame that left whole.
   logic [PORTS-1:0][3:0] tx_events_stage;
 
-  always_ff @(posedge sram_clock or posedge sram_rst)
-    if (sram_rst) tx_events_stage <= '0;
-    else          tx_events_stage <= tx_events;
+  always_ff @(posedge sram_clock)
+    tx_events_stage <= tx_events;
 
   // ==========================================================================
   // Configuration flash
@@ -926,6 +906,8 @@ module card_top
     .mgmt_reply_word    (mgmt_reply_word),
     .mgmt_reply_valid   (mgmt_reply_valid),
     .mgmt_reply_ready   (mgmt_reply_ready),
+    .mgmt_reply_empty   (mgmt_reply_empty),
+    .mgmt_reply_in_reset (mgmt_reply_in_reset),
     .reset_request      (reset_request),
     .domain_in_reset    (domain_in_reset),
     .pll_locked         ({pll_1_lock, pll_0_lock}),

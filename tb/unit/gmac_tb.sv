@@ -72,7 +72,7 @@ module gmac_tb;
     .rgmii_rxc, .rgmii_rxd, .rgmii_rx_ctl, .rgmii_txc, .rgmii_txd, .rgmii_tx_ctl,
     .phy_mdc, .phy_mdio, .phy_reset_n, .rx_arst, .tx_clk, .tx_clk90, .tx_rst,
     .mac_address(OWN_MAC), .ip_address(OWN_IP), .settings_ready,
-    .core_clk, .core_rst, .core_ready, .sram_in_reset,
+    .core_clk, .core_rst, .core_ready, .core_in_reset(core_rst), .sram_in_reset,
     .msg_word, .msg_valid, .msg_ready, .reg_clk, .reg_rst,
     .mgmt_word, .mgmt_valid, .mgmt_ready, .mgmt_reply_word, .mgmt_reply_valid, .mgmt_reply_ready,
     .reply_word, .reply_valid, .reply_ready, .rx_in_reset, .rx_events, .tx_events);

@@ -100,7 +100,19 @@ module reg_block_tb;
   logic [1:0]              phy_mdio_enable;
   logic [1:0]              phy_mdio_in;
 
+  logic [1:0]              mgmt_reply_empty = '1;
+  logic [1:0]              mgmt_reply_in_reset = '0;
+
   reg_block #(.VERSION(32'h0001_0000)) dut (.*);
+
+  // The management-reply FIFOs close a few cycles after an SRAM-domain reset
+  // is requested, as in the card top.
+  logic [2:0] sram_request_delay = '0;
+
+  always_ff @(posedge reg_clk) begin
+    sram_request_delay  <= {sram_request_delay[1:0], reset_request[7]};
+    mgmt_reply_in_reset <= {2{sram_request_delay[2]}};
+  end
 
   // register-domain resets built as in the card top
   reset_sync register_reset (

@@ -178,12 +178,16 @@ module request_engine_tb;
 
   task automatic send_message(words_t payload, int bytes = -1);
     words_t stream;
+    logic [6:0] tag;
     if (bytes < 0) bytes = 4 * payload.size();
-    stream.push_back({16'h0, source_mac[47:32]});
+    // The MAC carries the journal tag in descriptor word 0, and the sender
+    // leaves bits 22:16 of request word 0 zero.
+    tag = payload.size() > 0 ? payload[0][22:16] : 7'h0;
+    stream.push_back({9'h0, tag, source_mac[47:32]});
     stream.push_back(source_mac[31:0]);
     stream.push_back(source_ip);
     stream.push_back({source_port, 16'(bytes)});
-    foreach (payload[i]) stream.push_back(payload[i]);
+    foreach (payload[i]) stream.push_back(i == 0 ? payload[i] & ~32'h007F_0000 : payload[i]);
     foreach (stream[i]) begin
       while ($urandom_range(99) < gap_percent) begin
         msg_valid <= 1'b0;
@@ -235,7 +239,7 @@ module request_engine_tb;
     end
   endfunction
 
-  // Journal tag in bits 22:16 of word 0, which every job must carry in J1
+  // Journal tag, carried into bits 22:16 of job word J1
   function automatic logic [6:0] request_tag(logic [7:0] sequence_number);
     return {1'b1, sequence_number[5], sequence_number[4:0] ^ 5'h15};
   endfunction

@@ -101,7 +101,7 @@ A fragment is sent as a BOF block, its data blocks, one data block holding the
 CRC-32 of the fragment's data payloads, and an EOF block. The CRC uses the
 polynomial 0x04C11DB7, initial value 0xFFFFFFFF, no reflection and a final
 inversion, over each 32-bit payload from bit 31 down to bit 0. A source sends
-IDLE blocks between fragments. The receiver never passes the CRC block on.
+zero or more IDLE blocks between fragments. The receiver never passes the CRC block on.
 
 3.3 Back-pressure pair
 ----------------------
@@ -256,7 +256,8 @@ Service Name               Data field                             UDP port
 For Get fragment, a ROL ID from 0 to 5 names one link and 0xFF names all six.
 A clear always acts on all six links, and its ROL ID is ignored. A message of
 another service, another ROL ID, a count out of range or a length that does
-not match its count gets a bad-message reply.
+not match its count gets a bad-message reply. A reply header field taken
+from a partial last word of a message is undefined.
 
 5.3 Reply header
 ----------------
@@ -325,6 +326,8 @@ that an SRAM-domain reset clears before it is sent is not repeated.
 A reply longer than 363 words is split into datagrams of 363 words, the last
 one shorter, so no frame exceeds 1500 bytes of IP packet. The datagrams of one
 reply are sent in order and never interleaved with another reply of the same
+port made by the core. Replies that the MAC makes itself, busy for lack of
+room and status 4, may leave between the datagrams of another reply of the
 port.
 
 5.4 Fragment reply
@@ -392,9 +395,11 @@ the clear message has been received, at the rated input and request rates
 and with the collision store of every link full, and within 65 us + 0.2 us x
 N with an empty store. Each ID searches the collision store of each link at
 most once (5.7 us), the six links search in parallel, and the fixed part
-covers one reply of five datagrams ahead of the clear on the same port. A
-clear that waits behind an earlier clear of the same port adds that clear's
-time. The derivation is given in the specification (request engine, clear
+covers one reply of five datagrams ahead of the clear on the same port. Each
+further full datagram of replies ahead of the clear on its port moves the
+bound by 12.3 us, and random requests at the rated rates can put two replies
+there. A clear that waits behind an earlier clear of the same port adds that
+clear's time. The derivation is given in the specification (request engine, clear
 reply time).
 
 5.7 Register replies
@@ -440,7 +445,8 @@ Two clears of one ID                    The first frees the pages, the second
                                         reports not found.
 Requests for one ID from both ports     Both are served, in any order, each
                                         with the full fragment.
-A 17th outstanding request on a port    Busy reply at once, no lookup
+A 17th outstanding request on a port    Busy reply in message order, no
+                                        lookup
 Two held fragments with the same full   A request returns the one in the
 ID                                      primary entry, else the collision
                                         entry with the lowest index. A clear
@@ -451,6 +457,9 @@ Two fragments sharing a 12-bit key      The second carries the held-slot flag
                                         only by its own full ID.
 Collision store full, or a key with 15  The link stops taking words and
 collisions                              raises XOFF. Nothing is overwritten.
+                                        XOFF is raised as soon as all 512
+                                        slots are in use, whatever the key of
+                                        the next fragment.
 Free-page FIFO empty                    The link stops taking words and
                                         raises XOFF.
 ======================================= ======================================
@@ -513,7 +522,8 @@ SRAM          Replies in progress are stopped, every request accepted and
               stopped, the status-4 replies follow as for a core reset.
 RX *p*        Frames in progress on port *p* are dropped. Requests accepted
               on port *p* before the reset and not yet answered get no
-              reply, and their late replies are dropped. Apart from a
+              reply, and their late replies are dropped. A datagram already
+              on the wire when the reset takes effect is completed. Apart from a
               reload of the device, this is the one case in which an
               accepted request goes unanswered.
 Register bus  Counters return to zero, configuration returns to defaults,
@@ -548,6 +558,9 @@ so the farm stops its traffic to a card before it reloads it.
 
 Registers are 32 bits wide at 16-bit word addresses. Counters are 32 bits,
 wrap at the top and return to zero only with a reset of the register bus.
+Events are not counted while the register bus is in reset, nor for up to
+three cycles of their own clock after it ends, while the counter bridges of
+each domain leave their reset.
 The global registers are listed below.
 
 ======= ================= ==== ==============================================
@@ -605,7 +618,9 @@ Offset Name              Contents
 0x00   LINK_STATUS       Bit 0 clock present, 1 locked, 2 XOFF, 3 in reset,
                          4 training, bits 26:16 free pages
 0x01   FRAGMENTS         Fragments stored
-0x02   WORDS             Words stored
+0x02   WORDS             Words stored, counted as each word is stored. A
+                         fragment with no words is stored with length 0
+                         and adds 0
 0x03   CRC_ERRORS        Fragments with a CRC error
 0x04   DECODE_ERRORS     Invalid headers, unknown types, stray data blocks
 0x05   LOCK_LOSSES       Losses of block lock
@@ -638,8 +653,8 @@ Offset Name              Contents
 0x03   CLEARS            Clear messages
 0x04   CLEAR_IDS         IDs in clear messages
 0x05   NOT_FOUND         Absent links in replies and clear reports
-0x06   BUSY              Busy replies
-0x07   BAD_MESSAGES      Bad-message replies
+0x06   BUSY              Busy replies for 16 outstanding requests
+0x07   BAD_MESSAGES      Bad-message replies on UDP port 50000
 0x08   RX_FRAMES         Frames received
 0x09   FCS_ERRORS        Frames dropped for a bad FCS
 0x0A   ARP_REPLIES       ARP replies sent
@@ -888,7 +903,8 @@ The kept settings are the MAC and IP addresses of both ports and the age
 limit. After every register-domain reset the card loads them from the record.
 A record whose marker, version or CRC does not match is not used, and the
 card then derives its addresses from the 40-bit fold *f* of the unique ID
-(the exclusive-or of unique-ID bits 39:0 and 63:40). The MAC address of port
+(the exclusive-or of unique-ID bits 39:0 with bits 63:40 placed at bits
+23:0). The MAC address of port
 *p* is 0x02, bits 39:1 of *f*, and *p*. The IP address is 10.*a*.*s*.(10 +
 *p*), where *a* is bits 7:0 of *f* and *s* is the slot from the geographic
 address pins, or bits 15:8 of *f* when their parity is wrong. Cards of one
@@ -964,5 +980,6 @@ The settings are stored by writing the address and age-limit registers and
 then FLASH_COMMAND = 6. The store copies the kept registers and their CRC
 at the command write, erases the parameter sector and programs the record,
 about 50 ms and at most 410 ms. A store cut by a reset or power
-loss leaves the sector blank or with a bad CRC, and the card then comes up
-with derived addresses until the settings are stored again.
+loss leaves the old record, a blank sector or a bad CRC. With the old record
+the card comes up with the old settings, and otherwise with derived addresses
+until the settings are stored again.

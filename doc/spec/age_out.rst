@@ -165,8 +165,11 @@ counted until it is reported.
 With ``aged_ready`` high, a fragment is reported at most 1,028 cycles after
 the microsecond in which its age passes the limit, plus one cycle for each
 cycle in which port B is taken by a write and one pass when the fragment
-before it in the scan was reported in the previous cycle. At the card's
-rates the reporting latency is 11.4 us, or 22.8 us for adjacent heads. The
+before it in the scan was reported in the previous cycle. ``aged_ready``
+stays low for 18 cycles while the link's age slot holds a report, so heads
+of one link fewer than 18 scan entries apart are reported one pass (11.4 us)
+apart. At the card's rates the reporting latency is 11.4 us for a head with
+no reported head of its link in the 18 entries before it. The
 reported age is the age in the cycle of the decision, two cycles before the
 report. It is always below 32,768 and fits the 15-bit output.
 

@@ -105,7 +105,9 @@ taken from the input handler only when it has been applied, and its page,
 length and flags are read from the insert port until then. One that finds
 the store full or the key's count at 15 is refused and offered again once a
 collision slot or an entry has been freed, and ``store_full`` stays high
-meanwhile. Lookups and clears go on while an insert waits.
+meanwhile. ``store_full`` is also high whenever all 512 slots are in use,
+whatever the key of the next insert, so the link raises XOFF then. Lookups
+and clears go on while an insert waits.
 
 A lookup is found when the entry is valid and its tag matches. Otherwise, if
 the key's count is nonzero, the collision store is searched from index 0 and
@@ -136,9 +138,11 @@ cycle, together with the free level of the input handler. Two rules keep the que
   the pages would stay held once both ports are idle.
 - A clear is not accepted while fewer than 112 queue entries are free, since
   up to seven operations in flight can each free 16 fragments. ORPHAN_RELEASE
-  can free all 512 slots, so it holds all other issue until the pipeline is
-  empty and the queue has drained. The queue is drained by completions
-  alone, so neither wait can deadlock.
+  can free all 512 slots, so it holds lookups and clears until the queue has
+  drained, and then inserts as well until the pipeline is empty. Inserts go
+  on while the queue drains, because they add nothing to it and the orphans
+  that a later ORPHAN_RELEASE write must free are among them. The queue is
+  drained by completions alone, so neither wait can deadlock.
 
 5.3.4 Pipeline
 ~~~~~~~~~~~~~~
@@ -199,10 +203,11 @@ a time, so no second insert can see the stale offer.
 
 Arbitration takes the sweep first, then operations waiting to be reissued,
 then ORPHAN_RELEASE, and then the insert and the two ports in turn. Which of
-these may issue is decided one cycle ahead into three turn registers, from
-the next state of the sweep, the search, the reissue and the release. The
-round-robin pick among the insert and the ports uses only the request bits
-and the room flags, and it alone selects the key. The key reaches the
+these may issue is decided one cycle ahead into four turn registers (normal,
+insert, reissue and release), from the next state of the sweep, the search,
+the reissue and the release. The round-robin pick among the insert and the
+ports uses only the request bits, the room flags and the pending release,
+which masks the ports, and it alone selects the key. The key reaches the
 address registers through seven LUT levels in the yosys mapping. The
 result-queue room, the stamp pause and the clear room are held in one
 register per port and operation.
@@ -431,8 +436,8 @@ The request engine completes every lookup that it has been given, and the
 testbench does the same. Lookups whose results arrive after the last
 completion step of a random sequence are completed at once. Without this
 rule such a lookup holds the head of the deferred-free queue, and an
-ORPHAN_RELEASE that is pending then holds every insert, as section 5.3.3
-requires, until the case times out. The four-stage pipeline hung in this way
+ORPHAN_RELEASE that is pending then holds every lookup and clear, as section
+5.3.3 requires, until the case times out. The four-stage pipeline hung in this way
 on random seeds 14, 33, 40, 49 and 52, and the five-stage pipeline on seed 3.
 
 The results of the last run are listed below.

@@ -111,7 +111,8 @@ to each MAC in the same configuration word as the addresses, so the loaded
 addresses are in place before the first ARP or management reply.
 
 The derived addresses are formed as follows. The 64-bit unique ID is folded
-into 40 bits *f* by an exclusive-or of bits 39:0 with bits 63:40. The MAC
+into 40 bits *f* by an exclusive-or of bits 39:0 with bits 63:40 placed at
+bits 23:0. The MAC
 address of port *p* is 0x02 (locally administered, unicast), then bits 39:1
 of *f*, then *p* in the last bit. The IP address of port *p* is 10.*a*.*s*.(10
 + *p*), where *a* is bits 7:0 of *f* and *s* is the slot number from the

@@ -19,7 +19,8 @@ A fragment takes its first page at BOF and a further page when its words 512,
 1024 and 1536 arrive, so it holds between one and four pages. Word *i* of a
 fragment is written at offset *i* mod 512 of page *i* / 512. Words past 2048
 are discarded. The last word of every fragment carries ``last``, and a
-fragment with no words writes one zero word at offset 0 of its head page.
+fragment with no words writes one zero word at offset 0 of its head page. It
+is stored with length 0 and adds 0 to WORDS.
 
 4.2 Ports
 ---------

@@ -100,8 +100,11 @@ keeps sending TRAIN.
 #. Deskew. The bit offsets of the lanes are taken relative to lane 0, folded
    into the range -17 to 16 bits, and each lane is delayed by whole bits so
    that all lanes reach the position of the latest lane, rounded down to a
-   rising-edge bit. The delay line holds 18 bits, so up to 15 bits of relative
-   lane delay are corrected. The bit select is split over two registers
+   rising-edge bit. The delay line holds 18 bits, and a lane delay above 15
+   bits fails the alignment. The rounding can add one bit of delay, and lanes
+   whose skew includes a part of a bit can be centred one bit apart, so a
+   lane skew of 13 whole bits is corrected at every sampling offset in the
+   DELAYF range. The bit select is split over two registers
    (groups of four bits, then the pair within the group), which adds one
    link cycle to the word path. The aligned 8-bit word then carries stream bits
    8t to 8t+7. When the lanes were found with odd parity, which must be the
@@ -176,7 +179,8 @@ Data block                           Held, previous     Dropped, decode error
 EOF, CRC and count match             RX_EOF             Dropped, decode error
 EOF, CRC or count differs            RX_EOF_CRC         Dropped, decode error
 Unknown control type, invalid header RX_ABORT, decode   Dropped, decode error
-                                     error
+                                     error, the held
+                                     block dropped
 Cut                                  RX_ABORT           Ignored
 ==================================== ================== ================================
 
@@ -311,7 +315,7 @@ Word       Contents
 5          Level-1 ID, counting from 0 after reset
 6          Bunch-crossing ID, level-1 ID bits 11:0
 7, 8       Trigger type and detector event type, 0
-9 to L-4   Level-1 ID bits 15:0 and word index
+9 to L-4   Level-1 ID bits 15:0 in bits 31:16, word index in bits 15:0
 L-3        Status elements, 0
 L-2        Data elements, L-12
 L-1        Status block position, 0
@@ -364,7 +368,9 @@ xoff_cycle    Every core cycle with XOFF
 Each lane is sampled by an IDDRX1F on the forwarded clock, so only the
 position of the sampling edge within each bit matters. The eye scan places
 it separately for every lane, which absorbs the clock insertion delay, board
-and source skew up to the DELAYF range, and lane skew of whole bits up to 15.
+and source skew up to the DELAYF range. The deskew step corrects lane skew
+of up to 13 whole bits at every sampling offset, which counts the rounding to
+a rising-edge bit and a part of a bit (section 3.4).
 The budget of the remaining dynamic terms is given below, for a bit of
 3.333 ns at 300 Mb/s. Figures marked assumed are not from a datasheet and must
 be replaced when the source and the board are known.

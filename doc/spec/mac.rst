@@ -72,7 +72,7 @@ mgmt_word           36        register   UDP 50001 messages, msg_word_t
 mgmt_valid, ready   1, 1      register   Management message handshake
 mgmt_reply_word     36        register   Management replies, descriptor first
 mgmt_reply_valid    1, 1      register   Management reply handshake
-mgmt_reply_empty    1         register   Management-reply FIFO empty
+mgmt_reply_drained  1         register   Management-reply FIFO empty, no reply on the wire
 mgmt_reply_in_reset 1         register   Management-reply FIFO closed by a reset
 reply_word          36        SRAM       Reply datagrams, descriptor first
 reply_valid, ready  1, 1      SRAM       Reply datagram handshake
@@ -190,7 +190,8 @@ Field                        Value
 Ethernet source              Port MAC address
 EtherType                    0x0800, or 0x0806 for ARP
 IPv4 version, header length  4, 20 bytes, type of service 0
-IPv4 identification          Counter per port, stepped by every IPv4 frame
+IPv4 identification          Counter per port, stepped by every IPv4 frame,
+                             restarts at 0 with the SRAM domain
 IPv4 flags and offset        DF set, offset 0
 IPv4 TTL                     64
 IPv4 protocol                17 (UDP) or 1 (ICMP)

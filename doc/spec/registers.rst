@@ -43,7 +43,7 @@ mgmt_word             2 x 36     register  Management messages from each MAC
 mgmt_valid, ready     2, 2       register  Management message handshakes
 mgmt_reply_word       2 x 36     register  Management replies to each MAC
 mgmt_reply_valid      2, 2       register  Management reply handshakes (ready is an input)
-mgmt_reply_empty      2          register  Management-reply FIFO empty, from its write side
+mgmt_reply_drained    2          register  Management-reply FIFO empty, no reply on the wire
 mgmt_reply_in_reset   2          register  Management-reply FIFO closed by a reset
 reset_request         11         register  Domain reset request levels, RESET_CONTROL order
 domain_in_reset       10         any       Domains in reset, synchronized inside
@@ -175,15 +175,17 @@ RESET_CONTROL     A write with any of bits 9:0 set requests those domains and
                   runs out again. Bit 10 is taken when the server is idle
                   after its reply and then restarts the same timer. Bit 7
                   is taken once the management-reply FIFOs of both ports
-                  are empty, and the reply of its message is held until
-                  both FIFOs have closed in the reset, so that reply waits
-                  in its FIFO and leaves once the SRAM domain is back.
+                  are empty and no management reply is on the wire, and
+                  the reply of its message is held until both FIFOs have
+                  closed in the reset, so that reply waits in its FIFO and
+                  leaves once the SRAM domain is back.
                   Reads return 0.
 STATUS            Lock and in-reset bits pass two synchronizer stages. There
                   is no in-reset bit for the register bus, which cannot
                   answer a read while it is in reset.
-TEST_GENERATOR    Stored as written. The core domain sees it within about ten
-                  core cycles.
+TEST_GENERATOR    Bits 27:16 and 5:0 are stored as written, the length is not
+                  clamped, and the other bits read 0. The core domain sees
+                  the register within about ten core cycles.
 ERROR_LOG_LEVEL   Entries in the log, at most 513
 ERROR_LOG_POP     0 when the log is empty. Bit 27 is 0, the link is in 26:24.
 ERROR_LOG_ID      Loaded by every read of ERROR_LOG_POP, 0 when the log was

@@ -309,6 +309,28 @@ update_cut                   Register bus resets during a page program and
                              slot unchanged, golden page CRC read through the
                              card, bit 26 clear, load after the erase ends,
                              card answers on both ports
+empty_datagram               Datagrams of 0 to 3 bytes, 33 of them empty, each
+                             answered with a header-only status-2 reply, no
+                             journal entry left open, a request served after
+clear_lost_reply             Clear of nine IDs open at an SRAM-domain reset,
+                             its status-4 reply at the sender's addresses
+reset_write_reply            Write of RESET_CONTROL bit 7 on each port,
+                             answered with count 1 once the SRAM domain is back
+core_reset_twice             Second core reset 9 us after the first, in the
+                             sweep, gets back to back on port 0, one at the
+                             pins 50 ns before the second write, every get
+                             answered not ready or status 4 within 500 us
+orphan_release_twice         ORPHAN_RELEASE waiting on a fragment cleared
+                             during its reply, three orphans of 1 to 3 words,
+                             a second release before the reply ends,
+                             COLLISIONS and HELD_PAGES back to their values
+mdio_reset                   Register bus reset 2 to 19 us into MDIO frames of
+                             both ports, in steps of 50 ns against MDC, every
+                             MDC high and low phase at least 160 ns
+sram_reset_counters          Six pairs of SRAM-domain resets 3 us apart with
+                             traffic on links 0 to 2 and both ports, the second
+                             timed on a status-4 frame, TX_FRAMES, DATAGRAMS
+                             and LOST_REPLIES against whole frames at the pins
 ==================== ======= ==================================================
 
 The flash cases run with a flash model on the flash pins. The 25-series

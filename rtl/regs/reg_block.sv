@@ -16,7 +16,7 @@ module reg_block #(
   output rob_pkg::msg_word_t [1:0]         mgmt_reply_word,
   output logic [1:0]                       mgmt_reply_valid,
   input  logic [1:0]                       mgmt_reply_ready,
-  input  logic [1:0]                       mgmt_reply_empty,
+  input  logic [1:0]                       mgmt_reply_drained,
   input  logic [1:0]                       mgmt_reply_in_reset,
 
   // domain resets, bits 5:0 link, 6 core, 7 SRAM, 8 RX 0, 9 RX 1, 10 register
@@ -136,6 +136,8 @@ module reg_block #(
   logic [31:0] access_read_data;
   logic        server_hold;
   logic        server_idle;
+  logic [1:0]  server_reply_valid;
+  logic        reply_hold;
 
   mgmt_server server (
     .clk              (reg_clk),
@@ -240,8 +242,6 @@ module reg_block #(
   logic              sram_reset_start;
   logic              reply_wait;
   logic [1:0]        reply_closed;
-  logic              reply_hold;
-  logic [1:0]        server_reply_valid;
   logic [10:0]       reset_bits;
   logic [6:0]        reset_timer;
   logic [9:0]        in_reset_sync;
@@ -407,7 +407,7 @@ module reg_block #(
   // Bit 7 therefore waits until both have sent what they hold, and the reply
   // of its own message is held until both FIFOs have closed, so it waits in
   // its FIFO and leaves once the SRAM domain is back.
-  assign sram_reset_start = sram_reset_armed && &(mgmt_reply_empty | mgmt_reply_in_reset);
+  assign sram_reset_start = sram_reset_armed && &(mgmt_reply_drained | mgmt_reply_in_reset);
   assign reply_hold       = sram_reset_armed || reply_wait;
   assign mgmt_reply_valid = server_reply_valid & ~{2{reply_hold}};
 

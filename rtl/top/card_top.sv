@@ -515,7 +515,7 @@ module card_top
   msg_word_t    [PORTS-1:0] mgmt_reply_word;
   logic         [PORTS-1:0] mgmt_reply_valid;
   logic         [PORTS-1:0] mgmt_reply_ready;
-  logic         [PORTS-1:0] mgmt_reply_empty;
+  logic         [PORTS-1:0] mgmt_reply_drained;
   logic         [PORTS-1:0] mgmt_reply_in_reset;
   msg_word_t    [PORTS-1:0] reply_word;
   logic         [PORTS-1:0] reply_valid;
@@ -600,7 +600,7 @@ module card_top
       .mgmt_reply_word  (mgmt_reply_word[p]),
       .mgmt_reply_valid (mgmt_reply_valid[p]),
       .mgmt_reply_ready (mgmt_reply_ready[p]),
-      .mgmt_reply_empty (mgmt_reply_empty[p]),
+      .mgmt_reply_drained (mgmt_reply_drained[p]),
       .mgmt_reply_in_reset (mgmt_reply_in_reset[p]),
       .reply_word       (reply_word[p]),
       .reply_valid      (reply_valid[p]),
@@ -906,7 +906,7 @@ module card_top
     .mgmt_reply_word    (mgmt_reply_word),
     .mgmt_reply_valid   (mgmt_reply_valid),
     .mgmt_reply_ready   (mgmt_reply_ready),
-    .mgmt_reply_empty   (mgmt_reply_empty),
+    .mgmt_reply_drained   (mgmt_reply_drained),
     .mgmt_reply_in_reset (mgmt_reply_in_reset),
     .reset_request      (reset_request),
     .domain_in_reset    (domain_in_reset),

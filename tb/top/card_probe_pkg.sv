@@ -16,8 +16,8 @@ package card_probe_pkg;
   reset_window_t job_resets [$];
   realtime       register_released = -1.0;
 
-  // Register-domain reset driven by the bench, because RESET_CONTROL has no
-  // bit for the register bus
+  // Register-domain reset forced by the bench at its synchronizer, which
+  // places it at any time, also inside a message that is being served
   bit            register_reset_forced;
 
   // ==========================================================================

@@ -100,7 +100,7 @@ module reg_block_tb;
   logic [1:0]              phy_mdio_enable;
   logic [1:0]              phy_mdio_in;
 
-  logic [1:0]              mgmt_reply_empty = '1;
+  logic [1:0]              mgmt_reply_drained = '1;
   logic [1:0]              mgmt_reply_in_reset = '0;
 
   reg_block #(.VERSION(32'h0001_0000)) dut (.*);

@@ -33,7 +33,9 @@ mutate:
 # uses them, so the chains only ever find their hash files unchanged. test
 # follows unit-planted, because both build the clean reply and page-age
 # testbenches in the same folders. A failed target does not stop its chain,
-# and the release fails if any target failed or left no status.
+# and the release fails if any target failed or left no status. images is
+# marked failed without a run after a failed pnr, because its prerequisite
+# would place and route every seed again.
 #
 # Chain   Targets, in order                          Cores  Hours
 # rates   sim-long                                   5      1.7
@@ -64,7 +66,13 @@ release:
 	  until [ -f $(RELEASE_DIR)/synth.status ]; do sleep 10; done; \
 	  for target in $(RELEASE_CI); do step $$target -j3; done; } & \
 	step synth; \
-	{ for target in $(RELEASE_NETLIST); do step $$target; done; } & \
+	{ for target in $(RELEASE_NETLIST); do \
+	    if [ $$target = images ] && ! grep -q '^0 ' $(RELEASE_DIR)/pnr.status 2>/dev/null; then \
+	      echo "images: not run, because pnr failed" > $(RELEASE_DIR)/images.log; \
+	      echo "1 0" > $(RELEASE_DIR)/images.status; continue; \
+	    fi; \
+	    step $$target; \
+	  done; } & \
 	wait
 	@failed=0; for target in $(RELEASE_TARGETS); do \
 	  if [ -f $(RELEASE_DIR)/$$target.status ]; then \

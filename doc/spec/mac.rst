@@ -354,7 +354,8 @@ that survives core and SRAM-domain resets. The forwarder gives every message
 for UDP port 50000 a free entry, chosen round robin, and writes its tag into
 bits 22:16 of descriptor word 0. The first seven words of the message (the
 four descriptor words and request words 0 to 2) are kept in the record store
-at ``slot x 8``. The entry is opened once the message is whole in its FIFO.
+at ``slot x 8``. The forwarder's word index stops at its top value, so the
+later words of a long message never reach the record. The entry is opened once the message is whole in its FIFO.
 A message that finds the journal full is dropped and counted in UDP_DROPS.
 The generation bit of a slot flips at every use and is not reset, so a reply
 from before an RX reset does not match a reused slot.

@@ -678,7 +678,10 @@ The runs of ``sim`` on the release 1.0 commit 5ac02a7 gave the results in
 the following table. All 30 cases passed and no known miss was listed. The
 same list under ``coverage`` gave the same results. The list of release 1.1,
 39 cases in 16 runs, passed whole in CI dry run 9 on commit 8db27f2
-(runs/2026-12-21-ci-9.md), again with no known miss.
+(runs/2026-12-21-ci-9.md), again with no known miss. Three runs of seven
+cases on the defects seen at the card's pins (``messages``, ``reset_pairs``
+and ``reset_counts``) were added after it, and the list of 46 cases in 19
+runs passed whole on commit ea87c2e (runs/2026-12-22-pin-defects.md).
 
 =========== ============================================ =====================
 Run         Cases                                        Result

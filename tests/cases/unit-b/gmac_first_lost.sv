@@ -21,6 +21,7 @@ module gmac #(parameter int PORT = 0) (
   input  logic                  core_clk,
   input  logic                  core_rst,
   input  logic                  core_ready,
+  input  logic                  core_in_reset,
   input  logic                  sram_in_reset,
   output rob_pkg::msg_word_t    msg_word,
   output logic                  msg_valid,
@@ -33,6 +34,8 @@ module gmac #(parameter int PORT = 0) (
   input  rob_pkg::msg_word_t    mgmt_reply_word,
   input  logic                  mgmt_reply_valid,
   output logic                  mgmt_reply_ready,
+  output logic                  mgmt_reply_drained,
+  output logic                  mgmt_reply_in_reset,
   input  rob_pkg::msg_word_t    reply_word,
   input  logic                  reply_valid,
   output logic                  reply_ready,
@@ -46,10 +49,12 @@ module gmac #(parameter int PORT = 0) (
   gmac_original #(.PORT(PORT)) original (
     .rgmii_rxc, .rgmii_rxd, .rgmii_rx_ctl, .rgmii_txc, .rgmii_txd, .rgmii_tx_ctl,
     .phy_mdc, .phy_mdio, .phy_reset_n, .rx_arst, .tx_clk, .tx_clk90, .tx_rst,
-    .mac_address, .ip_address, .settings_ready, .core_clk, .core_rst, .core_ready, .sram_in_reset,
+    .mac_address, .ip_address, .settings_ready, .core_clk, .core_rst, .core_ready, .core_in_reset,
+    .sram_in_reset,
     .msg_word(word), .msg_valid,
     .msg_ready, .reg_clk, .reg_rst, .mgmt_word, .mgmt_valid, .mgmt_ready,
-    .mgmt_reply_word, .mgmt_reply_valid, .mgmt_reply_ready, .reply_word,
+    .mgmt_reply_word, .mgmt_reply_valid, .mgmt_reply_ready, .mgmt_reply_drained,
+    .mgmt_reply_in_reset, .reply_word,
     .reply_valid, .reply_ready, .rx_in_reset, .rx_events, .tx_events
   );
 

@@ -35,7 +35,7 @@ runs, in order of the Makefile:
 | `docs` | parses the documents with their included sections, and two bad documents that must be rejected |
 | `tools-test` | the project's own checking scripts on good and bad inputs, the hold report, the crossing check and the planted-fault row finder among them |
 | `unit` | every unit testbench, under its author's testbench and under an independent one written from the specification, and the flash model's self-check |
-| `sim` | the top-level testbench, 39 cases in 16 runs on short frames through the pin-level models and a flash model, with known misses listed in tests/cases/top/known_misses.txt |
+| `sim` | the top-level testbench, 46 cases in 19 runs on short frames through the pin-level models and a flash model, with known misses listed in tests/cases/top/known_misses.txt |
 | `synth` | yosys `synth_ecp5 -nowidelut` of the whole card |
 | `pack` | nextpnr-ecp5 pack-only run with the constraints |
 | `pins-netlist` | pin checker against the synthesized port list |
@@ -166,9 +166,10 @@ each with its reason.
    protected only by the checks of the running image, because the flash's
    own block protection is not set (review F18). Setting the block-protect
    bits of the lowest 4 MB at production is the remedy.
-8. **A settings store cut by a power loss leaves derived addresses** until
-   the settings are stored again, because the parameter sector holds one
-   record (review F10).
+8. **A settings store cut by a power loss can leave derived addresses**
+   until the settings are stored again, because the parameter sector holds
+   one record (review F10). A store cut before its erase leaves the old
+   record, which is loaded.
 9. **A register write during a load command has no test** (review F11), and
    a flash access cut by a register-domain reset, a reset during the load
    delay and the management drops of a long load are not covered in the

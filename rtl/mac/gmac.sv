@@ -289,16 +289,7 @@ module gmac #(parameter int PORT = 0) (
     .rd_clk(tx_clk), .rd_rst(tx_rst), .rd_valid(answer_valid), .rd_data(answer_word),
     .rd_ready(answer_ready), .rd_level(answer_level), .rd_in_reset(answer_in_reset));
 
-  // The FIFO is drained once it is empty and no management reply is fetched
-  // or on the wire. The transmitter raises its flag before the first word
-  // leaves the FIFO, so the two never show a gap.
-  logic mgmt_sending;
-  logic mgmt_sending_reg;
-
-  sync_bit #(.STAGES(2), .RESET_VALUE(1'b1)) mgmt_sending_synchronizer (
-    .clk(reg_clk), .rst(reg_rst), .d(mgmt_sending), .q(mgmt_sending_reg));
-
-  assign mgmt_reply_drained = answer_write_level == 0 && !mgmt_sending_reg;
+  assign mgmt_reply_drained = answer_write_level == 0;
 
   // ==========================================================================
   // Transmit path
@@ -336,8 +327,7 @@ module gmac #(parameter int PORT = 0) (
     .journal_answer     (journal_answer),
     .tx_byte       (tx_byte),
     .tx_en         (tx_en),
-    .events        (tx_events),
-    .mgmt_sending  (mgmt_sending)
+    .events        (tx_events)
   );
 
   // ==========================================================================

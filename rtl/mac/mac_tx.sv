@@ -38,8 +38,7 @@ module mac_tx #(
 
   output logic [7:0]            tx_byte,
   output logic                  tx_en,
-  output logic [3:0]            events,
-  output logic                  mgmt_sending
+  output logic [3:0]            events
 );
   import rob_pkg::*;
   import mac_pkg::*;
@@ -417,7 +416,6 @@ module mac_tx #(
   logic        journal_tagged;
   logic [6:0]  tag;
   logic [3:0]  gap_left;
-  logic        frame_mgmt;
 
   // The readiness of the fetched frame is registered. It can be one cycle
   // stale only where that is harmless, as a close sets closed eight cycles
@@ -448,13 +446,7 @@ module mac_tx #(
       has_payload    <= ahead_has_payload;
       journal_tagged <= ahead_tagged;
       tag            <= ahead_tag;
-      frame_mgmt     <= source == 2'd1;
     end
-
-  // management reply fetched or on the wire
-  always_ff @(posedge clk or posedge rst)
-    if (rst) mgmt_sending <= 1'b0;
-    else     mgmt_sending <= (fetch_state != F_IDLE && source == 2'd1) || (state != IDLE && frame_mgmt);
 
   // ==========================================================================
   // IPv4 header checksum

@@ -72,7 +72,7 @@ mgmt_word           36        register   UDP 50001 messages, msg_word_t
 mgmt_valid, ready   1, 1      register   Management message handshake
 mgmt_reply_word     36        register   Management replies, descriptor first
 mgmt_reply_valid    1, 1      register   Management reply handshake
-mgmt_reply_drained  1         register   Management-reply FIFO empty, no reply on the wire
+mgmt_reply_drained  1         register   Management-reply FIFO empty, from its write side
 mgmt_reply_in_reset 1         register   Management-reply FIFO closed by a reset
 reply_word          36        SRAM       Reply datagrams, descriptor first
 reply_valid, ready  1, 1      SRAM       Reply datagram handshake

@@ -43,7 +43,7 @@ mgmt_word             2 x 36     register  Management messages from each MAC
 mgmt_valid, ready     2, 2       register  Management message handshakes
 mgmt_reply_word       2 x 36     register  Management replies to each MAC
 mgmt_reply_valid      2, 2       register  Management reply handshakes (ready is an input)
-mgmt_reply_drained    2          register  Management-reply FIFO empty, no reply on the wire
+mgmt_reply_drained    2          register  Management-reply FIFO empty, from its write side
 mgmt_reply_in_reset   2          register  Management-reply FIFO closed by a reset
 reset_request         11         register  Domain reset request levels, RESET_CONTROL order
 domain_in_reset       10         any       Domains in reset, synchronized inside
@@ -175,10 +175,11 @@ RESET_CONTROL     A write with any of bits 9:0 set requests those domains and
                   runs out again. Bit 10 is taken when the server is idle
                   after its reply and then restarts the same timer. Bit 7
                   is taken once the management-reply FIFOs of both ports
-                  are empty and no management reply is on the wire, and
-                  the reply of its message is held until both FIFOs have
-                  closed in the reset, so that reply waits in its FIFO and
-                  leaves once the SRAM domain is back.
+                  are empty, and the reply of its message is held until
+                  both FIFOs have closed in the reset, so that reply waits
+                  in its FIFO and leaves once the SRAM domain is back. The
+                  last words of an earlier reply that the transmitter has
+                  already taken from its FIFO can still be cut.
                   Reads return 0.
 STATUS            Lock and in-reset bits pass two synchronizer stages. There
                   is no in-reset bit for the register bus, which cannot

@@ -5,7 +5,9 @@ CELLS_BB      := /usr/local/share/yosys/ecp5/cells_bb.v
 DEVICE        := --85k --package CABGA756 --speed 8
 LPF_FILES     := constraints/card.lpf constraints/clocks.lpf
 SEEDS         := 1 2 3 4
-RELEASE_SEED  ?= 1
+# The release seed is the seed whose routed design is released. On the
+# netlist of the current RTL seed 1 misses the SRAM clock by 2.4 % (run 18).
+RELEASE_SEED  ?= 4
 PNR_JOBS      ?= 4
 
 # Packages first, the card package ahead of the others

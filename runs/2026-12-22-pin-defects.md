@@ -4,8 +4,8 @@ Seven defects of release 1.1 (RTL of bce0384) were seen by driving the
 card's pins against the interface document, the specification and IEEE
 802.3. For each, a top-level case was written from the rule it breaks, by an
 author who did not write the fix, and run on the RTL before the fix (commit
-ab70bca, whose RTL is that of bce0384) and after it (commits 4a17b1b and
-ea87c2e). The cases are in tb/top/card_cases_messages.svh and
+ab70bca, whose RTL is that of bce0384) and after it (commits 4a17b1b,
+ea87c2e and fc60a31). The cases are in tb/top/card_cases_messages.svh and
 tb/top/card_cases_resets.svh and run in CI as three runs of the case list.
 
 | Case | Rule | Cause | Fix |
@@ -50,12 +50,18 @@ six pairs hit the window.
 | ea87c2e | `make sim`, 46 cases in 19 runs | 46 passed, 0 failed, no known miss |
 | ea87c2e | `make unit` | every author and independent unit testbench passes |
 
-The second commit, ea87c2e, makes bit 7 wait also for a management reply
+The second commit, ea87c2e, made bit 7 wait also for a management reply
 still being fetched or sent by the transmitter, because an empty FIFO alone
-left the tail of an earlier reply on the wire to be cut by the reset. It
-also fixes two nets of reg_block that were declared after their use:
+leaves the tail of an earlier reply on the wire to be cut by the reset. Its
+flag deepened the transmitter's fetch logic, and the SRAM clock missed on
+every seed (runs/2026-12-22-pnr-17.md), so fc60a31 takes the flag out
+again and the tail of an earlier reply stays a listed weakness. ea87c2e
+also fixed two nets of reg_block that were declared after their use:
 Verilator and the lint accepted them, read_slang did not, and the first
 synthesis of 4a17b1b stopped there before any place and route.
+
+On fc60a31 the 46 cases of the CI list pass on the coverage build, and
+`make mac-unit` and `make unit-spec-b` pass.
 
 Wall times on this machine with several runs beside each other: the three
 CI runs of the new cases take 47 s (`messages`), 130 s (`reset_pairs`) and

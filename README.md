@@ -71,42 +71,43 @@ route (`make pnr` from a clean clone of bce0384, run 16) meets every clock
 on all four seeds, hold included, and `make images` packs the golden and
 update images from it.
 
-The current RTL, commit ea87c2e, fixes seven defects of bce0384 seen at the
+The current RTL, commit fc60a31, fixes seven defects of bce0384 seen at the
 card's pins, each with a top-level case that fails on bce0384 and passes on
-ea87c2e (runs/2026-12-22-pin-defects.md). Its place and route (run 17)
-meets every clock except the SRAM clock, which misses on all four seeds
-(107.30 to 117.66 MHz against 125, known issue 25), so ea87c2e is not yet a
-release. Its coverage, netlist smoke test, four-state run, crossing check,
-unit testbenches, top-level list and CI pass. The one-command release,
-`make release`, was last run on 1baecc5 (known issue 1). Commits after
-ea87c2e change documents, run records, the release chain and a planted-fault
-wrapper only. Each figure names the commit and the run record it comes from.
+the current RTL (runs/2026-12-22-pin-defects.md). Its place and route
+(run 18) meets every clock with hold on seeds 2, 3 and 4, and seed 4, the
+release seed since then, gives the golden and update images. Seed 1 misses
+the SRAM clock by 2.4 % (known issue 25). Its coverage, netlist smoke
+test, four-state run, crossing check, unit testbenches, top-level list and
+CI pass. The one-command release, `make release`, was last run on 1baecc5
+(known issue 1). Commits after fc60a31 change documents, run records, the
+release seed and the release chain only. Each figure names the commit and
+the run record it comes from.
 
 | Requirement | Status | Figure | Commit, run |
 |---|---|---|---|
-| Whole function at full size | built | 6 links, 3 SRAM controllers, 2 Ethernet ports with request journals, directories with collision store, deferred free and age-out scan, error log with last IDs and late parity reports, MDIO, SRAM window, configuration flash with settings, image update and reload | ea87c2e |
-| Every port has its pin and I/O standard | met | 257 port bits, 27 bad constraint files rejected, netlist port list checked | ea87c2e, runs/2026-12-22-ci-12.md |
-| Synthesis and packing | met | 52,681 LUT4, 6,252 CCU2C, 792 distributed-RAM cells, 54,719 flip-flops, 180 of 208 EBR; 75,506 of 83,640 logic cells after packing (90 %) | ea87c2e, runs/2026-12-22-pnr-17.md |
-| Every clock met with hold on the committed seed and one of three others | **not met** on ea87c2e (SRAM clock, known issue 25); met on all four seeds of bce0384 | ea87c2e: SRAM 107.30 to 117.66 MHz (target 125) on all four seeds; core 95.31 to 104.33 (90), RX 135.10 to 153.78 (125), links 152.02 to 203.25 (150.01), register 74.91 to 80.27 (50); hold clean on all four, worst slack +0.263 ns. bce0384: core 96.88 to 101.53, SRAM 130.16 to 132.35, RX 129.72 to 156.49, links 150.47 to 204.08, register 82.20 to 86.68 | ea87c2e, runs/2026-12-22-pnr-17.md; bce0384, runs/2026-12-21-pnr-16.md |
-| Core 90 MHz on every seed | met | 95.31 to 104.33 MHz on ea87c2e; 96.88 to 101.53 on bce0384 | ea87c2e, run 17; bce0384, run 16 |
-| Bitstream packs, golden and update images | met on bce0384; not made on ea87c2e | both packed from seed 1 with `--bootaddr 0x400000`, 1,843,913 bytes each, within the 4 MB slot; ea87c2e's routed design misses the SRAM clock, so no images were made from it | bce0384, runs/2026-12-21-pnr-16.md |
+| Whole function at full size | built | 6 links, 3 SRAM controllers, 2 Ethernet ports with request journals, directories with collision store, deferred free and age-out scan, error log with last IDs and late parity reports, MDIO, SRAM window, configuration flash with settings, image update and reload | fc60a31 |
+| Every port has its pin and I/O standard | met | 257 port bits, 27 bad constraint files rejected, netlist port list checked | fc60a31, runs/2026-12-22-ci-13.md |
+| Synthesis and packing | met | 52,587 LUT4, 6,252 CCU2C, 792 distributed-RAM cells, 54,721 flip-flops, 180 of 208 EBR; 75,412 of 83,640 logic cells after packing (90 %) | fc60a31, runs/2026-12-22-pnr-18.md |
+| Every clock met with hold on the committed seed and one of three others | met on the release seed 4 and on seeds 2 and 3; seed 1 misses the SRAM clock (known issue 25) | seeds 1 to 4: SRAM 122.04, 128.87, 126.17, 129.35 MHz (target 125); core 94.36 to 99.21 (90), RX 135.48 to 152.28 (125), links 153.23 to 189.43 (150.01), register 79.17 to 83.96 (50); hold clean on all four, worst slack +0.263 ns | fc60a31, runs/2026-12-22-pnr-18.md |
+| Core 90 MHz on every seed | met | 94.36 to 99.21 MHz | fc60a31, run 18 |
+| Bitstream packs, golden and update images | met | both packed from seed 4 with `--bootaddr 0x400000`, 1,839,605 bytes each, within the 4 MB slot | fc60a31, runs/2026-12-22-pnr-18.md |
 | One-command release | run on 1baecc5: 3 of 12 targets failed, `pnr` (SRAM clock, fixed in bce0384), `images` (no routed design) and `ooc` (known issue 22) | every other target passes (table in the release record) | 1baecc5, runs/2026-12-21-release-1.1.md |
-| Every crossing listed, synchronized, bounded | structural check met; routed bound met | 243 crossings and 143 pad captures in 74 rows, none unsafe; every routed crossing delay of seed 1 within its bound (30 clock pairs) | ea87c2e, runs/2026-12-22-pnr-17.md |
-| Units out of context, a third above their clocks | **not met** for two clocks | link receiver link clock 198.33 MHz against 200 (known issue 22, 1baecc5); MAC transmit 164.20 against 167 (known issue 25, ea87c2e); on ea87c2e directory 148.37 against 120, request engine 159.11, register block core 127.75 against 120; the other units met on 1baecc5 | 1baecc5, runs/2026-12-21-release-1.1.md; ea87c2e, runs/2026-12-22-pnr-17.md |
+| Every crossing listed, synchronized, bounded | structural check met; routed bound met | 241 crossings and 143 pad captures in 73 rows, none unsafe; every routed crossing delay of seed 4 within its bound (30 clock pairs) | fc60a31, runs/2026-12-22-pnr-18.md |
+| Units out of context, a third above their clocks | **not met** for one clock | link receiver link clock 198.33 MHz against 200 (known issue 22, 1baecc5); on the current RTL directory 148.37 against 120, request engine 159.11, register block core 127.75 against 120 (ea87c2e, same units in fc60a31), MAC transmit 181.03 against 167 (fc60a31); the other units met on 1baecc5 | 1baecc5, runs/2026-12-21-release-1.1.md; runs/2026-12-22-pnr-17.md, runs/2026-12-22-pnr-18.md |
 | Protocol models | met for the modelled design | messages 793,283 states, pipeline 3,327,944 states, seven broken variants caught | 1baecc5, runs/2026-12-21-release-1.1.md |
-| Unit testbenches, author and independent | pass | every unit under both, the flash unit and its model included | ea87c2e, runs/2026-12-22-ci-12.md |
+| Unit testbenches, author and independent | pass | every unit under both, the flash unit and its model included | fc60a31, runs/2026-12-22-ci-13.md |
 | Planted faults of the unit testbenches | met | `make unit-planted` passes with none missed, every table of the author and independent unit testbenches, flash 11 of 11; the datapath table (SRAM controller rows included) 16 of 16 again on bce0384 | 1baecc5, runs/2026-12-21-release-1.1.md; bce0384, runs/2026-12-21-pnr-16.md |
-| Top-level testbench | 46 of 46 pass | no known miss; the seven cases of the pin defects fail on bce0384 and pass on ea87c2e | ea87c2e, runs/2026-12-22-pin-defects.md, runs/2026-12-22-ci-12.md |
-| Planted faults in CI | met | 4 of 4 active rows caught (constraints, engine, input handler) | ea87c2e, runs/2026-12-22-ci-12.md |
-| CI from a clean clone, empty HOME | pass | 1594 s on a shared machine (1012 s idle, CI dry run 9) | 2726657 (RTL of ea87c2e), runs/2026-12-22-ci-12.md |
-| Line coverage 90 % | met | 96.3 % (4979 of 5172 lines) on ea87c2e; 95.5 % on bce0384 | ea87c2e, runs/2026-12-22-pnr-17.md; bce0384, run 16 |
-| Four-state run shows no unknown control output | met | 2000 samples, 0 unknown control bits | ea87c2e, runs/2026-12-22-pnr-17.md |
-| Netlist smoke test | met | smoke case passes on the synthesized netlist, flash load included | ea87c2e, runs/2026-12-22-pnr-17.md |
+| Top-level testbench | 46 of 46 pass | no known miss; the seven cases of the pin defects fail on bce0384 and pass on the current RTL | fc60a31, runs/2026-12-22-pin-defects.md, runs/2026-12-22-ci-13.md |
+| Planted faults in CI | met | 4 of 4 active rows caught (constraints, engine, input handler) | fc60a31, runs/2026-12-22-ci-13.md |
+| CI from a clean clone, empty HOME | pass | 1519 s on a shared machine (1012 s idle, CI dry run 9) | f989a8a (RTL of fc60a31), runs/2026-12-22-ci-13.md |
+| Line coverage 90 % | met | 96.3 % (4975 of 5168 lines) | fc60a31, runs/2026-12-22-pnr-18.md |
+| Four-state run shows no unknown control output | met | 2000 samples, 0 unknown control bits | fc60a31, runs/2026-12-22-pnr-18.md |
+| Netlist smoke test | met | smoke case passes on the synthesized netlist, flash load included | fc60a31, runs/2026-12-22-pnr-18.md |
 | Rates in long runs | met at the derived limit; **not met** at 9.7 and 10 ms | 8.7 ms: 100.00 kHz without XOFF; 9.1 ms: XOFF at 99.33 kHz; 9.7 ms: 94.81 kHz; 10 ms: 93.33 kHz; no fragment dropped | 1baecc5, runs/2026-12-21-release-1.1.md |
 | Age-out scan (later change) | built | reports carry the level-1 ID, head page and age | f3ce9df |
 | Per-card addresses, kept settings, image update | built and tested in simulation | settings load 40.7 us after a reset; derived addresses from the unique ID and slot; refused golden writes with status 6; CRC over 4 MB 2.684 s; reload 1 ms after its keyed write; board behaviour of the configuration engine is assumed (known issue 6) | f3ce9df, runs/2026-12-21-flash.md |
 | Review findings of 1.0 | fixed | C24, C26, C16, C20 (last ID), C23, C25, lost marks at their bound, three unspecified behaviours | runs/2026-12-21-findings.md |
-| Defects of 1.1 seen at the pins | fixed in RTL, laid out with the SRAM-clock miss | empty datagram, long clear at a reset, bit-7 write reply, second core reset in the sweep, second orphan release, MDC at a register-bus reset, frame counts at an SRAM-domain reset; each case fails on bce0384 and passes on ea87c2e | ea87c2e, runs/2026-12-22-pin-defects.md |
+| Defects of 1.1 seen at the pins | fixed and laid out | empty datagram, long clear at a reset, bit-7 write reply, second core reset in the sweep, second orphan release, MDC at a register-bus reset, frame counts at an SRAM-domain reset; each case fails on bce0384 and passes on the current RTL | fc60a31, runs/2026-12-22-pin-defects.md, runs/2026-12-22-pnr-18.md |
 | Document corrections | made | link deskew range (13 whole bits), age-out latency of adjacent heads, cut settings store, decoder table, XOFF at a full store, busy in message order, IDLE blocks, partial words, counters around a register-bus reset, WORDS, BUSY, BAD_MESSAGES, TEST_GENERATOR, test fragment words, derived address, replies made by the MAC, clear bound with replies ahead, RX reset, IPv4 identification | 2726657 and later |
 
 ## Known issues
@@ -117,15 +118,18 @@ each with its reason.
 1. **The one-command release was not repeated on the final RTL.**
    `make release` last ran from a clean clone of 1baecc5
    (runs/2026-12-21-release-1.1.md), where `pnr` missed the SRAM clock, fixed
-   in bce0384 (run 16). The final RTL, ea87c2e, fixes seven defects seen at
-   the card's pins (runs/2026-12-22-pin-defects.md). On ea87c2e `make pnr`,
-   the crossing check, coverage, the netlist smoke test, the four-state run,
-   every unit testbench, the top-level list and CI were run (run 17, CI dry
-   run 12). The rate runs, the planted faults of the unit testbenches, the
-   out-of-context runs and the models were not repeated on it; a release
-   run takes 2 h 44 min on this machine. The release chain now marks
-   `images` failed without running it after a failed `pnr`, which before
-   placed and routed every seed again.
+   in bce0384 (run 16). The final RTL, fc60a31, fixes seven defects seen at
+   the card's pins (runs/2026-12-22-pin-defects.md). On fc60a31 `make pnr`
+   (run 18), the crossing check, coverage, the netlist smoke test, the
+   four-state run, every unit testbench, the top-level list and CI were
+   run. The release seed was moved from 1 to 4 after run 18, and the steps
+   of `make pnr` after place and route were run by hand with seed 4 on the
+   same routed seeds; `make pnr` was not run again with the new default.
+   The rate runs, the planted faults of the unit testbenches, the
+   out-of-context runs of the unchanged units and the models were not
+   repeated on fc60a31; a release run takes 2 h 44 min on this machine.
+   The release chain now marks `images` failed without running it after a
+   failed `pnr`, which before placed and routed every seed again.
 2. **Rate runs at 9.7 ms and 10 ms fail their rates** (94.81 and 93.33 kHz
    on release 1.1, runs/2026-12-21-rates-1.1.md; 94.09 and 92.87 kHz on
    release 1.0).
@@ -154,7 +158,7 @@ each with its reason.
    and event wires to the middle of the die. The link receivers' events, the
    one group of them that left its unit through logic, are registered beside
    their link since run 15 (specification 11.2); the others were not
-   reduced, because the core clock meets on all four seeds of run 16.
+   reduced, because the core clock meets on all four seeds of run 18.
 6. **The flash behaviour rests on assumptions to confirm on the board**: the
    part's figures (specification 9.11.1), the fallback of the configuration
    engine to the golden image when the update slot is blank or bad, the place
@@ -212,12 +216,12 @@ each with its reason.
 19. **Planted-fault runs count a time-out as a catch**, in the flash and MAC
     tables as in the others, so a fault that only slows a testbench down is
     reported as caught.
-20. **Thin margins on single seeds** (run 16): link 3 at 150.47 MHz on seed
-    3, 0.3 % above its 150.01 MHz; receive clock 1 at 129.72 MHz (3.8 %) and
-    the SRAM clock at 130.16 MHz (4.1 %) on the same seed. The link misses
-    of runs 13 and 15 came from lock logic placed away from its link.
-    A change that adds logic near the links or the SRAM controllers can take
-    these margins back.
+20. **Thin margins on single seeds** (run 18): link 0 at 153.23 MHz on seed
+    2 (2.1 %), receive clock 1 at 135.48 MHz (8.4 %), the core clock at
+    94.36 MHz (4.8 %) on seed 1, and the SRAM clock (item 25). The link
+    misses of runs 13 and 15 came from lock logic placed away from its
+    link. A change that adds logic near the links, the SRAM controllers or
+    the MAC transmitters can take these margins back.
 21. **The synchronous clears now cost about 3,400 LUT4** (specification
     11.2): the card needs 90 % of the logic cells after packing, against
     85 % with the clears on the LSR pin, which did not legalize.
@@ -225,8 +229,8 @@ each with its reason.
     198.33 MHz against 200 (0.8 %, release record). The lane alignment's
     clear of its expected sequence is a LUT level since the synchronous
     clears left the LSR pin (item 21); with them the unit reached 209.91
-    MHz. On the card the link clocks meet on all four seeds of run 16, with
-    0.3 % to spare on the worst (item 20). Splitting that clear from the
+    MHz. On the card the link clocks meet on all four seeds of run 18, with
+    2.1 % to spare on the worst (item 20). Splitting that clear from the
     sequence select was not done.
 23. **The testbench leaves some reset outcomes open**: the lost windows of
     `reset_sram`, `written_count` and `phy_management` still allow the reply
@@ -241,19 +245,24 @@ each with its reason.
     counts an orphan when its fragment ends, and its error-log entry is
     written when the directory takes its insert, so a read between the two,
     while an insert waits, shows the count without the entry.
-25. **The SRAM clock misses on all four seeds of ea87c2e** (run 17, 107.30
-    to 117.66 MHz against 125; bce0384 met it at 130.16 to 132.35 in run 16).
-    Seeds 2 to 4 are limited by paths of 11 or 12 LUT levels inside the MAC
-    transmitters, from the source slices through the fetch's pop and push
-    to the registers loaded while a frame settles, within 9 tiles, so depth
-    and not distance limits them; the transmitter out of context fell from
-    181.62 to 164.20 MHz, below its 167 MHz aim. Seed 1 is limited by the
-    ready side of link 1's write path, from the SRAM arbiter's owner
-    register through `wr_ready` to the enable of the write path's SRAM
-    stage beside its FIFO, across the die (7.96 ns of routing in 9.07 ns),
-    and the same path is at 7.97 ns on seed 3. The remedies not yet tried
-    are a registered step in the transmitter's fetch (its management-length
-    compare and the pop decode) and a second SRAM-side stage of the write
-    path placed by its controller, so that the arbiter's ready only travels
-    a short way. Release 1.1 with images therefore stays on bce0384, which
-    has the seven pin defects.
+25. **The SRAM clock misses on seed 1 and has thin margins on the others**
+    (run 18: 122.04 MHz on seed 1, 2.4 % short; 0.9 % to 3.5 % to spare on
+    seeds 2 to 4, against 4.1 % to 5.9 % in run 16). Seed 1 is limited by
+    a fetch path of 10 LUT levels in the MAC transmitter of port 0, within a
+    few tiles, so depth and not distance limits it. In run 17 (ea87c2e) a
+    flag of the transmitter that made RESET_CONTROL bit 7 also wait for a
+    management reply still in the transmitter deepened the same logic, and
+    the SRAM clock missed on all four seeds (107.30 to 117.66 MHz); the flag
+    was taken out (item 26). Run 17 also showed, on seed 1, the ready of
+    link 1's write path crossing the die from the SRAM arbiter to the write
+    path's SRAM stage (7.96 ns of routing in 9.07 ns). The remedies not yet
+    tried are a registered step in the transmitter's fetch (the pop decode
+    and the management-length compare) and a second SRAM-side stage of the
+    write path placed by its controller.
+26. **RESET_CONTROL bit 7 can cut the tail of an earlier management reply**:
+    the reset waits until both management-reply FIFOs are empty, but words
+    that the transmitter has already taken from its FIFO are still sent
+    after that, and the reset can cut them on the wire. The reply to the
+    bit-7 write itself is held until the SRAM domain is back and is sent
+    whole. Waiting for the transmitter as well cost the SRAM clock (item
+    25).

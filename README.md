@@ -79,8 +79,8 @@ release seed since then, gives the golden and update images. Seed 1 misses
 the SRAM clock by 2.4 % (known issue 25). Its coverage, netlist smoke
 test, four-state run, crossing check, unit testbenches, top-level list and
 CI pass. The one-command release, `make release`, was last run on 1baecc5
-(known issue 1). Commits after fc60a31 change documents, run records, the
-release seed and the release chain only. Each figure names the commit and
+(known issue 1). Commits after fc60a31 change documents, run records and the
+release seed only. Each figure names the commit and
 the run record it comes from.
 
 | Requirement | Status | Figure | Commit, run |

@@ -174,13 +174,12 @@ RESET_CONTROL     A write with any of bits 9:0 set requests those domains and
                   requested since the timer last ran out is held until it
                   runs out again. Bit 10 is taken when the server is idle
                   after its reply and then restarts the same timer. Bit 7
-                  is taken once the management-reply FIFOs of both ports
-                  are empty, and the reply of its message is held until
-                  both FIFOs have closed in the reset, so that reply waits
-                  in its FIFO and leaves once the SRAM domain is back. The
-                  last words of an earlier reply that the transmitter has
-                  already taken from its FIFO can still be cut.
-                  Reads return 0.
+                  is taken 64 cycles (1.28 us) after the management-reply
+                  FIFOs of both ports have read empty, when every earlier
+                  reply has left the pins (section 9.6). The reply of its
+                  message is held until both FIFOs have closed in the
+                  reset, so that reply waits in its FIFO and leaves once
+                  the SRAM domain is back. Reads return 0.
 STATUS            Lock and in-reset bits pass two synchronizer stages. There
                   is no in-reset bit for the register bus, which cannot
                   answer a read while it is in reset.
@@ -294,6 +293,22 @@ The card top feeds ``reset_request[10]`` into the ``reset_sync`` of
 request rises until three cycles after it falls, 67 register cycles
 (1.34 us) in all. The hold ends with the request, while the server is still
 in reset.
+
+Bit 7 is not requested at the write either, because the SRAM-domain reset
+clears the MAC transmitters and the management-reply FIFOs. The write arms a
+flag that keeps every new reply out of the FIFOs, and the request starts once
+both FIFOs have read empty from their write sides for 64 register cycles
+(1.28 us). The wait covers what a transmitter still sends of a reply that
+has left its FIFO. The MAC starts a management frame only when the whole
+reply is in its FIFO, and before the start at most seven words are out of
+the FIFO's count: the four descriptor words, two in the transmitter's input
+slice and one in the FIFO's output register. No reply is shorter than nine
+words, so a FIFO reads empty only after its frame has started. From then on
+at most ten words are outside the framer, and the rest of the frame is at
+most the 8 preamble bytes, the 42 header bytes, 40 payload bytes and the
+FCS, 94 bytes. With the three register stages to the pins this is 97
+transmit cycles, 0.78 us at 125 MHz, and the wait leaves 0.50 us to spare
+before the request even reaches the SRAM domain.
 
 The core-domain configuration (test generator and age limit) and the port
 addresses in the MACs are copied by ``config_bridge``, a toggle handshake that

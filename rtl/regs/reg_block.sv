@@ -107,6 +107,10 @@ module reg_block #(
 
   localparam logic [31:0] CARD_ID_VALUE    = 32'h524F_4236;
   localparam int          RESET_HOLD       = 64;
+  // Register cycles between empty management-reply FIFOs and bit 7, longer
+  // than the transmitter can still be sending a reply that has left its
+  // FIFO (registers specification, RESET_CONTROL)
+  localparam int          REPLY_TAIL_WAIT  = 64;
   localparam int          LINK_COUNTERS    = 15;
   localparam int          PORT_COUNTERS    = 7;
   localparam int          CORE_COUNTERS    = LINKS*LINK_COUNTERS + PORTS*PORT_COUNTERS;
@@ -242,6 +246,8 @@ module reg_block #(
   logic              sram_reset_start;
   logic              reply_wait;
   logic [1:0]        reply_closed;
+  logic              replies_drained;
+  logic [6:0]        tail_timer;
   logic [10:0]       reset_bits;
   logic [6:0]        reset_timer;
   logic [9:0]        in_reset_sync;
@@ -403,11 +409,15 @@ module reg_block #(
   assign register_reset_start = register_reset_armed && server_idle;
   assign server_hold          = register_reset_armed || reset_mask[10] || !settings_ready;
 
-  // An SRAM-domain reset empties the management-reply FIFOs of both ports.
-  // Bit 7 therefore waits until both have sent what they hold, and the reply
-  // of its own message is held until both FIFOs have closed, so it waits in
-  // its FIFO and leaves once the SRAM domain is back.
-  assign sram_reset_start = sram_reset_armed && &(mgmt_reply_drained | mgmt_reply_in_reset);
+  // An SRAM-domain reset empties the management-reply FIFOs of both ports
+  // and clears their transmitters. Bit 7 therefore waits until both FIFOs
+  // read empty and then for REPLY_TAIL_WAIT cycles more, in which the
+  // transmitters send the words they have already taken. No reply enters a
+  // FIFO while bit 7 is armed, and the reply of its own message is held
+  // until both FIFOs have closed, so it waits in its FIFO and leaves once
+  // the SRAM domain is back.
+  assign replies_drained  = &(mgmt_reply_drained | mgmt_reply_in_reset);
+  assign sram_reset_start = sram_reset_armed && tail_timer == 7'(REPLY_TAIL_WAIT);
   assign reply_hold       = sram_reset_armed || reply_wait;
   assign mgmt_reply_valid = server_reply_valid & ~{2{reply_hold}};
 
@@ -427,12 +437,16 @@ module reg_block #(
       sram_reset_armed     <= 1'b0;
       reply_wait           <= 1'b0;
       reply_closed         <= '0;
+      tail_timer           <= '0;
     end else begin
       if (register_reset_start)                register_reset_armed <= 1'b0;
       else if (reset_write && access_data[10]) register_reset_armed <= 1'b1;
 
       if (sram_reset_start)                    sram_reset_armed <= 1'b0;
       else if (reset_write && access_data[7])  sram_reset_armed <= 1'b1;
+
+      if (!sram_reset_armed || !replies_drained || sram_reset_start) tail_timer <= '0;
+      else                                                          tail_timer <= tail_timer + 1'b1;
 
       if (sram_reset_start) begin
         reply_wait   <= 1'b1;

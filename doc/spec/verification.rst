@@ -316,6 +316,13 @@ clear_lost_reply             Clear of nine IDs open at an SRAM-domain reset,
                              its status-4 reply at the sender's addresses
 reset_write_reply            Write of RESET_CONTROL bit 7 on each port,
                              answered with count 1 once the SRAM domain is back
+reset_reply_tail             Write of RESET_CONTROL bit 7 behind a read of 64
+                             registers on the same port and 2 us after it on
+                             the other port, and behind the shortest replies
+                             (one write, one read, count 0) on the same port
+                             and 0.1 to 1.1 us later on the other. Every earlier
+                             reply whole with a good FCS at the pins, then the
+                             bit-7 reply with count 1 after the release
 core_reset_twice             Second core reset 9 us after the first, in the
                              sweep, gets back to back on port 0, one at the
                              pins 50 ns before the second write, every get

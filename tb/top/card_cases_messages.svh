@@ -218,6 +218,208 @@
     endtask
 
     // ==========================================================================
+    // Reply tails at an SRAM-domain reset
+    // ==========================================================================
+    typedef enum int {
+      TAIL_READ_BLOCK,   // 64 port registers, the longest management reply
+      TAIL_WRITE,        // PHY_CONTROL = 0, count 1
+      TAIL_READ_ONE,     // CARD_ID
+      TAIL_BAD           // count 0, header-only status-2 reply
+    } tail_kind_e;
+
+    localparam int PORT_BLOCK_USED = 'h13;
+
+    int      tail_steps;
+    realtime tail_least_margin;
+    string   tail_least_step;
+
+    function string tail_name(tail_kind_e kind);
+      case (kind)
+        TAIL_READ_BLOCK: return "read of 64 registers";
+        TAIL_WRITE:      return "write of PHY_CONTROL";
+        TAIL_READ_ONE:   return "read of CARD_ID";
+        default:         return "register message of count 0";
+      endcase
+    endfunction
+
+    // A count of 0 is posted as a read, so that it goes to the management
+    // port, and then expected as a bad message.
+    function message tail_message(tail_kind_e kind, int port);
+      logic [15:0] block[$];
+      message      item;
+      case (kind)
+        TAIL_READ_BLOCK: begin
+          for (int i = 0; i < 64; i++) block.push_back(REG_PORT_BASE + 16'(i));
+          item = register_access(port, 0, block);
+        end
+        TAIL_WRITE:    item = register_write(port, REG_PHY_CONTROL, 32'h0);
+        TAIL_READ_ONE: begin
+          block.push_back(REG_CARD_ID);
+          item = register_access(port, 0, block);
+        end
+        default: begin
+          item = new_message(port, MSG_REG_READ, 8'h00, SRV_REG_READ);
+          item.words.push_back(32'h0);
+          post(item);
+          item.kind = MSG_BAD;
+        end
+      endcase
+      return item;
+    endfunction
+
+    function void check_tail_reply(tail_kind_e kind, message item, string step);
+      string expected;
+      bit    good;
+      case (kind)
+        TAIL_READ_BLOCK: begin
+          expected = "status 0, count 64 and 64 values, 0xDEADBEEF at offsets 0x13 to 0x1F of each port block";
+          good = item.status == ST_DONE && item.reply.size() == 65 && item.reply[0] == 64;
+          for (int i = 1; good && i < item.reply.size(); i++)
+            if (((i - 1) % 32 >= PORT_BLOCK_USED) != (item.reply[i] == 32'hDEAD_BEEF)) good = 0;
+        end
+        TAIL_WRITE: begin
+          expected = "status 0 and count 1";
+          good = item.status == ST_DONE && item.reply.size() == 1 && item.reply[0] == 1;
+        end
+        TAIL_READ_ONE: begin
+          expected = $sformatf("status 0, count 1 and %08h", CARD_ID);
+          good = item.status == ST_DONE && item.reply.size() == 2 && item.reply[0] == 1 && item.reply[1] == CARD_ID;
+        end
+        default: begin
+          expected = "header-only status 2";
+          good = item.status == ST_BAD && item.reply.size() == 0;
+        end
+      endcase
+      if (!item.answered) begin
+        flag($sformatf("port %0d tag %08h: %s, no reply, %s expected ahead of the bit-7 reply (interface document, sections 5.7 and 7)",
+                       item.port, item.tag, step, expected));
+        item.may_be_lost = 1;
+      end else if (!good) begin
+        flag($sformatf("port %0d tag %08h: %s, reply of status %0d and %0d words (first %08h), %s expected (interface document, section 5.7)",
+                       item.port, item.tag, step, item.status, item.reply.size(),
+                       item.reply.size() > 0 ? item.reply[0] : 32'h0, expected));
+      end
+    endfunction
+
+    // One message on first_port, then RESET_CONTROL = 0x80 on reset_port after
+    // delay. Both replies must arrive whole, the bit-7 reply after the release.
+    task reply_tail_step(tail_kind_e kind, int first_port, int reset_port, realtime delay);
+      message        first;
+      message        reset_item;
+      logic [31:0]   status;
+      int            frames [PORTS];
+      int            whole [PORTS];
+      int            phy_before [PORTS];
+      int            resets_before = job_resets.size();
+      realtime       start = $realtime;
+      reset_window_t sram_reset;
+      string         step;
+
+      if (delay > 0)
+        step = $sformatf("%s on port %0d, RESET_CONTROL = 0x80 on port %0d %0.0f ns later", tail_name(kind),
+                         first_port, reset_port, delay / 1ns);
+      else
+        step = $sformatf("%s on port %0d, RESET_CONTROL = 0x80 right behind it on port %0d", tail_name(kind),
+                         first_port, reset_port);
+      for (int p = 0; p < PORTS; p++) begin
+        frames[p] = pin_frames[p];
+        whole[p] = pin_whole[p];
+        phy_before[p] = phy_errors[p];
+      end
+
+      first = tail_message(kind, first_port);
+      if (delay > 0) #(delay);
+      reset_item = register_write(reset_port, REG_RESET_CONTROL, 32'h80);
+      while (!reset_item.answered && $realtime - start < 100us) #(200ns);
+      while (!first.answered && $realtime - start < 100us && (!reset_item.answered || $realtime < reset_item.t_reply + 5us))
+        #(200ns);
+
+      status = 32'hFFFF_FFFF;
+      while (status[16 + RESET_SRAM] && $realtime - start < 200us) read_register(reset_port, REG_STATUS, status);
+      if (status[16 + RESET_SRAM])
+        flag($sformatf("%s: SRAM domain still in reset %0.0f us later, STATUS %08h", step, ($realtime - start) / 1us, status));
+      #(1us);
+      tail_steps++;
+
+      // replies
+      check_tail_reply(kind, first, step);
+      if (!reset_item.answered) begin
+        flag($sformatf("port %0d tag %08h: %s, the bit-7 write has no reply %0.0f us later, count 1 expected once the SRAM domain is back (interface document, sections 5.7 and 7)",
+                       reset_port, reset_item.tag, step, ($realtime - start) / 1us));
+        reset_item.may_be_lost = 1;
+      end else if (reset_item.status != ST_DONE || reset_item.reply.size() != 1 || reset_item.reply[0] != 1) begin
+        flag($sformatf("port %0d tag %08h: %s, bit-7 write answered with status %0d and %0d words, status 0 and count 1 expected (interface document, section 5.7)",
+                       reset_port, reset_item.tag, step, reset_item.status, reset_item.reply.size()));
+      end
+      if (first.answered && reset_item.answered && first.t_reply > reset_item.t_reply)
+        flag($sformatf("port %0d tag %08h: %s, reply %0.0f ns after the reply of the bit-7 write %08h, ahead of it expected (interface document, section 7)",
+                       first_port, first.tag, step, (first.t_reply - reset_item.t_reply) / 1ns, reset_item.tag));
+
+      // the reset itself, and its distance from the end of the earlier reply
+      if (job_resets.size() <= resets_before) begin
+        flag($sformatf("%s: no SRAM-domain reset seen at the probe", step));
+      end else begin
+        sram_reset = job_resets[resets_before];
+        if (reset_item.answered && reset_item.t_reply < sram_reset.released)
+          flag($sformatf("port %0d tag %08h: %s, bit-7 reply at %0.3f us, before the SRAM domain left its reset at %0.3f us (registers specification, section 9.4)",
+                         reset_port, reset_item.tag, step, reset_item.t_reply / 1us, sram_reset.released / 1us));
+        if (first.answered && sram_reset.asserted - first.t_reply < tail_least_margin) begin
+          tail_least_margin = sram_reset.asserted - first.t_reply;
+          tail_least_step = step;
+        end
+        if (verbose)
+          $display("%t reply_tail: %s, reply ends %0.0f ns before the reset, which lasts %0.0f ns",
+                   $realtime, step, (sram_reset.asserted - first.t_reply) / 1ns,
+                   (sram_reset.released - sram_reset.asserted) / 1ns);
+      end
+
+      // frames at the transmit pins and at the host PHY
+      for (int p = 0; p < PORTS; p++) begin
+        int sent = pin_frames[p] - frames[p];
+        int cut = sent - (pin_whole[p] - whole[p]);
+        if (cut > 0)
+          flag($sformatf("port %0d: %s, %0d of %0d frames at the transmit pins cut short or with a bad FCS (interface document, sections 5.7 and 7)",
+                         p, step, cut, sent));
+        if (phy_errors[p] != phy_before[p])
+          flag($sformatf("port %0d: %s, host PHY reported %0d frame errors, none expected (interface document, section 5.1)",
+                         p, step, phy_errors[p] - phy_before[p]));
+      end
+    endtask
+
+    // frame_cut_allowed stays clear on both ports, so the host PHY flags any
+    // cut frame. The bit-7 write on the other port follows a short reply by
+    // 0.1 to 1.1 us in steps of 100 ns. The bench thread is not seeded by
+    // +seed, so the phase of the steps is taken from the plusarg itself.
+    task case_reset_reply_tail();
+      tail_kind_e short_kinds[$] = '{TAIL_WRITE, TAIL_READ_ONE, TAIL_BAD};
+      int         seed;
+      realtime    phase;
+
+      if (!$value$plusargs("seed=%d", seed)) seed = 1;
+      phase = ((seed * 37) % 100) * 1ns;
+      tail_steps = 0;
+      tail_least_margin = 1.0e18;
+      tail_least_step = "";
+      for (int p = 0; p < PORTS; p++) frame_cut_allowed[p] = 0;
+      start_watchers();
+
+      // long read ahead of the reset write
+      for (int p = 0; p < PORTS; p++) reply_tail_step(TAIL_READ_BLOCK, p, p, 0.0);
+      for (int p = 0; p < PORTS; p++) reply_tail_step(TAIL_READ_BLOCK, p, 1 - p, 2us);
+
+      // shortest replies, same port and other port
+      foreach (short_kinds[k])
+        for (int p = 0; p < PORTS; p++) begin
+          reply_tail_step(short_kinds[k], p, p, 0.0);
+          for (int i = 1; i <= 10; i++) reply_tail_step(short_kinds[k], p, 1 - p, i * 100ns + phase);
+        end
+
+      stop_watchers();
+      $display("%t reply_tail: %0d steps, shortest time from the end of a reply at the pins to the SRAM-domain reset %0.0f ns (%s)",
+               $realtime, tail_steps, tail_least_margin / 1ns, tail_least_step);
+    endtask
+
+    // ==========================================================================
     // Case selection
     // ==========================================================================
     task run_message_case(string name, output bit known);
@@ -226,6 +428,7 @@
         "empty_datagram":    case_empty_datagram();
         "clear_lost_reply":  case_clear_lost_reply();
         "reset_write_reply": case_reset_write_reply();
+        "reset_reply_tail":  case_reset_reply_tail();
         default: known = 0;
       endcase
     endtask

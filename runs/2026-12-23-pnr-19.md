@@ -24,11 +24,11 @@ Every seed meets every clock. Hold is clean on all four (121,076 checks
 each from the SDF, worst slack +0.263 ns), and every routed crossing delay
 of seed 4 is within its bound (30 clock pairs).
 
-Against run 18 the SRAM clock gains 2.7 % to 7.7 % on every seed, seed 1
-included (122.04 to 131.42 MHz). The register block's change is small and
-far from the SRAM clock's paths, so the gain comes from a different
-placement of the same logic, not from the change itself. Seed to seed
-spread stays the limit of the SRAM clock. Its worst paths are now the stop
+Against run 18 the SRAM clock gains 2.1 % to 7.7 % on seeds 1 to 3 (seed
+1 from 122.04 to 131.42 MHz) and loses 1.0 % on seed 4 (129.35 to 128.07
+MHz). The register block's change adds no SRAM-clock logic, so the change
+comes from a different placement of the same logic, and the spread between
+seeds stays the limit of the SRAM clock. Its worst paths are now the stop
 flags of FIFO reset bridges feeding the write path's SRAM stage and a reply
 FIFO's empty flag (seeds 1 and 4, 6.1 ns of routing in about 7.7 ns), the
 SRAM controller arbiter (seed 2) and reply assembler 0's late-parity report

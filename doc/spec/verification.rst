@@ -688,7 +688,10 @@ same list under ``coverage`` gave the same results. The list of release 1.1,
 (runs/2026-12-21-ci-9.md), again with no known miss. Three runs of seven
 cases on the defects seen at the card's pins (``messages``, ``reset_pairs``
 and ``reset_counts``) were added after it, and the list of 46 cases in 19
-runs passed whole on commit ea87c2e (runs/2026-12-22-pin-defects.md).
+runs passed whole on commit ea87c2e (runs/2026-12-22-pin-defects.md). The
+run ``reply_tail`` of ``reset_reply_tail`` followed, and the list of 47
+cases in 20 runs passed whole in the release run of commit f97bc87
+(runs/2026-12-23-release.md).
 
 =========== ============================================ =====================
 Run         Cases                                        Result

@@ -35,7 +35,7 @@ runs, in order of the Makefile:
 | `docs` | parses the documents with their included sections, and two bad documents that must be rejected |
 | `tools-test` | the project's own checking scripts on good and bad inputs, the hold report, the crossing check and the planted-fault row finder among them |
 | `unit` | every unit testbench, under its author's testbench and under an independent one written from the specification, and the flash model's self-check |
-| `sim` | the top-level testbench, 46 cases in 19 runs on short frames through the pin-level models and a flash model, with known misses listed in tests/cases/top/known_misses.txt |
+| `sim` | the top-level testbench, 47 cases in 20 runs on short frames through the pin-level models and a flash model, with known misses listed in tests/cases/top/known_misses.txt |
 | `synth` | yosys `synth_ecp5 -nowidelut` of the whole card |
 | `pack` | nextpnr-ecp5 pack-only run with the constraints |
 | `pins-netlist` | pin checker against the synthesized port list |
@@ -52,7 +52,7 @@ bitstream and the placement picture (`pnr`), the golden and update images
 (`images`), the netlist smoke test (`netlist-smoke`), line coverage
 (`coverage`), every unit out of context (`ooc`), the Murphi models (`model`)
 and the four-state run (`four-state`). It uses up to about 13 cores for
-about two hours, writes one log and one status a target to
+about 2 h 45 min, writes one log and one status a target to
 `build/release/`, and fails if any target fails. `build/` is a link to a
 folder under /var/cache and is not committed; every stage reruns when the
 hash of its inputs changes.
@@ -71,43 +71,45 @@ route (`make pnr` from a clean clone of bce0384, run 16) meets every clock
 on all four seeds, hold included, and `make images` packs the golden and
 update images from it.
 
-The current RTL, commit fc60a31, fixes seven defects of bce0384 seen at the
-card's pins, each with a top-level case that fails on bce0384 and passes on
-the current RTL (runs/2026-12-22-pin-defects.md). Its place and route
-(run 18) meets every clock with hold on seeds 2, 3 and 4, and seed 4, the
-release seed since then, gives the golden and update images. Seed 1 misses
-the SRAM clock by 2.4 % (known issue 25). Its coverage, netlist smoke
-test, four-state run, crossing check, unit testbenches, top-level list and
-CI pass. The one-command release, `make release`, was last run on 1baecc5
-(known issue 1). Commits after fc60a31 change documents, run records and the
-release seed only. Each figure names the commit and
-the run record it comes from.
+The current RTL, commit d27a56d, fixes eight defects of bce0384 seen at the
+card's pins, each with a top-level case that fails on the RTL before its
+fix and passes on the current one: seven fixed in fc60a31
+(runs/2026-12-22-pin-defects.md), and a RESET_CONTROL bit-7 write that cut
+the management reply ahead of it, fixed in d27a56d
+(runs/2026-12-23-reply-tail.md). `make release` was run from a clean clone
+of f97bc87, which holds the RTL of d27a56d and the top-level list with
+`reset_reply_tail` (runs/2026-12-23-release.md). Its place and route
+meets every clock with hold on all four seeds, the release seed 4
+included, and 11 of its 12 targets pass. The one that fails is `ooc`, where
+the link receiver alone misses its aim by 0.8 % (known issue 22). Commits
+after f97bc87 change run records and documents only. Each figure names the
+commit and the run record it comes from.
 
 | Requirement | Status | Figure | Commit, run |
 |---|---|---|---|
-| Whole function at full size | built | 6 links, 3 SRAM controllers, 2 Ethernet ports with request journals, directories with collision store, deferred free and age-out scan, error log with last IDs and late parity reports, MDIO, SRAM window, configuration flash with settings, image update and reload | fc60a31 |
-| Every port has its pin and I/O standard | met | 257 port bits, 27 bad constraint files rejected, netlist port list checked | fc60a31, runs/2026-12-22-ci-13.md |
-| Synthesis and packing | met | 52,587 LUT4, 6,252 CCU2C, 792 distributed-RAM cells, 54,721 flip-flops, 180 of 208 EBR; 75,412 of 83,640 logic cells after packing (90 %) | fc60a31, runs/2026-12-22-pnr-18.md |
-| Every clock met with hold on the committed seed and one of three others | met on the release seed 4 and on seeds 2 and 3; seed 1 misses the SRAM clock (known issue 25) | seeds 1 to 4: SRAM 122.04, 128.87, 126.17, 129.35 MHz (target 125); core 94.36 to 99.21 (90), RX 135.48 to 152.28 (125), links 153.23 to 189.43 (150.01), register 79.17 to 83.96 (50); hold clean on all four, worst slack +0.263 ns | fc60a31, runs/2026-12-22-pnr-18.md |
-| Core 90 MHz on every seed | met | 94.36 to 99.21 MHz | fc60a31, run 18 |
-| Bitstream packs, golden and update images | met | both packed from seed 4 with `--bootaddr 0x400000`, 1,839,605 bytes each, within the 4 MB slot | fc60a31, runs/2026-12-22-pnr-18.md |
-| One-command release | run on 1baecc5: 3 of 12 targets failed, `pnr` (SRAM clock, fixed in bce0384), `images` (no routed design) and `ooc` (known issue 22) | every other target passes (table in the release record) | 1baecc5, runs/2026-12-21-release-1.1.md |
-| Every crossing listed, synchronized, bounded | structural check met; routed bound met | 241 crossings and 143 pad captures in 73 rows, none unsafe; every routed crossing delay of seed 4 within its bound (30 clock pairs) | fc60a31, runs/2026-12-22-pnr-18.md |
-| Units out of context, a third above their clocks | **not met** for one clock | link receiver link clock 198.33 MHz against 200 (known issue 22, 1baecc5); on the current RTL directory 148.37 against 120, request engine 159.11, register block core 127.75 against 120 (ea87c2e, same units in fc60a31), MAC transmit 181.03 against 167 (fc60a31); the other units met on 1baecc5 | 1baecc5, runs/2026-12-21-release-1.1.md; runs/2026-12-22-pnr-17.md, runs/2026-12-22-pnr-18.md |
-| Protocol models | met for the modelled design | messages 793,283 states, pipeline 3,327,944 states, seven broken variants caught | 1baecc5, runs/2026-12-21-release-1.1.md |
-| Unit testbenches, author and independent | pass | every unit under both, the flash unit and its model included | fc60a31, runs/2026-12-22-ci-13.md |
-| Planted faults of the unit testbenches | met | `make unit-planted` passes with none missed, every table of the author and independent unit testbenches, flash 11 of 11; the datapath table (SRAM controller rows included) 16 of 16 again on bce0384 | 1baecc5, runs/2026-12-21-release-1.1.md; bce0384, runs/2026-12-21-pnr-16.md |
-| Top-level testbench | 46 of 46 pass | no known miss; the seven cases of the pin defects fail on bce0384 and pass on the current RTL | fc60a31, runs/2026-12-22-pin-defects.md, runs/2026-12-22-ci-13.md |
-| Planted faults in CI | met | 4 of 4 active rows caught (constraints, engine, input handler) | fc60a31, runs/2026-12-22-ci-13.md |
-| CI from a clean clone, empty HOME | pass | 1519 s on a shared machine (1012 s idle, CI dry run 9) | f989a8a (RTL of fc60a31), runs/2026-12-22-ci-13.md |
-| Line coverage 90 % | met | 96.3 % (4975 of 5168 lines) | fc60a31, runs/2026-12-22-pnr-18.md |
-| Four-state run shows no unknown control output | met | 2000 samples, 0 unknown control bits | fc60a31, runs/2026-12-22-pnr-18.md |
-| Netlist smoke test | met | smoke case passes on the synthesized netlist, flash load included | fc60a31, runs/2026-12-22-pnr-18.md |
-| Rates in long runs | met at the derived limit; **not met** at 9.7 and 10 ms | 8.7 ms: 100.00 kHz without XOFF; 9.1 ms: XOFF at 99.33 kHz; 9.7 ms: 94.81 kHz; 10 ms: 93.33 kHz; no fragment dropped | 1baecc5, runs/2026-12-21-release-1.1.md |
+| Whole function at full size | built | 6 links, 3 SRAM controllers, 2 Ethernet ports with request journals, directories with collision store, deferred free and age-out scan, error log with last IDs and late parity reports, MDIO, SRAM window, configuration flash with settings, image update and reload | d27a56d |
+| Every port has its pin and I/O standard | met | 257 port bits, 27 bad constraint files rejected, netlist port list checked | f97bc87, runs/2026-12-23-release.md |
+| Synthesis and packing | met | 52,618 LUT4, 6,257 CCU2C, 54,728 flip-flops, 180 of 208 EBR; 75,457 of 83,640 logic cells after packing (90 %) | f97bc87, runs/2026-12-23-release.md |
+| Every clock met with hold on the committed seed and one of three others | met on all four seeds, release seed 4 | seeds 1 to 4: SRAM 131.42, 131.53, 130.36, 128.07 MHz (target 125); core 95.44 to 100.23 (90), RX 133.64 to 146.01 (125), links 162.81 to 193.39 (150.01), register 79.94 to 85.16 (50); hold clean on all four, worst slack +0.263 ns | f97bc87, runs/2026-12-23-release.md (same routed results as run 19 of d27a56d) |
+| Core 90 MHz on every seed | met | 95.44 to 100.23 MHz | f97bc87, runs/2026-12-23-release.md |
+| Bitstream packs, golden and update images | met | both packed from seed 4 with `--bootaddr 0x400000`, 1,838,037 bytes each, within the 4 MB slot | f97bc87, runs/2026-12-23-release.md |
+| One-command release | run on f97bc87: 11 of 12 targets pass; `ooc` fails (known issue 22) | table in the release record | f97bc87, runs/2026-12-23-release.md |
+| Every crossing listed, synchronized, bounded | met | 241 crossings and 143 pad captures in 73 rows, none unsafe; every routed crossing delay of seed 4 within its bound (30 clock pairs) | f97bc87, runs/2026-12-23-release.md |
+| Units out of context, a third above their clocks | **not met** for one clock | link receiver link clock 198.33 MHz against 200 (known issue 22); every other unit and clock met, the register block at 143.72 (core) and 114.00 (register) against 120 and 67, the MAC transmit clock at 181.03 against 167 | f97bc87, runs/2026-12-23-release.md |
+| Protocol models | met for the modelled design | messages 793,283 states, pipeline 3,327,944 states, seven broken variants caught | f97bc87, runs/2026-12-23-release.md |
+| Unit testbenches, author and independent | pass | every unit under both, the flash unit and its model included | f97bc87, runs/2026-12-23-release.md |
+| Planted faults of the unit testbenches | met | `make unit-planted` passes, every table of the author and independent unit testbenches | f97bc87, runs/2026-12-23-release.md |
+| Top-level testbench | 47 of 47 pass | no known miss; the eight cases of the pin defects fail on the RTL before their fix and pass on the current RTL | f97bc87, runs/2026-12-23-release.md; runs/2026-12-22-pin-defects.md, runs/2026-12-23-reply-tail.md |
+| Planted faults in CI | met | 4 of 4 active rows caught (constraints, engine, input handler) | f97bc87, runs/2026-12-23-release.md |
+| CI from a clean clone, empty HOME | pass | 1212 s beside a place and route run | 245d936, runs/2026-12-23-ci-14.md |
+| Line coverage 90 % | met | 96.4 % (4986 of 5171 lines) | f97bc87, runs/2026-12-23-release.md |
+| Four-state run shows no unknown control output | met | 2000 samples, 0 unknown control bits | f97bc87, runs/2026-12-23-release.md |
+| Netlist smoke test | met | smoke case passes on the synthesized netlist, flash load included | f97bc87, runs/2026-12-23-release.md |
+| Rates in long runs | met at the derived limit; **not met** at 9.7 and 10 ms | 8.7 ms: 100.00 kHz without XOFF; 9.1 ms: XOFF at 99.44 kHz; 9.7 ms: 94.58 kHz; 10 ms: 91.90 kHz; 1 ms: 100.00 kHz; no fragment dropped | f97bc87, runs/2026-12-23-release.md |
 | Age-out scan (later change) | built | reports carry the level-1 ID, head page and age | f3ce9df |
 | Per-card addresses, kept settings, image update | built and tested in simulation | settings load 40.7 us after a reset; derived addresses from the unique ID and slot; refused golden writes with status 6; CRC over 4 MB 2.684 s; reload 1 ms after its keyed write; board behaviour of the configuration engine is assumed (known issue 6) | f3ce9df, runs/2026-12-21-flash.md |
 | Review findings of 1.0 | fixed | C24, C26, C16, C20 (last ID), C23, C25, lost marks at their bound, three unspecified behaviours | runs/2026-12-21-findings.md |
-| Defects of 1.1 seen at the pins | fixed and laid out | empty datagram, long clear at a reset, bit-7 write reply, second core reset in the sweep, second orphan release, MDC at a register-bus reset, frame counts at an SRAM-domain reset; each case fails on bce0384 and passes on the current RTL | fc60a31, runs/2026-12-22-pin-defects.md, runs/2026-12-22-pnr-18.md |
+| Defects of 1.1 seen at the pins | fixed and laid out | empty datagram, long clear at a reset, bit-7 write reply, second core reset in the sweep, second orphan release, MDC at a register-bus reset, frame counts at an SRAM-domain reset (fc60a31); management reply cut by a later bit-7 write (d27a56d) | d27a56d, runs/2026-12-22-pin-defects.md, runs/2026-12-23-reply-tail.md, runs/2026-12-23-release.md |
 | Document corrections | made | link deskew range (13 whole bits), age-out latency of adjacent heads, cut settings store, decoder table, XOFF at a full store, busy in message order, IDLE blocks, partial words, counters around a register-bus reset, WORDS, BUSY, BAD_MESSAGES, TEST_GENERATOR, test fragment words, derived address, replies made by the MAC, clear bound with replies ahead, RX reset, IPv4 identification | 2726657 and later |
 
 ## Known issues
@@ -115,24 +117,14 @@ the run record it comes from.
 Missed targets, failing tests, unbuilt parts and known weaknesses, one list,
 each with its reason.
 
-1. **The one-command release was not repeated on the final RTL.**
-   `make release` last ran from a clean clone of 1baecc5
-   (runs/2026-12-21-release-1.1.md), where `pnr` missed the SRAM clock, fixed
-   in bce0384 (run 16). The final RTL, fc60a31, fixes seven defects seen at
-   the card's pins (runs/2026-12-22-pin-defects.md). On fc60a31 `make pnr`
-   (run 18), the crossing check, coverage, the netlist smoke test, the
-   four-state run, every unit testbench, the top-level list and CI were
-   run. The release seed was moved from 1 to 4 after run 18, and the steps
-   of `make pnr` after place and route were run by hand with seed 4 on the
-   same routed seeds; `make pnr` was not run again with the new default.
-   The rate runs, the planted faults of the unit testbenches, the
-   out-of-context runs of the unchanged units and the models were not
-   repeated on fc60a31; a release run takes 2 h 44 min on this machine.
-   The release chain now marks `images` failed without running it after a
-   failed `pnr`, which before placed and routed every seed again.
-2. **Rate runs at 9.7 ms and 10 ms fail their rates** (94.81 and 93.33 kHz
-   on release 1.1, runs/2026-12-21-rates-1.1.md; 94.09 and 92.87 kHz on
-   release 1.0).
+1. **The one-command release ends with one failed target.** `make
+   release` from a clean clone of f97bc87 (runs/2026-12-23-release.md)
+   passes 11 of its 12 targets and fails `ooc`, because the link receiver
+   alone misses its aim (item 22). Every other full-size result of the
+   release, place and route on all four seeds included, passes.
+2. **Rate runs at 9.7 ms and 10 ms fail their rates** (94.58 and 91.90 kHz
+   on f97bc87, runs/2026-12-23-release.md; 94.81 and 93.33 kHz on release
+   1.1; 94.09 and 92.87 kHz on release 1.0).
    No fragment is dropped and every request is answered. With 2 kB pages and
    1 kB fragments a link holds 1024 fragments, and besides the fragments
    within their decision time it must hold the spread of their number and the
@@ -216,12 +208,13 @@ each with its reason.
 19. **Planted-fault runs count a time-out as a catch**, in the flash and MAC
     tables as in the others, so a fault that only slows a testbench down is
     reported as caught.
-20. **Thin margins on single seeds** (run 18): link 0 at 153.23 MHz on seed
-    2 (2.1 %), receive clock 1 at 135.48 MHz (8.4 %), the core clock at
-    94.36 MHz (4.8 %) on seed 1, and the SRAM clock (item 25). The link
-    misses of runs 13 and 15 came from lock logic placed away from its
-    link. A change that adds logic near the links, the SRAM controllers or
-    the MAC transmitters can take these margins back.
+20. **Thin margins on single seeds** (run 19): the SRAM clock at 128.07 MHz
+    on the release seed 4 (2.5 %, item 25), receive clock 1 at 133.64 MHz
+    (6.9 %) on seed 4, the core clock at 95.44 MHz (6.0 %) on seed 2 and
+    link 3 at 162.81 MHz (8.5 %) on seed 4. The link misses of runs 13 and
+    15 came from lock logic placed away from its link. A change that adds
+    logic near the links, the SRAM controllers or the MAC transmitters can
+    take these margins back.
 21. **The synchronous clears now cost about 3,400 LUT4** (specification
     11.2): the card needs 90 % of the logic cells after packing, against
     85 % with the clears on the LSR pin, which did not legalize.
@@ -235,34 +228,35 @@ each with its reason.
 23. **The testbench leaves some reset outcomes open**: the lost windows of
     `reset_sram`, `written_count` and `phy_management` still allow the reply
     to a RESET_CONTROL bit-7 write to be lost, and only `reset_write_reply`
-    requires it. `clear_lost_reply` covers a nine-ID clear at an SRAM-domain
+    requires it. The SRAM-reset cases (`reset_sram`, `written_count`,
+    `clear_lost_reply`, `sram_reset_counters`) also allow frames cut at the
+    host PHY and lost register replies at the reset, so only
+    `reset_reply_tail` requires the management replies ahead of a bit-7
+    write. `clear_lost_reply` covers a nine-ID clear at an SRAM-domain
     reset, not the core reset or a 40-ID clear. The MDIO PHY model checks
     MDC only once its reset pin is released, 10 ms after the board reset,
     so in CI only `mdio_reset` measures MDC. The reset cases read the PHY
     and RGMII pins of `card_tb` by hierarchical name from the bench class,
-    which Verilator accepts.
+    which Verilator accepts. The `+seed` plusarg seeds the link and PHY
+    models but not the bench class, so seeds change the models' clocks and
+    data and not the bench's own random choices, and `reset_reply_tail`
+    takes its phase from the plusarg itself. The host PHY model prints only
+    its first 20 errors a port, though it counts every one.
 24. **ORPHANS and the error log can disagree for a short time**: ORPHANS
     counts an orphan when its fragment ends, and its error-log entry is
     written when the directory takes its insert, so a read between the two,
     while an insert waits, shows the count without the entry.
-25. **The SRAM clock misses on seed 1 and has thin margins on the others**
-    (run 18: 122.04 MHz on seed 1, 2.4 % short; 0.9 % to 3.5 % to spare on
-    seeds 2 to 4, against 4.1 % to 5.9 % in run 16). Seed 1 is limited by
-    a fetch path of 10 LUT levels in the MAC transmitter of port 0, within a
-    few tiles, so depth and not distance limits it. In run 17 (ea87c2e) a
-    flag of the transmitter that made RESET_CONTROL bit 7 also wait for a
-    management reply still in the transmitter deepened the same logic, and
-    the SRAM clock missed on all four seeds (107.30 to 117.66 MHz); the flag
-    was taken out (item 26). Run 17 also showed, on seed 1, the ready of
-    link 1's write path crossing the die from the SRAM arbiter to the write
-    path's SRAM stage (7.96 ns of routing in 9.07 ns). The remedies not yet
+25. **The SRAM clock has thin margins** (run 19: 128.07 MHz on the release
+    seed 4, 2.5 % to spare, and 130.36 to 131.53 MHz on seeds 1 to 3). In
+    run 18 (fc60a31) seed 1 missed it at 122.04 MHz on a fetch path of 10
+    LUT levels in the MAC transmitter of port 0, and in run 17 (ea87c2e) a
+    flag in the same fetch logic made the SRAM clock miss on all four seeds
+    (107.30 to 117.66 MHz). Run 19 changes no SRAM-clock logic, and against
+    run 18 seeds 1 to 3 gain 2.1 % to 7.7 % while seed 4 loses 1.0 %, so
+    the spread between placements, not one path, decides the margin. Its worst paths in run 19 are the stop flags
+    of FIFO reset bridges feeding the write path's SRAM stage and a reply
+    FIFO's empty flag, about 6.1 ns of routing in 7.7 ns, the SRAM arbiter
+    and the late-parity report of reply assembler 0. The remedies not yet
     tried are a registered step in the transmitter's fetch (the pop decode
     and the management-length compare) and a second SRAM-side stage of the
     write path placed by its controller.
-26. **RESET_CONTROL bit 7 can cut the tail of an earlier management reply**:
-    the reset waits until both management-reply FIFOs are empty, but words
-    that the transmitter has already taken from its FIFO are still sent
-    after that, and the reset can cut them on the wire. The reply to the
-    bit-7 write itself is held until the SRAM domain is back and is sent
-    whole. Waiting for the transmitter as well cost the SRAM clock (item
-    25).

@@ -150,7 +150,8 @@ each with its reason.
    and event wires to the middle of the die. The link receivers' events, the
    one group of them that left its unit through logic, are registered beside
    their link since run 15 (specification 11.2); the others were not
-   reduced, because the core clock meets on all four seeds of run 18.
+   reduced, because the core clock meets on all four seeds of the release
+   run of f97bc87.
 6. **The flash behaviour rests on assumptions to confirm on the board**: the
    part's figures (specification 9.11.1), the fallback of the configuration
    engine to the golden image when the update slot is blank or bad, the place
@@ -219,12 +220,12 @@ each with its reason.
     11.2): the card needs 90 % of the logic cells after packing, against
     85 % with the clears on the LSR pin, which did not legalize.
 22. **The link receiver misses its out-of-context aim** for the link clock,
-    198.33 MHz against 200 (0.8 %, release record). The lane alignment's
-    clear of its expected sequence is a LUT level since the synchronous
-    clears left the LSR pin (item 21); with them the unit reached 209.91
-    MHz. On the card the link clocks meet on all four seeds of run 18, with
-    2.1 % to spare on the worst (item 20). Splitting that clear from the
-    sequence select was not done.
+    198.33 MHz against 200 (0.8 %, the same on 1baecc5 and in the release
+    run of f97bc87). The lane alignment's clear of its expected sequence is
+    a LUT level since the synchronous clears left the LSR pin (item 21);
+    with them the unit reached 209.91 MHz. On the card the link clocks meet
+    on all four seeds of the release run, with 8.5 % to spare on the worst
+    (item 20). Splitting that clear from the sequence select was not done.
 23. **The testbench leaves some reset outcomes open**: the lost windows of
     `reset_sram`, `written_count` and `phy_management` still allow the reply
     to a RESET_CONTROL bit-7 write to be lost, and only `reset_write_reply`

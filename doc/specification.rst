@@ -516,8 +516,8 @@ placed, but the router diverged (run 6).
 
 The script fails when a unit it names has no block RAM or a segment is
 given more blocks than it has sites, so a renamed unit cannot silently drop
-out of the floorplan. The placement of seed 4, the release seed, of place
-and route run 18 is drawn in runs/placement.png.
+out of the floorplan. The placement of seed 4, the release seed, of the
+release run of commit f97bc87 is drawn in runs/placement.png.
 
 The register block gathers more than a thousand status and event wires
 from every link and port, so the placer puts it, with the age units and

@@ -4,18 +4,18 @@
 
 The whole design was synthesized with ``synth_ecp5 -nowidelut``, with the
 flip-flops legalized without synchronous clears (section 11.2), by
-``make pnr`` of commit fc60a31 (place and route run 18), and the
-totals are the count of that netlist. Its cells are listed below against the
+the release run of commit f97bc87 (RTL of d27a56d), and the totals are the
+count of that netlist. Its cells are listed below against the
 device.
 
 ================== ======== ========= ======
 Resource           Used     Available Share
 ================== ======== ========= ======
-Logic LUT4         52,587
-Carry LUT4         12,504
+Logic LUT4         52,618
+Carry LUT4         12,514
 RAM LUT4           4,752
-Total LUT4         69,843   83,640    84 %
-Flip-flops         54,721   83,640    65 %
+Total LUT4         69,884   83,640    84 %
+Flip-flops         54,728   83,640    65 %
 EBR (DP16KD)       180      208       87 %
 PLL                2        4
 I/O pins           257      365       70 %
@@ -23,7 +23,7 @@ I/O pins           257      365       70 %
 
 The totals count before packing, in which a carry cell takes
 two LUT4 and a distributed RAM cell takes LUT4 for its storage and its write
-port. After packing nextpnr needs 75,412 of the 83,640 logic cells (90 %).
+port. After packing nextpnr needs 75,457 of the 83,640 logic cells (90 %).
 The synchronous clears that now sit in LUTs account for about 3,400 LUT4;
 with them on the LSR pin the same card took 49,079 LUT4 and 71,890 logic
 cells but did not legalize (place and route run 14).

@@ -24,6 +24,12 @@ registers specification (section 9.6) derives the longest tail: a FIFO
 reads empty only after its frame has started, and at most 97 transmit
 cycles (0.78 us) of the frame are left then. No transmitter path changes.
 
+The other resets were read in card_top and gmac for the same cut. The
+transmitters and the read sides of the reply FIFOs take the SRAM-domain
+reset only, and the write sides take the board reset, so RESET_CONTROL bit
+10 (register bus), the core reset and the RX resets do not reach a reply
+once it is in its FIFO. Bit 7 is the one domain reset that does.
+
 ## Test
 
 The top-level case `reset_reply_tail` (commit 245d936) sends a management

@@ -71,11 +71,11 @@ route (`make pnr` from a clean clone of bce0384, run 16) meets every clock
 on all four seeds, hold included, and `make images` packs the golden and
 update images from it.
 
-The current RTL, commit d27a56d, fixes eight defects of bce0384 seen at the
-card's pins, each with a top-level case that fails on the RTL before its
-fix and passes on the current one: seven fixed in fc60a31
-(runs/2026-12-22-pin-defects.md), and a RESET_CONTROL bit-7 write that cut
-the management reply ahead of it, fixed in d27a56d
+The current RTL, commit d27a56d, fixes eight defects seen at the card's
+pins, each with a top-level case that fails on the RTL before its fix and
+passes on the current one: seven of bce0384, fixed in fc60a31
+(runs/2026-12-22-pin-defects.md), and one of fc60a31, a RESET_CONTROL
+bit-7 write that cut the management reply ahead of it, fixed in d27a56d
 (runs/2026-12-23-reply-tail.md). `make release` was run from a clean clone
 of f97bc87, which holds the RTL of d27a56d and the top-level list with
 `reset_reply_tail` (runs/2026-12-23-release.md). Its place and route
